@@ -1,0 +1,101 @@
+# ==============================================================================
+# ttc.limits.toml  Kintamani-TTC top level, specification limits
+# ==============================================================================
+
+kind  = "block"
+kit   = "asap7"
+cells = 60000                  # ceiling: twice the top's own 30,000-cell estimate
+
+[limits]
+ir_drop_pct = 1.5              # top share of the 2.5% budget; each partition has 1.0
+
+[routing]
+top_layer        = "M7"
+top_supply_layer = "M9"
+
+[timing]
+max_delay_ns = 0.8333          # crossings and asynchronous inputs, one core period
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["func"]
+period_ns      = 0.8333        # 1.2 GHz at SS, 0.63 V, 100 C
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name           = "cfg_clk"
+modes          = ["func"]
+period_ns      = 4.0           # 250 MHz, asynchronous to clk
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 10.0          # scan shift at 100 MHz
+uncertainty_ns = [0.008, 0.025]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "fe_*"             # front end, north edge
+modes     = ["func"]
+input_ns  = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name      = "dram_*"           # DRAM scheduler, south edge
+modes     = ["func"]
+input_ns  = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name      = "rrb_*"            # read-return feedthrough, in at south, out at north
+modes     = ["func"]
+input_ns  = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name      = "csr_*"            # register port, west edge, on cfg_clk
+modes     = ["func"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = "*"                # every port during scan shift
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = "*"                # test ports in functional mode
+modes     = ["func"]
+input_ns  = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "bench_throughput_pct"        # hits spread across the banks, one request per cycle
+min    = 100.0
+
+[[goal]]
+figure = "bench_hit_latency_cycles"    # root-and-leaf hit, ingress register to response register
+max    = 12
+
+[[goal]]
+figure = "bench_feedthrough_cycles"    # read-return bus, exactly two cycles
+min    = 2
+max    = 2

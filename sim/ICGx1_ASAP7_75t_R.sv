@@ -1,0 +1,23 @@
+// =============================================================================
+// ICGx1_ASAP7_75t_R.sv  Simulation model of the clock gate cell
+// =============================================================================
+
+// Used only by the project's own simulations; sign-off brings the kit's.
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
