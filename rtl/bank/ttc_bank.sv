@@ -68,4 +68,77 @@ module ttc_bank
   output logic [PART_CHAINS-1:0] scan_out
 );
 
+  // ---------------------------------------------------------------------------
+  // Tag initialization
+  // ---------------------------------------------------------------------------
+  logic       init_busy;
+  logic [5:0] init_set;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_busy <= 1'b1;
+      init_set  <= '0;
+    end else if (init_busy) begin
+      init_set  <= init_set + 6'd1;
+      init_busy <= (init_set != 6'd63);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Macros
+  // ---------------------------------------------------------------------------
+  logic [2*WAYS-1:0][WORD_BITS-1:0]     data_read_data;
+  logic [WORD_BITS-1:0]                 check_read_data;
+  logic [WAYS-1:0][BANK_TAG_WORD-1:0]   tag_read_data;
+
+  ttc_bank_storage u_storage (
+    .clk              (clk),
+    .address          (init_set),
+    .data_enable      ({2*WAYS{init_busy}}),
+    .data_write       ({2*WAYS{init_busy}}),
+    .data_write_data  ('0),
+    .data_read_data   (data_read_data),
+    .check_enable     (init_busy),
+    .check_write      (init_busy),
+    .check_write_data ('0),
+    .check_read_data  (check_read_data),
+    .tag_enable       ({WAYS{init_busy}}),
+    .tag_write        ({WAYS{init_busy}}),
+    .tag_write_data   ('0),
+    .tag_read_data    (tag_read_data)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Outputs
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_done <= 1'b0;
+    end else begin
+      init_done <= !init_busy;
+    end
+  end
+
+  assign lk_credit         = 1'b0;
+  assign rs_valid          = 1'b0;
+  assign rs_ticket         = '0;
+  assign rs_tags           = '0;
+  assign rs_error          = 1'b0;
+  assign ak_valid          = 1'b0;
+  assign ak_ticket         = '0;
+  assign cl_valid          = 1'b0;
+  assign cl_line           = '0;
+  assign cl_seq            = '0;
+  assign mq_valid          = 1'b0;
+  assign mq_write          = 1'b0;
+  assign mq_line           = '0;
+  assign mq_entry          = '0;
+  assign mq_data_valid     = 1'b0;
+  assign mq_data           = '0;
+  assign mf_credit         = 1'b0;
+  assign idle              = init_done;
+  assign ecc_corrected     = 1'b0;
+  assign ecc_uncorrectable = 1'b0;
+  assign scan_out          = '0;
+
 endmodule
