@@ -1,0 +1,708 @@
+.. =============================================================================
+.. specification.rst  Kintamani-TTC design specification and plan
+.. =============================================================================
+
+==============================
+Kintamani-TTC Specification
+==============================
+
+1 Design
+========
+
+Kintamani-TTC is the tag-table controller placed beside one memory controller
+of the capability SoC. Every 16 bytes of DRAM carry one tag bit. The tags are
+kept in DRAM in two tables: a leaf table of 512-bit lines, each covering 8 KB
+of data, and a root bitmap with one bit for every leaf line. A root bit is set
+while its leaf line may hold a set tag.
+
+The block takes tag reads and tag writes from the memory controller's front
+end, one a cycle, and answers them from its own caches of both tables. Read
+tags return in request order. A tag write is acknowledged as soon as it is
+ordered in its bank, and the front end releases the matching data write only
+after that acknowledge. Lines missing from the caches are fetched from DRAM,
+and modified lines are written back, through the DRAM scheduler's port. The
+block also carries the memory controller's 544-bit read-return bus, with its
+valid, from the scheduler at the south edge to the system cache at the north
+edge in exactly two cycles.
+
+The block is hierarchical. One bank partition (ttc_bank) is placed four times
+and the root partition (ttc_root) once. The ingress unit, the crossbar, the
+DRAM port unit, the register port and the feedthrough are top logic (ttc). The
+block contains 65 SRAM macros and about 275,000 cells in ASAP7. Its ports and
+registers are specified in the Kintamani-TTC Interface, and its placement in
+the chip in the Kintamani-TTC Integration Notes.
+
+1.1 Targets
+-----------
+
+The block must meet the targets below. They are the limits of the sign-off
+configurations, and every other document names them as the specification's.
+
+================================  ==============================================
+Target                            Value
+================================  ==============================================
+Core clock clk                    1.2 GHz (833.3 ps) at SS, 0.63 V, 100 C, OCV
+Hold                              at SS and FF
+Clock uncertainty                 25 ps setup, 8 ps hold
+Configuration clock cfg_clk       250 MHz, asynchronous to clk
+Scan shift                        both clocks at 100 MHz
+Throughput                        one request a cycle on hits spread over banks
+Root-and-leaf hit latency         at most 12 cycles, ingress to response register
+Feedthrough latency               exactly 2 cycles
+Line rate of every cache          one line every 8/C cycles
+Utilization of both partitions    62%
+Channels between partitions       at most 12 um, no logic
+Outline                           rectangle of about 1.6:1
+Routing layers                    partitions M1 to M6, top to M7, grid M8 and M9
+SLVT share                        at most 35% of the cells at every level
+Static IR drop                    at most 2.5% of the supply on each rail
+================================  ==============================================
+
+The port delays of the top are given in the Kintamani-TTC Integration Notes,
+section 4.
+
+2 Address fields
+================
+
+A request names one 64-byte data line by its 30-bit line address A and carries
+the 4 tags of that line. Tag k covers bytes 16k to 16k+15. Every unit splits A
+into the fields below.
+
+==================  ===========  ==============================================
+Field               Bits of A    Use
+==================  ===========  ==============================================
+Leaf line L         [29:7]       23 bits, one 512-bit leaf line (8 KB of data)
+Bank                [8:7]        one of the four banks
+Bank set            [14:9]       6 bits
+Bank tag            [29:15]      15 bits
+Nibble              [6:0]        4-bit group in the leaf line
+Data macro (half)   [6]          columns 0 to 3 or 4 to 7
+ECC column          [6:4]        one 64-bit column of the leaf line
+Nibble in column    [3:0]        bits 4n+3 to 4n of the column
+Root line R         [29:16]      14 bits, one 512-bit root line (4 MB of data)
+Root set            [21:16]      6 bits
+Root tag            [29:22]      8 bits
+Root bit            [15:7]       bit of L in its root line
+Root column         [15:13]      [15] selects the data macro
+Bit in root column  [12:7]       6 bits
+==================  ===========  ==============================================
+
+Tag k of the request is leaf line bit 4 x A[6:0] + k. The root bit of L is
+root line bit A[15:7]. A line in DRAM, on the DRAM port and in the partitions'
+line ports holds column c in bits 64c+63 to 64c.
+
+The leaf table starts at LEAF_BASE, aligned to 2^23 lines, and the root table
+at ROOT_BASE, aligned to 2^14 lines. The DRAM line address of leaf line L is
+{LEAF_BASE[29:23], L}, and that of root line R is {ROOT_BASE[29:14], R}, so the
+DRAM port needs no adder. The two tables must not overlap.
+
+3 Units
+=======
+
+The units and the level of each are listed in the following table.
+
+==============  ==============  ===============================================
+Unit            Level           Function
+==============  ==============  ===============================================
+Ingress         ttc             request channel, reorder buffer, acknowledge
+                                slots, response and acknowledge channels
+Root            ttc_root        root cache, 16 miss entries, zero regions,
+                                root bit set and clear, forward history
+Crossbar        ttc             forwards to banks, responses, clears
+Bank            ttc_bank (x4)   leaf cache, 32 miss entries, merging,
+                                eviction with the all-zero check
+DRAM port       ttc             arbitration of five caches onto the scheduler
+                                port, fill broadcast, write-back stations
+Register port   ttc             handshake on cfg_clk, registers
+Feedthrough     ttc             545 bits, two register stages
+==============  ==============  ===============================================
+
+3.1 Ingress
+-----------
+
+The ingress unit registers every accepted request (edge 0 of the hit pipeline)
+and gives it a 7-bit ticket. A read takes one of 128 reorder-buffer entries,
+and its ticket is the entry number. A write takes one of 64 acknowledge slots,
+and its ticket is {0, slot}. The 10-bit ID stays in the ingress unit. The
+request then goes to the root with its address, tags, kind and ticket.
+
+Read responses come back from the banks and the root by ticket, up to five in
+a cycle, and leave in request order. Write acknowledges leave in the order in
+which the writes were ordered, which can differ from request order.
+fe_req_ready is high only while CONTROL.enable is set, every cache has
+finished initialization or flush, the root has a request credit and a ticket
+of the request's kind is free.
+
+3.2 Root
+--------
+
+The root caches root lines and decides every request at its decision station
+(edge 4) from the root bit of the request's leaf line. The decisions are
+listed below.
+
+==================  ===========  ==============================================
+Request             Root bit     Outcome at the root
+==================  ===========  ==============================================
+Read                0            answered with tags 0000, error 0
+Write, tags 0000    0            dropped and acknowledged
+Write, any tag set  0            bit set, forwarded with zero_fill
+Any                 1            forwarded
+==================  ===========  ==============================================
+
+A forward carries the bank's 8-bit sequence number, which counts the forwards
+to that bank. For each bank the root keeps the leaf line and a set-write flag
+of the last 32 forwards. A set-write is a forward that set the bit. Clears
+from the banks are decided against this history (section 5).
+
+3.3 Bank
+--------
+
+A bank looks the forwarded request up in its leaf cache. A read hit returns
+the nibble. A write hit merges the 4 tags into the nibble and rewrites the
+words that it read. A request to a line whose miss is in flight joins that
+line's miss entry and is replayed in order after the fill. A miss allocates
+one of 32 entries, reserves a way and either reads the line from DRAM or, with
+zero_fill, installs a zero line without a DRAM read. Every valid victim is
+read out at allocation and checked for all-zero data. A dirty victim is
+written back, zeros included. An all-zero victim sends clear(L, s) to the
+root, where s is the sequence number of the last request that the bank
+ordered before the eviction. A way reserved by a busy miss entry is never
+chosen as a victim.
+
+3.4 DRAM port
+-------------
+
+The DRAM port unit takes read and write-back headers from the five caches,
+arbitrates them round robin onto the scheduler port and adds the table base.
+A read carries the tag {cache, entry}, with caches 0 to 3 for the banks and
+4 for the root. A write carries its 512-bit line and gets no response. The
+write-backs of B0 and B1 pass a registered 2:1 station at B1's south edge,
+and those of B2 and B3 one at B2's, so each side of the south band carries one
+write-back bus. Read returns land in a holding buffer and go to the cache that
+their tag names as a fill, broadcast on one bus with a valid for each
+partition, when that cache has a fill credit.
+
+3.5 Register port and feedthrough
+---------------------------------
+
+The register port runs a four-phase handshake on cfg_clk and performs each
+access once in the clk domain. The registers live in the clk domain and are
+reset by rst_n. The feedthrough registers the read-return bus in the south
+band and again in the north band.
+
+4 Caches
+========
+
+The root and the four banks have the same cache organization: 4 ways by 64
+sets, pseudo-LRU replacement held in flip-flops, and 13 macros. The macros of
+one cache are listed in the following table.
+
+================  =======  ==========================================  =======
+Macro             Count    Contents                                    Area
+================  =======  ==========================================  =======
+fakeram7_64x256   8        data, two for each way (columns 0-3, 4-7)   1,517.4
+fakeram7_64x256   1        check bytes of the four ways of a set       1,517.4
+fakeram7_64x28    4        bank tag word of each way                   75.2
+fakeram7_64x21    4        root tag word of each way                   56.4
+================  =======  ==========================================  =======
+
+Areas are the macros' Liberty areas in um². Column c of way w lies in bits
+64(c mod 4)+63 to 64(c mod 4) of data macro (w, c div 4). The check byte of
+column c of way w is byte 8w+c of the check word. A bank tag word is {5'b0,
+check[5:0], dirty, valid, tag[14:0]}, and a root tag word {6'b0, check[4:0],
+dirty, valid, tag[7:0]}.
+
+4.1 ECC
+-------
+
+Every 64-bit column carries a (72,64) Hsiao SEC-DED code. Data bit j of a code
+word takes the j-th odd-weight column of weight 3 or more, in ascending order
+within each weight. The tag words carry the same kind of code over {dirty,
+valid, tag}, with 6 check bits in a bank and 5 in the root.
+
+A single error is corrected on every read. A column with a double error is
+uncorrectable, and the rules for it are given in section 5 (rule 9). An
+uncorrectable tag word invalidates its way. Every lookup, eviction read-out
+or flush read-out that corrects at least one column or tag word is counted
+once, and one that finds an uncorrectable column or tag word is counted once.
+A stored error is not scrubbed, so it is counted again at every access that
+reads it, until the word is rewritten.
+
+4.2 Write path
+--------------
+
+The macros have no write mask. Every write of a column therefore writes the
+whole 256-bit data word and the whole check word, both read earlier in the
+same pass. Each cache has one write path for every macro write: merges, fills,
+zero installs and root bit set and clear. Its write buffer holds two entries
+(set, way, half, data word, check word, tag word).
+
+A younger lookup to the same set takes the newest words from the buffer, or
+from an older write still in the pipeline, in place of the macro's at way
+select. A write to a word already buffered merges into that entry, and an
+entry that is being written to the macros in the same cycle stays valid to
+keep the merge. Because the check word is shared by all ways and columns of a
+set, the buffer keeps every buffered check word of a set equal to the newest
+one, so the entries of a set can drain in any order. The buffer writes the
+macros in a cycle with no lookup, and takes the next cycle when it is full.
+
+A write hit keeps the full words that it read (four 256-bit data words and
+the check word at edge 7, 512 bits after way select) in registers behind a
+clock gate, so that reads do not load them.
+
+4.3 Line datapath and fills
+---------------------------
+
+The line datapath is C columns wide (LINE_COLUMNS), and a line moves in 8/C
+beats (LINE_BEATS), column 0 first. C is 8 or 4. Fill encoding, eviction
+correction and the partitions' line ports use this width.
+
+A fill from DRAM lands in one of FILL_CREDITS (3) fill buffers of the cache.
+The DRAM port holds one fill credit for each buffer and sends a fill only with
+a credit, and the cache returns the credit when the buffer has been handed to
+the write path. A fill changes 64 of the 256 bits of the shared check word,
+so it needs a read and a write of the check macro. At C = 4 the read goes
+with the first beat and the write with the second, and a cache can take a
+line every 2 cycles. At C = 8 the check macro still limits fills to one line
+every 2 cycles, so the rate of 8/C cycles holds for eviction read-out only,
+and the fill rate is listed as a miss against the specification. The fill
+rate also needs enough fill buffers to cover the credit round trip (the
+Kintamani-TTC Design Review, finding R16).
+
+5 Ordering
+==========
+
+These rules make every read return the tags of all earlier writes to its line,
+in request order. They are checked in the two protocol models (section 12)
+before the root and bank RTL is written.
+
+1. Requests to one leaf line are kept in acceptance order at every station:
+   ingress, root, crossbar, bank, miss entries and replays.
+2. A root bit of 0 means that the leaf line holds no set tag. A bit of 1 may
+   be stale.
+3. The root decides each request from its root bit as in section 3.2. The bit
+   is set through the root's write path, and a younger lookup of the same
+   root set sees it through the bypass.
+4. A bank hit reads or merges. A request to a line with a busy miss entry
+   joins it and is replayed in order after the fill. The entry stays busy
+   until its last replay has passed the allocate station, and every request
+   to that line reaching the allocate station before then joins it.
+5. Every valid victim is read out and checked for all-zero data when its miss
+   entry is allocated. A dirty victim is always written back. An all-zero
+   victim sends clear(L, s) to the root. A clear that finds the bank's clear
+   queue full is dropped, which leaves a stale 1.
+6. Clears have priority into the root pipeline and are decided at the root's
+   decision station, in root order with the requests. A clear is dropped when
+   its root line is absent or has a busy miss entry, when the history holds a
+   set-write to L forwarded after s, or when the history no longer reaches
+   back to s. Otherwise the bit is cleared through the root's write path.
+7. The DRAM port keeps each cache's requests in order, so a write-back always
+   reaches the scheduler before a later refill of the same line. The
+   scheduler must perform requests to one address in acceptance order.
+8. A write is acknowledged once it is ordered: at the root when it is dropped,
+   and at the bank when it hits, joins a miss entry or allocates one.
+9. A read of an uncorrectable column is answered with error = 1 and counted.
+   A write into it is merged into the raw bits and rewritten with check bits 0
+   and 1 inverted, so the column stays uncorrectable. A victim with an
+   uncorrectable column is never taken as all-zero. A root bit in an
+   uncorrectable column is taken as 1, and an uncorrectable root column is
+   written back as all ones, which rule 2 allows. A leaf write-back carries no
+   poison, so the error flag of a leaf column is lost at that point and only
+   the counter keeps it.
+
+5.1 Admission control
+---------------------
+
+A cache never stalls a request after it has been admitted. A lookup enters the
+macro read station only while each of the following outnumbers the lookups
+between that station and the allocate station:
+
+- the free miss entries,
+- the unreserved ways of its set,
+- the free places for joined requests.
+
+Otherwise the lookup waits ahead of the read station, where fills, write
+buffer drains and replays pass it. The write buffer with its bypass is the
+only hazard mechanism between lookups and writes of one set.
+
+6 Hit pipeline
+==============
+
+A root-and-leaf hit passes the stations below, 11 edges after the ingress
+register against a limit of 12. The spare edge may be spent on a crossbar
+repeater or a tag-correction stage. Every bank uses the same stations, so the
+top wires to the farthest bank set the budget (section 10).
+
+======  =====  ================================================================
+Edge    Level  Station
+======  =====  ================================================================
+0       top    ingress register
+1       root   root input register
+2       root   root macros read
+3       root   tag correction and compare, column select for each way
+4       root   way select, SEC-DED, root bit, decision, root output register
+5       bank   bank input register, across the north band
+6       bank   bank macros read
+7       bank   tag correction and compare, column select for each way, full
+               words kept for a write
+8       bank   way select, syndrome
+9       bank   correction, nibble select, bank output register
+10      top    reorder buffer write, across the north band
+11      top    response register
+======  =====  ================================================================
+
+There is no register between the root output register and the bank input
+register. The root and bank input queues are bypassed when empty. A hit reads
+the four tag macros, the four data macros of the addressed half and the check
+macro. The other half is enabled only for fills and evictions.
+
+Each bank can start one lookup a cycle, so hits spread over the banks sustain
+one request a cycle. The root sees every request. Its write path drains in
+cycles without a lookup, so a stream of set-writes or clears into one root set
+can take a cycle from the lookups when its buffer is full.
+
+7 Clocks, resets and modes
+==========================
+
+7.1 Clocks and modes
+--------------------
+
+The clocks and modes are listed in the following table, and every file uses
+these names.
+
+========  ===========================  =========  =========
+Name      Kind                         func       shift
+========  ===========================  =========  =========
+clk       core clock                   833.3 ps   10 ns
+cfg_clk   register port clock          4 ns       10 ns
+func      mode, scan_en = 0
+shift     mode, scan_en = 1
+========  ===========================  =========  =========
+
+cfg_clk is asynchronous to clk. The only crossings are those of the register
+port, each through a two-stage synchronizer (ttc_sync) on a level. The macros'
+clock pins are taken from an earlier tap of the clock tree, about 40 ps ahead
+of the registers that drive them, to cover most of the macros' 50 ps hold
+requirement.
+
+7.2 Resets
+----------
+
+Both resets are asynchronous inputs, active low, and synchronous inside,
+because the ASAP7 scan flip-flop has no asynchronous reset. rst_n passes a
+two-stage synchronizer (ttc_reset_sync) in clk and then a distribution
+pipeline of registers to every unit and partition. cfg_rst_n passes a two-stage
+synchronizer in cfg_clk. No flip-flop may see the core reset more than four
+registers after its synchronizer.
+
+The minimum length of each reset is the time that the reset takes to reach
+every flip-flop that it clears from an unknown start state, where the
+synchronizer and distribution registers themselves hold unknown values, plus
+one edge with every flip-flop in reset. The terms are given in the following
+table.
+
+==================================================  ========  ==========
+Term                                                rst_n     cfg_rst_n
+==================================================  ========  ==========
+First synchronizer stage misses the falling edge    1         1
+Two synchronizer stages                             2         2
+Distribution registers                              4         0
+One edge with every flip-flop in reset              1         1
+Minimum length in its own clock                     8 clk     4 cfg_clk
+==================================================  ========  ==========
+
+The four distribution registers allow two in the north band to cross the die
+from the west edge at 1.2 GHz, the partition edge register and one fan-out
+register inside a unit.
+
+A core reset must also be seen by the register port's cfg_clk side. That side
+learns of it only when the done level of the handshake falls, which reaches it
+through a two-stage synchronizer. The done level stays low at least as long as
+the core reset, and it is seen within 3 cfg_clk cycles, counting a missed
+first sample. rst_n must therefore last at least 8 clk cycles and at least 3
+cfg_clk cycles, whichever is longer (12 ns in mode func). cfg_rst_n must last
+at least 4 cfg_clk cycles (16 ns in mode func), which also covers the 4 clk
+cycles that the clk side needs to see the request level fall and drop its
+done level.
+
+7.3 Reset of one domain
+-----------------------
+
+A core reset alone (rst_n) clears every register, cache and queue in the clk
+domain:
+
+- every cached line and every request in flight is lost, and no response or
+  acknowledge is given for a request accepted before the reset,
+- CONTROL.enable is cleared, LEAF_BASE, ROOT_BASE, ECC_INJECT and the ECC
+  counters are cleared,
+- the feedthrough drops the transfers that it holds and those that arrive
+  while the reset lasts,
+- after the reset every cache writes all 64 tag sets invalid and then raises
+  init_done.
+
+Because dirty lines are lost, the tables in DRAM no longer match the tags of
+the data, and software must clear both tables before it enables the block
+again. The DRAM scheduler is reset with the core. At the register port, an
+access that the cfg_clk side had in flight is either completed once more after
+the reset, or the port ends idle (the Kintamani-TTC Interface, section 6).
+
+A register port reset alone (cfg_rst_n) returns the cfg_clk side to idle with
+csr_ack low. An access whose request had already reached the clk domain has
+taken effect and is not repeated. One whose request had not is performed once
+or not at all, so software repeats it after the reset. The registers, the
+caches and the traffic are not affected.
+
+Both resets together leave the block as after a core reset. Their order of
+release is free.
+
+7.4 Initialization, enable and flush
+------------------------------------
+
+After rst_n every cache writes all tag sets invalid and raises init_done.
+Requests are accepted once STATUS.init_done and CONTROL.enable are both set.
+
+When CONTROL.enable goes from 1 to 0, acceptance stops, the requests in flight
+finish, and every cache is then flushed: every dirty line is written back and
+every line is invalidated. STATUS.init_done reads 0 from the write that clears
+enable until the flush has ended. A flush follows every change of enable from
+1 to 0, even when enable is set again before the flush starts, and requests
+are accepted again only after it.
+
+The bases can be written only while CONTROL.enable is 0 and STATUS reads 3,
+so the caches never hold lines of a table that has moved. Software clears both
+tables before the first enable and after moving a base. The root table must be
+cleared so that its bits mean what rule 2 says. The leaf table must be cleared
+as well, because a root bit taken as 1 through an uncorrectable root column
+makes a bank read a leaf line that was never written.
+
+7.5 Scan
+--------
+
+Scan chains stay inside one level and one clock domain. Each partition has 4
+chains on clk. The top has two chains on clk and one on cfg_clk, and joins
+each partition chain to its own top ports. Top chain k for k = 4p + j is chain
+j of bank p (p = 0 to 3) or of the root (p = 4), chains 20 and 21 are the
+top's clk chains and chain 22 its cfg_clk chain. Chains are stitched by the
+layout flow after global placement. Clock gates use the ICG cell behind a
+wrapper with its test enable on scan_en.
+
+8 Floorplan
+===========
+
+8.1 Partitions
+--------------
+
+Each partition is sized for 62% utilization, counting cells and macros over
+the core, from its macro area and its cell estimate at 0.11 um² a cell. The
+derivation is given in the following table.
+
+====================================  ===========  ===========
+Quantity                              ttc_bank     ttc_root
+====================================  ===========  ===========
+Cell estimate                         50,000       45,000
+Cell area (um²)                       5,500        4,950
+Data and check macros, 9 x 1,517.4    13,656.7     13,656.7
+Tag macros, 4 each                    301.0        225.7
+Cells and macros (um²)                19,457.7     18,832.4
+Core at 62% (um²)                     31,383       30,375
+====================================  ===========  ===========
+
+The partitions share one height, which is chosen to make the top about 1.6:1
+(section 8.2). At C = 8 the height is 286 um, the bank 109.8 um wide and the
+root 106.3 um. At C = 4 the height is 300 um, the bank 104.6 um wide and the
+root 101.3 um. All these figures are redone from the first synthesis.
+
+The wide macros (33.25 um by 46.8 um) stand in two columns along the west and
+east edges of each partition, with the west column mirrored so that every
+macro's pin edge faces the central logic column. Ways 0 and 1 lie in the west
+column and ways 2 and 3 in the east, with the two halves of each way adjacent.
+The check macro stands in the middle of the west column and the tag macros at
+the north end of the east column. The west column is 5 x 46.8 = 234 um tall
+and the east column 4 x 46.8 um plus the tag macros (24 um in a bank, 44.8 um
+in the root), so both fit the height with at least 52 um to spare. The central
+column is about 43 um wide in a bank at C = 8. The read datapath lies in the
+central column near the middle of the macro stack, and the fill and eviction
+datapath near the south edge.
+
+Every partition has its lookup, response, clear and control pins in a group
+centered on its north edge, and its line port (mq\_, mf\_) centered on its
+south edge. The four banks are placed in the same orientation (R0), so one
+set of timing views serves all four. A bank's line port has 1,064 pins at
+C = 8, which take about half of the M5 tracks of its south edge.
+
+8.2 Top
+-------
+
+The top is a rectangle with its long edges facing the front end (north) and
+the scheduler (south). The five partitions stand in one row, B0, B1, root, B2,
+B3 from west to east, with plain channels of 10 um between them, which leaves
+2 um of the 12 um limit for snapping the outlines to the placement grid.
+Requests flow down from the north band and line data up from the south band.
+
+The north band holds the ingress unit over the root, the crossbar, the second
+feedthrough stage and, at its west end, the register port. About 250 signals
+cross its busiest cut toward B0 and B1. The south band holds the DRAM port unit
+under the root, the line buses to each partition's south edge, the two
+write-back stations and the first feedthrough stage. Its busiest cut carries
+one write-back bus, the fill broadcast and some 60 control wires, about 1,100
+wires at C = 8 and 590 at C = 4.
+
+The band heights follow from the lateral wire counts. The M4 and M6 tracks
+give 36.5 horizontal tracks per um, of which half is taken for the long buses.
+The band heights and the die are derived in the following table.
+
+============================================  ===========  ===========
+Quantity                                      C = 8        C = 4
+============================================  ===========  ===========
+South band, busiest cut (wires)               1,100        590
+South band height (um)                        60           30
+North band height (um)                        20           20
+Partition height (um)                         286          300
+Row width, 4 banks, root, 4 channels (um)     585.4        559.9
+Die height (um)                               366          350
+Aspect ratio                                  1.60         1.60
+============================================  ===========  ===========
+
+The north band's height is set by the area of the ingress unit over the root
+rather than by its 250 wires, which need about 14 um.
+
+The feedthrough pins lie over B2 on both long edges, and its bus crosses the
+row on M7 over B2, which the partitions leave free. It takes 545 of the about
+1,700 M7 tracks over B2. The line buses run east and west in the south band on
+M4 and M6, so they cross the feedthrough at right angles. The clock clk enters
+at the middle of the north edge, and cfg_clk, rst_n, cfg_rst_n, the register
+port and the scan ports at the west edge.
+
+9 Power
+=======
+
+The grid of every level is listed in the following table.
+
+===========  ==========================================  =========  ==========
+Level        Grid                                        Pins       IR share
+===========  ==========================================  =========  ==========
+ttc_bank     M1 and M2 rails, M5 straps (also over the   M6 straps  1.0%
+             macros, whose supply pins are M4), M6
+             straps
+ttc_root     same as ttc_bank                            M6 straps  1.0%
+ttc          M8 and M9, M7 only for vias onto the        bumps      1.5%
+             partitions' M6 pins
+===========  ==========================================  =========  ==========
+
+The static drops of the two levels add, so the 2.5% limit on each rail is
+shared out as 1.0% inside each partition and 1.5% at the top, that is 7.0 mV
+and 10.5 mV of the 0.7 V typical supply. The top is fed at the sites of a bump
+grid with 50 um between bumps of one rail. Drop is computed with 3 mW for each
+64x256 macro and 1 mW for each tag macro, 31 mW of macros in each partition.
+The top's own cells in the bands are fed through M1 and M2 rails with M5 and
+M6 straps joined to the M8 grid.
+
+10 Budgets
+==========
+
+The top port budgets are limits of the specification (the Kintamani-TTC
+Integration Notes, section 4). The partition port budgets are derived here.
+
+Every partition port is driven or captured by a register at the partition
+edge, and no combinational path crosses a partition boundary. The longest top
+wire runs between the root and the farthest bank, B0 or B3. In the north band
+the hop from the root output register (edge 4) to the bank input register
+(edge 5) passes only the crossbar's decode of fw_valid. With the pin groups
+centered on the north edges, that wire is about 238 um along the band at C = 8
+plus about 20 um into and out of the band. Taking about 1.3 ps per um for a
+repeated M4 or M6 wire at SS, an estimate that the first flat run replaces,
+the wire and the crossbar gate take about 370 ps. The fill broadcast from the
+DRAM port to B0's south edge is of the same length.
+
+One split of the cycle therefore serves every partition port, and the bank
+budgets hold in all four placements. The split is given in the following
+table.
+
+=============================================  ==========
+Share of the 833.3 ps cycle                    ps
+=============================================  ==========
+Clock uncertainty                              25
+Source partition, register to pin              120
+Top, pin to pin (370 ps estimated)             538
+Destination partition, pin to register         150
+=============================================  ==========
+
+In the partitions' constraints this gives an input delay of 658 ps on every
+input and an output delay of 688 ps on every output, both from the mean clock
+arrival, for the bank and for the root alike. The top keeps 168 ps over its
+estimate for detours and repeater placement.
+
+After the first flat run with extracted parasitics across both levels, the
+budgets are set once more from the flat slack at each port group of each
+instance. The old budget, the new budget and the slack of each instance are
+recorded, and the design is then closed flat on the new set.
+
+11 Sizes and line width
+=======================
+
+C is fixed after the first synthesis to bring the cell counts nearest the
+planned sizes. C = 4 takes roughly a third off the cells. The figures below
+are entered when synthesis has run.
+
+===============================  ====================  ====================
+Figure                           C = 8                 C = 4
+===============================  ====================  ====================
+ttc_bank cells (plan 50,000)     not yet synthesized   not yet synthesized
+ttc_root cells (plan 45,000)     not yet synthesized   not yet synthesized
+ttc top cells (plan 30,000)      not yet synthesized   not yet synthesized
+Chosen C                         not yet synthesized
+===============================  ====================  ====================
+
+12 Verification plan
+====================
+
+The specification and a transaction-level reference model come before the
+RTL. The reference model keeps the tags of every 16-byte granule as written in
+request order, returns for every read the tags of all earlier writes, and
+expects responses in request order and each write acknowledged exactly once.
+
+Two Murphi models check the ordering rules of section 5 before the root and
+bank RTL is written. The message model covers the front end, the root, one
+bank, DRAM and the queues between them, at the smallest size at which
+requests collide, and treats a message that a state does not expect as an
+error. The pipeline model follows one bank cycle by cycle with its miss
+entries, joined requests, write buffer and bypass, admission control, replay,
+fill buffer and eviction. Both check ownership, data, order and deadlock, and
+every counterexample becomes a testbench case.
+
+The self-checking top-level testbench is written from this specification. The
+partitions are tested where they stand, in all four bank copies. Its runs are
+listed in the following table.
+
+=============  ================================================================
+Run            Content
+=============  ================================================================
+workload       hits spread over the banks, reads and writes, consecutive
+               requests in different banks; prints the throughput and the
+               largest hit latency, and gives the activity for power
+feedthrough    data and valid exactly 2 cycles later; prints the latency
+random         random traffic, DRAM latency spread, back-pressure on every ready
+clears         zero regions, set-writes and reads in one root line back to
+               back, all-zero evictions racing set-writes and root misses
+conflict       five lines in one bank set, more than 32 misses in one bank,
+               fills and write hits in one set, joined writes and reads after
+               a miss, sequential writes to one leaf line with the rate printed
+fills          back-to-back DRAM returns to one cache, with the rate printed
+ecc            single and double errors injected into bank and root fills,
+               then a read, a write and an eviction after each
+csr            every register, reserved addresses, base writes refused while
+               enabled, counter clear by write
+enable         disable, flush, move the bases, clear the new tables, enable;
+               every tag reads 0
+reset_core     rst_n alone in mid-traffic, in each cycle of a register
+               transfer, at its minimum length, from a random start state,
+               then an access in the first cycle after it ends
+reset_cfg      the same for cfg_rst_n
+reset_both     both resets together at their minimum lengths
+=============  ================================================================
+
+The project's own scripts cover what sign-off does not measure: partition
+utilization, channel widths, the SLVT share at each level, the hit latency and
+feedthrough cycles from the testbench figures, a scan shift simulation through
+every chain, a short four-state simulation in which no control output is
+unknown after reset, and flat timing across the hierarchy.
