@@ -1,0 +1,413 @@
+// =============================================================================
+// ttc_dram_port.sv  DRAM scheduler port, write-back assembly, fill broadcast
+// =============================================================================
+
+module ttc_dram_port
+  import ttc_pkg::*;
+#(
+  parameter int CACHES = BANKS + 1
+) (
+  input  logic                                clk,
+  input  logic                                rst_n,
+
+  // table bases
+  input  logic [ADDR_BITS-LINE_BITS-1:0]      leaf_base,
+  input  logic [ADDR_BITS-ROOT_LINE_BITS-1:0] root_base,
+
+  // request headers, banks first and the root last
+  input  logic [CACHES-1:0]                   mq_valid,
+  input  logic [CACHES-1:0]                   mq_write,
+  input  logic [CACHES-1:0][LINE_BITS-1:0]    mq_line,
+  input  logic [CACHES-1:0][ENTRY_BITS-1:0]   mq_entry,
+  output logic [CACHES-1:0]                   mq_credit,
+  output logic [CACHES-1:0]                   mq_grant,
+
+  // write-back beats from the west station, the east station and the root
+  input  logic [2:0]                          wb_valid,
+  input  logic [2:0][BEAT_BITS-1:0]           wb_data,
+
+  // fill broadcast
+  output logic [CACHES-1:0]                   mf_valid,
+  output logic [ENTRY_BITS-1:0]               mf_entry,
+  output logic [BEAT_BITS-1:0]                mf_data,
+  input  logic [CACHES-1:0]                   mf_credit,
+
+  // scheduler port
+  output logic                                dram_req_valid,
+  input  logic                                dram_req_ready,
+  output logic                                dram_req_write,
+  output logic [ADDR_BITS-1:0]                dram_req_addr,
+  output logic [DRAM_TAG_BITS-1:0]            dram_req_tag,
+  output logic [8*COLUMN_BITS-1:0]            dram_req_data,
+  input  logic                                dram_rsp_valid,
+  output logic                                dram_rsp_ready,
+  input  logic [DRAM_TAG_BITS-1:0]            dram_rsp_tag,
+  input  logic [8*COLUMN_BITS-1:0]            dram_rsp_data,
+
+  output logic                                idle
+);
+
+  localparam int LINE_DATA     = 8 * COLUMN_BITS;
+  localparam int DEPTH         = DRAM_CREDITS;
+  localparam int POINTER_BITS  = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+  localparam int COUNT_BITS    = $clog2(DEPTH + 1);
+  localparam int CACHE_INDEX   = $clog2(CACHES);
+  localparam int BEAT_INDEX    = (LINE_BEATS > 1) ? $clog2(LINE_BEATS) : 1;
+  localparam int FILL_BITS     = $clog2(FILL_CREDITS + 1);
+  localparam int HOLD_ENTRIES  = 2;
+
+  // ---------------------------------------------------------------------------
+  // Declarations
+  // ---------------------------------------------------------------------------
+  logic [CACHES-1:0][COUNT_BITS-1:0]   queue_count;
+  logic [CACHES-1:0][POINTER_BITS-1:0] queue_head;
+  logic [CACHES-1:0][POINTER_BITS-1:0] queue_tail;
+  logic                                queue_write [CACHES][DEPTH];
+  logic [LINE_BITS-1:0]                queue_line  [CACHES][DEPTH];
+  logic [ENTRY_BITS-1:0]               queue_entry [CACHES][DEPTH];
+  logic [CACHES-1:0]                   queue_pop;
+  logic [CACHES-1:0]                   head_valid;
+  logic [CACHES-1:0]                   head_write;
+  logic [LINE_BITS-1:0]                head_line  [CACHES];
+  logic [ENTRY_BITS-1:0]               head_entry [CACHES];
+  logic [ADDR_BITS-1:0]                head_addr  [CACHES];
+
+  logic [CACHES-1:0]                   grant_request;
+  logic [CACHES-1:0]                   read_request;
+  logic [CACHE_INDEX-1:0]              grant_pointer;
+  logic [CACHE_INDEX-1:0]              grant_cache;
+  logic                                grant_valid;
+  logic [CACHE_INDEX-1:0]              read_pointer;
+  logic [CACHE_INDEX-1:0]              read_cache;
+  logic                                read_valid;
+
+  logic                                wb_busy;
+  logic                                wb_full;
+  logic [CACHE_INDEX-1:0]              wb_cache;
+  logic [BEAT_INDEX-1:0]               wb_beat;
+  logic [1:0]                          wb_source;
+  logic                                wb_take;
+  logic [LINE_DATA-1:0]                wb_line;
+
+  logic                                slot_open;
+  logic                                issue_write;
+  logic                                issue_read;
+  logic [CACHE_INDEX-1:0]              issue_cache;
+
+  logic [DRAM_TAG_BITS-1:0]            hold_tag  [HOLD_ENTRIES];
+  logic [LINE_DATA-1:0]                hold_data [HOLD_ENTRIES];
+  logic                                hold_head;
+  logic                                hold_tail;
+  logic [1:0]                          hold_count;
+  logic [1:0]                          hold_count_next;
+  logic                                hold_accept;
+  logic                                hold_pop;
+
+  logic [CACHE_BITS-1:0]               fill_cache;
+  logic                                fill_known;
+  logic                                fill_credit_ok;
+  logic                                fill_send;
+  logic                                fill_drop;
+  logic                                fill_last;
+  logic [BEAT_INDEX-1:0]               fill_beat;
+  logic [CACHES-1:0][FILL_BITS-1:0]    fill_credits;
+  logic [CACHES-1:0]                   fill_credit_return;
+  logic [CACHES-1:0]                   fill_start;
+
+  function automatic logic [POINTER_BITS-1:0] next_pointer(logic [POINTER_BITS-1:0] pointer);
+    return (pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : pointer + 1'b1;
+  endfunction
+
+  // Round-robin choice among requesters, starting at the pointer
+  function automatic logic [CACHE_INDEX:0] round_robin(logic [CACHES-1:0] request,
+                                                        logic [CACHE_INDEX-1:0] pointer);
+    logic [CACHE_INDEX:0]   choice;
+    logic [CACHE_INDEX-1:0] index;
+    choice = '0;
+    for (int offset = CACHES - 1; offset >= 0; offset--) begin
+      index = CACHE_INDEX'((int'(pointer) + offset) % CACHES);
+      if (request[index]) begin
+        choice = {1'b1, index};
+      end
+    end
+    return choice;
+  endfunction
+
+  function automatic logic [CACHE_INDEX-1:0] next_cache(logic [CACHE_INDEX-1:0] cache);
+    return (cache == CACHE_INDEX'(CACHES - 1)) ? '0 : cache + 1'b1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Header queues
+  // ---------------------------------------------------------------------------
+  // Each cache holds DRAM_CREDITS credits, so its queue never overflows.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+      queue_head  <= '0;
+      queue_tail  <= '0;
+      mq_credit   <= '0;
+    end else begin
+      for (int cache = 0; cache < CACHES; cache++) begin
+        if (mq_valid[cache]) begin
+          queue_tail[cache] <= next_pointer(queue_tail[cache]);
+        end
+        if (queue_pop[cache]) begin
+          queue_head[cache] <= next_pointer(queue_head[cache]);
+        end
+        queue_count[cache] <= queue_count[cache] + COUNT_BITS'(mq_valid[cache]) - COUNT_BITS'(queue_pop[cache]);
+      end
+      mq_credit <= queue_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int cache = 0; cache < CACHES; cache++) begin
+      if (mq_valid[cache]) begin
+        queue_write[cache][queue_tail[cache]] <= mq_write[cache];
+        queue_line[cache][queue_tail[cache]]  <= mq_line[cache];
+        queue_entry[cache][queue_tail[cache]] <= mq_entry[cache];
+      end
+    end
+  end
+
+  // Table address: the base above the line number
+  always_comb begin
+    for (int cache = 0; cache < CACHES; cache++) begin
+      head_valid[cache] = queue_count[cache] != '0;
+      head_write[cache] = queue_write[cache][queue_head[cache]];
+      head_line[cache]  = queue_line[cache][queue_head[cache]];
+      head_entry[cache] = queue_entry[cache][queue_head[cache]];
+      if (cache == CACHES - 1) begin
+        head_addr[cache] = {root_base, head_line[cache][ROOT_LINE_BITS-1:0]};
+      end else begin
+        head_addr[cache] = {leaf_base, head_line[cache]};
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Write-back grant
+  // ---------------------------------------------------------------------------
+  // One write-back is assembled at a time. Its header stays at the head of
+  // its queue until the write is issued, which holds that cache's later reads
+  // behind it.
+  always_comb begin
+    for (int cache = 0; cache < CACHES; cache++) begin
+      grant_request[cache] = head_valid[cache] & head_write[cache] & !wb_busy;
+      read_request[cache]  = head_valid[cache] & !head_write[cache];
+    end
+  end
+
+  assign {grant_valid, grant_cache} = round_robin(grant_request, grant_pointer);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mq_grant      <= '0;
+      grant_pointer <= '0;
+    end else begin
+      mq_grant <= '0;
+      if (grant_valid) begin
+        mq_grant[grant_cache] <= 1'b1;
+        grant_pointer         <= next_cache(grant_cache);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Write-back assembly
+  // ---------------------------------------------------------------------------
+  // Banks 0 and 1 arrive through the west station, banks 2 and 3 through the
+  // east station, the root directly.
+  always_comb begin
+    if (wb_cache == CACHE_INDEX'(CACHES - 1)) begin
+      wb_source = 2'd2;
+    end else if (wb_cache < CACHE_INDEX'(2)) begin
+      wb_source = 2'd0;
+    end else begin
+      wb_source = 2'd1;
+    end
+  end
+
+  assign wb_take = wb_busy & !wb_full & wb_valid[wb_source];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wb_busy  <= 1'b0;
+      wb_full  <= 1'b0;
+      wb_cache <= '0;
+      wb_beat  <= '0;
+    end else begin
+      if (grant_valid) begin
+        wb_busy  <= 1'b1;
+        wb_cache <= grant_cache;
+      end else if (issue_write) begin
+        wb_busy <= 1'b0;
+      end
+      if (wb_take) begin
+        if (wb_beat == BEAT_INDEX'(LINE_BEATS - 1)) begin
+          wb_beat <= '0;
+          wb_full <= 1'b1;
+        end else begin
+          wb_beat <= wb_beat + 1'b1;
+        end
+      end else if (issue_write) begin
+        wb_full <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int beat = 0; beat < LINE_BEATS; beat++) begin
+      if (wb_take && wb_beat == BEAT_INDEX'(beat)) begin
+        wb_line[beat*BEAT_BITS +: BEAT_BITS] <= wb_data[wb_source];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Request register
+  // ---------------------------------------------------------------------------
+  // An assembled write-back takes the register ahead of any read.
+  assign {read_valid, read_cache} = round_robin(read_request, read_pointer);
+
+  assign slot_open   = !dram_req_valid | dram_req_ready;
+  assign issue_write = slot_open & wb_full;
+  assign issue_read  = slot_open & !wb_full & read_valid;
+  assign issue_cache = wb_full ? wb_cache : read_cache;
+
+  always_comb begin
+    queue_pop = '0;
+    if (issue_write || issue_read) begin
+      queue_pop[issue_cache] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dram_req_valid <= 1'b0;
+      dram_req_write <= 1'b0;
+      read_pointer   <= '0;
+    end else begin
+      if (issue_write || issue_read) begin
+        dram_req_valid <= 1'b1;
+        dram_req_write <= issue_write;
+      end else if (dram_req_ready) begin
+        dram_req_valid <= 1'b0;
+      end
+      if (issue_read) begin
+        read_pointer <= next_cache(read_cache);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_write || issue_read) begin
+      dram_req_addr <= head_addr[issue_cache];
+      dram_req_tag  <= {CACHE_BITS'(issue_cache), head_entry[issue_cache]};
+    end
+    if (issue_write) begin
+      dram_req_data <= wb_line;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Response holding buffer
+  // ---------------------------------------------------------------------------
+  // dram_rsp_ready is a register. The free entry loads the port every cycle
+  // in which ready is high, so no port signal reaches a data enable.
+  assign hold_accept     = dram_rsp_valid & dram_rsp_ready;
+  assign hold_count_next = hold_count + 2'(hold_accept) - 2'(hold_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_head      <= 1'b0;
+      hold_tail      <= 1'b0;
+      hold_count     <= 2'd0;
+      dram_rsp_ready <= 1'b0;
+    end else begin
+      if (hold_accept) begin
+        hold_tail <= !hold_tail;
+      end
+      if (hold_pop) begin
+        hold_head <= !hold_head;
+      end
+      hold_count     <= hold_count_next;
+      dram_rsp_ready <= hold_count_next != 2'(HOLD_ENTRIES);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dram_rsp_ready) begin
+      hold_tag[hold_tail]  <= dram_rsp_tag;
+      hold_data[hold_tail] <= dram_rsp_data;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Fill broadcast
+  // ---------------------------------------------------------------------------
+  // A fill starts only with one of the cache's FILL_CREDITS credits and then
+  // sends its LINE_BEATS beats on consecutive cycles. A response whose tag
+  // names no cache is dropped.
+  assign fill_cache     = hold_tag[hold_head][DRAM_TAG_BITS-1 -: CACHE_BITS];
+  assign fill_known     = fill_cache < CACHE_BITS'(CACHES);
+  assign fill_credit_ok = fill_known && fill_credits[CACHE_INDEX'(fill_cache)] != '0;
+  assign fill_send      = (hold_count != 2'd0) & ((fill_beat != '0) | fill_credit_ok);
+  assign fill_drop      = (hold_count != 2'd0) & !fill_known;
+  assign fill_last      = fill_beat == BEAT_INDEX'(LINE_BEATS - 1);
+  assign hold_pop       = fill_drop | (fill_send & fill_last);
+
+  always_comb begin
+    fill_start = '0;
+    if (fill_send && fill_beat == '0) begin
+      fill_start[CACHE_INDEX'(fill_cache)] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_beat          <= '0;
+      mf_valid           <= '0;
+      fill_credit_return <= '0;
+      fill_credits       <= {CACHES{FILL_BITS'(FILL_CREDITS)}};
+    end else begin
+      if (fill_send) begin
+        fill_beat <= fill_last ? '0 : fill_beat + 1'b1;
+      end
+      mf_valid <= '0;
+      if (fill_send) begin
+        mf_valid[CACHE_INDEX'(fill_cache)] <= 1'b1;
+      end
+      fill_credit_return <= mf_credit;
+      for (int cache = 0; cache < CACHES; cache++) begin
+        fill_credits[cache] <= fill_credits[cache] - FILL_BITS'(fill_start[cache]) + FILL_BITS'(fill_credit_return[cache]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_send) begin
+      mf_entry <= hold_tag[hold_head][ENTRY_BITS-1:0];
+      mf_data  <= hold_data[hold_head][fill_beat*BEAT_BITS +: BEAT_BITS];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Idle
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle <= 1'b0;
+    end else begin
+      idle <= (queue_count == '0)
+            & !wb_busy
+            & !dram_req_valid
+            & (hold_count == 2'd0)
+            & (mf_valid == '0)
+            & (mq_valid == '0)
+            & (wb_valid == '0);
+    end
+  end
+
+endmodule

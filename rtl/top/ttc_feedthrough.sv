@@ -1,0 +1,37 @@
+// =============================================================================
+// ttc_feedthrough.sv  Two-stage read-return feedthrough
+// =============================================================================
+
+module ttc_feedthrough
+  import ttc_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+
+  input  logic                in_valid,
+  input  logic [RRB_BITS-1:0] in_data,
+  output logic                out_valid,
+  output logic [RRB_BITS-1:0] out_data
+);
+
+  logic                south_valid;
+  logic [RRB_BITS-1:0] south_data;
+
+  // Valid stages
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      south_valid <= 1'b0;
+      out_valid   <= 1'b0;
+    end else begin
+      south_valid <= in_valid;
+      out_valid   <= south_valid;
+    end
+  end
+
+  // Data stages
+  always_ff @(posedge clk) begin
+    south_data <= in_data;
+    out_data   <= south_data;
+  end
+
+endmodule

@@ -1,0 +1,412 @@
+// =============================================================================
+// ttc_ingress.sv  Request channel, reorder buffer and acknowledge slots
+// =============================================================================
+
+module ttc_ingress
+  import ttc_pkg::*;
+#(
+  parameter int SOURCES = BANKS + 1
+) (
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                accept_enable,
+
+  // front end
+  input  logic                                fe_req_valid,
+  output logic                                fe_req_ready,
+  input  logic [ADDR_BITS-1:0]                fe_req_addr,
+  input  logic [ID_BITS-1:0]                  fe_req_id,
+  input  logic                                fe_req_write,
+  input  logic [3:0]                          fe_req_tags,
+
+  output logic                                fe_rsp_valid,
+  input  logic                                fe_rsp_ready,
+  output logic [ID_BITS-1:0]                  fe_rsp_id,
+  output logic [3:0]                          fe_rsp_tags,
+  output logic                                fe_rsp_error,
+
+  output logic                                fe_ack_valid,
+  input  logic                                fe_ack_ready,
+  output logic [ID_BITS-1:0]                  fe_ack_id,
+
+  // request toward the root
+  output logic                                rq_valid,
+  output logic                                rq_write,
+  output logic [ADDR_BITS-1:0]                rq_addr,
+  output logic [3:0]                          rq_tags,
+  output logic [TICKET_BITS-1:0]              rq_ticket,
+  input  logic                                rq_credit,
+
+  // read responses and write acknowledges, banks first and the root last
+  input  logic [SOURCES-1:0]                  response_valid,
+  input  logic [SOURCES-1:0][TICKET_BITS-1:0] response_ticket,
+  input  logic [SOURCES-1:0][3:0]             response_tags,
+  input  logic [SOURCES-1:0]                  response_error,
+  input  logic [SOURCES-1:0]                  ack_valid,
+  input  logic [SOURCES-1:0][TICKET_BITS-1:0] ack_ticket,
+
+  output logic                                idle
+);
+
+  localparam int ENTRIES     = 1 << TICKET_BITS;   // reorder buffer
+  localparam int SLOTS       = ENTRIES / 2;        // write acknowledge slots
+  localparam int SLOT_BITS   = TICKET_BITS - 1;
+  localparam int CREDIT_BITS = $clog2(REQUEST_CREDITS + 1);
+
+  // ---------------------------------------------------------------------------
+  // Declarations
+  // ---------------------------------------------------------------------------
+  logic                     accept;
+  logic                     accept_read;
+  logic                     accept_write;
+  logic                     ready_next;
+  logic [ID_BITS-1:0]       rq_id;
+
+  logic [TICKET_BITS:0]     rob_tail;
+  logic [TICKET_BITS:0]     rob_head;
+  logic [TICKET_BITS:0]     rob_used;
+  logic [ENTRIES-1:0]       rob_toggle;
+  logic [ID_BITS-1:0]       rob_id     [ENTRIES];
+  logic [3:0]               rob_tags   [ENTRIES];
+  logic                     rob_error  [ENTRIES];
+  logic [ENTRIES-1:0]       rob_write;
+  logic [3:0]               rob_write_tags  [ENTRIES];
+  logic                     rob_write_error [ENTRIES];
+  logic [TICKET_BITS-1:0]   head_index;
+  logic                     head_done;
+  logic                     response_load;
+
+  logic [SLOTS-1:0]         slot_free;
+  logic [SLOT_BITS:0]       slot_free_count;
+  logic [SLOT_BITS:0]       slot_available;
+  logic [SLOT_BITS-1:0]     slot_next;
+  logic                     slot_next_valid;
+  logic [SLOTS-1:0]         slot_open;
+  logic [SLOTS-1:0]         slot_open_first;
+  logic [SLOT_BITS-1:0]     slot_candidate;
+  logic                     slot_allocate;
+  logic [ID_BITS-1:0]       slot_id [SLOTS];
+
+  logic [SLOTS-1:0]         ack_pending;
+  logic [SLOTS-1:0]         ack_set;
+  logic [SLOT_BITS-1:0]     pick_pointer;
+  logic [SLOTS-1:0]         pick_upper;
+  logic [SLOTS-1:0]         pick_field;
+  logic [SLOTS-1:0]         pick_first;
+  logic [SLOT_BITS-1:0]     pick_slot;
+  logic                     pick_push;
+  logic [ID_BITS-1:0]       ack_queue_id [2];
+  logic                     ack_queue_head;
+  logic                     ack_queue_tail;
+  logic [1:0]               ack_queue_count;
+  logic                     ack_queue_pop;
+
+  logic [CREDIT_BITS-1:0]   credit_count;
+  logic [CREDIT_BITS-1:0]   credit_next;
+  logic                     credit_return;
+
+  // Lowest set bit, one-hot
+  function automatic logic [SLOTS-1:0] lowest_one(logic [SLOTS-1:0] bits);
+    return bits & (~bits + SLOTS'(1));
+  endfunction
+
+  // Index of a one-hot vector
+  function automatic logic [SLOT_BITS-1:0] one_hot_index(logic [SLOTS-1:0] one_hot);
+    logic [SLOT_BITS-1:0] index;
+    index = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      index = index | (one_hot[slot] ? SLOT_BITS'(slot) : '0);
+    end
+    return index;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Ingress register, edge 0
+  // ---------------------------------------------------------------------------
+  // Only a gate or two stands between an fe_req port and a register: the
+  // ticket is chosen by fe_req_write from values already in registers.
+  assign accept       = fe_req_valid & fe_req_ready;
+  assign accept_read  = accept & !fe_req_write;
+  assign accept_write = accept & fe_req_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rq_valid <= 1'b0;
+    end else begin
+      rq_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fe_req_valid) begin
+      rq_write  <= fe_req_write;
+      rq_addr   <= fe_req_addr;
+      rq_tags   <= fe_req_tags;
+      rq_id     <= fe_req_id;
+      rq_ticket <= fe_req_write ? {1'b0, slot_next} : rob_tail[TICKET_BITS-1:0];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Request credits
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_return <= 1'b0;
+      credit_count  <= CREDIT_BITS'(REQUEST_CREDITS);
+    end else begin
+      credit_return <= rq_credit;
+      credit_count  <= credit_next;
+    end
+  end
+
+  assign credit_next = credit_count - CREDIT_BITS'(rq_valid) + CREDIT_BITS'(credit_return);
+
+  // ---------------------------------------------------------------------------
+  // Ready
+  // ---------------------------------------------------------------------------
+  // fe_req_ready is a register, so it is computed a cycle ahead and reserves
+  // one credit, entry and slot for an acceptance in the current cycle.
+  assign rob_used       = rob_tail - rob_head;
+  assign slot_allocate  = rq_valid & rq_write;
+  assign slot_available = slot_free_count - (SLOT_BITS + 1)'(slot_allocate);
+
+  assign ready_next = accept_enable
+                    & (credit_next > CREDIT_BITS'(fe_req_ready))
+                    & ((rob_used + (TICKET_BITS + 1)'(fe_req_ready)) < (TICKET_BITS + 1)'(ENTRIES))
+                    & (slot_available > (SLOT_BITS + 1)'(fe_req_ready));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fe_req_ready <= 1'b0;
+    end else begin
+      fe_req_ready <= ready_next;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reorder buffer allocation
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rob_tail <= '0;
+    end else if (accept_read) begin
+      rob_tail <= rob_tail + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rq_valid && !rq_write) begin
+      rob_id[rq_ticket] <= rq_id;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reorder buffer write, edge 10
+  // ---------------------------------------------------------------------------
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      rob_write[entry]       = 1'b0;
+      rob_write_tags[entry]  = '0;
+      rob_write_error[entry] = 1'b0;
+      for (int source = 0; source < SOURCES; source++) begin
+        if (response_valid[source] && response_ticket[source] == TICKET_BITS'(entry)) begin
+          rob_write[entry]       = 1'b1;
+          rob_write_tags[entry]  = rob_write_tags[entry] | response_tags[source];
+          rob_write_error[entry] = rob_write_error[entry] | response_error[source];
+        end
+      end
+    end
+  end
+
+  // An entry is complete when its toggle differs from the lap bit of the
+  // pointer that reaches it, so a pop never has to clear the entry.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rob_toggle <= '0;
+    end else begin
+      rob_toggle <= rob_toggle ^ rob_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (rob_write[entry]) begin
+        rob_tags[entry]  <= rob_write_tags[entry];
+        rob_error[entry] <= rob_write_error[entry];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Response register, edge 11
+  // ---------------------------------------------------------------------------
+  // The head is read straight from the entry registers, so a response written
+  // at edge 10 can leave at edge 11.
+  assign head_index    = rob_head[TICKET_BITS-1:0];
+  assign head_done     = rob_toggle[head_index] ^ rob_head[TICKET_BITS];
+  assign response_load = head_done & (!fe_rsp_valid | fe_rsp_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fe_rsp_valid <= 1'b0;
+      rob_head     <= '0;
+    end else if (response_load) begin
+      fe_rsp_valid <= 1'b1;
+      rob_head     <= rob_head + 1'b1;
+    end else if (fe_rsp_ready) begin
+      fe_rsp_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (response_load) begin
+      fe_rsp_id    <= rob_id[head_index];
+      fe_rsp_tags  <= rob_tags[head_index];
+      fe_rsp_error <= rob_error[head_index];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Acknowledge slot allocation
+  // ---------------------------------------------------------------------------
+  // slot_next is the slot that the next write takes. The candidate that
+  // replaces it skips slot_next and the slot held in the ingress register.
+  always_comb begin
+    slot_open = slot_free;
+    if (slot_next_valid) begin
+      slot_open[slot_next] = 1'b0;
+    end
+    if (slot_allocate) begin
+      slot_open[rq_ticket[SLOT_BITS-1:0]] = 1'b0;
+    end
+  end
+
+  assign slot_open_first = lowest_one(slot_open);
+  assign slot_candidate  = one_hot_index(slot_open_first);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_next       <= '0;
+      slot_next_valid <= 1'b0;
+    end else if (accept_write || !slot_next_valid) begin
+      slot_next       <= slot_candidate;
+      slot_next_valid <= |slot_open;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_free       <= '1;
+      slot_free_count <= (SLOT_BITS + 1)'(SLOTS);
+    end else begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (slot_allocate && rq_ticket[SLOT_BITS-1:0] == SLOT_BITS'(slot)) begin
+          slot_free[slot] <= 1'b0;
+        end else if (pick_push && pick_slot == SLOT_BITS'(slot)) begin
+          slot_free[slot] <= 1'b1;
+        end
+      end
+      slot_free_count <= slot_free_count - (SLOT_BITS + 1)'(slot_allocate) + (SLOT_BITS + 1)'(pick_push);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_allocate) begin
+      slot_id[rq_ticket[SLOT_BITS-1:0]] <= rq_id;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Acknowledge collection
+  // ---------------------------------------------------------------------------
+  always_comb begin
+    ack_set = '0;
+    for (int source = 0; source < SOURCES; source++) begin
+      if (ack_valid[source]) begin
+        ack_set[ack_ticket[source][SLOT_BITS-1:0]] = 1'b1;
+      end
+    end
+  end
+
+  // Round-robin pick from the slot after the last one taken
+  assign pick_upper = ack_pending & ~((SLOTS'(1) << pick_pointer) - SLOTS'(1));
+  assign pick_field = (|pick_upper) ? pick_upper : ack_pending;
+  assign pick_first = lowest_one(pick_field);
+  assign pick_slot  = one_hot_index(pick_first);
+  assign pick_push  = (|ack_pending) & (ack_queue_count != 2'd2);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ack_pending  <= '0;
+      pick_pointer <= '0;
+    end else begin
+      ack_pending <= (ack_pending | ack_set) & ~(pick_push ? pick_first : '0);
+      if (pick_push) begin
+        pick_pointer <= pick_slot + 1'b1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Acknowledge queue and register
+  // ---------------------------------------------------------------------------
+  // The slot is released when its ID enters this two-entry queue, so
+  // fe_ack_ready only steers the queue and the output register.
+  assign ack_queue_pop = (ack_queue_count != 2'd0) & (!fe_ack_valid | fe_ack_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ack_queue_head  <= 1'b0;
+      ack_queue_tail  <= 1'b0;
+      ack_queue_count <= 2'd0;
+    end else begin
+      if (pick_push) begin
+        ack_queue_tail <= !ack_queue_tail;
+      end
+      if (ack_queue_pop) begin
+        ack_queue_head <= !ack_queue_head;
+      end
+      ack_queue_count <= ack_queue_count + 2'(pick_push) - 2'(ack_queue_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_push) begin
+      ack_queue_id[ack_queue_tail] <= slot_id[pick_slot];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fe_ack_valid <= 1'b0;
+    end else if (ack_queue_pop) begin
+      fe_ack_valid <= 1'b1;
+    end else if (fe_ack_ready) begin
+      fe_ack_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ack_queue_pop) begin
+      fe_ack_id <= ack_queue_id[ack_queue_head];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Idle
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle <= 1'b0;
+    end else begin
+      idle <= !rq_valid
+            & (rob_tail == rob_head)
+            & (slot_free_count == (SLOT_BITS + 1)'(SLOTS))
+            & (ack_queue_count == 2'd0)
+            & !fe_ack_valid
+            & !fe_rsp_valid;
+    end
+  end
+
+endmodule

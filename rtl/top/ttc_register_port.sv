@@ -1,0 +1,359 @@
+// =============================================================================
+// ttc_register_port.sv  Register port, clock crossing and registers
+// =============================================================================
+
+module ttc_register_port
+  import ttc_pkg::*;
+#(
+  parameter int CACHES = BANKS + 1
+) (
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                cfg_clk,
+  input  logic                                cfg_rst_n,
+
+  // register port, on cfg_clk
+  input  logic                                csr_req,
+  output logic                                csr_ack,
+  input  logic                                csr_write,
+  input  logic [5:0]                          csr_addr,
+  input  logic [31:0]                         csr_wdata,
+  output logic [31:0]                         csr_rdata,
+
+  // cache status, banks first and the root last
+  input  logic [CACHES-1:0]                   cache_init_done,
+  input  logic [CACHES-1:0]                   cache_idle,
+  input  logic [2:0]                          unit_idle,
+  input  logic [CACHES-1:0]                   ecc_corrected,
+  input  logic [CACHES-1:0]                   ecc_uncorrectable,
+
+  // control
+  output logic                                accept_enable,
+  output logic [ADDR_BITS-LINE_BITS-1:0]      leaf_base,
+  output logic [ADDR_BITS-ROOT_LINE_BITS-1:0] root_base,
+  output logic                                ctl_flush,
+  output logic [CACHES-1:0]                   ecc_inject,
+  output logic                                ecc_inject_double,
+  output logic [2:0]                          ecc_inject_column,
+  output logic [5:0]                          ecc_inject_bit
+);
+
+  // ---------------------------------------------------------------------------
+  // Addresses and values
+  // ---------------------------------------------------------------------------
+  localparam logic [5:0]  ADDR_ID         = 6'h00;
+  localparam logic [5:0]  ADDR_CONTROL    = 6'h01;
+  localparam logic [5:0]  ADDR_STATUS     = 6'h02;
+  localparam logic [5:0]  ADDR_LEAF_BASE  = 6'h03;
+  localparam logic [5:0]  ADDR_ROOT_BASE  = 6'h04;
+  localparam logic [5:0]  ADDR_ECC_INJECT = 6'h05;
+  localparam logic [5:0]  ADDR_ECC_COUNT  = 6'h08;
+  localparam logic [31:0] ID_VALUE        = 32'h5454_4301;
+
+  // Status settles for this many cycles before idle is reported, to cover
+  // a clear or a write-back beat in transit between two units.
+  localparam int IDLE_CYCLES  = 4;
+  // A cache lowers init_done within this many cycles of ctl_flush.
+  localparam int FLUSH_CYCLES = 8;
+
+  // ---------------------------------------------------------------------------
+  // Declarations
+  // ---------------------------------------------------------------------------
+  logic                        request_level;
+  logic                        hold_write;
+  logic [5:0]                  hold_addr;
+  logic [ADDR_BITS-1:0]        hold_wdata;
+  logic                        done_sync;
+
+  logic                        request_sync;
+  logic                        done_level;
+  logic                        access;
+  logic                        access_write;
+  logic [31:0]                 read_value;
+  logic [31:0]                 rdata_hold;
+
+  logic                        enable;
+  logic                        inject_armed;
+  logic [CACHE_BITS-1:0]       inject_cache;
+  logic [CACHES-1:0]           init_done_seen;
+  logic [CACHES-1:0]           idle_seen;
+  logic [2:0]                  unit_idle_seen;
+  logic [CACHES-1:0]           corrected_seen;
+  logic [CACHES-1:0]           uncorrectable_seen;
+  logic [15:0]                 corrected_count     [CACHES];
+  logic [15:0]                 uncorrectable_count [CACHES];
+  logic [CACHES-1:0]           count_clear;
+
+  logic                        all_idle;
+  logic [$clog2(IDLE_CYCLES+1)-1:0]  idle_count;
+  logic                        status_idle;
+  logic                        status_init_done;
+  logic                        flush_pending;
+  logic                        flush_running;
+  logic [$clog2(FLUSH_CYCLES+1)-1:0] flush_count;
+  logic                        bases_open;
+
+  // ---------------------------------------------------------------------------
+  // Configuration side
+  // ---------------------------------------------------------------------------
+  // Address and write data are held from the request's rising edge until the
+  // next one; the core side reads them only while its synchronized request
+  // level is high.
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst_n) begin
+      request_level <= 1'b0;
+    end else begin
+      request_level <= csr_req;
+    end
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (csr_req && !request_level) begin
+      hold_write <= csr_write;
+      hold_addr  <= csr_addr;
+      hold_wdata <= csr_wdata[ADDR_BITS-1:0];
+    end
+  end
+
+  ttc_sync u_done_sync (
+    .clk      (cfg_clk),
+    .rst_n    (cfg_rst_n),
+    .async_in (done_level),
+    .sync_out (done_sync)
+  );
+
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst_n) begin
+      csr_ack <= 1'b0;
+    end else begin
+      csr_ack <= done_sync;
+    end
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (done_sync && !csr_ack) begin
+      csr_rdata <= rdata_hold;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Core side handshake
+  // ---------------------------------------------------------------------------
+  ttc_sync u_request_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .async_in (request_level),
+    .sync_out (request_sync)
+  );
+
+  assign access       = request_sync & !done_level;
+  assign access_write = access & hold_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_level <= 1'b0;
+    end else if (access) begin
+      done_level <= 1'b1;
+    end else if (!request_sync) begin
+      done_level <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access) begin
+      rdata_hold <= read_value;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read data
+  // ---------------------------------------------------------------------------
+  always_comb begin
+    read_value = '0;
+    case (hold_addr)
+      ADDR_ID:         read_value = ID_VALUE;
+      ADDR_CONTROL:    read_value = {31'b0, enable};
+      ADDR_STATUS:     read_value = {30'b0, status_idle, status_init_done};
+      ADDR_LEAF_BASE:  read_value = {2'b0, leaf_base, LINE_BITS'(0)};
+      ADDR_ROOT_BASE:  read_value = {2'b0, root_base, ROOT_LINE_BITS'(0)};
+      ADDR_ECC_INJECT: read_value = {18'b0, ecc_inject_bit, ecc_inject_column, ecc_inject_double,
+                                     inject_cache, inject_armed};
+      default: begin
+        for (int cache = 0; cache < CACHES; cache++) begin
+          if (hold_addr == ADDR_ECC_COUNT + 6'(cache)) begin
+            read_value = {uncorrectable_count[cache], corrected_count[cache]};
+          end
+        end
+      end
+    endcase
+  end
+
+  // ---------------------------------------------------------------------------
+  // Control and bases
+  // ---------------------------------------------------------------------------
+  // A core reset clears enable, so software must clear the tables and enable
+  // the block again after one.
+  assign bases_open = !enable & status_init_done & status_idle;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable    <= 1'b0;
+      leaf_base <= '0;
+      root_base <= '0;
+    end else if (access_write) begin
+      if (hold_addr == ADDR_CONTROL) begin
+        enable <= hold_wdata[0];
+      end
+      if (hold_addr == ADDR_LEAF_BASE && bases_open) begin
+        leaf_base <= hold_wdata[ADDR_BITS-1:LINE_BITS];
+      end
+      if (hold_addr == ADDR_ROOT_BASE && bases_open) begin
+        root_base <= hold_wdata[ADDR_BITS-1:ROOT_LINE_BITS];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Status
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_done_seen <= '0;
+      idle_seen      <= '0;
+      unit_idle_seen <= '0;
+    end else begin
+      init_done_seen <= cache_init_done;
+      idle_seen      <= cache_idle;
+      unit_idle_seen <= unit_idle;
+    end
+  end
+
+  assign all_idle = (&idle_seen) & (&unit_idle_seen);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle_count <= '0;
+    end else if (!all_idle) begin
+      idle_count <= '0;
+    end else if (idle_count != ($clog2(IDLE_CYCLES+1))'(IDLE_CYCLES)) begin
+      idle_count <= idle_count + 1'b1;
+    end
+  end
+
+  assign status_idle      = idle_count == ($clog2(IDLE_CYCLES+1))'(IDLE_CYCLES);
+  assign status_init_done = (&init_done_seen) & !flush_pending & !flush_running;
+
+  // ---------------------------------------------------------------------------
+  // Flush
+  // ---------------------------------------------------------------------------
+  // Clearing enable stops acceptance. Once every request in flight has
+  // finished, every cache is told to write back and invalidate its lines.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_pending <= 1'b0;
+      flush_running <= 1'b0;
+      flush_count   <= '0;
+      ctl_flush     <= 1'b0;
+    end else begin
+      ctl_flush <= 1'b0;
+      if (access_write && hold_addr == ADDR_CONTROL && enable && !hold_wdata[0]) begin
+        flush_pending <= 1'b1;
+      end else if (flush_pending && status_idle) begin
+        flush_pending <= 1'b0;
+        flush_running <= 1'b1;
+        flush_count   <= ($clog2(FLUSH_CYCLES+1))'(FLUSH_CYCLES);
+        ctl_flush     <= 1'b1;
+      end else if (flush_running) begin
+        if (flush_count != '0) begin
+          flush_count <= flush_count - 1'b1;
+        end else if (&init_done_seen) begin
+          flush_running <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accept_enable <= 1'b0;
+    end else begin
+      accept_enable <= enable & status_init_done;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // ECC injection
+  // ---------------------------------------------------------------------------
+  // The request is handed to the named cache in the cycle after the write.
+  // A cache number above the root's clears the request with no effect.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inject_armed      <= 1'b0;
+      inject_cache      <= '0;
+      ecc_inject_double <= 1'b0;
+      ecc_inject_column <= '0;
+      ecc_inject_bit    <= '0;
+      ecc_inject        <= '0;
+    end else begin
+      ecc_inject <= '0;
+      if (access_write && hold_addr == ADDR_ECC_INJECT) begin
+        inject_armed      <= hold_wdata[0];
+        inject_cache      <= hold_wdata[3:1];
+        ecc_inject_double <= hold_wdata[4];
+        ecc_inject_column <= hold_wdata[7:5];
+        ecc_inject_bit    <= hold_wdata[13:8];
+      end else if (inject_armed) begin
+        inject_armed <= 1'b0;
+        for (int cache = 0; cache < CACHES; cache++) begin
+          if (inject_cache == CACHE_BITS'(cache)) begin
+            ecc_inject[cache] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // ECC counters
+  // ---------------------------------------------------------------------------
+  // A write clears both halves; an error in the same cycle counts after it.
+  always_comb begin
+    for (int cache = 0; cache < CACHES; cache++) begin
+      count_clear[cache] = access_write && hold_addr == ADDR_ECC_COUNT + 6'(cache);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      corrected_seen     <= '0;
+      uncorrectable_seen <= '0;
+    end else begin
+      corrected_seen     <= ecc_corrected;
+      uncorrectable_seen <= ecc_uncorrectable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int cache = 0; cache < CACHES; cache++) begin
+        corrected_count[cache]     <= '0;
+        uncorrectable_count[cache] <= '0;
+      end
+    end else begin
+      for (int cache = 0; cache < CACHES; cache++) begin
+        if (count_clear[cache]) begin
+          corrected_count[cache]     <= 16'(corrected_seen[cache]);
+          uncorrectable_count[cache] <= 16'(uncorrectable_seen[cache]);
+        end else begin
+          if (corrected_seen[cache] && corrected_count[cache] != 16'hFFFF) begin
+            corrected_count[cache] <= corrected_count[cache] + 1'b1;
+          end
+          if (uncorrectable_seen[cache] && uncorrectable_count[cache] != 16'hFFFF) begin
+            uncorrectable_count[cache] <= uncorrectable_count[cache] + 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,40 @@
+// =============================================================================
+// ttc_wb_station.sv  Registered 2:1 write-back station
+// =============================================================================
+
+module ttc_wb_station
+  import ttc_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  input  logic                 west_valid,
+  input  logic [BEAT_BITS-1:0] west_data,
+  input  logic                 east_valid,
+  input  logic [BEAT_BITS-1:0] east_data,
+
+  output logic                 out_valid,
+  output logic [BEAT_BITS-1:0] out_data
+);
+
+  // The DRAM port grants one cache of the pair at a time, so at most one
+  // input is valid in a cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= west_valid | east_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (west_valid) begin
+      out_data <= west_data;
+    end else if (east_valid) begin
+      out_data <= east_data;
+    end
+  end
+
+  one_input : assert property (@(posedge clk) disable iff (!rst_n) !(west_valid && east_valid));
+
+endmodule
