@@ -1,0 +1,528 @@
+.. =============================================================================
+.. interface.rst  Ports, registers and ordering at the boundaries
+.. =============================================================================
+
+===========================
+Kintamani-TTC Interface
+===========================
+
+1 Top ports
+===========
+
+The block connects to the memory controller's front end on the north edge, to
+the DRAM scheduler on the south edge, and to the register bus and the test
+logic on the west edge. The read-return bus of the memory controller passes
+through it from south to north. Every front-end, DRAM and feedthrough port is
+registered at the port, and the register port's outputs are driven from
+flip-flops in cfg_clk.
+
+1.1 Clocks, resets and scan
+---------------------------
+
+The clock, reset and scan ports are listed in the following table.
+
+=============  ===  ======  =====================================================
+Port           Dir  Width   Description
+=============  ===  ======  =====================================================
+clk            in   1       core clock, 1.2 GHz
+rst_n          in   1       core reset, asynchronous, active low
+cfg_clk        in   1       register port clock, 250 MHz, asynchronous to clk
+cfg_rst_n      in   1       register port reset, asynchronous, active low
+scan_en        in   1       scan shift enable, 0 in mode func
+scan_in        in   23      scan chain inputs
+scan_out       out  23      scan chain outputs
+=============  ===  ======  =====================================================
+
+The minimum reset lengths are given in the Kintamani-TTC Specification,
+section 7.2. Chain numbering is given in section 7.5 of the same document.
+
+1.2 Front-end ports
+-------------------
+
+The front end sends requests and takes read responses and write acknowledges
+on three valid/ready channels, listed in the following table.
+
+==================  ===  ======  ==================================================
+Port                Dir  Width   Description
+==================  ===  ======  ==================================================
+fe_req_valid        in   1       request valid
+fe_req_ready        out  1       request accepted when valid is also high
+fe_req_addr         in   30      line address A of a 64-byte data line
+fe_req_id           in   10      request ID, returned with the response or acknowledge
+fe_req_write        in   1       1 for a tag write, 0 for a tag read
+fe_req_tags         in   4       tags to write, tag k for bytes 16k to 16k+15
+fe_rsp_valid        out  1       read response valid
+fe_rsp_ready        in   1       response taken when valid is also high
+fe_rsp_id           out  10      ID of the read
+fe_rsp_tags         out  4       tags of the line, as fe_req_tags
+fe_rsp_error        out  1       the column holding the tags is uncorrectable
+fe_ack_valid        out  1       write acknowledge valid
+fe_ack_ready        in   1       acknowledge taken when valid is also high
+fe_ack_id           out  10      ID of the write
+==================  ===  ======  ==================================================
+
+1.3 DRAM port
+-------------
+
+The DRAM scheduler takes reads and writes of 512-bit table lines and returns
+read data on the valid/ready channels listed in the following table.
+
+==================  ===  ======  ==================================================
+Port                Dir  Width   Description
+==================  ===  ======  ==================================================
+dram_req_valid      out  1       request valid
+dram_req_ready      in   1       request accepted when valid is also high
+dram_req_write      out  1       1 for a write-back, 0 for a read
+dram_req_addr       out  30      DRAM line address of the table line
+dram_req_tag        out  8       {cache[2:0], entry[4:0]} of a read
+dram_req_data       out  512     line of a write, column c in bits 64c+63 to 64c
+dram_rsp_valid      in   1       read data valid
+dram_rsp_ready      out  1       read data accepted when valid is also high
+dram_rsp_tag        in   8       tag of the read that this data answers
+dram_rsp_data       in   512     line read, column c in bits 64c+63 to 64c
+==================  ===  ======  ==================================================
+
+The tag of a write has no meaning and must be ignored by the scheduler. A
+write has no response. The scheduler may return reads in any order, but it
+must perform the requests to one address in the order in which it accepted
+them.
+
+1.4 Feedthrough
+---------------
+
+The read-return bus passes through the ports listed in the following table.
+
+==================  ===  ======  ==================================================
+Port                Dir  Width   Description
+==================  ===  ======  ==================================================
+rrb_in_valid        in   1       valid from the scheduler (south edge)
+rrb_in_data         in   544     data from the scheduler
+rrb_out_valid       out  1       valid to the system cache (north edge)
+rrb_out_data        out  544     data to the system cache
+==================  ===  ======  ==================================================
+
+rrb_out_valid and rrb_out_data in cycle t+2 equal rrb_in_valid and
+rrb_in_data in cycle t. The bus has no back-pressure. rrb_out_data is
+undefined when rrb_out_valid is 0.
+
+1.5 Register port
+-----------------
+
+The register port runs on cfg_clk with the ports listed in the following
+table.
+
+==================  ===  ======  ==================================================
+Port                Dir  Width   Description
+==================  ===  ======  ==================================================
+csr_req             in   1       request level
+csr_ack             out  1       acknowledge level
+csr_write           in   1       1 for a write, 0 for a read
+csr_addr            in   6       word address of the register
+csr_wdata           in   32      write data
+csr_rdata           out  32      read data, valid while csr_ack is high
+==================  ===  ======  ==================================================
+
+2 Channel timing
+================
+
+2.1 Valid/ready channels
+------------------------
+
+A transfer takes place at a rising clk edge at which valid and ready are both
+high. Once valid is high, it stays high and the payload stays unchanged until
+the transfer. The block keeps this rule on its outputs and relies on it at its
+inputs. Ready may rise and fall at any time, and the block's ready outputs
+(fe_req_ready, dram_rsp_ready) come from flip-flops and do not depend on valid
+in the same cycle.
+
+fe_req_ready is high only while CONTROL.enable and STATUS.init_done are set,
+the root has a request credit and a ticket of the request's kind is free. A
+read needs one of 128 reorder-buffer entries and a write one of 64 acknowledge
+slots, so the front end can have at most 128 reads and 64 writes outstanding.
+
+2.2 Responses and acknowledges
+------------------------------
+
+Read responses leave fe_rsp in the order in which the reads were accepted.
+Every accepted read gets exactly one response and every accepted write exactly
+one acknowledge. A write is acknowledged once it is ordered: at the root when
+it writes zero tags into a zero region, otherwise at its bank when it hits,
+joins a miss entry or allocates one. Acknowledges leave fe_ack in the order in
+which the writes were ordered, which can differ from the order of acceptance.
+The order between a response on fe_rsp and an acknowledge on fe_ack is free.
+
+The front end may release the data write that matches a tag write only after
+its acknowledge. Every read accepted after that acknowledge returns the new
+tags. A read accepted after a write to the same line, but before its
+acknowledge, also returns the new tags, because both are kept in acceptance
+order inside the block.
+
+fe_rsp_error is 1 when the 64-bit column holding the tags is uncorrectable in
+the bank. The tags are then the raw stored bits. An uncorrectable root column
+is counted only and gives no error on a response. A read of a zero region
+returns 0000 with error 0.
+
+The block holds responses and acknowledges while the front end keeps their
+ready low, and stops accepting requests when no ticket is free. STATUS.idle
+stays 0 while a response or acknowledge waits, so the front end must take them
+for a disable and flush to complete.
+
+2.3 DRAM channel
+----------------
+
+dram_req_addr is {LEAF_BASE[29:23], L} for a leaf line and {ROOT_BASE[29:14],
+R} for a root line. The requests of one cache reach the scheduler in the order
+in which that cache made them, so a write-back of a line reaches it before a
+later read of the same line. Requests of different caches address different
+tables and their order is free. dram_rsp_ready falls when the holding buffer
+is full and never depends on dram_rsp_valid in the same cycle.
+
+2.4 Register port handshake
+---------------------------
+
+The register port uses a four-phase handshake on cfg_clk:
+
+1. The master raises csr_req with csr_write, csr_addr and csr_wdata stable.
+2. The block performs the access once in the clk domain and raises csr_ack.
+   csr_rdata is valid while csr_ack is high.
+3. The master lowers csr_req, and may change the other inputs after that.
+4. The block lowers csr_ack. The master may raise csr_req again only after
+   csr_ack is low.
+
+The handshake has no fixed latency. csr_req crosses into clk, and the done
+level back into cfg_clk, each through a two-stage synchronizer, while address,
+write data and read data are held stable. csr_rdata is undefined while csr_ack
+is low.
+
+3 Registers
+===========
+
+The registers are listed in the following table. csr_addr is a word index.
+Reads of other addresses return 0, and writes to them are ignored. The
+registers live in the clk domain and are reset by rst_n.
+
+=======  ============  ======  ====================================================
+Addr     Name          Access  Fields
+=======  ============  ======  ====================================================
+0x00     ID            RO      [31:0] 0x54544301
+0x01     CONTROL       RW      [0] enable
+0x02     STATUS        RO      [0] init_done, [1] idle
+0x03     LEAF_BASE     RW      [29:23] leaf table base; other bits read 0
+0x04     ROOT_BASE     RW      [29:14] root table base; other bits read 0
+0x05     ECC_INJECT    RW      [0] armed, [3:1] cache, [4] double, [7:5] column,
+                               [13:8] bit
+0x08     ECC_COUNT0    RO      bank 0 counters
+0x09     ECC_COUNT1    RO      bank 1 counters
+0x0A     ECC_COUNT2    RO      bank 2 counters
+0x0B     ECC_COUNT3    RO      bank 3 counters
+0x0C     ECC_COUNT4    RO      root counters
+=======  ============  ======  ====================================================
+
+All registers reset to 0, except ID. The fields behave as follows.
+
+- CONTROL.enable set allows requests once STATUS.init_done is 1. Clearing it
+  stops acceptance, lets the requests in flight finish and then flushes every
+  cache (Kintamani-TTC Specification, section 7.4).
+- STATUS.init_done is 1 when every cache has finished its initialization or
+  flush and no flush is pending. It is 0 from the write that clears enable
+  until the flush has ended. STATUS.idle is 1 when no request, response,
+  acknowledge, DRAM request or fill is in flight anywhere in the block.
+- LEAF_BASE and ROOT_BASE take a write only while CONTROL.enable is 0 and
+  STATUS reads 3. A write at any other time is ignored and the old value
+  remains.
+- ECC_INJECT armed is set by a write with bit 0 set, and clears itself when the
+  request is handed to the chosen cache. Cache 0 to 3 is a bank and 4 the
+  root. Values 5 to 7 are reserved and the outcome of arming them is not
+  specified. The next line from DRAM that the cache writes into its macros gets
+  data bit [13:8] of column [7:5] inverted after encoding, and bit
+  ([13:8]+1) mod 64 of the same column as well when double is set. A zero
+  install is not a line from DRAM and is not affected. The cache then disarms.
+- ECC_COUNTk holds [15:0] corrected and [31:16] uncorrectable. Each half
+  counts the accesses of its cache that corrected at least one column or tag
+  word, or that found an uncorrectable one, and saturates at 0xFFFF. Any write
+  clears both halves. Whether an event in the same clk cycle as the clearing
+  write is counted is free.
+
+4 Partition ports
+=================
+
+Every partition port is driven or captured by a flip-flop at the partition
+edge. Flow control across the top uses credits, so no combinational path
+crosses a partition boundary. A valid signal marks a transfer in the cycle in
+which it is high, and a credit signal returns one credit in each cycle in
+which it is high. The credit counts are in the shared package ttc_pkg.
+
+4.1 Credits
+-----------
+
+The credited channels are listed in the following table. Every credit counter
+resets to its full count, and every receiving queue resets empty.
+
+============  ====================  =======  ===========  ==========================
+Channel       From, to              Credits  Held by      Returned when
+============  ====================  =======  ===========  ==========================
+rq\_          ingress, root         8        ingress      the request leaves the
+                                                          root input queue
+fw\_, lk\_    root, bank b          8 each   root         the request leaves the
+                                                          bank input queue
+cl\_          bank, crossbar        2        bank         the crossbar passes the
+                                                          clear on
+cl\_          crossbar, root        2        crossbar     the clear leaves the
+                                                          root clear queue
+mq\_          cache, DRAM port      2        cache        the header leaves its
+                                                          DRAM port queue
+mf\_          DRAM port, cache      3        DRAM port    the fill buffer is handed
+                                                          to the write path
+============  ====================  =======  ===========  ==========================
+
+The responses rs\_ and rr\_ and the acknowledges ak\_ and ra\_ have no flow
+control, because their ticket was allocated at ingress. A bank's own clear
+queue drops a new clear when it is full.
+
+4.2 Root partition
+------------------
+
+The ports of ttc_root are listed in the following table.
+
+==================  ===  ======  ==================================================
+Port                Dir  Width   Description
+==================  ===  ======  ==================================================
+clk                 in   1       core clock
+rst_n               in   1       synchronized core reset
+rq_valid            in   1       request from ingress
+rq_write            in   1       write
+rq_addr             in   30      line address A
+rq_tags             in   4       tags to write
+rq_ticket           in   7       ticket
+rq_credit           out  1       returns a request credit
+fw_valid            out  1       forward to the bank fw_line[1:0]
+fw_line             out  23      leaf line L
+fw_nibble           out  7       nibble A[6:0]
+fw_write            out  1       write
+fw_tags             out  4       tags to write
+fw_ticket           out  7       ticket
+fw_zero_fill        out  1       install a zero line on a miss, without a DRAM read
+fw_seq              out  8       forward count of that bank, one more each forward
+fw_credit           in   4       returns a lookup credit of bank b on bit b
+rr_valid            out  1       zero-region read response, tags 0000, error 0
+rr_ticket           out  7       ticket of the read
+ra_valid            out  1       acknowledge of a dropped write
+ra_ticket           out  7       ticket of the write
+cl_valid            in   1       clear from a bank
+cl_bank             in   2       bank of the clear
+cl_line             in   23      leaf line L
+cl_seq              in   8       sequence s of the clear
+cl_credit           out  1       returns a root clear credit
+mq_valid            out  1       DRAM request header
+mq_write            out  1       write-back
+mq_line             out  14      root line R
+mq_entry            out  5       miss entry of a read
+mq_credit           in   1       returns a header credit
+mq_grant            in   1       write-back may send its beats
+mq_data_valid       out  1       write-back beat
+mq_data             out  64C     write-back beat data
+mf_valid            in   1       fill beat for this partition
+mf_entry            in   5       miss entry of the fill
+mf_data             in   64C     fill beat data
+mf_credit           out  1       returns a fill credit
+ctl_flush           in   1       flush request
+init_done           out  1       initialization or flush finished
+idle                out  1       nothing in flight in the partition
+ecc_inject          in   1       arm ECC injection
+ecc_inject_double   in   1       double error
+ecc_inject_column   in   3       column
+ecc_inject_bit      in   6       bit in the column
+ecc_corrected       out  1       an access corrected an error
+ecc_uncorrectable   out  1       an access found an uncorrectable error
+scan_en             in   1       scan shift enable
+scan_in             in   4       scan chain inputs
+scan_out            out  4       scan chain outputs
+==================  ===  ======  ==================================================
+
+The crossbar decodes fw_valid into lk_valid of bank fw_line[1:0] with no
+register between the root output register and the bank input register. The
+other forward fields go to every bank unchanged, as lk\_ fields of the same
+names.
+
+4.3 Bank partition
+------------------
+
+The ports of ttc_bank are listed in the following table. Ports that it shares
+with ttc_root by name and meaning (clk, rst_n, the mq\_, mf\_, ctl\_, ecc\_
+and scan ports) are not repeated, except where they differ.
+
+==================  ===  ======  ==================================================
+Port                Dir  Width   Description
+==================  ===  ======  ==================================================
+lk_valid            in   1       forwarded request
+lk_line             in   23      leaf line L
+lk_nibble           in   7       nibble A[6:0]
+lk_write            in   1       write
+lk_tags             in   4       tags to write
+lk_ticket           in   7       ticket
+lk_zero_fill        in   1       install a zero line on a miss
+lk_seq              in   8       forward count of this bank
+lk_credit           out  1       returns a lookup credit
+rs_valid            out  1       read response
+rs_ticket           out  7       ticket of the read
+rs_tags             out  4       tags
+rs_error            out  1       the column is uncorrectable
+ak_valid            out  1       write acknowledge
+ak_ticket           out  7       ticket of the write
+cl_valid            out  1       clear toward the root
+cl_line             out  23      leaf line L of an all-zero victim
+cl_seq              out  8       sequence s of the last request ordered before it
+cl_credit           in   1       returns a clear credit
+mq_line             out  23      leaf line L
+==================  ===  ======  ==================================================
+
+4.4 Line ports
+--------------
+
+A cache sends a read header (mq_valid with mq_write 0) only with a header
+credit. The DRAM port makes it a DRAM read tagged {cache, mq_entry}, and later
+sends the fill as LINE_BEATS (8/C) beats on consecutive cycles, column 0
+first, with mf_valid of that partition and the same mf_entry on every beat.
+mf_data is broadcast to every partition. The DRAM port sends a fill only with
+a fill credit of that cache.
+
+A cache sends a write-back header (mq_write 1) with a header credit, and keeps
+the line in its write-back buffer. The DRAM port later pulses mq_grant once.
+The cache then sends exactly LINE_BEATS beats on consecutive cycles with
+mq_data_valid, starting no earlier than the cycle after it registers the
+grant. A cache never has more than one grant outstanding. The DRAM port grants
+only one cache of each pair (B0 and B1, B2 and B3) at a time, because their
+write-backs share a station.
+
+4.5 Control and ECC ports
+-------------------------
+
+ctl_flush is a pulse of one cycle, given only while the partition's idle is
+high. The partition holds init_done low from the cycle after it registers
+ctl_flush until every dirty line is written back and every line invalidated.
+After rst_n, init_done is low until every tag set has been written invalid.
+
+ecc_inject is a pulse of one cycle, with ecc_inject_double, ecc_inject_column
+and ecc_inject_bit valid in that cycle. ecc_corrected and ecc_uncorrectable
+pulse for one cycle, at most once each for one access.
+
+5 Where requests meet
+=====================
+
+The outcome wherever requests can meet on one address or resource is given in
+the following table. Where the table says that the order is free, both
+outcomes are correct and a testbench must accept either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Reads and writes to one leaf line
+     - Kept in acceptance order at every station. A read returns the tags of
+       all earlier writes to its nibble, and none of a later one. Of two writes
+       to one nibble, the later one's tags remain.
+   * - Requests to one line with a miss in flight
+     - Each joins the miss entry and is replayed in acceptance order after the
+       fill. A write is acknowledged when it joins. The entry stays busy until
+       its last replay has passed the allocate station, and a request to the
+       line reaching that station before then joins it.
+   * - Lines of one bank set
+     - Responses stay in request order. A younger lookup takes the newest data
+       and check words of the set from the write buffer or the pipeline. The
+       order in which buffered words reach the macros is free, and the stored
+       data and check bytes of every way end consistent.
+   * - More lines of one set than free ways, more misses than entries, more
+       joined requests than places
+     - The lookup waits ahead of the read station until its condition holds.
+       Fills, drains and replays pass it, so no request is lost and the cache
+       does not hang.
+   * - Fill against write hits in the same set
+     - Both pass the one write path. Every write hit keeps its tags and the
+       fill's line lands whole, with the check word of the set correct.
+   * - Fill against writes to the same line
+     - The writes are joined to the line's miss entry, so they are merged after
+       the fill has landed.
+   * - Write-back and refill of one line
+     - The write-back reaches the scheduler first, and the refill returns the
+       written data.
+   * - Set-writes and reads in one root line
+     - A younger lookup sees the bit that an older set-write has set, through
+       the bypass. A read is answered as a zero region only when no earlier
+       write to its leaf line set the bit.
+   * - Clear(L, s) against a set-write to L forwarded after s
+     - The clear is dropped and the bit stays 1.
+   * - Clear(L, s) against a set-write to L decided after the clear
+     - The clear is applied first. The set-write then finds the bit 0, sets it
+       and is forwarded with zero_fill, and the bank installs a zero line.
+   * - Clear(L, s) against a root miss on L's root line
+     - The clear is dropped when the root line is absent or its miss entry is
+       busy, which leaves a stale 1.
+   * - Clear(L, s) older than the forward history
+     - The clear is dropped when more than 32 forwards to that bank have passed
+       since s, which leaves a stale 1. A stale 1 costs a DRAM read of a zero
+       line, and the tags returned are the same as with the bit cleared.
+   * - Clear with the bank's clear queue full
+     - The new clear is dropped, which leaves a stale 1.
+   * - Read responses from several banks and the root in one cycle
+     - All are written into the reorder buffer, and they leave fe_rsp in
+       request order.
+   * - DRAM reads of different caches
+     - Served in the scheduler's order. Returns go to the cache that their tag
+       names, and their order is free.
+   * - CONTROL.enable cleared during traffic
+     - A request accepted at or before the edge at which fe_req_ready falls
+       completes with its response or acknowledge. No later request is
+       accepted until enable is set again and the flush has ended.
+   * - CONTROL.enable set during a flush
+     - Acceptance starts after the flush has ended.
+   * - Base write while enabled, or while STATUS is not 3
+     - Ignored. The base keeps its old value.
+   * - ECC_INJECT written during traffic
+     - The error goes into the next DRAM line that the chosen cache writes into
+       its macros after the request reaches it, which can be a fill that was
+       already waiting in its fill buffer.
+   * - ECC_COUNTk written while its cache counts an event
+     - Both halves are cleared. Whether the event of that cycle is counted is
+       free.
+   * - Register access during rst_n
+     - The access is performed once more after the reset under the register
+       rules at that time, or the port ends idle. A base write performed once
+       more while STATUS.init_done is still 0 is ignored.
+   * - Register access during cfg_rst_n
+     - An access whose request had reached the clk domain has taken effect. One
+       whose request had not is performed once or not at all. csr_ack is low
+       after the reset.
+
+6 Resets at the ports
+=====================
+
+No port accepts a transfer while the logic behind it is in reset. Inside the
+block the core reset ends at most 7 clk cycles after rst_n rises, and the
+register port reset at most 3 cfg_clk cycles after cfg_rst_n rises. The ports
+behave as listed in the following table from the first clk edge at which
+rst_n is low until that point.
+
+==================  ===========================================================
+Port                During a core reset
+==================  ===========================================================
+fe_req_ready        0, and 0 after the reset until init_done and enable are set
+fe_rsp_valid        0
+fe_ack_valid        0
+dram_req_valid      0
+dram_rsp_ready      0
+rrb_out_valid       0, and every transfer on rrb_in in that time is dropped
+csr_ack             0 once the cfg_clk side has seen the done level fall
+==================  ===========================================================
+
+A request accepted before the reset gets no response or acknowledge. The
+scheduler is reset with the core, so a read sent to it before the reset
+returns no data.
+Because CONTROL.enable is cleared, an access on fe_req in the first cycle
+after the reset is not accepted. A transfer on rrb_in in the first cycle after
+the core reset has ended inside the block leaves rrb_out 2 cycles later.
+
+During a register port reset alone csr_ack is 0, the other ports are not
+affected, and a request raised in the first cfg_clk cycle after the reset has
+ended is performed once.
