@@ -1,0 +1,257 @@
+.. =============================================================================
+.. design_review.rst  Review findings on the plan and their cover
+.. =============================================================================
+
+=============================
+Kintamani-TTC Design Review
+=============================
+
+1 Findings
+==========
+
+The plan was reviewed before design work from the requirements and the plan
+alone, by working concrete cases through it. Findings R1 to R10 come from that
+review and R11 to R16 from a second review of the plan. R17 to R23 were found
+while the specification was written. Every finding has a failing case, and the
+plan was fixed where a fix is given. Findings marked open have no fix yet.
+
+The runs named below are runs of the top-level testbench, the two protocol
+models (the message model and the bank pipeline model) and the layout flow's
+checks. Sections named in the table are those of the Kintamani-TTC
+Specification. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Set-write W to leaf line L1 reads the root set at edge 2 and writes its
+       bit after edge 4. Set-write X to L2 in the same root line reads the set
+       one cycle later, before W has written, and then writes back its own
+       stale copy, so L1's bit returns to 0 after W was acknowledged. Stalling
+       every set-write instead halves the throughput.
+     - serious
+     - A write buffer with bypass in every cache. Younger lookups of the set
+       take the buffered words, writes merge, and the macros are written in
+       free cycles (section 4.2).
+     - bank pipeline model (the root has the same write path); bench run
+       clears
+   * - R2
+     - A write hit to way 0 of set S reads the shared check word at edge 6. A
+       fill into way 3 of S reads and writes the check word in between, and the
+       write hit then writes way 3's old check bytes back, or the reverse. A
+       later read miscorrects or flags an error with none injected.
+     - serious
+     - One write path for every macro write, merged in the write buffer. Fills
+       land in fill buffers paced by fill credits (sections 4.2
+       and 4.3).
+     - bank pipeline model; bench run conflict
+   * - R3
+     - At C = 8 every fill reads and writes the check macro, so two
+       back-to-back fills to one bank need four check macro cycles in two.
+     - serious
+     - The DRAM port paces fills by credit. At C = 4 a line moves every 2
+       cycles, as 8/C requires. At C = 8 fills stay at one every 2 cycles and
+       the shortfall is listed as a miss.
+     - bench run fills at the chosen C
+   * - R4
+     - Set-write W to L waits in a root miss entry. clear(L, s) is approved on
+       arrival, W replays and sets the bit, then the clear writes 0 and later
+       reads of L return zero tags. After 2^8 forwards the sequence comparison
+       also aliases.
+     - serious
+     - Clears have priority into the root pipeline and are decided at the
+       decision station in root order. A clear is dropped when its root line
+       is absent or has a busy miss entry, or when the 32-entry history does
+       not reach back to s (section 5, rule 6).
+     - message model; bench run clears
+   * - R5
+     - Five leaf lines of one bank set miss. Four fills reserve all ways, the
+       fifth miss holds its station and blocks the replays that would free a
+       way, and the bank deadlocks. The 33rd bank miss and the 17th root miss
+       do the same.
+     - serious
+     - Admission control ahead of the read station, where fills, drains and
+       replays pass (section 5.1).
+     - bank pipeline model; bench run conflict
+   * - R6
+     - A double error in column 5 of L. A write to nibble 81 re-encodes a
+       valid check byte, or an eviction finds the column zero and clears the
+       root bit, and later reads return 0000 with no error.
+     - serious
+     - Poisoned rewrite of an uncorrectable column, never taken as all-zero,
+       an uncorrectable root bit taken as 1, and the loss of the flag at a
+       leaf write-back stated (section 5, rule 9).
+     - bench run ecc
+   * - R7
+     - With point-to-point write-back buses, the cut between B1 and the root
+       carries two write-back buses and the fill broadcast, about 1,600 wires
+       at C = 8, which need about 60 um more of south band.
+     - serious
+     - Write-backs chained through a registered 2:1 station at B1 and at B2
+       (section 8.2).
+     - top global route without overflow; floorplan check
+   * - R8
+     - A write to way 2, half 0, column 1 must rewrite all 256 data bits and
+       all 32 check bytes, but edge 7 kept only 4 x 72 bits.
+     - serious
+     - A write hit keeps the full words that it read, behind a clock gate
+       (section 4.2).
+     - bench run conflict, checking the other columns and ways of the set
+   * - R9
+     - The plan's bank outline of 106 um by 310 um gives (9 x 1,517 + 4 x 87.8
+       + 50,000 x 0.11) / (106 x 310) = 59.4%, not 62%.
+     - minor
+     - Outlines sized from the synthesized area for 62% (section 8.1).
+     - utilization check on the placed partitions
+   * - R10
+     - 128 consecutive data lines share one leaf line, bank and set, and each
+       write waits for the previous one's macro write, so sequential writes
+       run at one every 4 to 5 cycles.
+     - minor
+     - Merged by the write buffer and its bypass.
+     - bench run conflict, with the rate printed
+   * - R11
+     - Line L has been filled and its miss entry holds one last joined write W,
+       already acknowledged. A later read R of the same nibble enters the read
+       station, W's replay issues one cycle behind it and the entry is freed.
+       R then finds no busy entry, hits the line and returns the tags from
+       before W.
+     - serious
+     - The entry stays busy until its last replay has passed the allocate
+       station, and requests reaching that station before then join it
+       (section 5, rule 4).
+     - bank pipeline model; bench run conflict
+   * - R12
+     - Write hits W1, W2 and W3 to nibbles 0, 64 and 1 of one line. W3 merges
+       into W1's buffer entry with a new check word, but W2's entry still holds
+       the older one. The entries drain in order, so the check macro ends with
+       column 0's byte from before W3, and the next read corrects W3's tag
+       back to 0 and counts a corrected error.
+     - serious
+     - The write buffer keeps every buffered check word of a set equal to the
+       newest, and an entry written to the macros in the cycle of a merge stays
+       valid (section 4.2).
+     - bank pipeline model; bench run conflict
+   * - R13
+     - L misses and DRAM takes 120 cycles while the front end writes the same
+       8 KB. Each write joins L's entry and is acknowledged, so acknowledge
+       slots do not limit them. Once the joined-request places are full, the
+       next admitted write can neither be dropped without losing tags nor held
+       at the allocate station without blocking the replays.
+     - serious
+     - A third admission condition: the free joined-request places must
+       outnumber the lookups between the read and allocate stations
+       (section 5.1).
+     - bank pipeline model; bench run conflict with long DRAM latency
+   * - R14
+     - Software disables the block, moves the bases, clears the new root table
+       and enables again. The caches still hold old lines, which hit and are
+       written back into the new tables. After a core reset alone, enable kept
+       its value and requests were accepted before software could clear the
+       tables.
+     - serious
+     - rst_n clears CONTROL.enable. Clearing enable flushes every cache, and
+       the bases can be written only while enable is 0 and STATUS reads 3
+       (section 7.4).
+     - bench runs enable and reset_core
+   * - R15
+     - Leaf line L was never written and its DRAM contents are random. A double
+       error in the cached root column makes L's bit read as 1, so a read of L
+       fetches the random line with good ECC and returns its tags with error 0,
+       which can forge capabilities. An uncorrectable root column written back
+       raw can also turn a 1 into a 0.
+     - serious
+     - Software clears the leaf table as well before enabling, which replaces
+       the plan's statement that the leaf table needs no clearing, and an
+       uncorrectable root column is written back as all ones (section 5, rule 9, and section 7.4).
+     - bench run ecc, with a double error in a root column followed by an
+       eviction of that root line
+   * - R16
+     - At C = 4 a line must move every 2 cycles, but with a single fill buffer
+       the next fill waits for the credit to return, about 5 cycles or more. At
+       C = 8 the check macro already limits fills to one every 2 cycles.
+     - serious
+     - Three fill buffers with one credit each (section 4.3).
+       C is chosen after the first synthesis. See R19 for the number of
+       buffers.
+     - bench run fills, with the rate printed
+   * - R17
+     - The macros' LEF footprints (33.25 um by 46.8 um for 64x256, 87.8 um² for
+       64x28 and 61.7 um² for 64x21) exceed their Liberty areas by 2.6%. An
+       outline sized to 62% from the Liberty areas reads 63.3% in the placed
+       layout, where utilization is measured from footprints. R9 mixes the two
+       areas.
+     - minor
+     - The outline is redone from the synthesized area and the footprints at
+       the first floorplan.
+     - utilization check on the placed partitions
+   * - R18
+     - At C = 8 the plan's partition height of 297 um with a 60 um south band
+       and a 20 um north band gives a die of 565 um by 377 um, an aspect ratio
+       of 1.50, not about 1.6.
+     - minor
+     - The partition height is chosen for 1.6:1, 286 um at C = 8 and 300 um at
+       C = 4 (section 8.2).
+     - floorplan check
+   * - R19
+     - At C = 4 the DRAM port launches a fill at edge 0, the beats land at
+       edges 1 and 2, the line enters the write path at edge 4 at the earliest,
+       and the credit passes the partition edge register, a top register and
+       the DRAM port's counter to allow the next launch at edge 8. Three fill
+       buffers then give one line every 2.7 cycles at best, not every 2.
+     - serious
+     - Open. Four fill buffers, or a credit round trip of 6 cycles, meet the
+       rate. Until then the fill rate is listed as a miss.
+     - bench run fills, with the rate printed
+   * - R20
+     - Edge 10 carries a bank response about 258 um along the north band from
+       B0 to the reorder buffer over the root, about 340 ps at 1.3 ps per um,
+       and then writes one of 128 entries with up to five writers in the same
+       cycle.
+     - minor
+     - The spare edge is spent on a register at the reorder buffer's
+       input if placed timing misses.
+     - placed timing of the top; bench run workload, hit latency figure
+   * - R21
+     - rst_n enters at the west edge, and one distribution register placed
+       beside each destination leaves a path of about 560 um from the
+       synchronizer to B3 in one cycle, about 730 ps of wire.
+     - minor
+     - Up to four distribution registers are allowed (section
+       7.2), so a second one in the north band breaks the path.
+     - placed timing of the top; bench runs reset_core and reset_both
+   * - R22
+     - Way 2 of set S holds dirty line L, and its tag word gets a double error.
+       The way is invalidated and counted, so L's writes are lost without a
+       write-back, and a later read of L fetches the older DRAM copy and
+       returns its tags with error 0.
+     - serious
+     - Open. The line's tag is unknown, so the line can be neither found nor
+       written back. Only the uncorrectable counter records the loss.
+     - none, because ECC_INJECT reaches data columns only
+   * - R23
+     - Software clears enable. The requests in flight finish and STATUS reads
+       3 for a cycle before the flush starts. A base write in that cycle is
+       taken, and the flush then writes dirty lines into the new table.
+     - minor
+     - STATUS.init_done reads 0 from the write that clears enable until the
+       flush has ended (section 7.4).
+     - bench runs enable and csr
+
+2 Found sound
+=============
+
+The first review found the following parts of the plan sound: the address
+fields and tag-word widths (23 of 28 and 15 of 21 bits used), the 7-bit
+ticket, the 8-bit DRAM tag, the eleven hit stations, order through zero_fill,
+joins and replays with the write-back issued before a refill, the register
+handshake under a reset of one side, the macro fit in two columns, the edge pin
+counts of the partitions and the top, the feedthrough over B2 (545 of about
+1,650 M7 tracks, about 470 ps at SS), the north-band hop to the farthest bank
+(about 440 ps), and the flip-flop counts against the cell estimates.
