@@ -12,7 +12,7 @@ Kintamani-TTC Design Review
 The plan was reviewed before design work from the requirements and the plan
 alone, by working concrete cases through it. Findings R1 to R10 come from that
 review and R11 to R16 from a second review of the plan. R17 to R23 were found
-while the specification was written. Every finding has a failing case, and the
+while the specification was written. Each finding has a failing case, and the
 plan was fixed where a fix is given. Findings marked open have no fix yet.
 
 The runs named below are runs of the top-level testbench, the two protocol
@@ -36,23 +36,23 @@ Specification. The findings are listed in the following table.
        stale copy, so L1's bit returns to 0 after W was acknowledged. Stalling
        every set-write instead halves the throughput.
      - serious
-     - A write buffer with bypass in every cache. Younger lookups of the set
+     - A write buffer with bypass in each cache. Younger lookups of the set
        take the buffered words, writes merge, and the macros are written in
        free cycles (section 4.2).
-     - bank pipeline model (the root has the same write path); bench run
-       clears
+     - bank pipeline model (the root has the same write path) and bench
+       run clears
    * - R2
      - A write hit to way 0 of set S reads the shared check word at edge 6. A
        fill into way 3 of S reads and writes the check word in between, and the
        write hit then writes way 3's old check bytes back, or the reverse. A
        later read miscorrects or flags an error with none injected.
      - serious
-     - One write path for every macro write, merged in the write buffer. Fills
+     - One write path for all macro writes, merged in the write buffer. Fills
        land in fill buffers paced by fill credits (sections 4.2
        and 4.3).
-     - bank pipeline model; bench run conflict
+     - bank pipeline model and bench run conflict
    * - R3
-     - At C = 8 every fill reads and writes the check macro, so two
+     - At C = 8 each fill reads and writes the check macro, so two
        back-to-back fills to one bank need four check macro cycles in two.
      - serious
      - The DRAM port paces fills by credit. At C = 4 a line moves every 2
@@ -69,7 +69,7 @@ Specification. The findings are listed in the following table.
        decision station in root order. A clear is dropped when its root line
        is absent or has a busy miss entry, or when the 32-entry history does
        not reach back to s (section 5, rule 6).
-     - message model; bench run clears
+     - message model and bench run clears
    * - R5
      - Five leaf lines of one bank set miss. Four fills reserve all ways, the
        fifth miss holds its station and blocks the replays that would free a
@@ -78,7 +78,7 @@ Specification. The findings are listed in the following table.
      - serious
      - Admission control ahead of the read station, where fills, drains and
        replays pass (section 5.1).
-     - bank pipeline model; bench run conflict
+     - bank pipeline model and bench run conflict
    * - R6
      - A double error in column 5 of L. A write to nibble 81 re-encodes a
        valid check byte, or an eviction finds the column zero and clears the
@@ -95,7 +95,7 @@ Specification. The findings are listed in the following table.
      - serious
      - Write-backs chained through a registered 2:1 station at B1 and at B2
        (section 8.2).
-     - top global route without overflow; floorplan check
+     - top global route without overflow and the floorplan check
    * - R8
      - A write to way 2, half 0, column 1 must rewrite all 256 data bits and
        all 32 check bytes, but edge 7 kept only 4 x 72 bits.
@@ -126,7 +126,7 @@ Specification. The findings are listed in the following table.
      - The entry stays busy until its last replay has passed the allocate
        station, and requests reaching that station before then join it
        (section 5, rule 4).
-     - bank pipeline model; bench run conflict
+     - bank pipeline model and bench run conflict
    * - R12
      - Write hits W1, W2 and W3 to nibbles 0, 64 and 1 of one line. W3 merges
        into W1's buffer entry with a new check word, but W2's entry still holds
@@ -134,10 +134,10 @@ Specification. The findings are listed in the following table.
        column 0's byte from before W3, and the next read corrects W3's tag
        back to 0 and counts a corrected error.
      - serious
-     - The write buffer keeps every buffered check word of a set equal to the
+     - The write buffer keeps all buffered check words of a set equal to the
        newest, and an entry written to the macros in the cycle of a merge stays
        valid (section 4.2).
-     - bank pipeline model; bench run conflict
+     - bank pipeline model and bench run conflict
    * - R13
      - L misses and DRAM takes 120 cycles while the front end writes the same
        8 KB. Each write joins L's entry and is acknowledged, so acknowledge
@@ -148,7 +148,7 @@ Specification. The findings are listed in the following table.
      - A third admission condition: the free joined-request places must
        outnumber the lookups between the read and allocate stations
        (section 5.1).
-     - bank pipeline model; bench run conflict with long DRAM latency
+     - bank pipeline model and bench run conflict with long DRAM latency
    * - R14
      - Software disables the block, moves the bases, clears the new root table
        and enables again. The caches still hold old lines, which hit and are
@@ -156,7 +156,7 @@ Specification. The findings are listed in the following table.
        its value and requests were accepted before software could clear the
        tables.
      - serious
-     - rst_n clears CONTROL.enable. Clearing enable flushes every cache, and
+     - rst_n clears CONTROL.enable. Clearing enable flushes all caches, and
        the bases can be written only while enable is 0 and STATUS reads 3
        (section 7.4).
      - bench runs enable and reset_core
@@ -217,7 +217,8 @@ Specification. The findings are listed in the following table.
      - minor
      - The spare edge is spent on a register at the reorder buffer's
        input if placed timing misses.
-     - placed timing of the top; bench run workload, hit latency figure
+     - placed timing of the top and the hit latency figure of bench run
+       workload
    * - R21
      - rst_n enters at the west edge, and one distribution register placed
        beside each destination leaves a path of about 560 um from the
@@ -225,7 +226,7 @@ Specification. The findings are listed in the following table.
      - minor
      - Up to four distribution registers are allowed (section
        7.2), so a second one in the north band breaks the path.
-     - placed timing of the top; bench runs reset_core and reset_both
+     - placed timing of the top and bench runs reset_core and reset_both
    * - R22
      - Way 2 of set S holds dirty line L, and its tag word gets a double error.
        The way is invalidated and counted, so L's writes are lost without a

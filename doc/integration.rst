@@ -40,7 +40,7 @@ clocks. Its port budgets count from the mean arrival of clk at its own port
 registers. The chip clock tree must therefore balance the block's clk pin,
 counting the insertion delay given in the hand-off timing views, against the
 registers of the front end and the scheduler. cfg_clk needs no relation to
-clk, because every crossing inside the block passes a synchronizer.
+clk, because all crossings inside the block pass a synchronizer.
 
 3 Resets
 ========
@@ -58,13 +58,12 @@ rst_n          8 clk cycles or 3 cfg_clk cycles,         12 ns
 cfg_rst_n      4 cfg_clk cycles                          16 ns
 =============  ========================================  =================
 
-The DRAM scheduler must be reset with rst_n. A core reset alone loses every
-request in flight without a response or acknowledge, so the front end must be
+The DRAM scheduler must be reset with rst_n. A core reset alone loses all
+requests in flight without a response or acknowledge, so the front end must be
 reset with it, or discard its outstanding tag requests. A core reset also
 clears CONTROL.enable and the table bases, so software must run the start
-sequence of section 7 again. A reset of cfg_rst_n
-alone affects only the register port. The two resets may be released in any
-order.
+sequence of section 7 again. A reset of cfg_rst_n alone affects only the
+register port. The two resets may be released in any order.
 
 4 Ports, budgets and edges
 ==========================
@@ -86,15 +85,15 @@ rst_n        west          1       clk         one period
 cfg_rst_n    west          1       cfg_clk     one period
 ===========  ============  ======  ==========  ===========  ==============
 
-Every input is assumed to be driven by BUFx4_ASAP7_75t_R and every output
-loaded with 5 fF. In mode shift every port has a budget of 2 ns. The resets
+Inputs are assumed to be driven by BUFx4_ASAP7_75t_R and outputs loaded with
+5 fF. In mode shift all ports have a budget of 2 ns. The resets
 are bounded by one core period (833.3 ps) as asynchronous inputs. Pins on the
 north and south edges are on the vertical layers M5 and M7, and pins on the
 west edge on M4 and M6.
 
 The front end sees the timing of its channels at the fe\_ pins, as specified
-in the Kintamani-TTC Interface, section 2. Every fe\_, dram\_ and rrb\_ port
-is registered inside the block, so the chip's wires to these pins must fit in
+in the Kintamani-TTC Interface, section 2. The fe\_, dram\_ and rrb\_ ports
+are registered inside the block, so the chip's wires to these pins must fit in
 the budget alone.
 
 5 Feedthrough
@@ -113,7 +112,7 @@ reset and transfers in that time are dropped. The data is not reset.
 The block has one supply, VDD, and its ground, VSS. Its grid is on M8 and M9
 and is fed at the sites of a bump grid with 50 um between the bumps of one
 rail. The static drop of each rail is at most 2.5% of the supply (17.5 mV of
-the 0.7 V typical supply) from the bumps to every cell, shared out as 1.5% at
+the 0.7 V typical supply) from the bumps to any cell, shared out as 1.5% at
 the top and 1.0% inside each partition. The drop in the chip's supply network
 up to the bumps is not part of this budget. The 65 macros draw 155 mW at the
 figures used for the drop analysis (3 mW for each 64x256 and 1 mW for each tag
@@ -126,7 +125,7 @@ hand-off record.
 The registers are specified in the Kintamani-TTC Interface, section 3. After
 every core reset, software brings the block up in the following steps:
 
-1. Wait until STATUS reads 3 (every cache initialized, nothing in flight).
+1. Wait until STATUS reads 3 (all caches initialized, nothing in flight).
 2. Clear both tables in DRAM. The root table holds 2^14 lines (1 MB) and the
    leaf table 2^23 lines (512 MB) of 64 bytes.
 3. Write LEAF_BASE and ROOT_BASE. The tables must not overlap, so
@@ -134,9 +133,9 @@ every core reset, software brings the block up in the following steps:
 4. Set CONTROL.enable. The block accepts requests from then on.
 
 To move the tables, software clears CONTROL.enable and waits until STATUS
-reads 3, which means that every cache has been flushed into the old tables.
+reads 3, which means that all caches have been flushed into the old tables.
 It then clears the new tables, writes the bases and sets CONTROL.enable again.
-Every tag then reads 0. The front end must keep taking responses and
+All tags then read 0. The front end must keep taking responses and
 acknowledges during this wait, because a held response keeps the block from
 becoming idle.
 

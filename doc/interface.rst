@@ -12,7 +12,7 @@ Kintamani-TTC Interface
 The block connects to the memory controller's front end on the north edge, to
 the DRAM scheduler on the south edge, and to the register bus and the test
 logic on the west edge. The read-return bus of the memory controller passes
-through it from south to north. Every front-end, DRAM and feedthrough port is
+through it from south to north. The front-end, DRAM and feedthrough ports are
 registered at the port, and the register port's outputs are driven from
 flip-flops in cfg_clk.
 
@@ -152,7 +152,7 @@ which the writes were ordered, which can differ from the order of acceptance.
 The order between a response on fe_rsp and an acknowledge on fe_ack is free.
 
 The front end may release the data write that matches a tag write only after
-its acknowledge. Every read accepted after that acknowledge returns the new
+its acknowledge. A read accepted after that acknowledge returns the new
 tags. A read accepted after a write to the same line, but before its
 acknowledge, also returns the new tags, because both are kept in acceptance
 order inside the block.
@@ -207,8 +207,8 @@ Addr     Name          Access  Fields
 0x00     ID            RO      [31:0] 0x54544301
 0x01     CONTROL       RW      [0] enable
 0x02     STATUS        RO      [0] init_done, [1] idle
-0x03     LEAF_BASE     RW      [29:23] leaf table base; other bits read 0
-0x04     ROOT_BASE     RW      [29:14] root table base; other bits read 0
+0x03     LEAF_BASE     RW      [29:23] leaf table base, other bits read 0
+0x04     ROOT_BASE     RW      [29:14] root table base, other bits read 0
 0x05     ECC_INJECT    RW      [0] armed, [3:1] cache, [4] double, [7:5] column,
                                [13:8] bit
 0x08     ECC_COUNT0    RO      bank 0 counters
@@ -221,9 +221,9 @@ Addr     Name          Access  Fields
 All registers reset to 0, except ID. The fields behave as follows.
 
 - CONTROL.enable set allows requests once STATUS.init_done is 1. Clearing it
-  stops acceptance, lets the requests in flight finish and then flushes every
-  cache (Kintamani-TTC Specification, section 7.4).
-- STATUS.init_done is 1 when every cache has finished its initialization or
+  stops acceptance, lets the requests in flight finish and then flushes all
+  caches (Kintamani-TTC Specification, section 7.4).
+- STATUS.init_done is 1 when all caches have finished its initialization or
   flush and no flush is pending. It is 0 from the write that clears enable
   until the flush has ended. STATUS.idle is 1 when no request, response,
   acknowledge, DRAM request or fill is in flight anywhere in the block.
@@ -255,8 +255,8 @@ which it is high. The credit counts are in the shared package ttc_pkg.
 4.1 Credits
 -----------
 
-The credited channels are listed in the following table. Every credit counter
-resets to its full count, and every receiving queue resets empty.
+The credited channels are listed in the following table. A credit counter
+resets to its full count, and a receiving queue resets empty.
 
 ============  ====================  =======  ===========  ==========================
 Channel       From, to              Credits  Held by      Returned when
@@ -341,7 +341,7 @@ scan_out            out  4       scan chain outputs
 
 The crossbar decodes fw_valid into lk_valid of bank fw_line[1:0] with no
 register between the root output register and the bank input register. The
-other forward fields go to every bank unchanged, as lk\_ fields of the same
+other forward fields go to all banks unchanged, as lk\_ fields of the same
 names.
 
 4.3 Bank partition
@@ -383,7 +383,7 @@ A cache sends a read header (mq_valid with mq_write 0) only with a header
 credit. The DRAM port makes it a DRAM read tagged {cache, mq_entry}, and later
 sends the fill as LINE_BEATS (8/C) beats on consecutive cycles, column 0
 first, with mf_valid of that partition and the same mf_entry on every beat.
-mf_data is broadcast to every partition. The DRAM port sends a fill only with
+mf_data is broadcast to all partitions. The DRAM port sends a fill only with
 a fill credit of that cache.
 
 A cache sends a write-back header (mq_write 1) with a header credit, and keeps
@@ -399,8 +399,8 @@ write-backs share a station.
 
 ctl_flush is a pulse of one cycle, given only while the partition's idle is
 high. The partition holds init_done low from the cycle after it registers
-ctl_flush until every dirty line is written back and every line invalidated.
-After rst_n, init_done is low until every tag set has been written invalid.
+ctl_flush until its dirty lines are written back and all lines invalidated.
+After rst_n, init_done is low until all tag sets have been written invalid.
 
 ecc_inject is a pulse of one cycle, with ecc_inject_double, ecc_inject_column
 and ecc_inject_bit valid in that cycle. ecc_corrected and ecc_uncorrectable
@@ -432,14 +432,14 @@ outcomes are correct and a testbench must accept either.
      - Responses stay in request order. A younger lookup takes the newest data
        and check words of the set from the write buffer or the pipeline. The
        order in which buffered words reach the macros is free, and the stored
-       data and check bytes of every way end consistent.
+       data and check bytes of all ways end consistent.
    * - More lines of one set than free ways, more misses than entries, more
        joined requests than places
      - The lookup waits ahead of the read station until its condition holds.
        Fills, drains and replays pass it, so no request is lost and the cache
        does not hang.
    * - Fill against write hits in the same set
-     - Both pass the one write path. Every write hit keeps its tags and the
+     - Both pass the one write path. Each write hit keeps its tags and the
        fill's line lands whole, with the check word of the set correct.
    * - Fill against writes to the same line
      - The writes are joined to the line's miss entry, so they are merged after
@@ -493,7 +493,8 @@ outcomes are correct and a testbench must accept either.
    * - Register access during cfg_rst_n
      - An access whose request had reached the clk domain has taken effect. One
        whose request had not is performed once or not at all. csr_ack is low
-       after the reset.
+       after the reset. A master that holds csr_req high through the reset
+       gets no acknowledge until it lowers csr_req and raises it again.
 
 6 Resets at the ports
 =====================
@@ -512,7 +513,7 @@ fe_rsp_valid        0
 fe_ack_valid        0
 dram_req_valid      0
 dram_rsp_ready      0
-rrb_out_valid       0, and every transfer on rrb_in in that time is dropped
+rrb_out_valid       0, and transfers on rrb_in in that time are dropped
 csr_ack             0 once the cfg_clk side has seen the done level fall
 ==================  ===========================================================
 

@@ -12,7 +12,7 @@ Kintamani-TTC Specification
 Kintamani-TTC is the tag-table controller placed beside one memory controller
 of the capability SoC. Every 16 bytes of DRAM carry one tag bit. The tags are
 kept in DRAM in two tables: a leaf table of 512-bit lines, each covering 8 KB
-of data, and a root bitmap with one bit for every leaf line. A root bit is set
+of data, and a root bitmap with one bit for each leaf line. A root bit is set
 while its leaf line may hold a set tag.
 
 The block takes tag reads and tag writes from the memory controller's front
@@ -36,7 +36,7 @@ the chip in the Kintamani-TTC Integration Notes.
 -----------
 
 The block must meet the targets below. They are the limits of the sign-off
-configurations, and every other document names them as the specification's.
+configurations, and the other documents name them as the specification's.
 
 ================================  ==============================================
 Target                            Value
@@ -49,12 +49,12 @@ Scan shift                        both clocks at 100 MHz
 Throughput                        one request a cycle on hits spread over banks
 Root-and-leaf hit latency         at most 12 cycles, ingress to response register
 Feedthrough latency               exactly 2 cycles
-Line rate of every cache          one line every 8/C cycles
+Line rate of each cache           one line every 8/C cycles
 Utilization of both partitions    62%
 Channels between partitions       at most 12 um, no logic
 Outline                           rectangle of about 1.6:1
 Routing layers                    partitions M1 to M6, top to M7, grid M8 and M9
-SLVT share                        at most 35% of the cells at every level
+SLVT share                        at most 35% of the cells at each level
 Static IR drop                    at most 2.5% of the supply on each rail
 ================================  ==============================================
 
@@ -65,7 +65,7 @@ section 4.
 ================
 
 A request names one 64-byte data line by its 30-bit line address A and carries
-the 4 tags of that line. Tag k covers bytes 16k to 16k+15. Every unit splits A
+the 4 tags of that line. Tag k covers bytes 16k to 16k+15. All units split A
 into the fields below.
 
 ==================  ===========  ==============================================
@@ -120,7 +120,7 @@ Feedthrough     ttc             545 bits, two register stages
 3.1 Ingress
 -----------
 
-The ingress unit registers every accepted request (edge 0 of the hit pipeline)
+The ingress unit registers each accepted request (edge 0 of the hit pipeline)
 and gives it a 7-bit ticket. A read takes one of 128 reorder-buffer entries,
 and its ticket is the entry number. A write takes one of 64 acknowledge slots,
 and its ticket is {0, slot}. The 10-bit ID stays in the ingress unit. The
@@ -129,14 +129,14 @@ request then goes to the root with its address, tags, kind and ticket.
 Read responses come back from the banks and the root by ticket, up to five in
 a cycle, and leave in request order. Write acknowledges leave in the order in
 which the writes were ordered, which can differ from request order.
-fe_req_ready is high only while CONTROL.enable is set, every cache has
+fe_req_ready is high only while CONTROL.enable is set, all caches have
 finished initialization or flush, the root has a request credit and a ticket
 of the request's kind is free.
 
 3.2 Root
 --------
 
-The root caches root lines and decides every request at its decision station
+The root caches root lines and decides each request at its decision station
 (edge 4) from the root bit of the request's leaf line. The decisions are
 listed below.
 
@@ -162,7 +162,7 @@ the nibble. A write hit merges the 4 tags into the nibble and rewrites the
 words that it read. A request to a line whose miss is in flight joins that
 line's miss entry and is replayed in order after the fill. A miss allocates
 one of 32 entries, reserves a way and either reads the line from DRAM or, with
-zero_fill, installs a zero line without a DRAM read. Every valid victim is
+zero_fill, installs a zero line without a DRAM read. A valid victim is
 read out at allocation and checked for all-zero data. A dirty victim is
 written back, zeros included. An all-zero victim sends clear(L, s) to the
 root, where s is the sequence number of the last request that the bank
@@ -215,25 +215,25 @@ dirty, valid, tag[7:0]}.
 4.1 ECC
 -------
 
-Every 64-bit column carries a (72,64) Hsiao SEC-DED code. Data bit j of a code
+Each 64-bit column carries a (72,64) Hsiao SEC-DED code. Data bit j of a code
 word takes the j-th odd-weight column of weight 3 or more, in ascending order
 within each weight. The tag words carry the same kind of code over {dirty,
 valid, tag}, with 6 check bits in a bank and 5 in the root.
 
-A single error is corrected on every read. A column with a double error is
+A single error is corrected on each read. A column with a double error is
 uncorrectable, and the rules for it are given in section 5 (rule 9). An
-uncorrectable tag word invalidates its way. Every lookup, eviction read-out
+uncorrectable tag word invalidates its way. A lookup, eviction read-out
 or flush read-out that corrects at least one column or tag word is counted
 once, and one that finds an uncorrectable column or tag word is counted once.
-A stored error is not scrubbed, so it is counted again at every access that
+A stored error is not scrubbed and is counted again at each access that
 reads it, until the word is rewritten.
 
 4.2 Write path
 --------------
 
-The macros have no write mask. Every write of a column therefore writes the
+The macros have no write mask. A write of a column therefore writes the
 whole 256-bit data word and the whole check word, both read earlier in the
-same pass. Each cache has one write path for every macro write: merges, fills,
+same pass. Each cache has one write path for all macro writes: merges, fills,
 zero installs and root bit set and clear. Its write buffer holds two entries
 (set, way, half, data word, check word, tag word).
 
@@ -242,7 +242,7 @@ from an older write still in the pipeline, in place of the macro's at way
 select. A write to a word already buffered merges into that entry, and an
 entry that is being written to the macros in the same cycle stays valid to
 keep the merge. Because the check word is shared by all ways and columns of a
-set, the buffer keeps every buffered check word of a set equal to the newest
+set, the buffer keeps all buffered check words of a set equal to the newest
 one, so the entries of a set can drain in any order. The buffer writes the
 macros in a cycle with no lookup, and takes the next cycle when it is full.
 
@@ -272,7 +272,7 @@ Kintamani-TTC Design Review, finding R16).
 5 Ordering
 ==========
 
-These rules make every read return the tags of all earlier writes to its line,
+These rules make each read return the tags of all earlier writes to its line,
 in request order. They are checked in the two protocol models (section 12)
 before the root and bank RTL is written.
 
@@ -285,9 +285,9 @@ before the root and bank RTL is written.
    root set sees it through the bypass.
 4. A bank hit reads or merges. A request to a line with a busy miss entry
    joins it and is replayed in order after the fill. The entry stays busy
-   until its last replay has passed the allocate station, and every request
+   until its last replay has passed the allocate station, and any request
    to that line reaching the allocate station before then joins it.
-5. Every valid victim is read out and checked for all-zero data when its miss
+5. A valid victim is read out and checked for all-zero data when its miss
    entry is allocated. A dirty victim is always written back. An all-zero
    victim sends clear(L, s) to the root. A clear that finds the bank's clear
    queue full is dropped, which leaves a stale 1.
@@ -330,7 +330,7 @@ only hazard mechanism between lookups and writes of one set.
 
 A root-and-leaf hit passes the stations below, 11 edges after the ingress
 register against a limit of 12. The spare edge may be spent on a crossbar
-repeater or a tag-correction stage. Every bank uses the same stations, so the
+repeater or a tag-correction stage. All banks use the same stations, so the
 top wires to the farthest bank set the budget (section 10).
 
 ======  =====  ================================================================
@@ -357,7 +357,7 @@ the four tag macros, the four data macros of the addressed half and the check
 macro. The other half is enabled only for fills and evictions.
 
 Each bank can start one lookup a cycle, so hits spread over the banks sustain
-one request a cycle. The root sees every request. Its write path drains in
+one request a cycle. The root sees all requests. Its write path drains in
 cycles without a lookup, so a stream of set-writes or clears into one root set
 can take a cycle from the lookups when its buffer is full.
 
@@ -367,7 +367,7 @@ can take a cycle from the lookups when its buffer is full.
 7.1 Clocks and modes
 --------------------
 
-The clocks and modes are listed in the following table, and every file uses
+The clocks and modes are listed in the following table, and all files use
 these names.
 
 ========  ===========================  =========  =========
@@ -391,7 +391,7 @@ requirement.
 Both resets are asynchronous inputs, active low, and synchronous inside,
 because the ASAP7 scan flip-flop has no asynchronous reset. rst_n passes a
 two-stage synchronizer (ttc_reset_sync) in clk and then a distribution
-pipeline of registers to every unit and partition. cfg_rst_n passes a two-stage
+pipeline of registers to each unit and partition. cfg_rst_n passes a two-stage
 synchronizer in cfg_clk. No flip-flop may see the core reset more than four
 registers after its synchronizer.
 
@@ -428,16 +428,16 @@ done level.
 7.3 Reset of one domain
 -----------------------
 
-A core reset alone (rst_n) clears every register, cache and queue in the clk
+A core reset alone (rst_n) clears the registers, caches and queues of the clk
 domain:
 
-- every cached line and every request in flight is lost, and no response or
+- the cached lines and the requests in flight are lost, and no response or
   acknowledge is given for a request accepted before the reset,
 - CONTROL.enable is cleared, LEAF_BASE, ROOT_BASE, ECC_INJECT and the ECC
   counters are cleared,
 - the feedthrough drops the transfers that it holds and those that arrive
   while the reset lasts,
-- after the reset every cache writes all 64 tag sets invalid and then raises
+- after the reset each cache writes all 64 tag sets invalid and then raises
   init_done.
 
 Because dirty lines are lost, the tables in DRAM no longer match the tags of
@@ -458,13 +458,13 @@ release is free.
 7.4 Initialization, enable and flush
 ------------------------------------
 
-After rst_n every cache writes all tag sets invalid and raises init_done.
+After rst_n each cache writes all tag sets invalid and raises init_done.
 Requests are accepted once STATUS.init_done and CONTROL.enable are both set.
 
 When CONTROL.enable goes from 1 to 0, acceptance stops, the requests in flight
-finish, and every cache is then flushed: every dirty line is written back and
-every line is invalidated. STATUS.init_done reads 0 from the write that clears
-enable until the flush has ended. A flush follows every change of enable from
+finish, and all caches are then flushed. Dirty lines are written back and all
+lines are invalidated. STATUS.init_done reads 0 from the write that clears
+enable until the flush has ended. A flush follows each change of enable from
 1 to 0, even when enable is set again before the flush starts, and requests
 are accepted again only after it.
 
@@ -513,8 +513,8 @@ root 106.3 um. At C = 4 the height is 300 um, the bank 104.6 um wide and the
 root 101.3 um. All these figures are redone from the first synthesis.
 
 The wide macros (33.25 um by 46.8 um) stand in two columns along the west and
-east edges of each partition, with the west column mirrored so that every
-macro's pin edge faces the central logic column. Ways 0 and 1 lie in the west
+east edges of each partition, with the west column mirrored so that the
+macros' pin edges faces the central logic column. Ways 0 and 1 lie in the west
 column and ways 2 and 3 in the east, with the two halves of each way adjacent.
 The check macro stands in the middle of the west column and the tag macros at
 the north end of the east column. The west column is 5 x 46.8 = 234 um tall
@@ -524,7 +524,7 @@ column is about 43 um wide in a bank at C = 8. The read datapath lies in the
 central column near the middle of the macro stack, and the fill and eviction
 datapath near the south edge.
 
-Every partition has its lookup, response, clear and control pins in a group
+Each partition has its lookup, response, clear and control pins in a group
 centered on its north edge, and its line port (mq\_, mf\_) centered on its
 south edge. The four banks are placed in the same orientation (R0), so one
 set of timing views serves all four. A bank's line port has 1,064 pins at
@@ -576,7 +576,7 @@ port and the scan ports at the west edge.
 9 Power
 =======
 
-The grid of every level is listed in the following table.
+The grid of each level is listed in the following table.
 
 ===========  ==========================================  =========  ==========
 Level        Grid                                        Pins       IR share
@@ -614,7 +614,7 @@ repeated M4 or M6 wire at SS, an estimate that the first flat run replaces,
 the wire and the crossbar gate take about 370 ps. The fill broadcast from the
 DRAM port to B0's south edge is of the same length.
 
-One split of the cycle therefore serves every partition port, and the bank
+One split of the cycle therefore serves all partition ports, and the bank
 budgets hold in all four placements. The split is given in the following
 table.
 
@@ -627,8 +627,8 @@ Top, pin to pin (370 ps estimated)             538
 Destination partition, pin to register         150
 =============================================  ==========
 
-In the partitions' constraints this gives an input delay of 658 ps on every
-input and an output delay of 688 ps on every output, both from the mean clock
+In the partitions' constraints this gives an input delay of 658 ps on all
+inputs and an output delay of 688 ps on all outputs, both from the mean clock
 arrival, for the bank and for the root alike. The top keeps 168 ps over its
 estimate for detours and repeater placement.
 
@@ -657,8 +657,8 @@ Chosen C                         not yet synthesized
 ====================
 
 The specification and a transaction-level reference model come before the
-RTL. The reference model keeps the tags of every 16-byte granule as written in
-request order, returns for every read the tags of all earlier writes, and
+RTL. The reference model keeps the tags of each 16-byte granule as written in
+request order, returns for each read the tags of all earlier writes, and
 expects responses in request order and each write acknowledged exactly once.
 
 Two Murphi models check the ordering rules of section 5 before the root and
@@ -668,7 +668,7 @@ requests collide, and treats a message that a state does not expect as an
 error. The pipeline model follows one bank cycle by cycle with its miss
 entries, joined requests, write buffer and bypass, admission control, replay,
 fill buffer and eviction. Both check ownership, data, order and deadlock, and
-every counterexample becomes a testbench case.
+each counterexample becomes a testbench case.
 
 The self-checking top-level testbench is written from this specification. The
 partitions are tested where they stand, in all four bank copies. Its runs are
@@ -678,10 +678,10 @@ listed in the following table.
 Run            Content
 =============  ================================================================
 workload       hits spread over the banks, reads and writes, consecutive
-               requests in different banks; prints the throughput and the
-               largest hit latency, and gives the activity for power
-feedthrough    data and valid exactly 2 cycles later; prints the latency
-random         random traffic, DRAM latency spread, back-pressure on every ready
+               requests in different banks, printing the throughput and the
+               largest hit latency, and giving the activity for power
+feedthrough    data and valid 2 cycles later, with the latency printed
+random         random traffic, DRAM latency spread, back-pressure on all readies
 clears         zero regions, set-writes and reads in one root line back to
                back, all-zero evictions racing set-writes and root misses
 conflict       five lines in one bank set, more than 32 misses in one bank,
@@ -690,10 +690,10 @@ conflict       five lines in one bank set, more than 32 misses in one bank,
 fills          back-to-back DRAM returns to one cache, with the rate printed
 ecc            single and double errors injected into bank and root fills,
                then a read, a write and an eviction after each
-csr            every register, reserved addresses, base writes refused while
+csr            all registers, reserved addresses, base writes refused while
                enabled, counter clear by write
-enable         disable, flush, move the bases, clear the new tables, enable;
-               every tag reads 0
+enable         disable, flush, move the bases, clear the new tables and
+               enable again, after which all tags read 0
 reset_core     rst_n alone in mid-traffic, in each cycle of a register
                transfer, at its minimum length, from a random start state,
                then an access in the first cycle after it ends
