@@ -267,7 +267,7 @@ line every 2 cycles. At C = 8 the check macro still limits fills to one line
 every 2 cycles, so the rate of 8/C cycles holds for eviction read-out only,
 and the fill rate is listed as a miss against the specification. The fill
 rate also needs enough fill buffers to cover the credit round trip (the
-Kintamani-TTC Design Review, finding R16).
+Kintamani-TTC Design Review, findings R16 and R19).
 
 5 Ordering
 ==========
