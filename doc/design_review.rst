@@ -104,8 +104,8 @@ Specification. The findings are listed in the following table.
        (section 4.2).
      - bench run conflict, checking the other columns and ways of the set
    * - R9
-     - The plan's bank outline of 106 um by 310 um gives (9 x 1,517 + 4 x 87.8
-       + 50,000 x 0.11) / (106 x 310) = 59.4%, not 62%.
+     - The bank outline first planned, 106 um by 310 um, gives (9 x 1,517 +
+       4 x 87.8 + 50,000 x 0.11) / (106 x 310) = 59.4%, not 62%.
      - minor
      - Outlines sized from the synthesized area for 62% (section 8.1).
      - utilization check on the placed partitions
