@@ -1,0 +1,59 @@
+# =============================================================================
+# config.mk  Top-level layout settings for ttc
+# =============================================================================
+
+TTC_FLOW_DIR  := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+TTC_ROOT_DIR  := $(abspath $(TTC_FLOW_DIR)/../..)
+TTC_BUILD_DIR ?= $(TTC_ROOT_DIR)/build
+
+export DESIGN_NAME     = ttc
+export DESIGN_NICKNAME = ttc
+export PLATFORM        = asap7
+export CORNER          = WC
+
+# -----------------------------------------------------------------------------
+# Inputs
+# -----------------------------------------------------------------------------
+export SYNTH_NETLIST_FILES ?= $(TTC_BUILD_DIR)/ttc/synth/ttc.v
+export SDC_FILE            ?= $(TTC_ROOT_DIR)/constraints/ttc.sdc
+
+# Partition abstracts from the partition flow, one LEF and one Liberty view each
+TTC_BANK_VIEWS ?= $(TTC_BUILD_DIR)/ttc_bank/abstract
+TTC_ROOT_VIEWS ?= $(TTC_BUILD_DIR)/ttc_root/abstract
+export ADDITIONAL_LEFS = $(TTC_BANK_VIEWS)/ttc_bank.lef $(TTC_ROOT_VIEWS)/ttc_root.lef
+export ADDITIONAL_LIBS = $(wildcard $(TTC_BANK_VIEWS)/ttc_bank_slow.lib $(TTC_ROOT_VIEWS)/ttc_root_slow.lib)
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# The die is sized by the outline hook from the partition abstracts.
+export PRE_FLOORPLAN_TCL   = $(TTC_FLOW_DIR)/outline.tcl
+export TTC_CHANNEL_UM     ?= 10.0
+export TTC_ASPECT_RATIO   ?= 1.6
+export TTC_NORTH_BAND_MIN ?= 15.0
+export TTC_ROUTE_SHARE    ?= 0.5
+
+export MACRO_PLACEMENT_TCL = $(TTC_FLOW_DIR)/partitions.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+
+export TAPCELL_TCL         = $(TTC_FLOW_DIR)/tapcell.tcl
+export PDN_TCL             = $(TTC_FLOW_DIR)/pdn.tcl
+export TTC_BUMP_PITCH_UM  ?= 50.0
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+export PRE_IO_PLACEMENT_TCL = $(TTC_FLOW_DIR)/pins.tcl
+export IO_PLACER_H          = M4
+export IO_PLACER_V          = M5
+
+# -----------------------------------------------------------------------------
+# Placement and routing
+# -----------------------------------------------------------------------------
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export PLACE_DENSITY        ?= 0.60
+export NUM_CORES            ?= 4

@@ -1,0 +1,47 @@
+# =============================================================================
+# partitions.tcl  Partition row B0 B1 root B2 B3 and its channels
+# =============================================================================
+
+source [file join [file dirname [info script]] geometry.tcl]
+
+set geometry [ttc_geometry]
+dict with geometry {}
+
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set core_llx [ttc_um [$core xMin]]
+set core_lly [ttc_um [$core yMin]]
+
+# -----------------------------------------------------------------------------
+# Row
+# -----------------------------------------------------------------------------
+# Every partition stands on the south band with its line port facing south.
+# The west pair is mirrored so that both pairs present the same pin order
+# toward the root, which keeps one bank budget valid for all four places.
+set x [expr {$core_llx + $end}]
+set y [expr {$core_lly + $south}]
+set orientations {MY MY R0 R0 R0}
+
+set previous {}
+foreach inst [ttc_partitions] orientation $orientations {
+  set x [ttc_snap $x $x_grid]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  set x [expr {$x + [ttc_um [[$inst getMaster] getWidth]] + $channel}]
+}
+
+# -----------------------------------------------------------------------------
+# Channels
+# -----------------------------------------------------------------------------
+# Channels carry wires only. The tap step drops their short rows, which
+# would get no well tap.
+set partitions [ttc_partitions]
+for {set i 0} {$i < 4} {incr i} {
+  set west [[lindex $partitions $i] getBBox]
+  set east [[lindex $partitions [expr {$i + 1}]] getBBox]
+  set gap [ttc_um [expr {[$east xMin] - [$west xMax]}]]
+  if {$gap > 12.0} {
+    error [format "ttc: channel %d is %.3f um wide, above 12 um" $i $gap]
+  }
+  puts [format "ttc channel %d: %.3f um" $i $gap]
+}
