@@ -69,8 +69,8 @@ module ttc_dram_port
   logic [CACHES-1:0]                   head_valid;
   logic [CACHES-1:0]                   head_write;
   logic [LINE_BITS-1:0]                head_line  [CACHES];
-  logic [ENTRY_BITS-1:0]               head_entry [CACHES];
-  logic [ADDR_BITS-1:0]                head_addr  [CACHES];
+  logic [ENTRY_BITS-1:0]               head_entry [2**CACHE_INDEX];
+  logic [ADDR_BITS-1:0]                head_addr  [2**CACHE_INDEX];
 
   logic [CACHES-1:0]                   grant_request;
   logic [CACHES-1:0]                   read_request;
@@ -86,6 +86,8 @@ module ttc_dram_port
   logic [CACHE_INDEX-1:0]              wb_cache;
   logic [BEAT_INDEX-1:0]               wb_beat;
   logic [1:0]                          wb_source;
+  logic                                wb_source_valid;
+  logic [BEAT_BITS-1:0]                wb_source_data;
   logic                                wb_take;
   logic [LINE_DATA-1:0]                wb_line;
 
@@ -113,6 +115,8 @@ module ttc_dram_port
   logic [CACHES-1:0][FILL_BITS-1:0]    fill_credits;
   logic [CACHES-1:0]                   fill_credit_return;
   logic [CACHES-1:0]                   fill_start;
+  logic [2**CACHE_BITS-1:0]            fill_credit_any;
+  logic [BEAT_BITS-1:0]                fill_data;
 
   function automatic logic [POINTER_BITS-1:0] next_pointer(logic [POINTER_BITS-1:0] pointer);
     return (pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : pointer + 1'b1;
@@ -121,13 +125,16 @@ module ttc_dram_port
   // Round-robin choice among requesters, starting at the pointer
   function automatic logic [CACHE_INDEX:0] round_robin(logic [CACHES-1:0] request,
                                                         logic [CACHE_INDEX-1:0] pointer);
-    logic [CACHE_INDEX:0]   choice;
-    logic [CACHE_INDEX-1:0] index;
-    choice = '0;
+    logic [CACHE_INDEX:0]     choice;
+    logic [4*CACHES-1:0]      doubled;
+    logic [CACHE_INDEX+1:0]   place;
+    choice  = '0;
+    doubled = (4*CACHES)'({request, request});
     for (int offset = CACHES - 1; offset >= 0; offset--) begin
-      index = CACHE_INDEX'((int'(pointer) + offset) % CACHES);
-      if (request[index]) begin
-        choice = {1'b1, index};
+      place = (CACHE_INDEX + 2)'(pointer) + (CACHE_INDEX + 2)'(offset);
+      if (doubled[place]) begin
+        choice = {1'b1, (place >= (CACHE_INDEX + 2)'(CACHES)) ? CACHE_INDEX'(place - (CACHE_INDEX + 2)'(CACHES))
+                                                               : CACHE_INDEX'(place)};
       end
     end
     return choice;
@@ -173,6 +180,10 @@ module ttc_dram_port
 
   // Table address: the base above the line number
   always_comb begin
+    for (int cache = 0; cache < 2**CACHE_INDEX; cache++) begin
+      head_entry[cache] = '0;
+      head_addr[cache]  = '0;
+    end
     for (int cache = 0; cache < CACHES; cache++) begin
       head_valid[cache] = queue_count[cache] != '0;
       head_write[cache] = queue_write[cache][queue_head[cache]];
@@ -229,7 +240,20 @@ module ttc_dram_port
     end
   end
 
-  assign wb_take = wb_busy & !wb_full & wb_valid[wb_source];
+  always_comb begin
+    case (wb_source)
+      2'd0:    wb_source_valid = wb_valid[0];
+      2'd1:    wb_source_valid = wb_valid[1];
+      default: wb_source_valid = wb_valid[2];
+    endcase
+    case (wb_source)
+      2'd0:    wb_source_data = wb_data[0];
+      2'd1:    wb_source_data = wb_data[1];
+      default: wb_source_data = wb_data[2];
+    endcase
+  end
+
+  assign wb_take = wb_busy & !wb_full & wb_source_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -260,7 +284,7 @@ module ttc_dram_port
   always_ff @(posedge clk) begin
     for (int beat = 0; beat < LINE_BEATS; beat++) begin
       if (wb_take && wb_beat == BEAT_INDEX'(beat)) begin
-        wb_line[beat*BEAT_BITS +: BEAT_BITS] <= wb_data[wb_source];
+        wb_line[beat*BEAT_BITS +: BEAT_BITS] <= wb_source_data;
       end
     end
   end
@@ -352,11 +376,27 @@ module ttc_dram_port
   // names no cache is dropped.
   assign fill_cache     = hold_tag[hold_head][DRAM_TAG_BITS-1 -: CACHE_BITS];
   assign fill_known     = fill_cache < CACHE_BITS'(CACHES);
-  assign fill_credit_ok = fill_known && fill_credits[CACHE_INDEX'(fill_cache)] != '0;
+  always_comb begin
+    fill_credit_any = '0;
+    for (int cache = 0; cache < CACHES; cache++) begin
+      fill_credit_any[cache] = fill_credits[cache] != '0;
+    end
+  end
+
+  assign fill_credit_ok = fill_credit_any[fill_cache];
   assign fill_send      = (hold_count != 2'd0) & ((fill_beat != '0) | fill_credit_ok);
   assign fill_drop      = (hold_count != 2'd0) & !fill_known;
   assign fill_last      = fill_beat == BEAT_INDEX'(LINE_BEATS - 1);
   assign hold_pop       = fill_drop | (fill_send & fill_last);
+
+  always_comb begin
+    fill_data = '0;
+    for (int beat = 0; beat < LINE_BEATS; beat++) begin
+      if (fill_beat == BEAT_INDEX'(beat)) begin
+        fill_data = hold_data[hold_head][beat*BEAT_BITS +: BEAT_BITS];
+      end
+    end
+  end
 
   always_comb begin
     fill_start = '0;
@@ -389,7 +429,7 @@ module ttc_dram_port
   always_ff @(posedge clk) begin
     if (fill_send) begin
       mf_entry <= hold_tag[hold_head][ENTRY_BITS-1:0];
-      mf_data  <= hold_data[hold_head][fill_beat*BEAT_BITS +: BEAT_BITS];
+      mf_data  <= fill_data;
     end
   end
 

@@ -87,12 +87,14 @@ module ttc_ingress
   logic                     slot_allocate;
   logic [ID_BITS-1:0]       slot_id [SLOTS];
 
-  logic [SLOTS-1:0]         ack_pending;
-  logic [SLOTS-1:0]         ack_set;
-  logic [SLOT_BITS-1:0]     pick_pointer;
-  logic [SLOTS-1:0]         pick_upper;
-  logic [SLOTS-1:0]         pick_field;
-  logic [SLOTS-1:0]         pick_first;
+  logic [SOURCES-1:0]                ack_in_valid;
+  logic [SOURCES-1:0][SLOT_BITS-1:0] ack_in_slot;
+  logic [SLOT_BITS:0]       order_tail;
+  logic [SLOT_BITS:0]       order_head;
+  logic [SLOT_BITS:0]       order_count;
+  logic [SLOT_BITS-1:0]     order_slot [SLOTS];
+  logic [SLOT_BITS-1:0]     order_position [SOURCES];
+  logic [SLOT_BITS:0]       order_pushes;
   logic [SLOT_BITS-1:0]     pick_slot;
   logic                     pick_push;
   logic [ID_BITS-1:0]       ack_queue_id [2];
@@ -318,32 +320,53 @@ module ttc_ingress
   end
 
   // ---------------------------------------------------------------------------
-  // Acknowledge collection
+  // Acknowledge order
   // ---------------------------------------------------------------------------
-  always_comb begin
-    ack_set = '0;
+  // Acknowledges are registered as they arrive and then queued in arrival
+  // order, up to five in a cycle, lowest source first. At most one per slot
+  // is outstanding, so the queue of SLOTS entries never overflows.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ack_in_valid <= '0;
+    end else begin
+      ack_in_valid <= ack_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     for (int source = 0; source < SOURCES; source++) begin
-      if (ack_valid[source]) begin
-        ack_set[ack_ticket[source][SLOT_BITS-1:0]] = 1'b1;
+      ack_in_slot[source] <= ack_ticket[source][SLOT_BITS-1:0];
+    end
+  end
+
+  always_comb begin
+    order_pushes = '0;
+    for (int source = 0; source < SOURCES; source++) begin
+      order_position[source] = order_tail[SLOT_BITS-1:0] + order_pushes[SLOT_BITS-1:0];
+      order_pushes           = order_pushes + (SLOT_BITS + 1)'(ack_in_valid[source]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int source = 0; source < SOURCES; source++) begin
+      if (ack_in_valid[source]) begin
+        order_slot[order_position[source]] <= ack_in_slot[source];
       end
     end
   end
 
-  // Round-robin pick from the slot after the last one taken
-  assign pick_upper = ack_pending & ~((SLOTS'(1) << pick_pointer) - SLOTS'(1));
-  assign pick_field = (|pick_upper) ? pick_upper : ack_pending;
-  assign pick_first = lowest_one(pick_field);
-  assign pick_slot  = one_hot_index(pick_first);
-  assign pick_push  = (|ack_pending) & (ack_queue_count != 2'd2);
+  assign order_count = order_tail - order_head;
+  assign pick_slot   = order_slot[order_head[SLOT_BITS-1:0]];
+  assign pick_push   = (order_count != '0) & (ack_queue_count != 2'd2);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ack_pending  <= '0;
-      pick_pointer <= '0;
+      order_tail <= '0;
+      order_head <= '0;
     end else begin
-      ack_pending <= (ack_pending | ack_set) & ~(pick_push ? pick_first : '0);
+      order_tail <= order_tail + order_pushes;
       if (pick_push) begin
-        pick_pointer <= pick_slot + 1'b1;
+        order_head <= order_head + 1'b1;
       end
     end
   end

@@ -97,7 +97,7 @@ module ttc_register_port
   // Configuration side
   // ---------------------------------------------------------------------------
   // Address and write data are held from the request's rising edge until the
-  // next one; the core side reads them only while its synchronized request
+  // next one. The core side reads them only while its synchronized request
   // level is high.
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
@@ -122,17 +122,19 @@ module ttc_register_port
     .sync_out (done_sync)
   );
 
+  // csr_rdata is 0 while csr_ack is low. rdata_hold is read only on the
+  // rising edge of the synchronized done level, while it is stable.
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
-      csr_ack <= 1'b0;
+      csr_ack   <= 1'b0;
+      csr_rdata <= '0;
     end else begin
-      csr_ack <= done_sync;
-    end
-  end
-
-  always_ff @(posedge cfg_clk) begin
-    if (done_sync && !csr_ack) begin
-      csr_rdata <= rdata_hold;
+      csr_ack <= done_sync & request_level;
+      if (!done_sync || !request_level) begin
+        csr_rdata <= '0;
+      end else if (!csr_ack) begin
+        csr_rdata <= rdata_hold;
+      end
     end
   end
 

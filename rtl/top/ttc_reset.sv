@@ -21,6 +21,7 @@ module ttc_reset
 );
 
   logic core_sync_rst_n;
+  logic core_trunk_rst_n;
 
   // ---------------------------------------------------------------------------
   // Core clock
@@ -31,16 +32,21 @@ module ttc_reset
     .sync_rst_n  (core_sync_rst_n)
   );
 
-  // One register for each destination, so that each one is placed beside
-  // the logic it resets. Synthesis must keep these registers apart.
+  // A trunk register carries the reset from the west edge along the north
+  // band, then one register for each destination is placed beside the logic
+  // it resets. Synthesis must keep these registers apart.
   always_ff @(posedge clk) begin
-    bank_rst_n        <= {BANKS{core_sync_rst_n}};
-    root_rst_n        <= core_sync_rst_n;
-    ingress_rst_n     <= core_sync_rst_n;
-    crossbar_rst_n    <= core_sync_rst_n;
-    dram_rst_n        <= core_sync_rst_n;
-    register_rst_n    <= core_sync_rst_n;
-    feedthrough_rst_n <= core_sync_rst_n;
+    core_trunk_rst_n <= core_sync_rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    bank_rst_n        <= {BANKS{core_trunk_rst_n}};
+    root_rst_n        <= core_trunk_rst_n;
+    ingress_rst_n     <= core_trunk_rst_n;
+    crossbar_rst_n    <= core_trunk_rst_n;
+    dram_rst_n        <= core_trunk_rst_n;
+    register_rst_n    <= core_trunk_rst_n;
+    feedthrough_rst_n <= core_trunk_rst_n;
   end
 
   // ---------------------------------------------------------------------------
