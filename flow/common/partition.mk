@@ -1,0 +1,78 @@
+# =============================================================================
+# partition.mk  Layout settings shared by both partitions
+# =============================================================================
+
+TTC_COMMON_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+TTC_ROOT_DIR   := $(abspath $(TTC_COMMON_DIR)/../..)
+TTC_BUILD_DIR  ?= $(TTC_ROOT_DIR)/build
+
+export DESIGN_NICKNAME = $(DESIGN_NAME)
+export PLATFORM        = asap7
+
+# -----------------------------------------------------------------------------
+# Inputs
+# -----------------------------------------------------------------------------
+export SYNTH_NETLIST_FILES ?= $(TTC_BUILD_DIR)/$(DESIGN_NAME)/synth/$(DESIGN_NAME).v
+export SDC_FILE             = $(TTC_ROOT_DIR)/constraints/$(DESIGN_NAME).func.sdc
+export TTC_SDC_FILE         = $(SDC_FILE)
+
+# The flow times shift paths for hold too, so scan_en stays free.
+export TTC_SCAN_FREE = 1
+
+TTC_MACRO_LEFS = $(foreach macro,$(TTC_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+TTC_MACRO_LIBS = $(foreach macro,$(TTC_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LEFS = $(TTC_MACRO_LEFS)
+export ADDITIONAL_LIBS = $(TTC_MACRO_LIBS)
+
+# -----------------------------------------------------------------------------
+# Libraries and corners
+# -----------------------------------------------------------------------------
+# LVT first, so flops, clock buffers, taps and fill are LVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TTC_MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TTC_MACRO_LIBS)
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# Die and core come from the synthesized area (size.tcl writes size.mk).
+-include $(TTC_BUILD_DIR)/$(DESIGN_NAME)/size.mk
+export TTC_UTILIZATION = 0.62
+export TTC_HEIGHT_UM   = 297.0
+export TTC_MARGIN_UM   = 1.08
+
+export POST_FLOORPLAN_TCL  = $(TTC_COMMON_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TTC_COMMON_DIR)/macros.tcl
+export MACRO_PLACE_HALO    = 1.08 1.08
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export PDN_TCL             = $(TTC_COMMON_DIR)/pdn.tcl
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+# The line port puts over a thousand pins on the south edge, more than M5
+# alone has slots for at two tracks apart, so M3 carries pins too.
+export PRE_IO_PLACEMENT_TCL = $(TTC_COMMON_DIR)/pins.tcl
+export IO_PLACER_H          = M4
+export IO_PLACER_V          = M3 M5
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TTC_COMMON_DIR)/scan_stitch.tcl
+export TTC_SCAN_CHAINS = 4
+export PLACE_DENSITY   = 0.60
+
+# -----------------------------------------------------------------------------
+# Clock tree and repair
+# -----------------------------------------------------------------------------
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TTC_COMMON_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0

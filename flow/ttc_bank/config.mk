@@ -1,0 +1,8 @@
+# =============================================================================
+# config.mk  Bank partition layout settings
+# =============================================================================
+
+export DESIGN_NAME = ttc_bank
+TTC_MACROS         = fakeram7_64x256 fakeram7_64x28
+
+include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))/../common/partition.mk
