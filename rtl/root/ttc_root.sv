@@ -4,6 +4,7 @@
 
 module ttc_root
   import ttc_pkg::*;
+  import ttc_root_pkg::*;
 (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -75,97 +76,540 @@ module ttc_root
   output logic [PART_CHAINS-1:0]    scan_out
 );
 
-  // ---------------------------------------------------------------------------
-  // Input register
-  // ---------------------------------------------------------------------------
-  logic                      request_valid;
-  logic                      request_write;
-  logic [ADDR_BITS-1:0]      request_addr;
-  logic [3:0]                request_tags;
-  logic [TICKET_BITS-1:0]    request_ticket;
+  typedef struct packed {
+    pass_kind_t                  kind;
+    logic                        write;
+    logic [ADDR_BITS-1:0]        addr;
+    logic [3:0]                  tags;
+    logic [TICKET_BITS-1:0]      ticket;
+    logic [ENTRY_INDEX_BITS-1:0] entry;
+    logic [FILL_INDEX_BITS-1:0]  fill_index;
+    logic [1:0]                  way;
+    logic [1:0]                  clear_bank;
+    logic [SEQ_BITS-1:0]         clear_seq;
+  } pass_t;
+
+  // ===========================================================================
+  // Partition inputs
+  // ===========================================================================
+  logic             request_valid;
+  request_t         request_in;
+  logic             clear_valid;
+  clear_t           clear_in;
+  logic [BANKS-1:0] credit_returned;
+  logic             flush_request;
+  logic             inject_request;
+  logic             inject_double;
+  logic [2:0]       inject_column;
+  logic [5:0]       inject_bit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      request_valid <= 1'b0;
+      request_valid   <= 1'b0;
+      clear_valid     <= 1'b0;
+      credit_returned <= '0;
+      flush_request   <= 1'b0;
+      inject_request  <= 1'b0;
     end else begin
-      request_valid <= rq_valid;
+      request_valid   <= rq_valid;
+      clear_valid     <= cl_valid;
+      credit_returned <= fw_credit;
+      flush_request   <= ctl_flush;
+      inject_request  <= ecc_inject;
     end
   end
 
   always_ff @(posedge clk) begin
-    request_write  <= rq_write;
-    request_addr   <= rq_addr;
-    request_tags   <= rq_tags;
-    request_ticket <= rq_ticket;
+    request_in.write  <= rq_write;
+    request_in.addr   <= rq_addr;
+    request_in.tags   <= rq_tags;
+    request_in.ticket <= rq_ticket;
+    clear_in.bank     <= cl_bank;
+    clear_in.line     <= cl_line;
+    clear_in.seq      <= cl_seq;
+    inject_double     <= ecc_inject_double;
+    inject_column     <= ecc_inject_column;
+    inject_bit        <= ecc_inject_bit;
   end
 
-  // ---------------------------------------------------------------------------
+  // ===========================================================================
+  // Input queue and clear queue, bypassed when empty
+  // ===========================================================================
+  logic     request_queue_empty;
+  request_t request_queue_head;
+  logic     request_take;
+  logic     request_candidate_valid;
+  request_t request_candidate;
+
+  ttc_root_fifo #(
+    .WIDTH ($bits(request_t)),
+    .DEPTH (REQUEST_CREDITS)
+  ) u_request_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (request_valid & ~(request_queue_empty & request_take)),
+    .push_data (request_in),
+    .pop       (request_take & ~request_queue_empty),
+    .head      (request_queue_head),
+    .empty     (request_queue_empty),
+    .full      ()
+  );
+
+  assign request_candidate_valid = ~request_queue_empty | request_valid;
+  assign request_candidate       = request_queue_empty ? request_in : request_queue_head;
+
+  logic   clear_queue_empty;
+  clear_t clear_queue_head;
+  logic   clear_take;
+  logic   clear_candidate_valid;
+  clear_t clear_candidate;
+
+  ttc_root_fifo #(
+    .WIDTH ($bits(clear_t)),
+    .DEPTH (ROOT_CLEARS)
+  ) u_clear_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (clear_valid & ~(clear_queue_empty & clear_take)),
+    .push_data (clear_in),
+    .pop       (clear_take & ~clear_queue_empty),
+    .head      (clear_queue_head),
+    .empty     (clear_queue_empty),
+    .full      ()
+  );
+
+  assign clear_candidate_valid = ~clear_queue_empty | clear_valid;
+  assign clear_candidate       = clear_queue_empty ? clear_in : clear_queue_head;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rq_credit <= 1'b0;
+      cl_credit <= 1'b0;
+    end else begin
+      rq_credit <= request_take;
+      cl_credit <= clear_take;
+    end
+  end
+
+  // ===========================================================================
+  // Initialization and flush
+  // ===========================================================================
+  typedef enum logic [2:0] {
+    MAINTAIN_INIT  = 3'd0,
+    MAINTAIN_IDLE  = 3'd1,
+    MAINTAIN_DRAIN = 3'd2,
+    MAINTAIN_READ  = 3'd3,
+    MAINTAIN_CLEAR = 3'd4,
+    MAINTAIN_END   = 3'd5
+  } maintain_t;
+
+  maintain_t                maintain_state;
+  logic [SET_BITS+1:0]      maintain_position;
+  logic                     maintain_last;
+  logic                     maintain_tag_write;
+  logic                     flush_read;
+  logic                     pipeline_empty;
+  logic                     buffer_empty;
+  logic                     writeback_holding;
+  logic                     writeback_pending;
+  logic                     miss_busy;
+
+  assign maintain_last = (maintain_position == '1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      maintain_state    <= MAINTAIN_INIT;
+      maintain_position <= '0;
+      init_done         <= 1'b0;
+    end else begin
+      case (maintain_state)
+        MAINTAIN_INIT: begin
+          maintain_position <= maintain_position + 3'd4;
+          if (maintain_position[SET_BITS+1:2] == '1) begin
+            maintain_state <= MAINTAIN_IDLE;
+            init_done      <= 1'b1;
+          end
+        end
+        MAINTAIN_IDLE: begin
+          if (flush_request) begin
+            maintain_state <= MAINTAIN_DRAIN;
+            init_done      <= 1'b0;
+          end
+        end
+        MAINTAIN_DRAIN: begin
+          if (pipeline_empty & buffer_empty & ~miss_busy) begin
+            maintain_state <= MAINTAIN_READ;
+          end
+        end
+        MAINTAIN_READ: begin
+          if (flush_read) begin
+            maintain_state <= MAINTAIN_CLEAR;
+          end
+        end
+        MAINTAIN_CLEAR: begin
+          maintain_position <= maintain_position + 1'b1;
+          maintain_state    <= maintain_last ? MAINTAIN_END : MAINTAIN_READ;
+        end
+        default: begin
+          if (~writeback_holding & ~writeback_pending) begin
+            maintain_state <= MAINTAIN_IDLE;
+            init_done      <= 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign maintain_tag_write = (maintain_state == MAINTAIN_INIT) | (maintain_state == MAINTAIN_CLEAR);
+
+  // ===========================================================================
+  // Pipeline registers
+  // ===========================================================================
+  logic  read_valid;
+  pass_t read_pass;
+  logic  decide_valid;
+  pass_t decide_pass;
+
+  // ===========================================================================
+  // Forward credits per bank
+  // ===========================================================================
+  logic [3:0]       credits [BANKS];
+  logic             forward_now;
+  logic [1:0]       forward_bank;
+
+  assign forward_bank = decide_pass.addr[8:7];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        credits[bank] <= 4'(LOOKUP_CREDITS);
+      end
+    end else begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        credits[bank] <= credits[bank]
+                       + 4'(credit_returned[bank])
+                       - 4'(forward_now & (forward_bank == 2'(bank)));
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Issue station
+  // ===========================================================================
+  // miss interface
+  logic                        replay_valid;
+  logic [ENTRY_INDEX_BITS-1:0] replay_entry;
+  request_t                    replay_request;
+  logic [1:0]                  replay_way;
+  logic                        replay_take;
+  logic [ENTRY_INDEX_BITS:0]   free_entries;
+  logic [PLACE_BITS:0]         free_places;
+  logic [2:0]                  candidate_unreserved;
+  logic                        fill_entry_waiting;
+  logic [ROOT_LINE_BITS-1:0]   fill_line;
+  logic [1:0]                  fill_way;
+  logic                        evict_valid;
+  logic [SET_BITS-1:0]         evict_set;
+  logic [1:0]                  evict_way;
+  logic                        evict_take;
+
+  // fill interface
+  logic                        fill_ready;
+  logic [FILL_INDEX_BITS-1:0]  fill_ready_index;
+  logic [ENTRY_INDEX_BITS-1:0] fill_ready_entry;
+  logic                        fill_take;
+
+  // write buffer interface
+  logic                        drain;
+  logic                        drain_ready;
+  logic                        buffer_full;
+  logic                        buffer_holds_fill;
+  logic                        evict_blocked;
+  logic [SET_BITS-1:0]         drain_set;
+  logic [1:0]                  drain_way;
+  logic [1:0]                  drain_halves;
+  logic [WORD_BITS-1:0]        drain_data [2];
+  logic [WORD_BITS-1:0]        drain_check;
+  logic                        drain_tag_valid;
+  logic [ROOT_TAG_WORD-1:0]    drain_tag;
+  logic                        drain_fill;
+  logic [ENTRY_INDEX_BITS-1:0] drain_fill_entry;
+
+  // passes already between the read and the decision station
+  logic [1:0] lookups_ahead;
+  logic [2:0] bank_ahead [BANKS];
+
+  assign lookups_ahead = 2'(read_valid & (read_pass.kind == PASS_LOOKUP))
+                       + 2'(decide_valid & (decide_pass.kind == PASS_LOOKUP));
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_ahead[bank] = 3'(read_valid & ((read_pass.kind == PASS_LOOKUP) | (read_pass.kind == PASS_REPLAY))
+                            & (read_pass.addr[8:7] == 2'(bank)))
+                       + 3'(decide_valid & ((decide_pass.kind == PASS_LOOKUP) | (decide_pass.kind == PASS_REPLAY))
+                            & (decide_pass.addr[8:7] == 2'(bank)));
+    end
+  end
+
+  // candidates
+  logic serving;
+  logic issue_clear;
+  logic issue_fill;
+  logic issue_evict;
+  logic issue_replay;
+  logic issue_lookup;
+  logic issue_flush;
+  logic lookup_admitted;
+  logic replay_credit;
+  logic lookup_credit;
+
+  assign serving = (maintain_state == MAINTAIN_IDLE);
+
+  assign lookup_admitted = (free_entries > (ENTRY_INDEX_BITS+1)'(lookups_ahead))
+                         & (candidate_unreserved > 3'(lookups_ahead))
+                         & (free_places > (PLACE_BITS+1)'(lookups_ahead));
+  assign lookup_credit   = (credits[request_candidate.addr[8:7]] > 4'(bank_ahead[request_candidate.addr[8:7]]));
+  assign replay_credit   = (credits[replay_request.addr[8:7]] > 4'(bank_ahead[replay_request.addr[8:7]]));
+  assign evict_blocked   = evict_valid & probe_blocked;
+
+  logic probe_blocked;
+
+  assign issue_flush  = (maintain_state == MAINTAIN_READ) & ~writeback_holding & ~writeback_pending;
+  assign issue_clear  = serving & clear_candidate_valid;
+  assign issue_fill   = serving & fill_ready & fill_entry_waiting;
+  assign issue_evict  = serving & evict_valid & ~probe_blocked & ~writeback_holding & ~writeback_pending;
+  assign issue_replay = serving & replay_valid & replay_credit;
+  assign issue_lookup = serving & request_candidate_valid & lookup_admitted & lookup_credit;
+
+  // The buffer drains when full, when a fill or an eviction waits on it, and
+  // in any cycle without another pass.
+  assign drain = drain_ready
+               & ~maintain_tag_write
+               & (buffer_full | buffer_holds_fill | evict_blocked
+                  | ~(issue_flush | issue_clear | issue_fill | issue_evict | issue_replay | issue_lookup));
+
+  // priority: clears, fills, evictions, replays, new lookups
+  logic  pass_valid;
+  pass_t pass;
+
+  always_comb begin
+    request_take = 1'b0;
+    clear_take   = 1'b0;
+    fill_take    = 1'b0;
+    evict_take   = 1'b0;
+    replay_take  = 1'b0;
+    flush_read   = 1'b0;
+    pass_valid   = 1'b0;
+    pass         = '0;
+    if (drain | maintain_tag_write) begin
+      pass_valid = 1'b0;
+    end else if (issue_flush) begin
+      flush_read     = 1'b1;
+      pass_valid     = 1'b1;
+      pass.kind      = PASS_FLUSH;
+      pass.addr      = {8'd0, maintain_position[SET_BITS+1:2], 16'd0};
+      pass.way       = maintain_position[1:0];
+    end else if (issue_clear) begin
+      clear_take      = 1'b1;
+      pass_valid      = 1'b1;
+      pass.kind       = PASS_CLEAR;
+      pass.addr       = {clear_candidate.line, 7'd0};
+      pass.clear_bank = clear_candidate.bank;
+      pass.clear_seq  = clear_candidate.seq;
+    end else if (issue_fill) begin
+      fill_take       = 1'b1;
+      pass_valid      = 1'b1;
+      pass.kind       = PASS_FILL;
+      pass.addr       = {fill_line, 16'd0};
+      pass.entry      = fill_ready_entry;
+      pass.fill_index = fill_ready_index;
+      pass.way        = fill_way;
+    end else if (issue_evict) begin
+      evict_take = 1'b1;
+      pass_valid = 1'b1;
+      pass.kind  = PASS_EVICT;
+      pass.addr  = {8'd0, evict_set, 16'd0};
+      pass.way   = evict_way;
+    end else if (issue_replay) begin
+      replay_take = 1'b1;
+      pass_valid  = 1'b1;
+      pass.kind   = PASS_REPLAY;
+      pass.write  = replay_request.write;
+      pass.addr   = replay_request.addr;
+      pass.tags   = replay_request.tags;
+      pass.ticket = replay_request.ticket;
+      pass.entry  = replay_entry;
+      pass.way    = replay_way;
+    end else if (issue_lookup) begin
+      request_take = 1'b1;
+      pass_valid   = 1'b1;
+      pass.kind    = PASS_LOOKUP;
+      pass.write   = request_candidate.write;
+      pass.addr    = request_candidate.addr;
+      pass.tags    = request_candidate.tags;
+      pass.ticket  = request_candidate.ticket;
+    end
+  end
+
+  // ===========================================================================
   // Macros
-  // ---------------------------------------------------------------------------
-  logic [WORD_BITS-1:0]     data_write_data [2];
+  // ===========================================================================
+  logic [SET_BITS-1:0]      macro_address;
+  logic [2*WAYS-1:0]        data_enable;
+  logic [2*WAYS-1:0]        data_write;
+  logic                     check_enable;
+  logic                     check_write;
+  logic [WAYS-1:0]          tag_enable;
+  logic [WAYS-1:0]          tag_write;
+  logic [ROOT_TAG_WORD-1:0] tag_write_data;
   logic [WORD_BITS-1:0]     data_read_data [2*WAYS];
   logic [WORD_BITS-1:0]     check_read_data;
   logic [ROOT_TAG_WORD-1:0] tag_read_data [WAYS];
-  logic [2*WAYS-1:0]        data_enable;
 
-  assign data_write_data[0] = mf_data[WORD_BITS-1:0];
-  assign data_write_data[1] = mf_data[BEAT_BITS-1:BEAT_BITS-WORD_BITS];
-
-  for (genvar way = 0; way < WAYS; way++) begin : g_enable
-    assign data_enable[2*way]   = request_valid & ~request_addr[15];
-    assign data_enable[2*way+1] = request_valid & request_addr[15];
+  always_comb begin
+    macro_address  = pass.addr[21:16];
+    data_enable    = '0;
+    data_write     = '0;
+    check_enable   = 1'b0;
+    check_write    = 1'b0;
+    tag_enable     = '0;
+    tag_write      = '0;
+    tag_write_data = drain_tag;
+    if (maintain_tag_write) begin
+      macro_address  = maintain_position[SET_BITS+1:2];
+      tag_write_data = '0;
+      for (int way = 0; way < WAYS; way++) begin
+        if ((maintain_state == MAINTAIN_INIT) | (maintain_position[1:0] == 2'(way))) begin
+          tag_enable[way] = 1'b1;
+          tag_write[way]  = 1'b1;
+        end
+      end
+    end else if (drain) begin
+      macro_address = drain_set;
+      check_enable  = 1'b1;
+      check_write   = 1'b1;
+      for (int half = 0; half < 2; half++) begin
+        data_enable[2*drain_way + half] = drain_halves[half];
+        data_write[2*drain_way + half]  = drain_halves[half];
+      end
+      tag_enable[drain_way] = drain_tag_valid;
+      tag_write[drain_way]  = drain_tag_valid;
+    end else if (pass_valid) begin
+      check_enable = 1'b1;
+      case (pass.kind)
+        PASS_FILL: begin
+        end
+        PASS_EVICT, PASS_FLUSH: begin
+          data_enable[2*pass.way]     = 1'b1;
+          data_enable[2*pass.way + 1] = 1'b1;
+          tag_enable[pass.way]        = 1'b1;
+        end
+        default: begin
+          for (int way = 0; way < WAYS; way++) begin
+            data_enable[2*way + pass.addr[15]] = 1'b1;
+          end
+          tag_enable = '1;
+        end
+      endcase
+    end
   end
 
   ttc_root_macros u_macros (
     .clk              (clk),
-    .address          (request_addr[21:16]),
+    .address          (macro_address),
     .data_enable      (data_enable),
-    .data_write       ({2*WAYS{mf_valid}}),
-    .data_write_data  (data_write_data),
+    .data_write       (data_write),
+    .data_write_data  (drain_data),
     .data_read_data   (data_read_data),
-    .check_enable     (request_valid),
-    .check_write      (mf_valid),
-    .check_write_data (mf_data[WORD_BITS-1:0]),
+    .check_enable     (check_enable),
+    .check_write      (check_write),
+    .check_write_data (drain_check),
     .check_read_data  (check_read_data),
-    .tag_enable       ({WAYS{request_valid}}),
-    .tag_write        ({WAYS{mf_valid}}),
-    .tag_write_data   (mf_data[ROOT_TAG_WORD-1:0]),
+    .tag_enable       (tag_enable),
+    .tag_write        (tag_write),
+    .tag_write_data   (tag_write_data),
     .tag_read_data    (tag_read_data)
   );
-
-  // ---------------------------------------------------------------------------
-  // Read station
-  // ---------------------------------------------------------------------------
-  logic                   read_valid;
-  logic [TICKET_BITS-1:0] read_ticket;
-  logic [ADDR_BITS-1:0]   read_addr;
-  logic [WAYS-1:0]        read_hit;
-  logic [COLUMN_BITS-1:0] read_column [WAYS];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
     end else begin
-      read_valid <= request_valid;
+      read_valid <= pass_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_ticket <= request_ticket;
-    read_addr   <= request_addr;
+    if (pass_valid) begin
+      read_pass <= pass;
+    end
   end
 
-  logic             decide_valid;
-  logic [WAYS-1:0]  decide_hit;
-  logic [WAYS-1:0]  decide_bit;
-  logic [TICKET_BITS-1:0] decide_ticket;
-  logic [ADDR_BITS-1:0]   decide_addr;
+  // ===========================================================================
+  // Read station: tag check, column select, full words for a write
+  // ===========================================================================
+  logic [WAYS-1:0]        tag_match;
+  logic [WAYS-1:0]        tag_present;
+  logic [WAYS-1:0]        tag_dirty;
+  logic [WAYS-1:0]        tag_single;
+  logic [WAYS-1:0]        tag_double;
+  logic [ROOT_TAG_BITS-1:0] tag_value [WAYS];
+  logic [COLUMN_BITS-1:0] way_column [WAYS];
+  logic [CHECK_BITS-1:0]  way_check [WAYS];
 
-  for (genvar way = 0; way < WAYS; way++) begin : g_way
-    assign read_hit[way] = tag_read_data[way][8] & (tag_read_data[way][7:0] == read_addr[29:22]);
-    assign read_column[way] = data_read_data[2*way + read_addr[15]][64*read_addr[14:13] +: 64]
-                            ^ {56'd0, check_read_data[8*(8*way + read_addr[15:13]) +: 8]};
+  for (genvar way = 0; way < WAYS; way++) begin : g_tag_check
+    logic [ROOT_TAG_CHECK-1:0] syndrome;
+    logic [ROOT_TAG_DATA-1:0]  corrected;
+
+    ttc_secded_syndrome #(
+      .DATA_BITS  (ROOT_TAG_DATA),
+      .CHECK_BITS (ROOT_TAG_CHECK)
+    ) u_syndrome (
+      .data     (tag_read_data[way][ROOT_TAG_DATA-1:0]),
+      .check    (tag_read_data[way][ROOT_TAG_DATA +: ROOT_TAG_CHECK]),
+      .syndrome (syndrome)
+    );
+
+    ttc_secded_correct #(
+      .DATA_BITS  (ROOT_TAG_DATA),
+      .CHECK_BITS (ROOT_TAG_CHECK)
+    ) u_correct (
+      .data         (tag_read_data[way][ROOT_TAG_DATA-1:0]),
+      .syndrome     (syndrome),
+      .corrected    (corrected),
+      .single_error (tag_single[way]),
+      .double_error (tag_double[way])
+    );
+
+    assign tag_value[way]   = corrected[ROOT_TAG_BITS-1:0];
+    assign tag_present[way] = corrected[ROOT_TAG_BITS] & ~tag_double[way];
+    assign tag_dirty[way]   = corrected[ROOT_TAG_BITS+1];
+    assign tag_match[way]   = tag_present[way] & (tag_value[way] == read_pass.addr[29:22]);
+
+    assign way_column[way] = data_read_data[2*way + read_pass.addr[15]][COLUMN_BITS*read_pass.addr[14:13] +: COLUMN_BITS];
+    assign way_check[way]  = check_read_data[CHECK_BITS*(8*way + read_pass.addr[15:13]) +: CHECK_BITS];
   end
+
+  // check column of the root bit
+  logic [CHECK_BITS-1:0] bit_column;
+
+  always_comb begin
+    bit_column = '0;
+    for (int index = 0; index < COLUMN_BITS; index++) begin
+      if (read_pass.addr[12:7] == 6'(index)) begin
+        bit_column = CHECK_BITS'(hsiao_column(CHECK_BITS, index));
+      end
+    end
+  end
+
+  // decision station registers
+  logic [WAYS-1:0]        decide_match;
+  logic [WAYS-1:0]        decide_present;
+  logic [WAYS-1:0]        decide_tag_single;
+  logic [WAYS-1:0]        decide_tag_double;
+  logic [COLUMN_BITS-1:0] decide_column [WAYS];
+  logic [CHECK_BITS-1:0]  decide_check [WAYS];
+  logic [CHECK_BITS-1:0]  decide_bit_column;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -176,57 +620,550 @@ module ttc_root
   end
 
   always_ff @(posedge clk) begin
-    decide_hit    <= read_hit;
-    decide_ticket <= read_ticket;
-    decide_addr   <= read_addr;
-    for (int way = 0; way < WAYS; way++) begin
-      decide_bit[way] <= read_column[way][read_addr[12:7]];
+    if (read_valid) begin
+      decide_pass       <= read_pass;
+      decide_match      <= tag_match;
+      decide_present    <= tag_present;
+      decide_tag_single <= tag_single;
+      decide_tag_double <= tag_double;
+      decide_column     <= way_column;
+      decide_check      <= way_check;
+      decide_bit_column <= bit_column;
     end
   end
+
+  // Full words are kept only for passes that may write, through a clock gate.
+  logic                 read_may_write;
+  logic                 keep_clock;
+  logic [WORD_BITS-1:0] kept_data [WAYS];
+  logic [WORD_BITS-1:0] kept_check;
+
+  assign read_may_write = read_valid
+                        & ((read_pass.kind == PASS_CLEAR) | (read_pass.kind == PASS_FILL)
+                           | (((read_pass.kind == PASS_LOOKUP) | (read_pass.kind == PASS_REPLAY))
+                              & read_pass.write & (read_pass.tags != '0)));
+
+  ttc_clock_gate u_keep_gate (
+    .clk         (clk),
+    .enable      (read_may_write),
+    .test_enable (scan_en),
+    .gated_clk   (keep_clock)
+  );
+
+  always_ff @(posedge keep_clock) begin
+    kept_check <= check_read_data;
+    for (int way = 0; way < WAYS; way++) begin
+      kept_data[way] <= data_read_data[2*way + read_pass.addr[15]];
+    end
+  end
+
+  // victim line for the write-back buffer
+  logic                      capture;
+  logic [2*WORD_BITS-1:0]    capture_data;
+  logic [8*CHECK_BITS-1:0]   capture_check;
+  logic [ROOT_LINE_BITS-1:0] capture_line;
+
+  assign capture       = read_valid
+                       & ((read_pass.kind == PASS_EVICT) | (read_pass.kind == PASS_FLUSH))
+                       & tag_present[read_pass.way] & tag_dirty[read_pass.way];
+  assign capture_data  = {data_read_data[2*read_pass.way + 1], data_read_data[2*read_pass.way]};
+  assign capture_check = check_read_data[8*CHECK_BITS*read_pass.way +: 8*CHECK_BITS];
+  assign capture_line  = {tag_value[read_pass.way], read_pass.addr[21:16]};
+
+  // ===========================================================================
+  // Decision station
+  // ===========================================================================
+  logic                  decide_request;
+  logic                  decide_clear;
+  logic                  decide_fill;
+  logic [SET_BITS-1:0]   decide_set;
+  logic [2:0]            decide_column_index;
+  logic [5:0]            decide_bit_index;
+  logic [WAYS-1:0]       reserved;
+  logic [WAYS-1:0]       hit_ways;
+  logic                  hit;
+  logic [1:0]            hit_way;
+
+  assign decide_request      = decide_valid & ((decide_pass.kind == PASS_LOOKUP) | (decide_pass.kind == PASS_REPLAY));
+  assign decide_clear        = decide_valid & (decide_pass.kind == PASS_CLEAR);
+  assign decide_fill         = decide_valid & (decide_pass.kind == PASS_FILL);
+  assign decide_set          = decide_pass.addr[21:16];
+  assign decide_column_index = decide_pass.addr[15:13];
+  assign decide_bit_index    = decide_pass.addr[12:7];
+
+  // A replay hits only the way that its own entry reserves. Another way can
+  // still hold the old copy of the same line while that copy is evicted.
+  logic [WAYS-1:0] replay_ways;
+
+  always_comb begin
+    replay_ways = '0;
+    replay_ways[decide_pass.way] = 1'b1;
+  end
+
+  assign hit_ways = (decide_pass.kind == PASS_REPLAY) ? (decide_match & replay_ways) : (decide_match & ~reserved);
+  assign hit      = |hit_ways;
+
+  always_comb begin
+    hit_way = '0;
+    for (int way = 0; way < WAYS; way++) begin
+      if (hit_ways[way]) begin
+        hit_way = 2'(way);
+      end
+    end
+  end
+
+  // newest words: write buffer, then the macros
+  logic                   bypass_data_hit;
+  logic [WORD_BITS-1:0]   bypass_data;
+  logic                   bypass_check_hit;
+  logic [WORD_BITS-1:0]   bypass_check;
+  logic [COLUMN_BITS-1:0] macro_column;
+  logic [CHECK_BITS-1:0]  macro_check;
+  logic [CHECK_BITS-1:0]  bypass_check_byte;
+  logic [COLUMN_BITS-1:0] column;
+  logic [CHECK_BITS-1:0]  column_check;
+
+  always_comb begin
+    macro_column      = '0;
+    macro_check       = '0;
+    bypass_check_byte = '0;
+    for (int way = 0; way < WAYS; way++) begin
+      macro_column      = macro_column | ({COLUMN_BITS{hit_ways[way]}} & decide_column[way]);
+      macro_check       = macro_check | ({CHECK_BITS{hit_ways[way]}} & decide_check[way]);
+      bypass_check_byte = bypass_check_byte
+                        | ({CHECK_BITS{hit_ways[way]}} & bypass_check[CHECK_BITS*(8*way + decide_column_index) +: CHECK_BITS]);
+    end
+  end
+
+  assign column       = bypass_data_hit ? bypass_data[COLUMN_BITS*decide_column_index[1:0] +: COLUMN_BITS] : macro_column;
+  assign column_check = bypass_check_hit ? bypass_check_byte : macro_check;
+
+  // SEC-DED of the one column
+  logic [CHECK_BITS-1:0]  syndrome;
+  logic [COLUMN_BITS-1:0] corrected;
+  logic                   column_single;
+  logic                   column_double;
+  logic                   root_bit;
+
+  ttc_secded_syndrome #(
+    .DATA_BITS  (COLUMN_BITS),
+    .CHECK_BITS (CHECK_BITS)
+  ) u_syndrome (
+    .data     (column),
+    .check    (column_check),
+    .syndrome (syndrome)
+  );
+
+  ttc_secded_correct #(
+    .DATA_BITS  (COLUMN_BITS),
+    .CHECK_BITS (CHECK_BITS)
+  ) u_correct (
+    .data         (column),
+    .syndrome     (syndrome),
+    .corrected    (corrected),
+    .single_error (column_single),
+    .double_error (column_double)
+  );
+
+  // an uncorrectable root bit is taken as 1
+  assign root_bit = column_double | corrected[decide_bit_index];
 
   // ---------------------------------------------------------------------------
   // Decision
   // ---------------------------------------------------------------------------
-  logic root_bit;
+  logic                        miss_match;
+  logic [ENTRY_INDEX_BITS-1:0] miss_entry;
+  logic                        clear_allowed;
+  logic                        tags_set;
+  logic                        answer_zero;
+  logic                        drop_write;
+  logic                        set_bit;
+  logic                        clear_bit;
+  logic                        join_now;
+  logic                        allocate_now;
 
-  assign root_bit = |(decide_hit & decide_bit);
+  assign tags_set     = decide_pass.write & (decide_pass.tags != '0);
+  assign forward_now  = decide_request & hit & (root_bit | tags_set);
+  assign answer_zero  = decide_request & hit & ~root_bit & ~decide_pass.write;
+  assign drop_write   = decide_request & hit & ~root_bit & decide_pass.write & ~tags_set;
+  assign set_bit      = decide_request & hit & ~root_bit & tags_set;
+  assign clear_bit    = decide_clear & hit & ~miss_match & clear_allowed & root_bit & ~column_double;
+  assign join_now     = decide_request & ~hit & miss_match;
+  assign allocate_now = decide_request & ~hit & ~miss_match;
 
+  // victim: an invalid way first, else the pseudo-LRU way
+  logic [2:0]      lru [SETS];
+  logic [WAYS-1:0] free_ways;
+  logic [1:0]      lru_way;
+  logic [1:0]      victim_way;
+
+  assign free_ways = ~decide_present & ~reserved;
+  assign lru_way   = lru[decide_set][0] ? {1'b1, lru[decide_set][2]} : {1'b0, lru[decide_set][1]};
+
+  always_comb begin
+    victim_way = lru_way;
+    if (reserved[lru_way]) begin
+      for (int way = WAYS - 1; way >= 0; way--) begin
+        if (!reserved[way]) begin
+          victim_way = 2'(way);
+        end
+      end
+    end
+    if (|free_ways) begin
+      for (int way = WAYS - 1; way >= 0; way--) begin
+        if (free_ways[way]) begin
+          victim_way = 2'(way);
+        end
+      end
+    end
+  end
+
+  logic       lru_touch;
+  logic [1:0] lru_touch_way;
+
+  assign lru_touch     = (decide_request & hit) | allocate_now;
+  assign lru_touch_way = allocate_now ? victim_way : hit_way;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int set = 0; set < SETS; set++) begin
+        lru[set] <= '0;
+      end
+    end else if (lru_touch) begin
+      lru[decide_set][0] <= ~lru_touch_way[1];
+      if (lru_touch_way[1]) begin
+        lru[decide_set][2] <= ~lru_touch_way[0];
+      end else begin
+        lru[decide_set][1] <= ~lru_touch_way[0];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Writes: root bit set or clear, fills
+  // ---------------------------------------------------------------------------
+  logic [WORD_BITS-1:0]     base_data;
+  logic [WORD_BITS-1:0]     base_check;
+  logic [COLUMN_BITS-1:0]   new_column;
+  logic [CHECK_BITS-1:0]    new_column_check;
+  logic [WORD_BITS-1:0]     bit_word;
+  logic [WORD_BITS-1:0]     bit_check;
+  logic [WORD_BITS-1:0]     fill_check;
+  logic [2*WORD_BITS-1:0]   fill_data;
+  logic [8*CHECK_BITS-1:0]  fill_line_check;
+  logic [ROOT_TAG_DATA-1:0] tag_data;
+  logic [ROOT_TAG_CHECK-1:0] tag_check;
+
+  always_comb begin
+    base_data = '0;
+    for (int way = 0; way < WAYS; way++) begin
+      base_data = base_data | ({WORD_BITS{hit_ways[way]}} & kept_data[way]);
+    end
+    if (bypass_data_hit) begin
+      base_data = bypass_data;
+    end
+  end
+
+  assign base_check = bypass_check_hit ? bypass_check : kept_check;
+
+  // The new check byte follows from the old one, so no second encoder is
+  // needed in this station: a check-bit error is undone with the syndrome and
+  // the changed data bit adds its own column.
+  always_comb begin
+    new_column                   = corrected;
+    new_column[decide_bit_index] = set_bit;
+    new_column_check             = column_check ^ decide_bit_column;
+    if ($countones(syndrome) == 1) begin
+      new_column_check = new_column_check ^ syndrome;
+    end
+  end
+
+  always_comb begin
+    bit_word  = base_data;
+    bit_check = base_check;
+    bit_word[COLUMN_BITS*decide_column_index[1:0] +: COLUMN_BITS]       = new_column;
+    bit_check[CHECK_BITS*(8*hit_way + decide_column_index) +: CHECK_BITS] = new_column_check;
+  end
+
+  always_comb begin
+    fill_check = base_check;
+    fill_check[8*CHECK_BITS*decide_pass.way +: 8*CHECK_BITS] = fill_line_check;
+  end
+
+  assign tag_data = {~decide_fill, 1'b1, decide_pass.addr[29:22]};
+
+  ttc_secded_encode #(
+    .DATA_BITS  (ROOT_TAG_DATA),
+    .CHECK_BITS (ROOT_TAG_CHECK)
+  ) u_tag_encode (
+    .data  (tag_data),
+    .check (tag_check)
+  );
+
+  logic                   insert_valid;
+  logic [1:0]             insert_way;
+  logic [1:0]             insert_halves;
+  logic [WORD_BITS-1:0]   insert_data [2];
+  logic [WORD_BITS-1:0]   insert_check;
+
+  assign insert_valid  = set_bit | clear_bit | decide_fill;
+  assign insert_way    = decide_fill ? decide_pass.way : hit_way;
+  assign insert_halves = decide_fill ? 2'b11 : {decide_pass.addr[15], ~decide_pass.addr[15]};
+  assign insert_check  = decide_fill ? fill_check : bit_check;
+  assign insert_data[0] = decide_fill ? fill_data[WORD_BITS-1:0] : bit_word;
+  assign insert_data[1] = decide_fill ? fill_data[2*WORD_BITS-1:WORD_BITS] : bit_word;
+
+  logic [WORD_BITS-1:0] query_data_unused;
+
+  ttc_root_write_buffer u_write_buffer (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .insert_valid      (insert_valid),
+    .insert_set        (decide_set),
+    .insert_way        (insert_way),
+    .insert_halves     (insert_halves),
+    .insert_data       (insert_data),
+    .insert_check      (insert_check),
+    .insert_tag_valid  (1'b1),
+    .insert_tag        ({6'd0, tag_check, tag_data}),
+    .insert_fill       (decide_fill),
+    .insert_fill_entry (decide_pass.entry),
+    .drain             (drain),
+    .drain_ready       (drain_ready),
+    .drain_set         (drain_set),
+    .drain_way         (drain_way),
+    .drain_halves      (drain_halves),
+    .drain_data        (drain_data),
+    .drain_check       (drain_check),
+    .drain_tag_valid   (drain_tag_valid),
+    .drain_tag         (drain_tag),
+    .drain_fill        (drain_fill),
+    .drain_fill_entry  (drain_fill_entry),
+    .full              (buffer_full),
+    .holds_fill        (buffer_holds_fill),
+    .probe_set         (evict_set),
+    .probe_way         (evict_way),
+    .probe_hit         (probe_blocked),
+    .query_set         (decide_set),
+    .query_ways        (hit_ways),
+    .query_half        (decide_pass.addr[15]),
+    .query_data_hit    (bypass_data_hit),
+    .query_data        (bypass_data),
+    .query_check_hit   (bypass_check_hit),
+    .query_check       (bypass_check)
+  );
+
+  assign buffer_empty = ~drain_ready;
+
+  // ---------------------------------------------------------------------------
+  // Forward history and sequence numbers
+  // ---------------------------------------------------------------------------
+  logic [SEQ_BITS-1:0] forward_seq;
+
+  ttc_root_history u_history (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .forward_valid     (forward_now),
+    .forward_line      (decide_pass.addr[29:7]),
+    .forward_set_write (tags_set),
+    .forward_bank      (forward_bank),
+    .forward_seq       (forward_seq),
+    .clear_bank        (decide_pass.clear_bank),
+    .clear_line        (decide_pass.addr[29:7]),
+    .clear_seq         (decide_pass.clear_seq),
+    .clear_allowed     (clear_allowed)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Miss entries
+  // ---------------------------------------------------------------------------
+  logic                      writeback_sent;
+  logic [ROOT_LINE_BITS-1:0] writeback_line;
+  logic                      evict_done;
+
+  assign evict_done = decide_valid & (decide_pass.kind == PASS_EVICT);
+
+  ttc_root_miss u_miss (
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .query_line            (decide_pass.addr[29:16]),
+    .query_match           (miss_match),
+    .query_entry           (miss_entry),
+    .query_set             (decide_set),
+    .query_reserved        (reserved),
+    .join_valid            (join_now),
+    .join_entry            (miss_entry),
+    .allocate_valid        (allocate_now),
+    .allocate_line         (decide_pass.addr[29:16]),
+    .allocate_way          (victim_way),
+    .allocate_victim_valid (decide_present[victim_way]),
+    .stored_request        ({decide_pass.write, decide_pass.addr, decide_pass.tags, decide_pass.ticket}),
+    .replay_done_valid     (decide_valid & (decide_pass.kind == PASS_REPLAY)),
+    .replay_done_entry     (decide_pass.entry),
+    .replay_behind_valid   (read_valid & (read_pass.kind == PASS_REPLAY)),
+    .replay_behind_entry   (read_pass.entry),
+    .fill_written_valid    (decide_fill),
+    .fill_written_entry    (decide_pass.entry),
+    .fill_drained_valid    (drain & drain_fill),
+    .fill_drained_entry    (drain_fill_entry),
+    .candidate_set         (request_candidate.addr[21:16]),
+    .candidate_unreserved  (candidate_unreserved),
+    .free_entries          (free_entries),
+    .free_places           (free_places),
+    .replay_valid          (replay_valid),
+    .replay_entry          (replay_entry),
+    .replay_request        (replay_request),
+    .replay_way            (replay_way),
+    .replay_take           (replay_take),
+    .fill_entry            (fill_ready_entry),
+    .fill_entry_waiting    (fill_entry_waiting),
+    .fill_line             (fill_line),
+    .fill_way              (fill_way),
+    .evict_valid           (evict_valid),
+    .evict_set             (evict_set),
+    .evict_way             (evict_way),
+    .evict_take            (evict_take),
+    .evict_done            (evict_done),
+    .busy_any              (miss_busy),
+    .writeback_pending     (writeback_pending),
+    .writeback_line        (writeback_line),
+    .writeback_sent        (writeback_sent),
+    .mq_valid              (mq_valid),
+    .mq_write              (mq_write),
+    .mq_line               (mq_line),
+    .mq_entry              (mq_entry),
+    .mq_credit             (mq_credit)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Fill buffers and write-back buffer
+  // ---------------------------------------------------------------------------
+  logic fill_busy;
+
+  ttc_root_fill u_fill (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .mf_valid          (mf_valid),
+    .mf_entry          (mf_entry),
+    .mf_data           (mf_data),
+    .mf_credit         (mf_credit),
+    .ecc_inject        (inject_request),
+    .ecc_inject_double (inject_double),
+    .ecc_inject_column (inject_column),
+    .ecc_inject_bit    (inject_bit),
+    .ready_valid       (fill_ready),
+    .ready_index       (fill_ready_index),
+    .ready_entry       (fill_ready_entry),
+    .take              (fill_take),
+    .read_index        (decide_pass.fill_index),
+    .read_data         (fill_data),
+    .read_check        (fill_line_check),
+    .release_valid     (decide_fill),
+    .release_index     (decide_pass.fill_index),
+    .busy_any          (fill_busy)
+  );
+
+  logic writeback_corrected;
+  logic writeback_uncorrectable;
+
+  ttc_root_writeback u_writeback (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .capture           (capture),
+    .capture_data      (capture_data),
+    .capture_check     (capture_check),
+    .capture_line      (capture_line),
+    .holding           (writeback_holding),
+    .header_pending    (writeback_pending),
+    .header_line       (writeback_line),
+    .header_sent       (writeback_sent),
+    .mq_grant          (mq_grant),
+    .mq_data_valid     (mq_data_valid),
+    .mq_data           (mq_data),
+    .ecc_corrected     (writeback_corrected),
+    .ecc_uncorrectable (writeback_uncorrectable)
+  );
+
+  // ===========================================================================
+  // Output register
+  // ===========================================================================
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fw_valid <= 1'b0;
       rr_valid <= 1'b0;
+      ra_valid <= 1'b0;
     end else begin
-      fw_valid <= decide_valid & root_bit;
-      rr_valid <= decide_valid & ~root_bit;
+      fw_valid <= forward_now;
+      rr_valid <= answer_zero;
+      ra_valid <= drop_write;
     end
   end
 
   always_ff @(posedge clk) begin
-    fw_line   <= decide_addr[29:7];
-    fw_nibble <= decide_addr[6:0];
-    fw_ticket <= decide_ticket;
-    rr_ticket <= decide_ticket;
+    if (decide_request) begin
+      fw_line      <= decide_pass.addr[29:7];
+      fw_nibble    <= decide_pass.addr[6:0];
+      fw_write     <= decide_pass.write;
+      fw_tags      <= decide_pass.tags;
+      fw_ticket    <= decide_pass.ticket;
+      fw_zero_fill <= set_bit;
+      fw_seq       <= forward_seq;
+      rr_ticket    <= decide_pass.ticket;
+      ra_ticket    <= decide_pass.ticket;
+    end
   end
 
-  assign fw_write          = 1'b0;
-  assign fw_tags           = '0;
-  assign fw_zero_fill      = 1'b0;
-  assign fw_seq            = '0;
-  assign rq_credit         = request_valid;
-  assign ra_valid          = 1'b0;
-  assign ra_ticket         = '0;
-  assign cl_credit         = 1'b0;
-  assign mq_valid          = 1'b0;
-  assign mq_write          = 1'b0;
-  assign mq_line           = '0;
-  assign mq_entry          = '0;
-  assign mq_data_valid     = 1'b0;
-  assign mq_data           = '0;
-  assign mf_credit         = 1'b0;
-  assign init_done         = 1'b1;
-  assign idle              = 1'b1;
-  assign ecc_corrected     = 1'b0;
-  assign ecc_uncorrectable = 1'b0;
-  assign scan_out          = '0;
+  // ---------------------------------------------------------------------------
+  // ECC pulses, one each per access
+  // ---------------------------------------------------------------------------
+  logic access_corrected;
+  logic access_uncorrectable;
+  logic held_corrected;
+  logic held_uncorrectable;
+
+  always_comb begin
+    access_corrected     = 1'b0;
+    access_uncorrectable = 1'b0;
+    if (decide_request | decide_clear) begin
+      access_corrected     = (hit & column_single) | (|decide_tag_single);
+      access_uncorrectable = (hit & column_double) | (|decide_tag_double);
+    end else if (decide_valid & ((decide_pass.kind == PASS_EVICT) | (decide_pass.kind == PASS_FLUSH))) begin
+      access_corrected     = decide_tag_single[decide_pass.way];
+      access_uncorrectable = decide_tag_double[decide_pass.way];
+    end
+  end
+
+  // A write-back that ends in the same cycle as a decision waits one cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ecc_corrected      <= 1'b0;
+      ecc_uncorrectable  <= 1'b0;
+      held_corrected     <= 1'b0;
+      held_uncorrectable <= 1'b0;
+    end else begin
+      ecc_corrected      <= access_corrected | (~access_corrected & (held_corrected | writeback_corrected));
+      ecc_uncorrectable  <= access_uncorrectable | (~access_uncorrectable & (held_uncorrectable | writeback_uncorrectable));
+      held_corrected     <= access_corrected & (held_corrected | writeback_corrected);
+      held_uncorrectable <= access_uncorrectable & (held_uncorrectable | writeback_uncorrectable);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Idle
+  // ---------------------------------------------------------------------------
+  assign pipeline_empty = ~pass_valid & ~read_valid & ~decide_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle <= 1'b0;
+    end else begin
+      idle <= ~request_valid & request_queue_empty & ~clear_valid & clear_queue_empty
+            & ~read_valid & ~decide_valid & buffer_empty & ~miss_busy & ~fill_busy
+            & ~writeback_holding & ~writeback_pending & ~mq_valid
+            & (maintain_state == MAINTAIN_IDLE);
+    end
+  end
+
+  assign scan_out = '0;
 
 endmodule

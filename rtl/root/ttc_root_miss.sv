@@ -1,0 +1,387 @@
+// =============================================================================
+// ttc_root_miss.sv  Root miss entries, joined requests and DRAM headers
+// =============================================================================
+
+module ttc_root_miss
+  import ttc_pkg::*;
+  import ttc_root_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+
+  // decision station
+  input  logic [ROOT_LINE_BITS-1:0]   query_line,
+  output logic                        query_match,
+  output logic [ENTRY_INDEX_BITS-1:0] query_entry,
+  input  logic [SET_BITS-1:0]         query_set,
+  output logic [WAYS-1:0]             query_reserved,
+
+  input  logic                        join_valid,
+  input  logic [ENTRY_INDEX_BITS-1:0] join_entry,
+  input  logic                        allocate_valid,
+  input  logic [ROOT_LINE_BITS-1:0]   allocate_line,
+  input  logic [1:0]                  allocate_way,
+  input  logic                        allocate_victim_valid,
+  input  request_t                    stored_request,
+
+  input  logic                        replay_done_valid,
+  input  logic [ENTRY_INDEX_BITS-1:0] replay_done_entry,
+  input  logic                        replay_behind_valid,
+  input  logic [ENTRY_INDEX_BITS-1:0] replay_behind_entry,
+
+  input  logic                        fill_written_valid,
+  input  logic [ENTRY_INDEX_BITS-1:0] fill_written_entry,
+  input  logic                        fill_drained_valid,
+  input  logic [ENTRY_INDEX_BITS-1:0] fill_drained_entry,
+
+  // issue station
+  input  logic [SET_BITS-1:0]         candidate_set,
+  output logic [2:0]                  candidate_unreserved,
+  output logic [ENTRY_INDEX_BITS:0]   free_entries,
+  output logic [PLACE_BITS:0]         free_places,
+
+  output logic                        replay_valid,
+  output logic [ENTRY_INDEX_BITS-1:0] replay_entry,
+  output request_t                    replay_request,
+  output logic [1:0]                  replay_way,
+  input  logic                        replay_take,
+
+  input  logic [ENTRY_INDEX_BITS-1:0] fill_entry,
+  output logic                        fill_entry_waiting,
+  output logic [ROOT_LINE_BITS-1:0]   fill_line,
+  output logic [1:0]                  fill_way,
+
+  output logic                        evict_valid,
+  output logic [SET_BITS-1:0]         evict_set,
+  output logic [1:0]                  evict_way,
+  input  logic                        evict_take,
+  input  logic                        evict_done,
+
+  output logic                        busy_any,
+
+  // DRAM headers
+  input  logic                        writeback_pending,
+  input  logic [ROOT_LINE_BITS-1:0]   writeback_line,
+  output logic                        writeback_sent,
+  output logic                        mq_valid,
+  output logic                        mq_write,
+  output logic [ROOT_LINE_BITS-1:0]   mq_line,
+  output logic [ENTRY_BITS-1:0]       mq_entry,
+  input  logic                        mq_credit
+);
+
+  localparam int ENTRIES = ROOT_ENTRIES;
+
+  typedef enum logic [1:0] {
+    STAGE_HEADER = 2'd0,
+    STAGE_FILL   = 2'd1,
+    STAGE_DRAIN  = 2'd2,
+    STAGE_REPLAY = 2'd3
+  } stage_t;
+
+  // ---------------------------------------------------------------------------
+  // Entry state
+  // ---------------------------------------------------------------------------
+  logic                      busy [ENTRIES];
+  logic [ROOT_LINE_BITS-1:0] line [ENTRIES];
+  logic [1:0]                way [ENTRIES];
+  logic                      victim_valid [ENTRIES];
+  stage_t                    stage [ENTRIES];
+  logic                      queued [ENTRIES];
+  logic [PLACE_BITS-1:0]     head [ENTRIES];
+  logic [PLACE_BITS-1:0]     tail [ENTRIES];
+
+  request_t                  place_request [JOIN_PLACES];
+  logic [PLACE_BITS-1:0]     place_next [JOIN_PLACES];
+  logic [JOIN_PLACES-1:0]    place_free;
+
+  // ---------------------------------------------------------------------------
+  // Decision station lookups
+  // ---------------------------------------------------------------------------
+  always_comb begin
+    query_match    = 1'b0;
+    query_entry    = '0;
+    query_reserved = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (busy[entry] & (line[entry] == query_line)) begin
+        query_match = 1'b1;
+        query_entry = ENTRY_INDEX_BITS'(entry);
+      end
+      if (busy[entry] & (line[entry][SET_BITS-1:0] == query_set)) begin
+        query_reserved[way[entry]] = 1'b1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Admission counts
+  // ---------------------------------------------------------------------------
+  always_comb begin
+    logic [2:0] reserved_count;
+    reserved_count = '0;
+    free_entries   = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      free_entries = free_entries + (ENTRY_INDEX_BITS+1)'(~busy[entry]);
+      if (busy[entry] & (line[entry][SET_BITS-1:0] == candidate_set)) begin
+        reserved_count = reserved_count + 1'b1;
+      end
+    end
+    candidate_unreserved = 3'(WAYS) - reserved_count;
+  end
+
+  always_comb begin
+    free_places = '0;
+    for (int place = 0; place < JOIN_PLACES; place++) begin
+      free_places = free_places + (PLACE_BITS+1)'(place_free[place]);
+    end
+  end
+
+  always_comb begin
+    busy_any = 1'b0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      busy_any = busy_any | busy[entry];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Free entry and free place
+  // ---------------------------------------------------------------------------
+  logic [ENTRY_INDEX_BITS-1:0] new_entry;
+  logic [PLACE_BITS-1:0]       new_place;
+
+  always_comb begin
+    new_entry = '0;
+    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
+      if (!busy[entry]) begin
+        new_entry = ENTRY_INDEX_BITS'(entry);
+      end
+    end
+  end
+
+  always_comb begin
+    new_place = '0;
+    for (int place = JOIN_PLACES - 1; place >= 0; place--) begin
+      if (place_free[place]) begin
+        new_place = PLACE_BITS'(place);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Replay candidate, lowest ready entry
+  // ---------------------------------------------------------------------------
+  always_comb begin
+    replay_valid = 1'b0;
+    replay_entry = '0;
+    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
+      if (busy[entry] & (stage[entry] == STAGE_REPLAY) & queued[entry]) begin
+        replay_valid = 1'b1;
+        replay_entry = ENTRY_INDEX_BITS'(entry);
+      end
+    end
+  end
+
+  assign replay_request = place_request[head[replay_entry]];
+  assign replay_way     = way[replay_entry];
+
+  // ---------------------------------------------------------------------------
+  // Queue of joined requests per entry
+  // ---------------------------------------------------------------------------
+  logic                        append;
+  logic [ENTRY_INDEX_BITS-1:0] append_entry;
+  logic [PLACE_BITS-1:0]       popped_place;
+
+  assign append       = join_valid | allocate_valid;
+  assign append_entry = allocate_valid ? new_entry : join_entry;
+  assign popped_place = head[replay_entry];
+
+  always_ff @(posedge clk) begin
+    if (append) begin
+      place_request[new_place] <= stored_request;
+    end
+    if (append & queued[append_entry] & ~(replay_take & (replay_entry == append_entry) & (head[append_entry] == tail[append_entry]))) begin
+      place_next[tail[append_entry]] <= new_place;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      place_free <= '1;
+    end else begin
+      for (int place = 0; place < JOIN_PLACES; place++) begin
+        if (append & (new_place == PLACE_BITS'(place))) begin
+          place_free[place] <= 1'b0;
+        end else if (replay_take & (popped_place == PLACE_BITS'(place))) begin
+          place_free[place] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Entry update
+  // ---------------------------------------------------------------------------
+  logic [ENTRY_INDEX_BITS-1:0] order_head;
+  logic                        order_empty;
+  logic                        order_pop;
+  logic                        release_entry;
+
+  assign release_entry = replay_done_valid
+                       & ~queued[replay_done_entry]
+                       & ~(append & (append_entry == replay_done_entry))
+                       & ~(replay_behind_valid & (replay_behind_entry == replay_done_entry));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        busy[entry]   <= 1'b0;
+        queued[entry] <= 1'b0;
+      end
+    end else begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        logic popping;
+        logic appending;
+        popping   = replay_take & (replay_entry == ENTRY_INDEX_BITS'(entry));
+        appending = append & (append_entry == ENTRY_INDEX_BITS'(entry));
+
+        if (allocate_valid & (new_entry == ENTRY_INDEX_BITS'(entry))) begin
+          busy[entry] <= 1'b1;
+        end else if (release_entry & (replay_done_entry == ENTRY_INDEX_BITS'(entry))) begin
+          busy[entry] <= 1'b0;
+        end
+
+        if (appending) begin
+          queued[entry] <= 1'b1;
+        end else if (popping & (head[entry] == tail[entry])) begin
+          queued[entry] <= 1'b0;
+        end
+
+        if (appending & (~queued[entry] | (popping & (head[entry] == tail[entry])))) begin
+          head[entry] <= new_place;
+        end else if (popping) begin
+          head[entry] <= place_next[head[entry]];
+        end
+        if (appending) begin
+          tail[entry] <= new_place;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (allocate_valid & (new_entry == ENTRY_INDEX_BITS'(entry))) begin
+        line[entry]         <= allocate_line;
+        way[entry]          <= allocate_way;
+        victim_valid[entry] <= allocate_victim_valid;
+        stage[entry]        <= STAGE_HEADER;
+      end else if (order_pop & (order_head == ENTRY_INDEX_BITS'(entry))) begin
+        stage[entry] <= STAGE_FILL;
+      end else if (fill_written_valid & (fill_written_entry == ENTRY_INDEX_BITS'(entry))) begin
+        stage[entry] <= STAGE_DRAIN;
+      end else if (fill_drained_valid & (fill_drained_entry == ENTRY_INDEX_BITS'(entry))) begin
+        stage[entry] <= STAGE_REPLAY;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Fill lookup
+  // ---------------------------------------------------------------------------
+  assign fill_entry_waiting = busy[fill_entry] & (stage[fill_entry] == STAGE_FILL);
+  assign fill_line          = line[fill_entry];
+  assign fill_way           = way[fill_entry];
+
+  // ---------------------------------------------------------------------------
+  // Header order: each entry's eviction and read, in allocation order
+  // ---------------------------------------------------------------------------
+  typedef enum logic [1:0] {
+    HEADER_IDLE  = 2'd0,
+    HEADER_EVICT = 2'd1,
+    HEADER_WAIT  = 2'd2,
+    HEADER_READ  = 2'd3
+  } header_state_t;
+
+  header_state_t header_state;
+
+  ttc_root_fifo #(
+    .WIDTH (ENTRY_INDEX_BITS),
+    .DEPTH (ENTRIES)
+  ) u_order (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (allocate_valid),
+    .push_data (new_entry),
+    .pop       (order_pop),
+    .head      (order_head),
+    .empty     (order_empty),
+    .full      ()
+  );
+
+  assign evict_valid = (header_state == HEADER_EVICT);
+  assign evict_set   = line[order_head][SET_BITS-1:0];
+  assign evict_way   = way[order_head];
+
+  // ---------------------------------------------------------------------------
+  // DRAM credits and header register
+  // ---------------------------------------------------------------------------
+  logic       credit_returned;
+  logic [1:0] credits;
+  logic       send_write;
+  logic       send_read;
+
+  assign send_write     = writeback_pending & (credits != '0);
+  assign send_read      = (header_state == HEADER_READ) & ~writeback_pending & (credits != '0);
+  assign writeback_sent = send_write;
+  assign order_pop      = send_read;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_state <= HEADER_IDLE;
+    end else begin
+      case (header_state)
+        HEADER_IDLE: begin
+          if (!order_empty) begin
+            header_state <= victim_valid[order_head] ? HEADER_EVICT : HEADER_READ;
+          end
+        end
+        HEADER_EVICT: begin
+          if (evict_take) begin
+            header_state <= HEADER_WAIT;
+          end
+        end
+        HEADER_WAIT: begin
+          if (evict_done) begin
+            header_state <= HEADER_READ;
+          end
+        end
+        default: begin
+          if (send_read) begin
+            header_state <= HEADER_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_returned <= 1'b0;
+      credits         <= 2'(DRAM_CREDITS);
+      mq_valid        <= 1'b0;
+    end else begin
+      credit_returned <= mq_credit;
+      credits         <= credits + 2'(credit_returned) - 2'(send_write | send_read);
+      mq_valid        <= send_write | send_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send_write | send_read) begin
+      mq_write <= send_write;
+      mq_line  <= send_write ? writeback_line : line[order_head];
+      mq_entry <= ENTRY_BITS'(order_head);
+    end
+  end
+
+endmodule
