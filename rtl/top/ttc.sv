@@ -198,6 +198,7 @@ module ttc
   ttc_ingress u_ingress (
     .clk             (clk),
     .rst_n           (ingress_rst_n),
+    .scan_en         (scan_en),
     .accept_enable   (accept_enable),
     .fe_req_valid    (fe_req_valid),
     .fe_req_ready    (fe_req_ready),
@@ -514,6 +515,7 @@ module ttc
   ttc_wb_station u_station_west (
     .clk        (clk),
     .rst_n      (dram_rst_n),
+    .scan_en    (scan_en),
     .west_valid (bank_wb_valid[0]),
     .west_data  (bank_wb_data[0]),
     .east_valid (bank_wb_valid[1]),
@@ -525,6 +527,7 @@ module ttc
   ttc_wb_station u_station_east (
     .clk        (clk),
     .rst_n      (dram_rst_n),
+    .scan_en    (scan_en),
     .west_valid (bank_wb_valid[2]),
     .west_data  (bank_wb_data[2]),
     .east_valid (bank_wb_valid[3]),
@@ -539,6 +542,7 @@ module ttc
   ttc_dram_port u_dram_port (
     .clk            (clk),
     .rst_n          (dram_rst_n),
+    .scan_en        (scan_en),
     .leaf_base      (leaf_base),
     .root_base      (root_base),
     .mq_valid       (mq_valid),
@@ -572,6 +576,7 @@ module ttc
   ttc_feedthrough u_feedthrough (
     .clk       (clk),
     .rst_n     (feedthrough_rst_n),
+    .scan_en   (scan_en),
     .in_valid  (rrb_in_valid),
     .in_data   (rrb_in_data),
     .out_valid (rrb_out_valid),

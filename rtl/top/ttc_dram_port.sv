@@ -9,6 +9,7 @@ module ttc_dram_port
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
 
   // table bases
   input  logic [ADDR_BITS-LINE_BITS-1:0]      leaf_base,
@@ -49,8 +50,7 @@ module ttc_dram_port
 
   localparam int LINE_DATA     = 8 * COLUMN_BITS;
   localparam int DEPTH         = DRAM_CREDITS;
-  localparam int POINTER_BITS  = (DEPTH > 1) ? $clog2(DEPTH) : 1;
-  localparam int COUNT_BITS    = $clog2(DEPTH + 1);
+  localparam int POINTER_BITS  = $clog2(DEPTH);
   localparam int CACHE_INDEX   = $clog2(CACHES);
   localparam int BEAT_INDEX    = (LINE_BEATS > 1) ? $clog2(LINE_BEATS) : 1;
   localparam int FILL_BITS     = $clog2(FILL_CREDITS + 1);
@@ -59,9 +59,8 @@ module ttc_dram_port
   // ---------------------------------------------------------------------------
   // Declarations
   // ---------------------------------------------------------------------------
-  logic [CACHES-1:0][COUNT_BITS-1:0]   queue_count;
-  logic [CACHES-1:0][POINTER_BITS-1:0] queue_head;
-  logic [CACHES-1:0][POINTER_BITS-1:0] queue_tail;
+  logic [CACHES-1:0][POINTER_BITS:0]   queue_head;
+  logic [CACHES-1:0][POINTER_BITS:0]   queue_tail;
   logic                                queue_write [CACHES][DEPTH];
   logic [LINE_BITS-1:0]                queue_line  [CACHES][DEPTH];
   logic [ENTRY_BITS-1:0]               queue_entry [CACHES][DEPTH];
@@ -69,17 +68,22 @@ module ttc_dram_port
   logic [CACHES-1:0]                   head_valid;
   logic [CACHES-1:0]                   head_write;
   logic [LINE_BITS-1:0]                head_line  [CACHES];
-  logic [ENTRY_BITS-1:0]               head_entry [2**CACHE_INDEX];
-  logic [ADDR_BITS-1:0]                head_addr  [2**CACHE_INDEX];
+  logic [ENTRY_BITS-1:0]               head_entry [CACHES];
+  logic [ADDR_BITS-1:0]                head_addr  [CACHES];
 
   logic [CACHES-1:0]                   grant_request;
   logic [CACHES-1:0]                   read_request;
-  logic [CACHE_INDEX-1:0]              grant_pointer;
+  logic [CACHES-1:0]                   grant_pointer;
+  logic [CACHES-1:0]                   grant_choice;
   logic [CACHE_INDEX-1:0]              grant_cache;
   logic                                grant_valid;
-  logic [CACHE_INDEX-1:0]              read_pointer;
-  logic [CACHE_INDEX-1:0]              read_cache;
+  logic [CACHES-1:0]                   read_pointer;
+  logic [CACHES-1:0]                   read_choice;
   logic                                read_valid;
+  logic [CACHES-1:0]                   wb_choice;
+  logic [CACHES-1:0]                   issue_choice;
+  logic [ADDR_BITS-1:0]                issue_addr;
+  logic [DRAM_TAG_BITS-1:0]            issue_tag;
 
   logic                                wb_busy;
   logic                                wb_full;
@@ -92,9 +96,11 @@ module ttc_dram_port
   logic [LINE_DATA-1:0]                wb_line;
 
   logic                                slot_open;
+  logic                                request_clk;
+  logic                                request_data_clk;
+  logic                                fill_clk;
   logic                                issue_write;
   logic                                issue_read;
-  logic [CACHE_INDEX-1:0]              issue_cache;
 
   logic [DRAM_TAG_BITS-1:0]            hold_tag  [HOLD_ENTRIES];
   logic [LINE_DATA-1:0]                hold_data [HOLD_ENTRIES];
@@ -118,51 +124,39 @@ module ttc_dram_port
   logic [2**CACHE_BITS-1:0]            fill_credit_any;
   logic [BEAT_BITS-1:0]                fill_data;
 
-  function automatic logic [POINTER_BITS-1:0] next_pointer(logic [POINTER_BITS-1:0] pointer);
-    return (pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : pointer + 1'b1;
+  // Round-robin choice, one-hot, from the requester at the one-hot pointer
+  function automatic logic [CACHES-1:0] round_robin(logic [CACHES-1:0] request,
+                                                    logic [CACHES-1:0] pointer);
+    logic [CACHES-1:0] upper;
+    logic [CACHES-1:0] field;
+    upper = request & ~(pointer - CACHES'(1));
+    field = (|upper) ? upper : request;
+    return field & (~field + CACHES'(1));
   endfunction
 
-  // Round-robin choice among requesters, starting at the pointer
-  function automatic logic [CACHE_INDEX:0] round_robin(logic [CACHES-1:0] request,
-                                                        logic [CACHE_INDEX-1:0] pointer);
-    logic [CACHE_INDEX:0]     choice;
-    logic [4*CACHES-1:0]      doubled;
-    logic [CACHE_INDEX+1:0]   place;
-    choice  = '0;
-    doubled = (4*CACHES)'({request, request});
-    for (int offset = CACHES - 1; offset >= 0; offset--) begin
-      place = (CACHE_INDEX + 2)'(pointer) + (CACHE_INDEX + 2)'(offset);
-      if (doubled[place]) begin
-        choice = {1'b1, (place >= (CACHE_INDEX + 2)'(CACHES)) ? CACHE_INDEX'(place - (CACHE_INDEX + 2)'(CACHES))
-                                                               : CACHE_INDEX'(place)};
-      end
-    end
-    return choice;
-  endfunction
-
-  function automatic logic [CACHE_INDEX-1:0] next_cache(logic [CACHE_INDEX-1:0] cache);
-    return (cache == CACHE_INDEX'(CACHES - 1)) ? '0 : cache + 1'b1;
+  // The requester after a one-hot choice
+  function automatic logic [CACHES-1:0] rotate(logic [CACHES-1:0] choice);
+    return {choice[CACHES-2:0], choice[CACHES-1]};
   endfunction
 
   // ---------------------------------------------------------------------------
   // Header queues
   // ---------------------------------------------------------------------------
   // Each cache holds DRAM_CREDITS credits, so its queue never overflows.
+  // Pointers carry a lap bit, so a pop only advances the head.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_count <= '0;
-      queue_head  <= '0;
-      queue_tail  <= '0;
-      mq_credit   <= '0;
+      queue_head <= '0;
+      queue_tail <= '0;
+      mq_credit  <= '0;
     end else begin
       for (int cache = 0; cache < CACHES; cache++) begin
         if (mq_valid[cache]) begin
-          queue_tail[cache] <= next_pointer(queue_tail[cache]);
+          queue_tail[cache] <= queue_tail[cache] + 1'b1;
         end
         if (queue_pop[cache]) begin
-          queue_head[cache] <= next_pointer(queue_head[cache]);
+          queue_head[cache] <= queue_head[cache] + 1'b1;
         end
-        queue_count[cache] <= queue_count[cache] + COUNT_BITS'(mq_valid[cache]) - COUNT_BITS'(queue_pop[cache]);
       end
       mq_credit <= queue_pop;
     end
@@ -171,24 +165,20 @@ module ttc_dram_port
   always_ff @(posedge clk) begin
     for (int cache = 0; cache < CACHES; cache++) begin
       if (mq_valid[cache]) begin
-        queue_write[cache][queue_tail[cache]] <= mq_write[cache];
-        queue_line[cache][queue_tail[cache]]  <= mq_line[cache];
-        queue_entry[cache][queue_tail[cache]] <= mq_entry[cache];
+        queue_write[cache][queue_tail[cache][POINTER_BITS-1:0]] <= mq_write[cache];
+        queue_line[cache][queue_tail[cache][POINTER_BITS-1:0]]  <= mq_line[cache];
+        queue_entry[cache][queue_tail[cache][POINTER_BITS-1:0]] <= mq_entry[cache];
       end
     end
   end
 
   // Table address: the base above the line number
   always_comb begin
-    for (int cache = 0; cache < 2**CACHE_INDEX; cache++) begin
-      head_entry[cache] = '0;
-      head_addr[cache]  = '0;
-    end
     for (int cache = 0; cache < CACHES; cache++) begin
-      head_valid[cache] = queue_count[cache] != '0;
-      head_write[cache] = queue_write[cache][queue_head[cache]];
-      head_line[cache]  = queue_line[cache][queue_head[cache]];
-      head_entry[cache] = queue_entry[cache][queue_head[cache]];
+      head_valid[cache] = queue_head[cache] != queue_tail[cache];
+      head_write[cache] = queue_write[cache][queue_head[cache][POINTER_BITS-1:0]];
+      head_line[cache]  = queue_line[cache][queue_head[cache][POINTER_BITS-1:0]];
+      head_entry[cache] = queue_entry[cache][queue_head[cache][POINTER_BITS-1:0]];
       if (cache == CACHES - 1) begin
         head_addr[cache] = {root_base, head_line[cache][ROOT_LINE_BITS-1:0]};
       end else begin
@@ -210,17 +200,24 @@ module ttc_dram_port
     end
   end
 
-  assign {grant_valid, grant_cache} = round_robin(grant_request, grant_pointer);
+  assign grant_choice = round_robin(grant_request, grant_pointer);
+  assign grant_valid  = |grant_request;
+
+  always_comb begin
+    grant_cache = '0;
+    for (int cache = 0; cache < CACHES; cache++) begin
+      grant_cache = grant_cache | (grant_choice[cache] ? CACHE_INDEX'(cache) : '0);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mq_grant      <= '0;
-      grant_pointer <= '0;
+      grant_pointer <= CACHES'(1);
     end else begin
-      mq_grant <= '0;
+      mq_grant <= grant_choice;
       if (grant_valid) begin
-        mq_grant[grant_cache] <= 1'b1;
-        grant_pointer         <= next_cache(grant_cache);
+        grant_pointer <= rotate(grant_choice);
       end
     end
   end
@@ -281,11 +278,18 @@ module ttc_dram_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int beat = 0; beat < LINE_BEATS; beat++) begin
-      if (wb_take && wb_beat == BEAT_INDEX'(beat)) begin
-        wb_line[beat*BEAT_BITS +: BEAT_BITS] <= wb_source_data;
-      end
+  for (genvar beat = 0; beat < LINE_BEATS; beat++) begin : g_wb_beat
+    logic beat_clk;
+
+    ttc_clock_gate u_beat_gate (
+      .clk         (clk),
+      .enable      (wb_take && wb_beat == BEAT_INDEX'(beat)),
+      .test_enable (scan_en),
+      .gated_clk   (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+      wb_line[beat*BEAT_BITS +: BEAT_BITS] <= wb_source_data;
     end
   end
 
@@ -293,25 +297,40 @@ module ttc_dram_port
   // Request register
   // ---------------------------------------------------------------------------
   // An assembled write-back takes the register ahead of any read.
-  assign {read_valid, read_cache} = round_robin(read_request, read_pointer);
+  // The choice is made from registers alone, and dram_req_ready only decides
+  // whether it is taken.
+  assign read_choice = round_robin(read_request, read_pointer);
+  assign read_valid  = |read_request;
+
+  always_comb begin
+    for (int cache = 0; cache < CACHES; cache++) begin
+      wb_choice[cache] = wb_cache == CACHE_INDEX'(cache);
+    end
+  end
+
+  assign issue_choice = wb_full ? wb_choice : read_choice;
+
+  always_comb begin
+    issue_addr = '0;
+    issue_tag  = '0;
+    for (int cache = 0; cache < CACHES; cache++) begin
+      if (issue_choice[cache]) begin
+        issue_addr = issue_addr | head_addr[cache];
+        issue_tag  = issue_tag | {CACHE_BITS'(cache), head_entry[cache]};
+      end
+    end
+  end
 
   assign slot_open   = !dram_req_valid | dram_req_ready;
   assign issue_write = slot_open & wb_full;
   assign issue_read  = slot_open & !wb_full & read_valid;
-  assign issue_cache = wb_full ? wb_cache : read_cache;
-
-  always_comb begin
-    queue_pop = '0;
-    if (issue_write || issue_read) begin
-      queue_pop[issue_cache] = 1'b1;
-    end
-  end
+  assign queue_pop   = (issue_write | issue_read) ? issue_choice : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dram_req_valid <= 1'b0;
       dram_req_write <= 1'b0;
-      read_pointer   <= '0;
+      read_pointer   <= CACHES'(1);
     end else begin
       if (issue_write || issue_read) begin
         dram_req_valid <= 1'b1;
@@ -320,19 +339,32 @@ module ttc_dram_port
         dram_req_valid <= 1'b0;
       end
       if (issue_read) begin
-        read_pointer <= next_cache(read_cache);
+        read_pointer <= rotate(read_choice);
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue_write || issue_read) begin
-      dram_req_addr <= head_addr[issue_cache];
-      dram_req_tag  <= {CACHE_BITS'(issue_cache), head_entry[issue_cache]};
-    end
-    if (issue_write) begin
-      dram_req_data <= wb_line;
-    end
+  ttc_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (issue_write | issue_read),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  ttc_clock_gate u_request_data_gate (
+    .clk         (clk),
+    .enable      (issue_write),
+    .test_enable (scan_en),
+    .gated_clk   (request_data_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    dram_req_addr <= issue_addr;
+    dram_req_tag  <= issue_tag;
+  end
+
+  always_ff @(posedge request_data_clk) begin
+    dram_req_data <= wb_line;
   end
 
   // ---------------------------------------------------------------------------
@@ -361,11 +393,25 @@ module ttc_dram_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (dram_rsp_ready) begin
-      hold_tag[hold_tail]  <= dram_rsp_tag;
-      hold_data[hold_tail] <= dram_rsp_data;
+  for (genvar entry = 0; entry < HOLD_ENTRIES; entry++) begin : g_hold
+    logic                     hold_clk;
+    logic [DRAM_TAG_BITS-1:0] tag;
+    logic [LINE_DATA-1:0]     data;
+
+    ttc_clock_gate u_hold_gate (
+      .clk         (clk),
+      .enable      (dram_rsp_ready && hold_tail == 1'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      tag  <= dram_rsp_tag;
+      data <= dram_rsp_data;
     end
+
+    assign hold_tag[entry]  = tag;
+    assign hold_data[entry] = data;
   end
 
   // ---------------------------------------------------------------------------
@@ -426,11 +472,16 @@ module ttc_dram_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fill_send) begin
-      mf_entry <= hold_tag[hold_head][ENTRY_BITS-1:0];
-      mf_data  <= fill_data;
-    end
+  ttc_clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (fill_send),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
+    mf_entry <= hold_tag[hold_head][ENTRY_BITS-1:0];
+    mf_data  <= fill_data;
   end
 
   // ---------------------------------------------------------------------------
@@ -440,7 +491,7 @@ module ttc_dram_port
     if (!rst_n) begin
       idle <= 1'b0;
     end else begin
-      idle <= (queue_count == '0)
+      idle <= (queue_head == queue_tail)
             & !wb_busy
             & !dram_req_valid
             & (hold_count == 2'd0)

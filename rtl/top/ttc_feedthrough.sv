@@ -7,6 +7,7 @@ module ttc_feedthrough
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   input  logic                in_valid,
   input  logic [RRB_BITS-1:0] in_data,
@@ -16,6 +17,8 @@ module ttc_feedthrough
 
   logic                south_valid;
   logic [RRB_BITS-1:0] south_data;
+  logic                south_clk;
+  logic                north_clk;
 
   // Valid stages
   always_ff @(posedge clk) begin
@@ -28,10 +31,27 @@ module ttc_feedthrough
     end
   end
 
-  // Data stages
-  always_ff @(posedge clk) begin
+  // Data stages, loaded only with a transfer
+  ttc_clock_gate u_south_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (south_clk)
+  );
+
+  ttc_clock_gate u_north_gate (
+    .clk         (clk),
+    .enable      (south_valid),
+    .test_enable (scan_en),
+    .gated_clk   (north_clk)
+  );
+
+  always_ff @(posedge south_clk) begin
     south_data <= in_data;
-    out_data   <= south_data;
+  end
+
+  always_ff @(posedge north_clk) begin
+    out_data <= south_data;
   end
 
 endmodule

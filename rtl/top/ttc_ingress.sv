@@ -9,6 +9,7 @@ module ttc_ingress
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
   input  logic                                accept_enable,
 
   // front end
@@ -82,7 +83,6 @@ module ttc_ingress
   logic [SLOT_BITS-1:0]     slot_next;
   logic                     slot_next_valid;
   logic [SLOTS-1:0]         slot_open;
-  logic [SLOTS-1:0]         slot_open_first;
   logic [SLOT_BITS-1:0]     slot_candidate;
   logic                     slot_allocate;
   logic [ID_BITS-1:0]       slot_id [SLOTS];
@@ -94,12 +94,14 @@ module ttc_ingress
   logic [SLOT_BITS:0]       order_count;
   logic [SLOT_BITS-1:0]     order_slot [SLOTS];
   logic [SLOT_BITS-1:0]     order_position [SOURCES];
+  logic [SLOTS-1:0]         order_write;
+  logic [SLOT_BITS-1:0]     order_write_slot [SLOTS];
   logic [SLOT_BITS:0]       order_pushes;
   logic [SLOT_BITS-1:0]     pick_slot;
   logic                     pick_push;
   logic [ID_BITS-1:0]       ack_queue_id [2];
-  logic                     ack_queue_head;
-  logic                     ack_queue_tail;
+  logic [1:0]               ack_queue_head;
+  logic [1:0]               ack_queue_tail;
   logic [1:0]               ack_queue_count;
   logic                     ack_queue_pop;
 
@@ -107,19 +109,27 @@ module ttc_ingress
   logic [CREDIT_BITS-1:0]   credit_next;
   logic                     credit_return;
 
-  // Lowest set bit, one-hot
-  function automatic logic [SLOTS-1:0] lowest_one(logic [SLOTS-1:0] bits);
-    return bits & (~bits + SLOTS'(1));
-  endfunction
-
-  // Index of a one-hot vector
-  function automatic logic [SLOT_BITS-1:0] one_hot_index(logic [SLOTS-1:0] one_hot);
-    logic [SLOT_BITS-1:0] index;
-    index = '0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      index = index | (one_hot[slot] ? SLOT_BITS'(slot) : '0);
+  // Index of the lowest set bit, searched in groups of eight
+  function automatic logic [SLOT_BITS-1:0] lowest_index(logic [SLOTS-1:0] bits);
+    logic [SLOTS/8-1:0] group_any;
+    logic [2:0]         group_low [SLOTS/8];
+    logic [2:0]         group;
+    for (int index = 0; index < SLOTS / 8; index++) begin
+      group_any[index] = |bits[8*index +: 8];
+      group_low[index] = '0;
+      for (int bit_index = 7; bit_index >= 0; bit_index--) begin
+        if (bits[8*index + bit_index]) begin
+          group_low[index] = 3'(bit_index);
+        end
+      end
     end
-    return index;
+    group = '0;
+    for (int index = SLOTS / 8 - 1; index >= 0; index--) begin
+      if (group_any[index]) begin
+        group = 3'(index);
+      end
+    end
+    return {group, group_low[group]};
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -197,10 +207,24 @@ module ttc_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rq_valid && !rq_write) begin
-      rob_id[rq_ticket] <= rq_id;
+  // The ID registers of each entry are clock-gated, since each is written
+  // only once per request.
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_rob_id
+    logic               id_clk;
+    logic [ID_BITS-1:0] id;
+
+    ttc_clock_gate u_id_gate (
+      .clk         (clk),
+      .enable      (rq_valid && !rq_write && rq_ticket == TICKET_BITS'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (id_clk)
+    );
+
+    always_ff @(posedge id_clk) begin
+      id <= rq_id;
     end
+
+    assign rob_id[entry] = id;
   end
 
   // ---------------------------------------------------------------------------
@@ -284,8 +308,7 @@ module ttc_ingress
     end
   end
 
-  assign slot_open_first = lowest_one(slot_open);
-  assign slot_candidate  = one_hot_index(slot_open_first);
+  assign slot_candidate = lowest_index(slot_open);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -313,10 +336,22 @@ module ttc_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (slot_allocate) begin
-      slot_id[rq_ticket[SLOT_BITS-1:0]] <= rq_id;
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_id
+    logic               id_clk;
+    logic [ID_BITS-1:0] id;
+
+    ttc_clock_gate u_id_gate (
+      .clk         (clk),
+      .enable      (slot_allocate && rq_ticket[SLOT_BITS-1:0] == SLOT_BITS'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (id_clk)
+    );
+
+    always_ff @(posedge id_clk) begin
+      id <= rq_id;
     end
+
+    assign slot_id[slot] = id;
   end
 
   // ---------------------------------------------------------------------------
@@ -347,12 +382,35 @@ module ttc_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int source = 0; source < SOURCES; source++) begin
-      if (ack_in_valid[source]) begin
-        order_slot[order_position[source]] <= ack_in_slot[source];
+  always_comb begin
+    for (int entry = 0; entry < SLOTS; entry++) begin
+      order_write[entry]      = 1'b0;
+      order_write_slot[entry] = '0;
+      for (int source = 0; source < SOURCES; source++) begin
+        if (ack_in_valid[source] && order_position[source] == SLOT_BITS'(entry)) begin
+          order_write[entry]      = 1'b1;
+          order_write_slot[entry] = order_write_slot[entry] | ack_in_slot[source];
+        end
       end
     end
+  end
+
+  for (genvar entry = 0; entry < SLOTS; entry++) begin : g_order
+    logic                 order_clk;
+    logic [SLOT_BITS-1:0] slot;
+
+    ttc_clock_gate u_order_gate (
+      .clk         (clk),
+      .enable      (order_write[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (order_clk)
+    );
+
+    always_ff @(posedge order_clk) begin
+      slot <= order_write_slot[entry];
+    end
+
+    assign order_slot[entry] = slot;
   end
 
   assign order_count = order_tail - order_head;
@@ -378,25 +436,26 @@ module ttc_ingress
   // fe_ack_ready only steers the queue and the output register.
   assign ack_queue_pop = (ack_queue_count != 2'd0) & (!fe_ack_valid | fe_ack_ready);
 
+  // Pointers carry a lap bit, so fe_ack_ready only advances the head.
+  assign ack_queue_count = ack_queue_tail - ack_queue_head;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ack_queue_head  <= 1'b0;
-      ack_queue_tail  <= 1'b0;
-      ack_queue_count <= 2'd0;
+      ack_queue_head <= '0;
+      ack_queue_tail <= '0;
     end else begin
       if (pick_push) begin
-        ack_queue_tail <= !ack_queue_tail;
+        ack_queue_tail <= ack_queue_tail + 1'b1;
       end
       if (ack_queue_pop) begin
-        ack_queue_head <= !ack_queue_head;
+        ack_queue_head <= ack_queue_head + 1'b1;
       end
-      ack_queue_count <= ack_queue_count + 2'(pick_push) - 2'(ack_queue_pop);
     end
   end
 
   always_ff @(posedge clk) begin
     if (pick_push) begin
-      ack_queue_id[ack_queue_tail] <= slot_id[pick_slot];
+      ack_queue_id[ack_queue_tail[0]] <= slot_id[pick_slot];
     end
   end
 
@@ -412,7 +471,7 @@ module ttc_ingress
 
   always_ff @(posedge clk) begin
     if (ack_queue_pop) begin
-      fe_ack_id <= ack_queue_id[ack_queue_head];
+      fe_ack_id <= ack_queue_id[ack_queue_head[0]];
     end
   end
 

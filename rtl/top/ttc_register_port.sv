@@ -318,7 +318,7 @@ module ttc_register_port
   // ---------------------------------------------------------------------------
   // ECC counters
   // ---------------------------------------------------------------------------
-  // A write clears both halves; an error in the same cycle counts after it.
+  // A write clears both halves, and an error in the same cycle counts after it.
   always_comb begin
     for (int cache = 0; cache < CACHES; cache++) begin
       count_clear[cache] = access_write && hold_addr == ADDR_ECC_COUNT + 6'(cache);
@@ -335,27 +335,22 @@ module ttc_register_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int cache = 0; cache < CACHES; cache++) begin
-        corrected_count[cache]     <= '0;
-        uncorrectable_count[cache] <= '0;
-      end
-    end else begin
-      for (int cache = 0; cache < CACHES; cache++) begin
-        if (count_clear[cache]) begin
-          corrected_count[cache]     <= 16'(corrected_seen[cache]);
-          uncorrectable_count[cache] <= 16'(uncorrectable_seen[cache]);
-        end else begin
-          if (corrected_seen[cache] && corrected_count[cache] != 16'hFFFF) begin
-            corrected_count[cache] <= corrected_count[cache] + 1'b1;
-          end
-          if (uncorrectable_seen[cache] && uncorrectable_count[cache] != 16'hFFFF) begin
-            uncorrectable_count[cache] <= uncorrectable_count[cache] + 1'b1;
-          end
-        end
-      end
-    end
+  for (genvar cache = 0; cache < CACHES; cache++) begin : g_count
+    ttc_ecc_counter u_corrected (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .clear       (count_clear[cache]),
+      .event_pulse (corrected_seen[cache]),
+      .count       (corrected_count[cache])
+    );
+
+    ttc_ecc_counter u_uncorrectable (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .clear       (count_clear[cache]),
+      .event_pulse (uncorrectable_seen[cache]),
+      .count       (uncorrectable_count[cache])
+    );
   end
 
 endmodule

@@ -7,6 +7,7 @@ module ttc_wb_station
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic                 west_valid,
   input  logic [BEAT_BITS-1:0] west_data,
@@ -27,12 +28,17 @@ module ttc_wb_station
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (west_valid) begin
-      out_data <= west_data;
-    end else if (east_valid) begin
-      out_data <= east_data;
-    end
+  logic data_clk;
+
+  ttc_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (west_valid | east_valid),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    out_data <= west_valid ? west_data : east_data;
   end
 
   one_input : assert property (@(posedge clk) disable iff (!rst_n) !(west_valid && east_valid));
