@@ -1,0 +1,1605 @@
+// =============================================================================
+// ttc_tb.sv  Self-checking top-level testbench of Kintamani-TTC
+// =============================================================================
+
+module ttc_tb;
+
+  import ttc_pkg::*;
+  import ttc_tb_pkg::*;
+  import ttc_ref_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ===========================================================================
+  // Clocks and resets
+  // ===========================================================================
+  localparam real CFG_PERIOD_NS = 4.0;
+
+  real   period_ns = 0.8333;
+  string test_name = "workload";
+  int    seed = 1;
+
+  logic clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+
+  // rst_n: 8 clk cycles and 3 cfg_clk cycles, whichever is longer
+  int core_reset_min = 8;
+  int cfg_reset_min = 4;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_seed(seed);
+    core_reset_min = $rtoi(3.0 * CFG_PERIOD_NS / period_ns);
+    if (real'(core_reset_min) * period_ns < 3.0 * CFG_PERIOD_NS) begin
+      core_reset_min++;
+    end
+    if (core_reset_min < 8) begin
+      core_reset_min = 8;
+    end
+  end
+
+  always begin
+    #(period_ns / 2.0);
+    clk = !clk;
+  end
+
+  always begin
+    #(CFG_PERIOD_NS / 2.0);
+    cfg_clk = !cfg_clk;
+  end
+
+  // ===========================================================================
+  // Design
+  // ===========================================================================
+  logic                   fe_req_valid;
+  logic                   fe_req_ready;
+  logic [29:0]            fe_req_addr;
+  logic [9:0]             fe_req_id;
+  logic                   fe_req_write;
+  logic [3:0]             fe_req_tags;
+  logic                   fe_rsp_valid;
+  logic                   fe_rsp_ready;
+  logic [9:0]             fe_rsp_id;
+  logic [3:0]             fe_rsp_tags;
+  logic                   fe_rsp_error;
+  logic                   fe_ack_valid;
+  logic                   fe_ack_ready;
+  logic [9:0]             fe_ack_id;
+  logic                   dram_req_valid;
+  logic                   dram_req_ready;
+  logic                   dram_req_write;
+  logic [29:0]            dram_req_addr;
+  logic [7:0]             dram_req_tag;
+  logic [511:0]           dram_req_data;
+  logic                   dram_rsp_valid;
+  logic                   dram_rsp_ready;
+  logic [7:0]             dram_rsp_tag;
+  logic [511:0]           dram_rsp_data;
+  logic                   rrb_in_valid;
+  logic [543:0]           rrb_in_data;
+  logic                   rrb_out_valid;
+  logic [543:0]           rrb_out_data;
+  logic                   csr_req;
+  logic                   csr_ack;
+  logic                   csr_write;
+  logic [5:0]             csr_addr;
+  logic [31:0]            csr_wdata;
+  logic [31:0]            csr_rdata;
+  logic                   scan_en;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  ttc dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .cfg_clk        (cfg_clk),
+    .cfg_rst_n      (cfg_rst_n),
+    .fe_req_valid   (fe_req_valid),
+    .fe_req_ready   (fe_req_ready),
+    .fe_req_addr    (fe_req_addr),
+    .fe_req_id      (fe_req_id),
+    .fe_req_write   (fe_req_write),
+    .fe_req_tags    (fe_req_tags),
+    .fe_rsp_valid   (fe_rsp_valid),
+    .fe_rsp_ready   (fe_rsp_ready),
+    .fe_rsp_id      (fe_rsp_id),
+    .fe_rsp_tags    (fe_rsp_tags),
+    .fe_rsp_error   (fe_rsp_error),
+    .fe_ack_valid   (fe_ack_valid),
+    .fe_ack_ready   (fe_ack_ready),
+    .fe_ack_id      (fe_ack_id),
+    .dram_req_valid (dram_req_valid),
+    .dram_req_ready (dram_req_ready),
+    .dram_req_write (dram_req_write),
+    .dram_req_addr  (dram_req_addr),
+    .dram_req_tag   (dram_req_tag),
+    .dram_req_data  (dram_req_data),
+    .dram_rsp_valid (dram_rsp_valid),
+    .dram_rsp_ready (dram_rsp_ready),
+    .dram_rsp_tag   (dram_rsp_tag),
+    .dram_rsp_data  (dram_rsp_data),
+    .rrb_in_valid   (rrb_in_valid),
+    .rrb_in_data    (rrb_in_data),
+    .rrb_out_valid  (rrb_out_valid),
+    .rrb_out_data   (rrb_out_data),
+    .csr_req        (csr_req),
+    .csr_ack        (csr_ack),
+    .csr_write      (csr_write),
+    .csr_addr       (csr_addr),
+    .csr_wdata      (csr_wdata),
+    .csr_rdata      (csr_rdata),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  assign scan_en = 1'b0;
+  assign scan_in = '0;
+
+  // ===========================================================================
+  // DRAM scheduler and feedthrough
+  // ===========================================================================
+  ttc_tb_dram u_dram (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .dram_req_valid (dram_req_valid),
+    .dram_req_ready (dram_req_ready),
+    .dram_req_write (dram_req_write),
+    .dram_req_addr  (dram_req_addr),
+    .dram_req_tag   (dram_req_tag),
+    .dram_req_data  (dram_req_data),
+    .dram_rsp_valid (dram_rsp_valid),
+    .dram_rsp_ready (dram_rsp_ready),
+    .dram_rsp_tag   (dram_rsp_tag),
+    .dram_rsp_data  (dram_rsp_data)
+  );
+
+  int     feedthrough_pct = 40;
+  bit     marker_request = 1'b0;
+  longint marker_cycles;
+
+  ttc_tb_feedthrough u_feedthrough (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .valid_pct      (feedthrough_pct),
+    .marker_request (marker_request),
+    .marker_cycles  (marker_cycles),
+    .rrb_in_valid   (rrb_in_valid),
+    .rrb_in_data    (rrb_in_data),
+    .rrb_out_valid  (rrb_out_valid),
+    .rrb_out_data   (rrb_out_data)
+  );
+
+  // ===========================================================================
+  // Front end
+  // ===========================================================================
+  typedef struct {
+    logic [29:0] addr;
+    logic        write;
+    logic [3:0]  tags;
+  } request_t;
+
+  ttc_ref_model model = new();
+  request_t     request_queue [$];
+  bit           touched_lines [bit [22:0]];
+  bit [29:0]    written_addrs [$];
+
+  int     fe_gap_pct = 0;
+  int     rsp_ready_pct = 100;
+  int     ack_ready_pct = 100;
+  bit     enable_allowed = 1'b0;
+  bit     measure_latency = 1'b0;
+  longint latency_max = 0;
+  longint latency_count = 0;
+  longint cycle = 0;
+  longint accepted_total = 0;
+  longint first_accept_cycle = 0;
+  longint last_accept_cycle = 0;
+  longint last_progress = 0;
+  int     core_reset_cycles = 0;
+  int     core_run_cycles = 0;
+  logic [9:0] next_id = '0;
+
+  logic       rsp_held;
+  logic [9:0] rsp_held_id;
+  logic [3:0] rsp_held_tags;
+  logic       rsp_held_error;
+  longint     rsp_appear = 0;
+  logic       ack_held;
+  logic [9:0] ack_held_id;
+
+  initial begin
+    fe_req_valid = 1'b0;
+    fe_req_addr  = '0;
+    fe_req_id    = '0;
+    fe_req_write = 1'b0;
+    fe_req_tags  = '0;
+    fe_rsp_ready = 1'b0;
+    fe_ack_ready = 1'b0;
+    rsp_held     = 1'b0;
+    ack_held     = 1'b0;
+  end
+
+  function automatic logic [9:0] free_id();
+    for (int attempt = 0; attempt < 1024; attempt++) begin
+      next_id++;
+      if (!model.id_busy(next_id)) begin
+        return next_id;
+      end
+    end
+    bench_error("no free request ID");
+    return next_id;
+  endfunction
+
+  function automatic void send(logic [29:0] addr, logic write, logic [3:0] tags);
+    request_t request;
+    request.addr  = addr;
+    request.write = write;
+    request.tags  = tags;
+    request_queue.push_back(request);
+  endfunction
+
+  always @(posedge clk) begin
+    string  message;
+    longint accept_cycle;
+    bit [29:0] addr;
+    bit     rsp_taken;
+    request_t request;
+    cycle++;
+
+    if (!rst_n) begin
+      core_reset_cycles++;
+      core_run_cycles = 0;
+    end else begin
+      core_reset_cycles = 0;
+      core_run_cycles++;
+    end
+
+    // quiet during core reset
+    if (core_reset_cycles > 8) begin
+      if (fe_req_ready !== 1'b0 || fe_rsp_valid !== 1'b0 || fe_ack_valid !== 1'b0) begin
+        bench_error($sformatf("front-end port active in core reset: req_ready %b rsp_valid %b ack_valid %b",
+                              fe_req_ready, fe_rsp_valid, fe_ack_valid));
+      end
+      enable_allowed = 1'b0;
+    end
+    if (core_run_cycles > 8 && $isunknown({fe_req_ready, fe_rsp_valid, fe_ack_valid})) begin
+      bench_error($sformatf("front-end control outputs unknown: req_ready %b rsp_valid %b ack_valid %b",
+                            fe_req_ready, fe_rsp_valid, fe_ack_valid));
+    end
+
+    // request accepted
+    if (fe_req_valid && fe_req_ready === 1'b1) begin
+      if (!enable_allowed) begin
+        bench_error($sformatf("request %h accepted while CONTROL.enable is 0 or the core is in reset",
+                              fe_req_addr));
+      end
+      model.accept(fe_req_id, fe_req_addr, fe_req_write, fe_req_tags, cycle);
+      touched_lines[fe_req_addr[29:7]] = 1'b1;
+      if (fe_req_write) begin
+        written_addrs.push_back(fe_req_addr);
+      end
+      if (accepted_total == 0) begin
+        first_accept_cycle = cycle;
+      end
+      last_accept_cycle = cycle;
+      accepted_total++;
+      last_progress = cycle;
+      fe_req_valid <= 1'b0;
+    end
+    if (!(fe_req_valid && fe_req_ready !== 1'b1)) begin
+      if (request_queue.size() > 0 && !chance(fe_gap_pct)) begin
+        request = request_queue.pop_front();
+        fe_req_valid <= 1'b1;
+        fe_req_addr  <= request.addr;
+        fe_req_write <= request.write;
+        fe_req_tags  <= request.tags;
+        fe_req_id    <= free_id();
+      end
+    end
+
+    // read responses
+    rsp_taken = 1'b0;
+    if (rsp_held && core_reset_cycles == 0 && core_run_cycles > 1) begin
+      if (fe_rsp_valid !== 1'b1 || fe_rsp_id !== rsp_held_id || fe_rsp_tags !== rsp_held_tags ||
+          fe_rsp_error !== rsp_held_error) begin
+        bench_error($sformatf("read response id %0d changed or dropped while not taken", rsp_held_id));
+      end
+    end
+    if (fe_rsp_valid === 1'b1) begin
+      if (!rsp_held) begin
+        rsp_appear = cycle;
+      end
+      if (fe_rsp_ready) begin
+        message = model.check_response(fe_rsp_id, fe_rsp_tags, fe_rsp_error, accept_cycle, addr);
+        if (message != "") begin
+          bench_error(message);
+        end
+        if (measure_latency) begin
+          latency_count++;
+          if (rsp_appear - 1 - accept_cycle > latency_max) begin
+            latency_max = rsp_appear - 1 - accept_cycle;
+          end
+        end
+        rsp_taken     = 1'b1;
+        last_progress = cycle;
+      end
+    end
+    rsp_held       = (fe_rsp_valid === 1'b1) && !rsp_taken;
+    rsp_held_id    = fe_rsp_id;
+    rsp_held_tags  = fe_rsp_tags;
+    rsp_held_error = fe_rsp_error;
+    fe_rsp_ready <= chance(rsp_ready_pct);
+
+    // write acknowledges
+    if (ack_held && core_reset_cycles == 0 && core_run_cycles > 1) begin
+      if (fe_ack_valid !== 1'b1 || fe_ack_id !== ack_held_id) begin
+        bench_error($sformatf("write acknowledge id %0d changed or dropped while not taken", ack_held_id));
+      end
+    end
+    ack_held = 1'b0;
+    if (fe_ack_valid === 1'b1) begin
+      if (fe_ack_ready) begin
+        message = model.check_ack(fe_ack_id);
+        if (message != "") begin
+          bench_error(message);
+        end
+        last_progress = cycle;
+      end else begin
+        ack_held    = 1'b1;
+        ack_held_id = fe_ack_id;
+      end
+    end
+    fe_ack_ready <= chance(ack_ready_pct);
+
+    if (error_count > error_limit) begin
+      $display("BENCH FAIL: %0d errors, stopped", error_count);
+      $finish;
+    end
+  end
+
+  // ===========================================================================
+  // Register port master
+  // ===========================================================================
+  bit     csr_abort = 1'b0;
+  int     cfg_reset_cycles = 0;
+  int     cfg_run_cycles = 0;
+  longint cfg_cycle = 0;
+  longint core_reset_seen = -1000;
+  int     core_reset_cfg_cycles = 0;
+  logic   ack_previous = 1'b0;
+  logic   req_previous = 1'b0;
+
+  initial begin
+    csr_req   = 1'b0;
+    csr_write = 1'b0;
+    csr_addr  = '0;
+    csr_wdata = '0;
+  end
+
+  always @(posedge cfg_clk) begin
+    cfg_cycle++;
+    if (!cfg_rst_n) begin
+      cfg_reset_cycles++;
+      cfg_run_cycles = 0;
+    end else begin
+      cfg_reset_cycles = 0;
+      cfg_run_cycles++;
+    end
+    if (!rst_n) begin
+      core_reset_seen = cfg_cycle;
+      core_reset_cfg_cycles++;
+    end else begin
+      core_reset_cfg_cycles = 0;
+    end
+
+    // handshake rules
+    if (cfg_run_cycles > 3 && $isunknown(csr_ack)) begin
+      bench_error("csr_ack unknown");
+    end
+    if (cfg_reset_cycles > 3 && csr_ack !== 1'b0) begin
+      bench_error("csr_ack high during register port reset");
+    end
+    if (cfg_run_cycles > 0 && ack_previous === 1'b0 && csr_ack === 1'b1) begin
+      if (!req_previous) begin
+        bench_error("csr_ack rose with no request");
+      end
+      if (core_reset_cfg_cycles > 3) begin
+        bench_error("csr_ack rose while the core was in reset");
+      end
+    end
+    if (cfg_run_cycles > 0 && ack_previous === 1'b1 && csr_ack === 1'b0 && req_previous &&
+        cfg_cycle - core_reset_seen > 30) begin
+      bench_error("csr_ack fell while the request was still high");
+    end
+    ack_previous = csr_ack;
+    req_previous = csr_req;
+  end
+
+  // The master drives and samples on the falling edge of cfg_clk, so the
+  // outcome does not depend on the order in which processes resume.
+  task automatic csr_access(input bit write, input logic [5:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit completed, input bit abortable = 1'b1);
+    int waited;
+    completed = 1'b0;
+    rdata     = 'x;
+    @(negedge cfg_clk);
+    csr_write <= write;
+    csr_addr  <= addr;
+    csr_wdata <= wdata;
+    csr_req   <= 1'b1;
+    waited = 0;
+    do begin
+      @(negedge cfg_clk);
+      waited++;
+    end while (csr_ack !== 1'b1 && !(abortable && csr_abort) && waited < 600);
+    if (abortable && csr_abort) begin
+      csr_req <= 1'b0;
+      return;
+    end
+    if (waited >= 600) begin
+      bench_error($sformatf("register %s of %h never acknowledged", write ? "write" : "read", addr));
+      $display("BENCH FAIL: register port hung");
+      $finish;
+    end
+    rdata = csr_rdata;
+    csr_req <= 1'b0;
+    waited = 0;
+    do begin
+      @(negedge cfg_clk);
+      waited++;
+    end while (csr_ack !== 1'b0 && !(abortable && csr_abort) && waited < 600);
+    if (waited >= 600) begin
+      bench_error($sformatf("register acknowledge of %h never fell", addr));
+      $display("BENCH FAIL: register port hung");
+      $finish;
+    end
+    completed = !(abortable && csr_abort);
+  endtask
+
+  task automatic csr_write_register(input logic [5:0] addr, input logic [31:0] data);
+    logic [31:0] ignored;
+    bit          completed;
+    csr_access(1'b1, addr, data, ignored, completed);
+  endtask
+
+  task automatic csr_read_register(input logic [5:0] addr, output logic [31:0] data);
+    bit completed;
+    csr_access(1'b0, addr, '0, data, completed);
+  endtask
+
+  task automatic csr_expect(input logic [5:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    csr_read_register(addr, data);
+    if (data !== expected) begin
+      bench_error($sformatf("%s: register %h reads %h, expected %h", what, addr, data, expected));
+    end
+  endtask
+
+  // ===========================================================================
+  // Sequencing helpers
+  // ===========================================================================
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic drain(int limit = 20000);
+    longint start;
+    start = cycle;
+    while ((request_queue.size() > 0 || fe_req_valid || model.outstanding() > 0) && cycle - start < limit) begin
+      @(posedge clk);
+      if (cycle - last_progress > 3000 && cycle - start > 3000) begin
+        break;
+      end
+    end
+    if (request_queue.size() > 0 || fe_req_valid || model.outstanding() > 0) begin
+      bench_error($sformatf("traffic did not drain: %0d queued, %0d reads and %0d writes outstanding",
+                            request_queue.size(), model.outstanding_reads(), model.outstanding_writes()));
+      $display("BENCH FAIL: hung");
+      $finish;
+    end
+    cycles(4);
+  endtask
+
+  task automatic wait_status(logic [31:0] expected, int limit = 200);
+    logic [31:0] data;
+    for (int attempt = 0; attempt < limit; attempt++) begin
+      csr_read_register(REG_STATUS, data);
+      if (data === expected) begin
+        return;
+      end
+    end
+    bench_error($sformatf("STATUS never reached %h (last %h)", expected, data));
+    $display("BENCH FAIL: STATUS stuck");
+    $finish;
+  endtask
+
+  task automatic program_bases(logic [29:0] leaf, logic [29:0] root);
+    csr_write_register(REG_LEAF_BASE, 32'(leaf));
+    csr_write_register(REG_ROOT_BASE, 32'(root));
+    csr_expect(REG_LEAF_BASE, 32'(leaf) & LEAF_BASE_MASK, "LEAF_BASE");
+    csr_expect(REG_ROOT_BASE, 32'(root) & ROOT_BASE_MASK, "ROOT_BASE");
+    leaf_base = leaf;
+    root_base = root;
+  endtask
+
+  task automatic enable_block();
+    enable_allowed = 1'b1;
+    csr_write_register(REG_CONTROL, 32'h1);
+  endtask
+
+  task automatic disable_block();
+    csr_write_register(REG_CONTROL, 32'h0);
+    cycles(8);
+    enable_allowed = 1'b0;
+  endtask
+
+  // Software clears both tables before every enable.
+  task automatic clear_tables();
+    dram_memory.clear();
+    model.clear_tables();
+  endtask
+
+  task automatic core_reset_pulse(int length);
+    @(posedge clk);
+    rst_n <= 1'b0;
+    repeat (length) @(posedge clk);
+    model.drop_in_flight();
+    clear_tables();
+    rst_n <= 1'b1;
+  endtask
+
+  task automatic cfg_reset_pulse(int length);
+    @(posedge cfg_clk);
+    cfg_rst_n <= 1'b0;
+    csr_abort = 1'b1;
+    repeat (length) @(posedge cfg_clk);
+    cfg_rst_n <= 1'b1;
+    csr_abort = 1'b0;
+  endtask
+
+  task automatic start_up(bit enable = 1'b1);
+    rst_n     = 1'b0;
+    cfg_rst_n = 1'b0;
+    fork
+      repeat (core_reset_min) @(posedge clk);
+      repeat (cfg_reset_min) @(posedge cfg_clk);
+    join
+    @(posedge clk);
+    rst_n <= 1'b1;
+    @(posedge cfg_clk);
+    cfg_rst_n <= 1'b1;
+    csr_expect(REG_ID, ID_VALUE, "ID after reset");
+    csr_expect(REG_CONTROL, 32'h0, "CONTROL after reset");
+    csr_expect(REG_LEAF_BASE, 32'h0, "LEAF_BASE after reset");
+    csr_expect(REG_ROOT_BASE, 32'h0, "ROOT_BASE after reset");
+    wait_status(32'h3);
+    program_bases(30'h2080_0000, 30'h1234_C000);
+    if (enable) begin
+      enable_block();
+    end
+  endtask
+
+  task automatic recover_after_core_reset();
+    wait_status(32'h3);
+    program_bases(leaf_base, root_base);
+    enable_block();
+  endtask
+
+  task automatic finish_test();
+    drain();
+    $display("reads %0d, writes %0d, acknowledged %0d, error responses %0d, DRAM reads %0d/%0d/%0d/%0d/%0d",
+             model.reads_answered, model.writes_accepted, model.writes_acked, model.errors_seen,
+             dram_reads[0], dram_reads[1], dram_reads[2], dram_reads[3], dram_reads[4]);
+    if (model.reads_answered + model.writes_acked == 0) begin
+      bench_error("no request completed");
+    end
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+    end
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Line helpers
+  // ---------------------------------------------------------------------------
+  function automatic logic [22:0] leaf_line(int bank, int set, int tag);
+    return {15'(tag), 6'(set), 2'(bank)};
+  endfunction
+
+  function automatic void preload(logic [22:0] line, logic [511:0] data);
+    dram_memory.load_leaf(line, data);
+    model.load_leaf_line(line, data);
+  endfunction
+
+  function automatic void send_read(logic [22:0] line, int nibble);
+    send({line, 7'(nibble)}, 1'b0, 4'h0);
+  endfunction
+
+  function automatic void send_write(logic [22:0] line, int nibble, logic [3:0] tags);
+    send({line, 7'(nibble)}, 1'b1, tags);
+  endfunction
+
+  function automatic void send_line_reads(logic [22:0] line);
+    for (int nibble = 0; nibble < 128; nibble++) begin
+      send_read(line, nibble);
+    end
+  endfunction
+
+  // Wait for write-backs too, which no response shows.
+  task automatic settle();
+    drain();
+    cycles(40);
+    wait_status(32'h3);
+  endtask
+
+  // Six new lines in the set push a line out of a four-way cache.
+  int evict_round = 0;
+
+  task automatic evict_leaf(logic [22:0] line);
+    evict_round++;
+    for (int index = 1; index <= 6; index++) begin
+      send_write({15'(16'h7000 + 16 * evict_round + 2 * index), line[7:0]}, index, 4'h1);
+    end
+    settle();
+  endtask
+
+  task automatic evict_root(logic [13:0] root_line);
+    evict_round++;
+    for (int index = 1; index <= 6; index++) begin
+      send({8'(root_line[13:6] + 8'(8 * evict_round + index)), root_line[5:0], 9'(index), 7'(0)}, 1'b0, 4'h0);
+    end
+    settle();
+  endtask
+
+  // ===========================================================================
+  // Tests
+  // ===========================================================================
+
+  // ---------------------------------------------------------------------------
+  // workload: hits spread across the banks
+  // ---------------------------------------------------------------------------
+  task automatic test_workload();
+    logic [22:0] lines [$];
+    longint      start_count;
+    longint      window_cycles;
+    longint      window_count;
+    int          bank;
+    start_up();
+
+    // warm-up
+    for (int set = 0; set < 16; set++) begin
+      for (int bank_index = 0; bank_index < 4; bank_index++) begin
+        lines.push_back(leaf_line(bank_index, set, 15'h0123));
+        send_write(leaf_line(bank_index, set, 15'h0123), random_range(0, 127), 4'hF);
+      end
+    end
+    drain();
+    foreach (lines[index]) begin
+      send_read(lines[index], random_range(0, 127));
+    end
+    drain();
+
+    // window
+    window_cycles = 1000;
+    for (int index = 0; index < 1300; index++) begin
+      bank = index % 4;
+      if (chance(50)) begin
+        send_write(leaf_line(bank, random_range(0, 15), 15'h0123), random_range(0, 127), 4'(random32()));
+      end else begin
+        send_read(leaf_line(bank, random_range(0, 15), 15'h0123), random_range(0, 127));
+      end
+    end
+    measure_latency = 1'b1;
+    start_count = accepted_total;
+    while (accepted_total == start_count) begin
+      @(posedge clk);
+    end
+    cycles(100);
+    start_count = accepted_total;
+    cycles(int'(window_cycles));
+    window_count = accepted_total - start_count;
+    drain();
+    measure_latency = 1'b0;
+    $display("FIGURE throughput_pct %0d", window_count * 100 / window_cycles);
+    $display("FIGURE hit_latency_cycles %0d", latency_max);
+    if (latency_count == 0) begin
+      bench_error("no hit latency measured");
+    end
+    finish_test();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // feedthrough: exactly two cycles
+  // ---------------------------------------------------------------------------
+  task automatic test_feedthrough();
+    start_up();
+    feedthrough_pct = 100;
+    cycles(50);
+    feedthrough_pct = 0;
+    cycles(4);
+    marker_request = 1'b1;
+    for (int wait_cycles = 0; wait_cycles < 50 && marker_cycles < 0; wait_cycles++) begin
+      @(posedge clk);
+    end
+    marker_request = 1'b0;
+    feedthrough_pct = 50;
+    $display("FIGURE feedthrough_cycles %0d", marker_cycles);
+    if (marker_cycles != 2) begin
+      bench_error($sformatf("feedthrough took %0d cycles", marker_cycles));
+    end
+    for (int index = 0; index < 64; index++) begin
+      send_write(leaf_line(index % 4, index, 15'h2222), index, 4'(index));
+      send_read(leaf_line(index % 4, index, 15'h2222), index);
+    end
+    cycles(400);
+    finish_test();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // random: random traffic, latency spread and back-pressure everywhere
+  // ---------------------------------------------------------------------------
+  function automatic logic [22:0] random_pool_line();
+    int tags [6] = '{15'h0011, 15'h0012, 15'h0811, 15'h4011, 15'h4091, 15'h0013};
+    return leaf_line(random_range(0, 3), random_range(0, 2), tags[random_range(0, 5)]);
+  endfunction
+
+  task automatic random_traffic(int count, int read_pct);
+    logic [22:0] line;
+    int          nibble;
+    for (int index = 0; index < count; index++) begin
+      line   = random_pool_line();
+      nibble = chance(50) ? random_range(0, 3) : random_range(0, 127);
+      if (chance(read_pct)) begin
+        send_read(line, nibble);
+      end else begin
+        send_write(line, nibble, chance(25) ? 4'h0 : 4'(random32()));
+      end
+    end
+  endtask
+
+  task automatic random_settings();
+    fe_gap_pct         = 30;
+    rsp_ready_pct      = 70;
+    ack_ready_pct      = 70;
+    dram_req_ready_pct = 60;
+    dram_rsp_gap_pct   = 30;
+    dram_latency_min   = 5;
+    dram_latency_max   = 150;
+  endtask
+
+  task automatic test_random();
+    start_up();
+    for (int index = 0; index < 24; index++) begin
+      preload(random_pool_line(), chance(50) ? random_line() : '0);
+    end
+    random_settings();
+    random_traffic(2000, 55);
+    drain();
+    finish_test();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // clears: zero regions, root-line set-writes, all-zero evictions racing
+  // ---------------------------------------------------------------------------
+  task automatic test_clears();
+    logic [22:0] line;
+    logic [22:0] zero_lines [$];
+    logic [22:0] root_lines [$];
+    start_up();
+    dram_latency_min = 8;
+    dram_latency_max = 40;
+
+    // zero regions: reads answered and zero writes dropped at the root
+    for (int index = 0; index < 32; index++) begin
+      line = leaf_line(random_range(0, 3), random_range(0, 63), 15'h5000 + 2 * index);
+      send_read(line, random_range(0, 127));
+      send_write(line, random_range(0, 127), 4'h0);
+      send_read(line, random_range(0, 127));
+    end
+    drain();
+
+    // set-writes and reads in one root line, back to back
+    for (int index = 0; index < 16; index++) begin
+      root_lines.push_back(leaf_line(index % 4, index / 4 + 8 * (index % 2), 15'h3AB0 + (index / 8)));
+    end
+    for (int round = 0; round < 4; round++) begin
+      foreach (root_lines[index]) begin
+        send_write(root_lines[index], random_range(0, 127), 4'(random32() | 1));
+        send_read(root_lines[index], random_range(0, 127));
+        if (index > 0) begin
+          send_read(root_lines[index - 1], random_range(0, 3));
+        end
+      end
+    end
+    drain();
+    foreach (root_lines[index]) begin
+      for (int nibble = 0; nibble < 128; nibble += 9) begin
+        send_read(root_lines[index], nibble);
+      end
+    end
+    drain();
+
+    // Lines differing only in A[29:22] share a bank set and a root set,
+    // so each eviction round also misses and evicts in the root.
+    for (int index = 0; index < 8; index++) begin
+      zero_lines.push_back(leaf_line(1, 7, {8'(index + 1), 7'h15}));
+    end
+    for (int round = 0; round < 6; round++) begin
+      foreach (zero_lines[index]) begin
+        if (chance(60)) begin
+          send_write(zero_lines[index], (index * 5 + round) % 128, 4'hA);
+          send_write(zero_lines[index], (index * 5 + round) % 128, 4'h0);
+        end
+      end
+      drain();
+      for (int step = 0; step < 24; step++) begin
+        line = zero_lines[random_range(0, 7)];
+        case (random_range(0, 3))
+          0:       send_write(line, random_range(0, 127), 4'(random32() | 2));
+          1:       send_write(line, random_range(0, 127), 4'h0);
+          default: send_read(line, random_range(0, 127));
+        endcase
+        fe_gap_pct = (round % 3) * 20;
+      end
+      drain();
+      foreach (zero_lines[index]) begin
+        for (int nibble = round; nibble < 128; nibble += 16) begin
+          send_read(zero_lines[index], nibble);
+        end
+      end
+      drain();
+    end
+    fe_gap_pct = 0;
+    foreach (written_addrs[index]) begin
+      send(written_addrs[index], 1'b0, 4'h0);
+    end
+    finish_test();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // conflict: full sets, full miss entries, fills against write hits
+  // ---------------------------------------------------------------------------
+  task automatic test_conflict();
+    logic [22:0] set_lines [$];
+    logic [22:0] miss_lines [$];
+    logic [22:0] hot_line;
+    logic [22:0] fill_lines [$];
+    logic [22:0] sequence_line;
+    logic [31:0] status;
+    longint      start_cycle;
+    longint      start_count;
+    start_up();
+
+    // five leaf lines in one bank set
+    dram_latency_min = 30;
+    dram_latency_max = 120;
+    for (int index = 0; index < 5; index++) begin
+      set_lines.push_back(leaf_line(2, 33, 15'h0100 * (index + 1) + 15'h0007));
+      preload(set_lines[index], random_line());
+    end
+    foreach (set_lines[index]) begin
+      send_read(set_lines[index], index);
+    end
+    for (int index = 0; index < 60; index++) begin
+      if (chance(50)) begin
+        send_read(set_lines[random_range(0, 4)], random_range(0, 127));
+      end else begin
+        send_write(set_lines[random_range(0, 4)], random_range(0, 127), 4'(random32()));
+      end
+    end
+    drain();
+
+    // more than 32 misses in one bank
+    dram_latency_min = 150;
+    dram_latency_max = 250;
+    for (int index = 0; index < 40; index++) begin
+      miss_lines.push_back(leaf_line(1, index, 15'h0301 + 2 * (index % 4)));
+      preload(miss_lines[index], random_line());
+    end
+    foreach (miss_lines[index]) begin
+      send_read(miss_lines[index], index);
+      send_write(miss_lines[index], 127 - index, 4'(index));
+      send_read(miss_lines[index], 127 - index);
+    end
+    cycles(60);
+    csr_read_register(REG_STATUS, status);
+    if (status[1] !== 1'b0) begin
+      bench_error($sformatf("STATUS.idle is 1 with misses in flight (STATUS %h)", status));
+    end
+    drain();
+
+    // fills and write hits in one set
+    dram_latency_min = 3;
+    dram_latency_max = 12;
+    hot_line = leaf_line(3, 50, 15'h0A01);
+    send_write(hot_line, 0, 4'h5);
+    drain();
+    for (int index = 0; index < 6; index++) begin
+      fill_lines.push_back(leaf_line(3, 50, 15'h0A11 + 15'h0100 * index));
+      preload(fill_lines[index], random_line());
+    end
+    for (int round = 0; round < 3; round++) begin
+      foreach (fill_lines[index]) begin
+        send_write(hot_line, random_range(0, 127), 4'(random32()));
+        send_read(fill_lines[index], random_range(0, 127));
+        send_write(hot_line, random_range(0, 127), 4'(random32()));
+        send_write(fill_lines[index], random_range(0, 127), 4'(random32()));
+        send_write(hot_line, random_range(0, 127), 4'(random32()));
+      end
+    end
+    drain();
+    send_line_reads(hot_line);
+    send_line_reads(fill_lines[5]);
+    send_line_reads(fill_lines[4]);
+    drain();
+
+    // sequential writes to one leaf line
+    sequence_line = leaf_line(0, 12, 15'h0C0C);
+    send_write(sequence_line, 0, 4'h1);
+    drain();
+    start_count = accepted_total;
+    for (int nibble = 0; nibble < 128; nibble++) begin
+      send_write(sequence_line, nibble, 4'(nibble + 3));
+    end
+    while (accepted_total == start_count) begin
+      @(posedge clk);
+    end
+    start_cycle = last_accept_cycle;
+    while (accepted_total < start_count + 128) begin
+      @(posedge clk);
+    end
+    if (last_accept_cycle > start_cycle) begin
+      $display("FIGURE sequential_write_pct %0d", 127 * 100 / (last_accept_cycle - start_cycle));
+    end
+    drain();
+    send_line_reads(sequence_line);
+    drain();
+    finish_test();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // fills: back-to-back DRAM returns to one cache
+  // ---------------------------------------------------------------------------
+  task automatic held_fills(int cache, int expected, output real interval, output longint held);
+    longint start_reads;
+    longint previous;
+    int     quiet;
+    start_reads = dram_reads[cache];
+    fill_count[cache] = 0;
+    dram_hold_responses = 1'b1;
+    quiet = 0;
+    while (quiet < 100 && dram_reads[cache] - start_reads < expected) begin
+      previous = dram_reads[cache];
+      @(posedge clk);
+      quiet = (dram_reads[cache] == previous) ? quiet + 1 : 0;
+    end
+    held = dram_reads[cache] - start_reads;
+    cycles(4);
+    dram_hold_responses = 1'b0;
+    for (int wait_cycles = 0; wait_cycles < 2000 && fill_count[cache] < held; wait_cycles++) begin
+      @(posedge clk);
+    end
+    interval = 0.0;
+    if (fill_count[cache] > 1) begin
+      interval = real'(fill_last_cycle[cache] - fill_first_cycle[cache]) / real'(fill_count[cache] - 1);
+    end
+  endtask
+
+  task automatic test_fills();
+    logic [22:0] lines [$];
+    logic [22:0] root_probe [$];
+    real         interval;
+    longint      held;
+    start_up();
+    dram_latency_min = 1;
+    dram_latency_max = 1;
+    dram_shuffle     = 1'b0;
+
+    // bank 3, with its root line cached first
+    for (int index = 0; index < 24; index++) begin
+      lines.push_back(leaf_line(3, index * 2, 15'h0E00 + (index % 2)));
+      preload(lines[index], random_line());
+    end
+    send_read(leaf_line(3, 63, 15'h0E00), 0);
+    drain();
+    foreach (lines[index]) begin
+      send_read(lines[index], index);
+    end
+    held_fills(3, 24, interval, held);
+    $display("bank 3 fills: %0d held, then returned back to back", held);
+    $display("FIGURE fill_interval_cycles %0.2f", interval);
+    drain();
+
+    // root fills, one root line in each of 12 root sets
+    for (int index = 0; index < 12; index++) begin
+      root_probe.push_back(leaf_line(index % 4, 20 + index, {8'h51, 6'(index), 1'b0}));
+      preload(root_probe[index], random_line());
+    end
+    foreach (root_probe[index]) begin
+      send_read(root_probe[index], 127 - index);
+    end
+    held_fills(ROOT_CACHE, 12, interval, held);
+    $display("root fills: %0d held, then %0.2f cycles apart", held, interval);
+    drain();
+
+    // both at once
+    dram_latency_max = 60;
+    dram_shuffle     = 1'b1;
+    foreach (lines[index]) begin
+      send_write(lines[index], 64 + index, 4'(index));
+      send_read(lines[index], 64 + index);
+    end
+    foreach (root_probe[index]) begin
+      for (int nibble = index % 4; nibble < 128; nibble += 4) begin
+        send_read(root_probe[index], nibble);
+      end
+    end
+    finish_test();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // ecc: injected single and double errors in bank and root fills
+  // ---------------------------------------------------------------------------
+  task automatic ecc_arm(int cache, bit double_error, int column, int position);
+    logic [31:0] value;
+    logic [31:0] data;
+    value = {18'h0, 6'(position), 3'(column), double_error, 3'(cache), 1'b1};
+    csr_write_register(REG_ECC_INJECT, value);
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      csr_read_register(REG_ECC_INJECT, data);
+      if (data[0] === 1'b0) begin
+        break;
+      end
+    end
+    if (data[0] !== 1'b0) begin
+      bench_error($sformatf("ECC_INJECT.armed did not clear (%h)", data));
+    end
+    if (data[13:1] !== value[13:1]) begin
+      bench_error($sformatf("ECC_INJECT reads %h after arming with %h", data, value));
+    end
+  endtask
+
+  task automatic ecc_counts(int cache, output int corrected, output int uncorrectable);
+    logic [31:0] data;
+    csr_read_register(REG_ECC_COUNT0 + 6'(cache), data);
+    corrected     = int'(data[15:0]);
+    uncorrectable = int'(data[31:16]);
+  endtask
+
+  task automatic ecc_clear_count(int cache);
+    csr_write_register(REG_ECC_COUNT0 + 6'(cache), 32'h0001_0001);
+    csr_expect(REG_ECC_COUNT0 + 6'(cache), 32'h0, "ECC count after a clearing write");
+  endtask
+
+  task automatic expect_counts(int cache, bit double_error);
+    int corrected;
+    int uncorrectable;
+    ecc_counts(cache, corrected, uncorrectable);
+    if (double_error ? (uncorrectable == 0) : (corrected == 0 || uncorrectable != 0)) begin
+      bench_error($sformatf("cache %0d %s error: counts corrected %0d, uncorrectable %0d", cache,
+                            double_error ? "double" : "single", corrected, uncorrectable));
+    end
+  endtask
+
+  task automatic check_dram_leaf(logic [22:0] line);
+    if (dram_memory.leaf(line) !== model.leaf_line(line)) begin
+      bench_error($sformatf("leaf line %h in DRAM differs from the model after write-back", line));
+    end
+  endtask
+
+  task automatic ecc_bank_single(int bank);
+    logic [22:0] line;
+    int column;
+    int position;
+    line     = leaf_line(bank, 17, 15'h1A2B);
+    column   = 3;
+    position = 9;
+    preload(line, random_line());
+    ecc_arm(bank, 1'b0, column, position);
+
+    // read
+    send_read(line, 16 * column + position / 4);
+    send_read(line, 16 * column);
+    send_read(line, 16 * ((column + 4) % 8));
+    drain();
+    expect_counts(bank, 1'b0);
+
+    // write, then eviction
+    send_write(line, 16 * column + position / 4, 4'hC);
+    send_read(line, 16 * column + position / 4);
+    drain();
+    evict_leaf(line);
+    check_dram_leaf(line);
+    send_line_reads(line);
+    drain();
+    ecc_clear_count(bank);
+  endtask
+
+  task automatic ecc_bank_double(int bank);
+    logic [22:0]  line;
+    logic [511:0] data;
+    logic [63:0]  flips;
+    int column;
+    int position;
+    line     = leaf_line(bank, 40, 15'h0B0D);
+    column   = 6;
+    position = 33;
+
+    // The injected pair are the only ones, so the raw line reads all zero.
+    data = '0;
+    data[64 * column + position]     = 1'b1;
+    data[64 * column + position + 1] = 1'b1;
+    flips = data[64 * column +: 64];
+    preload(line, data);
+    ecc_arm(bank, 1'b1, column, position);
+
+    // read
+    model.poison_column(line, column, flips);
+    send_read(line, 16 * column + position / 4);
+    send_read(line, 16 * column + 4);
+    send_read(line, 16 * ((column + 1) % 4 + 4));
+    send_read(line, 0);
+    drain();
+    expect_counts(bank, 1'b1);
+
+    // A clean victim is not written back and is never taken as all-zero.
+    evict_leaf(line);
+    model.drop_raw(line);
+    send_read(line, 16 * column + position / 4);
+    drain();
+    evict_leaf(line);
+
+    // write into the poisoned column, then a dirty eviction
+    ecc_arm(bank, 1'b1, column, position);
+    model.poison_column(line, column, flips);
+    send_read(line, 16 * column + position / 4);
+    send_write(line, 16 * column + 4, 4'h9);
+    send_read(line, 16 * column + 4);
+    send_read(line, 16 * column + position / 4);
+    drain();
+    expect_counts(bank, 1'b1);
+    evict_leaf(line);
+    model.write_back_raw(line);
+    check_dram_leaf(line);
+    send_line_reads(line);
+    drain();
+    ecc_clear_count(bank);
+  endtask
+
+  // An uncorrectable root column is counted only, and its bits are taken as 1.
+  task automatic ecc_root(bit double_error, logic [13:0] root_line);
+    logic [511:0] data;
+    logic [63:0]  column_bits;
+    int column;
+    int position;
+    column   = 5;
+    position = 20;
+    preload({root_line, 3'(column), 6'(position)}, random_line());
+    ecc_arm(ROOT_CACHE, double_error, column, position);
+
+    // read
+    send_read({root_line, 3'(column), 6'(position)}, 7);
+    send_read({root_line, 3'(column), 6'(position + 1)}, 8);
+    send_read({root_line, 3'((column + 1) % 8), 6'(position)}, 9);
+    drain();
+    expect_counts(ROOT_CACHE, double_error);
+
+    // write, then eviction
+    send_write({root_line, 3'(column), 6'(position + 2)}, 10, 4'h3);
+    send_read({root_line, 3'(column), 6'(position + 2)}, 10);
+    drain();
+    evict_root(root_line);
+    data        = dram_memory.read({root_base[29:14], root_line});
+    column_bits = data[64 * column +: 64];
+    if (double_error && column_bits !== '1) begin
+      bench_error($sformatf("uncorrectable root column written back as %h, not all ones", column_bits));
+    end
+    if (!double_error && (column_bits[position] !== 1'b1 || column_bits[position + 2] !== 1'b1)) begin
+      bench_error($sformatf("root column written back as %h after a corrected error", column_bits));
+    end
+    send_read({root_line, 3'(column), 6'(position)}, 7);
+    send_read({root_line, 3'(column), 6'(position + 1)}, 8);
+    send_read({root_line, 3'(column), 6'(position + 2)}, 10);
+    drain();
+    ecc_clear_count(ROOT_CACHE);
+  endtask
+
+  task automatic test_ecc();
+    start_up();
+    dram_latency_min = 10;
+    dram_latency_max = 30;
+    ecc_bank_single(1);
+    ecc_bank_double(2);
+    ecc_root(1'b0, 14'h2B5A);
+    ecc_root(1'b1, 14'h1C63);
+    finish_test();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // csr: every register
+  // ---------------------------------------------------------------------------
+  task automatic test_csr();
+    logic [31:0] data;
+    start_up(1'b0);
+
+    // reset values
+    csr_expect(REG_ECC_INJECT, 32'h0, "ECC_INJECT after reset");
+
+    // read-only and reserved
+    csr_write_register(REG_ID, 32'h0);
+    csr_expect(REG_ID, ID_VALUE, "ID after a write");
+    csr_write_register(REG_STATUS, 32'h0);
+    csr_expect(REG_STATUS, 32'h3, "STATUS after a write");
+    for (int addr = 0; addr < 64; addr++) begin
+      if (addr inside {6, 7} || addr > 12) begin
+        csr_write_register(6'(addr), 32'hFFFF_FFFF);
+      end
+    end
+    for (int addr = 0; addr < 64; addr++) begin
+      if (addr inside {6, 7} || addr > 12) begin
+        csr_expect(6'(addr), 32'h0, "reserved address");
+      end
+    end
+    csr_expect(REG_CONTROL, 32'h0, "CONTROL after reserved writes");
+    csr_expect(REG_LEAF_BASE, 32'(leaf_base), "LEAF_BASE after reserved writes");
+    csr_expect(REG_ROOT_BASE, 32'(root_base), "ROOT_BASE after reserved writes");
+    csr_expect(REG_ECC_INJECT, 32'h0, "ECC_INJECT after reserved writes");
+
+    // read-write fields
+    for (int cache = 0; cache < 5; cache++) begin
+      csr_expect(REG_ECC_COUNT0 + 6'(cache), 32'h0, "ECC count after reset");
+      csr_write_register(REG_ECC_COUNT0 + 6'(cache), 32'hFFFF_FFFF);
+      csr_expect(REG_ECC_COUNT0 + 6'(cache), 32'h0, "ECC count after a write");
+    end
+    csr_write_register(REG_ECC_INJECT, 32'hFFFF_FFFE);
+    csr_expect(REG_ECC_INJECT, INJECT_MASK & 32'hFFFF_FFFE, "ECC_INJECT fields");
+    csr_write_register(REG_ECC_INJECT, 32'h0000_2AAA);
+    csr_expect(REG_ECC_INJECT, 32'h0000_2AAA, "ECC_INJECT fields");
+    csr_write_register(REG_ECC_INJECT, 32'h0);
+    program_bases(30'h3FFF_FFFF, 30'h3FFF_FFFF);
+    program_bases(30'h0, 30'h0);
+    program_bases(30'h2080_0000, 30'h1234_C000);
+    csr_write_register(REG_CONTROL, 32'hFFFF_FFFE);
+    csr_expect(REG_CONTROL, 32'h0, "CONTROL with bit 0 clear");
+
+    // Bases are refused while the block is enabled.
+    enable_block();
+    csr_expect(REG_CONTROL, 32'h1, "CONTROL after enable");
+    csr_write_register(REG_LEAF_BASE, 32'h1F80_0000);
+    csr_write_register(REG_ROOT_BASE, 32'h0567_C000);
+    csr_expect(REG_LEAF_BASE, 32'h2080_0000, "LEAF_BASE written while enabled");
+    csr_expect(REG_ROOT_BASE, 32'h1234_C000, "ROOT_BASE written while enabled");
+    csr_expect(REG_STATUS, 32'h3, "STATUS enabled and idle");
+
+    // STATUS.idle during misses, counters after a corrected error
+    dram_latency_min = 200;
+    dram_latency_max = 260;
+    for (int index = 0; index < 8; index++) begin
+      preload(leaf_line(index % 4, index, 15'h0444), random_line());
+      send_read(leaf_line(index % 4, index, 15'h0444), index);
+    end
+    cycles(40);
+    csr_read_register(REG_STATUS, data);
+    if (data !== 32'h1) begin
+      bench_error($sformatf("STATUS %h with misses in flight, expected 1", data));
+    end
+    drain();
+    dram_latency_min = 10;
+    dram_latency_max = 20;
+    preload(leaf_line(0, 9, 15'h0555), random_line());
+    ecc_arm(0, 1'b0, 1, 4);
+    send_read(leaf_line(0, 9, 15'h0555), 17);
+    drain();
+    csr_expect(REG_ECC_COUNT0, 32'h0000_0001, "ECC_COUNT0 after one corrected read");
+    ecc_clear_count(0);
+
+    // disable, then the bases are writable again
+    disable_block();
+    wait_status(32'h3);
+    csr_expect(REG_CONTROL, 32'h0, "CONTROL after disable");
+    program_bases(30'h1F80_0000, 30'h0567_C000);
+    program_bases(30'h2080_0000, 30'h1234_C000);
+    clear_tables();
+    enable_block();
+    for (int index = 0; index < 8; index++) begin
+      send_read(leaf_line(index % 4, index, 15'h0444), index);
+    end
+    finish_test();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // enable: disable, flush, move the bases, enable again
+  // ---------------------------------------------------------------------------
+  task automatic test_enable();
+    logic [22:0] line;
+    bit [29:0]   addrs [$];
+    start_up();
+    dram_latency_min = 10;
+    dram_latency_max = 60;
+    for (int index = 0; index < 600; index++) begin
+      line = leaf_line(random_range(0, 3), random_range(0, 7), 15'h0600 + random_range(0, 6));
+      if (chance(70)) begin
+        send_write(line, random_range(0, 127), 4'(random32()));
+      end else begin
+        send_read(line, random_range(0, 127));
+      end
+    end
+
+    // Disable in mid-traffic: the queue stops and what is in flight finishes.
+    cycles(300);
+    disable_block();
+    wait_status(32'h3);
+    if (model.outstanding() != 0) begin
+      bench_error($sformatf("%0d requests still outstanding after disable and flush", model.outstanding()));
+    end
+
+    // flushed tables
+    foreach (touched_lines[flushed]) begin
+      if (model.line_has_tags(flushed)) begin
+        if (dram_memory.root_bit(flushed) !== 1'b1) begin
+          bench_error($sformatf("root bit of leaf line %h is 0 after flush, line holds tags", flushed));
+        end
+        check_dram_leaf(flushed);
+      end else if (dram_memory.root_bit(flushed) === 1'b1 && dram_memory.leaf(flushed) !== '0) begin
+        bench_error($sformatf("leaf line %h holds tags in DRAM after flush, expected none", flushed));
+      end
+    end
+
+    // move the bases, clear the new tables
+    foreach (written_addrs[index]) begin
+      addrs.push_back(written_addrs[index]);
+    end
+    program_bases(30'h3F80_0000, 30'h0001_4000);
+    clear_tables();
+    enable_block();
+    foreach (addrs[index]) begin
+      send(addrs[index], 1'b0, 4'h0);
+    end
+    drain();
+    for (int index = 0; index < 200 && index < addrs.size(); index++) begin
+      send(addrs[index], 1'b1, 4'(random32()));
+      send(addrs[random_range(0, index)], 1'b0, 4'h0);
+    end
+    finish_test();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // resets: each alone and both, mid-traffic and across register transfers
+  // ---------------------------------------------------------------------------
+  task automatic access_after_core_reset();
+    // The queued request is presented from the first cycle after the reset.
+    send_write(leaf_line(0, 1, 15'h0099), 5, 4'h6);
+    send_read(leaf_line(0, 1, 15'h0099), 5);
+  endtask
+
+  task automatic measure_transfer(output int clk_cycles, output int cfg_cycles);
+    longint      start_clk;
+    longint      start_cfg;
+    logic [31:0] data;
+    start_clk = cycle;
+    start_cfg = cfg_cycle;
+    csr_read_register(REG_ID, data);
+    clk_cycles = int'(cycle - start_clk);
+    cfg_cycles = int'(cfg_cycle - start_cfg);
+  endtask
+
+  // One transfer with a core reset starting a given number of clk cycles in.
+  task automatic core_reset_in_transfer(int offset, bit write, int length);
+    logic [31:0] data;
+    logic [31:0] value;
+    bit          completed;
+    value = 32'(offset * 2) & INJECT_MASK;
+    fork
+      csr_access(write, write ? REG_ECC_INJECT : REG_ID, value, data, completed);
+      begin
+        repeat (offset) @(posedge clk);
+        core_reset_pulse(length);
+      end
+    join
+    if (!completed) begin
+      bench_error($sformatf("register transfer lost across a core reset at offset %0d", offset));
+    end else if (!write && data !== ID_VALUE) begin
+      bench_error($sformatf("ID read across a core reset at offset %0d returned %h", offset, data));
+    end
+    csr_read_register(REG_ECC_INJECT, data);
+    if (write && data !== value && data !== 32'h0) begin
+      bench_error($sformatf("ECC_INJECT %h after a write of %h across a core reset", data, value));
+    end
+    csr_write_register(REG_ECC_INJECT, 32'h0);
+  endtask
+
+  task automatic cfg_reset_in_transfer(int offset, bit write, int length);
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] previous_value;
+    bit          completed;
+    csr_read_register(REG_ECC_INJECT, previous_value);
+    value = 32'(offset * 4 + 2) & INJECT_MASK;
+    fork
+      csr_access(write, write ? REG_ECC_INJECT : REG_CONTROL, value, data, completed);
+      begin
+        repeat (offset) @(posedge cfg_clk);
+        cfg_reset_pulse(length);
+      end
+    join
+
+    // access in the first cycle after the reset
+    csr_expect(REG_ID, ID_VALUE, $sformatf("first read after a register port reset at offset %0d", offset));
+    csr_read_register(REG_ECC_INJECT, data);
+    if (write && data !== value && data !== previous_value) begin
+      bench_error($sformatf("ECC_INJECT %h after a write of %h cut by a register port reset", data, value));
+    end
+  endtask
+
+  task automatic test_reset_core();
+    int clk_cycles;
+    int cfg_cycles;
+    logic [31:0] data;
+    start_up();
+    random_settings();
+
+    // mid-traffic, twice
+    for (int round = 0; round < 2; round++) begin
+      random_traffic(300, 50);
+      cycles(random_range(100, 300));
+      fork
+        core_reset_pulse(core_reset_min);
+        begin
+          cycles(5);
+          request_queue.delete();
+          access_after_core_reset();
+          @(posedge rst_n);
+          csr_expect(REG_ID, ID_VALUE, "first register read after a core reset");
+        end
+      join
+      csr_expect(REG_CONTROL, 32'h0, "CONTROL after a core reset");
+      cycles(20);
+      if (model.outstanding() != 0) begin
+        bench_error("a request was accepted before the block was enabled again");
+      end
+      recover_after_core_reset();
+      random_traffic(200, 50);
+      drain();
+    end
+
+    // across each cycle of a register transfer
+    fe_gap_pct = 0;
+    measure_transfer(clk_cycles, cfg_cycles);
+    $display("register transfer: %0d clk cycles, %0d cfg_clk cycles", clk_cycles, cfg_cycles);
+    for (int offset = 0; offset <= clk_cycles + 2; offset += 2) begin
+      core_reset_in_transfer(offset, offset % 4 == 2, core_reset_min);
+    end
+
+    // a request held through a long reset is answered after it
+    fork
+      core_reset_pulse(4 * core_reset_min);
+      begin
+        cycles(core_reset_min);
+        csr_expect(REG_ID, ID_VALUE, "register read started in a core reset");
+      end
+    join
+    recover_after_core_reset();
+    random_traffic(200, 50);
+    finish_test();
+  endtask
+
+  task automatic test_reset_cfg();
+    int clk_cycles;
+    int cfg_cycles;
+    start_up();
+    random_settings();
+
+    // mid-traffic: the core carries on
+    random_traffic(600, 50);
+    cycles(200);
+    cfg_reset_pulse(cfg_reset_min);
+    csr_expect(REG_ID, ID_VALUE, "first register read after a register port reset");
+    csr_expect(REG_CONTROL, 32'h1, "CONTROL after a register port reset");
+
+    // across each cycle of a register transfer
+    measure_transfer(clk_cycles, cfg_cycles);
+    $display("register transfer: %0d clk cycles, %0d cfg_clk cycles", clk_cycles, cfg_cycles);
+    for (int offset = 0; offset <= cfg_cycles + 1; offset++) begin
+      cfg_reset_in_transfer(offset, offset % 2 == 1, cfg_reset_min);
+    end
+
+    // A request raised during the reset waits for its end.
+    fork
+      cfg_reset_pulse(2 * cfg_reset_min);
+      begin
+        @(posedge cfg_clk);
+        @(posedge cfg_clk);
+        begin
+          logic [31:0] data;
+          bit          completed;
+          csr_access(1'b0, REG_ID, '0, data, completed, 1'b0);
+          if (data !== ID_VALUE) begin
+            bench_error($sformatf("ID read raised in a register port reset returned %h", data));
+          end
+        end
+      end
+    join
+    random_traffic(200, 50);
+    finish_test();
+  endtask
+
+  task automatic test_reset_both();
+    int clk_cycles;
+    int cfg_cycles;
+    start_up();
+    random_settings();
+    measure_transfer(clk_cycles, cfg_cycles);
+    for (int round = 0; round <= cfg_cycles; round += 2) begin
+      random_traffic(150, 50);
+      cycles(random_range(50, 150));
+      fork
+        begin
+          logic [31:0] data;
+          bit          completed;
+          csr_access(1'b0, REG_STATUS, '0, data, completed);
+        end
+        begin
+          repeat (round) @(posedge cfg_clk);
+          fork
+            core_reset_pulse(core_reset_min);
+            cfg_reset_pulse(cfg_reset_min);
+            begin
+              cycles(5);
+              request_queue.delete();
+              access_after_core_reset();
+            end
+          join
+        end
+      join
+      csr_expect(REG_ID, ID_VALUE, "first register read after both resets");
+      csr_expect(REG_CONTROL, 32'h0, "CONTROL after both resets");
+      recover_after_core_reset();
+      drain();
+    end
+    random_traffic(200, 50);
+    finish_test();
+  endtask
+
+  // ===========================================================================
+  // Run
+  // ===========================================================================
+  initial begin
+    #1;
+    $display("test %s, seed %0d, clk period %0.4f ns, core reset %0d cycles", test_name, seed, period_ns,
+             core_reset_min);
+    case (test_name)
+      "workload":    test_workload();
+      "feedthrough": test_feedthrough();
+      "random":      test_random();
+      "clears":      test_clears();
+      "conflict":    test_conflict();
+      "fills":       test_fills();
+      "ecc":         test_ecc();
+      "csr":         test_csr();
+      "enable":      test_enable();
+      "reset_core":  test_reset_core();
+      "reset_cfg":   test_reset_cfg();
+      "reset_both":  test_reset_both();
+      default: begin
+        $display("BENCH FAIL: unknown test %s", test_name);
+        $finish;
+      end
+    endcase
+  end
+
+  // watchdog
+  initial begin
+    #80us;
+    $display("BENCH FAIL: watchdog at %0t", $time);
+    $finish;
+  end
+
+endmodule
