@@ -11,7 +11,7 @@ Kintamani-TTC Design Review
 
 The plan was reviewed before design work from the requirements and the plan
 alone, by working concrete cases through it. Findings R1 to R10 come from that
-review and R11 to R16 from a second review of the plan. R17 to R23 were found
+review and R11 to R16 from a second review of the plan. R17 to R21 were found
 while the specification was written. Each finding has a failing case, and the
 plan was fixed where a fix is given. Findings marked open have no fix yet.
 
@@ -196,8 +196,8 @@ Specification. The findings are listed in the following table.
        and a 20 um north band gives a die of 565 um by 377 um, an aspect ratio
        of 1.50, not about 1.6.
      - minor
-     - The partition height is chosen for 1.6:1, 286 um at C = 8 and 300 um at
-       C = 4 (section 8.2).
+     - The die is widened at both ends of the row to 1.6:1, and the
+       partitions keep their height (section 8.2).
      - floorplan check
    * - R19
      - At C = 4 the DRAM port launches a fill at edge 0, the beats land at
@@ -210,24 +210,6 @@ Specification. The findings are listed in the following table.
        rate. Until then the fill rate is listed as a miss.
      - bench run fills, with the rate printed
    * - R20
-     - Edge 10 carries a bank response about 258 um along the north band from
-       B0 to the reorder buffer over the root, about 340 ps at 1.3 ps per um,
-       and then writes one of 128 entries with up to five writers in the same
-       cycle.
-     - minor
-     - The spare edge is spent on a register at the reorder buffer's
-       input if placed timing misses.
-     - placed timing of the top and the hit latency figure of bench run
-       workload
-   * - R21
-     - rst_n enters at the west edge, and one distribution register placed
-       beside each destination leaves a path of about 560 um from the
-       synchronizer to B3 in one cycle, about 730 ps of wire.
-     - minor
-     - Up to four distribution registers are allowed (section
-       7.2), so a second one in the north band breaks the path.
-     - placed timing of the top and bench runs reset_core and reset_both
-   * - R22
      - Way 2 of set S holds dirty line L, and its tag word gets a double error.
        The way is invalidated and counted, so L's writes are lost without a
        write-back, and a later read of L fetches the older DRAM copy and
@@ -236,7 +218,7 @@ Specification. The findings are listed in the following table.
      - Open. The line's tag is unknown, so the line can be neither found nor
        written back. Only the uncorrectable counter records the loss.
      - none, because ECC_INJECT reaches data columns only
-   * - R23
+   * - R21
      - Software clears enable. The requests in flight finish and STATUS reads
        3 for a cycle before the flush starts. A base write in that cycle is
        taken, and the flush then writes dirty lines into the new table.

@@ -11,8 +11,8 @@ Kintamani-TTC Integration Notes
 
 Kintamani-TTC is placed beside one memory controller, with its long north edge
 facing the controller's front end and its long south edge facing the DRAM
-scheduler. The outline is a rectangle of about 1.6:1, 585 um by 366 um at C = 8
-or 560 um by 350 um at C = 4, as derived in the Kintamani-TTC Specification,
+scheduler. The outline is a rectangle of about 1.6:1, 603 um by 377 um at C = 8
+or 585 um by 347 um at C = 4, as derived in the Kintamani-TTC Specification,
 section 8.2. The final outline is given by the hand-off LEF.
 
 The block routes signals up to M7 and carries its power grid on M8 and M9, so
@@ -80,16 +80,16 @@ rrb_out\_    north         545     clk         420 ps       over B2
 dram\_       south         1,075   clk         375 ps       under the root
 rrb_in\_     south         545     clk         420 ps       under B2
 csr\_        west          73      cfg_clk     2 ns         north end
-scan\_       west          47      both        330 ps
-rst_n        west          1       clk         one period
-cfg_rst_n    west          1       cfg_clk     one period
+scan\_       west          47      both        330 ps       below the north band
+rst_n        west          1       clk         one period   below the north band
+cfg_rst_n    west          1       cfg_clk     one period   north end
 ===========  ============  ======  ==========  ===========  ==============
 
 Inputs are assumed to be driven by BUFx4_ASAP7_75t_R and outputs loaded with
 5 fF. In mode shift all ports have a budget of 2 ns. The resets
-are bounded by one core period (833.3 ps) as asynchronous inputs. Pins on the
-north and south edges are on the vertical layers M5 and M7, and pins on the
-west edge on M4 and M6.
+are bounded by one core period (833.3 ps) as asynchronous inputs. The clk and
+feedthrough pins are on M7, and the feedthrough pins are spaced so that each
+bit crosses the row on one M7 track.
 
 The front end sees the timing of its channels at the fe\_ pins, as specified
 in the Kintamani-TTC Interface, section 2. The fe\_, dram\_ and rrb\_ ports

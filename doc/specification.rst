@@ -493,8 +493,10 @@ wrapper with its test enable on scan_en.
 --------------
 
 Each partition is sized for 62% utilization, counting cells and macros over
-the core, from its macro area and its cell estimate at 0.11 um² a cell. The
-derivation is given in the following table.
+the core, from its macro area and its cell estimate at 0.11 um² a cell. All
+partitions share a height of 297 um, which holds the macro columns below with
+room for the logic at their ends. The derivation is given in the following
+table.
 
 ====================================  ===========  ===========
 Quantity                              ttc_bank     ttc_root
@@ -505,30 +507,30 @@ Data and check macros, 9 x 1,517.4    13,656.7     13,656.7
 Tag macros, 4 each                    301.0        225.7
 Cells and macros (um²)                19,457.7     18,832.4
 Core at 62% (um²)                     31,383       30,375
+Width at 297 um (um)                  105.7        102.3
 ====================================  ===========  ===========
 
-The partitions share one height, which is chosen to make the top about 1.6:1
-(section 8.2). At C = 8 the height is 286 um, the bank 109.8 um wide and the
-root 106.3 um. At C = 4 the height is 300 um, the bank 104.6 um wide and the
-root 101.3 um. All these figures are redone from the first synthesis.
+The macros' LEF footprints are 2.6% larger than their Liberty areas, so the
+layout flow sizes the outline from the synthesized cell area and the
+footprints, with the area that the scan flip-flops add, and all these figures
+are redone from the first synthesis.
 
 The wide macros (33.25 um by 46.8 um) stand in two columns along the west and
 east edges of each partition, with the west column mirrored so that the
-macros' pin edges faces the central logic column. Ways 0 and 1 lie in the west
+macros' pin edges face the central logic column. Ways 0 and 1 lie in the west
 column and ways 2 and 3 in the east, with the two halves of each way adjacent.
 The check macro stands in the middle of the west column and the tag macros at
 the north end of the east column. The west column is 5 x 46.8 = 234 um tall
 and the east column 4 x 46.8 um plus the tag macros (24 um in a bank, 44.8 um
-in the root), so both fit the height with at least 52 um to spare. The central
-column is about 43 um wide in a bank at C = 8. The read datapath lies in the
-central column near the middle of the macro stack, and the fill and eviction
-datapath near the south edge.
+in the root), so both fit the height with at least 63 um to spare. The central
+column is about 39 um wide in a bank. The read datapath lies in the central
+column near the middle of the macro stack, and the fill and eviction datapath
+near the south edge.
 
-Each partition has its lookup, response, clear and control pins in a group
-centered on its north edge, and its line port (mq\_, mf\_) centered on its
-south edge. The four banks are placed in the same orientation (R0), so one
-set of timing views serves all four. A bank's line port has 1,064 pins at
-C = 8, which take about half of the M5 tracks of its south edge.
+Each partition has its lookup, response, clear and control pins on its north
+edge, and its line port (mq\_, mf\_) on its south edge, with the clock at the
+middle of the north edge. A bank's line port has 1,064 pins at C = 8, which
+take about half of the M5 tracks of its south edge.
 
 8.2 Top
 -------
@@ -536,8 +538,10 @@ C = 8, which take about half of the M5 tracks of its south edge.
 The top is a rectangle with its long edges facing the front end (north) and
 the scheduler (south). The five partitions stand in one row, B0, B1, root, B2,
 B3 from west to east, with plain channels of 10 um between them, which leaves
-2 um of the 12 um limit for snapping the outlines to the placement grid.
-Requests flow down from the north band and line data up from the south band.
+2 um of the 12 um limit for snapping the outlines to the placement grid. B0
+and B1 are mirrored, so that both pairs present the same pin order toward the
+root and one bank constraint set holds in all four places. Requests flow down
+from the north band and line data up from the south band.
 
 The north band holds the ingress unit over the root, the crossbar, the second
 feedthrough stage and, at its west end, the register port. About 250 signals
@@ -549,7 +553,11 @@ wires at C = 8 and 590 at C = 4.
 
 The band heights follow from the lateral wire counts. The M4 and M6 tracks
 give 36.5 horizontal tracks per um, of which half is taken for the long buses.
-The band heights and the die are derived in the following table.
+The north band's 250 wires need about 14 um, and the band is kept at 20 um for
+the area of the ingress unit over the root. The die is widened at both ends
+of the row until it reaches 1.6:1, or by one channel width where the row alone
+is wide enough. The band heights and the die are derived in the following
+table.
 
 ============================================  ===========  ===========
 Quantity                                      C = 8        C = 4
@@ -557,18 +565,17 @@ Quantity                                      C = 8        C = 4
 South band, busiest cut (wires)               1,100        590
 South band height (um)                        60           30
 North band height (um)                        20           20
-Partition height (um)                         286          300
-Row width, 4 banks, root, 4 channels (um)     585.4        559.9
-Die height (um)                               366          350
-Aspect ratio                                  1.60         1.60
+Partition height (um)                         297          297
+Row width, 4 banks, root, 4 channels (um)     565          565
+Die height (um)                               377          347
+Space at each end of the row (um)             19           10
+Die width (um)                                603          585
+Aspect ratio                                  1.60         1.69
 ============================================  ===========  ===========
-
-The north band's height is set by the area of the ingress unit over the root
-rather than by its 250 wires, which need about 14 um.
 
 The feedthrough pins lie over B2 on both long edges, and its bus crosses the
 row on M7 over B2, which the partitions leave free. It takes 545 of the about
-1,700 M7 tracks over B2. The line buses run east and west in the south band on
+1,650 M7 tracks over B2. The line buses run east and west in the south band on
 M4 and M6, so they cross the feedthrough at right angles. The clock clk enters
 at the middle of the north edge, and cfg_clk, rst_n, cfg_rst_n, the register
 port and the scan ports at the west edge.
@@ -607,30 +614,32 @@ Every partition port is driven or captured by a register at the partition
 edge, and no combinational path crosses a partition boundary. The longest top
 wire runs between the root and the farthest bank, B0 or B3. In the north band
 the hop from the root output register (edge 4) to the bank input register
-(edge 5) passes only the crossbar's decode of fw_valid. With the pin groups
-centered on the north edges, that wire is about 238 um along the band at C = 8
-plus about 20 um into and out of the band. Taking about 1.3 ps per um for a
-repeated M4 or M6 wire at SS, an estimate that the first flat run replaces,
-the wire and the crossbar gate take about 370 ps. The fill broadcast from the
-DRAM port to B0's south edge is of the same length.
+(edge 5) passes only the crossbar's decode of fw_valid. From the middle of the
+root to the middle of B0 is 51 + 10 + 106 + 10 + 53 = 230 um, and the spread
+of the pins along both edges and the drop into the band add about 60 um, so
+the wire is about 290 um. Repeated with BUFx4 every 100 to 150 um on M6 at SS,
+it is taken at 0.75 ps per um, 218 ps. The crossbar's decode gate adds 20 ps
+and the 5% OCV derate 12 ps, so the top needs 250 ps. The fill broadcast and
+the write-back chain in the south band span the same distance and take the
+same figure.
 
 One split of the cycle therefore serves all partition ports, and the bank
 budgets hold in all four placements. The split is given in the following
 table.
 
 =============================================  ==========
-Share of the 833.3 ps cycle                    ps
+Share of the 833 ps cycle                      ps
 =============================================  ==========
 Clock uncertainty                              25
-Source partition, register to pin              120
-Top, pin to pin (370 ps estimated)             538
-Destination partition, pin to register         150
+Source partition, register to pin              268
+Top, pin to pin (250 ps needed)                272
+Destination partition, pin to register         268
 =============================================  ==========
 
-In the partitions' constraints this gives an input delay of 658 ps on all
-inputs and an output delay of 688 ps on all outputs, both from the mean clock
-arrival, for the bank and for the root alike. The top keeps 168 ps over its
-estimate for detours and repeater placement.
+In the partitions' constraints this gives an external delay of 540 ps on all
+inputs and outputs, from the mean clock arrival, for the bank and for the root
+alike. The top keeps 22 ps over its need. The minimum input delay is 20 ps,
+the fast-corner clock-to-output of the launching register rounded down.
 
 After the first flat run with extracted parasitics across both levels, the
 budgets are set once more from the flat slack at each port group of each
