@@ -166,8 +166,8 @@ zero_fill, installs a zero line without a DRAM read. A valid victim is
 read out at allocation and checked for all-zero data. A dirty victim is
 written back, zeros included. An all-zero victim sends clear(L, s) to the
 root, where s is the sequence number of the last request that the bank
-ordered before the eviction. A way reserved by a busy miss entry is never
-chosen as a victim.
+ordered before the eviction. The bank's own clear queue holds two clears. A
+way reserved by a busy miss entry is never chosen as a victim.
 
 3.4 DRAM port
 -------------
@@ -322,8 +322,9 @@ between that station and the allocate station:
 - the free places for joined requests.
 
 Otherwise the lookup waits ahead of the read station, where fills, write
-buffer drains and replays pass it. The write buffer with its bypass is the
-only hazard mechanism between lookups and writes of one set.
+buffer drains and replays pass it. A bank and the root each have 16 places
+for joined requests, shared by all their miss entries. The write buffer with
+its bypass is the only hazard mechanism between lookups and writes of one set.
 
 6 Hit pipeline
 ==============
