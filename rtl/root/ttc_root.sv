@@ -92,6 +92,14 @@ module ttc_root
   // ===========================================================================
   // Partition inputs
   // ===========================================================================
+  // The reset input is registered like every other port, and the copy resets
+  // the partition.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   logic             request_valid;
   request_t         request_in;
   logic             clear_valid;
@@ -104,7 +112,7 @@ module ttc_root
   logic [5:0]       inject_bit;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       request_valid   <= 1'b0;
       clear_valid     <= 1'b0;
       credit_returned <= '0;
@@ -146,13 +154,12 @@ module ttc_root
     .DEPTH (REQUEST_CREDITS)
   ) u_request_queue (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (reset_n),
     .push      (request_valid & ~(request_queue_empty & request_take)),
     .push_data (request_in),
     .pop       (request_take & ~request_queue_empty),
     .head      (request_queue_head),
-    .empty     (request_queue_empty),
-    .full      ()
+    .empty     (request_queue_empty)
   );
 
   assign request_candidate_valid = ~request_queue_empty | request_valid;
@@ -169,20 +176,19 @@ module ttc_root
     .DEPTH (ROOT_CLEARS)
   ) u_clear_queue (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (reset_n),
     .push      (clear_valid & ~(clear_queue_empty & clear_take)),
     .push_data (clear_in),
     .pop       (clear_take & ~clear_queue_empty),
     .head      (clear_queue_head),
-    .empty     (clear_queue_empty),
-    .full      ()
+    .empty     (clear_queue_empty)
   );
 
   assign clear_candidate_valid = ~clear_queue_empty | clear_valid;
   assign clear_candidate       = clear_queue_empty ? clear_in : clear_queue_head;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       rq_credit <= 1'b0;
       cl_credit <= 1'b0;
     end else begin
@@ -217,14 +223,14 @@ module ttc_root
   assign maintain_last = (maintain_position == '1);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       maintain_state    <= MAINTAIN_INIT;
       maintain_position <= '0;
       init_done         <= 1'b0;
     end else begin
       case (maintain_state)
         MAINTAIN_INIT: begin
-          maintain_position <= maintain_position + 3'd4;
+          maintain_position <= maintain_position + (SET_BITS+2)'(4);
           if (maintain_position[SET_BITS+1:2] == '1) begin
             maintain_state <= MAINTAIN_IDLE;
             init_done      <= 1'b1;
@@ -276,11 +282,19 @@ module ttc_root
   logic [3:0]       credits [BANKS];
   logic             forward_now;
   logic [1:0]       forward_bank;
+  logic [1:0]       record_bank;
+
+  // Internal copies of the forward register keep the output flops at the port.
+  logic                 record_valid;
+  logic [LINE_BITS-1:0] record_line;
+  logic                 record_set_write;
+  logic [SEQ_BITS-1:0]  record_seq;
 
   assign forward_bank = decide_pass.addr[8:7];
+  assign record_bank  = record_line[1:0];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       for (int bank = 0; bank < BANKS; bank++) begin
         credits[bank] <= 4'(LOOKUP_CREDITS);
       end
@@ -288,7 +302,7 @@ module ttc_root
       for (int bank = 0; bank < BANKS; bank++) begin
         credits[bank] <= credits[bank]
                        + 4'(credit_returned[bank])
-                       - 4'(forward_now & (forward_bank == 2'(bank)));
+                       - 4'(record_valid & (record_bank == 2'(bank)));
       end
     end
   end
@@ -322,7 +336,9 @@ module ttc_root
   // write buffer interface
   logic                        drain;
   logic                        drain_ready;
-  logic                        buffer_full;
+  logic                        drain_possible;
+  logic                        drain_needed;
+  logic                        buffer_crowded;
   logic                        buffer_holds_fill;
   logic                        evict_blocked;
   logic [SET_BITS-1:0]         drain_set;
@@ -330,24 +346,32 @@ module ttc_root
   logic [1:0]                  drain_halves;
   logic [WORD_BITS-1:0]        drain_data [2];
   logic [WORD_BITS-1:0]        drain_check;
-  logic                        drain_tag_valid;
   logic [ROOT_TAG_WORD-1:0]    drain_tag;
   logic                        drain_fill;
   logic [ENTRY_INDEX_BITS-1:0] drain_fill_entry;
 
   // passes already between the read and the decision station
   logic [1:0] lookups_ahead;
-  logic [2:0] bank_ahead [BANKS];
+  logic [1:0] bank_ahead [BANKS];
 
   assign lookups_ahead = 2'(read_valid & (read_pass.kind == PASS_LOOKUP))
                        + 2'(decide_valid & (decide_pass.kind == PASS_LOOKUP));
 
+  logic read_forwards;
+  logic decide_forwards;
+
+  assign read_forwards   = read_valid & ((read_pass.kind == PASS_LOOKUP) | (read_pass.kind == PASS_REPLAY));
+  assign decide_forwards = decide_valid & ((decide_pass.kind == PASS_LOOKUP) | (decide_pass.kind == PASS_REPLAY));
+
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      bank_ahead[bank] = 3'(read_valid & ((read_pass.kind == PASS_LOOKUP) | (read_pass.kind == PASS_REPLAY))
-                            & (read_pass.addr[8:7] == 2'(bank)))
-                       + 3'(decide_valid & ((decide_pass.kind == PASS_LOOKUP) | (decide_pass.kind == PASS_REPLAY))
-                            & (decide_pass.addr[8:7] == 2'(bank)));
+      logic read_to_bank;
+      logic decide_to_bank;
+      logic output_to_bank;
+      read_to_bank     = read_forwards & (read_pass.addr[8:7] == 2'(bank));
+      decide_to_bank   = decide_forwards & (decide_pass.addr[8:7] == 2'(bank));
+      output_to_bank   = record_valid & (record_bank == 2'(bank));
+      bank_ahead[bank] = 2'(read_to_bank) + 2'(decide_to_bank) + 2'(output_to_bank);
     end
   end
 
@@ -381,12 +405,14 @@ module ttc_root
   assign issue_replay = serving & replay_valid & replay_credit;
   assign issue_lookup = serving & request_candidate_valid & lookup_admitted & lookup_credit;
 
-  // The buffer drains when full, when a fill or an eviction waits on it, and
-  // in any cycle without another pass.
-  assign drain = drain_ready
-               & ~maintain_tag_write
-               & (buffer_full | buffer_holds_fill | evict_blocked
-                  | ~(issue_flush | issue_clear | issue_fill | issue_evict | issue_replay | issue_lookup));
+  // The buffer drains when it could fill up, when a fill or an eviction waits
+  // on it, and in any cycle without another pass. No pass is issued while a
+  // drain is needed, even if the drain itself has to wait a cycle.
+  assign drain_needed = drain_ready & (buffer_crowded | buffer_holds_fill | evict_blocked);
+  assign drain        = drain_possible
+                      & ~maintain_tag_write
+                      & (drain_needed
+                         | ~(issue_flush | issue_clear | issue_fill | issue_evict | issue_replay | issue_lookup));
 
   // priority: clears, fills, evictions, replays, new lookups
   logic  pass_valid;
@@ -401,7 +427,7 @@ module ttc_root
     flush_read   = 1'b0;
     pass_valid   = 1'b0;
     pass         = '0;
-    if (drain | maintain_tag_write) begin
+    if (drain | drain_needed | maintain_tag_write) begin
       pass_valid = 1'b0;
     end else if (issue_flush) begin
       flush_read     = 1'b1;
@@ -492,8 +518,8 @@ module ttc_root
         data_enable[2*drain_way + half] = drain_halves[half];
         data_write[2*drain_way + half]  = drain_halves[half];
       end
-      tag_enable[drain_way] = drain_tag_valid;
-      tag_write[drain_way]  = drain_tag_valid;
+      tag_enable[drain_way] = 1'b1;
+      tag_write[drain_way]  = 1'b1;
     end else if (pass_valid) begin
       check_enable = 1'b1;
       case (pass.kind)
@@ -532,7 +558,7 @@ module ttc_root
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       read_valid <= 1'b0;
     end else begin
       read_valid <= pass_valid;
@@ -546,16 +572,16 @@ module ttc_root
   end
 
   // ===========================================================================
-  // Read station: tag check, column select, full words for a write
+  // Read station: tag check, way and column select, full words for a write
   // ===========================================================================
-  logic [WAYS-1:0]        tag_match;
-  logic [WAYS-1:0]        tag_present;
-  logic [WAYS-1:0]        tag_dirty;
-  logic [WAYS-1:0]        tag_single;
-  logic [WAYS-1:0]        tag_double;
+  logic [WAYS-1:0]          tag_match;
+  logic [WAYS-1:0]          tag_present;
+  logic [WAYS-1:0]          tag_dirty;
+  logic [WAYS-1:0]          tag_single;
+  logic [WAYS-1:0]          tag_double;
   logic [ROOT_TAG_BITS-1:0] tag_value [WAYS];
-  logic [COLUMN_BITS-1:0] way_column [WAYS];
-  logic [CHECK_BITS-1:0]  way_check [WAYS];
+  logic [COLUMN_BITS-1:0]   way_column [WAYS];
+  logic [CHECK_BITS-1:0]    way_check [WAYS];
 
   for (genvar way = 0; way < WAYS; way++) begin : g_tag_check
     logic [ROOT_TAG_CHECK-1:0] syndrome;
@@ -587,7 +613,45 @@ module ttc_root
     assign tag_match[way]   = tag_present[way] & (tag_value[way] == read_pass.addr[29:22]);
 
     assign way_column[way] = data_read_data[2*way + read_pass.addr[15]][COLUMN_BITS*read_pass.addr[14:13] +: COLUMN_BITS];
-    assign way_check[way]  = check_read_data[CHECK_BITS*(8*way + read_pass.addr[15:13]) +: CHECK_BITS];
+    assign way_check[way]  = check_read_data[CHECK_BITS*{2'(way), read_pass.addr[15:13]} +: CHECK_BITS];
+  end
+
+  // The way is chosen here. A way held by an entry of another line is being
+  // evicted and never hits. A replay takes the way of its own entry, because
+  // the old copy of its line may still sit in another way.
+  logic [WAYS-1:0] reserved_other;
+  logic [WAYS-1:0] own_way;
+  logic [WAYS-1:0] select_ways;
+  logic            select_any;
+  logic [1:0]      select_way;
+
+  always_comb begin
+    own_way = '0;
+    own_way[read_pass.way] = 1'b1;
+  end
+
+  assign select_ways = (read_pass.kind == PASS_REPLAY) ? (tag_match & own_way) : (tag_match & ~reserved_other);
+  assign select_any  = |select_ways;
+
+  always_comb begin
+    select_way = '0;
+    for (int way = 0; way < WAYS; way++) begin
+      if (select_ways[way]) begin
+        select_way = 2'(way);
+      end
+    end
+  end
+
+  logic [COLUMN_BITS-1:0] select_column;
+  logic [CHECK_BITS-1:0]  select_check;
+
+  always_comb begin
+    select_column = '0;
+    select_check  = '0;
+    for (int way = 0; way < WAYS; way++) begin
+      select_column = select_column | ({COLUMN_BITS{select_ways[way]}} & way_column[way]);
+      select_check  = select_check | ({CHECK_BITS{select_ways[way]}} & way_check[way]);
+    end
   end
 
   // check column of the root bit
@@ -603,16 +667,20 @@ module ttc_root
   end
 
   // decision station registers
-  logic [WAYS-1:0]        decide_match;
+  logic [WAYS-1:0]        decide_select_ways;
+  logic                   decide_select_any;
+  logic [1:0]             decide_select_way;
   logic [WAYS-1:0]        decide_present;
   logic [WAYS-1:0]        decide_tag_single;
   logic [WAYS-1:0]        decide_tag_double;
-  logic [COLUMN_BITS-1:0] decide_column [WAYS];
-  logic [CHECK_BITS-1:0]  decide_check [WAYS];
+  logic [COLUMN_BITS-1:0] decide_column;
+  logic [CHECK_BITS-1:0]  decide_check;
   logic [CHECK_BITS-1:0]  decide_bit_column;
+  logic                   decide_may_write;
+  logic                   read_may_write;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       decide_valid <= 1'b0;
     end else begin
       decide_valid <= read_valid;
@@ -621,27 +689,37 @@ module ttc_root
 
   always_ff @(posedge clk) begin
     if (read_valid) begin
-      decide_pass       <= read_pass;
-      decide_match      <= tag_match;
-      decide_present    <= tag_present;
-      decide_tag_single <= tag_single;
-      decide_tag_double <= tag_double;
-      decide_column     <= way_column;
-      decide_check      <= way_check;
-      decide_bit_column <= bit_column;
+      decide_pass        <= read_pass;
+      decide_select_ways <= select_ways;
+      decide_select_any  <= select_any;
+      decide_select_way  <= select_way;
+      decide_present     <= tag_present;
+      decide_tag_single  <= tag_single;
+      decide_tag_double  <= tag_double;
+      decide_column      <= select_column;
+      decide_check       <= select_check;
+      decide_bit_column  <= bit_column;
+      decide_may_write   <= read_may_write;
     end
   end
 
   // Full words are kept only for passes that may write, through a clock gate.
-  logic                 read_may_write;
   logic                 keep_clock;
-  logic [WORD_BITS-1:0] kept_data [WAYS];
+  logic [WORD_BITS-1:0] kept_data;
   logic [WORD_BITS-1:0] kept_check;
+  logic [WORD_BITS-1:0] select_data;
 
   assign read_may_write = read_valid
                         & ((read_pass.kind == PASS_CLEAR) | (read_pass.kind == PASS_FILL)
                            | (((read_pass.kind == PASS_LOOKUP) | (read_pass.kind == PASS_REPLAY))
                               & read_pass.write & (read_pass.tags != '0)));
+
+  always_comb begin
+    select_data = '0;
+    for (int way = 0; way < WAYS; way++) begin
+      select_data = select_data | ({WORD_BITS{select_ways[way]}} & data_read_data[2*way + read_pass.addr[15]]);
+    end
+  end
 
   ttc_clock_gate u_keep_gate (
     .clk         (clk),
@@ -652,9 +730,7 @@ module ttc_root
 
   always_ff @(posedge keep_clock) begin
     kept_check <= check_read_data;
-    for (int way = 0; way < WAYS; way++) begin
-      kept_data[way] <= data_read_data[2*way + read_pass.addr[15]];
-    end
+    kept_data  <= select_data;
   end
 
   // victim line for the write-back buffer
@@ -682,7 +758,6 @@ module ttc_root
   logic [WAYS-1:0]       reserved;
   logic [WAYS-1:0]       hit_ways;
   logic                  hit;
-  logic [1:0]            hit_way;
 
   assign decide_request      = decide_valid & ((decide_pass.kind == PASS_LOOKUP) | (decide_pass.kind == PASS_REPLAY));
   assign decide_clear        = decide_valid & (decide_pass.kind == PASS_CLEAR);
@@ -691,52 +766,21 @@ module ttc_root
   assign decide_column_index = decide_pass.addr[15:13];
   assign decide_bit_index    = decide_pass.addr[12:7];
 
-  // A replay hits only the way that its own entry reserves. Another way can
-  // still hold the old copy of the same line while that copy is evicted.
-  logic [WAYS-1:0] replay_ways;
-
-  always_comb begin
-    replay_ways = '0;
-    replay_ways[decide_pass.way] = 1'b1;
-  end
-
-  assign hit_ways = (decide_pass.kind == PASS_REPLAY) ? (decide_match & replay_ways) : (decide_match & ~reserved);
+  // An allocation in the previous cycle may have taken the chosen way since.
+  assign hit_ways = (decide_pass.kind == PASS_REPLAY) ? decide_select_ways : (decide_select_ways & ~reserved);
   assign hit      = |hit_ways;
 
-  always_comb begin
-    hit_way = '0;
-    for (int way = 0; way < WAYS; way++) begin
-      if (hit_ways[way]) begin
-        hit_way = 2'(way);
-      end
-    end
-  end
-
-  // newest words: write buffer, then the macros
+  // newest words: registered insert, write buffer, then the macros
   logic                   bypass_data_hit;
   logic [WORD_BITS-1:0]   bypass_data;
   logic                   bypass_check_hit;
   logic [WORD_BITS-1:0]   bypass_check;
-  logic [COLUMN_BITS-1:0] macro_column;
-  logic [CHECK_BITS-1:0]  macro_check;
-  logic [CHECK_BITS-1:0]  bypass_check_byte;
   logic [COLUMN_BITS-1:0] column;
   logic [CHECK_BITS-1:0]  column_check;
 
-  always_comb begin
-    macro_column      = '0;
-    macro_check       = '0;
-    bypass_check_byte = '0;
-    for (int way = 0; way < WAYS; way++) begin
-      macro_column      = macro_column | ({COLUMN_BITS{hit_ways[way]}} & decide_column[way]);
-      macro_check       = macro_check | ({CHECK_BITS{hit_ways[way]}} & decide_check[way]);
-      bypass_check_byte = bypass_check_byte
-                        | ({CHECK_BITS{hit_ways[way]}} & bypass_check[CHECK_BITS*(8*way + decide_column_index) +: CHECK_BITS]);
-    end
-  end
-
-  assign column       = bypass_data_hit ? bypass_data[COLUMN_BITS*decide_column_index[1:0] +: COLUMN_BITS] : macro_column;
-  assign column_check = bypass_check_hit ? bypass_check_byte : macro_check;
+  assign column       = bypass_data_hit ? bypass_data[COLUMN_BITS*decide_column_index[1:0] +: COLUMN_BITS] : decide_column;
+  assign column_check = bypass_check_hit ? bypass_check[CHECK_BITS*{decide_select_way, decide_column_index} +: CHECK_BITS]
+                                         : decide_check;
 
   // SEC-DED of the one column
   logic [CHECK_BITS-1:0]  syndrome;
@@ -818,23 +862,35 @@ module ttc_root
     end
   end
 
-  logic       lru_touch;
-  logic [1:0] lru_touch_way;
-
-  assign lru_touch     = (decide_request & hit) | allocate_now;
-  assign lru_touch_way = allocate_now ? victim_way : hit_way;
+  // The replacement state is updated a cycle late, which only shifts its choice.
+  logic                lru_touch;
+  logic [SET_BITS-1:0] lru_touch_set;
+  logic [1:0]          lru_touch_way;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
+      lru_touch <= 1'b0;
+    end else begin
+      lru_touch <= (decide_request & hit) | allocate_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lru_touch_set <= decide_set;
+    lru_touch_way <= allocate_now ? victim_way : decide_select_way;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
       for (int set = 0; set < SETS; set++) begin
         lru[set] <= '0;
       end
     end else if (lru_touch) begin
-      lru[decide_set][0] <= ~lru_touch_way[1];
+      lru[lru_touch_set][0] <= ~lru_touch_way[1];
       if (lru_touch_way[1]) begin
-        lru[decide_set][2] <= ~lru_touch_way[0];
+        lru[lru_touch_set][2] <= ~lru_touch_way[0];
       end else begin
-        lru[decide_set][1] <= ~lru_touch_way[0];
+        lru[lru_touch_set][1] <= ~lru_touch_way[0];
       end
     end
   end
@@ -842,28 +898,19 @@ module ttc_root
   // ---------------------------------------------------------------------------
   // Writes: root bit set or clear, fills
   // ---------------------------------------------------------------------------
-  logic [WORD_BITS-1:0]     base_data;
-  logic [WORD_BITS-1:0]     base_check;
-  logic [COLUMN_BITS-1:0]   new_column;
-  logic [CHECK_BITS-1:0]    new_column_check;
-  logic [WORD_BITS-1:0]     bit_word;
-  logic [WORD_BITS-1:0]     bit_check;
-  logic [WORD_BITS-1:0]     fill_check;
-  logic [2*WORD_BITS-1:0]   fill_data;
-  logic [8*CHECK_BITS-1:0]  fill_line_check;
-  logic [ROOT_TAG_DATA-1:0] tag_data;
+  logic [WORD_BITS-1:0]      base_data;
+  logic [WORD_BITS-1:0]      base_check;
+  logic [COLUMN_BITS-1:0]    new_column;
+  logic [CHECK_BITS-1:0]     new_column_check;
+  logic [WORD_BITS-1:0]      bit_word;
+  logic [WORD_BITS-1:0]      bit_check;
+  logic [WORD_BITS-1:0]      fill_check;
+  logic [2*WORD_BITS-1:0]    fill_data;
+  logic [8*CHECK_BITS-1:0]   fill_line_check;
+  logic [ROOT_TAG_DATA-1:0]  tag_data;
   logic [ROOT_TAG_CHECK-1:0] tag_check;
 
-  always_comb begin
-    base_data = '0;
-    for (int way = 0; way < WAYS; way++) begin
-      base_data = base_data | ({WORD_BITS{hit_ways[way]}} & kept_data[way]);
-    end
-    if (bypass_data_hit) begin
-      base_data = bypass_data;
-    end
-  end
-
+  assign base_data  = bypass_data_hit ? bypass_data : kept_data;
   assign base_check = bypass_check_hit ? bypass_check : kept_check;
 
   // The new check byte follows from the old one, so no second encoder is
@@ -871,7 +918,7 @@ module ttc_root
   // the changed data bit adds its own column.
   always_comb begin
     new_column                   = corrected;
-    new_column[decide_bit_index] = set_bit;
+    new_column[decide_bit_index] = ~decide_clear;
     new_column_check             = column_check ^ decide_bit_column;
     if ($countones(syndrome) == 1) begin
       new_column_check = new_column_check ^ syndrome;
@@ -881,8 +928,8 @@ module ttc_root
   always_comb begin
     bit_word  = base_data;
     bit_check = base_check;
-    bit_word[COLUMN_BITS*decide_column_index[1:0] +: COLUMN_BITS]       = new_column;
-    bit_check[CHECK_BITS*(8*hit_way + decide_column_index) +: CHECK_BITS] = new_column_check;
+    bit_word[COLUMN_BITS*decide_column_index[1:0] +: COLUMN_BITS]                 = new_column;
+    bit_check[CHECK_BITS*{decide_select_way, decide_column_index} +: CHECK_BITS] = new_column_check;
   end
 
   always_comb begin
@@ -900,52 +947,56 @@ module ttc_root
     .check (tag_check)
   );
 
-  logic                   insert_valid;
-  logic [1:0]             insert_way;
-  logic [1:0]             insert_halves;
-  logic [WORD_BITS-1:0]   insert_data [2];
-  logic [WORD_BITS-1:0]   insert_check;
+  logic                 insert_valid;
+  logic [1:0]           insert_way;
+  logic [1:0]           insert_halves;
+  logic [WORD_BITS-1:0] insert_data [2];
+  logic [WORD_BITS-1:0] insert_check;
+  logic                 buffer_reading;
 
-  assign insert_valid  = set_bit | clear_bit | decide_fill;
-  assign insert_way    = decide_fill ? decide_pass.way : hit_way;
-  assign insert_halves = decide_fill ? 2'b11 : {decide_pass.addr[15], ~decide_pass.addr[15]};
-  assign insert_check  = decide_fill ? fill_check : bit_check;
+  assign insert_valid   = set_bit | clear_bit | decide_fill;
+  assign insert_way     = decide_fill ? decide_pass.way : decide_select_way;
+  assign insert_halves  = decide_fill ? 2'b11 : {decide_pass.addr[15], ~decide_pass.addr[15]};
+  assign insert_check   = decide_fill ? fill_check : bit_check;
   assign insert_data[0] = decide_fill ? fill_data[WORD_BITS-1:0] : bit_word;
   assign insert_data[1] = decide_fill ? fill_data[2*WORD_BITS-1:WORD_BITS] : bit_word;
-
-  logic [WORD_BITS-1:0] query_data_unused;
+  assign buffer_reading = read_valid & (read_pass.kind != PASS_EVICT) & (read_pass.kind != PASS_FLUSH);
 
   ttc_root_write_buffer u_write_buffer (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .insert_valid      (insert_valid),
+    .insert_enable     (decide_valid & decide_may_write),
     .insert_set        (decide_set),
     .insert_way        (insert_way),
     .insert_halves     (insert_halves),
     .insert_data       (insert_data),
     .insert_check      (insert_check),
-    .insert_tag_valid  (1'b1),
     .insert_tag        ({6'd0, tag_check, tag_data}),
     .insert_fill       (decide_fill),
     .insert_fill_entry (decide_pass.entry),
     .drain             (drain),
+    .reading_valid     (buffer_reading),
+    .reading_set       (read_pass.addr[21:16]),
     .drain_ready       (drain_ready),
+    .drain_possible    (drain_possible),
     .drain_set         (drain_set),
     .drain_way         (drain_way),
     .drain_halves      (drain_halves),
     .drain_data        (drain_data),
     .drain_check       (drain_check),
-    .drain_tag_valid   (drain_tag_valid),
     .drain_tag         (drain_tag),
     .drain_fill        (drain_fill),
     .drain_fill_entry  (drain_fill_entry),
-    .full              (buffer_full),
+    .crowded           (buffer_crowded),
     .holds_fill        (buffer_holds_fill),
+    .empty             (buffer_empty),
     .probe_set         (evict_set),
     .probe_way         (evict_way),
     .probe_hit         (probe_blocked),
     .query_set         (decide_set),
-    .query_ways        (hit_ways),
+    .query_hit         (decide_select_any),
+    .query_way         (decide_select_way),
     .query_half        (decide_pass.addr[15]),
     .query_data_hit    (bypass_data_hit),
     .query_data        (bypass_data),
@@ -953,25 +1004,25 @@ module ttc_root
     .query_check       (bypass_check)
   );
 
-  assign buffer_empty = ~drain_ready;
-
   // ---------------------------------------------------------------------------
   // Forward history and sequence numbers
   // ---------------------------------------------------------------------------
   logic [SEQ_BITS-1:0] forward_seq;
 
   ttc_root_history u_history (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .forward_valid     (forward_now),
-    .forward_line      (decide_pass.addr[29:7]),
-    .forward_set_write (tags_set),
-    .forward_bank      (forward_bank),
-    .forward_seq       (forward_seq),
-    .clear_bank        (decide_pass.clear_bank),
-    .clear_line        (decide_pass.addr[29:7]),
-    .clear_seq         (decide_pass.clear_seq),
-    .clear_allowed     (clear_allowed)
+    .clk              (clk),
+    .rst_n            (reset_n),
+    .record_valid     (record_valid),
+    .record_bank      (record_bank),
+    .record_line      (record_line),
+    .record_set_write (record_set_write),
+    .record_seq       (record_seq),
+    .forward_bank     (forward_bank),
+    .forward_seq      (forward_seq),
+    .clear_bank       (decide_pass.clear_bank),
+    .clear_line       (decide_pass.addr[29:7]),
+    .clear_seq        (decide_pass.clear_seq),
+    .clear_allowed    (clear_allowed)
   );
 
   // ---------------------------------------------------------------------------
@@ -985,11 +1036,10 @@ module ttc_root
 
   ttc_root_miss u_miss (
     .clk                   (clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (reset_n),
     .query_line            (decide_pass.addr[29:16]),
     .query_match           (miss_match),
     .query_entry           (miss_entry),
-    .query_set             (decide_set),
     .query_reserved        (reserved),
     .join_valid            (join_now),
     .join_entry            (miss_entry),
@@ -1025,6 +1075,8 @@ module ttc_root
     .evict_take            (evict_take),
     .evict_done            (evict_done),
     .busy_any              (miss_busy),
+    .early_line            (read_pass.addr[29:16]),
+    .early_reserved_other  (reserved_other),
     .writeback_pending     (writeback_pending),
     .writeback_line        (writeback_line),
     .writeback_sent        (writeback_sent),
@@ -1042,9 +1094,9 @@ module ttc_root
 
   ttc_root_fill u_fill (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .mf_valid          (mf_valid),
-    .mf_entry          (mf_entry),
+    .mf_entry          (mf_entry[ENTRY_INDEX_BITS-1:0]),
     .mf_data           (mf_data),
     .mf_credit         (mf_credit),
     .ecc_inject        (inject_request),
@@ -1068,7 +1120,7 @@ module ttc_root
 
   ttc_root_writeback u_writeback (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .capture           (capture),
     .capture_data      (capture_data),
     .capture_check     (capture_check),
@@ -1088,12 +1140,14 @@ module ttc_root
   // Output register
   // ===========================================================================
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fw_valid <= 1'b0;
-      rr_valid <= 1'b0;
-      ra_valid <= 1'b0;
+    if (!reset_n) begin
+      fw_valid     <= 1'b0;
+      rr_valid     <= 1'b0;
+      ra_valid     <= 1'b0;
+      record_valid <= 1'b0;
     end else begin
-      fw_valid <= forward_now;
+      fw_valid     <= forward_now;
+      record_valid <= forward_now;
       rr_valid <= answer_zero;
       ra_valid <= drop_write;
     end
@@ -1110,6 +1164,14 @@ module ttc_root
       fw_seq       <= forward_seq;
       rr_ticket    <= decide_pass.ticket;
       ra_ticket    <= decide_pass.ticket;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decide_request) begin
+      record_line      <= decide_pass.addr[29:7];
+      record_set_write <= tags_set;
+      record_seq       <= forward_seq;
     end
   end
 
@@ -1135,7 +1197,7 @@ module ttc_root
 
   // A write-back that ends in the same cycle as a decision waits one cycle.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       ecc_corrected      <= 1'b0;
       ecc_uncorrectable  <= 1'b0;
       held_corrected     <= 1'b0;
@@ -1154,7 +1216,7 @@ module ttc_root
   assign pipeline_empty = ~pass_valid & ~read_valid & ~decide_valid;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       idle <= 1'b0;
     end else begin
       idle <= ~request_valid & request_queue_empty & ~clear_valid & clear_queue_empty
@@ -1164,6 +1226,10 @@ module ttc_root
     end
   end
 
-  assign scan_out = '0;
+  // Scan chains are stitched by the layout flow.
+  logic inputs_unused;
+
+  assign inputs_unused = ^{scan_in, mf_entry[ENTRY_BITS-1]};
+  assign scan_out      = '0;
 
 endmodule

@@ -12,8 +12,7 @@ module ttc_root_fifo #(
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
   output logic [WIDTH-1:0] head,
-  output logic             empty,
-  output logic             full
+  output logic             empty
 );
 
   localparam int POINTER_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
@@ -53,6 +52,5 @@ module ttc_root_fifo #(
 
   assign head  = storage[read_pointer];
   assign empty = (count == '0);
-  assign full  = (count == (POINTER_BITS+1)'(DEPTH));
 
 endmodule

@@ -11,7 +11,7 @@ module ttc_root_fill
 
   // fill beats
   input  logic                        mf_valid,
-  input  logic [ENTRY_BITS-1:0]       mf_entry,
+  input  logic [ENTRY_INDEX_BITS-1:0] mf_entry,
   input  logic [BEAT_BITS-1:0]        mf_data,
   output logic                        mf_credit,
 
@@ -44,7 +44,7 @@ module ttc_root_fill
   // Input register
   // ---------------------------------------------------------------------------
   logic                  beat_valid;
-  logic [ENTRY_BITS-1:0] beat_entry;
+  logic [ENTRY_INDEX_BITS-1:0] beat_entry;
   logic [BEAT_BITS-1:0]  beat_data;
 
   always_ff @(posedge clk) begin
@@ -214,7 +214,7 @@ module ttc_root_fill
 
   always_ff @(posedge clk) begin
     if (beat_valid & first_beat) begin
-      owner[free_index] <= ENTRY_INDEX_BITS'(beat_entry);
+      owner[free_index] <= beat_entry;
     end
   end
 

@@ -9,10 +9,14 @@ module ttc_root_history
   input  logic                 clk,
   input  logic                 rst_n,
 
-  // forward decided this cycle
-  input  logic                 forward_valid,
-  input  logic [LINE_BITS-1:0] forward_line,
-  input  logic                 forward_set_write,
+  // forward in the output register
+  input  logic                 record_valid,
+  input  logic [1:0]           record_bank,
+  input  logic [LINE_BITS-1:0] record_line,
+  input  logic                 record_set_write,
+  input  logic [SEQ_BITS-1:0]  record_seq,
+
+  // sequence for a forward under decision
   input  logic [1:0]           forward_bank,
   output logic [SEQ_BITS-1:0]  forward_seq,
 
@@ -35,37 +39,41 @@ module ttc_root_history
   // ---------------------------------------------------------------------------
   // A forward carries the count after its increment, so the first forward to
   // a bank after reset carries 1 and a bank that has ordered nothing holds 0.
-  assign forward_seq = count[forward_bank] + 1'b1;
-
+  // The count lags by the forward in the output register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int bank = 0; bank < BANKS; bank++) begin
         count[bank] <= '0;
       end
-    end else if (forward_valid) begin
-      count[forward_bank] <= forward_seq;
+    end else if (record_valid) begin
+      count[record_bank] <= record_seq;
     end
   end
+
+  assign forward_seq = count[forward_bank] + ((record_valid & (record_bank == forward_bank)) ? 8'd2 : 8'd1);
 
   // ---------------------------------------------------------------------------
   // History, one slot per sequence value modulo its depth
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (forward_valid) begin
-      history_line[forward_bank][forward_seq[SLOT_BITS-1:0]]      <= forward_line[LINE_BITS-1:2];
-      history_set_write[forward_bank][forward_seq[SLOT_BITS-1:0]] <= forward_set_write;
+    if (record_valid) begin
+      history_line[record_bank][record_seq[SLOT_BITS-1:0]]      <= record_line[LINE_BITS-1:2];
+      history_set_write[record_bank][record_seq[SLOT_BITS-1:0]] <= record_set_write;
     end
   end
 
   // ---------------------------------------------------------------------------
   // Clear check
   // ---------------------------------------------------------------------------
+  logic                     recorded;
   logic [SEQ_BITS-1:0]      distance;
   logic                     reaches;
   logic [HISTORY_DEPTH-1:0] later_set_write;
+  logic                     record_set_write_hit;
 
+  assign recorded = record_valid & (record_bank == clear_bank);
   assign distance = count[clear_bank] - clear_seq;
-  assign reaches  = (distance <= SEQ_BITS'(HISTORY_DEPTH));
+  assign reaches  = (distance <= SEQ_BITS'(HISTORY_DEPTH - 1)) | (~recorded & (distance == SEQ_BITS'(HISTORY_DEPTH)));
 
   always_comb begin
     for (int slot = 0; slot < HISTORY_DEPTH; slot++) begin
@@ -77,6 +85,9 @@ module ttc_root_history
     end
   end
 
-  assign clear_allowed = reaches & ~|later_set_write;
+  // the forward still in the output register is always later than the clear
+  assign record_set_write_hit = recorded & record_set_write & (record_line == clear_line);
+
+  assign clear_allowed = reaches & ~|later_set_write & ~record_set_write_hit;
 
 endmodule

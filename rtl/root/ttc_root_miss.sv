@@ -9,11 +9,14 @@ module ttc_root_miss
   input  logic                        clk,
   input  logic                        rst_n,
 
+  // read station
+  input  logic [ROOT_LINE_BITS-1:0]   early_line,
+  output logic [WAYS-1:0]             early_reserved_other,
+
   // decision station
   input  logic [ROOT_LINE_BITS-1:0]   query_line,
   output logic                        query_match,
   output logic [ENTRY_INDEX_BITS-1:0] query_entry,
-  input  logic [SET_BITS-1:0]         query_set,
   output logic [WAYS-1:0]             query_reserved,
 
   input  logic                        join_valid,
@@ -96,22 +99,71 @@ module ttc_root_miss
   logic [JOIN_PLACES-1:0]    place_free;
 
   // ---------------------------------------------------------------------------
-  // Decision station lookups
+  // Read station: entries of the set and of the line
   // ---------------------------------------------------------------------------
+  // The decision station works from these vectors, corrected by the entry it
+  // allocated or released in the previous cycle.
+  logic [ENTRIES-1:0] early_set_hit;
+  logic [ENTRIES-1:0] early_line_hit;
+  logic [ENTRIES-1:0] way_hit [WAYS];
+  logic [ENTRIES-1:0] set_hit;
+  logic [ENTRIES-1:0] line_hit;
+
   always_comb begin
-    query_match    = 1'b0;
-    query_entry    = '0;
-    query_reserved = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (busy[entry] & (line[entry] == query_line)) begin
-        query_match = 1'b1;
-        query_entry = ENTRY_INDEX_BITS'(entry);
-      end
-      if (busy[entry] & (line[entry][SET_BITS-1:0] == query_set)) begin
-        query_reserved[way[entry]] = 1'b1;
+      early_set_hit[entry]  = busy[entry] & (line[entry][SET_BITS-1:0] == early_line[SET_BITS-1:0]);
+      early_line_hit[entry] = early_set_hit[entry] & (line[entry][ROOT_LINE_BITS-1:SET_BITS] == early_line[ROOT_LINE_BITS-1:SET_BITS]);
+      for (int way_index = 0; way_index < WAYS; way_index++) begin
+        way_hit[way_index][entry] = (way[entry] == 2'(way_index));
       end
     end
+    for (int way_index = 0; way_index < WAYS; way_index++) begin
+      early_reserved_other[way_index] = |(early_set_hit & ~early_line_hit & way_hit[way_index]);
+    end
   end
+
+  always_ff @(posedge clk) begin
+    set_hit  <= early_set_hit;
+    line_hit <= early_line_hit;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Decision station lookups
+  // ---------------------------------------------------------------------------
+  logic                        allocated;
+  logic [ENTRY_INDEX_BITS-1:0] allocated_entry;
+  logic [ROOT_LINE_BITS-1:0]   allocated_line;
+  logic                        released;
+  logic [ENTRY_INDEX_BITS-1:0] released_entry;
+  logic [ENTRIES-1:0]          query_sets;
+  logic [ENTRIES-1:0]          query_lines;
+
+  always_comb begin
+    query_sets  = set_hit;
+    query_lines = line_hit;
+    if (released) begin
+      query_sets[released_entry]  = 1'b0;
+      query_lines[released_entry] = 1'b0;
+    end
+    if (allocated & (allocated_line[SET_BITS-1:0] == query_line[SET_BITS-1:0])) begin
+      query_sets[allocated_entry] = 1'b1;
+    end
+    if (allocated & (allocated_line == query_line)) begin
+      query_lines[allocated_entry] = 1'b1;
+    end
+  end
+
+  always_comb begin
+    query_entry = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      query_entry = query_entry | ({ENTRY_INDEX_BITS{query_lines[entry]}} & ENTRY_INDEX_BITS'(entry));
+    end
+    for (int way_index = 0; way_index < WAYS; way_index++) begin
+      query_reserved[way_index] = |(query_sets & way_hit[way_index]);
+    end
+  end
+
+  assign query_match = |query_lines;
 
   // ---------------------------------------------------------------------------
   // Admission counts
@@ -269,6 +321,22 @@ module ttc_root_miss
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      allocated <= 1'b0;
+      released  <= 1'b0;
+    end else begin
+      allocated <= allocate_valid;
+      released  <= release_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    allocated_entry <= new_entry;
+    allocated_line  <= allocate_line;
+    released_entry  <= replay_done_entry;
+  end
+
+  always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (allocate_valid & (new_entry == ENTRY_INDEX_BITS'(entry))) begin
         line[entry]         <= allocate_line;
@@ -314,8 +382,7 @@ module ttc_root_miss
     .push_data (new_entry),
     .pop       (order_pop),
     .head      (order_head),
-    .empty     (order_empty),
-    .full      ()
+    .empty     (order_empty)
   );
 
   assign evict_valid = (header_state == HEADER_EVICT);

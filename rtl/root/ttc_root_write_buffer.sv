@@ -9,41 +9,45 @@ module ttc_root_write_buffer
   input  logic                        clk,
   input  logic                        rst_n,
 
-  // write from the decision station
+  // write from the decision station, registered before it merges
   input  logic                        insert_valid,
+  input  logic                        insert_enable,
   input  logic [SET_BITS-1:0]         insert_set,
   input  logic [1:0]                  insert_way,
   input  logic [1:0]                  insert_halves,
   input  logic [WORD_BITS-1:0]        insert_data [2],
   input  logic [WORD_BITS-1:0]        insert_check,
-  input  logic                        insert_tag_valid,
   input  logic [ROOT_TAG_WORD-1:0]    insert_tag,
   input  logic                        insert_fill,
   input  logic [ENTRY_INDEX_BITS-1:0] insert_fill_entry,
 
   // drain to the macros
   input  logic                        drain,
+  input  logic                        reading_valid,
+  input  logic [SET_BITS-1:0]         reading_set,
   output logic                        drain_ready,
+  output logic                        drain_possible,
   output logic [SET_BITS-1:0]         drain_set,
   output logic [1:0]                  drain_way,
   output logic [1:0]                  drain_halves,
   output logic [WORD_BITS-1:0]        drain_data [2],
   output logic [WORD_BITS-1:0]        drain_check,
-  output logic                        drain_tag_valid,
   output logic [ROOT_TAG_WORD-1:0]    drain_tag,
   output logic                        drain_fill,
   output logic [ENTRY_INDEX_BITS-1:0] drain_fill_entry,
 
   // state for the issue station
-  output logic                        full,
+  output logic                        crowded,
   output logic                        holds_fill,
+  output logic                        empty,
   input  logic [SET_BITS-1:0]         probe_set,
   input  logic [1:0]                  probe_way,
   output logic                        probe_hit,
 
   // bypass for the decision station
   input  logic [SET_BITS-1:0]         query_set,
-  input  logic [WAYS-1:0]             query_ways,
+  input  logic                        query_hit,
+  input  logic [1:0]                  query_way,
   input  logic                        query_half,
   output logic                        query_data_hit,
   output logic [WORD_BITS-1:0]        query_data,
@@ -51,45 +55,80 @@ module ttc_root_write_buffer
   output logic [WORD_BITS-1:0]        query_check
 );
 
+  // Source BUFFER_ENTRIES is the registered insert, the newest of all.
   localparam int SOURCES = BUFFER_ENTRIES + 1;
+  localparam int PENDING = BUFFER_ENTRIES;
 
-  // ---------------------------------------------------------------------------
-  // Entries; the last source is the entry drained in the previous cycle
-  // ---------------------------------------------------------------------------
   logic                        valid [SOURCES];
   logic [SET_BITS-1:0]         set [SOURCES];
   logic [1:0]                  way [SOURCES];
   logic [1:0]                  halves [SOURCES];
   logic [WORD_BITS-1:0]        data [SOURCES][2];
   logic [WORD_BITS-1:0]        check [SOURCES];
-  logic                        tag_valid [BUFFER_ENTRIES];
-  logic [ROOT_TAG_WORD-1:0]    tag [BUFFER_ENTRIES];
-  logic                        fill [BUFFER_ENTRIES];
-  logic [ENTRY_INDEX_BITS-1:0] fill_entry [BUFFER_ENTRIES];
+  logic [ROOT_TAG_WORD-1:0]    tag [SOURCES];
+  logic                        fill [SOURCES];
+  logic [ENTRY_INDEX_BITS-1:0] fill_entry [SOURCES];
+
+  // ---------------------------------------------------------------------------
+  // Registered insert
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid[PENDING] <= 1'b0;
+    end else begin
+      valid[PENDING] <= insert_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (insert_enable) begin
+      set[PENDING]        <= insert_set;
+      way[PENDING]        <= insert_way;
+      halves[PENDING]     <= insert_halves;
+      data[PENDING][0]    <= insert_data[0];
+      data[PENDING][1]    <= insert_data[1];
+      check[PENDING]      <= insert_check;
+      tag[PENDING]        <= insert_tag;
+      fill[PENDING]       <= insert_fill;
+      fill_entry[PENDING] <= insert_fill_entry;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Drain selection
   // ---------------------------------------------------------------------------
-  logic drain_slot;
+  // An entry of the set that the read station holds stays until that pass has
+  // reached the decision station, where it finds the entry as a bypass source.
+  logic [BUFFER_ENTRIES-1:0] drainable;
+  logic                      drain_slot;
+  logic [1:0]                drain_index;
 
-  assign drain_slot       = ~valid[0];
+  always_comb begin
+    for (int slot = 0; slot < BUFFER_ENTRIES; slot++) begin
+      drainable[slot] = valid[slot] & ~(reading_valid & (set[slot] == reading_set));
+    end
+  end
+
+  assign drain_slot       = ~drainable[0];
+  assign drain_index      = {1'b0, drain_slot};
   assign drain_ready      = valid[0] | valid[1];
-  assign drain_set        = set[drain_slot];
-  assign drain_way        = way[drain_slot];
-  assign drain_halves     = halves[drain_slot];
-  assign drain_data[0]    = data[drain_slot][0];
-  assign drain_data[1]    = data[drain_slot][1];
-  assign drain_check      = check[drain_slot];
-  assign drain_tag_valid  = tag_valid[drain_slot];
-  assign drain_tag        = tag[drain_slot];
-  assign drain_fill       = fill[drain_slot];
-  assign drain_fill_entry = fill_entry[drain_slot];
+  assign drain_possible   = |drainable;
+  assign drain_set        = set[drain_index];
+  assign drain_way        = way[drain_index];
+  assign drain_halves     = halves[drain_index];
+  assign drain_data[0]    = data[drain_index][0];
+  assign drain_data[1]    = data[drain_index][1];
+  assign drain_check      = check[drain_index];
+  assign drain_tag        = tag[drain_index];
+  assign drain_fill       = fill[drain_index];
+  assign drain_fill_entry = fill_entry[drain_index];
 
-  assign full       = valid[0] & valid[1];
-  assign holds_fill = (valid[0] & fill[0]) | (valid[1] & fill[1]);
+  assign crowded    = (valid[0] & valid[1]) | ((valid[0] | valid[1]) & valid[PENDING]);
+  assign holds_fill = (valid[0] & fill[0]) | (valid[1] & fill[1]) | (valid[PENDING] & fill[PENDING]);
+  assign empty      = ~valid[0] & ~valid[1] & ~valid[PENDING];
 
   // ---------------------------------------------------------------------------
-  // Insert slot: merge into the entry of the same word, else a free one
+  // Merge of the registered insert: same word, else a free entry
   // ---------------------------------------------------------------------------
   logic [BUFFER_ENTRIES-1:0] merge_hit;
   logic [BUFFER_ENTRIES-1:0] draining;
@@ -97,7 +136,7 @@ module ttc_root_write_buffer
 
   always_comb begin
     for (int slot = 0; slot < BUFFER_ENTRIES; slot++) begin
-      merge_hit[slot] = valid[slot] & (set[slot] == insert_set) & (way[slot] == insert_way);
+      merge_hit[slot] = valid[slot] & (set[slot] == set[PENDING]) & (way[slot] == way[PENDING]);
       draining[slot]  = drain & (drain_slot == slot[0]);
     end
   end
@@ -116,8 +155,9 @@ module ttc_root_write_buffer
   // ---------------------------------------------------------------------------
   // Entry update
   // ---------------------------------------------------------------------------
-  // Every entry of the inserted set takes the new check word, because the
-  // check word is shared by all ways of a set and entries drain in any order.
+  // An entry that drains while an insert merges into it stays valid with the
+  // merged words. Every entry of the inserted set takes the new check word,
+  // because the check word is shared by all ways and entries drain in any order.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int slot = 0; slot < BUFFER_ENTRIES; slot++) begin
@@ -125,7 +165,7 @@ module ttc_root_write_buffer
       end
     end else begin
       for (int slot = 0; slot < BUFFER_ENTRIES; slot++) begin
-        if (insert_valid & target[slot]) begin
+        if (valid[PENDING] & target[slot]) begin
           valid[slot] <= 1'b1;
         end else if (draining[slot]) begin
           valid[slot] <= 1'b0;
@@ -136,47 +176,22 @@ module ttc_root_write_buffer
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < BUFFER_ENTRIES; slot++) begin
-      if (insert_valid & target[slot]) begin
-        set[slot]        <= insert_set;
-        way[slot]        <= insert_way;
-        tag_valid[slot]  <= insert_tag_valid | (merge_hit[slot] & tag_valid[slot]);
-        fill[slot]       <= insert_fill;
-        fill_entry[slot] <= insert_fill_entry;
-        halves[slot]     <= insert_halves | (merge_hit[slot] ? halves[slot] : 2'b00);
+      if (valid[PENDING] & target[slot]) begin
+        set[slot]        <= set[PENDING];
+        way[slot]        <= way[PENDING];
+        tag[slot]        <= tag[PENDING];
+        fill[slot]       <= fill[PENDING];
+        fill_entry[slot] <= fill_entry[PENDING];
+        halves[slot]     <= halves[PENDING] | (merge_hit[slot] ? halves[slot] : 2'b00);
         for (int half = 0; half < 2; half++) begin
-          if (insert_halves[half]) begin
-            data[slot][half] <= insert_data[half];
+          if (halves[PENDING][half]) begin
+            data[slot][half] <= data[PENDING][half];
           end
         end
-        if (insert_tag_valid) begin
-          tag[slot] <= insert_tag;
-        end
       end
-      if (insert_valid & (target[slot] | (valid[slot] & (set[slot] == insert_set)))) begin
-        check[slot] <= insert_check;
+      if (valid[PENDING] & (target[slot] | (valid[slot] & (set[slot] == set[PENDING])))) begin
+        check[slot] <= check[PENDING];
       end
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Drained entry, kept one cycle for a pass that read the macros before it
-  // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid[BUFFER_ENTRIES] <= 1'b0;
-    end else begin
-      valid[BUFFER_ENTRIES] <= drain;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (drain) begin
-      set[BUFFER_ENTRIES]     <= drain_set;
-      way[BUFFER_ENTRIES]     <= drain_way;
-      halves[BUFFER_ENTRIES]  <= drain_halves;
-      data[BUFFER_ENTRIES][0] <= drain_data[0];
-      data[BUFFER_ENTRIES][1] <= drain_data[1];
-      check[BUFFER_ENTRIES]   <= drain_check;
     end
   end
 
@@ -185,13 +200,13 @@ module ttc_root_write_buffer
   // ---------------------------------------------------------------------------
   always_comb begin
     probe_hit = 1'b0;
-    for (int slot = 0; slot < BUFFER_ENTRIES; slot++) begin
-      probe_hit = probe_hit | (valid[slot] & (set[slot] == probe_set) & (way[slot] == probe_way));
+    for (int source = 0; source < SOURCES; source++) begin
+      probe_hit = probe_hit | (valid[source] & (set[source] == probe_set) & (way[source] == probe_way));
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Bypass, buffered entries ahead of the drained one
+  // Bypass, the registered insert ahead of the entries
   // ---------------------------------------------------------------------------
   logic [SOURCES-1:0] set_hit;
   logic [SOURCES-1:0] word_hit;
@@ -201,23 +216,23 @@ module ttc_root_write_buffer
   always_comb begin
     for (int source = 0; source < SOURCES; source++) begin
       set_hit[source]  = valid[source] & (set[source] == query_set);
-      word_hit[source] = set_hit[source] & halves[source][query_half] & query_ways[way[source]];
+      word_hit[source] = set_hit[source] & halves[source][query_half] & query_hit & (way[source] == query_way);
     end
   end
 
   always_comb begin
     data_select  = '0;
     check_select = '0;
-    if (|word_hit[BUFFER_ENTRIES-1:0]) begin
-      data_select[BUFFER_ENTRIES-1:0] = word_hit[BUFFER_ENTRIES-1:0];
+    if (word_hit[PENDING]) begin
+      data_select[PENDING] = 1'b1;
     end else begin
-      data_select[BUFFER_ENTRIES] = word_hit[BUFFER_ENTRIES];
+      data_select[BUFFER_ENTRIES-1:0] = word_hit[BUFFER_ENTRIES-1:0];
     end
-    if (|set_hit[BUFFER_ENTRIES-1:0]) begin
+    if (set_hit[PENDING]) begin
+      check_select[PENDING] = 1'b1;
+    end else begin
       check_select[0] = set_hit[0];
       check_select[1] = set_hit[1] & ~set_hit[0];
-    end else begin
-      check_select[BUFFER_ENTRIES] = set_hit[BUFFER_ENTRIES];
     end
   end
 
