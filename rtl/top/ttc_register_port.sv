@@ -50,9 +50,11 @@ module ttc_register_port
   localparam logic [5:0]  ADDR_ECC_COUNT  = 6'h08;
   localparam logic [31:0] ID_VALUE        = 32'h5454_4301;
 
-  // Status settles for this many cycles before idle is reported, to cover
-  // a clear or a write-back beat in transit between two units.
-  localparam int IDLE_CYCLES  = 4;
+  // Status settles for this many cycles before idle is reported. This covers
+  // a clear or a write-back beat in transit between two units, and a request
+  // accepted in the cycles after enable is cleared, which reaches the ingress
+  // idle flag four cycles after the write.
+  localparam int IDLE_CYCLES  = 8;
   // A cache lowers init_done within this many cycles of ctl_flush.
   localparam int FLUSH_CYCLES = 8;
 
@@ -92,6 +94,7 @@ module ttc_register_port
   logic                        flush_running;
   logic [$clog2(FLUSH_CYCLES+1)-1:0] flush_count;
   logic                        bases_open;
+  logic                        disable_write;
 
   // ---------------------------------------------------------------------------
   // Configuration side
@@ -232,10 +235,14 @@ module ttc_register_port
 
   assign all_idle = (&idle_seen) & (&unit_idle_seen);
 
+  assign disable_write = access_write & (hold_addr == ADDR_CONTROL) & enable & !hold_wdata[0];
+
+  // The idle window restarts when enable is cleared, so the flush waits for
+  // the requests accepted just before acceptance stopped.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       idle_count <= '0;
-    end else if (!all_idle) begin
+    end else if (!all_idle || disable_write) begin
       idle_count <= '0;
     end else if (idle_count != ($clog2(IDLE_CYCLES+1))'(IDLE_CYCLES)) begin
       idle_count <= idle_count + 1'b1;
@@ -258,7 +265,7 @@ module ttc_register_port
       ctl_flush     <= 1'b0;
     end else begin
       ctl_flush <= 1'b0;
-      if (access_write && hold_addr == ADDR_CONTROL && enable && !hold_wdata[0]) begin
+      if (disable_write) begin
         flush_pending <= 1'b1;
       end else if (flush_pending && status_idle) begin
         flush_pending <= 1'b0;
