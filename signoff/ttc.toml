@@ -1,0 +1,67 @@
+# ==============================================================================
+# ttc.toml  Top-level sign-off configuration
+# ==============================================================================
+
+include = "signoff/ttc.limits.toml"
+design  = "designs/ttc.json"
+
+[files]
+synth = "build/ttc/synth/ttc.v"
+def   = "build/ttc/orfs/results/asap7/ttc/base/6_final.def"
+gds   = "build/ttc/orfs/results/asap7/ttc/base/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/ttc.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ttc.shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Partitions and macros
+# ------------------------------------------------------------------------------
+[[macro]]
+name = "ttc_bank"
+lef  = "build/ttc_bank/views/ttc_bank.lef"
+gds  = "build/ttc_bank/orfs/results/asap7/ttc_bank/base/6_final.gds"
+lib  = { slow = "build/ttc_bank/views/ttc_bank_slow.lib", fast = "build/ttc_bank/views/ttc_bank_fast.lib" }
+
+[[macro]]
+name = "ttc_root"
+lef  = "build/ttc_root/views/ttc_root.lef"
+gds  = "build/ttc_root/orfs/results/asap7/ttc_root/base/6_final.gds"
+lib  = { slow = "build/ttc_root/views/ttc_root_slow.lib", fast = "build/ttc_root/views/ttc_root_fast.lib" }
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["sim/fakeram7_64x28.sv"]
+
+[[macro]]
+name  = "fakeram7_64x21"
+model = ["sim/fakeram7_64x21.sv"]
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "cfg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset inputs, each through its own two-stage synchronizer"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow"

@@ -1,0 +1,42 @@
+# ==============================================================================
+# ttc_bank.toml  Bank partition sign-off configuration
+# ==============================================================================
+
+include = "signoff/ttc_bank.limits.toml"
+design  = "designs/ttc_bank.json"
+
+[files]
+synth = "build/ttc_bank/synth/ttc_bank.v"
+def   = "build/ttc_bank/orfs/results/asap7/ttc_bank/base/6_final.def"
+gds   = "build/ttc_bank/orfs/results/asap7/ttc_bank/base/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/ttc_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ttc_bank.shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["sim/fakeram7_64x28.sv"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow"

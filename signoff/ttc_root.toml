@@ -1,0 +1,42 @@
+# ==============================================================================
+# ttc_root.toml  Root partition sign-off configuration
+# ==============================================================================
+
+include = "signoff/ttc_root.limits.toml"
+design  = "designs/ttc_root.json"
+
+[files]
+synth = "build/ttc_root/synth/ttc_root.v"
+def   = "build/ttc_root/orfs/results/asap7/ttc_root/base/6_final.def"
+gds   = "build/ttc_root/orfs/results/asap7/ttc_root/base/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/ttc_root.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ttc_root.shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram7_64x21"
+model = ["sim/fakeram7_64x21.sv"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow"
