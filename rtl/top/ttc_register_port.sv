@@ -69,6 +69,10 @@ module ttc_register_port
 
   logic                        request_sync;
   logic                        done_level;
+  logic                        access_pending;
+  logic                        core_write;
+  logic [5:0]                  core_addr;
+  logic [ADDR_BITS-1:0]        core_wdata;
   logic                        access;
   logic                        access_write;
   logic [31:0]                 read_value;
@@ -151,18 +155,33 @@ module ttc_register_port
     .sync_out (request_sync)
   );
 
-  assign access       = request_sync & !done_level;
-  assign access_write = access & hold_write;
-
+  // The held fields are copied into clk registers first, so that no logic
+  // stands between the crossing and a register. The access follows a cycle
+  // later.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      done_level <= 1'b0;
-    end else if (access) begin
-      done_level <= 1'b1;
+      access_pending <= 1'b0;
+      done_level     <= 1'b0;
+    end else if (access_pending) begin
+      access_pending <= 1'b0;
+      done_level     <= 1'b1;
     end else if (!request_sync) begin
       done_level <= 1'b0;
+    end else if (!done_level) begin
+      access_pending <= 1'b1;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (request_sync && !done_level && !access_pending) begin
+      core_write <= hold_write;
+      core_addr  <= hold_addr;
+      core_wdata <= hold_wdata;
+    end
+  end
+
+  assign access       = access_pending;
+  assign access_write = access & core_write;
 
   always_ff @(posedge clk) begin
     if (access) begin
@@ -175,7 +194,7 @@ module ttc_register_port
   // ---------------------------------------------------------------------------
   always_comb begin
     read_value = '0;
-    case (hold_addr)
+    case (core_addr)
       ADDR_ID:         read_value = ID_VALUE;
       ADDR_CONTROL:    read_value = {31'b0, enable};
       ADDR_STATUS:     read_value = {30'b0, status_idle, status_init_done};
@@ -185,7 +204,7 @@ module ttc_register_port
                                      inject_cache, inject_armed};
       default: begin
         for (int cache = 0; cache < CACHES; cache++) begin
-          if (hold_addr == ADDR_ECC_COUNT + 6'(cache)) begin
+          if (core_addr == ADDR_ECC_COUNT + 6'(cache)) begin
             read_value = {uncorrectable_count[cache], corrected_count[cache]};
           end
         end
@@ -206,14 +225,14 @@ module ttc_register_port
       leaf_base <= '0;
       root_base <= '0;
     end else if (access_write) begin
-      if (hold_addr == ADDR_CONTROL) begin
-        enable <= hold_wdata[0];
+      if (core_addr == ADDR_CONTROL) begin
+        enable <= core_wdata[0];
       end
-      if (hold_addr == ADDR_LEAF_BASE && bases_open) begin
-        leaf_base <= hold_wdata[ADDR_BITS-1:LINE_BITS];
+      if (core_addr == ADDR_LEAF_BASE && bases_open) begin
+        leaf_base <= core_wdata[ADDR_BITS-1:LINE_BITS];
       end
-      if (hold_addr == ADDR_ROOT_BASE && bases_open) begin
-        root_base <= hold_wdata[ADDR_BITS-1:ROOT_LINE_BITS];
+      if (core_addr == ADDR_ROOT_BASE && bases_open) begin
+        root_base <= core_wdata[ADDR_BITS-1:ROOT_LINE_BITS];
       end
     end
   end
@@ -235,7 +254,7 @@ module ttc_register_port
 
   assign all_idle = (&idle_seen) & (&unit_idle_seen);
 
-  assign disable_write = access_write & (hold_addr == ADDR_CONTROL) & enable & !hold_wdata[0];
+  assign disable_write = access_write & (core_addr == ADDR_CONTROL) & enable & !core_wdata[0];
 
   // The idle window restarts when enable is cleared, so the flush waits for
   // the requests accepted just before acceptance stopped.
@@ -305,12 +324,12 @@ module ttc_register_port
       ecc_inject        <= '0;
     end else begin
       ecc_inject <= '0;
-      if (access_write && hold_addr == ADDR_ECC_INJECT) begin
-        inject_armed      <= hold_wdata[0];
-        inject_cache      <= hold_wdata[3:1];
-        ecc_inject_double <= hold_wdata[4];
-        ecc_inject_column <= hold_wdata[7:5];
-        ecc_inject_bit    <= hold_wdata[13:8];
+      if (access_write && core_addr == ADDR_ECC_INJECT) begin
+        inject_armed      <= core_wdata[0];
+        inject_cache      <= core_wdata[3:1];
+        ecc_inject_double <= core_wdata[4];
+        ecc_inject_column <= core_wdata[7:5];
+        ecc_inject_bit    <= core_wdata[13:8];
       end else if (inject_armed) begin
         inject_armed <= 1'b0;
         for (int cache = 0; cache < CACHES; cache++) begin
@@ -328,7 +347,7 @@ module ttc_register_port
   // A write clears both halves, and an error in the same cycle counts after it.
   always_comb begin
     for (int cache = 0; cache < CACHES; cache++) begin
-      count_clear[cache] = access_write && hold_addr == ADDR_ECC_COUNT + 6'(cache);
+      count_clear[cache] = access_write && core_addr == ADDR_ECC_COUNT + 6'(cache);
     end
   end
 
