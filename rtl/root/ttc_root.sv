@@ -415,67 +415,72 @@ module ttc_root
                          | ~(issue_flush | issue_clear | issue_fill | issue_evict | issue_replay | issue_lookup));
 
   // priority: clears, fills, evictions, replays, new lookups
+  logic  blocked;
   logic  pass_valid;
   pass_t pass;
+  pass_t flush_pass;
+  pass_t clear_pass;
+  pass_t fill_pass;
+  pass_t evict_pass;
+  pass_t replay_pass;
+  pass_t lookup_pass;
+
+  assign blocked      = drain | drain_needed | maintain_tag_write;
+  assign flush_read   = ~blocked & issue_flush;
+  assign clear_take   = ~blocked & ~issue_flush & issue_clear;
+  assign fill_take    = ~blocked & ~issue_flush & ~issue_clear & issue_fill;
+  assign evict_take   = ~blocked & ~issue_flush & ~issue_clear & ~issue_fill & issue_evict;
+  assign replay_take  = ~blocked & ~issue_flush & ~issue_clear & ~issue_fill & ~issue_evict & issue_replay;
+  assign request_take = ~blocked & ~issue_flush & ~issue_clear & ~issue_fill & ~issue_evict & ~issue_replay & issue_lookup;
+  assign pass_valid   = flush_read | clear_take | fill_take | evict_take | replay_take | request_take;
 
   always_comb begin
-    request_take = 1'b0;
-    clear_take   = 1'b0;
-    fill_take    = 1'b0;
-    evict_take   = 1'b0;
-    replay_take  = 1'b0;
-    flush_read   = 1'b0;
-    pass_valid   = 1'b0;
-    pass         = '0;
-    if (drain | drain_needed | maintain_tag_write) begin
-      pass_valid = 1'b0;
-    end else if (issue_flush) begin
-      flush_read     = 1'b1;
-      pass_valid     = 1'b1;
-      pass.kind      = PASS_FLUSH;
-      pass.addr      = {8'd0, maintain_position[SET_BITS+1:2], 16'd0};
-      pass.way       = maintain_position[1:0];
-    end else if (issue_clear) begin
-      clear_take      = 1'b1;
-      pass_valid      = 1'b1;
-      pass.kind       = PASS_CLEAR;
-      pass.addr       = {clear_candidate.line, 7'd0};
-      pass.clear_bank = clear_candidate.bank;
-      pass.clear_seq  = clear_candidate.seq;
-    end else if (issue_fill) begin
-      fill_take       = 1'b1;
-      pass_valid      = 1'b1;
-      pass.kind       = PASS_FILL;
-      pass.addr       = {fill_line, 16'd0};
-      pass.entry      = fill_ready_entry;
-      pass.fill_index = fill_ready_index;
-      pass.way        = fill_way;
-    end else if (issue_evict) begin
-      evict_take = 1'b1;
-      pass_valid = 1'b1;
-      pass.kind  = PASS_EVICT;
-      pass.addr  = {8'd0, evict_set, 16'd0};
-      pass.way   = evict_way;
-    end else if (issue_replay) begin
-      replay_take = 1'b1;
-      pass_valid  = 1'b1;
-      pass.kind   = PASS_REPLAY;
-      pass.write  = replay_request.write;
-      pass.addr   = replay_request.addr;
-      pass.tags   = replay_request.tags;
-      pass.ticket = replay_request.ticket;
-      pass.entry  = replay_entry;
-      pass.way    = replay_way;
-    end else if (issue_lookup) begin
-      request_take = 1'b1;
-      pass_valid   = 1'b1;
-      pass.kind    = PASS_LOOKUP;
-      pass.write   = request_candidate.write;
-      pass.addr    = request_candidate.addr;
-      pass.tags    = request_candidate.tags;
-      pass.ticket  = request_candidate.ticket;
-    end
+    flush_pass      = '0;
+    flush_pass.kind = PASS_FLUSH;
+    flush_pass.addr = {8'd0, maintain_position[SET_BITS+1:2], 16'd0};
+    flush_pass.way  = maintain_position[1:0];
+
+    clear_pass            = '0;
+    clear_pass.kind       = PASS_CLEAR;
+    clear_pass.addr       = {clear_candidate.line, 7'd0};
+    clear_pass.clear_bank = clear_candidate.bank;
+    clear_pass.clear_seq  = clear_candidate.seq;
+
+    fill_pass            = '0;
+    fill_pass.kind       = PASS_FILL;
+    fill_pass.addr       = {fill_line, 16'd0};
+    fill_pass.entry      = fill_ready_entry;
+    fill_pass.fill_index = fill_ready_index;
+    fill_pass.way        = fill_way;
+
+    evict_pass      = '0;
+    evict_pass.kind = PASS_EVICT;
+    evict_pass.addr = {8'd0, evict_set, 16'd0};
+    evict_pass.way  = evict_way;
+
+    replay_pass        = '0;
+    replay_pass.kind   = PASS_REPLAY;
+    replay_pass.write  = replay_request.write;
+    replay_pass.addr   = replay_request.addr;
+    replay_pass.tags   = replay_request.tags;
+    replay_pass.ticket = replay_request.ticket;
+    replay_pass.entry  = replay_entry;
+    replay_pass.way    = replay_way;
+
+    lookup_pass        = '0;
+    lookup_pass.kind   = PASS_LOOKUP;
+    lookup_pass.write  = request_candidate.write;
+    lookup_pass.addr   = request_candidate.addr;
+    lookup_pass.tags   = request_candidate.tags;
+    lookup_pass.ticket = request_candidate.ticket;
   end
+
+  assign pass = ({$bits(pass_t){flush_read}} & flush_pass)
+              | ({$bits(pass_t){clear_take}} & clear_pass)
+              | ({$bits(pass_t){fill_take}} & fill_pass)
+              | ({$bits(pass_t){evict_take}} & evict_pass)
+              | ({$bits(pass_t){replay_take}} & replay_pass)
+              | ({$bits(pass_t){request_take}} & lookup_pass);
 
   // ===========================================================================
   // Macros

@@ -220,21 +220,47 @@ module ttc_root_miss
   end
 
   // ---------------------------------------------------------------------------
-  // Replay candidate, lowest ready entry
+  // Replay candidate, lowest ready entry, staged one cycle ahead of issue
   // ---------------------------------------------------------------------------
+  // The staged request has already left its entry's queue, so an entry is not
+  // released while its next replay waits here.
+  logic                        candidate_valid;
+  logic [ENTRY_INDEX_BITS-1:0] candidate_entry;
+  logic                        stage_load;
+  logic                        stage_valid;
+
   always_comb begin
-    replay_valid = 1'b0;
-    replay_entry = '0;
+    candidate_valid = 1'b0;
+    candidate_entry = '0;
     for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
       if (busy[entry] & (stage[entry] == STAGE_REPLAY) & queued[entry]) begin
-        replay_valid = 1'b1;
-        replay_entry = ENTRY_INDEX_BITS'(entry);
+        candidate_valid = 1'b1;
+        candidate_entry = ENTRY_INDEX_BITS'(entry);
       end
     end
   end
 
-  assign replay_request = place_request[head[replay_entry]];
-  assign replay_way     = way[replay_entry];
+  assign stage_load = candidate_valid & (~stage_valid | replay_take);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+    end else if (stage_load) begin
+      stage_valid <= 1'b1;
+    end else if (replay_take) begin
+      stage_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_load) begin
+      replay_entry   <= candidate_entry;
+      replay_request <= place_request[head[candidate_entry]];
+      replay_way     <= way[candidate_entry];
+    end
+  end
+
+  assign replay_valid = stage_valid;
 
   // ---------------------------------------------------------------------------
   // Queue of joined requests per entry
@@ -245,13 +271,13 @@ module ttc_root_miss
 
   assign append       = join_valid | allocate_valid;
   assign append_entry = allocate_valid ? new_entry : join_entry;
-  assign popped_place = head[replay_entry];
+  assign popped_place = head[candidate_entry];
 
   always_ff @(posedge clk) begin
     if (append) begin
       place_request[new_place] <= stored_request;
     end
-    if (append & queued[append_entry] & ~(replay_take & (replay_entry == append_entry) & (head[append_entry] == tail[append_entry]))) begin
+    if (append & queued[append_entry] & ~(stage_load & (candidate_entry == append_entry) & (head[append_entry] == tail[append_entry]))) begin
       place_next[tail[append_entry]] <= new_place;
     end
   end
@@ -263,7 +289,7 @@ module ttc_root_miss
       for (int place = 0; place < JOIN_PLACES; place++) begin
         if (append & (new_place == PLACE_BITS'(place))) begin
           place_free[place] <= 1'b0;
-        end else if (replay_take & (popped_place == PLACE_BITS'(place))) begin
+        end else if (stage_load & (popped_place == PLACE_BITS'(place))) begin
           place_free[place] <= 1'b1;
         end
       end
@@ -281,7 +307,8 @@ module ttc_root_miss
   assign release_entry = replay_done_valid
                        & ~queued[replay_done_entry]
                        & ~(append & (append_entry == replay_done_entry))
-                       & ~(replay_behind_valid & (replay_behind_entry == replay_done_entry));
+                       & ~(replay_behind_valid & (replay_behind_entry == replay_done_entry))
+                       & ~(stage_valid & (replay_entry == replay_done_entry));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -293,7 +320,7 @@ module ttc_root_miss
       for (int entry = 0; entry < ENTRIES; entry++) begin
         logic popping;
         logic appending;
-        popping   = replay_take & (replay_entry == ENTRY_INDEX_BITS'(entry));
+        popping   = stage_load & (candidate_entry == ENTRY_INDEX_BITS'(entry));
         appending = append & (append_entry == ENTRY_INDEX_BITS'(entry));
 
         if (allocate_valid & (new_entry == ENTRY_INDEX_BITS'(entry))) begin
