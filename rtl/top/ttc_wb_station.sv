@@ -41,6 +41,6 @@ module ttc_wb_station
     out_data <= west_valid ? west_data : east_data;
   end
 
-  one_input : assert property (@(posedge clk) disable iff (!rst_n) !(west_valid && east_valid));
+  one_input : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(west_valid && east_valid));
 
 endmodule
