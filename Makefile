@@ -4,6 +4,7 @@
 
 LEVELS    := ttc_bank ttc_root ttc
 BUILD     := build
+FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF   := signoff
 
 .PHONY: all test lock bench model signoff handoff clean
@@ -28,6 +29,27 @@ bench-%:
 
 test:
 	bash scripts/ci_checks.sh
+
+# -----------------------------------------------------------------------------
+# Floorplan and scan targets of a placed level
+# -----------------------------------------------------------------------------
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+CELL_LEFS    := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+                $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CHECK_LEFS_ttc_bank := $(CELL_LEFS) $(PLATFORM_LEF)/fakeram7_64x256.lef $(PLATFORM_LEF)/fakeram7_64x28.lef
+CHECK_LEFS_ttc_root := $(CELL_LEFS) $(PLATFORM_LEF)/fakeram7_64x256.lef $(PLATFORM_LEF)/fakeram7_64x21.lef
+CHECK_LEFS_ttc      := $(CELL_LEFS) $(BUILD)/ttc_bank/views/ttc_bank.lef $(BUILD)/ttc_root/views/ttc_root.lef
+CHECK_CHAINS_ttc_bank := 4
+CHECK_CHAINS_ttc_root := 4
+CHECK_CHAINS_ttc      := 23
+
+floorplan-check-%:
+	TTC_LEVEL=$* \
+	TTC_DEF=$(BUILD)/$*/orfs/results/asap7/$*/base/3_place.def \
+	TTC_LEFS="$(CHECK_LEFS_$*)" \
+	TTC_MAX_LAYER=$$($(MAKE) -s -f flow/$*/config.mk -f scripts/print.mk print-MAX_ROUTING_LAYER) \
+	TTC_CHAINS=$(CHECK_CHAINS_$*) \
+	openroad -no_init -exit scripts/check_floorplan.tcl
 
 # -----------------------------------------------------------------------------
 # Protocol models, outside CI

@@ -1,0 +1,317 @@
+# ==============================================================================
+# check_floorplan.tcl  Placed layout held to the floorplan and scan targets
+# ==============================================================================
+
+# Run in openroad. Inputs come from the environment:
+#   TTC_LEVEL      ttc_bank, ttc_root or ttc
+#   TTC_DEF        the placed layout
+#   TTC_LEFS       technology LEF first, then cells, macros and partitions
+#   TTC_MAX_LAYER  the flow's top routing layer
+#   TTC_CHAINS     scan chains that the level must hold
+
+set level     $::env(TTC_LEVEL)
+set max_layer $::env(TTC_MAX_LAYER)
+set failures  0
+
+proc verdict {name ok detail} {
+  global failures
+  if {$ok} {
+    puts "PASS  $name  $detail"
+  } else {
+    puts "FAIL  $name  $detail"
+    incr failures
+  }
+}
+
+foreach lef $::env(TTC_LEFS) {
+  read_lef $lef
+}
+read_def $::env(TTC_DEF)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set die   [$block getDieArea]
+proc um {value} { return [expr {$value / double($::dbu)}] }
+
+# ------------------------------------------------------------------------------
+# Placement status
+# ------------------------------------------------------------------------------
+set unplaced {}
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} { lappend unplaced [$inst getName] }
+}
+verdict placed [expr {[llength $unplaced] == 0}] "[llength $unplaced] instances unplaced [lrange $unplaced 0 4]"
+
+# ------------------------------------------------------------------------------
+# Utilization
+# ------------------------------------------------------------------------------
+# Cells, taps and macros over the core, as the plan counts it.
+set cell_area  0.0
+set macro_area 0.0
+set macros     {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller]} continue
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+if {$level ne "ttc"} {
+  # Floorplanned at 62% from the synthesized cells; placement repair adds some.
+  verdict utilization [expr {$utilization >= 60.0 && $utilization <= 68.0}] \
+    [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2; target 62%%, placed 60 to 68)" \
+      $utilization $cell_area $macro_area $core_area]
+} else {
+  puts [format "NOTE  utilization  %.1f%% of the top core" $utilization]
+}
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+set core_mid_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set outside {}
+set facing  {}
+set overlap {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+    lappend outside [$inst getName]
+  }
+
+  # Every signal pin edge of a partition's SRAM faces the logic between the columns.
+  if {$level ne "ttc"} {
+    set pin_x {}
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getSigType] ne "SIGNAL"} continue
+      foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+          lappend pin_x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        }
+      }
+    }
+    set width [[$inst getMaster] getWidth]
+    set mean [expr {[tcl::mathop::+ {*}$pin_x] / double([llength $pin_x])}]
+    if {[string match *MY* [$inst getOrient]] || [$inst getOrient] eq "R180"} {
+      set mean [expr {$width - $mean}]
+    }
+    set pin_side_x [expr {[$box xMin] + $mean}]
+    set centre_x   [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set toward     [expr {($pin_side_x - $centre_x) * ($core_mid_x - $centre_x) > 0}]
+    if {!$toward} { lappend facing "[$inst getName]:[$inst getOrient]" }
+  }
+}
+verdict macros_inside [expr {[llength $outside] == 0}] "[llength $macros] macros, outside the core: $outside"
+if {$level ne "ttc"} {
+  verdict macro_count [expr {[llength $macros] == 13}] "[llength $macros] SRAM macros, 13 planned"
+  verdict macro_pins_face_logic [expr {[llength $facing] == 0}] "away from the logic column: $facing"
+}
+
+# Keep-out: no standard cell inside a macro's halo
+set halo [expr {round(1.0 * $dbu)}]
+set intruders 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller]} continue
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
+        [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+      incr intruders
+      break
+    }
+  }
+}
+verdict macro_keepout [expr {$intruders == 0}] "$intruders cells within 1 um of a macro"
+
+# ------------------------------------------------------------------------------
+# Pin sides
+# ------------------------------------------------------------------------------
+proc side_of {bterm} {
+  global die
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set distances [list \
+    north [expr {[$die yMax] - $y}] south [expr {$y - [$die yMin]}] \
+    west  [expr {$x - [$die xMin]}] east  [expr {[$die xMax] - $x}]]
+  set best ""
+  foreach {side distance} $distances {
+    if {$best eq "" || $distance < $nearest} {
+      set best $side
+      set nearest $distance
+    }
+  }
+  return $best
+}
+
+# Expected side by port name, first match wins
+if {$level eq "ttc"} {
+  set rules {
+    {^fe_}          north
+    {^rrb_out_}     north
+    {^clk$}         north
+    {^dram_}        south
+    {^rrb_in_}      south
+    {^csr_}         west
+    {^scan_}        west
+    {^cfg_clk$}     west
+    {^rst_n$}       west
+    {^cfg_rst_n$}   west
+  }
+} else {
+  set rules {
+    {^(mq|mf)_}     south
+    {.}             north
+  }
+}
+set misplaced {}
+set top_layer_pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set expected ""
+  foreach {pattern side} $rules {
+    if {[regexp $pattern $name]} {
+      set expected $side
+      break
+    }
+  }
+  if {$expected eq ""} {
+    lappend misplaced "$name:no-rule"
+    continue
+  }
+  set side [side_of $bterm]
+  if {$side ne $expected} { lappend misplaced "$name:$side" }
+  foreach bpin [$bterm getBPins] {
+    foreach shape [$bpin getBoxes] {
+      set layer [[$shape getTechLayer] getRoutingLevel]
+      if {$layer > [[[ord::get_db_tech] findLayer $max_layer] getRoutingLevel]} { lappend top_layer_pins $name }
+    }
+  }
+}
+verdict pin_sides [expr {[llength $misplaced] == 0}] "[llength $misplaced] on another side: [lrange $misplaced 0 9]"
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+set expected_layer [expr {$level eq "ttc" ? "M7" : "M6"}]
+verdict routing_layer [expr {$max_layer eq $expected_layer}] "flow top layer $max_layer, planned $expected_layer"
+verdict pin_layers [expr {[llength $top_layer_pins] == 0}] "pins above $max_layer: [lrange $top_layer_pins 0 4]"
+
+# ------------------------------------------------------------------------------
+# Top outline and partition row
+# ------------------------------------------------------------------------------
+if {$level eq "ttc"} {
+  set ratio [expr {double([$die dx]) / [$die dy]}]
+  verdict aspect_ratio [expr {$ratio >= 1.45 && $ratio <= 1.75}] [format "%.2f:1, planned about 1.6:1" $ratio]
+
+  set row {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] in {ttc_bank ttc_root}} {
+      lappend row [list [[$inst getBBox] xMin] $inst]
+    }
+  }
+  set row [lsort -integer -index 0 $row]
+  set order [lmap entry $row { [lindex $entry 1] getName }]
+  verdict partition_order [expr {$order eq {u_bank0 u_bank1 u_root u_bank2 u_bank3}}] "west to east: $order"
+
+  set widest 0.0
+  for {set index 1} {$index < [llength $row]} {incr index} {
+    set left  [[lindex $row [expr {$index - 1}] 1] getBBox]
+    set right [[lindex $row $index 1] getBBox]
+    set widest [expr {max($widest, [um [expr {[$right xMin] - [$left xMax]}]])}]
+  }
+  verdict channels [expr {[llength $row] == 5 && $widest <= 12.0}] [format "widest channel %.2f um, at most 12" $widest]
+}
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+# Follow each chain from scan_in[k] through buffers and scan flops to scan_out[k].
+proc next_sinks {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lappend found $iterm
+  }
+  return $found
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} { lappend flops [$inst getName] }
+}
+set plain 0
+foreach inst [$block getInsts] {
+  if {[string match DFF* [[$inst getMaster] getName]]} { incr plain }
+}
+set chains 0
+set chained 0
+set broken {}
+for {set chain 0} {$chain < $::env(TTC_CHAINS)} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL"} {
+    lappend broken "scan_in\[$chain\]:missing"
+    continue
+  }
+  set net [$bterm getNet]
+  set length 0
+  set ended 0
+  set steps 0
+  while {$net ne "NULL" && $steps < 200000} {
+    incr steps
+    set next "NULL"
+    foreach bt [$net getBTerms] {
+      if {[$bt getName] eq "scan_out\[$chain\]"} { set ended 1 }
+    }
+    if {$ended} break
+    foreach iterm [next_sinks $net] {
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin    [[$iterm getMTerm] getName]
+      if {[string match SDF* $master] && $pin eq "SI"} {
+        incr length
+        set next [[$inst findITerm QN] getNet]
+        break
+      }
+      if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> partition_chain]} {
+        # A partition's own chain, counted by its own check
+        set next [[$inst findITerm "scan_out\[$partition_chain\]"] getNet]
+        break
+      }
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal]} { set next [$out getNet] }
+        }
+      }
+    }
+    set net $next
+  }
+  if {$ended} {
+    incr chains
+    incr chained $length
+  } else {
+    lappend broken "chain $chain"
+  }
+}
+set expected_flops [llength $flops]
+verdict scan_chains [expr {$chains == $::env(TTC_CHAINS) && $chained == $expected_flops && $plain == 0}] \
+  "$chains of $::env(TTC_CHAINS) chains end at their port, $chained of $expected_flops scan flops chained, $plain flops without scan; broken: $broken"
+
+# ------------------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------------------
+if {$failures} {
+  puts "floorplan check: $failures failed"
+  exit 1
+}
+puts "floorplan check: all passed"
+exit 0
