@@ -9,5 +9,20 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(RESULTS_DIR)/3_place.def
 
-set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-save_image -resolution [expr {$height / 1000.0}] $::env(TTC_PICTURE)
+# Display controls need the GUI, which cannot save here, so the supply wires
+# and pins are dropped in this session to let the cells show. Nothing is
+# written back.
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial]} continue
+  foreach wire [$net getSWires] {
+    odb::dbSWire_destroy $wire
+  }
+  foreach term [$net getBTerms] {
+    foreach pin [$term getBPins] {
+      odb::dbBPin_destroy $pin
+    }
+  }
+}
+
+# Cells are drawn only when a row is at least a few pixels high.
+save_image -resolution 0.08 $::env(TTC_PICTURE)
