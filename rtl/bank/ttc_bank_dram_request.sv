@@ -1,0 +1,72 @@
+// =============================================================================
+// ttc_bank_dram_request.sv  DRAM request headers and their credits
+// =============================================================================
+
+module ttc_bank_dram_request
+  import ttc_pkg::*;
+  import ttc_bank_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  input  logic                  writeback,
+  input  logic [LINE_BITS-1:0]  writeback_line,
+
+  input  logic                  read_valid,
+  input  logic [ENTRY_BITS-1:0] read_entry,
+  input  logic [LINE_BITS-1:0]  read_line,
+  output logic                  read_sent,
+
+  output logic                  mq_valid,
+  output logic                  mq_write,
+  output logic [LINE_BITS-1:0]  mq_line,
+  output logic [ENTRY_BITS-1:0] mq_entry,
+  input  logic                  mq_credit,
+
+  output logic                  empty
+);
+
+  localparam int CREDIT_BITS = $clog2(DRAM_CREDITS + 1);
+
+  logic                   writeback_pending;
+  logic [LINE_BITS-1:0]   writeback_held;
+  logic [CREDIT_BITS-1:0] credits;
+  logic                   send;
+  logic                   send_writeback;
+
+  // A write-back header always goes ahead of read headers, so that a refill
+  // of the victim line reaches the scheduler after its write-back.
+  assign send           = (credits != '0) && (writeback_pending || read_valid);
+  assign send_writeback = writeback_pending;
+  assign read_sent      = send && !send_writeback;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      writeback_pending <= 1'b0;
+      credits           <= CREDIT_BITS'(DRAM_CREDITS);
+      mq_valid          <= 1'b0;
+    end else begin
+      if (writeback) begin
+        writeback_pending <= 1'b1;
+      end else if (send && send_writeback) begin
+        writeback_pending <= 1'b0;
+      end
+      credits  <= credits - CREDIT_BITS'(send) + CREDIT_BITS'(mq_credit);
+      mq_valid <= send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (writeback) begin
+      writeback_held <= writeback_line;
+    end
+    if (send) begin
+      mq_write <= send_writeback;
+      mq_line  <= send_writeback ? writeback_held : read_line;
+      mq_entry <= send_writeback ? '0 : read_entry;
+    end
+  end
+
+  assign empty = !writeback_pending && !read_valid && (credits == CREDIT_BITS'(DRAM_CREDITS));
+
+endmodule

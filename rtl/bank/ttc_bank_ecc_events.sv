@@ -1,0 +1,34 @@
+// =============================================================================
+// ttc_bank_ecc_events.sv  One output pulse per ECC event
+// =============================================================================
+
+module ttc_bank_ecc_events (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic lookup_event,
+  input  logic victim_event,
+  output logic pulse
+);
+
+  // two sources can report in one cycle, so events wait in a small count
+  logic [2:0] pending;
+  logic [2:0] pending_next;
+
+  always_comb begin
+    pending_next = pending + 3'(lookup_event) + 3'(victim_event);
+    if (pending_next != '0) begin
+      pending_next = pending_next - 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= '0;
+      pulse   <= 1'b0;
+    end else begin
+      pending <= pending_next;
+      pulse   <= (pending + 3'(lookup_event) + 3'(victim_event)) != '0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,154 @@
+// =============================================================================
+// ttc_bank_fill_buffers.sv  Fill buffers with check-byte encoding
+// =============================================================================
+
+module ttc_bank_fill_buffers
+  import ttc_pkg::*;
+  import ttc_bank_pkg::*;
+(
+  input  logic                                      clk,
+  input  logic                                      rst_n,
+
+  input  logic                                      fill_valid,
+  input  logic [ENTRY_BITS-1:0]                     fill_entry,
+  input  logic [BEAT_BITS-1:0]                      fill_data,
+  output logic                                      fill_credit,
+
+  // a complete, encoded line
+  output logic                                      done,
+  output logic [ENTRY_BITS-1:0]                     done_entry,
+  output logic [BUFFER_BITS-1:0]                    done_buffer,
+
+  // install read-out and release
+  output logic [FILL_CREDITS-1:0][8*COLUMN_BITS-1:0] buffer_data,
+  output logic [FILL_CREDITS-1:0][8*CHECK_BITS-1:0]  buffer_check,
+  input  logic                                      release_valid,
+  input  logic [BUFFER_BITS-1:0]                    release_buffer,
+
+  output logic                                      empty
+);
+
+  localparam int BEAT_INDEX_BITS = (LINE_BEATS > 1) ? $clog2(LINE_BEATS) : 1;
+
+  logic [FILL_CREDITS-1:0]          busy;
+  logic [FILL_CREDITS-1:0][ENTRY_BITS-1:0] owner;
+  logic                             receiving;
+  logic [BUFFER_BITS-1:0]           target;
+  logic [BUFFER_BITS-1:0]           free_buffer;
+  logic [BEAT_INDEX_BITS-1:0]       beat;
+  logic                             encode_valid;
+  logic [BUFFER_BITS-1:0]           encode_buffer;
+  logic [BEAT_INDEX_BITS-1:0]       encode_beat;
+  logic [BUFFER_BITS-1:0]           beat_buffer;
+  logic                             last_beat;
+
+  // ---------------------------------------------------------------------------
+  // Buffer for the next fill
+  // ---------------------------------------------------------------------------
+  always_comb begin
+    free_buffer = '0;
+    for (int index = FILL_CREDITS - 1; index >= 0; index--) begin
+      if (!busy[index]) begin
+        free_buffer = BUFFER_BITS'(index);
+      end
+    end
+  end
+
+  assign beat_buffer = receiving ? target : free_buffer;
+  assign last_beat   = (beat == BEAT_INDEX_BITS'(LINE_BEATS - 1));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      receiving <= 1'b0;
+      beat      <= '0;
+      target    <= '0;
+    end else if (fill_valid) begin
+      target    <= beat_buffer;
+      receiving <= !last_beat;
+      beat      <= last_beat ? '0 : beat + BEAT_INDEX_BITS'(1);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Beat capture
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < FILL_CREDITS; index++) begin
+      if (fill_valid && (beat_buffer == index)) begin
+        buffer_data[index][beat*BEAT_BITS +: BEAT_BITS] <= fill_data;
+        if (beat == '0) begin
+          owner[index] <= fill_entry;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Encoding, one beat behind
+  // ---------------------------------------------------------------------------
+  logic [LINE_COLUMNS-1:0][CHECK_BITS-1:0] beat_check;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      encode_valid <= 1'b0;
+    end else begin
+      encode_valid <= fill_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    encode_buffer <= beat_buffer;
+    encode_beat   <= beat;
+  end
+
+  for (genvar column = 0; column < LINE_COLUMNS; column++) begin : g_encode
+    ttc_secded_encode #(
+      .DATA_BITS  (COLUMN_BITS),
+      .CHECK_BITS (CHECK_BITS)
+    ) u_encode (
+      .data  (buffer_data[encode_buffer][(encode_beat*LINE_COLUMNS + column)*COLUMN_BITS +: COLUMN_BITS]),
+      .check (beat_check[column])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < FILL_CREDITS; index++) begin
+      if (encode_valid && (encode_buffer == index)) begin
+        buffer_check[index][encode_beat*LINE_COLUMNS*CHECK_BITS +: LINE_COLUMNS*CHECK_BITS] <= beat_check;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Completion, release and credits
+  // ---------------------------------------------------------------------------
+  logic encode_last;
+
+  assign encode_last = encode_valid && (encode_beat == BEAT_INDEX_BITS'(LINE_BEATS - 1));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy        <= '0;
+      done        <= 1'b0;
+      fill_credit <= 1'b0;
+    end else begin
+      for (int index = 0; index < FILL_CREDITS; index++) begin
+        if (fill_valid && (beat == '0) && (beat_buffer == index)) begin
+          busy[index] <= 1'b1;
+        end else if (release_valid && (release_buffer == index)) begin
+          busy[index] <= 1'b0;
+        end
+      end
+      done        <= encode_last;
+      fill_credit <= release_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    done_entry  <= owner[encode_buffer];
+    done_buffer <= encode_buffer;
+  end
+
+  assign empty = (busy == '0);
+
+endmodule
