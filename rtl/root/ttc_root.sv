@@ -389,9 +389,9 @@ module ttc_root
 
   assign serving = (maintain_state == MAINTAIN_IDLE);
 
-  assign lookup_admitted = (free_entries > (ENTRY_INDEX_BITS+1)'(lookups_ahead))
+  assign lookup_admitted = (free_entries > (ENTRY_INDEX_BITS+1)'(lookups_ahead) + 1'b1)
                          & (candidate_unreserved > 3'(lookups_ahead))
-                         & (free_places > (PLACE_BITS+1)'(lookups_ahead));
+                         & (free_places > (PLACE_BITS+1)'(lookups_ahead) + 1'b1);
   assign lookup_credit   = (credits[request_candidate.addr[8:7]] > 4'(bank_ahead[request_candidate.addr[8:7]]));
   assign replay_credit   = (credits[replay_request.addr[8:7]] > 4'(bank_ahead[replay_request.addr[8:7]]));
   assign evict_blocked   = evict_valid & probe_blocked;

@@ -1,5 +1,5 @@
 // =============================================================================
-// ttc_root_fifo.sv  Small register FIFO
+// ttc_root_fifo.sv  Small shift-register FIFO with a registered head
 // =============================================================================
 
 module ttc_root_fifo #(
@@ -15,42 +15,43 @@ module ttc_root_fifo #(
   output logic             empty
 );
 
-  localparam int POINTER_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
-
-  logic [WIDTH-1:0]        storage [DEPTH];
-  logic [POINTER_BITS-1:0] read_pointer;
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS:0]   count;
+  logic [WIDTH-1:0] storage [DEPTH];
+  logic [DEPTH-1:0] filled;
 
   // ---------------------------------------------------------------------------
-  // Pointers
+  // Occupancy, entry 0 is the head
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_pointer  <= '0;
-      write_pointer <= '0;
-      count         <= '0;
-    end else begin
-      if (push) begin
-        write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
-      end
-      if (pop) begin
-        read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
-      end
-      count <= count + (POINTER_BITS+1)'(push) - (POINTER_BITS+1)'(pop);
+      filled <= '0;
+    end else if (push & ~pop) begin
+      filled <= {filled[DEPTH-2:0], 1'b1};
+    end else if (pop & ~push) begin
+      filled <= {1'b0, filled[DEPTH-1:1]};
     end
   end
 
   // ---------------------------------------------------------------------------
   // Storage
   // ---------------------------------------------------------------------------
+  // A push goes to the first free entry, or one lower when the head leaves in
+  // the same cycle.
   always_ff @(posedge clk) begin
-    if (push) begin
-      storage[write_pointer] <= push_data;
+    for (int index = 0; index < DEPTH; index++) begin
+      logic shift_in;
+      logic write_here;
+      shift_in   = pop & (index < DEPTH - 1) & ((index + 1 < DEPTH) ? filled[(index + 1) % DEPTH] : 1'b0);
+      write_here = push & (pop ? (((index + 1 < DEPTH) ? filled[(index + 1) % DEPTH] : 1'b0) == 1'b0) & filled[index]
+                              : ~filled[index] & ((index == 0) | filled[(index + DEPTH - 1) % DEPTH]));
+      if (write_here) begin
+        storage[index] <= push_data;
+      end else if (shift_in) begin
+        storage[index] <= storage[(index + 1) % DEPTH];
+      end
     end
   end
 
-  assign head  = storage[read_pointer];
-  assign empty = (count == '0);
+  assign head  = storage[0];
+  assign empty = ~filled[0];
 
 endmodule

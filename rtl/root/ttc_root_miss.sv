@@ -168,12 +168,17 @@ module ttc_root_miss
   // ---------------------------------------------------------------------------
   // Admission counts
   // ---------------------------------------------------------------------------
+  // The free counts are registered, so they lag by the decision of the
+  // previous cycle, and the issue station asks for one more than it needs.
+  logic [ENTRY_INDEX_BITS:0] free_entry_count;
+  logic [PLACE_BITS:0]       free_place_count;
+
   always_comb begin
     logic [2:0] reserved_count;
-    reserved_count = '0;
-    free_entries   = '0;
+    reserved_count   = '0;
+    free_entry_count = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      free_entries = free_entries + (ENTRY_INDEX_BITS+1)'(~busy[entry]);
+      free_entry_count = free_entry_count + (ENTRY_INDEX_BITS+1)'(~busy[entry]);
       if (busy[entry] & (line[entry][SET_BITS-1:0] == candidate_set)) begin
         reserved_count = reserved_count + 1'b1;
       end
@@ -182,10 +187,15 @@ module ttc_root_miss
   end
 
   always_comb begin
-    free_places = '0;
+    free_place_count = '0;
     for (int place = 0; place < JOIN_PLACES; place++) begin
-      free_places = free_places + (PLACE_BITS+1)'(place_free[place]);
+      free_place_count = free_place_count + (PLACE_BITS+1)'(place_free[place]);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    free_entries <= free_entry_count;
+    free_places  <= free_place_count;
   end
 
   always_comb begin
