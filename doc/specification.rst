@@ -340,14 +340,17 @@ Edge    Level  Station
 0       top    ingress register
 1       root   root input register
 2       root   root macros read
-3       root   tag correction and compare, column select for each way
-4       root   way select, SEC-DED, root bit, decision, root output register
+3       root   tag correction and compare, way and column select, full words
+               kept for a write
+4       root   SEC-DED of the selected column, root bit, decision, root output
+               register
 5       bank   bank input register, across the north band
 6       bank   bank macros read
-7       bank   tag correction and compare, column select for each way, full
-               words kept for a write
-8       bank   way select, syndrome
-9       bank   correction, nibble select, bank output register
+7       bank   tag syndromes, column select and column syndromes for each way,
+               full words kept for a write
+8       bank   tag correction and compare, way select
+9       bank   allocate station, correction, merge, nibble select, bank output
+               register
 10      top    reorder buffer write, across the north band
 11      top    response register
 ======  =====  ================================================================
