@@ -333,6 +333,30 @@ module ttc_root
   logic [ENTRY_INDEX_BITS-1:0] fill_ready_entry;
   logic                        fill_take;
 
+  // The next fill pass is staged in registers. A staged fill that issues is
+  // not staged again in the next cycle, so fill passes are at least two
+  // cycles apart, as the check macro needs anyway.
+  logic                        fill_staged;
+  logic [FILL_INDEX_BITS-1:0]  fill_staged_index;
+  logic [ENTRY_INDEX_BITS-1:0] fill_staged_entry;
+  logic [ROOT_LINE_BITS-1:0]   fill_staged_line;
+  logic [1:0]                  fill_staged_way;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      fill_staged <= 1'b0;
+    end else begin
+      fill_staged <= fill_ready & fill_entry_waiting & ~fill_take & ~fill_staged;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_staged_index <= fill_ready_index;
+    fill_staged_entry <= fill_ready_entry;
+    fill_staged_line  <= fill_line;
+    fill_staged_way   <= fill_way;
+  end
+
   // write buffer interface
   logic                        drain;
   logic                        drain_ready;
@@ -400,7 +424,7 @@ module ttc_root
 
   assign issue_flush  = (maintain_state == MAINTAIN_READ) & ~writeback_holding & ~writeback_pending;
   assign issue_clear  = serving & clear_candidate_valid;
-  assign issue_fill   = serving & fill_ready & fill_entry_waiting;
+  assign issue_fill   = serving & fill_staged;
   assign issue_evict  = serving & evict_valid & ~probe_blocked & ~writeback_holding & ~writeback_pending;
   assign issue_replay = serving & replay_valid & replay_credit;
   assign issue_lookup = serving & request_candidate_valid & lookup_admitted & lookup_credit;
@@ -448,10 +472,10 @@ module ttc_root
 
     fill_pass            = '0;
     fill_pass.kind       = PASS_FILL;
-    fill_pass.addr       = {fill_line, 16'd0};
-    fill_pass.entry      = fill_ready_entry;
-    fill_pass.fill_index = fill_ready_index;
-    fill_pass.way        = fill_way;
+    fill_pass.addr       = {fill_staged_line, 16'd0};
+    fill_pass.entry      = fill_staged_entry;
+    fill_pass.fill_index = fill_staged_index;
+    fill_pass.way        = fill_staged_way;
 
     evict_pass      = '0;
     evict_pass.kind = PASS_EVICT;
@@ -1112,6 +1136,7 @@ module ttc_root
     .ready_index       (fill_ready_index),
     .ready_entry       (fill_ready_entry),
     .take              (fill_take),
+    .take_index        (fill_staged_index),
     .read_index        (decide_pass.fill_index),
     .read_data         (fill_data),
     .read_check        (fill_line_check),

@@ -26,6 +26,7 @@ module ttc_root_fill
   output logic [FILL_INDEX_BITS-1:0]  ready_index,
   output logic [ENTRY_INDEX_BITS-1:0] ready_entry,
   input  logic                        take,
+  input  logic [FILL_INDEX_BITS-1:0]  take_index,
 
   // decision station
   input  logic [FILL_INDEX_BITS-1:0]  read_index,
@@ -204,7 +205,7 @@ module ttc_root_fill
         end
         if (beat_valid & last_beat & (write_index == FILL_INDEX_BITS'(index))) begin
           loaded[index] <= 1'b1;
-        end else if (take & (ready_index == FILL_INDEX_BITS'(index))) begin
+        end else if (take & (take_index == FILL_INDEX_BITS'(index))) begin
           loaded[index] <= 1'b0;
         end
       end

@@ -423,8 +423,13 @@ module ttc_root_miss
   );
 
   assign evict_valid = (header_state == HEADER_EVICT);
-  assign evict_set   = line[order_head][SET_BITS-1:0];
-  assign evict_way   = way[order_head];
+
+  always_ff @(posedge clk) begin
+    if (header_state == HEADER_IDLE) begin
+      evict_set <= line[order_head][SET_BITS-1:0];
+      evict_way <= way[order_head];
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // DRAM credits and header register
