@@ -318,7 +318,13 @@ module ttc_root
   logic                        replay_take;
   logic [ENTRY_INDEX_BITS:0]   free_entries;
   logic [PLACE_BITS:0]         free_places;
-  logic [2:0]                  candidate_unreserved;
+  logic [2:0]                  candidate_unreserved [2];
+  logic [SET_BITS-1:0]         candidate_set [2];
+  logic [2:0]                  lookup_unreserved;
+
+  assign candidate_set[0]  = request_queue_head.addr[21:16];
+  assign candidate_set[1]  = request_in.addr[21:16];
+  assign lookup_unreserved = request_queue_empty ? candidate_unreserved[1] : candidate_unreserved[0];
   logic                        fill_entry_waiting;
   logic [ROOT_LINE_BITS-1:0]   fill_line;
   logic [1:0]                  fill_way;
@@ -414,7 +420,7 @@ module ttc_root
   assign serving = (maintain_state == MAINTAIN_IDLE);
 
   assign lookup_admitted = (free_entries > (ENTRY_INDEX_BITS+1)'(lookups_ahead) + 1'b1)
-                         & (candidate_unreserved > 3'(lookups_ahead))
+                         & (lookup_unreserved > 3'(lookups_ahead))
                          & (free_places > (PLACE_BITS+1)'(lookups_ahead) + 1'b1);
   assign lookup_credit   = (credits[request_candidate.addr[8:7]] > 4'(bank_ahead[request_candidate.addr[8:7]]));
   assign replay_credit   = (credits[replay_request.addr[8:7]] > 4'(bank_ahead[replay_request.addr[8:7]]));
@@ -1085,7 +1091,7 @@ module ttc_root
     .fill_written_entry    (decide_pass.entry),
     .fill_drained_valid    (drain & drain_fill),
     .fill_drained_entry    (drain_fill_entry),
-    .candidate_set         (request_candidate.addr[21:16]),
+    .candidate_set         (candidate_set),
     .candidate_unreserved  (candidate_unreserved),
     .free_entries          (free_entries),
     .free_places           (free_places),

@@ -38,8 +38,8 @@ module ttc_root_miss
   input  logic [ENTRY_INDEX_BITS-1:0] fill_drained_entry,
 
   // issue station
-  input  logic [SET_BITS-1:0]         candidate_set,
-  output logic [2:0]                  candidate_unreserved,
+  input  logic [SET_BITS-1:0]         candidate_set [2],
+  output logic [2:0]                  candidate_unreserved [2],
   output logic [ENTRY_INDEX_BITS:0]   free_entries,
   output logic [PLACE_BITS:0]         free_places,
 
@@ -174,16 +174,26 @@ module ttc_root_miss
   logic [PLACE_BITS:0]       free_place_count;
 
   always_comb begin
-    logic [2:0] reserved_count;
-    reserved_count   = '0;
     free_entry_count = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       free_entry_count = free_entry_count + (ENTRY_INDEX_BITS+1)'(~busy[entry]);
-      if (busy[entry] & (line[entry][SET_BITS-1:0] == candidate_set)) begin
-        reserved_count = reserved_count + 1'b1;
-      end
     end
-    candidate_unreserved = 3'(WAYS) - reserved_count;
+  end
+
+  // unreserved ways of both possible candidates, the queue head and the input
+  for (genvar candidate = 0; candidate < 2; candidate++) begin : g_candidate
+    logic [ENTRIES-1:0] entry_in_set;
+    logic [WAYS-1:0]    way_reserved;
+
+    always_comb begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        entry_in_set[entry] = busy[entry] & (line[entry][SET_BITS-1:0] == candidate_set[candidate]);
+      end
+      for (int way_index = 0; way_index < WAYS; way_index++) begin
+        way_reserved[way_index] = |(entry_in_set & way_hit[way_index]);
+      end
+      candidate_unreserved[candidate] = 3'(WAYS) - 3'($countones(way_reserved));
+    end
   end
 
   always_comb begin
