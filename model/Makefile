@@ -7,7 +7,13 @@ CC      ?= gcc
 BUILD   ?= ../build/model
 THREADS ?= 4
 CFLAGS  := -std=c11 -O2 -mcx16
-RFLAGS  := --threads $(THREADS) --deadlock-detection off --colour off
+RFLAGS   = --threads $(THREADS) --deadlock-detection $(DEADLOCK) --colour off
+
+# The protocol model states progress as a liveness property. The pipeline
+# model has too many states for that proof, so a state whose every cycle
+# leaves it unchanged counts as a deadlock there instead.
+DEADLOCK := off
+$(BUILD)/ttc_bank_pipeline%.c: DEADLOCK := stuttering
 
 MODELS  := ttc_protocol ttc_bank_pipeline
 

@@ -1,0 +1,957 @@
+-- =============================================================================
+-- ttc_bank_pipeline.m  Bank pipeline, cycle by cycle
+-- =============================================================================
+
+-- One set of one bank, with two ways and three lines, so that a third line
+-- evicts. A data word holds one column, so a line is two columns, one in each
+-- half, and a check byte is modeled as a copy of the column it protects.
+-- Left out: ECC errors, zero installs (a fill with no DRAM read), the clear
+-- sent for an all-zero victim, and the extra macro cycle of the victim's
+-- other half, whose words are taken at the allocate station.
+
+const
+  REQUESTS : 4;
+  LINES    : 3;
+  WAYS     : 2;
+  HALVES   : 2;
+  ENTRIES  : 2;
+  PLACES   : 2;
+  BUFFER   : 2;
+  DRAM_OPS : 4;
+
+  -- model variants, all false for the plan as fixed
+  RELEASE_AT_ISSUE          : false;
+  CHECK_WORD_PER_ENTRY      : false;
+  NO_PLACE_ADMISSION        : false;
+  NO_ADMISSION              : false;
+  BYPASS_AT_WAY_SELECT_ONLY : false;
+
+type
+  Line   : scalarset(LINES);
+  Way    : 0..WAYS-1;
+  Half   : 0..HALVES-1;
+  Value  : 0..1;
+  Ticket : 0..REQUESTS-1;
+  Entry  : 0..ENTRIES-1;
+  Kind   : enum { READ, WRITE };
+
+  Request : record
+    line   : Line;
+    half   : Half;
+    kind   : Kind;
+    value  : Value;
+    ticket : Ticket;
+  end;
+
+  TagWord : record
+    valid : boolean;
+    line  : Line;
+    dirty : boolean;
+  end;
+
+  Words : array [Way] of array [Half] of Value;
+
+  View : record
+    tags  : array [Way] of TagWord;
+    data  : Words;
+    check : Words;
+  end;
+
+  OpKind : enum { LOOKUP, REPLAY, FILL };
+
+  Op : record
+    valid   : boolean;
+    kind    : OpKind;
+    request : Request;
+    entry   : Entry;
+    way     : Way;
+    half    : Half;
+    value   : Value;
+    view    : View;
+  end;
+
+  -- one write through the write path, or a read response
+  Retire : record
+    valid   : boolean;
+    write   : boolean;
+    way     : Way;
+    half    : Half;
+    data    : Value;
+    check   : Words;
+    tag     : TagWord;
+    ticket  : Ticket;
+    value   : Value;
+  end;
+
+  BufferEntry : record
+    way   : Way;
+    half  : Half;
+    data  : Value;
+    check : Words;
+    tag   : TagWord;
+  end;
+
+  EntryState : enum { FREE, WAITING, REPLAYING };
+
+  MissEntry : record
+    state     : EntryState;
+    line      : Line;
+    way       : Way;
+    requests  : array [0..PLACES-1] of Request;
+    count     : 0..PLACES;
+    in_flight : 0..3;
+  end;
+
+  DramOp : record
+    write : boolean;
+    line  : Line;
+    entry : Entry;
+    data  : array [Half] of Value;
+  end;
+
+var
+  -- ---------------------------------------------------------------------------
+  -- Requests and expected results
+  -- ---------------------------------------------------------------------------
+  issued      : 0..REQUESTS;
+  golden      : array [Line] of array [Half] of Value;
+  expected    : array [Ticket] of Value;
+  answered    : array [Ticket] of boolean;
+  input_full  : boolean;
+  input       : Request;
+
+  -- ---------------------------------------------------------------------------
+  -- Macros of the set
+  -- ---------------------------------------------------------------------------
+  tag_macro   : array [Way] of TagWord;
+  data_macro  : Words;
+  check_macro : Words;
+
+  -- ---------------------------------------------------------------------------
+  -- Stations after the macro read
+  -- ---------------------------------------------------------------------------
+  compare     : Op;
+  select      : Op;
+  output      : Retire;
+
+  -- ---------------------------------------------------------------------------
+  -- Write buffer, miss entries and fill buffer
+  -- ---------------------------------------------------------------------------
+  buffer      : array [0..BUFFER-1] of BufferEntry;
+  buffered    : 0..BUFFER;
+  entries     : array [Entry] of MissEntry;
+  reserved    : array [Way] of boolean;
+  fill_full   : boolean;
+  fill_entry  : Entry;
+  fill_data   : array [Half] of Value;
+  fill_next   : Half;
+
+  -- ---------------------------------------------------------------------------
+  -- DRAM
+  -- ---------------------------------------------------------------------------
+  dram        : array [Line] of array [Half] of Value;
+  dram_queue  : array [0..DRAM_OPS-1] of DramOp;
+  dram_count  : 0..DRAM_OPS;
+  finished    : boolean;
+
+-- =============================================================================
+-- Responses
+-- =============================================================================
+
+procedure answer_read(ticket : Ticket; value : Value);
+begin
+  assert !answered[ticket] "read answered twice";
+  assert !isundefined(expected[ticket]) "read response to a write ticket";
+  assert expected[ticket] = value "read returned tags other than the last earlier write";
+  answered[ticket] := true;
+  undefine expected[ticket];
+end;
+
+procedure answer_write(ticket : Ticket);
+begin
+  assert !answered[ticket] "write acknowledged twice";
+  assert isundefined(expected[ticket]) "write acknowledge to a read ticket";
+  answered[ticket] := true;
+end;
+
+-- =============================================================================
+-- Table queries
+-- =============================================================================
+
+function lookups_in_flight() : 0..2;
+var
+  count : 0..2;
+begin
+  count := 0;
+  if compare.valid & compare.kind = LOOKUP then
+    count := count + 1;
+  end;
+  if select.valid & select.kind = LOOKUP then
+    count := count + 1;
+  end;
+  return count;
+end;
+
+function free_entries() : 0..ENTRIES;
+var
+  count : 0..ENTRIES;
+begin
+  count := 0;
+  for e : Entry do
+    if entries[e].state = FREE then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+function unreserved_ways() : 0..WAYS;
+var
+  count : 0..WAYS;
+begin
+  count := 0;
+  for w : Way do
+    if !reserved[w] then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+function free_places() : 0..PLACES;
+var
+  used : 0..PLACES;
+begin
+  used := 0;
+  for e : Entry do
+    if entries[e].state != FREE then
+      used := used + entries[e].count;
+    end;
+  end;
+  return PLACES - used;
+end;
+
+-- A lookup enters the read station only while every resource that it may
+-- take at the allocate station outnumbers the lookups ahead of it there.
+function admitted() : boolean;
+var
+  pending : 0..2;
+begin
+  if NO_ADMISSION then
+    return true;
+  end;
+  pending := lookups_in_flight();
+  if free_entries() <= pending | unreserved_ways() <= pending then
+    return false;
+  end;
+  if !NO_PLACE_ADMISSION & free_places() <= pending then
+    return false;
+  end;
+  return true;
+end;
+
+function busy_entry_for(line : Line) : 0..ENTRIES;
+begin
+  for e : Entry do
+    if entries[e].state != FREE then
+      if entries[e].line = line then
+        return e;
+      end;
+    end;
+  end;
+  return ENTRIES;
+end;
+
+function first_free_entry() : Entry;
+begin
+  for e : Entry do
+    if entries[e].state = FREE then
+      return e;
+    end;
+  end;
+  error "no free miss entry";
+end;
+
+function replaying_entry() : 0..ENTRIES;
+begin
+  for e : Entry do
+    if entries[e].state = REPLAYING & entries[e].count > 0 then
+      return e;
+    end;
+  end;
+  return ENTRIES;
+end;
+
+-- =============================================================================
+-- Bypass
+-- =============================================================================
+
+procedure apply_write(var view : View; way : Way; half : Half; data : Value;
+                      check : Words; tag : TagWord);
+begin
+  view.data[way][half] := data;
+  view.check := check;
+  view.tags[way] := tag;
+end;
+
+-- The newest words of the set: what the macros returned, then every buffered
+-- entry in order, then the older write at the output station.
+procedure take_newest(var view : View);
+begin
+  for i := 0 to BUFFER-1 do
+    if i < buffered then
+      apply_write(view, buffer[i].way, buffer[i].half, buffer[i].data,
+                  buffer[i].check, buffer[i].tag);
+    end;
+  end;
+  if output.valid & output.write then
+    apply_write(view, output.way, output.half, output.data, output.check,
+                output.tag);
+  end;
+end;
+
+function macro_view() : View;
+var
+  view : View;
+begin
+  view.tags := tag_macro;
+  view.data := data_macro;
+  view.check := check_macro;
+  return view;
+end;
+
+function hit_way(view : View; line : Line) : 0..WAYS;
+begin
+  for w : Way do
+    if !reserved[w] & view.tags[w].valid then
+      if view.tags[w].line = line then
+        return w;
+      end;
+    end;
+  end;
+  return WAYS;
+end;
+
+-- =============================================================================
+-- Allocate station analysis
+-- =============================================================================
+
+-- what the lookup at the allocate station will do this cycle
+function select_allocates() : boolean;
+var
+  view : View;
+begin
+  if !select.valid | select.kind != LOOKUP then
+    return false;
+  end;
+  if busy_entry_for(select.request.line) != ENTRIES then
+    return false;
+  end;
+  view := select.view;
+  take_newest(view);
+  return hit_way(view, select.request.line) = WAYS;
+end;
+
+function select_stalls() : boolean;
+begin
+  if !select.valid | select.kind != LOOKUP then
+    return false;
+  end;
+  if busy_entry_for(select.request.line) != ENTRIES then
+    return free_places() = 0;
+  end;
+  if select_allocates() then
+    return free_entries() = 0 | unreserved_ways() = 0 | free_places() = 0;
+  end;
+  return false;
+end;
+
+-- =============================================================================
+-- Write buffer
+-- =============================================================================
+
+procedure buffer_write(way : Way; half : Half; data : Value; check : Words;
+                       tag : TagWord);
+var
+  slot : 0..BUFFER;
+begin
+  slot := BUFFER;
+  for i := 0 to BUFFER-1 do
+    if i < buffered then
+      if buffer[i].way = way & buffer[i].half = half then
+        slot := i;
+      end;
+    end;
+  end;
+  if slot = BUFFER then
+    assert buffered < BUFFER "write buffer overflow";
+    slot := buffered;
+    buffered := buffered + 1;
+    buffer[slot].way := way;
+    buffer[slot].half := half;
+  end;
+  buffer[slot].data := data;
+  buffer[slot].check := check;
+  buffer[slot].tag := tag;
+
+  -- The check word is shared by every way and column of the set, and the
+  -- tag word by both halves of a way, so every other entry takes the new
+  -- copies too. Otherwise an older entry drains after a younger one and
+  -- leaves a stale check byte.
+  for i := 0 to BUFFER-1 do
+    if i < buffered then
+      if !CHECK_WORD_PER_ENTRY then
+        buffer[i].check := check;
+      end;
+      if buffer[i].way = way then
+        buffer[i].tag := tag;
+      end;
+    end;
+  end;
+end;
+
+procedure buffer_pop();
+begin
+  for i := 0 to BUFFER-2 do
+    buffer[i] := buffer[i+1];
+  end;
+  undefine buffer[BUFFER-1];
+  buffered := buffered - 1;
+end;
+
+-- =============================================================================
+-- DRAM
+-- =============================================================================
+
+procedure dram_push(write : boolean; line : Line; entry : Entry;
+                    data0 : Value; data1 : Value);
+begin
+  assert dram_count < DRAM_OPS "DRAM queue overflow";
+  dram_queue[dram_count].write := write;
+  dram_queue[dram_count].line := line;
+  if write then
+    undefine dram_queue[dram_count].entry;
+    dram_queue[dram_count].data[0] := data0;
+    dram_queue[dram_count].data[1] := data1;
+  else
+    dram_queue[dram_count].entry := entry;
+    undefine dram_queue[dram_count].data;
+  end;
+  dram_count := dram_count + 1;
+end;
+
+function dram_can_step() : boolean;
+begin
+  return dram_count > 0 & (dram_queue[0].write | !fill_full);
+end;
+
+-- =============================================================================
+-- Start state
+-- =============================================================================
+
+-- Two lines are cached clean and the third is only in DRAM, or one line is
+-- cached and the other way is invalid. Every tag is 0.
+ruleset first : Line; second : Line do
+startstate "reset"
+  issued := 0;
+  for l : Line do
+    for h : Half do
+      golden[l][h] := 0;
+      dram[l][h] := 0;
+    end;
+  end;
+  for t : Ticket do
+    undefine expected[t];
+    answered[t] := false;
+  end;
+  input_full := false;
+  undefine input;
+
+  for w : Way do
+    tag_macro[w].valid := true;
+    tag_macro[w].dirty := false;
+    for h : Half do
+      data_macro[w][h] := 0;
+      check_macro[w][h] := 0;
+    end;
+    reserved[w] := false;
+  end;
+  tag_macro[0].line := first;
+  if first = second then
+    tag_macro[1].valid := false;
+  else
+    tag_macro[1].line := second;
+  end;
+
+  undefine compare;
+  compare.valid := false;
+  undefine select;
+  select.valid := false;
+  undefine output;
+  output.valid := false;
+
+  undefine buffer;
+  buffered := 0;
+  for e : Entry do
+    undefine entries[e];
+    entries[e].state := FREE;
+  end;
+  fill_full := false;
+  undefine fill_entry;
+  undefine fill_data;
+  undefine fill_next;
+
+  undefine dram_queue;
+  dram_count := 0;
+  finished := false;
+end;
+end;
+
+-- =============================================================================
+-- One clock cycle
+-- =============================================================================
+
+-- The parameters are the inputs of the cycle: whether DRAM performs its
+-- oldest request, the victim way where an allocation has a choice, and the
+-- order of a waiting replay and an admitted lookup. The rules must hold for
+-- any arbiter between those two.
+function cycle_allowed(dram_step : boolean; victim : Way;
+                       replay_first : boolean) : boolean;
+begin
+  return (dram_step -> dram_can_step()) &
+         (victim = 0 | (select_allocates() & unreserved_ways() > 1 & !reserved[victim])) &
+         (replay_first | (replaying_entry() != ENTRIES & input_full & admitted() &
+                          buffered < BUFFER & !select_stalls() & !fill_full));
+end;
+
+procedure cycle(dram_step : boolean; victim : Way; replay_first : boolean);
+var
+  stall       : boolean;
+  drain       : boolean;
+  drain_kept  : boolean;
+  issue       : Op;
+  next_select : Op;
+  next_output : Retire;
+  view        : View;
+  way         : 0..WAYS;
+  entry       : 0..ENTRIES;
+  request     : Request;
+  old_output  : Retire;
+begin
+  -- ---------------------------------------------------------------------------
+  -- Read station arbitration
+  -- ---------------------------------------------------------------------------
+  stall := select_stalls();
+  if stall then
+    assert NO_ADMISSION | NO_PLACE_ADMISSION
+      "a lookup reached the allocate station with nothing to take";
+  end;
+
+  undefine issue;
+  issue.valid := false;
+  drain := false;
+  if buffered = BUFFER then
+    drain := true;
+  elsif stall then
+    -- the held station blocks the read station
+  elsif fill_full then
+    issue.valid := true;
+    issue.kind := FILL;
+    issue.entry := fill_entry;
+    issue.way := entries[fill_entry].way;
+    issue.request.line := entries[fill_entry].line;
+    issue.half := fill_next;
+    issue.value := fill_data[fill_next];
+  elsif replaying_entry() != ENTRIES & (replay_first | !input_full | !admitted()) then
+    entry := replaying_entry();
+    issue.valid := true;
+    issue.kind := REPLAY;
+    issue.entry := entry;
+    issue.way := entries[entry].way;
+    issue.request := entries[entry].requests[0];
+  elsif input_full & admitted() then
+    issue.valid := true;
+    issue.kind := LOOKUP;
+    issue.request := input;
+  elsif buffered > 0 then
+    drain := true;
+  end;
+
+  if issue.valid then
+    issue.view := macro_view();
+  end;
+
+  -- ---------------------------------------------------------------------------
+  -- Allocate station
+  -- ---------------------------------------------------------------------------
+  undefine next_output;
+  next_output.valid := false;
+  if select.valid & !stall then
+    view := select.view;
+    take_newest(view);
+    switch select.kind
+    case LOOKUP:
+      request := select.request;
+      entry := busy_entry_for(request.line);
+      way := hit_way(view, request.line);
+      if entry != ENTRIES then
+        -- join
+        entries[entry].requests[entries[entry].count] := request;
+        entries[entry].count := entries[entry].count + 1;
+        if request.kind = WRITE then
+          answer_write(request.ticket);
+        end;
+      elsif way != WAYS then
+        -- hit
+        next_output.valid := true;
+        next_output.write := request.kind = WRITE;
+        if request.kind = WRITE then
+          view.data[way][request.half] := request.value;
+          view.check[way][request.half] := request.value;
+          view.tags[way].dirty := true;
+          next_output.way := way;
+          next_output.half := request.half;
+          next_output.data := request.value;
+          next_output.check := view.check;
+          next_output.tag := view.tags[way];
+          answer_write(request.ticket);
+        else
+          assert view.check[way][request.half] = view.data[way][request.half]
+            "read finds a check byte that does not match its column";
+          next_output.ticket := request.ticket;
+          next_output.value := view.data[way][request.half];
+        end;
+      else
+        -- miss: allocate an entry, reserve a way and read out its victim
+        entry := first_free_entry();
+        if unreserved_ways() = 1 then
+          for w : Way do
+            if !reserved[w] then
+              way := w;
+            end;
+          end;
+        else
+          way := victim;
+        end;
+        assert !reserved[way] "victim way already reserved";
+        reserved[way] := true;
+        undefine entries[entry];
+        entries[entry].state := WAITING;
+        entries[entry].line := request.line;
+        entries[entry].way := way;
+        entries[entry].requests[0] := request;
+        entries[entry].count := 1;
+        entries[entry].in_flight := 0;
+        if view.tags[way].valid & view.tags[way].dirty then
+          dram_push(true, view.tags[way].line, 0,
+                    view.data[way][0], view.data[way][1]);
+        end;
+        dram_push(false, request.line, entry, 0, 0);
+        if request.kind = WRITE then
+          answer_write(request.ticket);
+        end;
+      end;
+
+    case REPLAY:
+      request := select.request;
+      entry := select.entry;
+      way := select.way;
+      assert view.tags[way].valid "replay finds its way invalid";
+      assert view.tags[way].line = request.line "replay finds another line";
+      next_output.valid := true;
+      next_output.write := request.kind = WRITE;
+      if request.kind = WRITE then
+        view.data[way][request.half] := request.value;
+        view.check[way][request.half] := request.value;
+        view.tags[way].dirty := true;
+        next_output.way := way;
+        next_output.half := request.half;
+        next_output.data := request.value;
+        next_output.check := view.check;
+        next_output.tag := view.tags[way];
+      else
+        assert view.check[way][request.half] = view.data[way][request.half]
+          "replay finds a check byte that does not match its column";
+        next_output.ticket := request.ticket;
+        next_output.value := view.data[way][request.half];
+      end;
+      if !RELEASE_AT_ISSUE then
+        entries[entry].in_flight := entries[entry].in_flight - 1;
+        if entries[entry].count = 0 & entries[entry].in_flight = 0 then
+          reserved[way] := false;
+          undefine entries[entry];
+          entries[entry].state := FREE;
+        end;
+      end;
+
+    case FILL:
+      entry := select.entry;
+      way := select.way;
+      view.check[way][select.half] := select.value;
+      next_output.valid := true;
+      next_output.write := true;
+      next_output.way := way;
+      next_output.half := select.half;
+      next_output.data := select.value;
+      next_output.check := view.check;
+      -- the tag turns valid only with the last beat
+      if select.half = HALVES-1 then
+        next_output.tag.valid := true;
+        next_output.tag.line := select.request.line;
+        next_output.tag.dirty := false;
+      else
+        next_output.tag.valid := false;
+        undefine next_output.tag.line;
+        next_output.tag.dirty := false;
+      end;
+    end;
+  end;
+
+  -- ---------------------------------------------------------------------------
+  -- Compare station
+  -- ---------------------------------------------------------------------------
+  -- Entries that drain while a lookup sits here would drop out of its bypass,
+  -- so the lookup takes the newest words here as well.
+  undefine next_select;
+  next_select.valid := false;
+  if compare.valid then
+    next_select := compare;
+    if !BYPASS_AT_WAY_SELECT_ONLY then
+      take_newest(next_select.view);
+    end;
+  end;
+
+  -- ---------------------------------------------------------------------------
+  -- Output station and write buffer
+  -- ---------------------------------------------------------------------------
+  old_output := output;
+  if drain then
+    tag_macro[buffer[0].way] := buffer[0].tag;
+    data_macro[buffer[0].way][buffer[0].half] := buffer[0].data;
+    check_macro := buffer[0].check;
+  end;
+
+  -- A write that merges into the entry being drained keeps that entry.
+  if old_output.valid & !old_output.write then
+    answer_read(old_output.ticket, old_output.value);
+  end;
+  drain_kept := false;
+  if drain & old_output.valid & old_output.write then
+    if buffer[0].way = old_output.way & buffer[0].half = old_output.half then
+      drain_kept := true;
+    end;
+  end;
+  if drain & !drain_kept then
+    buffer_pop();
+  end;
+  if old_output.valid & old_output.write then
+    buffer_write(old_output.way, old_output.half, old_output.data,
+                 old_output.check, old_output.tag);
+  end;
+
+  -- ---------------------------------------------------------------------------
+  -- Advance the stations
+  -- ---------------------------------------------------------------------------
+  if stall then
+    output := next_output;
+  else
+    output := next_output;
+    select := next_select;
+    compare := issue;
+  end;
+
+  -- ---------------------------------------------------------------------------
+  -- Read station bookkeeping
+  -- ---------------------------------------------------------------------------
+  if issue.valid then
+    switch issue.kind
+    case FILL:
+      if fill_next = HALVES-1 then
+        entries[fill_entry].state := REPLAYING;
+        fill_full := false;
+        undefine fill_entry;
+        undefine fill_data;
+        undefine fill_next;
+      else
+        fill_next := fill_next + 1;
+      end;
+    case REPLAY:
+      entry := issue.entry;
+      for i := 0 to PLACES-2 do
+        entries[entry].requests[i] := entries[entry].requests[i+1];
+      end;
+      undefine entries[entry].requests[PLACES-1];
+      entries[entry].count := entries[entry].count - 1;
+      entries[entry].in_flight := entries[entry].in_flight + 1;
+      if RELEASE_AT_ISSUE & entries[entry].count = 0 then
+        -- the rule before the fix: the entry frees as its last replay issues
+        reserved[entries[entry].way] := false;
+        undefine entries[entry];
+        entries[entry].state := FREE;
+      end;
+    case LOOKUP:
+      input_full := false;
+      undefine input;
+    end;
+  end;
+
+  -- ---------------------------------------------------------------------------
+  -- DRAM and fill buffer
+  -- ---------------------------------------------------------------------------
+  if dram_step then
+    if dram_queue[0].write then
+      dram[dram_queue[0].line] := dram_queue[0].data;
+    else
+      fill_full := true;
+      fill_entry := dram_queue[0].entry;
+      fill_data := dram[dram_queue[0].line];
+      fill_next := 0;
+    end;
+    for i := 0 to DRAM_OPS-2 do
+      dram_queue[i] := dram_queue[i+1];
+    end;
+    undefine dram_queue[DRAM_OPS-1];
+    dram_count := dram_count - 1;
+  end;
+end;
+
+-- A request offered in a cycle is in the input register from the next one.
+procedure offer_request(line : Line; half : Half; kind : Kind; value : Value);
+begin
+  input_full := true;
+  input.line := line;
+  input.half := half;
+  input.kind := kind;
+  input.ticket := issued;
+  if kind = WRITE then
+    input.value := value;
+    golden[line][half] := value;
+  else
+    undefine input.value;
+    expected[issued] := golden[line][half];
+  end;
+  issued := issued + 1;
+end;
+
+ruleset dram_step : boolean; victim : Way; replay_first : boolean do
+rule "cycle"
+  cycle_allowed(dram_step, victim, replay_first)
+==>
+begin
+  cycle(dram_step, victim, replay_first);
+end;
+
+ruleset line : Line; half : Half; kind : Kind; value : Value do
+rule "cycle with a new request"
+  issued < REQUESTS & !input_full & (kind = READ -> value = 0) &
+  cycle_allowed(dram_step, victim, replay_first)
+==>
+begin
+  cycle(dram_step, victim, replay_first);
+  offer_request(line, half, kind, value);
+end;
+end;
+end;
+
+function quiescent() : boolean;
+begin
+  return issued = REQUESTS & !input_full & !compare.valid & !select.valid &
+         !output.valid & buffered = 0 & dram_count = 0 & !fill_full &
+         forall e : Entry do entries[e].state = FREE end;
+end;
+
+-- =============================================================================
+-- End of the workload
+-- =============================================================================
+
+-- Progress is checked as the absence of a state whose every cycle leaves it
+-- unchanged. The idle end of the workload is such a state too, so it is
+-- given a step of its own.
+rule "workload finished"
+  quiescent()
+==>
+begin
+  finished := !finished;
+end;
+
+-- =============================================================================
+-- Properties
+-- =============================================================================
+
+function newest_words() : View;
+var
+  view : View;
+begin
+  view := macro_view();
+  for i := 0 to BUFFER-1 do
+    if i < buffered then
+      apply_write(view, buffer[i].way, buffer[i].half, buffer[i].data,
+                  buffer[i].check, buffer[i].tag);
+    end;
+  end;
+  return view;
+end;
+
+-- A drain writes the whole check word while the other entries still hold
+-- their data, so the macros alone may disagree until the buffer is empty.
+function check_word_stale() : boolean;
+var
+  view : View;
+begin
+  view := newest_words();
+  for w : Way do
+    for h : Half do
+      if view.check[w][h] != view.data[w][h] then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+invariant "every check byte matches its column"
+  !check_word_stale();
+
+invariant "one busy miss entry for each line"
+  forall e : Entry do forall f : Entry do
+    (e != f & entries[e].state != FREE & entries[f].state != FREE) ->
+      entries[e].line != entries[f].line
+  end end;
+
+invariant "a way is reserved exactly by a busy miss entry"
+  forall w : Way do
+    reserved[w] = exists e : Entry do
+      entries[e].state != FREE & entries[e].way = w
+    end
+  end;
+
+function line_cached_twice() : boolean;
+var
+  view : View;
+begin
+  view := newest_words();
+  for v : Way do
+    for w : Way do
+      if v != w & !reserved[v] & !reserved[w] & view.tags[v].valid & view.tags[w].valid then
+        if view.tags[v].line = view.tags[w].line then
+          return true;
+        end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+invariant "a line is cached in one way"
+  !line_cached_twice();
+
+invariant "every line holds its last write when the bank is idle"
+  quiescent() ->
+    forall l : Line do forall h : Half do
+      (exists w : Way do
+         tag_macro[w].valid & tag_macro[w].line = l & data_macro[w][h] = golden[l][h]
+       end) |
+      ((forall w : Way do !tag_macro[w].valid | tag_macro[w].line != l end) &
+       dram[l][h] = golden[l][h])
+    end end;
+
