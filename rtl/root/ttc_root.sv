@@ -416,6 +416,7 @@ module ttc_root
   logic lookup_admitted;
   logic replay_credit;
   logic lookup_credit;
+  logic probe_blocked;
 
   assign serving = (maintain_state == MAINTAIN_IDLE);
 
@@ -426,14 +427,12 @@ module ttc_root
   assign replay_credit   = (credits[replay_request.addr[8:7]] > 4'(bank_ahead[replay_request.addr[8:7]]));
   assign evict_blocked   = evict_valid & probe_blocked;
 
-  logic probe_blocked;
-
   assign issue_flush  = (maintain_state == MAINTAIN_READ) & ~writeback_holding & ~writeback_pending;
   assign issue_clear  = serving & clear_candidate_valid;
   assign issue_fill   = serving & fill_staged;
   assign issue_evict  = serving & evict_valid & ~probe_blocked & ~writeback_holding & ~writeback_pending;
   assign issue_replay = serving & replay_valid & replay_credit;
-  assign issue_lookup = serving & request_candidate_valid & lookup_admitted & lookup_credit;
+  assign issue_lookup = serving & request_candidate_valid;
 
   // The buffer drains when it could fill up, when a fill or an eviction waits
   // on it, and in any cycle without another pass. No pass is issued while a
@@ -444,8 +443,13 @@ module ttc_root
                       & (drain_needed
                          | ~(issue_flush | issue_clear | issue_fill | issue_evict | issue_replay | issue_lookup));
 
-  // priority: clears, fills, evictions, replays, new lookups
+  // The macros see the first candidate in priority order as soon as it is
+  // known, and read for it even if a lookup then fails admission or credit,
+  // which keeps the admission test off the macro address and enable.
+  // Priority: clears, fills, evictions, replays, new lookups.
   logic  blocked;
+  logic  select_lookup;
+  logic  pass_select;
   logic  pass_valid;
   pass_t pass;
   pass_t flush_pass;
@@ -455,14 +459,16 @@ module ttc_root
   pass_t replay_pass;
   pass_t lookup_pass;
 
-  assign blocked      = drain | drain_needed | maintain_tag_write;
-  assign flush_read   = ~blocked & issue_flush;
-  assign clear_take   = ~blocked & ~issue_flush & issue_clear;
-  assign fill_take    = ~blocked & ~issue_flush & ~issue_clear & issue_fill;
-  assign evict_take   = ~blocked & ~issue_flush & ~issue_clear & ~issue_fill & issue_evict;
-  assign replay_take  = ~blocked & ~issue_flush & ~issue_clear & ~issue_fill & ~issue_evict & issue_replay;
-  assign request_take = ~blocked & ~issue_flush & ~issue_clear & ~issue_fill & ~issue_evict & ~issue_replay & issue_lookup;
-  assign pass_valid   = flush_read | clear_take | fill_take | evict_take | replay_take | request_take;
+  assign blocked       = drain | drain_needed | maintain_tag_write;
+  assign flush_read    = ~blocked & issue_flush;
+  assign clear_take    = ~blocked & ~issue_flush & issue_clear;
+  assign fill_take     = ~blocked & ~issue_flush & ~issue_clear & issue_fill;
+  assign evict_take    = ~blocked & ~issue_flush & ~issue_clear & ~issue_fill & issue_evict;
+  assign replay_take   = ~blocked & ~issue_flush & ~issue_clear & ~issue_fill & ~issue_evict & issue_replay;
+  assign select_lookup = ~blocked & ~issue_flush & ~issue_clear & ~issue_fill & ~issue_evict & ~issue_replay & issue_lookup;
+  assign request_take  = select_lookup & lookup_admitted & lookup_credit;
+  assign pass_select   = flush_read | clear_take | fill_take | evict_take | replay_take | select_lookup;
+  assign pass_valid    = flush_read | clear_take | fill_take | evict_take | replay_take | request_take;
 
   always_comb begin
     flush_pass      = '0;
@@ -510,7 +516,7 @@ module ttc_root
               | ({$bits(pass_t){fill_take}} & fill_pass)
               | ({$bits(pass_t){evict_take}} & evict_pass)
               | ({$bits(pass_t){replay_take}} & replay_pass)
-              | ({$bits(pass_t){request_take}} & lookup_pass);
+              | ({$bits(pass_t){select_lookup}} & lookup_pass);
 
   // ===========================================================================
   // Macros
@@ -555,7 +561,7 @@ module ttc_root
       end
       tag_enable[drain_way] = 1'b1;
       tag_write[drain_way]  = 1'b1;
-    end else if (pass_valid) begin
+    end else if (pass_select) begin
       check_enable = 1'b1;
       case (pass.kind)
         PASS_FILL: begin

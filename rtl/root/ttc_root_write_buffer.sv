@@ -123,7 +123,6 @@ module ttc_root_write_buffer
   assign drain_fill       = fill[drain_index];
   assign drain_fill_entry = fill_entry[drain_index];
 
-  assign crowded    = (valid[0] & valid[1]) | ((valid[0] | valid[1]) & valid[PENDING]);
   assign holds_fill = (valid[0] & fill[0]) | (valid[1] & fill[1]) | (valid[PENDING] & fill[PENDING]);
   assign empty      = ~valid[0] & ~valid[1] & ~valid[PENDING];
 
@@ -140,6 +139,9 @@ module ttc_root_write_buffer
       draining[slot]  = drain & (drain_slot == slot[0]);
     end
   end
+
+  // Crowded means that the next insert might find no free entry.
+  assign crowded = (valid[0] & valid[1]) | ((valid[0] | valid[1]) & valid[PENDING] & ~|merge_hit);
 
   always_comb begin
     target = '0;
