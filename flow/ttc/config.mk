@@ -9,13 +9,20 @@ TTC_BUILD_DIR ?= $(TTC_ROOT_DIR)/build
 export DESIGN_NAME     = ttc
 export DESIGN_NICKNAME = ttc
 export PLATFORM        = asap7
-export CORNER          = WC
+
+# LVT first, as in the partitions, so that flops, clock buffers and taps are LVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
 
 # -----------------------------------------------------------------------------
 # Inputs
 # -----------------------------------------------------------------------------
 export SYNTH_NETLIST_FILES ?= $(TTC_BUILD_DIR)/ttc/synth/ttc.v
-export SDC_FILE            ?= $(TTC_ROOT_DIR)/constraints/ttc.sdc
+export SDC_FILE             = $(TTC_ROOT_DIR)/constraints/ttc.func.sdc
+export TTC_SDC_FILE         = $(SDC_FILE)
+
+# The flow times shift paths for hold too, so scan_en stays free.
+export TTC_SCAN_FREE = 1
 
 # Partition abstracts from the partition flow, one LEF and one Liberty view each
 TTC_BANK_VIEWS ?= $(TTC_BUILD_DIR)/ttc_bank/abstract
@@ -30,10 +37,11 @@ export ADDITIONAL_LIBS = $(wildcard $(TTC_BANK_VIEWS)/ttc_bank_slow.lib $(TTC_RO
 export PRE_FLOORPLAN_TCL   = $(TTC_FLOW_DIR)/outline.tcl
 export TTC_CHANNEL_UM     ?= 10.0
 export TTC_ASPECT_RATIO   ?= 1.6
-export TTC_NORTH_BAND_MIN ?= 15.0
+export TTC_NORTH_BAND_MIN ?= 20.0
 export TTC_ROUTE_SHARE    ?= 0.5
 
 export MACRO_PLACEMENT_TCL = $(TTC_FLOW_DIR)/partitions.tcl
+export POST_MACRO_PLACE_TCL = $(TTC_FLOW_DIR)/regions.tcl
 export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2

@@ -1,0 +1,62 @@
+# =============================================================================
+# regions.tcl  Band regions of the feedthrough stages
+# =============================================================================
+
+source [file join [file dirname [info script]] geometry.tcl]
+
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set halo  [expr {round($::env(MACRO_ROWS_HALO_Y) * [$block getDbUnitsPerMicron])}]
+
+lassign [ttc_partitions] bank0 bank1 root bank2 bank3
+set row_bottom [[$root getBBox] yMin]
+set row_top    [[$root getBBox] yMax]
+
+# -----------------------------------------------------------------------------
+# Boxes
+# -----------------------------------------------------------------------------
+# A box spans partitions west to east, and a share of one band's height
+# counted from the partition row outwards.
+proc ttc_box {band west east {from 0.0} {to 1.0}} {
+  upvar core core row_bottom row_bottom row_top row_top halo halo
+  if {$band eq "south"} {
+    set inner [expr {$row_bottom - $halo}]
+    set outer [$core yMin]
+  } else {
+    set inner [expr {$row_top + $halo}]
+    set outer [$core yMax]
+  }
+  set y0 [expr {round($inner + $from * ($outer - $inner))}]
+  set y1 [expr {round($inner + $to * ($outer - $inner))}]
+  return [list [[$west getBBox] xMin] [expr {min($y0, $y1)}] [[$east getBBox] xMax] [expr {max($y0, $y1)}]]
+}
+
+# Only the feedthrough stages, which hold no logic, get a region. The
+# placer and the legalizer keep every other cell out of a region, and units
+# with logic would be torn from it.
+proc ttc_region {name boxes pattern} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts [format "ttc region %-12s %4d registers" $name $members]
+}
+
+# -----------------------------------------------------------------------------
+# Feedthrough stages
+# -----------------------------------------------------------------------------
+# Each stage keeps to the outer part of its band over B2, next to its pins.
+# Without the regions the second stage drifted into the south band, since
+# its wire length is the same at either end of the M7 crossing.
+ttc_region feed_south [list [ttc_box south $bank2 $bank2 0.67 1.0]] {^u_feedthrough[./]south_}
+ttc_region feed_north [list [ttc_box north $bank2 $bank2 0.5 1.0]]  {^u_feedthrough[./]out_}
