@@ -71,6 +71,17 @@ module ttc_bank
   import ttc_bank_pkg::*;
 
   // ===========================================================================
+  // Reset
+  // ===========================================================================
+  // The reset input is registered once more here, because the port budget
+  // leaves no time for the reset tree behind it.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  // ===========================================================================
   // Declarations
   // ===========================================================================
   op_t                                 s1_op;
@@ -100,6 +111,10 @@ module ttc_bank
   request_t candidate;
   logic     take_lookup;
   logic     queue_empty;
+  logic     head_valid;
+  request_t head;
+  logic     arrival_valid;
+  request_t arrival;
 
   assign lookup_request.line      = lk_line;
   assign lookup_request.nibble    = lk_nibble;
@@ -111,11 +126,15 @@ module ttc_bank
 
   ttc_bank_input_queue u_input (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .lookup_valid    (lk_valid),
     .lookup_request  (lookup_request),
     .candidate_valid (candidate_valid),
     .candidate       (candidate),
+    .head_valid      (head_valid),
+    .head            (head),
+    .arrival_valid   (arrival_valid),
+    .arrival         (arrival),
     .take            (take_lookup),
     .credit          (lk_credit),
     .empty           (queue_empty)
@@ -159,12 +178,12 @@ module ttc_bank
   logic [ENTRY_COUNT-1:0]                entry_busy;
   logic [ENTRY_COUNT-1:0][LINE_BITS-1:0] entry_line;
   logic [ENTRY_COUNT-1:0][1:0]           entry_way;
-  logic [JOIN_PLACES-1:0]                place_valid;
-  logic [PLACE_BITS-1:0]                 free_place;
+  logic [ENTRY_BITS:0]                   free_entries;
+  logic [PLACE_BITS:0]                   free_places;
 
   ttc_bank_miss_table u_miss (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (reset_n),
     .allocate             (allocate),
     .allocate_request     (s3_op.request),
     .allocate_way         (allocate_way),
@@ -205,8 +224,8 @@ module ttc_bank
     .entry_busy           (entry_busy),
     .entry_line           (entry_line),
     .entry_way            (entry_way),
-    .place_valid          (place_valid),
-    .free_place           (free_place)
+    .free_entries         (free_entries),
+    .free_places          (free_places)
   );
 
   // ===========================================================================
@@ -219,7 +238,7 @@ module ttc_bank
 
   ttc_bank_fill_buffers u_fill (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .fill_valid     (mf_valid),
     .fill_entry     (mf_entry),
     .fill_data      (mf_data),
@@ -272,7 +291,7 @@ module ttc_bank
 
   ttc_bank_write_buffer u_write_buffer (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .enter             (wb_enter),
     .enter_set         (line_set(s3_op.request.line)),
     .enter_way         (wb_enter_way),
@@ -295,7 +314,7 @@ module ttc_bank
     .drain_check       (wb_drain_check),
     .drain_tag_write   (wb_drain_tag_write),
     .drain_tag_word    (wb_drain_tag_word),
-    .query_set         (line_set(s3_op.request.line)),
+    .next_set          (line_set(s2_op.request.line)),
     .query_way         (wb_query_way),
     .query_found       (wb_found),
     .query_data        (wb_data),
@@ -335,7 +354,7 @@ module ttc_bank
 
   ttc_bank_writeback u_writeback (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .load            (victim_load),
     .load_data       (victim_data),
     .load_check      (victim_check),
@@ -357,7 +376,7 @@ module ttc_bank
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       grant <= 1'b0;
     end else begin
       grant <= mq_grant;
@@ -366,7 +385,7 @@ module ttc_bank
 
   ttc_bank_dram_request u_request (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .writeback      (victim_load && victim_dirty),
     .writeback_line (victim_line),
     .read_valid     (header_valid),
@@ -383,7 +402,7 @@ module ttc_bank
 
   ttc_bank_clear_queue u_clear (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (reset_n),
     .push      (clear_push),
     .push_line (clear_line),
     .push_seq  (clear_seq),
@@ -462,11 +481,9 @@ module ttc_bank
     return merge;
   endfunction
 
-  // lookup conditions
-  logic [5:0]                free_entries;
-  logic [4:0]                free_places;
-  logic [WAYS-1:0]           candidate_reserved;
-  logic [2:0]                candidate_unreserved;
+  // lookup conditions, worked out for the queue head and the new arrival alike
+  logic [1:0]                source_ok;
+  logic [1:0]                source_merges;
   logic                      candidate_merges;
   logic                      lookup_ok;
   logic                      replay_merges;
@@ -474,31 +491,40 @@ module ttc_bank
   logic                      install_ok;
   logic                      evict_ok;
   logic                      flush_ok;
+  logic                      counts_ok;
 
-  always_comb begin
-    candidate_reserved = '0;
-    for (int index = 0; index < ENTRY_COUNT; index++) begin
-      if (entry_busy[index] && (line_set(entry_line[index]) == line_set(candidate.line))) begin
-        candidate_reserved[entry_way[index]] = 1'b1;
+  assign counts_ok = (free_entries > (ENTRY_BITS+1)'(lookups_in_flight))
+                  && (free_places > (PLACE_BITS+1)'(lookups_in_flight));
+
+  for (genvar source = 0; source < 2; source++) begin : g_source
+    request_t        request;
+    logic [WAYS-1:0] reserved;
+    logic [2:0]      unreserved;
+
+    assign request = (source == 0) ? head : arrival;
+
+    always_comb begin
+      reserved = '0;
+      for (int index = 0; index < ENTRY_COUNT; index++) begin
+        if (entry_busy[index] && (line_set(entry_line[index]) == line_set(request.line))) begin
+          reserved[entry_way[index]] = 1'b1;
+        end
       end
     end
+
+    assign unreserved            = 3'(WAYS) - 3'($countones(reserved));
+    assign source_merges[source] = will_merge(request.line, request.nibble[6], s1_op, s2_op, s3_op,
+                                              wb_valid, wb_key, wb_halves, wb_tag_change);
+    assign source_ok[source]     = !set_blocked(line_set(request.line), s1_op, s2_op, s3_op, wb_valid,
+                                                wb_set, wb_tag_change)
+                                && (unreserved > 3'(lookups_in_flight))
+                                && (!request.write || source_merges[source] || slot_free);
   end
 
-  assign free_entries         = 6'(ENTRY_COUNT) - 6'($countones(entry_busy));
-  assign free_places          = 5'(JOIN_PLACES) - 5'($countones(place_valid));
-  assign candidate_unreserved = 3'(WAYS) - 3'($countones(candidate_reserved));
-  assign candidate_merges     = will_merge(candidate.line, candidate.nibble[6], s1_op, s2_op, s3_op,
-                                           wb_valid, wb_key, wb_halves, wb_tag_change);
-  assign replay_merges        = will_merge(replay_request.line, replay_request.nibble[6], s1_op, s2_op,
-                                           s3_op, wb_valid, wb_key, wb_halves, wb_tag_change);
-
-  assign lookup_ok = candidate_valid
-                  && !set_blocked(line_set(candidate.line), s1_op, s2_op, s3_op, wb_valid, wb_set,
-                                  wb_tag_change)
-                  && (free_entries > 6'(lookups_in_flight))
-                  && (free_places > 5'(lookups_in_flight))
-                  && (candidate_unreserved > 3'(lookups_in_flight))
-                  && (!candidate.write || candidate_merges || slot_free);
+  assign candidate_merges = head_valid ? source_merges[0] : source_merges[1];
+  assign replay_merges    = will_merge(replay_request.line, replay_request.nibble[6], s1_op, s2_op, s3_op,
+                                       wb_valid, wb_key, wb_halves, wb_tag_change);
+  assign lookup_ok        = (head_valid ? source_ok[0] : (arrival_valid && source_ok[1])) && counts_ok;
 
   assign replay_ok = replay_valid
                   && !set_blocked(line_set(replay_request.line), s1_op, s2_op, s3_op, wb_valid,
@@ -518,56 +544,106 @@ module ttc_bank
   // ---------------------------------------------------------------------------
   // Choice: replays, installs, evictions, flushes, then new lookups
   // ---------------------------------------------------------------------------
-  logic allow;
+  // The read station picks its operation from registered state alone and
+  // reads the macros before the admission checks are known, because those
+  // checks are too slow for the macro address pins. An operation that fails
+  // them sits out the next cycle, and that cycle goes to a write buffer drain
+  // when one is waiting, so a check that waits for a drain always gets it.
+  logic       allow;
+  logic       drain_ok;
+  logic       drain_first;
+  logic [4:0] hold;
+  logic [4:0] want;
+  logic [4:0] pick;
+  logic [4:0] pass;
+  logic       any_pick;
 
-  assign allow = !init_busy && !wb_full;
+  assign allow    = !init_busy && !wb_full;
+  assign drain_ok = wb_drain_ready
+                 && !(s1_op.valid && (line_set(s1_op.request.line) == wb_drain_set))
+                 && !(s2_op.valid && (line_set(s2_op.request.line) == wb_drain_set));
+
+  assign want[0] = replay_valid;
+  assign want[1] = install_valid;
+  assign want[2] = evict_valid && !victim_busy && !victim_in_flight;
+  assign want[3] = flush_issuing && !victim_busy && !victim_in_flight;
+  assign want[4] = candidate_valid;
 
   always_comb begin
-    issue_op            = '0;
-    issue               = 1'b0;
-    replay_issued       = 1'b0;
-    install_issued      = 1'b0;
-    evict_issued        = 1'b0;
-    take_lookup         = 1'b0;
-    flush_issued        = 1'b0;
+    pick = '0;
+    if (allow && !(drain_first && drain_ok)) begin
+      for (int source = 4; source >= 0; source--) begin
+        if (want[source] && !hold[source]) begin
+          pick = '0;
+          pick[source] = 1'b1;
+        end
+      end
+    end
+  end
 
-    if (allow && replay_ok) begin
+  assign any_pick = (pick != '0);
+  assign pass[0]  = replay_ok;
+  assign pass[1]  = install_ok;
+  assign pass[2]  = evict_ok;
+  assign pass[3]  = flush_ok;
+  assign pass[4]  = lookup_ok;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      hold        <= '0;
+      drain_first <= 1'b0;
+    end else begin
+      hold        <= pick & ~pass;
+      drain_first <= ((pick & ~pass) != '0);
+    end
+  end
+
+  always_comb begin
+    issue_op       = '0;
+    issue_op.kind  = OP_LOOKUP;
+    issue_op.request = candidate;
+    issue_op.needs_slot = candidate.write && !candidate_merges;
+    if (pick[0]) begin
       issue_op.kind       = OP_REPLAY;
       issue_op.request    = replay_request;
       issue_op.entry      = replay_entry;
       issue_op.index      = replay_index;
       issue_op.needs_slot = replay_request.write && !replay_merges;
-      replay_issued       = 1'b1;
-    end else if (allow && install_ok) begin
+    end
+    if (pick[1]) begin
       issue_op.kind         = OP_INSTALL;
+      issue_op.request      = '0;
       issue_op.request.line = install_line;
       issue_op.way          = install_way;
       issue_op.entry        = install_entry;
       issue_op.buffer       = install_buffer;
       issue_op.zero         = install_zero;
       issue_op.needs_slot   = 1'b1;
-      install_issued        = 1'b1;
-    end else if (allow && evict_ok) begin
+    end
+    if (pick[2]) begin
       issue_op.kind         = OP_EVICT;
+      issue_op.request      = '0;
       issue_op.request.line = evict_line;
       issue_op.way          = evict_way;
       issue_op.entry        = evict_entry;
       issue_op.needs_slot   = 1'b1;
-      evict_issued          = 1'b1;
-    end else if (allow && flush_ok) begin
+    end
+    if (pick[3]) begin
       issue_op.kind         = OP_FLUSH;
+      issue_op.request      = '0;
       issue_op.request.line = {15'd0, flush_index[SET_BITS+1:2], 2'd0};
       issue_op.way          = flush_index[1:0];
-      flush_issued          = 1'b1;
-    end else if (allow && lookup_ok) begin
-      issue_op.kind       = OP_LOOKUP;
-      issue_op.request    = candidate;
-      issue_op.needs_slot = candidate.write && !candidate_merges;
-      take_lookup         = 1'b1;
+      issue_op.needs_slot   = 1'b0;
     end
-    issue          = replay_issued || install_issued || evict_issued || flush_issued || take_lookup;
-    issue_op.valid = issue;
+    replay_issued  = pick[0] && pass[0];
+    install_issued = pick[1] && pass[1];
+    evict_issued   = pick[2] && pass[2];
+    flush_issued   = pick[3] && pass[3];
+    take_lookup    = pick[4] && pass[4];
+    issue_op.valid = (pick & pass) != '0;
   end
+
+  assign issue = issue_op.valid;
 
   // ---------------------------------------------------------------------------
   // Write buffer drain in a free cycle
@@ -575,9 +651,7 @@ module ttc_bank
   // An entry never drains while an operation of its set sits between the
   // macro read and the allocate station, because that operation looks for
   // the newest words in the buffer, not in the macros.
-  assign drain = wb_drain_ready && !issue && !init_busy
-              && !(s1_op.valid && (line_set(s1_op.request.line) == wb_drain_set))
-              && !(s2_op.valid && (line_set(s2_op.request.line) == wb_drain_set));
+  assign drain = drain_ok && !any_pick && !init_busy;
 
   // ===========================================================================
   // Macros
@@ -620,19 +694,19 @@ module ttc_bank
       macro_address = wb_drain_set;
       for (int way = 0; way < WAYS; way++) begin
         for (int half = 0; half < 2; half++) begin
-          if ((wb_drain_way == way) && wb_drain_halves[half]) begin
+          if ((wb_drain_way == 2'(way)) && wb_drain_halves[half]) begin
             data_enable[2*way+half] = 1'b1;
             data_write[2*way+half]  = 1'b1;
           end
         end
-        if ((wb_drain_way == way) && wb_drain_tag_write) begin
+        if ((wb_drain_way == 2'(way)) && wb_drain_tag_write) begin
           tag_enable[way] = 1'b1;
           tag_write[way]  = 1'b1;
         end
       end
       check_enable = wb_drain_check_write;
       check_write  = wb_drain_check_write;
-    end else if (issue) begin
+    end else if (any_pick) begin
       check_enable = 1'b1;
       if (issue_op.kind != OP_INSTALL) begin
         tag_enable = '1;
@@ -640,7 +714,7 @@ module ttc_bank
       for (int way = 0; way < WAYS; way++) begin
         if ((issue_op.kind == OP_LOOKUP) || (issue_op.kind == OP_REPLAY)) begin
           data_enable[2*way+issue_op.request.nibble[6]] = 1'b1;
-        end else if ((issue_op.kind == OP_EVICT || issue_op.kind == OP_FLUSH) && (issue_op.way == way)) begin
+        end else if ((issue_op.kind == OP_EVICT || issue_op.kind == OP_FLUSH) && (issue_op.way == 2'(way))) begin
           data_enable[2*way]   = 1'b1;
           data_enable[2*way+1] = 1'b1;
         end
@@ -669,7 +743,7 @@ module ttc_bank
   // Read station
   // ===========================================================================
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       s1_op.valid <= 1'b0;
     end else begin
       s1_op.valid <= issue;
@@ -705,9 +779,9 @@ module ttc_bank
     logic [WORD_BITS-1:0]  word;
     logic [CHECK_BITS-1:0] check_byte;
 
-    assign word                 = data_read_data[2*way + s1_half];
+    assign word                 = data_read_data[2*way + int'(s1_half)];
     assign s1_column_data[way]  = word[s1_column*COLUMN_BITS +: COLUMN_BITS];
-    assign check_byte           = check_read_data[(8*way + {s1_half, s1_column})*CHECK_BITS +: CHECK_BITS];
+    assign check_byte           = check_read_data[(8*way + int'({s1_half, s1_column}))*CHECK_BITS +: CHECK_BITS];
 
     ttc_secded_syndrome #(
       .DATA_BITS  (COLUMN_BITS),
@@ -734,7 +808,7 @@ module ttc_bank
   logic [WAYS-1:0][BANK_TAG_CHECK-1:0] s2_tag_syndrome;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       s2_op.valid <= 1'b0;
     end else begin
       s2_op.valid <= s1_op.valid;
@@ -784,9 +858,9 @@ module ttc_bank
   always_ff @(posedge keep_clk) begin
     for (int way = 0; way < WAYS; way++) begin
       if ((s1_op.kind == OP_EVICT) || (s1_op.kind == OP_FLUSH)) begin
-        s2_word[way] <= data_read_data[2*s1_op.way + (way % 2)];
+        s2_word[way] <= data_read_data[2*int'(s1_op.way) + (way % 2)];
       end else begin
-        s2_word[way] <= data_read_data[2*way + s1_half];
+        s2_word[way] <= data_read_data[2*way + int'(s1_half)];
       end
     end
     s2_check <= check_read_data;
@@ -888,7 +962,7 @@ module ttc_bank
   logic [WORD_BITS-1:0]            s3_check;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       s3_op.valid <= 1'b0;
     end else begin
       s3_op.valid <= s2_op.valid;
@@ -1041,7 +1115,7 @@ module ttc_bank
   assign touch_way = allocate ? allocate_way : s3_hit_way;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       lru <= '0;
     end else if (touch) begin
       if (touch_way[1]) begin
@@ -1055,7 +1129,7 @@ module ttc_bank
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       last_allocate <= 1'b0;
     end else begin
       last_allocate <= allocate;
@@ -1072,7 +1146,7 @@ module ttc_bank
   assign fill_release   = s3_install && !s3_op.zero;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       last_seq <= '0;
     end else if (s3_lookup) begin
       last_seq <= s3_op.request.seq;
@@ -1186,7 +1260,7 @@ module ttc_bank
     for (int column = 0; column < 4; column++) begin
       merged_check_word[(8*s3_hit_way + 4*s3_half + column)*CHECK_BITS +: CHECK_BITS] = base_check[column];
     end
-    merged_check_word[(8*s3_hit_way + 4*s3_half + s3_column)*CHECK_BITS +: CHECK_BITS]
+    merged_check_word[(8*int'(s3_hit_way) + 4*int'(s3_half) + int'(s3_column))*CHECK_BITS +: CHECK_BITS]
       = merged_check ^ {6'b0, {2{base_poison[s3_column]}}};
   end
 
@@ -1221,7 +1295,7 @@ module ttc_bank
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       inject_armed <= 1'b0;
     end else if (ecc_inject) begin
       inject_armed <= 1'b1;
@@ -1305,7 +1379,7 @@ module ttc_bank
   // Responses and acknowledges
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       rs_valid <= 1'b0;
       ak_valid <= 1'b0;
     end else begin
@@ -1353,7 +1427,7 @@ module ttc_bank
 
   ttc_bank_ecc_events u_corrected (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .lookup_event (lookup_corrected),
     .victim_event (victim_corrected),
     .pulse        (ecc_corrected)
@@ -1361,7 +1435,7 @@ module ttc_bank
 
   ttc_bank_ecc_events u_uncorrectable (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .lookup_event (lookup_uncorrectable),
     .victim_event (victim_uncorrectable),
     .pulse        (ecc_uncorrectable)
@@ -1375,7 +1449,7 @@ module ttc_bank
   assign pipeline_empty = !s1_op.valid && !s2_op.valid && !s3_op.valid;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       init_busy     <= 1'b1;
       init_set      <= '0;
       flushing      <= 1'b0;
@@ -1412,7 +1486,7 @@ module ttc_bank
   // Status
   // ===========================================================================
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       init_done <= 1'b0;
       idle      <= 1'b0;
     end else begin

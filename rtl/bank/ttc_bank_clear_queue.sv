@@ -50,7 +50,7 @@ module ttc_bank_clear_queue
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < CLEAR_DEPTH; slot++) begin
-      if (accept && (count_after_pop == slot)) begin
+      if (accept && (count_after_pop == COUNT_BITS'(slot))) begin
         queue_line[slot] <= push_line;
         queue_seq[slot]  <= push_seq;
       end else if (pop && (slot < CLEAR_DEPTH - 1)) begin

@@ -45,11 +45,25 @@ module ttc_bank_fill_buffers
   // ---------------------------------------------------------------------------
   // Buffer for the next fill
   // ---------------------------------------------------------------------------
+  // The next free buffer is chosen a cycle ahead, so that a beat at the port
+  // needs no search before its write enable.
+  logic [FILL_CREDITS-1:0] taken;
+
   always_comb begin
-    free_buffer = '0;
-    for (int index = FILL_CREDITS - 1; index >= 0; index--) begin
-      if (!busy[index]) begin
-        free_buffer = BUFFER_BITS'(index);
+    taken = busy;
+    if (fill_valid && (beat == '0)) begin
+      taken[beat_buffer] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_buffer <= '0;
+    end else begin
+      for (int index = FILL_CREDITS - 1; index >= 0; index--) begin
+        if (!taken[index]) begin
+          free_buffer <= BUFFER_BITS'(index);
+        end
       end
     end
   end
@@ -74,7 +88,7 @@ module ttc_bank_fill_buffers
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     for (int index = 0; index < FILL_CREDITS; index++) begin
-      if (fill_valid && (beat_buffer == index)) begin
+      if (fill_valid && (beat_buffer == BUFFER_BITS'(index))) begin
         buffer_data[index][beat*BEAT_BITS +: BEAT_BITS] <= fill_data;
         if (beat == '0) begin
           owner[index] <= fill_entry;
@@ -113,7 +127,7 @@ module ttc_bank_fill_buffers
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < FILL_CREDITS; index++) begin
-      if (encode_valid && (encode_buffer == index)) begin
+      if (encode_valid && (encode_buffer == BUFFER_BITS'(index))) begin
         buffer_check[index][encode_beat*LINE_COLUMNS*CHECK_BITS +: LINE_COLUMNS*CHECK_BITS] <= beat_check;
       end
     end
@@ -133,9 +147,9 @@ module ttc_bank_fill_buffers
       fill_credit <= 1'b0;
     end else begin
       for (int index = 0; index < FILL_CREDITS; index++) begin
-        if (fill_valid && (beat == '0) && (beat_buffer == index)) begin
+        if (fill_valid && (beat == '0) && (beat_buffer == BUFFER_BITS'(index))) begin
           busy[index] <= 1'b1;
-        end else if (release_valid && (release_buffer == index)) begin
+        end else if (release_valid && (release_buffer == BUFFER_BITS'(index))) begin
           busy[index] <= 1'b0;
         end
       end

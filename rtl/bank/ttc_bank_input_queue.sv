@@ -14,6 +14,10 @@ module ttc_bank_input_queue
 
   output logic     candidate_valid,
   output request_t candidate,
+  output logic     head_valid,
+  output request_t head,
+  output logic     arrival_valid,
+  output request_t arrival,
   input  logic     take,
 
   output logic     credit,
@@ -48,6 +52,10 @@ module ttc_bank_input_queue
   // ---------------------------------------------------------------------------
   // Candidate, queue first
   // ---------------------------------------------------------------------------
+  assign head_valid      = (count != '0);
+  assign head            = queue[0];
+  assign arrival_valid   = input_valid;
+  assign arrival         = input_request;
   assign candidate_valid = (count != '0) || input_valid;
   assign candidate       = (count != '0) ? queue[0] : input_request;
 
@@ -68,7 +76,7 @@ module ttc_bank_input_queue
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < DEPTH; slot++) begin
-      if (push && (count_after_pop == slot)) begin
+      if (push && (count_after_pop == $bits(count)'(slot))) begin
         queue[slot] <= input_request;
       end else if (pop && (slot < DEPTH - 1)) begin
         queue[slot] <= queue[slot+1];

@@ -62,8 +62,8 @@ module ttc_bank_miss_table
   output logic [ENTRY_COUNT-1:0]                  entry_busy,
   output logic [ENTRY_COUNT-1:0][LINE_BITS-1:0]   entry_line,
   output logic [ENTRY_COUNT-1:0][1:0]             entry_way,
-  output logic [JOIN_PLACES-1:0]                  place_valid,
-  output logic [PLACE_BITS-1:0]                   free_place
+  output logic [ENTRY_BITS:0]                     free_entries,
+  output logic [PLACE_BITS:0]                     free_places
 );
 
   request_t [ENTRY_COUNT-1:0]                       entry_request;
@@ -80,6 +80,8 @@ module ttc_bank_miss_table
   logic [JOIN_PLACES-1:0][ENTRY_BITS-1:0]           place_entry;
   logic [JOIN_PLACES-1:0][JOIN_INDEX_BITS-1:0]      place_index;
 
+  logic [JOIN_PLACES-1:0]                           place_valid;
+  logic [PLACE_BITS-1:0]                            free_place;
   logic                                             replaying;
   logic [ENTRY_BITS-1:0]                            replay_current;
   logic [JOIN_INDEX_BITS-1:0]                       replay_next;
@@ -108,30 +110,43 @@ module ttc_bank_miss_table
   end
 
   // ---------------------------------------------------------------------------
-  // Engine choices, lowest entry first
+  // Engine choices, lowest entry first, one cycle ahead
   // ---------------------------------------------------------------------------
+  // The read header waits until the victim has been read out, so a fill never
+  // sits in a fill buffer behind an eviction that waits for a write-back grant.
+  // Each choice is registered for the read station, leaving out the entry
+  // that is served in this cycle.
+  logic                  header_found;
+  logic [ENTRY_BITS-1:0] header_next;
+  logic                  evict_found;
+  logic [ENTRY_BITS-1:0] evict_next;
+  logic                  install_found;
+  logic [ENTRY_BITS-1:0] install_next;
+
   always_comb begin
-    header_valid  = 1'b0;
-    header_entry  = '0;
-    evict_valid   = 1'b0;
-    evict_entry   = '0;
-    install_valid = 1'b0;
-    install_entry = '0;
+    header_found  = 1'b0;
+    header_next   = '0;
+    evict_found   = 1'b0;
+    evict_next    = '0;
+    install_found = 1'b0;
+    install_next  = '0;
     start_valid   = 1'b0;
     start_entry   = '0;
     for (int index = ENTRY_COUNT - 1; index >= 0; index--) begin
-      if (entry_busy[index] && entry_header[index]) begin
-        header_valid = 1'b1;
-        header_entry = ENTRY_BITS'(index);
+      if (entry_busy[index] && entry_header[index] && !entry_evict[index]
+          && !(header_sent && (header_entry == ENTRY_BITS'(index)))) begin
+        header_found = 1'b1;
+        header_next  = ENTRY_BITS'(index);
       end
-      if (entry_busy[index] && entry_evict[index]) begin
-        evict_valid = 1'b1;
-        evict_entry = ENTRY_BITS'(index);
+      if (entry_busy[index] && entry_evict[index] && !(evict_issued && (evict_entry == ENTRY_BITS'(index)))) begin
+        evict_found = 1'b1;
+        evict_next  = ENTRY_BITS'(index);
       end
       if (entry_busy[index] && !entry_evict[index] && !entry_install_issued[index]
-          && (entry_zero[index] || entry_filled[index])) begin
-        install_valid = 1'b1;
-        install_entry = ENTRY_BITS'(index);
+          && (entry_zero[index] || entry_filled[index])
+          && !(install_issued && (install_entry == ENTRY_BITS'(index)))) begin
+        install_found = 1'b1;
+        install_next  = ENTRY_BITS'(index);
       end
       if (entry_busy[index] && entry_installed[index]) begin
         start_valid = 1'b1;
@@ -140,38 +155,99 @@ module ttc_bank_miss_table
     end
   end
 
-  assign header_line    = entry_request[header_entry].line;
-  assign evict_line     = entry_request[evict_entry].line;
-  assign evict_way      = entry_way[evict_entry];
-  assign install_line   = entry_request[install_entry].line;
-  assign install_way    = entry_way[install_entry];
-  assign install_zero   = entry_zero[install_entry];
-  assign install_buffer = entry_buffer[install_entry];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_valid  <= 1'b0;
+      evict_valid   <= 1'b0;
+      install_valid <= 1'b0;
+    end else begin
+      header_valid  <= header_found;
+      evict_valid   <= evict_found;
+      install_valid <= install_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    header_entry   <= header_next;
+    header_line    <= entry_request[header_next].line;
+    evict_entry    <= evict_next;
+    evict_line     <= entry_request[evict_next].line;
+    evict_way      <= entry_way[evict_next];
+    install_entry  <= install_next;
+    install_line   <= entry_request[install_next].line;
+    install_way    <= entry_way[install_next];
+    install_zero   <= entry_zero[install_next];
+    install_buffer <= entry_buffer[install_next];
+  end
 
   // ---------------------------------------------------------------------------
   // Replay of one entry at a time, in join order
   // ---------------------------------------------------------------------------
+  // The request to replay next is looked up from the state after this cycle,
+  // including a join that arrives now, and registered.
+  // Place indices count joins modulo 2^JOIN_INDEX_BITS, which stays exact
+  // because an entry never holds more joined requests than there are places.
+  logic                       replaying_next;
+  logic [ENTRY_BITS-1:0]      current_next;
+  logic [JOIN_INDEX_BITS-1:0] index_next;
+  logic                       own_next;
+  logic                       replay_own;
+  logic                       replay_own_held;
+  logic                       replay_from_join;
+  logic [PLACE_BITS-1:0]      replay_place_held;
+
+  always_comb begin
+    replaying_next = replaying;
+    current_next   = replay_current;
+    index_next     = replay_next + JOIN_INDEX_BITS'(replay_issued);
+    own_next       = replay_own && !replay_issued;
+    if (!replaying && start_valid) begin
+      replaying_next = 1'b1;
+      current_next   = start_entry;
+      index_next     = '0;
+      own_next       = 1'b1;
+    end else if (replaying && entry_release) begin
+      replaying_next = 1'b0;
+    end
+  end
+
   always_comb begin
     replay_place_found = 1'b0;
     replay_place       = '0;
     for (int index = 0; index < JOIN_PLACES; index++) begin
-      if (place_valid[index] && (place_entry[index] == replay_current)
-          && (place_index[index] == replay_next)) begin
+      if (place_valid[index] && (place_entry[index] == current_next)
+          && (place_index[index] == index_next)) begin
         replay_place_found = 1'b1;
         replay_place       = PLACE_BITS'(index);
       end
     end
   end
 
-  assign replay_valid = replaying && ((replay_next == '0) || replay_place_found);
-  assign replay_entry = replay_current;
-  assign replay_index = replay_next;
+  assign replay_from_join = join_valid && (join_entry == current_next)
+                         && ((entry_joins[join_entry] + JOIN_INDEX_BITS'(1)) == index_next);
 
-  always_comb begin
-    replay_request      = place_request[replay_place];
-    replay_request.line = entry_request[replay_current].line;
-    if (replay_next == '0) begin
-      replay_request = entry_request[replay_current];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_valid <= 1'b0;
+    end else begin
+      replay_valid <= replaying_next && !(replaying && entry_release)
+                   && (own_next || replay_place_found || replay_from_join);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    replay_entry      <= current_next;
+    replay_index      <= index_next;
+    replay_place_held <= replay_from_join ? free_place : replay_place;
+    replay_own_held   <= own_next;
+    if (own_next) begin
+      replay_request <= entry_request[current_next];
+    end else if (replay_from_join) begin
+      replay_request      <= join_request;
+      replay_request.line <= entry_request[current_next].line;
+    end else begin
+      replay_request      <= place_request[replay_place];
+      replay_request.line <= entry_request[current_next].line;
     end
   end
 
@@ -183,19 +259,12 @@ module ttc_bank_miss_table
       replaying      <= 1'b0;
       replay_current <= '0;
       replay_next    <= '0;
-    end else if (!replaying) begin
-      if (start_valid) begin
-        replaying      <= 1'b1;
-        replay_current <= start_entry;
-        replay_next    <= '0;
-      end
+      replay_own     <= 1'b0;
     end else begin
-      if (replay_issued) begin
-        replay_next <= replay_next + JOIN_INDEX_BITS'(1);
-      end
-      if (entry_release) begin
-        replaying <= 1'b0;
-      end
+      replaying      <= replaying_next;
+      replay_own     <= own_next;
+      replay_current <= current_next;
+      replay_next    <= index_next;
     end
   end
 
@@ -255,6 +324,20 @@ module ttc_bank_miss_table
   end
 
   // ---------------------------------------------------------------------------
+  // Free counts for admission
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_entries <= (ENTRY_BITS+1)'(ENTRY_COUNT);
+      free_places  <= (PLACE_BITS+1)'(JOIN_PLACES);
+    end else begin
+      free_entries <= free_entries - (ENTRY_BITS+1)'(allocate) + (ENTRY_BITS+1)'(entry_release);
+      free_places  <= free_places - (PLACE_BITS+1)'(join_valid)
+                    + (PLACE_BITS+1)'(replay_issued && !replay_own_held);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Joined-request places
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
@@ -264,8 +347,8 @@ module ttc_bank_miss_table
       if (join_valid) begin
         place_valid[free_place] <= 1'b1;
       end
-      if (replay_issued && (replay_next != '0)) begin
-        place_valid[replay_place] <= 1'b0;
+      if (replay_issued && !replay_own_held) begin
+        place_valid[replay_place_held] <= 1'b0;
       end
     end
   end

@@ -35,8 +35,9 @@ module ttc_bank_write_buffer
   output logic                             drain_tag_write,
   output logic [BANK_TAG_WORD-1:0]         drain_tag_word,
 
-  // newest words of one way of a set
-  input  logic [SET_BITS-1:0]              query_set,
+  // newest words of one way of a set; the set of the next cycle's query
+  // and entry is given a cycle ahead
+  input  logic [SET_BITS-1:0]              next_set,
   input  logic [1:0]                       query_way,
   output logic [1:0]                       query_found,
   output logic [1:0][WORD_BITS-1:0]        query_data,
@@ -70,6 +71,8 @@ module ttc_bank_write_buffer
   logic [1:0]                       write_entry;
   logic [1:0]                       drained;
   logic [1:0]                       valid_next;
+  logic [1:0]                       set_match;
+  logic [1:0][SET_BITS-1:0]         set_next;
 
   // ---------------------------------------------------------------------------
   // Merge target and new slot
@@ -82,7 +85,7 @@ module ttc_bank_write_buffer
       merge_hit[index] = entry_valid[index]
                        && !entry_tag_change[index]
                        && !enter_tag_change
-                       && (entry_set[index] == enter_set)
+                       && set_match[index]
                        && (entry_way[index] == enter_way)
                        && ((entry_halves[index] & enter_halves) == enter_halves);
     end
@@ -143,6 +146,25 @@ module ttc_bank_write_buffer
   end
 
   // ---------------------------------------------------------------------------
+  // Set match for the operation at the allocate station, a cycle ahead
+  // ---------------------------------------------------------------------------
+  always_comb begin
+    for (int index = 0; index < 2; index++) begin
+      set_next[index] = (write_entry[index] && !merging) ? enter_set : entry_set[index];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      set_match <= '0;
+    end else begin
+      for (int index = 0; index < 2; index++) begin
+        set_match[index] <= valid_next[index] && (set_next[index] == next_set);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Entry contents
   // ---------------------------------------------------------------------------
   // Every entry of the set takes the new check word, so the check macro ends
@@ -169,7 +191,7 @@ module ttc_bank_write_buffer
       end
       if (enter && enter_check_write
           && (write_entry[index]
-              || (entry_valid[index] && entry_check_write[index] && (entry_set[index] == enter_set)))) begin
+              || (entry_valid[index] && entry_check_write[index] && set_match[index]))) begin
         entry_check[index] <= enter_check;
       end
     end
@@ -208,7 +230,7 @@ module ttc_bank_write_buffer
 
   always_comb begin
     for (int index = 0; index < 2; index++) begin
-      query_set_hit[index] = entry_valid[index] && (entry_set[index] == query_set);
+      query_set_hit[index] = entry_valid[index] && set_match[index];
       query_way_hit[index] = query_set_hit[index] && (entry_way[index] == query_way);
     end
 

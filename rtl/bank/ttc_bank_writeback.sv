@@ -45,8 +45,11 @@ module ttc_bank_writeback
   logic                       dirty;
   logic                       zero_check;
   logic                       correcting;
+  logic                       checking;
   logic [BEAT_INDEX_BITS-1:0] correct_beat;
   logic                       all_zero;
+
+  assign all_zero = (line_data == '0);
   logic                       any_corrected;
   logic                       any_uncorrectable;
   logic                       granted;
@@ -128,8 +131,8 @@ module ttc_bank_writeback
     if (!rst_n) begin
       busy              <= 1'b0;
       correcting        <= 1'b0;
+      checking          <= 1'b0;
       correct_beat      <= '0;
-      all_zero          <= 1'b1;
       any_corrected     <= 1'b0;
       any_uncorrectable <= 1'b0;
       clear             <= 1'b0;
@@ -143,27 +146,30 @@ module ttc_bank_writeback
       corrected     <= 1'b0;
       uncorrectable <= 1'b0;
 
+      // the all-zero test looks at the corrected line a cycle after correction
       if (load) begin
         busy              <= 1'b1;
         correcting        <= 1'b1;
+        checking          <= 1'b0;
         correct_beat      <= '0;
-        all_zero          <= 1'b1;
         any_corrected     <= 1'b0;
         any_uncorrectable <= 1'b0;
       end else if (correcting) begin
-        all_zero          <= all_zero && (beat_corrected == '0) && (beat_double == '0);
         any_corrected     <= any_corrected || (beat_single != '0);
         any_uncorrectable <= any_uncorrectable || (beat_double != '0);
         if (correct_last) begin
-          correcting    <= 1'b0;
-          clear         <= zero_check && all_zero && (beat_corrected == '0) && (beat_double == '0);
-          corrected     <= any_corrected || (beat_single != '0);
-          uncorrectable <= any_uncorrectable || (beat_double != '0);
-          if (!dirty) begin
-            busy <= 1'b0;
-          end
+          correcting <= 1'b0;
+          checking   <= 1'b1;
         end else begin
           correct_beat <= correct_beat + BEAT_INDEX_BITS'(1);
+        end
+      end else if (checking) begin
+        checking      <= 1'b0;
+        clear         <= zero_check && all_zero && !any_uncorrectable;
+        corrected     <= any_corrected;
+        uncorrectable <= any_uncorrectable;
+        if (!dirty) begin
+          busy <= 1'b0;
         end
       end
 
@@ -171,7 +177,7 @@ module ttc_bank_writeback
         granted <= 1'b1;
       end
 
-      if (granted && busy && dirty && !correcting && !sending) begin
+      if (granted && busy && dirty && !correcting && !checking && !sending) begin
         sending   <= 1'b1;
         send_beat <= '0;
         granted   <= 1'b0;
