@@ -459,7 +459,9 @@ module ttc_root
   pass_t replay_pass;
   pass_t lookup_pass;
 
-  assign blocked       = drain | drain_needed | maintain_tag_write;
+  // An opportunistic drain happens only when no candidate is valid, so it
+  // needs no place in this test.
+  assign blocked       = drain_needed | maintain_tag_write;
   assign flush_read    = ~blocked & issue_flush;
   assign clear_take    = ~blocked & ~issue_flush & issue_clear;
   assign fill_take     = ~blocked & ~issue_flush & ~issue_clear & issue_fill;
