@@ -18,8 +18,10 @@ set_clock_uncertainty -hold  8  [get_clocks clk]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late  1.05 -cell_delay -net_delay
 
-# The SRAM macros have a typical view only, so their arcs and checks take 10%.
-set_timing_derate -early 0.90 -cell_delay -cell_check [get_lib_cells {*/fakeram7_64x256 */fakeram7_64x28}]
+# The SRAM macros have a typical view only, so their arcs take 10% either way
+# and their setup checks 10% more. An early derate on their hold checks would
+# shrink them, so those keep the library value.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram7_64x28}]
 set_timing_derate -late  1.10 -cell_delay -cell_check [get_lib_cells {*/fakeram7_64x256 */fakeram7_64x28}]
 
 # ------------------------------------------------------------------------------
