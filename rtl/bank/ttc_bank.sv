@@ -1080,11 +1080,20 @@ module ttc_bank
   // pseudo-LRU, one tree of three bits per set
   logic [SETS-1:0][2:0] lru;
   logic [2:0]           set_lru;
+  logic [2:0]           lru_touched;
+  logic                 s3_same_set_now;
   logic [1:0]           lru_way;
   logic [WAYS-1:0]      open_ways;
   logic [WAYS-1:0]      empty_ways;
 
-  assign set_lru    = lru[line_set(s3_op.request.line)];
+  // the tree of the set is read at edge 8, with the update of the station ahead
+  always_ff @(posedge clk) begin
+    if (touch && s3_same_set_now) begin
+      set_lru <= lru_touched;
+    end else begin
+      set_lru <= lru[line_set(s2_op.request.line)];
+    end
+  end
   assign lru_way    = set_lru[0] ? {1'b1, set_lru[2]} : {1'b0, set_lru[1]};
   assign open_ways  = ~reserved_now;
   assign empty_ways = open_ways & ~s3_way_valid;
@@ -1114,17 +1123,24 @@ module ttc_bank
   assign touch     = s3_hits || allocate;
   assign touch_way = allocate ? allocate_way : s3_hit_way;
 
+  assign s3_same_set_now = s2_op.valid && (line_set(s2_op.request.line) == line_set(s3_op.request.line));
+
+  always_comb begin
+    lru_touched = set_lru;
+    if (touch_way[1]) begin
+      lru_touched[0] = 1'b0;
+      lru_touched[2] = !touch_way[0];
+    end else begin
+      lru_touched[0] = 1'b1;
+      lru_touched[1] = !touch_way[0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       lru <= '0;
     end else if (touch) begin
-      if (touch_way[1]) begin
-        lru[line_set(s3_op.request.line)][0] <= 1'b0;
-        lru[line_set(s3_op.request.line)][2] <= !touch_way[0];
-      end else begin
-        lru[line_set(s3_op.request.line)][0] <= 1'b1;
-        lru[line_set(s3_op.request.line)][1] <= !touch_way[0];
-      end
+      lru[line_set(s3_op.request.line)] <= lru_touched;
     end
   end
 

@@ -43,6 +43,26 @@ module ttc_bank_fill_buffers
   logic                             last_beat;
 
   // ---------------------------------------------------------------------------
+  // Port capture
+  // ---------------------------------------------------------------------------
+  logic                  beat_valid;
+  logic [ENTRY_BITS-1:0] beat_entry;
+  logic [BEAT_BITS-1:0]  beat_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= fill_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_entry <= fill_entry;
+    beat_data  <= fill_data;
+  end
+
+  // ---------------------------------------------------------------------------
   // Buffer for the next fill
   // ---------------------------------------------------------------------------
   // The next free buffer is chosen a cycle ahead, so that a beat at the port
@@ -51,7 +71,7 @@ module ttc_bank_fill_buffers
 
   always_comb begin
     taken = busy;
-    if (fill_valid && (beat == '0)) begin
+    if (beat_valid && (beat == '0)) begin
       taken[beat_buffer] = 1'b1;
     end
   end
@@ -76,7 +96,7 @@ module ttc_bank_fill_buffers
       receiving <= 1'b0;
       beat      <= '0;
       target    <= '0;
-    end else if (fill_valid) begin
+    end else if (beat_valid) begin
       target    <= beat_buffer;
       receiving <= !last_beat;
       beat      <= last_beat ? '0 : beat + BEAT_INDEX_BITS'(1);
@@ -88,10 +108,10 @@ module ttc_bank_fill_buffers
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     for (int index = 0; index < FILL_CREDITS; index++) begin
-      if (fill_valid && (beat_buffer == BUFFER_BITS'(index))) begin
-        buffer_data[index][beat*BEAT_BITS +: BEAT_BITS] <= fill_data;
+      if (beat_valid && (beat_buffer == BUFFER_BITS'(index))) begin
+        buffer_data[index][beat*BEAT_BITS +: BEAT_BITS] <= beat_data;
         if (beat == '0) begin
-          owner[index] <= fill_entry;
+          owner[index] <= beat_entry;
         end
       end
     end
@@ -106,7 +126,7 @@ module ttc_bank_fill_buffers
     if (!rst_n) begin
       encode_valid <= 1'b0;
     end else begin
-      encode_valid <= fill_valid;
+      encode_valid <= beat_valid;
     end
   end
 
@@ -147,7 +167,7 @@ module ttc_bank_fill_buffers
       fill_credit <= 1'b0;
     end else begin
       for (int index = 0; index < FILL_CREDITS; index++) begin
-        if (fill_valid && (beat == '0) && (beat_buffer == BUFFER_BITS'(index))) begin
+        if (beat_valid && (beat == '0) && (beat_buffer == BUFFER_BITS'(index))) begin
           busy[index] <= 1'b1;
         end else if (release_valid && (release_buffer == BUFFER_BITS'(index))) begin
           busy[index] <= 1'b0;

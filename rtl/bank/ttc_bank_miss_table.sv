@@ -122,6 +122,8 @@ module ttc_bank_miss_table
   logic [ENTRY_BITS-1:0] evict_next;
   logic                  install_found;
   logic [ENTRY_BITS-1:0] install_next;
+  logic                  start_found;
+  logic [ENTRY_BITS-1:0] start_next;
 
   always_comb begin
     header_found  = 1'b0;
@@ -130,8 +132,8 @@ module ttc_bank_miss_table
     evict_next    = '0;
     install_found = 1'b0;
     install_next  = '0;
-    start_valid   = 1'b0;
-    start_entry   = '0;
+    start_found   = 1'b0;
+    start_next    = '0;
     for (int index = ENTRY_COUNT - 1; index >= 0; index--) begin
       if (entry_busy[index] && entry_header[index] && !entry_evict[index]
           && !(header_sent && (header_entry == ENTRY_BITS'(index)))) begin
@@ -148,9 +150,10 @@ module ttc_bank_miss_table
         install_found = 1'b1;
         install_next  = ENTRY_BITS'(index);
       end
-      if (entry_busy[index] && entry_installed[index]) begin
-        start_valid = 1'b1;
-        start_entry = ENTRY_BITS'(index);
+      if (entry_busy[index] && entry_installed[index]
+          && !(entry_release && (replay_passed_entry == ENTRY_BITS'(index)))) begin
+        start_found = 1'b1;
+        start_next  = ENTRY_BITS'(index);
       end
     end
   end
@@ -160,7 +163,9 @@ module ttc_bank_miss_table
       header_valid  <= 1'b0;
       evict_valid   <= 1'b0;
       install_valid <= 1'b0;
+      start_valid   <= 1'b0;
     end else begin
+      start_valid   <= start_found;
       header_valid  <= header_found;
       evict_valid   <= evict_found;
       install_valid <= install_found;
@@ -168,6 +173,7 @@ module ttc_bank_miss_table
   end
 
   always_ff @(posedge clk) begin
+    start_entry    <= start_next;
     header_entry   <= header_next;
     header_line    <= entry_request[header_next].line;
     evict_entry    <= evict_next;
