@@ -62,7 +62,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 ORFS_RESULTS = $(TTC_BUILD)/$*/orfs/results/asap7/$*/base
 
-place-%: synth-%
+PARTITIONS := ttc_bank ttc_root
+
+$(PARTITIONS:%=place-%): place-%: synth-%
 	rm -rf $(BUILD)/$*/orfs $(BUILD)/$*/size.mk
 	$(ORFS) synth
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/size.tcl RUN_LOG_NAME_STEM=size
@@ -73,7 +75,7 @@ place-%: synth-%
 # Reports and pictures
 # -----------------------------------------------------------------------------
 # laypnr's database is read back by openroad only as DEF.
-report-%:
+$(PARTITIONS:%=report-%): report-%:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl RUN_LOG_NAME_STEM=report
 	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$(shell command -v $(OPENROAD)) \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture \
