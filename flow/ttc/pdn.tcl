@@ -63,10 +63,12 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # Partitions
 # -----------------------------------------------------------------------------
 # M9 drops onto the partitions' M6 supply pins through stacked vias. M7
-# holds only the landing pads of these stacks.
+# holds only the landing pads of these stacks. Four columns of cuts keep each
+# pad to a few M7 tracks, so that the straps do not close the M7 tracks over
+# the partitions, which the feedthrough and the cross-row wires need.
 define_pdn_grid -name partitions -macro -cells {ttc_bank ttc_root} -voltage_domains CORE \
   -halo {2.0 2.0 2.0 2.0}
-add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch 0.114
+add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch 0.114 -max_columns 4
 
 # -----------------------------------------------------------------------------
 # Feed points for the drop analysis
