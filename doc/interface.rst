@@ -493,8 +493,9 @@ outcomes are correct and a testbench must accept either.
    * - Register access during cfg_rst_n
      - An access whose request had reached the clk domain has taken effect. One
        whose request had not is performed once or not at all. csr_ack is low
-       after the reset. A master that holds csr_req high through the reset
-       gets no acknowledge until it lowers csr_req and raises it again.
+       during the reset. A master that holds csr_req high through the reset
+       has the access performed once more after it, and then sees csr_ack
+       rise.
 
 6 Resets at the ports
 =====================

@@ -452,8 +452,10 @@ the reset, or the port ends idle (the Kintamani-TTC Interface, section 6).
 
 A register port reset alone (cfg_rst_n) returns the cfg_clk side to idle with
 csr_ack low. An access whose request had already reached the clk domain has
-taken effect and is not repeated. One whose request had not is performed once
-or not at all, so software repeats it after the reset. The registers, the
+taken effect. One whose request had not is performed once or not at all. If
+csr_req is still high when the reset ends, the access is performed once more
+and acknowledged, so a register port reset alone completes the access once
+more or leaves the port idle. The registers, the
 caches and the traffic are not affected.
 
 Both resets together leave the block as after a core reset. Their order of
