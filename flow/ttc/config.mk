@@ -24,9 +24,9 @@ export TTC_SDC_FILE         = $(SDC_FILE)
 # The flow times shift paths for hold too, so scan_en stays free.
 export TTC_SCAN_FREE = 1
 
-# Partition abstracts from the partition flow, one LEF and one Liberty view each
-TTC_BANK_VIEWS ?= $(TTC_BUILD_DIR)/ttc_bank/abstract
-TTC_ROOT_VIEWS ?= $(TTC_BUILD_DIR)/ttc_root/abstract
+# Partition abstracts from the partition flow: LEF and slow Liberty view
+TTC_BANK_VIEWS ?= $(TTC_BUILD_DIR)/ttc_bank/views
+TTC_ROOT_VIEWS ?= $(TTC_BUILD_DIR)/ttc_root/views
 export ADDITIONAL_LEFS = $(TTC_BANK_VIEWS)/ttc_bank.lef $(TTC_ROOT_VIEWS)/ttc_root.lef
 export ADDITIONAL_LIBS = $(wildcard $(TTC_BANK_VIEWS)/ttc_bank_slow.lib $(TTC_ROOT_VIEWS)/ttc_root_slow.lib)
 
