@@ -17,10 +17,15 @@ $(BUILD)/ttc_bank_pipeline%.c: DEADLOCK := stuttering
 
 MODELS  := ttc_protocol ttc_bank_pipeline
 
-# Each variant breaks one rule and must give a counterexample.
+# Each variant breaks one rule and must give a counterexample, except those
+# listed as holding, whose rule the model shows to be unneeded at its level.
 PROTOCOL_VARIANTS := CLEAR_IGNORES_HISTORY CLEAR_IGNORES_REACH DRAM_UNORDERED
+PROTOCOL_HOLDS    := CLEAR_IGNORES_ROOT_MISS
 PIPELINE_VARIANTS := RELEASE_AT_ISSUE CHECK_WORD_PER_ENTRY NO_PLACE_ADMISSION \
-                     NO_ADMISSION BYPASS_AT_WAY_SELECT_ONLY
+                     NO_WAY_ADMISSION BYPASS_AT_WAY_SELECT_ONLY
+
+# With two places the place condition would stop the third miss first.
+EXTRA_NO_WAY_ADMISSION := -e 's/^  PLACES   : 2;/  PLACES   : 3;/' 
 
 .PHONY: model variants clean
 .SECONDARY:
@@ -28,6 +33,7 @@ PIPELINE_VARIANTS := RELEASE_AT_ISSUE CHECK_WORD_PER_ENTRY NO_PLACE_ADMISSION \
 model: $(MODELS:%=$(BUILD)/%.log)
 
 variants: $(PROTOCOL_VARIANTS:%=$(BUILD)/ttc_protocol-%.trace) \
+          $(PROTOCOL_HOLDS:%=$(BUILD)/ttc_protocol-%.log) \
           $(PIPELINE_VARIANTS:%=$(BUILD)/ttc_bank_pipeline-%.trace)
 
 # -----------------------------------------------------------------------------
@@ -50,7 +56,7 @@ $(BUILD)/ttc_protocol-%.m: ttc_protocol.m | $(BUILD)
 	grep -q '^  $* : true;' $@
 
 $(BUILD)/ttc_bank_pipeline-%.m: ttc_bank_pipeline.m | $(BUILD)
-	sed 's/^  $* *: false;/  $* : true;/' $< > $@
+	sed -e 's/^  $* *: false;/  $* : true;/' $(EXTRA_$*) $< > $@
 	grep -q '^  $* : true;' $@
 
 $(BUILD)/%.c: $(BUILD)/%.m

@@ -23,7 +23,7 @@ const
   RELEASE_AT_ISSUE          : false;
   CHECK_WORD_PER_ENTRY      : false;
   NO_PLACE_ADMISSION        : false;
-  NO_ADMISSION              : false;
+  NO_WAY_ADMISSION          : false;
   BYPASS_AT_WAY_SELECT_ONLY : false;
 
 type
@@ -132,7 +132,7 @@ var
   -- ---------------------------------------------------------------------------
   compare     : Op;
   select      : Op;
-  output      : Retire;
+  allocate    : Op;
 
   -- ---------------------------------------------------------------------------
   -- Write buffer, miss entries and fill buffer
@@ -178,15 +178,18 @@ end;
 -- Table queries
 -- =============================================================================
 
-function lookups_in_flight() : 0..2;
+function lookups_in_flight() : 0..3;
 var
-  count : 0..2;
+  count : 0..3;
 begin
   count := 0;
   if compare.valid & compare.kind = LOOKUP then
     count := count + 1;
   end;
   if select.valid & select.kind = LOOKUP then
+    count := count + 1;
+  end;
+  if allocate.valid & allocate.kind = LOOKUP then
     count := count + 1;
   end;
   return count;
@@ -235,14 +238,13 @@ end;
 -- take at the allocate station outnumbers the lookups ahead of it there.
 function admitted() : boolean;
 var
-  pending : 0..2;
+  pending : 0..3;
 begin
-  if NO_ADMISSION then
-    return true;
-  end;
   pending := lookups_in_flight();
-  if free_entries() <= pending | unreserved_ways() <= pending then
-    return false;
+  if !NO_WAY_ADMISSION then
+    if free_entries() <= pending | unreserved_ways() <= pending then
+      return false;
+    end;
   end;
   if !NO_PLACE_ADMISSION & free_places() <= pending then
     return false;
@@ -295,8 +297,8 @@ begin
 end;
 
 -- The newest words of the set: what the macros returned, then every buffered
--- entry in order, then the older write at the output station.
-procedure take_newest(var view : View);
+-- entry in order, then the older write at the allocate station.
+procedure take_newest(var view : View; older : Retire);
 begin
   for i := 0 to BUFFER-1 do
     if i < buffered then
@@ -304,9 +306,9 @@ begin
                   buffer[i].check, buffer[i].tag);
     end;
   end;
-  if output.valid & output.write then
-    apply_write(view, output.way, output.half, output.data, output.check,
-                output.tag);
+  if older.valid & older.write then
+    apply_write(view, older.way, older.half, older.data, older.check,
+                older.tag);
   end;
 end;
 
@@ -337,30 +339,26 @@ end;
 -- =============================================================================
 
 -- what the lookup at the allocate station will do this cycle
-function select_allocates() : boolean;
-var
-  view : View;
+function lookup_allocates() : boolean;
 begin
-  if !select.valid | select.kind != LOOKUP then
+  if !allocate.valid | allocate.kind != LOOKUP then
     return false;
   end;
-  if busy_entry_for(select.request.line) != ENTRIES then
+  if busy_entry_for(allocate.request.line) != ENTRIES then
     return false;
   end;
-  view := select.view;
-  take_newest(view);
-  return hit_way(view, select.request.line) = WAYS;
+  return hit_way(allocate.view, allocate.request.line) = WAYS;
 end;
 
-function select_stalls() : boolean;
+function lookup_stalls() : boolean;
 begin
-  if !select.valid | select.kind != LOOKUP then
+  if !allocate.valid | allocate.kind != LOOKUP then
     return false;
   end;
-  if busy_entry_for(select.request.line) != ENTRIES then
+  if busy_entry_for(allocate.request.line) != ENTRIES then
     return free_places() = 0;
   end;
-  if select_allocates() then
+  if lookup_allocates() then
     return free_entries() = 0 | unreserved_ways() = 0 | free_places() = 0;
   end;
   return false;
@@ -487,8 +485,8 @@ startstate "reset"
   compare.valid := false;
   undefine select;
   select.valid := false;
-  undefine output;
-  output.valid := false;
+  undefine allocate;
+  allocate.valid := false;
 
   undefine buffer;
   buffered := 0;
@@ -519,9 +517,9 @@ function cycle_allowed(dram_step : boolean; victim : Way;
                        replay_first : boolean) : boolean;
 begin
   return (dram_step -> dram_can_step()) &
-         (victim = 0 | (select_allocates() & unreserved_ways() > 1 & !reserved[victim])) &
+         (victim = 0 | (lookup_allocates() & unreserved_ways() > 1 & !reserved[victim])) &
          (replay_first | (replaying_entry() != ENTRIES & input_full & admitted() &
-                          buffered < BUFFER & !select_stalls() & !fill_full));
+                          buffered < BUFFER & !lookup_stalls() & !fill_full));
 end;
 
 procedure cycle(dram_step : boolean; victim : Way; replay_first : boolean);
@@ -530,20 +528,20 @@ var
   drain       : boolean;
   drain_kept  : boolean;
   issue       : Op;
-  next_select : Op;
-  next_output : Retire;
-  view        : View;
-  way         : 0..WAYS;
-  entry       : 0..ENTRIES;
-  request     : Request;
-  old_output  : Retire;
+  next_select   : Op;
+  next_allocate : Op;
+  result        : Retire;
+  view          : View;
+  way           : 0..WAYS;
+  entry         : 0..ENTRIES;
+  request       : Request;
 begin
   -- ---------------------------------------------------------------------------
   -- Read station arbitration
   -- ---------------------------------------------------------------------------
-  stall := select_stalls();
+  stall := lookup_stalls();
   if stall then
-    assert NO_ADMISSION | NO_PLACE_ADMISSION
+    assert NO_PLACE_ADMISSION | NO_WAY_ADMISSION
       "a lookup reached the allocate station with nothing to take";
   end;
 
@@ -553,7 +551,8 @@ begin
   if buffered = BUFFER then
     drain := true;
   elsif stall then
-    -- the held station blocks the read station
+    -- the held station blocks the read station, which is free for a drain
+    drain := buffered > 0;
   elsif fill_full then
     issue.valid := true;
     issue.kind := FILL;
@@ -584,14 +583,13 @@ begin
   -- ---------------------------------------------------------------------------
   -- Allocate station
   -- ---------------------------------------------------------------------------
-  undefine next_output;
-  next_output.valid := false;
-  if select.valid & !stall then
-    view := select.view;
-    take_newest(view);
-    switch select.kind
+  undefine result;
+  result.valid := false;
+  if allocate.valid & !stall then
+    view := allocate.view;
+    switch allocate.kind
     case LOOKUP:
-      request := select.request;
+      request := allocate.request;
       entry := busy_entry_for(request.line);
       way := hit_way(view, request.line);
       if entry != ENTRIES then
@@ -603,23 +601,23 @@ begin
         end;
       elsif way != WAYS then
         -- hit
-        next_output.valid := true;
-        next_output.write := request.kind = WRITE;
+        result.valid := true;
+        result.write := request.kind = WRITE;
         if request.kind = WRITE then
           view.data[way][request.half] := request.value;
           view.check[way][request.half] := request.value;
           view.tags[way].dirty := true;
-          next_output.way := way;
-          next_output.half := request.half;
-          next_output.data := request.value;
-          next_output.check := view.check;
-          next_output.tag := view.tags[way];
+          result.way := way;
+          result.half := request.half;
+          result.data := request.value;
+          result.check := view.check;
+          result.tag := view.tags[way];
           answer_write(request.ticket);
         else
           assert view.check[way][request.half] = view.data[way][request.half]
             "read finds a check byte that does not match its column";
-          next_output.ticket := request.ticket;
-          next_output.value := view.data[way][request.half];
+          result.ticket := request.ticket;
+          result.value := view.data[way][request.half];
         end;
       else
         -- miss: allocate an entry, reserve a way and read out its victim
@@ -653,27 +651,27 @@ begin
       end;
 
     case REPLAY:
-      request := select.request;
-      entry := select.entry;
-      way := select.way;
+      request := allocate.request;
+      entry := allocate.entry;
+      way := allocate.way;
       assert view.tags[way].valid "replay finds its way invalid";
       assert view.tags[way].line = request.line "replay finds another line";
-      next_output.valid := true;
-      next_output.write := request.kind = WRITE;
+      result.valid := true;
+      result.write := request.kind = WRITE;
       if request.kind = WRITE then
         view.data[way][request.half] := request.value;
         view.check[way][request.half] := request.value;
         view.tags[way].dirty := true;
-        next_output.way := way;
-        next_output.half := request.half;
-        next_output.data := request.value;
-        next_output.check := view.check;
-        next_output.tag := view.tags[way];
+        result.way := way;
+        result.half := request.half;
+        result.data := request.value;
+        result.check := view.check;
+        result.tag := view.tags[way];
       else
         assert view.check[way][request.half] = view.data[way][request.half]
           "replay finds a check byte that does not match its column";
-        next_output.ticket := request.ticket;
-        next_output.value := view.data[way][request.half];
+        result.ticket := request.ticket;
+        result.value := view.data[way][request.half];
       end;
       if !RELEASE_AT_ISSUE then
         entries[entry].in_flight := entries[entry].in_flight - 1;
@@ -685,26 +683,36 @@ begin
       end;
 
     case FILL:
-      entry := select.entry;
-      way := select.way;
-      view.check[way][select.half] := select.value;
-      next_output.valid := true;
-      next_output.write := true;
-      next_output.way := way;
-      next_output.half := select.half;
-      next_output.data := select.value;
-      next_output.check := view.check;
+      entry := allocate.entry;
+      way := allocate.way;
+      view.check[way][allocate.half] := allocate.value;
+      result.valid := true;
+      result.write := true;
+      result.way := way;
+      result.half := allocate.half;
+      result.data := allocate.value;
+      result.check := view.check;
       -- the tag turns valid only with the last beat
-      if select.half = HALVES-1 then
-        next_output.tag.valid := true;
-        next_output.tag.line := select.request.line;
-        next_output.tag.dirty := false;
+      if allocate.half = HALVES-1 then
+        result.tag.valid := true;
+        result.tag.line := allocate.request.line;
+        result.tag.dirty := false;
       else
-        next_output.tag.valid := false;
-        undefine next_output.tag.line;
-        next_output.tag.dirty := false;
+        result.tag.valid := false;
+        undefine result.tag.line;
+        result.tag.dirty := false;
       end;
     end;
+  end;
+
+  -- ---------------------------------------------------------------------------
+  -- Way select station
+  -- ---------------------------------------------------------------------------
+  undefine next_allocate;
+  next_allocate.valid := false;
+  if select.valid then
+    next_allocate := select;
+    take_newest(next_allocate.view, result);
   end;
 
   -- ---------------------------------------------------------------------------
@@ -717,14 +725,13 @@ begin
   if compare.valid then
     next_select := compare;
     if !BYPASS_AT_WAY_SELECT_ONLY then
-      take_newest(next_select.view);
+      take_newest(next_select.view, result);
     end;
   end;
 
   -- ---------------------------------------------------------------------------
-  -- Output station and write buffer
+  -- Write buffer and responses
   -- ---------------------------------------------------------------------------
-  old_output := output;
   if drain then
     tag_macro[buffer[0].way] := buffer[0].tag;
     data_macro[buffer[0].way][buffer[0].half] := buffer[0].data;
@@ -732,30 +739,28 @@ begin
   end;
 
   -- A write that merges into the entry being drained keeps that entry.
-  if old_output.valid & !old_output.write then
-    answer_read(old_output.ticket, old_output.value);
+  if result.valid & !result.write then
+    answer_read(result.ticket, result.value);
   end;
   drain_kept := false;
-  if drain & old_output.valid & old_output.write then
-    if buffer[0].way = old_output.way & buffer[0].half = old_output.half then
+  if drain & result.valid & result.write then
+    if buffer[0].way = result.way & buffer[0].half = result.half then
       drain_kept := true;
     end;
   end;
   if drain & !drain_kept then
     buffer_pop();
   end;
-  if old_output.valid & old_output.write then
-    buffer_write(old_output.way, old_output.half, old_output.data,
-                 old_output.check, old_output.tag);
+  if result.valid & result.write then
+    buffer_write(result.way, result.half, result.data,
+                 result.check, result.tag);
   end;
 
   -- ---------------------------------------------------------------------------
   -- Advance the stations
   -- ---------------------------------------------------------------------------
-  if stall then
-    output := next_output;
-  else
-    output := next_output;
+  if !stall then
+    allocate := next_allocate;
     select := next_select;
     compare := issue;
   end;
@@ -856,7 +861,7 @@ end;
 function quiescent() : boolean;
 begin
   return issued = REQUESTS & !input_full & !compare.valid & !select.valid &
-         !output.valid & buffered = 0 & dram_count = 0 & !fill_full &
+         !allocate.valid & buffered = 0 & dram_count = 0 & !fill_full &
          forall e : Entry do entries[e].state = FREE end;
 end;
 
