@@ -105,12 +105,10 @@ def prepare(arguments):
     if sorted(chains) != list(range(arguments.chains)):
         return fail(f"chain table holds chains {sorted(chains)}, expected {arguments.chains}")
 
-    # Cell models from Liberty. TMPDIR is short because Yosys's abc can hang
-    # on a long one, although read_liberty alone does not call it.
+    # Cell models from Liberty
     script = " ".join(f"read_liberty -ignore_miss_func {path};" for path in libraries)
     script += f" write_verilog -noattr {out}/cells.v"
-    status = run(["yosys", "-q", "-p", script], f"{out}/cells.log", 300,
-                 dict(os.environ, TMPDIR="/tmp"))
+    status = run(["yosys", "-q", "-p", script], f"{out}/cells.log", 300)
     if status != 0:
         return fail(f"cell models from Liberty ended with {status}")
 
@@ -131,6 +129,7 @@ def prepare(arguments):
     with open(f"{out}/files.f", "w") as handle:
         handle.write(f"+define+CHECK_SCAN_LEVEL={arguments.level}\n")
         handle.write(f"+define+CHECK_SCAN_CHAINS={arguments.chains}\n")
+        handle.write(f"+pattern_bits={PATTERN_BITS}\n")
         for chain, (length, invert) in sorted(chains.items()):
             handle.write(f"+length{chain}={length}\n+invert{chain}={invert}\n")
         for path in [f"{out}/cells.v", f"{out}/physical.v"] + models + [f"{out}/netlist.v", BENCH]:

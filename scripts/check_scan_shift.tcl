@@ -2,11 +2,8 @@
 # check_scan_shift.tcl  Trace the scan chains of a placed level
 # ==============================================================================
 
-# Run in openroad. Inputs come from the environment:
-#   TTC_DEF     the placed and stitched layout
-#   TTC_LEFS    technology LEF first, then cells and macros
-#   TTC_CHAINS  scan chains that the level must hold
-#   TTC_OUT     folder for the netlist and the chain table
+# Run in openroad with TTC_DEF, TTC_LEFS (technology LEF first), TTC_CHAINS
+# and TTC_OUT set in the environment.
 
 set out    $::env(TTC_OUT)
 set chains $::env(TTC_CHAINS)

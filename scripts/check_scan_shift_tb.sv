@@ -3,15 +3,14 @@
 // =============================================================================
 
 // CHECK_SCAN_LEVEL names the netlist's module and CHECK_SCAN_CHAINS its
-// chain count. Each chain's length and inversion come as plusargs
-// (+length0=N +invert0=B and so on).
+// chain count. The pattern length and each chain's length and inversion come
+// as plusargs (+pattern_bits=N +length0=N +invert0=B and so on).
 module check_scan_shift_tb;
 
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int  CHAINS         = `CHECK_SCAN_CHAINS;
-  localparam int  PATTERN_BITS   = 96;
+  localparam int  CHAINS          = `CHECK_SCAN_CHAINS;
   localparam real SHIFT_PERIOD_NS = 10.0;
 
   logic              clk = 1'b0;
@@ -36,6 +35,7 @@ module check_scan_shift_tb;
   // ---------------------------------------------------------------------------
   // Chain table
   // ---------------------------------------------------------------------------
+  int unsigned pattern_bits;
   int unsigned length [CHAINS];
   bit          invert [CHAINS];
   int unsigned longest;
@@ -44,6 +44,10 @@ module check_scan_shift_tb;
   initial begin
     table_ok = 1'b1;
     longest = 0;
+    if (!$value$plusargs("pattern_bits=%d", pattern_bits) || pattern_bits == 0) begin
+      $display("scan_shift: no pattern length");
+      table_ok = 1'b0;
+    end
     for (int chain = 0; chain < CHAINS; chain++) begin
       int value;
       if (!$value$plusargs($sformatf("length%0d=%%d", chain), value) || value <= 0) begin
@@ -99,11 +103,11 @@ module check_scan_shift_tb;
     send_next_bits();
 
     cycle = 0;
-    while (table_ok && cycle < longest + PATTERN_BITS) begin
+    while (table_ok && cycle < longest + pattern_bits) begin
       @(negedge clk);
       cycle++;
       for (int chain = 0; chain < CHAINS; chain++) begin
-        if (cycle > length[chain] + PATTERN_BITS) continue;
+        if (cycle > length[chain] + pattern_bits) continue;
         if (first_known[chain] < 0 && !$isunknown(scan_out[chain])) begin
           first_known[chain] = cycle;
         end
