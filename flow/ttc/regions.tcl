@@ -1,5 +1,5 @@
 # =============================================================================
-# regions.tcl  Band regions of the feedthrough stages
+# regions.tcl  Band regions of the top's port registers
 # =============================================================================
 
 source [file join [file dirname [info script]] geometry.tcl]
@@ -31,9 +31,9 @@ proc ttc_box {band west east {from 0.0} {to 1.0}} {
   return [list [[$west getBBox] xMin] [expr {min($y0, $y1)}] [[$east getBBox] xMax] [expr {max($y0, $y1)}]]
 }
 
-# Only the feedthrough stages, which hold no logic, get a region. The
-# placer and the legalizer keep every other cell out of a region, and units
-# with logic would be torn from it.
+# Only groups of port registers get a region. The placer and the legalizer
+# keep every other cell out of a region, so a unit with its logic would be
+# torn from it.
 proc ttc_region {name boxes pattern} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
@@ -60,3 +60,12 @@ proc ttc_region {name boxes pattern} {
 # its wire length is the same at either end of the M7 crossing.
 ttc_region feed_south [list [ttc_box south $bank2 $bank2 0.67 1.0]] {^u_feedthrough[./]south_}
 ttc_region feed_north [list [ttc_box north $bank2 $bank2 0.5 1.0]]  {^u_feedthrough[./]out_}
+
+# -----------------------------------------------------------------------------
+# DRAM request registers
+# -----------------------------------------------------------------------------
+# The address registers take their upper bits from the table bases in the
+# register port. Left free, the placer drew them to the north band, 360 um
+# from their pins, so the request registers keep to the outer quarter of the
+# band under the root.
+ttc_region dram_out [list [ttc_box south $root $root 0.75 1.0]] {^u_dram_port[./]dram_req_}
