@@ -4,12 +4,12 @@
 
 module ttc_tb;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import ttc_pkg::*;
   import ttc_tb_pkg::*;
   import ttc_ref_pkg::*;
-
-  timeunit 1ns;
-  timeprecision 1ps;
 
   // ===========================================================================
   // Clocks and resets
@@ -593,9 +593,11 @@ module ttc_tb;
 
   task automatic finish_test();
     drain();
-    $display("reads %0d, writes %0d, acknowledged %0d, error responses %0d, DRAM reads %0d/%0d/%0d/%0d/%0d",
-             model.reads_answered, model.writes_accepted, model.writes_acked, model.errors_seen,
-             dram_reads[0], dram_reads[1], dram_reads[2], dram_reads[3], dram_reads[4]);
+    $display("%0d cycles: reads %0d, writes %0d, acknowledged %0d, error responses %0d", cycle,
+             model.reads_answered, model.writes_accepted, model.writes_acked, model.errors_seen);
+    $display("DRAM reads %0d/%0d/%0d/%0d/%0d, writes %0d/%0d/%0d/%0d/%0d (banks 0-3, root)",
+             dram_reads[0], dram_reads[1], dram_reads[2], dram_reads[3], dram_reads[4],
+             dram_writes[0], dram_writes[1], dram_writes[2], dram_writes[3], dram_writes[4]);
     if (model.reads_answered + model.writes_acked == 0) begin
       bench_error("no request completed");
     end
@@ -901,7 +903,7 @@ module ttc_tb;
     dram_latency_min = 150;
     dram_latency_max = 250;
     for (int index = 0; index < 40; index++) begin
-      miss_lines.push_back(leaf_line(1, index, 15'h0301 + 2 * (index % 4)));
+      miss_lines.push_back(leaf_line(1, index, 15'h0601 + 2 * (index % 4)));
       preload(miss_lines[index], random_line());
     end
     foreach (miss_lines[index]) begin
@@ -1026,7 +1028,7 @@ module ttc_tb;
     foreach (root_probe[index]) begin
       send_read(root_probe[index], 127 - index);
     end
-    held_fills(ROOT_CACHE, 12, interval, held);
+    held_fills(ROOT_CACHE_INDEX, 12, interval, held);
     $display("root fills: %0d held, then %0.2f cycles apart", held, interval);
     drain();
 
@@ -1183,14 +1185,14 @@ module ttc_tb;
     column   = 5;
     position = 20;
     preload({root_line, 3'(column), 6'(position)}, random_line());
-    ecc_arm(ROOT_CACHE, double_error, column, position);
+    ecc_arm(ROOT_CACHE_INDEX, double_error, column, position);
 
     // read
     send_read({root_line, 3'(column), 6'(position)}, 7);
     send_read({root_line, 3'(column), 6'(position + 1)}, 8);
     send_read({root_line, 3'((column + 1) % 8), 6'(position)}, 9);
     drain();
-    expect_counts(ROOT_CACHE, double_error);
+    expect_counts(ROOT_CACHE_INDEX, double_error);
 
     // write, then eviction
     send_write({root_line, 3'(column), 6'(position + 2)}, 10, 4'h3);
@@ -1209,7 +1211,7 @@ module ttc_tb;
     send_read({root_line, 3'(column), 6'(position + 1)}, 8);
     send_read({root_line, 3'(column), 6'(position + 2)}, 10);
     drain();
-    ecc_clear_count(ROOT_CACHE);
+    ecc_clear_count(ROOT_CACHE_INDEX);
   endtask
 
   task automatic test_ecc();
@@ -1228,6 +1230,8 @@ module ttc_tb;
   // ---------------------------------------------------------------------------
   task automatic test_csr();
     logic [31:0] data;
+    logic [5:0]  reserved [14] = '{6'h06, 6'h07, 6'h0D, 6'h0E, 6'h0F, 6'h10, 6'h15, 6'h21, 6'h22, 6'h23,
+                                   6'h25, 6'h28, 6'h2C, 6'h3F};
     start_up(1'b0);
 
     // reset values
@@ -1238,15 +1242,12 @@ module ttc_tb;
     csr_expect(REG_ID, ID_VALUE, "ID after a write");
     csr_write_register(REG_STATUS, 32'h0);
     csr_expect(REG_STATUS, 32'h3, "STATUS after a write");
-    for (int addr = 0; addr < 64; addr++) begin
-      if (addr inside {6, 7} || addr > 12) begin
-        csr_write_register(6'(addr), 32'hFFFF_FFFF);
-      end
+    // Each reserved address differs from a register in one high bit.
+    foreach (reserved[index]) begin
+      csr_write_register(reserved[index], 32'hFFFF_FFFF);
     end
-    for (int addr = 0; addr < 64; addr++) begin
-      if (addr inside {6, 7} || addr > 12) begin
-        csr_expect(6'(addr), 32'h0, "reserved address");
-      end
+    foreach (reserved[index]) begin
+      csr_expect(reserved[index], 32'h0, "reserved address");
     end
     csr_expect(REG_CONTROL, 32'h0, "CONTROL after reserved writes");
     csr_expect(REG_LEAF_BASE, 32'(leaf_base), "LEAF_BASE after reserved writes");

@@ -30,6 +30,7 @@ module ttc_tb_dram
   response_t    pending [$];
   bit           tag_busy [256];
   longint       cycle = 0;
+  bit           trace = 1'b0;
   int           reset_cycles = 0;
   int           run_cycles = 0;
 
@@ -45,6 +46,7 @@ module ttc_tb_dram
     dram_rsp_tag   = '0;
     dram_rsp_data  = '0;
     held_valid     = 1'b0;
+    trace          = $test$plusargs("dram_trace");
     for (int cache = 0; cache < 5; cache++) begin
       dram_reads[cache]       = 0;
       dram_writes[cache]      = 0;
@@ -59,7 +61,7 @@ module ttc_tb_dram
   // ---------------------------------------------------------------------------
   function automatic int cache_of_addr(logic [29:0] addr);
     if (addr[29:14] == root_base[29:14]) begin
-      return ROOT_CACHE;
+      return ROOT_CACHE_INDEX;
     end
     if (addr[29:23] == leaf_base[29:23]) begin
       return int'(addr[1:0]);
@@ -71,6 +73,9 @@ module ttc_tb_dram
     int        cache;
     response_t response;
     cache = cache_of_addr(dram_req_addr);
+    if (trace) begin
+      $display("DRAM %0t: %s %h tag %h", $realtime, dram_req_write ? "write" : "read ", dram_req_addr, dram_req_tag);
+    end
     if ($isunknown({dram_req_write, dram_req_addr}) || (!dram_req_write && $isunknown(dram_req_tag))) begin
       bench_error($sformatf("DRAM request with unknown bits: write %b addr %h tag %h",
                             dram_req_write, dram_req_addr, dram_req_tag));
@@ -93,7 +98,7 @@ module ttc_tb_dram
       bench_error($sformatf("DRAM read of %h has tag %h of cache %0d, address is cache %0d's",
                             dram_req_addr, dram_req_tag, dram_req_tag[7:5], cache));
     end
-    if (cache == ROOT_CACHE && dram_req_tag[4]) begin
+    if (cache == ROOT_CACHE_INDEX && dram_req_tag[4]) begin
       bench_error($sformatf("DRAM read tag %h names root entry %0d of 16", dram_req_tag, dram_req_tag[4:0]));
     end
     if (tag_busy[dram_req_tag]) begin

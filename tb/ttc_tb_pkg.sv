@@ -20,7 +20,7 @@ package ttc_tb_pkg;
   localparam logic [31:0] ROOT_BASE_MASK = 32'h3FFF_C000;
   localparam logic [31:0] INJECT_MASK    = 32'h0000_3FFF;
 
-  localparam int ROOT_CACHE = 4;
+  localparam int ROOT_CACHE_INDEX = 4;
 
   // ---------------------------------------------------------------------------
   // Random numbers
