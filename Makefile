@@ -52,6 +52,19 @@ floorplan-check-%:
 	openroad -no_init -exit scripts/check_floorplan.tcl
 
 # -----------------------------------------------------------------------------
+# Own checks: reset unknowns, scan shift, SLVT share
+# -----------------------------------------------------------------------------
+.PHONY: reset-check
+reset-check:
+	tools/check_reset_x.sh
+
+scan-check-%:
+	tools/check_scan_shift.sh $* $(BUILD)/$*/orfs/results/asap7/$*/base/3_place.def
+
+slvt-check-%:
+	python3 scripts/check_slvt.py $(BUILD)/$*/orfs/results/asap7/$*/base/3_place.def
+
+# -----------------------------------------------------------------------------
 # Protocol models, outside CI
 # -----------------------------------------------------------------------------
 model:

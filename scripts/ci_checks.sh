@@ -71,6 +71,17 @@ for level in ttc_bank ttc_root ttc; do
 done
 
 # -----------------------------------------------------------------------------
+# Own checks
+# -----------------------------------------------------------------------------
+for level in ttc_bank ttc_root; do
+  check "scan_$level" make scan-check-$level
+done
+for level in ttc_bank ttc_root ttc; do
+  check "slvt_$level" make slvt-check-$level
+done
+check reset_x make reset-check
+
+# -----------------------------------------------------------------------------
 # Summary
 # -----------------------------------------------------------------------------
 echo "failed:${failures:- none}"
