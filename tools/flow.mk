@@ -60,7 +60,6 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYPNR) \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
-ORFS_RESULTS = $(TTC_BUILD)/$*/orfs/results/asap7/$*/base
 
 PARTITIONS := ttc_bank ttc_root
 
