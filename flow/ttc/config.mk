@@ -10,9 +10,6 @@ export DESIGN_NAME     = ttc
 export DESIGN_NICKNAME = ttc
 export PLATFORM        = asap7
 
-# LVT first, as in the partitions, so that flops, clock buffers and taps are LVT.
-export ASAP7_USE_VT = LVT RVT SLVT
-export CORNER       = WC
 
 # -----------------------------------------------------------------------------
 # Inputs
@@ -28,7 +25,19 @@ export TTC_SCAN_FREE = 1
 TTC_BANK_VIEWS ?= $(TTC_BUILD_DIR)/ttc_bank/views
 TTC_ROOT_VIEWS ?= $(TTC_BUILD_DIR)/ttc_root/views
 export ADDITIONAL_LEFS = $(TTC_BANK_VIEWS)/ttc_bank.lef $(TTC_ROOT_VIEWS)/ttc_root.lef
-export ADDITIONAL_LIBS = $(wildcard $(TTC_BANK_VIEWS)/ttc_bank_slow.lib $(TTC_ROOT_VIEWS)/ttc_root_slow.lib)
+TTC_SLOW_VIEWS = $(wildcard $(TTC_BANK_VIEWS)/ttc_bank_slow.lib $(TTC_ROOT_VIEWS)/ttc_root_slow.lib)
+TTC_FAST_VIEWS = $(wildcard $(TTC_BANK_VIEWS)/ttc_bank_fast.lib $(TTC_ROOT_VIEWS)/ttc_root_fast.lib)
+export ADDITIONAL_LIBS = $(TTC_SLOW_VIEWS)
+
+# -----------------------------------------------------------------------------
+# Libraries and corners
+# -----------------------------------------------------------------------------
+# LVT first, as in the partitions, so that flops, clock buffers and taps are LVT.
+export ASAP7_USE_VT   = LVT RVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TTC_SLOW_VIEWS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TTC_FAST_VIEWS)
 
 # -----------------------------------------------------------------------------
 # Floorplan
