@@ -68,6 +68,7 @@ export IO_PLACER_V          = M3 M5
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TTC_COMMON_DIR)/scan_stitch.tcl
 export TTC_SCAN_CHAINS = 4
 export PLACE_DENSITY   = 0.60
+export POST_DETAIL_PLACE_TCL = $(TTC_COMMON_DIR)/post_place.tcl
 
 # -----------------------------------------------------------------------------
 # Clock tree and repair
