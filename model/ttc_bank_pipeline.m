@@ -524,10 +524,10 @@ end;
 
 procedure cycle(dram_step : boolean; victim : Way; replay_first : boolean);
 var
-  stall       : boolean;
-  drain       : boolean;
-  drain_kept  : boolean;
-  issue       : Op;
+  stall         : boolean;
+  drain         : boolean;
+  drain_kept    : boolean;
+  issue         : Op;
   next_select   : Op;
   next_allocate : Op;
   result        : Retire;

@@ -56,60 +56,60 @@ var
   -- ---------------------------------------------------------------------------
   -- Front end
   -- ---------------------------------------------------------------------------
-  issued         : 0..REQUESTS;
-  golden         : Value;
-  expected       : array [Ticket] of Value;
-  answered       : array [Ticket] of boolean;
-  request_queue  : array [0..REQUEST_QUEUE-1] of Request;
-  request_count  : 0..REQUEST_QUEUE;
+  issued           : 0..REQUESTS;
+  golden           : Value;
+  expected         : array [Ticket] of Value;
+  answered         : array [Ticket] of boolean;
+  request_queue    : array [0..REQUEST_QUEUE-1] of Request;
+  request_count    : 0..REQUEST_QUEUE;
 
   -- ---------------------------------------------------------------------------
   -- Root
   -- ---------------------------------------------------------------------------
-  root_present   : boolean;
-  root_bit       : Value;
-  root_dirty     : boolean;
-  root_entry     : EntryState;
-  root_places    : array [0..ROOT_PLACES-1] of Request;
-  root_joined    : 0..ROOT_PLACES;
-  forward_seq    : Sequence;
-  others_sent    : 0..OTHER_FORWARDS;
-  history        : array [0..HISTORY-1] of boolean;
+  root_present     : boolean;
+  root_bit         : Value;
+  root_dirty       : boolean;
+  root_entry       : EntryState;
+  root_places      : array [0..ROOT_PLACES-1] of Request;
+  root_joined      : 0..ROOT_PLACES;
+  forward_seq      : Sequence;
+  others_sent      : 0..OTHER_FORWARDS;
+  history          : array [0..HISTORY-1] of boolean;
 
   -- ---------------------------------------------------------------------------
   -- Crossbar queues
   -- ---------------------------------------------------------------------------
-  lookup_queue   : array [0..LOOKUP_QUEUE-1] of Lookup;
-  lookup_count   : 0..LOOKUP_QUEUE;
-  bank_clears    : array [0..CLEAR_QUEUE-1] of Sequence;
+  lookup_queue     : array [0..LOOKUP_QUEUE-1] of Lookup;
+  lookup_count     : 0..LOOKUP_QUEUE;
+  bank_clears      : array [0..CLEAR_QUEUE-1] of Sequence;
   bank_clear_count : 0..CLEAR_QUEUE;
-  clear_queue    : array [0..ROOT_CLEARS-1] of Sequence;
-  clear_count    : 0..ROOT_CLEARS;
+  clear_queue      : array [0..ROOT_CLEARS-1] of Sequence;
+  clear_count      : 0..ROOT_CLEARS;
 
   -- ---------------------------------------------------------------------------
   -- Bank
   -- ---------------------------------------------------------------------------
-  leaf_valid     : boolean;
-  leaf_value     : Value;
-  leaf_dirty     : boolean;
-  leaf_entry     : EntryState;
-  leaf_places    : array [0..BANK_PLACES-1] of Request;
-  leaf_joined    : 0..BANK_PLACES;
-  last_sequence  : Sequence;
+  leaf_valid       : boolean;
+  leaf_value       : Value;
+  leaf_dirty       : boolean;
+  leaf_entry       : EntryState;
+  leaf_places      : array [0..BANK_PLACES-1] of Request;
+  leaf_joined      : 0..BANK_PLACES;
+  last_sequence    : Sequence;
 
   -- ---------------------------------------------------------------------------
   -- DRAM port and DRAM
   -- ---------------------------------------------------------------------------
-  root_dram      : array [0..DRAM_QUEUE-1] of DramOp;
-  root_dram_count: 0..DRAM_QUEUE;
-  leaf_dram      : array [0..DRAM_QUEUE-1] of DramOp;
-  leaf_dram_count: 0..DRAM_QUEUE;
-  root_fill      : Value;
-  root_fill_full : boolean;
-  leaf_fill      : Value;
-  leaf_fill_full : boolean;
-  root_table     : Value;
-  leaf_table     : Value;
+  root_dram        : array [0..DRAM_QUEUE-1] of DramOp;
+  root_dram_count  : 0..DRAM_QUEUE;
+  leaf_dram        : array [0..DRAM_QUEUE-1] of DramOp;
+  leaf_dram_count  : 0..DRAM_QUEUE;
+  root_fill        : Value;
+  root_fill_full   : boolean;
+  leaf_fill        : Value;
+  leaf_fill_full   : boolean;
+  root_table       : Value;
+  leaf_table       : Value;
 
 -- =============================================================================
 -- Responses
