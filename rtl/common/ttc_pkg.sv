@@ -35,7 +35,7 @@ package ttc_pkg;
   // ---------------------------------------------------------------------------
   localparam int COLUMN_BITS   = 64;
   localparam int CHECK_BITS    = 8;
-  localparam int LINE_COLUMNS  = 8;     // C, 8 or 4
+  localparam int LINE_COLUMNS  = 4;     // C, 8 or 4; 4 chosen after the first synthesis
   localparam int BEAT_BITS     = LINE_COLUMNS * COLUMN_BITS;
   localparam int LINE_BEATS    = 8 / LINE_COLUMNS;
   localparam int WORD_BITS     = 256;   // one data macro word, columns 0-3 or 4-7
