@@ -99,6 +99,31 @@ module ttc_bank
   logic                                flush_issued;
   logic [1:0]                          bank_bits;
 
+  // edge 10 station
+  logic                        s3_write_hit;
+  logic                        s4_write_hit;
+  logic                        s4_install;
+  logic                        s4_evict;
+  logic [SET_BITS-1:0]         s4_set;
+  logic [SET_TAG_BITS-1:0]     s4_key;
+  logic [BANK_TAG_BITS-1:0]    s4_tag;
+  logic [1:0]                  s4_way;
+  logic                        s4_half;
+  logic [1:0]                  s4_column;
+  logic [3:0]                  s4_nibble;
+  logic [3:0]                  s4_tags;
+  logic                        s4_zero;
+  logic [BUFFER_BITS-1:0]      s4_buffer;
+  logic [3:0][COLUMN_BITS-1:0] s4_column_data;
+  logic [3:0][CHECK_BITS-1:0]  s4_check;
+  logic [3:0]                  s4_poison;
+  logic [CHECK_BITS-1:0]       s4_poison_fix;
+  logic [WORD_BITS-1:0]        s4_check_word;
+  logic                        s4_needs_slot;
+  logic                        keep4_enable;
+  logic                        keep4_clk;
+
+
   logic [2*WAYS-1:0][WORD_BITS-1:0]    data_read_data;
   logic [WORD_BITS-1:0]                check_read_data;
   logic [WAYS-1:0][BANK_TAG_WORD-1:0]  tag_read_data;
@@ -249,7 +274,7 @@ module ttc_bank
     .buffer_data    (fill_buffer_data),
     .buffer_check   (fill_buffer_check),
     .release_valid  (fill_release),
-    .release_buffer (s3_op.buffer),
+    .release_buffer (s4_buffer),
     .empty          (fill_empty)
   );
 
@@ -293,10 +318,10 @@ module ttc_bank
     .clk               (clk),
     .rst_n             (reset_n),
     .enter             (wb_enter),
-    .enter_set         (line_set(s3_op.request.line)),
+    .enter_set         (s4_set),
     .enter_way         (wb_enter_way),
     .enter_halves      (wb_enter_halves),
-    .enter_key         (s3_op.request.line[LINE_BITS-1:2]),
+    .enter_key         (s4_key),
     .enter_data        (wb_enter_data),
     .enter_poison      (wb_enter_poison),
     .enter_check_write (wb_enter_check_write),
@@ -437,7 +462,7 @@ module ttc_bank
   // in-flight counts
   logic [1:0] lookups_in_flight;
   logic [1:0] wb_count;
-  logic [1:0] slots_in_flight;
+  logic [2:0] slots_in_flight;
   logic       wb_full;
   logic       slot_free;
   logic       victim_in_flight;
@@ -445,11 +470,30 @@ module ttc_bank
   assign lookups_in_flight = 2'(is_kind(s1_op, OP_LOOKUP)) + 2'(is_kind(s2_op, OP_LOOKUP))
                            + 2'(is_kind(s3_op, OP_LOOKUP));
   assign wb_count          = 2'(wb_valid[0]) + 2'(wb_valid[1]);
-  assign slots_in_flight   = 2'(s1_op.valid && s1_op.needs_slot) + 2'(s2_op.valid && s2_op.needs_slot)
-                           + 2'(s3_op.valid && s3_op.needs_slot);
+  assign slots_in_flight   = 3'(s4_needs_slot)
+                           + 3'(s1_op.valid && s1_op.needs_slot) + 3'(s2_op.valid && s2_op.needs_slot)
+                           + 3'(s3_op.valid && s3_op.needs_slot);
   assign wb_full           = (wb_count == 2'd2);
-  assign slot_free         = ({1'b0, wb_count} + {1'b0, slots_in_flight}) < 3'd2;
+  assign slot_free         = ({1'b0, wb_count} + slots_in_flight) < 3'd2;
   assign victim_in_flight  = reads_victim(s1_op) || reads_victim(s2_op) || reads_victim(s3_op);
+
+  // The write of the edge 10 station reaches the buffer only after the next
+  // operation has looked there, so no operation follows a write of its set
+  // directly. Such a write also counts as a tag change or a merge target.
+  function automatic logic writes(op_t op);
+    return op.valid && ((((op.kind == OP_LOOKUP) || (op.kind == OP_REPLAY)) && op.request.write)
+                        || (op.kind == OP_INSTALL) || (op.kind == OP_EVICT));
+  endfunction
+
+  function automatic logic held_back(logic [SET_BITS-1:0] set, op_t first, logic tag_change,
+                                     logic [SET_BITS-1:0] last_set);
+    return (writes(first) && (line_set(first.request.line) == set))
+        || (tag_change && (last_set == set));
+  endfunction
+
+  logic s4_tag_change;
+
+  assign s4_tag_change = s4_install || s4_evict;
 
   // set blocked behind a tag change
   function automatic logic set_blocked(logic [SET_BITS-1:0] set,
@@ -514,32 +558,41 @@ module ttc_bank
 
     assign unreserved            = 3'(WAYS) - 3'($countones(reserved));
     assign source_merges[source] = will_merge(request.line, request.nibble[6], s1_op, s2_op, s3_op,
-                                              wb_valid, wb_key, wb_halves, wb_tag_change);
+                                              wb_valid, wb_key, wb_halves, wb_tag_change)
+                                || (s4_write_hit && (s4_key == request.line[LINE_BITS-1:2])
+                                    && (s4_half == request.nibble[6]));
     assign source_ok[source]     = !set_blocked(line_set(request.line), s1_op, s2_op, s3_op, wb_valid,
                                                 wb_set, wb_tag_change)
+                                && !held_back(line_set(request.line), s1_op, s4_tag_change, s4_set)
                                 && (unreserved > 3'(lookups_in_flight))
                                 && (!request.write || source_merges[source] || slot_free);
   end
 
   assign candidate_merges = head_valid ? source_merges[0] : source_merges[1];
   assign replay_merges    = will_merge(replay_request.line, replay_request.nibble[6], s1_op, s2_op, s3_op,
-                                       wb_valid, wb_key, wb_halves, wb_tag_change);
+                                       wb_valid, wb_key, wb_halves, wb_tag_change)
+                         || (s4_write_hit && (s4_key == replay_request.line[LINE_BITS-1:2])
+                             && (s4_half == replay_request.nibble[6]));
   assign lookup_ok        = (head_valid ? source_ok[0] : (arrival_valid && source_ok[1])) && counts_ok;
 
   assign replay_ok = replay_valid
                   && !set_blocked(line_set(replay_request.line), s1_op, s2_op, s3_op, wb_valid,
                                   wb_set, wb_tag_change)
+                  && !held_back(line_set(replay_request.line), s1_op, s4_tag_change, s4_set)
                   && (!replay_request.write || replay_merges || slot_free);
 
   assign install_ok = install_valid && slot_free
                    && !set_blocked(line_set(install_line), s1_op, s2_op, s3_op, wb_valid, wb_set,
-                                   wb_tag_change);
+                                   wb_tag_change)
+                   && !held_back(line_set(install_line), s1_op, s4_tag_change, s4_set);
 
   assign evict_ok = evict_valid && slot_free && !victim_busy && !victim_in_flight
                  && !set_blocked(line_set(evict_line), s1_op, s2_op, s3_op, wb_valid, wb_set,
-                                 wb_tag_change);
+                                 wb_tag_change)
+                 && !held_back(line_set(evict_line), s1_op, s4_tag_change, s4_set);
 
-  assign flush_ok = flush_issuing && !victim_busy && !victim_in_flight;
+  assign flush_ok = flush_issuing && !victim_busy && !victim_in_flight
+                 && !held_back(flush_index[SET_BITS+1:2], s1_op, s4_tag_change, s4_set);
 
   // ---------------------------------------------------------------------------
   // Choice: replays, installs, evictions, flushes, then new lookups
@@ -563,11 +616,15 @@ module ttc_bank
                  && !(s1_op.valid && (line_set(s1_op.request.line) == wb_drain_set))
                  && !(s2_op.valid && (line_set(s2_op.request.line) == wb_drain_set));
 
-  assign want[0] = replay_valid;
+  // the spacing behind a write of the same set is cheap to see, so it is
+  // left out of the pick rather than refused
+  assign want[0] = replay_valid
+                && !(writes(s1_op) && (line_set(s1_op.request.line) == line_set(replay_request.line)));
   assign want[1] = install_valid;
   assign want[2] = evict_valid && !victim_busy && !victim_in_flight;
   assign want[3] = flush_issuing && !victim_busy && !victim_in_flight;
-  assign want[4] = candidate_valid;
+  assign want[4] = candidate_valid
+                && !(writes(s1_op) && (line_set(s1_op.request.line) == line_set(candidate.line)));
 
   always_comb begin
     pick = '0;
@@ -681,12 +738,6 @@ module ttc_bank
 
     if (init_busy) begin
       macro_address    = init_set;
-      data_enable      = '1;
-      data_write       = '1;
-      data_write_data  = '0;
-      check_enable     = 1'b1;
-      check_write      = 1'b1;
-      check_write_data = '0;
       tag_enable       = '1;
       tag_write        = '1;
       tag_write_data   = '0;
@@ -750,17 +801,16 @@ module ttc_bank
     end
   end
 
+  // the fields follow the pick, so that only the valid bit waits for admission
   always_ff @(posedge clk) begin
-    if (issue) begin
-      s1_op.kind       <= issue_op.kind;
-      s1_op.request    <= issue_op.request;
-      s1_op.way        <= issue_op.way;
-      s1_op.entry      <= issue_op.entry;
-      s1_op.index      <= issue_op.index;
-      s1_op.buffer     <= issue_op.buffer;
-      s1_op.zero       <= issue_op.zero;
-      s1_op.needs_slot <= issue_op.needs_slot;
-    end
+    s1_op.kind       <= issue_op.kind;
+    s1_op.request    <= issue_op.request;
+    s1_op.way        <= issue_op.way;
+    s1_op.entry      <= issue_op.entry;
+    s1_op.index      <= issue_op.index;
+    s1_op.buffer     <= issue_op.buffer;
+    s1_op.zero       <= issue_op.zero;
+    s1_op.needs_slot <= issue_op.needs_slot;
   end
 
   // ===========================================================================
@@ -909,21 +959,26 @@ module ttc_bank
 
   assign s2_hit = (s2_way_hit != '0);
 
-  // write word syndromes, after way select
-  logic [WORD_BITS-1:0]           s2_hit_word;
-  logic [3:0][CHECK_BITS-1:0]     s2_word_syndrome;
+  // Write word syndromes are worked out for every way and selected after the
+  // tag compare, which keeps the XOR trees beside the compare, not behind it.
+  logic [WORD_BITS-1:0]                 s2_hit_word;
+  logic [WAYS-1:0][3:0][CHECK_BITS-1:0] s2_way_syndrome;
+  logic [3:0][CHECK_BITS-1:0]           s2_word_syndrome;
 
-  assign s2_hit_word = s2_word[s2_hit_way];
+  assign s2_hit_word      = s2_word[s2_hit_way];
+  assign s2_word_syndrome = s2_way_syndrome[s2_hit_way];
 
-  for (genvar column = 0; column < 4; column++) begin : g_word_syndrome
-    ttc_secded_syndrome #(
-      .DATA_BITS  (COLUMN_BITS),
-      .CHECK_BITS (CHECK_BITS)
-    ) u_syndrome (
-      .data     (s2_hit_word[column*COLUMN_BITS +: COLUMN_BITS]),
-      .check    (s2_check[(8*s2_hit_way + 4*s2_half + column)*CHECK_BITS +: CHECK_BITS]),
-      .syndrome (s2_word_syndrome[column])
-    );
+  for (genvar way = 0; way < WAYS; way++) begin : g_way_word
+    for (genvar column = 0; column < 4; column++) begin : g_column
+      ttc_secded_syndrome #(
+        .DATA_BITS  (COLUMN_BITS),
+        .CHECK_BITS (CHECK_BITS)
+      ) u_syndrome (
+        .data     (s2_word[way][column*COLUMN_BITS +: COLUMN_BITS]),
+        .check    (s2_check[(8*way + 4*int'(s2_half) + column)*CHECK_BITS +: CHECK_BITS]),
+        .syndrome (s2_way_syndrome[way][column])
+      );
+    end
   end
 
   // miss entries of the line, and ways reserved in the set
@@ -958,6 +1013,7 @@ module ttc_bank
   logic                            s3_same_line;
   logic                            s3_same_set;
   logic [3:0][CHECK_BITS-1:0]      s3_word_syndrome;
+  logic [3:0][CHECK_BITS-1:0]      s3_check_bytes;
   logic [2*WORD_BITS-1:0]          s3_word;
   logic [WORD_BITS-1:0]            s3_check;
 
@@ -995,6 +1051,9 @@ module ttc_bank
     s3_same_line     <= (s2_op.request.line == s3_op.request.line);
     s3_same_set      <= (line_set(s2_op.request.line) == line_set(s3_op.request.line));
     s3_word_syndrome <= s2_word_syndrome;
+    for (int column = 0; column < 4; column++) begin
+      s3_check_bytes[column] <= s2_check[(8*int'(s2_hit_way) + 4*int'(s2_half) + column)*CHECK_BITS +: CHECK_BITS];
+    end
   end
 
   // a second gated stage for the way-selected word
@@ -1159,7 +1218,6 @@ module ttc_bank
 
   assign replay_passed  = s3_replay;
   assign install_passed = s3_install;
-  assign fill_release   = s3_install && !s3_op.zero;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -1207,7 +1265,8 @@ module ttc_bank
   // Write merge into the whole word
   // ---------------------------------------------------------------------------
   // Every column of the word is corrected on the way to the buffer, so a
-  // buffered word is clean apart from the columns flagged as poisoned.
+  // buffered word is clean apart from the columns flagged as poisoned. The
+  // newest words are chosen at edge 9 and merged into the buffer at edge 10.
   logic [3:0][COLUMN_BITS-1:0] word_fixed;
   logic [3:0]                  word_single;
   logic [3:0]                  word_double;
@@ -1215,11 +1274,6 @@ module ttc_bank
   logic [3:0][COLUMN_BITS-1:0] base_column;
   logic [3:0][CHECK_BITS-1:0]  base_check;
   logic [3:0]                  base_poison;
-  logic [COLUMN_BITS-1:0]      merged_column;
-  logic [CHECK_BITS-1:0]       merged_check;
-  logic [WORD_BITS-1:0]        merged_word;
-  logic [WORD_BITS-1:0]        merged_check_word;
-  logic [3:0]                  merged_poison;
 
   for (genvar column = 0; column < 4; column++) begin : g_word_correct
     ttc_secded_correct #(
@@ -1238,7 +1292,11 @@ module ttc_bank
 
   always_comb begin
     for (int column = 0; column < 4; column++) begin
-      base_check[column] = base_check_word[(8*s3_hit_way + 4*s3_half + column)*CHECK_BITS +: CHECK_BITS];
+      if (wb_check_found) begin
+        base_check[column] = wb_check[(8*int'(s3_hit_way) + 4*int'(s3_half) + column)*CHECK_BITS +: CHECK_BITS];
+      end else begin
+        base_check[column] = s3_check_bytes[column];
+      end
       if (wb_found[s3_half]) begin
         base_column[column] = wb_data[s3_half][column*COLUMN_BITS +: COLUMN_BITS];
         base_poison[column] = wb_poison[4*s3_half + column];
@@ -1254,30 +1312,108 @@ module ttc_bank
     end
   end
 
-  always_comb begin
-    merged_column                  = base_column[s3_column];
-    merged_column[4*s3_nibble +: 4] = s3_op.request.tags;
+  // For an uncorrectable column read from the macros the syndrome is added
+  // to the new check byte, so that it becomes the code of the merged raw
+  // bits with check bits 0 and 1 inverted.
+  logic [CHECK_BITS-1:0] poison_fix;
+
+  assign poison_fix = (!wb_found[s3_half] && word_double[s3_column])
+                    ? (s3_word_syndrome[s3_column] ^ 8'h03) : '0;
+
+  // ---------------------------------------------------------------------------
+  // Edge 10 registers
+  // ---------------------------------------------------------------------------
+  assign s3_write_hit = s3_hits && s3_op.request.write;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      s4_write_hit  <= 1'b0;
+      s4_install    <= 1'b0;
+      s4_evict      <= 1'b0;
+      s4_needs_slot <= 1'b0;
+    end else begin
+      s4_needs_slot <= s3_op.valid && s3_op.needs_slot;
+      s4_write_hit <= s3_write_hit;
+      s4_install   <= s3_install;
+      s4_evict     <= s3_evict;
+    end
   end
 
-  ttc_secded_encode #(
-    .DATA_BITS  (COLUMN_BITS),
-    .CHECK_BITS (CHECK_BITS)
-  ) u_merge_encode (
-    .data  (merged_column),
-    .check (merged_check)
+  always_ff @(posedge clk) begin
+    s4_set    <= line_set(s3_op.request.line);
+    s4_key    <= s3_op.request.line[LINE_BITS-1:2];
+    s4_tag    <= line_tag(s3_op.request.line);
+    s4_way    <= s3_write_hit ? s3_hit_way : s3_op.way;
+    s4_half   <= s3_half;
+    s4_column <= s3_column;
+    s4_nibble <= s3_nibble;
+    s4_tags   <= s3_op.request.tags;
+    s4_zero   <= s3_op.zero;
+    s4_buffer <= s3_op.buffer;
+  end
+
+  assign keep4_enable = s3_write_hit || s3_install;
+  assign fill_release = s4_install && !s4_zero;
+
+  ttc_clock_gate u_keep4_gate (
+    .clk         (clk),
+    .enable      (keep4_enable),
+    .test_enable (scan_en),
+    .gated_clk   (keep4_clk)
   );
 
-  // a poisoned column is rewritten with check bits 0 and 1 inverted
-  always_comb begin
-    merged_word       = base_column;
-    merged_check_word = base_check_word;
-    merged_poison     = base_poison;
-    merged_word[s3_column*COLUMN_BITS +: COLUMN_BITS] = merged_column;
-    for (int column = 0; column < 4; column++) begin
-      merged_check_word[(8*s3_hit_way + 4*s3_half + column)*CHECK_BITS +: CHECK_BITS] = base_check[column];
+  always_ff @(posedge keep4_clk) begin
+    s4_column_data <= base_column;
+    s4_check       <= base_check;
+    s4_poison      <= base_poison;
+    s4_poison_fix  <= poison_fix;
+    s4_check_word  <= base_check_word;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Edge 10: nibble merge and check update
+  // ---------------------------------------------------------------------------
+  // The new check byte is the old one plus the code of the changed nibble,
+  // which keeps a full encoder off this path.
+  function automatic logic [COLUMN_BITS-1:0][CHECK_BITS-1:0] column_codes();
+    logic [COLUMN_BITS-1:0][CHECK_BITS-1:0] codes;
+    for (int bit_index = 0; bit_index < COLUMN_BITS; bit_index++) begin
+      codes[bit_index] = CHECK_BITS'(hsiao_column(CHECK_BITS, bit_index));
     end
-    merged_check_word[(8*int'(s3_hit_way) + 4*int'(s3_half) + int'(s3_column))*CHECK_BITS +: CHECK_BITS]
-      = merged_check ^ {6'b0, {2{base_poison[s3_column]}}};
+    return codes;
+  endfunction
+
+  localparam logic [COLUMN_BITS-1:0][CHECK_BITS-1:0] COLUMN_CODES = column_codes();
+
+  logic [COLUMN_BITS-1:0]      merged_column;
+  logic [3:0]                  nibble_change;
+  logic [CHECK_BITS-1:0]       change_code;
+  logic [CHECK_BITS-1:0]       merged_check;
+  logic [WORD_BITS-1:0]        merged_word;
+  logic [WORD_BITS-1:0]        merged_check_word;
+
+  always_comb begin
+    merged_column                   = s4_column_data[s4_column];
+    nibble_change                   = merged_column[4*s4_nibble +: 4] ^ s4_tags;
+    merged_column[4*s4_nibble +: 4] = s4_tags;
+    change_code                     = '0;
+    for (int bit_index = 0; bit_index < 4; bit_index++) begin
+      if (nibble_change[bit_index]) begin
+        change_code = change_code ^ COLUMN_CODES[4*s4_nibble + bit_index];
+      end
+    end
+    merged_check = s4_check[s4_column] ^ change_code ^ s4_poison_fix;
+  end
+
+  always_comb begin
+    merged_word       = s4_column_data;
+    merged_check_word = s4_check_word;
+    merged_word[s4_column*COLUMN_BITS +: COLUMN_BITS] = merged_column;
+    for (int column = 0; column < 4; column++) begin
+      merged_check_word[(8*int'(s4_way) + 4*int'(s4_half) + column)*CHECK_BITS +: CHECK_BITS] = s4_check[column];
+    end
+    merged_check_word[(8*int'(s4_way) + 4*int'(s4_half) + int'(s4_column))*CHECK_BITS +: CHECK_BITS]
+      = merged_check;
   end
 
   // ---------------------------------------------------------------------------
@@ -1297,13 +1433,13 @@ module ttc_bank
     if (inject_double) begin
       inject_mask[{inject_column, inject_bit + 6'd1}] = 1'b1;
     end
-    install_check_word = base_check_word;
-    if (s3_op.zero) begin
+    install_check_word = s4_check_word;
+    if (s4_zero) begin
       install_data = '0;
-      install_check_word[64*s3_op.way +: 64] = '0;
+      install_check_word[64*s4_way +: 64] = '0;
     end else begin
-      install_data = fill_buffer_data[s3_op.buffer];
-      install_check_word[64*s3_op.way +: 64] = fill_buffer_check[s3_op.buffer];
+      install_data = fill_buffer_data[s4_buffer];
+      install_check_word[64*s4_way +: 64] = fill_buffer_check[s4_buffer];
     end
     if (inject_armed) begin
       install_data = install_data ^ inject_mask;
@@ -1315,7 +1451,7 @@ module ttc_bank
       inject_armed <= 1'b0;
     end else if (ecc_inject) begin
       inject_armed <= 1'b1;
-    end else if (s3_install) begin
+    end else if (s4_install) begin
       inject_armed <= 1'b0;
     end
   end
@@ -1331,33 +1467,29 @@ module ttc_bank
   // ---------------------------------------------------------------------------
   // Write buffer entry
   // ---------------------------------------------------------------------------
-  logic s3_write_hit;
-
-  assign s3_write_hit = s3_hits && s3_op.request.write;
-
   always_comb begin
-    wb_enter             = s3_write_hit || s3_install || s3_evict;
-    wb_enter_way         = s3_write_hit ? s3_hit_way : s3_op.way;
+    wb_enter             = s4_write_hit || s4_install || s4_evict;
+    wb_enter_way         = s4_way;
     wb_enter_halves      = 2'b00;
     wb_enter_data        = {merged_word, merged_word};
-    wb_enter_poison      = {merged_poison, merged_poison};
+    wb_enter_poison      = {s4_poison, s4_poison};
     wb_enter_check_write = 1'b0;
     wb_enter_check       = merged_check_word;
     wb_enter_tag_write   = 1'b1;
-    wb_enter_tag         = {1'b1, 1'b1, line_tag(s3_op.request.line)};
+    wb_enter_tag         = {1'b1, 1'b1, s4_tag};
     wb_enter_tag_change  = 1'b0;
-    if (s3_write_hit) begin
-      wb_enter_halves[s3_half] = 1'b1;
+    if (s4_write_hit) begin
+      wb_enter_halves[s4_half] = 1'b1;
       wb_enter_check_write     = 1'b1;
-    end else if (s3_install) begin
+    end else if (s4_install) begin
       wb_enter_halves      = 2'b11;
       wb_enter_data        = install_data;
       wb_enter_poison      = '0;
       wb_enter_check_write = 1'b1;
       wb_enter_check       = install_check_word;
-      wb_enter_tag         = {1'b0, 1'b1, line_tag(s3_op.request.line)};
+      wb_enter_tag         = {1'b0, 1'b1, s4_tag};
       wb_enter_tag_change  = 1'b1;
-    end else if (s3_evict) begin
+    end else if (s4_evict) begin
       wb_enter_tag         = '0;
       wb_enter_tag_change  = 1'b1;
     end
@@ -1462,7 +1594,8 @@ module ttc_bank
   // ===========================================================================
   logic pipeline_empty;
 
-  assign pipeline_empty = !s1_op.valid && !s2_op.valid && !s3_op.valid;
+  assign pipeline_empty = !s1_op.valid && !s2_op.valid && !s3_op.valid
+                       && !s4_write_hit && !s4_install && !s4_evict;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

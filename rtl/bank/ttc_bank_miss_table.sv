@@ -189,8 +189,8 @@ module ttc_bank_miss_table
   // ---------------------------------------------------------------------------
   // Replay of one entry at a time, in join order
   // ---------------------------------------------------------------------------
-  // The request to replay next is looked up from the state after this cycle,
-  // including a join that arrives now, and registered.
+  // The request to replay next is looked up from the state after this cycle
+  // and registered. A request that joins in this cycle is found a cycle later.
   // Place indices count joins modulo 2^JOIN_INDEX_BITS, which stays exact
   // because an entry never holds more joined requests than there are places.
   logic                       replaying_next;
@@ -199,7 +199,6 @@ module ttc_bank_miss_table
   logic                       own_next;
   logic                       replay_own;
   logic                       replay_own_held;
-  logic                       replay_from_join;
   logic [PLACE_BITS-1:0]      replay_place_held;
 
   always_comb begin
@@ -229,28 +228,22 @@ module ttc_bank_miss_table
     end
   end
 
-  assign replay_from_join = join_valid && (join_entry == current_next)
-                         && ((entry_joins[join_entry] + JOIN_INDEX_BITS'(1)) == index_next);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       replay_valid <= 1'b0;
     end else begin
       replay_valid <= replaying_next && !(replaying && entry_release)
-                   && (own_next || replay_place_found || replay_from_join);
+                   && (own_next || replay_place_found);
     end
   end
 
   always_ff @(posedge clk) begin
     replay_entry      <= current_next;
     replay_index      <= index_next;
-    replay_place_held <= replay_from_join ? free_place : replay_place;
+    replay_place_held <= replay_place;
     replay_own_held   <= own_next;
     if (own_next) begin
       replay_request <= entry_request[current_next];
-    end else if (replay_from_join) begin
-      replay_request      <= join_request;
-      replay_request.line <= entry_request[current_next].line;
     end else begin
       replay_request      <= place_request[replay_place];
       replay_request.line <= entry_request[current_next].line;

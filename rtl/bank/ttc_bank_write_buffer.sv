@@ -85,7 +85,7 @@ module ttc_bank_write_buffer
       merge_hit[index] = entry_valid[index]
                        && !entry_tag_change[index]
                        && !enter_tag_change
-                       && set_match[index]
+                       && (entry_set[index] == enter_set)
                        && (entry_way[index] == enter_way)
                        && ((entry_halves[index] & enter_halves) == enter_halves);
     end
@@ -146,7 +146,7 @@ module ttc_bank_write_buffer
   end
 
   // ---------------------------------------------------------------------------
-  // Set match for the operation at the allocate station, a cycle ahead
+  // Set match for the query at the allocate station, a cycle ahead
   // ---------------------------------------------------------------------------
   always_comb begin
     for (int index = 0; index < 2; index++) begin
@@ -191,7 +191,7 @@ module ttc_bank_write_buffer
       end
       if (enter && enter_check_write
           && (write_entry[index]
-              || (entry_valid[index] && entry_check_write[index] && set_match[index]))) begin
+              || (entry_valid[index] && entry_check_write[index] && (entry_set[index] == enter_set)))) begin
         entry_check[index] <= enter_check;
       end
     end

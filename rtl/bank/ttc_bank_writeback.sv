@@ -59,8 +59,12 @@ module ttc_bank_writeback
   logic                       send_last;
 
   // ---------------------------------------------------------------------------
-  // Correction, C columns a cycle
+  // Correction, C columns in two cycles
   // ---------------------------------------------------------------------------
+  // The syndromes of a beat are registered before its correction, so that
+  // neither XOR tree follows the other in one cycle.
+  logic                                     syndrome_ready;
+  logic [LINE_COLUMNS-1:0][CHECK_BITS-1:0]  beat_syndrome;
   logic [LINE_COLUMNS-1:0][COLUMN_BITS-1:0] beat_corrected;
   logic [LINE_COLUMNS-1:0]                  beat_single;
   logic [LINE_COLUMNS-1:0]                  beat_double;
@@ -87,12 +91,16 @@ module ttc_bank_writeback
       .syndrome (syndrome)
     );
 
+    always_ff @(posedge clk) begin
+      beat_syndrome[column] <= syndrome;
+    end
+
     ttc_secded_correct #(
       .DATA_BITS  (COLUMN_BITS),
       .CHECK_BITS (CHECK_BITS)
     ) u_correct (
       .data         (raw),
-      .syndrome     (syndrome),
+      .syndrome     (beat_syndrome[column]),
       .corrected    (fixed),
       .single_error (single_error),
       .double_error (double_error)
@@ -119,7 +127,7 @@ module ttc_bank_writeback
       clear_seq   <= load_seq;
       dirty       <= load_dirty;
       zero_check  <= load_zero_check;
-    end else if (correcting) begin
+    end else if (correcting && syndrome_ready) begin
       line_data[correct_beat*BEAT_BITS +: BEAT_BITS] <= beat_corrected;
     end
   end
@@ -131,6 +139,7 @@ module ttc_bank_writeback
     if (!rst_n) begin
       busy              <= 1'b0;
       correcting        <= 1'b0;
+      syndrome_ready    <= 1'b0;
       checking          <= 1'b0;
       correct_beat      <= '0;
       any_corrected     <= 1'b0;
@@ -150,11 +159,15 @@ module ttc_bank_writeback
       if (load) begin
         busy              <= 1'b1;
         correcting        <= 1'b1;
+        syndrome_ready    <= 1'b0;
         checking          <= 1'b0;
         correct_beat      <= '0;
         any_corrected     <= 1'b0;
         any_uncorrectable <= 1'b0;
+      end else if (correcting && !syndrome_ready) begin
+        syndrome_ready <= 1'b1;
       end else if (correcting) begin
+        syndrome_ready    <= 1'b0;
         any_corrected     <= any_corrected || (beat_single != '0);
         any_uncorrectable <= any_uncorrectable || (beat_double != '0);
         if (correct_last) begin
