@@ -216,24 +216,41 @@ module ttc_bank_miss_table
     end
   end
 
+  // Places for the current index and the one after it are both looked up
+  // from registers, and the issue of this cycle only chooses between them.
+  logic [1:0]                  step_found;
+  logic [1:0][PLACE_BITS-1:0]  step_place;
+  request_t                    own_request;
+  request_t                    current_request;
+  request_t [1:0]              step_request;
+
   always_comb begin
-    replay_place_found = 1'b0;
-    replay_place       = '0;
-    for (int index = 0; index < JOIN_PLACES; index++) begin
-      if (place_valid[index] && (place_entry[index] == current_next)
-          && (place_index[index] == index_next)) begin
-        replay_place_found = 1'b1;
-        replay_place       = PLACE_BITS'(index);
+    step_found = '0;
+    step_place = '0;
+    for (int step = 0; step < 2; step++) begin
+      for (int index = 0; index < JOIN_PLACES; index++) begin
+        if (place_valid[index] && (place_entry[index] == replay_current)
+            && (place_index[index] == replay_next + JOIN_INDEX_BITS'(step))) begin
+          step_found[step] = 1'b1;
+          step_place[step] = PLACE_BITS'(index);
+        end
       end
     end
   end
+
+  assign replay_place_found = step_found[replay_issued];
+  assign replay_place       = step_place[replay_issued];
+  assign own_request        = entry_request[start_entry];
+  assign step_request[0]    = place_request[step_place[0]];
+  assign step_request[1]    = place_request[step_place[1]];
+  assign current_request    = entry_request[replay_current];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       replay_valid <= 1'b0;
     end else begin
       replay_valid <= replaying_next && !(replaying && entry_release)
-                   && (own_next || replay_place_found);
+                   && (own_next || !replaying || replay_place_found);
     end
   end
 
@@ -242,11 +259,13 @@ module ttc_bank_miss_table
     replay_index      <= index_next;
     replay_place_held <= replay_place;
     replay_own_held   <= own_next;
-    if (own_next) begin
-      replay_request <= entry_request[current_next];
+    if (!replaying) begin
+      replay_request <= own_request;
+    end else if (own_next) begin
+      replay_request <= current_request;
     end else begin
-      replay_request      <= place_request[replay_place];
-      replay_request.line <= entry_request[current_next].line;
+      replay_request      <= step_request[replay_issued];
+      replay_request.line <= current_request.line;
     end
   end
 

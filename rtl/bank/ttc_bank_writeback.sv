@@ -64,6 +64,12 @@ module ttc_bank_writeback
   // The syndromes of a beat are registered before its correction, so that
   // neither XOR tree follows the other in one cycle.
   logic                                     syndrome_ready;
+  logic [BEAT_INDEX_BITS-1:0]               correct_place;
+  logic [BEAT_INDEX_BITS-1:0]               send_place;
+
+  // a line of one beat always works on beat 0
+  assign correct_place = (LINE_BEATS > 1) ? correct_beat : '0;
+  assign send_place    = (LINE_BEATS > 1) ? send_beat : '0;
   logic [LINE_COLUMNS-1:0][CHECK_BITS-1:0]  beat_syndrome;
   logic [LINE_COLUMNS-1:0][COLUMN_BITS-1:0] beat_corrected;
   logic [LINE_COLUMNS-1:0]                  beat_single;
@@ -78,16 +84,16 @@ module ttc_bank_writeback
     logic                   clean;
     logic                   poison;
 
-    assign raw    = line_data[(correct_beat*LINE_COLUMNS + column)*COLUMN_BITS +: COLUMN_BITS];
-    assign clean  = line_clean[correct_beat*LINE_COLUMNS + column];
-    assign poison = line_poison[correct_beat*LINE_COLUMNS + column];
+    assign raw    = line_data[(correct_place*LINE_COLUMNS + column)*COLUMN_BITS +: COLUMN_BITS];
+    assign clean  = line_clean[correct_place*LINE_COLUMNS + column];
+    assign poison = line_poison[correct_place*LINE_COLUMNS + column];
 
     ttc_secded_syndrome #(
       .DATA_BITS  (COLUMN_BITS),
       .CHECK_BITS (CHECK_BITS)
     ) u_syndrome (
       .data     (raw),
-      .check    (line_check[(correct_beat*LINE_COLUMNS + column)*CHECK_BITS +: CHECK_BITS]),
+      .check    (line_check[(correct_place*LINE_COLUMNS + column)*CHECK_BITS +: CHECK_BITS]),
       .syndrome (syndrome)
     );
 
@@ -128,7 +134,7 @@ module ttc_bank_writeback
       dirty       <= load_dirty;
       zero_check  <= load_zero_check;
     end else if (correcting && syndrome_ready) begin
-      line_data[correct_beat*BEAT_BITS +: BEAT_BITS] <= beat_corrected;
+      line_data[correct_place*BEAT_BITS +: BEAT_BITS] <= beat_corrected;
     end
   end
 
@@ -219,7 +225,7 @@ module ttc_bank_writeback
   end
 
   always_ff @(posedge clk) begin
-    data <= line_data[send_beat*BEAT_BITS +: BEAT_BITS];
+    data <= line_data[send_place*BEAT_BITS +: BEAT_BITS];
   end
 
 endmodule
