@@ -89,6 +89,7 @@ module ttc_bank
   op_t                                 s3_op;
   op_t                                 issue_op;
   logic                                issue;
+  logic [4:0]                          pick;
 
   logic                                init_busy;
   logic [SET_BITS-1:0]                 init_set;
@@ -231,6 +232,7 @@ module ttc_bank
     .evict_entry          (evict_entry),
     .evict_line           (evict_line),
     .evict_way            (evict_way),
+    .evict_picked         (pick[2]),
     .evict_issued         (evict_issued),
     .install_valid        (install_valid),
     .install_entry        (install_entry),
@@ -238,6 +240,7 @@ module ttc_bank
     .install_way          (install_way),
     .install_zero         (install_zero),
     .install_buffer       (install_buffer),
+    .install_picked       (pick[1]),
     .install_issued       (install_issued),
     .install_passed       (install_passed),
     .install_passed_entry (s3_op.entry),
@@ -607,7 +610,6 @@ module ttc_bank
   logic       drain_first;
   logic [4:0] hold;
   logic [4:0] want;
-  logic [4:0] pick;
   logic [4:0] pass;
   logic       any_pick;
 

@@ -38,6 +38,7 @@ module ttc_bank_miss_table
   output logic [ENTRY_BITS-1:0]                   evict_entry,
   output logic [LINE_BITS-1:0]                    evict_line,
   output logic [1:0]                              evict_way,
+  input  logic                                    evict_picked,
   input  logic                                    evict_issued,
 
   // line install
@@ -47,6 +48,7 @@ module ttc_bank_miss_table
   output logic [1:0]                              install_way,
   output logic                                    install_zero,
   output logic [BUFFER_BITS-1:0]                  install_buffer,
+  input  logic                                    install_picked,
   input  logic                                    install_issued,
   input  logic                                    install_passed,
   input  logic [ENTRY_BITS-1:0]                   install_passed_entry,
@@ -115,7 +117,9 @@ module ttc_bank_miss_table
   // The read header waits until the victim has been read out, so a fill never
   // sits in a fill buffer behind an eviction that waits for a write-back grant.
   // Each choice is registered for the read station, leaving out the entry
-  // that is served in this cycle.
+  // that is served in this cycle. An eviction or install that the read
+  // station picks is left out even when it is refused, because a refused
+  // pick sits out the next cycle anyway.
   logic                  header_found;
   logic [ENTRY_BITS-1:0] header_next;
   logic                  evict_found;
@@ -140,13 +144,13 @@ module ttc_bank_miss_table
         header_found = 1'b1;
         header_next  = ENTRY_BITS'(index);
       end
-      if (entry_busy[index] && entry_evict[index] && !(evict_issued && (evict_entry == ENTRY_BITS'(index)))) begin
+      if (entry_busy[index] && entry_evict[index] && !(evict_picked && (evict_entry == ENTRY_BITS'(index)))) begin
         evict_found = 1'b1;
         evict_next  = ENTRY_BITS'(index);
       end
       if (entry_busy[index] && !entry_evict[index] && !entry_install_issued[index]
           && (entry_zero[index] || entry_filled[index])
-          && !(install_issued && (install_entry == ENTRY_BITS'(index)))) begin
+          && !(install_picked && (install_entry == ENTRY_BITS'(index)))) begin
         install_found = 1'b1;
         install_next  = ENTRY_BITS'(index);
       end
