@@ -129,9 +129,11 @@ request then goes to the root with its address, tags, kind and ticket.
 Read responses come back from the banks and the root by ticket, up to five in
 a cycle, and leave in request order. Write acknowledges leave in the order in
 which the writes were ordered, which can differ from request order.
-fe_req_ready is high only while CONTROL.enable is set, all caches have
-finished initialization or flush, the root has a request credit and a ticket
-of the request's kind is free.
+fe_req_ready is a register computed one cycle ahead. It is high only while
+CONTROL.enable is set, all caches have finished initialization or flush, the
+root has a request credit, and both a reorder-buffer entry and an acknowledge
+slot are free. Both kinds are needed because ready must not depend on
+fe_req_write in the same cycle.
 
 3.2 Root
 --------
@@ -150,9 +152,11 @@ Any                 1            forwarded
 ==================  ===========  ==============================================
 
 A forward carries the bank's 8-bit sequence number, which counts the forwards
-to that bank. For each bank the root keeps the leaf line and a set-write flag
-of the last 32 forwards. A set-write is a forward that set the bit. Clears
-from the banks are decided against this history (section 5).
+to that bank. It is the count after its increment, so the first forward to a
+bank after reset carries 1. For each bank the root keeps the leaf line and a
+set-write flag of the last 32 forwards. A set-write is a forwarded write with
+any tag set. Clears from the banks are decided against this history
+(section 5).
 
 3.3 Bank
 --------
@@ -162,12 +166,19 @@ the nibble. A write hit merges the 4 tags into the nibble and rewrites the
 words that it read. A request to a line whose miss is in flight joins that
 line's miss entry and is replayed in order after the fill. A miss allocates
 one of 32 entries, reserves a way and either reads the line from DRAM or, with
-zero_fill, installs a zero line without a DRAM read. A valid victim is
-read out at allocation and checked for all-zero data. A dirty victim is
-written back, zeros included. An all-zero victim sends clear(L, s) to the
-root, where s is the sequence number of the last request that the bank
-ordered before the eviction. The bank's own clear queue holds two clears. A
-way reserved by a busy miss entry is never chosen as a victim.
+zero_fill, installs a zero line without a DRAM read. The allocating request
+is kept in its entry and is replayed first. The requests that join it take
+one of 16 places shared by all entries.
+
+A valid victim is read out by an eviction pass through the read station,
+which the miss entry issues after allocation and before its DRAM read. The
+pass reads both halves of the victim way, takes buffered words through the
+bypass, checks the line for all-zero data and writes the way's tag invalid.
+A dirty victim is written back, zeros included. An all-zero victim sends
+clear(L, s) to the root, where s is the sequence number of the last lookup
+that reached the allocate station before the eviction pass. The sequence
+number resets to 0. The bank's own clear queue holds two clears. A way
+reserved by a busy miss entry is never chosen as a victim.
 
 3.4 DRAM port
 -------------
@@ -175,12 +186,18 @@ way reserved by a busy miss entry is never chosen as a victim.
 The DRAM port unit takes read and write-back headers from the five caches,
 arbitrates them round robin onto the scheduler port and adds the table base.
 A read carries the tag {cache, entry}, with caches 0 to 3 for the banks and
-4 for the root. A write carries its 512-bit line and gets no response. The
+4 for the root. A write carries its 512-bit line and gets no response. One
+write-back at a time is granted and assembled across all caches, and its
+header stays at the head of its cache's queue until the write issues, so
+that the cache's order holds. An assembled write takes the request register
+ahead of reads. The
 write-backs of B0 and B1 pass a registered 2:1 station at B1's south edge,
 and those of B2 and B3 one at B2's, so each side of the south band carries one
 write-back bus. Read returns land in a holding buffer and go to the cache that
 their tag names as a fill, broadcast on one bus with a valid for each
-partition, when that cache has a fill credit.
+partition, when that cache has a fill credit. The holding buffer has two
+entries. A return for a cache without a credit waits at its head and holds
+the returns behind it. A return whose tag names cache 5 to 7 is dropped.
 
 3.5 Register port and feedthrough
 ---------------------------------
@@ -238,43 +255,68 @@ zero installs and root bit set and clear. Its write buffer holds two entries
 (set, way, half, data word, check word, tag word).
 
 A younger lookup to the same set takes the newest words from the buffer, or
-from an older write still in the pipeline, in place of the macro's at way
-select. A write to a word already buffered merges into that entry, and an
-entry that is being written to the macros in the same cycle stays valid to
-keep the merge. Because the check word is shared by all ways and columns of a
-set, the buffer keeps all buffered check words of a set equal to the newest
-one, so the entries of a set can drain in any order. The buffer writes the
-macros in a cycle with no lookup, and takes the next cycle when it is full.
+from an older write still in the pipeline, in place of the macro's. A write
+to a word already buffered merges into that entry, and an entry that is being
+written to the macros in the same cycle stays valid to keep the merge.
+Because the check word is shared by all ways and columns of a set, every
+buffered entry of a set takes the new check word when a write enters or
+merges, and every entry of the same way the new tag word, so the entries of a
+set can drain in any order. The buffer writes the macros in a cycle with no
+lookup, and takes the next cycle when it is full.
+
+A lookup captures the macro words at the read station but takes the buffered
+words two stations later. An entry that drains in between is lost to it, and
+the lookup returns the tags from before the buffered write (Kintamani-TTC
+Protocol Models, section 4, variant BYPASS_AT_WAY_SELECT_ONLY). The bypass
+must therefore cover every station from the macro read to the station that
+selects the newest words. The models take the newest words twice, at the
+compare station and at way select. The bank instead never drains an entry
+while an operation of its set is between the macro read and the allocate
+station, and takes the newest words once, at the allocate station (edge 9).
+The root holds an entry of the set under read back from draining for one
+cycle.
+
+The bank merges a write into its word in a station of its own at edge 10 and
+enters the buffer there. The new check byte is the old one plus the code of
+the changed nibble. Because that write reaches the buffer only after the next
+operation has looked there, no operation of the same set enters the read
+station directly behind a write of that set. An operation of a set also
+waits while a fill install or eviction pass of that set is in the stations
+or in the buffer.
 
 A write hit keeps the full words that it read (four 256-bit data words and
-the check word at edge 7, 512 bits after way select) in registers behind a
-clock gate, so that reads do not load them.
+the check word at edge 7, the selected word after way select) in registers
+behind clock gates, so that reads do not load them.
 
 4.3 Line datapath and fills
 ---------------------------
 
 The line datapath is C columns wide (LINE_COLUMNS), and a line moves in 8/C
-beats (LINE_BEATS), column 0 first. C is 8 or 4. Fill encoding, eviction
-correction and the partitions' line ports use this width.
+beats (LINE_BEATS), column 0 first. C is 4 (section 11), so a line moves in
+two beats of 256 bits. Fill encoding, eviction correction and the
+partitions' line ports use this width.
 
-A fill from DRAM lands in one of FILL_CREDITS (3) fill buffers of the cache.
-The DRAM port holds one fill credit for each buffer and sends a fill only with
-a credit, and the cache returns the credit when the buffer has been handed to
-the write path. A fill changes 64 of the 256 bits of the shared check word,
-so it needs a read and a write of the check macro. At C = 4 the read goes
-with the first beat and the write with the second, and a cache can take a
-line every 2 cycles. At C = 8 the check macro still limits fills to one line
-every 2 cycles, so the rate of 8/C cycles holds for eviction read-out only,
-and the fill rate is listed as a miss against the specification. The fill
-rate also needs enough fill buffers to cover the credit round trip (the
-Kintamani-TTC Design Review, findings R16 and R19).
+A fill from DRAM lands in one of FILL_CREDITS (4) fill buffers of the cache,
+where it is encoded. The DRAM port holds one fill credit for each buffer and
+sends a fill only with a credit. The bank installs a complete line in one
+pass through the read station, which reads the shared check word, and the
+line enters the write buffer as one entry for both halves. The credit is
+returned when that pass leaves the edge 10 station, and it passes a register
+at the top on its way back. The root's fill passes are at least 2 cycles
+apart.
+
+The specification requires one line every 2 cycles at C = 4. The fills run
+of the testbench measured 3.17 cycles between back-to-back fills into one
+bank (fill_interval_cycles, commit 31f10f6 with C = 4), so the fill rate is
+an open miss (the Kintamani-TTC Design Review, finding R19).
 
 5 Ordering
 ==========
 
 These rules make each read return the tags of all earlier writes to its line,
-in request order. They are checked in the two protocol models (section 12)
-before the root and bank RTL is written.
+in request order. They were checked in the two protocol models (section 12)
+before the root and bank RTL was written, and the decisions that the models
+needed are given in section 5.2.
 
 1. Requests to one leaf line are kept in acceptance order at every station:
    ingress, root, crossbar, bank, miss entries and replays.
@@ -292,10 +334,12 @@ before the root and bank RTL is written.
    victim sends clear(L, s) to the root. A clear that finds the bank's clear
    queue full is dropped, which leaves a stale 1.
 6. Clears have priority into the root pipeline and are decided at the root's
-   decision station, in root order with the requests. A clear is dropped when
-   its root line is absent or has a busy miss entry, when the history holds a
-   set-write to L forwarded after s, or when the history no longer reaches
-   back to s. Otherwise the bit is cleared through the root's write path.
+   decision station, in root order with the requests. With c the bank's
+   current forward count, a clear is taken only when its root line is present
+   without a busy miss entry, c - s is at most 32 (modulo 256), no set-write
+   to L was forwarded in (s, c], the bit is 1 and its column is correctable.
+   Otherwise it is dropped. A taken clear writes the bit through the root's
+   write path.
 7. The DRAM port keeps each cache's requests in order, so a write-back always
    reaches the scheduler before a later refill of the same line. The
    scheduler must perform requests to one address in acceptance order.
@@ -323,8 +367,54 @@ between that station and the allocate station:
 
 Otherwise the lookup waits ahead of the read station, where fills, write
 buffer drains and replays pass it. A bank and the root each have 16 places
-for joined requests, shared by all their miss entries. The write buffer with
-its bypass is the only hazard mechanism between lookups and writes of one set.
+for joined requests, shared by all their miss entries. Replays and fill
+passes are not counted, because they never join or allocate.
+
+The free counts are registered, so an allocation shows in them from the next
+cycle. The bank counts the lookups at edges 7, 8 and 9 and requires each
+free count to exceed that number. The root counts the lookups at its read
+and decision stations and requires the free entries and places to exceed
+that number plus one. A bank write that cannot merge into a buffered or
+older write also needs a write buffer entry that no operation in the
+stations has claimed. The bank's waits behind writes and tag changes of the
+same set are given in section 4.2.
+
+The read station picks its operation from registers and reads the macros
+before the admission checks are known. An operation that fails them sits out
+the next cycle, which goes to a write buffer drain when one is waiting.
+
+5.2 Decisions from the models
+-----------------------------
+
+The protocol models settled the points below (Kintamani-TTC Protocol Models,
+section 5). The RTL keeps them as stated.
+
+1. The allocate station is the station after way select (edge 9).
+2. Every miss uses a place for the allocating request as well as an entry
+   and a way. The bank keeps the allocating request in its entry instead, so
+   its places hold joined requests only.
+3. A waiting replay and an admitted lookup may take the read station in
+   either order. The rules hold for any arbiter, because an entry is
+   released only after its last replay has passed the allocate station.
+4. The sequence number s of a clear is that of the last lookup that the bank
+   ordered, to any line. A joined lookup counts as ordered when it joins.
+5. Sequence numbers are compared modulo 256. This is correct only while
+   fewer than 256 forwards to a bank pass between the ordering of s and the
+   clear's decision, so a clear must not wait longer than that, and the
+   reach check comes before the history search.
+6. A root replay decides from the current root bit, as a new request does.
+7. A zero install is clean, and the zero_fill write that caused it merges
+   into it at once and makes it dirty, so a zero-installed line is always
+   written back.
+8. No station after the read station stalls. A lookup that would reach the
+   allocate station without the entry, way or place that it needs is ruled
+   out by admission.
+
+The root does not let a way reserved by a miss entry hit, since its line is
+being evicted. The bank writes the victim's tag invalid in the eviction pass
+instead. A reserved way keeps hitting until that pass,
+which reads every write made to it before, and the set's other operations
+are held back until the pass has drained (section 4.2).
 
 6 Hit pipeline
 ==============
@@ -349,11 +439,15 @@ Edge    Level  Station
 7       bank   tag syndromes, column select and column syndromes for each way,
                full words kept for a write
 8       bank   tag correction and compare, way select
-9       bank   allocate station, correction, merge, nibble select, bank output
-               register
+9       bank   allocate station, newest words from the write buffer,
+               correction, nibble select, bank output register
 10      top    reorder buffer write, across the north band
 11      top    response register
 ======  =====  ================================================================
+
+A bank write hit leaves the read path after edge 9. Its nibble is merged into
+the word and the check byte updated in a bank station at edge 10, from which
+it enters the write buffer. Reads do not pass this station.
 
 There is no register between the root output register and the bank input
 register. The root and bank input queues are bypassed when empty. A hit reads
@@ -474,6 +568,14 @@ enable until the flush has ended. A flush follows each change of enable from
 1 to 0, even when enable is set again before the flush starts, and requests
 are accepted again only after it.
 
+The top takes the block as idle once every unit and partition has reported
+idle for 8 consecutive cycles, and the count restarts at the write that
+clears enable. The top then pulses ctl_flush. The flush lasts at least 8
+cycles and ends when every init_done is high, so a cache must drop init_done
+within 7 cycles of the pulse. A cache drains its write buffer, waits until
+its miss entries are idle, reads every set and way, writes back the dirty
+lines and invalidates every line.
+
 The bases can be written only while CONTROL.enable is 0 and STATUS reads 3,
 so the caches never hold lines of a table that has moved. Software clears both
 tables before the first enable and after moving a base. The root table must be
@@ -499,27 +601,30 @@ wrapper with its test enable on scan_en.
 --------------
 
 Each partition is sized for 62% utilization, counting cells and macros over
-the core, from its macro area and its cell estimate at 0.11 um² a cell. All
-partitions share a height of 297 um, which holds the macro columns below with
-room for the logic at their ends. The derivation is given in the following
-table.
+the core. The layout flow takes the synthesized cell area, adds the area that
+the scan flip-flops gain when they are swapped in (0.073 um² each), and uses
+the macros' LEF footprints, which are 2.6% larger than their Liberty areas.
+All partitions share a core height of 297 um, which holds the macro columns
+below with room for the logic at their ends, and every core has a margin of
+1.08 um. The derivation at C = 4 from the synthesis of commit 280d5e3 is
+given in the following table.
 
 ====================================  ===========  ===========
 Quantity                              ttc_bank     ttc_root
 ====================================  ===========  ===========
-Cell estimate                         50,000       45,000
-Cell area (um²)                       5,500        4,950
-Data and check macros, 9 x 1,517.4    13,656.7     13,656.7
-Tag macros, 4 each                    301.0        225.7
-Cells and macros (um²)                19,457.7     18,832.4
-Core at 62% (um²)                     31,383       30,375
-Width at 297 um (um)                  105.7        102.3
+Synthesized cells                     61,946       53,424
+Flip-flops                            12,517       11,775
+Cell area (um²)                       8,880.9      7,705.3
+Scan flip-flop growth (um²)           912.5        858.4
+Macro footprints (um²)                14,356.0     14,251.7
+Core at 62% (um²)                     38,951       36,799
+Core width at 297 um (um)             131.17       123.93
+Outline (um)                          133.33 x     126.09 x
+                                      299.16       299.16
 ====================================  ===========  ===========
 
-The macros' LEF footprints are 2.6% larger than their Liberty areas, so the
-layout flow sizes the outline from the synthesized cell area and the
-footprints, with the area that the scan flip-flops add, and all these figures
-are redone from the first synthesis.
+The cells average 0.143 um² and not the 0.11 um² of the plan, so the
+partitions are about a quarter wider than planned.
 
 The wide macros (33.25 um by 46.8 um) stand in two columns along the west and
 east edges of each partition, with the west column mirrored so that the
@@ -529,14 +634,13 @@ The check macro stands in the middle of the west column and the tag macros at
 the north end of the east column. The west column is 5 x 46.8 = 234 um tall
 and the east column 4 x 46.8 um plus the tag macros (24 um in a bank, 44.8 um
 in the root), so both fit the height with at least 63 um to spare. The central
-column is about 39 um wide in a bank. The read datapath lies in the central
+column is about 65 um wide in a bank. The read datapath lies in the central
 column near the middle of the macro stack, and the fill and eviction datapath
 near the south edge.
 
 Each partition has its lookup, response, clear and control pins on its north
 edge, and its line port (mq\_, mf\_) on its south edge, with the clock at the
-middle of the north edge. A bank's line port has 1,064 pins at C = 8, which
-take about half of the M5 tracks of its south edge.
+middle of the north edge. A bank's line port has 552 pins at C = 4.
 
 8.2 Top
 -------
@@ -550,34 +654,46 @@ root and one bank constraint set holds in all four places. Requests flow down
 from the north band and line data up from the south band.
 
 The north band holds the ingress unit over the root, the crossbar, the second
-feedthrough stage and, at its west end, the register port. About 250 signals
-cross its busiest cut toward B0 and B1. The south band holds the DRAM port unit
+feedthrough stage and, at its west end, the register port. Its busiest cut,
+between B1 and the root, carries the lookup broadcast and the returns of two
+banks, 212 wires. The south band holds the DRAM port unit
 under the root, the line buses to each partition's south edge, the two
 write-back stations and the first feedthrough stage. Its busiest cut carries
-one write-back bus, the fill broadcast and some 60 control wires, about 1,100
-wires at C = 8 and 590 at C = 4.
+one write-back bus, the fill broadcast and the headers and control wires of
+two banks, 1,102 wires at C = 8 and 590 at C = 4.
 
 The band heights follow from the lateral wire counts. The M4 and M6 tracks
-give 36.5 horizontal tracks per um, of which half is taken for the long buses.
-The north band's 250 wires need about 14 um, and the band is kept at 20 um for
-the area of the ingress unit over the root. The die is widened at both ends
-of the row until it reaches 1.6:1, or by one channel width where the row alone
-is wide enough. The band heights and the die are derived in the following
-table.
+give 36.46 horizontal tracks per um, of which half is taken for the long
+buses, 18.23 wires per um. The north band's 212 wires need 11.6 um, and the
+band is kept at 20 um for the area of the ingress unit over the root. Band
+heights are rounded up to whole rows (0.27 um), and the die has a margin of
+2.16 um on every side. The die is widened at both ends of the row until it
+reaches 1.6:1, or by one channel width where the row alone is wide enough,
+and its width is rounded up to the 1.728 um grid. The band heights and the
+die are derived in the following table from the partition outlines of
+section 8.1 (C = 8 from the synthesis of commit 31f10f6, C = 4 from that of
+commit 280d5e3).
 
 ============================================  ===========  ===========
 Quantity                                      C = 8        C = 4
 ============================================  ===========  ===========
-South band, busiest cut (wires)               1,100        590
-South band height (um)                        60           30
-North band height (um)                        20           20
-Partition height (um)                         297          297
-Row width, 4 banks, root, 4 channels (um)     565          565
-Die height (um)                               377          347
-Space at each end of the row (um)             19           10
-Die width (um)                                603          585
-Aspect ratio                                  1.60         1.69
+South band, busiest cut (wires)               1,102        590
+South band height (um)                        60.48        32.40
+North band height (um)                        20.25        20.25
+Partition outline height (um)                 299.16       299.16
+Bank outline width (um)                       132.73       133.33
+Root outline width (um)                       128.30       126.09
+Row width, 4 banks, root, 4 channels (um)     699.23       699.39
+Die height (um)                               384.21       356.13
+Space at each end of the row (um)             10.37        10.37
+Die width (um)                                725.76       725.76
+Aspect ratio                                  1.89         2.04
 ============================================  ===========  ===========
+
+At the synthesized sizes the row alone is wider than 1.6 times the die
+height, and the die misses the outline target of about 1.6:1 (the
+Kintamani-TTC Design Review, finding R23). At C = 4 a partition core height
+of about 341 um would bring the die to 1.6:1 (about 641 um by 400 um).
 
 The feedthrough pins lie over B2 on both long edges, and its bus crosses the
 row on M7 over B2, which the partitions leave free. It takes 545 of the about
@@ -656,17 +772,24 @@ recorded, and the design is then closed flat on the new set.
 =======================
 
 C is fixed after the first synthesis to bring the cell counts nearest the
-planned sizes. C = 4 takes roughly a third off the cells. The figures below
-are entered when synthesis has run.
+planned sizes. The first synthesis ran on one RTL snapshot (commit 31f10f6)
+at the SS corner, at C = 8 and at C = 4. The top was synthesized alone, with
+the partitions as black boxes, at C = 8 only. The cell counts, with the
+registers among them, are given in the following table.
 
-===============================  ====================  ====================
-Figure                           C = 8                 C = 4
-===============================  ====================  ====================
-ttc_bank cells (plan 50,000)     not yet synthesized   not yet synthesized
-ttc_root cells (plan 45,000)     not yet synthesized   not yet synthesized
-ttc top cells (plan 30,000)      not yet synthesized   not yet synthesized
-Chosen C                         not yet synthesized
-===============================  ====================  ====================
+================================  ==================  ==================
+Level                             C = 8               C = 4
+================================  ==================  ==================
+ttc_bank (plan 50,000)            61,567 (12,342)     58,961 (11,830)
+ttc_root (plan 45,000)            54,688 (12,287)     53,424 (11,775)
+ttc top alone (plan 30,000)       26,429 (9,139)      not synthesized
+================================  ==================  ==================
+
+C = 4 is chosen (commit 2c3342f). It comes nearer the planned sizes, and it
+is the only width at which a fill can move every 2 cycles as 8/C requires
+(section 4.3). It takes 4% off a bank and 2% off the root, far less than
+the third that was expected. Later bank changes have grown it again, to 61,946 cells
+(12,517 registers) at commit 280d5e3.
 
 12 Verification plan
 ====================
@@ -676,14 +799,33 @@ RTL. The reference model keeps the tags of each 16-byte granule as written in
 request order, returns for each read the tags of all earlier writes, and
 expects responses in request order and each write acknowledged exactly once.
 
-Two Murphi models check the ordering rules of section 5 before the root and
-bank RTL is written. The message model covers the front end, the root, one
+Two Murphi models check the ordering rules of section 5 (Kintamani-TTC
+Protocol Models). The message model covers the front end, the root, one
 bank, DRAM and the queues between them, at the smallest size at which
 requests collide, and treats a message that a state does not expect as an
-error. The pipeline model follows one bank cycle by cycle with its miss
+error. The pipeline model follows one bank set cycle by cycle with its miss
 entries, joined requests, write buffer and bypass, admission control, replay,
-fill buffer and eviction. Both check ownership, data, order and deadlock, and
-each counterexample becomes a testbench case.
+fill buffer and eviction. Both check ownership, data, order and deadlock,
+and both found no error in their last run. Each variant that breaks a rule
+gives a counterexample, and each counterexample is a directed testbench case
+in tests/cases/, listed in the following table.
+
+=================================  ==========================================
+Case                               Rule that the variant broke
+=================================  ==========================================
+model_clear_after_set_write        clear against a later set-write (rule 6)
+model_clear_history_reach          reach of the forward history (rule 6)
+model_refill_after_write_back      DRAM order of one cache (rule 7)
+model_release_after_last_replay    entry release after the last replay
+                                   (rule 4)
+model_check_word_merge             one check word for a set (section 4.2)
+model_join_places                  admission by joined-request places
+                                   (section 5.1)
+model_five_lines_one_set           admission by unreserved ways (section 5.1)
+model_drain_during_compare         bypass from the macro read on (section 4.2)
+=================================  ==========================================
+
+No testbench run replays these cases yet.
 
 The self-checking top-level testbench is written from this specification. The
 partitions are tested where they stand, in all four bank copies. Its runs are
@@ -715,6 +857,21 @@ reset_core     rst_n alone in mid-traffic, in each cycle of a register
 reset_cfg      the same for cfg_rst_n
 reset_both     both resets together at their minimum lengths
 =============  ================================================================
+
+At C = 4 on commit 31f10f6 every run passed in the simulator except ecc.
+There the root wrote an uncorrectable column back as 0x...100000 and not as
+all ones, and a later read returned 0 where 3 had been written. The figures
+that the runs printed are given in the following table.
+
+=======================  ===========  ==========  ===========================
+Figure                   Run          Measured    Target
+=======================  ===========  ==========  ===========================
+throughput_pct           workload     100         100 on hits over the banks
+hit_latency_cycles       workload     11          at most 12
+feedthrough_cycles       feedthrough  2           exactly 2
+fill_interval_cycles     fills        3.17        2 (8/C), missed
+sequential_write_pct     conflict     100
+=======================  ===========  ==========  ===========================
 
 The project's own scripts cover what sign-off does not measure: partition
 utilization, channel widths, the SLVT share at each level, the hit latency and
