@@ -623,12 +623,56 @@ module ttc_root
   logic [WAYS-1:0]          tag_single;
   logic [WAYS-1:0]          tag_double;
   logic [ROOT_TAG_BITS-1:0] tag_value [WAYS];
+  logic [COLUMN_BITS-1:0]   macro_column [WAYS];
   logic [COLUMN_BITS-1:0]   way_column [WAYS];
   logic [CHECK_BITS-1:0]    way_check [WAYS];
+
+  // newest columns of the set in the write buffer
+  logic [WAYS-1:0]          early_hit;
+  logic [COLUMN_BITS-1:0]   early_column [WAYS];
+
+  // The compare does without the correction. A stored tag word matches when
+  // it lies at most one bit from the code word of the wanted tag, valid and
+  // either clean or dirty, which is what the corrected compare gives too.
+  localparam int TAG_CODE_BITS = ROOT_TAG_DATA + ROOT_TAG_CHECK;
+
+  function automatic logic at_most_one_bit(logic [15:0] value);
+    logic [15:0] any;
+    logic [15:0] many;
+    any  = value;
+    many = '0;
+    for (int width = 8; width >= 1; width = width / 2) begin
+      for (int index = 0; index < width; index++) begin
+        many[index] = many[2*index] | many[2*index + 1] | (any[2*index] & any[2*index + 1]);
+        any[index]  = any[2*index] | any[2*index + 1];
+      end
+    end
+    return ~many[0];
+  endfunction
+
+  logic [TAG_CODE_BITS-1:0] wanted_code [2];
+
+  for (genvar dirty = 0; dirty < 2; dirty++) begin : g_wanted
+    logic [ROOT_TAG_DATA-1:0]  wanted_data;
+    logic [ROOT_TAG_CHECK-1:0] wanted_check;
+
+    assign wanted_data = {1'(dirty), 1'b1, read_pass.addr[29:22]};
+
+    ttc_secded_encode #(
+      .DATA_BITS  (ROOT_TAG_DATA),
+      .CHECK_BITS (ROOT_TAG_CHECK)
+    ) u_encode (
+      .data  (wanted_data),
+      .check (wanted_check)
+    );
+
+    assign wanted_code[dirty] = {wanted_check, wanted_data};
+  end
 
   for (genvar way = 0; way < WAYS; way++) begin : g_tag_check
     logic [ROOT_TAG_CHECK-1:0] syndrome;
     logic [ROOT_TAG_DATA-1:0]  corrected;
+    logic [1:0]                near;
 
     ttc_secded_syndrome #(
       .DATA_BITS  (ROOT_TAG_DATA),
@@ -653,10 +697,13 @@ module ttc_root
     assign tag_value[way]   = corrected[ROOT_TAG_BITS-1:0];
     assign tag_present[way] = corrected[ROOT_TAG_BITS] & ~tag_double[way];
     assign tag_dirty[way]   = corrected[ROOT_TAG_BITS+1];
-    assign tag_match[way]   = tag_present[way] & (tag_value[way] == read_pass.addr[29:22]);
+    assign near[0]          = at_most_one_bit(16'(tag_read_data[way][TAG_CODE_BITS-1:0] ^ wanted_code[0]));
+    assign near[1]          = at_most_one_bit(16'(tag_read_data[way][TAG_CODE_BITS-1:0] ^ wanted_code[1]));
+    assign tag_match[way]   = |near;
 
-    assign way_column[way] = data_read_data[2*way + read_pass.addr[15]][COLUMN_BITS*read_pass.addr[14:13] +: COLUMN_BITS];
-    assign way_check[way]  = check_read_data[CHECK_BITS*{2'(way), read_pass.addr[15:13]} +: CHECK_BITS];
+    assign macro_column[way] = data_read_data[2*way + read_pass.addr[15]][COLUMN_BITS*read_pass.addr[14:13] +: COLUMN_BITS];
+    assign way_column[way]   = early_hit[way] ? early_column[way] : macro_column[way];
+    assign way_check[way]    = check_read_data[CHECK_BITS*{2'(way), read_pass.addr[15:13]} +: CHECK_BITS];
   end
 
   // The way is chosen here. A way held by an entry of another line is being
@@ -813,15 +860,20 @@ module ttc_root
   assign hit_ways = (decide_pass.kind == PASS_REPLAY) ? decide_select_ways : (decide_select_ways & ~reserved);
   assign hit      = |hit_ways;
 
-  // newest words: registered insert, write buffer, then the macros
+  // Newest words: registered insert, write buffer, then the macros. The
+  // column under decision already holds the write buffer's entries, so it
+  // looks only at the registered insert.
   logic                   bypass_data_hit;
   logic [WORD_BITS-1:0]   bypass_data;
   logic                   bypass_check_hit;
   logic [WORD_BITS-1:0]   bypass_check;
+  logic                   bypass_newest_hit;
+  logic [WORD_BITS-1:0]   bypass_newest;
   logic [COLUMN_BITS-1:0] column;
   logic [CHECK_BITS-1:0]  column_check;
 
-  assign column       = bypass_data_hit ? bypass_data[COLUMN_BITS*decide_column_index[1:0] +: COLUMN_BITS] : decide_column;
+  assign column       = bypass_newest_hit ? bypass_newest[COLUMN_BITS*decide_column_index[1:0] +: COLUMN_BITS]
+                                          : decide_column;
   assign column_check = bypass_check_hit ? bypass_check[CHECK_BITS*{decide_select_way, decide_column_index} +: CHECK_BITS]
                                          : decide_check;
 
@@ -852,8 +904,9 @@ module ttc_root
     .double_error (column_double)
   );
 
-  // an uncorrectable root bit is taken as 1
-  assign root_bit = column_double | corrected[decide_bit_index];
+  // An uncorrectable root bit is taken as 1. The bit is corrected on its own,
+  // which keeps the 64-bit correction off the decision.
+  assign root_bit = column_double | (column[decide_bit_index] ^ (syndrome == decide_bit_column));
 
   // ---------------------------------------------------------------------------
   // Decision
@@ -1037,6 +1090,10 @@ module ttc_root
     .probe_set         (evict_set),
     .probe_way         (evict_way),
     .probe_hit         (probe_blocked),
+    .reading_half      (read_pass.addr[15]),
+    .reading_column    (read_pass.addr[14:13]),
+    .early_hit         (early_hit),
+    .early_column      (early_column),
     .query_set         (decide_set),
     .query_hit         (decide_select_any),
     .query_way         (decide_select_way),
@@ -1044,7 +1101,9 @@ module ttc_root
     .query_data_hit    (bypass_data_hit),
     .query_data        (bypass_data),
     .query_check_hit   (bypass_check_hit),
-    .query_check       (bypass_check)
+    .query_check       (bypass_check),
+    .query_newest_hit  (bypass_newest_hit),
+    .query_newest      (bypass_newest)
   );
 
   // ---------------------------------------------------------------------------

@@ -242,12 +242,19 @@ module ttc_root_miss
   // ---------------------------------------------------------------------------
   // Replay candidate, lowest ready entry, staged one cycle ahead of issue
   // ---------------------------------------------------------------------------
-  // The staged request has already left its entry's queue, so an entry is not
-  // released while its next replay waits here.
+  // Two stages, front and back, hold the next replays. A request leaves its
+  // entry's queue only while the back stage is empty, which keeps the issue
+  // choice off the queue update. A staged request has already left its
+  // entry's queue, so an entry is not released while it waits in either stage.
   logic                        candidate_valid;
   logic [ENTRY_INDEX_BITS-1:0] candidate_entry;
   logic                        stage_load;
   logic                        stage_valid;
+  logic                        front_free;
+  logic                        back_valid;
+  logic [ENTRY_INDEX_BITS-1:0] back_entry;
+  request_t                    back_request;
+  logic [1:0]                  back_way;
 
   always_comb begin
     candidate_valid = 1'b0;
@@ -260,23 +267,40 @@ module ttc_root_miss
     end
   end
 
-  assign stage_load = candidate_valid & (~stage_valid | replay_take);
+  assign stage_load = candidate_valid & ~back_valid;
+  assign front_free = ~stage_valid | replay_take;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
-    end else if (stage_load) begin
-      stage_valid <= 1'b1;
-    end else if (replay_take) begin
-      stage_valid <= 1'b0;
+      back_valid  <= 1'b0;
+    end else begin
+      if (front_free) begin
+        stage_valid <= back_valid | stage_load;
+      end
+      back_valid <= (back_valid & ~front_free) | (stage_load & ~front_free);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (front_free) begin
+      if (back_valid) begin
+        replay_entry   <= back_entry;
+        replay_request <= back_request;
+        replay_way     <= back_way;
+      end else begin
+        replay_entry   <= candidate_entry;
+        replay_request <= place_request[head[candidate_entry]];
+        replay_way     <= way[candidate_entry];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (stage_load) begin
-      replay_entry   <= candidate_entry;
-      replay_request <= place_request[head[candidate_entry]];
-      replay_way     <= way[candidate_entry];
+      back_entry   <= candidate_entry;
+      back_request <= place_request[head[candidate_entry]];
+      back_way     <= way[candidate_entry];
     end
   end
 
@@ -328,7 +352,8 @@ module ttc_root_miss
                        & ~queued[replay_done_entry]
                        & ~(append & (append_entry == replay_done_entry))
                        & ~(replay_behind_valid & (replay_behind_entry == replay_done_entry))
-                       & ~(stage_valid & (replay_entry == replay_done_entry));
+                       & ~(stage_valid & (replay_entry == replay_done_entry))
+                       & ~(back_valid & (back_entry == replay_done_entry));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -44,6 +44,12 @@ module ttc_root_write_buffer
   input  logic [1:0]                  probe_way,
   output logic                        probe_hit,
 
+  // bypass for the read station, columns of every way of the set
+  input  logic                        reading_half,
+  input  logic [1:0]                  reading_column,
+  output logic [WAYS-1:0]             early_hit,
+  output logic [COLUMN_BITS-1:0]      early_column [WAYS],
+
   // bypass for the decision station
   input  logic [SET_BITS-1:0]         query_set,
   input  logic                        query_hit,
@@ -52,7 +58,9 @@ module ttc_root_write_buffer
   output logic                        query_data_hit,
   output logic [WORD_BITS-1:0]        query_data,
   output logic                        query_check_hit,
-  output logic [WORD_BITS-1:0]        query_check
+  output logic [WORD_BITS-1:0]        query_check,
+  output logic                        query_newest_hit,
+  output logic [WORD_BITS-1:0]        query_newest
 );
 
   // Source BUFFER_ENTRIES is the registered insert, the newest of all.
@@ -208,6 +216,46 @@ module ttc_root_write_buffer
   end
 
   // ---------------------------------------------------------------------------
+  // Read station bypass
+  // ---------------------------------------------------------------------------
+  // The pass in the read station takes the newest column of its set from the
+  // registered insert and the entries as they stand, for every way, so that
+  // the decision station needs to look only at the next registered insert.
+  logic [WAYS-1:0]        early_word_hit [SOURCES];
+  logic [WAYS-1:0]        early_select [SOURCES];
+  logic [COLUMN_BITS-1:0] source_column [SOURCES];
+
+  always_comb begin
+    for (int source = 0; source < SOURCES; source++) begin
+      for (int way_index = 0; way_index < WAYS; way_index++) begin
+        early_word_hit[source][way_index] = valid[source] & (set[source] == reading_set)
+                                          & halves[source][reading_half] & (way[source] == 2'(way_index));
+      end
+      source_column[source] = data[source][reading_half][COLUMN_BITS*reading_column +: COLUMN_BITS];
+    end
+  end
+
+  // Entries never hold the same word twice, so only the insert goes first.
+  always_comb begin
+    early_select[PENDING] = early_word_hit[PENDING];
+    for (int source = 0; source < BUFFER_ENTRIES; source++) begin
+      early_select[source] = early_word_hit[source] & ~early_word_hit[PENDING];
+    end
+  end
+
+  always_comb begin
+    for (int way_index = 0; way_index < WAYS; way_index++) begin
+      early_hit[way_index]    = 1'b0;
+      early_column[way_index] = '0;
+      for (int source = 0; source < SOURCES; source++) begin
+        early_hit[way_index]    = early_hit[way_index] | early_select[source][way_index];
+        early_column[way_index] = early_column[way_index]
+                                | ({COLUMN_BITS{early_select[source][way_index]}} & source_column[source]);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Bypass, the registered insert ahead of the entries
   // ---------------------------------------------------------------------------
   logic [SOURCES-1:0] set_hit;
@@ -249,5 +297,9 @@ module ttc_root_write_buffer
 
   assign query_data_hit  = |data_select;
   assign query_check_hit = |check_select;
+
+  // the registered insert alone, for the column under decision
+  assign query_newest_hit = word_hit[PENDING];
+  assign query_newest     = data[PENDING][query_half];
 
 endmodule
