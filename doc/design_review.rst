@@ -12,13 +12,18 @@ Kintamani-TTC Design Review
 The plan was reviewed before design work from the requirements and the plan
 alone, by working concrete cases through it. Findings R1 to R10 come from that
 review and R11 to R16 from a second review of the plan. R17 to R21 were found
-while the specification was written. Each finding has a failing case, and the
-plan was fixed where a fix is given. Findings marked open have no fix yet.
+while the specification was written, R22 by the pipeline model, and R23 when
+the floorplan was derived from the synthesized areas. Each finding has a
+failing case, and the plan was fixed where a fix is given. Findings marked
+open have no fix yet.
 
-The runs named below are runs of the top-level testbench, the two protocol
-models (the message model and the bank pipeline model) and the layout flow's
-checks. Sections named in the table are those of the Kintamani-TTC
-Specification. The findings are listed in the following table.
+The cover named below is a run of the top-level testbench (by its test name),
+a protocol model with the counterexample case that its variant gave
+(Kintamani-TTC Protocol Models, section 4, with the case in tests/cases/),
+or the floorplan check of a placed level. No testbench run replays the model
+cases yet. Bench results are those of C = 4 on commit 31f10f6, where every
+run passed except ecc. Sections named in the table are those of the
+Kintamani-TTC Specification. The findings are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +45,7 @@ Specification. The findings are listed in the following table.
        take the buffered words, writes merge, and the macros are written in
        free cycles (section 4.2).
      - bank pipeline model (the root has the same write path) and bench
-       run clears
+       run clears (set-writes and reads in one root line back to back)
    * - R2
      - A write hit to way 0 of set S reads the shared check word at edge 6. A
        fill into way 3 of S reads and writes the check word in between, and the
@@ -50,15 +55,15 @@ Specification. The findings are listed in the following table.
      - One write path for all macro writes, merged in the write buffer. Fills
        land in fill buffers paced by fill credits (sections 4.2
        and 4.3).
-     - bank pipeline model and bench run conflict
+     - bank pipeline model, case model_check_word_merge, and bench run
+       conflict (fills and write hits in one set)
    * - R3
      - At C = 8 each fill reads and writes the check macro, so two
        back-to-back fills to one bank need four check macro cycles in two.
      - serious
-     - The DRAM port paces fills by credit. At C = 4 a line moves every 2
-       cycles, as 8/C requires. At C = 8 fills stay at one every 2 cycles and
-       the shortfall is listed as a miss.
-     - bench run fills at the chosen C
+     - The DRAM port paces fills by credit, and C = 4 is chosen (section 11),
+       at which a line may move every 2 cycles. The rate is not met yet (R19).
+     - bench run fills, which measured 3.17 cycles a fill against 2
    * - R4
      - Set-write W to L waits in a root miss entry. clear(L, s) is approved on
        arrival, W replays and sets the bit, then the clear writes 0 and later
@@ -69,7 +74,9 @@ Specification. The findings are listed in the following table.
        decision station in root order. A clear is dropped when its root line
        is absent or has a busy miss entry, or when the 32-entry history does
        not reach back to s (section 5, rule 6).
-     - message model and bench run clears
+     - message model, cases model_clear_after_set_write and
+       model_clear_history_reach, and bench run clears (all-zero evictions
+       racing set-writes and root misses)
    * - R5
      - Five leaf lines of one bank set miss. Four fills reserve all ways, the
        fifth miss holds its station and blocks the replays that would free a
@@ -78,7 +85,8 @@ Specification. The findings are listed in the following table.
      - serious
      - Admission control ahead of the read station, where fills, drains and
        replays pass (section 5.1).
-     - bank pipeline model and bench run conflict
+     - bank pipeline model, case model_five_lines_one_set, and bench run
+       conflict (five lines in one set, 40 misses in one bank)
    * - R6
      - A double error in column 5 of L. A write to nibble 81 re-encodes a
        valid check byte, or an eviction finds the column zero and clears the
@@ -87,7 +95,8 @@ Specification. The findings are listed in the following table.
      - Poisoned rewrite of an uncorrectable column, never taken as all-zero,
        an uncorrectable root bit taken as 1, and the loss of the flag at a
        leaf write-back stated (section 5, rule 9).
-     - bench run ecc
+     - bench run ecc (single and double errors in bank 1 and 2, each
+       followed by a write and an eviction)
    * - R7
      - With point-to-point write-back buses, the cut between B1 and the root
        carries two write-back buses and the fill broadcast, about 1,600 wires
@@ -95,27 +104,29 @@ Specification. The findings are listed in the following table.
      - serious
      - Write-backs chained through a registered 2:1 station at B1 and at B2
        (section 8.2).
-     - top global route without overflow and the floorplan check
+     - floorplan check of the placed top. No run checks the south band's
+       routing yet, because the top is not yet routed.
    * - R8
      - A write to way 2, half 0, column 1 must rewrite all 256 data bits and
        all 32 check bytes, but edge 7 kept only 4 x 72 bits.
      - serious
      - A write hit keeps the full words that it read, behind a clock gate
        (section 4.2).
-     - bench run conflict, checking the other columns and ways of the set
+     - bench run conflict, which reads every nibble of the written line and
+       of the lines that share its set
    * - R9
      - The bank outline first planned, 106 um by 310 um, gives (9 x 1,517 +
        4 x 87.8 + 50,000 x 0.11) / (106 x 310) = 59.4%, not 62%.
      - minor
      - Outlines sized from the synthesized area for 62% (section 8.1).
-     - utilization check on the placed partitions
+     - floorplan check (utilization) of the placed partitions
    * - R10
      - 128 consecutive data lines share one leaf line, bank and set, and each
        write waits for the previous one's macro write, so sequential writes
        run at one every 4 to 5 cycles.
      - minor
      - Merged by the write buffer and its bypass.
-     - bench run conflict, with the rate printed
+     - bench run conflict, which printed sequential_write_pct 100
    * - R11
      - Line L has been filled and its miss entry holds one last joined write W,
        already acknowledged. A later read R of the same nibble enters the read
@@ -126,7 +137,8 @@ Specification. The findings are listed in the following table.
      - The entry stays busy until its last replay has passed the allocate
        station, and requests reaching that station before then join it
        (section 5, rule 4).
-     - bank pipeline model and bench run conflict
+     - bank pipeline model, case model_release_after_last_replay, and bench
+       run conflict (a write and a read joined to each of 40 misses)
    * - R12
      - Write hits W1, W2 and W3 to nibbles 0, 64 and 1 of one line. W3 merges
        into W1's buffer entry with a new check word, but W2's entry still holds
@@ -137,7 +149,8 @@ Specification. The findings are listed in the following table.
      - The write buffer keeps all buffered check words of a set equal to the
        newest, and an entry written to the macros in the cycle of a merge stays
        valid (section 4.2).
-     - bank pipeline model and bench run conflict
+     - bank pipeline model, case model_check_word_merge, and bench run
+       conflict
    * - R13
      - L misses and DRAM takes 120 cycles while the front end writes the same
        8 KB. Each write joins L's entry and is acknowledged, so acknowledge
@@ -148,7 +161,8 @@ Specification. The findings are listed in the following table.
      - A third admission condition: the free joined-request places must
        outnumber the lookups between the read and allocate stations
        (section 5.1).
-     - bank pipeline model and bench run conflict with long DRAM latency
+     - bank pipeline model, case model_join_places, and bench run conflict
+       (40 misses with DRAM latency of 150 to 250 cycles)
    * - R14
      - Software disables the block, moves the bases, clears the new root table
        and enables again. The caches still hold old lines, which hit and are
@@ -171,16 +185,16 @@ Specification. The findings are listed in the following table.
        the plan's statement that the leaf table needs no clearing, and an
        uncorrectable root column is written back as all ones (section 5, rule 9, and section 7.4).
      - bench run ecc, with a double error in a root column followed by an
-       eviction of that root line
+       eviction of that root line. It fails, because the root wrote the
+       column back as 0x...100000 and not as all ones.
    * - R16
      - At C = 4 a line must move every 2 cycles, but with a single fill buffer
        the next fill waits for the credit to return, about 5 cycles or more. At
        C = 8 the check macro already limits fills to one every 2 cycles.
      - serious
-     - Three fill buffers with one credit each (section 4.3).
-       C is chosen after the first synthesis. See R19 for the number of
-       buffers.
-     - bench run fills, with the rate printed
+     - C = 4, and fill buffers with one credit each (section 4.3). See R19
+       for their number.
+     - bench run fills, which measured 3.17 cycles a fill
    * - R17
      - The macros' LEF footprints (33.25 um by 46.8 um for 64x256, 87.8 um² for
        64x28 and 61.7 um² for 64x21) exceed their Liberty areas by 2.6%. An
@@ -188,17 +202,18 @@ Specification. The findings are listed in the following table.
        layout, where utilization is measured from footprints. R9 mixes the two
        areas.
      - minor
-     - The outline is redone from the synthesized area and the footprints at
-       the first floorplan.
-     - utilization check on the placed partitions
+     - The outline is sized from the synthesized area and the footprints
+       (section 8.1).
+     - floorplan check (utilization) of the placed partitions
    * - R18
      - At C = 8 the plan's partition height of 297 um with a 60 um south band
        and a 20 um north band gives a die of 565 um by 377 um, an aspect ratio
        of 1.50, not about 1.6.
      - minor
      - The die is widened at both ends of the row to 1.6:1, and the
-       partitions keep their height (section 8.2).
-     - floorplan check
+       partitions keep their height (section 8.2). See R23 for the
+       synthesized sizes.
+     - floorplan check (aspect ratio) of the placed top
    * - R19
      - At C = 4 the DRAM port launches a fill at edge 0, the beats land at
        edges 1 and 2, the line enters the write path at edge 4 at the earliest,
@@ -206,9 +221,9 @@ Specification. The findings are listed in the following table.
        the DRAM port's counter to allow the next launch at edge 8. Three fill
        buffers then give one line every 2.7 cycles at best, not every 2.
      - serious
-     - Open. Four fill buffers, or a credit round trip of 6 cycles, meet the
-       rate. Until then the fill rate is listed as a miss.
-     - bench run fills, with the rate printed
+     - Open. FILL_CREDITS is now 4, and the fills run still measured 3.17
+       cycles between fills into one bank against 2 (section 4.3).
+     - bench run fills, which measured 3.17 cycles a fill
    * - R20
      - Way 2 of set S holds dirty line L, and its tag word gets a double error.
        The way is invalidated and counted, so L's writes are lost without a
@@ -226,6 +241,27 @@ Specification. The findings are listed in the following table.
      - STATUS.init_done reads 0 from the write that clears enable until the
        flush has ended (section 7.4).
      - bench runs enable and csr
+   * - R22
+     - A write to line L is in the write buffer when a read of L captures the
+       macros at the read station. The entry drains while the read is at the
+       compare station, and when the read takes the buffered words at way
+       select the entry is gone, so it returns the tags from before the write.
+     - serious
+     - The bypass covers every station from the macro read on. The bank
+       drains no entry while an operation of its set is between the macro
+       read and the allocate station (section 4.2).
+     - bank pipeline model, case model_drain_during_compare. No bench run
+       replays the case yet.
+   * - R23
+     - At the synthesized sizes of C = 4 a bank outline is 133.3 um wide and
+       the root 126.1 um, so the row of five partitions and four channels is
+       699.4 um. With 297 um partitions and a 32.4 um south band the die is
+       725.8 um by 356.1 um, 2.04:1 and not about 1.6:1.
+     - serious
+     - Open. A partition core height of about 341 um would give 1.6:1
+       (section 8.2).
+     - floorplan check (aspect ratio) of the placed top, which has not run on
+       these outlines
 
 2 Found sound
 =============
