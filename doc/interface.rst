@@ -136,9 +136,12 @@ inputs. Ready may rise and fall at any time, and the block's ready outputs
 in the same cycle.
 
 fe_req_ready is high only while CONTROL.enable and STATUS.init_done are set,
-the root has a request credit and a ticket of the request's kind is free. A
-read needs one of 128 reorder-buffer entries and a write one of 64 acknowledge
-slots, so the front end can have at most 128 reads and 64 writes outstanding.
+the root has a request credit, and both a reorder-buffer entry and an
+acknowledge slot are free. A read takes one of 128 reorder-buffer entries and
+a write one of 64 acknowledge slots, so the front end can have at most 128
+reads and 64 writes outstanding. Because fe_req_ready cannot depend on
+fe_req_write, acceptance of both kinds stops while either kind has no free
+ticket.
 
 2.2 Responses and acknowledges
 ------------------------------
@@ -148,7 +151,9 @@ Every accepted read gets exactly one response and every accepted write exactly
 one acknowledge. A write is acknowledged once it is ordered: at the root when
 it writes zero tags into a zero region, otherwise at its bank when it hits,
 joins a miss entry or allocates one. Acknowledges leave fe_ack in the order in
-which the writes were ordered, which can differ from the order of acceptance.
+which they reach the ingress unit, which can differ from the order of
+acceptance. Acknowledges that arrive in the same cycle leave in the order
+bank 0 to 3, then the root.
 The order between a response on fe_rsp and an acknowledge on fe_ack is free.
 
 The front end may release the data write that matches a tag write only after
@@ -174,8 +179,12 @@ dram_req_addr is {LEAF_BASE[29:23], L} for a leaf line and {ROOT_BASE[29:14],
 R} for a root line. The requests of one cache reach the scheduler in the order
 in which that cache made them, so a write-back of a line reaches it before a
 later read of the same line. Requests of different caches address different
-tables and their order is free. dram_rsp_ready falls when the holding buffer
-is full and never depends on dram_rsp_valid in the same cycle.
+tables and their order is free. dram_rsp_ready comes from a register. It
+falls when the two-entry holding buffer is full and never depends on
+dram_rsp_valid in the same cycle. A return for a cache that has no fill
+credit waits at the head of the buffer and holds the returns behind it, so
+the scheduler sees ready low until that cache returns a credit. A return
+whose tag names cache 5 to 7 is dropped.
 
 2.4 Register port handshake
 ---------------------------
@@ -191,8 +200,8 @@ The register port uses a four-phase handshake on cfg_clk:
 
 The handshake has no fixed latency. csr_req crosses into clk, and the done
 level back into cfg_clk, each through a two-stage synchronizer, while address,
-write data and read data are held stable. csr_rdata is undefined while csr_ack
-is low.
+write data and read data are held stable. csr_rdata is 0 while csr_ack is
+low.
 
 3 Registers
 ===========
@@ -223,25 +232,27 @@ All registers reset to 0, except ID. The fields behave as follows.
 - CONTROL.enable set allows requests once STATUS.init_done is 1. Clearing it
   stops acceptance, lets the requests in flight finish and then flushes all
   caches (Kintamani-TTC Specification, section 7.4).
-- STATUS.init_done is 1 when all caches have finished its initialization or
+- STATUS.init_done is 1 when all caches have finished their initialization or
   flush and no flush is pending. It is 0 from the write that clears enable
   until the flush has ended. STATUS.idle is 1 when no request, response,
-  acknowledge, DRAM request or fill is in flight anywhere in the block.
+  acknowledge, DRAM request or fill has been in flight anywhere in the block
+  for 8 consecutive cycles. The count restarts at the write that clears
+  enable.
 - LEAF_BASE and ROOT_BASE take a write only while CONTROL.enable is 0 and
   STATUS reads 3. A write at any other time is ignored and the old value
   remains.
-- ECC_INJECT armed is set by a write with bit 0 set, and clears itself when the
-  request is handed to the chosen cache. Cache 0 to 3 is a bank and 4 the
-  root. Values 5 to 7 are reserved and the outcome of arming them is not
-  specified. The next line from DRAM that the cache writes into its macros gets
+- ECC_INJECT armed is set by a write with bit 0 set, and clears itself in
+  the cycle after the write, when the request is handed to the chosen cache.
+  Cache 0 to 3 is a bank and 4 the root. Values 5 to 7 are reserved. Arming
+  them clears armed and has no other effect. The next line from DRAM that the cache writes into its macros gets
   data bit [13:8] of column [7:5] inverted after encoding, and bit
   ([13:8]+1) mod 64 of the same column as well when double is set. A zero
   install is not a line from DRAM and is not affected. The cache then disarms.
 - ECC_COUNTk holds [15:0] corrected and [31:16] uncorrectable. Each half
   counts the accesses of its cache that corrected at least one column or tag
   word, or that found an uncorrectable one, and saturates at 0xFFFF. Any write
-  clears both halves. Whether an event in the same clk cycle as the clearing
-  write is counted is free.
+  clears both halves. An event in the same clk cycle as the clearing write is
+  counted, so its half reads 1 after the write.
 
 4 Partition ports
 =================
@@ -271,13 +282,15 @@ cl\_          crossbar, root        2        crossbar     the clear leaves the
                                                           root clear queue
 mq\_          cache, DRAM port      2        cache        the header leaves its
                                                           DRAM port queue
-mf\_          DRAM port, cache      3        DRAM port    the fill buffer is handed
+mf\_          DRAM port, cache      4        DRAM port    the fill buffer is handed
                                                           to the write path
 ============  ====================  =======  ===========  ==========================
 
-The responses rs\_ and rr\_ and the acknowledges ak\_ and ra\_ have no flow
-control, because their ticket was allocated at ingress. A bank's own clear
-queue drops a new clear when it is full.
+The credit returns rq_credit, lk_credit (as fw_credit), the root's cl_credit
+and mf_credit each pass one register at the top. The responses rs\_ and rr\_
+and the acknowledges ak\_ and ra\_ have no flow control, because their ticket
+was allocated at ingress. A bank's own clear queue drops a new clear when it
+is full.
 
 4.2 Root partition
 ------------------
@@ -302,7 +315,7 @@ fw_write            out  1       write
 fw_tags             out  4       tags to write
 fw_ticket           out  7       ticket
 fw_zero_fill        out  1       install a zero line on a miss, without a DRAM read
-fw_seq              out  8       forward count of that bank, one more each forward
+fw_seq              out  8       forward count of that bank after this forward
 fw_credit           in   4       returns a lookup credit of bank b on bit b
 rr_valid            out  1       zero-region read response, tags 0000, error 0
 rr_ticket           out  7       ticket of the read
@@ -342,7 +355,9 @@ scan_out            out  4       scan chain outputs
 The crossbar decodes fw_valid into lk_valid of bank fw_line[1:0] with no
 register between the root output register and the bank input register. The
 other forward fields go to all banks unchanged, as lk\_ fields of the same
-names.
+names. The forward count of each bank resets to 0, so the first forward to a
+bank after reset carries fw_seq 1. A bank's last ordered sequence number
+also resets to 0, and cl_seq carries it.
 
 4.3 Bank partition
 ------------------
@@ -390,9 +405,11 @@ A cache sends a write-back header (mq_write 1) with a header credit, and keeps
 the line in its write-back buffer. The DRAM port later pulses mq_grant once.
 The cache then sends exactly LINE_BEATS beats on consecutive cycles with
 mq_data_valid, starting no earlier than the cycle after it registers the
-grant. A cache never has more than one grant outstanding. The DRAM port grants
-only one cache of each pair (B0 and B1, B2 and B3) at a time, because their
-write-backs share a station.
+grant. A cache never has more than one grant outstanding. The DRAM port
+grants one write-back at a time across all caches and assembles it before
+the write issues, so the two caches of a pair (B0 and B1, B2 and B3), whose
+write-backs share a station, are never granted together. The root starts
+its beats 2 cycles after mq_grant reaches its port.
 
 4.5 Control and ECC ports
 -------------------------
@@ -484,8 +501,7 @@ outcomes are correct and a testbench must accept either.
        its macros after the request reaches it, which can be a fill that was
        already waiting in its fill buffer.
    * - ECC_COUNTk written while its cache counts an event
-     - Both halves are cleared. Whether the event of that cycle is counted is
-       free.
+     - Both halves are cleared, and the event of that cycle is counted.
    * - Register access during rst_n
      - The access is performed once more after the reset under the register
        rules at that time, or the port ends idle. A base write performed once
@@ -500,11 +516,12 @@ outcomes are correct and a testbench must accept either.
 6 Resets at the ports
 =====================
 
-No port accepts a transfer while the logic behind it is in reset. Inside the
-block the core reset ends at most 7 clk cycles after rst_n rises, and the
-register port reset at most 3 cfg_clk cycles after cfg_rst_n rises. The ports
-behave as listed in the following table from the first clk edge at which
-rst_n is low until that point.
+No port accepts a transfer while the logic behind it is in reset. The core
+reset passes two synchronizer stages and two distribution registers, so every
+top unit sees a change of rst_n 4 clk cycles late, and the partitions, which
+register it once more, 5 cycles late. The register port reset reaches its
+logic at most 3 cfg_clk cycles after cfg_rst_n changes. The ports behave as
+listed in the following table while the logic behind them is in reset.
 
 ==================  ===========================================================
 Port                During a core reset
@@ -517,6 +534,10 @@ dram_rsp_ready      0
 rrb_out_valid       0, and transfers on rrb_in in that time are dropped
 csr_ack             0 once the cfg_clk side has seen the done level fall
 ==================  ===========================================================
+
+Because the reset arrives late, the feedthrough still passes the transfers
+that arrive in the first 2 cycles after rst_n falls, and drops those that
+arrive in the first 4 cycles after it rises.
 
 A request accepted before the reset gets no response or acknowledge. The
 scheduler is reset with the core, so a read sent to it before the reset
