@@ -11,17 +11,20 @@ Kintamani-TTC Integration Notes
 
 Kintamani-TTC is placed beside one memory controller, with its long north edge
 facing the controller's front end and its long south edge facing the DRAM
-scheduler. The outline is a rectangle of about 1.6:1, 603 um by 377 um at C = 8
-or 585 um by 347 um at C = 4, as derived in the Kintamani-TTC Specification,
-section 8.2. The final outline is given by the hand-off LEF.
+scheduler. The block is built with a line datapath of four columns (C = 4).
+From the synthesized partition areas the floorplan derives an outline of
+725.8 um by 356.1 um, which is 2.04:1 and misses the target of about 1.6:1
+(the Kintamani-TTC Specification, section 8.2). The outline is therefore not
+final, and the final outline is given by the hand-off LEF.
 
 The block routes signals up to M7 and carries its power grid on M8 and M9, so
 no chip wiring can cross it. The memory controller's read-return bus, which
 would otherwise cross it, passes through it instead (section 5).
 
 The hand-off views are the GDS, LEF, Liberty, netlist, SPEF and SDC of the
-top level, built by make handoff. Figures in these notes come from the plan
-and the cell estimates, and the hand-off views carry the measured values.
+top level, built by make handoff. The outline comes from the synthesized
+areas and the other figures in these notes from the plan, and the hand-off
+views carry the measured values.
 
 2 Clocks
 ========
