@@ -273,8 +273,8 @@ selects the newest words. The models take the newest words twice, at the
 compare station and at way select. The bank instead never drains an entry
 while an operation of its set is between the macro read and the allocate
 station, and takes the newest words once, at the allocate station (edge 9).
-The root holds an entry of the set under read back from draining for one
-cycle.
+The root takes the buffered columns of its set at the read station, and an
+entry of the set under read does not drain.
 
 The bank merges a write into its word in a station of its own at edge 10 and
 enters the buffer there. The new check byte is the old one plus the code of
@@ -412,9 +412,9 @@ section 5). The RTL keeps them as stated.
 
 The root does not let a way reserved by a miss entry hit, since its line is
 being evicted. The bank writes the victim's tag invalid in the eviction pass
-instead. A reserved way keeps hitting until that pass,
-which reads every write made to it before, and the set's other operations
-are held back until the pass has drained (section 4.2).
+instead. A reserved way keeps hitting until that pass, which reads every
+write made to it before, and the set's other operations are held back until
+the pass has drained (section 4.2).
 
 6 Hit pipeline
 ==============
