@@ -42,11 +42,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TTC_FAST_VIEWS)
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# The die is sized by the outline hook from the partition abstracts.
+# The die is sized by the outline hook from the partition abstracts. The
+# north band is kept tall enough to hold the ingress unit over the root and
+# its channels at the placement density.
 export PRE_FLOORPLAN_TCL   = $(TTC_FLOW_DIR)/outline.tcl
 export TTC_CHANNEL_UM     ?= 10.0
 export TTC_ASPECT_RATIO   ?= 1.6
-export TTC_NORTH_BAND_MIN ?= 20.0
+export TTC_NORTH_BAND_MIN ?= 30.0
 export TTC_ROUTE_SHARE    ?= 0.5
 
 export MACRO_PLACEMENT_TCL = $(TTC_FLOW_DIR)/partitions.tcl
@@ -57,6 +59,13 @@ export MACRO_ROWS_HALO_Y   = 2
 
 export TAPCELL_TCL         = $(TTC_FLOW_DIR)/tapcell.tcl
 export PDN_TCL             = $(TTC_FLOW_DIR)/pdn.tcl
+
+# Scan flops are swapped in after the floorplan and stitched after the first
+# global placement. The top's own chains are 20 and 21 on clk and 22 on
+# cfg_clk.
+export POST_FLOORPLAN_TCL            = $(TTC_ROOT_DIR)/flow/common/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TTC_FLOW_DIR)/scan_stitch.tcl
+export TTC_TOP_CHAINS                = clk:20 clk:21 cfg_clk:22
 export TTC_BUMP_PITCH_UM  ?= 50.0
 
 # -----------------------------------------------------------------------------

@@ -9,7 +9,6 @@ dict with geometry {}
 
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
-set core_llx [ttc_um [$core xMin]]
 set core_lly [ttc_um [$core yMin]]
 
 # -----------------------------------------------------------------------------
@@ -18,11 +17,11 @@ set core_lly [ttc_um [$core yMin]]
 # Every partition stands on the south band with its line port facing south.
 # The west pair is mirrored so that both pairs present the same pin order
 # toward the root, which keeps one bank budget valid for all four places.
-set x [expr {$core_llx + $end}]
+# The row is centred on the die, under the clock pin.
+set x [expr {([ttc_um [$core xMin]] + [ttc_um [$core xMax]] - $row_width) / 2.0}]
 set y [expr {$core_lly + $south}]
 set orientations {MY MY R0 R0 R0}
 
-set previous {}
 foreach inst [ttc_partitions] orientation $orientations {
   set x [ttc_snap $x $x_grid]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact

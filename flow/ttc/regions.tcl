@@ -55,11 +55,13 @@ proc ttc_region {name boxes pattern} {
 # -----------------------------------------------------------------------------
 # Feedthrough stages
 # -----------------------------------------------------------------------------
-# Each stage keeps to the outer part of its band over B2, next to its pins.
+# Each stage keeps to the inner third of its band over B2, next to the row,
+# so that the stage-to-stage wire is no longer than the unbuffered M7 span
+# over B2. The port budgets leave ample time for the short wires to the pins.
 # Without the regions the second stage drifted into the south band, since
-# its wire length is the same at either end of the M7 crossing.
-ttc_region feed_south [list [ttc_box south $bank2 $bank2 0.67 1.0]] {^u_feedthrough[./]south_}
-ttc_region feed_north [list [ttc_box north $bank2 $bank2 0.5 1.0]]  {^u_feedthrough[./]out_}
+# its wire length is the same at either end of the crossing.
+ttc_region feed_south [list [ttc_box south $bank2 $bank2 0.0 0.33]] {^u_feedthrough[./]south_}
+ttc_region feed_north [list [ttc_box north $bank2 $bank2 0.0 0.33]] {^u_feedthrough[./]out_}
 
 # -----------------------------------------------------------------------------
 # DRAM request registers
