@@ -45,7 +45,7 @@ CHECK_CHAINS_ttc      := 23
 
 floorplan-check-%:
 	TTC_LEVEL=$* \
-	TTC_DEF=$(BUILD)/$*/orfs/results/asap7/$*/base/3_place.def \
+	TTC_DEF=$(or $(CHECK_DEF),$(BUILD)/$*/orfs/results/asap7/$*/base/3_place.def) \
 	TTC_LEFS="$(CHECK_LEFS_$*)" \
 	TTC_MAX_LAYER=$$($(MAKE) -s -f flow/$*/config.mk -f scripts/print.mk print-MAX_ROUTING_LAYER) \
 	TTC_CHAINS=$(CHECK_CHAINS_$*) \

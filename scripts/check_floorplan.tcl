@@ -235,76 +235,87 @@ if {$level eq "ttc"} {
 # ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
-# Follow each chain from scan_in[k] through buffers and scan flops to scan_out[k].
-proc next_sinks {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    lappend found $iterm
+# Follow each chain from scan_in[k] through scan flops to scan_out[k]. From a
+# flop's output the next SI pin is searched breadth first through buffers and
+# inverters, because placement rebuffers outputs that also feed logic.
+proc next_stage {net chain} {
+  set queue [list $net]
+  set seen  [dict create]
+  while {[llength $queue]} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_out\[$chain\]"} { return [list end {}] }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst   [$iterm getInst]
+      set master [$inst getMaster]
+      set pin    [[$iterm getMTerm] getName]
+      if {[string match SDF* [$master getName]] && $pin eq "SI"} {
+        return [list flop $inst]
+      }
+      if {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> inner]} {
+        # a partition's own chain, checked at its own level
+        return [list block [$inst findITerm "scan_out\[$inner\]"]]
+      }
+      if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal]} { lappend queue [$out getNet] }
+        }
+      }
+    }
   }
-  return $found
+  return [list none {}]
 }
 
 set flops {}
-foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} { lappend flops [$inst getName] }
-}
 set plain 0
 foreach inst [$block getInsts] {
-  if {[string match DFF* [[$inst getMaster] getName]]} { incr plain }
+  set name [[$inst getMaster] getName]
+  if {[string match SDF* $name]} { lappend flops $inst }
+  if {[string match DFF* $name]} { incr plain }
 }
-set chains 0
+set chains  0
 set chained 0
-set broken {}
+set broken  {}
+set visited [dict create]
 for {set chain 0} {$chain < $::env(TTC_CHAINS)} {incr chain} {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
   if {$bterm eq "NULL"} {
     lappend broken "scan_in\[$chain\]:missing"
     continue
   }
-  set net [$bterm getNet]
+  set net    [$bterm getNet]
   set length 0
-  set ended 0
-  set steps 0
-  while {$net ne "NULL" && $steps < 200000} {
-    incr steps
-    set next "NULL"
-    foreach bt [$net getBTerms] {
-      if {[$bt getName] eq "scan_out\[$chain\]"} { set ended 1 }
+  set ended  0
+  while {$length <= [llength $flops]} {
+    lassign [next_stage $net $chain] kind object
+    if {$kind eq "end"} {
+      set ended 1
+      break
     }
-    if {$ended} break
-    foreach iterm [next_sinks $net] {
-      set inst   [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set pin    [[$iterm getMTerm] getName]
-      if {[string match SDF* $master] && $pin eq "SI"} {
-        incr length
-        set next [[$inst findITerm QN] getNet]
-        break
-      }
-      if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> partition_chain]} {
-        # A partition's own chain, counted by its own check
-        set next [[$inst findITerm "scan_out\[$partition_chain\]"] getNet]
-        break
-      }
-      if {[regexp {^(BUF|INV|HB)} $master]} {
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal]} { set next [$out getNet] }
-        }
-      }
+    if {$kind eq "none"} break
+    if {$kind eq "block"} {
+      set net [$object getNet]
+      continue
     }
-    set net $next
+    if {[dict exists $visited [$object getName]]} break
+    dict set visited [$object getName] 1
+    incr length
+    set net [[$object findITerm QN] getNet]
   }
   if {$ended} {
     incr chains
     incr chained $length
   } else {
-    lappend broken "chain $chain"
+    lappend broken "chain $chain after $length flops"
   }
 }
-set expected_flops [llength $flops]
-verdict scan_chains [expr {$chains == $::env(TTC_CHAINS) && $chained == $expected_flops && $plain == 0}] \
-  "$chains of $::env(TTC_CHAINS) chains end at their port, $chained of $expected_flops scan flops chained, $plain flops without scan; broken: $broken"
+verdict scan_chains [expr {$chains == $::env(TTC_CHAINS) && $chained == [llength $flops] && $plain == 0}] \
+  "$chains of $::env(TTC_CHAINS) chains end at their port, $chained of [llength $flops] scan flops chained, $plain flops without scan; broken: $broken"
 
 # ------------------------------------------------------------------------------
 # Verdict

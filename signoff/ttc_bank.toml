@@ -22,6 +22,29 @@ name = "shift"
 sdc  = ["constraints/ttc_bank.shift.sdc"]
 
 # ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+# Every partition port has a register at both ends. The top's longest wire, from
+# the root's north edge to the far bank, takes 250 ps, so each partition keeps
+# 268 ps of the period and the outside is given 540 ps.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.02, 0.54]
+output_ns = [0.0, 0.54]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 [[macro]]

@@ -15,13 +15,27 @@ module ttc_secded_correct
   output logic                  double_error
 );
 
+  // Column table
+  typedef logic [CHECK_BITS-1:0] column_t;
+  typedef column_t [DATA_BITS-1:0] table_t;
+
+  function automatic table_t column_table();
+    table_t columns;
+    for (int bit_index = 0; bit_index < DATA_BITS; bit_index++) begin
+      columns[bit_index] = CHECK_BITS'(hsiao_column(CHECK_BITS, bit_index));
+    end
+    return columns;
+  endfunction
+
+  localparam table_t COLUMNS = column_table();
+
   logic [DATA_BITS-1:0] flip;
   logic                 check_bit_error;
 
-  // data bits whose column matches
+  // Data bits whose column matches
   always_comb begin
     for (int bit_index = 0; bit_index < DATA_BITS; bit_index++) begin
-      flip[bit_index] = (syndrome == CHECK_BITS'(hsiao_column(CHECK_BITS, bit_index)));
+      flip[bit_index] = (syndrome == COLUMNS[bit_index]);
     end
   end
 
