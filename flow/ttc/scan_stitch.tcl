@@ -124,7 +124,7 @@ dict for {clock chains} $chains_of {
       }
     }
     ttc_drive_port $block "scan_out\[$chain\]" $previous
-    utl::info FLW 12 "Scan stitch: chain $chain on $clock, [llength $entries] flops."
+    utl::info FLW 13 "Scan stitch: chain $chain on $clock, [llength $entries] flops."
     incr index
   }
 }
