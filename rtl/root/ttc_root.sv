@@ -319,11 +319,13 @@ module ttc_root
   logic [ENTRY_INDEX_BITS:0]   free_entries;
   logic [PLACE_BITS:0]         free_places;
   logic [2:0]                  candidate_unreserved [2];
-  logic [SET_BITS-1:0]         candidate_set [2];
+  logic [ROOT_LINE_BITS-1:0]   candidate_line [3];
+  logic [WAYS-1:0]             candidate_reserved_other [3];
   logic [2:0]                  lookup_unreserved;
 
-  assign candidate_set[0]  = request_queue_head.addr[21:16];
-  assign candidate_set[1]  = request_in.addr[21:16];
+  assign candidate_line[0] = request_queue_head.addr[29:16];
+  assign candidate_line[1] = request_in.addr[29:16];
+  assign candidate_line[2] = clear_candidate.line[LINE_BITS-1:LINE_BITS-ROOT_LINE_BITS];
   assign lookup_unreserved = request_queue_empty ? candidate_unreserved[1] : candidate_unreserved[0];
   logic                        fill_entry_waiting;
   logic [ROOT_LINE_BITS-1:0]   fill_line;
@@ -608,9 +610,18 @@ module ttc_root
     end
   end
 
+  // ways that entries of other lines hold, found for the candidates
+  logic [WAYS-1:0] pass_reserved_other;
+  logic [WAYS-1:0] read_reserved_other;
+
+  assign pass_reserved_other = ({WAYS{clear_take}} & candidate_reserved_other[2])
+                             | ({WAYS{select_lookup & ~request_queue_empty}} & candidate_reserved_other[0])
+                             | ({WAYS{select_lookup & request_queue_empty}} & candidate_reserved_other[1]);
+
   always_ff @(posedge clk) begin
     if (pass_valid) begin
-      read_pass <= pass;
+      read_pass           <= pass;
+      read_reserved_other <= pass_reserved_other;
     end
   end
 
@@ -624,12 +635,15 @@ module ttc_root
   logic [WAYS-1:0]          tag_double;
   logic [ROOT_TAG_BITS-1:0] tag_value [WAYS];
   logic [COLUMN_BITS-1:0]   macro_column [WAYS];
+  logic [CHECK_BITS-1:0]    macro_check [WAYS];
   logic [COLUMN_BITS-1:0]   way_column [WAYS];
   logic [CHECK_BITS-1:0]    way_check [WAYS];
 
-  // newest columns of the set in the write buffer
+  // newest columns and check bytes of the set in the write buffer
   logic [WAYS-1:0]          early_hit;
   logic [COLUMN_BITS-1:0]   early_column [WAYS];
+  logic                     early_check_hit;
+  logic [CHECK_BITS-1:0]    early_check [WAYS];
 
   // The compare does without the correction. A stored tag word matches when
   // it lies at most one bit from the code word of the wanted tag, valid and
@@ -703,7 +717,8 @@ module ttc_root
 
     assign macro_column[way] = data_read_data[2*way + read_pass.addr[15]][COLUMN_BITS*read_pass.addr[14:13] +: COLUMN_BITS];
     assign way_column[way]   = early_hit[way] ? early_column[way] : macro_column[way];
-    assign way_check[way]    = check_read_data[CHECK_BITS*{2'(way), read_pass.addr[15:13]} +: CHECK_BITS];
+    assign macro_check[way]  = check_read_data[CHECK_BITS*{2'(way), read_pass.addr[15:13]} +: CHECK_BITS];
+    assign way_check[way]    = early_check_hit ? early_check[way] : macro_check[way];
   end
 
   // The way is chosen here. A way held by an entry of another line is being
@@ -861,21 +876,25 @@ module ttc_root
   assign hit      = |hit_ways;
 
   // Newest words: registered insert, write buffer, then the macros. The
-  // column under decision already holds the write buffer's entries, so it
-  // looks only at the registered insert.
+  // column and check byte under decision already hold the write buffer's
+  // entries, so they look only at the registered insert.
   logic                   bypass_data_hit;
   logic [WORD_BITS-1:0]   bypass_data;
   logic                   bypass_check_hit;
   logic [WORD_BITS-1:0]   bypass_check;
   logic                   bypass_newest_hit;
   logic [WORD_BITS-1:0]   bypass_newest;
+  logic                   bypass_newest_check_hit;
+  logic [WORD_BITS-1:0]   bypass_newest_check;
   logic [COLUMN_BITS-1:0] column;
   logic [CHECK_BITS-1:0]  column_check;
 
-  assign column       = bypass_newest_hit ? bypass_newest[COLUMN_BITS*decide_column_index[1:0] +: COLUMN_BITS]
-                                          : decide_column;
-  assign column_check = bypass_check_hit ? bypass_check[CHECK_BITS*{decide_select_way, decide_column_index} +: CHECK_BITS]
-                                         : decide_check;
+  assign column       = bypass_newest_hit
+                      ? bypass_newest[COLUMN_BITS*decide_column_index[1:0] +: COLUMN_BITS]
+                      : decide_column;
+  assign column_check = bypass_newest_check_hit
+                      ? bypass_newest_check[CHECK_BITS*{decide_select_way, decide_column_index} +: CHECK_BITS]
+                      : decide_check;
 
   // SEC-DED of the one column
   logic [CHECK_BITS-1:0]  syndrome;
@@ -1059,51 +1078,55 @@ module ttc_root
   assign buffer_reading = read_valid & (read_pass.kind != PASS_EVICT) & (read_pass.kind != PASS_FLUSH);
 
   ttc_root_write_buffer u_write_buffer (
-    .clk               (clk),
-    .rst_n             (reset_n),
-    .insert_valid      (insert_valid),
-    .insert_enable     (decide_valid & decide_may_write),
-    .insert_set        (decide_set),
-    .insert_way        (insert_way),
-    .insert_halves     (insert_halves),
-    .insert_data       (insert_data),
-    .insert_check      (insert_check),
-    .insert_tag        ({6'd0, tag_check, tag_data}),
-    .insert_fill       (decide_fill),
-    .insert_fill_entry (decide_pass.entry),
-    .drain             (drain),
-    .reading_valid     (buffer_reading),
-    .reading_set       (read_pass.addr[21:16]),
-    .drain_ready       (drain_ready),
-    .drain_possible    (drain_possible),
-    .drain_set         (drain_set),
-    .drain_way         (drain_way),
-    .drain_halves      (drain_halves),
-    .drain_data        (drain_data),
-    .drain_check       (drain_check),
-    .drain_tag         (drain_tag),
-    .drain_fill        (drain_fill),
-    .drain_fill_entry  (drain_fill_entry),
-    .crowded           (buffer_crowded),
-    .holds_fill        (buffer_holds_fill),
-    .empty             (buffer_empty),
-    .probe_set         (evict_set),
-    .probe_way         (evict_way),
-    .probe_hit         (probe_blocked),
-    .reading_half      (read_pass.addr[15]),
-    .reading_column    (read_pass.addr[14:13]),
-    .early_hit         (early_hit),
-    .early_column      (early_column),
-    .query_set         (decide_set),
-    .query_hit         (decide_select_any),
-    .query_way         (decide_select_way),
-    .query_half        (decide_pass.addr[15]),
-    .query_data_hit    (bypass_data_hit),
-    .query_data        (bypass_data),
-    .query_check_hit   (bypass_check_hit),
-    .query_check       (bypass_check),
-    .query_newest_hit  (bypass_newest_hit),
-    .query_newest      (bypass_newest)
+    .clk                    (clk),
+    .rst_n                  (reset_n),
+    .insert_valid           (insert_valid),
+    .insert_enable          (decide_valid & decide_may_write),
+    .insert_set             (decide_set),
+    .insert_way             (insert_way),
+    .insert_halves          (insert_halves),
+    .insert_data            (insert_data),
+    .insert_check           (insert_check),
+    .insert_tag             ({6'd0, tag_check, tag_data}),
+    .insert_fill            (decide_fill),
+    .insert_fill_entry      (decide_pass.entry),
+    .drain                  (drain),
+    .reading_valid          (buffer_reading),
+    .reading_set            (read_pass.addr[21:16]),
+    .drain_ready            (drain_ready),
+    .drain_possible         (drain_possible),
+    .drain_set              (drain_set),
+    .drain_way              (drain_way),
+    .drain_halves           (drain_halves),
+    .drain_data             (drain_data),
+    .drain_check            (drain_check),
+    .drain_tag              (drain_tag),
+    .drain_fill             (drain_fill),
+    .drain_fill_entry       (drain_fill_entry),
+    .crowded                (buffer_crowded),
+    .holds_fill             (buffer_holds_fill),
+    .empty                  (buffer_empty),
+    .probe_set              (evict_set),
+    .probe_way              (evict_way),
+    .probe_hit              (probe_blocked),
+    .reading_half           (read_pass.addr[15]),
+    .reading_column         (read_pass.addr[14:13]),
+    .early_hit              (early_hit),
+    .early_column           (early_column),
+    .early_check_hit        (early_check_hit),
+    .early_check            (early_check),
+    .query_set              (decide_set),
+    .query_hit              (decide_select_any),
+    .query_way              (decide_select_way),
+    .query_half             (decide_pass.addr[15]),
+    .query_data_hit         (bypass_data_hit),
+    .query_data             (bypass_data),
+    .query_check_hit        (bypass_check_hit),
+    .query_check            (bypass_check),
+    .query_newest_hit       (bypass_newest_hit),
+    .query_newest           (bypass_newest),
+    .query_newest_check_hit (bypass_newest_check_hit),
+    .query_newest_check     (bypass_newest_check)
   );
 
   // ---------------------------------------------------------------------------
@@ -1137,56 +1160,58 @@ module ttc_root
   assign evict_done = decide_valid & (decide_pass.kind == PASS_EVICT);
 
   ttc_root_miss u_miss (
-    .clk                   (clk),
-    .rst_n                 (reset_n),
-    .query_line            (decide_pass.addr[29:16]),
-    .query_match           (miss_match),
-    .query_entry           (miss_entry),
-    .query_reserved        (reserved),
-    .join_valid            (join_now),
-    .join_entry            (miss_entry),
-    .allocate_valid        (allocate_now),
-    .allocate_line         (decide_pass.addr[29:16]),
-    .allocate_way          (victim_way),
-    .allocate_victim_valid (decide_present[victim_way]),
-    .stored_request        ({decide_pass.write, decide_pass.addr, decide_pass.tags, decide_pass.ticket}),
-    .replay_done_valid     (decide_valid & (decide_pass.kind == PASS_REPLAY)),
-    .replay_done_entry     (decide_pass.entry),
-    .replay_behind_valid   (read_valid & (read_pass.kind == PASS_REPLAY)),
-    .replay_behind_entry   (read_pass.entry),
-    .fill_written_valid    (decide_fill),
-    .fill_written_entry    (decide_pass.entry),
-    .fill_drained_valid    (drain & drain_fill),
-    .fill_drained_entry    (drain_fill_entry),
-    .candidate_set         (candidate_set),
-    .candidate_unreserved  (candidate_unreserved),
-    .free_entries          (free_entries),
-    .free_places           (free_places),
-    .replay_valid          (replay_valid),
-    .replay_entry          (replay_entry),
-    .replay_request        (replay_request),
-    .replay_way            (replay_way),
-    .replay_take           (replay_take),
-    .fill_entry            (fill_ready_entry),
-    .fill_entry_waiting    (fill_entry_waiting),
-    .fill_line             (fill_line),
-    .fill_way              (fill_way),
-    .evict_valid           (evict_valid),
-    .evict_set             (evict_set),
-    .evict_way             (evict_way),
-    .evict_take            (evict_take),
-    .evict_done            (evict_done),
-    .busy_any              (miss_busy),
-    .early_line            (read_pass.addr[29:16]),
-    .early_reserved_other  (reserved_other),
-    .writeback_pending     (writeback_pending),
-    .writeback_line        (writeback_line),
-    .writeback_sent        (writeback_sent),
-    .mq_valid              (mq_valid),
-    .mq_write              (mq_write),
-    .mq_line               (mq_line),
-    .mq_entry              (mq_entry),
-    .mq_credit             (mq_credit)
+    .clk                      (clk),
+    .rst_n                    (reset_n),
+    .query_line               (decide_pass.addr[29:16]),
+    .query_match              (miss_match),
+    .query_entry              (miss_entry),
+    .query_reserved           (reserved),
+    .join_valid               (join_now),
+    .join_entry               (miss_entry),
+    .allocate_valid           (allocate_now),
+    .allocate_line            (decide_pass.addr[29:16]),
+    .allocate_way             (victim_way),
+    .allocate_victim_valid    (decide_present[victim_way]),
+    .stored_request           ({decide_pass.write, decide_pass.addr, decide_pass.tags, decide_pass.ticket}),
+    .replay_done_valid        (decide_valid & (decide_pass.kind == PASS_REPLAY)),
+    .replay_done_entry        (decide_pass.entry),
+    .replay_behind_valid      (read_valid & (read_pass.kind == PASS_REPLAY)),
+    .replay_behind_entry      (read_pass.entry),
+    .fill_written_valid       (decide_fill),
+    .fill_written_entry       (decide_pass.entry),
+    .fill_drained_valid       (drain & drain_fill),
+    .fill_drained_entry       (drain_fill_entry),
+    .candidate_line           (candidate_line),
+    .candidate_unreserved     (candidate_unreserved),
+    .candidate_reserved_other (candidate_reserved_other),
+    .free_entries             (free_entries),
+    .free_places              (free_places),
+    .replay_valid             (replay_valid),
+    .replay_entry             (replay_entry),
+    .replay_request           (replay_request),
+    .replay_way               (replay_way),
+    .replay_take              (replay_take),
+    .fill_entry               (fill_ready_entry),
+    .fill_entry_waiting       (fill_entry_waiting),
+    .fill_line                (fill_line),
+    .fill_way                 (fill_way),
+    .evict_valid              (evict_valid),
+    .evict_set                (evict_set),
+    .evict_way                (evict_way),
+    .evict_take               (evict_take),
+    .evict_done               (evict_done),
+    .busy_any                 (miss_busy),
+    .early_line               (read_pass.addr[29:16]),
+    .early_reserved           (read_reserved_other),
+    .early_reserved_other     (reserved_other),
+    .writeback_pending        (writeback_pending),
+    .writeback_line           (writeback_line),
+    .writeback_sent           (writeback_sent),
+    .mq_valid                 (mq_valid),
+    .mq_write                 (mq_write),
+    .mq_line                  (mq_line),
+    .mq_entry                 (mq_entry),
+    .mq_credit                (mq_credit)
   );
 
   // ---------------------------------------------------------------------------

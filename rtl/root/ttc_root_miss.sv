@@ -11,6 +11,7 @@ module ttc_root_miss
 
   // read station
   input  logic [ROOT_LINE_BITS-1:0]   early_line,
+  input  logic [WAYS-1:0]             early_reserved,
   output logic [WAYS-1:0]             early_reserved_other,
 
   // decision station
@@ -37,9 +38,10 @@ module ttc_root_miss
   input  logic                        fill_drained_valid,
   input  logic [ENTRY_INDEX_BITS-1:0] fill_drained_entry,
 
-  // issue station
-  input  logic [SET_BITS-1:0]         candidate_set [2],
+  // issue station: queue head, input register and clear
+  input  logic [ROOT_LINE_BITS-1:0]   candidate_line [3],
   output logic [2:0]                  candidate_unreserved [2],
+  output logic [WAYS-1:0]             candidate_reserved_other [3],
   output logic [ENTRY_INDEX_BITS:0]   free_entries,
   output logic [PLACE_BITS:0]         free_places,
 
@@ -117,8 +119,21 @@ module ttc_root_miss
         way_hit[way_index][entry] = (way[entry] == 2'(way_index));
       end
     end
-    for (int way_index = 0; way_index < WAYS; way_index++) begin
-      early_reserved_other[way_index] = |(early_set_hit & ~early_line_hit & way_hit[way_index]);
+  end
+
+  // Ways reserved by entries of other lines come from the issue station,
+  // where they were found a cycle earlier, and miss only the entry allocated
+  // since. An entry released since holds its own line in its way, which no
+  // other line matches.
+  logic                      allocated;
+  logic [ROOT_LINE_BITS-1:0] allocated_line;
+  logic [1:0]                allocated_way;
+
+  always_comb begin
+    early_reserved_other = early_reserved;
+    if (allocated & (allocated_line[SET_BITS-1:0] == early_line[SET_BITS-1:0])
+                  & (allocated_line[ROOT_LINE_BITS-1:SET_BITS] != early_line[ROOT_LINE_BITS-1:SET_BITS])) begin
+      early_reserved_other[allocated_way] = 1'b1;
     end
   end
 
@@ -130,9 +145,7 @@ module ttc_root_miss
   // ---------------------------------------------------------------------------
   // Decision station lookups
   // ---------------------------------------------------------------------------
-  logic                        allocated;
   logic [ENTRY_INDEX_BITS-1:0] allocated_entry;
-  logic [ROOT_LINE_BITS-1:0]   allocated_line;
   logic                        released;
   logic [ENTRY_INDEX_BITS-1:0] released_entry;
   logic [ENTRIES-1:0]          query_sets;
@@ -180,19 +193,32 @@ module ttc_root_miss
     end
   end
 
-  // unreserved ways of both possible candidates, the queue head and the input
-  for (genvar candidate = 0; candidate < 2; candidate++) begin : g_candidate
+  // Unreserved ways of both possible lookups, the queue head and the input,
+  // and ways reserved by other lines for them and for the clear.
+  for (genvar candidate = 0; candidate < 3; candidate++) begin : g_candidate
     logic [ENTRIES-1:0] entry_in_set;
-    logic [WAYS-1:0]    way_reserved;
+    logic [ENTRIES-1:0] entry_of_line;
 
     always_comb begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        entry_in_set[entry] = busy[entry] & (line[entry][SET_BITS-1:0] == candidate_set[candidate]);
+        entry_in_set[entry]  = busy[entry] & (line[entry][SET_BITS-1:0] == candidate_line[candidate][SET_BITS-1:0]);
+        entry_of_line[entry] = line[entry][ROOT_LINE_BITS-1:SET_BITS] == candidate_line[candidate][ROOT_LINE_BITS-1:SET_BITS];
       end
       for (int way_index = 0; way_index < WAYS; way_index++) begin
-        way_reserved[way_index] = |(entry_in_set & way_hit[way_index]);
+        candidate_reserved_other[candidate][way_index] = |(entry_in_set & ~entry_of_line & way_hit[way_index]);
       end
-      candidate_unreserved[candidate] = 3'(WAYS) - 3'($countones(way_reserved));
+    end
+
+    if (candidate < 2) begin : g_count
+      logic [WAYS-1:0] way_reserved;
+
+      always_comb begin
+        for (int way_index = 0; way_index < WAYS; way_index++) begin
+          way_reserved[way_index] = |(entry_in_set & way_hit[way_index]);
+        end
+      end
+
+      assign candidate_unreserved[candidate] = 3'(WAYS) - 3'($countones(way_reserved));
     end
   end
 
@@ -405,6 +431,7 @@ module ttc_root_miss
   always_ff @(posedge clk) begin
     allocated_entry <= new_entry;
     allocated_line  <= allocate_line;
+    allocated_way   <= allocate_way;
     released_entry  <= replay_done_entry;
   end
 

@@ -49,6 +49,8 @@ module ttc_root_write_buffer
   input  logic [1:0]                  reading_column,
   output logic [WAYS-1:0]             early_hit,
   output logic [COLUMN_BITS-1:0]      early_column [WAYS],
+  output logic                        early_check_hit,
+  output logic [CHECK_BITS-1:0]       early_check [WAYS],
 
   // bypass for the decision station
   input  logic [SET_BITS-1:0]         query_set,
@@ -60,7 +62,9 @@ module ttc_root_write_buffer
   output logic                        query_check_hit,
   output logic [WORD_BITS-1:0]        query_check,
   output logic                        query_newest_hit,
-  output logic [WORD_BITS-1:0]        query_newest
+  output logic [WORD_BITS-1:0]        query_newest,
+  output logic                        query_newest_check_hit,
+  output logic [WORD_BITS-1:0]        query_newest_check
 );
 
   // Source BUFFER_ENTRIES is the registered insert, the newest of all.
@@ -221,15 +225,18 @@ module ttc_root_write_buffer
   // The pass in the read station takes the newest column of its set from the
   // registered insert and the entries as they stand, for every way, so that
   // the decision station needs to look only at the next registered insert.
+  logic [SOURCES-1:0]     early_set_hit;
   logic [WAYS-1:0]        early_word_hit [SOURCES];
   logic [WAYS-1:0]        early_select [SOURCES];
+  logic [SOURCES-1:0]     early_check_select;
   logic [COLUMN_BITS-1:0] source_column [SOURCES];
 
   always_comb begin
     for (int source = 0; source < SOURCES; source++) begin
+      early_set_hit[source] = valid[source] & (set[source] == reading_set);
       for (int way_index = 0; way_index < WAYS; way_index++) begin
-        early_word_hit[source][way_index] = valid[source] & (set[source] == reading_set)
-                                          & halves[source][reading_half] & (way[source] == 2'(way_index));
+        early_word_hit[source][way_index] = early_set_hit[source] & halves[source][reading_half]
+                                          & (way[source] == 2'(way_index));
       end
       source_column[source] = data[source][reading_half][COLUMN_BITS*reading_column +: COLUMN_BITS];
     end
@@ -241,19 +248,28 @@ module ttc_root_write_buffer
     for (int source = 0; source < BUFFER_ENTRIES; source++) begin
       early_select[source] = early_word_hit[source] & ~early_word_hit[PENDING];
     end
+    early_check_select[PENDING] = early_set_hit[PENDING];
+    early_check_select[0]       = early_set_hit[0] & ~early_set_hit[PENDING];
+    early_check_select[1]       = early_set_hit[1] & ~early_set_hit[0] & ~early_set_hit[PENDING];
   end
 
   always_comb begin
     for (int way_index = 0; way_index < WAYS; way_index++) begin
       early_hit[way_index]    = 1'b0;
       early_column[way_index] = '0;
+      early_check[way_index]  = '0;
       for (int source = 0; source < SOURCES; source++) begin
         early_hit[way_index]    = early_hit[way_index] | early_select[source][way_index];
         early_column[way_index] = early_column[way_index]
                                 | ({COLUMN_BITS{early_select[source][way_index]}} & source_column[source]);
+        early_check[way_index]  = early_check[way_index]
+                                | ({CHECK_BITS{early_check_select[source]}}
+                                   & check[source][CHECK_BITS*{2'(way_index), reading_half, reading_column} +: CHECK_BITS]);
       end
     end
   end
+
+  assign early_check_hit = |early_check_select;
 
   // ---------------------------------------------------------------------------
   // Bypass, the registered insert ahead of the entries
@@ -298,8 +314,10 @@ module ttc_root_write_buffer
   assign query_data_hit  = |data_select;
   assign query_check_hit = |check_select;
 
-  // the registered insert alone, for the column under decision
-  assign query_newest_hit = word_hit[PENDING];
-  assign query_newest     = data[PENDING][query_half];
+  // the registered insert alone, for the column and check byte under decision
+  assign query_newest_hit       = word_hit[PENDING];
+  assign query_newest           = data[PENDING][query_half];
+  assign query_newest_check_hit = set_hit[PENDING];
+  assign query_newest_check     = check[PENDING];
 
 endmodule
