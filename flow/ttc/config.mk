@@ -10,7 +10,6 @@ export DESIGN_NAME     = ttc
 export DESIGN_NICKNAME = ttc
 export PLATFORM        = asap7
 
-
 # -----------------------------------------------------------------------------
 # Inputs
 # -----------------------------------------------------------------------------
@@ -51,14 +50,15 @@ export TTC_ASPECT_RATIO   ?= 1.6
 export TTC_NORTH_BAND_MIN ?= 30.0
 export TTC_ROUTE_SHARE    ?= 0.5
 
-export MACRO_PLACEMENT_TCL = $(TTC_FLOW_DIR)/partitions.tcl
+export MACRO_PLACEMENT_TCL  = $(TTC_FLOW_DIR)/partitions.tcl
 export POST_MACRO_PLACE_TCL = $(TTC_FLOW_DIR)/regions.tcl
-export MACRO_PLACE_HALO    = 2 2
-export MACRO_ROWS_HALO_X   = 2
-export MACRO_ROWS_HALO_Y   = 2
+export MACRO_PLACE_HALO     = 2 2
+export MACRO_ROWS_HALO_X    = 2
+export MACRO_ROWS_HALO_Y    = 2
 
 export TAPCELL_TCL         = $(TTC_FLOW_DIR)/tapcell.tcl
 export PDN_TCL             = $(TTC_FLOW_DIR)/pdn.tcl
+export TTC_BUMP_PITCH_UM  ?= 50.0
 
 # Scan flops are swapped in after the floorplan and stitched after the first
 # global placement. The top's own chains are 20 and 21 on clk and 22 on
@@ -66,7 +66,6 @@ export PDN_TCL             = $(TTC_FLOW_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL            = $(TTC_ROOT_DIR)/flow/common/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TTC_FLOW_DIR)/scan_stitch.tcl
 export TTC_TOP_CHAINS                = clk:20 clk:21 cfg_clk:22
-export TTC_BUMP_PITCH_UM  ?= 50.0
 
 # -----------------------------------------------------------------------------
 # Pins
