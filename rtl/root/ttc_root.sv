@@ -1162,7 +1162,6 @@ module ttc_root
   ttc_root_miss u_miss (
     .clk                      (clk),
     .rst_n                    (reset_n),
-    .query_line               (decide_pass.addr[29:16]),
     .query_match              (miss_match),
     .query_entry              (miss_entry),
     .query_reserved           (reserved),

@@ -15,7 +15,6 @@ module ttc_root_miss
   output logic [WAYS-1:0]             early_reserved_other,
 
   // decision station
-  input  logic [ROOT_LINE_BITS-1:0]   query_line,
   output logic                        query_match,
   output logic [ENTRY_INDEX_BITS-1:0] query_entry,
   output logic [WAYS-1:0]             query_reserved,
@@ -147,6 +146,8 @@ module ttc_root_miss
   // ---------------------------------------------------------------------------
   logic [ENTRY_INDEX_BITS-1:0] allocated_entry;
   logic                        released;
+  logic                        follows_set;
+  logic                        follows_line;
   logic [ENTRY_INDEX_BITS-1:0] released_entry;
   logic [ENTRIES-1:0]          query_sets;
   logic [ENTRIES-1:0]          query_lines;
@@ -158,10 +159,10 @@ module ttc_root_miss
       query_sets[released_entry]  = 1'b0;
       query_lines[released_entry] = 1'b0;
     end
-    if (allocated & (allocated_line[SET_BITS-1:0] == query_line[SET_BITS-1:0])) begin
+    if (allocated & follows_set) begin
       query_sets[allocated_entry] = 1'b1;
     end
-    if (allocated & (allocated_line == query_line)) begin
+    if (allocated & follows_line) begin
       query_lines[allocated_entry] = 1'b1;
     end
   end
@@ -433,6 +434,13 @@ module ttc_root_miss
     allocated_line  <= allocate_line;
     allocated_way   <= allocate_way;
     released_entry  <= replay_done_entry;
+  end
+
+  // The line under decision is compared with the one before it while it is
+  // still in the read station.
+  always_ff @(posedge clk) begin
+    follows_set  <= (allocate_line[SET_BITS-1:0] == early_line[SET_BITS-1:0]);
+    follows_line <= (allocate_line == early_line);
   end
 
   always_ff @(posedge clk) begin

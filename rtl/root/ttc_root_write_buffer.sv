@@ -279,9 +279,17 @@ module ttc_root_write_buffer
   logic [SOURCES-1:0] data_select;
   logic [SOURCES-1:0] check_select;
 
+  // The set under decision was compared with the set of the registered
+  // insert while it was still in the read station.
+  logic follows_set;
+
+  always_ff @(posedge clk) begin
+    follows_set <= (insert_set == reading_set);
+  end
+
   always_comb begin
     for (int source = 0; source < SOURCES; source++) begin
-      set_hit[source]  = valid[source] & (set[source] == query_set);
+      set_hit[source]  = valid[source] & ((source == PENDING) ? follows_set : (set[source] == query_set));
       word_hit[source] = set_hit[source] & halves[source][query_half] & query_hit & (way[source] == query_way);
     end
   end
