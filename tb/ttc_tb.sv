@@ -182,6 +182,7 @@ module ttc_tb;
     logic [29:0] addr;
     logic        write;
     logic [3:0]  tags;
+    int          idle_before;
   } request_t;
 
   ttc_ref_model model = new();
@@ -241,7 +242,20 @@ module ttc_tb;
     request.addr  = addr;
     request.write = write;
     request.tags  = tags;
+    request.idle_before = 0;
     request_queue.push_back(request);
+  endfunction
+
+  // The next request is presented only after this many idle cycles.
+  function automatic void send_idle(int idle_cycles);
+    request_t request;
+    request.addr        = '0;
+    request.write       = 1'b0;
+    request.tags        = 4'h0;
+    request.idle_before = idle_cycles;
+    if (idle_cycles > 0) begin
+      request_queue.push_back(request);
+    end
   endfunction
 
   always @(posedge clk) begin
@@ -293,7 +307,12 @@ module ttc_tb;
       fe_req_valid <= 1'b0;
     end
     if (!(fe_req_valid && fe_req_ready !== 1'b1)) begin
-      if (request_queue.size() > 0 && !chance(fe_gap_pct)) begin
+      if (request_queue.size() > 0 && request_queue[0].idle_before > 0) begin
+        request_queue[0].idle_before--;
+        if (request_queue[0].idle_before == 0) begin
+          void'(request_queue.pop_front());
+        end
+      end else if (request_queue.size() > 0 && !chance(fe_gap_pct)) begin
         request = request_queue.pop_front();
         fe_req_valid <= 1'b1;
         fe_req_addr  <= request.addr;
@@ -653,10 +672,12 @@ module ttc_tb;
     settle();
   endtask
 
+  int root_round = 0;
+
   task automatic evict_root(logic [13:0] root_line);
-    evict_round++;
+    root_round++;
     for (int index = 1; index <= 6; index++) begin
-      send({8'(root_line[13:6] + 8'(8 * evict_round + index)), root_line[5:0], 9'(index), 7'(0)}, 1'b0, 4'h0);
+      send({8'(root_line[13:6] + 8'(8 * root_round + index)), root_line[5:0], 9'(index), 7'(0)}, 1'b0, 4'h0);
     end
     settle();
   endtask
@@ -788,6 +809,186 @@ module ttc_tb;
     finish_test();
   endtask
 
+
+  // ---------------------------------------------------------------------------
+  // Model counterexamples, bank 0 set 5
+  // ---------------------------------------------------------------------------
+  // Lines of these cases take tags below 15'h0200, apart from the other phases.
+  function automatic logic [22:0] case_line(int tag);
+    return leaf_line(0, 5, tag);
+  endfunction
+
+  // Four fresh lines of the set, sent back to back, push the newest line out.
+  function automatic logic [22:0] evictor(logic [22:0] line, int index);
+    return {15'(16'h7000 + 16 * evict_round + 2 * index), line[7:0]};
+  endfunction
+
+  function automatic void send_evictors(logic [22:0] line);
+    for (int index = 1; index <= 4; index++) begin
+      send_write(evictor(line, index), index, 4'h1);
+    end
+  endfunction
+
+  // A read of a zero region brings the evictors' root lines into the root,
+  // so they do not wait there behind root misses while the race runs.
+  task automatic prepare_evictors(logic [22:0] line);
+    evict_round++;
+    for (int index = 1; index <= 4; index++) begin
+      send_read(evictor(line, index), 0);
+    end
+    drain();
+  endtask
+
+  // Clear(L, s) racing a set-write to L forwarded after s, optionally with
+  // L's root line absent and with bank 0 kept busy while the clear travels.
+  task automatic case_clear_race(logic [22:0] line, bit root_absent, int busy_reads);
+    send_write(line, 0, 4'h5);
+    send_write(line, 0, 4'h0);
+    drain();
+    prepare_evictors(line);
+    if (root_absent) begin
+      evict_root(line[22:9]);
+    end
+    send_write(line, 0, 4'h0);
+    send_evictors(line);
+    send_write(line, 0, 4'h5);
+    send_read(line, 0);
+    for (int index = 0; index < busy_reads; index++) begin
+      send_read(leaf_line(0, 6 + index % 40, 15'h0090), index);
+    end
+    settle();
+    send_read(line, 0);
+    drain();
+  endtask
+
+  task automatic case_clears();
+    for (int latency = 1; latency <= 41; latency += 20) begin
+      dram_latency_min = latency;
+      dram_latency_max = latency;
+      case_clear_race(case_line(15'h0011), 1'b0, 0);
+      case_clear_race(case_line(15'h0013), 1'b1, 0);
+      case_clear_race(case_line(15'h0015), 1'b0, 40);
+    end
+    dram_latency_min = 8;
+    dram_latency_max = 40;
+  endtask
+
+  // A read one to six cycles behind a write hit to the same nibble.
+  task automatic case_drain_during_compare(logic [22:0] line);
+    send_write(line, 0, 4'h1);
+    drain();
+    for (int gap = 0; gap <= 6; gap++) begin
+      for (int second = 0; second < 2; second++) begin
+        send_write(line, 0, 4'(gap * 2 + second + 2));
+        send_idle(gap);
+        send_read(line, 0);
+        if (second == 1) begin
+          send_read(line, 1);
+        end
+        drain();
+      end
+    end
+  endtask
+
+  // Five lines of one set and then 33 misses in bank 0.
+  task automatic case_five_lines(logic [22:0] lines [5], logic [22:0] misses [33]);
+    dram_latency_min = 60;
+    dram_latency_max = 60;
+    for (int index = 0; index < 5; index++) begin
+      send_read(lines[index], index);
+    end
+    for (int index = 4; index >= 0; index--) begin
+      send_read(lines[index], 10 + index);
+    end
+    foreach (misses[index]) begin
+      send_read(misses[index], index);
+    end
+    settle();
+  endtask
+
+  // More joined requests to one missing line than the bank has places.
+  task automatic case_join_places(logic [22:0] line);
+    dram_latency_min = 120;
+    dram_latency_max = 120;
+    send_read(line, 0);
+    for (int index = 0; index < 24; index++) begin
+      if (index % 3 == 1) begin
+        send_write(line, index % 8, 4'(index));
+      end else begin
+        send_read(line, index % 8);
+      end
+    end
+    settle();
+  endtask
+
+  // A read placed one cycle at a time across the fill of a line whose
+  // joined write replays after it.
+  task automatic case_release(logic [22:0] hit_line, logic [22:0] lines [48]);
+    int index;
+    index = 0;
+    send_write(hit_line, 0, 4'h5);
+    drain();
+    for (int latency = 10; latency <= 40; latency += 15) begin
+      dram_latency_min = latency;
+      dram_latency_max = latency;
+      for (int offset = 0; offset < 16; offset++) begin
+        send_write(hit_line, 0, 4'h5);
+        send_write(lines[index], 0, 4'h5);
+        send_idle(latency + offset);
+        send_read(lines[index], 0);
+        drain();
+        index++;
+      end
+    end
+  endtask
+
+  // Writes merging into the older of two write-buffer entries.
+  task automatic case_check_word_merge(logic [22:0] hit_line, logic [22:0] zero_line, logic [22:0] fill_line);
+    dram_latency_min = 20;
+    dram_latency_max = 20;
+    send_write(hit_line, 3, 4'h2);
+    drain();
+    send_write(hit_line, 0, 4'h0);
+    send_write(zero_line, 0, 4'h5);
+    send_write(fill_line, 0, 4'h5);
+    for (int index = 0; index < 24; index++) begin
+      send_read(hit_line, index % 2);
+    end
+    send_read(zero_line, 0);
+    send_read(fill_line, 0);
+    settle();
+    send_write(hit_line, 0, 4'h9);
+    send_write(hit_line, 64, 4'h6);
+    send_write(hit_line, 1, 4'h3);
+    send_read(hit_line, 0);
+    send_read(hit_line, 64);
+    send_read(hit_line, 1);
+    drain();
+    evict_leaf(zero_line);
+    send_read(zero_line, 0);
+    send_read(fill_line, 0);
+    send_line_reads(hit_line);
+    settle();
+    csr_expect(REG_ECC_COUNT0, 32'h0, "ECC_COUNT0 after merges with no injected error");
+  endtask
+
+  // The refill of a line behind its own write-back, with the scheduler stalled.
+  task automatic case_refill_after_write_back(logic [22:0] line);
+    for (int stall = 0; stall <= 30; stall += 15) begin
+      send_read(line, 0);
+      send_write(line, 0, 4'(stall / 15 + 5));
+      prepare_evictors(line);
+      if (stall > 0) begin
+        dram_req_ready_pct = 0;
+      end
+      send_evictors(line);
+      send_read(line, 0);
+      cycles(10 + stall);
+      dram_req_ready_pct = 100;
+      settle();
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // clears: zero regions, root-line set-writes, all-zero evictions racing
   // ---------------------------------------------------------------------------
@@ -798,6 +999,10 @@ module ttc_tb;
     start_up();
     dram_latency_min = 8;
     dram_latency_max = 40;
+    for (int set = 6; set < 46; set++) begin
+      preload(leaf_line(0, set, 15'h0090), random_line());
+    end
+    case_clears();
 
     // zero regions: reads answered and zero writes dropped at the root
     for (int index = 0; index < 32; index++) begin
@@ -878,15 +1083,47 @@ module ttc_tb;
     logic [31:0] status;
     longint      start_cycle;
     longint      start_count;
+    logic [22:0] case_lines [5];
+    logic [22:0] case_misses [33];
+    logic [22:0] release_lines [48];
     start_up();
+
+    // Tables are loaded before any root line is cached.
+    for (int index = 0; index < 5; index++) begin
+      set_lines.push_back(leaf_line(2, 33, 15'h0100 * (index + 1) + 15'h0007));
+      preload(set_lines[index], random_line());
+      case_lines[index] = case_line(15'h0040 + index);
+      preload(case_lines[index], random_line());
+    end
+    for (int index = 0; index < 40; index++) begin
+      miss_lines.push_back(leaf_line(1, index, 15'h0601 + 2 * (index % 4)));
+      preload(miss_lines[index], random_line());
+    end
+    for (int index = 0; index < 6; index++) begin
+      fill_lines.push_back(leaf_line(3, 50, 15'h0A11 + 15'h0100 * index));
+      preload(fill_lines[index], random_line());
+    end
+    foreach (case_misses[index]) begin
+      case_misses[index] = leaf_line(0, index, 15'h0050 + index % 4);
+      preload(case_misses[index], random_line());
+    end
+    foreach (release_lines[index]) begin
+      release_lines[index] = case_line(15'h0100 + 2 * index);
+      preload(release_lines[index], random_line());
+    end
+    preload(case_line(15'h0060), random_line());
+    preload(case_line(15'h0074), random_line());
+
+    // model counterexamples
+    case_five_lines(case_lines, case_misses);
+    case_join_places(case_line(15'h0060));
+    case_drain_during_compare(case_line(15'h0070));
+    case_release(case_line(15'h0070), release_lines);
+    case_check_word_merge(case_line(15'h0071), case_line(15'h0072), case_line(15'h0074));
 
     // five leaf lines in one bank set
     dram_latency_min = 30;
     dram_latency_max = 120;
-    for (int index = 0; index < 5; index++) begin
-      set_lines.push_back(leaf_line(2, 33, 15'h0100 * (index + 1) + 15'h0007));
-      preload(set_lines[index], random_line());
-    end
     foreach (set_lines[index]) begin
       send_read(set_lines[index], index);
     end
@@ -902,10 +1139,6 @@ module ttc_tb;
     // more than 32 misses in one bank
     dram_latency_min = 150;
     dram_latency_max = 250;
-    for (int index = 0; index < 40; index++) begin
-      miss_lines.push_back(leaf_line(1, index, 15'h0601 + 2 * (index % 4)));
-      preload(miss_lines[index], random_line());
-    end
     foreach (miss_lines[index]) begin
       send_read(miss_lines[index], index);
       send_write(miss_lines[index], 127 - index, 4'(index));
@@ -924,10 +1157,6 @@ module ttc_tb;
     hot_line = leaf_line(3, 50, 15'h0A01);
     send_write(hot_line, 0, 4'h5);
     drain();
-    for (int index = 0; index < 6; index++) begin
-      fill_lines.push_back(leaf_line(3, 50, 15'h0A11 + 15'h0100 * index));
-      preload(fill_lines[index], random_line());
-    end
     for (int round = 0; round < 3; round++) begin
       foreach (fill_lines[index]) begin
         send_write(hot_line, random_range(0, 127), 4'(random32()));
@@ -1004,6 +1233,10 @@ module ttc_tb;
     dram_latency_min = 1;
     dram_latency_max = 1;
     dram_shuffle     = 1'b0;
+    preload(case_line(15'h0031), random_line());
+    case_refill_after_write_back(case_line(15'h0031));
+    dram_latency_min = 1;
+    dram_latency_max = 1;
 
     // bank 3, with its root line cached first
     for (int index = 0; index < 24; index++) begin
