@@ -319,13 +319,14 @@ module ttc_root
   logic [ENTRY_INDEX_BITS:0]   free_entries;
   logic [PLACE_BITS:0]         free_places;
   logic [2:0]                  candidate_unreserved [2];
-  logic [ROOT_LINE_BITS-1:0]   candidate_line [3];
-  logic [WAYS-1:0]             candidate_reserved_other [3];
+  logic [ROOT_LINE_BITS-1:0]   candidate_line [4];
+  logic [WAYS-1:0]             candidate_reserved_other [4];
   logic [2:0]                  lookup_unreserved;
 
   assign candidate_line[0] = request_queue_head.addr[29:16];
   assign candidate_line[1] = request_in.addr[29:16];
-  assign candidate_line[2] = clear_candidate.line[LINE_BITS-1:LINE_BITS-ROOT_LINE_BITS];
+  assign candidate_line[2] = clear_queue_head.line[LINE_BITS-1:LINE_BITS-ROOT_LINE_BITS];
+  assign candidate_line[3] = clear_in.line[LINE_BITS-1:LINE_BITS-ROOT_LINE_BITS];
   assign lookup_unreserved = request_queue_empty ? candidate_unreserved[1] : candidate_unreserved[0];
   logic                        fill_entry_waiting;
   logic [ROOT_LINE_BITS-1:0]   fill_line;
@@ -614,7 +615,8 @@ module ttc_root
   logic [WAYS-1:0] pass_reserved_other;
   logic [WAYS-1:0] read_reserved_other;
 
-  assign pass_reserved_other = ({WAYS{clear_take}} & candidate_reserved_other[2])
+  assign pass_reserved_other = ({WAYS{clear_take & ~clear_queue_empty}} & candidate_reserved_other[2])
+                             | ({WAYS{clear_take & clear_queue_empty}} & candidate_reserved_other[3])
                              | ({WAYS{select_lookup & ~request_queue_empty}} & candidate_reserved_other[0])
                              | ({WAYS{select_lookup & request_queue_empty}} & candidate_reserved_other[1]);
 
@@ -1144,9 +1146,11 @@ module ttc_root
     .record_seq       (record_seq),
     .forward_bank     (forward_bank),
     .forward_seq      (forward_seq),
+    .early_bank       (read_pass.clear_bank),
+    .early_key        (read_pass.addr[29:9]),
+    .early_seq        (read_pass.clear_seq),
     .clear_bank       (decide_pass.clear_bank),
     .clear_line       (decide_pass.addr[29:7]),
-    .clear_seq        (decide_pass.clear_seq),
     .clear_allowed    (clear_allowed)
   );
 
@@ -1354,9 +1358,9 @@ module ttc_root
   end
 
   // Scan chains are stitched by the layout flow.
-  logic inputs_unused;
+  logic unused_bits;
 
-  assign inputs_unused = ^{scan_in, mf_entry[ENTRY_BITS-1]};
+  assign unused_bits   = ^{scan_in, mf_entry[ENTRY_BITS-1], decide_pass.clear_seq};
   assign scan_out      = '0;
 
 endmodule

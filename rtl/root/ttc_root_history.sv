@@ -20,10 +20,14 @@ module ttc_root_history
   input  logic [1:0]           forward_bank,
   output logic [SEQ_BITS-1:0]  forward_seq,
 
+  // clear in the read station
+  input  logic [1:0]           early_bank,
+  input  logic [LINE_BITS-3:0] early_key,
+  input  logic [SEQ_BITS-1:0]  early_seq,
+
   // clear under decision
   input  logic [1:0]           clear_bank,
   input  logic [LINE_BITS-1:0] clear_line,
-  input  logic [SEQ_BITS-1:0]  clear_seq,
   output logic                 clear_allowed
 );
 
@@ -65,29 +69,50 @@ module ttc_root_history
   // ---------------------------------------------------------------------------
   // Clear check
   // ---------------------------------------------------------------------------
-  logic                     recorded;
+  // A clear is checked in the read station against the history as it will
+  // stand at its decision, with the forward now in the output register
+  // already written. Only the forward that reaches the output register
+  // meanwhile is left to the decision station.
+  logic                     early_recorded;
+  logic [SEQ_BITS-1:0]      early_count;
   logic [SEQ_BITS-1:0]      distance;
-  logic                     reaches;
+  logic                     record_line_hit;
   logic [HISTORY_DEPTH-1:0] later_set_write;
-  logic                     record_set_write_hit;
+  logic                     reaches_near;
+  logic                     reaches_far;
+  logic                     later_any;
 
-  assign recorded = record_valid & (record_bank == clear_bank);
-  assign distance = count[clear_bank] - clear_seq;
-  assign reaches  = (distance <= SEQ_BITS'(HISTORY_DEPTH - 1)) | (~recorded & (distance == SEQ_BITS'(HISTORY_DEPTH)));
+  assign early_recorded  = record_valid & (record_bank == early_bank);
+  assign early_count     = early_recorded ? record_seq : count[early_bank];
+  assign distance        = early_count - early_seq;
+  assign record_line_hit = record_set_write & (record_line[LINE_BITS-1:2] == early_key);
 
   always_comb begin
     for (int slot = 0; slot < HISTORY_DEPTH; slot++) begin
       logic [SLOT_BITS-1:0] age;
-      age = SLOT_BITS'(slot) - clear_seq[SLOT_BITS-1:0] - 1'b1;
-      later_set_write[slot] = (SEQ_BITS'(age) < distance)
-                            & history_set_write[clear_bank][slot]
-                            & (history_line[clear_bank][slot] == clear_line[LINE_BITS-1:2]);
+      logic                 line_hit;
+      age      = SLOT_BITS'(slot) - early_seq[SLOT_BITS-1:0] - 1'b1;
+      line_hit = history_set_write[early_bank][slot] & (history_line[early_bank][slot] == early_key);
+      if (early_recorded & (record_seq[SLOT_BITS-1:0] == SLOT_BITS'(slot))) begin
+        line_hit = record_line_hit;
+      end
+      later_set_write[slot] = (SEQ_BITS'(age) < distance) & line_hit;
     end
   end
 
+  always_ff @(posedge clk) begin
+    reaches_near <= (distance <= SEQ_BITS'(HISTORY_DEPTH - 1));
+    reaches_far  <= (distance == SEQ_BITS'(HISTORY_DEPTH));
+    later_any    <= |later_set_write;
+  end
+
   // the forward still in the output register is always later than the clear
+  logic recorded;
+  logic record_set_write_hit;
+
+  assign recorded             = record_valid & (record_bank == clear_bank);
   assign record_set_write_hit = recorded & record_set_write & (record_line == clear_line);
 
-  assign clear_allowed = reaches & ~|later_set_write & ~record_set_write_hit;
+  assign clear_allowed = (reaches_near | (~recorded & reaches_far)) & ~later_any & ~record_set_write_hit;
 
 endmodule

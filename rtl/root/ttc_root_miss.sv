@@ -37,10 +37,10 @@ module ttc_root_miss
   input  logic                        fill_drained_valid,
   input  logic [ENTRY_INDEX_BITS-1:0] fill_drained_entry,
 
-  // issue station: queue head, input register and clear
-  input  logic [ROOT_LINE_BITS-1:0]   candidate_line [3],
+  // issue station: request queue head and input, clear queue head and input
+  input  logic [ROOT_LINE_BITS-1:0]   candidate_line [4],
   output logic [2:0]                  candidate_unreserved [2],
-  output logic [WAYS-1:0]             candidate_reserved_other [3],
+  output logic [WAYS-1:0]             candidate_reserved_other [4],
   output logic [ENTRY_INDEX_BITS:0]   free_entries,
   output logic [PLACE_BITS:0]         free_places,
 
@@ -195,8 +195,8 @@ module ttc_root_miss
   end
 
   // Unreserved ways of both possible lookups, the queue head and the input,
-  // and ways reserved by other lines for them and for the clear.
-  for (genvar candidate = 0; candidate < 3; candidate++) begin : g_candidate
+  // and ways reserved by other lines for them and for both possible clears.
+  for (genvar candidate = 0; candidate < 4; candidate++) begin : g_candidate
     logic [ENTRIES-1:0] entry_in_set;
     logic [ENTRIES-1:0] entry_of_line;
 
