@@ -1113,6 +1113,7 @@ module ttc_root
     .probe_hit              (probe_blocked),
     .reading_half           (read_pass.addr[15]),
     .reading_column         (read_pass.addr[14:13]),
+    .reading_ways           (select_ways),
     .early_hit              (early_hit),
     .early_column           (early_column),
     .early_check_hit        (early_check_hit),
@@ -1309,22 +1310,54 @@ module ttc_root
   // ---------------------------------------------------------------------------
   // ECC pulses, one each per access
   // ---------------------------------------------------------------------------
-  logic access_corrected;
-  logic access_uncorrectable;
-  logic held_corrected;
-  logic held_uncorrectable;
+  // The column's syndrome is kept for a cycle and decoded again there, so
+  // the pulses leave a cycle after the decision.
+  logic                  counted_column;
+  logic [CHECK_BITS-1:0] counted_syndrome;
+  logic                  counted_tag_single;
+  logic                  counted_tag_double;
+  logic                  counted_single;
+  logic                  counted_double;
+  logic                  access_corrected;
+  logic                  access_uncorrectable;
+  logic                  held_corrected;
+  logic                  held_uncorrectable;
 
-  always_comb begin
-    access_corrected     = 1'b0;
-    access_uncorrectable = 1'b0;
-    if (decide_request | decide_clear) begin
-      access_corrected     = (hit & column_single) | (|decide_tag_single);
-      access_uncorrectable = (hit & column_double) | (|decide_tag_double);
-    end else if (decide_valid & ((decide_pass.kind == PASS_EVICT) | (decide_pass.kind == PASS_FLUSH))) begin
-      access_corrected     = decide_tag_single[decide_pass.way];
-      access_uncorrectable = decide_tag_double[decide_pass.way];
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      counted_column     <= 1'b0;
+      counted_tag_single <= 1'b0;
+      counted_tag_double <= 1'b0;
+    end else begin
+      counted_column     <= (decide_request | decide_clear) & hit;
+      counted_tag_single <= 1'b0;
+      counted_tag_double <= 1'b0;
+      if (decide_request | decide_clear) begin
+        counted_tag_single <= |decide_tag_single;
+        counted_tag_double <= |decide_tag_double;
+      end else if (decide_valid & ((decide_pass.kind == PASS_EVICT) | (decide_pass.kind == PASS_FLUSH))) begin
+        counted_tag_single <= decide_tag_single[decide_pass.way];
+        counted_tag_double <= decide_tag_double[decide_pass.way];
+      end
     end
   end
+
+  always_ff @(posedge clk) begin
+    counted_syndrome <= syndrome;
+  end
+
+  always_comb begin
+    counted_single = ($countones(counted_syndrome) == 1);
+    for (int index = 0; index < COLUMN_BITS; index++) begin
+      if (counted_syndrome == CHECK_BITS'(hsiao_column(CHECK_BITS, index))) begin
+        counted_single = 1'b1;
+      end
+    end
+    counted_double = (counted_syndrome != '0) & ~counted_single;
+  end
+
+  assign access_corrected     = (counted_column & counted_single) | counted_tag_single;
+  assign access_uncorrectable = (counted_column & counted_double) | counted_tag_double;
 
   // A write-back that ends in the same cycle as a decision waits one cycle.
   always_ff @(posedge clk) begin
@@ -1360,7 +1393,7 @@ module ttc_root
   // Scan chains are stitched by the layout flow.
   logic unused_bits;
 
-  assign unused_bits   = ^{scan_in, mf_entry[ENTRY_BITS-1], decide_pass.clear_seq};
+  assign unused_bits   = ^{scan_in, mf_entry[ENTRY_BITS-1], decide_pass.clear_seq, column_single};
   assign scan_out      = '0;
 
 endmodule

@@ -47,6 +47,7 @@ module ttc_root_write_buffer
   // bypass for the read station, columns of every way of the set
   input  logic                        reading_half,
   input  logic [1:0]                  reading_column,
+  input  logic [WAYS-1:0]             reading_ways,
   output logic [WAYS-1:0]             early_hit,
   output logic [COLUMN_BITS-1:0]      early_column [WAYS],
   output logic                        early_check_hit,
@@ -279,12 +280,14 @@ module ttc_root_write_buffer
   logic [SOURCES-1:0] data_select;
   logic [SOURCES-1:0] check_select;
 
-  // The set under decision was compared with the set of the registered
+  // The word under decision was compared with the word of the registered
   // insert while it was still in the read station.
   logic follows_set;
+  logic follows_word;
 
   always_ff @(posedge clk) begin
-    follows_set <= (insert_set == reading_set);
+    follows_set  <= (insert_set == reading_set);
+    follows_word <= (insert_set == reading_set) & insert_halves[reading_half] & reading_ways[insert_way];
   end
 
   always_comb begin
@@ -323,7 +326,7 @@ module ttc_root_write_buffer
   assign query_check_hit = |check_select;
 
   // the registered insert alone, for the column and check byte under decision
-  assign query_newest_hit       = word_hit[PENDING];
+  assign query_newest_hit       = valid[PENDING] & follows_word;
   assign query_newest           = data[PENDING][query_half];
   assign query_newest_check_hit = set_hit[PENDING];
   assign query_newest_check     = check[PENDING];

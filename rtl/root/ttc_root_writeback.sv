@@ -58,12 +58,19 @@ module ttc_root_writeback
   // ---------------------------------------------------------------------------
   // Beat correction; an uncorrectable column goes out as all ones
   // ---------------------------------------------------------------------------
-  logic [LINE_COLUMNS-1:0] lane_single;
-  logic [LINE_COLUMNS-1:0] lane_double;
-  logic [BEAT_BITS-1:0]    beat_data;
+  // The syndromes of each beat are found a cycle ahead, those of the first
+  // beat while the line waits for its grant.
+  logic [BEAT_INDEX_BITS-1:0] next_beat;
+  logic [LINE_COLUMNS-1:0]    lane_single;
+  logic [LINE_COLUMNS-1:0]    lane_double;
+  logic [BEAT_BITS-1:0]       beat_data;
+
+  assign next_beat = (sending & ~last_beat) ? beat + 1'b1 : '0;
 
   for (genvar lane = 0; lane < LINE_COLUMNS; lane++) begin : g_lane
     logic [2:0]             column;
+    logic [2:0]             next_column;
+    logic [CHECK_BITS-1:0]  next_syndrome;
     logic [CHECK_BITS-1:0]  syndrome;
     logic [COLUMN_BITS-1:0] corrected;
 
@@ -73,14 +80,20 @@ module ttc_root_writeback
       assign column = 3'(lane);
     end
 
+    assign next_column = 3'(lane) + 3'(LINE_COLUMNS * next_beat);
+
     ttc_secded_syndrome #(
       .DATA_BITS  (COLUMN_BITS),
       .CHECK_BITS (CHECK_BITS)
     ) u_syndrome (
-      .data     (line_data[column]),
-      .check    (line_check[column]),
-      .syndrome (syndrome)
+      .data     (line_data[next_column]),
+      .check    (line_check[next_column]),
+      .syndrome (next_syndrome)
     );
+
+    always_ff @(posedge clk) begin
+      syndrome <= next_syndrome;
+    end
 
     ttc_secded_correct #(
       .DATA_BITS  (COLUMN_BITS),
