@@ -620,10 +620,23 @@ module ttc_root
                              | ({WAYS{select_lookup & ~request_queue_empty}} & candidate_reserved_other[0])
                              | ({WAYS{select_lookup & request_queue_empty}} & candidate_reserved_other[1]);
 
+  // The half and column select a thousand or more bits in the read station,
+  // so each group of selects gets its own copy of them.
+  logic [2:0] read_column_data [WAYS];
+  logic [2:0] read_column_check;
+  logic [2:0] read_column_buffer;
+  logic       read_half_kept [WAYS];
+
   always_ff @(posedge clk) begin
     if (pass_valid) begin
       read_pass           <= pass;
       read_reserved_other <= pass_reserved_other;
+      read_column_check   <= pass.addr[15:13];
+      read_column_buffer  <= pass.addr[15:13];
+      for (int way = 0; way < WAYS; way++) begin
+        read_column_data[way] <= pass.addr[15:13];
+        read_half_kept[way]   <= pass.addr[15];
+      end
     end
   end
 
@@ -717,9 +730,9 @@ module ttc_root
     assign near[1]          = at_most_one_bit(16'(tag_read_data[way][TAG_CODE_BITS-1:0] ^ wanted_code[1]));
     assign tag_match[way]   = |near;
 
-    assign macro_column[way] = data_read_data[2*way + read_pass.addr[15]][COLUMN_BITS*read_pass.addr[14:13] +: COLUMN_BITS];
+    assign macro_column[way] = data_read_data[2*way + read_column_data[way][2]][COLUMN_BITS*read_column_data[way][1:0] +: COLUMN_BITS];
     assign way_column[way]   = early_hit[way] ? early_column[way] : macro_column[way];
-    assign macro_check[way]  = check_read_data[CHECK_BITS*{2'(way), read_pass.addr[15:13]} +: CHECK_BITS];
+    assign macro_check[way]  = check_read_data[CHECK_BITS*{2'(way), read_column_check} +: CHECK_BITS];
     assign way_check[way]    = early_check_hit ? early_check[way] : macro_check[way];
   end
 
@@ -824,7 +837,7 @@ module ttc_root
   always_comb begin
     select_data = '0;
     for (int way = 0; way < WAYS; way++) begin
-      select_data = select_data | ({WORD_BITS{select_ways[way]}} & data_read_data[2*way + read_pass.addr[15]]);
+      select_data = select_data | ({WORD_BITS{select_ways[way]}} & data_read_data[2*way + read_half_kept[way]]);
     end
   end
 
@@ -1111,8 +1124,8 @@ module ttc_root
     .probe_set              (evict_set),
     .probe_way              (evict_way),
     .probe_hit              (probe_blocked),
-    .reading_half           (read_pass.addr[15]),
-    .reading_column         (read_pass.addr[14:13]),
+    .reading_half           (read_column_buffer[2]),
+    .reading_column         (read_column_buffer[1:0]),
     .reading_ways           (select_ways),
     .early_hit              (early_hit),
     .early_column           (early_column),
