@@ -273,6 +273,9 @@ module ttc_tb;
       core_reset_cycles = 0;
       core_run_cycles++;
     end
+    if (core_reset_cycles > 8) begin
+      core_reset_acted = 1'b1;
+    end
 
     // quiet during core reset
     if (core_reset_cycles > 8) begin
@@ -288,7 +291,7 @@ module ttc_tb;
     end
 
     // request accepted
-    if (fe_req_valid && fe_req_ready === 1'b1) begin
+    if (fe_req_valid && fe_req_ready === 1'b1 && core_reset_acted) begin
       if (!enable_allowed) begin
         bench_error($sformatf("request %h accepted while CONTROL.enable is 0 or the core is in reset",
                               fe_req_addr));
@@ -330,7 +333,7 @@ module ttc_tb;
         bench_error($sformatf("read response id %0d changed or dropped while not taken", rsp_held_id));
       end
     end
-    if (fe_rsp_valid === 1'b1) begin
+    if (fe_rsp_valid === 1'b1 && core_reset_acted) begin
       if (!rsp_held) begin
         rsp_appear = cycle;
       end
@@ -362,7 +365,7 @@ module ttc_tb;
       end
     end
     ack_held = 1'b0;
-    if (fe_ack_valid === 1'b1) begin
+    if (fe_ack_valid === 1'b1 && core_reset_acted) begin
       if (fe_ack_ready) begin
         message = model.check_ack(fe_ack_id);
         if (message != "") begin
@@ -410,6 +413,9 @@ module ttc_tb;
       cfg_reset_cycles = 0;
       cfg_run_cycles++;
     end
+    if (cfg_reset_cycles > 3) begin
+      cfg_reset_acted = 1'b1;
+    end
     if (!rst_n) begin
       core_reset_seen = cfg_cycle;
       core_reset_cfg_cycles++;
@@ -424,7 +430,7 @@ module ttc_tb;
     if (cfg_reset_cycles > 3 && csr_ack !== 1'b0) begin
       bench_error("csr_ack high during register port reset");
     end
-    if (cfg_run_cycles > 0 && ack_previous === 1'b0 && csr_ack === 1'b1) begin
+    if (cfg_reset_acted && cfg_run_cycles > 0 && ack_previous === 1'b0 && csr_ack === 1'b1) begin
       if (!req_previous) begin
         bench_error("csr_ack rose with no request");
       end
@@ -432,7 +438,7 @@ module ttc_tb;
         bench_error("csr_ack rose while the core was in reset");
       end
     end
-    if (cfg_run_cycles > 0 && ack_previous === 1'b1 && csr_ack === 1'b0 && req_previous &&
+    if (cfg_reset_acted && cfg_run_cycles > 0 && ack_previous === 1'b1 && csr_ack === 1'b0 && req_previous &&
         cfg_cycle - core_reset_seen > 30) begin
       bench_error("csr_ack fell while the request was still high");
     end

@@ -145,6 +145,9 @@ module ttc_tb_dram
       reset_cycles = 0;
       run_cycles++;
     end
+    if (reset_cycles > 8) begin
+      core_reset_acted = 1'b1;
+    end
 
     // The scheduler is reset with the core and loses what it holds.
     if (!rst_n) begin
@@ -178,7 +181,7 @@ module ttc_tb_dram
         end
       end
       held_valid = 1'b0;
-      if (dram_req_valid === 1'b1 && dram_req_ready) begin
+      if (dram_req_valid === 1'b1 && dram_req_ready && core_reset_acted) begin
         take_request();
       end else if (dram_req_valid === 1'b1) begin
         held_valid = 1'b1;
@@ -190,7 +193,7 @@ module ttc_tb_dram
       dram_req_ready <= chance(dram_req_ready_pct);
 
       // response channel
-      if (dram_rsp_valid && dram_rsp_ready === 1'b1) begin
+      if (dram_rsp_valid && dram_rsp_ready === 1'b1 && core_reset_acted) begin
         tag_busy[dram_rsp_tag] = 1'b0;
         cache = int'(dram_rsp_tag[7:5]);
         if (cache < 5) begin

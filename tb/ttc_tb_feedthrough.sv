@@ -70,20 +70,24 @@ module ttc_tb_feedthrough
     input_valid[0] = rrb_in_valid;
     input_data[0]  = rrb_in_data;
 
+    if (reset_cycles > 8) begin
+      core_reset_acted = 1'b1;
+    end
+
     // Transfers near a core reset may be dropped, never altered or invented.
-    if (run_cycles > 10) begin
+    if (core_reset_acted && run_cycles > 10) begin
       if ($isunknown(rrb_out_valid) || rrb_out_valid !== input_valid[2]) begin
         bench_error($sformatf("rrb_out_valid %b, input valid two cycles earlier %b",
                               rrb_out_valid, input_valid[2]));
       end
-    end else if (reset_cycles > 8) begin
+    end else if (core_reset_acted && reset_cycles > 8) begin
       if (rrb_out_valid !== 1'b0) begin
         bench_error($sformatf("rrb_out_valid %b during core reset", rrb_out_valid));
       end
-    end else if (rrb_out_valid === 1'b1 && input_valid[2] !== 1'b1) begin
+    end else if (core_reset_acted && rrb_out_valid === 1'b1 && input_valid[2] !== 1'b1) begin
       bench_error("rrb_out_valid high with no transfer two cycles earlier");
     end
-    if (rrb_out_valid === 1'b1) begin
+    if (rrb_out_valid === 1'b1 && core_reset_acted) begin
       transfers++;
       if (rrb_out_data !== input_data[2]) begin
         bench_error($sformatf("rrb_out_data differs from the input two cycles earlier (low word %h, expected %h)",

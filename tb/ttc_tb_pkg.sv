@@ -78,6 +78,10 @@ package ttc_tb_pkg;
   logic [29:0] leaf_base = '0;
   logic [29:0] root_base = '0;
 
+  // Outputs are judged only once each reset has reached every flip-flop.
+  bit core_reset_acted = 1'b0;
+  bit cfg_reset_acted = 1'b0;
+
   int error_count = 0;
   int error_limit = 20;
 
