@@ -32,11 +32,15 @@ export ADDITIONAL_LIBS = $(TTC_SLOW_VIEWS)
 # Libraries and corners
 # -----------------------------------------------------------------------------
 # LVT first, as in the partitions, so that flops, clock buffers and taps are LVT.
-export ASAP7_USE_VT   = LVT RVT SLVT
-export CORNER         = WC
+# The fast corner needs both partitions' fast views, and is left out until
+# they exist.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+ifeq ($(words $(TTC_FAST_VIEWS)),2)
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TTC_SLOW_VIEWS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TTC_FAST_VIEWS)
+endif
 
 # -----------------------------------------------------------------------------
 # Floorplan

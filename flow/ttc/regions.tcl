@@ -64,10 +64,13 @@ ttc_region feed_south [list [ttc_box south $bank2 $bank2 0.0 0.33]] {^u_feedthro
 ttc_region feed_north [list [ttc_box north $bank2 $bank2 0.0 0.33]] {^u_feedthrough[./]out_}
 
 # -----------------------------------------------------------------------------
-# DRAM request registers
+# DRAM request registers and table bases
 # -----------------------------------------------------------------------------
-# The address registers take their upper bits from the table bases in the
-# register port. Left free, the placer drew them to the north band, 360 um
-# from their pins, so the request registers keep to the outer quarter of the
-# band under the root.
-ttc_region dram_out [list [ttc_box south $root $root 0.75 1.0]] {^u_dram_port[./]dram_req_}
+# The upper address bits come from the table bases in the register port.
+# Left free, the placer drew the address registers, or their base muxes, to
+# the north band next to the bases, and the path crossed the row twice. The
+# request registers keep to the outer quarter of the band under the root,
+# and the base registers to the quarter inside it, so that the bases cross
+# the row once, on paths of their own from the synchronized write.
+ttc_region dram_out [list [ttc_box south $root $root 0.75 1.0]]  {^u_dram_port[./]dram_req_}
+ttc_region bases    [list [ttc_box south $root $root 0.5 0.75]]  {^u_register_port[./](leaf|root)_base}
