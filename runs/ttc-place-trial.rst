@@ -15,9 +15,11 @@ untimed, and every figure below is an estimate. The top netlist was
 synthesized from the committed RTL with the partitions as black boxes.
 
 Runs 1 to 11 used the C = 8 netlist (36,010 cells) and outlines of
-110.0 um (bank) and 106.4 um (root) by 299.16 um. Run 12 used the C = 4
-netlist (24,293 cells) and outlines of 132.3 um and 130.0 um, which follow
-from the partition areas now reported at C = 4.
+110.0 um (bank) and 106.4 um (root) by 299.16 um. Runs 12 to 14 used the
+C = 4 netlist (24,293 cells) and outlines of 132.3 um and 130.0 um. Runs 15
+and 16 used abstracts and slow timing views written from the placed
+partitions (116.9 um and 111.6 um by 342.4 um), so that the boundary paths
+are timed there, with placement estimates inside the partitions.
 
 2 Results
 =========
@@ -40,6 +42,10 @@ Run  Change                                    Die (um)     WNS     TNS (ps)    
 10   30 um north band                          632.4x394.2  -174.0  -11,101     not measured
 11   feedthrough stages next to the row        632.4x394.2  -226.3  -6,790      469 edges, 117%
 12   C = 4 netlist and outlines                725.8x366.1  -44.8   -855        531 edges, 106%
+13   M5 straps at 2.7 um in the bands          725.8x366.1  -42.8   -751        356 edges, 114%
+14   first feedthrough stage mid-band          725.8x366.1  -121.0  -1,932      618 edges, 111%
+15   placed partition abstracts                654.9x409.3  -1,105  -53,854     not measured
+16   table base registers under the root       654.9x409.3  -481.1  -58,303     100 edges, 101%
 ===  ========================================  ===========  ======  ==========  ========================
 
 Congestion gives the gcell edges over the adjusted capacity (every one had
@@ -82,21 +88,41 @@ root four times on one path (-3.45 ns). The 20 um north band over the root
 and its channels holds less than the ingress unit's 2,300 um2 at the
 placement density. With a 30 um band (run 10) the unit stays over the root.
 
+The M5 straps of the bands first stood at the partitions' 5.4 um pitch, and
+the worst cell of the bands dropped 12.1 mV (1.9%) with the partitions taken
+at their 31 mW of macros. At 2.7 um the worst band cell drops 8.8 mV in run
+13 and 6.9 mV in run 16, inside the top's 1.5% share. The stacks from M5 to
+M8 keep two rows of cuts, so that the M6 tracks of the line buses stay open.
+Placing the first feedthrough stage mid-band (run 14) did not relieve the
+tightest area at B2's south edge and cost slack, so it was undone.
+
+With the placed partition abstracts (run 15), the base muxes of the upper
+address bits were placed in the north band and the path crossed the row
+twice (-1,105 ps). From run 16 the LEAF_BASE and ROOT_BASE registers sit in
+the band under the root, next to the request registers, and no
+``dram_req_addr`` path fails.
+
 4 Open points
 =============
 
 The following points were not met or not checked:
 
-- The aspect ratio of run 12 is 1.98:1. At C = 4 the row is 699 um wide,
-  and the die reaches 1.6:1 only with partitions about 340 um tall.
-- ``u_ingress.ack_queue_id`` and ``u_register_port.idle_count`` take
-  acknowledges and status bits from all five partitions into deep logic in
-  the same cycle, and fail by up to 270 ps in some runs. Their slack moved
-  by several hundred picoseconds from run to run with small changes.
-- The feedthrough crossing fails by up to 43 ps in run 12. The 300 um of
-  M7 over B2 cannot be buffered, and placement buffers it with weak cells.
-- The clock tree, routing, IR drop and the partitions' own paths were not
-  run. The grid was checked for connectivity only. Both nets are connected,
-  and all 217 bumps of run 12 lie on a strap of their own net.
+- With outlines from the C = 4 areas at 297 um the die is 1.98:1 (run 12).
+  At the 342.4 um height now used by the partitions it is 1.60:1 (run 16).
+- In run 16 the worst paths are the ECC inject and ECC event bits between
+  the register port at the west end and the far banks (-481 ps), the scan
+  ports of B2 and B3, which are 500 um from their pins on the west edge and
+  are timed at 330 ps in mode func (-324 ps), the ingress acknowledge order
+  (-391 ps) and the feedthrough crossing (-292 ps). The partition views are
+  from placement, without a clock tree.
+- The 300 um of M7 over B2 cannot be buffered, and placement buffers the
+  feedthrough with weak cells before the first timing repair.
+- Slack of the ingress and register port moved by several hundred
+  picoseconds from run to run with small changes.
+- The clock tree and routing were not run. The drop was estimated with
+  each partition taken as 31 mW at one point (VDD 1.19%, VSS 1.41% in run
+  16), and partition logic power was left out. The grid was checked for
+  connectivity (both nets connected), and every bump lies on a strap of its
+  own net (217 in run 12).
 
-The picture of run 12 is ``ttc_placed_trial.png``.
+The picture of run 16 is ``ttc_placed_trial.png``.
