@@ -1,5 +1,5 @@
 # =============================================================================
-# regions.tcl  Band regions of the top's port registers
+# regions.tcl  Band regions for groups of top registers
 # =============================================================================
 
 source [file join [file dirname [info script]] geometry.tcl]
@@ -31,7 +31,7 @@ proc ttc_box {band west east {from 0.0} {to 1.0}} {
   return [list [[$west getBBox] xMin] [expr {min($y0, $y1)}] [[$east getBBox] xMax] [expr {max($y0, $y1)}]]
 }
 
-# Only groups of port registers get a region. The placer and the legalizer
+# Only groups of registers get a region. The placer and the legalizer
 # keep every other cell out of a region, so a unit with its logic would be
 # torn from it.
 proc ttc_region {name boxes pattern} {
