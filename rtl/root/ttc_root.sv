@@ -854,17 +854,17 @@ module ttc_root
   end
 
   // victim line for the write-back buffer
+  logic                      capture_window;
   logic                      capture;
   logic [2*WORD_BITS-1:0]    capture_data;
   logic [8*CHECK_BITS-1:0]   capture_check;
   logic [ROOT_LINE_BITS-1:0] capture_line;
 
-  assign capture       = read_valid
-                       & ((read_pass.kind == PASS_EVICT) | (read_pass.kind == PASS_FLUSH))
-                       & tag_present[read_pass.way] & tag_dirty[read_pass.way];
-  assign capture_data  = {data_read_data[2*read_pass.way + 1], data_read_data[2*read_pass.way]};
-  assign capture_check = check_read_data[8*CHECK_BITS*read_pass.way +: 8*CHECK_BITS];
-  assign capture_line  = {tag_value[read_pass.way], read_pass.addr[21:16]};
+  assign capture_window = read_valid & ((read_pass.kind == PASS_EVICT) | (read_pass.kind == PASS_FLUSH));
+  assign capture        = capture_window & tag_present[read_pass.way] & tag_dirty[read_pass.way];
+  assign capture_data   = {data_read_data[2*read_pass.way + 1], data_read_data[2*read_pass.way]};
+  assign capture_check  = check_read_data[8*CHECK_BITS*read_pass.way +: 8*CHECK_BITS];
+  assign capture_line   = {tag_value[read_pass.way], read_pass.addr[21:16]};
 
   // ===========================================================================
   // Decision station
@@ -1153,6 +1153,7 @@ module ttc_root
   ttc_root_history u_history (
     .clk              (clk),
     .rst_n            (reset_n),
+    .test_enable      (scan_en),
     .record_valid     (record_valid),
     .record_bank      (record_bank),
     .record_line      (record_line),
@@ -1239,6 +1240,7 @@ module ttc_root
   ttc_root_fill u_fill (
     .clk               (clk),
     .rst_n             (reset_n),
+    .test_enable       (scan_en),
     .mf_valid          (mf_valid),
     .mf_entry          (mf_entry[ENTRY_INDEX_BITS-1:0]),
     .mf_data           (mf_data),
@@ -1266,6 +1268,8 @@ module ttc_root
   ttc_root_writeback u_writeback (
     .clk               (clk),
     .rst_n             (reset_n),
+    .test_enable       (scan_en),
+    .capture_window    (capture_window),
     .capture           (capture),
     .capture_data      (capture_data),
     .capture_check     (capture_check),

@@ -8,6 +8,7 @@ module ttc_root_fill
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        test_enable,
 
   // fill beats
   input  logic                        mf_valid,
@@ -149,9 +150,11 @@ module ttc_root_fill
     end
   end
 
+  logic [COLUMN_BITS-1:0] lane_stored [LINE_COLUMNS];
+  logic [CHECK_BITS-1:0]  lane_check [LINE_COLUMNS];
+
   for (genvar lane = 0; lane < LINE_COLUMNS; lane++) begin : g_lane
     logic [COLUMN_BITS-1:0] lane_data;
-    logic [CHECK_BITS-1:0]  lane_check;
     logic [2:0]             lane_column;
 
     assign lane_data = beat_data[COLUMN_BITS*lane +: COLUMN_BITS];
@@ -167,22 +170,38 @@ module ttc_root_fill
       .CHECK_BITS (CHECK_BITS)
     ) u_encode (
       .data  (lane_data),
-      .check (lane_check)
+      .check (lane_check[lane])
     );
 
-    always_ff @(posedge clk) begin
-      if (beat_valid) begin
-        for (int index = 0; index < BUFFERS; index++) begin
-          if (write_index == FILL_INDEX_BITS'(index)) begin
-            column_check[index][lane_column] <= lane_check;
-            if (inject_now & (inject_column == lane_column)) begin
-              column_data[index][lane_column] <= lane_data ^ flip_mask;
-            end else begin
-              column_data[index][lane_column] <= lane_data;
-            end
-          end
-        end
+    assign lane_stored[lane] = (inject_now & (inject_column == lane_column)) ? (lane_data ^ flip_mask) : lane_data;
+  end
+
+  // Each column of each buffer has its own clock gate in place of an enable
+  // on every flop.
+  for (genvar index = 0; index < BUFFERS; index++) begin : g_buffer
+    for (genvar column = 0; column < 8; column++) begin : g_column
+      logic                   column_write;
+      logic                   column_clock;
+      logic [COLUMN_BITS-1:0] stored_data;
+      logic [CHECK_BITS-1:0]  stored_check;
+
+      assign column_write = beat_valid & (write_index == FILL_INDEX_BITS'(index))
+                          & (beat_count == BEAT_BITS_INDEX'(column / LINE_COLUMNS));
+
+      ttc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (column_write),
+        .test_enable (test_enable),
+        .gated_clk   (column_clock)
+      );
+
+      always_ff @(posedge column_clock) begin
+        stored_data  <= lane_stored[column % LINE_COLUMNS];
+        stored_check <= lane_check[column % LINE_COLUMNS];
       end
+
+      assign column_data[index][column]  = stored_data;
+      assign column_check[index][column] = stored_check;
     end
   end
 

@@ -8,6 +8,7 @@ module ttc_root_history
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_enable,
 
   // forward in the output register
   input  logic                 record_valid,
@@ -59,10 +60,30 @@ module ttc_root_history
   // ---------------------------------------------------------------------------
   // History, one slot per sequence value modulo its depth
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (record_valid) begin
-      history_line[record_bank][record_seq[SLOT_BITS-1:0]]      <= record_line[LINE_BITS-1:2];
-      history_set_write[record_bank][record_seq[SLOT_BITS-1:0]] <= record_set_write;
+  // Each slot has its own clock gate in place of an enable on every flop.
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    for (genvar slot = 0; slot < HISTORY_DEPTH; slot++) begin : g_slot
+      logic                slot_write;
+      logic                slot_clock;
+      logic [KEY_BITS-1:0] slot_line;
+      logic                slot_set_write;
+
+      assign slot_write = record_valid & (record_bank == 2'(bank)) & (record_seq[SLOT_BITS-1:0] == SLOT_BITS'(slot));
+
+      ttc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (slot_write),
+        .test_enable (test_enable),
+        .gated_clk   (slot_clock)
+      );
+
+      always_ff @(posedge slot_clock) begin
+        slot_line      <= record_line[LINE_BITS-1:2];
+        slot_set_write <= record_set_write;
+      end
+
+      assign history_line[bank][slot]      = slot_line;
+      assign history_set_write[bank][slot] = slot_set_write;
     end
   end
 

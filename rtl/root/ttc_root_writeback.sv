@@ -8,8 +8,10 @@ module ttc_root_writeback
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_enable,
 
   // victim line read by an eviction or flush pass
+  input  logic                      capture_window,
   input  logic                      capture,
   input  logic [2*WORD_BITS-1:0]    capture_data,
   input  logic [8*CHECK_BITS-1:0]   capture_check,
@@ -45,13 +47,23 @@ module ttc_root_writeback
   // ---------------------------------------------------------------------------
   // Buffer
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      header_line <= capture_line;
-      for (int column = 0; column < 8; column++) begin
-        line_data[column]  <= capture_data[COLUMN_BITS*column +: COLUMN_BITS];
-        line_check[column] <= capture_check[CHECK_BITS*column +: CHECK_BITS];
-      end
+  // The buffer loads behind a clock gate on every eviction or flush read
+  // while it holds no line, clean victims too, which keeps the tag check off
+  // the gate's enable.
+  logic line_clock;
+
+  ttc_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (capture_window & ~holding),
+    .test_enable (test_enable),
+    .gated_clk   (line_clock)
+  );
+
+  always_ff @(posedge line_clock) begin
+    header_line <= capture_line;
+    for (int column = 0; column < 8; column++) begin
+      line_data[column]  <= capture_data[COLUMN_BITS*column +: COLUMN_BITS];
+      line_check[column] <= capture_check[CHECK_BITS*column +: CHECK_BITS];
     end
   end
 
