@@ -1095,6 +1095,7 @@ module ttc_root
   ttc_root_write_buffer u_write_buffer (
     .clk                    (clk),
     .rst_n                  (reset_n),
+    .test_enable            (scan_en),
     .insert_valid           (insert_valid),
     .insert_enable          (decide_valid & decide_may_write),
     .insert_set             (decide_set),

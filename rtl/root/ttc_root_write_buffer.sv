@@ -8,6 +8,7 @@ module ttc_root_write_buffer
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        test_enable,
 
   // write from the decision station, registered before it merges
   input  logic                        insert_valid,
@@ -98,14 +99,33 @@ module ttc_root_write_buffer
       set[PENDING]        <= insert_set;
       way[PENDING]        <= insert_way;
       halves[PENDING]     <= insert_halves;
-      data[PENDING][0]    <= insert_data[0];
-      data[PENDING][1]    <= insert_data[1];
-      check[PENDING]      <= insert_check;
       tag[PENDING]        <= insert_tag;
       fill[PENDING]       <= insert_fill;
       fill_entry[PENDING] <= insert_fill_entry;
     end
   end
+
+  // The words load behind clock gates here and in the entries.
+  logic                 pending_clock;
+  logic [WORD_BITS-1:0] pending_data [2];
+  logic [WORD_BITS-1:0] pending_check;
+
+  ttc_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (insert_enable),
+    .test_enable (test_enable),
+    .gated_clk   (pending_clock)
+  );
+
+  always_ff @(posedge pending_clock) begin
+    pending_data[0] <= insert_data[0];
+    pending_data[1] <= insert_data[1];
+    pending_check   <= insert_check;
+  end
+
+  assign data[PENDING][0] = pending_data[0];
+  assign data[PENDING][1] = pending_data[1];
+  assign check[PENDING]   = pending_check;
 
   // ---------------------------------------------------------------------------
   // Drain selection
@@ -198,16 +218,44 @@ module ttc_root_write_buffer
         fill[slot]       <= fill[PENDING];
         fill_entry[slot] <= fill_entry[PENDING];
         halves[slot]     <= halves[PENDING] | (merge_hit[slot] ? halves[slot] : 2'b00);
-        for (int half = 0; half < 2; half++) begin
-          if (halves[PENDING][half]) begin
-            data[slot][half] <= data[PENDING][half];
-          end
-        end
-      end
-      if (valid[PENDING] & (target[slot] | (valid[slot] & (set[slot] == set[PENDING])))) begin
-        check[slot] <= check[PENDING];
       end
     end
+  end
+
+  for (genvar slot = 0; slot < BUFFER_ENTRIES; slot++) begin : g_slot
+    logic                 check_clock;
+    logic [WORD_BITS-1:0] slot_check;
+
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      logic                 data_clock;
+      logic [WORD_BITS-1:0] slot_data;
+
+      ttc_clock_gate u_data_gate (
+        .clk         (clk),
+        .enable      (valid[PENDING] & target[slot] & halves[PENDING][half]),
+        .test_enable (test_enable),
+        .gated_clk   (data_clock)
+      );
+
+      always_ff @(posedge data_clock) begin
+        slot_data <= data[PENDING][half];
+      end
+
+      assign data[slot][half] = slot_data;
+    end
+
+    ttc_clock_gate u_check_gate (
+      .clk         (clk),
+      .enable      (valid[PENDING] & (target[slot] | (valid[slot] & (set[slot] == set[PENDING])))),
+      .test_enable (test_enable),
+      .gated_clk   (check_clock)
+    );
+
+    always_ff @(posedge check_clock) begin
+      slot_check <= check[PENDING];
+    end
+
+    assign check[slot] = slot_check;
   end
 
   // ---------------------------------------------------------------------------
