@@ -1160,6 +1160,8 @@ module ttc_root
     .record_line      (record_line),
     .record_set_write (record_set_write),
     .record_seq       (record_seq),
+    .store_key        (store_key),
+    .store_set_write  (store_set_write),
     .forward_bank     (forward_bank),
     .forward_seq      (forward_seq),
     .early_bank       (read_pass.clear_bank),
@@ -1317,11 +1319,18 @@ module ttc_root
     end
   end
 
+  // The history slots take their words from copies of the record, which
+  // keeps their 128 loads off the clear checks.
+  logic [LINE_BITS-3:0] store_key;
+  logic                 store_set_write;
+
   always_ff @(posedge clk) begin
     if (decide_request) begin
       record_line      <= decide_pass.addr[29:7];
       record_set_write <= tags_set;
       record_seq       <= forward_seq;
+      store_key        <= decide_pass.addr[29:9];
+      store_set_write  <= tags_set;
     end
   end
 

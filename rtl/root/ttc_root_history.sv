@@ -16,6 +16,8 @@ module ttc_root_history
   input  logic [LINE_BITS-1:0] record_line,
   input  logic                 record_set_write,
   input  logic [SEQ_BITS-1:0]  record_seq,
+  input  logic [LINE_BITS-3:0] store_key,
+  input  logic                 store_set_write,
 
   // sequence for a forward under decision
   input  logic [1:0]           forward_bank,
@@ -78,8 +80,8 @@ module ttc_root_history
       );
 
       always_ff @(posedge slot_clock) begin
-        slot_line      <= record_line[LINE_BITS-1:2];
-        slot_set_write <= record_set_write;
+        slot_line      <= store_key;
+        slot_set_write <= store_set_write;
       end
 
       assign history_line[bank][slot]      = slot_line;
