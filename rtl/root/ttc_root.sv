@@ -277,9 +277,8 @@ module ttc_root
   pass_t decide_pass;
 
   // ===========================================================================
-  // Forward credits per bank
+  // Forward register
   // ===========================================================================
-  logic [3:0]       credits [BANKS];
   logic             forward_now;
   logic [1:0]       forward_bank;
   logic [1:0]       record_bank;
@@ -292,20 +291,6 @@ module ttc_root
 
   assign forward_bank = decide_pass.addr[8:7];
   assign record_bank  = record_line[1:0];
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        credits[bank] <= 4'(LOOKUP_CREDITS);
-      end
-    end else begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        credits[bank] <= credits[bank]
-                       + 4'(credit_returned[bank])
-                       - 4'(record_valid & (record_bank == 2'(bank)));
-      end
-    end
-  end
 
   // ===========================================================================
   // Issue station
@@ -385,26 +370,32 @@ module ttc_root
 
   // passes already between the read and the decision station
   logic [1:0] lookups_ahead;
-  logic [1:0] bank_ahead [BANKS];
 
   assign lookups_ahead = 2'(read_valid & (read_pass.kind == PASS_LOOKUP))
                        + 2'(decide_valid & (decide_pass.kind == PASS_LOOKUP));
 
-  logic read_forwards;
-  logic decide_forwards;
-
-  assign read_forwards   = read_valid & ((read_pass.kind == PASS_LOOKUP) | (read_pass.kind == PASS_REPLAY));
-  assign decide_forwards = decide_valid & ((decide_pass.kind == PASS_LOOKUP) | (decide_pass.kind == PASS_REPLAY));
+  // ---------------------------------------------------------------------------
+  // Forward credits per bank
+  // ---------------------------------------------------------------------------
+  // The room of a bank is its credits less the passes on their way to it:
+  // those in the read and decision stations and those that left the decision
+  // station in the previous cycle, forwarded or not. The last are settled
+  // against the output register here, which keeps the counting off the
+  // issue choice. The room is -1 at least.
+  logic signed [4:0] room [BANKS];
+  logic [BANKS-1:0]  decide_to_bank;
+  logic [BANKS-1:0]  decided_to_bank;
+  logic [BANKS-1:0]  output_to_bank;
+  logic [BANKS-1:0]  issue_to_bank;
+  logic [BANKS-1:0]  credit_ok;
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      logic read_to_bank;
-      logic decide_to_bank;
-      logic output_to_bank;
-      read_to_bank     = read_forwards & (read_pass.addr[8:7] == 2'(bank));
-      decide_to_bank   = decide_forwards & (decide_pass.addr[8:7] == 2'(bank));
-      output_to_bank   = record_valid & (record_bank == 2'(bank));
-      bank_ahead[bank] = 2'(read_to_bank) + 2'(decide_to_bank) + 2'(output_to_bank);
+      decide_to_bank[bank] = decide_valid & ((decide_pass.kind == PASS_LOOKUP) | (decide_pass.kind == PASS_REPLAY))
+                           & (decide_pass.addr[8:7] == 2'(bank));
+      output_to_bank[bank] = record_valid & (record_bank == 2'(bank));
+      credit_ok[bank]      = (room[bank] > 5'sd0)
+                           | ((room[bank] == 5'sd0) & decided_to_bank[bank] & ~output_to_bank[bank]);
     end
   end
 
@@ -426,8 +417,8 @@ module ttc_root
   assign lookup_admitted = (free_entries > (ENTRY_INDEX_BITS+1)'(lookups_ahead) + 1'b1)
                          & (lookup_unreserved > 3'(lookups_ahead))
                          & (free_places > (PLACE_BITS+1)'(lookups_ahead) + 1'b1);
-  assign lookup_credit   = (credits[request_candidate.addr[8:7]] > 4'(bank_ahead[request_candidate.addr[8:7]]));
-  assign replay_credit   = (credits[replay_request.addr[8:7]] > 4'(bank_ahead[replay_request.addr[8:7]]));
+  assign lookup_credit   = credit_ok[request_candidate.addr[8:7]];
+  assign replay_credit   = credit_ok[replay_request.addr[8:7]];
   assign evict_blocked   = evict_valid & probe_blocked;
 
   assign issue_flush  = (maintain_state == MAINTAIN_READ) & ~writeback_holding & ~writeback_pending;
@@ -448,9 +439,17 @@ module ttc_root
 
   // The macros see the first candidate in priority order as soon as it is
   // known, and read for it even if a lookup then fails admission or credit,
-  // which keeps the admission test off the macro address and enable.
+  // which keeps the admission test off the macro address and enable. The
+  // candidate's address is chosen before the drain test too, which then only
+  // picks between it and the drain's address.
   // Priority: clears, fills, evictions, replays, new lookups.
   logic  blocked;
+  logic  first_flush;
+  logic  first_clear;
+  logic  first_fill;
+  logic  first_evict;
+  logic  first_replay;
+  logic  first_lookup;
   logic  select_lookup;
   logic  pass_select;
   logic  pass_valid;
@@ -464,16 +463,46 @@ module ttc_root
 
   // An opportunistic drain happens only when no candidate is valid, so it
   // needs no place in this test.
+  assign first_flush   = issue_flush;
+  assign first_clear   = ~issue_flush & issue_clear;
+  assign first_fill    = ~issue_flush & ~issue_clear & issue_fill;
+  assign first_evict   = ~issue_flush & ~issue_clear & ~issue_fill & issue_evict;
+  assign first_replay  = ~issue_flush & ~issue_clear & ~issue_fill & ~issue_evict & issue_replay;
+  assign first_lookup  = ~issue_flush & ~issue_clear & ~issue_fill & ~issue_evict & ~issue_replay & issue_lookup;
+
   assign blocked       = drain_needed | maintain_tag_write;
-  assign flush_read    = ~blocked & issue_flush;
-  assign clear_take    = ~blocked & ~issue_flush & issue_clear;
-  assign fill_take     = ~blocked & ~issue_flush & ~issue_clear & issue_fill;
-  assign evict_take    = ~blocked & ~issue_flush & ~issue_clear & ~issue_fill & issue_evict;
-  assign replay_take   = ~blocked & ~issue_flush & ~issue_clear & ~issue_fill & ~issue_evict & issue_replay;
-  assign select_lookup = ~blocked & ~issue_flush & ~issue_clear & ~issue_fill & ~issue_evict & ~issue_replay & issue_lookup;
+  assign flush_read    = ~blocked & first_flush;
+  assign clear_take    = ~blocked & first_clear;
+  assign fill_take     = ~blocked & first_fill;
+  assign evict_take    = ~blocked & first_evict;
+  assign replay_take   = ~blocked & first_replay;
+  assign select_lookup = ~blocked & first_lookup;
   assign request_take  = select_lookup & lookup_admitted & lookup_credit;
   assign pass_select   = flush_read | clear_take | fill_take | evict_take | replay_take | select_lookup;
   assign pass_valid    = flush_read | clear_take | fill_take | evict_take | replay_take | request_take;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      issue_to_bank[bank] = (request_take & (request_candidate.addr[8:7] == 2'(bank)))
+                          | (replay_take & (replay_request.addr[8:7] == 2'(bank)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      decided_to_bank <= '0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        room[bank] <= 5'(LOOKUP_CREDITS);
+      end
+    end else begin
+      decided_to_bank <= decide_to_bank;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        room[bank] <= room[bank]
+                    + 5'(credit_returned[bank]) + 5'(decided_to_bank[bank])
+                    - 5'(output_to_bank[bank]) - 5'(issue_to_bank[bank]);
+      end
+    end
+  end
 
   always_comb begin
     flush_pass      = '0;
@@ -516,12 +545,12 @@ module ttc_root
     lookup_pass.ticket = request_candidate.ticket;
   end
 
-  assign pass = ({$bits(pass_t){flush_read}} & flush_pass)
-              | ({$bits(pass_t){clear_take}} & clear_pass)
-              | ({$bits(pass_t){fill_take}} & fill_pass)
-              | ({$bits(pass_t){evict_take}} & evict_pass)
-              | ({$bits(pass_t){replay_take}} & replay_pass)
-              | ({$bits(pass_t){select_lookup}} & lookup_pass);
+  assign pass = ({$bits(pass_t){first_flush}} & flush_pass)
+              | ({$bits(pass_t){first_clear}} & clear_pass)
+              | ({$bits(pass_t){first_fill}} & fill_pass)
+              | ({$bits(pass_t){first_evict}} & evict_pass)
+              | ({$bits(pass_t){first_replay}} & replay_pass)
+              | ({$bits(pass_t){first_lookup}} & lookup_pass);
 
   // ===========================================================================
   // Macros
