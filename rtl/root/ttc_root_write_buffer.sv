@@ -168,8 +168,24 @@ module ttc_root_write_buffer
 
   always_comb begin
     for (int slot = 0; slot < BUFFER_ENTRIES; slot++) begin
-      merge_hit[slot] = valid[slot] & (set[slot] == set[PENDING]) & (way[slot] == way[PENDING]);
-      draining[slot]  = drain & (drain_slot == slot[0]);
+      draining[slot] = drain & (drain_slot == slot[0]);
+    end
+  end
+
+  // The merge test is made a cycle ahead, between the insert and the entries
+  // as they will stand, which keeps its compares off the drain decision. It
+  // counts only while the registered insert is valid.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_hit <= '0;
+    end else begin
+      for (int slot = 0; slot < BUFFER_ENTRIES; slot++) begin
+        if (valid[PENDING] & target[slot]) begin
+          merge_hit[slot] <= (set[PENDING] == insert_set) & (way[PENDING] == insert_way);
+        end else begin
+          merge_hit[slot] <= valid[slot] & ~draining[slot] & (set[slot] == insert_set) & (way[slot] == insert_way);
+        end
+      end
     end
   end
 
