@@ -742,6 +742,14 @@ module ttc_tb;
     if (latency_count == 0) begin
       bench_error("no hit latency measured");
     end
+
+    // one request per cycle, and a root-and-leaf hit within 12 cycles
+    if (window_count < window_cycles) begin
+      bench_error($sformatf("%0d requests accepted in %0d cycles of hits", window_count, window_cycles));
+    end
+    if (latency_max > 12) begin
+      bench_error($sformatf("hit latency of %0d cycles", latency_max));
+    end
     finish_test();
   endtask
 
