@@ -113,8 +113,6 @@ module ttc_bank
   logic [1:0]                  s4_column;
   logic [3:0]                  s4_nibble;
   logic [3:0]                  s4_tags;
-  logic                        s4_zero;
-  logic [BUFFER_BITS-1:0]      s4_buffer;
   logic [3:0][COLUMN_BITS-1:0] s4_column_data;
   logic [3:0][CHECK_BITS-1:0]  s4_check;
   logic [3:0]                  s4_poison;
@@ -124,6 +122,10 @@ module ttc_bank
   logic                        keep4_enable;
   logic                        keep4_clk;
 
+  // install written from edge 9
+  logic [8*COLUMN_BITS-1:0]    direct_data;
+  logic [WORD_BITS-1:0]        direct_check_word;
+  logic [BANK_TAG_WORD-1:0]    direct_tag_word;
 
   logic [2*WAYS-1:0][WORD_BITS-1:0]    data_read_data;
   logic [WORD_BITS-1:0]                check_read_data;
@@ -203,6 +205,7 @@ module ttc_bank
   logic                                  replay_issued;
   logic [ENTRY_COUNT-1:0]                entry_busy;
   logic [ENTRY_COUNT-1:0][LINE_BITS-1:0] entry_line;
+  request_t [ENTRY_COUNT-1:0]            entry_request;
   logic [ENTRY_COUNT-1:0][1:0]           entry_way;
   logic [ENTRY_BITS:0]                   free_entries;
   logic [PLACE_BITS:0]                   free_places;
@@ -251,6 +254,7 @@ module ttc_bank
     .replay_issued        (replay_issued),
     .entry_busy           (entry_busy),
     .entry_line           (entry_line),
+    .entry_request        (entry_request),
     .entry_way            (entry_way),
     .free_entries         (free_entries),
     .free_places          (free_places)
@@ -261,7 +265,6 @@ module ttc_bank
   // ===========================================================================
   logic [FILL_CREDITS-1:0][8*COLUMN_BITS-1:0] fill_buffer_data;
   logic [FILL_CREDITS-1:0][8*CHECK_BITS-1:0]  fill_buffer_check;
-  logic                                       fill_release;
   logic                                       fill_empty;
 
   ttc_bank_fill_buffers u_fill (
@@ -276,8 +279,9 @@ module ttc_bank
     .done_buffer    (fill_done_buffer),
     .buffer_data    (fill_buffer_data),
     .buffer_check   (fill_buffer_check),
-    .release_valid  (fill_release),
-    .release_buffer (s4_buffer),
+    .release_valid  (s3_install && !s3_op.zero),
+    .release_buffer (s3_op.buffer),
+    .credit_return  (install_issued && !install_zero),
     .empty          (fill_empty)
   );
 
@@ -513,6 +517,19 @@ module ttc_bank
     return blocked;
   endfunction
 
+  // An install takes the check word that it read at its pick, so no write
+  // of its set may be buffered or on its way to the buffer.
+  function automatic logic set_written(logic [SET_BITS-1:0] set);
+    logic written;
+    written = (writes(s2_op) && (line_set(s2_op.request.line) == set))
+           || (writes(s3_op) && (line_set(s3_op.request.line) == set))
+           || (s4_write_hit && (s4_set == set));
+    for (int index = 0; index < 2; index++) begin
+      written = written || (wb_valid[index] && (wb_set[index] == set));
+    end
+    return written;
+  endfunction
+
   // a write to a line and half that a buffered or older write already holds takes no new slot
   function automatic logic will_merge(logic [LINE_BITS-1:0] line, logic half,
                                       op_t first, op_t second, op_t third,
@@ -584,7 +601,7 @@ module ttc_bank
                   && !held_back(line_set(replay_request.line), s1_op, s4_tag_change, s4_set)
                   && (!replay_request.write || replay_merges || slot_free);
 
-  assign install_ok = install_valid && slot_free
+  assign install_ok = install_valid && !set_written(line_set(install_line))
                    && !set_blocked(line_set(install_line), s1_op, s2_op, s3_op, wb_valid, wb_set,
                                    wb_tag_change)
                    && !held_back(line_set(install_line), s1_op, s4_tag_change, s4_set);
@@ -613,7 +630,7 @@ module ttc_bank
   logic [4:0] pass;
   logic       any_pick;
 
-  assign allow    = !init_busy && !wb_full;
+  assign allow    = !init_busy && !wb_full && !s3_install;
   assign drain_ok = wb_drain_ready
                  && !(s1_op.valid && (line_set(s1_op.request.line) == wb_drain_set))
                  && !(s2_op.valid && (line_set(s2_op.request.line) == wb_drain_set));
@@ -677,7 +694,7 @@ module ttc_bank
       issue_op.entry        = install_entry;
       issue_op.buffer       = install_buffer;
       issue_op.zero         = install_zero;
-      issue_op.needs_slot   = 1'b1;
+      issue_op.needs_slot   = 1'b0;
     end
     if (pick[2]) begin
       issue_op.kind         = OP_EVICT;
@@ -710,7 +727,7 @@ module ttc_bank
   // An entry never drains while an operation of its set sits between the
   // macro read and the allocate station, because that operation looks for
   // the newest words in the buffer, not in the macros.
-  assign drain = drain_ok && !any_pick && !init_busy;
+  assign drain = drain_ok && !any_pick && !init_busy && !s3_install;
 
   // ===========================================================================
   // Macros
@@ -743,6 +760,23 @@ module ttc_bank
       tag_enable       = '1;
       tag_write        = '1;
       tag_write_data   = '0;
+    end else if (s3_install) begin
+      macro_address    = line_set(s3_op.request.line);
+      data_write_data  = direct_data;
+      check_enable     = 1'b1;
+      check_write      = 1'b1;
+      check_write_data = direct_check_word;
+      tag_write_data   = direct_tag_word;
+      for (int way = 0; way < WAYS; way++) begin
+        if (s3_op.way == 2'(way)) begin
+          data_enable[2*way]   = 1'b1;
+          data_enable[2*way+1] = 1'b1;
+          data_write[2*way]    = 1'b1;
+          data_write[2*way+1]  = 1'b1;
+          tag_enable[way]      = 1'b1;
+          tag_write[way]       = 1'b1;
+        end
+      end
     end else if (drain) begin
       macro_address = wb_drain_set;
       for (int way = 0; way < WAYS; way++) begin
@@ -871,6 +905,10 @@ module ttc_bank
     if (s1_op.valid) begin
       s2_op.kind       <= s1_op.kind;
       s2_op.request    <= s1_op.request;
+      // an install takes up the request that allocated its entry
+      if (s1_op.kind == OP_INSTALL) begin
+        s2_op.request <= entry_request[s1_op.entry];
+      end
       s2_op.way        <= s1_op.way;
       s2_op.entry      <= s1_op.entry;
       s2_op.index      <= s1_op.index;
@@ -1230,6 +1268,102 @@ module ttc_bank
   end
 
   // ---------------------------------------------------------------------------
+  // Install at edge 9, with a pending ECC injection
+  // ---------------------------------------------------------------------------
+  // An install writes the macros straight from this station, in the cycle
+  // between two picks, and takes no write buffer slot. Through the buffer it
+  // would hold a slot from the pick until the drain, five cycles, which two
+  // slots cannot cover at one line every two cycles.
+  logic                      inject_armed;
+  logic                      inject_double;
+  logic [2:0]                inject_column;
+  logic [5:0]                inject_bit;
+  logic [8*COLUMN_BITS-1:0]  inject_mask;
+  logic [8*COLUMN_BITS-1:0]  fill_data;
+  logic [8*CHECK_BITS-1:0]   fill_check;
+  logic [BANK_TAG_CHECK-1:0] direct_tag_check;
+
+  always_comb begin
+    inject_mask = '0;
+    inject_mask[{inject_column, inject_bit}] = 1'b1;
+    if (inject_double) begin
+      inject_mask[{inject_column, inject_bit + 6'd1}] = 1'b1;
+    end
+  end
+
+  always_comb begin
+    if (s3_op.zero) begin
+      fill_data  = '0;
+      fill_check = '0;
+    end else begin
+      fill_data  = fill_buffer_data[s3_op.buffer];
+      fill_check = fill_buffer_check[s3_op.buffer];
+    end
+    direct_data       = inject_armed ? (fill_data ^ inject_mask) : fill_data;
+    direct_check_word = s3_check;
+    direct_check_word[64*s3_op.way +: 64] = fill_check;
+  end
+
+  ttc_secded_encode #(
+    .DATA_BITS  (BANK_TAG_DATA),
+    .CHECK_BITS (BANK_TAG_CHECK)
+  ) u_direct_tag_encode (
+    .data  ({1'b0, 1'b1, line_tag(s3_op.request.line)}),
+    .check (direct_tag_check)
+  );
+
+  assign direct_tag_word = {5'b0, direct_tag_check, 1'b0, 1'b1, line_tag(s3_op.request.line)};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      inject_armed <= 1'b0;
+    end else if (ecc_inject) begin
+      inject_armed <= 1'b1;
+    end else if (s3_install) begin
+      inject_armed <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ecc_inject) begin
+      inject_double <= ecc_inject_double;
+      inject_column <= ecc_inject_column;
+      inject_bit    <= ecc_inject_bit;
+    end
+  end
+
+  // The read that allocated the entry is answered here from the fill. Its
+  // column is clean unless the injection hit it, and a single injected error
+  // is corrected on the way out. The column is taken from the buffer at edge
+  // 8, off the response path.
+  logic                   s3_serves;
+  logic [COLUMN_BITS-1:0] fill_column;
+  logic [COLUMN_BITS-1:0] column_mask;
+  logic                   fill_injected;
+  logic                   fill_single;
+  logic                   fill_double;
+
+  always_ff @(posedge clk) begin
+    if (is_kind(s2_op, OP_INSTALL)) begin
+      fill_column <= s2_op.zero ? '0
+                   : fill_buffer_data[s2_op.buffer][s2_op.request.nibble[6:4]*COLUMN_BITS +: COLUMN_BITS];
+    end
+  end
+
+  always_comb begin
+    column_mask = '0;
+    column_mask[inject_bit] = 1'b1;
+    if (inject_double) begin
+      column_mask[inject_bit + 6'd1] = 1'b1;
+    end
+  end
+
+  assign s3_serves     = s3_install && !s3_op.request.write;
+  assign fill_injected = inject_armed && (inject_column == {s3_half, s3_column});
+  assign fill_single   = fill_injected && !inject_double;
+  assign fill_double   = fill_injected && inject_double;
+
+  // ---------------------------------------------------------------------------
   // Read column: corrected macro data or the buffered word
   // ---------------------------------------------------------------------------
   logic [COLUMN_BITS-1:0] read_fixed;
@@ -1253,7 +1387,10 @@ module ttc_bank
   assign wb_query_way = (s3_lookup || s3_replay) ? s3_hit_way : s3_op.way;
 
   always_comb begin
-    if (wb_found[s3_half]) begin
+    if (s3_install) begin
+      read_column = fill_double ? (fill_column ^ column_mask) : fill_column;
+      read_error  = fill_double;
+    end else if (wb_found[s3_half]) begin
       read_column = wb_data[s3_half][s3_column*COLUMN_BITS +: COLUMN_BITS];
       read_error  = wb_poison[{s3_half, s3_column}];
     end else begin
@@ -1350,12 +1487,9 @@ module ttc_bank
     s4_column <= s3_column;
     s4_nibble <= s3_nibble;
     s4_tags   <= s3_op.request.tags;
-    s4_zero   <= s3_op.zero;
-    s4_buffer <= s3_op.buffer;
   end
 
-  assign keep4_enable = s3_write_hit || s3_install;
-  assign fill_release = s4_install && !s4_zero;
+  assign keep4_enable = s3_write_hit;
 
   ttc_clock_gate u_keep4_gate (
     .clk         (clk),
@@ -1419,58 +1553,10 @@ module ttc_bank
   end
 
   // ---------------------------------------------------------------------------
-  // Install data, with a pending ECC injection
-  // ---------------------------------------------------------------------------
-  logic                     inject_armed;
-  logic                     inject_double;
-  logic [2:0]               inject_column;
-  logic [5:0]               inject_bit;
-  logic [8*COLUMN_BITS-1:0] install_data;
-  logic [8*COLUMN_BITS-1:0] inject_mask;
-  logic [WORD_BITS-1:0]     install_check_word;
-
-  always_comb begin
-    inject_mask = '0;
-    inject_mask[{inject_column, inject_bit}] = 1'b1;
-    if (inject_double) begin
-      inject_mask[{inject_column, inject_bit + 6'd1}] = 1'b1;
-    end
-    install_check_word = s4_check_word;
-    if (s4_zero) begin
-      install_data = '0;
-      install_check_word[64*s4_way +: 64] = '0;
-    end else begin
-      install_data = fill_buffer_data[s4_buffer];
-      install_check_word[64*s4_way +: 64] = fill_buffer_check[s4_buffer];
-    end
-    if (inject_armed) begin
-      install_data = install_data ^ inject_mask;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      inject_armed <= 1'b0;
-    end else if (ecc_inject) begin
-      inject_armed <= 1'b1;
-    end else if (s4_install) begin
-      inject_armed <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ecc_inject) begin
-      inject_double <= ecc_inject_double;
-      inject_column <= ecc_inject_column;
-      inject_bit    <= ecc_inject_bit;
-    end
-  end
-
-  // ---------------------------------------------------------------------------
   // Write buffer entry
   // ---------------------------------------------------------------------------
   always_comb begin
-    wb_enter             = s4_write_hit || s4_install || s4_evict;
+    wb_enter             = s4_write_hit || s4_evict;
     wb_enter_way         = s4_way;
     wb_enter_halves      = 2'b00;
     wb_enter_data        = {merged_word, merged_word};
@@ -1483,14 +1569,6 @@ module ttc_bank
     if (s4_write_hit) begin
       wb_enter_halves[s4_half] = 1'b1;
       wb_enter_check_write     = 1'b1;
-    end else if (s4_install) begin
-      wb_enter_halves      = 2'b11;
-      wb_enter_data        = install_data;
-      wb_enter_poison      = '0;
-      wb_enter_check_write = 1'b1;
-      wb_enter_check       = install_check_word;
-      wb_enter_tag         = {1'b0, 1'b1, s4_tag};
-      wb_enter_tag_change  = 1'b1;
     end else if (s4_evict) begin
       wb_enter_tag         = '0;
       wb_enter_tag_change  = 1'b1;
@@ -1533,7 +1611,7 @@ module ttc_bank
       rs_valid <= 1'b0;
       ak_valid <= 1'b0;
     end else begin
-      rs_valid <= s3_hits && !s3_op.request.write;
+      rs_valid <= (s3_hits || s3_serves) && !s3_op.request.write;
       ak_valid <= s3_lookup && s3_op.request.write;
     end
   end
@@ -1569,6 +1647,9 @@ module ttc_bank
       if (s3_hits && wb_found[s3_half]) begin
         lookup_uncorrectable = lookup_uncorrectable || base_poison[s3_column];
       end
+    end else if (s3_serves) begin
+      lookup_corrected     = fill_single;
+      lookup_uncorrectable = fill_double;
     end else if (s3_evict || s3_flush) begin
       lookup_corrected     = s3_victim_single;
       lookup_uncorrectable = s3_victim_double;

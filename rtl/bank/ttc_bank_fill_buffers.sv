@@ -14,7 +14,7 @@ module ttc_bank_fill_buffers
   input  logic [BEAT_BITS-1:0]                      fill_data,
   output logic                                      fill_credit,
 
-  // a complete, encoded line
+  // the first beat of a line, with its entry and buffer
   output logic                                      done,
   output logic [ENTRY_BITS-1:0]                     done_entry,
   output logic [BUFFER_BITS-1:0]                    done_buffer,
@@ -24,6 +24,7 @@ module ttc_bank_fill_buffers
   output logic [FILL_CREDITS-1:0][8*CHECK_BITS-1:0]  buffer_check,
   input  logic                                      release_valid,
   input  logic [BUFFER_BITS-1:0]                    release_buffer,
+  input  logic                                      credit_return,
 
   output logic                                      empty
 );
@@ -31,7 +32,6 @@ module ttc_bank_fill_buffers
   localparam int BEAT_INDEX_BITS = (LINE_BEATS > 1) ? $clog2(LINE_BEATS) : 1;
 
   logic [FILL_CREDITS-1:0]          busy;
-  logic [FILL_CREDITS-1:0][ENTRY_BITS-1:0] owner;
   logic                             receiving;
   logic [BUFFER_BITS-1:0]           target;
   logic [BUFFER_BITS-1:0]           free_buffer;
@@ -71,6 +71,9 @@ module ttc_bank_fill_buffers
 
   always_comb begin
     taken = busy;
+    if (release_valid) begin
+      taken[release_buffer] = 1'b0;
+    end
     if (beat_valid && (beat == '0)) begin
       taken[beat_buffer] = 1'b1;
     end
@@ -110,9 +113,6 @@ module ttc_bank_fill_buffers
     for (int index = 0; index < FILL_CREDITS; index++) begin
       if (beat_valid && (beat_buffer == BUFFER_BITS'(index))) begin
         buffer_data[index][beat*BEAT_BITS +: BEAT_BITS] <= beat_data;
-        if (beat == '0) begin
-          owner[index] <= beat_entry;
-        end
       end
     end
   end
@@ -154,16 +154,22 @@ module ttc_bank_fill_buffers
   end
 
   // ---------------------------------------------------------------------------
-  // Completion, release and credits
+  // Release and credits
   // ---------------------------------------------------------------------------
-  logic encode_last;
-
-  assign encode_last = encode_valid && (encode_beat == BEAT_INDEX_BITS'(LINE_BEATS - 1));
+  // The install may be picked as soon as the first beat is in the port
+  // register. It reads the buffer at edges 8 and 9, at least four cycles
+  // later, when both beats and their check bytes are in. The credit goes
+  // back when the install is issued, not when the buffer is read, so that
+  // four buffers cover the round trip at one line every two cycles. The next
+  // line for the buffer reaches the port register two cycles after the read
+  // at the earliest.
+  assign done        = beat_valid && (beat == '0);
+  assign done_entry  = beat_entry;
+  assign done_buffer = beat_buffer;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy        <= '0;
-      done        <= 1'b0;
       fill_credit <= 1'b0;
     end else begin
       for (int index = 0; index < FILL_CREDITS; index++) begin
@@ -173,14 +179,8 @@ module ttc_bank_fill_buffers
           busy[index] <= 1'b0;
         end
       end
-      done        <= encode_last;
-      fill_credit <= release_valid;
+      fill_credit <= credit_return;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    done_entry  <= owner[encode_buffer];
-    done_buffer <= encode_buffer;
   end
 
   assign empty = (busy == '0);

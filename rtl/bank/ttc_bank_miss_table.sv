@@ -63,12 +63,12 @@ module ttc_bank_miss_table
   // state for matching, reservation and admission
   output logic [ENTRY_COUNT-1:0]                  entry_busy,
   output logic [ENTRY_COUNT-1:0][LINE_BITS-1:0]   entry_line,
+  output request_t [ENTRY_COUNT-1:0]              entry_request,
   output logic [ENTRY_COUNT-1:0][1:0]             entry_way,
   output logic [ENTRY_BITS:0]                     free_entries,
   output logic [PLACE_BITS:0]                     free_places
 );
 
-  request_t [ENTRY_COUNT-1:0]                       entry_request;
   logic [ENTRY_COUNT-1:0]                           entry_header;
   logic [ENTRY_COUNT-1:0]                           entry_evict;
   logic [ENTRY_COUNT-1:0]                           entry_zero;
@@ -202,8 +202,13 @@ module ttc_bank_miss_table
   logic [JOIN_INDEX_BITS-1:0] index_next;
   logic                       own_next;
   logic                       replay_own;
+  logic                       start_own;
   logic                       replay_own_held;
   logic [PLACE_BITS-1:0]      replay_place_held;
+
+  // A read that allocated the entry was answered by the install, so only
+  // a write replays as the entry's own request.
+  assign start_own = entry_request[start_entry].write;
 
   always_comb begin
     replaying_next = replaying;
@@ -213,8 +218,8 @@ module ttc_bank_miss_table
     if (!replaying && start_valid) begin
       replaying_next = 1'b1;
       current_next   = start_entry;
-      index_next     = '0;
-      own_next       = 1'b1;
+      index_next     = start_own ? JOIN_INDEX_BITS'(0) : JOIN_INDEX_BITS'(1);
+      own_next       = start_own;
     end else if (replaying && entry_release) begin
       replaying_next = 1'b0;
     end
@@ -254,7 +259,7 @@ module ttc_bank_miss_table
       replay_valid <= 1'b0;
     end else begin
       replay_valid <= replaying_next && !(replaying && entry_release)
-                   && (own_next || !replaying || replay_place_found);
+                   && (own_next || (replaying && replay_place_found));
     end
   end
 
@@ -273,8 +278,18 @@ module ttc_bank_miss_table
     end
   end
 
-  // the entry stays busy until its last replay has passed the allocate station
-  assign entry_release = replay_passed && (replay_passed_index == entry_joins[replay_passed_entry]);
+  // The entry stays busy until its last replay has passed the allocate
+  // station. An entry that only holds the read answered by the install is
+  // released as the install passes.
+  logic                  install_release;
+  logic                  release_valid;
+  logic [ENTRY_BITS-1:0] release_entry;
+
+  assign entry_release   = replay_passed && (replay_passed_index == entry_joins[replay_passed_entry]);
+  assign install_release = install_passed && !entry_request[install_passed_entry].write
+                        && (entry_joins[install_passed_entry] == '0);
+  assign release_valid   = entry_release || install_release;
+  assign release_entry   = install_passed ? install_passed_entry : replay_passed_entry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -305,9 +320,9 @@ module ttc_bank_miss_table
       if (install_passed) begin
         entry_installed[install_passed_entry] <= 1'b1;
       end
-      if (entry_release) begin
-        entry_busy[replay_passed_entry]      <= 1'b0;
-        entry_installed[replay_passed_entry] <= 1'b0;
+      if (release_valid) begin
+        entry_busy[release_entry]      <= 1'b0;
+        entry_installed[release_entry] <= 1'b0;
       end
     end
   end
@@ -353,7 +368,7 @@ module ttc_bank_miss_table
       free_entries <= (ENTRY_BITS+1)'(ENTRY_COUNT);
       free_places  <= (PLACE_BITS+1)'(JOIN_PLACES);
     end else begin
-      free_entries <= free_entries - (ENTRY_BITS+1)'(allocate) + (ENTRY_BITS+1)'(entry_release);
+      free_entries <= free_entries - (ENTRY_BITS+1)'(allocate) + (ENTRY_BITS+1)'(release_valid);
       free_places  <= free_places - (PLACE_BITS+1)'(join_valid)
                     + (PLACE_BITS+1)'(replay_issued && !replay_own_held);
     end

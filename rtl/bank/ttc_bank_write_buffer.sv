@@ -77,7 +77,7 @@ module ttc_bank_write_buffer
   // ---------------------------------------------------------------------------
   // Merge target and new slot
   // ---------------------------------------------------------------------------
-  // Only write hits merge. Installs, evictions and other tag changes always
+  // Only write hits merge. Evictions and other tag changes always
   // take a slot of their own, and no younger write of their set is admitted
   // until they have drained.
   always_comb begin
