@@ -39,7 +39,11 @@ if {[info exists ::env(TTC_SCAN_FREE)]} {
 # ------------------------------------------------------------------------------
 # Port drive and load
 # ------------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The partition views are written without input drivers (TTC_VIEW), or every
+# arc of the model would carry the clock port's driver too.
+if {![info exists ::env(TTC_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # ------------------------------------------------------------------------------
