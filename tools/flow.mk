@@ -64,11 +64,28 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 PARTITIONS := ttc_bank ttc_root
 
 $(PARTITIONS:%=place-%): place-%: synth-%
-	rm -rf $(BUILD)/$*/orfs $(BUILD)/$*/size.mk
+	rm -rf $(BUILD)/$*/orfs $(BUILD)/$*/size.mk $(BUILD)/$*/views
 	$(ORFS) synth
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/size.tcl RUN_LOG_NAME_STEM=size
 	$(ORFS) place
 	$(MAKE) --no-print-directory report-$*
+	$(MAKE) --no-print-directory views-$*
+
+# -----------------------------------------------------------------------------
+# Partition views for the top
+# -----------------------------------------------------------------------------
+# LEF and one Liberty view a corner, each corner in a laypnr session of its
+# own, from the placed database until the partitions have clock trees.
+VIEW_SOURCE ?= 3_place
+
+$(PARTITIONS:%=views-%): views-%:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_slow \
+	  TTC_VIEW_CORNER=slow TTC_VIEW_SOURCE=$(VIEW_SOURCE) TTC_VIEW_DIR=$(TTC_BUILD)/$*/views
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_fast \
+	  TTC_VIEW_CORNER=fast TTC_VIEW_SOURCE=$(VIEW_SOURCE) TTC_VIEW_DIR=$(TTC_BUILD)/$*/views
+	test -s $(BUILD)/$*/views/$*.lef
+	test -s $(BUILD)/$*/views/$*_slow.lib
+	test -s $(BUILD)/$*/views/$*_fast.lib
 
 # -----------------------------------------------------------------------------
 # Reports and pictures
