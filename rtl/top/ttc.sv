@@ -62,8 +62,11 @@ module ttc
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
-  localparam int CACHES = BANKS + 1;
-  localparam int ROOT   = BANKS;
+  localparam int CACHES       = BANKS + 1;
+  localparam int ROOT         = BANKS;
+  localparam int LINK_STAGES  = 2;
+  localparam int CONTROL_BITS = 12;
+  localparam int STATUS_BITS  = 4;
 
   // ---------------------------------------------------------------------------
   // Declarations
@@ -78,6 +81,7 @@ module ttc
   logic                               cfg_sync_rst_n;
 
   logic                               accept_enable;
+  logic                               ingress_enable;
   logic [ADDR_BITS-LINE_BITS-1:0]     leaf_base;
   logic [ADDR_BITS-ROOT_LINE_BITS-1:0] root_base;
   logic                               ctl_flush;
@@ -86,12 +90,27 @@ module ttc
   logic                               ingress_idle;
   logic                               crossbar_idle;
   logic                               dram_idle;
+  logic [2:0]                         unit_idle;
   logic [CACHES-1:0]                  ecc_inject;
   logic                               ecc_inject_double;
   logic [2:0]                         ecc_inject_column;
   logic [5:0]                         ecc_inject_bit;
-  logic [CACHES-1:0]                  ecc_corrected;
-  logic [CACHES-1:0]                  ecc_uncorrectable;
+
+  logic [CACHES-1:0]                  link_rst_n;
+  logic [CACHES-1:0]                  cache_flush;
+  logic [CACHES-1:0]                  cache_inject;
+  logic [CACHES-1:0]                  cache_inject_double;
+  logic [CACHES-1:0][2:0]             cache_inject_column;
+  logic [CACHES-1:0][5:0]             cache_inject_bit;
+  logic [CACHES-1:0]                  cache_corrected;
+  logic [CACHES-1:0]                  cache_uncorrectable;
+  logic [CACHES-1:0]                  linked_init_done;
+  logic [CACHES-1:0]                  linked_idle;
+  logic [CACHES-1:0]                  linked_corrected;
+  logic [CACHES-1:0]                  linked_uncorrectable;
+  logic [2:0]                         linked_unit_idle;
+  logic [LINK_STAGES-1:0]             enable_stage;
+  logic [LINK_STAGES-1:0][2:0]        unit_idle_stage;
 
   logic                               rq_valid;
   logic                               rq_write;
@@ -166,7 +185,9 @@ module ttc
   // ---------------------------------------------------------------------------
   // Register port
   // ---------------------------------------------------------------------------
-  ttc_register_port u_register_port (
+  ttc_register_port #(
+    .LINK_STAGES (LINK_STAGES)
+  ) u_register_port (
     .clk               (clk),
     .rst_n             (register_rst_n),
     .cfg_clk           (cfg_clk),
@@ -177,11 +198,11 @@ module ttc
     .csr_addr          (csr_addr),
     .csr_wdata         (csr_wdata),
     .csr_rdata         (csr_rdata),
-    .cache_init_done   (cache_init_done),
-    .cache_idle        (cache_idle),
-    .unit_idle         ({dram_idle, crossbar_idle, ingress_idle}),
-    .ecc_corrected     (ecc_corrected),
-    .ecc_uncorrectable (ecc_uncorrectable),
+    .cache_init_done   (linked_init_done),
+    .cache_idle        (linked_idle),
+    .unit_idle         (linked_unit_idle),
+    .ecc_corrected     (linked_corrected),
+    .ecc_uncorrectable (linked_uncorrectable),
     .accept_enable     (accept_enable),
     .leaf_base         (leaf_base),
     .root_base         (root_base),
@@ -193,13 +214,66 @@ module ttc
   );
 
   // ---------------------------------------------------------------------------
+  // Register links
+  // ---------------------------------------------------------------------------
+  // The register port stands at the west end and the far banks 600 um away,
+  // so every control and status bit between them passes LINK_STAGES
+  // registers, which the placer spreads along the route. The register port
+  // counts these cycles in its idle and flush windows. The unit idle flags and
+  // accept_enable pass as many stages, so every idle flag keeps its timing
+  // relative to the others.
+  assign link_rst_n = {root_rst_n, bank_rst_n};
+  assign unit_idle  = {dram_idle, crossbar_idle, ingress_idle};
+
+  for (genvar cache = 0; cache < CACHES; cache++) begin : g_link
+    logic [LINK_STAGES-1:0][CONTROL_BITS-1:0] control_stage;
+    logic [LINK_STAGES-1:0][STATUS_BITS-1:0]  status_stage;
+
+    always_ff @(posedge clk) begin
+      if (!link_rst_n[cache]) begin
+        control_stage <= '0;
+        status_stage  <= '0;
+      end else begin
+        control_stage[0] <= {ctl_flush, ecc_inject[cache], ecc_inject_double, ecc_inject_column, ecc_inject_bit};
+        status_stage[0]  <= {cache_init_done[cache], cache_idle[cache], cache_corrected[cache], cache_uncorrectable[cache]};
+        for (int stage = 1; stage < LINK_STAGES; stage++) begin
+          control_stage[stage] <= control_stage[stage-1];
+          status_stage[stage]  <= status_stage[stage-1];
+        end
+      end
+    end
+
+    assign {cache_flush[cache], cache_inject[cache], cache_inject_double[cache], cache_inject_column[cache],
+            cache_inject_bit[cache]} = control_stage[LINK_STAGES-1];
+    assign {linked_init_done[cache], linked_idle[cache], linked_corrected[cache],
+            linked_uncorrectable[cache]} = status_stage[LINK_STAGES-1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!ingress_rst_n) begin
+      enable_stage    <= '0;
+      unit_idle_stage <= '0;
+    end else begin
+      enable_stage[0]    <= accept_enable;
+      unit_idle_stage[0] <= unit_idle;
+      for (int stage = 1; stage < LINK_STAGES; stage++) begin
+        enable_stage[stage]    <= enable_stage[stage-1];
+        unit_idle_stage[stage] <= unit_idle_stage[stage-1];
+      end
+    end
+  end
+
+  assign ingress_enable   = enable_stage[LINK_STAGES-1];
+  assign linked_unit_idle = unit_idle_stage[LINK_STAGES-1];
+
+  // ---------------------------------------------------------------------------
   // Ingress
   // ---------------------------------------------------------------------------
   ttc_ingress u_ingress (
     .clk             (clk),
     .rst_n           (ingress_rst_n),
     .scan_en         (scan_en),
-    .accept_enable   (accept_enable),
+    .accept_enable   (ingress_enable),
     .fe_req_valid    (fe_req_valid),
     .fe_req_ready    (fe_req_ready),
     .fe_req_addr     (fe_req_addr),
@@ -275,15 +349,15 @@ module ttc
     .mf_entry          (mf_entry),
     .mf_data           (mf_data),
     .mf_credit         (mf_credit[ROOT]),
-    .ctl_flush         (ctl_flush),
+    .ctl_flush         (cache_flush[ROOT]),
     .init_done         (cache_init_done[ROOT]),
     .idle              (cache_idle[ROOT]),
-    .ecc_inject        (ecc_inject[ROOT]),
-    .ecc_inject_double (ecc_inject_double),
-    .ecc_inject_column (ecc_inject_column),
-    .ecc_inject_bit    (ecc_inject_bit),
-    .ecc_corrected     (ecc_corrected[ROOT]),
-    .ecc_uncorrectable (ecc_uncorrectable[ROOT]),
+    .ecc_inject        (cache_inject[ROOT]),
+    .ecc_inject_double (cache_inject_double[ROOT]),
+    .ecc_inject_column (cache_inject_column[ROOT]),
+    .ecc_inject_bit    (cache_inject_bit[ROOT]),
+    .ecc_corrected     (cache_corrected[ROOT]),
+    .ecc_uncorrectable (cache_uncorrectable[ROOT]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[4*PART_CHAINS+PART_CHAINS-1:4*PART_CHAINS]),
     .scan_out          (scan_out[4*PART_CHAINS+PART_CHAINS-1:4*PART_CHAINS])
@@ -351,15 +425,15 @@ module ttc
     .mf_entry          (mf_entry),
     .mf_data           (mf_data),
     .mf_credit         (mf_credit[0]),
-    .ctl_flush         (ctl_flush),
+    .ctl_flush         (cache_flush[0]),
     .init_done         (cache_init_done[0]),
     .idle              (cache_idle[0]),
-    .ecc_inject        (ecc_inject[0]),
-    .ecc_inject_double (ecc_inject_double),
-    .ecc_inject_column (ecc_inject_column),
-    .ecc_inject_bit    (ecc_inject_bit),
-    .ecc_corrected     (ecc_corrected[0]),
-    .ecc_uncorrectable (ecc_uncorrectable[0]),
+    .ecc_inject        (cache_inject[0]),
+    .ecc_inject_double (cache_inject_double[0]),
+    .ecc_inject_column (cache_inject_column[0]),
+    .ecc_inject_bit    (cache_inject_bit[0]),
+    .ecc_corrected     (cache_corrected[0]),
+    .ecc_uncorrectable (cache_uncorrectable[0]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[3:0]),
     .scan_out          (scan_out[3:0])
@@ -399,15 +473,15 @@ module ttc
     .mf_entry          (mf_entry),
     .mf_data           (mf_data),
     .mf_credit         (mf_credit[1]),
-    .ctl_flush         (ctl_flush),
+    .ctl_flush         (cache_flush[1]),
     .init_done         (cache_init_done[1]),
     .idle              (cache_idle[1]),
-    .ecc_inject        (ecc_inject[1]),
-    .ecc_inject_double (ecc_inject_double),
-    .ecc_inject_column (ecc_inject_column),
-    .ecc_inject_bit    (ecc_inject_bit),
-    .ecc_corrected     (ecc_corrected[1]),
-    .ecc_uncorrectable (ecc_uncorrectable[1]),
+    .ecc_inject        (cache_inject[1]),
+    .ecc_inject_double (cache_inject_double[1]),
+    .ecc_inject_column (cache_inject_column[1]),
+    .ecc_inject_bit    (cache_inject_bit[1]),
+    .ecc_corrected     (cache_corrected[1]),
+    .ecc_uncorrectable (cache_uncorrectable[1]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[7:4]),
     .scan_out          (scan_out[7:4])
@@ -447,15 +521,15 @@ module ttc
     .mf_entry          (mf_entry),
     .mf_data           (mf_data),
     .mf_credit         (mf_credit[2]),
-    .ctl_flush         (ctl_flush),
+    .ctl_flush         (cache_flush[2]),
     .init_done         (cache_init_done[2]),
     .idle              (cache_idle[2]),
-    .ecc_inject        (ecc_inject[2]),
-    .ecc_inject_double (ecc_inject_double),
-    .ecc_inject_column (ecc_inject_column),
-    .ecc_inject_bit    (ecc_inject_bit),
-    .ecc_corrected     (ecc_corrected[2]),
-    .ecc_uncorrectable (ecc_uncorrectable[2]),
+    .ecc_inject        (cache_inject[2]),
+    .ecc_inject_double (cache_inject_double[2]),
+    .ecc_inject_column (cache_inject_column[2]),
+    .ecc_inject_bit    (cache_inject_bit[2]),
+    .ecc_corrected     (cache_corrected[2]),
+    .ecc_uncorrectable (cache_uncorrectable[2]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[11:8]),
     .scan_out          (scan_out[11:8])
@@ -495,15 +569,15 @@ module ttc
     .mf_entry          (mf_entry),
     .mf_data           (mf_data),
     .mf_credit         (mf_credit[3]),
-    .ctl_flush         (ctl_flush),
+    .ctl_flush         (cache_flush[3]),
     .init_done         (cache_init_done[3]),
     .idle              (cache_idle[3]),
-    .ecc_inject        (ecc_inject[3]),
-    .ecc_inject_double (ecc_inject_double),
-    .ecc_inject_column (ecc_inject_column),
-    .ecc_inject_bit    (ecc_inject_bit),
-    .ecc_corrected     (ecc_corrected[3]),
-    .ecc_uncorrectable (ecc_uncorrectable[3]),
+    .ecc_inject        (cache_inject[3]),
+    .ecc_inject_double (cache_inject_double[3]),
+    .ecc_inject_column (cache_inject_column[3]),
+    .ecc_inject_bit    (cache_inject_bit[3]),
+    .ecc_corrected     (cache_corrected[3]),
+    .ecc_uncorrectable (cache_uncorrectable[3]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[15:12]),
     .scan_out          (scan_out[15:12])

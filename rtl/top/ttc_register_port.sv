@@ -5,7 +5,8 @@
 module ttc_register_port
   import ttc_pkg::*;
 #(
-  parameter int CACHES = BANKS + 1
+  parameter int CACHES      = BANKS + 1,
+  parameter int LINK_STAGES = 2
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
@@ -52,11 +53,13 @@ module ttc_register_port
 
   // Status settles for this many cycles before idle is reported. This covers
   // a clear or a write-back beat in transit between two units, and a request
-  // accepted in the cycles after enable is cleared, which reaches the ingress
-  // idle flag four cycles after the write.
-  localparam int IDLE_CYCLES  = 8;
-  // A cache lowers init_done within this many cycles of ctl_flush.
-  localparam int FLUSH_CYCLES = 8;
+  // accepted in the cycles after enable is cleared. Such a request reaches
+  // the ingress idle flag four cycles after the write, and the link stages
+  // on accept_enable and on the idle flags add their own cycles to that.
+  localparam int IDLE_CYCLES  = 8 + 2 * LINK_STAGES;
+  // A cache lowers init_done within this many cycles of ctl_flush, counting
+  // the link stages both ways and the status register.
+  localparam int FLUSH_CYCLES = 9 + 2 * LINK_STAGES;
 
   // ---------------------------------------------------------------------------
   // Declarations
@@ -69,12 +72,17 @@ module ttc_register_port
 
   logic                        request_sync;
   logic                        done_level;
+  logic                        decode_pending;
   logic                        access_pending;
   logic                        core_write;
   logic [5:0]                  core_addr;
   logic [ADDR_BITS-1:0]        core_wdata;
   logic                        access;
-  logic                        access_write;
+  logic                        write_control;
+  logic                        write_leaf_base;
+  logic                        write_root_base;
+  logic                        write_inject;
+  logic [CACHES-1:0]           write_count;
   logic [31:0]                 read_value;
   logic [31:0]                 rdata_hold;
 
@@ -94,6 +102,7 @@ module ttc_register_port
   logic [$clog2(IDLE_CYCLES+1)-1:0]  idle_count;
   logic                        status_idle;
   logic                        status_init_done;
+  logic                        caches_init_done;
   logic                        flush_pending;
   logic                        flush_running;
   logic [$clog2(FLUSH_CYCLES+1)-1:0] flush_count;
@@ -156,32 +165,54 @@ module ttc_register_port
   );
 
   // The held fields are copied into clk registers first, so that no logic
-  // stands between the crossing and a register. The access follows a cycle
-  // later.
+  // stands between the crossing and a register. The address is decoded into
+  // write strobes in the next cycle, and the access follows a cycle later.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      decode_pending <= 1'b0;
       access_pending <= 1'b0;
       done_level     <= 1'b0;
     end else if (access_pending) begin
       access_pending <= 1'b0;
       done_level     <= 1'b1;
+    end else if (decode_pending) begin
+      decode_pending <= 1'b0;
+      access_pending <= 1'b1;
     end else if (!request_sync) begin
       done_level <= 1'b0;
     end else if (!done_level) begin
-      access_pending <= 1'b1;
+      decode_pending <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (request_sync && !done_level && !access_pending) begin
+    if (request_sync && !done_level && !decode_pending && !access_pending) begin
       core_write <= hold_write;
       core_addr  <= hold_addr;
       core_wdata <= hold_wdata;
     end
   end
 
-  assign access       = access_pending;
-  assign access_write = access & core_write;
+  assign access = access_pending;
+
+  // Write strobes
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_control   <= 1'b0;
+      write_leaf_base <= 1'b0;
+      write_root_base <= 1'b0;
+      write_inject    <= 1'b0;
+      write_count     <= '0;
+    end else begin
+      write_control   <= decode_pending & core_write & (core_addr == ADDR_CONTROL);
+      write_leaf_base <= decode_pending & core_write & (core_addr == ADDR_LEAF_BASE) & bases_open;
+      write_root_base <= decode_pending & core_write & (core_addr == ADDR_ROOT_BASE) & bases_open;
+      write_inject    <= decode_pending & core_write & (core_addr == ADDR_ECC_INJECT);
+      for (int cache = 0; cache < CACHES; cache++) begin
+        write_count[cache] <= decode_pending & core_write & (core_addr == ADDR_ECC_COUNT + 6'(cache));
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (access) begin
@@ -224,14 +255,14 @@ module ttc_register_port
       enable    <= 1'b0;
       leaf_base <= '0;
       root_base <= '0;
-    end else if (access_write) begin
-      if (core_addr == ADDR_CONTROL) begin
+    end else begin
+      if (write_control) begin
         enable <= core_wdata[0];
       end
-      if (core_addr == ADDR_LEAF_BASE && bases_open) begin
+      if (write_leaf_base) begin
         leaf_base <= core_wdata[ADDR_BITS-1:LINE_BITS];
       end
-      if (core_addr == ADDR_ROOT_BASE && bases_open) begin
+      if (write_root_base) begin
         root_base <= core_wdata[ADDR_BITS-1:ROOT_LINE_BITS];
       end
     end
@@ -254,7 +285,7 @@ module ttc_register_port
 
   assign all_idle = (&idle_seen) & (&unit_idle_seen);
 
-  assign disable_write = access_write & (core_addr == ADDR_CONTROL) & enable & !core_wdata[0];
+  assign disable_write = write_control & enable & !core_wdata[0];
 
   // The idle window restarts when enable is cleared, so the flush waits for
   // the requests accepted just before acceptance stopped.
@@ -268,8 +299,19 @@ module ttc_register_port
     end
   end
 
-  assign status_idle      = idle_count == ($clog2(IDLE_CYCLES+1))'(IDLE_CYCLES);
-  assign status_init_done = (&init_done_seen) & !flush_pending & !flush_running;
+  assign status_idle = idle_count == ($clog2(IDLE_CYCLES+1))'(IDLE_CYCLES);
+
+  // init_done is kept in a register of its own, so the read data and the
+  // base strobes start from flip-flops.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      caches_init_done <= 1'b0;
+      status_init_done <= 1'b0;
+    end else begin
+      caches_init_done <= &init_done_seen;
+      status_init_done <= caches_init_done & !flush_pending & !flush_running & !disable_write;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Flush
@@ -294,7 +336,7 @@ module ttc_register_port
       end else if (flush_running) begin
         if (flush_count != '0) begin
           flush_count <= flush_count - 1'b1;
-        end else if (&init_done_seen) begin
+        end else if (caches_init_done) begin
           flush_running <= 1'b0;
         end
       end
@@ -324,7 +366,7 @@ module ttc_register_port
       ecc_inject        <= '0;
     end else begin
       ecc_inject <= '0;
-      if (access_write && core_addr == ADDR_ECC_INJECT) begin
+      if (write_inject) begin
         inject_armed      <= core_wdata[0];
         inject_cache      <= core_wdata[3:1];
         ecc_inject_double <= core_wdata[4];
@@ -345,11 +387,7 @@ module ttc_register_port
   // ECC counters
   // ---------------------------------------------------------------------------
   // A write clears both halves, and an error in the same cycle counts after it.
-  always_comb begin
-    for (int cache = 0; cache < CACHES; cache++) begin
-      count_clear[cache] = access_write && core_addr == ADDR_ECC_COUNT + 6'(cache);
-    end
-  end
+  assign count_clear = write_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
