@@ -53,6 +53,7 @@ module ttc_ingress
   localparam int SLOTS       = ENTRIES / 2;        // write acknowledge slots
   localparam int SLOT_BITS   = TICKET_BITS - 1;
   localparam int CREDIT_BITS = $clog2(REQUEST_CREDITS + 1);
+  localparam int ACK_QUEUE   = 4;
 
   // ---------------------------------------------------------------------------
   // Declarations
@@ -65,6 +66,10 @@ module ttc_ingress
 
   logic [TICKET_BITS:0]     rob_tail;
   logic [TICKET_BITS:0]     rob_head;
+  logic [TICKET_BITS:0]     rob_head_next;
+  logic [ID_BITS-1:0]       head_id;
+  logic [ID_BITS-1:0]       next_id;
+  logic                     head_moved;
   logic [TICKET_BITS:0]     rob_used;
   logic [ENTRIES-1:0]       rob_toggle;
   logic [ID_BITS-1:0]       rob_id     [ENTRIES];
@@ -89,6 +94,11 @@ module ttc_ingress
 
   logic [SOURCES-1:0]                ack_in_valid;
   logic [SOURCES-1:0][SLOT_BITS-1:0] ack_in_slot;
+  logic [SOURCES-1:0]                place_valid;
+  logic [SOURCES-1:0][SLOT_BITS-1:0] place_slot;
+  logic [SOURCES-1:0][SLOT_BITS-1:0] place_position;
+  logic [SLOT_BITS:0]       place_count;
+  logic [SLOT_BITS:0]       order_claim;
   logic [SLOT_BITS:0]       order_tail;
   logic [SLOT_BITS:0]       order_head;
   logic [SLOT_BITS:0]       order_count;
@@ -97,12 +107,13 @@ module ttc_ingress
   logic [SLOTS-1:0]         order_write;
   logic [SLOT_BITS-1:0]     order_write_slot [SLOTS];
   logic [SLOT_BITS:0]       order_pushes;
+  logic                     pick_issue;
+  logic                     pick_valid;
   logic [SLOT_BITS-1:0]     pick_slot;
-  logic                     pick_push;
-  logic [ID_BITS-1:0]       ack_queue_id [2];
-  logic [1:0]               ack_queue_head;
-  logic [1:0]               ack_queue_tail;
-  logic [1:0]               ack_queue_count;
+  logic [ID_BITS-1:0]       ack_queue_id [ACK_QUEUE];
+  logic [$clog2(ACK_QUEUE):0] ack_queue_head;
+  logic [$clog2(ACK_QUEUE):0] ack_queue_tail;
+  logic [$clog2(ACK_QUEUE):0] ack_queue_count;
   logic                     ack_queue_pop;
 
   logic [CREDIT_BITS-1:0]   credit_count;
@@ -136,7 +147,9 @@ module ttc_ingress
   // Ingress register, edge 0
   // ---------------------------------------------------------------------------
   // Only a gate or two stands between an fe_req port and a register: the
-  // ticket is chosen by fe_req_write from values already in registers.
+  // ticket is chosen by fe_req_write from values already in registers. The
+  // fields load in every cycle, since a hold mux on them was placed apart
+  // from its register and missed the clock.
   assign accept       = fe_req_valid & fe_req_ready;
   assign accept_read  = accept & !fe_req_write;
   assign accept_write = accept & fe_req_write;
@@ -150,13 +163,11 @@ module ttc_ingress
   end
 
   always_ff @(posedge clk) begin
-    if (fe_req_valid) begin
-      rq_write  <= fe_req_write;
-      rq_addr   <= fe_req_addr;
-      rq_tags   <= fe_req_tags;
-      rq_id     <= fe_req_id;
-      rq_ticket <= fe_req_write ? {1'b0, slot_next} : rob_tail[TICKET_BITS-1:0];
-    end
+    rq_write  <= fe_req_write;
+    rq_addr   <= fe_req_addr;
+    rq_tags   <= fe_req_tags;
+    rq_id     <= fe_req_id;
+    rq_ticket <= fe_req_write ? {1'b0, slot_next} : rob_tail[TICKET_BITS-1:0];
   end
 
   // ---------------------------------------------------------------------------
@@ -275,19 +286,36 @@ module ttc_ingress
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fe_rsp_valid <= 1'b0;
-      rob_head     <= '0;
+      fe_rsp_valid  <= 1'b0;
+      rob_head      <= '0;
+      rob_head_next <= (TICKET_BITS + 1)'(1);
     end else if (response_load) begin
-      fe_rsp_valid <= 1'b1;
-      rob_head     <= rob_head + 1'b1;
+      fe_rsp_valid  <= 1'b1;
+      rob_head      <= rob_head_next;
+      rob_head_next <= rob_head_next + 1'b1;
     end else if (fe_rsp_ready) begin
       fe_rsp_valid <= 1'b0;
     end
   end
 
+  // The ID is written at edge 1, long before its response, so the IDs of the
+  // head and of the entry after it are read a cycle early.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_moved <= 1'b0;
+    end else begin
+      head_moved <= response_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_id <= rob_id[head_index];
+    next_id <= rob_id[rob_head_next[TICKET_BITS-1:0]];
+  end
+
   always_ff @(posedge clk) begin
     if (response_load) begin
-      fe_rsp_id    <= rob_id[head_index];
+      fe_rsp_id    <= head_moved ? next_id : head_id;
       fe_rsp_tags  <= rob_tags[head_index];
       fe_rsp_error <= rob_error[head_index];
     end
@@ -328,11 +356,11 @@ module ttc_ingress
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (slot_allocate && rq_ticket[SLOT_BITS-1:0] == SLOT_BITS'(slot)) begin
           slot_free[slot] <= 1'b0;
-        end else if (pick_push && pick_slot == SLOT_BITS'(slot)) begin
+        end else if (pick_valid && pick_slot == SLOT_BITS'(slot)) begin
           slot_free[slot] <= 1'b1;
         end
       end
-      slot_free_count <= slot_free_count - (SLOT_BITS + 1)'(slot_allocate) + (SLOT_BITS + 1)'(pick_push);
+      slot_free_count <= slot_free_count - (SLOT_BITS + 1)'(slot_allocate) + (SLOT_BITS + 1)'(pick_valid);
     end
   end
 
@@ -357,9 +385,11 @@ module ttc_ingress
   // ---------------------------------------------------------------------------
   // Acknowledge order
   // ---------------------------------------------------------------------------
-  // Acknowledges are registered as they arrive and then queued in arrival
-  // order, up to five in a cycle, lowest source first. At most one per slot
-  // is outstanding, so the queue of SLOTS entries never overflows.
+  // Acknowledges are registered as they arrive, given their places in the
+  // order queue a cycle later, and written there in the cycle after that.
+  // Up to five arrive in a cycle and take their places lowest source first.
+  // At most one per slot is outstanding, so the queue of SLOTS entries never
+  // overflows.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack_in_valid <= '0;
@@ -374,22 +404,43 @@ module ttc_ingress
     end
   end
 
+  // Places
   always_comb begin
     order_pushes = '0;
     for (int source = 0; source < SOURCES; source++) begin
-      order_position[source] = order_tail[SLOT_BITS-1:0] + order_pushes[SLOT_BITS-1:0];
+      order_position[source] = order_claim[SLOT_BITS-1:0] + order_pushes[SLOT_BITS-1:0];
       order_pushes           = order_pushes + (SLOT_BITS + 1)'(ack_in_valid[source]);
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_claim <= '0;
+      place_valid <= '0;
+      place_count <= '0;
+    end else begin
+      order_claim <= order_claim + order_pushes;
+      place_valid <= ack_in_valid;
+      place_count <= order_pushes;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int source = 0; source < SOURCES; source++) begin
+      place_slot[source]     <= ack_in_slot[source];
+      place_position[source] <= order_position[source];
+    end
+  end
+
+  // Order queue
   always_comb begin
     for (int entry = 0; entry < SLOTS; entry++) begin
       order_write[entry]      = 1'b0;
       order_write_slot[entry] = '0;
       for (int source = 0; source < SOURCES; source++) begin
-        if (ack_in_valid[source] && order_position[source] == SLOT_BITS'(entry)) begin
+        if (place_valid[source] && place_position[source] == SLOT_BITS'(entry)) begin
           order_write[entry]      = 1'b1;
-          order_write_slot[entry] = order_write_slot[entry] | ack_in_slot[source];
+          order_write_slot[entry] = order_write_slot[entry] | place_slot[source];
         end
       end
     end
@@ -413,28 +464,46 @@ module ttc_ingress
     assign order_slot[entry] = slot;
   end
 
-  assign order_count = order_tail - order_head;
-  assign pick_slot   = order_slot[order_head[SLOT_BITS-1:0]];
-  assign pick_push   = (order_count != '0) & (ack_queue_count != 2'd2);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       order_tail <= '0;
-      order_head <= '0;
     end else begin
-      order_tail <= order_tail + order_pushes;
-      if (pick_push) begin
+      order_tail <= order_tail + place_count;
+    end
+  end
+
+  // Pick
+  // The slot at the head is read into a register, and its ID is read in the
+  // next cycle. A pick is made only while the acknowledge queue has room for
+  // it and for the one in the pick register.
+  assign order_count = order_tail - order_head;
+  assign pick_issue  = (order_count != '0)
+                     & ((ack_queue_count + ($clog2(ACK_QUEUE) + 1)'(pick_valid)) < ($clog2(ACK_QUEUE) + 1)'(ACK_QUEUE));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_head <= '0;
+      pick_valid <= 1'b0;
+    end else begin
+      pick_valid <= pick_issue;
+      if (pick_issue) begin
         order_head <= order_head + 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_issue) begin
+      pick_slot <= order_slot[order_head[SLOT_BITS-1:0]];
     end
   end
 
   // ---------------------------------------------------------------------------
   // Acknowledge queue and register
   // ---------------------------------------------------------------------------
-  // The slot is released when its ID enters this two-entry queue, so
-  // fe_ack_ready only steers the queue and the output register.
-  assign ack_queue_pop = (ack_queue_count != 2'd0) & (!fe_ack_valid | fe_ack_ready);
+  // The slot is released when its ID enters this queue, so fe_ack_ready only
+  // steers the queue and the output register.
+  assign ack_queue_pop = (ack_queue_count != '0) & (!fe_ack_valid | fe_ack_ready);
 
   // Pointers carry a lap bit, so fe_ack_ready only advances the head.
   assign ack_queue_count = ack_queue_tail - ack_queue_head;
@@ -444,7 +513,7 @@ module ttc_ingress
       ack_queue_head <= '0;
       ack_queue_tail <= '0;
     end else begin
-      if (pick_push) begin
+      if (pick_valid) begin
         ack_queue_tail <= ack_queue_tail + 1'b1;
       end
       if (ack_queue_pop) begin
@@ -454,8 +523,8 @@ module ttc_ingress
   end
 
   always_ff @(posedge clk) begin
-    if (pick_push) begin
-      ack_queue_id[ack_queue_tail[0]] <= slot_id[pick_slot];
+    if (pick_valid) begin
+      ack_queue_id[ack_queue_tail[$clog2(ACK_QUEUE)-1:0]] <= slot_id[pick_slot];
     end
   end
 
@@ -471,7 +540,7 @@ module ttc_ingress
 
   always_ff @(posedge clk) begin
     if (ack_queue_pop) begin
-      fe_ack_id <= ack_queue_id[ack_queue_head[0]];
+      fe_ack_id <= ack_queue_id[ack_queue_head[$clog2(ACK_QUEUE)-1:0]];
     end
   end
 
@@ -485,7 +554,7 @@ module ttc_ingress
       idle <= !rq_valid
             & (rob_tail == rob_head)
             & (slot_free_count == (SLOT_BITS + 1)'(SLOTS))
-            & (ack_queue_count == 2'd0)
+            & (ack_queue_count == '0)
             & !fe_ack_valid
             & !fe_rsp_valid;
     end
