@@ -15,6 +15,7 @@ all: test
 # Tool-specific rules (synthesis, layout, simulation, equivalence)
 # -----------------------------------------------------------------------------
 -include tools/flow.mk
+-include tools/flow_top.mk
 
 # -----------------------------------------------------------------------------
 # Function and constraint checks run on every landing
