@@ -1,0 +1,26 @@
+# =============================================================================
+# picture.tcl  Picture of the placed top
+# =============================================================================
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(RESULTS_DIR)/3_place.def
+
+# The supply wires hide the cells and are dropped in this session only.
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial]} continue
+  foreach wire [$net getSWires] {
+    odb::dbSWire_destroy $wire
+  }
+  foreach term [$net getBTerms] {
+    foreach pin [$term getBPins] {
+      odb::dbBPin_destroy $pin
+    }
+  }
+}
+
+# At 0.5 um a pixel the die fits in about 1,300 by 800 pixels.
+save_image -resolution 0.5 $::env(TTC_PICTURE)
