@@ -105,3 +105,10 @@ set_input_delay  {*}$core_outside -max 330 [get_ports {scan_en scan_in[*]}]
 set_input_delay  {*}$core_outside -min 0   [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$core_outside -max 330 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0   [get_ports {scan_out[*]}]
+
+# Setup from scan_in and to scan_out is not checked in this mode. Scan data
+# reaches only the SI pins of scan flops and the partitions' scan_in pins,
+# which are not selected while scan_en is 0, and scan_out is not read. The
+# budgets above stay, hold stays checked, and mode shift times both fully.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to   [get_ports {scan_out[*]}]
