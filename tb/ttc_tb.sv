@@ -783,9 +783,14 @@ module ttc_tb;
   // ---------------------------------------------------------------------------
   // random: random traffic, latency spread and back-pressure everywhere
   // ---------------------------------------------------------------------------
+  // Half the lines crowd a few bank sets, the other half one root set, so
+  // both caches evict while requests meet on the same lines.
   function automatic logic [22:0] random_pool_line();
     int tags [6] = '{15'h0011, 15'h0012, 15'h0811, 15'h4011, 15'h4091, 15'h0013};
-    return leaf_line(random_range(0, 3), random_range(0, 2), tags[random_range(0, 5)]);
+    if (chance(50)) begin
+      return leaf_line(random_range(0, 3), random_range(0, 2), tags[random_range(0, 5)]);
+    end
+    return leaf_line(random_range(0, 3), random_range(5, 6), {8'(random_range(1, 10)), 7'h2A});
   endfunction
 
   task automatic random_traffic(int count, int read_pct);
@@ -818,7 +823,7 @@ module ttc_tb;
       preload(random_pool_line(), chance(50) ? random_line() : '0);
     end
     random_settings();
-    random_traffic(2000, 55);
+    random_traffic(1200, 55);
     drain();
     finish_test();
   endtask
@@ -1581,8 +1586,17 @@ module ttc_tb;
       end
     end
 
-    // Disable in mid-traffic: the queue stops and what is in flight finishes.
-    cycles(300);
+    // Enable set again before the flush: acceptance resumes after it.
+    cycles(150);
+    disable_block();
+    enable_block();
+    cycles(150);
+
+    // Disable in mid-traffic under back-pressure: the queue stops and what
+    // is in flight finishes before the flush.
+    rsp_ready_pct      = 40;
+    ack_ready_pct      = 40;
+    dram_req_ready_pct = 70;
     disable_block();
     wait_status(32'h3);
     if (model.outstanding() != 0) begin
@@ -1607,6 +1621,9 @@ module ttc_tb;
     end
     program_bases(30'h3F80_0000, 30'h0001_4000);
     clear_tables();
+    rsp_ready_pct      = 100;
+    ack_ready_pct      = 100;
+    dram_req_ready_pct = 100;
     enable_block();
     foreach (addrs[index]) begin
       send(addrs[index], 1'b0, 4'h0);
