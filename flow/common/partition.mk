@@ -40,13 +40,39 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TTC_MACRO_LIBS)
 # Die and core come from the synthesized area (size.tcl writes size.mk).
 -include $(TTC_BUILD_DIR)/$(DESIGN_NAME)/size.mk
 export TTC_UTILIZATION = 0.62
-export TTC_HEIGHT_UM   = 297.0
+export TTC_HEIGHT_UM   = 340.2
 export TTC_MARGIN_UM   = 1.08
+
+# Core height
+# The top's die is the partition row plus two bands, so the shared core
+# height h sets its aspect ratio. At 62% the cores need A = 39,028 um2
+# (bank) and 37,210 um2 (root) at C = 4 (synthesis of commit 2f386b2),
+# and every outline adds 2.16 um.
+#
+#   die width   4.32 + 2 x 10 + 4 x 10 + 5 x 2.16 + (4 A_bank + A_root) / h
+#   die height  4.32 + 32.40 + 20.25 + 2.16 + h
+#
+# with 2.16 um die margins, 10 um row ends and channels, and the south and
+# north bands. A ratio of 1.6 gives 1.6 h^2 + 19.49 h = 193,321, so h is
+# 341.6 um. It is rounded down to 340.2 um (1,260 rows, 63 strap pitches).
+#
+#   core height (um)            297.0       340.2
+#   bank outline width (um)     133.60      116.91
+#   root outline width (um)     127.49      111.56
+#   die width (um)              727.49      644.54
+#   die height (um)             356.13      399.33
+#   aspect ratio                2.04        1.61
+#
+# A 30 um north band gives 1.60 at this height, since the die is then
+# widened at the row ends. The west macro column (5 x 46.8 um and four
+# 1.08 um gaps, 238.3 um) leaves 51 um above and below it.
 
 export POST_FLOORPLAN_TCL  = $(TTC_COMMON_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TTC_COMMON_DIR)/macros.tcl
 export MACRO_PLACE_HALO    = 1.08 1.08
-export MACRO_ROWS_HALO_X   = 1.08
+# Rows stop 2.16 um short of the macros' sides, which leaves the wires from
+# the pin edges a lane free of cell pins.
+export MACRO_ROWS_HALO_X   = 2.16
 export MACRO_ROWS_HALO_Y   = 1.08
 export PDN_TCL             = $(TTC_COMMON_DIR)/pdn.tcl
 
@@ -69,6 +95,13 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TTC_COMMON_DIR)/scan_stitch.tcl
 export TTC_SCAN_CHAINS = 4
 export PLACE_DENSITY   = 0.60
 export POST_DETAIL_PLACE_TCL = $(TTC_COMMON_DIR)/post_place.tcl
+
+# Port registers that the placer leaves over 150 um from their pins are
+# drawn in, inputs next to the pin and outputs to 150 um. The port budget of
+# 268 ps covers about that much repeated wire besides the register's own
+# delay and the port buffer.
+export POST_GLOBAL_PLACE_TCL = $(TTC_COMMON_DIR)/port_registers.tcl
+export TTC_PORT_REACH_UM     = 150
 
 # -----------------------------------------------------------------------------
 # Clock tree and repair

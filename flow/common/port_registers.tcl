@@ -1,0 +1,206 @@
+# ==============================================================================
+# port_registers.tcl  Port registers drawn within reach of their pins
+# ==============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set reach [expr {round($::env(TTC_PORT_REACH_UM) * $dbu)}]
+set inset [expr {round(2.16 * $dbu)}]
+
+# ------------------------------------------------------------------------------
+# Trace a port to its register
+# ------------------------------------------------------------------------------
+# A port reaches its register through buffers and inverters only. Ports that
+# meet other logic, or more than one register, are left alone.
+proc is_register {inst} {
+  string match SDFH* [[$inst getMaster] getName]
+}
+
+proc is_repeater {inst} {
+  regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
+}
+
+# Returns the register followed by the repeaters on its way.
+proc input_path {net} {
+  set register {}
+  set repeaters {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_register $inst]} {
+        if {[[$iterm getMTerm] getName] ne "D" || $register ne ""} {
+          return {}
+        }
+        set register $inst
+      } elseif {[is_repeater $inst]} {
+        lappend repeaters $inst
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      } else {
+        return {}
+      }
+    }
+  }
+  if {$register eq ""} {
+    return {}
+  }
+  return [list $register {*}$repeaters]
+}
+
+proc output_path {net} {
+  set repeaters {}
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    if {[is_register $driver]} {
+      return [list $driver {*}$repeaters]
+    }
+    set input [$driver findITerm A]
+    if {![is_repeater $driver] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+      return {}
+    }
+    lappend repeaters $driver
+    set net [$input getNet]
+  }
+  return {}
+}
+
+# ------------------------------------------------------------------------------
+# Scan chain links
+# ------------------------------------------------------------------------------
+# A moved register leaves its chain where it stood and joins the chain of the
+# nearest register at its new place, so that no scan link spans the core.
+proc scan_load {inst} {
+  set net [[$inst findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return $iterm
+    }
+  }
+  return {}
+}
+
+proc splice_out {inst} {
+  set next [scan_load $inst]
+  set previous [[$inst findITerm SI] getNet]
+  $next disconnect
+  $next connect $previous
+}
+
+proc splice_in {inst after} {
+  set next [scan_load $after]
+  set input [$inst findITerm SI]
+  $input disconnect
+  $input connect [[$after findITerm QN] getNet]
+  $next disconnect
+  $next connect [[$inst findITerm QN] getNet]
+}
+
+# ------------------------------------------------------------------------------
+# Find the far registers
+# ------------------------------------------------------------------------------
+# An input register is moved next to its pin, since its far side is a whole
+# cycle to the next register. An output register gets its data from logic,
+# on a path that is often the longest already, so it is only drawn in to
+# the reach of its pin.
+set moves {}
+foreach term [$block getBTerms] {
+  if {[$term getSigType] ne "SIGNAL"} continue
+  set net [$term getNet]
+  if {$net eq "NULL" || [$term getName] eq "clk" || [string match scan_* [$term getName]]} continue
+  if {[$term getIoType] eq "INPUT"} {
+    set path [input_path $net]
+    set keep 0
+  } else {
+    set path [output_path $net]
+    set keep $reach
+  }
+  set register [lindex $path 0]
+  if {$register eq "" || [scan_load $register] eq ""} continue
+
+  set pins [$term getBPins]
+  if {![llength $pins]} continue
+  set box [[lindex $pins 0] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [$register getLocation] x y
+  set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+  if {$distance <= $reach} continue
+
+  # Along the line from the pin to the register, inside the core
+  set master [$register getMaster]
+  set share [expr {double($keep) / $distance}]
+  set x [expr {round($pin_x + $share * ($x - $pin_x) - [$master getWidth] / 2)}]
+  set y [expr {round($pin_y + $share * ($y - $pin_y))}]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+  set y [expr {max([$core yMin] + $inset, min($y, [$core yMax] - $inset - [$master getHeight]))}]
+  dict set moves [$register getName] [list $path $x $y [$term getName] $pin_x $pin_y]
+}
+
+# ------------------------------------------------------------------------------
+# Move and relink
+# ------------------------------------------------------------------------------
+set moved [dict keys $moves]
+
+# Repeaters are spread from the pin to the register, the port buffer first,
+# so that a long port wire is repeated from its start.
+foreach name $moved {
+  lassign [dict get $moves $name] path x y port pin_x pin_y
+  set register [lindex $path 0]
+  splice_out $register
+  $register setLocation $x $y
+  set repeaters [lrange $path 1 end]
+  set count [llength $repeaters]
+  for {set index 0} {$index < $count} {incr index} {
+    set share [expr {double($index) / $count}]
+    set rx [expr {round($pin_x + $share * ($x - $pin_x))}]
+    set ry [expr {round($pin_y + $share * ($y - $pin_y))}]
+    set rx [expr {max([$core xMin], min($rx, [$core xMax] - $inset))}]
+    set ry [expr {max([$core yMin] + $inset, min($ry, [$core yMax] - $inset))}]
+    [lindex $repeaters $index] setLocation $rx $ry
+  }
+}
+
+# Registers that stay are the anchors of the moved ones.
+set anchors {}
+foreach inst [$block getInsts] {
+  if {[is_register $inst] && ![dict exists $moves [$inst getName]] && [scan_load $inst] ne ""} {
+    lappend anchors $inst
+  }
+}
+foreach name $moved {
+  lassign [dict get $moves $name] path x y port
+  set register [lindex $path 0]
+  set best {}
+  set best_distance inf
+  foreach anchor $anchors {
+    lassign [$anchor getLocation] ax ay
+    set distance [expr {abs($ax - $x) + abs($ay - $y)}]
+    if {$distance < $best_distance} {
+      set best $anchor
+      set best_distance $distance
+    }
+  }
+  splice_in $register $best
+  lappend anchors $register
+  utl::info FLW 20 [format "Port register %s moved toward %s (%.1f um from the anchor)." \
+    $name $port [expr {$best_distance / double($dbu)}]]
+}
+utl::info FLW 21 "[llength $moved] port registers moved within reach of their pins."
