@@ -82,6 +82,15 @@ module ttc_ingress
   logic                     head_done;
   logic                     response_load;
 
+  logic [SOURCES-1:0]                  arrive_valid;
+  logic [SOURCES-1:0][TICKET_BITS-1:0] arrive_ticket;
+  logic [SOURCES-1:0][3:0]             arrive_tags;
+  logic [SOURCES-1:0]                  arrive_error;
+  logic [SOURCES-1:0]                  bypass_match;
+  logic                                bypass_hit;
+  logic [3:0]                          bypass_tags;
+  logic                                bypass_error;
+
   logic [SLOTS-1:0]         slot_free;
   logic [SLOT_BITS:0]       slot_free_count;
   logic [SLOT_BITS:0]       slot_available;
@@ -239,18 +248,37 @@ module ttc_ingress
   end
 
   // ---------------------------------------------------------------------------
-  // Reorder buffer write, edge 10
+  // Response arrival, edge 10
   // ---------------------------------------------------------------------------
+  // Responses are registered as they arrive and written into the reorder
+  // buffer a cycle later. The decode to every entry had missed the clock
+  // after the wire from the far banks. A response for the head passes the
+  // buffer (see the response register), so the hit latency is unchanged.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrive_valid <= '0;
+    end else begin
+      arrive_valid <= response_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrive_ticket <= response_ticket;
+    arrive_tags   <= response_tags;
+    arrive_error  <= response_error;
+  end
+
+  // Reorder buffer write
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       rob_write[entry]       = 1'b0;
       rob_write_tags[entry]  = '0;
       rob_write_error[entry] = 1'b0;
       for (int source = 0; source < SOURCES; source++) begin
-        if (response_valid[source] && response_ticket[source] == TICKET_BITS'(entry)) begin
+        if (arrive_valid[source] && arrive_ticket[source] == TICKET_BITS'(entry)) begin
           rob_write[entry]       = 1'b1;
-          rob_write_tags[entry]  = rob_write_tags[entry] | response_tags[source];
-          rob_write_error[entry] = rob_write_error[entry] | response_error[source];
+          rob_write_tags[entry]  = rob_write_tags[entry] | arrive_tags[source];
+          rob_write_error[entry] = rob_write_error[entry] | arrive_error[source];
         end
       end
     end
@@ -278,10 +306,26 @@ module ttc_ingress
   // ---------------------------------------------------------------------------
   // Response register, edge 11
   // ---------------------------------------------------------------------------
-  // The head is read straight from the entry registers, so a response written
-  // at edge 10 can leave at edge 11.
-  assign head_index    = rob_head[TICKET_BITS-1:0];
-  assign head_done     = rob_toggle[head_index] ^ rob_head[TICKET_BITS];
+  // The head is taken from an arrival register when its response arrived at
+  // edge 10, and from the entry registers once it has been written. A ticket
+  // is outstanding once at a time, so an arrival that matches the head's
+  // index is the head's own response.
+  assign head_index = rob_head[TICKET_BITS-1:0];
+
+  always_comb begin
+    bypass_tags  = '0;
+    bypass_error = 1'b0;
+    for (int source = 0; source < SOURCES; source++) begin
+      bypass_match[source] = arrive_valid[source] & (arrive_ticket[source] == head_index);
+      if (bypass_match[source]) begin
+        bypass_tags  = bypass_tags | arrive_tags[source];
+        bypass_error = bypass_error | arrive_error[source];
+      end
+    end
+  end
+
+  assign bypass_hit    = |bypass_match;
+  assign head_done     = (rob_toggle[head_index] ^ rob_head[TICKET_BITS]) | bypass_hit;
   assign response_load = head_done & (!fe_rsp_valid | fe_rsp_ready);
 
   always_ff @(posedge clk) begin
@@ -316,8 +360,8 @@ module ttc_ingress
   always_ff @(posedge clk) begin
     if (response_load) begin
       fe_rsp_id    <= head_moved ? next_id : head_id;
-      fe_rsp_tags  <= rob_tags[head_index];
-      fe_rsp_error <= rob_error[head_index];
+      fe_rsp_tags  <= bypass_hit ? bypass_tags : rob_tags[head_index];
+      fe_rsp_error <= bypass_hit ? bypass_error : rob_error[head_index];
     end
   end
 
