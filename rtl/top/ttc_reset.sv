@@ -20,8 +20,15 @@ module ttc_reset
   output logic             cfg_sync_rst_n
 );
 
-  logic core_sync_rst_n;
-  logic core_trunk_rst_n;
+  logic             core_sync_rst_n;
+  logic             core_trunk_rst_n;
+  logic [BANKS-1:0] bank_stage_rst_n;
+  logic             root_stage_rst_n;
+  logic             ingress_stage_rst_n;
+  logic             crossbar_stage_rst_n;
+  logic             dram_stage_rst_n;
+  logic             register_stage_rst_n;
+  logic             feedthrough_stage_rst_n;
 
   // ---------------------------------------------------------------------------
   // Core clock
@@ -33,20 +40,32 @@ module ttc_reset
   );
 
   // A trunk register carries the reset from the west edge along the north
-  // band, then one register for each destination is placed beside the logic
-  // it resets. Synthesis must keep these registers apart.
+  // band, then two registers for each destination, the second placed beside
+  // the logic it resets. With one, the wires from the trunk to the register
+  // port and the DRAM port missed the clock. Synthesis must keep these
+  // registers apart.
   always_ff @(posedge clk) begin
     core_trunk_rst_n <= core_sync_rst_n;
   end
 
   always_ff @(posedge clk) begin
-    bank_rst_n        <= {BANKS{core_trunk_rst_n}};
-    root_rst_n        <= core_trunk_rst_n;
-    ingress_rst_n     <= core_trunk_rst_n;
-    crossbar_rst_n    <= core_trunk_rst_n;
-    dram_rst_n        <= core_trunk_rst_n;
-    register_rst_n    <= core_trunk_rst_n;
-    feedthrough_rst_n <= core_trunk_rst_n;
+    bank_stage_rst_n        <= {BANKS{core_trunk_rst_n}};
+    root_stage_rst_n        <= core_trunk_rst_n;
+    ingress_stage_rst_n     <= core_trunk_rst_n;
+    crossbar_stage_rst_n    <= core_trunk_rst_n;
+    dram_stage_rst_n        <= core_trunk_rst_n;
+    register_stage_rst_n    <= core_trunk_rst_n;
+    feedthrough_stage_rst_n <= core_trunk_rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    bank_rst_n        <= bank_stage_rst_n;
+    root_rst_n        <= root_stage_rst_n;
+    ingress_rst_n     <= ingress_stage_rst_n;
+    crossbar_rst_n    <= crossbar_stage_rst_n;
+    dram_rst_n        <= dram_stage_rst_n;
+    register_rst_n    <= register_stage_rst_n;
+    feedthrough_rst_n <= feedthrough_stage_rst_n;
   end
 
   // ---------------------------------------------------------------------------
