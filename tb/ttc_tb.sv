@@ -199,7 +199,6 @@ module ttc_tb;
   longint latency_count = 0;
   longint cycle = 0;
   longint accepted_total = 0;
-  longint first_accept_cycle = 0;
   longint last_accept_cycle = 0;
   longint last_progress = 0;
   int     core_reset_cycles = 0;
@@ -300,9 +299,6 @@ module ttc_tb;
       touched_lines[fe_req_addr[29:7]] = 1'b1;
       if (fe_req_write) begin
         written_addrs.push_back(fe_req_addr);
-      end
-      if (accepted_total == 0) begin
-        first_accept_cycle = cycle;
       end
       last_accept_cycle = cycle;
       accepted_total++;
@@ -830,7 +826,7 @@ module ttc_tb;
 
 
   // ---------------------------------------------------------------------------
-  // Model counterexamples, bank 0 set 5
+  // Protocol model counterexamples, bank 0 set 5
   // ---------------------------------------------------------------------------
   // Lines of these cases take tags below 15'h0200, apart from the other phases.
   function automatic logic [22:0] case_line(int tag);
@@ -1494,7 +1490,7 @@ module ttc_tb;
     csr_expect(REG_ID, ID_VALUE, "ID after a write");
     csr_write_register(REG_STATUS, 32'h0);
     csr_expect(REG_STATUS, 32'h3, "STATUS after a write");
-    // Each reserved address differs from a register in one high bit.
+    // reserved, several one high address bit away from a register
     foreach (reserved[index]) begin
       csr_write_register(reserved[index], 32'hFFFF_FFFF);
     end

@@ -155,7 +155,6 @@ module ttc_tb_dram
       foreach (tag_busy[index]) begin
         tag_busy[index] = 1'b0;
       end
-      dram_pending   = 0;
       held_valid     = 1'b0;
       dram_req_ready <= 1'b0;
       dram_rsp_valid <= 1'b0;
@@ -214,7 +213,6 @@ module ttc_tb_dram
           pending.delete(chosen);
         end
       end
-      dram_pending = pending.size();
     end
   end
 

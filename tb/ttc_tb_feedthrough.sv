@@ -26,7 +26,6 @@ module ttc_tb_feedthrough
   longint       cycle = 0;
   longint       marker_sent = -1;
   logic [543:0] marker_pattern;
-  longint       transfers = 0;
 
   initial begin
     rrb_in_valid  = 1'b0;
@@ -88,7 +87,6 @@ module ttc_tb_feedthrough
       bench_error("rrb_out_valid high with no transfer two cycles earlier");
     end
     if (rrb_out_valid === 1'b1 && core_reset_acted) begin
-      transfers++;
       if (rrb_out_data !== input_data[2]) begin
         bench_error($sformatf("rrb_out_data differs from the input two cycles earlier (low word %h, expected %h)",
                               rrb_out_data[31:0], input_data[2][31:0]));

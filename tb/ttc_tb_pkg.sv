@@ -62,17 +62,6 @@ package ttc_tb_pkg;
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Address fields
-  // ---------------------------------------------------------------------------
-  function automatic logic [29:0] leaf_addr(int bank, int set, int tag, int nibble);
-    return {15'(tag), 6'(set), 2'(bank), 7'(nibble)};
-  endfunction
-
-  function automatic logic [22:0] leaf_line_of(logic [29:0] addr);
-    return addr[29:7];
-  endfunction
-
-  // ---------------------------------------------------------------------------
   // Bench state shared by the models
   // ---------------------------------------------------------------------------
   logic [29:0] leaf_base = '0;
@@ -106,7 +95,6 @@ package ttc_tb_pkg;
   longint fill_first_cycle [5];
   longint fill_last_cycle [5];
   longint fill_count [5];
-  int     dram_pending = 0;
 
   // ===========================================================================
   // DRAM image, 512-bit lines at line addresses
