@@ -36,6 +36,9 @@ module ttc_crossbar
   localparam int COUNT_BITS   = $clog2(DEPTH + 1);
   localparam int CREDIT_BITS  = $clog2(ROOT_CLEARS + 1);
 
+  logic [BANKS-1:0]                   arrive_valid;
+  logic [BANKS-1:0][LINE_BITS-1:0]    arrive_line;
+  logic [BANKS-1:0][SEQ_BITS-1:0]     arrive_seq;
   logic [BANKS-1:0][COUNT_BITS-1:0]   queue_count;
   logic [BANKS-1:0][POINTER_BITS-1:0] queue_head;
   logic [BANKS-1:0][POINTER_BITS-1:0] queue_tail;
@@ -77,8 +80,23 @@ module ttc_crossbar
   // ---------------------------------------------------------------------------
   // Clear queues
   // ---------------------------------------------------------------------------
-  // A bank sends a clear only with one of its CLEAR_CREDITS credits, so a
-  // queue never overflows.
+  // Clears are registered as they arrive, since the queue counters missed
+  // the clock after the wire from the far banks. A bank sends a clear only
+  // with one of its CLEAR_CREDITS credits, and a clear in an arrival
+  // register holds no queue entry, so a queue never overflows.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrive_valid <= '0;
+    end else begin
+      arrive_valid <= bank_cl_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrive_line <= bank_cl_line;
+    arrive_seq  <= bank_cl_seq;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_count <= '0;
@@ -86,22 +104,22 @@ module ttc_crossbar
       queue_tail  <= '0;
     end else begin
       for (int bank = 0; bank < BANKS; bank++) begin
-        if (bank_cl_valid[bank]) begin
+        if (arrive_valid[bank]) begin
           queue_tail[bank] <= next_pointer(queue_tail[bank]);
         end
         if (queue_pop[bank]) begin
           queue_head[bank] <= next_pointer(queue_head[bank]);
         end
-        queue_count[bank] <= queue_count[bank] + COUNT_BITS'(bank_cl_valid[bank]) - COUNT_BITS'(queue_pop[bank]);
+        queue_count[bank] <= queue_count[bank] + COUNT_BITS'(arrive_valid[bank]) - COUNT_BITS'(queue_pop[bank]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      if (bank_cl_valid[bank]) begin
-        queue_line[bank][queue_tail[bank]] <= bank_cl_line[bank];
-        queue_seq[bank][queue_tail[bank]]  <= bank_cl_seq[bank];
+      if (arrive_valid[bank]) begin
+        queue_line[bank][queue_tail[bank]] <= arrive_line[bank];
+        queue_seq[bank][queue_tail[bank]]  <= arrive_seq[bank];
       end
     end
   end
@@ -168,7 +186,7 @@ module ttc_crossbar
     if (!rst_n) begin
       idle <= 1'b0;
     end else begin
-      idle <= (queue_ready == '0) & !root_cl_valid & (bank_cl_valid == '0);
+      idle <= (queue_ready == '0) & !root_cl_valid & (bank_cl_valid == '0) & (arrive_valid == '0);
     end
   end
 
