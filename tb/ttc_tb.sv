@@ -29,6 +29,11 @@ module ttc_tb;
   int core_reset_min = 8;
   int cfg_reset_min = 4;
 
+  // A done level raised before the core reset reaches the register port
+  // (8 clk cycles at most) still gives an acknowledge, seen within 3 cfg_clk
+  // cycles, so csr_ack may rise that long into a core reset.
+  int core_reset_ack_cycles = 5;
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test_name));
@@ -41,6 +46,7 @@ module ttc_tb;
     if (core_reset_min < 8) begin
       core_reset_min = 8;
     end
+    core_reset_ack_cycles = 3 + $rtoi(8.0 * period_ns / CFG_PERIOD_NS + 0.999);
   end
 
   always begin
@@ -430,7 +436,7 @@ module ttc_tb;
       if (!req_previous) begin
         bench_error("csr_ack rose with no request");
       end
-      if (core_reset_cfg_cycles > 3) begin
+      if (core_reset_cfg_cycles > core_reset_ack_cycles) begin
         bench_error("csr_ack rose while the core was in reset");
       end
     end
