@@ -109,6 +109,8 @@ module ttc
   logic [CACHES-1:0]                  linked_corrected;
   logic [CACHES-1:0]                  linked_uncorrectable;
   logic [2:0]                         linked_unit_idle;
+  logic [CONTROL_BITS-2:0]            control_trunk;
+  logic [CACHES-1:0]                  inject_trunk;
   logic [LINK_STAGES-1:0]             enable_stage;
   logic [LINK_STAGES-1:0][2:0]        unit_idle_stage;
 
@@ -225,8 +227,20 @@ module ttc
   assign link_rst_n = {root_rst_n, bank_rst_n};
   assign unit_idle  = {dram_idle, crossbar_idle, ingress_idle};
 
+  // The first control stage is shared by all caches, so that the register
+  // port's own registers drive one load each and stay beside the port.
+  always_ff @(posedge clk) begin
+    if (!register_rst_n) begin
+      control_trunk <= '0;
+      inject_trunk  <= '0;
+    end else begin
+      control_trunk <= {ctl_flush, ecc_inject_double, ecc_inject_column, ecc_inject_bit};
+      inject_trunk  <= ecc_inject;
+    end
+  end
+
   for (genvar cache = 0; cache < CACHES; cache++) begin : g_link
-    logic [LINK_STAGES-1:0][CONTROL_BITS-1:0] control_stage;
+    logic [LINK_STAGES-1:1][CONTROL_BITS-1:0] control_stage;
     logic [LINK_STAGES-1:0][STATUS_BITS-1:0]  status_stage;
 
     always_ff @(posedge clk) begin
@@ -234,11 +248,13 @@ module ttc
         control_stage <= '0;
         status_stage  <= '0;
       end else begin
-        control_stage[0] <= {ctl_flush, ecc_inject[cache], ecc_inject_double, ecc_inject_column, ecc_inject_bit};
+        control_stage[1] <= {control_trunk[CONTROL_BITS-2], inject_trunk[cache], control_trunk[CONTROL_BITS-3:0]};
         status_stage[0]  <= {cache_init_done[cache], cache_idle[cache], cache_corrected[cache], cache_uncorrectable[cache]};
-        for (int stage = 1; stage < LINK_STAGES; stage++) begin
+        for (int stage = 2; stage < LINK_STAGES; stage++) begin
           control_stage[stage] <= control_stage[stage-1];
-          status_stage[stage]  <= status_stage[stage-1];
+        end
+        for (int stage = 1; stage < LINK_STAGES; stage++) begin
+          status_stage[stage] <= status_stage[stage-1];
         end
       end
     end

@@ -107,6 +107,10 @@ module ttc_register_port
   logic                        flush_running;
   logic [$clog2(FLUSH_CYCLES+1)-1:0] flush_count;
   logic                        bases_open;
+  logic [ADDR_BITS-LINE_BITS-1:0]      leaf_table_base;
+  logic [ADDR_BITS-ROOT_LINE_BITS-1:0] root_table_base;
+  logic [ADDR_BITS-LINE_BITS-1:0]      stage_leaf_base;
+  logic [ADDR_BITS-ROOT_LINE_BITS-1:0] stage_root_base;
   logic                        disable_write;
 
   // ---------------------------------------------------------------------------
@@ -229,8 +233,8 @@ module ttc_register_port
       ADDR_ID:         read_value = ID_VALUE;
       ADDR_CONTROL:    read_value = {31'b0, enable};
       ADDR_STATUS:     read_value = {30'b0, status_idle, status_init_done};
-      ADDR_LEAF_BASE:  read_value = {2'b0, leaf_base, LINE_BITS'(0)};
-      ADDR_ROOT_BASE:  read_value = {2'b0, root_base, ROOT_LINE_BITS'(0)};
+      ADDR_LEAF_BASE:  read_value = {2'b0, leaf_table_base, LINE_BITS'(0)};
+      ADDR_ROOT_BASE:  read_value = {2'b0, root_table_base, ROOT_LINE_BITS'(0)};
       ADDR_ECC_INJECT: read_value = {18'b0, ecc_inject_bit, ecc_inject_column, ecc_inject_double,
                                      inject_cache, inject_armed};
       default: begin
@@ -252,20 +256,33 @@ module ttc_register_port
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      enable    <= 1'b0;
-      leaf_base <= '0;
-      root_base <= '0;
+      enable          <= 1'b0;
+      leaf_table_base <= '0;
+      root_table_base <= '0;
     end else begin
       if (write_control) begin
         enable <= core_wdata[0];
       end
       if (write_leaf_base) begin
-        leaf_base <= core_wdata[ADDR_BITS-1:LINE_BITS];
+        leaf_table_base <= core_wdata[ADDR_BITS-1:LINE_BITS];
       end
       if (write_root_base) begin
-        root_base <= core_wdata[ADDR_BITS-1:ROOT_LINE_BITS];
+        root_table_base <= core_wdata[ADDR_BITS-1:ROOT_LINE_BITS];
       end
     end
+  end
+
+  // The base outputs are placed under the root beside the DRAM request
+  // registers, across the partition row from the register port. Two copies
+  // carry them there. A base changes only while the block is disabled and
+  // idle, so the two cycles are never seen. The copies have no reset, to
+  // keep the reset net on this side of the row, and they follow the reset
+  // value within two cycles.
+  always_ff @(posedge clk) begin
+    stage_leaf_base <= leaf_table_base;
+    stage_root_base <= root_table_base;
+    leaf_base       <= stage_leaf_base;
+    root_base       <= stage_root_base;
   end
 
   // ---------------------------------------------------------------------------
