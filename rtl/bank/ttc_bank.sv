@@ -1301,7 +1301,11 @@ module ttc_bank
     end
     direct_data       = inject_armed ? (fill_data ^ inject_mask) : fill_data;
     direct_check_word = s3_check;
-    direct_check_word[64*s3_op.way +: 64] = fill_check;
+    for (int way = 0; way < WAYS; way++) begin
+      if (s3_op.way == 2'(way)) begin
+        direct_check_word[64*way +: 64] = fill_check;
+      end
+    end
   end
 
   ttc_secded_encode #(
@@ -1531,7 +1535,11 @@ module ttc_bank
   always_comb begin
     merged_column                   = s4_column_data[s4_column];
     nibble_change                   = merged_column[4*s4_nibble +: 4] ^ s4_tags;
-    merged_column[4*s4_nibble +: 4] = s4_tags;
+    for (int nibble = 0; nibble < 16; nibble++) begin
+      if (s4_nibble == 4'(nibble)) begin
+        merged_column[4*nibble +: 4] = s4_tags;
+      end
+    end
     change_code                     = '0;
     for (int bit_index = 0; bit_index < 4; bit_index++) begin
       if (nibble_change[bit_index]) begin
@@ -1544,12 +1552,19 @@ module ttc_bank
   always_comb begin
     merged_word       = s4_column_data;
     merged_check_word = s4_check_word;
-    merged_word[s4_column*COLUMN_BITS +: COLUMN_BITS] = merged_column;
     for (int column = 0; column < 4; column++) begin
-      merged_check_word[(8*int'(s4_way) + 4*int'(s4_half) + column)*CHECK_BITS +: CHECK_BITS] = s4_check[column];
+      if (s4_column == 2'(column)) begin
+        merged_word[column*COLUMN_BITS +: COLUMN_BITS] = merged_column;
+      end
     end
-    merged_check_word[(8*int'(s4_way) + 4*int'(s4_half) + int'(s4_column))*CHECK_BITS +: CHECK_BITS]
-      = merged_check;
+    for (int slot = 0; slot < 2*WAYS; slot++) begin
+      if ({s4_way, s4_half} == 3'(slot)) begin
+        for (int column = 0; column < 4; column++) begin
+          merged_check_word[(4*slot + column)*CHECK_BITS +: CHECK_BITS]
+            = (s4_column == 2'(column)) ? merged_check : s4_check[column];
+        end
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------

@@ -111,8 +111,10 @@ module ttc_bank_fill_buffers
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     for (int index = 0; index < FILL_CREDITS; index++) begin
-      if (beat_valid && (beat_buffer == BUFFER_BITS'(index))) begin
-        buffer_data[index][beat*BEAT_BITS +: BEAT_BITS] <= beat_data;
+      for (int place = 0; place < LINE_BEATS; place++) begin
+        if (beat_valid && (beat_buffer == BUFFER_BITS'(index)) && (beat == BEAT_INDEX_BITS'(place))) begin
+          buffer_data[index][place*BEAT_BITS +: BEAT_BITS] <= beat_data;
+        end
       end
     end
   end
@@ -147,8 +149,10 @@ module ttc_bank_fill_buffers
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < FILL_CREDITS; index++) begin
-      if (encode_valid && (encode_buffer == BUFFER_BITS'(index))) begin
-        buffer_check[index][encode_beat*LINE_COLUMNS*CHECK_BITS +: LINE_COLUMNS*CHECK_BITS] <= beat_check;
+      for (int place = 0; place < LINE_BEATS; place++) begin
+        if (encode_valid && (encode_buffer == BUFFER_BITS'(index)) && (encode_beat == BEAT_INDEX_BITS'(place))) begin
+          buffer_check[index][place*LINE_COLUMNS*CHECK_BITS +: LINE_COLUMNS*CHECK_BITS] <= beat_check;
+        end
       end
     end
   end

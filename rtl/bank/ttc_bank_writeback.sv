@@ -134,7 +134,11 @@ module ttc_bank_writeback
       dirty       <= load_dirty;
       zero_check  <= load_zero_check;
     end else if (correcting && syndrome_ready) begin
-      line_data[correct_place*BEAT_BITS +: BEAT_BITS] <= beat_corrected;
+      for (int place = 0; place < LINE_BEATS; place++) begin
+        if (correct_place == BEAT_INDEX_BITS'(place)) begin
+          line_data[place*BEAT_BITS +: BEAT_BITS] <= beat_corrected;
+        end
+      end
     end
   end
 
