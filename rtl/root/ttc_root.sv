@@ -945,6 +945,7 @@ module ttc_root
   logic [COLUMN_BITS-1:0] corrected;
   logic                   column_single;
   logic                   column_double;
+  logic                   bit_flipped;
   logic                   root_bit;
 
   ttc_secded_syndrome #(
@@ -969,7 +970,8 @@ module ttc_root
 
   // An uncorrectable root bit is taken as 1. The bit is corrected on its own,
   // which keeps the 64-bit correction off the decision.
-  assign root_bit = column_double | (column[decide_bit_index] ^ (syndrome == decide_bit_column));
+  assign bit_flipped = (syndrome == decide_bit_column);
+  assign root_bit    = column_double | (column[decide_bit_index] ^ bit_flipped);
 
   // ---------------------------------------------------------------------------
   // Decision
@@ -981,6 +983,7 @@ module ttc_root
   logic                        answer_zero;
   logic                        drop_write;
   logic                        set_bit;
+  logic                        set_poisoned;
   logic                        clear_bit;
   logic                        join_now;
   logic                        allocate_now;
@@ -990,6 +993,7 @@ module ttc_root
   assign answer_zero  = decide_request & hit & ~root_bit & ~decide_pass.write;
   assign drop_write   = decide_request & hit & ~root_bit & decide_pass.write & ~tags_set;
   assign set_bit      = decide_request & hit & ~root_bit & tags_set;
+  assign set_poisoned = decide_request & hit & column_double & tags_set;
   assign clear_bit    = decide_clear & hit & ~miss_match & clear_allowed & root_bit & ~column_double;
   assign join_now     = decide_request & ~hit & miss_match;
   assign allocate_now = decide_request & ~hit & ~miss_match;
@@ -1075,10 +1079,22 @@ module ttc_root
   // The new check byte follows from the old one, so no second encoder is
   // needed in this station: a check-bit error is undone with the syndrome and
   // the changed data bit adds its own column.
+  //
+  // A set-write into an uncorrectable column goes into the raw bits and dirties
+  // the line, so that the eviction writes the column back as all ones. Its
+  // syndrome is kept, which leaves the column uncorrectable, so a raw bit that
+  // is already 1 leaves the check byte alone.
+  logic bit_changes;
+
+  assign bit_changes = decide_clear | ~column[decide_bit_index] | bit_flipped;
+
   always_comb begin
     new_column                   = corrected;
     new_column[decide_bit_index] = ~decide_clear;
-    new_column_check             = column_check ^ decide_bit_column;
+    new_column_check             = column_check;
+    if (bit_changes) begin
+      new_column_check = new_column_check ^ decide_bit_column;
+    end
     if ($countones(syndrome) == 1) begin
       new_column_check = new_column_check ^ syndrome;
     end
@@ -1113,7 +1129,7 @@ module ttc_root
   logic [WORD_BITS-1:0] insert_check;
   logic                 buffer_reading;
 
-  assign insert_valid   = set_bit | clear_bit | decide_fill;
+  assign insert_valid   = set_bit | set_poisoned | clear_bit | decide_fill;
   assign insert_way     = decide_fill ? decide_pass.way : decide_select_way;
   assign insert_halves  = decide_fill ? 2'b11 : {decide_pass.addr[15], ~decide_pass.addr[15]};
   assign insert_check   = decide_fill ? fill_check : bit_check;
