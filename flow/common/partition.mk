@@ -64,8 +64,10 @@ export TTC_MARGIN_UM   = 1.08
 #   aspect ratio                2.04        1.61
 #
 # A 30 um north band gives 1.60 at this height, since the die is then
-# widened at the row ends. The west macro column (5 x 46.8 um and four
-# 1.08 um gaps, 238.3 um) leaves 51 um above and below it.
+# widened at the row ends. The synthesis of commit b64b91c gives outlines
+# of 119.56 um (bank) and 107.62 um (root) and a die of 1.63:1. The west
+# macro column (5 x 46.8 um and four 1.08 um gaps, 238.3 um) leaves 51 um
+# above and below it.
 
 export POST_FLOORPLAN_TCL  = $(TTC_COMMON_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TTC_COMMON_DIR)/macros.tcl

@@ -11,8 +11,10 @@ set inset [expr {round(2.16 * $dbu)}]
 # ------------------------------------------------------------------------------
 # Trace a port to its register
 # ------------------------------------------------------------------------------
-# A port reaches its register through buffers and inverters only. Ports that
-# meet other logic, or more than one register, are left alone.
+# An output reaches its register through buffers and inverters only. An
+# input may pass a few gates on the way, such as an enable multiplexer, which
+# then move with the register. Ports that meet more than one register, or
+# more logic, are left alone.
 proc is_register {inst} {
   string match SDFH* [[$inst getMaster] getName]
 }
@@ -21,10 +23,10 @@ proc is_repeater {inst} {
   regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
 }
 
-# Returns the register followed by the repeaters on its way.
+# Returns the register followed by the cells on its way.
 proc input_path {net} {
   set register {}
-  set repeaters {}
+  set cells {}
   set nets [list $net]
   while {[llength $nets]} {
     set nets [lassign $nets net]
@@ -36,22 +38,25 @@ proc input_path {net} {
           return {}
         }
         set register $inst
-      } elseif {[is_repeater $inst]} {
-        lappend repeaters $inst
+      } elseif {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+        return {}
+      } elseif {$inst ni $cells} {
+        lappend cells $inst
+        if {[llength $cells] > 6} {
+          return {}
+        }
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend nets [$out getNet]
           }
         }
-      } else {
-        return {}
       }
     }
   }
   if {$register eq ""} {
     return {}
   }
-  return [list $register {*}$repeaters]
+  return [list $register {*}$cells]
 }
 
 proc output_path {net} {
@@ -84,14 +89,31 @@ proc output_path {net} {
 # ------------------------------------------------------------------------------
 # A moved register leaves its chain where it stood and joins the chain of the
 # nearest register at its new place, so that no scan link spans the core.
+# The next link may sit behind repeaters that timing-driven placement put on
+# the output, and the last register of a chain drives the buffer of its
+# scan_out port.
 proc scan_load {inst} {
-  set net [[$inst findITerm QN] getNet]
-  if {$net eq "NULL"} {
-    return {}
-  }
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      return $iterm
+  set nets [list [[$inst findITerm QN] getNet]]
+  set seen 0
+  while {[llength $nets] && [incr seen] < 8} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $iterm
+      }
+      set cell [$iterm getInst]
+      if {![is_repeater $cell]} continue
+      foreach out [$cell getITerms] {
+        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+        set terms [[$out getNet] getBTerms]
+        if {[llength $terms] == 1 && [string match scan_out* [[lindex $terms 0] getName]] &&
+            [llength [[$out getNet] getITerms]] == 1} {
+          return $iterm
+        }
+        lappend nets [$out getNet]
+      }
     }
   }
   return {}
