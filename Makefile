@@ -14,8 +14,8 @@ all: test
 # -----------------------------------------------------------------------------
 # Tool-specific rules (synthesis, layout, simulation, equivalence)
 # -----------------------------------------------------------------------------
--include tools/flow.mk
--include tools/flow_top.mk
+include tools/flow.mk
+include tools/flow_top.mk
 
 # -----------------------------------------------------------------------------
 # Function and constraint checks run on every landing

@@ -113,6 +113,24 @@ if {$level ne "ttc"} {
   verdict macro_pins_face_logic [expr {[llength $facing] == 0}] "away from the logic column: $facing"
 }
 
+# Legal macros: on the manufacturing grid and apart from each other
+set grid [expr {round(0.001 * $dbu)}]
+set off_grid {}
+set overlapping {}
+for {set index 0} {$index < [llength $macros]} {incr index} {
+  set inst [lindex $macros $index]
+  set box  [$inst getBBox]
+  if {[$box xMin] % $grid || [$box yMin] % $grid} { lappend off_grid [$inst getName] }
+  foreach other [lrange $macros [expr {$index + 1}] end] {
+    set next [$other getBBox]
+    if {[$box xMax] > [$next xMin] && [$box xMin] < [$next xMax] && [$box yMax] > [$next yMin] && [$box yMin] < [$next yMax]} {
+      lappend overlapping "[$inst getName]/[$other getName]"
+    }
+  }
+}
+verdict macros_legal [expr {[llength $off_grid] == 0 && [llength $overlapping] == 0}] \
+  "off the grid: $off_grid; overlapping: $overlapping"
+
 # Keep-out: no standard cell inside a macro's halo
 set halo [expr {round(1.0 * $dbu)}]
 set intruders 0
@@ -130,6 +148,20 @@ foreach inst [$block getInsts] {
   }
 }
 verdict macro_keepout [expr {$intruders == 0}] "$intruders cells within 1 um of a macro"
+
+# ------------------------------------------------------------------------------
+# Supplies
+# ------------------------------------------------------------------------------
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+verdict supplies_connected [expr {[llength $unconnected] == 0}] \
+  "[llength $unconnected] supply pins on no net [lrange $unconnected 0 4]"
 
 # ------------------------------------------------------------------------------
 # Pin sides

@@ -11,7 +11,7 @@ passed=0
 failed=0
 failures=""
 
-# Run one named check, keep its log, count the outcome
+# One named check, its log kept, its outcome counted
 check() {
   local name=$1
   shift
@@ -27,14 +27,23 @@ check() {
   fi
 }
 
-# A sign-off run passes when its verdict is PASS, OPEN or PARTIAL
-signoff_ok() {
-  local log=$1
+# Jobs side by side, each leaving its exit code beside its log
+background() {
+  local name=$1
   shift
-  signoff "$@" >"$log" 2>&1
-  local status=$?
-  tail -3 "$log"
-  [ $status -eq 0 ] && grep -qE "^SIGNOFF (PASS|OPEN|PARTIAL)" "$log"
+  ( "$@" >"$LOG/$name.out" 2>&1; echo $? >"$LOG/$name.rc" ) &
+}
+finished() {
+  local name=$1
+  tail -20 "$LOG/$name.out"
+  [ -s "$LOG/$name.rc" ] && [ "$(cat "$LOG/$name.rc")" = 0 ]
+}
+
+# A sign-off run passes when its verdict is PASS, OPEN or PARTIAL
+verdict() {
+  local log=$1
+  tail -12 "$log"
+  grep -qE "^SIGNOFF (PASS|OPEN|PARTIAL)" "$log"
 }
 
 # -----------------------------------------------------------------------------
@@ -43,31 +52,47 @@ signoff_ok() {
 check lock signoff lock
 
 for level in ttc_bank ttc_root ttc; do
-  ( signoff_ok "$LOG/function_$level.out" run signoff/$level.toml --only lock,design,bench ) \
-    >"$LOG/function_$level.status" 2>&1 &
+  background "function_$level" signoff run signoff/$level.toml --only lock,design,bench
 done
 wait
 for level in ttc_bank ttc_root ttc; do
-  check "function_$level" grep -qE "^SIGNOFF (PASS|OPEN|PARTIAL)" "$LOG/function_$level.out"
+  check "function_$level" verdict "$LOG/function_$level.out"
 done
 
 # -----------------------------------------------------------------------------
-# Layout at full size
+# Layout at full size, through placement
 # -----------------------------------------------------------------------------
-check synth make synth-ttc_bank synth-ttc_root synth-ttc
-
-( make place-ttc_bank >"$LOG/place_ttc_bank.out" 2>&1; echo $? >"$LOG/place_ttc_bank.rc" ) &
-( make place-ttc_root >"$LOG/place_ttc_root.out" 2>&1; echo $? >"$LOG/place_ttc_root.rc" ) &
+background place_ttc_bank make place-ttc_bank
+background place_ttc_root make place-ttc_root
+background synth_ttc make synth-ttc
 wait
-for level in ttc_bank ttc_root; do
-  check "place_$level" test "$(cat $LOG/place_$level.rc)" = 0
+for job in place_ttc_bank place_ttc_root synth_ttc; do
+  check "$job" finished "$job"
+done
+
+background views_ttc_bank make views-ttc_bank views-typical-ttc_bank
+background views_ttc_root make views-ttc_root views-typical-ttc_root
+wait
+for job in views_ttc_bank views_ttc_root; do
+  check "$job" finished "$job"
 done
 check place_ttc make place-ttc
 
+# -----------------------------------------------------------------------------
+# Floorplan, scan and constraints of each placed level
+# -----------------------------------------------------------------------------
 for level in ttc_bank ttc_root ttc; do
-  placed=build/$level/orfs/results/asap7/$level/base/3_place.def
   check "floorplan_$level" make floorplan-check-$level
-  check "early_$level" signoff_ok "$LOG/early_$level.out" run signoff/$level.toml --early "$placed"
+done
+check floorplan_check_fails_on_turned_macro \
+  tests/cases/check_floorplan_flipped_macro.sh build/ttc_bank/orfs/results/asap7/ttc_bank/base/3_place.def
+
+for level in ttc_bank ttc_root ttc; do
+  background "early_$level" signoff run signoff/$level.toml --early build/$level/orfs/results/asap7/$level/base/3_place.def
+done
+wait
+for level in ttc_bank ttc_root ttc; do
+  check "early_$level" verdict "$LOG/early_$level.out"
 done
 
 # -----------------------------------------------------------------------------
