@@ -1,0 +1,21 @@
+run,date,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,utilization_pct
+part-h3,2026-12-23,b53bb77,ttc_bank,placement,-83.8,-24643.1,-0.4,0,,24528,69321,64
+part-h3,2026-12-23,b53bb77,ttc_root,placement,-231.6,-278651.5,4.8,0,,23974,63920,64
+part-h4,2026-12-23,dcb1cea,ttc_bank,placement,-0.5,-0.5,0.1,0,,24488,71005,63
+part-h4,2026-12-23,dcb1cea,ttc_root,placement,-54.0,-27415.8,3.8,0,,23946,66383,64
+part-r1,2026-12-23,2f386b2,ttc_bank,placement,-15.9,-25.7,6.4,1,,24600,70272,63
+part-r1,2026-12-23,2f386b2,ttc_root,placement,-93.4,-5871.3,5.7,0,,23637,64737,64
+part-r2,2026-12-23,2f386b2,ttc_bank,placement,-119.4,-418.8,11.3,1,,24620,70702,63
+part-r2,2026-12-23,2f386b2,ttc_root,placement,-104.2,-14194.7,9.7,0,,23578,63864,63
+part-r3,2026-12-23,2f386b2,ttc_bank,placement,-120.8,-1034.9,3.7,0,,24619,70794,63
+part-r3,2026-12-23,2f386b2,ttc_root,placement,-5.7,-11.6,8.8,0,,23764,66491,64
+part-r4,2026-12-23,2f386b2,ttc_bank,placement,-119.7,-1228.4,9.0,0,,24623,70829,63
+part-r4,2026-12-23,2f386b2,ttc_root,placement,-2.4,-5.7,9.0,0,,23752,66171,64
+part-r5,2026-12-23,2f386b2,ttc_bank,placement,-143.4,-8000.5,7.6,1,,24886,71309,64
+part-r5,2026-12-23,2f386b2,ttc_root,placement,-2.4,-5.7,9.0,0,,23752,66171,64
+part-x150,2026-12-23,2f386b2,ttc_bank,placement,-27.0,-569.8,10.9,1,,24611,70630,63
+part-x200,2026-12-23,2f386b2,ttc_bank,placement,-34.3,-1005.6,9.8,0,,24627,71027,63
+part-r6,2026-12-23,b64b91c,ttc_bank,placement,-29.1,-186.1,9.8,0,,25294,76663,63
+part-r6,2026-12-23,b64b91c,ttc_root,placement,-4.4,-9.5,9.1,0,,22966,54395,64
+part-r7,2026-12-23,b64b91c,ttc_bank,placement,23.1,0.0,8.8,0,,25347,77033,63
+part-r7,2026-12-23,b64b91c,ttc_root,placement,-1.4,-2.0,9.8,0,,22928,54137,64
