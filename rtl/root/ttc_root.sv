@@ -1100,16 +1100,31 @@ module ttc_root
     end
   end
 
+  // Writes at a variable field are loops over fixed positions, because some
+  // simulators misread the negative-base selects that netlist writers print
+  // for them.
   always_comb begin
     bit_word  = base_data;
     bit_check = base_check;
-    bit_word[COLUMN_BITS*decide_column_index[1:0] +: COLUMN_BITS]                 = new_column;
-    bit_check[CHECK_BITS*{decide_select_way, decide_column_index} +: CHECK_BITS] = new_column_check;
+    for (int place = 0; place < 4; place++) begin
+      if (decide_column_index[1:0] == 2'(place)) begin
+        bit_word[COLUMN_BITS*place +: COLUMN_BITS] = new_column;
+      end
+    end
+    for (int slot = 0; slot < 8*WAYS; slot++) begin
+      if ({decide_select_way, decide_column_index} == 5'(slot)) begin
+        bit_check[CHECK_BITS*slot +: CHECK_BITS] = new_column_check;
+      end
+    end
   end
 
   always_comb begin
     fill_check = base_check;
-    fill_check[8*CHECK_BITS*decide_pass.way +: 8*CHECK_BITS] = fill_line_check;
+    for (int way = 0; way < WAYS; way++) begin
+      if (decide_pass.way == 2'(way)) begin
+        fill_check[8*CHECK_BITS*way +: 8*CHECK_BITS] = fill_line_check;
+      end
+    end
   end
 
   assign tag_data = {~decide_fill, 1'b1, decide_pass.addr[29:22]};
