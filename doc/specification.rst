@@ -28,9 +28,9 @@ edge in exactly two cycles.
 The block is hierarchical. One bank partition (ttc_bank) is placed four times
 and the root partition (ttc_root) once. The ingress unit, the crossbar, the
 DRAM port unit, the register port and the feedthrough are top logic (ttc). The
-block contains 65 SRAM macros and about 275,000 cells in ASAP7. Its ports and
-registers are specified in the Kintamani-TTC Interface, and its placement in
-the chip in the Kintamani-TTC Integration Notes.
+block contains 65 SRAM macros and about 341,000 cells in ASAP7 (section 11).
+Its ports and registers are specified in the Kintamani-TTC Interface, and its
+placement in the chip in the Kintamani-TTC Integration Notes.
 
 1.1 Targets
 -----------
@@ -127,13 +127,25 @@ and its ticket is {0, slot}. The 10-bit ID stays in the ingress unit. The
 request then goes to the root with its address, tags, kind and ticket.
 
 Read responses come back from the banks and the root by ticket, up to five in
-a cycle, and leave in request order. Write acknowledges leave in the order in
-which the writes were ordered, which can differ from request order.
-fe_req_ready is a register computed one cycle ahead. It is high only while
-CONTROL.enable is set, all caches have finished initialization or flush, the
-root has a request credit, and both a reorder-buffer entry and an acknowledge
-slot are free. Both kinds are needed because ready must not depend on
-fe_req_write in the same cycle.
+a cycle, and are registered as they arrive (edge 10 of the hit pipeline). They
+are written into the reorder buffer a cycle later and leave in request order.
+A response for the head of the buffer goes from its arrival register straight
+to the response register (edge 11), so a hit does not wait for the buffer
+write.
+
+Write acknowledges leave in the order in which the writes were ordered, which
+can differ from request order. They are registered as they arrive, take their
+places in an order queue a cycle later and are written there in the cycle
+after that. The slot at the head of the queue is read into a pick register,
+and its ID is read in the next cycle into an acknowledge queue of four
+entries ahead of fe_ack.
+
+fe_req_ready is a register computed one cycle ahead. It is high only while the
+accept enable of the register port is set, the root has a request credit, and
+both a reorder-buffer entry and an acknowledge slot are free. The accept
+enable is CONTROL.enable with STATUS.init_done, and it reaches the ingress unit
+through two link registers (section 3.5). Both ticket kinds are needed because
+ready must not depend on fe_req_write in the same cycle.
 
 3.2 Root
 --------
@@ -167,8 +179,12 @@ words that it read. A request to a line whose miss is in flight joins that
 line's miss entry and is replayed in order after the fill. A miss allocates
 one of 32 entries, reserves a way and either reads the line from DRAM or, with
 zero_fill, installs a zero line without a DRAM read. The allocating request
-is kept in its entry and is replayed first. The requests that join it take
-one of 16 places shared by all entries.
+is kept in its entry. A read that allocated is answered by the install of its
+line (section 4.3), and a write that allocated is replayed first. The requests
+that join the entry take one of 16 places shared by all entries and are
+replayed in order after the install. An entry whose allocating request is a
+read and which has no joined request is freed as its install passes the
+allocate station.
 
 A valid victim is read out by an eviction pass through the read station,
 which the miss entry issues after allocation and before its DRAM read. The
@@ -184,28 +200,62 @@ reserved by a busy miss entry is never chosen as a victim.
 -------------
 
 The DRAM port unit takes read and write-back headers from the five caches,
-arbitrates them round robin onto the scheduler port and adds the table base.
-A read carries the tag {cache, entry}, with caches 0 to 3 for the banks and
-4 for the root. A write carries its 512-bit line and gets no response. One
+arbitrates them round robin onto the scheduler port and adds the table base. A
+read carries the tag {cache, entry}, with caches 0 to 3 for the banks and 4
+for the root. A write carries its 512-bit line and gets no response. One
 write-back at a time is granted and assembled across all caches, and its
-header stays at the head of its cache's queue until the write issues, so
-that the cache's order holds. An assembled write takes the request register
-ahead of reads. The
-write-backs of B0 and B1 pass a registered 2:1 station at B1's south edge,
-and those of B2 and B3 one at B2's, so each side of the south band carries one
-write-back bus. Read returns land in a holding buffer and go to the cache that
-their tag names as a fill, broadcast on one bus with a valid for each
-partition, when that cache has a fill credit. The holding buffer has two
-entries. A return for a cache without a credit waits at its head and holds
+header stays at the head of its cache's queue until the write issues, so that
+the cache's order holds. An assembled write takes the request register ahead
+of reads. The write-backs of B0 and B1 pass a registered 2:1 station at B1's
+south edge, and those of B2 and B3 one at B2's, so each side of the south band
+carries one write-back bus. Read returns land in a holding buffer and go to
+the cache that their tag names as a fill, broadcast on one bus with a valid
+for each partition, when that cache has a fill credit. The holding buffer has
+two entries. A return for a cache without a credit waits at its head and holds
 the returns behind it. A return whose tag names cache 5 to 7 is dropped.
+
+The table bases are kept in the register port and carried to the DRAM port by
+two registers, which the layout places in the south band under the root, next
+to the DRAM request registers. A base reaches the DRAM port 2 cycles after its
+write. Because a base is written only while the block is disabled and idle,
+no request sees the old base after the new one has been written.
 
 3.5 Register port and feedthrough
 ---------------------------------
 
 The register port runs a four-phase handshake on cfg_clk and performs each
-access once in the clk domain. The registers live in the clk domain and are
-reset by rst_n. The feedthrough registers the read-return bus in the south
-band and again in the north band.
+access once in the clk domain. It decodes the address into write strobes a
+cycle before the access, so that every register write starts from
+flip-flops. The registers live in the clk domain and are reset by rst_n.
+
+The register port stands at the west end of the north band, about 600 um from
+the far banks. Every control and status signal between the register port and
+a cache therefore passes two link registers, which the layout spreads along
+the route. The first control stage is shared by all caches. The accept enable
+and the idle flags of the top units pass as many registers, so that every
+idle flag keeps its timing relative to the others. The paths are listed in
+the following table.
+
+===================  ==========================  ==============  ===============
+Signal               From, to                    Link registers  Port registers
+===================  ==========================  ==============  ===============
+ctl_flush            register port, each cache   2               0
+ECC injection        register port, each cache   2               0
+init_done            each cache, STATUS          2               3
+idle                 each cache, STATUS.idle     2               1
+idle of a top unit   unit, STATUS.idle           2               1
+ECC events           each cache, ECC_COUNTk      2               1
+Accept enable        register port, ingress      2               0
+===================  ==========================  ==============  ===============
+
+Port registers are those that the signal passes inside the register port
+before it sets STATUS or a counter. An ECC_INJECT write reaches the chosen
+cache's port 3 cycles after the write, and acceptance stops within 4 cycles of
+the write that clears CONTROL.enable. The idle window and the flush wait of
+section 7.4 cover these cycles.
+
+The feedthrough registers the read-return bus in the south band and again in
+the north band.
 
 4 Caches
 ========
@@ -235,24 +285,32 @@ dirty, valid, tag[7:0]}.
 Each 64-bit column carries a (72,64) Hsiao SEC-DED code. Data bit j of a code
 word takes the j-th odd-weight column of weight 3 or more, in ascending order
 within each weight. The tag words carry the same kind of code over {dirty,
-valid, tag}, with 6 check bits in a bank and 5 in the root.
+valid, tag}, with 6 check bits in a bank and 5 in the root. The root
+compares a stored tag word with the code word of the wanted tag without
+correcting it first, and takes a match when the two differ in at most one
+bit. This gives the same result as the corrected compare for every word and
+tag, which was checked exhaustively. The root bit of a request is corrected
+from the column syndrome on its own, not through the correction of the whole
+column.
 
 A single error is corrected on each read. A column with a double error is
 uncorrectable, and the rules for it are given in section 5 (rule 9). An
-uncorrectable tag word invalidates its way. A lookup, eviction read-out
-or flush read-out that corrects at least one column or tag word is counted
-once, and one that finds an uncorrectable column or tag word is counted once.
-A stored error is not scrubbed and is counted again at each access that
-reads it, until the word is rewritten.
+uncorrectable tag word invalidates its way. A lookup, eviction read-out, flush
+read-out or bank install that answers a read and that corrects at least one
+column or tag word is counted once, and one that finds an uncorrectable column
+or tag word is counted once. A stored error is not scrubbed and is counted
+again at each access that reads it, until the word is rewritten.
 
 4.2 Write path
 --------------
 
 The macros have no write mask. A write of a column therefore writes the
 whole 256-bit data word and the whole check word, both read earlier in the
-same pass. Each cache has one write path for all macro writes: merges, fills,
-zero installs and root bit set and clear. Its write buffer holds two entries
-(set, way, half, data word, check word, tag word).
+same pass. Every macro write of the root, fill or root bit set and clear,
+passes its one write path. A bank sends write hits and eviction passes through
+its write path, while an install of a fill or a zero line writes the macros
+directly from edge 9 under the admission rule of section 4.3. Each write
+buffer holds two entries (set, way, half, data word, check word, tag word).
 
 A younger lookup to the same set takes the newest words from the buffer, or
 from an older write still in the pipeline, in place of the macro's. A write
@@ -281,8 +339,8 @@ enters the buffer there. The new check byte is the old one plus the code of
 the changed nibble. Because that write reaches the buffer only after the next
 operation has looked there, no operation of the same set enters the read
 station directly behind a write of that set. An operation of a set also
-waits while a fill install or eviction pass of that set is in the stations
-or in the buffer.
+waits while an install of that set is in the stations, and while an eviction
+pass of that set is in the stations or in the buffer.
 
 A write hit keeps the full words that it read (four 256-bit data words and
 the check word at edge 7, the selected word after way select) in registers
@@ -297,18 +355,32 @@ two beats of 256 bits. Fill encoding, eviction correction and the
 partitions' line ports use this width.
 
 A fill from DRAM lands in one of FILL_CREDITS (4) fill buffers of the cache,
-where it is encoded. The DRAM port holds one fill credit for each buffer and
-sends a fill only with a credit. The bank installs a complete line in one
-pass through the read station, which reads the shared check word, and the
-line enters the write buffer as one entry for both halves. The credit is
-returned when that pass leaves the edge 10 station, and it passes a register
-at the top on its way back. The root's fill passes are at least 2 cycles
-apart.
+where it is encoded one beat behind the port register. The DRAM port holds
+one fill credit for each buffer and sends a fill only with a credit.
 
-The specification requires one line every 2 cycles at C = 4. The fills run
-of the testbench measured 3.17 cycles between back-to-back fills into one
-bank (fill_interval_cycles, commit 31f10f6 with C = 4), so the fill rate is
-an open miss (the Kintamani-TTC Design Review, finding R19).
+A bank installs a complete line in one pass through the read station, which
+reads the shared check word. The install can be picked once the first beat
+is in the port register, and it reads the fill buffer at edges 8 and 9, when
+both beats and their check bytes are in. From edge 9 it writes both data
+words of its way, the check word with the way's new check bytes and the tag
+word into the macros, in the cycle between two picks, and it takes no write
+buffer entry. The check word that it writes is the one read at its pick, so
+an install is admitted only while no write of its set is in the write buffer
+or on its way there. The install answers the read that allocated its entry
+from the fill buffer, with a pending ECC injection applied and counted. The
+fill credit is returned when the install is issued, and it passes a register
+at the top on its way back. The next line for the buffer reaches the port
+register at the earliest 2 cycles after the install has read the buffer.
+
+The root's fills pass through its write path as one write buffer entry for
+both halves, and its fill passes are at least 2 cycles apart.
+
+The specification requires one line every 2 cycles at C = 4. The fills run of
+the testbench returns 24 lines to bank 3 back to back and measured 1.96
+cycles between them (fill_interval_cycles, commit 73aa67b), which meets the
+target. The same run measured 2.82 cycles between 12 back-to-back root fills,
+so the root's fill rate is an open miss (the Kintamani-TTC Design Review,
+finding R19).
 
 5 Ordering
 ==========
@@ -328,7 +400,9 @@ needed are given in section 5.2.
 4. A bank hit reads or merges. A request to a line with a busy miss entry
    joins it and is replayed in order after the fill. The entry stays busy
    until its last replay has passed the allocate station, and any request
-   to that line reaching the allocate station before then joins it.
+   to that line reaching the allocate station before then joins it. An
+   entry with nothing to replay stays busy until its install has passed the
+   allocate station.
 5. A valid victim is read out and checked for all-zero data when its miss
    entry is allocated. A dirty victim is always written back. An all-zero
    victim sends clear(L, s) to the root. A clear that finds the bank's clear
@@ -430,10 +504,11 @@ Edge    Level  Station
 0       top    ingress register
 1       root   root input register
 2       root   root macros read
-3       root   tag correction and compare, way and column select, full words
-               kept for a write
-4       root   SEC-DED of the selected column, root bit, decision, root output
-               register
+3       root   tag compare within one bit of the code word, newest columns of
+               the set from the write buffer, way and column select, full
+               words kept for a write
+4       root   SEC-DED of the selected column, root bit corrected on its own,
+               decision, root output register
 5       bank   bank input register, across the north band
 6       bank   bank macros read
 7       bank   tag syndromes, column select and column syndromes for each way,
@@ -441,13 +516,15 @@ Edge    Level  Station
 8       bank   tag correction and compare, way select
 9       bank   allocate station, newest words from the write buffer,
                correction, nibble select, bank output register
-10      top    reorder buffer write, across the north band
-11      top    response register
+10      top    response arrival register, across the north band
+11      top    response register, reorder buffer write in parallel
 ======  =====  ================================================================
 
 A bank write hit leaves the read path after edge 9. Its nibble is merged into
 the word and the check byte updated in a bank station at edge 10, from which
-it enters the write buffer. Reads do not pass this station.
+it enters the write buffer. Reads do not pass this station. A response that
+is not for the head of the reorder buffer waits there after edge 11 until
+the responses ahead of it have left.
 
 There is no register between the root output register and the bank input
 register. The root and bank input queues are bypassed when empty. A hit reads
@@ -509,9 +586,12 @@ One edge with every flip-flop in reset              1         1
 Minimum length in its own clock                     8 clk     4 cfg_clk
 ==================================================  ========  ==========
 
-The four distribution registers allow two in the north band to cross the die
-from the west edge at 1.2 GHz, the partition edge register and one fan-out
-register inside a unit.
+The distribution registers are a trunk register, which carries the reset
+from the west edge along the north band, two registers for each destination,
+the second placed beside the logic that it resets, and the partition's edge
+register. A top unit is therefore reset 3 registers after the synchronizer
+and a partition 4, and every unit or partition of one level leaves reset in
+the same cycle.
 
 A core reset must also be seen by the register port's cfg_clk side. That side
 learns of it only when the done level of the handshake falls, which reaches it
@@ -549,8 +629,8 @@ csr_ack low. An access whose request had already reached the clk domain has
 taken effect. One whose request had not is performed once or not at all. If
 csr_req is still high when the reset ends, the access is performed once more
 and acknowledged, so a register port reset alone completes the access once
-more or leaves the port idle. The registers, the
-caches and the traffic are not affected.
+more or leaves the port idle. The registers, the caches and the traffic are
+not affected.
 
 Both resets together leave the block as after a core reset. Their order of
 release is free.
@@ -561,20 +641,22 @@ release is free.
 After rst_n each cache writes all tag sets invalid and raises init_done.
 Requests are accepted once STATUS.init_done and CONTROL.enable are both set.
 
-When CONTROL.enable goes from 1 to 0, acceptance stops, the requests in flight
-finish, and all caches are then flushed. Dirty lines are written back and all
-lines are invalidated. STATUS.init_done reads 0 from the write that clears
-enable until the flush has ended. A flush follows each change of enable from
-1 to 0, even when enable is set again before the flush starts, and requests
-are accepted again only after it.
+When CONTROL.enable goes from 1 to 0, acceptance stops within 4 cycles, the
+requests in flight finish, and all caches are then flushed. Dirty lines are
+written back and all lines are invalidated. STATUS.init_done reads 0 from the
+write that clears enable until the flush has ended. A flush follows each
+change of enable from 1 to 0, even when enable is set again before the flush
+starts, and requests are accepted again only after it.
 
 The top takes the block as idle once every unit and partition has reported
-idle for 8 consecutive cycles, and the count restarts at the write that
-clears enable. The top then pulses ctl_flush. The flush lasts at least 8
-cycles and ends when every init_done is high, so a cache must drop init_done
-within 7 cycles of the pulse. A cache drains its write buffer, waits until
-its miss entries are idle, reads every set and way, writes back the dirty
-lines and invalidates every line.
+idle for 12 consecutive cycles at the register port, and the count restarts at
+the write that clears enable. The window covers a clear or a write-back beat
+in transit between two units, the requests accepted after enable was cleared
+and the link registers of section 3.5. The top then pulses ctl_flush. The
+flush lasts at least 13 cycles and ends when every init_done is high, so a
+cache must drop init_done within 7 cycles of the pulse reaching its port. A
+cache drains its write buffer, waits until its miss entries are idle, reads
+every set and way, writes back the dirty lines and invalidates every line.
 
 The bases can be written only while CONTROL.enable is 0 and STATUS reads 3,
 so the caches never hold lines of a table that has moved. Software clears both
@@ -604,37 +686,42 @@ Each partition is sized for 62% utilization, counting cells and macros over
 the core. The layout flow takes the synthesized cell area, adds the area that
 the scan flip-flops gain when they are swapped in (0.073 um² each), and uses
 the macros' LEF footprints, which are 2.6% larger than their Liberty areas.
-All partitions share a core height of 297 um, which holds the macro columns
-below with room for the logic at their ends, and every core has a margin of
-1.08 um. The derivation at C = 4 from the synthesis of commit 280d5e3 is
-given in the following table.
+All partitions share a core height of 340.2 um (1,260 rows), which brings
+the top to about 1.6:1 (section 8.2) and holds the macro columns below with
+room for the logic at their ends. Every core has a margin of 1.08 um. The
+derivation at C = 4 is given in the following table, from the synthesis of
+layout run part-r6 (commit b64b91c, with the bank RTL of commit 73aa67b and
+the root RTL of commit fe1a8cb).
 
 ====================================  ===========  ===========
 Quantity                              ttc_bank     ttc_root
 ====================================  ===========  ===========
-Synthesized cells                     61,946       53,424
-Flip-flops                            12,517       11,775
-Cell area (um²)                       8,880.9      7,705.3
-Scan flip-flop growth (um²)           912.5        858.4
+Synthesized cells                     67,704       44,270
+Flip-flops                            12,550       11,926
+Cell area (um²)                       9,487.1      7,115.4
+Scan flip-flop growth (um²)           914.9        869.4
 Macro footprints (um²)                14,356.0     14,251.7
-Core at 62% (um²)                     38,951       36,799
-Core width at 297 um (um)             131.17       123.93
-Outline (um)                          133.33 x     126.09 x
-                                      299.16       299.16
+Core at 62% (um²)                     39,932       35,865
+Core width at 340.2 um (um)           117.40       105.46
+Outline (um)                          119.56 x     107.62 x
+                                      342.36       342.36
 ====================================  ===========  ===========
 
-The cells average 0.143 um² and not the 0.11 um² of the plan, so the
-partitions are about a quarter wider than planned.
+The placed partitions of runs part-r6 and part-r7 have these outlines and
+reach 63% (bank) and 64% (root) utilization. The cells average 0.140 um² in
+a bank and 0.161 um² in the root, not the 0.11 um² of the plan, so a bank
+outline has about a quarter more area than the plan's 106 um by 310 um.
 
 The wide macros (33.25 um by 46.8 um) stand in two columns along the west and
 east edges of each partition, with the west column mirrored so that the
 macros' pin edges face the central logic column. Ways 0 and 1 lie in the west
 column and ways 2 and 3 in the east, with the two halves of each way adjacent.
 The check macro stands in the middle of the west column and the tag macros at
-the north end of the east column. The west column is 5 x 46.8 = 234 um tall
-and the east column 4 x 46.8 um plus the tag macros (24 um in a bank, 44.8 um
-in the root), so both fit the height with at least 63 um to spare. The central
-column is about 65 um wide in a bank. The read datapath lies in the central
+the north end of the east column. The west column is 5 x 46.8 um tall with
+four gaps of 1.08 um, 238.3 um in all, and leaves 51 um above and below it.
+The east column holds 4 x 46.8 um plus the tag macros (24 um in a bank, 44.8
+um in the root), so it fits with more room. The central column is about 51
+um wide in a bank. The read datapath lies in the central
 column near the middle of the macro stack, and the fill and eviction datapath
 near the south edge.
 
@@ -656,44 +743,51 @@ from the north band and line data up from the south band.
 The north band holds the ingress unit over the root, the crossbar, the second
 feedthrough stage and, at its west end, the register port. Its busiest cut,
 between B1 and the root, carries the lookup broadcast and the returns of two
-banks, 212 wires. The south band holds the DRAM port unit
-under the root, the line buses to each partition's south edge, the two
-write-back stations and the first feedthrough stage. Its busiest cut carries
-one write-back bus, the fill broadcast and the headers and control wires of
-two banks, 1,102 wires at C = 8 and 590 at C = 4.
+banks, 212 wires. The south band holds the DRAM port unit under the root, the
+line buses to each partition's south edge, the two write-back stations and the
+first feedthrough stage. Its busiest cut carries one write-back bus, the fill
+broadcast and the headers and control wires of two banks, 1,102 wires at C = 8
+and 590 at C = 4.
 
 The band heights follow from the lateral wire counts. The M4 and M6 tracks
 give 36.46 horizontal tracks per um, of which half is taken for the long
-buses, 18.23 wires per um. The north band's 212 wires need 11.6 um, and the
-band is kept at 20 um for the area of the ingress unit over the root. Band
-heights are rounded up to whole rows (0.27 um), and the die has a margin of
-2.16 um on every side. The die is widened at both ends of the row until it
-reaches 1.6:1, or by one channel width where the row alone is wide enough,
-and its width is rounded up to the 1.728 um grid. The band heights and the
-die are derived in the following table from the partition outlines of
-section 8.1 (C = 8 from the synthesis of commit 31f10f6, C = 4 from that of
-commit 280d5e3).
+buses, 18.23 wires per um. The north band's 212 wires need 11.6 um, but the
+band is 30 um high, because the ingress unit (about 2,300 um² at the
+placement density) must stand over the root, and a 20 um band over the root
+and its channels holds less (the top placement trials, run 10). Band heights
+are rounded up to whole rows (0.27 um), and the die has a margin of 2.16 um
+on every side. The die is widened at both ends of the row until it reaches
+1.6:1, or by one channel width where the row alone is wide enough, and its
+width is rounded up to the 1.728 um grid. The band heights and the die are
+derived at C = 4 in the following table from the partition outlines of
+section 8.1.
 
-============================================  ===========  ===========
-Quantity                                      C = 8        C = 4
-============================================  ===========  ===========
-South band, busiest cut (wires)               1,102        590
-South band height (um)                        60.48        32.40
-North band height (um)                        20.25        20.25
-Partition outline height (um)                 299.16       299.16
-Bank outline width (um)                       132.73       133.33
-Root outline width (um)                       128.30       126.09
-Row width, 4 banks, root, 4 channels (um)     699.23       699.39
-Die height (um)                               384.21       356.13
-Space at each end of the row (um)             10.37        10.37
-Die width (um)                                725.76       725.76
-Aspect ratio                                  1.89         2.04
-============================================  ===========  ===========
+============================================  ===========
+Quantity                                      C = 4
+============================================  ===========
+South band, busiest cut (wires)               590
+South band height (um)                        32.40
+North band height (um)                        30.24
+Partition outline height (um)                 342.36
+Bank outline width (um)                       119.56
+Root outline width (um)                       107.62
+Row width, 4 banks, root, 4 channels (um)     625.85
+Die height (um)                               409.32
+Space at each end of the row (um)             12.10
+Die width (um)                                654.91
+Aspect ratio                                  1.60
+============================================  ===========
 
-At the synthesized sizes the row alone is wider than 1.6 times the die
-height, and the die misses the outline target of about 1.6:1 (the
-Kintamani-TTC Design Review, finding R23). At C = 4 a partition core height
-of about 341 um would bring the die to 1.6:1 (about 641 um by 400 um).
+The partition height was raised from 297 um to 340.2 um for this ratio. At
+297 um the row of the synthesized partitions alone was wider than 1.6 times
+the die height, and the die came to 725.8 um by 356.1 um (2.04:1, the
+Kintamani-TTC Design Review, finding R23). Runs 15 and 16 of the top
+placement trials used this die with partition views from an earlier
+synthesis, 116.9 um and 111.6 um wide, which the widened row ends absorb.
+A placement of the top netlist of commit 294be7f on this die, with the
+partition views of run 16, reached a worst setup slack of -6.7 ps at the slow
+corner, against -481 ps in run 16. It is a placement estimate without a
+clock tree.
 
 The feedthrough pins lie over B2 on both long edges, and its bus crosses the
 row on M7 over B2, which the partitions leave free. It takes 545 of the about
@@ -788,8 +882,29 @@ ttc top alone (plan 30,000)       26,429 (9,139)      not synthesized
 C = 4 is chosen (commit 2c3342f). It comes nearer the planned sizes, and it
 is the only width at which a fill can move every 2 cycles as 8/C requires
 (section 4.3). It takes 4% off a bank and 2% off the root, far less than
-the third that was expected. Later bank changes have grown it again, to 61,946 cells
-(12,517 registers) at commit 280d5e3.
+the third that was expected.
+
+The counts have moved since, through the bank's fill path and the timing
+work on the root and the top. The counts of the RTL placed in the layout
+runs are given in the following table, each with the commit synthesized and
+the slack that synthesis estimates for the layout at 833 ps.
+
+================================  ==========  ==================  ==========
+Level                             Commit      Cells (registers)   Slack (ps)
+================================  ==========  ==================  ==========
+ttc_bank, C = 4                   73aa67b     67,704 (12,550)     +5
+ttc_root, C = 4                   fe1a8cb     44,270 (11,926)     +6
+ttc_root, C = 8                   fe1a8cb     48,160 (12,468)     +4
+ttc top alone, C = 4              294be7f     25,944 (8,897)
+================================  ==========  ==================  ==========
+
+The bank grew by 4,980 cells with the install path of section 4.3, which meets
+the fill rate. The root shrank from 53,424 cells, mostly through clock gates
+on its history, fill, write-back and write buffer registers. The top was
+synthesized with the partitions as black boxes, and its slack is that of the
+placement trial in section 8.2. At C = 8 the root would still be 3,890 cells
+larger, so C = 4 stays. The root fix of commit f9a1e15 (section 12) brings the
+root to 44,670 cells with an estimated slack of +1.2 ps.
 
 12 Verification plan
 ====================
@@ -825,7 +940,9 @@ model_five_lines_one_set           admission by unreserved ways (section 5.1)
 model_drain_during_compare         bypass from the macro read on (section 4.2)
 =================================  ==========================================
 
-No testbench run replays these cases yet.
+The testbench replays every case as a directed case: the two clear cases in
+run clears, model_refill_after_write_back in run fills and the others in run
+conflict.
 
 The self-checking top-level testbench is written from this specification. The
 partitions are tested where they stand, in all four bank copies. Its runs are
@@ -844,7 +961,8 @@ clears         zero regions, set-writes and reads in one root line back to
 conflict       five lines in one bank set, more than 32 misses in one bank,
                fills and write hits in one set, joined writes and reads after
                a miss, sequential writes to one leaf line with the rate printed
-fills          back-to-back DRAM returns to one cache, with the rate printed
+fills          back-to-back DRAM returns to bank 3 and to the root, with the
+               rates printed, and a refill behind its own write-back
 ecc            single and double errors injected into bank and root fills,
                then a read, a write and an eviction after each
 csr            all registers, reserved addresses, base writes refused while
@@ -858,20 +976,31 @@ reset_cfg      the same for cfg_rst_n
 reset_both     both resets together at their minimum lengths
 =============  ================================================================
 
-At C = 4 on commit 31f10f6 every run passed in the simulator except ecc.
-There the root wrote an uncorrectable column back as 0x...100000 and not as
-all ones, and a later read returned 0 where 3 had been written. The figures
-that the runs printed are given in the following table.
+At C = 4, from commit 31f10f6 up to the top changes of commit 294be7f, every
+run passed in the simulator except ecc. There a set-write under an
+uncorrectable root column took the bit as 1 but left the root line clean, so
+the eviction wrote nothing back, and a later read of the leaf line returned
+0 where 3 had been written. From commit f9a1e15 such a set-write passes the
+root's write path and dirties the line, which is then written back as all
+ones, and all twelve runs pass (commit 911995a). The figures that the runs
+printed are given in the following table.
 
-=======================  ===========  ==========  ===========================
-Figure                   Run          Measured    Target
-=======================  ===========  ==========  ===========================
-throughput_pct           workload     100         100 on hits over the banks
-hit_latency_cycles       workload     11          at most 12
-feedthrough_cycles       feedthrough  2           exactly 2
-fill_interval_cycles     fills        3.17        2 (8/C), missed
-sequential_write_pct     conflict     100
-=======================  ===========  ==========  ===========================
+=======================  ===========  =======  ========  ======================
+Figure                   Run          Commit   Measured  Target
+=======================  ===========  =======  ========  ======================
+throughput_pct           workload     294be7f  100       100 on hits over the
+                                                         banks
+hit_latency_cycles       workload     294be7f  11        at most 12
+feedthrough_cycles       feedthrough  294be7f  2         exactly 2
+fill_interval_cycles     fills        73aa67b  1.96      2 (8/C), met
+Root fill interval       fills        73aa67b  2.82      2 (8/C), missed
+sequential_write_pct     conflict     73aa67b  53
+=======================  ===========  =======  ========  ======================
+
+The fills run prints the root's interval as a plain line, not as a figure.
+Sequential writes to one leaf line are accepted every second cycle, because
+no operation of a set enters the read station directly behind a write of
+that set (section 4.2).
 
 The project's own scripts cover what sign-off does not measure: partition
 utilization, channel widths, the SLVT share at each level, the hit latency and
