@@ -12,18 +12,19 @@ Kintamani-TTC Design Review
 The plan was reviewed before design work from the requirements and the plan
 alone, by working concrete cases through it. Findings R1 to R10 come from that
 review and R11 to R16 from a second review of the plan. R17 to R21 were found
-while the specification was written, R22 by the pipeline model, and R23 when
-the floorplan was derived from the synthesized areas. Each finding has a
+while the specification was written, R22 by the pipeline model, R23 when
+the floorplan was derived from the synthesized areas, and R24 when the bank's
+installs were taken out of the write buffer. Each finding has a
 failing case, and the plan was fixed where a fix is given. Findings marked
 open have no fix yet.
 
 The cover named below is a run of the top-level testbench (by its test name),
 a protocol model with the counterexample case that its variant gave
 (Kintamani-TTC Protocol Models, section 4, with the case in tests/cases/),
-or the floorplan check of a placed level. No testbench run replays the model
-cases yet. Bench results are those of C = 4 on commit 31f10f6, where every
-run passed except ecc. Sections named in the table are those of the
-Kintamani-TTC Specification. The findings are listed in the following table.
+or the floorplan check of a placed level. The testbench replays every model
+case as a directed case. Bench results are those of C = 4 at commit 73aa67b,
+where every run passed except ecc, and ecc passes from commit f9a1e15.
+Sections named in the table are those of the Kintamani-TTC Specification. The findings are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +55,8 @@ Kintamani-TTC Specification. The findings are listed in the following table.
      - serious
      - One write path for all macro writes, merged in the write buffer. Fills
        land in fill buffers paced by fill credits (sections 4.2
-       and 4.3).
+       and 4.3). The bank's installs have since left the write buffer under
+       a guard of their own (R24).
      - bank pipeline model, case model_check_word_merge, and bench run
        conflict (fills and write hits in one set)
    * - R3
@@ -62,8 +64,10 @@ Kintamani-TTC Specification. The findings are listed in the following table.
        back-to-back fills to one bank need four check macro cycles in two.
      - serious
      - The DRAM port paces fills by credit, and C = 4 is chosen (section 11),
-       at which a line may move every 2 cycles. The rate is not met yet (R19).
-     - bench run fills, which measured 3.17 cycles a fill against 2
+       at which a line may move every 2 cycles. The banks meet the rate, and
+       the root does not yet (R19).
+     - bench run fills, which measured 1.96 cycles between bank fills and
+       2.82 between root fills against 2 (commit 73aa67b)
    * - R4
      - Set-write W to L waits in a root miss entry. clear(L, s) is approved on
        arrival, W replays and sets the bit, then the clear writes 0 and later
@@ -126,7 +130,10 @@ Kintamani-TTC Specification. The findings are listed in the following table.
        run at one every 4 to 5 cycles.
      - minor
      - Merged by the write buffer and its bypass.
-     - bench run conflict, which printed sequential_write_pct 100
+     - bench run conflict, which printed sequential_write_pct 53 at commit
+       73aa67b, one write every second cycle, because no operation of a set
+       enters the read station directly behind a write of that set
+       (section 4.2)
    * - R11
      - Line L has been filled and its miss entry holds one last joined write W,
        already acknowledged. A later read R of the same nibble enters the read
@@ -185,8 +192,10 @@ Kintamani-TTC Specification. The findings are listed in the following table.
        the plan's statement that the leaf table needs no clearing, and an
        uncorrectable root column is written back as all ones (section 5, rule 9, and section 7.4).
      - bench run ecc, with a double error in a root column followed by an
-       eviction of that root line. It fails, because the root wrote the
-       column back as 0x...100000 and not as all ones.
+       eviction of that root line. It failed up to commit f9a1e15, because a
+       set-write left the root line clean and the column was not written
+       back as all ones. From that commit the set-write dirties the line,
+       and the run passes.
    * - R16
      - At C = 4 a line must move every 2 cycles, but with a single fill buffer
        the next fill waits for the credit to return, about 5 cycles or more. At
@@ -194,7 +203,8 @@ Kintamani-TTC Specification. The findings are listed in the following table.
      - serious
      - C = 4, and fill buffers with one credit each (section 4.3). See R19
        for their number.
-     - bench run fills, which measured 3.17 cycles a fill
+     - bench run fills, which measured 1.96 cycles between bank fills
+       (commit 73aa67b)
    * - R17
      - The macros' LEF footprints (33.25 um by 46.8 um for 64x256, 87.8 um² for
        64x28 and 61.7 um² for 64x21) exceed their Liberty areas by 2.6%. An
@@ -221,9 +231,12 @@ Kintamani-TTC Specification. The findings are listed in the following table.
        the DRAM port's counter to allow the next launch at edge 8. Three fill
        buffers then give one line every 2.7 cycles at best, not every 2.
      - serious
-     - Open. FILL_CREDITS is now 4, and the fills run still measured 3.17
-       cycles between fills into one bank against 2 (section 4.3).
-     - bench run fills, which measured 3.17 cycles a fill
+     - Fixed in the banks, open in the root. FILL_CREDITS is 4. A bank
+       returns the credit when the install is issued, which can be as soon as
+       the first beat is in the port register, and the install takes no
+       write buffer entry (section 4.3, R24).
+     - bench run fills, which measured 1.96 cycles between 24 bank fills and
+       2.82 cycles between 12 root fills against 2 (commit 73aa67b)
    * - R20
      - Way 2 of set S holds dirty line L, and its tag word gets a double error.
        The way is invalidated and counted, so L's writes are lost without a
@@ -250,18 +263,40 @@ Kintamani-TTC Specification. The findings are listed in the following table.
      - The bypass covers every station from the macro read on. The bank
        drains no entry while an operation of its set is between the macro
        read and the allocate station (section 4.2).
-     - bank pipeline model, case model_drain_during_compare. No bench run
-       replays the case yet.
+     - bank pipeline model, case model_drain_during_compare, and bench run
+       conflict, which replays the case
    * - R23
      - At the synthesized sizes of C = 4 a bank outline is 133.3 um wide and
        the root 126.1 um, so the row of five partitions and four channels is
        699.4 um. With 297 um partitions and a 32.4 um south band the die is
        725.8 um by 356.1 um, 2.04:1 and not about 1.6:1.
      - serious
-     - Open. A partition core height of about 341 um would give 1.6:1
-       (section 8.2).
-     - floorplan check (aspect ratio) of the placed top, which has not run on
-       these outlines
+     - The partition core height is raised to 340.2 um and the north band to
+       30 um. With the outlines of layout run part-r6 (119.56 um and
+       107.62 um by 342.36 um) the die is 654.9 um by 409.3 um, 1.60:1
+       (sections 8.1 and 8.2).
+     - top placement trials, runs 15 and 16, placed on this die. The
+       floorplan check (aspect ratio) of the placed top covers it, and no
+       run record gives its result on this die yet.
+   * - R24
+     - An install of a fill into way 3 of set S takes the check word read at
+       its pick and writes it, with way 3's new check bytes, from edge 9
+       without passing the write buffer. A write hit to way 0 of S that is
+       buffered, or still between the read station and the buffer, holds the
+       check word with its own new byte. Whichever reaches the macros last
+       puts back the other's old check bytes, which is the failing case of R2
+       again.
+     - serious
+     - An install is admitted only while no write of its set is in the write
+       buffer or on its way there, and every operation of the set waits
+       while the install is in the stations, so the check word read at the
+       pick is still the newest when the install writes it (sections 4.2
+       and 4.3).
+     - bench runs fills (24 back-to-back fills into bank 3, then writes and
+       reads of the same lines), conflict (fills and write hits in one set,
+       case model_check_word_merge) and random, which pass at commit
+       73aa67b. The protocol models were not rerun with this install path
+       (Kintamani-TTC Protocol Models, section 7).
 
 2 Found sound
 =============
