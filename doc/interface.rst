@@ -141,7 +141,9 @@ acknowledge slot are free. A read takes one of 128 reorder-buffer entries and
 a write one of 64 acknowledge slots, so the front end can have at most 128
 reads and 64 writes outstanding. Because fe_req_ready cannot depend on
 fe_req_write, acceptance of both kinds stops while either kind has no free
-ticket.
+ticket. CONTROL.enable reaches the ingress unit through registers, so
+fe_req_ready can stay high for up to 4 cycles after the write that clears
+enable. The requests accepted in that time complete before the flush.
 
 2.2 Responses and acknowledges
 ------------------------------
@@ -236,18 +238,23 @@ All registers reset to 0, except ID. The fields behave as follows.
   flush and no flush is pending. It is 0 from the write that clears enable
   until the flush has ended. STATUS.idle is 1 when no request, response,
   acknowledge, DRAM request or fill has been in flight anywhere in the block
-  for 8 consecutive cycles. The count restarts at the write that clears
+  for 12 consecutive cycles. The count restarts at the write that clears
   enable.
 - LEAF_BASE and ROOT_BASE take a write only while CONTROL.enable is 0 and
   STATUS reads 3. A write at any other time is ignored and the old value
   remains.
 - ECC_INJECT armed is set by a write with bit 0 set, and clears itself in
-  the cycle after the write, when the request is handed to the chosen cache.
-  Cache 0 to 3 is a bank and 4 the root. Values 5 to 7 are reserved. Arming
-  them clears armed and has no other effect. The next line from DRAM that the cache writes into its macros gets
-  data bit [13:8] of column [7:5] inverted after encoding, and bit
-  ([13:8]+1) mod 64 of the same column as well when double is set. A zero
-  install is not a line from DRAM and is not affected. The cache then disarms.
+  the cycle after the write, when the request leaves the register port. The
+  request reaches the chosen cache 3 cycles after the write. Cache 0 to 3 is
+  a bank and 4 the root. Values 5 to 7 are reserved. Arming them clears
+  armed and has no other effect. The next line from DRAM that the cache
+  writes into its macros gets data bit [13:8] of column [7:5] inverted after
+  encoding, and bit ([13:8]+1) mod 64 of the same column as well when double
+  is set. A zero install is not a line from DRAM and is not affected. The
+  cache then disarms. In a bank, the read that allocated the line is
+  answered from the injected line. When it reads the injected column, a
+  single error is corrected and counted, and a double error gives error 1
+  and is counted.
 - ECC_COUNTk holds [15:0] corrected and [31:16] uncorrectable. Each half
   counts the accesses of its cache that corrected at least one column or tag
   word, or that found an uncorrectable one, and saturates at 0xFFFF. Any write
@@ -282,8 +289,10 @@ cl\_          crossbar, root        2        crossbar     the clear leaves the
                                                           root clear queue
 mq\_          cache, DRAM port      2        cache        the header leaves its
                                                           DRAM port queue
-mf\_          DRAM port, cache      4        DRAM port    the fill buffer is handed
-                                                          to the write path
+mf\_          DRAM port, cache      4        DRAM port    a bank issues the install
+                                                          that reads the buffer, or
+                                                          the root hands the buffer
+                                                          to its write path
 ============  ====================  =======  ===========  ==========================
 
 The credit returns rq_credit, lk_credit (as fw_credit), the root's cl_credit
@@ -489,17 +498,18 @@ outcomes are correct and a testbench must accept either.
      - Served in the scheduler's order. Returns go to the cache that their tag
        names, and their order is free.
    * - CONTROL.enable cleared during traffic
-     - A request accepted at or before the edge at which fe_req_ready falls
-       completes with its response or acknowledge. No later request is
-       accepted until enable is set again and the flush has ended.
+     - fe_req_ready falls within 4 cycles of the write. A request accepted at
+       or before the edge at which it falls completes with its response or
+       acknowledge. No later request is accepted until enable is set again
+       and the flush has ended.
    * - CONTROL.enable set during a flush
      - Acceptance starts after the flush has ended.
    * - Base write while enabled, or while STATUS is not 3
      - Ignored. The base keeps its old value.
    * - ECC_INJECT written during traffic
      - The error goes into the next DRAM line that the chosen cache writes into
-       its macros after the request reaches it, which can be a fill that was
-       already waiting in its fill buffer.
+       its macros after the request reaches it, 3 cycles after the write. This
+       can be a fill that was already waiting in its fill buffer.
    * - ECC_COUNTk written while its cache counts an event
      - Both halves are cleared, and the event of that cycle is counted.
    * - Register access during rst_n
@@ -517,9 +527,9 @@ outcomes are correct and a testbench must accept either.
 =====================
 
 No port accepts a transfer while the logic behind it is in reset. The core
-reset passes two synchronizer stages and two distribution registers, so every
-top unit sees a change of rst_n 4 clk cycles late, and the partitions, which
-register it once more, 5 cycles late. The register port reset reaches its
+reset passes two synchronizer stages and three distribution registers, so
+every top unit sees a change of rst_n 5 clk cycles late, and the partitions,
+which register it once more, 6 cycles late. The register port reset reaches its
 logic at most 3 cfg_clk cycles after cfg_rst_n changes. The ports behave as
 listed in the following table while the logic behind them is in reset.
 
@@ -536,8 +546,8 @@ csr_ack             0 once the cfg_clk side has seen the done level fall
 ==================  ===========================================================
 
 Because the reset arrives late, the feedthrough still passes the transfers
-that arrive in the first 2 cycles after rst_n falls, and drops those that
-arrive in the first 4 cycles after it rises.
+that arrive in the first 3 cycles after rst_n falls, and drops those that
+arrive in the first 5 cycles after it rises.
 
 A request accepted before the reset gets no response or acknowledge. The
 scheduler is reset with the core, so a read sent to it before the reset
