@@ -12,19 +12,19 @@ Kintamani-TTC Integration Notes
 Kintamani-TTC is placed beside one memory controller, with its long north edge
 facing the controller's front end and its long south edge facing the DRAM
 scheduler. The block is built with a line datapath of four columns (C = 4).
-From the synthesized partition areas the floorplan derives an outline of
-725.8 um by 356.1 um, which is 2.04:1 and misses the target of about 1.6:1
-(the Kintamani-TTC Specification, section 8.2). The outline is therefore not
-final, and the final outline is given by the hand-off LEF.
+Its outline is 654.9 um by 409.3 um (1.60:1), derived from the placed
+partitions of layout run part-r6 (the Kintamani-TTC Specification, section
+8.2). The top has been placed on this outline but not yet routed, and the
+hand-off LEF gives the final outline.
 
 The block routes signals up to M7 and carries its power grid on M8 and M9, so
 no chip wiring can cross it. The memory controller's read-return bus, which
 would otherwise cross it, passes through it instead (section 5).
 
 The hand-off views are the GDS, LEF, Liberty, netlist, SPEF and SDC of the
-top level, built by make handoff. The outline comes from the synthesized
-areas and the other figures in these notes from the plan, and the hand-off
-views carry the measured values.
+top level, built by make handoff. The outline comes from the placed
+partitions and the other figures in these notes from the plan, and the
+hand-off views carry the measured values.
 
 2 Clocks
 ========
@@ -138,7 +138,9 @@ every core reset, software brings the block up in the following steps:
 To move the tables, software clears CONTROL.enable and waits until STATUS
 reads 3, which means that all caches have been flushed into the old tables.
 It then clears the new tables, writes the bases and sets CONTROL.enable again.
-All tags then read 0. The front end must keep taking responses and
+All tags then read 0. Requests can still be accepted for up to 4 clk cycles
+after the write that clears CONTROL.enable, and they complete before the
+flush. The front end must keep taking responses and
 acknowledges during this wait, because a held response keeps the block from
 becoming idle.
 
