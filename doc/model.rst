@@ -89,7 +89,7 @@ Columns of a line          2      8 (one for each data word, in each half)
 Miss entries               2      32
 Joined-request places      2      16
 Write buffer entries       2      2
-Fill buffers               1      FILL_CREDITS = 3
+Fill buffers               1      FILL_CREDITS = 4
 DRAM queue                 4      DRAM_CREDITS = 2 and the DRAM port queues
 Tag values                 2      16
 =========================  =====  ===============================================
@@ -268,3 +268,41 @@ the extra macro cycle for the victim's other half, the root's pipeline
 sequence-number wraparound, which needs at least 256 forwards, or the fill
 rate. Both models finish in well under five minutes, so neither had to be
 cut down further.
+
+7 Departures of the built design
+================================
+
+The bank and root RTL depart from the models in the points below. The
+models were not rerun on any of them, and the bench runs named in the
+Kintamani-TTC Design Review cover them instead.
+
+===============================  ==============================================
+Model                            Built design
+===============================  ==============================================
+The allocating request takes a   The bank keeps the allocating request in its
+place of its own (decision 2).   entry, and its places hold joined requests
+                                 only.
+A reserved way never hits        A bank's reserved way keeps hitting until the
+(decision 3).                    eviction pass writes its tag invalid, and the
+                                 set's other operations wait until that pass
+                                 has drained.
+A fill takes the read station    A bank installs a line in one pass and writes
+once for each beat and enters    the macros from edge 9 without a write buffer
+the write buffer as one entry    entry. It is admitted only while no write of
+for each half (decision 4).      its set is buffered or on its way to the
+                                 buffer (finding R24). The root enters its
+                                 write buffer as one entry for both halves.
+The fill buffer is freed when    A bank's fill credit returns when the install
+the last beat issues.            is issued, and the install can be picked once
+                                 the first beat has arrived.
+The allocating request replays   A read that allocated is answered by the
+first, and the entry is freed    install, and an entry with nothing joined is
+after its last replay.           freed as the install passes the allocate
+                                 station. A write that allocated still
+                                 replays first.
+A lookup takes the newest words  The bank takes them once, at the allocate
+at the compare station and at    station, and drains no entry while an
+way select (decision 6).         operation of its set is between the macro
+                                 read and that station. The root takes the
+                                 buffered columns at its read station.
+===============================  ==============================================
