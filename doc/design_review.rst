@@ -220,9 +220,9 @@ Sections named in the table are those of the Kintamani-TTC Specification. The fi
        and a 20 um north band gives a die of 565 um by 377 um, an aspect ratio
        of 1.50, not about 1.6.
      - minor
-     - The die is widened at both ends of the row to 1.6:1, and the
-       partitions keep their height (section 8.2). See R23 for the
-       synthesized sizes.
+     - The die is widened at both ends of the row to 1.6:1 (section 8.2).
+       At the synthesized sizes the partitions also had to grow taller
+       (R23).
      - floorplan check (aspect ratio) of the placed top
    * - R19
      - At C = 4 the DRAM port launches a fill at edge 0, the beats land at
