@@ -38,19 +38,77 @@ place_pin -pin_name clk -layer M7 -location [list [expr {[ttc_um [$die xMax]] / 
 # Feedthrough over B2
 # -----------------------------------------------------------------------------
 # Bit i enters on the south edge and leaves on the north edge at the same x,
-# so each bit crosses the row on one M7 track. The pitch is the widest whole
-# number of M7 tracks that fits the bus within B2.
-set m7_pitch [ttc_um [[$tech findLayer M7] getPitch]]
+# so each bit crosses the row on one M7 track. The grid's stacks onto B2's
+# M6 pins block some M7 tracks along the whole height of B2, and a bit on
+# such a track has no way past them (M6 and M8 are closed there), so it was
+# led round B2 through a channel. Bits go only on free tracks, spread at the
+# widest whole number of tracks that fits them all.
+set m7       [$tech findLayer M7]
+set m7_pitch [ttc_um [$m7 getPitch]]
+set m7_half  [expr {[ttc_um [$m7 getWidth]] / 2.0 + [ttc_um [$m7 getSpacing]]}]
 lassign [ttc_span $bank2] b2_west b2_east
 set feed_bits [expr {[llength [get_ports rrb_in_data*]] + 1}]
-set feed_tracks [expr {int(($b2_east - $b2_west - 2.0) / ($feed_bits * $m7_pitch))}]
-if {$feed_tracks < 1} {
-  error "ttc: $feed_bits feedthrough bits do not fit over B2"
+
+set blocked {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} {
+        set shapes [$box getViaBoxes]
+      } else {
+        set shapes [list $box]
+      }
+      foreach shape $shapes {
+        if {[$shape getTechLayer] ne $m7} continue
+        set x0 [ttc_um [$shape xMin]]
+        set x1 [ttc_um [$shape xMax]]
+        if {$x1 < $b2_west || $x0 > $b2_east} continue
+        lappend blocked [list [expr {$x0 - $m7_half}] [expr {$x1 + $m7_half}]]
+      }
+    }
+  }
 }
-set feed_pitch [expr {$feed_tracks * $m7_pitch}]
-set feed_x [expr {($b2_west + $b2_east) / 2.0 - ($feed_bits - 1) * $feed_pitch / 2.0}]
-set m7_origin [ttc_um [lindex [[$block findTrackGrid [$tech findLayer M7]] getGridX] 0]]
-set feed_x [expr {$m7_origin + [ttc_snap [expr {$feed_x - $m7_origin}] $m7_pitch]}]
+
+set m7_origin [ttc_um [lindex [[$block findTrackGrid $m7] getGridX] 0]]
+set free_tracks {}
+set x [expr {$m7_origin + [ttc_snap_up [expr {$b2_west + 1.0 - $m7_origin}] $m7_pitch]}]
+while {$x < $b2_east - 1.0} {
+  set free 1
+  foreach span $blocked {
+    if {$x > [lindex $span 0] && $x < [lindex $span 1]} {
+      set free 0
+      break
+    }
+  }
+  if {$free} {
+    lappend free_tracks $x
+  }
+  set x [expr {$x + $m7_pitch}]
+}
+
+proc ttc_pick_tracks {tracks step pitch} {
+  set picked {}
+  set last -1e9
+  foreach x $tracks {
+    if {$x - $last > $step * $pitch - 1e-6} {
+      lappend picked $x
+      set last $x
+    }
+  }
+  return $picked
+}
+for {set feed_tracks 4} {$feed_tracks >= 1} {incr feed_tracks -1} {
+  set feed_x [ttc_pick_tracks $free_tracks $feed_tracks $m7_pitch]
+  if {[llength $feed_x] >= $feed_bits} break
+}
+if {[llength $feed_x] < $feed_bits} {
+  error "ttc: $feed_bits feedthrough bits do not fit the [llength $free_tracks] free M7 tracks over B2"
+}
+
+# Centre the bus on the free tracks that it needs
+set spare [expr {([llength $feed_x] - $feed_bits) / 2}]
+set feed_x [lrange $feed_x $spare [expr {$spare + $feed_bits - 1}]]
 
 set feed_in  [list rrb_in_valid]
 set feed_out [list rrb_out_valid]
@@ -58,12 +116,12 @@ for {set bit 0} {$bit < $feed_bits - 1} {incr bit} {
   lappend feed_in  "rrb_in_data\[$bit\]"
   lappend feed_out "rrb_out_data\[$bit\]"
 }
-foreach in_port $feed_in out_port $feed_out {
-  place_pin -pin_name $in_port  -layer M7 -location [list $feed_x $die_bottom] -force_to_die_boundary
-  place_pin -pin_name $out_port -layer M7 -location [list $feed_x $die_top] -force_to_die_boundary
-  set feed_x [expr {$feed_x + $feed_pitch}]
+foreach in_port $feed_in out_port $feed_out x $feed_x {
+  place_pin -pin_name $in_port  -layer M7 -location [list $x $die_bottom] -force_to_die_boundary
+  place_pin -pin_name $out_port -layer M7 -location [list $x $die_top] -force_to_die_boundary
 }
-puts [format "ttc feedthrough: %d bits over B2 at %.3f um pitch" $feed_bits $feed_pitch]
+puts [format "ttc feedthrough: %d bits on free M7 tracks over B2, at least %d tracks apart, %d of %d tracks free" \
+  $feed_bits $feed_tracks [llength $free_tracks] [expr {int(($b2_east - $b2_west - 2.0) / $m7_pitch)}]]
 
 # -----------------------------------------------------------------------------
 # Front end, north over the root

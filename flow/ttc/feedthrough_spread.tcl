@@ -1,0 +1,45 @@
+# =============================================================================
+# feedthrough_spread.tcl  Feedthrough stages under their own pins
+# =============================================================================
+
+set block [ord::get_db_block]
+
+# The placer packed the two stages into the west third of B2, so their
+# crossing nets shared a few M7 columns and some were led round B2 through
+# a channel. Each bit's cells are moved under its pins, which stand on free
+# M7 tracks, and keep their rows. Detailed placement legalizes them.
+
+# Database names escape the brackets of flattened registers
+proc ttc_move_to {name x} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  lassign [$inst getLocation] old_x y
+  set width [[$inst getMaster] getWidth]
+  $inst setLocation [expr {$x - $width / 2}] $y
+  return 1
+}
+
+set moved 0
+foreach pin [get_pins u_feedthrough.out_*/D] {
+  set flop [get_full_name [get_cells -of_objects $pin]]
+  if {![regexp {^u_feedthrough\.out_(valid|data\[([0-9]+)\])} $flop -> field bit]} continue
+  if {$field eq "valid"} {
+    set port rrb_in_valid
+  } else {
+    set port "rrb_in_data\[$bit\]"
+  }
+  set x [[[lindex [[$block findBTerm $port] getBPins] 0] getBBox] xCenter]
+
+  set net    [get_nets -of_objects $pin]
+  set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+  foreach name [list $flop [get_full_name $driver] [string map {.out_ .south_} $flop]] {
+    incr moved [ttc_move_to $name $x]
+  }
+}
+puts "ttc feedthrough: $moved cells moved under their pins"
