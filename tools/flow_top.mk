@@ -43,11 +43,12 @@ TOP_ORFS        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
+TOP_TYPICAL    = $(foreach level,$(PARTITIONS),$(TTC_BUILD)/$(level)/views/$(level)_typical.lib)
 TOP_VIEW_FILES = $(foreach corner,.lef _slow.lib _fast.lib, \
   $(TTC_BANK_VIEWS)/ttc_bank$(corner) $(TTC_ROOT_VIEWS)/ttc_root$(corner))
 
 .PHONY: place-ttc report-ttc
-place-ttc: $(BUILD)/ttc/synth/ttc.v
+place-ttc: $(BUILD)/ttc/synth/ttc.v $(if $(filter $(TTC_BUILD)/ttc_bank/views,$(TTC_BANK_VIEWS)),$(TOP_TYPICAL))
 	for view in $(TOP_VIEW_FILES); do test -s $$view || { echo "missing partition view $$view"; exit 1; }; done
 	rm -rf $(TOP_WORK)
 	$(TOP_ORFS) place
@@ -67,7 +68,11 @@ report-ttc:
 # Typical partition views for sign-off
 # -----------------------------------------------------------------------------
 # Sign-off times the top at the typical corner too. Each view is written in
-# a session of its own, as the slow and fast ones are.
+# a session of its own, as the slow and fast ones are, and again whenever
+# the slow view is newer.
+$(TOP_TYPICAL): $(TTC_BUILD)/%_typical.lib: $(TTC_BUILD)/%_slow.lib
+	$(MAKE) --no-print-directory views-typical-$(notdir $*)
+
 $(PARTITIONS:%=views-typical-%): views-typical-%:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_typical \
 	  TTC_VIEW_CORNER=typical TTC_VIEW_SOURCE=$(or $(VIEW_SOURCE),3_place) TTC_VIEW_DIR=$(TTC_BUILD)/$*/views \
