@@ -28,13 +28,13 @@ sdc  = ["constraints/ttc.shift.sdc"]
 name = "ttc_bank"
 lef  = "build/ttc_bank/views/ttc_bank.lef"
 gds  = "build/ttc_bank/orfs/results/asap7/ttc_bank/base/6_final.gds"
-lib  = { slow = "build/ttc_bank/views/ttc_bank_slow.lib", fast = "build/ttc_bank/views/ttc_bank_fast.lib" }
+lib  = { slow = "build/ttc_bank/views/ttc_bank_slow.lib", fast = "build/ttc_bank/views/ttc_bank_fast.lib", typical = "build/ttc_bank/views/ttc_bank_typical.lib" }
 
 [[macro]]
 name = "ttc_root"
 lef  = "build/ttc_root/views/ttc_root.lef"
 gds  = "build/ttc_root/orfs/results/asap7/ttc_root/base/6_final.gds"
-lib  = { slow = "build/ttc_root/views/ttc_root_slow.lib", fast = "build/ttc_root/views/ttc_root_fast.lib" }
+lib  = { slow = "build/ttc_root/views/ttc_root_slow.lib", fast = "build/ttc_root/views/ttc_root_fast.lib", typical = "build/ttc_root/views/ttc_root_typical.lib" }
 
 [[macro]]
 name  = "fakeram7_64x256"
