@@ -84,6 +84,7 @@ module ttc_root
     logic [TICKET_BITS-1:0]      ticket;
     logic [ENTRY_INDEX_BITS-1:0] entry;
     logic [FILL_INDEX_BITS-1:0]  fill_index;
+    logic                        answer;
     logic [1:0]                  way;
     logic [1:0]                  clear_bank;
     logic [SEQ_BITS-1:0]         clear_seq;
@@ -275,6 +276,8 @@ module ttc_root
   pass_t read_pass;
   logic  decide_valid;
   pass_t decide_pass;
+  logic  decide_request;
+  logic  decide_answer;
 
   // ===========================================================================
   // Forward register
@@ -316,6 +319,7 @@ module ttc_root
   logic                        fill_entry_waiting;
   logic [ROOT_LINE_BITS-1:0]   fill_line;
   logic [1:0]                  fill_way;
+  request_t                    fill_request;
   logic                        evict_valid;
   logic [SET_BITS-1:0]         evict_set;
   logic [1:0]                  evict_way;
@@ -329,26 +333,36 @@ module ttc_root
 
   // The next fill pass is staged in registers. A staged fill that issues is
   // not staged again in the next cycle, so fill passes are at least two
-  // cycles apart, as the check macro needs anyway.
+  // cycles apart, and each install writes the macros in the free cycle
+  // between two picks. A staged fill that waits stays staged.
+  //
+  // The install answers the read that allocated its entry, which is the head
+  // of the entry's queue while the line is awaited. A write that allocated
+  // the entry replays as before, and so does a read whose bank has no
+  // forward credit when the install issues. The credit only sets the answer
+  // and never holds the install back, which keeps it off the issue choice.
   logic                        fill_staged;
   logic [FILL_INDEX_BITS-1:0]  fill_staged_index;
   logic [ENTRY_INDEX_BITS-1:0] fill_staged_entry;
   logic [ROOT_LINE_BITS-1:0]   fill_staged_line;
   logic [1:0]                  fill_staged_way;
+  request_t                    fill_staged_request;
+  logic                        fill_answer;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       fill_staged <= 1'b0;
     end else begin
-      fill_staged <= fill_ready & fill_entry_waiting & ~fill_take & ~fill_staged;
+      fill_staged <= fill_ready & fill_entry_waiting & ~fill_take;
     end
   end
 
   always_ff @(posedge clk) begin
-    fill_staged_index <= fill_ready_index;
-    fill_staged_entry <= fill_ready_entry;
-    fill_staged_line  <= fill_line;
-    fill_staged_way   <= fill_way;
+    fill_staged_index   <= fill_ready_index;
+    fill_staged_entry   <= fill_ready_entry;
+    fill_staged_line    <= fill_line;
+    fill_staged_way     <= fill_way;
+    fill_staged_request <= fill_request;
   end
 
   // write buffer interface
@@ -357,7 +371,6 @@ module ttc_root
   logic                        drain_possible;
   logic                        drain_needed;
   logic                        buffer_crowded;
-  logic                        buffer_holds_fill;
   logic                        evict_blocked;
   logic [SET_BITS-1:0]         drain_set;
   logic [1:0]                  drain_way;
@@ -365,8 +378,8 @@ module ttc_root
   logic [WORD_BITS-1:0]        drain_data [2];
   logic [WORD_BITS-1:0]        drain_check;
   logic [ROOT_TAG_WORD-1:0]    drain_tag;
-  logic                        drain_fill;
-  logic [ENTRY_INDEX_BITS-1:0] drain_fill_entry;
+  logic                        install_write;
+  logic [ENTRY_INDEX_BITS-1:0] install_entry;
 
   // passes already between the read and the decision station
   logic [1:0] lookups_ahead;
@@ -391,8 +404,7 @@ module ttc_root
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      decide_to_bank[bank] = decide_valid & ((decide_pass.kind == PASS_LOOKUP) | (decide_pass.kind == PASS_REPLAY))
-                           & (decide_pass.addr[8:7] == 2'(bank));
+      decide_to_bank[bank] = (decide_request | decide_answer) & (decide_pass.addr[8:7] == 2'(bank));
       output_to_bank[bank] = record_valid & (record_bank == 2'(bank));
       credit_ok[bank]      = (room[bank] > 5'sd0)
                            | ((room[bank] == 5'sd0) & decided_to_bank[bank] & ~output_to_bank[bank]);
@@ -419,6 +431,7 @@ module ttc_root
                          & (free_places > (PLACE_BITS+1)'(lookups_ahead) + 1'b1);
   assign lookup_credit   = credit_ok[request_candidate.addr[8:7]];
   assign replay_credit   = credit_ok[replay_request.addr[8:7]];
+  assign fill_answer     = ~fill_staged_request.write & credit_ok[fill_staged_request.addr[8:7]];
   assign evict_blocked   = evict_valid & probe_blocked;
 
   assign issue_flush  = (maintain_state == MAINTAIN_READ) & ~writeback_holding & ~writeback_pending;
@@ -428,12 +441,14 @@ module ttc_root
   assign issue_replay = serving & replay_valid & replay_credit;
   assign issue_lookup = serving & request_candidate_valid;
 
-  // The buffer drains when it could fill up, when a fill or an eviction waits
-  // on it, and in any cycle without another pass. No pass is issued while a
-  // drain is needed, even if the drain itself has to wait a cycle.
-  assign drain_needed = drain_ready & (buffer_crowded | buffer_holds_fill | evict_blocked);
+  // The buffer drains when it could fill up, when an eviction waits on it,
+  // and in any cycle without another pass. No pass is issued while a drain
+  // is needed, even if the drain itself has to wait a cycle, nor while an
+  // install writes the macros.
+  assign drain_needed = drain_ready & (buffer_crowded | evict_blocked);
   assign drain        = drain_possible
                       & ~maintain_tag_write
+                      & ~install_write
                       & (drain_needed
                          | ~(issue_flush | issue_clear | issue_fill | issue_evict | issue_replay | issue_lookup));
 
@@ -470,7 +485,7 @@ module ttc_root
   assign first_replay  = ~issue_flush & ~issue_clear & ~issue_fill & ~issue_evict & issue_replay;
   assign first_lookup  = ~issue_flush & ~issue_clear & ~issue_fill & ~issue_evict & ~issue_replay & issue_lookup;
 
-  assign blocked       = drain_needed | maintain_tag_write;
+  assign blocked       = drain_needed | maintain_tag_write | install_write;
   assign flush_read    = ~blocked & first_flush;
   assign clear_take    = ~blocked & first_clear;
   assign fill_take     = ~blocked & first_fill;
@@ -484,7 +499,8 @@ module ttc_root
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       issue_to_bank[bank] = (request_take & (request_candidate.addr[8:7] == 2'(bank)))
-                          | (replay_take & (replay_request.addr[8:7] == 2'(bank)));
+                          | (replay_take & (replay_request.addr[8:7] == 2'(bank)))
+                          | (fill_take & fill_answer & (fill_staged_request.addr[8:7] == 2'(bank)));
     end
   end
 
@@ -518,9 +534,13 @@ module ttc_root
 
     fill_pass            = '0;
     fill_pass.kind       = PASS_FILL;
-    fill_pass.addr       = {fill_staged_line, 16'd0};
+    fill_pass.write      = fill_staged_request.write;
+    fill_pass.addr       = {fill_staged_line, fill_staged_request.addr[15:0]};
+    fill_pass.tags       = fill_staged_request.tags;
+    fill_pass.ticket     = fill_staged_request.ticket;
     fill_pass.entry      = fill_staged_entry;
     fill_pass.fill_index = fill_staged_index;
+    fill_pass.answer     = fill_answer;
     fill_pass.way        = fill_staged_way;
 
     evict_pass      = '0;
@@ -585,7 +605,7 @@ module ttc_root
           tag_write[way]  = 1'b1;
         end
       end
-    end else if (drain) begin
+    end else if (drain | install_write) begin
       macro_address = drain_set;
       check_enable  = 1'b1;
       check_write   = 1'b1;
@@ -877,9 +897,69 @@ module ttc_root
     .gated_clk   (keep_clock)
   );
 
+  // A pass that read the macros in the cycle before an install of its set
+  // wrote them keeps the install's check word in place of the one it read.
+  logic install_covers_read;
+
+  assign install_covers_read = install_write & (drain_set == read_pass.addr[21:16]);
+
   always_ff @(posedge keep_clock) begin
-    kept_check <= check_read_data;
+    kept_check <= install_covers_read ? drain_check : check_read_data;
     kept_data  <= select_data;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Answer of an install
+  // ---------------------------------------------------------------------------
+  // The column of the read that an install answers is taken from its fill
+  // buffer at the pick, and its root bit is found in the read station, so
+  // that the decision station only passes it on.
+  logic [COLUMN_BITS-1:0] answer_data;
+  logic [CHECK_BITS-1:0]  answer_check;
+  logic [COLUMN_BITS-1:0] answer_column;
+  logic [CHECK_BITS-1:0]  answer_column_check;
+  logic [CHECK_BITS-1:0]  answer_syndrome;
+  logic [COLUMN_BITS-1:0] answer_corrected;
+  logic                   answer_single;
+  logic                   answer_double;
+  logic                   answer_bit;
+  logic                   decide_answer_bit;
+  logic [CHECK_BITS-1:0]  decide_answer_syndrome;
+
+  always_ff @(posedge clk) begin
+    if (fill_take) begin
+      answer_column       <= answer_data;
+      answer_column_check <= answer_check;
+    end
+  end
+
+  ttc_secded_syndrome #(
+    .DATA_BITS  (COLUMN_BITS),
+    .CHECK_BITS (CHECK_BITS)
+  ) u_answer_syndrome (
+    .data     (answer_column),
+    .check    (answer_column_check),
+    .syndrome (answer_syndrome)
+  );
+
+  ttc_secded_correct #(
+    .DATA_BITS  (COLUMN_BITS),
+    .CHECK_BITS (CHECK_BITS)
+  ) u_answer_correct (
+    .data         (answer_column),
+    .syndrome     (answer_syndrome),
+    .corrected    (answer_corrected),
+    .single_error (answer_single),
+    .double_error (answer_double)
+  );
+
+  assign answer_bit = answer_double | (answer_column[read_pass.addr[12:7]] ^ (answer_syndrome == bit_column));
+
+  always_ff @(posedge clk) begin
+    if (read_valid & (read_pass.kind == PASS_FILL)) begin
+      decide_answer_bit      <= answer_bit;
+      decide_answer_syndrome <= answer_syndrome;
+    end
   end
 
   // victim line for the write-back buffer
@@ -898,7 +978,6 @@ module ttc_root
   // ===========================================================================
   // Decision station
   // ===========================================================================
-  logic                  decide_request;
   logic                  decide_clear;
   logic                  decide_fill;
   logic [SET_BITS-1:0]   decide_set;
@@ -908,6 +987,7 @@ module ttc_root
   logic [WAYS-1:0]       hit_ways;
   logic                  hit;
 
+  assign decide_answer       = decide_valid & (decide_pass.kind == PASS_FILL) & decide_pass.answer;
   assign decide_request      = decide_valid & ((decide_pass.kind == PASS_LOOKUP) | (decide_pass.kind == PASS_REPLAY));
   assign decide_clear        = decide_valid & (decide_pass.kind == PASS_CLEAR);
   assign decide_fill         = decide_valid & (decide_pass.kind == PASS_FILL);
@@ -989,8 +1069,8 @@ module ttc_root
   logic                        allocate_now;
 
   assign tags_set     = decide_pass.write & (decide_pass.tags != '0);
-  assign forward_now  = decide_request & hit & (root_bit | tags_set);
-  assign answer_zero  = decide_request & hit & ~root_bit & ~decide_pass.write;
+  assign forward_now  = (decide_request & hit & (root_bit | tags_set)) | (decide_answer & decide_answer_bit);
+  assign answer_zero  = (decide_request & hit & ~root_bit & ~decide_pass.write) | (decide_answer & ~decide_answer_bit);
   assign drop_write   = decide_request & hit & ~root_bit & decide_pass.write & ~tags_set;
   assign set_bit      = decide_request & hit & ~root_bit & tags_set;
   assign set_poisoned = decide_request & hit & column_double & tags_set;
@@ -1034,13 +1114,13 @@ module ttc_root
     if (!reset_n) begin
       lru_touch <= 1'b0;
     end else begin
-      lru_touch <= (decide_request & hit) | allocate_now;
+      lru_touch <= (decide_request & hit) | allocate_now | decide_answer;
     end
   end
 
   always_ff @(posedge clk) begin
     lru_touch_set <= decide_set;
-    lru_touch_way <= allocate_now ? victim_way : decide_select_way;
+    lru_touch_way <= allocate_now ? victim_way : (decide_answer ? decide_pass.way : decide_select_way);
   end
 
   always_ff @(posedge clk) begin
@@ -1167,6 +1247,7 @@ module ttc_root
     .insert_fill            (decide_fill),
     .insert_fill_entry      (decide_pass.entry),
     .drain                  (drain),
+    .install_write          (install_write),
     .reading_valid          (buffer_reading),
     .reading_set            (read_pass.addr[21:16]),
     .drain_ready            (drain_ready),
@@ -1177,10 +1258,8 @@ module ttc_root
     .drain_data             (drain_data),
     .drain_check            (drain_check),
     .drain_tag              (drain_tag),
-    .drain_fill             (drain_fill),
-    .drain_fill_entry       (drain_fill_entry),
+    .install_entry          (install_entry),
     .crowded                (buffer_crowded),
-    .holds_fill             (buffer_holds_fill),
     .empty                  (buffer_empty),
     .probe_set              (evict_set),
     .probe_way              (evict_way),
@@ -1235,6 +1314,27 @@ module ttc_root
   // ---------------------------------------------------------------------------
   // Miss entries
   // ---------------------------------------------------------------------------
+  // An installed entry settles two cycles after its macro write.
+  logic                        installed_valid;
+  logic [ENTRY_INDEX_BITS-1:0] installed_entry;
+  logic                        settle_valid;
+  logic [ENTRY_INDEX_BITS-1:0] settle_entry;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      installed_valid <= 1'b0;
+      settle_valid    <= 1'b0;
+    end else begin
+      installed_valid <= install_write;
+      settle_valid    <= installed_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    installed_entry <= install_entry;
+    settle_entry    <= installed_entry;
+  end
+
   logic                      writeback_sent;
   logic [ROOT_LINE_BITS-1:0] writeback_line;
   logic                      evict_done;
@@ -1260,8 +1360,10 @@ module ttc_root
     .replay_behind_entry      (read_pass.entry),
     .fill_written_valid       (decide_fill),
     .fill_written_entry       (decide_pass.entry),
-    .fill_drained_valid       (drain & drain_fill),
-    .fill_drained_entry       (drain_fill_entry),
+    .fill_installed_valid     (install_write),
+    .fill_installed_entry     (install_entry),
+    .fill_settled_valid       (settle_valid),
+    .fill_settled_entry       (settle_entry),
     .candidate_line           (candidate_line),
     .candidate_unreserved     (candidate_unreserved),
     .candidate_reserved_other (candidate_reserved_other),
@@ -1276,6 +1378,9 @@ module ttc_root
     .fill_entry_waiting       (fill_entry_waiting),
     .fill_line                (fill_line),
     .fill_way                 (fill_way),
+    .fill_request             (fill_request),
+    .fill_answer              (fill_take & fill_answer),
+    .fill_answer_entry        (fill_staged_entry),
     .evict_valid              (evict_valid),
     .evict_set                (evict_set),
     .evict_way                (evict_way),
@@ -1317,11 +1422,16 @@ module ttc_root
     .ready_entry       (fill_ready_entry),
     .take              (fill_take),
     .take_index        (fill_staged_index),
+    .answer_index      (fill_staged_index),
+    .answer_column     (fill_staged_request.addr[15:13]),
+    .answer_data       (answer_data),
+    .answer_check      (answer_check),
     .read_index        (decide_pass.fill_index),
     .read_data         (fill_data),
     .read_check        (fill_line_check),
     .release_valid     (decide_fill),
     .release_index     (decide_pass.fill_index),
+    .credit_valid      (fill_take),
     .busy_any          (fill_busy)
   );
 
@@ -1366,7 +1476,7 @@ module ttc_root
   end
 
   always_ff @(posedge clk) begin
-    if (decide_request) begin
+    if (decide_request | decide_answer) begin
       fw_line      <= decide_pass.addr[29:7];
       fw_nibble    <= decide_pass.addr[6:0];
       fw_write     <= decide_pass.write;
@@ -1385,7 +1495,7 @@ module ttc_root
   logic                 store_set_write;
 
   always_ff @(posedge clk) begin
-    if (decide_request) begin
+    if (decide_request | decide_answer) begin
       record_line      <= decide_pass.addr[29:7];
       record_set_write <= tags_set;
       record_seq       <= forward_seq;
@@ -1416,7 +1526,7 @@ module ttc_root
       counted_tag_single <= 1'b0;
       counted_tag_double <= 1'b0;
     end else begin
-      counted_column     <= (decide_request | decide_clear) & hit;
+      counted_column     <= ((decide_request | decide_clear) & hit) | decide_answer;
       counted_tag_single <= 1'b0;
       counted_tag_double <= 1'b0;
       if (decide_request | decide_clear) begin
@@ -1430,7 +1540,7 @@ module ttc_root
   end
 
   always_ff @(posedge clk) begin
-    counted_syndrome <= syndrome;
+    counted_syndrome <= decide_answer ? decide_answer_syndrome : syndrome;
   end
 
   always_comb begin
@@ -1480,7 +1590,8 @@ module ttc_root
   // Scan chains are stitched by the layout flow.
   logic unused_bits;
 
-  assign unused_bits   = ^{scan_in, mf_entry[ENTRY_BITS-1], decide_pass.clear_seq, column_single};
+  assign unused_bits   = ^{scan_in, mf_entry[ENTRY_BITS-1], decide_pass.clear_seq, column_single,
+                           answer_corrected, answer_single};
   assign scan_out      = '0;
 
 endmodule

@@ -29,12 +29,19 @@ module ttc_root_fill
   input  logic                        take,
   input  logic [FILL_INDEX_BITS-1:0]  take_index,
 
+  // read station, the column of the request that an install answers
+  input  logic [FILL_INDEX_BITS-1:0]  answer_index,
+  input  logic [2:0]                  answer_column,
+  output logic [COLUMN_BITS-1:0]      answer_data,
+  output logic [CHECK_BITS-1:0]       answer_check,
+
   // decision station
   input  logic [FILL_INDEX_BITS-1:0]  read_index,
   output logic [2*WORD_BITS-1:0]      read_data,
   output logic [8*CHECK_BITS-1:0]     read_check,
   input  logic                        release_valid,
   input  logic [FILL_INDEX_BITS-1:0]  release_index,
+  input  logic                        credit_valid,
 
   output logic                        busy_any
 );
@@ -208,6 +215,12 @@ module ttc_root_fill
   // ---------------------------------------------------------------------------
   // Buffer state
   // ---------------------------------------------------------------------------
+  // A buffer is offered once its first beat is stored. Its pick comes a cycle
+  // later at the earliest, when the last beat is stored too. The credit is
+  // returned at the pick but the buffer is freed only at the decision, two
+  // cycles later. A fill sent on that credit stores its first beat five
+  // cycles after the pick at the earliest, while a fill sent on a credit
+  // already held could take a buffer freed at the pick before it is read.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int index = 0; index < BUFFERS; index++) begin
@@ -222,13 +235,13 @@ module ttc_root_fill
         end else if (release_valid & (release_index == FILL_INDEX_BITS'(index))) begin
           occupied[index] <= 1'b0;
         end
-        if (beat_valid & last_beat & (write_index == FILL_INDEX_BITS'(index))) begin
+        if (beat_valid & first_beat & (free_index == FILL_INDEX_BITS'(index))) begin
           loaded[index] <= 1'b1;
         end else if (take & (take_index == FILL_INDEX_BITS'(index))) begin
           loaded[index] <= 1'b0;
         end
       end
-      mf_credit <= release_valid;
+      mf_credit <= credit_valid;
     end
   end
 
@@ -257,6 +270,17 @@ module ttc_root_fill
   always_comb begin
     for (int column = 0; column < 8; column++) begin
       read_data[COLUMN_BITS*column +: COLUMN_BITS] = column_data[read_index][column];
+    end
+  end
+
+  always_comb begin
+    answer_data  = '0;
+    answer_check = '0;
+    for (int column = 0; column < 8; column++) begin
+      if (answer_column == 3'(column)) begin
+        answer_data  = column_data[answer_index][column];
+        answer_check = column_check[answer_index][column];
+      end
     end
   end
 

@@ -34,8 +34,10 @@ module ttc_root_miss
 
   input  logic                        fill_written_valid,
   input  logic [ENTRY_INDEX_BITS-1:0] fill_written_entry,
-  input  logic                        fill_drained_valid,
-  input  logic [ENTRY_INDEX_BITS-1:0] fill_drained_entry,
+  input  logic                        fill_installed_valid,
+  input  logic [ENTRY_INDEX_BITS-1:0] fill_installed_entry,
+  input  logic                        fill_settled_valid,
+  input  logic [ENTRY_INDEX_BITS-1:0] fill_settled_entry,
 
   // issue station: request queue head and input, clear queue head and input
   input  logic [ROOT_LINE_BITS-1:0]   candidate_line [4],
@@ -54,6 +56,9 @@ module ttc_root_miss
   output logic                        fill_entry_waiting,
   output logic [ROOT_LINE_BITS-1:0]   fill_line,
   output logic [1:0]                  fill_way,
+  output request_t                    fill_request,
+  input  logic                        fill_answer,
+  input  logic [ENTRY_INDEX_BITS-1:0] fill_answer_entry,
 
   output logic                        evict_valid,
   output logic [SET_BITS-1:0]         evict_set,
@@ -339,16 +344,23 @@ module ttc_root_miss
   logic                        append;
   logic [ENTRY_INDEX_BITS-1:0] append_entry;
   logic [PLACE_BITS-1:0]       popped_place;
+  logic [PLACE_BITS-1:0]       answered_place;
+  logic                        last_popped;
 
-  assign append       = join_valid | allocate_valid;
-  assign append_entry = allocate_valid ? new_entry : join_entry;
-  assign popped_place = head[candidate_entry];
+  assign append         = join_valid | allocate_valid;
+  assign append_entry   = allocate_valid ? new_entry : join_entry;
+  assign popped_place   = head[candidate_entry];
+  assign answered_place = head[fill_answer_entry];
+
+  // An install may empty the queue that a request joins in the same cycle.
+  // The link then written from the freed place is never followed.
+  assign last_popped    = stage_load & (candidate_entry == append_entry) & (head[append_entry] == tail[append_entry]);
 
   always_ff @(posedge clk) begin
     if (append) begin
       place_request[new_place] <= stored_request;
     end
-    if (append & queued[append_entry] & ~(stage_load & (candidate_entry == append_entry) & (head[append_entry] == tail[append_entry]))) begin
+    if (append & queued[append_entry] & ~last_popped) begin
       place_next[tail[append_entry]] <= new_place;
     end
   end
@@ -360,7 +372,8 @@ module ttc_root_miss
       for (int place = 0; place < JOIN_PLACES; place++) begin
         if (append & (new_place == PLACE_BITS'(place))) begin
           place_free[place] <= 1'b0;
-        end else if (stage_load & (popped_place == PLACE_BITS'(place))) begin
+        end else if ((stage_load & (popped_place == PLACE_BITS'(place)))
+                     | (fill_answer & (answered_place == PLACE_BITS'(place)))) begin
           place_free[place] <= 1'b1;
         end
       end
@@ -373,14 +386,23 @@ module ttc_root_miss
   logic [ENTRY_INDEX_BITS-1:0] order_head;
   logic                        order_empty;
   logic                        order_pop;
+  logic                        done_valid;
+  logic [ENTRY_INDEX_BITS-1:0] done_entry;
   logic                        release_entry;
 
-  assign release_entry = replay_done_valid
-                       & ~queued[replay_done_entry]
-                       & ~(append & (append_entry == replay_done_entry))
-                       & ~(replay_behind_valid & (replay_behind_entry == replay_done_entry))
-                       & ~(stage_valid & (replay_entry == replay_done_entry))
-                       & ~(back_valid & (back_entry == replay_done_entry));
+  // An install settles two cycles after its macro write, when the decision
+  // station is empty, so it never meets a replay there. Until then a request
+  // that read the old tags can still reach the decision station and must find
+  // the entry to join.
+  assign done_valid = replay_done_valid | fill_settled_valid;
+  assign done_entry = replay_done_valid ? replay_done_entry : fill_settled_entry;
+
+  assign release_entry = done_valid
+                       & ~queued[done_entry]
+                       & ~(append & (append_entry == done_entry))
+                       & ~(replay_behind_valid & (replay_behind_entry == done_entry))
+                       & ~(stage_valid & (replay_entry == done_entry))
+                       & ~(back_valid & (back_entry == done_entry));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -392,12 +414,13 @@ module ttc_root_miss
       for (int entry = 0; entry < ENTRIES; entry++) begin
         logic popping;
         logic appending;
-        popping   = stage_load & (candidate_entry == ENTRY_INDEX_BITS'(entry));
+        popping   = (stage_load & (candidate_entry == ENTRY_INDEX_BITS'(entry)))
+                  | (fill_answer & (fill_answer_entry == ENTRY_INDEX_BITS'(entry)));
         appending = append & (append_entry == ENTRY_INDEX_BITS'(entry));
 
         if (allocate_valid & (new_entry == ENTRY_INDEX_BITS'(entry))) begin
           busy[entry] <= 1'b1;
-        end else if (release_entry & (replay_done_entry == ENTRY_INDEX_BITS'(entry))) begin
+        end else if (release_entry & (done_entry == ENTRY_INDEX_BITS'(entry))) begin
           busy[entry] <= 1'b0;
         end
 
@@ -433,7 +456,7 @@ module ttc_root_miss
     allocated_entry <= new_entry;
     allocated_line  <= allocate_line;
     allocated_way   <= allocate_way;
-    released_entry  <= replay_done_entry;
+    released_entry  <= done_entry;
   end
 
   // The line under decision is compared with the one before it while it is
@@ -454,7 +477,7 @@ module ttc_root_miss
         stage[entry] <= STAGE_FILL;
       end else if (fill_written_valid & (fill_written_entry == ENTRY_INDEX_BITS'(entry))) begin
         stage[entry] <= STAGE_DRAIN;
-      end else if (fill_drained_valid & (fill_drained_entry == ENTRY_INDEX_BITS'(entry))) begin
+      end else if (fill_installed_valid & (fill_installed_entry == ENTRY_INDEX_BITS'(entry))) begin
         stage[entry] <= STAGE_REPLAY;
       end
     end
@@ -466,6 +489,7 @@ module ttc_root_miss
   assign fill_entry_waiting = busy[fill_entry] & (stage[fill_entry] == STAGE_FILL);
   assign fill_line          = line[fill_entry];
   assign fill_way           = way[fill_entry];
+  assign fill_request       = place_request[head[fill_entry]];
 
   // ---------------------------------------------------------------------------
   // Header order: each entry's eviction and read, in allocation order

@@ -22,8 +22,9 @@ module ttc_root_write_buffer
   input  logic                        insert_fill,
   input  logic [ENTRY_INDEX_BITS-1:0] insert_fill_entry,
 
-  // drain to the macros
+  // drain to the macros, or an install straight from the registered insert
   input  logic                        drain,
+  output logic                        install_write,
   input  logic                        reading_valid,
   input  logic [SET_BITS-1:0]         reading_set,
   output logic                        drain_ready,
@@ -34,12 +35,10 @@ module ttc_root_write_buffer
   output logic [WORD_BITS-1:0]        drain_data [2],
   output logic [WORD_BITS-1:0]        drain_check,
   output logic [ROOT_TAG_WORD-1:0]    drain_tag,
-  output logic                        drain_fill,
-  output logic [ENTRY_INDEX_BITS-1:0] drain_fill_entry,
+  output logic [ENTRY_INDEX_BITS-1:0] install_entry,
 
   // state for the issue station
   output logic                        crowded,
-  output logic                        holds_fill,
   output logic                        empty,
   input  logic [SET_BITS-1:0]         probe_set,
   input  logic [1:0]                  probe_way,
@@ -80,8 +79,8 @@ module ttc_root_write_buffer
   logic [WORD_BITS-1:0]        data [SOURCES][2];
   logic [WORD_BITS-1:0]        check [SOURCES];
   logic [ROOT_TAG_WORD-1:0]    tag [SOURCES];
-  logic                        fill [SOURCES];
-  logic [ENTRY_INDEX_BITS-1:0] fill_entry [SOURCES];
+  logic                        pending_fill;
+  logic [ENTRY_INDEX_BITS-1:0] pending_fill_entry;
 
   // ---------------------------------------------------------------------------
   // Registered insert
@@ -89,8 +88,10 @@ module ttc_root_write_buffer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid[PENDING] <= 1'b0;
+      install_write  <= 1'b0;
     end else begin
       valid[PENDING] <= insert_valid;
+      install_write  <= insert_valid & insert_fill;
     end
   end
 
@@ -100,8 +101,8 @@ module ttc_root_write_buffer
       way[PENDING]        <= insert_way;
       halves[PENDING]     <= insert_halves;
       tag[PENDING]        <= insert_tag;
-      fill[PENDING]       <= insert_fill;
-      fill_entry[PENDING] <= insert_fill_entry;
+      pending_fill        <= insert_fill;
+      pending_fill_entry  <= insert_fill_entry;
     end
   end
 
@@ -134,7 +135,6 @@ module ttc_root_write_buffer
   // reached the decision station, where it finds the entry as a bypass source.
   logic [BUFFER_ENTRIES-1:0] drainable;
   logic                      drain_slot;
-  logic [1:0]                drain_index;
 
   always_comb begin
     for (int slot = 0; slot < BUFFER_ENTRIES; slot++) begin
@@ -142,21 +142,20 @@ module ttc_root_write_buffer
     end
   end
 
+  // An install writes the macros in the cycle after its decision and takes
+  // no entry. The issue station keeps that cycle free of passes and drains.
   assign drain_slot       = ~drainable[0];
-  assign drain_index      = {1'b0, drain_slot};
   assign drain_ready      = valid[0] | valid[1];
   assign drain_possible   = |drainable;
-  assign drain_set        = set[drain_index];
-  assign drain_way        = way[drain_index];
-  assign drain_halves     = halves[drain_index];
-  assign drain_data[0]    = data[drain_index][0];
-  assign drain_data[1]    = data[drain_index][1];
-  assign drain_check      = check[drain_index];
-  assign drain_tag        = tag[drain_index];
-  assign drain_fill       = fill[drain_index];
-  assign drain_fill_entry = fill_entry[drain_index];
+  assign drain_set        = install_write ? set[PENDING] : set[drain_slot];
+  assign drain_way        = install_write ? way[PENDING] : way[drain_slot];
+  assign drain_halves     = install_write ? halves[PENDING] : halves[drain_slot];
+  assign drain_data[0]    = install_write ? data[PENDING][0] : data[drain_slot][0];
+  assign drain_data[1]    = install_write ? data[PENDING][1] : data[drain_slot][1];
+  assign drain_check      = install_write ? check[PENDING] : check[drain_slot];
+  assign drain_tag        = install_write ? tag[PENDING] : tag[drain_slot];
+  assign install_entry    = pending_fill_entry;
 
-  assign holds_fill = (valid[0] & fill[0]) | (valid[1] & fill[1]) | (valid[PENDING] & fill[PENDING]);
   assign empty      = ~valid[0] & ~valid[1] & ~valid[PENDING];
 
   // ---------------------------------------------------------------------------
@@ -190,11 +189,13 @@ module ttc_root_write_buffer
   end
 
   // Crowded means that the next insert might find no free entry.
-  assign crowded = (valid[0] & valid[1]) | ((valid[0] | valid[1]) & valid[PENDING] & ~|merge_hit);
+  assign crowded = (valid[0] & valid[1]) | ((valid[0] | valid[1]) & valid[PENDING] & ~pending_fill & ~|merge_hit);
 
   always_comb begin
     target = '0;
-    if (|merge_hit) begin
+    if (pending_fill) begin
+      target = '0;
+    end else if (|merge_hit) begin
       target = merge_hit;
     end else if (~valid[0] | draining[0]) begin
       target[0] = 1'b1;
@@ -208,7 +209,8 @@ module ttc_root_write_buffer
   // ---------------------------------------------------------------------------
   // An entry that drains while an insert merges into it stays valid with the
   // merged words. Every entry of the inserted set takes the new check word,
-  // because the check word is shared by all ways and entries drain in any order.
+  // because the check word is shared by all ways and entries drain in any
+  // order. An install takes no entry but updates the check words all the same.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int slot = 0; slot < BUFFER_ENTRIES; slot++) begin
@@ -231,8 +233,6 @@ module ttc_root_write_buffer
         set[slot]        <= set[PENDING];
         way[slot]        <= way[PENDING];
         tag[slot]        <= tag[PENDING];
-        fill[slot]       <= fill[PENDING];
-        fill_entry[slot] <= fill_entry[PENDING];
         halves[slot]     <= halves[PENDING] | (merge_hit[slot] ? halves[slot] : 2'b00);
       end
     end
