@@ -119,18 +119,19 @@ proc scan_load {inst} {
   return {}
 }
 
+# The moved register's own link stays open until it joins its new chain.
 proc splice_out {inst} {
   set next [scan_load $inst]
-  set previous [[$inst findITerm SI] getNet]
+  set input [$inst findITerm SI]
+  set previous [$input getNet]
+  $input disconnect
   $next disconnect
   $next connect $previous
 }
 
 proc splice_in {inst after} {
   set next [scan_load $after]
-  set input [$inst findITerm SI]
-  $input disconnect
-  $input connect [[$after findITerm QN] getNet]
+  [$inst findITerm SI] connect [[$after findITerm QN] getNet]
   $next disconnect
   $next connect [[$inst findITerm QN] getNet]
 }
