@@ -55,12 +55,30 @@ are listed below with their slack in ps.
   ttc_bank  u_miss.place_index[21]$_DFFE_PP_ ->  u_miss.replay_request[3]$_DFF_P_   25.0
 
 In the root the tag macro's read reaches the column select of the decision
-station in one cycle. In the bank the write buffer's ``older`` register reaches the
-miss table's install choice.
+station in one cycle. In the bank the write buffer's ``older`` register
+reaches the miss table's install choice.
 
-4 Open
-======
+4 Scan chains
+=============
 
-Timing is estimated from placement with ideal clocks, so the clock tree,
-hold repair and routing are still to come. The views are written from the
-placed database and carry no clock insertion delay.
+The floorplan check of the placed bank failed on its scan chains, and so
+did the root's.
+
+::
+
+  FAIL  scan_chains  1 of 4 chains end at their port, 3165 of 12550 scan flops chained, 0 flops without scan; broken: {chain 0 after 2497 flops} {chain 2 after 1907 flops} {chain 3 after 268 flops}
+  FAIL  scan_chains  2 of 4 chains end at their port, 5967 of 11926 scan flops chained, 0 flops without scan; broken: {chain 1 after 2548 flops} {chain 2 after 1070 flops}
+
+The chains were already broken in the database written right after the
+port step. When a moved register was taken out of its chain, its own scan
+input stayed on its predecessor's output. Where the predecessor was moved
+as well and taken out later, the search for the predecessor's successor
+could find that stale input, and the chain was then joined around the
+wrong register, leaving one output with two scan inputs and the rest of the
+chain cut off. The same fault was present in every run from part-r2 on;
+the check of the saved part-r3 database also failed (chain 2 after 1,425
+flops). The timing figures of these runs therefore left some scan links
+out.
+
+A moved register's scan input is now left open until it joins its new
+chain (part-r8).
