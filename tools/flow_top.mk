@@ -62,7 +62,8 @@ report-ttc:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ttc/report.tcl RUN_LOG_NAME_STEM=report
 	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run OPENROAD_EXE=$(shell command -v $(OPENROAD)) \
 	  RUN_SCRIPT=$(CURDIR)/flow/ttc/picture.tcl RUN_LOG_NAME_STEM=picture \
-	  TTC_PICTURE=$(TOP_WORK)/ttc_placed.png
+	  TTC_PICTURE=$(TOP_WORK)/ttc_placed_full.png
+	convert $(TOP_WORK)/ttc_placed_full.png -resize 1400x -colors 64 $(TOP_WORK)/ttc_placed.png
 
 # -----------------------------------------------------------------------------
 # Typical partition views for sign-off
