@@ -22,5 +22,6 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# At 0.5 um a pixel the die fits in about 1,300 by 800 pixels.
-save_image -resolution 0.5 $::env(TTC_PICTURE)
+# Cells are drawn only when a row is a few pixels high, so the picture is
+# saved at 0.09 um a pixel and made smaller afterwards.
+save_image -resolution 0.09 $::env(TTC_PICTURE)
