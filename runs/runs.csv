@@ -21,3 +21,4 @@ part-r7,2026-12-23,b64b91c,ttc_bank,placement,23.1,0.0,8.8,0,,25347,77033,63
 part-r7,2026-12-23,b64b91c,ttc_root,placement,-1.4,-2.0,9.8,0,,22928,54137,64
 part-r8,2026-12-23,b64b91c,ttc_bank,placement,27.2,0.0,11.2,1,,25338,76936,63
 part-r8,2026-12-23,b64b91c,ttc_root,placement,-4.0,-7.6,10.2,0,,22946,54327,64
+ttc-views,2026-12-23,1d9addd,ttc,placement,-270.8,-825.8,3.6,988,,,35457,78
