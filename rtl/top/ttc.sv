@@ -162,8 +162,8 @@ module ttc
   logic [2:0]                         wb_valid;
   logic [2:0][BEAT_BITS-1:0]          wb_data;
   logic [CACHES-1:0]                  mf_valid;
-  logic [ENTRY_BITS-1:0]              mf_entry;
-  logic [BEAT_BITS-1:0]               mf_data;
+  logic [CACHES-1:0][ENTRY_BITS-1:0]  mf_entry;
+  logic [CACHES-1:0][BEAT_BITS-1:0]   mf_data;
   logic [CACHES-1:0]                  mf_credit;
 
   // ---------------------------------------------------------------------------
@@ -362,8 +362,8 @@ module ttc
     .mq_data_valid     (wb_valid[2]),
     .mq_data           (wb_data[2]),
     .mf_valid          (mf_valid[ROOT]),
-    .mf_entry          (mf_entry),
-    .mf_data           (mf_data),
+    .mf_entry          (mf_entry[ROOT]),
+    .mf_data           (mf_data[ROOT]),
     .mf_credit         (mf_credit[ROOT]),
     .ctl_flush         (cache_flush[ROOT]),
     .init_done         (cache_init_done[ROOT]),
@@ -438,8 +438,8 @@ module ttc
     .mq_data_valid     (bank_wb_valid[0]),
     .mq_data           (bank_wb_data[0]),
     .mf_valid          (mf_valid[0]),
-    .mf_entry          (mf_entry),
-    .mf_data           (mf_data),
+    .mf_entry          (mf_entry[0]),
+    .mf_data           (mf_data[0]),
     .mf_credit         (mf_credit[0]),
     .ctl_flush         (cache_flush[0]),
     .init_done         (cache_init_done[0]),
@@ -486,8 +486,8 @@ module ttc
     .mq_data_valid     (bank_wb_valid[1]),
     .mq_data           (bank_wb_data[1]),
     .mf_valid          (mf_valid[1]),
-    .mf_entry          (mf_entry),
-    .mf_data           (mf_data),
+    .mf_entry          (mf_entry[1]),
+    .mf_data           (mf_data[1]),
     .mf_credit         (mf_credit[1]),
     .ctl_flush         (cache_flush[1]),
     .init_done         (cache_init_done[1]),
@@ -534,8 +534,8 @@ module ttc
     .mq_data_valid     (bank_wb_valid[2]),
     .mq_data           (bank_wb_data[2]),
     .mf_valid          (mf_valid[2]),
-    .mf_entry          (mf_entry),
-    .mf_data           (mf_data),
+    .mf_entry          (mf_entry[2]),
+    .mf_data           (mf_data[2]),
     .mf_credit         (mf_credit[2]),
     .ctl_flush         (cache_flush[2]),
     .init_done         (cache_init_done[2]),
@@ -582,8 +582,8 @@ module ttc
     .mq_data_valid     (bank_wb_valid[3]),
     .mq_data           (bank_wb_data[3]),
     .mf_valid          (mf_valid[3]),
-    .mf_entry          (mf_entry),
-    .mf_data           (mf_data),
+    .mf_entry          (mf_entry[3]),
+    .mf_data           (mf_data[3]),
     .mf_credit         (mf_credit[3]),
     .ctl_flush         (cache_flush[3]),
     .init_done         (cache_init_done[3]),

@@ -29,8 +29,8 @@ module ttc_dram_port
 
   // fill broadcast
   output logic [CACHES-1:0]                   mf_valid,
-  output logic [ENTRY_BITS-1:0]               mf_entry,
-  output logic [BEAT_BITS-1:0]                mf_data,
+  output logic [CACHES-1:0][ENTRY_BITS-1:0]   mf_entry,
+  output logic [CACHES-1:0][BEAT_BITS-1:0]    mf_data,
   input  logic [CACHES-1:0]                   mf_credit,
 
   // scheduler port
@@ -98,7 +98,8 @@ module ttc_dram_port
   logic                                slot_open;
   logic                                request_clk;
   logic                                request_data_clk;
-  logic                                fill_clk;
+  logic [CACHES-1:0]                   fill_clk;
+  logic [CACHES-1:0]                   fill_load;
   logic                                issue_write;
   logic                                issue_read;
 
@@ -472,16 +473,29 @@ module ttc_dram_port
     end
   end
 
-  ttc_clock_gate u_fill_gate (
-    .clk         (clk),
-    .enable      (fill_send),
-    .test_enable (scan_en),
-    .gated_clk   (fill_clk)
-  );
+  // Fill registers, one copy a cache
+  // A single broadcast register could not reach both end banks within the
+  // cycle, so each cache has its own copy next to its pins, loaded only
+  // with that cache's beats.
+  always_comb begin
+    fill_load = '0;
+    if (fill_send) begin
+      fill_load[CACHE_INDEX'(fill_cache)] = 1'b1;
+    end
+  end
 
-  always_ff @(posedge fill_clk) begin
-    mf_entry <= hold_tag[hold_head][ENTRY_BITS-1:0];
-    mf_data  <= fill_data;
+  for (genvar cache = 0; cache < CACHES; cache++) begin : g_fill_copy
+    ttc_clock_gate u_fill_gate (
+      .clk         (clk),
+      .enable      (fill_load[cache]),
+      .test_enable (scan_en),
+      .gated_clk   (fill_clk[cache])
+    );
+
+    always_ff @(posedge fill_clk[cache]) begin
+      mf_entry[cache] <= hold_tag[hold_head][ENTRY_BITS-1:0];
+      mf_data[cache]  <= fill_data;
+    end
   end
 
   // ---------------------------------------------------------------------------
