@@ -42,4 +42,16 @@ foreach pin [get_pins u_feedthrough.out_*/D] {
     incr moved [ttc_move_to $name $x]
   }
 }
+
+# Feedthrough reset
+# The valid bit's driver gates it with the feedthrough reset. That register
+# would sit near the reset unit, so its wire and the crossing came in one
+# cycle. It goes next to the valid stages, where only its input is long.
+set valid_net  [get_nets -of_objects [get_pins u_feedthrough.out_valid*/D]]
+set valid_gate [get_cells -of_objects [get_pins -of_objects $valid_net -filter "direction == output"]]
+lassign [[$block findInst [get_full_name $valid_gate]] getLocation] gate_x gate_y
+foreach reset_flop [get_cells u_reset.feedthrough_rst_n*] {
+  [$block findInst [get_full_name $reset_flop]] setLocation $gate_x $gate_y
+  incr moved
+}
 puts "ttc feedthrough: $moved cells moved under their pins"
