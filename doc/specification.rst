@@ -28,7 +28,8 @@ edge in exactly two cycles.
 The block is hierarchical. One bank partition (ttc_bank) is placed four times
 and the root partition (ttc_root) once. The ingress unit, the crossbar, the
 DRAM port unit, the register port and the feedthrough are top logic (ttc). The
-block contains 65 SRAM macros and about 341,000 cells in ASAP7 (section 11).
+block contains 65 SRAM macros and about 338,000 cells in ASAP7 at commit
+9557dfb (section 11).
 Its ports and registers are specified in the Kintamani-TTC Interface, and its
 placement in the chip in the Kintamani-TTC Integration Notes.
 
@@ -296,7 +297,7 @@ column.
 A single error is corrected on each read. A column with a double error is
 uncorrectable, and the rules for it are given in section 5 (rule 9). An
 uncorrectable tag word invalidates its way. A lookup, eviction read-out, flush
-read-out or bank install that answers a read and that corrects at least one
+read-out or install that answers a read and that corrects at least one
 column or tag word is counted once, and one that finds an uncorrectable column
 or tag word is counted once. A stored error is not scrubbed and is counted
 again at each access that reads it, until the word is rewritten.
@@ -306,11 +307,12 @@ again at each access that reads it, until the word is rewritten.
 
 The macros have no write mask. A write of a column therefore writes the
 whole 256-bit data word and the whole check word, both read earlier in the
-same pass. Every macro write of the root, fill or root bit set and clear,
-passes its one write path. A bank sends write hits and eviction passes through
-its write path, while an install of a fill or a zero line writes the macros
-directly from edge 9 under the admission rule of section 4.3. Each write
-buffer holds two entries (set, way, half, data word, check word, tag word).
+same pass. The root sets and clears root bits through its write buffer, and
+a bank sends write hits and eviction passes through its own. An install takes
+no buffer entry in either cache (section 4.3). A bank install writes the
+macros directly from edge 9, and a root install from the insert register of
+the write buffer. Each write buffer holds two entries (set, way, half, data
+word, check word, tag word).
 
 A younger lookup to the same set takes the newest words from the buffer, or
 from an older write still in the pipeline, in place of the macro's. A write
@@ -372,15 +374,35 @@ fill credit is returned when the install is issued, and it passes a register
 at the top on its way back. The next line for the buffer reaches the port
 register at the earliest 2 cycles after the install has read the buffer.
 
-The root's fills pass through its write path as one write buffer entry for
-both halves, and its fill passes are at least 2 cycles apart.
+The root also installs a line in one pass, which can be picked once the
+first beat is in the fill buffer, and its fill passes are at least 2 cycles
+apart. At the decision station the install enters the insert register of the
+write buffer. In the next cycle, between two picks, it writes both data
+words, the check word and the tag word into the macros from that register
+and takes no buffer entry, and no other pass or drain is issued in that
+cycle. The install gives its check word to every buffered entry of its set,
+and a pass that read the macros in the cycle before the install's write keeps
+the install's check word in place of the one it read.
+
+A root install decides the read that allocated its entry from the root bit
+in the fill buffer, as a zero-region answer or a forward, when the read's
+bank has a forward credit at the pick. Otherwise the read replays, as a
+write that allocated does. An entry with nothing joined is released two
+cycles after the install's macro write. The root returns the fill credit at
+the pick, and it passes a register at the top as in a bank. The fill buffer
+itself is freed at the decision station, two cycles later, because a fill
+sent on a credit that the DRAM port already held could otherwise overwrite it
+before it is read. A fill sent on the returned credit stores its first beat
+no earlier than 5 cycles after the pick.
 
 The specification requires one line every 2 cycles at C = 4. The fills run of
 the testbench returns 24 lines to bank 3 back to back and measured 1.96
-cycles between them (fill_interval_cycles, commit 73aa67b), which meets the
-target. The same run measured 2.82 cycles between 12 back-to-back root fills,
-so the root's fill rate is an open miss (the Kintamani-TTC Design Review,
-finding R19).
+cycles between them (fill_interval_cycles, commit 73aa67b). It then returns
+12 lines to the root back to back and measured 1.91 cycles between them from
+commit 9557dfb, against 2.82 before, when each root fill took a write buffer
+entry and three macro cycles. Both caches therefore meet the target (the
+Kintamani-TTC Design Review, findings R3 and R19). A rerun at commit 51c13c7
+gave the same two figures.
 
 5 Ordering
 ==========
@@ -591,14 +613,16 @@ from the west edge along the north band, two registers for each destination,
 the second placed beside the logic that it resets, and the partition's edge
 register. A top unit is therefore reset 3 registers after the synchronizer
 and a partition 4, and every unit or partition of one level leaves reset in
-the same cycle.
+the same cycle. The clk and cfg_clk edges at which the ports enter and leave
+reset are given in the Kintamani-TTC Interface, section 6.
 
 A core reset must also be seen by the register port's cfg_clk side. That side
 learns of it only when the done level of the handshake falls, which reaches it
 through a two-stage synchronizer. The done level stays low at least as long as
 the core reset, and it is seen within 3 cfg_clk cycles, counting a missed
 first sample. rst_n must therefore last at least 8 clk cycles and at least 3
-cfg_clk cycles, whichever is longer (12 ns in mode func). cfg_rst_n must last
+cfg_clk cycles, whichever is longer (12 ns in mode func, which the testbench
+applies as 15 clk cycles). cfg_rst_n must last
 at least 4 cfg_clk cycles (16 ns in mode func), which also covers the 4 clk
 cycles that the clk side needs to see the request level fall and drop its
 done level.
@@ -622,7 +646,7 @@ Because dirty lines are lost, the tables in DRAM no longer match the tags of
 the data, and software must clear both tables before it enables the block
 again. The DRAM scheduler is reset with the core. At the register port, an
 access that the cfg_clk side had in flight is either completed once more after
-the reset, or the port ends idle (the Kintamani-TTC Interface, section 6).
+the reset, or the port ends idle (the Kintamani-TTC Interface, section 5).
 
 A register port reset alone (cfg_rst_n) returns the cfg_clk side to idle with
 csr_ack low. An access whose request had already reached the clk domain has
@@ -712,6 +736,11 @@ reach 63% (bank) and 64% (root) utilization. The cells average 0.140 um² in
 a bank and 0.161 um² in the root, not the 0.11 um² of the plan, so a bank
 outline has about a quarter more area than the plan's 106 um by 310 um.
 
+The root RTL of commit 9557dfb has not been placed yet. Its synthesized cell
+area is 7,495.8 um², 380.4 um² more than in the table, so its core would be
+about 1.8 um wider at 62%, which the space at the ends of the row
+(section 8.2) absorbs without a change of die.
+
 The wide macros (33.25 um by 46.8 um) stand in two columns along the west and
 east edges of each partition, with the west column mirrored so that the
 macros' pin edges face the central logic column. Ways 0 and 1 lie in the west
@@ -786,8 +815,10 @@ placement trials used this die with partition views from an earlier
 synthesis, 116.9 um and 111.6 um wide, which the widened row ends absorb.
 A placement of the top netlist of commit 294be7f on this die, with the
 partition views of run 16, reached a worst setup slack of -6.7 ps at the slow
-corner, against -481 ps in run 16. It is a placement estimate without a
-clock tree.
+corner, against -481 ps in run 16. Run ttc-views placed the same top RTL
+(commit 1d9addd) on the views written from the placed partitions and
+reached -270.8 ps on the placement estimate and -68.8 ps on the global
+routes. Both are estimates without a clock tree.
 
 The feedthrough pins lie over B2 on both long edges, and its bus crosses the
 row on M7 over B2, which the partitions leave free. It takes 545 of the about
@@ -884,10 +915,11 @@ is the only width at which a fill can move every 2 cycles as 8/C requires
 (section 4.3). It takes 4% off a bank and 2% off the root, far less than
 the third that was expected.
 
-The counts have moved since, through the bank's fill path and the timing
-work on the root and the top. The counts of the RTL placed in the layout
-runs are given in the following table, each with the commit synthesized and
-the slack that synthesis estimates for the layout at 833 ps.
+The counts have moved since, through the fill paths and the timing work on
+the root and the top. The counts of the RTL placed in the layout runs (the
+first four rows) and of the RTL at commit 9557dfb (the last two) are given in
+the following table, each with the commit synthesized and the slack that
+synthesis estimates for the layout at 833 ps.
 
 ================================  ==========  ==================  ==========
 Level                             Commit      Cells (registers)   Slack (ps)
@@ -895,16 +927,22 @@ Level                             Commit      Cells (registers)   Slack (ps)
 ttc_bank, C = 4                   73aa67b     67,704 (12,550)     +5
 ttc_root, C = 4                   fe1a8cb     44,270 (11,926)     +6
 ttc_root, C = 8                   fe1a8cb     48,160 (12,468)     +4
-ttc top alone, C = 4              294be7f     25,944 (8,897)
+ttc top alone, C = 4              1d9addd     25,679 (8,897)      +1
+ttc_bank, C = 4                   d8c02dc     66,315 (12,550)     +4
+ttc_root, C = 4                   9557dfb     46,728 (12,038)     0
 ================================  ==========  ==================  ==========
 
 The bank grew by 4,980 cells with the install path of section 4.3, which meets
-the fill rate. The root shrank from 53,424 cells, mostly through clock gates
-on its history, fill, write-back and write buffer registers. The top was
-synthesized with the partitions as black boxes, and its slack is that of the
-placement trial in section 8.2. At C = 8 the root would still be 3,890 cells
-larger, so C = 4 stays. The root fix of commit f9a1e15 (section 12) brings the
-root to 44,670 cells with an estimated slack of +1.2 ps.
+the fill rate, and lost 1,389 again when its writes into a variable field
+became loops over fixed positions (commit d8c02dc). The root shrank from
+53,424 cells, mostly through clock gates on its history, fill, write-back and
+write buffer registers. At C = 8 the root would still be 3,890 cells larger,
+so C = 4 stays. The root fix of commit f9a1e15 (section 12) brought the root
+to 44,670 cells with an estimated slack of +1.2 ps, and its install path of
+commit 9557dfb (section 4.3), which meets the fill rate, to 46,728 cells,
+1,728 over the plan. The top was synthesized with the partitions as black
+boxes. Its RTL has not changed since commit 294be7f, and it is the netlist
+that run ttc-views placed (section 8.2).
 
 12 Verification plan
 ====================
@@ -982,22 +1020,25 @@ uncorrectable root column took the bit as 1 but left the root line clean, so
 the eviction wrote nothing back, and a later read of the leaf line returned
 0 where 3 had been written. From commit f9a1e15 such a set-write passes the
 root's write path and dirties the line, which is then written back as all
-ones, and all twelve runs pass (commit 911995a). The figures that the runs
-printed are given in the following table.
+ones, and all twelve runs pass (commit 911995a). They pass as well at commit
+9557dfb, with the root's install path of section 4.3, and at commit 51c13c7,
+whose RTL and testbench are the same. The figures that the runs printed at
+commit 51c13c7 are given in the following table.
 
-=======================  ===========  =======  ========  ======================
-Figure                   Run          Commit   Measured  Target
-=======================  ===========  =======  ========  ======================
-throughput_pct           workload     294be7f  100       100 on hits over the
-                                                         banks
-hit_latency_cycles       workload     294be7f  11        at most 12
-feedthrough_cycles       feedthrough  294be7f  2         exactly 2
-fill_interval_cycles     fills        73aa67b  1.96      2 (8/C), met
-Root fill interval       fills        73aa67b  2.82      2 (8/C), missed
-sequential_write_pct     conflict     73aa67b  53
-=======================  ===========  =======  ========  ======================
+=======================  ===========  ========  ======================
+Figure                   Run          Measured  Target
+=======================  ===========  ========  ======================
+throughput_pct           workload     100       100 on hits over the
+                                                banks
+hit_latency_cycles       workload     11        at most 12
+feedthrough_cycles       feedthrough  2         exactly 2
+fill_interval_cycles     fills        1.96      2 (8/C), met
+Root fill interval       fills        1.91      2 (8/C), met
+sequential_write_pct     conflict     53
+=======================  ===========  ========  ======================
 
 The fills run prints the root's interval as a plain line, not as a figure.
+The root's interval was 2.82 cycles before commit 9557dfb (section 4.3).
 Sequential writes to one leaf line are accepted every second cycle, because
 no operation of a set enters the read station directly behind a write of
 that set (section 4.2).
