@@ -247,14 +247,16 @@ All registers reset to 0, except ID. The fields behave as follows.
   the cycle after the write, when the request leaves the register port. The
   request reaches the chosen cache 3 cycles after the write. Cache 0 to 3 is
   a bank and 4 the root. Values 5 to 7 are reserved. Arming them clears
-  armed and has no other effect. The next line from DRAM that the cache
-  writes into its macros gets data bit [13:8] of column [7:5] inverted after
-  encoding, and bit ([13:8]+1) mod 64 of the same column as well when double
-  is set. A zero install is not a line from DRAM and is not affected. The
-  cache then disarms. In a bank, the read that allocated the line is
-  answered from the injected line. When it reads the injected column, a
-  single error is corrected and counted, and a double error gives error 1
-  and is counted.
+  armed and has no other effect. The chosen cache inverts data bit [13:8] of
+  column [7:5] after encoding, and bit ([13:8]+1) mod 64 of the same column
+  as well when double is set, in the next line that it takes, and then
+  disarms. A bank takes the error into the next line that it installs in its
+  macros, which can be a fill already waiting in a fill buffer or a zero
+  install, so a zero-installed line can carry the error. The root takes it
+  into the next fill whose first beat reaches its fill buffer. In a bank, the
+  read that allocated the line is answered from the injected line. When it
+  reads the injected column, a single error is corrected and counted, and a
+  double error gives error 1 and is counted.
 - ECC_COUNTk holds [15:0] corrected and [31:16] uncorrectable. Each half
   counts the accesses of its cache that corrected at least one column or tag
   word, or that found an uncorrectable one, and saturates at 0xFFFF. Any write
@@ -289,10 +291,9 @@ cl\_          crossbar, root        2        crossbar     the clear leaves the
                                                           root clear queue
 mq\_          cache, DRAM port      2        cache        the header leaves its
                                                           DRAM port queue
-mf\_          DRAM port, cache      4        DRAM port    a bank issues the install
-                                                          that reads the buffer, or
-                                                          the root hands the buffer
-                                                          to its write path
+mf\_          DRAM port, cache      4        DRAM port    the cache picks the
+                                                          install that reads the
+                                                          buffer
 ============  ====================  =======  ===========  ==========================
 
 The credit returns rq_credit, lk_credit (as fw_credit), the root's cl_credit
@@ -507,9 +508,11 @@ outcomes are correct and a testbench must accept either.
    * - Base write while enabled, or while STATUS is not 3
      - Ignored. The base keeps its old value.
    * - ECC_INJECT written during traffic
-     - The error goes into the next DRAM line that the chosen cache writes into
-       its macros after the request reaches it, 3 cycles after the write. This
-       can be a fill that was already waiting in its fill buffer.
+     - The request reaches the chosen cache 3 cycles after the write. A bank
+       puts the error into the next line that it installs after that, a fill
+       already waiting in its fill buffer or a zero install included. The
+       root puts it into the next fill whose first beat arrives after that,
+       and not into a fill already in a fill buffer.
    * - ECC_COUNTk written while its cache counts an event
      - Both halves are cleared, and the event of that cycle is counted.
    * - Register access during rst_n
@@ -527,11 +530,17 @@ outcomes are correct and a testbench must accept either.
 =====================
 
 No port accepts a transfer while the logic behind it is in reset. The core
-reset passes two synchronizer stages and three distribution registers, so
-every top unit sees a change of rst_n 5 clk cycles late, and the partitions,
-which register it once more, 6 cycles late. The register port reset reaches its
-logic at most 3 cfg_clk cycles after cfg_rst_n changes. The ports behave as
-listed in the following table while the logic behind them is in reset.
+reset passes two synchronizer stages and three distribution registers to each
+top unit, and one more register into each partition. Counting the first clk
+edge that samples a change of rst_n as edge 1, the reset of every top unit
+changes at edge 5 and that of every partition at edge 6. The core's port
+outputs are registers of top units, so they take their reset values at edge 6
+after rst_n falls and leave them from edge 6 after it rises. The register
+port reset passes a two-stage synchronizer in cfg_clk and reaches the cfg_clk
+side at cfg_clk edge 2 after cfg_rst_n changes, so csr_ack is low from edge 3.
+A first synchronizer stage that misses the change adds one edge to each of
+these counts. The ports behave as listed in the following table while the
+logic behind them is in reset.
 
 ==================  ===========================================================
 Port                During a core reset
@@ -542,12 +551,20 @@ fe_ack_valid        0
 dram_req_valid      0
 dram_rsp_ready      0
 rrb_out_valid       0, and transfers on rrb_in in that time are dropped
-csr_ack             0 once the cfg_clk side has seen the done level fall
+csr_ack             0 once the cfg_clk side has seen the done level fall,
+                    at most 4 cfg_clk edges after the done level falls at
+                    clk edge 6
 ==================  ===========================================================
 
 Because the reset arrives late, the feedthrough still passes the transfers
-that arrive in the first 3 cycles after rst_n falls, and drops those that
-arrive in the first 5 cycles after it rises.
+that it samples at edges 1 to 4 after rst_n falls, and drops those that it
+samples at edges 1 to 5 after rst_n rises.
+
+The testbench checks every core output of the table at 0 from the 9th clk
+edge of a core reset, which covers a missed first sample, and csr_ack at 0
+from the 4th cfg_clk edge of a register port reset. It lets csr_ack rise up
+to 5 cfg_clk cycles into a core reset, for a done level that was raised
+before the reset reached the register port.
 
 A request accepted before the reset gets no response or acknowledge. The
 scheduler is reset with the core, so a read sent to it before the reset
