@@ -13,17 +13,19 @@ The plan was reviewed before design work from the requirements and the plan
 alone, by working concrete cases through it. Findings R1 to R10 come from that
 review and R11 to R16 from a second review of the plan. R17 to R21 were found
 while the specification was written, R22 by the pipeline model, R23 when
-the floorplan was derived from the synthesized areas, and R24 when the bank's
-installs were taken out of the write buffer. Each finding has a
-failing case, and the plan was fixed where a fix is given. Findings marked
-open have no fix yet.
+the floorplan was derived from the synthesized areas, and R24 when the
+installs were taken out of the write buffers. Each finding has a failing
+case, and the plan was fixed where a fix is given. Findings marked open have
+no fix yet, and R20 is the only one.
 
 The cover named below is a run of the top-level testbench (by its test name),
 a protocol model with the counterexample case that its variant gave
 (Kintamani-TTC Protocol Models, section 4, with the case in tests/cases/),
 or the floorplan check of a placed level. The testbench replays every model
-case as a directed case. Bench results are those of C = 4 at commit 73aa67b,
-where every run passed except ecc, and ecc passes from commit f9a1e15.
+case as a directed case. Bench results are those of C = 4. Every run passed
+at commit 73aa67b except ecc, which passes from commit f9a1e15, and all
+twelve runs pass at commit 9557dfb and at commit 51c13c7, whose RTL and
+testbench are the same.
 Sections named in the table are those of the Kintamani-TTC Specification. The findings are listed in the following table.
 
 .. list-table::
@@ -64,10 +66,10 @@ Sections named in the table are those of the Kintamani-TTC Specification. The fi
        back-to-back fills to one bank need four check macro cycles in two.
      - serious
      - The DRAM port paces fills by credit, and C = 4 is chosen (section 11),
-       at which a line may move every 2 cycles. The banks meet the rate, and
-       the root does not yet (R19).
+       at which a line may move every 2 cycles. The banks and the root meet
+       the rate (R19).
      - bench run fills, which measured 1.96 cycles between bank fills and
-       2.82 between root fills against 2 (commit 73aa67b)
+       1.91 between root fills against 2 (commit 51c13c7)
    * - R4
      - Set-write W to L waits in a root miss entry. clear(L, s) is approved on
        arrival, W replays and sets the bit, then the clear writes 0 and later
@@ -99,8 +101,9 @@ Sections named in the table are those of the Kintamani-TTC Specification. The fi
      - Poisoned rewrite of an uncorrectable column, never taken as all-zero,
        an uncorrectable root bit taken as 1, and the loss of the flag at a
        leaf write-back stated (section 5, rule 9).
-     - bench run ecc (single and double errors in bank 1 and 2, each
-       followed by a write and an eviction)
+     - bench run ecc (single errors in banks 1 and 3, double errors in
+       banks 2 and 0, and both in the root, each followed by a write and an
+       eviction)
    * - R7
      - With point-to-point write-back buses, the cut between B1 and the root
        carries two write-back buses and the fill broadcast, about 1,600 wires
@@ -108,8 +111,10 @@ Sections named in the table are those of the Kintamani-TTC Specification. The fi
      - serious
      - Write-backs chained through a registered 2:1 station at B1 and at B2
        (section 8.2).
-     - floorplan check of the placed top. No run checks the south band's
-       routing yet, because the top is not yet routed.
+     - floorplan check of the placed top. The global route of run
+       ttc-views left 988 gcell edges over capacity, which its record places
+       on M7 over B2, one track an edge. The top has not been routed in
+       detail.
    * - R8
      - A write to way 2, half 0, column 1 must rewrite all 256 data bits and
        all 32 check bytes, but edge 7 kept only 4 x 72 bits.
@@ -203,8 +208,8 @@ Sections named in the table are those of the Kintamani-TTC Specification. The fi
      - serious
      - C = 4, and fill buffers with one credit each (section 4.3). See R19
        for their number.
-     - bench run fills, which measured 1.96 cycles between bank fills
-       (commit 73aa67b)
+     - bench run fills, which measured 1.96 cycles between bank fills and
+       1.91 between root fills (commit 51c13c7)
    * - R17
      - The macros' LEF footprints (33.25 um by 46.8 um for 64x256, 87.8 um² for
        64x28 and 61.7 um² for 64x21) exceed their Liberty areas by 2.6%. An
@@ -221,8 +226,8 @@ Sections named in the table are those of the Kintamani-TTC Specification. The fi
        of 1.50, not about 1.6.
      - minor
      - The die is widened at both ends of the row to 1.6:1 (section 8.2).
-       At the synthesized sizes the partitions also had to grow taller
-       (R23).
+       At the synthesized sizes the partitions also had to grow taller, and
+       they are built 340.2 um high (R23).
      - floorplan check (aspect ratio) of the placed top
    * - R19
      - At C = 4 the DRAM port launches a fill at edge 0, the beats land at
@@ -231,12 +236,14 @@ Sections named in the table are those of the Kintamani-TTC Specification. The fi
        the DRAM port's counter to allow the next launch at edge 8. Three fill
        buffers then give one line every 2.7 cycles at best, not every 2.
      - serious
-     - Fixed in the banks, open in the root. FILL_CREDITS is 4. A bank
-       returns the credit when the install is issued, which can be as soon as
-       the first beat is in the port register, and the install takes no
-       write buffer entry (section 4.3, R24).
-     - bench run fills, which measured 1.96 cycles between 24 bank fills and
-       2.82 cycles between 12 root fills against 2 (commit 73aa67b)
+     - FILL_CREDITS is 4. Each cache returns the credit when it picks the
+       install, which can be as soon as the first beat has arrived, and the
+       install takes no write buffer entry (section 4.3, R24). The root frees
+       the fill buffer itself two cycles after the pick, before a fill sent
+       on the returned credit can reach it.
+     - bench run fills, which measured 1.96 cycles between 24 bank fills
+       (from commit 73aa67b) and 1.91 cycles between 12 root fills (from
+       commit 9557dfb, 2.82 before) against 2
    * - R20
      - Way 2 of set S holds dirty line L, and its tag word gets a double error.
        The way is invalidated and counted, so L's writes are lost without a
@@ -287,16 +294,20 @@ Sections named in the table are those of the Kintamani-TTC Specification. The fi
        puts back the other's old check bytes, which is the failing case of R2
        again.
      - serious
-     - An install is admitted only while no write of its set is in the write
-       buffer or on its way there, and every operation of the set waits
-       while the install is in the stations, so the check word read at the
-       pick is still the newest when the install writes it (sections 4.2
-       and 4.3).
-     - bench runs fills (24 back-to-back fills into bank 3, then writes and
-       reads of the same lines), conflict (fills and write hits in one set,
-       case model_check_word_merge) and random, which pass at commit
-       73aa67b. The protocol models were not rerun with this install path
-       (Kintamani-TTC Protocol Models, section 7).
+     - In a bank, an install is admitted only while no write of its set is
+       in the write buffer or on its way there, and every operation of the
+       set waits while the install is in the stations, so the check word
+       read at the pick is still the newest when the install writes it. The
+       root's install, out of its write buffer from commit 9557dfb, gives its
+       check word to every buffered entry of the set, and a pass that read
+       the macros in the cycle before the install's write keeps the
+       install's check word (sections 4.2 and 4.3).
+     - bench runs fills (24 back-to-back fills into bank 3 and 12 into the
+       root, then writes and reads of those leaf lines), conflict (fills and
+       write hits in one set, case model_check_word_merge), clears and
+       random, which pass at commit 51c13c7. The protocol models were not
+       rerun with either install path (Kintamani-TTC Protocol Models,
+       section 7).
 
 2 Found sound
 =============
