@@ -290,16 +290,23 @@ A fill takes the read station    A bank installs a line in one pass and writes
 once for each beat and enters    the macros from edge 9 without a write buffer
 the write buffer as one entry    entry. It is admitted only while no write of
 for each half (decision 4).      its set is buffered or on its way to the
-                                 buffer (finding R24). The root enters its
-                                 write buffer as one entry for both halves.
-The fill buffer is freed when    A bank's fill credit returns when the install
-the last beat issues.            is issued, and the install can be picked once
-                                 the first beat has arrived.
+                                 buffer (finding R24). The root installs a
+                                 line in one pass as well, and writes the
+                                 macros from the insert register of its write
+                                 buffer without an entry. It gives its check
+                                 word to the buffered entries of its set.
+The fill buffer is freed when    Both caches return the fill credit when the
+the last beat issues.            install is picked, which can be once the
+                                 first beat has arrived. The root frees the
+                                 buffer itself two cycles after the pick.
 The allocating request replays   A read that allocated is answered by the
 first, and the entry is freed    install, and an entry with nothing joined is
 after its last replay.           freed as the install passes the allocate
-                                 station. A write that allocated still
-                                 replays first.
+                                 station, in the root two cycles after the
+                                 install's macro write. The root answers the
+                                 read so only when its bank has a forward
+                                 credit, and otherwise replays it. A write
+                                 that allocated still replays first.
 A lookup takes the newest words  The bank takes them once, at the allocate
 at the compare station and at    station, and drains no entry while an
 way select (decision 6).         operation of its set is between the macro
