@@ -146,7 +146,9 @@ becoming idle.
 
 The ECC counters (ECC_COUNT0 to ECC_COUNT4) are read at any time and cleared
 by any write. A test can arm ECC_INJECT to put a single or double error into
-the next line that a chosen cache reads from DRAM.
+the next line that a chosen cache takes in. For a bank this is its next
+install, which can be a zero line, and for the root its next fill from DRAM
+(the Kintamani-TTC Interface, section 3).
 
 8 Test
 ======
