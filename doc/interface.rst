@@ -408,8 +408,8 @@ A cache sends a read header (mq_valid with mq_write 0) only with a header
 credit. The DRAM port makes it a DRAM read tagged {cache, mq_entry}, and later
 sends the fill as LINE_BEATS (8/C) beats on consecutive cycles, column 0
 first, with mf_valid of that partition and the same mf_entry on every beat.
-mf_data is broadcast to all partitions. The DRAM port sends a fill only with
-a fill credit of that cache.
+Each partition has its own copy of mf_entry and mf_data, loaded only with its
+own beats. The DRAM port sends a fill only with a fill credit of that cache.
 
 A cache sends a write-back header (mq_write 1) with a header credit, and keeps
 the line in its write-back buffer. The DRAM port later pulses mq_grant once.

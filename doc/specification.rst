@@ -113,7 +113,7 @@ Crossbar        ttc             forwards to banks, responses, clears
 Bank            ttc_bank (x4)   leaf cache, 32 miss entries, merging,
                                 eviction with the all-zero check
 DRAM port       ttc             arbitration of five caches onto the scheduler
-                                port, fill broadcast, write-back stations
+                                port, fill registers, write-back stations
 Register port   ttc             handshake on cfg_clk, registers
 Feedthrough     ttc             545 bits, two register stages
 ==============  ==============  ===============================================
@@ -210,8 +210,10 @@ the cache's order holds. An assembled write takes the request register ahead
 of reads. The write-backs of B0 and B1 pass a registered 2:1 station at B1's
 south edge, and those of B2 and B3 one at B2's, so each side of the south band
 carries one write-back bus. Read returns land in a holding buffer and go to
-the cache that their tag names as a fill, broadcast on one bus with a valid
-for each partition, when that cache has a fill credit. The holding buffer has
+the cache that their tag names as a fill when that cache has a fill credit.
+From commit b4a323d each cache has its own copy of the fill register, placed
+beside its pins and loaded only with its own beats, because one broadcast
+register missed bank 3 by 141 ps on the global routes. The holding buffer has
 two entries. A return for a cache without a credit waits at its head and holds
 the returns behind it. A return whose tag names cache 5 to 7 is dropped.
 
@@ -775,7 +777,7 @@ between B1 and the root, carries the lookup broadcast and the returns of two
 banks, 212 wires. The south band holds the DRAM port unit under the root, the
 line buses to each partition's south edge, the two write-back stations and the
 first feedthrough stage. Its busiest cut carries one write-back bus, the fill
-broadcast and the headers and control wires of two banks, 1,102 wires at C = 8
+data bus and the headers and control wires of two banks, 1,102 wires at C = 8
 and 590 at C = 4.
 
 The band heights follow from the lateral wire counts. The M4 and M6 tracks
@@ -866,7 +868,7 @@ root to the middle of B0 is 51 + 10 + 106 + 10 + 53 = 230 um, and the spread
 of the pins along both edges and the drop into the band add about 60 um, so
 the wire is about 290 um. Repeated with BUFx4 every 100 to 150 um on M6 at SS,
 it is taken at 0.75 ps per um, 218 ps. The crossbar's decode gate adds 20 ps
-and the 5% OCV derate 12 ps, so the top needs 250 ps. The fill broadcast and
+and the 5% OCV derate 12 ps, so the top needs 250 ps. The fill data bus and
 the write-back chain in the south band span the same distance and take the
 same figure.
 
