@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
 # the net are passed over.
 proc link_targets {net parity depth} {
   set targets {}
-  if {$depth > 8} {
+  if {$depth > 64} {
     return $targets
   }
   foreach bterm [$net getBTerms] {
