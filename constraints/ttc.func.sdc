@@ -100,11 +100,24 @@ set_output_delay {*}$config_outside -min 0    $register_out
 # ------------------------------------------------------------------------------
 # Scan, west edge
 # ------------------------------------------------------------------------------
-# Test ports take the front end's budget in functional mode.
-set_input_delay  {*}$core_outside -max 330 [get_ports {scan_en scan_in[*]}]
-set_input_delay  {*}$core_outside -min 0   [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$core_outside -max 330 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0   [get_ports {scan_out[*]}]
+# Test ports take the front end's budget in functional mode. Chain 22 holds
+# the cfg_clk registers, so its ports count from cfg_clk.
+set core_scan_in    [get_ports scan_en]
+set core_scan_out   {}
+for {set chain 0} {$chain < 22} {incr chain} {
+  lappend core_scan_in  {*}[get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out {*}[get_ports "scan_out\[$chain\]"]
+}
+set config_scan_in  [get_ports {scan_in[22]}]
+set config_scan_out [get_ports {scan_out[22]}]
+set_input_delay  {*}$core_outside   -max 330 $core_scan_in
+set_input_delay  {*}$core_outside   -min 0   $core_scan_in
+set_output_delay {*}$core_outside   -max 330 $core_scan_out
+set_output_delay {*}$core_outside   -min 0   $core_scan_out
+set_input_delay  {*}$config_outside -max 330 $config_scan_in
+set_input_delay  {*}$config_outside -min 0   $config_scan_in
+set_output_delay {*}$config_outside -max 330 $config_scan_out
+set_output_delay {*}$config_outside -min 0   $config_scan_out
 
 # Setup from scan_in and to scan_out is not checked in this mode. Scan data
 # reaches only the SI pins of scan flops and the partitions' scan_in pins,

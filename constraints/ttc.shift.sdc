@@ -56,12 +56,20 @@ set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 # The tester gives every port 2 ns either way at 100 MHz.
 set core_in [get_ports {fe_req_valid fe_req_addr[*] fe_req_id[*] fe_req_write fe_req_tags[*] fe_rsp_ready fe_ack_ready
                        dram_req_ready dram_rsp_valid dram_rsp_tag[*] dram_rsp_data[*]
-                       rrb_in_valid rrb_in_data[*] scan_en scan_in[*]}]
+                       rrb_in_valid rrb_in_data[*] scan_en}]
 set core_out [get_ports {fe_req_ready fe_rsp_valid fe_rsp_id[*] fe_rsp_tags[*] fe_rsp_error fe_ack_valid fe_ack_id[*]
                         dram_req_valid dram_req_write dram_req_addr[*] dram_req_tag[*] dram_req_data[*] dram_rsp_ready
-                        rrb_out_valid rrb_out_data[*] scan_out[*]}]
+                        rrb_out_valid rrb_out_data[*]}]
 set register_in  [get_ports {csr_req csr_write csr_addr[*] csr_wdata[*]}]
 set register_out [get_ports {csr_ack csr_rdata[*]}]
+
+# Chain 22 holds the cfg_clk registers, so its ports count from cfg_clk.
+for {set chain 0} {$chain < 22} {incr chain} {
+  lappend core_in  {*}[get_ports "scan_in\[$chain\]"]
+  lappend core_out {*}[get_ports "scan_out\[$chain\]"]
+}
+lappend register_in  {*}[get_ports {scan_in[22]}]
+lappend register_out {*}[get_ports {scan_out[22]}]
 
 set_input_delay  {*}$core_outside   -max 2000 $core_in
 set_input_delay  {*}$core_outside   -min 0    $core_in
@@ -71,3 +79,4 @@ set_input_delay  {*}$config_outside -max 2000 $register_in
 set_input_delay  {*}$config_outside -min 0    $register_in
 set_output_delay {*}$config_outside -max 2000 $register_out
 set_output_delay {*}$config_outside -min 0    $register_out
+
