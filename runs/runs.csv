@@ -22,3 +22,6 @@ part-r7,2026-12-23,b64b91c,ttc_root,placement,-1.4,-2.0,9.8,0,,22928,54137,64
 part-r8,2026-12-23,b64b91c,ttc_bank,placement,27.2,0.0,11.2,1,,25338,76936,63
 part-r8,2026-12-23,b64b91c,ttc_root,placement,-4.0,-7.6,10.2,0,,22946,54327,64
 ttc-views,2026-12-23,1d9addd,ttc,placement,-270.8,-825.8,3.6,988,,,35457,78
+part-r9,2026-12-23,e7d3b66,ttc_bank,placement,10.9,0.0,10.0,,,25258,75871,64
+part-r9,2026-12-23,e7d3b66,ttc_root,placement,-9.2,-12.2,10.7,,,23158,55084,63
+ttc-p1,2026-12-23,e7d3b66,ttc,placement,-33.4,-36.8,1.7,294,,206877,36586,79
