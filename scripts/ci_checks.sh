@@ -32,6 +32,15 @@ background() {
   local name=$1
   shift
   ( "$@" >"$LOG/$name.out" 2>&1; echo $? >"$LOG/$name.rc" ) &
+  last_job=$!
+}
+
+# Wait for the named jobs only, so that long jobs run on meanwhile
+wait_for() {
+  local job
+  for job in "$@"; do
+    wait "$job"
+  done
 }
 finished() {
   local name=$1
@@ -51,28 +60,41 @@ verdict() {
 # -----------------------------------------------------------------------------
 check lock signoff lock
 
+function_jobs=""
 for level in ttc_bank ttc_root ttc; do
   background "function_$level" signoff run signoff/$level.toml --only lock,design,bench
+  function_jobs="$function_jobs $last_job"
 done
-wait
+wait_for $function_jobs
 for level in ttc_bank ttc_root ttc; do
   check "function_$level" verdict "$LOG/function_$level.out"
+done
+
+# Mutants run beside the layout, three cores each, into folders of their own.
+mutant_jobs=""
+for level in ttc_bank ttc_root ttc; do
+  background "mutants_$level" signoff run signoff/$level.toml --only mutants -j 3 \
+    --out build/signoff/$level.mutants
+  mutant_jobs="$mutant_jobs $last_job"
 done
 
 # -----------------------------------------------------------------------------
 # Layout at full size, through placement
 # -----------------------------------------------------------------------------
 background place_ttc_bank make place-ttc_bank
+jobs_now=$last_job
 background place_ttc_root make place-ttc_root
+jobs_now="$jobs_now $last_job"
 background synth_ttc make synth-ttc
-wait
+wait_for $jobs_now $last_job
 for job in place_ttc_bank place_ttc_root synth_ttc; do
   check "$job" finished "$job"
 done
 
 background views_ttc_bank make views-ttc_bank views-typical-ttc_bank
+jobs_now=$last_job
 background views_ttc_root make views-ttc_root views-typical-ttc_root
-wait
+wait_for $jobs_now $last_job
 for job in views_ttc_bank views_ttc_root; do
   check "$job" finished "$job"
 done
@@ -87,10 +109,12 @@ done
 check floorplan_check_fails_on_turned_macro \
   tests/cases/check_floorplan_flipped_macro.sh build/ttc_bank/orfs/results/asap7/ttc_bank/base/3_place.def
 
+jobs_now=""
 for level in ttc_bank ttc_root ttc; do
   background "early_$level" signoff run signoff/$level.toml --early build/$level/orfs/results/asap7/$level/base/3_place.def
+  jobs_now="$jobs_now $last_job"
 done
-wait
+wait_for $jobs_now
 for level in ttc_bank ttc_root ttc; do
   check "early_$level" verdict "$LOG/early_$level.out"
 done
@@ -105,6 +129,14 @@ for level in ttc_bank ttc_root ttc; do
   check "slvt_$level" make slvt-check-$level
 done
 check reset_x make reset-check
+
+# -----------------------------------------------------------------------------
+# Mutants
+# -----------------------------------------------------------------------------
+wait_for $mutant_jobs
+for level in ttc_bank ttc_root ttc; do
+  check "mutants_$level" verdict "$LOG/mutants_$level.out"
+done
 
 # -----------------------------------------------------------------------------
 # Summary
