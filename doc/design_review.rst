@@ -13,9 +13,10 @@ The plan was reviewed before design work from the requirements and the plan
 alone, by working concrete cases through it. Findings R1 to R10 come from that
 review and R11 to R16 from a second review of the plan. R17 to R21 were found
 while the specification was written, R22 by the pipeline model, R23 when
-the floorplan was derived from the synthesized areas, and R24 when the
-installs were taken out of the write buffers. Each finding has a failing
-case, and the plan was fixed where a fix is given. Findings marked open have
+the floorplan was derived from the synthesized areas, R24 when the
+installs were taken out of the write buffers, and R25 from the placed top.
+Each finding has a failing case, and the plan was fixed where a fix is
+given. Findings marked open have
 no fix yet, and R20 is the only one.
 
 The cover named below is a run of the top-level testbench (by its test name),
@@ -308,6 +309,20 @@ Sections named in the table are those of the Kintamani-TTC Specification. The fi
        random, which pass at commit 51c13c7. The protocol models were not
        rerun with either install path (Kintamani-TTC Protocol Models,
        section 7).
+   * - R25
+     - The DRAM port drove one fill data and entry register into all five
+       caches. Placed under the root, that register reached bank 3's fill
+       pins 141 ps late and bank 0's 57 ps late on the global routes of the
+       placed top, since the end banks lie about 300 um east and west of it.
+     - serious
+     - The DRAM port keeps a copy of the fill data and entry registers for
+       each cache, each loaded only with that cache's beats behind its own
+       clock gate, from commit b4a323d (section 3.4). Latency, order and
+       rate of the fills are unchanged. The copies add about 1,300
+       registers to the top.
+     - run ttc-p1 (no fill pin among the failing endpoints on the global
+       routes), and bench runs fills, random and ecc, which pass with the
+       copies.
 
 2 Found sound
 =============
