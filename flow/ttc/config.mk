@@ -20,12 +20,15 @@ export TTC_SDC_FILE         = $(SDC_FILE)
 # The flow times shift paths for hold too, so scan_en stays free.
 export TTC_SCAN_FREE = 1
 
-# Partition abstracts from the partition flow: LEF and slow Liberty view
+# Partition abstracts from the partition flow: LEF, and the slow and fast
+# Liberty views as the top reads them, with the clk pin load of a built tree
+# (view_clock_load.awk)
 TTC_BANK_VIEWS ?= $(TTC_BUILD_DIR)/ttc_bank/views
 TTC_ROOT_VIEWS ?= $(TTC_BUILD_DIR)/ttc_root/views
+TTC_TOP_VIEWS  ?= $(TTC_BUILD_DIR)/ttc/views
 export ADDITIONAL_LEFS = $(TTC_BANK_VIEWS)/ttc_bank.lef $(TTC_ROOT_VIEWS)/ttc_root.lef
-TTC_SLOW_VIEWS = $(wildcard $(TTC_BANK_VIEWS)/ttc_bank_slow.lib $(TTC_ROOT_VIEWS)/ttc_root_slow.lib)
-TTC_FAST_VIEWS = $(wildcard $(TTC_BANK_VIEWS)/ttc_bank_fast.lib $(TTC_ROOT_VIEWS)/ttc_root_fast.lib)
+TTC_SLOW_VIEWS = $(wildcard $(TTC_TOP_VIEWS)/ttc_bank_slow.lib $(TTC_TOP_VIEWS)/ttc_root_slow.lib)
+TTC_FAST_VIEWS = $(wildcard $(TTC_TOP_VIEWS)/ttc_bank_fast.lib $(TTC_TOP_VIEWS)/ttc_root_fast.lib)
 export ADDITIONAL_LIBS = $(TTC_SLOW_VIEWS)
 
 # -----------------------------------------------------------------------------
@@ -92,3 +95,42 @@ export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY        ?= 0.60
 export NUM_CORES            ?= 4
+
+# -----------------------------------------------------------------------------
+# Clock tree and repair
+# -----------------------------------------------------------------------------
+# Times in ps. One tree serves the top's registers and the five partition
+# clock pins, whose routed views carry their own insertion delay. The port
+# budgets are read again once the tree stands (post_cts.tcl), and repair
+# follows there.
+TTC_CLOCK_BUFFERS = $(foreach size,4 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
+export CTS_ARGS   = -repair_clock_nets -max_skew 25 -max_slew 60 -no_inverters \
+                    -apply_ndr none -buf_list "$(TTC_CLOCK_BUFFERS)"
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TTC_FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL  = $(TTC_FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TTC_FLOW_DIR)/global_route_report.tcl
+
+# -----------------------------------------------------------------------------
+# Final layout
+# -----------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL  = $(TTC_FLOW_DIR)/final.tcl
+export POST_FINAL_REPORT_TCL = $(TTC_FLOW_DIR)/final_report.tcl
+
+# The partitions' layouts join the top's GDS once they are routed. Until
+# then their cells stay empty in it, as the SRAM stubs do in theirs.
+TTC_PARTITION_GDS = $(wildcard $(foreach level,ttc_bank ttc_root, \
+  $(TTC_BUILD_DIR)/$(level)/orfs/results/asap7/$(level)/base/6_final.gds))
+export ADDITIONAL_GDS = $(TTC_PARTITION_GDS)
+ifeq ($(words $(TTC_PARTITION_GDS)),2)
+export GDS_ALLOW_EMPTY = fakeram7_.*
+else
+export GDS_ALLOW_EMPTY = (ttc_bank|ttc_root|fakeram7_.*)
+endif

@@ -15,12 +15,16 @@ set core_lly [ttc_um [$core yMin]]
 # Row
 # -----------------------------------------------------------------------------
 # Every partition stands on the south band with its line port facing south.
-# The west pair is mirrored so that both pairs present the same pin order
-# toward the root, which keeps one bank budget valid for all four places.
 # The row is centred on the die, under the clock pin.
+#
+# All five are placed R0. A bank's edge pins lie on its M3 and M5 tracks,
+# whose offsets are a quarter of their pitches (0.009 of 0.036 um and 0.012
+# of 0.048 um). Mirrored, the M3 pins fall half a track off the top's grid
+# wherever the M5 pins are on it, and the router found no access to the
+# 818 M3 pins of the west pair.
 set x [expr {([ttc_um [$core xMin]] + [ttc_um [$core xMax]] - $row_width) / 2.0}]
 set y [expr {$core_lly + $south}]
-set orientations {MY MY R0 R0 R0}
+set orientations {R0 R0 R0 R0 R0}
 
 foreach inst [ttc_partitions] orientation $orientations {
   set x [ttc_snap $x $x_grid]
