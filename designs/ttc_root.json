@@ -70,7 +70,7 @@
     "inc": [],
     "plusargs": [
       "+test=workload",
-      "+test=feedthrough",
+      "+test=dram_image +seed=2",
       "+test=random +seed=1",
       "+test=clears",
       "+test=conflict",

@@ -108,6 +108,15 @@ package ttc_ref_pkg;
       return tags_of(addr) ^ flips[4*addr[3:0] +: 4];
     endfunction
 
+    function bit line_poisoned(bit [22:0] line);
+      for (int column = 0; column < 8; column++) begin
+        if (raw_flips.exists({line, 3'(column)})) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
     // A clean line is dropped on eviction, so DRAM keeps the tags.
     function void drop_raw(bit [22:0] line);
       for (int column = 0; column < 8; column++) begin

@@ -194,6 +194,7 @@ module ttc_tb;
   ttc_ref_model model = new();
   request_t     request_queue [$];
   bit           touched_lines [bit [22:0]];
+  bit           ones_root_columns [bit [16:0]];
   bit [29:0]    written_addrs [$];
 
   int     fe_gap_pct = 0;
@@ -570,6 +571,8 @@ module ttc_tb;
   task automatic clear_tables();
     dram_memory.clear();
     model.clear_tables();
+    touched_lines.delete();
+    ones_root_columns.delete();
   endtask
 
   task automatic core_reset_pulse(int length);
@@ -618,8 +621,92 @@ module ttc_tb;
     enable_block();
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Tables after a flush
+  // ---------------------------------------------------------------------------
+  // A root bit of a line that no request touched keeps its loaded value, and
+  // every line with a set tag has its bit set. Where the bit is 1 the leaf
+  // line holds exactly the model's tags. An uncorrectable root column goes
+  // back as all ones.
+  task automatic check_image();
+    bit [29:0]    addrs [$];
+    logic [511:0] data;
+    logic [511:0] original;
+    bit [22:0]    line;
+    int           mismatches;
+    mismatches = 0;
+    dram_memory.addresses(addrs);
+    foreach (addrs[index]) begin
+      if (dram_memory.is_root_addr(addrs[index])) begin
+        data     = dram_memory.read(addrs[index]);
+        original = dram_memory.loaded_line(addrs[index]);
+        for (int position = 0; position < 512; position++) begin
+          line = {addrs[index][13:0], 9'(position)};
+          if (touched_lines.exists(line)) begin
+            // set or cleared by requests, judged below
+          end else if (ones_root_columns.exists({addrs[index][13:0], 3'(position / 64)})) begin
+            if (data[position] !== 1'b1) begin
+              mismatches++;
+              bench_error($sformatf("root bit of untouched leaf line %h is 0 in a column written back after an uncorrectable error",
+                                    line));
+            end
+          end else if (data[position] !== original[position]) begin
+            mismatches++;
+            bench_error($sformatf("root bit of untouched leaf line %h is %b, loaded as %b",
+                                  line, data[position], original[position]));
+          end
+          if (data[position] === 1'b1 && !model.line_poisoned(line) && dram_memory.leaf(line) !== model.leaf_line(line)) begin
+            mismatches++;
+            bench_error($sformatf("leaf line %h in DRAM differs from the model, root bit 1", line));
+          end
+          if (mismatches > 8) begin
+            return;
+          end
+        end
+      end else if (dram_memory.is_leaf_addr(addrs[index])) begin
+        line = addrs[index][22:0];
+        if (dram_memory.writes_of(addrs[index]) > 0 && !touched_lines.exists(line)) begin
+          mismatches++;
+          bench_error($sformatf("leaf line %h written back with no request to it", line));
+        end
+      end
+    end
+    foreach (touched_lines[touched]) begin
+      if (model.line_has_tags(touched) && !model.line_poisoned(touched)) begin
+        if (dram_memory.root_bit(touched) !== 1'b1) begin
+          bench_error($sformatf("root bit of leaf line %h is 0 after flush, line holds tags", touched));
+        end else if (dram_memory.leaf(touched) !== model.leaf_line(touched)) begin
+          bench_error($sformatf("leaf line %h in DRAM differs from the model after flush", touched));
+        end
+      end
+    end
+  endtask
+
+  // With no error injected, no cache has anything to count.
+  task automatic check_counts_zero(string what);
+    for (int cache = 0; cache < 5; cache++) begin
+      csr_expect(REG_ECC_COUNT0 + 6'(cache), 32'h0, $sformatf("ECC_COUNT%0d %s", cache, what));
+    end
+  endtask
+
+  bit final_counts = 1'b1;
+
+  task automatic flush_and_check_image();
+    logic [31:0] control;
+    csr_read_register(REG_CONTROL, control);
+    if (control[0] === 1'b1) begin
+      disable_block();
+    end
+    wait_status(32'h3);
+    check_image();
+  endtask
+
   task automatic finish_test();
     drain();
+    if (final_counts) begin
+      check_counts_zero("at the end of the run");
+    end
+    flush_and_check_image();
     $display("%0d cycles: reads %0d, writes %0d, acknowledged %0d, error responses %0d", cycle,
              model.reads_answered, model.writes_accepted, model.writes_acked, model.errors_seen);
     $display("DRAM reads %0d/%0d/%0d/%0d/%0d, writes %0d/%0d/%0d/%0d/%0d (banks 0-3, root)",
@@ -695,7 +782,7 @@ module ttc_tb;
   // ===========================================================================
 
   // ---------------------------------------------------------------------------
-  // workload: hits spread across the banks
+  // workload: feedthrough latency, then hits spread across the banks
   // ---------------------------------------------------------------------------
   task automatic test_workload();
     logic [22:0] lines [$];
@@ -704,6 +791,7 @@ module ttc_tb;
     longint      window_count;
     int          bank;
     start_up();
+    feedthrough_latency();
 
     // warm-up
     for (int set = 0; set < 16; set++) begin
@@ -756,10 +844,10 @@ module ttc_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // feedthrough: exactly two cycles
+  // Feedthrough latency
   // ---------------------------------------------------------------------------
-  task automatic test_feedthrough();
-    start_up();
+  // A marker beat alone on the bus, timed from rrb_in to rrb_out.
+  task automatic feedthrough_latency();
     feedthrough_pct = 100;
     cycles(50);
     feedthrough_pct = 0;
@@ -769,17 +857,11 @@ module ttc_tb;
       @(posedge clk);
     end
     marker_request = 1'b0;
-    feedthrough_pct = 50;
+    feedthrough_pct = 40;
     $display("FIGURE feedthrough_cycles %0d", marker_cycles);
     if (marker_cycles != 2) begin
       bench_error($sformatf("feedthrough took %0d cycles", marker_cycles));
     end
-    for (int index = 0; index < 64; index++) begin
-      send_write(leaf_line(index % 4, index, 15'h2222), index, 4'(index));
-      send_read(leaf_line(index % 4, index, 15'h2222), index);
-    end
-    cycles(400);
-    finish_test();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1440,6 +1522,9 @@ module ttc_tb;
     position = 20;
     preload({root_line, 3'(column), 6'(position)}, random_line());
     ecc_arm(ROOT_CACHE_INDEX, double_error, column, position);
+    if (double_error) begin
+      ones_root_columns[{root_line, 3'(column)}] = 1'b1;
+    end
 
     // read
     send_read({root_line, 3'(column), 6'(position)}, 7);
@@ -1478,6 +1563,124 @@ module ttc_tb;
     ecc_bank_double(0);
     ecc_root(1'b0, 14'h2B5A);
     ecc_root(1'b1, 14'h1C63);
+    finish_test();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // dram_image: random tables, traffic over them, root ECC sweep, flush
+  // ---------------------------------------------------------------------------
+  // Root lines take random bits, many of them stale. A set bit may have a
+  // leaf line with random tags behind it. Requests go to a few leaf lines of
+  // each root line, shared across root lines so that bank sets overflow too.
+  logic [13:0] image_roots [$];
+  logic [13:0] sweep_roots [$];
+  logic [22:0] image_lines [$];
+
+  task automatic load_image_tables(int root_sets, int lines_per_set, int active_bits);
+    logic [511:0] bits;
+    logic [13:0]  root_line;
+    int           positions [$];
+    for (int index = 0; index < active_bits; index++) begin
+      positions.push_back(random_range(0, 511));
+    end
+    for (int set = 0; set < root_sets; set++) begin
+      for (int way = 0; way < lines_per_set; way++) begin
+        root_line = {8'(8'h90 + 3 * way + set), 6'(set * 5 + 3)};
+        image_roots.push_back(root_line);
+        if (way < 4) begin
+          sweep_roots.push_back(root_line);
+        end
+        bits = random_line() & random_line() | random_line() & random_line();
+        foreach (positions[index]) begin
+          case (random_range(0, 3))
+            0: bits[positions[index]] = 1'b0;
+            1: bits[positions[index]] = 1'b1;
+            default: begin
+              bits[positions[index]] = 1'b1;
+              preload({root_line, 9'(positions[index])}, random_line());
+            end
+          endcase
+          image_lines.push_back({root_line, 9'(positions[index])});
+        end
+        dram_memory.load_root(root_line, bits | dram_memory.read({root_base[29:14], root_line}));
+      end
+    end
+  endtask
+
+  function automatic void image_traffic(int count, int read_pct);
+    logic [22:0] line;
+    for (int index = 0; index < count; index++) begin
+      line = image_lines[random_range(0, image_lines.size() - 1)];
+      if (chance(read_pct)) begin
+        send_read(line, random_range(0, 127));
+      end else begin
+        send_write(line, random_range(0, 127), chance(25) ? 4'h0 : 4'(random32()));
+      end
+    end
+  endfunction
+
+  // A leaf line of the column whose root bit is 0, so that a set-write to it
+  // dirties the root line.
+  function automatic logic [22:0] clear_root_bit(logic [13:0] root_line, int column);
+    logic [511:0] bits;
+    bits = dram_memory.read({root_base[29:14], root_line});
+    for (int position = 64 * column; position < 64 * column + 64; position++) begin
+      if (bits[position] == 1'b0) begin
+        return {root_line, 9'(position)};
+      end
+    end
+    bench_error($sformatf("root line %h has no bit at 0 in column %0d", root_line, column));
+    return {root_line, 9'(64 * column)};
+  endfunction
+
+  // One injected error in the first fill of each root line, at every bit
+  // position of a column in turn. The read that brings the line in looks at
+  // the injected column, so its install corrects and counts the error. A
+  // set-write then dirties the line, so its write-back corrects it as well.
+  // The swept lines fit the root cache, and the reads are answered at the
+  // root, so no eviction or clear adds to the counts.
+  task automatic root_error_sweep(int first, int count, bit double_error);
+    logic [13:0] root_line;
+    int          column;
+    int          position;
+    int          corrected;
+    int          uncorrectable;
+    for (int index = first; index < first + count; index++) begin
+      root_line = sweep_roots[index];
+      position  = index % 64;
+      column    = (index + index / 8) % 8;
+      ecc_arm(ROOT_CACHE_INDEX, double_error, column, position);
+      if (double_error) begin
+        ones_root_columns[{root_line, 3'(column)}] = 1'b1;
+      end
+      send_read(clear_root_bit(root_line, column), random_range(0, 127));
+      drain();
+      ecc_counts(ROOT_CACHE_INDEX, corrected, uncorrectable);
+      if (double_error ? (uncorrectable != 1 || corrected != 0) : (corrected != 1 || uncorrectable != 0)) begin
+        bench_error($sformatf("root %s error at column %0d bit %0d: counts corrected %0d, uncorrectable %0d",
+                              double_error ? "double" : "single", column, position, corrected, uncorrectable));
+      end
+      ecc_clear_count(ROOT_CACHE_INDEX);
+      send_write(clear_root_bit(root_line, (column + 3) % 8), random_range(0, 127), 4'h8);
+    end
+    drain();
+  endtask
+
+  task automatic test_dram_image();
+    start_up(1'b0);
+    load_image_tables(16, 5, 24);
+    enable_block();
+    dram_latency_min = 10;
+    dram_latency_max = 40;
+    root_error_sweep(0, 60, 1'b0);
+    root_error_sweep(60, 4, 1'b1);
+    random_settings();
+    image_traffic(1500, 55);
+    drain();
+    final_counts = 1'b0;
+    for (int cache = 0; cache < 4; cache++) begin
+      csr_expect(REG_ECC_COUNT0 + 6'(cache), 32'h0, $sformatf("ECC_COUNT%0d with errors in the root alone", cache));
+    end
     finish_test();
   endtask
 
@@ -1846,12 +2049,12 @@ module ttc_tb;
              core_reset_min);
     case (test_name)
       "workload":    test_workload();
-      "feedthrough": test_feedthrough();
       "random":      test_random();
       "clears":      test_clears();
       "conflict":    test_conflict();
       "fills":       test_fills();
       "ecc":         test_ecc();
+      "dram_image":  test_dram_image();
       "csr":         test_csr();
       "enable":      test_enable();
       "reset_core":  test_reset_core();

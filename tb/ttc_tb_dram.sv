@@ -91,6 +91,7 @@ module ttc_tb_dram
         bench_error($sformatf("DRAM write of %h with unknown data", dram_req_addr));
       end
       dram_memory.write(dram_req_addr, dram_req_data);
+      dram_memory.count_write(dram_req_addr);
       dram_writes[cache]++;
       return;
     end
@@ -106,6 +107,7 @@ module ttc_tb_dram
     end
     tag_busy[dram_req_tag] = 1'b1;
     dram_reads[cache]++;
+    dram_memory.count_read(dram_req_addr);
 
     // Data is taken at acceptance, so requests to one address act in acceptance order.
     response.tag  = dram_req_tag;

@@ -103,6 +103,11 @@ package ttc_tb_pkg;
 
     protected logic [511:0] lines [bit [29:0]];
 
+    // image as software left it, and the scheduler's traffic since
+    logic [511:0] loaded [bit [29:0]];
+    int           read_count [bit [29:0]];
+    int           write_count [bit [29:0]];
+
     function logic [511:0] read(bit [29:0] addr);
       if (lines.exists(addr)) begin
         return lines[addr];
@@ -116,6 +121,57 @@ package ttc_tb_pkg;
 
     function void clear();
       lines.delete();
+      loaded.delete();
+      read_count.delete();
+      write_count.delete();
+    endfunction
+
+    function void preload(bit [29:0] addr, logic [511:0] data);
+      lines[addr]  = data;
+      loaded[addr] = data;
+    endfunction
+
+    function logic [511:0] loaded_line(bit [29:0] addr);
+      if (loaded.exists(addr)) begin
+        return loaded[addr];
+      end
+      return '0;
+    endfunction
+
+    function void count_read(bit [29:0] addr);
+      read_count[addr] = reads_of(addr) + 1;
+    endfunction
+
+    function void count_write(bit [29:0] addr);
+      write_count[addr] = writes_of(addr) + 1;
+    endfunction
+
+    function int reads_of(bit [29:0] addr);
+      return read_count.exists(addr) ? read_count[addr] : 0;
+    endfunction
+
+    function int writes_of(bit [29:0] addr);
+      return write_count.exists(addr) ? write_count[addr] : 0;
+    endfunction
+
+    function void addresses(ref bit [29:0] found [$]);
+      found.delete();
+      foreach (lines[addr]) begin
+        found.push_back(addr);
+      end
+      foreach (loaded[addr]) begin
+        if (!lines.exists(addr)) begin
+          found.push_back(addr);
+        end
+      end
+    endfunction
+
+    function bit is_root_addr(bit [29:0] addr);
+      return addr[29:14] == root_base[29:14];
+    endfunction
+
+    function bit is_leaf_addr(bit [29:0] addr);
+      return addr[29:23] == leaf_base[29:23];
     endfunction
 
     function bit [29:0] leaf_table_addr(bit [22:0] line);
@@ -129,10 +185,15 @@ package ttc_tb_pkg;
     // A leaf line and its root bit, as a flush would have left them.
     function void load_leaf(bit [22:0] line, logic [511:0] data);
       logic [511:0] root;
-      write(leaf_table_addr(line), data);
+      preload(leaf_table_addr(line), data);
       root = read(root_table_addr(line));
       root[line[8:0]] = (data != '0);
-      write(root_table_addr(line), root);
+      preload(root_table_addr(line), root);
+    endfunction
+
+    // A root line whose set bits may be stale, as rule 2 allows.
+    function void load_root(bit [13:0] root_line, logic [511:0] bits);
+      preload({root_base[29:14], root_line}, bits);
     endfunction
 
     function logic [511:0] leaf(bit [22:0] line);
