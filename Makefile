@@ -16,6 +16,7 @@ all: test
 # -----------------------------------------------------------------------------
 include tools/flow.mk
 include tools/flow_top.mk
+include tools/eqcheck.mk
 
 # -----------------------------------------------------------------------------
 # Function and constraint checks run on every landing
