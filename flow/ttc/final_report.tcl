@@ -10,6 +10,11 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 
+# The committed constraints are read again, as sign-off reads them, so that
+# the port budgets count from the routed tree's mean arrival.
+set ::clock_tree_built 1
+read_sdc $::env(TTC_SDC_FILE)
+
 # -----------------------------------------------------------------------------
 # Slack at each corner
 # -----------------------------------------------------------------------------

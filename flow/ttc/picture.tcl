@@ -1,5 +1,5 @@
 # =============================================================================
-# picture.tcl  Picture of the placed top
+# picture.tcl  Picture of the placed or routed top
 # =============================================================================
 
 read_lef $::env(TECH_LEF)
@@ -7,7 +7,12 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
-read_def $::env(RESULTS_DIR)/3_place.def
+# The placed layout unless another DEF is named
+set layout $::env(RESULTS_DIR)/3_place.def
+if {[info exists ::env(TTC_PICTURE_DEF)]} {
+  set layout $::env(TTC_PICTURE_DEF)
+}
+read_def $layout
 
 # The supply wires hide the cells and are dropped in this session only.
 foreach net [[ord::get_db_block] getNets] {
