@@ -77,7 +77,7 @@ $(TTC_TOP_VIEWS)/ttc_root_%.lib: $(TTC_ROOT_VIEWS)/ttc_root_%.lib flow/ttc/view_
 TOP_RESULTS     = $(TOP_WORK)/results/asap7/ttc/base
 TOP_CTS_HOOKS   = flow/ttc/config.mk flow/ttc/post_cts.tcl
 TOP_GRT_HOOKS   = flow/ttc/global_route.tcl flow/ttc/global_route_report.tcl
-TOP_FINAL_HOOKS = flow/ttc/final.tcl
+TOP_FINAL_HOOKS = flow/ttc/final.tcl flow/ttc/final_report.tcl
 
 .PHONY: cts-ttc grt-ttc route-ttc final-ttc gds-ttc
 $(TOP_RESULTS)/3_place.odb:
