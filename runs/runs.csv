@@ -25,3 +25,7 @@ ttc-views,2026-12-23,1d9addd,ttc,placement,-270.8,-825.8,3.6,988,,,35457,78
 part-r9,2026-12-23,e7d3b66,ttc_bank,placement,10.9,0.0,10.0,,,25258,75871,64
 part-r9,2026-12-23,e7d3b66,ttc_root,placement,-9.2,-12.2,10.7,,,23158,55084,63
 ttc-p1,2026-12-23,e7d3b66,ttc,placement,-33.4,-36.8,1.7,294,,206877,36586,79
+ttc-b1,2026-12-23,8ecc1c3,ttc,cts,3.5,0.0,10.0,,,207142,40362,79
+ttc-b1,2026-12-23,8ecc1c3,ttc,global_route,25.5,0.0,8.2,6,,207966,49681,79
+ttc-b1,2026-12-23,8ecc1c3,ttc,detailed_route,36.0,0.0,8.4,6,0,207966,49681,79
+ttc-b2,2026-12-23,8ecc1c3,ttc,detailed_route,13.6,0.0,10.5,2,0,,,
