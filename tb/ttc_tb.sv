@@ -964,6 +964,37 @@ module ttc_tb;
     drain();
   endtask
 
+  // Clear(L, s) that the root must take: L went all-zero, its root line stays
+  // cached, and no set-write to L follows s. Reads of lines that the bank
+  // holds move the forward count past s before the clear is decided. The
+  // next read of L is then a zero region and fetches nothing from DRAM.
+  int clear_round = 0;
+
+  task automatic case_clear_taken(int bank, int extra);
+    logic [22:0] line;
+    int          reads_before;
+    clear_round++;
+    line = leaf_line(bank, 50 + bank, 15'h0200 + 2 * clear_round);
+    send_write(line, clear_round % 128, 4'h5);
+    drain();
+    send_write(line, clear_round % 128, 4'h0);
+    drain();
+    prepare_evictors(line);
+    send_evictors(line);
+    for (int index = 0; index < extra; index++) begin
+      send_read(evictor(line, 1 + index % 4), index % 128);
+    end
+    settle();
+    reads_before = dram_memory.reads_of(dram_memory.leaf_table_addr(line));
+    send_read(line, clear_round % 128);
+    send_read(line, 127 - clear_round % 128);
+    drain();
+    if (dram_memory.reads_of(dram_memory.leaf_table_addr(line)) != reads_before) begin
+      bench_error($sformatf("leaf line %h read from DRAM after its all-zero eviction, so the clear was not taken",
+                            line));
+    end
+  endtask
+
   task automatic case_clears();
     for (int latency = 1; latency <= 41; latency += 20) begin
       dram_latency_min = latency;
@@ -1106,6 +1137,11 @@ module ttc_tb;
       preload(leaf_line(0, set, 15'h0090), random_line());
     end
     case_clears();
+    for (int round = 0; round < 6; round++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        case_clear_taken(bank, random_range(0, 24));
+      end
+    end
 
     // zero regions: reads answered and zero writes dropped at the root
     for (int index = 0; index < 32; index++) begin
@@ -1553,10 +1589,76 @@ module ttc_tb;
     ecc_clear_count(ROOT_CACHE_INDEX);
   endtask
 
+  // A later write of ECC_INJECT with armed 0 changes no pending injection,
+  // and the read that allocates a line with an injected error elsewhere is
+  // answered clean and not counted.
+  task automatic ecc_bank_fields(int bank);
+    logic [22:0]  line;
+    logic [511:0] data;
+    int           corrected;
+    int           uncorrectable;
+    line = leaf_line(bank, 23, 15'h1C3D + 4 * bank);
+    data = random_line();
+    preload(line, data);
+    ecc_arm(bank, 1'b0, 2, 17);
+    csr_write_register(REG_ECC_INJECT, {18'h0, 6'd40, 3'd6, 1'b1, 3'(bank), 1'b0});
+    send_read(line, 16 * 6 + 10);
+    drain();
+    ecc_counts(bank, corrected, uncorrectable);
+    if (corrected != 0 || uncorrectable != 0) begin
+      bench_error($sformatf("bank %0d counted %0d/%0d for a read of a column with no error", bank, corrected,
+                            uncorrectable));
+    end
+    send_read(line, 16 * 2 + 4);
+    send_read(line, 16 * 6 + 10);
+    drain();
+    ecc_counts(bank, corrected, uncorrectable);
+    if (corrected != 1 || uncorrectable != 0) begin
+      bench_error($sformatf("bank %0d single error armed before a field rewrite: counts corrected %0d, uncorrectable %0d",
+                            bank, corrected, uncorrectable));
+    end
+    ecc_clear_count(bank);
+  endtask
+
+  // Writes to every column of a half whose one column is uncorrectable, back
+  // to back, so that each merges into the word that the one before buffered.
+  task automatic ecc_bank_double_half(int bank, int column);
+    logic [22:0]  line;
+    logic [511:0] data;
+    logic [63:0]  flips;
+    int           half;
+    line = leaf_line(bank, 29, 15'h0D0B + 4 * bank);
+    half = column / 4;
+    data = random_line();
+    preload(line, data);
+    flips = '0;
+    flips[11] = 1'b1;
+    flips[12] = 1'b1;
+    ecc_arm(bank, 1'b1, column, 11);
+    model.poison_column(line, column, flips);
+    send_read(line, 16 * ((column + 4) % 8) + 3);
+    drain();
+    for (int offset = 0; offset < 4; offset++) begin
+      send_write(line, 16 * (4 * half + (column + offset) % 4) + 2 + offset, 4'(offset + 9));
+    end
+    for (int offset = 0; offset < 4; offset++) begin
+      send_read(line, 16 * (4 * half + offset) + 2 + (4 + offset - column % 4) % 4);
+      send_read(line, 16 * (4 * half + offset) + 3);
+    end
+    drain();
+    evict_leaf(line);
+    model.write_back_raw(line);
+    check_dram_leaf(line);
+    ecc_clear_count(bank);
+  endtask
+
   task automatic test_ecc();
     start_up();
     dram_latency_min = 10;
     dram_latency_max = 30;
+    ecc_bank_fields(1);
+    ecc_bank_double_half(2, 6);
+    ecc_bank_double_half(3, 1);
     ecc_bank_single(1);
     ecc_bank_double(2);
     ecc_bank_single(3);
@@ -1911,6 +2013,48 @@ module ttc_tb;
     end
   endtask
 
+  // Lines behind root lines that miss, so that every bank and the root hold
+  // busy miss entries when the reset comes. After it the same lines are loaded
+  // again and read, and must be fetched afresh.
+  task automatic reset_with_misses();
+    logic [22:0] lines [$];
+    logic [511:0] contents [$];
+    for (int index = 0; index < 48; index++) begin
+      lines.push_back(leaf_line(index % 4, index / 4 + 20, {8'(8'hC0 + index / 3), 7'(index % 3)}));
+      contents.push_back(random_line());
+      preload(lines[index], contents[index]);
+    end
+    dram_latency_min = 60;
+    dram_latency_max = 200;
+    fe_gap_pct       = 0;
+    rsp_ready_pct    = 100;
+    ack_ready_pct    = 100;
+    foreach (lines[index]) begin
+      send_read(lines[index], index);
+      send_write(lines[index], 127 - index, 4'(index | 1));
+    end
+    cycles(random_range(150, 260));
+    fork
+      core_reset_pulse(core_reset_min);
+      begin
+        cycles(5);
+        request_queue.delete();
+      end
+    join
+    recover_after_core_reset();
+    dram_latency_min = 5;
+    dram_latency_max = 40;
+    foreach (lines[index]) begin
+      preload(lines[index], contents[index]);
+    end
+    foreach (lines[index]) begin
+      send_read(lines[index], index);
+      send_read(lines[index], 127 - index);
+    end
+    drain();
+    random_settings();
+  endtask
+
   task automatic test_reset_core();
     int clk_cycles;
     int cfg_cycles;
@@ -1941,6 +2085,9 @@ module ttc_tb;
       random_traffic(200, 50);
       drain();
     end
+
+    // misses in flight in every cache
+    reset_with_misses();
 
     // across each cycle of a register transfer
     fe_gap_pct = 0;
