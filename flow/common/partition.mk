@@ -108,7 +108,28 @@ export TTC_PORT_REACH_UM     = 150
 # -----------------------------------------------------------------------------
 # Clock tree and repair
 # -----------------------------------------------------------------------------
+# Times in ps. The skew bound keeps the port registers near the mean arrival,
+# and buffers alone keep the tree's polarity plain for the macro taps. LVT
+# buffers keep the insertion delay, and the derates on it, low.
+TTC_CLOCK_BUFFERS = $(foreach size,4 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
+export CTS_ARGS   = -repair_clock_nets -max_skew 25 -max_slew 60 -no_inverters \
+                    -apply_ndr none -buf_list "$(TTC_CLOCK_BUFFERS)"
+
+export PRE_CTS_TCL            = $(TTC_COMMON_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TTC_COMMON_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+export POST_GLOBAL_ROUTE_TCL = $(TTC_COMMON_DIR)/global_route.tcl
+
+# -----------------------------------------------------------------------------
+# Final report and GDS
+# -----------------------------------------------------------------------------
+# The SRAM views have no layout of their own, so their cells stay empty in
+# the merged GDS.
+export POST_FINAL_REPORT_TCL = $(TTC_COMMON_DIR)/final.tcl
+export GDS_ALLOW_EMPTY       = fakeram7_.*
