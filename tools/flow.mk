@@ -96,3 +96,62 @@ $(PARTITIONS:%=report-%): report-%:
 	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$(shell command -v $(OPENROAD)) \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture \
 	  TTC_PICTURE=$(TTC_BUILD)/$*/$*_placed.png
+
+# -----------------------------------------------------------------------------
+# Partition clock tree, routing and final layout
+# -----------------------------------------------------------------------------
+# Each stage starts from the database of the stage before it, so a changed
+# hook reruns its own stage and those after it, never placement. The rules
+# are written out for each partition because the results folder holds its
+# name twice.
+orfs_for = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(TTC_BUILD)/$(1)/orfs \
+  TTC_BUILD_DIR=$(TTC_BUILD) \
+  TTC_SIZE_FILE=$(TTC_BUILD)/$(1)/size.mk \
+  OPENROAD_EXE=$(LAYPNR) \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
+results_of = $(TTC_BUILD)/$(1)/orfs/results/asap7/$(1)/base
+
+CTS_HOOKS   := flow/common/pre_cts.tcl flow/common/post_cts.tcl
+GRT_HOOKS   := flow/common/global_route.tcl
+FINAL_HOOKS := flow/common/final.tcl
+
+define partition_stages
+$(call results_of,$(1))/3_place.odb:
+	@echo "$(1) is not placed: run make place-$(1) first"; exit 1
+
+$(call results_of,$(1))/4_cts.odb: $(call results_of,$(1))/3_place.odb $(CTS_HOOKS)
+	$$(call orfs_for,$(1)) do-cts
+
+$(call results_of,$(1))/5_1_grt.odb: $(call results_of,$(1))/4_cts.odb $(GRT_HOOKS)
+	$$(call orfs_for,$(1)) do-grt
+
+$(call results_of,$(1))/5_route.odb: $(call results_of,$(1))/5_1_grt.odb
+	$$(call orfs_for,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(call results_of,$(1))/6_final.def: $(call results_of,$(1))/5_route.odb $(FINAL_HOOKS)
+	$$(call orfs_for,$(1)) do-finish
+
+$(call results_of,$(1))/6_final.gds: $(call results_of,$(1))/6_final.def
+	$$(call orfs_for,$(1)) do-gds
+
+cts-$(1):   $(call results_of,$(1))/4_cts.odb
+grt-$(1):   $(call results_of,$(1))/5_1_grt.odb
+route-$(1): $(call results_of,$(1))/5_route.odb
+final-$(1): $(call results_of,$(1))/6_final.def
+	QT_QPA_PLATFORM=offscreen $$(call orfs_for,$(1)) run OPENROAD_EXE=$$(shell command -v $$(OPENROAD)) \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/picture_routed.tcl RUN_LOG_NAME_STEM=picture_routed \
+	  TTC_PICTURE=$(TTC_BUILD)/$(1)/$(1)_routed.png
+gds-$(1):   $(call results_of,$(1))/6_final.gds
+
+# Views for the top from the routed partition, one corner a session
+views-routed-$(1): $(call results_of,$(1))/6_final.def
+	$$(MAKE) --no-print-directory views-$(1) VIEW_SOURCE=6_final
+	$$(MAKE) --no-print-directory views-typical-$(1) VIEW_SOURCE=6_final
+
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1) views-routed-$(1)
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call partition_stages,$(level))))
