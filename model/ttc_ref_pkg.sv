@@ -210,6 +210,10 @@ package ttc_ref_pkg;
       return "";
     endfunction
 
+    function longint write_accept_cycle(bit [9:0] id);
+      return write_accept.exists(id) ? write_accept[id] : 0;
+    endfunction
+
     function string check_ack(bit [9:0] id);
       if (!write_accept.exists(id)) begin
         return $sformatf("write acknowledge id %0d with no such write outstanding", id);

@@ -202,6 +202,8 @@ module ttc_tb;
   int     ack_ready_pct = 100;
   bit     enable_allowed = 1'b0;
   bit     measure_latency = 1'b0;
+  bit     measure_ack = 1'b0;
+  longint ack_latency_max = 0;
   longint latency_max = 0;
   longint latency_count = 0;
   longint cycle = 0;
@@ -370,6 +372,9 @@ module ttc_tb;
     ack_held = 1'b0;
     if (fe_ack_valid === 1'b1 && core_reset_acted) begin
       if (fe_ack_ready) begin
+        if (measure_ack && cycle - model.write_accept_cycle(fe_ack_id) > ack_latency_max) begin
+          ack_latency_max = cycle - model.write_accept_cycle(fe_ack_id);
+        end
         message = model.check_ack(fe_ack_id);
         if (message != "") begin
           bench_error(message);
@@ -901,11 +906,28 @@ module ttc_tb;
     dram_latency_max   = 150;
   endtask
 
+  // Every acknowledge slot taken while the front end takes no acknowledge,
+  // so that each slot's ID is held while the others are written.
+  task automatic write_burst();
+    ack_ready_pct = 0;
+    for (int index = 0; index < 80; index++) begin
+      send_write(leaf_line(index % 4, 9, 15'h0777), index, 4'(index | 1));
+    end
+    cycles(300);
+    if (model.outstanding_writes() < 64) begin
+      bench_error($sformatf("%0d writes accepted with no acknowledge taken, fewer than the 64 slots",
+                            model.outstanding_writes()));
+    end
+    ack_ready_pct = 100;
+    drain();
+  endtask
+
   task automatic test_random();
     start_up();
     for (int index = 0; index < 24; index++) begin
       preload(random_pool_line(), chance(50) ? random_line() : '0);
     end
+    write_burst();
     random_settings();
     random_traffic(1200, 55);
     drain();
@@ -993,6 +1015,37 @@ module ttc_tb;
       bench_error($sformatf("leaf line %h read from DRAM after its all-zero eviction, so the clear was not taken",
                             line));
     end
+  endtask
+
+  // Clear(L, s) racing a set-write to L, with the set-write sent a given
+  // number of cycles behind the evictors and the forward count moved by
+  // hits beforehand, so that over the rounds the set-write meets the clear's
+  // decision at every distance and takes every place in the forward history.
+  // Forwards to the other banks follow it. The clear must be dropped or
+  // come first, and the line keeps its tags.
+  task automatic case_clear_sweep(int bank, int pad, int gap);
+    logic [22:0] line;
+    logic [22:0] pad_line;
+    clear_round++;
+    line     = leaf_line(bank, 60, 15'h0300 + 2 * clear_round);
+    pad_line = leaf_line(bank, 61, 15'h0301);
+    send_write(line, 0, 4'h5);
+    send_write(line, 0, 4'h0);
+    send_write(pad_line, 0, 4'h3);
+    drain();
+    prepare_evictors(line);
+    for (int index = 0; index < pad; index++) begin
+      send_read(pad_line, index);
+    end
+    send_evictors(line);
+    send_idle(gap);
+    send_write(line, 0, 4'h5);
+    for (int index = 0; index < 6; index++) begin
+      send_read(leaf_line((bank + 1 + index % 3) % 4, 61, 15'h0301), index);
+    end
+    settle();
+    send_read(line, 0);
+    drain();
   endtask
 
   task automatic case_clears();
@@ -1142,6 +1195,13 @@ module ttc_tb;
         case_clear_taken(bank, random_range(0, 24));
       end
     end
+    for (int bank = 0; bank < 4; bank++) begin
+      send_write(leaf_line(bank, 61, 15'h0301), 1, 4'h9);
+    end
+    drain();
+    for (int round = 0; round < 32; round++) begin
+      case_clear_sweep(2, round % 8, round % 24);
+    end
 
     // zero regions: reads answered and zero writes dropped at the root
     for (int index = 0; index < 32; index++) begin
@@ -1213,9 +1273,58 @@ module ttc_tb;
   // ---------------------------------------------------------------------------
   // conflict: full sets, full miss entries, fills against write hits
   // ---------------------------------------------------------------------------
+  // Write hits to a set with no reservation are acknowledged as fast while
+  // every way of another set of the bank is reserved by a miss.
+  task automatic write_hit_latency(logic [22:0] line, output longint latency);
+    ack_latency_max = 0;
+    measure_ack     = 1'b1;
+    for (int index = 0; index < 8; index++) begin
+      send_idle(8);
+      send_write(line, 16 * index + 5, 4'(index + 2));
+    end
+    send_idle(30);
+    while (request_queue.size() > 0 || fe_req_valid) begin
+      @(posedge clk);
+    end
+    cycles(30);
+    measure_ack = 1'b0;
+    latency     = ack_latency_max;
+  endtask
+
+  task automatic hit_under_misses();
+    logic [22:0] hot;
+    logic [22:0] misses [4];
+    longint      alone;
+    longint      beside;
+    hot = leaf_line(2, 40, 15'h0E21);
+    for (int index = 0; index < 4; index++) begin
+      misses[index] = leaf_line(2, 41, 15'h0E31 + 15'h0100 * index);
+      preload(misses[index], random_line());
+      send_read(misses[index], 0);
+    end
+    send_write(hot, 0, 4'h3);
+    drain();
+    write_hit_latency(hot, alone);
+    evict_leaf(misses[0]);
+    dram_latency_min = 500;
+    dram_latency_max = 500;
+    foreach (misses[index]) begin
+      send_idle(4);
+      send_read(misses[index], 1);
+    end
+    cycles(60);
+    write_hit_latency(hot, beside);
+    $display("write hit acknowledge: %0d cycles alone, %0d beside a full set of misses", alone, beside);
+    if (beside > alone) begin
+      bench_error($sformatf("write hits waited beside misses of another set: %0d cycles, %0d alone", beside, alone));
+    end
+    drain();
+  endtask
+
   task automatic test_conflict();
     logic [22:0] set_lines [$];
     logic [22:0] miss_lines [$];
+    logic [22:0] join_lines [$];
     logic [22:0] hot_line;
     logic [22:0] fill_lines [$];
     logic [22:0] sequence_line;
@@ -1237,6 +1346,10 @@ module ttc_tb;
     for (int index = 0; index < 40; index++) begin
       miss_lines.push_back(leaf_line(1, index, 15'h0601 + 2 * (index % 4)));
       preload(miss_lines[index], random_line());
+    end
+    for (int index = 0; index < 24; index++) begin
+      join_lines.push_back(leaf_line(2, index, 15'h0611 + 2 * (index % 4)));
+      preload(join_lines[index], random_line());
     end
     for (int index = 0; index < 6; index++) begin
       fill_lines.push_back(leaf_line(3, 50, 15'h0A11 + 15'h0100 * index));
@@ -1289,6 +1402,16 @@ module ttc_tb;
       bench_error($sformatf("STATUS.idle is 1 with misses in flight (STATUS %h)", status));
     end
     drain();
+
+    // two joined requests on each of 24 misses in bank 2
+    foreach (join_lines[index]) begin
+      send_read(join_lines[index], index);
+      send_write(join_lines[index], 64 + index, 4'(index + 1));
+      send_read(join_lines[index], 64 + index);
+    end
+    drain();
+
+    hit_under_misses();
 
     // fills and write hits in one set
     dram_latency_min = 3;
@@ -1676,6 +1799,7 @@ module ttc_tb;
   // each root line, shared across root lines so that bank sets overflow too.
   logic [13:0] image_roots [$];
   logic [13:0] sweep_roots [$];
+  logic [13:0] spare_roots [$];
   logic [22:0] image_lines [$];
 
   task automatic load_image_tables(int root_sets, int lines_per_set, int active_bits);
@@ -1691,6 +1815,8 @@ module ttc_tb;
         image_roots.push_back(root_line);
         if (way < 4) begin
           sweep_roots.push_back(root_line);
+        end else begin
+          spare_roots.push_back(root_line);
         end
         bits = random_line() & random_line() | random_line() & random_line();
         foreach (positions[index]) begin
@@ -1768,6 +1894,74 @@ module ttc_tb;
     drain();
   endtask
 
+  // Requests to root lines that all miss at once, several to each line, so
+  // that the root's miss entries run out and their joined requests replay.
+  task automatic root_miss_burst();
+    logic [13:0] root_line;
+    dram_latency_min = 150;
+    dram_latency_max = 250;
+    for (int round = 0; round < 3; round++) begin
+      foreach (spare_roots[index]) begin
+        root_line = spare_roots[index];
+        case (round)
+          0:       send_read({root_line, 9'(random_range(0, 511))}, random_range(0, 127));
+          1:       send_write(clear_root_bit(root_line, random_range(0, 7)), random_range(0, 127), 4'h6);
+          default: send_read(image_lines[random_range(0, image_lines.size() - 1)], random_range(0, 127));
+        endcase
+      end
+    end
+    drain();
+  endtask
+
+  // Reads of leaf lines of the same bank set whose root bits are 1 push a
+  // line out of its bank without dirtying another one.
+  task automatic evict_with_reads(logic [22:0] line);
+    int found;
+    found = 0;
+    for (int index = 5; index < image_roots.size() && found < 5; index++) begin
+      if (dram_memory.root_bit({image_roots[index], line[8:0]}) === 1'b1) begin
+        send_read({image_roots[index], line[8:0]}, found);
+        found++;
+      end
+    end
+    if (found < 5) begin
+      bench_error($sformatf("too few stale root bits to push leaf line %h out of its bank", line));
+    end
+    settle();
+  endtask
+
+  // Root lines dirty and bank lines clean, then a flush with the scheduler
+  // taking no request: one root write-back waits at the DRAM port and holds
+  // the next one in the root, so init_done must stay 0 until the scheduler
+  // takes them.
+  task automatic flush_behind_stalled_scheduler();
+    logic [31:0]  status;
+    logic [13:0]  root_line;
+    logic [22:0]  line;
+    bit [29:0]    addrs [$];
+    flush_and_check_image();
+    enable_block();
+    for (int index = 0; index < 2; index++) begin
+      line = clear_root_bit(image_roots[index], 2 * index + 1);
+      send_write(line, 0, 4'h7);
+      drain();
+      evict_with_reads(line);
+    end
+    dram_req_ready_pct = 0;
+    disable_block();
+    for (int attempt = 0; attempt < 24; attempt++) begin
+      csr_read_register(REG_STATUS, status);
+      if (status[0] !== 1'b0) begin
+        bench_error($sformatf("STATUS %h during a flush whose root write-backs the scheduler has not taken", status));
+        break;
+      end
+    end
+    dram_req_ready_pct = 100;
+    wait_status(32'h3);
+    check_image();
+    enable_block();
+  endtask
+
   task automatic test_dram_image();
     start_up(1'b0);
     load_image_tables(16, 5, 24);
@@ -1776,9 +1970,12 @@ module ttc_tb;
     dram_latency_max = 40;
     root_error_sweep(0, 60, 1'b0);
     root_error_sweep(60, 4, 1'b1);
+    root_miss_burst();
     random_settings();
     image_traffic(1500, 55);
     drain();
+    dram_req_ready_pct = 100;
+    flush_behind_stalled_scheduler();
     final_counts = 1'b0;
     for (int cache = 0; cache < 4; cache++) begin
       csr_expect(REG_ECC_COUNT0 + 6'(cache), 32'h0, $sformatf("ECC_COUNT%0d with errors in the root alone", cache));
