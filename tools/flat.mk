@@ -1,0 +1,34 @@
+# =============================================================================
+# flat.mk  Flat timing of the routed hierarchy with laypnr
+# =============================================================================
+
+# Each mode and corner runs in a session of its own, with only that corner's
+# libraries, at four threads.
+FLAT_DIR      := $(BUILD)/flat
+FLAT_MACROS   := $(foreach macro,fakeram7_64x256 fakeram7_64x28 fakeram7_64x21,$(ASAP7_LIB)/$(macro).lib)
+flat_libs      = $(foreach vt,RVT LVT SLVT, \
+  $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) $(FLAT_MACROS)
+FLAT_LIBS_slow = $(call flat_libs,SS)
+FLAT_LIBS_fast = $(call flat_libs,FF)
+flat_stem      = $(TTC_BUILD)/$(1)/orfs/results/asap7/$(1)/base/6_final
+
+FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,$(mode)_$(corner)))
+
+.PHONY: flat-timing
+flat-timing: $(FLAT_RUNS:%=$(FLAT_DIR)/%.txt)
+	cat $^
+
+$(FLAT_DIR)/%.txt:
+	mkdir -p $(FLAT_DIR)
+	TTC_FLAT_MODE=$(word 1,$(subst _, ,$*)) TTC_FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
+	TTC_FLAT_SDC=constraints/ttc.$(word 1,$(subst _, ,$*)).sdc \
+	TTC_FLAT_LIBS="$(FLAT_LIBS_$(word 2,$(subst _, ,$*)))" \
+	TTC_FLAT_TOP=$(call flat_stem,ttc) TTC_FLAT_BANK=$(call flat_stem,ttc_bank) \
+	TTC_FLAT_ROOT=$(call flat_stem,ttc_root) TTC_FLAT_OUT=$@.tmp \
+	$(LAYPNR) -exit -no_init -threads 4 scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 \
+	  || (tail -20 $(FLAT_DIR)/$*.log; exit 1)
+	mv $@.tmp $@
