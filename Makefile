@@ -17,6 +17,7 @@ all: test
 include tools/flow.mk
 include tools/flow_top.mk
 include tools/eqcheck.mk
+include tools/flat.mk
 
 # -----------------------------------------------------------------------------
 # Function and constraint checks run on every landing
