@@ -22,7 +22,10 @@ FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,$(mode)_$(corn
 flat-timing: $(FLAT_RUNS:%=$(FLAT_DIR)/%.txt)
 	cat $^
 
-$(FLAT_DIR)/%.txt:
+FLAT_INPUTS = $(foreach level,ttc ttc_bank ttc_root,$(call flat_stem,$(level)).v $(call flat_stem,$(level)).spef) \
+  scripts/flat_timing.tcl
+
+$(FLAT_DIR)/%.txt: $(FLAT_INPUTS)
 	mkdir -p $(FLAT_DIR)
 	TTC_FLAT_MODE=$(word 1,$(subst _, ,$*)) TTC_FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
 	TTC_FLAT_SDC=constraints/ttc.$(word 1,$(subst _, ,$*)).sdc \
