@@ -143,7 +143,8 @@ route-$(1): $(call results_of,$(1))/5_route.odb
 final-$(1): $(call results_of,$(1))/6_final.def
 	QT_QPA_PLATFORM=offscreen $$(call orfs_for,$(1)) run OPENROAD_EXE=$$(shell command -v $$(OPENROAD)) \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/picture_routed.tcl RUN_LOG_NAME_STEM=picture_routed \
-	  TTC_PICTURE=$(TTC_BUILD)/$(1)/$(1)_routed.png
+	  TTC_PICTURE=$(TTC_BUILD)/$(1)/$(1)_routed_full.png
+	convert $(TTC_BUILD)/$(1)/$(1)_routed_full.png -resize 50% -colors 64 $(TTC_BUILD)/$(1)/$(1)_routed.png
 gds-$(1):   $(call results_of,$(1))/6_final.gds
 
 # Views for the top from the routed partition, one corner a session

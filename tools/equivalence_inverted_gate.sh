@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # =============================================================================
-# eqcheck_inverted_gate.sh  Equivalence check on a netlist with one gate inverted
+# equivalence_inverted_gate.sh  Equivalence check on one inverted gate
 # =============================================================================
 # Turns the buffer that drives the bank's rs_valid port into an inverter and
 # expects the check to find the difference (exit 1), not to pass or to give

@@ -1,5 +1,5 @@
 # =============================================================================
-# eqcheck.mk  Equivalence of each level's layout netlist with eqcheck
+# equivalence.mk  Equivalence of each level's layout netlist with eqcheck
 # =============================================================================
 
 EQCHECK         ?= eqcheck
@@ -30,8 +30,15 @@ EQCHECK_RESULTS_ttc      = $(TOP_WORK)/results/asap7/ttc/base
 # The netlist comes from the last layout stage there is. EQCHECK_NETLIST
 # gives a compared netlist instead, and EQCHECK_WORK another folder, so
 # that a case can run beside the real check.
-.PHONY: eqcheck $(LEVELS:%=eqcheck-%)
+.PHONY: eqcheck $(LEVELS:%=eqcheck-%) $(LEVELS:%=equivalence-%) equivalence-fails-on-inverted-gate
 eqcheck: $(LEVELS:%=eqcheck-%)
+
+# Tool-neutral names for the rest of the project
+$(LEVELS:%=equivalence-%): equivalence-%: eqcheck-%
+
+# The check must find one inverted gate in the bank's netlist.
+equivalence-fails-on-inverted-gate:
+	tools/equivalence_inverted_gate.sh $(BUILD)/ttc_bank/eqcheck/in/net.v
 
 $(LEVELS:%=eqcheck-%): eqcheck-%:
 	@EQCHECK="$(EQCHECK)" LAYPNR="$(LAYPNR)" GATESYN="$(GATESYN)" \
