@@ -16,7 +16,7 @@ all: test
 # -----------------------------------------------------------------------------
 include tools/flow.mk
 include tools/flow_top.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/flat.mk
 
 # -----------------------------------------------------------------------------
