@@ -1199,8 +1199,8 @@ module ttc_tb;
       send_write(leaf_line(bank, 61, 15'h0301), 1, 4'h9);
     end
     drain();
-    for (int round = 0; round < 32; round++) begin
-      case_clear_sweep(2, round % 8, round % 24);
+    for (int round = 0; round < 40; round++) begin
+      case_clear_sweep(2, (3 * round) % 32, 30 + round);
     end
 
     // zero regions: reads answered and zero writes dropped at the root
@@ -1930,10 +1930,9 @@ module ttc_tb;
     settle();
   endtask
 
-  // Root lines dirty and bank lines clean, then a flush with the scheduler
-  // taking no request: one root write-back waits at the DRAM port and holds
-  // the next one in the root, so init_done must stay 0 until the scheduler
-  // takes them.
+  // Dirty root lines, then a flush while the scheduler takes no request.
+  // The flush cannot end, so STATUS.init_done stays 0 until the scheduler
+  // takes the write-backs.
   task automatic flush_behind_stalled_scheduler();
     logic [31:0]  status;
     logic [13:0]  root_line;
