@@ -100,6 +100,14 @@ for job in views_ttc_bank views_ttc_root; do
 done
 check place_ttc make place-ttc
 
+# The top routes on the partitions' placed views. The partitions stop at
+# placement until their global routes fit (runs part-b2 to part-b4).
+check route_ttc make final-ttc gds-ttc
+
+# Opens, shorts and the technology's rules on the routed top, meanwhile
+background routing_ttc signoff run signoff/ttc.toml --only routing --out build/signoff/ttc.routing
+routing_job=$last_job
+
 # -----------------------------------------------------------------------------
 # Floorplan, scan and constraints of each placed level
 # -----------------------------------------------------------------------------
@@ -120,6 +128,16 @@ for level in ttc_bank ttc_root ttc; do
 done
 
 # -----------------------------------------------------------------------------
+# Equivalence of each level's last layout netlist with its RTL
+# -----------------------------------------------------------------------------
+# The case with one inverted gate takes minutes, so it runs meanwhile.
+check equivalence_ttc_bank make equivalence-ttc_bank
+background equivalence_inverted_gate make equivalence-fails-on-inverted-gate
+inverted_gate_job=$last_job
+check equivalence_ttc_root make equivalence-ttc_root
+check equivalence_ttc make equivalence-ttc
+
+# -----------------------------------------------------------------------------
 # Own checks
 # -----------------------------------------------------------------------------
 for level in ttc_bank ttc_root; do
@@ -129,6 +147,11 @@ for level in ttc_bank ttc_root ttc; do
   check "slvt_$level" make slvt-check-$level
 done
 check reset_x make reset-check
+
+wait_for $inverted_gate_job
+check equivalence_fails_on_inverted_gate finished equivalence_inverted_gate
+wait_for $routing_job
+check routing_ttc verdict "$LOG/routing_ttc.out"
 
 # -----------------------------------------------------------------------------
 # Mutants
