@@ -197,10 +197,12 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 # Clock wiring rule
 # ------------------------------------------------------------------------------
-# Trunk nets, those that drive no register, take double width and spacing on
-# the clock layers. The leaf nets keep the default rule, since they are many
-# and short.
-create_ndr -name ttc_clock_trunk -width {M4:M6 *2} -spacing {M4:M6 *2}
+# Trunk nets, those that drive no register, take double spacing on the clock
+# layers. The leaf nets keep the default rule, since they are many and short.
+# A double width is not used because the router writes such wires at the
+# least width as tapers, without the rule's spacing, since the vias under
+# them cannot be as wide.
+create_ndr -name ttc_clock_trunk -spacing {M4:M6 *2}
 set trunks 0
 foreach entry [ttc_tree_nets [[$block findBTerm clk] getNet] 0] {
   set net [lindex $entry 0]
@@ -208,7 +210,7 @@ foreach entry [ttc_tree_nets [[$block findBTerm clk] getNet] 0] {
   assign_ndr -ndr ttc_clock_trunk -net [$net getName]
   incr trunks
 }
-puts "clock trunk nets with the wide rule: $trunks"
+puts "clock trunk nets with double spacing: $trunks"
 
 # ------------------------------------------------------------------------------
 # Report
