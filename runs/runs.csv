@@ -29,3 +29,12 @@ ttc-b1,2026-12-23,8ecc1c3,ttc,cts,3.5,0.0,10.0,,,207142,40362,79
 ttc-b1,2026-12-23,8ecc1c3,ttc,global_route,25.5,0.0,8.2,6,,207966,49681,79
 ttc-b1,2026-12-23,8ecc1c3,ttc,detailed_route,36.0,0.0,8.4,6,0,207966,49681,79
 ttc-b2,2026-12-23,8ecc1c3,ttc,detailed_route,13.6,0.0,10.5,2,0,,,
+part-b1,2026-12-23,9557dfb,ttc_bank,cts,-20.3,-48.4,10.2,,,25411,78535,64
+part-b1,2026-12-23,9557dfb,ttc_root,cts,-9.7,-17.6,10.0,,,23334,57498,64
+part-b2,2026-12-23,9557dfb,ttc_bank,global_route,-265.7,-104245.2,5.4,5,,25862,81889,65
+part-b2,2026-12-23,9557dfb,ttc_root,global_route,-241.7,-77810.0,7.4,23,,23880,62279,65
+part-b2,2026-12-23,9557dfb,ttc_bank,detailed_route,,,,5,54154,25862,81889,65
+part-b3,2026-12-23,9557dfb,ttc_bank,detailed_route,-27.1,-343.1,5.7,0,0,25685,80258,54
+part-b3,2026-12-23,9557dfb,ttc_root,detailed_route,-90.5,-32244.3,2.7,0,0,23734,60882,55
+part-b4,2026-12-23,9557dfb,ttc_bank,global_route,-217.1,-70302.8,-1.2,0,,25885,83071,60
+part-b4,2026-12-23,9557dfb,ttc_bank,detailed_route,,,,0,65,25885,83071,60
