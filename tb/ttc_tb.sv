@@ -1198,6 +1198,10 @@ module ttc_tb;
     for (int bank = 0; bank < 4; bank++) begin
       send_write(leaf_line(bank, 61, 15'h0301), 1, 4'h9);
     end
+    // The other banks' histories then hold reads alone.
+    for (int index = 0; index < 96; index++) begin
+      send_read(leaf_line((index % 3 + 3) % 4, 61, 15'h0301), index % 128);
+    end
     drain();
     for (int round = 0; round < 40; round++) begin
       case_clear_sweep(2, (3 * round) % 32, 30 + round);
@@ -1488,6 +1492,7 @@ module ttc_tb;
 
   task automatic test_fills();
     logic [22:0] lines [$];
+    logic [22:0] set_lines [$];
     logic [22:0] root_probe [$];
     real         interval;
     longint      held;
@@ -1513,6 +1518,26 @@ module ttc_tb;
     held_fills(3, 24, interval, held);
     $display("bank 3 fills: %0d held, then returned back to back", held);
     $display("FIGURE fill_interval_cycles %0.2f", interval);
+    drain();
+
+    // bank 0, four lines of one set after another, so that installs of a
+    // set queue up and the later fills take the higher fill buffers
+    for (int index = 0; index < 30; index++) begin
+      set_lines.push_back(leaf_line(0, 40 + (index + 2) / 3, 15'h0E10 + 2 * ((index + 2) % 3)));
+      preload(set_lines[index], random_line());
+    end
+    for (int index = 0; index < 4; index++) begin
+      send_read(leaf_line(0, 39, 15'h0E10 + 2 * index), 0);
+    end
+    drain();
+    foreach (set_lines[index]) begin
+      send_read(set_lines[index], 3 * index);
+    end
+    held_fills(0, 30, interval, held);
+    drain();
+    foreach (set_lines[index]) begin
+      send_read(set_lines[index], 127 - index);
+    end
     drain();
 
     // root fills, one root line in each of 12 root sets
