@@ -2262,12 +2262,15 @@ module ttc_tb;
         request_queue.delete();
       end
     join
-    recover_after_core_reset();
-    dram_latency_min = 5;
-    dram_latency_max = 40;
+    // Tables are loaded before the block is enabled and caches a line.
+    wait_status(32'h3);
+    program_bases(leaf_base, root_base);
     foreach (lines[index]) begin
       preload(lines[index], contents[index]);
     end
+    enable_block();
+    dram_latency_min = 5;
+    dram_latency_max = 40;
     foreach (lines[index]) begin
       send_read(lines[index], index);
       send_read(lines[index], 127 - index);
