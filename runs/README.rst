@@ -1,12 +1,16 @@
-===============================
-Layout runs of the partitions
-===============================
+=============
+Layout runs
+=============
 
-The layout runs of ``ttc_bank`` and ``ttc_root`` are listed in
-``runs.csv``, and each run that decided a setting has a record beside it
-(``part-*.rst``). Runs part-h3 and part-h4 were placed at a core height of
-297 um, and later runs at 340.2 um. The pictures ``ttc_bank_placed.png``
-and ``ttc_root_placed.png`` are those of the latest run in the table.
+The layout runs of all three levels are listed in ``runs.csv``, and each
+run that decided a setting has a record beside it (``part-*.rst`` for the
+partitions, ``ttc-*.rst`` for the top). Runs part-h3 and part-h4 were
+placed at a core height of 297 um, and later runs at 340.2 um. The
+pictures ``ttc_bank_placed.png``, ``ttc_root_placed.png`` and
+``ttc_placed.png`` are those of runs part-r9 and ttc-p1, and
+``ttc_routed.png`` that of run ttc-b1. The partitions' routed pictures
+(``ttc_bank_routed.png``, ``ttc_root_routed.png``) show the trial outlines
+at 52% of run part-b3, not the committed outline.
 
 The columns of the table are listed below.
 
@@ -16,7 +20,7 @@ Column           Meaning
 run              Name of the run, also the name of its record
 date             Day of the run
 commit           Commit of the RTL that the run synthesized
-level            Partition
+level            Level (ttc_bank, ttc_root or ttc)
 stage            Last stage reached
 wns_ps           Worst setup slack at the slow corner, placement estimate
 tns_ps           Total negative setup slack at the slow corner
