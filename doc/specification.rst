@@ -403,8 +403,8 @@ cycles between them (fill_interval_cycles, commit 73aa67b). It then returns
 12 lines to the root back to back and measured 1.91 cycles between them from
 commit 9557dfb, against 2.82 before, when each root fill took a write buffer
 entry and three macro cycles. Both caches therefore meet the target (the
-Kintamani-TTC Design Review, findings R3 and R19). A rerun at commit 51c13c7
-gave the same two figures.
+Kintamani-TTC Design Review, findings R3 and R19). Reruns at commits 51c13c7
+and b45adeb gave the same two figures.
 
 5 Ordering
 ==========
@@ -991,30 +991,70 @@ listed in the following table.
 =============  ================================================================
 Run            Content
 =============  ================================================================
-workload       hits spread over the banks, reads and writes, consecutive
-               requests in different banks, printing the throughput and the
-               largest hit latency, and giving the activity for power
-feedthrough    data and valid 2 cycles later, with the latency printed
-random         random traffic, DRAM latency spread, back-pressure on all readies
+workload       a marker beat alone on the feedthrough, timed from rrb_in to
+               rrb_out, then hits spread over the banks, reads and writes,
+               consecutive requests in different banks, printing the
+               feedthrough latency, the throughput and the largest hit
+               latency, and giving the activity for power
+dram_image     run with seed 2, random root bits in 80 root lines (16 root
+               sets of 5), many of them stale, random leaf lines behind some
+               set bits and requests to 24 bit positions shared by all those
+               lines, single errors at bit positions 0 to 59 over all eight
+               root columns and double errors at positions 60 to 63, each
+               with exact counts and its write-back checked, 16 root misses
+               in a burst with joined requests, 1,500 random requests with
+               back-pressure and DRAM latency spread, and a flush while the
+               scheduler takes nothing, during which STATUS.init_done must
+               stay 0
+random         run with seed 1, random traffic, DRAM latency spread,
+               back-pressure on all readies, and 80 writes sent while no
+               acknowledge is taken, of which at least 64 must be accepted
 clears         zero regions, set-writes and reads in one root line back to
-               back, all-zero evictions racing set-writes and root misses
+               back, all-zero evictions racing set-writes and root misses, a
+               taken clear in every bank after which the line is not read
+               from DRAM, and 40 rounds in bank 2 with the set-write 30 to 69
+               cycles behind the evictions and 0 to 31 hits ahead of it
 conflict       five lines in one bank set, more than 32 misses in one bank,
-               fills and write hits in one set, joined writes and reads after
-               a miss, sequential writes to one leaf line with the rate printed
+               two joined requests on each of 24 misses in bank 2, write-hit
+               acknowledge latency beside a set whose ways are all reserved
+               (no longer than alone), fills and write hits in one set,
+               joined writes and reads after a miss, sequential writes to one
+               leaf line with the rate printed
 fills          back-to-back DRAM returns to bank 3 and to the root, with the
-               rates printed, and a refill behind its own write-back
+               rates printed, a refill behind its own write-back, and 30 fills
+               into bank 0 staggered over sets, so that installs queue and
+               the late miss entries use the upper fill buffers
 ecc            single and double errors injected into bank and root fills,
-               then a read, a write and an eviction after each
+               then a read, a write and an eviction after each, an ECC_INJECT
+               write with armed 0 while an injection is pending (which must
+               leave it armed), an allocating read of a clean column (not
+               counted), and writes back to back across every column of each
+               half after a double error
 csr            all registers, reserved addresses, base writes refused while
                enabled, counter clear by write
 enable         disable, flush, move the bases, clear the new tables and
                enable again, after which all tags read 0
 reset_core     rst_n alone in mid-traffic, in each cycle of a register
                transfer, at its minimum length, from a random start state,
-               then an access in the first cycle after it ends
+               then an access in the first cycle after it ends, and a core
+               reset while every cache has misses in flight, after which the
+               tables are loaded again before enable and the same lines read
 reset_cfg      the same for cfg_rst_n
 reset_both     both resets together at their minimum lengths
 =============  ================================================================
+
+Every run ends with the same checks. In a run that injects no error, all
+five ECC counters must read 0. The block is then disabled and flushed, and
+once STATUS reads 3 the whole DRAM image is compared with the image that was
+loaded and with the reference model by the rules below.
+
+- The root bit of a leaf line that no request touched keeps its loaded value.
+- Every leaf line that holds a set tag has its root bit set.
+- Wherever a root bit is 1, the leaf line in DRAM equals the model, unless
+  the line holds an uncorrectable column.
+- No leaf line is written back unless a request touched it.
+- A root column that held a double error is all ones after its write-back,
+  for the lines that no request touched.
 
 At C = 4, from commit 31f10f6 up to the top changes of commit 294be7f, every
 run passed in the simulator except ecc. There a set-write under an
@@ -1023,9 +1063,13 @@ the eviction wrote nothing back, and a later read of the leaf line returned
 0 where 3 had been written. From commit f9a1e15 such a set-write passes the
 root's write path and dirties the line, which is then written back as all
 ones, and all twelve runs pass (commit 911995a). They pass as well at commit
-9557dfb, with the root's install path of section 4.3, and at commit 51c13c7,
-whose RTL and testbench are the same. The figures that the runs printed at
-commit 51c13c7 are given in the following table.
+9557dfb, with the root's install path of section 4.3, and at commit 51c13c7.
+From commit 2a62c4c the feedthrough latency is measured at the start of the
+workload run, and run dram_image takes the place of the former run
+feedthrough. All twelve runs of the table pass at commit 1a311ac, and again
+at commit b45adeb, whose RTL and testbench are the same. The figures that the
+runs printed at commit b45adeb, which are those of commit 51c13c7, are given
+in the following table.
 
 =======================  ===========  ========  ======================
 Figure                   Run          Measured  Target
@@ -1033,11 +1077,33 @@ Figure                   Run          Measured  Target
 throughput_pct           workload     100       100 on hits over the
                                                 banks
 hit_latency_cycles       workload     11        at most 12
-feedthrough_cycles       feedthrough  2         exactly 2
+feedthrough_cycles       workload     2         exactly 2
 fill_interval_cycles     fills        1.96      2 (8/C), met
 Root fill interval       fills        1.91      2 (8/C), met
 sequential_write_pct     conflict     53
 =======================  ===========  ========  ======================
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic at
+each level, and the testbench must catch 26 and 14 of them. The catches at
+commit 1a311ac are given in the following table. They do not come from one
+full sign-off run at that commit. The bank figures come from a sign-off
+mutant run at commit 1276dfb, the root figures from one at commit 7a55936
+with its reset_core catches run again on the testbench of commit 1a311ac,
+and the top figures from a run of each surviving mutant against that
+testbench.
+
+=========  ===========  ============  ==================================
+Level      All modules  Control       Result
+=========  ===========  ============  ==================================
+ttc_bank   26 of 30     19 of 20      both bars met
+ttc_root   25 of 30     17 of 20      one short of the bar of 26
+ttc        24 of 30     15 of 20      two short of the bar of 26
+=========  ===========  ============  ==================================
+
+Most survivors change check bits or tag words, which ECC_INJECT cannot
+reach because it flips data bits only, or drop a reset with no visible
+effect from a start of zeros, or change only the replacement order or the
+timing of a drain.
 
 The fills run prints the root's interval as a plain line, not as a figure.
 The root's interval was 2.82 cycles before commit 9557dfb (section 4.3).
