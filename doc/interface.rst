@@ -138,10 +138,16 @@ in the same cycle.
 fe_req_ready is high only while CONTROL.enable and STATUS.init_done are set,
 the root has a request credit, and both a reorder-buffer entry and an
 acknowledge slot are free. A read takes one of 128 reorder-buffer entries and
-a write one of 64 acknowledge slots, so the front end can have at most 128
-reads and 64 writes outstanding. Because fe_req_ready cannot depend on
-fe_req_write, acceptance of both kinds stops while either kind has no free
-ticket. CONTROL.enable reaches the ingress unit through registers, so
+a write one of 64 acknowledge slots. An entry is freed when its response is
+loaded into the fe_rsp output register. A slot is freed when its ID enters
+the four-entry acknowledge queue ahead of the fe_ack output register. The IDs
+held there no longer occupy a ticket, so the front end can have up to 129
+reads accepted without a response (128 entries and the output register) and
+up to 69 writes accepted without an acknowledge (64 slots, 4 queue entries
+and the output register). These counts are reached while the front end
+keeps fe_rsp_ready or fe_ack_ready low. Because fe_req_ready cannot depend
+on fe_req_write, acceptance of both kinds stops while either kind has no
+free ticket. CONTROL.enable reaches the ingress unit through registers, so
 fe_req_ready can stay high for up to 4 cycles after the write that clears
 enable. The requests accepted in that time complete before the flush.
 

@@ -139,7 +139,8 @@ can differ from request order. They are registered as they arrive, take their
 places in an order queue a cycle later and are written there in the cycle
 after that. The slot at the head of the queue is read into a pick register,
 and its ID is read in the next cycle into an acknowledge queue of four
-entries ahead of fe_ack.
+entries ahead of fe_ack, which frees the slot. A reorder-buffer entry is
+freed when its response is loaded into the response register.
 
 fe_req_ready is a register computed one cycle ahead. It is high only while the
 accept enable of the register port is set, the root has a request credit, and
