@@ -299,11 +299,19 @@ column.
 
 A single error is corrected on each read. A column with a double error is
 uncorrectable, and the rules for it are given in section 5 (rule 9). An
-uncorrectable tag word invalidates its way. A lookup, eviction read-out, flush
-read-out or install that answers a read and that corrects at least one
-column or tag word is counted once, and one that finds an uncorrectable column
-or tag word is counted once. A stored error is not scrubbed and is counted
-again at each access that reads it, until the word is rewritten.
+uncorrectable tag word invalidates its way. The accesses below are counted
+once as corrected when they correct at least one column or tag word, and
+once as uncorrectable when they find an uncorrectable column or tag word:
+
+- a lookup or replay,
+- the decision of a clear at the root, over the tag words of the set and,
+  when the root line is present, the column of the bit,
+- an eviction or flush read-out,
+- an install that answers a read.
+
+A stored error is not scrubbed and is counted again at each access that reads
+it, until the word is rewritten. A corrected root column can therefore be
+counted by a clear's decision as well as by the request that brought it in.
 
 4.2 Write path
 --------------
