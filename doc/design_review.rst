@@ -25,8 +25,10 @@ a protocol model with the counterexample case that its variant gave
 or the floorplan check of a placed level. The testbench replays every model
 case as a directed case. Bench results are those of C = 4. Every run passed
 at commit 73aa67b except ecc, which passes from commit f9a1e15, and all
-twelve runs pass at commit 9557dfb and at commit 51c13c7, whose RTL and
-testbench are the same.
+twelve runs pass at commit 9557dfb and at commit 51c13c7. From commit 2a62c4c
+the feedthrough latency is measured in run workload, run dram_image takes the
+place of the former run feedthrough, and every run ends with a flush and a
+check of the DRAM image. All twelve runs pass at commit 1a311ac.
 Sections named in the table are those of the Kintamani-TTC Specification. The findings are listed in the following table.
 
 .. list-table::
@@ -83,7 +85,8 @@ Sections named in the table are those of the Kintamani-TTC Specification. The fi
        not reach back to s (section 5, rule 6).
      - message model, cases model_clear_after_set_write and
        model_clear_history_reach, and bench run clears (all-zero evictions
-       racing set-writes and root misses)
+       racing set-writes and root misses, taken clears in every bank, and
+       set-writes swept over the clear's decision in bank 2)
    * - R5
      - Five leaf lines of one bank set miss. Four fills reserve all ways, the
        fifth miss holds its station and blocks the replays that would free a
@@ -92,8 +95,9 @@ Sections named in the table are those of the Kintamani-TTC Specification. The fi
      - serious
      - Admission control ahead of the read station, where fills, drains and
        replays pass (section 5.1).
-     - bank pipeline model, case model_five_lines_one_set, and bench run
-       conflict (five lines in one set, 40 misses in one bank)
+     - bank pipeline model, case model_five_lines_one_set, and bench runs
+       conflict (five lines in one set, 40 misses in one bank) and
+       dram_image (16 root misses in a burst with joined requests)
    * - R6
      - A double error in column 5 of L. A write to nibble 81 re-encodes a
        valid check byte, or an eviction finds the column zero and clears the
@@ -104,7 +108,8 @@ Sections named in the table are those of the Kintamani-TTC Specification. The fi
        leaf write-back stated (section 5, rule 9).
      - bench run ecc (single errors in banks 1 and 3, double errors in
        banks 2 and 0, and both in the root, each followed by a write and an
-       eviction)
+       eviction, and writes across every column of a half after a double
+       error)
    * - R7
      - With point-to-point write-back buses, the cut between B1 and the root
        carries two write-back buses and the fill broadcast, about 1,600 wires
@@ -175,7 +180,8 @@ Sections named in the table are those of the Kintamani-TTC Specification. The fi
        outnumber the lookups between the read and allocate stations
        (section 5.1).
      - bank pipeline model, case model_join_places, and bench run conflict
-       (40 misses with DRAM latency of 150 to 250 cycles)
+       (40 misses with DRAM latency of 150 to 250 cycles, and two joined
+       requests on each of 24 misses in bank 2)
    * - R14
      - Software disables the block, moves the bases, clears the new root table
        and enables again. The caches still hold old lines, which hit and are
@@ -186,7 +192,8 @@ Sections named in the table are those of the Kintamani-TTC Specification. The fi
      - rst_n clears CONTROL.enable. Clearing enable flushes all caches, and
        the bases can be written only while enable is 0 and STATUS reads 3
        (section 7.4).
-     - bench runs enable and reset_core
+     - bench runs enable and reset_core (also a core reset with misses in
+       every cache, the tables loaded again before enable)
    * - R15
      - Leaf line L was never written and its DRAM contents are random. A double
        error in the cached root column makes L's bit read as 1, so a read of L
@@ -201,7 +208,9 @@ Sections named in the table are those of the Kintamani-TTC Specification. The fi
        eviction of that root line. It failed up to commit f9a1e15, because a
        set-write left the root line clean and the column was not written
        back as all ones. From that commit the set-write dirties the line,
-       and the run passes.
+       and the run passes. Run dram_image writes back four root columns
+       with double errors, and its DRAM image check requires them to be all
+       ones.
    * - R16
      - At C = 4 a line must move every 2 cycles, but with a single fill buffer
        the next fill waits for the credit to return, about 5 cycles or more. At
@@ -261,7 +270,8 @@ Sections named in the table are those of the Kintamani-TTC Specification. The fi
      - minor
      - STATUS.init_done reads 0 from the write that clears enable until the
        flush has ended (section 7.4).
-     - bench runs enable and csr
+     - bench runs enable, csr and dram_image (a flush behind a stalled
+       scheduler, during which STATUS.init_done stays 0)
    * - R22
      - A write to line L is in the write buffer when a read of L captures the
        macros at the read station. The entry drains while the read is at the
