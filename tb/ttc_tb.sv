@@ -1207,6 +1207,18 @@ module ttc_tb;
       case_clear_sweep(2, (3 * round) % 32, 30 + round);
     end
 
+    // The same race at fixed DRAM latencies, so that the gaps step the
+    // set-write past the clear one cycle at a time.
+    for (int latency = 8; latency <= 40; latency += 16) begin
+      dram_latency_min = latency;
+      dram_latency_max = latency;
+      for (int gap = 30; gap < 50; gap++) begin
+        case_clear_sweep(2, (3 * gap) % 32, gap);
+      end
+    end
+    dram_latency_min = 8;
+    dram_latency_max = 40;
+
     // zero regions: reads answered and zero writes dropped at the root
     for (int index = 0; index < 32; index++) begin
       line = leaf_line(random_range(0, 3), random_range(0, 63), 15'h5000 + 2 * index);
@@ -1325,6 +1337,43 @@ module ttc_tb;
     drain();
   endtask
 
+  // Bank 2 holds k plain misses in entries 0 to k-1, so the next miss takes
+  // entry k, and two or three requests join it. Every entry is released only
+  // after its last joined request has replayed.
+  function automatic logic [22:0] entry_round_line(int round, int set);
+    return leaf_line(2, set, 15'h2400 + 15'(2 * round));
+  endfunction
+
+  task automatic load_entry_rounds();
+    for (int round = 0; round < 32; round++) begin
+      for (int set = 0; set <= round; set++) begin
+        preload(entry_round_line(round, set), random_line());
+      end
+      preload(entry_round_line(round, 63), random_line());
+    end
+  endtask
+
+  task automatic joins_in_every_entry();
+    logic [22:0] line;
+    dram_latency_min = 150;
+    dram_latency_max = 200;
+    for (int round = 0; round < 32; round++) begin
+      send_read(entry_round_line(round, 63), round);
+      drain();
+      for (int set = 0; set < round; set++) begin
+        send_read(entry_round_line(round, set), set);
+      end
+      line = entry_round_line(round, round);
+      send_read(line, 3);
+      send_write(line, 3 + round, 4'(round + 1));
+      send_read(line, 3 + round);
+      if (round % 2 == 1) begin
+        send_read(line, 3);
+      end
+      drain();
+    end
+  endtask
+
   task automatic test_conflict();
     logic [22:0] set_lines [$];
     logic [22:0] miss_lines [$];
@@ -1369,6 +1418,7 @@ module ttc_tb;
     end
     preload(case_line(15'h0060), random_line());
     preload(case_line(15'h0074), random_line());
+    load_entry_rounds();
 
     // model counterexamples
     case_five_lines(case_lines, case_misses);
@@ -1414,6 +1464,9 @@ module ttc_tb;
       send_read(join_lines[index], 64 + index);
     end
     drain();
+
+    // joined requests in each bank 2 entry
+    joins_in_every_entry();
 
     hit_under_misses();
 
@@ -1986,6 +2039,50 @@ module ttc_tb;
     enable_block();
   endtask
 
+  // All four ways of root set 63, the end of the flush walk, are dirty. The
+  // scheduler takes two of their write-backs and then stops, so the third
+  // waits assembled in the DRAM port and the last waits behind it for its
+  // grant. The flush ends only once that line is written, so STATUS.init_done
+  // must stay 0 while the scheduler holds.
+  task automatic flush_with_root_write_back_held();
+    logic [31:0] status;
+    logic [13:0] root_line;
+    longint      start;
+    flush_and_check_image();
+    enable_block();
+    dram_watch_lines.delete();
+    for (int way = 0; way < 4; way++) begin
+      root_line = {8'(8'hE0 + way), 6'd63};
+      dram_watch_lines.push_back({root_base[29:14], root_line});
+      send_write({root_line, 9'(way)}, random_range(0, 127), 4'h3);
+    end
+    drain();
+    dram_watch_writes = 1;
+    dram_watch_armed  = 1'b1;
+    disable_block();
+
+    start = cycle;
+    while (!dram_watch_holding && cycle - start < 5000) begin
+      @(posedge clk);
+    end
+    if (!dram_watch_holding) begin
+      bench_error("the flush wrote back fewer than two lines of root set 63");
+    end
+    for (int attempt = 0; attempt < 30; attempt++) begin
+      csr_read_register(REG_STATUS, status);
+      if (status[0] !== 1'b0) begin
+        bench_error($sformatf("STATUS %h while a root write-back of the flush waits for its grant", status));
+        break;
+      end
+    end
+
+    dram_watch_armed   = 1'b0;
+    dram_watch_holding = 1'b0;
+    wait_status(32'h3);
+    check_image();
+    enable_block();
+  endtask
+
   task automatic test_dram_image();
     start_up(1'b0);
     load_image_tables(16, 5, 24);
@@ -2000,6 +2097,7 @@ module ttc_tb;
     drain();
     dram_req_ready_pct = 100;
     flush_behind_stalled_scheduler();
+    flush_with_root_write_back_held();
     final_counts = 1'b0;
     for (int cache = 0; cache < 4; cache++) begin
       csr_expect(REG_ECC_COUNT0 + 6'(cache), 32'h0, $sformatf("ECC_COUNT%0d with errors in the root alone", cache));

@@ -93,6 +93,13 @@ module ttc_tb_dram
       dram_memory.write(dram_req_addr, dram_req_data);
       dram_memory.count_write(dram_req_addr);
       dram_writes[cache]++;
+      if (dram_watch_armed && dram_req_addr inside {dram_watch_lines}) begin
+        dram_watch_writes--;
+        if (dram_watch_writes <= 0) begin
+          dram_watch_armed   = 1'b0;
+          dram_watch_holding = 1'b1;
+        end
+      end
       return;
     end
     if (int'(dram_req_tag[7:5]) != cache) begin
@@ -191,7 +198,7 @@ module ttc_tb_dram
         held_tag   = dram_req_tag;
         held_data  = dram_req_data;
       end
-      dram_req_ready <= chance(dram_req_ready_pct);
+      dram_req_ready <= chance(dram_req_ready_pct) && !dram_watch_holding;
 
       // response channel
       if (dram_rsp_valid && dram_rsp_ready === 1'b1 && core_reset_acted) begin

@@ -89,6 +89,13 @@ package ttc_tb_pkg;
   bit dram_hold_responses = 1'b0;
   bit dram_shuffle        = 1'b1;
 
+  // The scheduler stops taking requests once it has taken this many writes
+  // to the watched lines, and until the testbench lets go.
+  bit [29:0] dram_watch_lines [$];
+  int        dram_watch_writes  = 0;
+  bit        dram_watch_armed   = 1'b0;
+  bit        dram_watch_holding = 1'b0;
+
   // DRAM statistics, per cache
   longint dram_reads [5];
   longint dram_writes [5];
