@@ -15,12 +15,14 @@ admission control (section 5.1), before the root and bank RTL is written.
 Each model is kept at the smallest size at which requests collide. A
 request's expected result is fixed when it is accepted, from the writes
 accepted before it, so every read response checks data and request order
-at once.
+at once. The models follow the rules of the bank and root RTL at commit
+f8c9a02, except where section 7 says otherwise.
 
 ``make model`` builds and runs both models outside CI. The models are
 translated by rumur (the Debian package), and the verifiers are compiled
 with ``-O2 -mcx16`` and run with 4 threads. ``make -C model variants`` runs
-the variants of section 4, each of which breaks one rule.
+the variants of section 4, each of which breaks one rule. Both targets take
+the build folder from ``BUILD`` (``make -C model BUILD=/tmp/model model``).
 
 1.1 Message model
 -----------------
@@ -32,7 +34,9 @@ between them. Each station is one atomic step, so any interleaving of the
 units is explored. All front-end requests go to one leaf line L, whose bit is
 in root line R. An eviction of L or R stands for a miss of another line in
 the same set, and a forward of another line stands for traffic to the rest of
-the bank. A message that arrives in a state that does not expect it (a fill
+the bank. A fill is installed in one step, and the install answers a read
+that allocated the entry and frees an entry with nothing else to replay. A
+message that arrives in a state that does not expect it (a fill
 without a waiting miss entry, a second answer to a ticket, a read answer to a
 write) is an error.
 
@@ -64,18 +68,39 @@ because software clears the root table before the first enable.
 The pipeline model (model/ttc_bank_pipeline.m) follows one set of one bank
 cycle by cycle, from the input register through the read, compare, way
 select and allocate stations into the write buffer. It contains the tag,
-data and check macros of the set, the miss entries with their joined
-requests, the way reservations, the write buffer with its bypass, admission
-control, replay, the fill buffer, eviction with write-back, and the DRAM
-queue. The only stalls are those of the specification: a lookup waits ahead
-of the read station, and a full write buffer takes the read station for a
-drain. A check byte is modeled as a copy of the column that it protects.
+data and check macros of the set, the miss entries with their allocating and
+joined requests, the way reservations, the write buffer with its bypass,
+admission control, replay, the fill buffer and its credit, the install,
+eviction with write-back, and the DRAM queue. A check byte is modeled as a
+copy of the column that it protects.
+
+The read station picks a waiting replay first, then an install, then a new
+lookup, and drains the write buffer in a cycle with no pick. Every pick
+follows the bank's rules:
+
+- A lookup is admitted by the counts of section 5.1 of the specification.
+- A write that cannot merge into a buffered entry of its line and half, or
+  into an older write of them in the stations, needs a buffer entry that no
+  operation in the stations has claimed.
+- An install is picked only while no write is buffered or in the stations
+  (finding R24), and nothing is picked while an install is in the stations.
+- A full write buffer stops every pick until it has drained.
+
+A lookup or replay takes the newest words once, from the write buffer at the
+allocate station. The buffer drains only while the compare and way select
+stations are empty and no install is at the allocate station. The install
+takes the line from the fill buffer at the allocate station and writes both
+data words, the check word of its pick and the tag word into the macros
+there, without a buffer entry. It answers a read that allocated the entry,
+and it frees an entry with nothing joined. A write that allocated replays
+first. The fill credit leaves at the install's pick and reaches the DRAM
+port two cycles later, which is earlier than in the bank and so covers every
+later return. A fill that lands in a buffer whose install has not yet read
+it is an error.
 
 In each cycle the model chooses its inputs freely: a new request or none,
-whether DRAM performs its oldest request, the victim among the unreserved
-ways, and the order of a waiting replay and an admitted lookup. A fill beat
-and a forced drain take the read station first, and an idle read station
-drains the buffer.
+whether DRAM performs its oldest request, and the victim among the
+unreserved ways.
 
 The sizes of the pipeline model are given in the following table.
 
@@ -87,9 +112,10 @@ Lines, all in one set      3      2^21 in each bank, in 64 sets of 4 ways
 Ways                       2      4
 Columns of a line          2      8 (one for each data word, in each half)
 Miss entries               2      32
-Joined-request places      2      16
+Joined-request places      2      16 (joined requests only)
 Write buffer entries       2      2
 Fill buffers               1      FILL_CREDITS = 4
+Fill credit return         2      a new line 2 cycles after the install's read
 DRAM queue                 4      DRAM_CREDITS = 2 and the DRAM port queues
 Tag values                 2      16
 =========================  =====  ===============================================
@@ -118,6 +144,9 @@ Root bit         In the message model, a root bit of 0 in a line without a
 ECC words        In the pipeline model, every check byte of the newest words
                  of the set (macros, then buffer entries) matches its column,
                  and every read finds its check byte matching.
+Buffers          In the pipeline model, no write finds the write buffer full
+                 and no fill lands in a fill buffer that its install has not
+                 read.
 End state        In the pipeline model, when the bank is idle, each line holds
                  its last written tags in the cache or in DRAM.
 Progress         In the message model, from every reachable state a state is
@@ -129,21 +158,30 @@ Progress         In the message model, from every reachable state a state is
 Progress in the pipeline model is weaker than a liveness proof, which took
 too long at this size. It still finds every wait that cannot end, and a cycle
 that changes the state moves a finite amount of work forward, so the model
-cannot cycle without end.
+cannot cycle without end. Runs before the one of section 3 built the pipeline
+model itself without this check, because the Makefile set it for the
+variants only. They did check it in every variant.
 
 3 Results
 =========
 
 The last run of ``make model`` gave the results in the following table, on
 the shared 15-core machine with 4 threads for each verifier. The times rise
-with the load of the machine.
+with the load of the machine. The rows before are those of the models before
+they followed the built bank (one pass install, early fill credit, reads
+answered by the install, newest words taken once).
 
 ==================  ============  ============  ========  ===============
 Model               States        Rules fired   Time      Result
 ==================  ============  ============  ========  ===============
-Message model       1,472,322     5,759,026     18 s      no error found
-Pipeline model      5,348,710     12,438,792    107 s     no error found
+Message model       1,433,579     5,606,803     10 s      no error found
+Pipeline model      4,395,218     10,899,788    55 s      no error found
+Message, before     1,472,322     5,759,026     18 s      no error found
+Pipeline, before    5,348,710     12,438,792    107 s     no error found
 ==================  ============  ============  ========  ===============
+
+The same run of ``make model variants`` took 3 min 41 s in all, and each
+variant of section 4 reached its counterexample within 15 s.
 
 4 Counterexamples
 =================
@@ -167,34 +205,54 @@ CLEAR_IGNORES_REACH             Two forwards of other lines push the      model_
 DRAM_UNORDERED                  The refill of L overtakes L's             model_refill_after_write_back
                                 write-back and returns the older tags.
 RELEASE_AT_ISSUE                The entry is freed as its last replay     model_release_after_last_replay
-                                issues. A read admitted one cycle ahead
-                                of that replay hits the filled line and
-                                returns the tags from before the
-                                replayed write (finding R11).
-CHECK_WORD_PER_ENTRY            A replayed write merges into the entry    model_check_word_merge
-                                of the fill's first beat, and the entry
-                                of the second beat drains later with the
-                                older check word (finding R12).
-NO_PLACE_ADMISSION              A lookup that must join finds no free     model_join_places
-                                place at the allocate station. It holds
-                                the station, and the fill behind it can
+                                issues. A read that took the read
+                                station ahead of that replay hits the
+                                installed line and returns the tags
+                                from before the replayed write (finding
+                                R11). The variant lets a lookup pass a
+                                waiting replay and counts only replays
+                                and buffered entries as merge targets.
+CHECK_WORD_PER_ENTRY            Write hits to both halves of a line and   model_check_word_merge
+                                a third to the first half. The third
+                                merges into the first entry with a new
+                                check word, and the second entry drains
+                                later with the older one (finding R12).
+NO_PLACE_ADMISSION              A lookup reaches the allocate station     model_join_places
+                                with no free place. It holds the
+                                station, and the install behind it can
                                 never enter (finding R13).
 NO_WAY_ADMISSION                The third miss in a two-way set finds     model_five_lines_one_set
-                                every way reserved and blocks the fill
-                                that would free one (finding R5). This
-                                variant has 3 places, because with 2 the
-                                place condition stops the third miss.
-BYPASS_AT_WAY_SELECT_ONLY       A read captures the macros while its      model_drain_during_compare
-                                line's write is buffered. The entry
-                                drains while the read is at the compare
-                                station, so the way-select bypass no
-                                longer sees it, and the read returns the
-                                older tags.
+                                every way reserved and blocks the
+                                install that would free one (finding
+                                R5).
+BYPASS_AT_WAY_SELECT_ONLY       The write buffer drains while a read      model_drain_during_compare
+                                sits at the compare station. The read
+                                captured the macros before the drain
+                                and looks in the buffer only at the
+                                allocate station, so it returns the
+                                older tags (finding R22).
+NO_INSTALL_ADMISSION            The install waits only for buffered       model_install_stale_check_word
+                                writes of its own way. It is picked
+                                while a write to the other way is on
+                                its way to the buffer, and writes
+                                the check word of its pick. The write's
+                                entry holds the check word from before
+                                the install, so the installed way's
+                                check byte no longer matches its column
+                                (finding R24).
+REPLAY_AFTER_LOOKUP             A lookup write passes a waiting replay    model_replay_behind_joined_write
+                                and claims a buffer entry. A replayed
+                                write to the same line and half is
+                                picked without an entry, because the
+                                lookup counts as its merge target. The
+                                lookup joins the miss entry instead of
+                                writing, and a later write hit finds
+                                the buffer full (finding R26, open).
 ==============================  ========================================  ===============================
 
 One further variant holds. With CLEAR_IGNORES_ROOT_MISS the root takes a
 clear while its line's miss entry is busy, and the message model still finds
-no error (1,490,404 states), because a replay there decides from the bit as
+no error (1,451,168 states), because a replay there decides from the bit as
 it is when the replay reaches the decision station. The rule of finding R4 is
 therefore needed only where a replay carries a bit read before an older clear
 was written, which the root pipeline must rule out through its bypass. The
@@ -210,49 +268,57 @@ state for the RTL.
    section 6, edge 9). Admission counts the new lookups at the compare, way
    select and allocate stations, because the registered counts of free
    entries, ways and places show an allocation only from the next cycle.
-   Replays and fill beats are not counted, since they never join or allocate.
-2. The allocating request takes a place of its own, so every miss uses a
-   place as well as an entry and a way.
+   Replays and installs are not counted, since they never join or allocate.
+2. The allocating request is kept in its entry, and the places hold joined
+   requests only. A read that allocated is answered by the install, and a
+   write that allocated replays ahead of the joined requests.
 3. A way reserved by a miss entry never hits. Its tag word is rewritten only
-   by the fill, invalid with the first beat and valid with the last, and the
-   reservation in flip-flops hides the victim's stale tag until then.
-4. A fill takes the read station once for each beat, to read the check word,
-   and enters the write buffer as one entry for each half. The fill buffer is
-   freed and its entry starts replaying when the last beat issues.
-5. A waiting replay and an admitted lookup may take the read station in
-   either order. The rules hold for any arbiter between the two, and the
-   release of a miss entry after its last replay has passed the allocate
-   station is what makes that true.
-6. A lookup takes the newest words twice: at the compare station and again
-   at way select, each time from the write buffer and from the write at the
-   allocate station. The specification names way select only, and then an
-   entry that drains while the lookup sits at the compare station is lost to
-   it. Keeping each drained entry visible to the bypass for one more cycle
-   is an equivalent fix.
-7. When a write enters or merges into the write buffer, every entry of the
+   by the install, and the reservation in flip-flops hides the victim's
+   stale tag until then.
+4. A fill is installed in one pass. The install is picked once, reads the
+   fill buffer at the allocate station and writes both data words, the check
+   word of its pick and the tag word into the macros there, without a write
+   buffer entry. Its fill credit leaves at the pick, so the next line for the
+   buffer must not land before the install has read it. An entry with
+   nothing to replay is freed as the install passes the allocate station.
+5. An install is picked only while no write is buffered or between the read
+   station and the buffer, and no operation of the set is picked while the
+   install is in the stations. The check word read at the pick is then
+   still the newest when the install writes it (finding R24).
+6. The read station picks a waiting replay ahead of a new lookup. A lookup
+   write in the stations counts as a merge target for a later write to its
+   line and half, and a lookup that passes a replay can join the miss entry
+   and leave that write without a buffer entry (finding R26). With only
+   replays and buffered entries counted as merge targets, the model holds
+   for either order (4,946,350 states), and the release of a miss entry
+   after its last replay has passed the allocate station is then what keeps
+   a passing read from hitting too early (finding R11).
+7. A lookup takes the newest words once, from the write buffer at the
+   allocate station, and the buffer drains only while the compare and way
+   select stations are empty. An entry that drained while an operation sat
+   there would be lost to it (finding R22).
+8. When a write enters or merges into the write buffer, every entry of the
    set takes the new check word and every entry of the same way the new tag
    word. A write that merges into the entry being drained in that cycle keeps
    the entry valid.
-8. The victim's words of both halves are taken at the allocate station, so
-   they include the write just ahead of the allocation. The RTL reads the
-   other half in a later macro cycle, and that read must go through the same
-   bypass.
-9. The sequence number s of a clear is that of the last lookup the bank
-   ordered, to any line. A joined lookup counts as ordered when it joins.
-10. Sequence numbers are compared modulo 256. That is correct only while fewer
-    than 256 forwards to a bank can pass between the ordering of s and the
-    clear's decision. The bank input queue (8), the bank stations and the
+9. The victim's words of both halves are taken at the allocate station, so
+   they include the write just ahead of the allocation.
+10. The sequence number s of a clear is that of the last lookup the bank
+    ordered, to any line. A joined lookup counts as ordered when it joins.
+11. Sequence numbers are compared modulo 256. That is correct only while
+    fewer than 256 forwards to a bank can pass between the ordering of s and
+    the clear's decision. The bank input queue (8), the bank stations and the
     clear's transit allow far fewer, but the RTL must not let a clear wait
     longer, and the reach check (no more than 32 forwards after s) must come
     before the history search.
-11. A root replay decides from the current root bit, as a new request does.
-12. A zero install is clean, and the zero_fill write that caused it merges
+12. A root replay decides from the current root bit, as a new request does.
+13. A zero install is clean, and the zero_fill write that caused it merges
     into it at once and makes it dirty. A zero-installed line is therefore
     always written back, and with no ECC error the message model never
     returns the leaf table's initial contents, whatever they are. Clearing
     the leaf table is needed only because of ECC errors in the root
     (finding R15), which the model leaves out.
-13. The pipeline does not stall after the read station. A lookup that reaches
+14. The pipeline does not stall after the read station. A lookup that reaches
     the allocate station without the resource it needs is an error in the
     model, and the variants show the hang that holding it would cause.
 
@@ -263,8 +329,7 @@ The message model leaves out ECC errors and their rules (section 5, rule 9),
 the pipelines of the root and the bank, the reorder buffer, the
 acknowledge slots, the register port, flush and reset. The pipeline model
 leaves out ECC errors, zero installs, the clear sent for an all-zero victim,
-the extra macro cycle for the victim's other half, the root's pipeline
-(which has the same write path) and more than one set. Neither model checks
+more than one set, more than one fill buffer, and the root's pipeline. Neither model checks
 sequence-number wraparound, which needs at least 256 forwards, or the fill
 rate. Both models finish in well under five minutes, so neither had to be
 cut down further.
@@ -272,44 +337,43 @@ cut down further.
 7 Departures of the built design
 ================================
 
-The bank and root RTL depart from the models in the points below. The
-models were not rerun on any of them, and the bench runs named in the
-Kintamani-TTC Design Review cover them instead.
+The bank and root RTL still depart from the models in the points below. The
+bench runs named in the Kintamani-TTC Design Review cover them.
 
 ===============================  ==============================================
 Model                            Built design
 ===============================  ==============================================
-The allocating request takes a   The bank keeps the allocating request in its
-place of its own (decision 2).   entry, and its places hold joined requests
-                                 only.
-A reserved way never hits        A bank's reserved way keeps hitting until the
-(decision 3).                    eviction pass writes its tag invalid, and the
-                                 set's other operations wait until that pass
-                                 has drained.
-A fill takes the read station    A bank installs a line in one pass and writes
-once for each beat and enters    the macros from edge 9 without a write buffer
-the write buffer as one entry    entry. It is admitted only while no write of
-for each half (decision 4).      its set is buffered or on its way to the
-                                 buffer (finding R24). The root installs a
-                                 line in one pass as well, and writes the
-                                 macros from the insert register of its write
-                                 buffer without an entry. It gives its check
-                                 word to the buffered entries of its set.
-The fill buffer is freed when    Both caches return the fill credit when the
-the last beat issues.            install is picked, which can be once the
-                                 first beat has arrived. The root frees the
-                                 buffer itself two cycles after the pick.
-The allocating request replays   A read that allocated is answered by the
-first, and the entry is freed    install, and an entry with nothing joined is
-after its last replay.           freed as the install passes the allocate
-                                 station, in the root two cycles after the
-                                 install's macro write. The root answers the
-                                 read so only when its bank has a forward
-                                 credit, and otherwise replays it. A write
-                                 that allocated still replays first.
-A lookup takes the newest words  The bank takes them once, at the allocate
-at the compare station and at    station, and drains no entry while an
-way select (decision 6).         operation of its set is between the macro
-                                 read and that station. The root takes the
-                                 buffered columns at its read station.
+A reserved way never hits, and   A bank's reserved way keeps hitting until an
+the victim's words are taken at  eviction pass, issued by the miss entry
+the allocate station             after allocation, reads both halves through
+(decisions 3 and 9).             the bypass and writes the tag invalid
+                                 through the write buffer. The set's other
+                                 operations wait while that pass is in the
+                                 stations or in the buffer.
+A write enters the write buffer  A bank write merges its nibble at edge 10 and
+from the allocate station.       enters the buffer there. No operation of the
+                                 set is picked directly behind a write of the
+                                 set, and the edge 10 write counts in the
+                                 merge and entry checks.
+The read station picks with      The bank picks from registered state before
+every check known.               the checks are known. An operation that
+                                 fails them sits out the next cycle, which
+                                 goes to a drain when one is waiting, and a
+                                 lookup can then pass a held replay
+                                 (finding R26).
+The message model installs a     The root installs in one pass from the
+root fill in one step and        insert register of its write buffer and
+replays the read that            gives its check word to the buffered entries
+allocated.                       of the set. It returns the fill credit at
+                                 the pick and frees the fill buffer two cycles
+                                 later. It answers a read that allocated from
+                                 the install when the read's bank has a
+                                 forward credit, and otherwise replays it.
+                                 It frees an entry with nothing joined two
+                                 cycles after the install's macro write, and
+                                 takes the buffered columns at its read
+                                 station.
+In the message model the         The bank's places hold joined requests only.
+allocating request takes one of
+the bank's places.
 ===============================  ==============================================

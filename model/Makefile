@@ -13,7 +13,7 @@ RFLAGS   = --threads $(THREADS) --deadlock-detection $(DEADLOCK) --colour off
 # model has too many states for that proof, so a state whose every cycle
 # leaves it unchanged counts as a deadlock there instead.
 DEADLOCK := off
-$(BUILD)/ttc_bank_pipeline%.c: DEADLOCK := stuttering
+$(BUILD)/ttc_bank_pipeline.c $(BUILD)/ttc_bank_pipeline-%.c: DEADLOCK := stuttering
 
 MODELS  := ttc_protocol ttc_bank_pipeline
 
@@ -22,10 +22,14 @@ MODELS  := ttc_protocol ttc_bank_pipeline
 PROTOCOL_VARIANTS := CLEAR_IGNORES_HISTORY CLEAR_IGNORES_REACH DRAM_UNORDERED
 PROTOCOL_HOLDS    := CLEAR_IGNORES_ROOT_MISS
 PIPELINE_VARIANTS := RELEASE_AT_ISSUE CHECK_WORD_PER_ENTRY NO_PLACE_ADMISSION \
-                     NO_WAY_ADMISSION BYPASS_AT_WAY_SELECT_ONLY
+                     NO_WAY_ADMISSION BYPASS_AT_WAY_SELECT_ONLY NO_INSTALL_ADMISSION \
+                     REPLAY_AFTER_LOOKUP
 
-# With two places the place condition would stop the third miss first.
-EXTRA_NO_WAY_ADMISSION := -e 's/^  PLACES   : 2;/  PLACES   : 3;/' 
+# An early release shows only behind a lookup that overtook the last replay,
+# and such a lookup must not be counted as a merge target, which would
+# overflow the write buffer first.
+EXTRA_RELEASE_AT_ISSUE := -e 's/^  REPLAY_AFTER_LOOKUP *: false;/  REPLAY_AFTER_LOOKUP : true;/' \
+                          -e 's/^  MERGE_INTO_LOOKUPS *: true;/  MERGE_INTO_LOOKUPS : false;/'
 
 .PHONY: model variants clean
 .SECONDARY:

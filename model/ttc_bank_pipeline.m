@@ -6,8 +6,9 @@
 -- evicts. A data word holds one column, so a line is two columns, one in each
 -- half, and a check byte is modeled as a copy of the column it protects.
 -- Left out: ECC errors, zero installs (a fill with no DRAM read), the clear
--- sent for an all-zero victim, and the extra macro cycle of the victim's
--- other half, whose words are taken at the allocate station.
+-- sent for an all-zero victim, the eviction pass (the victim's words are
+-- taken at the allocate station) and the merge station at edge 10 (a write
+-- enters the buffer from the allocate station).
 
 const
   REQUESTS : 4;
@@ -19,12 +20,21 @@ const
   BUFFER   : 2;
   DRAM_OPS : 4;
 
-  -- model variants, all false for the plan as fixed
+  -- cycles from an install's pick until the DRAM port holds the fill credit
+  CREDIT_RETURN : 2;
+
+  -- model variants, all false for the bank as built
   RELEASE_AT_ISSUE          : false;
   CHECK_WORD_PER_ENTRY      : false;
   NO_PLACE_ADMISSION        : false;
   NO_WAY_ADMISSION          : false;
   BYPASS_AT_WAY_SELECT_ONLY : false;
+  NO_INSTALL_ADMISSION      : false;
+  REPLAY_AFTER_LOOKUP       : false;
+
+  -- The bank counts a lookup write in the stations as a merge target. The
+  -- variant RELEASE_AT_ISSUE turns this off to reach its own failure.
+  MERGE_INTO_LOOKUPS        : true;
 
 type
   Line   : scalarset(LINES);
@@ -57,7 +67,7 @@ type
     check : Words;
   end;
 
-  OpKind : enum { LOOKUP, REPLAY, FILL };
+  OpKind : enum { LOOKUP, REPLAY, INSTALL };
 
   Op : record
     valid   : boolean;
@@ -65,8 +75,7 @@ type
     request : Request;
     entry   : Entry;
     way     : Way;
-    half    : Half;
-    value   : Value;
+    slot    : boolean;
     view    : View;
   end;
 
@@ -93,13 +102,17 @@ type
 
   EntryState : enum { FREE, WAITING, REPLAYING };
 
+  -- The allocating request stays in the entry, and the places hold joined
+  -- requests only. An allocating write replays ahead of them.
   MissEntry : record
-    state     : EntryState;
-    line      : Line;
-    way       : Way;
-    requests  : array [0..PLACES-1] of Request;
-    count     : 0..PLACES;
-    in_flight : 0..3;
+    state         : EntryState;
+    line          : Line;
+    way           : Way;
+    first         : Request;
+    first_waiting : boolean;
+    requests      : array [0..PLACES-1] of Request;
+    count         : 0..PLACES;
+    in_flight     : 0..3;
   end;
 
   DramOp : record
@@ -142,9 +155,11 @@ var
   entries     : array [Entry] of MissEntry;
   reserved    : array [Way] of boolean;
   fill_full   : boolean;
+  fill_picked : boolean;
   fill_entry  : Entry;
   fill_data   : array [Half] of Value;
-  fill_next   : Half;
+  credit      : boolean;
+  credit_wait : 0..CREDIT_RETURN;
 
   -- ---------------------------------------------------------------------------
   -- DRAM
@@ -234,6 +249,106 @@ begin
   return PLACES - used;
 end;
 
+function writes_in_flight() : 0..3;
+var
+  count : 0..3;
+begin
+  count := 0;
+  if compare.valid & compare.kind != INSTALL & compare.request.kind = WRITE then
+    count := count + 1;
+  end;
+  if select.valid & select.kind != INSTALL & select.request.kind = WRITE then
+    count := count + 1;
+  end;
+  if allocate.valid & allocate.kind != INSTALL & allocate.request.kind = WRITE then
+    count := count + 1;
+  end;
+  return count;
+end;
+
+function install_in_flight() : boolean;
+begin
+  return (compare.valid & compare.kind = INSTALL) |
+         (select.valid & select.kind = INSTALL) |
+         (allocate.valid & allocate.kind = INSTALL);
+end;
+
+-- An operation at the allocate station has already taken the buffered words,
+-- so only the two stations ahead of it keep the buffer from draining. An
+-- install there writes the macros itself.
+function drain_allowed() : boolean;
+begin
+  return !compare.valid & !select.valid &
+         !(allocate.valid & allocate.kind = INSTALL);
+end;
+
+function claimed_entries() : 0..3;
+var
+  count : 0..3;
+begin
+  count := 0;
+  if compare.valid & compare.slot then
+    count := count + 1;
+  end;
+  if select.valid & select.slot then
+    count := count + 1;
+  end;
+  if allocate.valid & allocate.slot then
+    count := count + 1;
+  end;
+  return count;
+end;
+
+function older_write(op : Op; request : Request) : boolean;
+begin
+  return op.valid & (op.kind = REPLAY | (op.kind = LOOKUP & MERGE_INTO_LOOKUPS)) &
+         op.request.kind = WRITE &
+         op.request.line = request.line & op.request.half = request.half;
+end;
+
+-- A write merges into a buffered entry of its word, or into an older write of
+-- that word in the stations.
+function write_merges(request : Request) : boolean;
+begin
+  for i := 0 to BUFFER-1 do
+    if i < buffered then
+      if buffer[i].half = request.half & buffer[i].tag.valid then
+        if buffer[i].tag.line = request.line then
+          return true;
+        end;
+      end;
+    end;
+  end;
+  return older_write(compare, request) | older_write(select, request) |
+         older_write(allocate, request);
+end;
+
+-- A write that cannot merge is picked only while an entry is left that no
+-- operation in the stations has claimed.
+function buffer_room(request : Request) : boolean;
+begin
+  return request.kind = READ | write_merges(request) |
+         buffered + claimed_entries() < BUFFER;
+end;
+
+-- An install writes the check word that it read at its pick, so no write of
+-- the set may be buffered or on its way to the buffer.
+function install_admitted() : boolean;
+begin
+  if NO_INSTALL_ADMISSION then
+    -- the variant waits only for buffered writes of the install's own way
+    for i := 0 to BUFFER-1 do
+      if i < buffered then
+        if buffer[i].way = entries[fill_entry].way then
+          return false;
+        end;
+      end;
+    end;
+    return true;
+  end;
+  return buffered = 0 & writes_in_flight() = 0;
+end;
+
 -- A lookup enters the read station only while every resource that it may
 -- take at the allocate station outnumbers the lookups ahead of it there.
 function admitted() : boolean;
@@ -277,7 +392,7 @@ end;
 function replaying_entry() : 0..ENTRIES;
 begin
   for e : Entry do
-    if entries[e].state = REPLAYING & entries[e].count > 0 then
+    if entries[e].state = REPLAYING & (entries[e].first_waiting | entries[e].count > 0) then
       return e;
     end;
   end;
@@ -296,19 +411,14 @@ begin
   view.tags[way] := tag;
 end;
 
--- The newest words of the set: what the macros returned, then every buffered
--- entry in order, then the older write at the allocate station.
-procedure take_newest(var view : View; older : Retire);
+-- what the macros returned at the pick, then every buffered entry in order
+procedure take_newest(var view : View);
 begin
   for i := 0 to BUFFER-1 do
     if i < buffered then
       apply_write(view, buffer[i].way, buffer[i].half, buffer[i].data,
                   buffer[i].check, buffer[i].tag);
     end;
-  end;
-  if older.valid & older.write then
-    apply_write(view, older.way, older.half, older.data, older.check,
-                older.tag);
   end;
 end;
 
@@ -338,6 +448,19 @@ end;
 -- Allocate station analysis
 -- =============================================================================
 
+-- Lookups and replays take the newest words once, here. The install keeps the
+-- words of its pick, which its admission keeps current.
+function allocate_view() : View;
+var
+  view : View;
+begin
+  view := allocate.view;
+  if allocate.kind != INSTALL then
+    take_newest(view);
+  end;
+  return view;
+end;
+
 -- what the lookup at the allocate station will do this cycle
 function lookup_allocates() : boolean;
 begin
@@ -347,7 +470,7 @@ begin
   if busy_entry_for(allocate.request.line) != ENTRIES then
     return false;
   end;
-  return hit_way(allocate.view, allocate.request.line) = WAYS;
+  return hit_way(allocate_view(), allocate.request.line) = WAYS;
 end;
 
 function lookup_stalls() : boolean;
@@ -359,7 +482,7 @@ begin
     return free_places() = 0;
   end;
   if lookup_allocates() then
-    return free_entries() = 0 | unreserved_ways() = 0 | free_places() = 0;
+    return free_entries() = 0 | unreserved_ways() = 0;
   end;
   return false;
 end;
@@ -440,7 +563,7 @@ end;
 
 function dram_can_step() : boolean;
 begin
-  return dram_count > 0 & (dram_queue[0].write | !fill_full);
+  return dram_count > 0 & (dram_queue[0].write | credit);
 end;
 
 -- =============================================================================
@@ -495,9 +618,11 @@ startstate "reset"
     entries[e].state := FREE;
   end;
   fill_full := false;
+  fill_picked := false;
   undefine fill_entry;
   undefine fill_data;
-  undefine fill_next;
+  credit := true;
+  credit_wait := 0;
 
   undefine dram_queue;
   dram_count := 0;
@@ -509,17 +634,56 @@ end;
 -- One clock cycle
 -- =============================================================================
 
+function next_replay(e : Entry) : Request;
+begin
+  if entries[e].first_waiting then
+    return entries[e].first;
+  end;
+  return entries[e].requests[0];
+end;
+
+-- No operation of the set is picked while an install is in the stations, so
+-- the words that the install writes are the newest when the next one reads.
+function picks_blocked() : boolean;
+begin
+  return buffered = BUFFER | install_in_flight() | lookup_stalls();
+end;
+
+function install_ready() : boolean;
+begin
+  return fill_full & !fill_picked & install_admitted();
+end;
+
+function replay_ready() : boolean;
+begin
+  return replaying_entry() != ENTRIES & buffer_room(next_replay(replaying_entry()));
+end;
+
+function lookup_ready() : boolean;
+begin
+  return input_full & admitted() & buffer_room(input);
+end;
+
 -- The parameters are the inputs of the cycle: whether DRAM performs its
 -- oldest request, the victim way where an allocation has a choice, and the
--- order of a waiting replay and an admitted lookup. The rules must hold for
--- any arbiter between those two.
+-- order of a waiting replay and an admitted lookup. The bank picks a replay,
+-- then an install, then a lookup. A lookup write in the stations counts as a merge target, even when
+-- it will join a miss entry, and a replay picked behind such a write would
+-- then find no buffer entry, so no lookup may overtake a ready replay.
 function cycle_allowed(dram_step : boolean; victim : Way;
                        replay_first : boolean) : boolean;
 begin
   return (dram_step -> dram_can_step()) &
          (victim = 0 | (lookup_allocates() & unreserved_ways() > 1 & !reserved[victim])) &
-         (replay_first | (replaying_entry() != ENTRIES & input_full & admitted() &
-                          buffered < BUFFER & !lookup_stalls() & !fill_full));
+         (replay_first | (REPLAY_AFTER_LOOKUP & !picks_blocked() & !install_ready() &
+                          replay_ready() & lookup_ready()));
+end;
+
+procedure free_entry(entry : Entry);
+begin
+  reserved[entries[entry].way] := false;
+  undefine entries[entry];
+  entries[entry].state := FREE;
 end;
 
 procedure cycle(dram_step : boolean; victim : Way; replay_first : boolean);
@@ -547,34 +711,31 @@ begin
 
   undefine issue;
   issue.valid := false;
-  drain := false;
-  if buffered = BUFFER then
-    drain := true;
-  elsif stall then
-    -- the held station blocks the read station, which is free for a drain
-    drain := buffered > 0;
-  elsif fill_full then
-    issue.valid := true;
-    issue.kind := FILL;
-    issue.entry := fill_entry;
-    issue.way := entries[fill_entry].way;
-    issue.request.line := entries[fill_entry].line;
-    issue.half := fill_next;
-    issue.value := fill_data[fill_next];
-  elsif replaying_entry() != ENTRIES & (replay_first | !input_full | !admitted()) then
-    entry := replaying_entry();
-    issue.valid := true;
-    issue.kind := REPLAY;
-    issue.entry := entry;
-    issue.way := entries[entry].way;
-    issue.request := entries[entry].requests[0];
-  elsif input_full & admitted() then
-    issue.valid := true;
-    issue.kind := LOOKUP;
-    issue.request := input;
-  elsif buffered > 0 then
-    drain := true;
+  if !picks_blocked() then
+    if replay_ready() & (replay_first | !lookup_ready()) then
+      entry := replaying_entry();
+      issue.valid := true;
+      issue.kind := REPLAY;
+      issue.entry := entry;
+      issue.way := entries[entry].way;
+      issue.request := next_replay(entry);
+      issue.slot := issue.request.kind = WRITE & !write_merges(issue.request);
+    elsif install_ready() then
+      issue.valid := true;
+      issue.kind := INSTALL;
+      issue.entry := fill_entry;
+      issue.way := entries[fill_entry].way;
+      issue.request.line := entries[fill_entry].line;
+      issue.slot := false;
+    elsif lookup_ready() then
+      issue.valid := true;
+      issue.kind := LOOKUP;
+      issue.request := input;
+      issue.slot := input.kind = WRITE & !write_merges(input);
+    end;
   end;
+
+  drain := !issue.valid & buffered > 0 & (drain_allowed() | BYPASS_AT_WAY_SELECT_ONLY);
 
   if issue.valid then
     issue.view := macro_view();
@@ -586,7 +747,7 @@ begin
   undefine result;
   result.valid := false;
   if allocate.valid & !stall then
-    view := allocate.view;
+    view := allocate_view();
     switch allocate.kind
     case LOOKUP:
       request := allocate.request;
@@ -637,8 +798,9 @@ begin
         entries[entry].state := WAITING;
         entries[entry].line := request.line;
         entries[entry].way := way;
-        entries[entry].requests[0] := request;
-        entries[entry].count := 1;
+        entries[entry].first := request;
+        entries[entry].first_waiting := false;
+        entries[entry].count := 0;
         entries[entry].in_flight := 0;
         if view.tags[way].valid & view.tags[way].dirty then
           dram_push(true, view.tags[way].line, 0,
@@ -675,58 +837,64 @@ begin
       end;
       if !RELEASE_AT_ISSUE then
         entries[entry].in_flight := entries[entry].in_flight - 1;
-        if entries[entry].count = 0 & entries[entry].in_flight = 0 then
-          reserved[way] := false;
-          undefine entries[entry];
-          entries[entry].state := FREE;
+        if !entries[entry].first_waiting & entries[entry].count = 0 &
+           entries[entry].in_flight = 0 then
+          free_entry(entry);
         end;
       end;
 
-    case FILL:
+    case INSTALL:
+      -- The install reads the fill buffer here and writes the macros
+      -- directly, with the check word of its pick and no buffer entry.
       entry := allocate.entry;
       way := allocate.way;
-      view.check[way][allocate.half] := allocate.value;
-      result.valid := true;
-      result.write := true;
-      result.way := way;
-      result.half := allocate.half;
-      result.data := allocate.value;
-      result.check := view.check;
-      -- the tag turns valid only with the last beat
-      if allocate.half = HALVES-1 then
-        result.tag.valid := true;
-        result.tag.line := allocate.request.line;
-        result.tag.dirty := false;
-      else
-        result.tag.valid := false;
-        undefine result.tag.line;
-        result.tag.dirty := false;
+      assert fill_full & fill_picked & fill_entry = entry
+        "install finds its fill buffer overwritten";
+      for h : Half do
+        view.data[way][h] := fill_data[h];
+        view.check[way][h] := fill_data[h];
       end;
+      view.tags[way].valid := true;
+      view.tags[way].line := allocate.request.line;
+      view.tags[way].dirty := false;
+      tag_macro[way] := view.tags[way];
+      data_macro[way] := view.data[way];
+      check_macro := view.check;
+
+      -- a read that allocated is answered by the install
+      request := entries[entry].first;
+      if request.kind = READ then
+        answer_read(request.ticket, fill_data[request.half]);
+        undefine entries[entry].first;
+      else
+        entries[entry].first_waiting := true;
+      end;
+      if !entries[entry].first_waiting & entries[entry].count = 0 then
+        free_entry(entry);
+      else
+        entries[entry].state := REPLAYING;
+      end;
+
+      fill_full := false;
+      fill_picked := false;
+      undefine fill_entry;
+      undefine fill_data;
     end;
   end;
 
   -- ---------------------------------------------------------------------------
-  -- Way select station
+  -- Compare and way select stations
   -- ---------------------------------------------------------------------------
   undefine next_allocate;
   next_allocate.valid := false;
   if select.valid then
     next_allocate := select;
-    take_newest(next_allocate.view, result);
   end;
 
-  -- ---------------------------------------------------------------------------
-  -- Compare station
-  -- ---------------------------------------------------------------------------
-  -- Entries that drain while a lookup sits here would drop out of its bypass,
-  -- so the lookup takes the newest words here as well.
   undefine next_select;
   next_select.valid := false;
   if compare.valid then
     next_select := compare;
-    if !BYPASS_AT_WAY_SELECT_ONLY then
-      take_newest(next_select.view, result);
-    end;
   end;
 
   -- ---------------------------------------------------------------------------
@@ -766,33 +934,41 @@ begin
   end;
 
   -- ---------------------------------------------------------------------------
+  -- Fill credit
+  -- ---------------------------------------------------------------------------
+  if credit_wait > 0 then
+    credit_wait := credit_wait - 1;
+    if credit_wait = 0 then
+      credit := true;
+    end;
+  end;
+
+  -- ---------------------------------------------------------------------------
   -- Read station bookkeeping
   -- ---------------------------------------------------------------------------
   if issue.valid then
     switch issue.kind
-    case FILL:
-      if fill_next = HALVES-1 then
-        entries[fill_entry].state := REPLAYING;
-        fill_full := false;
-        undefine fill_entry;
-        undefine fill_data;
-        undefine fill_next;
-      else
-        fill_next := fill_next + 1;
-      end;
+    case INSTALL:
+      -- the fill credit starts back at the pick
+      fill_picked := true;
+      credit_wait := CREDIT_RETURN;
     case REPLAY:
       entry := issue.entry;
-      for i := 0 to PLACES-2 do
-        entries[entry].requests[i] := entries[entry].requests[i+1];
+      if entries[entry].first_waiting then
+        entries[entry].first_waiting := false;
+        undefine entries[entry].first;
+      else
+        for i := 0 to PLACES-2 do
+          entries[entry].requests[i] := entries[entry].requests[i+1];
+        end;
+        undefine entries[entry].requests[PLACES-1];
+        entries[entry].count := entries[entry].count - 1;
       end;
-      undefine entries[entry].requests[PLACES-1];
-      entries[entry].count := entries[entry].count - 1;
       entries[entry].in_flight := entries[entry].in_flight + 1;
-      if RELEASE_AT_ISSUE & entries[entry].count = 0 then
+      if RELEASE_AT_ISSUE & !entries[entry].first_waiting &
+         entries[entry].count = 0 then
         -- the rule before the fix: the entry frees as its last replay issues
-        reserved[entries[entry].way] := false;
-        undefine entries[entry];
-        entries[entry].state := FREE;
+        free_entry(entry);
       end;
     case LOOKUP:
       input_full := false;
@@ -807,10 +983,11 @@ begin
     if dram_queue[0].write then
       dram[dram_queue[0].line] := dram_queue[0].data;
     else
+      assert !fill_full "a fill lands in a buffer that its install has not read";
       fill_full := true;
       fill_entry := dram_queue[0].entry;
       fill_data := dram[dram_queue[0].line];
-      fill_next := 0;
+      credit := false;
     end;
     for i := 0 to DRAM_OPS-2 do
       dram_queue[i] := dram_queue[i+1];
@@ -861,7 +1038,7 @@ end;
 function quiescent() : boolean;
 begin
   return issued = REQUESTS & !input_full & !compare.valid & !select.valid &
-         !allocate.valid & buffered = 0 & dram_count = 0 & !fill_full &
+         !allocate.valid & buffered = 0 & dram_count = 0 & !fill_full & credit &
          forall e : Entry do entries[e].state = FREE end;
 end;
 

@@ -545,6 +545,19 @@ begin
   leaf_entry := REPLAYING;
   undefine leaf_fill;
   leaf_fill_full := false;
+
+  -- a read that allocated is answered by the install
+  if leaf_places[0].kind = READ then
+    leaf_access(leaf_places[0], false);
+    for i := 0 to BANK_PLACES-2 do
+      leaf_places[i] := leaf_places[i+1];
+    end;
+    undefine leaf_places[BANK_PLACES-1];
+    leaf_joined := leaf_joined - 1;
+    if leaf_joined = 0 then
+      leaf_entry := FREE;
+    end;
+  end;
 end;
 
 rule "bank replays a joined request"
