@@ -333,6 +333,28 @@ Sections named in the table are those of the Kintamani-TTC Specification. The fi
      - run ttc-p1 (no fill pin among the failing endpoints on the global
        routes), and bench runs fills, random and ecc, which pass with the
        copies.
+   * - R26
+     - Write W1 to line L allocates a miss entry and W2 to the other half of
+       L joins it. After the install, write W3 to W1's half takes the read
+       station ahead of W1's replay and claims a buffer entry. W1's replay
+       is then picked without an entry of its own, because W3 is a write of
+       the same line and half in the stations, and W2's replay claims the
+       second entry. W3 joins the miss entry at the allocate station, so its
+       claim lapses, and a write hit to another line of the set is picked on
+       the lower count. W1, W2 and that hit then need three entries of a
+       two-entry buffer.
+     - serious
+     - Open. A lookup write in the stations is counted as a merge target
+       even when it will join a miss entry. The bank picks replays ahead of
+       lookups, and a lookup passes a waiting replay only in the cycle after
+       the replay failed its checks, which the pipeline model does not
+       follow. Whether the RTL reaches the case is not known, and the
+       statement that replays and lookups may take the read station in
+       either order (section 5.2) no longer holds with this merge rule.
+       With only replays and buffered entries counted as merge targets, the
+       pipeline model holds for either order.
+     - bank pipeline model, variant REPLAY_AFTER_LOOKUP, case
+       model_replay_behind_joined_write. No bench run covers it yet.
 
 2 Found sound
 =============
