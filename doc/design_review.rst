@@ -14,10 +14,11 @@ alone, by working concrete cases through it. Findings R1 to R10 come from that
 review and R11 to R16 from a second review of the plan. R17 to R21 were found
 while the specification was written, R22 by the pipeline model, R23 when
 the floorplan was derived from the synthesized areas, R24 when the
-installs were taken out of the write buffers, and R25 from the placed top.
+installs were taken out of the write buffers, R25 from the placed top, and
+R26 by the pipeline model once it followed the built bank.
 Each finding has a failing case, and the plan was fixed where a fix is
 given. Findings marked open have
-no fix yet, and R20 is the only one.
+no fix yet, and they are R20 and R26.
 
 The cover named below is a run of the top-level testbench (by its test name),
 a protocol model with the counterexample case that its variant gave
@@ -316,9 +317,11 @@ Sections named in the table are those of the Kintamani-TTC Specification. The fi
      - bench runs fills (24 back-to-back fills into bank 3 and 12 into the
        root, then writes and reads of those leaf lines), conflict (fills and
        write hits in one set, case model_check_word_merge), clears and
-       random, which pass at commit 51c13c7. The protocol models were not
-       rerun with either install path (Kintamani-TTC Protocol Models,
-       section 7).
+       random, which pass at commit 51c13c7. The bank pipeline model follows
+       the bank's install path from commit 7be553e, and its variant
+       NO_INSTALL_ADMISSION (case model_install_stale_check_word) shows the
+       stale check word without the admission rule. The root's install path
+       is not modelled (Kintamani-TTC Protocol Models, section 7).
    * - R25
      - The DRAM port drove one fill data and entry register into all five
        caches. Placed under the root, that register reached bank 3's fill

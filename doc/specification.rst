@@ -500,9 +500,12 @@ section 5). The RTL keeps them as stated.
 2. Every miss uses a place for the allocating request as well as an entry
    and a way. The bank keeps the allocating request in its entry instead, so
    its places hold joined requests only.
-3. A waiting replay and an admitted lookup may take the read station in
-   either order. The rules hold for any arbiter, because an entry is
-   released only after its last replay has passed the allocate station.
+3. The read station takes a waiting replay ahead of an admitted lookup. An
+   entry is released only after its last replay has passed the allocate
+   station. With the bank's present merge rule, which counts a lookup write
+   in the stations as the merge target of a replayed write of its line and
+   half, a lookup taken ahead of a waiting replay can overflow the write
+   buffer (finding R26, open), so the order is not free.
 4. The sequence number s of a clear is that of the last lookup that the bank
    ordered, to any line. A joined lookup counts as ordered when it joins.
 5. Sequence numbers are compared modulo 256. This is correct only while
