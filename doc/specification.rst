@@ -355,9 +355,14 @@ station directly behind a write of that set. An operation of a set also
 waits while an install of that set is in the stations, and while an eviction
 pass of that set is in the stations or in the buffer.
 
-A write hit keeps the full words that it read (four 256-bit data words and
-the check word at edge 7, the selected word after way select) in registers
-behind clock gates, so that reads do not load them.
+A write hit keeps the full words that it read in registers behind clock
+gates, so that reads do not load them. Every data macro has a 256-bit word
+register of its own at edge 7, beside the check word, and the selected word
+follows way select. The words of one half are selected among the ways first
+and the two halves last, because the macros of the two halves stand apart
+(section 8.1). An eviction takes both halves of its way from the same
+registers. In the root the way-selected word is kept in the same order, with
+the ways of each half joined before the halves.
 
 4.3 Line datapath and fills
 ---------------------------
@@ -758,7 +763,10 @@ about 1.8 um wider at 62%, which the space at the ends of the row
 The wide macros (33.25 um by 46.8 um) stand in two columns along the west and
 east edges of each partition, with the west column mirrored so that the
 macros' pin edges face the central logic column. Ways 0 and 1 lie in the west
-column and ways 2 and 3 in the east, with the two halves of each way adjacent.
+column and ways 2 and 3 in the east. The first half of every way stands in
+the north part of its column and the second half in the south part, so that
+the words of one half, which the read station selects among the ways, meet
+on one side of the check macro.
 The check macro stands in the middle of the west column and the tag macros at
 the north end of the east column. The west column is 5 x 46.8 um tall with
 four gaps of 1.08 um, 238.3 um in all, and leaves 51 um above and below it.

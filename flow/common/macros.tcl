@@ -37,10 +37,13 @@ if {[array size data] != 8 || [array size tag] != 4 || $check eq ""} {
 # Columns
 # ------------------------------------------------------------------------------
 # Ways 0 and 1 and the check macro stand west, ways 2 and 3 east under the tag
-# macros. The kit's macros have every pin on their west edge, so the west
-# column is mirrored to face east.
-set west [list $data(0) $data(1) $check $data(2) $data(3)]
-set east [list $tag(0) $tag(1) $tag(2) $tag(3) $data(4) $data(5) $data(6) $data(7)]
+# macros. Every way's first half lies in the north part of both columns and
+# its second half in the south part, so that the words of one half, which the
+# read station selects among the ways, stay on one side of the check macro.
+# The kit's macros have every pin on their west edge, so the west column is
+# mirrored to face east.
+set west [list $data(0) $data(2) $check $data(1) $data(3)]
+set east [list $tag(0) $tag(1) $tag(2) $tag(3) $data(4) $data(6) $data(5) $data(7)]
 
 set gap  1.08
 set row  0.27

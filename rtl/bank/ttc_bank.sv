@@ -862,11 +862,16 @@ module ttc_bank
   assign s1_column = s1_op.request.nibble[5:4];
 
   for (genvar way = 0; way < WAYS; way++) begin : g_way_read
-    logic [WORD_BITS-1:0]  word;
     logic [CHECK_BITS-1:0] check_byte;
 
-    assign word                 = data_read_data[2*way + int'(s1_half)];
-    assign s1_column_data[way]  = word[s1_column*COLUMN_BITS +: COLUMN_BITS];
+    logic [COLUMN_BITS-1:0] upper_column;
+    logic [COLUMN_BITS-1:0] lower_column;
+
+    // the column is picked in each macro before the half, so that the two
+    // halves' macros, which stand apart, send a column each
+    assign upper_column         = data_read_data[2*way][s1_column*COLUMN_BITS +: COLUMN_BITS];
+    assign lower_column         = data_read_data[2*way + 1][s1_column*COLUMN_BITS +: COLUMN_BITS];
+    assign s1_column_data[way]  = s1_half ? lower_column : upper_column;
     assign check_byte           = check_read_data[(8*way + int'({s1_half, s1_column}))*CHECK_BITS +: CHECK_BITS];
 
     ttc_secded_syndrome #(
@@ -927,11 +932,13 @@ module ttc_bank
   // ---------------------------------------------------------------------------
   // Full words kept for writes and victims
   // ---------------------------------------------------------------------------
-  // Victims keep their two halves in slots 0 and 1.
-  logic                           keep_enable;
-  logic                           keep_clk;
-  logic [WAYS-1:0][WORD_BITS-1:0] s2_word;
-  logic [WORD_BITS-1:0]           s2_check;
+  // Every data macro has a word register of its own, index 2*way + half,
+  // so that words are selected beside the macros of their half before they
+  // meet.
+  logic                               keep_enable;
+  logic                               keep_clk;
+  logic [2*WAYS-1:0][WORD_BITS-1:0]   s2_word;
+  logic [WORD_BITS-1:0]               s2_check;
 
   assign keep_enable = s1_op.valid
                     && ((((s1_op.kind == OP_LOOKUP) || (s1_op.kind == OP_REPLAY)) && s1_op.request.write)
@@ -946,13 +953,7 @@ module ttc_bank
   );
 
   always_ff @(posedge keep_clk) begin
-    for (int way = 0; way < WAYS; way++) begin
-      if ((s1_op.kind == OP_EVICT) || (s1_op.kind == OP_FLUSH)) begin
-        s2_word[way] <= data_read_data[2*int'(s1_op.way) + (way % 2)];
-      end else begin
-        s2_word[way] <= data_read_data[2*way + int'(s1_half)];
-      end
-    end
+    s2_word  <= data_read_data;
     s2_check <= check_read_data;
   end
 
@@ -999,24 +1000,34 @@ module ttc_bank
 
   assign s2_hit = (s2_way_hit != '0);
 
-  // Write word syndromes are worked out for every way and selected after the
-  // tag compare, which keeps the XOR trees beside the compare, not behind it.
-  logic [WORD_BITS-1:0]                 s2_hit_word;
-  logic [WAYS-1:0][3:0][CHECK_BITS-1:0] s2_way_syndrome;
-  logic [3:0][CHECK_BITS-1:0]           s2_word_syndrome;
+  // Write word syndromes are worked out for every macro word and selected after
+  // the tag compare, which keeps the XOR trees beside the compare, not behind it.
+  logic [WORD_BITS-1:0]                   s2_hit_word;
+  logic [2*WAYS-1:0][3:0][CHECK_BITS-1:0] s2_macro_syndrome;
+  logic [3:0][CHECK_BITS-1:0]             s2_word_syndrome;
+  logic [1:0][WORD_BITS-1:0]              s2_hit_half_word;
+  logic [1:0][3:0][CHECK_BITS-1:0]        s2_hit_half_syndrome;
+  logic [2*WORD_BITS-1:0]                 s2_victim_word;
 
-  assign s2_hit_word      = s2_word[s2_hit_way];
-  assign s2_word_syndrome = s2_way_syndrome[s2_hit_way];
+  // way first within each half, then the half
+  for (genvar half = 0; half < 2; half++) begin : g_half_select
+    assign s2_hit_half_word[half]     = s2_word[2*s2_hit_way + half];
+    assign s2_hit_half_syndrome[half] = s2_macro_syndrome[2*s2_hit_way + half];
+    assign s2_victim_word[WORD_BITS*half +: WORD_BITS] = s2_word[2*int'(s2_op.way) + half];
+  end
 
-  for (genvar way = 0; way < WAYS; way++) begin : g_way_word
+  assign s2_hit_word      = s2_hit_half_word[s2_half];
+  assign s2_word_syndrome = s2_hit_half_syndrome[s2_half];
+
+  for (genvar index = 0; index < 2 * WAYS; index++) begin : g_macro_word
     for (genvar column = 0; column < 4; column++) begin : g_column
       ttc_secded_syndrome #(
         .DATA_BITS  (COLUMN_BITS),
         .CHECK_BITS (CHECK_BITS)
       ) u_syndrome (
-        .data     (s2_word[way][column*COLUMN_BITS +: COLUMN_BITS]),
-        .check    (s2_check[(8*way + 4*int'(s2_half) + column)*CHECK_BITS +: CHECK_BITS]),
-        .syndrome (s2_way_syndrome[way][column])
+        .data     (s2_word[index][column*COLUMN_BITS +: COLUMN_BITS]),
+        .check    (s2_check[(4*index + column)*CHECK_BITS +: CHECK_BITS]),
+        .syndrome (s2_macro_syndrome[index][column])
       );
     end
   end
@@ -1114,7 +1125,7 @@ module ttc_bank
 
   always_ff @(posedge keep3_clk) begin
     if ((s2_op.kind == OP_EVICT) || (s2_op.kind == OP_FLUSH)) begin
-      s3_word <= {s2_word[1], s2_word[0]};
+      s3_word <= s2_victim_word;
     end else begin
       s3_word <= {{WORD_BITS{1'b0}}, s2_hit_word};
     end

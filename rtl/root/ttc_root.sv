@@ -699,6 +699,8 @@ module ttc_root
   logic [WAYS-1:0]          tag_double;
   logic [ROOT_TAG_BITS-1:0] tag_value [WAYS];
   logic [COLUMN_BITS-1:0]   macro_column [WAYS];
+  logic [COLUMN_BITS-1:0]   upper_column [WAYS];
+  logic [COLUMN_BITS-1:0]   lower_column [WAYS];
   logic [CHECK_BITS-1:0]    macro_check [WAYS];
   logic [COLUMN_BITS-1:0]   way_column [WAYS];
   logic [CHECK_BITS-1:0]    way_check [WAYS];
@@ -779,7 +781,9 @@ module ttc_root
     assign near[1]          = at_most_one_bit(16'(tag_read_data[way][TAG_CODE_BITS-1:0] ^ wanted_code[1]));
     assign tag_match[way]   = |near;
 
-    assign macro_column[way] = data_read_data[2*way + read_column_data[way][2]][COLUMN_BITS*read_column_data[way][1:0] +: COLUMN_BITS];
+    assign upper_column[way] = data_read_data[2*way][COLUMN_BITS*read_column_data[way][1:0] +: COLUMN_BITS];
+    assign lower_column[way] = data_read_data[2*way + 1][COLUMN_BITS*read_column_data[way][1:0] +: COLUMN_BITS];
+    assign macro_column[way] = read_column_data[way][2] ? lower_column[way] : upper_column[way];
     assign way_column[way]   = early_hit[way] ? early_column[way] : macro_column[way];
     assign macro_check[way]  = check_read_data[CHECK_BITS*{2'(way), read_column_check} +: CHECK_BITS];
     assign way_check[way]    = early_check_hit ? early_check[way] : macro_check[way];
@@ -883,11 +887,20 @@ module ttc_root
                            | (((read_pass.kind == PASS_LOOKUP) | (read_pass.kind == PASS_REPLAY))
                               & read_pass.write & (read_pass.tags != '0)));
 
+  // The ways of each half are joined beside that half's macros, which stand
+  // apart from the other half's, and the two halves last.
+  logic [1:0][WORD_BITS-1:0] select_half_data;
+
   always_comb begin
-    select_data = '0;
-    for (int way = 0; way < WAYS; way++) begin
-      select_data = select_data | ({WORD_BITS{select_ways[way]}} & data_read_data[2*way + read_half_kept[way]]);
+    select_half_data = '0;
+    for (int half = 0; half < 2; half++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        if (read_half_kept[way] == 1'(half)) begin
+          select_half_data[half] = select_half_data[half] | ({WORD_BITS{select_ways[way]}} & data_read_data[2*way + half]);
+        end
+      end
     end
+    select_data = select_half_data[0] | select_half_data[1];
   end
 
   ttc_clock_gate u_keep_gate (
