@@ -1,0 +1,22 @@
+# ==============================================================================
+# route_repair.tcl  Router markers and timing repair on routed partitions
+# ==============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+
+# Markers that the detailed route left
+set left [finish_route]
+puts "route_repair: $left markers left after finish_route"
+
+# Setup and hold on extracted wires, both corners
+repair_routed_timing -rounds 3 -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -extract_args "-ext_model_file $::env(RCX_RULES)"
+
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+set left [finish_route]
+puts "route_repair: $left markers left at the end"
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
