@@ -72,9 +72,10 @@ export TTC_MARGIN_UM   = 1.08
 export POST_FLOORPLAN_TCL  = $(TTC_COMMON_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TTC_COMMON_DIR)/macros.tcl
 export MACRO_PLACE_HALO    = 1.08 1.08
-# Rows stop 2.16 um short of the macros' sides, which leaves the wires from
-# the pin edges a lane free of cell pins.
-export MACRO_ROWS_HALO_X   = 2.16
+# Rows stop 4.32 um short of the macros' sides, which leaves the wires from
+# the pin edges a lane free of cell pins. At 2.16 um the router left its
+# last violations on M5 and M6 along the pin edges of the middle macros.
+export MACRO_ROWS_HALO_X   = 4.32
 export MACRO_ROWS_HALO_Y   = 1.08
 export PDN_TCL             = $(TTC_COMMON_DIR)/pdn.tcl
 
