@@ -54,6 +54,10 @@ floorplan-check-%:
 	TTC_CHAINS=$(CHECK_CHAINS_$*) \
 	openroad -no_init -exit scripts/check_floorplan.tcl
 
+# Router DRC and final slack of a routed level, against signoff/pending
+layout-check-%:
+	python3 scripts/check_layout.py $* --work $(if $(filter ttc,$*),$(TOP_WORK),$(BUILD)/$*/orfs)
+
 # -----------------------------------------------------------------------------
 # Own checks: reset unknowns, scan shift, SLVT share
 # -----------------------------------------------------------------------------
