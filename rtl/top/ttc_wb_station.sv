@@ -41,6 +41,20 @@ module ttc_wb_station
     out_data <= west_valid ? west_data : east_data;
   end
 
-  one_input : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(west_valid && east_valid));
+`ifndef SYNTHESIS
+  // The inputs are other units' registers, which hold any value until a
+  // reset has reached them, so the check waits for this unit's first reset.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  one_input : assert property (@(posedge clk) disable iff (!reset_seen || (rst_n !== 1'b1)) !(west_valid && east_valid));
+`endif
 
 endmodule
