@@ -14,8 +14,9 @@ alone, by working concrete cases through it. Findings R1 to R10 come from that
 review and R11 to R16 from a second review of the plan. R17 to R21 were found
 while the specification was written, R22 by the pipeline model, R23 when
 the floorplan was derived from the synthesized areas, R24 when the
-installs were taken out of the write buffers, R25 from the placed top, and
-R26 by the pipeline model once it followed the built bank.
+installs were taken out of the write buffers, R25 from the placed top,
+R26 by the pipeline model once it followed the built bank, and R27 when the
+partitions were first routed.
 Each finding has a failing case, and the plan was fixed where a fix is
 given. Findings marked open have
 no fix yet, and they are R20 and R26.
@@ -358,6 +359,24 @@ Sections named in the table are those of the Kintamani-TTC Specification. The fi
        pipeline model holds for either order.
      - bank pipeline model, variant REPLAY_AFTER_LOOKUP, case
        model_replay_behind_joined_write. No bench run covers it yet.
+
+   * - R27
+     - Every data macro of a bank sent its 256 read bits into one band of
+       word registers in the middle of the central column, and the write
+       data of each half reached four macros spread over both columns. At
+       the 62% outline 3,205 nets crossed one horizontal cut of the bank,
+       against 2,726 free tracks, and global routing of both partitions
+       stopped (GRT-0116).
+     - serious
+     - From commit 2f06202 every data macro has a word register of its own,
+       the words are selected among the ways within each half before the
+       halves meet, and each way's two halves stand in the north and south
+       parts of the macro columns (sections 4.2 and 8.1). The bank's
+       busiest cut carries 2,725 nets, and both partitions route at 62%
+       without a router violation. Setup still misses on the routed
+       partitions, by about 130 ps in the bank and 410 ps in the root.
+     - runs part-b2 (before) and part-b5 (after), and every bench run,
+       which passes with the new read station.
 
 2 Found sound
 =============
