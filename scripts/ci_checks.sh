@@ -79,7 +79,7 @@ for level in ttc_bank ttc_root ttc; do
 done
 
 # -----------------------------------------------------------------------------
-# Layout at full size, through placement
+# Layout at full size, through detailed routing at every level
 # -----------------------------------------------------------------------------
 background place_ttc_bank make place-ttc_bank
 jobs_now=$last_job
@@ -91,67 +91,132 @@ for job in place_ttc_bank place_ttc_root synth_ttc; do
   check "$job" finished "$job"
 done
 
-background views_ttc_bank make views-ttc_bank views-typical-ttc_bank
-jobs_now=$last_job
-background views_ttc_root make views-ttc_root views-typical-ttc_root
-wait_for $jobs_now $last_job
-for job in views_ttc_bank views_ttc_root; do
-  check "$job" finished "$job"
+# Stages of one level in turn, each with its own log and exit code. A stage
+# whose predecessor failed is not run and fails.
+stages() {
+  local level=$1 status
+  status=$(cat "$LOG/$2.rc" 2>/dev/null || echo 1)
+  shift 2
+  local stage
+  for stage in "$@"; do
+    local name=${stage%%:*}
+    if [ "$status" = 0 ]; then
+      local started=$SECONDS
+      make ${stage#*:} >"$LOG/$name.out" 2>&1
+      status=$?
+      echo "time  $name  $((SECONDS - started)) s"
+    else
+      echo "not run: an earlier stage of $level failed" >"$LOG/$name.out"
+    fi
+    echo "$status" >"$LOG/$name.rc"
+  done
+}
+
+# The partitions route side by side, each in make processes of its own. Their
+# slow, fast and typical views are then written again from the routed
+# database.
+partition_jobs=""
+for level in ttc_bank ttc_root; do
+  stages $level place_$level "route_$level:route-$level" \
+    "final_$level:final-$level gds-$level" "views_$level:views-routed-$level" &
+  partition_jobs="$partition_jobs $!"
 done
-check place_ttc make place-ttc
 
-# The top routes on the partitions' placed views. The partitions stop at
-# placement until their global routes fit (runs part-b2 to part-b4).
-check route_ttc make final-ttc gds-ttc
-
-# Opens, shorts and the technology's rules on the routed top, meanwhile
-background routing_ttc signoff run signoff/ttc.toml --only routing --out build/signoff/ttc.routing
-routing_job=$last_job
-
-# -----------------------------------------------------------------------------
-# Floorplan, scan and constraints of each placed level
-# -----------------------------------------------------------------------------
-for level in ttc_bank ttc_root ttc; do
+# Floorplan, scan and constraints of the placed partitions, meanwhile
+for level in ttc_bank ttc_root; do
   check "floorplan_$level" make floorplan-check-$level
 done
 check floorplan_check_fails_on_turned_macro \
   tests/cases/check_floorplan_flipped_macro.sh build/ttc_bank/orfs/results/asap7/ttc_bank/base/3_place.def
-
-jobs_now=""
-for level in ttc_bank ttc_root ttc; do
-  background "early_$level" signoff run signoff/$level.toml --early build/$level/orfs/results/asap7/$level/base/3_place.def
-  jobs_now="$jobs_now $last_job"
+for level in ttc_bank ttc_root; do
+  check "scan_$level" make scan-check-$level
+  check "slvt_$level" make slvt-check-$level
 done
-wait_for $jobs_now
-for level in ttc_bank ttc_root ttc; do
+early_jobs=""
+for level in ttc_bank ttc_root; do
+  background "early_$level" signoff run signoff/$level.toml --early build/$level/orfs/results/asap7/$level/base/3_place.def
+  early_jobs="$early_jobs $last_job"
+done
+check reset_x make reset-check
+
+wait_for $partition_jobs
+for level in ttc_bank ttc_root; do
+  for stage in route final views; do
+    check "${stage}_$level" finished "${stage}_$level"
+  done
+  grep -qx 0 "$LOG/views_$level.rc" || echo "note: the top reads the placed views of $level"
+done
+
+# The top on the routed partitions' views
+stages ttc synth_ttc "place_ttc:place-ttc" "route_ttc:final-ttc gds-ttc" &
+top_job=$!
+
+# Opens, shorts and the technology's rules of each routed partition
+routing_jobs=""
+for level in ttc_bank ttc_root; do
+  background "routing_$level" signoff run signoff/$level.toml --only routing --out build/signoff/$level.routing
+  routing_jobs="$routing_jobs $last_job"
+done
+
+# -----------------------------------------------------------------------------
+# Router DRC and final slack, equivalence of the routed partitions
+# -----------------------------------------------------------------------------
+for level in ttc_bank ttc_root; do
+  check "layout_$level" make layout-check-$level
+done
+check layout_check_fails_on_violation tests/cases/check_layout_violation.sh
+
+# Each level's netlist comes from its last layout stage. Where the level's
+# final stage passed, that must be the final netlist. The case with one
+# inverted gate takes minutes, so it runs meanwhile.
+equivalence() {
+  local level=$1 final_stage=$2 output status
+  output=$(make equivalence-$level 2>&1)
+  status=$?
+  echo "$output"
+  [ "$status" -eq 0 ] || return 1
+  if grep -qx 0 "$LOG/$final_stage.rc"; then
+    grep -q " 6_final " <<<"$output" || { echo "not the netlist of the final stage"; return 1; }
+  fi
+}
+check equivalence_ttc_bank equivalence ttc_bank final_ttc_bank
+background equivalence_inverted_gate make equivalence-fails-on-inverted-gate
+inverted_gate_job=$last_job
+check equivalence_ttc_root equivalence ttc_root final_ttc_root
+
+wait_for $early_jobs
+for level in ttc_bank ttc_root; do
   check "early_$level" verdict "$LOG/early_$level.out"
 done
 
 # -----------------------------------------------------------------------------
-# Equivalence of each level's last layout netlist with its RTL
+# Top
 # -----------------------------------------------------------------------------
-# The case with one inverted gate takes minutes, so it runs meanwhile.
-check equivalence_ttc_bank make equivalence-ttc_bank
-background equivalence_inverted_gate make equivalence-fails-on-inverted-gate
-inverted_gate_job=$last_job
-check equivalence_ttc_root make equivalence-ttc_root
-check equivalence_ttc make equivalence-ttc
+wait_for $top_job
+check place_ttc finished place_ttc
+check route_ttc finished route_ttc
+
+background routing_ttc signoff run signoff/ttc.toml --only routing --out build/signoff/ttc.routing
+routing_jobs="$routing_jobs $last_job"
+
+check floorplan_ttc make floorplan-check-ttc
+check slvt_ttc make slvt-check-ttc
+check layout_ttc make layout-check-ttc
+background early_ttc signoff run signoff/ttc.toml --early build/ttc/orfs/results/asap7/ttc/base/3_place.def
+early_top_job=$last_job
+check equivalence_ttc equivalence ttc route_ttc
+wait_for $early_top_job
+check early_ttc verdict "$LOG/early_ttc.out"
 
 # -----------------------------------------------------------------------------
-# Own checks
+# Jobs still running
 # -----------------------------------------------------------------------------
-for level in ttc_bank ttc_root; do
-  check "scan_$level" make scan-check-$level
-done
-for level in ttc_bank ttc_root ttc; do
-  check "slvt_$level" make slvt-check-$level
-done
-check reset_x make reset-check
-
 wait_for $inverted_gate_job
 check equivalence_fails_on_inverted_gate finished equivalence_inverted_gate
-wait_for $routing_job
-check routing_ttc verdict "$LOG/routing_ttc.out"
+wait_for $routing_jobs
+for level in ttc_bank ttc_root ttc; do
+  check "routing_$level" verdict "$LOG/routing_$level.out"
+done
 
 # -----------------------------------------------------------------------------
 # Mutants
@@ -165,5 +230,5 @@ done
 # Summary
 # -----------------------------------------------------------------------------
 echo "failed:${failures:- none}"
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed in $((SECONDS / 60)) min"
 [ "$failed" -eq 0 ]
