@@ -38,3 +38,18 @@ part-b3,2026-12-23,9557dfb,ttc_bank,detailed_route,-27.1,-343.1,5.7,0,0,25685,80
 part-b3,2026-12-23,9557dfb,ttc_root,detailed_route,-90.5,-32244.3,2.7,0,0,23734,60882,55
 part-b4,2026-12-23,9557dfb,ttc_bank,global_route,-217.1,-70302.8,-1.2,0,,25885,83071,60
 part-b4,2026-12-23,9557dfb,ttc_bank,detailed_route,,,,0,65,25885,83071,60
+part-b5,2026-12-23,2f06202,ttc_bank,global_route,-246.4,,4.6,1,,,,62
+part-b5,2026-12-23,2f06202,ttc_bank,detailed_route,-160.0,-64064.2,2.9,0,17,,,62
+part-b5,2026-12-23,2f06202,ttc_root,global_route,-423.7,-645347.4,-9.0,0,,,,62
+part-b5,2026-12-23,2f06202,ttc_root,detailed_route,-408.1,-471436.1,10.1,0,0,,,62
+part-b6,2026-12-23,2f06202,ttc_bank,global_route,-264.6,,,0,,,,62
+part-b6,2026-12-23,2f06202,ttc_bank,detailed_route,-129.4,-53986.6,10.0,0,0,,,62
+part-b6,2026-12-23,2f06202,ttc_root,global_route,-344.2,,,0,,,,62
+part-b6,2026-12-23,2f06202,ttc_root,detailed_route,,,,0,7501,,,62
+part-b7,2026-12-23,2f06202,ttc_bank,global_route,-192.0,,,0,,,,56
+part-b7,2026-12-23,2f06202,ttc_bank,detailed_route,-103.8,-26269.1,10.0,0,0,,,56
+part-b7,2026-12-23,2f06202,ttc_root,global_route,-164.9,,,0,,,,56
+part-b7,2026-12-23,2f06202,ttc_root,detailed_route,-93.4,-25705.0,10.0,0,0,,,56
+ttc-r1,2026-12-23,ab95a6b,ttc,detailed_route,-165.9,-146835.4,1.6,4,0,,,
+flat-f1,2026-12-23,ab95a6b,ttc,flat_func_slow,-410.7,,13.2,,,,,
+flat-f1,2026-12-23,ab95a6b,ttc,flat_func_fast,-51.2,,-31.0,,,,,
