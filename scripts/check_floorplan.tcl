@@ -293,7 +293,7 @@ proc next_stage {net chain} {
         # a partition's own chain, checked at its own level
         return [list block [$inst findITerm "scan_out\[$inner\]"]]
       }
-      if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+      if {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} [$master getName]]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal]} { lappend queue [$out getNet] }
         }

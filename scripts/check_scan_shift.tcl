@@ -48,10 +48,10 @@ proc link_targets {net parity depth} {
     set pin    [[$iterm getMTerm] getName]
     if {[string match SDF* $master] && $pin eq "SI"} {
       lappend targets [list flop [$inst getName] $parity]
-    } elseif {[regexp {^(BUF|HB|INV)} $master kind] && $pin eq "A"} {
+    } elseif {[regexp {^(CKINV|CKBUF|BUF|HB|INV)} $master kind] && $pin eq "A"} {
       set output [[$inst findITerm Y] getNet]
       if {$output eq "NULL"} continue
-      set step [expr {$kind eq "INV" ? 1 : 0}]
+      set step [expr {$kind in {INV CKINV} ? 1 : 0}]
       lappend targets {*}[link_targets $output [expr {$parity + $step}] [expr {$depth + 1}]]
     }
   }
