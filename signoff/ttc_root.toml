@@ -63,3 +63,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["mf_entry[4]"]
+reason = "the line port's entry field is 5 bits wide for a bank's 32 miss entries; the root has 16 and reads only the low 4 bits"
