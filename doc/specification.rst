@@ -1136,3 +1136,9 @@ utilization, channel widths, the SLVT share at each level, the hit latency and
 feedthrough cycles from the testbench figures, a scan shift simulation through
 every chain, a short four-state simulation in which no control output is
 unknown after reset, and flat timing across the hierarchy.
+
+The RTL is frozen at commit fb521eb. Every later RTL change needs a reason
+from a report, a review finding or a failing test, which its commit message
+and the design review or a run record give. Coverage of lines and branches
+is measured on every landing from the freeze on, with a bar of 90% at each
+level.
