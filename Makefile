@@ -65,6 +65,10 @@ layout-check-%:
 reset-check:
 	tools/check_reset_x.sh
 
+.PHONY: wb-station-check
+wb-station-check:
+	tools/check_wb_station.sh
+
 scan-check-%:
 	tools/check_scan_shift.sh $* $(BUILD)/$*/orfs/results/asap7/$*/base/3_place.def
 

@@ -70,6 +70,14 @@ for level in ttc_bank ttc_root ttc; do
   check "function_$level" verdict "$LOG/function_$level.out"
 done
 
+# Coverage, from RTL freeze on, beside the layout
+coverage_jobs=""
+for level in ttc_bank ttc_root ttc; do
+  background "coverage_$level" signoff run signoff/$level.toml --only coverage \
+    --out build/signoff/$level.coverage
+  coverage_jobs="$coverage_jobs $last_job"
+done
+
 # Mutants run beside the layout, three cores each, into folders of their own.
 mutant_jobs=""
 for level in ttc_bank ttc_root ttc; do
@@ -138,6 +146,7 @@ for level in ttc_bank ttc_root; do
   early_jobs="$early_jobs $last_job"
 done
 check reset_x make reset-check
+check wb_station make wb-station-check
 
 wait_for $partition_jobs
 for level in ttc_bank ttc_root; do
@@ -221,6 +230,11 @@ done
 # -----------------------------------------------------------------------------
 # Mutants
 # -----------------------------------------------------------------------------
+wait_for $coverage_jobs
+for level in ttc_bank ttc_root ttc; do
+  check "coverage_$level" verdict "$LOG/coverage_$level.out"
+done
+
 wait_for $mutant_jobs
 for level in ttc_bank ttc_root ttc; do
   check "mutants_$level" verdict "$LOG/mutants_$level.out"
