@@ -57,6 +57,30 @@ from   = ["rst_n", "cfg_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset inputs, each through its own two-stage synchronizer"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_port.request_level", "u_register_port.done_level"]
+reason = "register port handshake levels, each through a two-stage synchronizer into the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_port.hold_addr", "u_register_port.hold_write", "u_register_port.hold_wdata"]
+to     = ["u_register_port.core_addr", "u_register_port.core_write", "u_register_port.core_wdata"]
+reason = "request fields held in cfg_clk from the request until its done level returns, loaded in clk on the synchronized request level"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_port.rdata_hold"]
+to     = ["u_register_port.csr_rdata"]
+reason = "read data held in clk from the done level until the next request, loaded in cfg_clk on the synchronized done level"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_bank*.scan_in", "u_root.scan_in"]
+modes  = ["func"]
+reason = "scan inputs move only in mode shift; in mode func scan_en is 0 and the partition chains feed no functional logic"
+
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
@@ -65,3 +89,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["csr_wdata[30]", "csr_wdata[31]"]
+reason = "the register port keeps 30 write-data bits, the width of its widest register (a table base); bits 30 and 31 are ignored"
