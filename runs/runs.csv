@@ -53,3 +53,5 @@ part-b7,2026-12-23,2f06202,ttc_root,detailed_route,-93.4,-25705.0,10.0,0,0,,,56
 ttc-r1,2026-12-23,ab95a6b,ttc,detailed_route,-165.9,-146835.4,1.6,4,0,,,
 flat-f1,2026-12-23,ab95a6b,ttc,flat_func_slow,-410.7,,13.2,,,,,
 flat-f1,2026-12-23,ab95a6b,ttc,flat_func_fast,-51.2,,-31.0,,,,,
+so-b1,2026-12-23,a927b7d,ttc_bank,signoff,-117.0,,4.3,,0,,,63.3
+so-r1,2026-12-23,a927b7d,ttc_root,signoff,-378.7,,-3.7,,0,,,63.9
