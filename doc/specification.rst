@@ -755,10 +755,12 @@ reach 63% (bank) and 64% (root) utilization. The cells average 0.140 um² in
 a bank and 0.161 um² in the root, not the 0.11 um² of the plan, so a bank
 outline has about a quarter more area than the plan's 106 um by 310 um.
 
-The root RTL of commit 9557dfb has not been placed yet. Its synthesized cell
-area is 7,495.8 um², 380.4 um² more than in the table, so its core would be
-about 1.8 um wider at 62%, which the space at the ends of the row
-(section 8.2) absorbs without a change of die.
+The read station of commit 2f06202 adds 1,024 flip-flops to a bank
+(section 4.2). At commit a927b7d the synthesized cell areas are 9,992.7 um²
+(bank) and 7,483.4 um² (root), which give cores of 120.15 um and 107.24 um
+at 62%, and a top die of 665.3 um by 409.3 um (1.63:1). Rows stop 4.32 um
+from the macro sides in a bank, to leave the wires from the pin edges room,
+and 2.16 um in the root, whose central column is 12 um narrower.
 
 The wide macros (33.25 um by 46.8 um) stand in two columns along the west and
 east edges of each partition, with the west column mirrored so that the
