@@ -2,7 +2,7 @@
 # ttc.toml  Top-level sign-off configuration
 # ==============================================================================
 
-include = "signoff/ttc.limits.toml"
+include = ["signoff/ttc.limits.toml", "signoff/ttc_sources.toml"]
 design  = "designs/ttc.json"
 
 [files]
