@@ -1106,20 +1106,17 @@ sequential_write_pct     conflict     53
 =======================  ===========  ========  ======================
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic at
-each level, and the testbench must catch 26 and 14 of them. The catches at
-commit 1a311ac are given in the following table. They do not come from one
-full sign-off run at that commit. The bank figures come from a sign-off
-mutant run at commit 1276dfb, the root figures from one at commit 7a55936
-with its reset_core catches run again on the testbench of commit 1a311ac,
-and the top figures from a run of each surviving mutant against that
-testbench.
+each level, and the testbench must catch 26 and 14 of them. The catches of
+the CI run of commit 183626c, on the frozen RTL of commit fb521eb, are
+given in the following table. The whole sign-off runs of the partitions
+(so-b1 and so-r1) gave the same catches.
 
 =========  ===========  ============  ==================================
 Level      All modules  Control       Result
 =========  ===========  ============  ==================================
 ttc_bank   26 of 30     19 of 20      both bars met
-ttc_root   25 of 30     17 of 20      one short of the bar of 26
-ttc        24 of 30     15 of 20      two short of the bar of 26
+ttc_root   26 of 30     15 of 20      both bars met
+ttc        26 of 30     16 of 20      both bars met
 =========  ===========  ============  ==================================
 
 Most survivors change check bits or tag words, which ECC_INJECT cannot
