@@ -4,13 +4,16 @@ Layout runs
 
 The layout runs of all three levels are listed in ``runs.csv``, and each
 run that decided a setting has a record beside it (``part-*.rst`` for the
-partitions, ``ttc-*.rst`` for the top). Runs part-h3 and part-h4 were
-placed at a core height of 297 um, and later runs at 340.2 um. The
-pictures ``ttc_bank_placed.png``, ``ttc_root_placed.png`` and
-``ttc_placed.png`` are those of runs part-r9 and ttc-p1, and
-``ttc_routed.png`` that of run ttc-b1. The partitions' routed pictures
-(``ttc_bank_routed.png``, ``ttc_root_routed.png``) show the trial outlines
-at 52% of run part-b3, not the committed outline.
+partitions, ``ttc-*.rst`` for the top, ``so-*.rst`` for whole sign-off runs
+and ``flat-*.rst`` for flat timing). Runs part-h3 and part-h4 were placed
+at a core height of 297 um, and later runs at 340.2 um. The pictures
+``ttc_bank_placed.png``, ``ttc_root_placed.png`` and ``ttc_placed.png`` are
+those of runs part-r9 and ttc-p1. The routed pictures
+``ttc_bank_routed.png`` and ``ttc_root_routed.png`` are those of the
+committed 62% outlines (run part-b5, layout of commit a927b7d), and
+``ttc_routed.png`` that of run ttc-r1. Rows of routed stages give the slack
+on extracted wires, and rows of stage signoff the worst setup and hold of
+the whole sign-off run.
 
 The columns of the table are listed below.
 
