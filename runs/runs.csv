@@ -112,3 +112,5 @@ int-2,2026-12-24,bccf83f,ttc_root,detailed_route,-187.4,,10.2,,0,,66885,
 int-2,2026-12-24,bccf83f,ttc,detailed_route,3.6,0.0,10.3,,0,,54678,
 int-2,2026-12-24,bccf83f,ttc,flat_func_slow,-257.7,,14.6,,,,,
 int-2,2026-12-24,bccf83f,ttc,flat_func_fast,97.8,,10.1,,,,,
+part-i1,2026-12-24,f4371b5,ttc_bank,placement,-45.8,,9.1,,,,,
+part-i1,2026-12-24,f4371b5,ttc_bank,global_route,,,,966,,,,
