@@ -112,3 +112,5 @@ int-2,2026-12-24,bccf83f,ttc_root,detailed_route,-187.4,,10.2,,0,,66885,
 int-2,2026-12-24,bccf83f,ttc,detailed_route,3.6,0.0,10.3,,0,,54678,
 int-2,2026-12-24,bccf83f,ttc,flat_func_slow,-257.7,,14.6,,,,,
 int-2,2026-12-24,bccf83f,ttc,flat_func_fast,97.8,,10.1,,,,,
+ttc-p7a,2026-12-24,bccf83f,ttc,detailed_route,0.5,,11.6,,1095,,,
+ttc-p7b,2026-12-24,bccf83f,ttc,detailed_route,-11.8,-1058.8,-9.0,,5,,,
