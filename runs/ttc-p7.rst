@@ -74,8 +74,8 @@ flow's final report on extracted wires.
 Figure                                     int-2   ttc-p7a    ttc-p7b
 =========================================  ======  =========  =========
 New stacks from M8 to M5                   0       409        103
-Drop on VDD at sign-off                    2.61%   1.47%      see 5
-Drop on VSS at sign-off                    2.54%   1.50%      see 5
+Drop on VDD at sign-off                    2.61%   1.47%      2.12%
+Drop on VSS at sign-off                    2.54%   1.50%      2.28%
 Router violations                          0       1,095      5
 Worst setup at SS (ps)                     +3.6    +0.5       -11.8
 Worst hold at FF (ps)                      +10.3   +11.6      -9.0
@@ -97,15 +97,21 @@ violations arose on VDD tracks at the east edge of the channel east of B2,
 at x = 533.32 to 533.504 um, where a track's run across the channel meets the
 pieces and vias of its bridge.
 
-Trial ttc-p7b keeps the five min step violations. Its setup and hold
+Trial ttc-p7b halves the stack current but not enough, since the track
+pitch stays at 10 um:
+
+::
+
+  fail drop/VDD: 2.1226 % (at most 1.5), 14.9 mV at feed_repeater149 (391.878, 207.63)
+  fail drop/VSS: 2.2794 % (at most 1.5), 16 mV at feed_repeater612 (524.34, 83.16)
+
+It also keeps the five min step violations. Its setup and hold
 are missed by 11.8 ps and 9.0 ps. The placements of these runs differ
 from one another, so that part of the loss may not come from the change.
 
 5 Open
 ======
 
-- The drop of trial ttc-p7b was being measured when this record was
-  written, and is not given here.
 - A fix that keeps the extra pieces needs pieces of at most 1.4 um, with
   stack and M8 to M9 vias of a matching M8 size, and M6 patches as in trial
   ttc-p7b. The min step at the bridges' east ends needs each track's run
