@@ -22,6 +22,7 @@ module ttc_tb_feedthrough
   logic         input_valid [DEPTH];
   logic [543:0] input_data [DEPTH];
   int           reset_cycles = 0;
+  int           reset_length = 0;
   int           run_cycles = 0;
   longint       cycle = 0;
   longint       marker_sent = -1;
@@ -57,6 +58,9 @@ module ttc_tb_feedthrough
       reset_cycles++;
       run_cycles = 0;
     end else begin
+      if (reset_cycles > 0) begin
+        reset_length = reset_cycles;
+      end
       reset_cycles = 0;
       run_cycles++;
     end
@@ -74,7 +78,15 @@ module ttc_tb_feedthrough
     end
 
     // Transfers near a core reset may be dropped, never altered or invented.
-    if (core_reset_acted && run_cycles > 10) begin
+    // Those sampled up to edge 5 after rst_n rises must be dropped, and
+    // from edge 7 on every transfer passes, whether or not the first
+    // synchronizer stage missed the change.
+    if (core_reset_acted && reset_length > 8 && run_cycles >= 1 && run_cycles <= 7) begin
+      if (rrb_out_valid !== 1'b0) begin
+        bench_error($sformatf("rrb_out_valid %b at edge %0d after the core reset, inside the drop window",
+                              rrb_out_valid, run_cycles));
+      end
+    end else if (core_reset_acted && run_cycles >= 9) begin
       if ($isunknown(rrb_out_valid) || rrb_out_valid !== input_valid[2]) begin
         bench_error($sformatf("rrb_out_valid %b, input valid two cycles earlier %b",
                               rrb_out_valid, input_valid[2]));
@@ -98,12 +110,14 @@ module ttc_tb_feedthrough
     end
 
     // stimulus
+    // Every edge of a core reset and the first 8 after it sample a
+    // transfer, so the drop window is checked at each of its edges.
     if (marker_request && marker_sent < 0 && marker_cycles < 0 && run_cycles > 8) begin
       rrb_in_valid <= 1'b1;
       rrb_in_data  <= marker_pattern;
       marker_sent  = cycle + 1;
     end else begin
-      rrb_in_valid <= chance(valid_pct);
+      rrb_in_valid <= chance(valid_pct) | (core_reset_acted && run_cycles < 8);
       rrb_in_data  <= random_beat();
     end
   end
