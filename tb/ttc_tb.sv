@@ -2152,6 +2152,37 @@ module ttc_tb;
     check_counts_zero("after a tag word error armed for the root");
   endtask
 
+  // A single error in the tag word of every way of a set. The bit in set 34
+  // has syndrome bits 1 to 3 in its code column, and the one in set 35
+  // bits 0, 4 and 5, so each syndrome bit of each way is seen. Every lookup
+  // of the set after the installs corrects and counts, and no read has
+  // error 1.
+  task automatic ecc_bank_tag_single(int bank);
+    int          positions [2] = '{3, 16};
+    logic [22:0] lines [2][4];
+    foreach (lines[set_index, way]) begin
+      lines[set_index][way] = leaf_line(bank, 34 + set_index, 15'h2C41 + 16 * bank + 2 * way);
+      preload(lines[set_index][way], random_line());
+    end
+    foreach (positions[set_index]) begin
+      for (int way = 0; way < 4; way++) begin
+        ecc_arm(bank, 1'b0, 0, positions[set_index], 1'b1);
+        send_read(lines[set_index][way], way);
+        drain();
+      end
+      for (int way = 0; way < 4; way++) begin
+        send_read(lines[set_index][way], 40 + way);
+      end
+      for (int way = 0; way < 4; way++) begin
+        send_write(lines[set_index][way], 60 + way, 4'(way + 1));
+        send_read(lines[set_index][way], 60 + way);
+      end
+      drain();
+      expect_counts(bank, 1'b0);
+      ecc_clear_count(bank);
+    end
+  endtask
+
   task automatic test_ecc();
     start_up();
     dram_latency_min = 10;
@@ -2171,6 +2202,9 @@ module ttc_tb;
     ecc_bank_tag_reserved(1);
     ecc_bank_lost_clear(0);
     ecc_root_tag_dropped(14'h3A41);
+    for (int bank = 0; bank < 4; bank++) begin
+      ecc_bank_tag_single(bank);
+    end
     finish_test();
   endtask
 
