@@ -846,7 +846,45 @@ module ttc_tb;
     if (latency_max > 12) begin
       bench_error($sformatf("hit latency of %0d cycles", latency_max));
     end
+    set_write_stream();
     finish_test();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Set-writes over the root sets
+  // ---------------------------------------------------------------------------
+  // Each write sets a root bit in a cached root line of another root set
+  // than the write before it, so every write takes a root write buffer
+  // entry, and the entries drain while a pass of another set is read.
+  task automatic set_write_stream();
+    longint first_accept;
+    longint start_count;
+    int     count;
+    real    interval;
+    count = 128;
+    for (int root_set = 0; root_set < 16; root_set++) begin
+      send_read(leaf_line(root_set % 4, 40, 15'h2000 + 2 * root_set), 0);
+    end
+    drain();
+    for (int index = 0; index < count; index++) begin
+      send_write(leaf_line(index % 4, 32 + index / 16, 15'h2000 + 2 * (index % 16)), index % 128, 4'h8);
+    end
+    start_count = accepted_total;
+    while (accepted_total == start_count) begin
+      @(posedge clk);
+    end
+    first_accept = last_accept_cycle;
+    while (accepted_total - start_count < count) begin
+      @(posedge clk);
+    end
+    interval = real'(last_accept_cycle - first_accept) / real'(count - 1);
+    drain();
+    $display("FIGURE set_write_interval_cycles %0.2f", interval);
+
+    // A set-write takes its own pass and at most one drain cycle of the root.
+    if (interval > 2.0) begin
+      bench_error($sformatf("set-writes over the root sets accepted every %0.2f cycles, more than 2", interval));
+    end
   endtask
 
   // ---------------------------------------------------------------------------
