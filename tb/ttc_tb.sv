@@ -846,7 +846,45 @@ module ttc_tb;
     if (latency_max > 12) begin
       bench_error($sformatf("hit latency of %0d cycles", latency_max));
     end
+    set_write_stream();
     finish_test();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Set-writes over the root sets
+  // ---------------------------------------------------------------------------
+  // Each write sets a root bit in a cached root line of another root set
+  // than the write before it, so every write takes a root write buffer
+  // entry, and the entries drain while a pass of another set is read.
+  task automatic set_write_stream();
+    longint first_accept;
+    longint start_count;
+    int     count;
+    real    interval;
+    count = 128;
+    for (int root_set = 0; root_set < 16; root_set++) begin
+      send_read(leaf_line(root_set % 4, 40, 15'h2000 + 2 * root_set), 0);
+    end
+    drain();
+    for (int index = 0; index < count; index++) begin
+      send_write(leaf_line(index % 4, 32 + index / 16, 15'h2000 + 2 * (index % 16)), index % 128, 4'h8);
+    end
+    start_count = accepted_total;
+    while (accepted_total == start_count) begin
+      @(posedge clk);
+    end
+    first_accept = last_accept_cycle;
+    while (accepted_total - start_count < count) begin
+      @(posedge clk);
+    end
+    interval = real'(last_accept_cycle - first_accept) / real'(count - 1);
+    drain();
+    $display("FIGURE set_write_interval_cycles %0.2f", interval);
+
+    // A set-write takes its own pass and at most one drain cycle of the root.
+    if (interval > 2.0) begin
+      bench_error($sformatf("set-writes over the root sets accepted every %0.2f cycles, more than 2", interval));
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2152,6 +2190,37 @@ module ttc_tb;
     check_counts_zero("after a tag word error armed for the root");
   endtask
 
+  // A single error in the tag word of every way of a set. The bit in set 34
+  // has syndrome bits 1 to 3 in its code column, and the one in set 35
+  // bits 0, 4 and 5, so each syndrome bit of each way is seen. Every lookup
+  // of the set after the installs corrects and counts, and no read has
+  // error 1.
+  task automatic ecc_bank_tag_single(int bank);
+    int          positions [2] = '{3, 16};
+    logic [22:0] lines [2][4];
+    foreach (lines[set_index, way]) begin
+      lines[set_index][way] = leaf_line(bank, 34 + set_index, 15'h2C41 + 16 * bank + 2 * way);
+      preload(lines[set_index][way], random_line());
+    end
+    foreach (positions[set_index]) begin
+      for (int way = 0; way < 4; way++) begin
+        ecc_arm(bank, 1'b0, 0, positions[set_index], 1'b1);
+        send_read(lines[set_index][way], way);
+        drain();
+      end
+      for (int way = 0; way < 4; way++) begin
+        send_read(lines[set_index][way], 40 + way);
+      end
+      for (int way = 0; way < 4; way++) begin
+        send_write(lines[set_index][way], 60 + way, 4'(way + 1));
+        send_read(lines[set_index][way], 60 + way);
+      end
+      drain();
+      expect_counts(bank, 1'b0);
+      ecc_clear_count(bank);
+    end
+  endtask
+
   task automatic test_ecc();
     start_up();
     dram_latency_min = 10;
@@ -2171,6 +2240,9 @@ module ttc_tb;
     ecc_bank_tag_reserved(1);
     ecc_bank_lost_clear(0);
     ecc_root_tag_dropped(14'h3A41);
+    for (int bank = 0; bank < 4; bank++) begin
+      ecc_bank_tag_single(bank);
+    end
     finish_test();
   endtask
 
