@@ -53,6 +53,15 @@ set_load 5 [all_outputs]
 # period and have no hold check.
 set core_outside   [at_mean_arrival clk]
 set config_outside [at_mean_arrival cfg_clk]
+
+# Flat timing counts the partitions' own registers into the mean arrival, which
+# moves it about 60 ps later. It takes instead the reference registers that the
+# top's timing on the partitions' views finds, so that the budgets mean the same.
+if {[info exists ::env(TTC_TOP_REFERENCE)]} {
+  source $::env(TTC_TOP_REFERENCE)
+  set core_outside   [list -clock clk -reference_pin [get_pins $core_reference]]
+  set config_outside [list -clock cfg_clk -reference_pin [get_pins $config_reference]]
+}
 set_input_delay {*}$core_outside   0 [get_ports rst_n]
 set_input_delay {*}$config_outside 0 [get_ports cfg_rst_n]
 set_max_delay 833.3 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]

@@ -50,57 +50,69 @@ set_load 5 [all_outputs]
 # ------------------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------------------
-# Every partition port has a register at both ends, and the longest top wire
-# joins the root's north edge to the far bank (B0 or B3). From the centre of
-# the root to the centre of that bank is 50 + 12 + 106 + 12 + 53 = 233 um, and
-# pins spread along both edges and the drop into the north band add about
-# 57 um, so the wire is about 290 um. Repeated with BUFx4 (LVT) every 100 to
-# 150 um on M6 at SS it takes 0.65 to 0.72 ps/um, taken as 0.75 ps/um: 218 ps.
-# The crossbar's bank decode adds a gate (20 ps) and 5% OCV 12 ps, so the top
-# needs 250 ps. The fill broadcast and the write-back chain in the south band
-# span the same distance and take the same figure.
-#
-# Each partition gets 833 - 25 - 540 = 268 ps for its own segment (clock to
-# output pin, or input pin to setup), and the top then has 833 - 25 - 2 x 268
-# = 272 ps, 22 ps over its need. External delay is therefore 540 ps on every
-# port. The early figure is the fast-corner clock-to-output of the launching
-# register (24 ps for DFFHQNx1 in LVT), rounded down to 20 ps.
+# The first set gave every port an external delay of 540 ps, from the top's
+# longest wire (the Kintamani-TTC Specification, section 10). This is the
+# second set, set once from the first flat timing of the routed hierarchy: a
+# group's external delay is the top's measured share of the group in its worst
+# copy, plus half of the group's worst flat slack where that is positive, or
+# two thirds on the root's forwards into the banks' lookups, whose paths join
+# two partitions (specification, section 10.1). A group is the ports of one prefix and one
+# direction. The early figures stay those of the first set: 20 ps, the
+# fast-corner clock-to-output of the launching register rounded down, on
+# inputs and 0 on outputs.
 set outside [at_mean_arrival clk]
 
+# A group is named by its prefix (lk for lk_valid and the rest) or by its one
+# port (idle). A group that matches no port stops the constraints.
+proc port_group {prefix direction} {
+  set ports [get_ports -quiet -filter "direction == $direction" [list ${prefix}_* $prefix]]
+  if {[llength $ports] == 0} {
+    error "port group $prefix $direction matches no port"
+  }
+  return $ports
+}
+
 # Lookup from the root
-set lookup_in [get_ports {lk_valid lk_line[*] lk_nibble[*] lk_write lk_tags[*] lk_ticket[*] lk_zero_fill lk_seq[*]}]
-set_input_delay  {*}$outside -max 540 $lookup_in
-set_input_delay  {*}$outside -min 20  $lookup_in
-set_output_delay {*}$outside -max 540 [get_ports lk_credit]
-set_output_delay {*}$outside -min 0   [get_ports lk_credit]
+set_input_delay  {*}$outside -max 470 [port_group lk input]
+set_input_delay  {*}$outside -min 20  [port_group lk input]
+set_output_delay {*}$outside -max 515 [port_group lk output]
+set_output_delay {*}$outside -min 0   [port_group lk output]
 
 # Responses and acknowledges
-set response_out [get_ports {rs_valid rs_ticket[*] rs_tags[*] rs_error ak_valid ak_ticket[*]}]
-set_output_delay {*}$outside -max 540 $response_out
-set_output_delay {*}$outside -min 0   $response_out
+set_output_delay {*}$outside -max 420 [port_group rs output]
+set_output_delay {*}$outside -min 0   [port_group rs output]
+set_output_delay {*}$outside -max 480 [port_group ak output]
+set_output_delay {*}$outside -min 0   [port_group ak output]
 
 # Clears toward the root
-set clear_out [get_ports {cl_valid cl_line[*] cl_seq[*]}]
-set_output_delay {*}$outside -max 540 $clear_out
-set_output_delay {*}$outside -min 0   $clear_out
-set_input_delay  {*}$outside -max 540 [get_ports cl_credit]
-set_input_delay  {*}$outside -min 20  [get_ports cl_credit]
+set_output_delay {*}$outside -max 505 [port_group cl output]
+set_output_delay {*}$outside -min 0   [port_group cl output]
+set_input_delay  {*}$outside -max 450 [port_group cl input]
+set_input_delay  {*}$outside -min 20  [port_group cl input]
 
 # Line port, south edge
-set line_in  [get_ports {mq_credit mq_grant mf_valid mf_entry[*] mf_data[*]}]
-set line_out [get_ports {mq_valid mq_write mq_line[*] mq_entry[*] mq_data_valid mq_data[*] mf_credit}]
-set_input_delay  {*}$outside -max 540 $line_in
-set_input_delay  {*}$outside -min 20  $line_in
-set_output_delay {*}$outside -max 540 $line_out
-set_output_delay {*}$outside -min 0   $line_out
+set_input_delay  {*}$outside -max 380 [port_group mq input]
+set_input_delay  {*}$outside -min 20  [port_group mq input]
+set_input_delay  {*}$outside -max 485 [port_group mf input]
+set_input_delay  {*}$outside -min 20  [port_group mf input]
+set_output_delay {*}$outside -max 465 [port_group mq output]
+set_output_delay {*}$outside -min 0   [port_group mq output]
+set_output_delay {*}$outside -max 505 [port_group mf output]
+set_output_delay {*}$outside -min 0   [port_group mf output]
 
 # Reset, control and ECC
-set control_in  [get_ports {rst_n ctl_flush ecc_inject ecc_inject_double ecc_inject_column[*] ecc_inject_bit[*]}]
-set control_out [get_ports {init_done idle ecc_corrected ecc_uncorrectable}]
-set_input_delay  {*}$outside -max 540 $control_in
-set_input_delay  {*}$outside -min 20  $control_in
-set_output_delay {*}$outside -max 540 $control_out
-set_output_delay {*}$outside -min 0   $control_out
+set_input_delay  {*}$outside -max 465 [port_group rst input]
+set_input_delay  {*}$outside -min 20  [port_group rst input]
+set_input_delay  {*}$outside -max 420 [port_group ctl input]
+set_input_delay  {*}$outside -min 20  [port_group ctl input]
+set_input_delay  {*}$outside -max 355 [port_group ecc input]
+set_input_delay  {*}$outside -min 20  [port_group ecc input]
+set_output_delay {*}$outside -max 500 [port_group init output]
+set_output_delay {*}$outside -min 0   [port_group init output]
+set_output_delay {*}$outside -max 485 [port_group idle output]
+set_output_delay {*}$outside -min 0   [port_group idle output]
+set_output_delay {*}$outside -max 355 [port_group ecc output]
+set_output_delay {*}$outside -min 0   [port_group ecc output]
 
 # Scan
 set_input_delay  {*}$outside -max 540 [get_ports {scan_en scan_in[*]}]

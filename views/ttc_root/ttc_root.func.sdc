@@ -50,66 +50,84 @@ set_load 5 [all_outputs]
 # ------------------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------------------
-# Every partition port has a register at both ends, and the longest top wire
-# joins the root's north edge to the far bank (B0 or B3). From the centre of
-# the root to the centre of that bank is 50 + 12 + 106 + 12 + 53 = 233 um, and
-# pins spread along both edges and the drop into the north band add about
-# 57 um, so the wire is about 290 um. Repeated with BUFx4 (LVT) every 100 to
-# 150 um on M6 at SS it takes 0.65 to 0.72 ps/um, taken as 0.75 ps/um: 218 ps.
-# The crossbar's bank decode adds a gate (20 ps) and 5% OCV 12 ps, so the top
-# needs 250 ps. The fill broadcast and the write-back chain in the south band
-# span the same distance and take the same figure. The ingress unit sits over
-# the root, so the request and zero-response wires are short. They keep the
-# same budget, which leaves the spare to the top.
-#
-# Each partition gets 833 - 25 - 540 = 268 ps for its own segment (clock to
-# output pin, or input pin to setup), and the top then has 833 - 25 - 2 x 268
-# = 272 ps, 22 ps over its need. External delay is therefore 540 ps on every
-# port. The early figure is the fast-corner clock-to-output of the launching
-# register (24 ps for DFFHQNx1 in LVT), rounded down to 20 ps.
+# The first set gave every port an external delay of 540 ps, from the top's
+# longest wire (the Kintamani-TTC Specification, section 10). This is the
+# second set, set once from the first flat timing of the routed hierarchy: a
+# group's external delay is the top's measured share of the group in its worst
+# copy, plus half of the group's worst flat slack where that is positive, or
+# two thirds on the root's forwards into the banks' lookups, whose paths join
+# two partitions (specification, section 10.1). A group is the ports of one prefix and one
+# direction. The early figures stay those of the first set: 20 ps, the
+# fast-corner clock-to-output of the launching register rounded down, on
+# inputs and 0 on outputs.
 set outside [at_mean_arrival clk]
 
+# A group is named by its prefix (lk for lk_valid and the rest) or by its one
+# port (idle). A group that matches no port stops the constraints.
+proc port_group {prefix direction} {
+  set ports [get_ports -quiet -filter "direction == $direction" [list ${prefix}_* $prefix]]
+  if {[llength $ports] == 0} {
+    error "port group $prefix $direction matches no port"
+  }
+  return $ports
+}
+
 # Requests from ingress
-set request_in [get_ports {rq_valid rq_write rq_addr[*] rq_tags[*] rq_ticket[*]}]
-set_input_delay  {*}$outside -max 540 $request_in
-set_input_delay  {*}$outside -min 20  $request_in
-set_output_delay {*}$outside -max 540 [get_ports rq_credit]
-set_output_delay {*}$outside -min 0   [get_ports rq_credit]
+set_input_delay  {*}$outside -max 395 [port_group rq input]
+set_input_delay  {*}$outside -min 20  [port_group rq input]
+set_output_delay {*}$outside -max 340 [port_group rq output]
+set_output_delay {*}$outside -min 0   [port_group rq output]
 
 # Forwards to the banks
-set forward_out [get_ports {fw_valid fw_line[*] fw_nibble[*] fw_write fw_tags[*] fw_ticket[*] fw_zero_fill fw_seq[*]}]
-set_output_delay {*}$outside -max 540 $forward_out
-set_output_delay {*}$outside -min 0   $forward_out
-set_input_delay  {*}$outside -max 540 [get_ports {fw_credit[*]}]
-set_input_delay  {*}$outside -min 20  [get_ports {fw_credit[*]}]
+set_output_delay {*}$outside -max 445 [port_group fw output]
+set_output_delay {*}$outside -min 0   [port_group fw output]
+set_input_delay  {*}$outside -max 410 [port_group fw input]
+
+# The credit inputs reach their registers with little logic between, and
+# they missed shift hold at FF by 3.7 ps when mode shift gave them 0 ps (run
+# so-r1). The layout flow, which repairs the hold of both modes in one pass
+# (TTC_SCAN_FREE), takes 0 ps on them, so they keep that margin.
+if {[info exists ::env(TTC_SCAN_FREE)]} {
+  set_input_delay {*}$outside -min 0 [port_group fw input]
+} else {
+  set_input_delay {*}$outside -min 20 [port_group fw input]
+}
 
 # Zero-region responses and dropped-write acknowledges
-set zero_out [get_ports {rr_valid rr_ticket[*] ra_valid ra_ticket[*]}]
-set_output_delay {*}$outside -max 540 $zero_out
-set_output_delay {*}$outside -min 0   $zero_out
+set_output_delay {*}$outside -max 305 [port_group rr output]
+set_output_delay {*}$outside -min 0   [port_group rr output]
+set_output_delay {*}$outside -max 310 [port_group ra output]
+set_output_delay {*}$outside -min 0   [port_group ra output]
 
 # Clears from the banks
-set clear_in [get_ports {cl_valid cl_bank[*] cl_line[*] cl_seq[*]}]
-set_input_delay  {*}$outside -max 540 $clear_in
-set_input_delay  {*}$outside -min 20  $clear_in
-set_output_delay {*}$outside -max 540 [get_ports cl_credit]
-set_output_delay {*}$outside -min 0   [get_ports cl_credit]
+set_input_delay  {*}$outside -max 390 [port_group cl input]
+set_input_delay  {*}$outside -min 20  [port_group cl input]
+set_output_delay {*}$outside -max 320 [port_group cl output]
+set_output_delay {*}$outside -min 0   [port_group cl output]
 
 # Line port, south edge
-set line_in  [get_ports {mq_credit mq_grant mf_valid mf_entry[*] mf_data[*]}]
-set line_out [get_ports {mq_valid mq_write mq_line[*] mq_entry[*] mq_data_valid mq_data[*] mf_credit}]
-set_input_delay  {*}$outside -max 540 $line_in
-set_input_delay  {*}$outside -min 20  $line_in
-set_output_delay {*}$outside -max 540 $line_out
-set_output_delay {*}$outside -min 0   $line_out
+set_input_delay  {*}$outside -max 410 [port_group mq input]
+set_input_delay  {*}$outside -min 20  [port_group mq input]
+set_input_delay  {*}$outside -max 425 [port_group mf input]
+set_input_delay  {*}$outside -min 20  [port_group mf input]
+set_output_delay {*}$outside -max 385 [port_group mq output]
+set_output_delay {*}$outside -min 0   [port_group mq output]
+set_output_delay {*}$outside -max 580 [port_group mf output]
+set_output_delay {*}$outside -min 0   [port_group mf output]
 
 # Reset, control and ECC
-set control_in  [get_ports {rst_n ctl_flush ecc_inject ecc_inject_double ecc_inject_column[*] ecc_inject_bit[*]}]
-set control_out [get_ports {init_done idle ecc_corrected ecc_uncorrectable}]
-set_input_delay  {*}$outside -max 540 $control_in
-set_input_delay  {*}$outside -min 20  $control_in
-set_output_delay {*}$outside -max 540 $control_out
-set_output_delay {*}$outside -min 0   $control_out
+set_input_delay  {*}$outside -max 430 [port_group rst input]
+set_input_delay  {*}$outside -min 20  [port_group rst input]
+set_input_delay  {*}$outside -max 400 [port_group ctl input]
+set_input_delay  {*}$outside -min 20  [port_group ctl input]
+set_input_delay  {*}$outside -max 395 [port_group ecc input]
+set_input_delay  {*}$outside -min 20  [port_group ecc input]
+set_output_delay {*}$outside -max 290 [port_group init output]
+set_output_delay {*}$outside -min 0   [port_group init output]
+set_output_delay {*}$outside -max 310 [port_group idle output]
+set_output_delay {*}$outside -min 0   [port_group idle output]
+set_output_delay {*}$outside -max 335 [port_group ecc output]
+set_output_delay {*}$outside -min 0   [port_group ecc output]
 
 # Scan
 set_input_delay  {*}$outside -max 540 [get_ports {scan_en scan_in[*]}]
