@@ -86,8 +86,8 @@ slvt-check-%:
 # record is listed in the manifest and fails the target after the views are
 # written.
 BUDGET_RECORD  ?= doc/rebudget.rst
-HANDOFF_RUNS   ?= ttc_bank=part-b5 ttc_root=part-b5 ttc=ttc-r1
-HANDOFF_LAYOUT ?= 33afa49
+HANDOFF_RUNS   ?= ttc_bank=int-2 ttc_root=int-2 ttc=int-2
+HANDOFF_LAYOUT ?= bccf83f
 
 handoff:
 	$(MAKE) --no-print-directory handoff-lib-ttc_bank handoff-lib-ttc_root

@@ -240,7 +240,10 @@ def write_manifest(out, entries, commit, layout_commit, target):
                 function, note = REPEAT[extension]
                 repeatable = function(path)
             built = layout_commit if run else ""
-            writer.writerow([name, os.path.getsize(path), whole, repeatable, source, commit, built, run, note])
+            # Sources inside the checkout are named from its root, so that
+            # the manifest of every clone reads alike.
+            shown = " ".join(os.path.relpath(part) if os.path.isabs(part) else part for part in source.split())
+            writer.writerow([name, os.path.getsize(path), whole, repeatable, shown, commit, built, run, note])
 
 
 # -----------------------------------------------------------------------------
