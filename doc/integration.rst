@@ -20,8 +20,10 @@ The measured figures in these notes come from the rebuild of commit 33afa49
 (run handoff-h1). That rebuild repeats the layout flow of runs part-b5
 (partitions) and ttc-r1 (top), and its final reports give the same worst
 slack as those runs (-129.4 ps bank, -410.7 ps root and -165.9 ps top at
-SS). The block is not signed off (section 12). Figures given as limits are
-the specification's.
+SS). The hand-off views of section 11 are newer: they come from the layouts
+of run int-2, built again by ``.ci/run`` from commit 6e2ee77, and the
+README gives the figures of those layouts. The block is not signed off
+(section 12). Figures given as limits are the specification's.
 
 2 Outline and layers
 ====================
@@ -315,26 +317,27 @@ Chains      Level                       Clock      Flip-flops
 
 ``make handoff`` writes the views of every level into ``build/handoff/LEVEL/``
 from the routed layouts as they stand, and never reruns a layout stage. The
-views of the rebuild of commit 33afa49 are listed in the following table,
-with the sizes of the top's files.
+views of the layouts of run int-2, as ``.ci/run`` built them from commit
+6e2ee77, are listed in the following table, with the sizes of the top's
+files.
 
 =================  ========================================  ============
 File               Content                                   Top (bytes)
 =================  ========================================  ============
-LEVEL.gds          final layout, the top's with the          397,495,866
+LEVEL.gds          final layout, the top's with the          394,761,020
                    partitions' layouts merged in (the SRAM
                    cells stay empty)
-LEVEL.v            final gate netlist with scan chains,      6,155,619
+LEVEL.v            final gate netlist with scan chains,      6,254,672
                    without fill and tap cells
-LEVEL.spef         parasitics of the one extraction that     129,178,238
+LEVEL.spef         parasitics of the one extraction that     145,541,773
                    the flow makes, used at every corner
-LEVEL.lef          outline, pins, obstructions on every      405,692
+LEVEL.lef          outline, pins, obstructions on every      406,750
                    layer, supply pins
-LEVEL_CORNER.lib   timing model at SS (slow), TT (typical)   6,249,716
+LEVEL_CORNER.lib   timing model at SS (slow), TT (typical)   6,281,499
                    and FF (fast), each written in a session  at SS
                    of its own from constraints without
                    input drivers
-LEVEL.MODE.sdc     committed constraints of mode func and    6,871 for
+LEVEL.MODE.sdc     committed constraints of mode func and    7,365 for
                    of mode shift                             func
 LEVEL.budgets.csv  port budget set of both modes, read from  2,204
                    the constraints by the timer
