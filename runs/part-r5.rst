@@ -1,6 +1,6 @@
-===================================================
+====================================================
 part-r5  Output registers drawn to 200 um of the pin
-===================================================
+====================================================
 
 1 Change
 ========

@@ -1,6 +1,6 @@
-==============================================
+===============================================
 part-r8  Both partitions with whole scan chains
-==============================================
+===============================================
 
 1 Run
 =====

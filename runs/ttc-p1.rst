@@ -1,6 +1,6 @@
-==============================================
+===============================================
 ttc-p1  Top placement with fill register copies
-==============================================
+===============================================
 
 1 Setup
 =======
