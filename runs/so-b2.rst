@@ -18,7 +18,10 @@ root and the top had no whole run this time.
 2 Results
 =========
 
-The checks that finished before this record was written are listed below.
+The run ended in SIGNOFF FAIL after about 55 minutes: 25 checks passed,
+gatesim and record failed, ir and slack stayed open, and lock, frozen,
+antenna, levels and faults had nothing to judge. Its checks are listed
+below.
 
 ===========  ========  =====================================================
 Check        Outcome   Detail
@@ -36,6 +39,9 @@ clocks, sdc  pass      10 of 10 and 20 of 20
 slack        open      28 of 36; every miss on the pending list
 ir           open      1.85% (VDD) and 1.88% (VSS) against 1.0%
 gatesim      fail      12 of 24; every run from a random start (seed 2)
+mutants      pass      2 of 2
+record       fail      the figures were written, but the pending row of the
+                       record check was still listed
 ===========  ========  =====================================================
 
 The slack items are those of the partial run of int-2: setup at SS
@@ -57,3 +63,7 @@ final netlist that the reset does not reach, or a bench input that is not
 held through the reset, would both give this. The write-back station check
 of CI starts from all ones and passes, so it does not cover a random start.
 The miss stands in the pending list.
+
+The record check wrote the run's 18 figures to ``runs/signoff.csv``, which
+is committed, and failed only because the pending row that said no record
+existed was still listed. That row is gone.
