@@ -224,13 +224,33 @@ module ttc_bank_write_buffer
   // Admission must keep a new entry from meeting a full buffer that does not
   // drain in the same cycle, which would overwrite the older entry. The
   // check waits for the first reset, since the state before it is random.
-  logic reset_seen;
+  // From a random start the synchronizer and distribution registers ahead of
+  // this reset may themselves hold a short low pulse, which ends before the
+  // senders are reset (specification, section 7.2). Up to six such registers
+  // precede a partition's units and five a top unit's, so a pulse lasts at
+  // most five edges, while the shortest core reset holds a unit's reset low
+  // for at least seven. The check therefore starts after a reset seen low at
+  // six edges in a row.
+  localparam int unsigned RESET_SEEN_EDGES = 6;
 
-  initial reset_seen = 1'b0;
+  logic        reset_seen;
+  int unsigned reset_low_edges;
+
+  initial begin
+    reset_seen      = 1'b0;
+    reset_low_edges = 0;
+  end
 
   always @(posedge clk) begin
     if (rst_n === 1'b0) begin
-      reset_seen <= 1'b1;
+      if (reset_low_edges < RESET_SEEN_EDGES) begin
+        reset_low_edges <= reset_low_edges + 1;
+      end
+      if (reset_low_edges + 1 >= RESET_SEEN_EDGES) begin
+        reset_seen <= 1'b1;
+      end
+    end else begin
+      reset_low_edges <= 0;
     end
   end
 

@@ -44,13 +44,33 @@ module ttc_wb_station
 `ifndef SYNTHESIS
   // The inputs are other units' registers, which hold any value until a
   // reset has reached them, so the check waits for this unit's first reset.
-  logic reset_seen;
+  // From a random start the synchronizer and distribution registers ahead of
+  // this reset may themselves hold a short low pulse, which ends before the
+  // senders are reset (specification, section 7.2). Up to six such registers
+  // precede a partition's units and five a top unit's, so a pulse lasts at
+  // most five edges, while the shortest core reset holds a unit's reset low
+  // for at least seven. The check therefore starts after a reset seen low at
+  // six edges in a row.
+  localparam int unsigned RESET_SEEN_EDGES = 6;
 
-  initial reset_seen = 1'b0;
+  logic        reset_seen;
+  int unsigned reset_low_edges;
+
+  initial begin
+    reset_seen      = 1'b0;
+    reset_low_edges = 0;
+  end
 
   always @(posedge clk) begin
     if (rst_n === 1'b0) begin
-      reset_seen <= 1'b1;
+      if (reset_low_edges < RESET_SEEN_EDGES) begin
+        reset_low_edges <= reset_low_edges + 1;
+      end
+      if (reset_low_edges + 1 >= RESET_SEEN_EDGES) begin
+        reset_seen <= 1'b1;
+      end
+    end else begin
+      reset_low_edges <= 0;
     end
   end
 

@@ -33,12 +33,22 @@ module wb_station_tb;
     both_after_reset = $test$plusargs("both_after_reset");
 
     // all-ones start, as before the sources' resets have acted
-    repeat (4) @(posedge clk);
+    repeat (2) @(posedge clk);
+
+    // a low pulse of five edges and a release, as the synchronizer and
+    // distribution registers can hold from a random start, while the
+    // sources are still unreset
+    rst_n <= 1'b0;
+    repeat (5) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (2) @(posedge clk);
+
+    // the shortest core reset reaches the unit as seven low edges
     rst_n <= 1'b0;
     @(posedge clk);
     west_valid <= 1'b0;
     east_valid <= 1'b0;
-    repeat (2) @(posedge clk);
+    repeat (6) @(posedge clk);
     rst_n <= 1'b1;
 
     // one input a cycle, then both at once on request
