@@ -2,7 +2,8 @@
 # =============================================================================
 # check_wb_station.sh  Write-back station assertion runs in Poppy
 # =============================================================================
-# The clean run starts with both inputs valid before reset and must pass.
+# The clean run starts with both inputs valid before reset, through a short
+# reset pulse as a random start can give, and must pass.
 # The second drives both inputs after reset and must stop on the assertion.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -18,7 +19,7 @@ both=$?
 
 verdict=0
 if [ "$clean" -eq 0 ] && grep -q "end of run" "$OUT/clean.log"; then
-  echo "PASS  wb_station  no assertion from an all-ones start"
+  echo "PASS  wb_station  no assertion from an all-ones start or a short reset pulse"
 else
   echo "FAIL  wb_station  clean run exited $clean"
   tail -5 "$OUT/clean.log"
