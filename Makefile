@@ -105,21 +105,44 @@ handoff-views:
 # Whole sign-off of every level, outside CI
 # -----------------------------------------------------------------------------
 # The hand-off views are written first, since sign-off compares the
-# committed ones with them. Each level then runs alone, at four jobs, and
-# records its figures. Every level runs even after a failure, and the target
-# fails unless all three pass.
+# committed ones with them. Each level then runs at four jobs and records its
+# figures. Every level runs even after a failure, and the target fails unless
+# all three pass. With make -j2 the partitions (bank, then root) run beside
+# the top; plain make runs bank, root and top in turn.
 SIGNOFF_OUT := $(BUILD)/signoff
 
-signoff:
-	mkdir -p $(SIGNOFF_OUT) && $(MAKE) --no-print-directory handoff > $(SIGNOFF_OUT)/handoff.log 2>&1 || \
+.PHONY: signoff-handoff signoff-partitions signoff-top
+
+signoff-handoff:
+	mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/*.verdict && \
+	  $(MAKE) --no-print-directory handoff > $(SIGNOFF_OUT)/handoff.log 2>&1 || \
 	  echo "handoff failed (see $(SIGNOFF_OUT)/handoff.log), so the views' check will fail"
+
+# One level, as a recipe line; its verdict line goes to LEVEL.verdict, and a
+# run with none leaves a line that says so.
+define signoff_level
+start=$$(date +%s); \
+$(SIGNOFF) run signoff/$(1).toml --record -j 4 --out $(SIGNOFF_OUT)/$(1).whole \
+  > $(SIGNOFF_OUT)/$(1).whole.log 2>&1; \
+verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT)/$(1).whole.log | tail -1); \
+echo "$(1): $${verdict:-no verdict (see $(SIGNOFF_OUT)/$(1).whole.log)} ($$(( ($$(date +%s) - start) / 60 )) min)" \
+  > $(SIGNOFF_OUT)/$(1).verdict; \
+cat $(SIGNOFF_OUT)/$(1).verdict
+endef
+
+signoff-partitions: signoff-handoff
+	@$(call signoff_level,ttc_bank)
+	@$(call signoff_level,ttc_root)
+
+signoff-top: signoff-handoff
+	@$(call signoff_level,ttc)
+
+signoff: signoff-partitions signoff-top
 	@status=0; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --record -j 4 --out $(SIGNOFF_OUT)/$$level.whole \
-	    > $(SIGNOFF_OUT)/$$level.whole.log 2>&1; \
-	  verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT)/$$level.whole.log | tail -1); \
-	  echo "$$level: $${verdict:-no verdict (see $(SIGNOFF_OUT)/$$level.whole.log)}"; \
-	  case "$$verdict" in "SIGNOFF PASS" | "SIGNOFF PASS "*) ;; *) status=1 ;; esac; \
+	  line=$$(cat $(SIGNOFF_OUT)/$$level.verdict 2>/dev/null || echo "$$level: no verdict"); \
+	  echo "$$line"; \
+	  case "$$line" in "$$level: SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
 	done; \
 	exit $$status
 
