@@ -102,10 +102,31 @@ handoff-views:
 	$(MAKE) --no-print-directory handoff HANDOFF_VIEWS=views
 
 # -----------------------------------------------------------------------------
+# Layouts of every level
+# -----------------------------------------------------------------------------
+# A level is built from synthesis through GDS only when it has no final GDS,
+# so a built tree is taken as it stands. The partitions build side by side
+# under make -j2, and the top then places on their routed views.
+.PHONY: layouts $(PARTITIONS:%=layout-%)
+
+$(PARTITIONS:%=layout-%): layout-%:
+	@test -s $(call results_of,$*)/6_final.gds && echo "$*: final layout present, not rebuilt" || \
+	  { $(MAKE) --no-print-directory place-$* && \
+	    $(MAKE) --no-print-directory final-$* gds-$* && \
+	    $(MAKE) --no-print-directory views-routed-$*; }
+
+layouts:
+	$(MAKE) --no-print-directory $(PARTITIONS:%=layout-%)
+	@test -s $(TOP_RESULTS)/6_final.gds && echo "ttc: final layout present, not rebuilt" || \
+	  { $(MAKE) --no-print-directory synth-ttc && \
+	    $(MAKE) --no-print-directory place-ttc && \
+	    $(MAKE) --no-print-directory final-ttc gds-ttc; }
+
+# -----------------------------------------------------------------------------
 # Whole sign-off of every level, outside CI
 # -----------------------------------------------------------------------------
-# The hand-off views are written first, since sign-off compares the
-# committed ones with them. Each level then runs at four jobs and records its
+# Missing layouts are built first, and the hand-off views are written from
+# them, since sign-off compares the committed ones with them. Each level then runs at four jobs and records its
 # figures. Every level runs even after a failure, and the target fails unless
 # all three pass. With make -j2 the partitions (bank, then root) run beside
 # the top; plain make runs bank, root and top in turn.
@@ -114,8 +135,10 @@ SIGNOFF_OUT := $(BUILD)/signoff
 .PHONY: signoff-handoff signoff-partitions signoff-top
 
 signoff-handoff:
-	mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/*.verdict && \
-	  $(MAKE) --no-print-directory handoff > $(SIGNOFF_OUT)/handoff.log 2>&1 || \
+	mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/*.verdict
+	$(MAKE) --no-print-directory layouts > $(SIGNOFF_OUT)/layouts.log 2>&1 || \
+	  { echo "layouts failed (see $(SIGNOFF_OUT)/layouts.log)"; exit 1; }
+	$(MAKE) --no-print-directory handoff > $(SIGNOFF_OUT)/handoff.log 2>&1 || \
 	  echo "handoff failed (see $(SIGNOFF_OUT)/handoff.log), so the views' check will fail"
 
 # One level, as a recipe line; its verdict line goes to LEVEL.verdict, and a
