@@ -106,21 +106,23 @@ handoff-views:
 # -----------------------------------------------------------------------------
 # A level is built from synthesis through GDS only when it has no final GDS,
 # so a built tree is taken as it stands. The partitions build side by side
-# under make -j2, and the top then places on their routed views.
+# under make -j2, and the top then places on their routed views. Each level's
+# own stages run one job at a time, since the layout flow's rules race when
+# they share a job server.
 .PHONY: layouts $(PARTITIONS:%=layout-%)
 
 $(PARTITIONS:%=layout-%): layout-%:
 	@test -s $(call results_of,$*)/6_final.gds && echo "$*: final layout present, not rebuilt" || \
-	  { $(MAKE) --no-print-directory place-$* && \
-	    $(MAKE) --no-print-directory final-$* gds-$* && \
-	    $(MAKE) --no-print-directory views-routed-$*; }
+	  { $(MAKE) --no-print-directory -j1 place-$* && \
+	    $(MAKE) --no-print-directory -j1 final-$* gds-$* && \
+	    $(MAKE) --no-print-directory -j1 views-routed-$*; }
 
 layouts:
 	$(MAKE) --no-print-directory $(PARTITIONS:%=layout-%)
 	@test -s $(TOP_RESULTS)/6_final.gds && echo "ttc: final layout present, not rebuilt" || \
-	  { $(MAKE) --no-print-directory synth-ttc && \
-	    $(MAKE) --no-print-directory place-ttc && \
-	    $(MAKE) --no-print-directory final-ttc gds-ttc; }
+	  { $(MAKE) --no-print-directory -j1 synth-ttc && \
+	    $(MAKE) --no-print-directory -j1 place-ttc && \
+	    $(MAKE) --no-print-directory -j1 final-ttc gds-ttc; }
 
 # -----------------------------------------------------------------------------
 # Whole sign-off of every level, outside CI
@@ -138,7 +140,7 @@ signoff-handoff:
 	mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/*.verdict
 	$(MAKE) --no-print-directory layouts > $(SIGNOFF_OUT)/layouts.log 2>&1 || \
 	  { echo "layouts failed (see $(SIGNOFF_OUT)/layouts.log)"; exit 1; }
-	$(MAKE) --no-print-directory handoff > $(SIGNOFF_OUT)/handoff.log 2>&1 || \
+	$(MAKE) --no-print-directory -j1 handoff > $(SIGNOFF_OUT)/handoff.log 2>&1 || \
 	  echo "handoff failed (see $(SIGNOFF_OUT)/handoff.log), so the views' check will fail"
 
 # One level, as a recipe line; its verdict line goes to LEVEL.verdict, and a
