@@ -16,14 +16,18 @@ datapath of four columns (C = 4). Inside it stand four copies of the bank
 partition (``ttc_bank``) and one root partition (``ttc_root``), each a hard
 block of its own, and the top logic (``ttc``).
 
-The measured figures in these notes come from the rebuild of commit 33afa49
-(run handoff-h1). That rebuild repeats the layout flow of runs part-b5
-(partitions) and ttc-r1 (top), and its final reports give the same worst
-slack as those runs (-129.4 ps bank, -410.7 ps root and -165.9 ps top at
-SS). The hand-off views of section 11 are newer: they come from the layouts
-of run int-2, built again by ``.ci/run`` from commit 6e2ee77, and the
-README gives the figures of those layouts. The block is not signed off
-(section 12). Figures given as limits are the specification's.
+The measured figures in these notes are those of the layouts of run int-2,
+which the committed layout flow built in a fresh clone of commit bccf83f. A
+fresh clone of commit 6e2ee77 built the same final netlists, parasitics and
+DEF at every level, and the hand-off views of section 11 were written from
+that build (run handoff-h2). Sign-off figures come from the bank's whole run
+so-b2 and from partial runs of the root and the top on these layouts, whose
+figures the README gives. The clock arrivals of section 5 and the scan chain
+lengths of section 10 were read from the final databases (run integ-1).
+Every figure names its run, and a figure that was not measured on these
+layouts is marked as such. Figures that rest on the SRAM macros'
+typical-only model are estimates. The block is not signed off (section 12).
+Figures given as limits are the specification's.
 
 2 Outline and layers
 ====================
@@ -31,30 +35,30 @@ README gives the figures of those layouts. The block is not signed off
 2.1 Outline
 -----------
 
-The block is a rectangle of 665.28 um by 409.32 um (1.63:1), with its origin
-at the south-west corner. The five partitions stand in one row on a south
-band of 32.4 um, all in orientation R0, with plain channels of 9.8 to 10.7 um
-between them and a north band of 30.2 um above them. The die has a margin of
-2.16 um on every side. The places of the partitions are listed in the
-following table.
+The block is a rectangle of 667.01 um by 409.32 um (1.63:1, 273,020 um2),
+with its origin at the south-west corner (run int-2). The five partitions
+stand in one row on a south band of 32.4 um, all in orientation R0, with
+plain channels of 9.83 to 10.31 um between them and a north band of 30.24 um
+above them. The die has a margin of 2.16 um on every side. The places of the
+partitions in the top's final DEF are listed in the following table.
 
 =========  ==========  =============  ========================
 Instance   Cell        Origin (um)    Outline (um)
 =========  ==========  =============  ========================
-u_bank0    ttc_bank    13.82, 34.56   122.31 x 342.36
-u_bank1    ttc_bank    146.88, 34.56  122.31 x 342.36
+u_bank0    ttc_bank    13.82, 34.56   122.74 x 342.36
+u_bank1    ttc_bank    146.88, 34.56  122.74 x 342.36
 u_root     ttc_root    279.94, 34.56  109.40 x 342.36
-u_bank2    ttc_bank    399.17, 34.56  122.31 x 342.36
-u_bank3    ttc_bank    532.22, 34.56  122.31 x 342.36
+u_bank2    ttc_bank    399.17, 34.56  122.74 x 342.36
+u_bank3    ttc_bank    532.22, 34.56  122.74 x 342.36
 =========  ==========  =============  ========================
 
 2.2 Layers
 ----------
 
-The partitions route signals on M2 to M6 and the top on M2 to M7. The power
-grid of the top is on M8 and M9. The block's LEF obstructs M1 to M9 over the
-whole outline, so no chip wiring can cross it and no layer is left free
-inside it. The use of each layer is given in the following table.
+The partitions route signals on M2 to M6 and the top on M2 to M7, with no
+router violation left at any level (run int-2). The power grid of the top is
+on M8 and M9. The block's LEF obstructs M1 to M9 over the whole outline, so
+no chip wiring can cross it and no layer is left free inside it. The use of each layer is given in the following table.
 
 =======  ==============================  ====================================
 Layer    Partitions                      Top
@@ -74,24 +78,24 @@ M8, M9   not used                        power grid, supply pins
 ======
 
 Every pin lies on the die edge. The pins of each group, their edge, layer and
-span along the edge are listed in the following table, from the block's LEF.
-Spans are x on the north and south edges and y on the west edge. The east
-edge has no pins.
+span along the edge are listed in the following table, from the block's LEF
+(run int-2). Spans are x on the north and south edges and y on the west edge.
+The east edge has no pins.
 
 =======  ==================  ======  =======  ================
 Edge     Group               Pins    Layer    Span (um)
 =======  ==================  ======  =======  ================
-north    clk                 1       M7       332.6
-north    fe_req\_            47      M5       333.5 to 384.7
-north    fe_rsp\_            17      M5       279.9 to 304.4
-north    fe_ack\_            12      M5       366.4 to 370.2
-north    rrb_out\_           545     M7       405.3 to 514.9
-south    dram_req\_          553     M5       306.8 to 389.5
-south    dram_rsp\_          522     M5       269.2 to 399.1
-south    rrb_in\_            545     M7       405.3 to 514.9
-west     cfg_clk             1       M4       403.8
-west     cfg_rst_n           1       M4       407.1
-west     csr\_               73      M4       377.0 to 408.5
+north    clk                 1       M7       333.5
+north    fe_req\_            47      M5       302.9 to 384.8
+north    fe_rsp\_            17      M5       372.5 to 389.3
+north    fe_ack\_            12      M5       322.1 to 326.5
+north    rrb_out\_           545     M7       403.2 to 518.0
+south    dram_req\_          553     M5       278.3 to 384.1
+south    dram_rsp\_          522     M5       269.7 to 399.1
+south    rrb_in\_            545     M7       403.2 to 518.0
+west     cfg_clk             1       M4       398.5
+west     cfg_rst_n           1       M4       404.6
+west     csr\_               73      M4       377.0 to 407.2
 west     rst_n               1       M4       376.9
 west     scan\_              47      M4       2.2 to 376.8
 =======  ==================  ======  =======  ================
