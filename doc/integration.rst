@@ -110,31 +110,42 @@ section 1.
 
 The block has one supply, VDD, and its ground, VSS. Its supply pins are the
 straps of the top grid on M8 and M9, 1.6 um wide at a pitch of 10 um, which
-the LEF gives as 284 VDD and 279 VSS shapes. The grid is fed at the sites of
-a bump grid with 50 um between the bumps of one rail. VDD bumps sit on a
-square grid centred on the die and VSS bumps on the same grid shifted by
-25 um in x and y, 117 VDD and 112 VSS sites in all, each on a strap of its
-own net. The hand-off lists the sites (section 11).
+the LEF gives as 284 VDD and 282 VSS shapes (run int-2). The grid is fed at
+the sites of a bump grid with 50 um between the bumps of one rail. VDD bumps
+sit on a square grid centred on the die and VSS bumps on the same grid
+shifted by 25 um in x and y, 117 VDD and 112 VSS sites in all, each on a
+strap of its own net. The hand-off lists the sites (section 11).
 
 The static drops of the levels add, so the limit of 2.5% on each rail is
 shared out as listed in the following table, in mV of the 0.7 V typical
 supply. The drop in the chip's network up to the bumps is not part of it.
-The last measured drops come from whole sign-off runs of earlier layouts of
-the same flow.
+The measured drops are sign-off's on the int-2 layouts.
 
 =========  =====================  ======  ======  ================================
-Level      Supply pins            Share   mV      Last measured (run)
+Level      Supply pins            Share   mV      Measured (run)
 =========  =====================  ======  ======  ================================
-ttc_bank   M6 straps              1.0%    7.0     1.85% VDD, 1.88% VSS (so-b1)
-ttc_root   M6 straps              1.0%    7.0     2.43% VDD, 2.31% VSS (so-r1)
-ttc        M8 and M9 straps,      1.5%    10.5    1.33% at its bumps (so-t1)
-           bumps
+ttc_bank   M6 straps              1.0%    7.0     1.85% VDD, 1.88% VSS (so-b2)
+ttc_root   M6 straps              1.0%    7.0     within the share, figure not
+                                                  kept (int-2)
+ttc        M8 and M9 straps,      1.5%    10.5    2.61% VDD, 2.54% VSS at its
+           bumps                                  bumps (int-2, ttc-p7)
 =========  =====================  ======  ======  ================================
 
-The drops were computed with 3 mW for each 64x256 macro and 1 mW for each tag
-macro, 155 mW for the 65 macros. Sign-off gave 425 mW at TT for the block on
-the workload run, with the root counted at its macros' power only (run
-so-t1).
+The bank's worst drop lies at its tag macro 2, and the top's at the
+feedthrough's repeaters in the channel between u_root and u_bank2. The bank
+and the top together reach about 4.5% on each rail, so the 2.5% limit is not
+met (section 12). The root's partial sign-off run passed its share, but its
+figure was not kept. On an earlier placement with the same grid the root
+read 0.33% on VDD and 0.28% on VSS in an analysis outside sign-off (run
+part-ir1).
+
+The drops are computed with 3 mW for each 64x256 macro and 1 mW for each tag
+macro, 155 mW for the 65 macros. Sign-off gave 100.3 mW at TT for one bank
+on the workload run (run so-b2). The top's drop analysis took 25.7 mW for
+the top, 7.6 mW of it in the feedthrough's repeaters (run ttc-p7, on the
+int-2 layout). The root's power and the whole block's were not measured on
+these layouts. The macros' power rests on their typical-only model, so these
+figures are estimates.
 
 5 Clocks
 ========
