@@ -158,21 +158,23 @@ setup and 8 ps of hold uncertainty, and with 5% early and late derates.
 The top's tree drives its own registers and the clk pins of the five
 partitions, whose own trees then add their insertion delay. The arrivals
 from the block's clk and cfg_clk pins are listed in the following table in
-ps, measured on the final database of the rebuild with its extracted
-parasitics. A pair gives the early and late arrival with the derates.
+ps. They were read from the final databases of run int-2 with their
+extracted parasitics, the top on the partitions' Liberty views (run
+integ-1). A pair gives the early and late arrival with the derates, and a
+mean is that of the late arrivals at the flip-flops.
 
 ========================================  ==============  ==============
 Point                                     SS              FF
 ========================================  ==============  ==============
-Top registers on clk, mean                687.1           426.9
-Top registers on cfg_clk, mean            134.1           83.2
-u_bank0 clk pin                           303.0, 346.3    178.9, 203.0
-u_bank1 clk pin                           301.8, 344.9    178.1, 202.1
-u_root clk pin                            266.5, 305.8    160.5, 183.0
-u_bank2 clk pin                           316.9, 362.9    196.3, 223.7
-u_bank3 clk pin                           313.3, 359.1    191.3, 218.2
-Bank registers, mean, from its clk pin    382.3           246.7
-Root registers, mean, from its clk pin    391.7           244.2
+Top registers on clk, mean                608.2           377.2
+Top registers on cfg_clk, mean            70.5            41.6
+u_bank0 clk pin                           156.6, 178.2    101.9, 115.7
+u_bank1 clk pin                           156.2, 177.7    101.5, 115.2
+u_root clk pin                            104.1, 118.0    62.1, 70.3
+u_bank2 clk pin                           156.6, 177.8    94.9, 107.4
+u_bank3 clk pin                           156.2, 177.3    94.5, 106.9
+Bank registers, mean, from its clk pin    385.0           235.2
+Root registers, mean, from its clk pin    468.0           286.3
 ========================================  ==============  ==============
 
 The port budgets of section 6 count from the mean arrival at the block's own
