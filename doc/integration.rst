@@ -190,7 +190,8 @@ passes a synchronizer.
 The input and output delays of the top ports are listed in the following
 table, in ps from the mean arrival of the port's clock at the block's port
 registers. They are limits of the specification, read from the committed
-constraints as the timer reads them (the top's budget set, section 11).
+constraints as the timer reads them (the top's budget set of run int-2,
+section 11).
 
 ============================  =========  =========  =========  ==========
 Ports                         Clock      func max   func min   shift max
@@ -222,18 +223,24 @@ section 2.
 Every partition port is driven or captured by a register at the partition
 edge. One budget set serves all four bank copies and a second one the root.
 The first sets are derived in the Kintamani-TTC Specification, section 10,
-and give every input and output of both partitions an external delay of
+and gave every input and output of both partitions an external delay of
 540 ps in mode func, with a minimum of 20 ps on inputs and 0 ps on outputs,
-and 2,000 ps in mode shift. These are the sets of this build, and the budget
-sets of section 11 list them port by port.
+and 2,000 ps in mode shift.
 
 The budgets were then set once more from the flat slack at each port group
-of each instance (the Kintamani-TTC Specification, section 10.1). The second
-sets give each port group its own external delay, from 355 to 515 ps in the
-bank and from 290 to 580 ps in the root, with the same minimum figures. The
-old budget, the new budget and the slack of each instance are recorded in the
-Kintamani-TTC Rebudget Record, and the partitions' constraints carry the
-second sets.
+of each instance in the first flat timing of the routed hierarchy (run
+flat-f1, the Kintamani-TTC Specification, section 10.1). The second sets
+give each port group its own external delay, from 355 to 515 ps in the bank
+and from 290 to 580 ps in the root, keep 540 ps on the scan ports and keep
+the minimum figures. The old budget, the new budget and the slack of each
+instance are recorded in the Kintamani-TTC Rebudget Record, which is part of
+the hand-off. The layouts of run int-2 were built and timed at sign-off on
+the second sets, and the budget sets of section 11 list them port by port.
+
+Flat timing of the int-2 layouts on the second sets meets setup at SS at
+every port group of every copy, by at least 4.2 ps (the bank's line port
+outputs in u_bank0), and hold by at least 54.4 ps at FF (run int-2). Its
+worst path, -257.7 ps at SS, lies inside u_bank0 (section 12).
 
 8 Feedthrough
 =============
@@ -242,11 +249,19 @@ The memory controller's read-return bus (544 data bits and valid) enters at
 rrb_in on the south edge under u_bank2 and leaves at rrb_out on the north
 edge over u_bank2, exactly 2 clk cycles later. It is registered once in the
 south band and once in the north band, and both stages are placed under
-their pins. Between them each bit crosses the partition row on one M7 track
-over u_bank2, which the partitions leave free. The 545 bits take free M7
-tracks at least 2 tracks apart, 545 of the 1,176 tracks over u_bank2 that
-the grid's stacks leave open, and every input pin has its output pin at the
-same x. The crossing nets have strong drivers.
+their pins. The pins take free M7 tracks over u_bank2, at least 3 tracks
+apart, and every input pin has its output pin at the same x.
+
+No row lies over u_bank2, so each bit is led from its south stage into the
+channel on the nearer side of u_bank2, through three BUFx6f repeaters there,
+and back to its north stage. The repeaters are buffers, so the two register
+stages are unchanged. The 1,635 repeaters, 822 west and 813 east of u_bank2,
+stand in three windows of rows 16 um high, centred about 85, 206 and 326 um
+above the die's south edge, and the crossing nets are closed to repair (run
+int-2). On the global routes of run int-2 the worst slew at the crossing's
+loads was 233.1 ps against the 320 ps limit, and sign-off's electrical check
+of the top passed on that layout. The repeaters put the top's worst static
+drop into the channel between u_root and u_bank2 (section 4).
 
 The bus has no back-pressure, and rrb_out_data is undefined while
 rrb_out_valid is 0. During a core reset the valid is cleared and transfers
