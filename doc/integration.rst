@@ -331,17 +331,18 @@ Interface, section 3).
 The block has 23 scan chains, each inside one level and one clock domain,
 with scan_en, scan_in[22:0] and scan_out[22:0] at the west edge. Scan shift
 runs with scan_en at 1 and both clocks at 100 MHz, and scan_en must be 0 in
-mode func. The chains are listed in the following table, with the flip-flops
-that the layout flow stitched into them in the rebuild.
+mode func. The chains are listed in the following table, with the
+flip-flops that they hold in the final databases of run int-2 (run integ-1).
 
 ==========  ==========================  =========  ===========================
 Chains      Level                       Clock      Flip-flops
 ==========  ==========================  =========  ===========================
-0 to 19     chain j of u_bank p (p = 0  clk        bank 13,574 in 4 chains of
-            to 3) or of u_root (p =                up to 3,394, root 12,038 in
-            4) is chain 4p + j                     4 chains of up to 3,010
-20, 21      top                         clk        4,933 each
-22          top                         cfg_clk    75
+0 to 19     chain j of u_bank p (p = 0  clk        bank 13,644 in 4 chains of
+            to 3) or of u_root (p =                3,390 to 3,436, root 12,038
+            4) is chain 4p + j                     in 4 chains of 2,953 to
+                                                   3,063
+20, 21      top                         clk        5,195 and 5,194
+22          top                         cfg_clk    113
 ==========  ==========================  =========  ===========================
 
 11 Hand-off views
@@ -350,8 +351,8 @@ Chains      Level                       Clock      Flip-flops
 ``make handoff`` writes the views of every level into ``build/handoff/LEVEL/``
 from the routed layouts as they stand, and never reruns a layout stage. The
 views of the layouts of run int-2, as ``.ci/run`` built them from commit
-6e2ee77, are listed in the following table, with the sizes of the top's
-files.
+6e2ee77 (run handoff-h2), are listed in the following table, with the sizes
+of the top's files.
 
 =================  ========================================  ============
 File               Content                                   Top (bytes)
@@ -374,6 +375,7 @@ LEVEL.MODE.sdc     committed constraints of mode func and    7,365 for
 LEVEL.budgets.csv  port budget set of both modes, read from  2,204
                    the constraints by the timer
 ttc_bumps.txt      bump sites of the top (net, layer, x, y)  5,258
+rebudget.rst       the Kintamani-TTC Rebudget Record         4,410
 manifest.csv       every file with its size, checksum,       n/a
                    commit, layout commit and run
 =================  ========================================  ============
@@ -381,27 +383,30 @@ manifest.csv       every file with its size, checksum,       n/a
 The partitions' Liberty views are the ones that the top reads, with their
 clock trees built. The top's views are written the same way from its final
 database, with the partitions' slow and fast views as the top reads them and
-their typical views. The constraints take the mean clock arrival from a
-helper of the sign-off command (``at_mean_arrival`` in
-``/opt/signoff/sdc.tcl``), which gives the port delays a reference pin at
-the port registers once the tree is built. A chip flow without that command
-must stand in its own reference for the helper. The top's GDS check in ``make
-handoff`` fails unless the top's cell holds four placements of ``ttc_bank``
-and one of ``ttc_root``, each with its own layout.
+their typical views. The sessions that write the top's views read a worst
+setup slack of +3.4 ps at SS and a worst hold slack of +8.2 ps at FF (run
+int-2). The constraints take the mean clock arrival from a helper of the
+sign-off command (``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``), which
+gives the port delays a reference pin at the port registers once the tree is
+built. A chip flow without that command must stand in its own reference for
+the helper. The top's GDS check in ``make handoff`` fails unless the top's
+cell holds four placements of ``ttc_bank`` and one of ``ttc_root``, each
+with its own layout.
 
 The text views (LEF, Liberty, constraints, budget sets and manifest) are
 committed under ``views/``, each headed by a line that names the script that
 wrote it. ``make handoff-views`` regenerates them in one command, and
 sign-off confirms at every level that the committed views equal those just
-built. A missing rebudget record is listed in the manifest and fails both
-targets after the views are written.
+built. Without the rebudget record both targets fail after the views are
+written.
 
-Every view was written twice from the same databases, and every file gave the
-same checksum both times. A fresh clone, rebuilt from synthesis through
-``make handoff``, gave the same checksums for every file but the GDS (run
-handoff-h1). The GDS carries the date of its library and of every cell,
+Two fresh-clone builds, of commits bccf83f and 6e2ee77, gave the same final
+netlist, parasitics and DEF at every level, and the views written a second
+time from the same databases gave the same checksum for every file (run
+handoff-h2). The GDS carries the date of its library and of every cell,
 which change from run to run, so the manifest gives a second checksum over
-each GDS with those dates zeroed, and those were equal.
+each GDS with those dates zeroed. The GDS files of the two builds were not
+compared.
 
 12 Open
 =======
