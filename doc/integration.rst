@@ -414,16 +414,45 @@ compared.
 The block is not signed off, and every miss stands in ``signoff/pending``
 with its figure. The ones that an integrator sees are these.
 
-- Setup at SS misses by 129.4 ps in the bank, 410.7 ps in the root and
-  165.9 ps at the top (the flow's final reports of this build).
-- The rebudget record and the second partition budget sets are not in this
-  build (section 7).
-- The static drop inside both partitions is above their 1.0% share, so the
-  2.5% budget is not met on either rail (section 4).
-- The top's GDS has DRC markers in the power grid's via stacks over the
-  partitions (run so-t1).
-- The feedthrough's north stage has the worst slew of the top, 918 ps
-  against the 320 ps limit at SS (run so-t1).
-- The session that writes the top's fast view, from constraints without
-  input drivers, reports -23.4 ps of hold at FF, against +1.6 ps in the
-  flow's final report. That path has not been read.
+- Setup at SS inside the partitions. The bank misses by 252.4 ps at
+  sign-off on 2,094 of 29,811 endpoints (-262.7 ps in the flow's final
+  report), from the ECC injection registers and the write buffer into the
+  data macros' write data. The root misses by 174.9 ps on 2,382 of 26,737
+  endpoints (-187.4 ps in the flow), from the read station's way select into
+  the decision (run int-2, partial sign-off). At the 62% utilization these
+  figures move by 50 to 100 ps from one placement to the next (runs int-1
+  and int-2).
+- The bank's Liberty views give that worst internal path as the minimum
+  period of their clk pin, so a chip's timer reads -262.7 ps at SS and
+  -35.8 ps at TT on the clk pins of the four bank copies (run int-2, partial
+  sign-off of the top). Setup and hold of the top's own paths are met at
+  sign-off in both modes.
+- The bank's scan ports in mode func. The path from scan_in[0] to scan
+  flip-flops misses setup by 41.0 ps at TT and 1.2 ps at FF, and the path
+  from the line port register mq_line[10] to scan_out[0] by 84.9 ps at SS
+  and 8.6 ps at TT (run int-2, partial sign-off). Mode func does not use
+  either path.
+- Hold in mode shift at the bank's input port registers, against the
+  partition's own budget with the tester's 0 ps early figure. The fill beat
+  inputs mf_data miss by up to 6.9 ps at FF on 125 endpoints and 2.7 ps at
+  TT on 4, and scan_in[2] by 3.3 ps at SS (runs int-2 and so-b2). In flat
+  timing, where these inputs come from the top's registers, hold is met in
+  both modes (run int-2). Chains that start and end beside their scan pins
+  met all of the bank's scan and fill-beat port paths on the bank alone, but
+  the root and the top have not been rebuilt with that change (run
+  part-s1).
+- Static drop. The bank reads 1.85% on VDD and 1.88% on VSS against its
+  1.0% share (run so-b2), and the top 2.61% and 2.54% against its 1.5%
+  share (runs int-2 and ttc-p7), so the 2.5% limit is not met on either rail
+  (section 4). More stacks under the channel rows met the top's share but
+  broke the grid's spacing rules (run ttc-p7).
+- Whole sign-off. The bank's whole run on these layouts ended in SIGNOFF
+  FAIL (run so-b2). It passed design, RTL, bench, coverage, equivalence,
+  LVS, DRC, routing, electrical, clocks and constraints, and left slack and
+  drop open as listed. Its gate-level runs from a random start failed at
+  the write-back station's assertion. They now pass, 24 of 24, since the
+  reset-gated assertions of commit dc91a95 wait for a reset seen low at six
+  edges in a row (run gs-1). No whole run of the root or the top on these
+  layouts is recorded, so neither partition is signed off below the top.
+  ``make signoff`` runs the whole sign-off of every level, and ``make -j2
+  signoff`` runs the top beside the partitions.
