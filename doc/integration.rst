@@ -58,7 +58,8 @@ u_bank3    ttc_bank    532.22, 34.56  122.74 x 342.36
 The partitions route signals on M2 to M6 and the top on M2 to M7, with no
 router violation left at any level (run int-2). The power grid of the top is
 on M8 and M9. The block's LEF obstructs M1 to M9 over the whole outline, so
-no chip wiring can cross it and no layer is left free inside it. The use of each layer is given in the following table.
+no chip wiring can cross it and no layer is left free inside it. The use of
+each layer is given in the following table.
 
 =======  ==============================  ====================================
 Layer    Partitions                      Top
@@ -132,9 +133,9 @@ ttc        M8 and M9 straps,      1.5%    10.5    2.61% VDD, 2.54% VSS at its
 =========  =====================  ======  ======  ================================
 
 The bank's worst drop lies at its tag macro 2, and the top's at the
-feedthrough's repeaters in the channel between u_root and u_bank2. The bank
-and the top together reach about 4.5% on each rail, so the 2.5% limit is not
-met (section 12). The root's partial sign-off run passed its share, but its
+feedthrough's repeaters in the channel between u_root and u_bank2. The
+worst figures of the bank and the top add up to about 4.5% on each rail, so
+the 2.5% limit is not met (section 12). The root's partial sign-off run passed its share, but its
 figure was not kept. On an earlier placement with the same grid the root
 read 0.33% on VDD and 0.28% on VSS in an analysis outside sign-off (run
 part-ir1).
