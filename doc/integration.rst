@@ -135,10 +135,10 @@ ttc        M8 and M9 straps,      1.5%    10.5    2.61% VDD, 2.54% VSS at its
 The bank's worst drop lies at its tag macro 2, and the top's at the
 feedthrough's repeaters in the channel between u_root and u_bank2. The
 worst figures of the bank and the top add up to about 4.5% on each rail, so
-the 2.5% limit is not met (section 12). The root's partial sign-off run passed its share, but its
-figure was not kept. On an earlier placement with the same grid the root
-read 0.33% on VDD and 0.28% on VSS in an analysis outside sign-off (run
-part-ir1).
+the 2.5% limit is not met (section 12). The root's partial sign-off run
+passed its share, but its figure was not kept. On an earlier placement with
+the same grid the root read 0.33% on VDD and 0.28% on VSS in an analysis
+outside sign-off (run part-ir1).
 
 The drops are computed with 3 mW for each 64x256 macro and 1 mW for each tag
 macro, 155 mW for the 65 macros. Sign-off gave 100.3 mW at TT for one bank

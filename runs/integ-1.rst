@@ -26,22 +26,36 @@ of the flow.
 2 Results
 =========
 
-The arrivals are compared with those of the rebuild in the following table,
-in ps. A pair gives the early and late arrival.
+The arrivals are compared with those of the rebuild in the following
+tables, in ps. A pair gives the early and late arrival.
 
-========================================  ============  ============  ============  ============
-Point                                     SS, 33afa49   SS, int-2     FF, 33afa49   FF, int-2
-========================================  ============  ============  ============  ============
-Top registers on clk, mean                687.1         608.2         426.9         377.2
-Top registers on cfg_clk, mean            134.1         70.5          83.2          41.6
-u_bank0 clk pin                           303.0, 346.3  156.6, 178.2  178.9, 203.0  101.9, 115.7
-u_bank1 clk pin                           301.8, 344.9  156.2, 177.7  178.1, 202.1  101.5, 115.2
-u_root clk pin                            266.5, 305.8  104.1, 118.0  160.5, 183.0  62.1, 70.3
-u_bank2 clk pin                           316.9, 362.9  156.6, 177.8  196.3, 223.7  94.9, 107.4
-u_bank3 clk pin                           313.3, 359.1  156.2, 177.3  191.3, 218.2  94.5, 106.9
-Bank registers, mean, from its clk pin    382.3         385.0         246.7         235.2
-Root registers, mean, from its clk pin    391.7         468.0         244.2         286.3
-========================================  ============  ============  ============  ============
+========================================  ==============  ==============
+Point at SS                               33afa49         int-2
+========================================  ==============  ==============
+Top registers on clk, mean                687.1           608.2
+Top registers on cfg_clk, mean            134.1           70.5
+u_bank0 clk pin                           303.0, 346.3    156.6, 178.2
+u_bank1 clk pin                           301.8, 344.9    156.2, 177.7
+u_root clk pin                            266.5, 305.8    104.1, 118.0
+u_bank2 clk pin                           316.9, 362.9    156.6, 177.8
+u_bank3 clk pin                           313.3, 359.1    156.2, 177.3
+Bank registers, mean, from its clk pin    382.3           385.0
+Root registers, mean, from its clk pin    391.7           468.0
+========================================  ==============  ==============
+
+========================================  ==============  ==============
+Point at FF                               33afa49         int-2
+========================================  ==============  ==============
+Top registers on clk, mean                426.9           377.2
+Top registers on cfg_clk, mean            83.2            41.6
+u_bank0 clk pin                           178.9, 203.0    101.9, 115.7
+u_bank1 clk pin                           178.1, 202.1    101.5, 115.2
+u_root clk pin                            160.5, 183.0    62.1, 70.3
+u_bank2 clk pin                           196.3, 223.7    94.9, 107.4
+u_bank3 clk pin                           191.3, 218.2    94.5, 106.9
+Bank registers, mean, from its clk pin    246.7           235.2
+Root registers, mean, from its clk pin    244.2           286.3
+========================================  ==============  ==============
 
 The top's tree now reaches the partitions' clk pins about 170 ps earlier at
 SS, and its own registers about 80 ps earlier. The root's registers lie
