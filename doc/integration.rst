@@ -424,10 +424,10 @@ with its figure. The ones that an integrator sees are these.
   figures move by 50 to 100 ps from one placement to the next (runs int-1
   and int-2).
 - The bank's Liberty views give that worst internal path as the minimum
-  period of their clk pin, so a chip's timer reads -262.7 ps at SS and
-  -35.8 ps at TT on the clk pins of the four bank copies (run int-2, partial
-  sign-off of the top). Setup and hold of the top's own paths are met at
-  sign-off in both modes.
+  period of their clk pin, so the top's minimum period check reads
+  -262.7 ps at SS and -35.8 ps at TT on the clk pins of the four bank copies
+  (run int-2, partial sign-off of the top). Setup and hold of the top's own
+  paths are met at sign-off in both modes.
 - The bank's scan ports in mode func. The path from scan_in[0] to scan
   flip-flops misses setup by 41.0 ps at TT and 1.2 ps at FF, and the path
   from the line port register mq_line[10] to scan_out[0] by 84.9 ps at SS
