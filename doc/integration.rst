@@ -16,14 +16,18 @@ datapath of four columns (C = 4). Inside it stand four copies of the bank
 partition (``ttc_bank``) and one root partition (``ttc_root``), each a hard
 block of its own, and the top logic (``ttc``).
 
-The measured figures in these notes come from the rebuild of commit 33afa49
-(run handoff-h1). That rebuild repeats the layout flow of runs part-b5
-(partitions) and ttc-r1 (top), and its final reports give the same worst
-slack as those runs (-129.4 ps bank, -410.7 ps root and -165.9 ps top at
-SS). The hand-off views of section 11 are newer: they come from the layouts
-of run int-2, built again by ``.ci/run`` from commit 6e2ee77, and the
-README gives the figures of those layouts. The block is not signed off
-(section 12). Figures given as limits are the specification's.
+The measured figures in these notes are those of the layouts of run int-2,
+which the committed layout flow built in a fresh clone of commit bccf83f. A
+fresh clone of commit 6e2ee77 built the same final netlists, parasitics and
+DEF at every level, and the hand-off views of section 11 were written from
+that build (run handoff-h2). Sign-off figures come from the bank's whole run
+so-b2 and from partial runs of the root and the top on these layouts, whose
+figures the README gives. The clock arrivals of section 5 and the scan chain
+lengths of section 10 were read from the final databases (run integ-1).
+Every figure names its run, and a figure that was not measured on these
+layouts is marked as such. Figures that rest on the SRAM macros'
+typical-only model are estimates. The block is not signed off (section 12).
+Figures given as limits are the specification's.
 
 2 Outline and layers
 ====================
@@ -31,30 +35,31 @@ README gives the figures of those layouts. The block is not signed off
 2.1 Outline
 -----------
 
-The block is a rectangle of 665.28 um by 409.32 um (1.63:1), with its origin
-at the south-west corner. The five partitions stand in one row on a south
-band of 32.4 um, all in orientation R0, with plain channels of 9.8 to 10.7 um
-between them and a north band of 30.2 um above them. The die has a margin of
-2.16 um on every side. The places of the partitions are listed in the
-following table.
+The block is a rectangle of 667.01 um by 409.32 um (1.63:1, 273,020 um2),
+with its origin at the south-west corner (run int-2). The five partitions
+stand in one row on a south band of 32.4 um, all in orientation R0, with
+plain channels of 9.83 to 10.31 um between them and a north band of 30.24 um
+above them. The die has a margin of 2.16 um on every side. The places of the
+partitions in the top's final DEF are listed in the following table.
 
 =========  ==========  =============  ========================
 Instance   Cell        Origin (um)    Outline (um)
 =========  ==========  =============  ========================
-u_bank0    ttc_bank    13.82, 34.56   122.31 x 342.36
-u_bank1    ttc_bank    146.88, 34.56  122.31 x 342.36
+u_bank0    ttc_bank    13.82, 34.56   122.74 x 342.36
+u_bank1    ttc_bank    146.88, 34.56  122.74 x 342.36
 u_root     ttc_root    279.94, 34.56  109.40 x 342.36
-u_bank2    ttc_bank    399.17, 34.56  122.31 x 342.36
-u_bank3    ttc_bank    532.22, 34.56  122.31 x 342.36
+u_bank2    ttc_bank    399.17, 34.56  122.74 x 342.36
+u_bank3    ttc_bank    532.22, 34.56  122.74 x 342.36
 =========  ==========  =============  ========================
 
 2.2 Layers
 ----------
 
-The partitions route signals on M2 to M6 and the top on M2 to M7. The power
-grid of the top is on M8 and M9. The block's LEF obstructs M1 to M9 over the
-whole outline, so no chip wiring can cross it and no layer is left free
-inside it. The use of each layer is given in the following table.
+The partitions route signals on M2 to M6 and the top on M2 to M7, with no
+router violation left at any level (run int-2). The power grid of the top is
+on M8 and M9. The block's LEF obstructs M1 to M9 over the whole outline, so
+no chip wiring can cross it and no layer is left free inside it. The use of
+each layer is given in the following table.
 
 =======  ==============================  ====================================
 Layer    Partitions                      Top
@@ -74,24 +79,24 @@ M8, M9   not used                        power grid, supply pins
 ======
 
 Every pin lies on the die edge. The pins of each group, their edge, layer and
-span along the edge are listed in the following table, from the block's LEF.
-Spans are x on the north and south edges and y on the west edge. The east
-edge has no pins.
+span along the edge are listed in the following table, from the block's LEF
+(run int-2). Spans are x on the north and south edges and y on the west edge.
+The east edge has no pins.
 
 =======  ==================  ======  =======  ================
 Edge     Group               Pins    Layer    Span (um)
 =======  ==================  ======  =======  ================
-north    clk                 1       M7       332.6
-north    fe_req\_            47      M5       333.5 to 384.7
-north    fe_rsp\_            17      M5       279.9 to 304.4
-north    fe_ack\_            12      M5       366.4 to 370.2
-north    rrb_out\_           545     M7       405.3 to 514.9
-south    dram_req\_          553     M5       306.8 to 389.5
-south    dram_rsp\_          522     M5       269.2 to 399.1
-south    rrb_in\_            545     M7       405.3 to 514.9
-west     cfg_clk             1       M4       403.8
-west     cfg_rst_n           1       M4       407.1
-west     csr\_               73      M4       377.0 to 408.5
+north    clk                 1       M7       333.5
+north    fe_req\_            47      M5       302.9 to 384.8
+north    fe_rsp\_            17      M5       372.5 to 389.3
+north    fe_ack\_            12      M5       322.1 to 326.5
+north    rrb_out\_           545     M7       403.2 to 518.0
+south    dram_req\_          553     M5       278.3 to 384.1
+south    dram_rsp\_          522     M5       269.7 to 399.1
+south    rrb_in\_            545     M7       403.2 to 518.0
+west     cfg_clk             1       M4       398.5
+west     cfg_rst_n           1       M4       404.6
+west     csr\_               73      M4       377.0 to 407.2
 west     rst_n               1       M4       376.9
 west     scan\_              47      M4       2.2 to 376.8
 =======  ==================  ======  =======  ================
@@ -106,31 +111,42 @@ section 1.
 
 The block has one supply, VDD, and its ground, VSS. Its supply pins are the
 straps of the top grid on M8 and M9, 1.6 um wide at a pitch of 10 um, which
-the LEF gives as 284 VDD and 279 VSS shapes. The grid is fed at the sites of
-a bump grid with 50 um between the bumps of one rail. VDD bumps sit on a
-square grid centred on the die and VSS bumps on the same grid shifted by
-25 um in x and y, 117 VDD and 112 VSS sites in all, each on a strap of its
-own net. The hand-off lists the sites (section 11).
+the LEF gives as 284 VDD and 282 VSS shapes (run int-2). The grid is fed at
+the sites of a bump grid with 50 um between the bumps of one rail. VDD bumps
+sit on a square grid centred on the die and VSS bumps on the same grid
+shifted by 25 um in x and y, 117 VDD and 112 VSS sites in all, each on a
+strap of its own net. The hand-off lists the sites (section 11).
 
 The static drops of the levels add, so the limit of 2.5% on each rail is
 shared out as listed in the following table, in mV of the 0.7 V typical
 supply. The drop in the chip's network up to the bumps is not part of it.
-The last measured drops come from whole sign-off runs of earlier layouts of
-the same flow.
+The measured drops are sign-off's on the int-2 layouts.
 
 =========  =====================  ======  ======  ================================
-Level      Supply pins            Share   mV      Last measured (run)
+Level      Supply pins            Share   mV      Measured (run)
 =========  =====================  ======  ======  ================================
-ttc_bank   M6 straps              1.0%    7.0     1.85% VDD, 1.88% VSS (so-b1)
-ttc_root   M6 straps              1.0%    7.0     2.43% VDD, 2.31% VSS (so-r1)
-ttc        M8 and M9 straps,      1.5%    10.5    1.33% at its bumps (so-t1)
-           bumps
+ttc_bank   M6 straps              1.0%    7.0     1.85% VDD, 1.88% VSS (so-b2)
+ttc_root   M6 straps              1.0%    7.0     within the share, figure not
+                                                  kept (int-2)
+ttc        M8 and M9 straps,      1.5%    10.5    2.61% VDD, 2.54% VSS at its
+           bumps                                  bumps (int-2, ttc-p7)
 =========  =====================  ======  ======  ================================
 
-The drops were computed with 3 mW for each 64x256 macro and 1 mW for each tag
-macro, 155 mW for the 65 macros. Sign-off gave 425 mW at TT for the block on
-the workload run, with the root counted at its macros' power only (run
-so-t1).
+The bank's worst drop lies at its tag macro 2, and the top's at the
+feedthrough's repeaters in the channel between u_root and u_bank2. The
+worst figures of the bank and the top add up to about 4.5% on each rail, so
+the 2.5% limit is not met (section 12). The root's partial sign-off run
+passed its share, but its figure was not kept. On an earlier placement with
+the same grid the root read 0.33% on VDD and 0.28% on VSS in an analysis
+outside sign-off (run part-ir1).
+
+The drops are computed with 3 mW for each 64x256 macro and 1 mW for each tag
+macro, 155 mW for the 65 macros. Sign-off gave 100.3 mW at TT for one bank
+on the workload run (run so-b2). The top's drop analysis took 25.7 mW for
+the top, 7.6 mW of it in the feedthrough's repeaters (run ttc-p7, on the
+int-2 layout). The root's power and the whole block's were not measured on
+these layouts. The macros' power rests on their typical-only model, so these
+figures are estimates.
 
 5 Clocks
 ========
@@ -143,21 +159,23 @@ setup and 8 ps of hold uncertainty, and with 5% early and late derates.
 The top's tree drives its own registers and the clk pins of the five
 partitions, whose own trees then add their insertion delay. The arrivals
 from the block's clk and cfg_clk pins are listed in the following table in
-ps, measured on the final database of the rebuild with its extracted
-parasitics. A pair gives the early and late arrival with the derates.
+ps. They were read from the final databases of run int-2 with their
+extracted parasitics, the top on the partitions' Liberty views (run
+integ-1). A pair gives the early and late arrival with the derates, and a
+mean is that of the late arrivals at the flip-flops.
 
 ========================================  ==============  ==============
 Point                                     SS              FF
 ========================================  ==============  ==============
-Top registers on clk, mean                687.1           426.9
-Top registers on cfg_clk, mean            134.1           83.2
-u_bank0 clk pin                           303.0, 346.3    178.9, 203.0
-u_bank1 clk pin                           301.8, 344.9    178.1, 202.1
-u_root clk pin                            266.5, 305.8    160.5, 183.0
-u_bank2 clk pin                           316.9, 362.9    196.3, 223.7
-u_bank3 clk pin                           313.3, 359.1    191.3, 218.2
-Bank registers, mean, from its clk pin    382.3           246.7
-Root registers, mean, from its clk pin    391.7           244.2
+Top registers on clk, mean                608.2           377.2
+Top registers on cfg_clk, mean            70.5            41.6
+u_bank0 clk pin                           156.6, 178.2    101.9, 115.7
+u_bank1 clk pin                           156.2, 177.7    101.5, 115.2
+u_root clk pin                            104.1, 118.0    62.1, 70.3
+u_bank2 clk pin                           156.6, 177.8    94.9, 107.4
+u_bank3 clk pin                           156.2, 177.3    94.5, 106.9
+Bank registers, mean, from its clk pin    385.0           235.2
+Root registers, mean, from its clk pin    468.0           286.3
 ========================================  ==============  ==============
 
 The port budgets of section 6 count from the mean arrival at the block's own
@@ -173,7 +191,8 @@ passes a synchronizer.
 The input and output delays of the top ports are listed in the following
 table, in ps from the mean arrival of the port's clock at the block's port
 registers. They are limits of the specification, read from the committed
-constraints as the timer reads them (the top's budget set, section 11).
+constraints as the timer reads them (the top's budget set of run int-2,
+section 11).
 
 ============================  =========  =========  =========  ==========
 Ports                         Clock      func max   func min   shift max
@@ -205,18 +224,24 @@ section 2.
 Every partition port is driven or captured by a register at the partition
 edge. One budget set serves all four bank copies and a second one the root.
 The first sets are derived in the Kintamani-TTC Specification, section 10,
-and give every input and output of both partitions an external delay of
+and gave every input and output of both partitions an external delay of
 540 ps in mode func, with a minimum of 20 ps on inputs and 0 ps on outputs,
-and 2,000 ps in mode shift. These are the sets of this build, and the budget
-sets of section 11 list them port by port.
+and 2,000 ps in mode shift.
 
 The budgets were then set once more from the flat slack at each port group
-of each instance (the Kintamani-TTC Specification, section 10.1). The second
-sets give each port group its own external delay, from 355 to 515 ps in the
-bank and from 290 to 580 ps in the root, with the same minimum figures. The
-old budget, the new budget and the slack of each instance are recorded in the
-Kintamani-TTC Rebudget Record, and the partitions' constraints carry the
-second sets.
+of each instance in the first flat timing of the routed hierarchy (run
+flat-f1, the Kintamani-TTC Specification, section 10.1). The second sets
+give each port group its own external delay, from 355 to 515 ps in the bank
+and from 290 to 580 ps in the root, keep 540 ps on the scan ports and keep
+the minimum figures. The old budget, the new budget and the slack of each
+instance are recorded in the Kintamani-TTC Rebudget Record, which is part of
+the hand-off. The layouts of run int-2 were built and timed at sign-off on
+the second sets, and the budget sets of section 11 list them port by port.
+
+Flat timing of the int-2 layouts on the second sets meets setup at SS at
+every port group of every copy, by at least 4.2 ps (the bank's line port
+outputs in u_bank0), and hold by at least 54.4 ps at FF (run int-2). Its
+worst path, -257.7 ps at SS, lies inside u_bank0 (section 12).
 
 8 Feedthrough
 =============
@@ -225,11 +250,19 @@ The memory controller's read-return bus (544 data bits and valid) enters at
 rrb_in on the south edge under u_bank2 and leaves at rrb_out on the north
 edge over u_bank2, exactly 2 clk cycles later. It is registered once in the
 south band and once in the north band, and both stages are placed under
-their pins. Between them each bit crosses the partition row on one M7 track
-over u_bank2, which the partitions leave free. The 545 bits take free M7
-tracks at least 2 tracks apart, 545 of the 1,176 tracks over u_bank2 that
-the grid's stacks leave open, and every input pin has its output pin at the
-same x. The crossing nets have strong drivers.
+their pins. The pins take free M7 tracks over u_bank2, at least 3 tracks
+apart, and every input pin has its output pin at the same x.
+
+No row lies over u_bank2, so each bit is led from its south stage into the
+channel on the nearer side of u_bank2, through three BUFx6f repeaters there,
+and back to its north stage. The repeaters are buffers, so the two register
+stages are unchanged. The 1,635 repeaters, 822 west and 813 east of u_bank2,
+stand in three windows of rows 16 um high, centred about 85, 206 and 326 um
+above the die's south edge, and the crossing nets are closed to repair (run
+int-2). On the global routes of run int-2 the worst slew at the crossing's
+loads was 233.1 ps against the 320 ps limit, and sign-off's electrical check
+of the top passed on that layout. The repeaters put the top's worst static
+drop into the channel between u_root and u_bank2 (section 4).
 
 The bus has no back-pressure, and rrb_out_data is undefined while
 rrb_out_valid is 0. During a core reset the valid is cleared and transfers
@@ -299,17 +332,18 @@ Interface, section 3).
 The block has 23 scan chains, each inside one level and one clock domain,
 with scan_en, scan_in[22:0] and scan_out[22:0] at the west edge. Scan shift
 runs with scan_en at 1 and both clocks at 100 MHz, and scan_en must be 0 in
-mode func. The chains are listed in the following table, with the flip-flops
-that the layout flow stitched into them in the rebuild.
+mode func. The chains are listed in the following table, with the
+flip-flops that they hold in the final databases of run int-2 (run integ-1).
 
 ==========  ==========================  =========  ===========================
 Chains      Level                       Clock      Flip-flops
 ==========  ==========================  =========  ===========================
-0 to 19     chain j of u_bank p (p = 0  clk        bank 13,574 in 4 chains of
-            to 3) or of u_root (p =                up to 3,394, root 12,038 in
-            4) is chain 4p + j                     4 chains of up to 3,010
-20, 21      top                         clk        4,933 each
-22          top                         cfg_clk    75
+0 to 19     chain j of u_bank p (p = 0  clk        bank 13,644 in 4 chains of
+            to 3) or of u_root (p =                3,390 to 3,436, root 12,038
+            4) is chain 4p + j                     in 4 chains of 2,953 to
+                                                   3,063
+20, 21      top                         clk        5,195 and 5,194
+22          top                         cfg_clk    113
 ==========  ==========================  =========  ===========================
 
 11 Hand-off views
@@ -318,8 +352,8 @@ Chains      Level                       Clock      Flip-flops
 ``make handoff`` writes the views of every level into ``build/handoff/LEVEL/``
 from the routed layouts as they stand, and never reruns a layout stage. The
 views of the layouts of run int-2, as ``.ci/run`` built them from commit
-6e2ee77, are listed in the following table, with the sizes of the top's
-files.
+6e2ee77 (run handoff-h2), are listed in the following table, with the sizes
+of the top's files.
 
 =================  ========================================  ============
 File               Content                                   Top (bytes)
@@ -342,6 +376,7 @@ LEVEL.MODE.sdc     committed constraints of mode func and    7,365 for
 LEVEL.budgets.csv  port budget set of both modes, read from  2,204
                    the constraints by the timer
 ttc_bumps.txt      bump sites of the top (net, layer, x, y)  5,258
+rebudget.rst       the Kintamani-TTC Rebudget Record         4,410
 manifest.csv       every file with its size, checksum,       n/a
                    commit, layout commit and run
 =================  ========================================  ============
@@ -349,27 +384,30 @@ manifest.csv       every file with its size, checksum,       n/a
 The partitions' Liberty views are the ones that the top reads, with their
 clock trees built. The top's views are written the same way from its final
 database, with the partitions' slow and fast views as the top reads them and
-their typical views. The constraints take the mean clock arrival from a
-helper of the sign-off command (``at_mean_arrival`` in
-``/opt/signoff/sdc.tcl``), which gives the port delays a reference pin at
-the port registers once the tree is built. A chip flow without that command
-must stand in its own reference for the helper. The top's GDS check in ``make
-handoff`` fails unless the top's cell holds four placements of ``ttc_bank``
-and one of ``ttc_root``, each with its own layout.
+their typical views. The sessions that write the top's views read a worst
+setup slack of +3.4 ps at SS and a worst hold slack of +8.2 ps at FF (run
+int-2). The constraints take the mean clock arrival from a helper of the
+sign-off command (``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``), which
+gives the port delays a reference pin at the port registers once the tree is
+built. A chip flow without that command must stand in its own reference for
+the helper. The top's GDS check in ``make handoff`` fails unless the top's
+cell holds four placements of ``ttc_bank`` and one of ``ttc_root``, each
+with its own layout.
 
 The text views (LEF, Liberty, constraints, budget sets and manifest) are
 committed under ``views/``, each headed by a line that names the script that
 wrote it. ``make handoff-views`` regenerates them in one command, and
 sign-off confirms at every level that the committed views equal those just
-built. A missing rebudget record is listed in the manifest and fails both
-targets after the views are written.
+built. Without the rebudget record both targets fail after the views are
+written.
 
-Every view was written twice from the same databases, and every file gave the
-same checksum both times. A fresh clone, rebuilt from synthesis through
-``make handoff``, gave the same checksums for every file but the GDS (run
-handoff-h1). The GDS carries the date of its library and of every cell,
+Two fresh-clone builds, of commits bccf83f and 6e2ee77, gave the same final
+netlist, parasitics and DEF at every level, and the views written a second
+time from the same databases gave the same checksum for every file (run
+handoff-h2). The GDS carries the date of its library and of every cell,
 which change from run to run, so the manifest gives a second checksum over
-each GDS with those dates zeroed, and those were equal.
+each GDS with those dates zeroed. The GDS files of the two builds were not
+compared.
 
 12 Open
 =======
@@ -377,16 +415,45 @@ each GDS with those dates zeroed, and those were equal.
 The block is not signed off, and every miss stands in ``signoff/pending``
 with its figure. The ones that an integrator sees are these.
 
-- Setup at SS misses by 129.4 ps in the bank, 410.7 ps in the root and
-  165.9 ps at the top (the flow's final reports of this build).
-- The rebudget record and the second partition budget sets are not in this
-  build (section 7).
-- The static drop inside both partitions is above their 1.0% share, so the
-  2.5% budget is not met on either rail (section 4).
-- The top's GDS has DRC markers in the power grid's via stacks over the
-  partitions (run so-t1).
-- The feedthrough's north stage has the worst slew of the top, 918 ps
-  against the 320 ps limit at SS (run so-t1).
-- The session that writes the top's fast view, from constraints without
-  input drivers, reports -23.4 ps of hold at FF, against +1.6 ps in the
-  flow's final report. That path has not been read.
+- Setup at SS inside the partitions. The bank misses by 252.4 ps at
+  sign-off on 2,094 of 29,811 endpoints (-262.7 ps in the flow's final
+  report), from the ECC injection registers and the write buffer into the
+  data macros' write data. The root misses by 174.9 ps on 2,382 of 26,737
+  endpoints (-187.4 ps in the flow), from the read station's way select into
+  the decision (run int-2, partial sign-off). At the 62% utilization these
+  figures move by 50 to 100 ps from one placement to the next (runs int-1
+  and int-2).
+- The bank's Liberty views give that worst internal path as the minimum
+  period of their clk pin, so the top's minimum period check reads
+  -262.7 ps at SS and -35.8 ps at TT on the clk pins of the four bank copies
+  (run int-2, partial sign-off of the top). Setup and hold of the top's own
+  paths are met at sign-off in both modes.
+- The bank's scan ports in mode func. The path from scan_in[0] to scan
+  flip-flops misses setup by 41.0 ps at TT and 1.2 ps at FF, and the path
+  from the line port register mq_line[10] to scan_out[0] by 84.9 ps at SS
+  and 8.6 ps at TT (run int-2, partial sign-off). Mode func does not use
+  either path.
+- Hold in mode shift at the bank's input port registers, against the
+  partition's own budget with the tester's 0 ps early figure. The fill beat
+  inputs mf_data miss by up to 6.9 ps at FF on 125 endpoints and 2.7 ps at
+  TT on 4, and scan_in[2] by 3.3 ps at SS (runs int-2 and so-b2). In flat
+  timing, where these inputs come from the top's registers, hold is met in
+  both modes (run int-2). Chains that start and end beside their scan pins
+  met all of the bank's scan and fill-beat port paths on the bank alone, but
+  the root and the top have not been rebuilt with that change (run
+  part-s1).
+- Static drop. The bank reads 1.85% on VDD and 1.88% on VSS against its
+  1.0% share (run so-b2), and the top 2.61% and 2.54% against its 1.5%
+  share (runs int-2 and ttc-p7), so the 2.5% limit is not met on either rail
+  (section 4). More stacks under the channel rows met the top's share but
+  broke the grid's spacing rules (run ttc-p7).
+- Whole sign-off. The bank's whole run on these layouts ended in SIGNOFF
+  FAIL (run so-b2). It passed design, RTL, bench, coverage, equivalence,
+  LVS, DRC, routing, electrical, clocks and constraints, and left slack and
+  drop open as listed. Its gate-level runs from a random start failed at
+  the write-back station's assertion. They now pass, 24 of 24, since the
+  reset-gated assertions of commit dc91a95 wait for a reset seen low at six
+  edges in a row (run gs-1). No whole run of the root or the top on these
+  layouts is recorded, so neither partition is signed off below the top.
+  ``make signoff`` runs the whole sign-off of every level, and ``make -j2
+  signoff`` runs the top beside the partitions.
