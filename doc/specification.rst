@@ -28,8 +28,8 @@ edge in exactly two cycles.
 The block is hierarchical. One bank partition (ttc_bank) is placed four times
 and the root partition (ttc_root) once. The ingress unit, the crossbar, the
 DRAM port unit, the register port and the feedthrough are top logic (ttc). The
-block contains 65 SRAM macros and about 338,000 cells in ASAP7 at commit
-9557dfb (section 11).
+block contains 65 SRAM macros, about 357,000 synthesized cells and about
+415,000 placed cells in ASAP7 in the layouts of run int-2 (section 11.1).
 Its ports and registers are specified in the Kintamani-TTC Interface, and its
 placement in the chip in the Kintamani-TTC Integration Notes.
 
@@ -471,6 +471,13 @@ entry and three macro cycles. Both caches therefore meet the target (the
 Kintamani-TTC Design Review, findings R3 and R19). Reruns at commits 51c13c7
 and b45adeb gave the same two figures.
 
+From commit d2fa229 every DRAM return is captured in port registers at the
+south edge before the holding buffer (section 3.4), and dram_rsp_ready then
+takes back-to-back returns exactly one every 2 cycles (Kintamani-TTC
+Interface, section 2.3). At commit a8a31ce the fills run measures 2.00 cycles
+between the bank fills and 2.00 between the root fills, so both caches still
+meet the target.
+
 5 Ordering
 ==========
 
@@ -696,6 +703,18 @@ register. A top unit is therefore reset 3 registers after the synchronizer
 and a partition 4, and every unit or partition of one level leaves reset in
 the same cycle. The clk and cfg_clk edges at which the ports enter and leave
 reset are given in the Kintamani-TTC Interface, section 6.
+
+From a random start the synchronizer and distribution registers hold random
+values too. While rst_n is low, they can give a unit a low pulse on its
+reset before the units that send to it have been reset. Six registers stand
+ahead of a partition's units and five ahead of a top unit's, so such a pulse
+lasts at most five edges, while the shortest core reset holds every unit's
+reset low for at least seven. The two simulation assertions that wait for
+their unit's reset, one_input in the write-back stations (at most one input
+valid) and no_third_entry in the bank's write buffer (no new entry meets a
+full buffer that does not drain), therefore start only after that reset has
+been seen low at six edges in a row (commit dc91a95). They are not
+synthesized.
 
 A core reset must also be seen by the register port's cfg_clk side. That side
 learns of it only when the done level of the handshake falls, which reaches it
@@ -1090,7 +1109,9 @@ dram_req_ready                      register holds or loads
 
 The layout draws output port registers to 100 um of their pins and input
 port registers next to them, because legalization among the line port's
-registers moved some of them up to 37 um further (run port-p1).
+registers moved some of them up to 37 um further (run port-p1). The root
+draws its output port registers to 80 um, because at 100 um legalization
+left fw_valid 151 um from its pin (run int-2).
 
 After the first flat run with extracted parasitics across both levels, the
 budgets are set once more from the flat slack at each port group of each
@@ -1180,8 +1201,10 @@ so C = 4 stays. The root fix of commit f9a1e15 (section 12) brought the root
 to 44,670 cells with an estimated slack of +1.2 ps, and its install path of
 commit 9557dfb (section 4.3), which meets the fill rate, to 46,728 cells,
 1,728 over the plan. The top was synthesized with the partitions as black
-boxes. Its RTL has not changed since commit 294be7f, and it is the netlist
-that run ttc-views placed (section 8.2).
+boxes, and the row of commit 1d9addd is the netlist that run ttc-views
+placed (section 8.2). After the freeze the RTL of every level changed for
+the port rule and the review findings (section 12.1), and the sizes of that
+RTL in layout are given in section 11.1.
 
 11.1 Size in layout
 -------------------
@@ -1284,7 +1307,9 @@ workload       a marker beat alone on the feedthrough, timed from rrb_in to
                rrb_out, then hits spread over the banks, reads and writes,
                consecutive requests in different banks, printing the
                feedthrough latency, the throughput and the largest hit
-               latency, and giving the activity for power
+               latency, and giving the activity for power, then 128
+               set-writes over 16 cached root sets, printing their
+               interval, of which more than 2 cycles fails
 dram_image     run with seed 2, random root bits in 80 root lines (16 root
                sets of 5), many of them stale, random leaf lines behind some
                set bits and requests to 24 bit positions shared by all those
@@ -1331,8 +1356,13 @@ ecc            single and double errors injected into bank and root fills,
                lines in banks 1 and 2, found by a read and followed by reads
                and writes of the set, of another set and, after a flush, of
                the set again, a tag word error in bank 3 that the flush
-               finds, and a tag word error armed for the root, which must
-               have no effect
+               finds, a double error at bank 2's last coded tag bit 22,
+               requests for the reserved tag bits 23 and 37 in bank 1 and a
+               tag word error armed for the root, which must have no effect,
+               an all-zero line of bank 0 fetched again into its lost set,
+               evicted and read (no clear, error 1), and a single tag word
+               error in every way of two sets of each bank, corrected and
+               counted with error 0
 csr            all registers, reserved addresses, base writes refused while
                enabled, counter clear by write
 enable         disable, flush, move the bases, clear the new tables and
@@ -1371,20 +1401,26 @@ From commit 2a62c4c the feedthrough latency is measured at the start of the
 workload run, and run dram_image takes the place of the former run
 feedthrough. All twelve runs of the table pass at commit 1a311ac, and again
 at commit b45adeb, whose RTL and testbench are the same. The figures that the
-runs printed at commit b45adeb, which are those of commit 51c13c7, are given
-in the following table.
+runs printed at commit b45adeb, which are those of commit 51c13c7, and at
+commit a8a31ce, the RTL of the release, are given in the following table.
 
-=======================  ===========  ========  ======================
-Figure                   Run          Measured  Target
-=======================  ===========  ========  ======================
-throughput_pct           workload     100       100 on hits over the
-                                                banks
-hit_latency_cycles       workload     11        at most 12
-feedthrough_cycles       workload     2         exactly 2
-fill_interval_cycles     fills        1.96      2 (8/C), met
-Root fill interval       fills        1.91      2 (8/C), met
-sequential_write_pct     conflict     53
-=======================  ===========  ========  ======================
+=========================  ========  =======  =======  ====================
+Figure                     Run       b45adeb  a8a31ce  Target
+=========================  ========  =======  =======  ====================
+throughput_pct             workload  100      100      100 on hits over the
+                                                       banks
+hit_latency_cycles         workload  11       11       at most 12
+feedthrough_cycles         workload  2        2        exactly 2
+set_write_interval_cycles  workload           1.90     at most 2 (run)
+fill_interval_cycles       fills     1.96     2.00     2 (8/C), met
+Root fill interval         fills     1.91     2.00     2 (8/C), met
+sequential_write_pct       conflict  53       53
+=========================  ========  =======  =======  ====================
+
+The fill intervals of 2.00 follow from the ready rule of the DRAM port's
+return registers (commit d2fa229), which takes back-to-back returns exactly
+one every 2 cycles (section 4.3). The set-write interval is printed from
+commit e2619d8, and its bound of 2 cycles is the run's own.
 
 The conflict run replays case model_replay_behind_joined_write from commit
 df1a542, which also adds the assertion no_third_entry to the bank's write
@@ -1407,7 +1443,7 @@ counted as merging into W3 (at 39 cycles), but the replay of the joined
 write took the cycle that the write hits needed. From commit 74b4a11 only
 replays and buffered writes count as merge targets, and all twelve runs pass
 in the simulator and in sign-off's bench check of the bank, with the figures
-of the table above unchanged. The lost set flags of section 4.1 and
+of the b45adeb column unchanged. The lost set flags of section 4.1 and
 the tag word injection come with commit 5ab0de8, at which the ecc run's new
 steps pass and all twelve runs pass again in the simulator and in sign-off's
 bench check of all three levels, with the same figures. The ecc run's cases
@@ -1415,6 +1451,17 @@ of findings R29 and R31 failed on the RTL of commit a2be1a4 and pass from
 commit 5733e9e, where all twelve runs pass in the simulator and in
 sign-off's bench check of the bank and the top. The root's bench check was
 not run again for these changes.
+
+At commit a8a31ce all twelve runs pass in sign-off's bench check of all
+three levels, the root's included, with the figures of the a8a31ce column.
+That commit holds every RTL change after the freeze (section 12.1). CI of
+commit 6e2ee77, whose RTL differs from it only in the reset gating of the two
+simulation assertions of section 7.2, passed all 48 of its checks, among
+them the bench at every level and the write-back station check. Sign-off's gate-level
+runs of the bank from a random start (seed 2) stopped at the write-back
+station's assertion one_input in run so-b2, on the netlist of run int-2 and
+before that gating, while the runs from a zero start passed. No run record
+shows the gate-level runs with the new gating.
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic at
 each level, and the testbench must catch 26 and 14 of them. The catches of
@@ -1433,8 +1480,11 @@ ttc        26 of 30     16 of 20      both bars met
 Most survivors change check bits or tag words, which ECC_INJECT could not
 reach because it flipped data bits only, or drop a reset with no visible
 effect from a start of zeros, or change only the replacement order or the
-timing of a drain. ECC_INJECT reaches bank tag words from commit 5ab0de8,
-and the mutants have not been drawn again since.
+timing of a drain. ECC_INJECT reaches bank tag words from commit 5ab0de8.
+The draws of CI at commits bccf83f and 6e2ee77, on the RTL after the
+freeze, catch 27 of 30 over all modules and 17 of 20 in control logic in the
+bank, 26 and 17 in the root, and 28 of 30 over all modules at the top (the
+README, section 1).
 
 On the RTL of commit f31de08 the bank's draw caught 25 of 30 mutants over all
 modules, one short of the bar. Two survivors changed admission control in a
@@ -1478,3 +1528,58 @@ from a report, a review finding or a failing test, which its commit message
 and the design review or a run record give. Coverage of lines and branches
 is measured on every landing from the freeze on, with a bar of 90% at each
 level.
+
+12.1 Changes after the freeze
+-----------------------------
+
+The RTL changes after the freeze are listed in the following table, with the
+sections that specify each one and the testbench runs that cover it. Sections
+marked I are those of the Kintamani-TTC Interface. Every change is in the RTL
+of commit a8a31ce, at which all twelve runs pass (section 12).
+
+=======  ====================================  ===============  =================
+Commit   Change                                Sections         Runs
+=======  ====================================  ===============  =================
+df1a542  Assertion no_third_entry in the       12               conflict, and
+         bank's write buffer                                    every run
+44f0275  Every bank and root input meets one   7.2, 10, I 4     every run, with
+         port register with no reset and no                     enable, fills,
+         enable (valid bits, credits,                           reset_core and
+         mq_grant, ctl_flush, the root's                        reset_both
+         ecc_inject)
+d2fa229  DRAM return captured in port          3.4, 4.3, I 2.3  fills, dram_image
+         registers at the south edge, with                      and random
+         dram_rsp_ready set one return ahead
+8a52a80  fe_req, rrb_in and csr inputs meet    3.1, 3.5, I 6    workload, random,
+         one port register, the acceptance                      csr, reset_core,
+         and ticket are decided after it, and                   reset_cfg and
+         the feedthrough drops at its north                     reset_both
+         stage what its south stage sampled
+         in a reset
+74b4a11  Only replays and buffered writes are  5.1, 5.2         conflict
+         merge targets (finding R26)
+5ab0de8  Lost-set flags in the banks (finding  4.1, I 3         ecc
+         R20) and the tag field of ECC_INJECT
+1c63393  The bank's ECC injection inputs load  10, I 4          ecc
+         the injection registers through
+         their enables, an exception of the
+         port rule
+5733e9e  No victim of a lost set is taken as   4.1, 5, I 3      ecc
+         all-zero (finding R29), and a tag
+         word pair wraps at bit 22 and
+         reserved tag bits are dropped
+         (finding R31)
+81ae6d7  Lost-set flags clear on the           4.1              ecc
+         registered flush request, as the
+         flush starts
+dc91a95  one_input and no_third_entry start    7.2              every run, and
+         after a reset seen low at six edges                    the write-back
+         in a row                                               station check
+=======  ====================================  ===============  =================
+
+The reasons are given in the Kintamani-TTC Design Review for the findings,
+in runs so-b1 and so-t1 for the port registers, in run port-p1 for the
+exception of the ECC injection inputs and in run int-2 for the flush request
+of the lost-set flags. Write registers beside the macros were also tried for
+finding R28 (run part-w1), but they were not taken, and the write path keeps
+the RTL of the freeze.
