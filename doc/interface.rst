@@ -13,8 +13,9 @@ The block connects to the memory controller's front end on the north edge, to
 the DRAM scheduler on the south edge, and to the register bus and the test
 logic on the west edge. The read-return bus of the memory controller passes
 through it from south to north. The front-end, DRAM and feedthrough ports are
-registered at the port, and the register port's outputs are driven from
-flip-flops in cfg_clk.
+registered at the port, and every input meets exactly one flip-flop there.
+The register port's inputs load flip-flops of their own in every cfg_clk
+cycle, and its outputs are driven from flip-flops in cfg_clk.
 
 1.1 Clocks, resets and scan
 ---------------------------
@@ -472,9 +473,11 @@ its beats 2 cycles after mq_grant reaches its port.
 -------------------------
 
 ctl_flush is a pulse of one cycle, given only while the partition's idle is
-high. The partition holds init_done low from the cycle after it registers
-ctl_flush until its dirty lines are written back and all lines invalidated.
-After rst_n, init_done is low until all tag sets have been written invalid.
+high. Counting the edge at which the port register samples the pulse as edge
+1, the root drops init_done at edge 2 and a bank, which starts its flush at
+edge 2, drops it at edge 3. The partition then holds init_done low until its
+dirty lines are written back and all lines invalidated. After rst_n,
+init_done is low until all tag sets have been written invalid.
 
 ecc_inject is a pulse of one cycle, with ecc_inject_double, ecc_inject_column
 and ecc_inject_bit (and ecc_inject_tag at a bank) valid in that cycle. ecc_corrected and ecc_uncorrectable
@@ -586,8 +589,11 @@ outcomes are correct and a testbench must accept either.
 6 Resets at the ports
 =====================
 
-No port accepts a transfer while the logic behind it is in reset. The core
-reset passes two synchronizer stages and three distribution registers to each
+No port accepts a transfer while the logic behind it is in reset. The input
+port registers have no reset and load in every cycle, also during a reset.
+What fe_req and dram_rsp present then is not taken, because the ready that
+was offered with it is 0, and what rrb_in presents is dropped at the
+feedthrough's north stage. The core reset passes two synchronizer stages and three distribution registers to each
 top unit, and one more register into each partition. Counting the first clk
 edge that samples a change of rst_n as edge 1, the reset of every top unit
 changes at edge 5 and that of every partition at edge 6. The core's port
