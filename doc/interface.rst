@@ -13,7 +13,8 @@ The block connects to the memory controller's front end on the north edge, to
 the DRAM scheduler on the south edge, and to the register bus and the test
 logic on the west edge. The read-return bus of the memory controller passes
 through it from south to north. The front-end, DRAM and feedthrough ports are
-registered at the port, and every input meets exactly one flip-flop there.
+registered at the port, and each of their valid and data inputs meets
+exactly one flip-flop there.
 The register port's inputs load flip-flops of their own in every cfg_clk
 cycle, and its outputs are driven from flip-flops in cfg_clk.
 
@@ -480,8 +481,9 @@ dirty lines are written back and all lines invalidated. After rst_n,
 init_done is low until all tag sets have been written invalid.
 
 ecc_inject is a pulse of one cycle, with ecc_inject_double, ecc_inject_column
-and ecc_inject_bit (and ecc_inject_tag at a bank) valid in that cycle. ecc_corrected and ecc_uncorrectable
-pulse for one cycle, at most once each for one access.
+and ecc_inject_bit (and ecc_inject_tag at a bank) valid in that cycle.
+ecc_corrected and ecc_uncorrectable pulse for one cycle, at most once each for
+one access.
 
 5 Where requests meet
 =====================
@@ -591,19 +593,19 @@ outcomes are correct and a testbench must accept either.
 
 No port accepts a transfer while the logic behind it is in reset. The input
 port registers have no reset and load in every cycle, also during a reset.
-What fe_req and dram_rsp present then is not taken, because the ready that
-was offered with it is 0, and what rrb_in presents is dropped at the
-feedthrough's north stage. The core reset passes two synchronizer stages and three distribution registers to each
-top unit, and one more register into each partition. Counting the first clk
-edge that samples a change of rst_n as edge 1, the reset of every top unit
-changes at edge 5 and that of every partition at edge 6. The core's port
-outputs are registers of top units, so they take their reset values at edge 6
-after rst_n falls and leave them from edge 6 after it rises. The register
-port reset passes a two-stage synchronizer in cfg_clk and reaches the cfg_clk
-side at cfg_clk edge 2 after cfg_rst_n changes, so csr_ack is low from edge 3.
-A first synchronizer stage that misses the change adds one edge to each of
-these counts. The ports behave as listed in the following table while the
-logic behind them is in reset.
+What fe_req and dram_rsp present then is not taken, because the ready that was
+offered with it is 0, and what rrb_in presents is dropped at the feedthrough's
+north stage. The core reset passes two synchronizer stages and three
+distribution registers to each top unit, and one more register into each
+partition. Counting the first clk edge that samples a change of rst_n as edge
+1, the reset of every top unit changes at edge 5 and that of every partition
+at edge 6. The core's port outputs are registers of top units, so they take
+their reset values at edge 6 after rst_n falls and leave them from edge 6
+after it rises. The register port reset passes a two-stage synchronizer in
+cfg_clk and reaches the cfg_clk side at cfg_clk edge 2 after cfg_rst_n
+changes, so csr_ack is low from edge 3. A first synchronizer stage that misses
+the change adds one edge to each of these counts. The ports behave as listed
+in the following table while the logic behind them is in reset.
 
 ==================  ===========================================================
 Port                During a core reset
