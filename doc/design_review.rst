@@ -21,28 +21,34 @@ first routed partitions. R29 to R32 and R33 to R38 come from a review of the
 changes made after the RTL freeze (the lost-set flag of R20, the merge rule
 of R26, the port registers, the root's floorplan and the second budget set),
 by a reviewer who had no part in them and read only the requirements, the
-specification and the interface.
-Each finding has a failing case, and the plan was fixed where a fix is
-given. R20 is fixed in the banks and stays open in the root, and every
-other finding has its fix. R29 to R32 come from a review of the lost set
-flag that fixes R20 in the banks.
+specification and the interface. Each finding has a failing case, and the
+plan was fixed where a fix is given. Two findings stay open: R20 in the
+root, and R28, the write paths into the macros. Every other finding has its
+fix in the design or, for R32, a rule for software.
 
 The cover named below is a run of the top-level testbench (by its test name),
 a protocol model with the counterexample case that its variant gave
 (Kintamani-TTC Protocol Models, section 4, with the case in tests/cases/),
-or the floorplan check of a placed level. The testbench replays every model
-case as a directed case. Bench results are those of C = 4. Every run passed
-at commit 73aa67b except ecc, which passes from commit f9a1e15, and all
-twelve runs pass at commit 9557dfb and at commit 51c13c7. From commit 2a62c4c
-the feedthrough latency is measured in run workload, run dram_image takes the
-place of the former run feedthrough, and every run ends with a flush and a
-check of the DRAM image. All twelve runs pass at commit 1a311ac. The conflict
-run failed at commit df1a542 on the case of R26 and passes again from commit
-74b4a11, and all twelve runs pass with the fix of R20 at commit 5ab0de8.
-The ecc run failed on the cases of R29 and R31 at commit cabb647 and
-passes, with the other eleven runs, from commit 5733e9e, in the simulator
-and in sign-off's bench check of the bank and the top.
-Sections named in the table are those of the Kintamani-TTC Specification. The findings are listed in the following table.
+the floorplan check of a placed level, or a run record in runs/. The
+testbench replays every model case as a directed case. Bench results are
+those of C = 4.
+
+Each cover is given as it stands at commit a8a31ce, whose RTL is that of the
+release and holds every RTL change after the freeze (Kintamani-TTC
+Specification, section 12.1). At that commit all twelve runs of the
+testbench pass in sign-off's bench check of all three levels. CI of commit
+6e2ee77, whose RTL differs only in the reset gating of two simulation
+assertions, passed all 48 of its checks, among them the bench at every
+level, the floorplan check of every placed level and the write-back station
+check. The layouts are those of run int-2, built from commit bccf83f, whose
+RTL is also that of a8a31ce but for the same two assertions. Sign-off's
+gate-level runs of the bank from a random start stopped at the write-back
+station's assertion in run so-b2, before that gating, and no run record
+shows them since. A run that failed on a finding before its fix is named in
+the finding's row.
+
+Sections named in the table are those of the Kintamani-TTC Specification.
+The findings are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -84,8 +90,9 @@ Sections named in the table are those of the Kintamani-TTC Specification. The fi
      - The DRAM port paces fills by credit, and C = 4 is chosen (section 11),
        at which a line may move every 2 cycles. The banks and the root meet
        the rate (R19).
-     - bench run fills, which measured 1.96 cycles between bank fills and
-       1.91 between root fills against 2 (commit 51c13c7)
+     - bench run fills, which measures 2.00 cycles between bank fills and
+       2.00 between root fills against 2 at commit a8a31ce (1.96 and 1.91 at
+       commit 51c13c7, before the DRAM port's return registers)
    * - R4
      - Set-write W to L waits in a root miss entry. clear(L, s) is approved on
        arrival, W replays and sets the bit, then the clear writes 0 and later
@@ -130,10 +137,10 @@ Sections named in the table are those of the Kintamani-TTC Specification. The fi
      - serious
      - Write-backs chained through a registered 2:1 station at B1 and at B2
        (section 8.2).
-     - floorplan check of the placed top. The global route of run
-       ttc-views left 988 gcell edges over capacity, which its record places
-       on M7 over B2, one track an edge. The top has not been routed in
-       detail.
+     - floorplan check of the placed top, and the top's detailed route in
+       run int-2, with no router violation left. The global route of an
+       earlier top in run ttc-views had left 988 gcell edges over capacity
+       on M7 over B2.
    * - R8
      - A write to way 2, half 0, column 1 must rewrite all 256 data bits and
        all 32 check bytes, but edge 7 kept only 4 x 72 bits.
@@ -147,17 +154,18 @@ Sections named in the table are those of the Kintamani-TTC Specification. The fi
        4 x 87.8 + 50,000 x 0.11) / (106 x 310) = 59.4%, not 62%.
      - minor
      - Outlines sized from the synthesized area for 62% (section 8.1).
-     - floorplan check (utilization) of the placed partitions
+     - floorplan check (utilization) of the placed partitions, 63.4% in the
+       bank and 63.8% in the root as placed in run int-2
    * - R10
      - 128 consecutive data lines share one leaf line, bank and set, and each
        write waits for the previous one's macro write, so sequential writes
        run at one every 4 to 5 cycles.
      - minor
      - Merged by the write buffer and its bypass.
-     - bench run conflict, which printed sequential_write_pct 53 at commit
-       73aa67b, one write every second cycle, because no operation of a set
-       enters the read station directly behind a write of that set
-       (section 4.2)
+     - bench run conflict, which prints sequential_write_pct 53 at commit
+       a8a31ce, as at commit 73aa67b, one write every second cycle, because
+       no operation of a set enters the read station directly behind a write
+       of that set (section 4.2)
    * - R11
      - Line L has been filled and its miss entry holds one last joined write W,
        already acknowledged. A later read R of the same nibble enters the read
@@ -231,8 +239,8 @@ Sections named in the table are those of the Kintamani-TTC Specification. The fi
      - serious
      - C = 4, and fill buffers with one credit each (section 4.3). See R19
        for their number.
-     - bench run fills, which measured 1.96 cycles between bank fills and
-       1.91 between root fills (commit 51c13c7)
+     - bench run fills, which measures 2.00 cycles between bank fills and
+       2.00 between root fills at commit a8a31ce
    * - R17
      - The macros' LEF footprints (33.25 um by 46.8 um for 64x256, 87.8 um² for
        64x28 and 61.7 um² for 64x21) exceed their Liberty areas by 2.6%. An
@@ -242,7 +250,8 @@ Sections named in the table are those of the Kintamani-TTC Specification. The fi
      - minor
      - The outline is sized from the synthesized area and the footprints
        (section 8.1).
-     - floorplan check (utilization) of the placed partitions
+     - floorplan check (utilization) of the placed partitions, on the
+       footprints (run int-2)
    * - R18
      - At C = 8 the plan's partition height of 297 um with a 60 um south band
        and a 20 um north band gives a die of 565 um by 377 um, an aspect ratio
@@ -251,7 +260,8 @@ Sections named in the table are those of the Kintamani-TTC Specification. The fi
      - The die is widened at both ends of the row to 1.6:1 (section 8.2).
        At the synthesized sizes the partitions also had to grow taller, and
        they are built 340.2 um high (R23).
-     - floorplan check (aspect ratio) of the placed top
+     - floorplan check (aspect ratio) of the placed top, 1.63:1 for the die
+       of 665.3 um by 409.3 um in run int-2
    * - R19
      - At C = 4 the DRAM port launches a fill at edge 0, the beats land at
        edges 1 and 2, the line enters the write path at edge 4 at the earliest,
@@ -264,9 +274,10 @@ Sections named in the table are those of the Kintamani-TTC Specification. The fi
        install takes no write buffer entry (section 4.3, R24). The root frees
        the fill buffer itself two cycles after the pick, before a fill sent
        on the returned credit can reach it.
-     - bench run fills, which measured 1.96 cycles between 24 bank fills
-       (from commit 73aa67b) and 1.91 cycles between 12 root fills (from
-       commit 9557dfb, 2.82 before) against 2
+     - bench run fills, which measures 2.00 cycles between 24 bank fills
+       and 2.00 between 12 root fills against 2 at commit a8a31ce. Before
+       the DRAM port's return registers they were 1.96 (from commit
+       73aa67b) and 1.91 (from commit 9557dfb, 2.82 before).
    * - R20
      - Way 2 of set S holds dirty line L, and its tag word gets a double error.
        The way is invalidated and counted, so L's writes are lost without a
@@ -278,16 +289,19 @@ Sections named in the table are those of the Kintamani-TTC Specification. The fi
        every later read of that set answers with error 1 until a flush
        starts. A loss that the flush read-out finds is flagged for the time
        after it (section 4.1). The flag was added after the RTL freeze for
-       this finding. Open in the root, where a dirty root line lost the same
-       way takes its set bits back to the older DRAM copy, and the leaf
-       lines behind them then read 0000 with error 0.
+       this finding (commit 5ab0de8), and it clears on the registered flush
+       request from commit 81ae6d7. Open in the root, which has no such
+       flag, because the change covers the banks only. A dirty
+       root line lost the same way takes its set bits back to the older DRAM
+       copy, and the leaf lines behind them then read 0000 with error 0.
      - bench run ecc, with ECC_INJECT's tag field: double errors in the tag
        words of lines in banks 1 and 2 found by reads, then reads and writes
        of the set and of another set, and reads after a flush, and one in
        bank 3 that only the flush finds. The injection reaches installs
        only, so the lines are clean when their tag words fail. A copy of the
        bank without the flag, and one whose flush keeps it, each failed the
-       run.
+       run. Nothing covers the root's case, because ECC_INJECT drops a tag
+       word error armed for the root, which run ecc checks.
    * - R21
      - Software clears enable. The requests in flight finish and STATUS reads
        3 for a cycle before the flush starts. A base write in that cycle is
@@ -318,9 +332,10 @@ Sections named in the table are those of the Kintamani-TTC Specification. The fi
        30 um. With the outlines of layout run part-r6 (119.56 um and
        107.62 um by 342.36 um) the die is 654.9 um by 409.3 um, 1.60:1
        (sections 8.1 and 8.2).
-     - top placement trials, runs 15 and 16, placed on this die. The
-       floorplan check (aspect ratio) of the placed top covers it, and no
-       run record gives its result on this die yet.
+     - top placement trials, runs 15 and 16, placed on this die, and the
+       floorplan check (aspect ratio) of the placed top. The die of run
+       int-2, from the outlines of the RTL after the freeze, is 665.3 um by
+       409.3 um, 1.63:1.
    * - R24
      - An install of a fill into way 3 of set S takes the check word read at
        its pick and writes it, with way 3's new check bytes, from edge 9
@@ -341,7 +356,7 @@ Sections named in the table are those of the Kintamani-TTC Specification. The fi
      - bench runs fills (24 back-to-back fills into bank 3 and 12 into the
        root, then writes and reads of those leaf lines), conflict (fills and
        write hits in one set, case model_check_word_merge), clears and
-       random, which pass at commit 51c13c7. The bank pipeline model follows
+       random, which pass at commit a8a31ce. The bank pipeline model follows
        the bank's install path from commit 7be553e, and its variant
        NO_INSTALL_ADMISSION (case model_install_stale_check_word) shows the
        stale check word without the admission rule. The root's install path
@@ -358,8 +373,9 @@ Sections named in the table are those of the Kintamani-TTC Specification. The fi
        rate of the fills are unchanged. The copies add about 1,300
        registers to the top.
      - run ttc-p1 (no fill pin among the failing endpoints on the global
-       routes), and bench runs fills, random and ecc, which pass with the
-       copies.
+       routes), run int-2, whose routed top meets setup (+3.6 ps in the
+       flow) and whose flat timing meets every port group of every copy,
+       and bench runs fills, random and ecc, which pass with the copies.
    * - R26
      - Write W1 to line L allocates a miss entry and W2 to the other half of
        L joins it. After the install, write W3 to W1's half takes the read
@@ -386,7 +402,9 @@ Sections named in the table are those of the Kintamani-TTC Specification. The fi
        which replays the case over 144 rounds. It failed at commit df1a542
        with 16 assertion failures and 8 lost writes in the simulator, and at
        the assertion in sign-off's bench check, and passes from commit
-       74b4a11 (specification, section 12).
+       74b4a11 (section 12). The assertion starts after a reset seen low at
+       six edges in a row from commit dc91a95 (section 7.2), and the run
+       passes at commit a8a31ce.
 
    * - R27
      - Every data macro of a bank sent its 256 read bits into one band of
@@ -402,9 +420,11 @@ Sections named in the table are those of the Kintamani-TTC Specification. The fi
        parts of the macro columns (sections 4.2 and 8.1). The bank's
        busiest cut carries 2,725 nets, and both partitions route at 62%
        without a router violation. Setup still misses on the routed
-       partitions, by about 130 ps in the bank and 410 ps in the root.
-     - runs part-b2 (before) and part-b5 (after), and every bench run,
-       which passes with the new read station.
+       partitions of run int-2, by 252.4 ps in the bank and 174.9 ps in
+       the root at sign-off, on paths of R28 and of the root's read station.
+     - runs part-b2 (before) and part-b5 (after), run int-2 (every level
+       routed with no router violation left), and every bench run, which
+       passes with the new read station.
    * - R28
      - The macros' write data come from the write buffer's entries, and in a
        bank from the install's fill words, through a multiplexer and up to
@@ -416,10 +436,13 @@ Sections named in the table are those of the Kintamani-TTC Specification. The fi
        column and half, the check word and the tag word) shortened the
        write paths by 33 ps (bank) and 83 ps (root) after the tree, but
        neither partition completed global routing at 62% with them, and
-       both outlines grew past their area targets (run part-w1). The write
-       path keeps the RTL of the freeze, and its misses stand in the
-       sign-off pending list.
-     - run part-w1 (placement and global route trials of both partitions).
+       both outlines grew past their area targets (run part-w1). They were
+       not taken, and the write path keeps the RTL of the freeze. In run
+       int-2 the bank's worst setup path at sign-off, -252.4 ps at SS, runs
+       from the ECC injection register into a data macro's write data,
+       and the miss stands in the sign-off pending list.
+     - run part-w1 (placement and global route trials of both partitions),
+       and the partial sign-off runs of int-2, whose misses are listed.
    * - R29
      - Write 1111 to line L with its root bit 0, so L is installed as zeros,
        merged and dirty, with its root bit 1 and zeros in DRAM. The tag word
@@ -489,7 +512,9 @@ Sections named in the table are those of the Kintamani-TTC Specification. The fi
      - On those two groups (root fw outputs, bank lk inputs) the new budget
        adds two thirds of the flat slack, so each partition and the top keep
        one third (section 10.1, commit af14333).
-     - the Kintamani-TTC Rebudget Record, written by scripts/rebudget.py.
+     - the Kintamani-TTC Rebudget Record, written by scripts/rebudget.py,
+       and the flat timing of run int-2, in which every port group of every
+       copy meets setup (least 4.2 ps) and hold.
    * - R34
      - The second set was measured on the layouts of commit a927b7d, whose
        root still had two macro columns, and the root has since taken the
@@ -498,8 +523,9 @@ Sections named in the table are those of the Kintamani-TTC Specification. The fi
      - None to the set: the requirements allow one rebudget, from the first
        flat run. The new root is closed against the second set, alone and
        in flat timing, and the runs that time it name their layouts.
-     - port-group and flat timing of the routed hierarchy on the new root
-       (README, section 1).
+     - flat timing of the routed hierarchy with the corner-group root in run
+       int-2, in which every port group of every copy meets setup and
+       hold.
    * - R35
      - The specification rejected a shorter, wider root outline by a die
        area limit of 275,000 um2 that the requirements do not state.
@@ -507,7 +533,9 @@ Sections named in the table are those of the Kintamani-TTC Specification. The fi
      - The limit is the specification's outline target, set at the RTL
        freeze from the 62% outlines (272,300 um2 with 1% for the grid), with
        the aspect of 1.55 to 1.65 (section 1.1). Both bind the top.
-     - sign-off goals of the top (die_area_um2, die_aspect).
+     - sign-off goals of the top (die_area_um2, die_aspect). No whole
+       sign-off run has judged the top of run int-2, whose die is
+       272,313 um2 at 1.63:1 (the README, section 1).
    * - R36
      - The root's edge-4 output registers (fw, rr, ra) must stand within
        100 um of their north pins, but the logic band begins 102.24 um below
@@ -515,10 +543,12 @@ Sections named in the table are those of the Kintamani-TTC Specification. The fi
        edge 3 to 4 path.
      - minor
      - None in the floorplan. The floorplan check holds every port register
-       within 150 um of its pin, and the flow draws output registers to
-       100 um, so the wire stays inside the root's own budget, which the
-       second set gives 363 ps for the fw outputs.
-     - floorplan check of the placed root (port rule).
+       within 150 um of its pin, and the flow draws the root's output
+       registers to 80 um, because at 100 um legalization left fw_valid
+       151 um from its pin (section 10). The wire stays inside the root's
+       own budget, which the second set gives 363 ps for the fw outputs.
+     - floorplan check of the placed root (port rule), which passes on the
+       layouts of run int-2 in CI.
    * - R37
      - The rule for dram_rsp_ready after the DRAM port's capture registers
        does not say what it counts. Not counting the return that may
@@ -532,9 +562,10 @@ Sections named in the table are those of the Kintamani-TTC Specification. The fi
        may transfer in the cycle, number fewer than two. Returns then come
        exactly one every 2 cycles with no overflow (Kintamani-TTC
        Interface, section 2.3).
-     - bench run fills: fill interval 2.00 cycles at C = 4, and every run
-       checks the DRAM image and the returned tags against the reference
-       model, which would fail on an overflow.
+     - bench run fills: 2.00 cycles between bank fills and 2.00 between
+       root fills at commit a8a31ce, and every run checks the DRAM image and
+       the returned tags against the reference model, which would fail on
+       an overflow.
    * - R38
      - The first set's derivation used the plan's partition widths. At the
        current outlines the root-to-far-bank wire is about 313 um, which
