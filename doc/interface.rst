@@ -57,7 +57,8 @@ fe_rsp_valid        out  1       read response valid
 fe_rsp_ready        in   1       response taken when valid is also high
 fe_rsp_id           out  10      ID of the read
 fe_rsp_tags         out  4       tags of the line, as fe_req_tags
-fe_rsp_error        out  1       the column holding the tags is uncorrectable
+fe_rsp_error        out  1       the column holding the tags is uncorrectable,
+                                 or the bank set is lost (section 2.2)
 fe_ack_valid        out  1       write acknowledge valid
 fe_ack_ready        in   1       acknowledge taken when valid is also high
 fe_ack_id           out  10      ID of the write
@@ -345,10 +346,12 @@ mf\_          DRAM port, cache      4        DRAM port    the cache picks the
 ============  ====================  =======  ===========  ==========================
 
 The credit returns rq_credit, lk_credit (as fw_credit), the root's cl_credit
-and mf_credit each pass one register at the top. The responses rs\_ and rr\_
-and the acknowledges ak\_ and ra\_ have no flow control, because their ticket
-was allocated at ingress. A bank's own clear queue drops a new clear when it
-is full.
+and mf_credit each pass one register at the top. A credit that enters a
+partition (fw_credit at the root, cl_credit at a bank, mq_credit at both) also
+passes the partition's port register before it is counted. The responses rs\_
+and rr\_ and the acknowledges ak\_ and ra\_ have no flow control, because
+their ticket was allocated at ingress. A bank's own clear queue drops a new
+clear when it is full.
 
 4.2 Root partition
 ------------------
@@ -439,7 +442,7 @@ lk_credit           out  1       returns a lookup credit
 rs_valid            out  1       read response
 rs_ticket           out  7       ticket of the read
 rs_tags             out  4       tags
-rs_error            out  1       the column is uncorrectable
+rs_error            out  1       the column is uncorrectable, or the set is lost
 ak_valid            out  1       write acknowledge
 ak_ticket           out  7       ticket of the write
 cl_valid            out  1       clear toward the root
