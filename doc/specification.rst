@@ -1521,7 +1521,12 @@ The project's own scripts cover what sign-off does not measure: partition
 utilization, channel widths, the SLVT share at each level, the hit latency and
 feedthrough cycles from the testbench figures, a scan shift simulation through
 every chain, a short four-state simulation in which no control output is
-unknown after reset, and flat timing across the hierarchy.
+unknown after reset, the write-back station check, and flat timing across
+the hierarchy. The write-back station check (case wb_station_tb in
+tests/cases/) runs the station from an all-ones start through a low reset
+pulse of five edges and a reset of seven, where its assertion one_input
+must stay quiet, and with both inputs valid after the reset, where it must
+fire.
 
 The RTL is frozen at commit fb521eb. Every later RTL change needs a reason
 from a report, a review finding or a failing test, which its commit message
