@@ -13,8 +13,10 @@ The block connects to the memory controller's front end on the north edge, to
 the DRAM scheduler on the south edge, and to the register bus and the test
 logic on the west edge. The read-return bus of the memory controller passes
 through it from south to north. The front-end, DRAM and feedthrough ports are
-registered at the port, and the register port's outputs are driven from
-flip-flops in cfg_clk.
+registered at the port, and each of their valid and data inputs meets
+exactly one flip-flop there.
+The register port's inputs load flip-flops of their own in every cfg_clk
+cycle, and its outputs are driven from flip-flops in cfg_clk.
 
 1.1 Clocks, resets and scan
 ---------------------------
@@ -55,7 +57,8 @@ fe_rsp_valid        out  1       read response valid
 fe_rsp_ready        in   1       response taken when valid is also high
 fe_rsp_id           out  10      ID of the read
 fe_rsp_tags         out  4       tags of the line, as fe_req_tags
-fe_rsp_error        out  1       the column holding the tags is uncorrectable
+fe_rsp_error        out  1       the column holding the tags is uncorrectable,
+                                 or the bank set is lost (section 2.2)
 fe_ack_valid        out  1       write acknowledge valid
 fe_ack_ready        in   1       acknowledge taken when valid is also high
 fe_ack_id           out  10      ID of the write
@@ -343,10 +346,12 @@ mf\_          DRAM port, cache      4        DRAM port    the cache picks the
 ============  ====================  =======  ===========  ==========================
 
 The credit returns rq_credit, lk_credit (as fw_credit), the root's cl_credit
-and mf_credit each pass one register at the top. The responses rs\_ and rr\_
-and the acknowledges ak\_ and ra\_ have no flow control, because their ticket
-was allocated at ingress. A bank's own clear queue drops a new clear when it
-is full.
+and mf_credit each pass one register at the top. A credit that enters a
+partition (fw_credit at the root, cl_credit at a bank, mq_credit at both) also
+passes the partition's port register before it is counted. The responses rs\_
+and rr\_ and the acknowledges ak\_ and ra\_ have no flow control, because
+their ticket was allocated at ingress. A bank's own clear queue drops a new
+clear when it is full.
 
 4.2 Root partition
 ------------------
@@ -437,7 +442,7 @@ lk_credit           out  1       returns a lookup credit
 rs_valid            out  1       read response
 rs_ticket           out  7       ticket of the read
 rs_tags             out  4       tags
-rs_error            out  1       the column is uncorrectable
+rs_error            out  1       the column is uncorrectable, or the set is lost
 ak_valid            out  1       write acknowledge
 ak_ticket           out  7       ticket of the write
 cl_valid            out  1       clear toward the root
@@ -472,13 +477,16 @@ its beats 2 cycles after mq_grant reaches its port.
 -------------------------
 
 ctl_flush is a pulse of one cycle, given only while the partition's idle is
-high. The partition holds init_done low from the cycle after it registers
-ctl_flush until its dirty lines are written back and all lines invalidated.
-After rst_n, init_done is low until all tag sets have been written invalid.
+high. Counting the edge at which the port register samples the pulse as edge
+1, the root drops init_done at edge 2 and a bank, which starts its flush at
+edge 2, drops it at edge 3. The partition then holds init_done low until its
+dirty lines are written back and all lines invalidated. After rst_n,
+init_done is low until all tag sets have been written invalid.
 
 ecc_inject is a pulse of one cycle, with ecc_inject_double, ecc_inject_column
-and ecc_inject_bit (and ecc_inject_tag at a bank) valid in that cycle. ecc_corrected and ecc_uncorrectable
-pulse for one cycle, at most once each for one access.
+and ecc_inject_bit (and ecc_inject_tag at a bank) valid in that cycle.
+ecc_corrected and ecc_uncorrectable pulse for one cycle, at most once each for
+one access.
 
 5 Where requests meet
 =====================
@@ -586,18 +594,21 @@ outcomes are correct and a testbench must accept either.
 6 Resets at the ports
 =====================
 
-No port accepts a transfer while the logic behind it is in reset. The core
-reset passes two synchronizer stages and three distribution registers to each
-top unit, and one more register into each partition. Counting the first clk
-edge that samples a change of rst_n as edge 1, the reset of every top unit
-changes at edge 5 and that of every partition at edge 6. The core's port
-outputs are registers of top units, so they take their reset values at edge 6
-after rst_n falls and leave them from edge 6 after it rises. The register
-port reset passes a two-stage synchronizer in cfg_clk and reaches the cfg_clk
-side at cfg_clk edge 2 after cfg_rst_n changes, so csr_ack is low from edge 3.
-A first synchronizer stage that misses the change adds one edge to each of
-these counts. The ports behave as listed in the following table while the
-logic behind them is in reset.
+No port accepts a transfer while the logic behind it is in reset. The input
+port registers have no reset and load in every cycle, also during a reset.
+What fe_req and dram_rsp present then is not taken, because the ready that was
+offered with it is 0, and what rrb_in presents is dropped at the feedthrough's
+north stage. The core reset passes two synchronizer stages and three
+distribution registers to each top unit, and one more register into each
+partition. Counting the first clk edge that samples a change of rst_n as edge
+1, the reset of every top unit changes at edge 5 and that of every partition
+at edge 6. The core's port outputs are registers of top units, so they take
+their reset values at edge 6 after rst_n falls and leave them from edge 6
+after it rises. The register port reset passes a two-stage synchronizer in
+cfg_clk and reaches the cfg_clk side at cfg_clk edge 2 after cfg_rst_n
+changes, so csr_ack is low from edge 3. A first synchronizer stage that misses
+the change adds one edge to each of these counts. The ports behave as listed
+in the following table while the logic behind them is in reset.
 
 ==================  ===========================================================
 Port                During a core reset
