@@ -43,8 +43,8 @@ level, the floorplan check of every placed level and the write-back station
 check. The layouts are those of run int-2, built from commit bccf83f, whose
 RTL is also that of a8a31ce but for the same two assertions. Sign-off's
 gate-level runs of the bank from a random start stopped at the write-back
-station's assertion in run so-b2, before that gating, and no run record
-shows them since. A run that failed on a finding before its fix is named in
+station's assertion in run so-b2, before that gating, and pass from every
+start with it (run gs-1). A run that failed on a finding before its fix is named in
 the finding's row.
 
 Sections named in the table are those of the Kintamani-TTC Specification.
