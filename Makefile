@@ -29,7 +29,7 @@ lock:
 bench: $(LEVELS:%=bench-%)
 
 bench-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff/$*.bench
 
 test:
 	bash scripts/ci_checks.sh
