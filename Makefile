@@ -19,6 +19,7 @@ include tools/flow_top.mk
 include tools/equivalence.mk
 include tools/flat.mk
 include tools/handoff.mk
+include tools/integration.mk
 
 # -----------------------------------------------------------------------------
 # Function and constraint checks run on every landing
