@@ -6,7 +6,8 @@ The layout runs of all three levels are listed in ``runs.csv``, and each
 run that decided a setting has a record beside it (``part-*.rst`` for the
 partitions, ``ttc-*.rst`` for the top, ``so-*.rst`` for whole sign-off runs,
 ``flat-*.rst`` for flat timing, ``int-*.rst`` for builds of every level
-together, ``port-*.rst`` for the port rule and
+together, ``integ-*.rst`` for figures read from the final databases for the
+integration notes, ``port-*.rst`` for the port rule and
 ``handoff-*.rst`` for the hand-off views). Runs part-h3 and part-h4 were placed
 at a core height of 297 um, and later runs at 340.2 um. The pictures
 ``ttc_bank_placed.png``, ``ttc_root_placed.png`` and ``ttc_placed.png`` are

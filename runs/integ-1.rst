@@ -20,8 +20,21 @@ top's own timing reads them. The arrival at each register clock pin was
 taken with the constraints' 5% derates, and a mean is that of the late
 arrivals over the flip-flops, with the SRAM macros apart. Chains were traced
 from each scan_in port through buffers, inverters and, at the top, the
-partitions' own chains, to its scan_out port. The query scripts are not part
-of the flow.
+partitions' own chains, to its scan_out port, and each flop's clock was
+traced back through the tree to its clock port.
+
+The readings are made by ``scripts/clock_arrivals.tcl``, one session per
+level and corner, and ``scripts/scan_chains.tcl``, one session per level.
+``make integration-figures`` runs them all and writes their reports to
+``build/integration/``, or to the folder that ``INTEGRATION_OUT`` names.
+Run with ``BUILD`` set to the int-2 build and ``INTEGRATION_OUT`` to a
+folder outside it, so that the build was only read, the target gave every
+arrival and chain length below again. The same target reads the
+top's hand-off LEF with ``scripts/lef_pins.py``, and gave the pin groups and
+spans, the 284 VDD and 282 VSS supply shapes and the feedthrough pins of the
+Kintamani-TTC Integration Notes, sections 3, 4 and 8, again. Every one of
+the 545 feedthrough input pins has its output pin at the same x, and no two
+input pins are closer than 0.192 um.
 
 2 Results
 =========
