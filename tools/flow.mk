@@ -139,8 +139,9 @@ $(call results_of,$(1))/5_route.odb: $(call results_of,$(1))/5_1_grt.odb $(ROUTE
 $(call results_of,$(1))/6_final.def: $(call results_of,$(1))/5_route.odb $(FINAL_HOOKS)
 	$$(call orfs_for,$(1)) do-finish
 
-$(call results_of,$(1))/6_final.gds: $(call results_of,$(1))/6_final.def
+$(call results_of,$(1))/6_final.gds: $(call results_of,$(1))/6_final.def scripts/gds_level_cells.py
 	$$(call orfs_for,$(1)) do-gds
+	python3 scripts/gds_level_cells.py $$@ $(1)
 
 cts-$(1):   $(call results_of,$(1))/4_cts.odb
 grt-$(1):   $(call results_of,$(1))/5_1_grt.odb
