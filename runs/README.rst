@@ -7,8 +7,9 @@ run that decided a setting has a record beside it (``part-*.rst`` for the
 partitions, ``ttc-*.rst`` for the top, ``so-*.rst`` for whole sign-off runs,
 ``flat-*.rst`` for flat timing, ``int-*.rst`` for builds of every level
 together, ``integ-*.rst`` for figures read from the final databases for the
-integration notes, ``port-*.rst`` for the port rule and
-``handoff-*.rst`` for the hand-off views). Runs part-h3 and part-h4 were placed
+integration notes, ``port-*.rst`` for the port rule,
+``handoff-*.rst`` for the hand-off views, ``gs-*.rst`` for gate-level
+simulation alone and ``rel-*.rst`` for release runs). Runs part-h3 and part-h4 were placed
 at a core height of 297 um, and later runs at 340.2 um. The pictures
 ``ttc_bank_placed.png``, ``ttc_root_placed.png`` and ``ttc_placed.png`` are
 those of runs part-r9 and ttc-p1. The routed pictures
