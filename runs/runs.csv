@@ -119,3 +119,6 @@ ttc-p7b,2026-12-24,bccf83f,ttc,detailed_route,-11.8,-1058.8,-9.0,,5,,,
 part-s1,2026-12-24,ca66e56,ttc_bank,detailed_route,-289.1,,10.0,,0,,,
 so-b2,2026-12-24,6e2ee77,ttc_bank,signoff,-252.4,-120700.0,-6.9,,0,,,
 gs-1,2026-12-24,dc91a95,ttc_bank,signoff,,,,,,,,
+rel-1,2026-12-24,7947414,ttc_bank,signoff,-252.4,-120700.0,-6.9,,0,,,
+rel-1,2026-12-24,7947414,ttc_root,signoff,-174.9,,4.6,,0,,,
+rel-1,2026-12-24,7947414,ttc,signoff,17.1,,9.6,,4,,,
