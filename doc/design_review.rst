@@ -533,9 +533,9 @@ The findings are listed in the following table.
      - The limit is the specification's outline target, set at the RTL
        freeze from the 62% outlines (272,300 um2 with 1% for the grid), with
        the aspect of 1.55 to 1.65 (section 1.1). Both bind the top.
-     - sign-off goals of the top (die_area_um2, die_aspect). No whole
-       sign-off run has judged the top of run int-2, whose die is
-       272,313 um2 at 1.63:1 (the README, section 1).
+     - sign-off goals of the top (die_area_um2, die_aspect), passed in
+       the top's whole run of release 1.0 (run rel-1) on the die of run
+       int-2, 273,020 um2 at 1.63:1.
    * - R36
      - The root's edge-4 output registers (fw, rr, ra) must stand within
        100 um of their north pins, but the logic band begins 102.24 um below

@@ -351,14 +351,14 @@ Chains      Level                       Clock      Flip-flops
 
 ``make handoff`` writes the views of every level into ``build/handoff/LEVEL/``
 from the routed layouts as they stand, and never reruns a layout stage. The
-views of the layouts of run int-2, as ``.ci/run`` built them from commit
-6e2ee77 (run handoff-h2), are listed in the following table, with the sizes
-of the top's files.
+views of the layouts of run int-2, as the release run built them from commit
+7947414 (run rel-1), are listed in the following table, with the sizes of
+the top's files.
 
 =================  ========================================  ============
 File               Content                                   Top (bytes)
 =================  ========================================  ============
-LEVEL.gds          final layout, the top's with the          394,761,020
+LEVEL.gds          final layout, the top's with the          412,804,442
                    partitions' layouts merged in (the SRAM
                    cells stay empty)
 LEVEL.v            final gate netlist with scan chains,      6,254,672
@@ -406,8 +406,11 @@ netlist, parasitics and DEF at every level, and the views written a second
 time from the same databases gave the same checksum for every file (run
 handoff-h2). The GDS carries the date of its library and of every cell,
 which change from run to run, so the manifest gives a second checksum over
-each GDS with those dates zeroed. The GDS files of the two builds were not
-compared.
+each GDS with those dates zeroed. Two builds of the release commit 7947414
+gave the same checksum for all 32 files, the GDS files with their dates
+zeroed (run rel-1). From that commit the partitions' via cells carry their
+level's name as a prefix in the GDS, since the top's merge had joined the
+bank's and the root's vias of one name.
 
 12 Open
 =======
@@ -447,13 +450,12 @@ with its figure. The ones that an integrator sees are these.
   share (runs int-2 and ttc-p7), so the 2.5% limit is not met on either rail
   (section 4). More stacks under the channel rows met the top's share but
   broke the grid's spacing rules (run ttc-p7).
-- Whole sign-off. The bank's whole run on these layouts ended in SIGNOFF
-  FAIL (run so-b2). It passed design, RTL, bench, coverage, equivalence,
-  LVS, DRC, routing, electrical, clocks and constraints, and left slack and
-  drop open as listed. Its gate-level runs from a random start failed at
-  the write-back station's assertion. They now pass, 24 of 24, since the
-  reset-gated assertions of commit dc91a95 wait for a reset seen low at six
-  edges in a row (run gs-1). No whole run of the root or the top on these
-  layouts is recorded, so neither partition is signed off below the top.
-  ``make signoff`` runs the whole sign-off of every level, and ``make -j2
-  signoff`` runs the top beside the partitions.
+- Whole sign-off. In the release run of commit 7947414 (run rel-1) the
+  bank ended SIGNOFF OPEN, with only its slack and drop items failing. The
+  root ended SIGNOFF FAIL on its port skew at SS, 43.5 ps against 41.7 ps
+  over 7 of its 718 port registers, besides its setup. The top ended SIGNOFF
+  FAIL on four DRC markers of the 40 nm minimum M8 feature length in its own
+  grid near x = 533.4 um, besides its drop, the minimum period above and
+  the level check. Gate-level simulation passed at every level from every
+  start, and the top's LVS passed once the partitions' via cells carry
+  their level's name in the GDS. No level is signed off.
