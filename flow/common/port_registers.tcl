@@ -91,11 +91,13 @@ proc output_path {net} {
 # nearest register at its new place, so that no scan link spans the core.
 # The next link may sit behind repeaters that timing-driven placement put on
 # the output, and the last register of a chain drives the buffer of its
-# scan_out port.
+# scan_out port. The search covers 32 nets, because a repeater tree of more
+# than 8 on the output of mq_line[9] hid its link, and a register whose link
+# is not found is never drawn in.
 proc scan_load {inst} {
   set nets [list [[$inst findITerm QN] getNet]]
   set seen 0
-  while {[llength $nets] && [incr seen] < 8} {
+  while {[llength $nets] && [incr seen] < 32} {
     set nets [lassign $nets net]
     if {$net eq "NULL"} continue
     foreach iterm [$net getITerms] {
@@ -201,10 +203,14 @@ foreach name $moved {
   }
 }
 
-# Registers that stay are the anchors of the moved ones.
+# Registers that stay are the anchors of the moved ones. The last register
+# of a chain is no anchor, since a moved register spliced in after it would
+# drive the scan_out pin from its own place, far from the pin.
 set anchors {}
 foreach inst [$block getInsts] {
-  if {[is_register $inst] && ![dict exists $moves [$inst getName]] && [scan_load $inst] ne ""} {
+  if {![is_register $inst] || [dict exists $moves [$inst getName]]} continue
+  set next [scan_load $inst]
+  if {$next ne "" && [[$next getMTerm] getName] eq "SI"} {
     lappend anchors $inst
   }
 }

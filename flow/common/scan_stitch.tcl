@@ -9,20 +9,45 @@ set chains $::env(TTC_SCAN_CHAINS)
 # ------------------------------------------------------------------------------
 # Order the flops
 # ------------------------------------------------------------------------------
-# Flops are read in bands of 10 um, west to east and back again, so that
-# each link of a chain is short. Every flop of a partition is on clk, and
-# lsort keeps the west-east order within a band.
+# The scan pins stand on the north edge, so every chain starts and ends
+# there. The flops are split west to east into one strip a chain, and a
+# chain runs down the west half of its strip and back up the east half. Each
+# half is read in bands of 10 um, west to east and back again, so that each
+# link is short. Every flop of a partition is on clk.
 set band [expr {10 * $dbu}]
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFHx* [[$inst getMaster] getName]]} continue
   lassign [$inst getLocation] x y
-  set row [expr {$y / $band}]
-  set key [expr {$row % 2 ? -$x : $x}]
-  lappend flops [list $row $key $inst]
+  lappend flops [list $x $y $inst]
 }
-set flops [lsort -integer -index 1 $flops]
-set flops [lsort -integer -index 0 $flops]
+set flops  [lsort -integer -index 0 $flops]
+set count  [llength $flops]
+set length [expr {($count + $chains - 1) / $chains}]
+
+# One half of a strip, north first or south first
+proc snake {flops band downward} {
+  set keyed {}
+  foreach entry $flops {
+    lassign $entry x y inst
+    set row [expr {$y / $band}]
+    set order [expr {$downward ? -$row : $row}]
+    set key [expr {$order % 2 ? -$x : $x}]
+    lappend keyed [list $order $key $inst]
+  }
+  set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+  return [lmap entry $keyed { lindex $entry 2 }]
+}
+
+set chain_flops {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set strip [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+  set half  [expr {[llength $strip] / 2}]
+  lappend chain_flops [concat \
+    [snake [lrange $strip 0 [expr {$half - 1}]] $band 1] \
+    [snake [lrange $strip $half end] $band 0]]
+}
 
 # ------------------------------------------------------------------------------
 # Stitch
@@ -61,12 +86,9 @@ proc drive_port {block name net} {
   $term connect $net
 }
 
-set count  [llength $flops]
-set length [expr {($count + $chains - 1) / $chains}]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set previous [port_net $block "scan_in\[$chain\]"]
-  foreach entry [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]] {
-    set inst [lindex $entry 2]
+  foreach inst [lindex $chain_flops $chain] {
     [$inst findITerm SI] connect $previous
     set output [$inst findITerm QN]
     set previous [$output getNet]
