@@ -112,3 +112,4 @@ int-2,2026-12-24,bccf83f,ttc_root,detailed_route,-187.4,,10.2,,0,,66885,
 int-2,2026-12-24,bccf83f,ttc,detailed_route,3.6,0.0,10.3,,0,,54678,
 int-2,2026-12-24,bccf83f,ttc,flat_func_slow,-257.7,,14.6,,,,,
 int-2,2026-12-24,bccf83f,ttc,flat_func_fast,97.8,,10.1,,,,,
+part-s1,2026-12-24,bccf83f,ttc_bank,detailed_route,-289.1,,10.0,,0,,,
