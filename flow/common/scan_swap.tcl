@@ -39,11 +39,3 @@ foreach inst [$block getInsts] {
 }
 
 utl::info FLW 10 "Scan swap: $swapped flops replaced by SDFH."
-
-# ------------------------------------------------------------------------------
-# Repair settings
-# ------------------------------------------------------------------------------
-# The layout tool's own repair settings are kept in the database from here on.
-if {[info exists ::env(TTC_TOOL_SETTINGS)]} {
-  source $::env(TTC_TOOL_SETTINGS)
-}
