@@ -59,7 +59,6 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   TTC_SIZE_FILE=$(TTC_BUILD)/$*/size.mk \
   OPENROAD_EXE=$(LAYPNR) \
   NUM_CORES=$(NUM_CORES) \
-  TTC_TOOL_SETTINGS=$(CURDIR)/tools/repair_settings.tcl \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
 PARTITIONS := ttc_bank ttc_root
@@ -112,7 +111,6 @@ orfs_for = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   TTC_SIZE_FILE=$(TTC_BUILD)/$(1)/size.mk \
   OPENROAD_EXE=$(LAYPNR) \
   NUM_CORES=$(NUM_CORES) \
-  TTC_TOOL_SETTINGS=$(CURDIR)/tools/repair_settings.tcl \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 results_of = $(TTC_BUILD)/$(1)/orfs/results/asap7/$(1)/base
 
