@@ -1298,8 +1298,6 @@ module ttc_bank
   logic                      inject_data;
   logic                      inject_tag_word;
   logic [8*COLUMN_BITS-1:0]  inject_mask;
-  logic [7:0]                inject_columns;
-  logic [COLUMN_BITS-1:0]    column_mask;
   logic [31:0]               tag_mask;
   logic [4:0]                tag_second;
   logic [8*COLUMN_BITS-1:0]  fill_data;
@@ -1307,8 +1305,10 @@ module ttc_bank
   logic [BANK_TAG_CHECK-1:0] direct_tag_check;
 
   always_comb begin
-    for (int column = 0; column < 8; column++) begin
-      inject_mask[column*COLUMN_BITS +: COLUMN_BITS] = inject_columns[column] ? column_mask : '0;
+    inject_mask = '0;
+    inject_mask[{inject_column, inject_bit}] = 1'b1;
+    if (inject_double) begin
+      inject_mask[{inject_column, inject_bit + 6'd1}] = 1'b1;
     end
     // The pair wraps within the coded bits of the tag word. Bits above them
     // are reserved and never reach a bank.
@@ -1375,23 +1375,13 @@ module ttc_bank
     end
   end
 
-  // Injection masks, decoded as they load
-  // The decode of the bit number sat on the write data path of every data
-  // macro (-252 ps at SS, run rel-1), so the masks are kept as registers.
-  always_ff @(posedge clk) begin
-    if (ecc_inject) begin
-      inject_columns <= 8'd1 << ecc_inject_column;
-      column_mask    <= (COLUMN_BITS'(1) << ecc_inject_bit)
-                      | (ecc_inject_double ? COLUMN_BITS'(1) << (ecc_inject_bit + 6'd1) : '0);
-    end
-  end
-
   // The read that allocated the entry is answered here from the fill. Its
   // column is clean unless the injection hit it, and a single injected error
   // is corrected on the way out. The column is taken from the buffer at edge
   // 8, off the response path.
   logic                   s3_serves;
   logic [COLUMN_BITS-1:0] fill_column;
+  logic [COLUMN_BITS-1:0] column_mask;
   logic                   fill_injected;
   logic                   fill_single;
   logic                   fill_double;
@@ -1400,6 +1390,14 @@ module ttc_bank
     if (is_kind(s2_op, OP_INSTALL)) begin
       fill_column <= s2_op.zero ? '0
                    : fill_buffer_data[s2_op.buffer][s2_op.request.nibble[6:4]*COLUMN_BITS +: COLUMN_BITS];
+    end
+  end
+
+  always_comb begin
+    column_mask = '0;
+    column_mask[inject_bit] = 1'b1;
+    if (inject_double) begin
+      column_mask[inject_bit + 6'd1] = 1'b1;
     end
   end
 
