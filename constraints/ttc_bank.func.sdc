@@ -129,3 +129,13 @@ if {[info exists ::env(TTC_SCAN_FREE)]} {
   set_input_delay {*}$outside -min 0 [port_group mf input]
   set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 }
+
+# Routed hold repair of the inputs
+# Mode shift gives every input 0 ps early. The injection inputs load their
+# registers through the enables alone, and sign-off read the chain and
+# injection inputs of the routed bank up to 20 ps worse at FF than the flow
+# did. The routed repair (TTC_ROUTED_HOLD) therefore takes every input 15 ps
+# earlier than the tester's figure.
+if {[info exists ::env(TTC_ROUTED_HOLD)]} {
+  set_input_delay {*}$outside -min -15 [all_inputs -no_clocks]
+}
