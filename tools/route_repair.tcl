@@ -6,6 +6,14 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
+# Inputs at the early figure of mode shift, where the level asks for it
+if {[info exists ::env(TTC_INPUT_HOLD)]} {
+  set ::env(TTC_ROUTED_HOLD) 1
+  set ::clock_tree_built 1
+  read_sdc $::env(TTC_SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
 # Markers that the detailed route left
 set left [finish_route]
 puts "route_repair: $left markers left after finish_route"
