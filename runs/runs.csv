@@ -122,3 +122,7 @@ gs-1,2026-12-24,dc91a95,ttc_bank,signoff,,,,,,,,
 rel-1,2026-12-24,7947414,ttc_bank,signoff,-252.4,-120700.0,-6.9,,0,,,
 rel-1,2026-12-24,7947414,ttc_root,signoff,-174.9,,4.6,,0,,,
 rel-1,2026-12-24,7947414,ttc,signoff,17.1,,9.6,,4,,,
+part-b8,2026-12-24,ba2240a,ttc_bank,global_route,-267.6,,,,,,,
+part-b8,2026-12-24,ba2240a,ttc_bank,detailed_route,,,,,4585,,,
+part-b9,2026-12-24,72c1926,ttc_bank,detailed_route,-187.5,,8.1,,0,,,
+part-b9,2026-12-24,c74744f,ttc_bank,signoff,-167.0,-138300.0,-12.8,,,,,
