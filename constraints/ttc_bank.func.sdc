@@ -131,11 +131,13 @@ if {[info exists ::env(TTC_SCAN_FREE)]} {
 }
 
 # Routed hold repair of the inputs
-# Mode shift gives every input 0 ps early. The injection inputs load their
-# registers through the enables alone, and sign-off read the chain and
-# injection inputs of the routed bank up to 20 ps worse at FF than the flow
-# did. The routed repair (TTC_ROUTED_HOLD) therefore takes every input 15 ps
-# earlier than the tester's figure.
+# Mode shift gives every input 0 ps early. Sign-off takes the input delays
+# from the register nearest the mean clock arrival of each corner, while the
+# flow keeps the one that it chose after the clock tree, which on the routed
+# bank (run part-b9) clocks 16 ps later at FF than sign-off's, and sign-off
+# read the chain and injection inputs up to 25 ps worse than the flow. The
+# routed repair (TTC_ROUTED_HOLD) therefore takes every input 35 ps earlier
+# than the tester's figure.
 if {[info exists ::env(TTC_ROUTED_HOLD)]} {
-  set_input_delay {*}$outside -min -15 [all_inputs -no_clocks]
+  set_input_delay {*}$outside -min -35 [all_inputs -no_clocks]
 }

@@ -32,16 +32,20 @@ register with little more than the port wire::
 
 The injection inputs load their registers through the enables, an
 exception of the port rule, and the flow read these paths as meeting hold
-with 10 ps to spare. The routed repair of the bank now reads the bank's
-constraints again with every input 15 ps earlier than the tester's 0 ps
-(``TTC_ROUTED_HOLD``), and inserted 31 hold buffers on the routed database
-with no router marker left. Func hold then meets at every corner. Five
-endpoints of the chain and injection inputs still miss shift hold by up to
-12.8 ps, so the flow still reads them at least 25 ps better than sign-off
-does. The cause of that difference was not found. The reference register
-of the input delays differs (s3_word_syndrome[12] in the flow, lru[32] in
-sign-off), but the flow's clocks it earlier, which would make the flow
-read hold worse, not better.
+with 10 ps to spare. The input delays of both count from a reference
+register near the mean clock arrival. Sign-off takes the register nearest
+the mean of each corner (u_writeback.line_data[415] at FF in shift), while
+the flow keeps the one that it chose after the clock tree
+(s3_word_syndrome[12]), which on the routed bank clocks 16 ps later at FF.
+Inputs therefore arrive later in the flow, and it read their hold about 20
+to 25 ps better than sign-off.
+
+The routed repair of the bank now reads the bank's constraints again with
+every input earlier than the tester's 0 ps (``TTC_ROUTED_HOLD``). With 15
+ps it inserted 31 hold buffers, and func hold met, but five endpoints still
+missed shift hold by up to 12.8 ps. With 35 ps (commit c74744f and the
+margin that followed it) it inserted 63, and every hold check met, with no
+router marker left and the flow's setup unchanged.
 
 3 Results
 =========
@@ -49,33 +53,34 @@ read hold worse, not better.
 The items of the partial runs are listed below in ps, against the release
 (run rel-1, layout of run int-2). A dash marks an item that passes.
 
-==============================  ==================  ==========  ==========
-Item                            int-2 / rel-1       part-b9,    part-b9,
-                                                    first       input hold
-==============================  ==================  ==========  ==========
-Setup func SS                   -252.4 (2,094)      -166.9      -167.0
-                                                    (2,430)     (2,431)
-Setup func TT                   -41.0               \-          \-
-Setup func FF                   -1.2                \-          \-
-Output setup func SS            -84.9               -9.4        -9.4
-Output setup func TT            -8.6                \-          \-
-Hold func SS                    \-                  -7.1        \-
-Hold func TT                    \-                  -4.8        \-
-Hold func FF                    \-                  -0.9        \-
-Hold shift SS                   -3.3                -27.1       -6.9
-Hold shift TT                   -2.7                -24.8       -12.8
-Hold shift FF                   -6.9                -20.9       -12.1
-Electrical                      \-                  \-          \-
-Flow, setup SS                  -262.7              -187.5      -187.5
-==============================  ==================  ==========  ==========
+==============================  ==============  ==========  ==========  ==========
+Item                            int-2 / rel-1   part-b9,    15 ps       35 ps
+                                                first
+==============================  ==============  ==========  ==========  ==========
+Setup func SS                   -252.4          -166.9      -167.0      -167.0
+Endpoints over, func SS         2,094           2,430       2,431       2,435
+Setup func TT                   -41.0           \-          \-          \-
+Setup func FF                   -1.2            \-          \-          \-
+Output setup func SS            -84.9           -9.4        -9.4        -9.4
+Output setup func TT            -8.6            \-          \-          \-
+Hold func SS                    \-              -7.1        \-          \-
+Hold func TT                    \-              -4.8        \-          \-
+Hold func FF                    \-              -0.9        \-          \-
+Hold shift SS                   -3.3            -27.1       -6.9        \-
+Hold shift TT                   -2.7            -24.8       -12.8       \-
+Hold shift FF                   -6.9            -20.9       -12.1       \-
+Electrical                      \-              \-          \-          \-
+Flow, setup SS                  -262.7          -187.5      -187.5      -187.5
+==============================  ==============  ==========  ==========  ==========
 
-The worst setup path is the one of run rel-1 in another copy of the data
-macros: the injection register inject_column into a data macro's write
-data (u_storage.g_data[5], wd_in[39]). The output miss is the end of chain
-1, s2_op[26], to scan_out[1]. The setup figures of the part-s1 placement
-(-273.3 ps) and of this one (-167.0 ps) differ by over 100 ps with the
-same RTL and nearly the same flow, which shows how far the crowded central
-column moves the result between placements.
+The least hold slack is now +7.2 ps. The worst setup path is the one of
+run rel-1 in another copy of the data macros: the injection register
+inject_column into a data macro's write data (u_storage.g_data[5],
+wd_in[39]). The output miss is the end of chain 1, s2_op[26], to
+scan_out[1]. The setup figures of the part-s1 placement (-273.3 ps) and of
+this one (-167.0 ps) differ by over 100 ps with the same RTL and nearly the
+same flow, which shows how far the crowded central column moves the result
+between placements.
 
 4 Not run
 =========

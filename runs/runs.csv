@@ -125,4 +125,4 @@ rel-1,2026-12-24,7947414,ttc,signoff,17.1,,9.6,,4,,,
 part-b8,2026-12-24,ba2240a,ttc_bank,global_route,-267.6,,,,,,,
 part-b8,2026-12-24,ba2240a,ttc_bank,detailed_route,,,,,4585,,,
 part-b9,2026-12-24,72c1926,ttc_bank,detailed_route,-187.5,,8.1,,0,,,
-part-b9,2026-12-24,c74744f,ttc_bank,signoff,-167.0,-138300.0,-12.8,,,,,
+part-b9,2026-12-24,c74744f,ttc_bank,signoff,-167.0,-138753.0,7.2,,,,,
