@@ -88,6 +88,57 @@ proc ttc_retap {input measured target taps} {
   return [lindex $best 1]
 }
 
+# Registers below a clock driver, through buffers
+proc ttc_driver_registers {driver} {
+  set found {}
+  foreach out [$driver getITerms] {
+    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+      set found [ttc_sinks [lmap entry [ttc_tree_nets [$out getNet] 0] { lindex $entry 0 }]]
+    }
+  }
+  return [lmap pin $found { if {[string match ICG* [[[[ord::get_db_block] findInst [file dirname $pin]] getMaster] getName]]} continue; set pin }]
+}
+
+# A buffer that drives another stays, so that no branch is hung below itself.
+proc ttc_drives_buffer {inst} {
+  foreach load [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$load isInputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
+# Moves every leaf buffer and clock gate on the ungated tree whose registers
+# clock more than bound ps from the mean of all registers to a nearer tap.
+# Returns the number moved.
+proc ttc_balance_leaves {tree_nets taps mean bound} {
+  set drivers {}
+  foreach net $tree_nets {
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {![$load isInputSignal]} continue
+      set master [[$inst getMaster] getName]
+      if {![string match BUF* $master] && ![string match ICG* $master]} continue
+      set registers [ttc_driver_registers $inst]
+      if {[llength $registers] == 0} continue
+      if {[string match BUF* $master] && [ttc_drives_buffer $inst]} continue
+      set sample [lrange $registers 0 15]
+      set offset [expr {[ttc_mean_arrival $sample] - $mean}]
+      if {abs($offset) > $bound} {
+        lappend drivers [list [expr {abs($offset)}] $load $sample $offset]
+      }
+    }
+  }
+  set moved 0
+  foreach entry [lsort -real -decreasing -index 0 $drivers] {
+    lassign $entry size load sample offset
+    set before [expr {[ttc_mean_arrival $sample] - $mean}]
+    if {abs($before) <= $bound} continue
+    set after [expr {[ttc_retap $load $sample $mean $taps] - $mean}]
+    if {abs($after) < abs($before)} { incr moved }
+  }
+  return $moved
+}
+
 # ------------------------------------------------------------------------------
 # Register tree
 # ------------------------------------------------------------------------------
@@ -116,13 +167,29 @@ set registers [lmap pin [ttc_sinks $tree_nets] { if {[string match ICG* [[[$bloc
 set register_mean [ttc_mean_arrival $registers]
 puts [format "ungated registers: %d, mean clock arrival %.1f ps (slow)" [llength $registers] $register_mean]
 
+# Port budgets and the port skew limit count from the mean of every
+# register, the gated ones included. A level with a leaf balance bound
+# aims its gates and leaves at that mean. Aimed at the ungated mean, which
+# lay 10 ps below, the root's gate step moved 51 gates and piled them onto
+# a few taps.
+set leaf_bound [expr {[info exists ::env(TTC_LEAF_BALANCE_PS)] ? $::env(TTC_LEAF_BALANCE_PS) : 0}]
+if {$leaf_bound > 0} {
+  set all_registers [lmap pin [get_pins -quiet [all_registers -clock_pins]] {
+    set inst [$block findInst [file dirname [get_full_name $pin]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+    get_full_name $pin
+  }]
+  set register_mean [ttc_mean_arrival $all_registers]
+  puts [format "all registers: %d, mean clock arrival %.1f ps (slow)" [llength $all_registers] $register_mean]
+}
+
 # ------------------------------------------------------------------------------
 # Clock gate taps
 # ------------------------------------------------------------------------------
 # The tree builder balances the registers behind clock gates against the
 # others only coarsely. A gate whose registers come out more than 8 ps from
-# the ungated mean is moved to the tap that brings them to it, since port
-# registers sit behind gates too.
+# the mean is moved to the tap that brings them to it, since port registers
+# sit behind gates too.
 foreach net $tree_nets {
   foreach load [$net getITerms] {
     set gate [$load getInst]
@@ -139,6 +206,22 @@ foreach net $tree_nets {
     set after [ttc_retap $load $sample $register_mean $taps]
     puts [format "gate %s: %d registers moved from %.1f to %.1f ps" [$gate getName] [llength $gated] $before $after]
   }
+}
+
+# ------------------------------------------------------------------------------
+# Leaf balance
+# ------------------------------------------------------------------------------
+# Every gate moved above loads the tap it joins, and delays the leaves
+# already there. Where the level sets a bound, every leaf buffer and gate
+# is held within it of the mean, in two rounds, since each move loads a tap
+# again.
+for {set round 1} {$leaf_bound > 0 && $round <= 2} {incr round} {
+  set register_mean [ttc_mean_arrival $all_registers]
+  set moved [ttc_balance_leaves $tree_nets $taps $register_mean $leaf_bound]
+  puts [format "leaf balance round %d: %d leaves moved, mean %.1f ps (slow)" $round $moved $register_mean]
+}
+if {$leaf_bound > 0} {
+  set register_mean [ttc_mean_arrival $all_registers]
 }
 
 # ------------------------------------------------------------------------------

@@ -25,3 +25,13 @@ export TTC_TAG_GRID = 1
 # below their pins. Drawn to 100 um, legalization left fw_valid 151 um from
 # its pin, over the port rule's 150 um, so the root draws them to 80 um.
 export TTC_PORT_REACH_UM = 80
+
+# Release 1.0 clocked the root's port registers up to 44 ps after the mean
+# at SS, over the port skew limit. Their leaves held 40 and 42 registers on
+# M2 and M3 wire, below a branch onto which the gate step had moved six
+# history gates, and the placement estimate, which prices clock wires as
+# M5, saw neither. Leaves take at most 20 registers, and the tree script
+# aims gates and leaves at the mean of every register and holds them within
+# 10 ps of it (post_cts.tcl).
+export CTS_ARGS += -sink_clustering_size 20
+export TTC_LEAF_BALANCE_PS = 10
