@@ -2,6 +2,20 @@
 # port_registers.tcl  Port registers drawn within reach of their pins
 # ==============================================================================
 
+# ------------------------------------------------------------------------------
+# Chains on the final global placement
+# ------------------------------------------------------------------------------
+# The chains are stitched after the first global placement, and the scan
+# pins placed at their ends. The final global placement then moves the end
+# registers with their logic: in the root a fill buffer register at the south
+# edge ended chain 1, and its scan_out path on the north edge missed by
+# 169 ps. Where the level asks for it, the chains are stitched again here on
+# the final places, so that they end in the north band next to their pins.
+if {[info exists ::env(TTC_SCAN_RESTITCH)] && $::env(TTC_SCAN_RESTITCH)} {
+  set ::ttc_restitch 1
+  source [file join [file dirname [info script]] scan_stitch.tcl]
+}
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]

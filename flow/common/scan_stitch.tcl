@@ -52,19 +52,44 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # ------------------------------------------------------------------------------
 # Stitch
 # ------------------------------------------------------------------------------
-proc port_net {block name} {
+# When the chains are stitched again after the final global placement, a
+# chain starts behind its port buffer, and a port buffer that changes driver
+# is moved next to its pin, since it stood by the old end of the chain.
+set restitch [expr {[info exists ::ttc_restitch] && $::ttc_restitch}]
+
+proc port_net {block name restitch} {
   set term [$block findBTerm $name]
   set net [$term getNet]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block $name]
     $term connect $net
+    return $net
+  }
+  set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+  if {$restitch && [llength $loads] == 1} {
+    set buffer [[lindex $loads 0] getInst]
+    set output [$buffer findITerm Y]
+    if {[string match BUF* [[$buffer getMaster] getName]] && [$output getNet] ne "NULL"} {
+      return [$output getNet]
+    }
   }
   return $net
 }
 
+proc place_at_pin {block term inst} {
+  set box  [[lindex [$term getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set master [$inst getMaster]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
+  $inst setLocation $x $y
+}
+
 # The RTL ties scan_out low. Its driver (a port buffer or a tie cell) is
 # turned over to the last flop of the chain.
-proc drive_port {block name net} {
+proc drive_port {block name net restitch} {
   set term [$block findBTerm $name]
   set old [$term getNet]
   if {$old eq "NULL"} {
@@ -78,6 +103,9 @@ proc drive_port {block name net} {
     if {[string match BUF* [[$driver getMaster] getName]] && $input ne "NULL"} {
       $input disconnect
       $input connect $net
+      if {$restitch} {
+        place_at_pin $block $term $driver
+      }
       return
     }
     $iterm disconnect
@@ -87,7 +115,7 @@ proc drive_port {block name net} {
 }
 
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set previous [port_net $block "scan_in\[$chain\]"]
+  set previous [port_net $block "scan_in\[$chain\]" $restitch]
   foreach inst [lindex $chain_flops $chain] {
     [$inst findITerm SI] connect $previous
     set output [$inst findITerm QN]
@@ -97,7 +125,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       $output connect $previous
     }
   }
-  drive_port $block "scan_out\[$chain\]" $previous
+  drive_port $block "scan_out\[$chain\]" $previous $restitch
 }
 
 # Tie cells left without a load go.

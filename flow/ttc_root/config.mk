@@ -35,3 +35,6 @@ export TTC_PORT_REACH_UM = 80
 # 10 ps of it (post_cts.tcl).
 export CTS_ARGS += -sink_clustering_size 20
 export TTC_LEAF_BALANCE_PS = 10
+
+# Chains stitched again after the final global placement (port_registers.tcl)
+export TTC_SCAN_RESTITCH = 1
