@@ -38,3 +38,12 @@ export TTC_LEAF_BALANCE_PS = 10
 
 # Chains stitched again after the final global placement (port_registers.tcl)
 export TTC_SCAN_RESTITCH = 1
+
+# Global routing of the root as placed by the flow of commit 72c1926 stopped
+# on the router's cut test (GRT-0116): 2,776 nets must cross the south
+# quarter's north edge against 2,398 tracks, while no gcell edge was short
+# of free tracks. A density of 0.55 spreads the logic further, and the
+# router goes on past the cut test. Detailed routing then ended with no
+# violations (run part-r10).
+export PLACE_DENSITY     = 0.55
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
