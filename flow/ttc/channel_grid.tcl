@@ -94,6 +94,86 @@ proc shapes_in {shapes layer x_min y_min x_max y_max {net ""}} {
 }
 
 # -----------------------------------------------------------------------------
+# Bridge outline
+# -----------------------------------------------------------------------------
+# Boxes of one bridge from x0 to x1 along a track from y0 to y1, or an empty
+# list where no bridge fits. A partition stack pad of the same net that the
+# track covers only in part would leave an M8 edge of a few nm (rule
+# M8.L.1), so the bridge takes in the whole pad, and where a pad stands out
+# by less than the minimum edge, the bulge is drawn that far out.
+proc bridge_boxes {shapes net x0 y0 x1 y1 clear step} {
+  set other [expr {$net eq "VDD" ? "VSS" : "VDD"}]
+  set near [expr {2 * $step}]
+
+  # Same-net pads across the track edges
+  set pads {}
+  foreach shape [shapes_in $shapes M8 $x0 [expr {$y0 - $near}] $x1 [expr {$y1 + $near}] $net] {
+    lassign $shape - - sx0 sy0 sx1 sy1
+    if {$sy0 < $y0 || $sy1 > $y1} {
+      lappend pads [list $sx0 $sy0 $sx1 $sy1]
+    }
+  }
+  set bulges {}
+  foreach cluster [x_clusters $pads $step] {
+    lassign $cluster bx0 by0 bx1 by1
+    if {$by0 < $y0} {
+      set by0 [expr {min($by0, $y0 - $step)}]
+    } else {
+      set by0 $y0
+    }
+    if {$by1 > $y1} {
+      set by1 [expr {max($by1, $y1 + $step)}]
+    } else {
+      set by1 $y1
+    }
+    set x0 [expr {min($x0, $bx0)}]
+    set x1 [expr {max($x1, $bx1)}]
+    if {$bx0 - $x0 < $step} { set bx0 $x0 }
+    if {$x1 - $bx1 < $step} { set bx1 $x1 }
+    lappend bulges [list $bx0 $by0 $bx1 $by1]
+  }
+
+  # Other-net shapes near the track or a bulge
+  set obstacles {}
+  foreach shape [shapes_in $shapes M8 [expr {$x0 - $clear}] [expr {$y0 - $clear}] \
+      [expr {$x1 + $clear}] [expr {$y1 + $clear}] $other] {
+    lassign $shape - - ox0 oy0 ox1 oy1
+    lappend obstacles [list $ox0 $oy0 $ox1 $oy1]
+  }
+  foreach bulge $bulges {
+    lassign $bulge bx0 by0 bx1 by1
+    if {[llength [shapes_in $shapes M8 [expr {$bx0 - $clear}] [expr {$by0 - $clear}] \
+          [expr {$bx1 + $clear}] [expr {$by1 + $clear}] $other]] > 0} {
+      return {}
+    }
+  }
+
+  # A pad of the other net leaves the track as it is
+  if {[llength $obstacles] > 0} {
+    return {}
+  }
+  return [list [list [list $x0 $y0 $x1 $y1]] $bulges]
+}
+
+# Boxes grouped where they overlap in x, each group as its bounding box and
+# its members
+proc x_clusters {boxes gap} {
+  set clusters {}
+  foreach box [lsort -integer -index 0 $boxes] {
+    lassign $box x0 y0 x1 y1
+    set last [lindex $clusters end]
+    if {$last ne "" && $x0 <= [lindex $last 2] + 2 * $gap} {
+      lassign $last lx0 ly0 lx1 ly1 members
+      lset clusters end [list $lx0 [expr {min($ly0, $y0)}] [expr {max($lx1, $x1)}] \
+        [expr {max($ly1, $y1)}] [concat $members [list $box]]]
+    } else {
+      lappend clusters [list $x0 $y0 $x1 $y1 [list $box]]
+    }
+  }
+  return $clusters
+}
+
+# -----------------------------------------------------------------------------
 # Bridges
 # -----------------------------------------------------------------------------
 # Each M8 piece in a channel is stretched along its own track to the nearest
@@ -105,6 +185,17 @@ set bridge_via [$block findVia via8_9_1600_1600_14_14_114_114]
 if {$bridge_via eq "NULL"} {
   error "ttc: no 1.6 x 1.6 um via from M8 to M9 in the grid"
 }
+# Shortest M8 edge that the bridges draw: the rule's 40 nm with a margin
+set step [expr {round(0.05 * $dbu)}]
+
+# Cut array of the bridge via, from its centre
+set via_reach 0
+foreach box [$bridge_via getBoxes] {
+  if {[[$box getTechLayer] getName] eq "V8"} {
+    set via_reach [expr {max($via_reach, abs([$box xMin]), abs([$box xMax]), abs([$box yMin]), abs([$box yMax]))}]
+  }
+}
+set cut_clear [expr {$via_reach + 2 * $step}]
 
 set counts [dict create]
 foreach channel $channels {
@@ -112,8 +203,6 @@ foreach channel $channels {
   set middle [expr {($west + $east) / 2}]
 
   foreach net {VDD VSS} {
-    set other [expr {$net eq "VDD" ? "VSS" : "VDD"}]
-
     # Nearest bumped M9 strap of this net
     set target {}
     set best -1
@@ -146,23 +235,45 @@ foreach channel $channels {
           || $py0 < $row_bottom || $py1 > $row_top} {
         continue
       }
-      set bx0 [expr {min($px0, $strap_x0)}]
-      set bx1 [expr {max($px1, $strap_x1)}]
-      if {[llength [shapes_in $shapes M8 [expr {$bx0 - $clear}] [expr {$py0 - $clear}] \
-            [expr {$bx1 + $clear}] [expr {$py1 + $clear}] $other]] > 0} {
+      set outline [bridge_boxes $shapes $net [expr {min($px0, $strap_x0)}] $py0 \
+        [expr {max($px1, $strap_x1)}] $py1 $clear $step]
+      if {$outline eq ""} {
         dict incr counts "$net blocked"
         continue
       }
-      set swire [lindex [[$block findNet $net] getSWires] 0]
-      odb::dbSBox_create $swire $m8 $bx0 $py0 $bx1 $py1 STRIPE
-      dict incr counts "$net bridges"
+      lassign $outline boxes bulges
 
-      # Via to the strap unless a stack's cuts already stand there
-      set cuts [shapes_in $shapes V8 [expr {$strap_x0 - $clear}] [expr {$py0 - $clear}] \
-        [expr {$strap_x1 + $clear}] [expr {$py1 + $clear}]]
-      if {[llength $cuts] == 0} {
-        odb::dbSBox_create $swire $bridge_via [expr {($strap_x0 + $strap_x1) / 2}] \
-          [expr {($py0 + $py1) / 2}] STRIPE
+      # Joined to the strap by the stack cuts inside the bridge, else by a via
+      set cuts {}
+      foreach box [concat $boxes $bulges] {
+        lassign $box bx0 by0 bx1 by1
+        lappend cuts {*}[shapes_in $shapes V8 [expr {max($bx0, $strap_x0)}] $by0 \
+          [expr {min($bx1, $strap_x1)}] $by1 $net]
+      }
+      set via_x [expr {($strap_x0 + $strap_x1) / 2}]
+      set via_y [expr {($py0 + $py1) / 2}]
+      set joint via
+      if {[llength $cuts] > 0} {
+        set joint stack
+      } elseif {[llength [shapes_in $shapes V8 [expr {$via_x - $cut_clear}] [expr {$via_y - $cut_clear}] \
+                  [expr {$via_x + $cut_clear}] [expr {$via_y + $cut_clear}]]] > 0} {
+        set joint none
+      }
+      if {$joint eq "none"} {
+        dict incr counts "$net blocked"
+        continue
+      }
+
+      set swire [lindex [[$block findNet $net] getSWires] 0]
+      foreach box [concat $boxes $bulges] {
+        odb::dbSBox_create $swire $m8 {*}$box STRIPE
+      }
+      dict incr counts "$net bridges"
+      if {[llength $bulges] > 0} {
+        dict incr counts "$net bulged"
+      }
+      if {$joint eq "via"} {
+        odb::dbSBox_create $swire $bridge_via $via_x $via_y STRIPE
         dict incr counts "$net vias"
       } else {
         dict incr counts "$net on stacks"
