@@ -97,10 +97,17 @@ proc shapes_in {shapes layer x_min y_min x_max y_max {net ""}} {
 # Bridge outline
 # -----------------------------------------------------------------------------
 # Boxes of one bridge from x0 to x1 along a track from y0 to y1, or an empty
-# list where no bridge fits. A partition stack pad of the same net that the
-# track covers only in part would leave an M8 edge of a few nm (rule
-# M8.L.1), so the bridge takes in the whole pad, and where a pad stands out
-# by less than the minimum edge, the bulge is drawn that far out.
+# list where no bridge fits. Two kinds of partition stack pad stand on the
+# tracks over the partitions, and both are dealt with here.
+#
+# A pad of the same net that the track covers only in part would leave an
+# M8 edge of a few nm (rule M8.L.1), so the bridge takes in the whole pad,
+# and where a pad stands out by less than the minimum edge, the bulge is
+# drawn that far out.
+#
+# A pad of the other net would short the track. The bridge narrows to the
+# wider free part of the track beside it, with the clearance all round,
+# so that these tracks are bridged too.
 proc bridge_boxes {shapes net x0 y0 x1 y1 clear step} {
   set other [expr {$net eq "VDD" ? "VSS" : "VDD"}]
   set near [expr {2 * $step}]
@@ -148,11 +155,41 @@ proc bridge_boxes {shapes net x0 y0 x1 y1 clear step} {
     }
   }
 
-  # A pad of the other net leaves the track as it is
-  if {[llength $obstacles] > 0} {
-    return {}
+  # Necks beside the other net's pads
+  set necks {}
+  foreach cluster [x_clusters $obstacles $clear] {
+    lassign $cluster - - - - members
+    set nx0 [expr {max($x0, [lindex $cluster 0] - $clear)}]
+    set nx1 [expr {min($x1, [lindex $cluster 2] + $clear)}]
+    set span [free_span $members $y0 $y1 $clear $step]
+    if {$span eq ""} {
+      return {}
+    }
+    if {$nx0 - $x0 < $step} { set nx0 $x0 }
+    if {$x1 - $nx1 < $step} { set nx1 $x1 }
+    foreach bulge $bulges {
+      if {[lindex $bulge 2] > $nx0 - $step && [lindex $bulge 0] < $nx1 + $step} {
+        return {}
+      }
+    }
+    lappend necks [list $nx0 [lindex $span 0] $nx1 [lindex $span 1]]
   }
-  return [list [list [list $x0 $y0 $x1 $y1]] $bulges]
+
+  # Full-width pieces between the necks
+  set boxes {}
+  set from $x0
+  foreach neck [lsort -integer -index 0 $necks] {
+    lassign $neck nx0 ny0 nx1 ny1
+    if {$nx0 > $from} {
+      lappend boxes [list $from $y0 $nx0 $y1]
+    }
+    lappend boxes $neck
+    set from $nx1
+  }
+  if {$from < $x1} {
+    lappend boxes [list $from $y0 $x1 $y1]
+  }
+  return [list $boxes $bulges $necks]
 }
 
 # Boxes grouped where they overlap in x, each group as its bounding box and
@@ -173,14 +210,41 @@ proc x_clusters {boxes gap} {
   return $clusters
 }
 
+# Widest part of the track that stays clear of every box, with its edges
+# either on the track's own or at least one minimum edge inside them
+proc free_span {boxes y0 y1 clear step} {
+  set cuts [list [list $y0 $y0]]
+  foreach box $boxes {
+    lappend cuts [list [expr {[lindex $box 1] - $clear}] [expr {[lindex $box 3] + $clear}]]
+  }
+  lappend cuts [list $y1 $y1]
+  set cuts [lsort -integer -index 0 $cuts]
+  set best {}
+  set top $y0
+  foreach cut $cuts {
+    lassign $cut low high
+    set span_low [expr {max($top, $y0)}]
+    set span_high [expr {min($low, $y1)}]
+    if {$span_low > $y0 && $span_low - $y0 < $step} { set span_low [expr {$y0 + $step}] }
+    if {$span_high < $y1 && $y1 - $span_high < $step} { set span_high [expr {$y1 - $step}] }
+    if {$span_high - $span_low > 0 && ($best eq "" || $span_high - $span_low > [lindex $best 1] - [lindex $best 0])} {
+      set best [list $span_low $span_high]
+    }
+    set top [expr {max($top, $high)}]
+  }
+  if {$best eq "" || [lindex $best 1] - [lindex $best 0] < round(0.4 * [[ord::get_db_block] getDbUnitsPerMicron])} {
+    return {}
+  }
+  return $best
+}
+
 # -----------------------------------------------------------------------------
 # Bridges
 # -----------------------------------------------------------------------------
 # Each M8 piece in a channel is stretched along its own track to the nearest
 # M9 strap of its net that carries bumps, and joined to it by a via where no
-# stack of the partitions stands. A track whose stretch would touch a shape
-# of the other net, such as the M8 pad of a partition stack, is left as it
-# is, so that no stack of the partitions is lost.
+# stack of the partitions stands. The outline keeps clear of the other net's
+# stack pads, so that no stack of the partitions is lost.
 set bridge_via [$block findVia via8_9_1600_1600_14_14_114_114]
 if {$bridge_via eq "NULL"} {
   error "ttc: no 1.6 x 1.6 um via from M8 to M9 in the grid"
@@ -241,7 +305,7 @@ foreach channel $channels {
         dict incr counts "$net blocked"
         continue
       }
-      lassign $outline boxes bulges
+      lassign $outline boxes bulges necks
 
       # Joined to the strap by the stack cuts inside the bridge, else by a via
       set cuts {}
@@ -259,6 +323,13 @@ foreach channel $channels {
                   [expr {$via_x + $cut_clear}] [expr {$via_y + $cut_clear}]]] > 0} {
         set joint none
       }
+      foreach neck $necks {
+        lassign $neck nx0 - nx1
+        if {($nx1 > $strap_x0 - $clear && $nx0 < $strap_x1 + $clear)
+            || ($nx1 > $px0 - $clear && $nx0 < $px1 + $clear)} {
+          set joint none
+        }
+      }
       if {$joint eq "none"} {
         dict incr counts "$net blocked"
         continue
@@ -269,6 +340,9 @@ foreach channel $channels {
         odb::dbSBox_create $swire $m8 {*}$box STRIPE
       }
       dict incr counts "$net bridges"
+      if {[llength $necks] > 0} {
+        dict incr counts "$net necked"
+      }
       if {[llength $bulges] > 0} {
         dict incr counts "$net bulged"
       }
