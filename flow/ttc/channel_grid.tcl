@@ -44,8 +44,8 @@ close $bump_file
 # -----------------------------------------------------------------------------
 # Supply shapes near the channels
 # -----------------------------------------------------------------------------
-# Each entry: net, layer, xMin yMin xMax yMax and kind, on M8, V8 and M9 only.
-# Vias enter as their layer boxes.
+# Each entry: net, layer, xMin yMin xMax yMax and kind, on M5 to M9. Vias
+# enter as their layer boxes.
 proc near_channel {channels reach x_min x_max} {
   foreach channel $channels {
     lassign $channel west east
@@ -57,6 +57,7 @@ proc near_channel {channels reach x_min x_max} {
 }
 
 set shapes {}
+set ::ttc_stack_parts [dict create VDD {} VSS {}]
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach wire [$swire getWires] {
@@ -64,14 +65,26 @@ foreach net {VDD VSS} {
         continue
       }
       if {[$wire isVia]} {
+        set via [$wire getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$wire getTechVia]
+        }
+        if {[lsearch {M5 M6 M7} [[$via getBottomLayer] getName]] >= 0} {
+          dict lappend ::ttc_stack_parts $net [list via $via {*}[$wire getViaXY]]
+        }
         foreach box [$wire getViaBoxes] {
-          if {[lsearch {M8 M9 V8} [[$box getTechLayer] getName]] < 0} {
+          if {[lsearch {M5 V5 M6 V6 M7 V7 M8 M9 V8} [[$box getTechLayer] getName]] < 0} {
             continue
           }
           lappend shapes [list $net [[$box getTechLayer] getName] \
             [$box xMin] [$box yMin] [$box xMax] [$box yMax] via]
         }
-      } elseif {[lsearch {M8 M9} [[$wire getTechLayer] getName]] >= 0} {
+      } elseif {[lsearch {M5 M6 M7 M8 M9} [[$wire getTechLayer] getName]] >= 0} {
+        if {[$wire getWireShapeType] eq "DRCFILL"} {
+          dict lappend ::ttc_stack_parts $net [list fill [$wire getTechLayer] \
+            [expr {([$wire xMin] + [$wire xMax]) / 2}] [expr {([$wire yMin] + [$wire yMax]) / 2}] \
+            [expr {[$wire xMax] - [$wire xMin]}] [expr {[$wire yMax] - [$wire yMin]}]]
+        }
         lappend shapes [list $net [[$wire getTechLayer] getName] \
           [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax] wire]
       }
@@ -239,12 +252,114 @@ proc free_span {boxes y0 y1 clear step} {
 }
 
 # -----------------------------------------------------------------------------
+# Stacks in the channels
+# -----------------------------------------------------------------------------
+# The grid builder joins each channel track to a single M5 strap by one stack
+# of two cuts a layer, too few for the current of the feedthrough repeaters
+# that cluster under their pins. Its stack is repeated at the rail pitch
+# along the track and at every M5 strap of the net that the bridge crosses.
+# The copies stand 0.27 um apart, so two M6 tracks pass between them.
+proc channel_stacks {block shapes net swire y0 y1 straps necks} {
+  set dbu   [$block getDbUnitsPerMicron]
+  set other [expr {$net eq "VDD" ? "VSS" : "VDD"}]
+  set pitch [expr {round(0.27 * $dbu)}]
+  set reach [expr {round(0.6 * $dbu)}]
+  set near  [expr {round(0.1 * $dbu)}]
+
+  # The grid builder's own stack on this track
+  set origin {}
+  foreach part [dict get $::ttc_stack_parts $net] {
+    lassign $part kind master x y
+    if {$kind eq "via" && [string match via7_8_* [$master getName]] && $y > $y0 && $y < $y1
+        && [llength [shapes_in $shapes M5 [expr {$x - $near}] $y [expr {$x + $near}] [expr {$y + $near}] $net]] > 0} {
+      set origin [list $x $y]
+      break
+    }
+  }
+  if {$origin eq ""} {
+    return 0
+  }
+  lassign $origin origin_x origin_y
+  set parts {}
+  foreach part [dict get $::ttc_stack_parts $net] {
+    lassign $part kind master x y
+    if {abs($x - $origin_x) < $near && abs($y - $origin_y) < $near} {
+      lappend parts [list $kind $master [expr {$x - $origin_x}] [expr {$y - $origin_y}] {*}[lrange $part 4 end]]
+    }
+  }
+
+  # Copies at each strap and rail pitch, clear of the other net and the necks
+  set added 0
+  foreach strap $straps {
+    set x [expr {([lindex $strap 0] + [lindex $strap 1]) / 2}]
+    for {set offset [expr {-$reach / $pitch * $pitch}]} {$offset <= $reach} {incr offset $pitch} {
+      set y [expr {$origin_y + $offset}]
+      if {abs($x - $origin_x) < $near && $offset == 0} {
+        continue
+      }
+      if {$y - $near < $y0 || $y + $near > $y1} {
+        continue
+      }
+      set blocked 0
+      foreach layer {M6 M7} {
+        if {[llength [shapes_in $shapes $layer [expr {$x - $near}] [expr {$y - 2 * $near}] \
+              [expr {$x + $near}] [expr {$y + 2 * $near}] $other]] > 0} {
+          set blocked 1
+        }
+      }
+      foreach neck $necks {
+        if {[lindex $neck 2] > $x - $near && [lindex $neck 0] < $x + $near} {
+          set blocked 1
+        }
+      }
+      if {$blocked} {
+        continue
+      }
+      foreach part $parts {
+        if {[lindex $part 0] eq "via"} {
+          lassign $part - via dx dy
+          if {[[$via getTopLayer] getName] eq "M8"} {
+            set via [short_m8_via $block $via]
+          }
+          odb::dbSBox_create $swire $via [expr {$x + $dx}] [expr {$y + $dy}] STRIPE
+        } else {
+          lassign $part - layer dx dy width height
+          odb::dbSBox_create $swire $layer [expr {$x + $dx - $width / 2}] [expr {$y + $dy - $height / 2}] \
+            [expr {$x + $dx + $width / 2}] [expr {$y + $dy + $height / 2}] DRCFILL
+        }
+      }
+      incr added
+    }
+  }
+  return $added
+}
+
+# The grid builder's via onto M8 with its M8 pad cut to 0.4 um along the
+# track, so that a copy up to 0.6 um off the track's centre stays inside it
+proc short_m8_via {block via} {
+  set name [string map {_1600_ _400_} [$via getName]]
+  set short [$block findVia $name]
+  if {$short ne "NULL"} {
+    return $short
+  }
+  set params [$via getViaParams]
+  set cuts [expr {[$params getNumCutRows] * [$params getYCutSize]
+                  + ([$params getNumCutRows] - 1) * [$params getYCutSpacing]}]
+  $params setYTopEnclosure [expr {(round(0.4 * [$block getDbUnitsPerMicron]) - $cuts) / 2}]
+  set short [odb::dbVia_create $block $name]
+  $short setViaGenerateRule [$via getViaGenerateRule]
+  $short setViaParams $params
+  return $short
+}
+
+# -----------------------------------------------------------------------------
 # Bridges
 # -----------------------------------------------------------------------------
-# Each M8 piece in a channel is stretched along its own track to the nearest
-# M9 strap of its net that carries bumps, and joined to it by a via where no
-# stack of the partitions stands. The outline keeps clear of the other net's
-# stack pads, so that no stack of the partitions is lost.
+# Each M8 piece in a channel is stretched along its own track across the
+# channel and to the nearest M9 strap of its net that carries bumps, and
+# joined to it by a via where no stack of the partitions stands. The outline
+# keeps clear of the other net's stack pads, so that no stack of the
+# partitions is lost.
 set bridge_via [$block findVia via8_9_1600_1600_14_14_114_114]
 if {$bridge_via eq "NULL"} {
   error "ttc: no 1.6 x 1.6 um via from M8 to M9 in the grid"
@@ -292,6 +407,21 @@ foreach channel $channels {
     }
     lassign $target strap_x0 strap_x1
 
+    # M5 straps of this net that run the whole row in the channel
+    set m5_straps {}
+    foreach shape [shapes_in $shapes M5 $west $row_bottom $east $row_top $net] {
+      lassign $shape - - sx0 sy0 sx1 sy1 kind
+      if {$kind eq "wire" && $sy0 <= $row_bottom && $sy1 >= $row_top} {
+        lappend m5_straps [list $sx0 $sx1]
+      }
+    }
+    set m5_x0 $east
+    set m5_x1 $west
+    foreach strap $m5_straps {
+      set m5_x0 [expr {min($m5_x0, [lindex $strap 0] - $clear)}]
+      set m5_x1 [expr {max($m5_x1, [lindex $strap 1] + $clear)}]
+    }
+
     # M8 pieces of this net inside the channel
     foreach piece [shapes_in $shapes M8 $west 0 $east [[$block getDieArea] yMax] $net] {
       lassign $piece - - px0 py0 px1 py1 kind
@@ -299,8 +429,8 @@ foreach channel $channels {
           || $py0 < $row_bottom || $py1 > $row_top} {
         continue
       }
-      set outline [bridge_boxes $shapes $net [expr {min($px0, $strap_x0)}] $py0 \
-        [expr {max($px1, $strap_x1)}] $py1 $clear $step]
+      set outline [bridge_boxes $shapes $net [expr {min($px0, $strap_x0, $m5_x0)}] $py0 \
+        [expr {max($px1, $strap_x1, $m5_x1)}] $py1 $clear $step]
       if {$outline eq ""} {
         dict incr counts "$net blocked"
         continue
@@ -352,6 +482,9 @@ foreach channel $channels {
       } else {
         dict incr counts "$net on stacks"
       }
+
+      set added [channel_stacks $block $shapes $net $swire $py0 $py1 $m5_straps $necks]
+      dict incr counts "$net stacks added" $added
     }
   }
 }
