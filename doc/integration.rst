@@ -120,7 +120,8 @@ strap of its own net. The hand-off lists the sites (section 11).
 The static drops of the levels add, so the limit of 2.5% on each rail is
 shared out as listed in the following table, in mV of the 0.7 V typical
 supply. The drop in the chip's network up to the bumps is not part of it.
-The measured drops are sign-off's on the int-2 layouts.
+The measured drops are sign-off's on the int-2 layouts, and the top's on
+the layout of run ttc-g1, which has the partitions of run rel-1.
 
 =========  =====================  ======  ======  ================================
 Level      Supply pins            Share   mV      Measured (run)
@@ -128,17 +129,17 @@ Level      Supply pins            Share   mV      Measured (run)
 ttc_bank   M6 straps              1.0%    7.0     1.85% VDD, 1.88% VSS (so-b2)
 ttc_root   M6 straps              1.0%    7.0     within the share, figure not
                                                   kept (int-2)
-ttc        M8 and M9 straps,      1.5%    10.5    2.61% VDD, 2.54% VSS at its
-           bumps                                  bumps (int-2, ttc-p7)
+ttc        M8 and M9 straps,      1.5%    10.5    1.30% VDD, 1.42% VSS at its
+           bumps                                  bumps (ttc-g1)
 =========  =====================  ======  ======  ================================
 
-The bank's worst drop lies at its tag macro 2, and the top's at the
-feedthrough's repeaters in the channel between u_root and u_bank2. The
-worst figures of the bank and the top add up to about 4.5% on each rail, so
-the 2.5% limit is not met (section 12). The root's partial sign-off run
-passed its share, but its figure was not kept. On an earlier placement with
-the same grid the root read 0.33% on VDD and 0.28% on VSS in an analysis
-outside sign-off (run part-ir1).
+The bank's worst drop lies at its tag macro 2. The top's lies at a cell of
+the south band on VDD and at a feedthrough repeater in the channel between
+u_bank2 and u_bank3 on VSS. The worst figures of the bank and the top add up
+to 3.2% on VDD and 3.3% on VSS, so the 2.5% limit is not met (section 12).
+The root's partial sign-off run passed its share, but its figure was not
+kept. On an earlier placement with the same grid the root read 0.33% on VDD
+and 0.28% on VSS in an analysis outside sign-off (run part-ir1).
 
 The drops are computed with 3 mW for each 64x256 macro and 1 mW for each tag
 macro, 155 mW for the 65 macros. Sign-off gave 100.3 mW at TT for one bank
@@ -446,16 +447,18 @@ with its figure. The ones that an integrator sees are these.
   the root and the top have not been rebuilt with that change (run
   part-s1).
 - Static drop. The bank reads 1.85% on VDD and 1.88% on VSS against its
-  1.0% share (run so-b2), and the top 2.61% and 2.54% against its 1.5%
-  share (runs int-2 and ttc-p7), so the 2.5% limit is not met on either rail
-  (section 4). More stacks under the channel rows met the top's share but
-  broke the grid's spacing rules (run ttc-p7).
+  1.0% share (run so-b2), so the 2.5% limit is not met on either rail
+  (section 4). The top reads 1.30% and 1.42%, within its 1.5% share, since
+  its channel grid repeats the stacks from M8 to the M5 straps at the
+  feedthrough's repeaters (run ttc-g1).
 - Whole sign-off. In the release run of commit 7947414 (run rel-1) the
   bank ended SIGNOFF OPEN, with only its slack and drop items failing. The
   root ended SIGNOFF FAIL on its port skew at SS, 43.5 ps against 41.7 ps
   over 7 of its 718 port registers, besides its setup. The top ended SIGNOFF
   FAIL on four DRC markers of the 40 nm minimum M8 feature length in its own
   grid near x = 533.4 um, besides its drop, the minimum period above and
-  the level check. Gate-level simulation passed at every level from every
+  the level check. The markers came from channel bridges that covered
+  partition stack pads in part, and the channel grid of run ttc-g1 leaves
+  no such edge. Gate-level simulation passed at every level from every
   start, and the top's LVS passed once the partitions' via cells carry
   their level's name in the GDS. No level is signed off.

@@ -1025,12 +1025,20 @@ V6 cuts at a pitch of 0.078 um. Each stack from M9 onto a partition's M6 pin
 has 12 V6 cuts of 32 nm under an M7 pad of 0.374 x 0.282 um, within the
 0.64 um that M7 allows across its direction. Over the partition row the M8
 straps are pieces in the channels. In the two channels beside B2 each piece
-is stretched along its track, up to 16 um over the partition's edge, to the
-nearest M9 strap of its net that carries bumps, and joined to it by a via. A
-stretch that would come within 0.2 um of the other net's M8, such as a
-partition stack's pad, is left out, so that no stack is lost, and 91 of the
-136 tracks are bridged. The top's worst drop, at a channel repeater, is then
-1.05% on VDD and 0.90% on VSS (run ttc-p6).
+is stretched along its track across the channel and, up to 16 um over the
+partition's edge, to the nearest M9 strap of its net that carries bumps. It
+is joined to that strap by a via, or through a partition stack that it
+covers. Where a partition stack's M8 pad of the other net stands on the
+track, the stretch narrows to the wider free part of the track, 0.2 um clear
+of the pad. A pad of its own net that it would cover in part is taken in
+whole, so that no M8 edge is shorter than 50 nm. All 136 tracks are bridged.
+The grid builder joins each track to a single M5 strap by a stack of two cuts
+a layer, which the feedthrough repeaters' current overloads where they
+cluster under their pins. That stack is therefore repeated at the 0.27 um
+rail pitch, five in each track, at every M5 strap of the net in the channel,
+and two M6 tracks stay free between the copies. The top's worst drop is then
+1.30% on VDD, at a cell of the south band, and 1.42% on VSS, at a channel
+repeater (run ttc-g1).
 
 A tag macro draws 4.4 mW in the drop analysis, two thirds of a data macro's
 6.5 mW, on an outline of 14.6 by 6.0 um in the bank and 5.5 by 11.2 um in the

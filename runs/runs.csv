@@ -122,3 +122,5 @@ gs-1,2026-12-24,dc91a95,ttc_bank,signoff,,,,,,,,
 rel-1,2026-12-24,7947414,ttc_bank,signoff,-252.4,-120700.0,-6.9,,0,,,
 rel-1,2026-12-24,7947414,ttc_root,signoff,-174.9,,4.6,,0,,,
 rel-1,2026-12-24,7947414,ttc,signoff,17.1,,9.6,,4,,,
+ttc-g1a,2026-12-24,ae3323e,ttc,detailed_route,4.6,0.0,10.3,,0,,,
+ttc-g1b,2026-12-24,336ce0e,ttc,detailed_route,1.8,0.0,10.1,,0,,,
