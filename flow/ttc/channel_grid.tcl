@@ -1,5 +1,5 @@
 # =============================================================================
-# channel_grid.tcl  M8 bridges from channel rows to bumped M9 straps
+# channel_grid.tcl  M8 bridges and M5 stacks for the channel rows
 # =============================================================================
 
 source [file join [file dirname [info script]] geometry.tcl]
