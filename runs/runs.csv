@@ -126,3 +126,5 @@ part-b8,2026-12-24,ba2240a,ttc_bank,global_route,-267.6,,,,,,,
 part-b8,2026-12-24,ba2240a,ttc_bank,detailed_route,,,,,4585,,,
 part-b9,2026-12-24,72c1926,ttc_bank,detailed_route,-187.5,,8.1,,0,,,
 part-b9,2026-12-24,c74744f,ttc_bank,signoff,-167.0,-138753.0,7.2,,,,,
+ttc-g1a,2026-12-24,ae3323e,ttc,detailed_route,4.6,0.0,10.3,,0,,,
+ttc-g1b,2026-12-24,336ce0e,ttc,detailed_route,1.8,0.0,10.1,,0,,,
