@@ -122,3 +122,7 @@ gs-1,2026-12-24,dc91a95,ttc_bank,signoff,,,,,,,,
 rel-1,2026-12-24,7947414,ttc_bank,signoff,-252.4,-120700.0,-6.9,,0,,,
 rel-1,2026-12-24,7947414,ttc_root,signoff,-174.9,,4.6,,0,,,
 rel-1,2026-12-24,7947414,ttc,signoff,17.1,,9.6,,4,,,
+part-r10m,2026-12-24,72c1926,ttc_root,global_route_stopped,-48.4,-3528.8,9.8,0,,23131,54187,63
+part-r10,2026-12-24,72c1926,ttc_root,placement,25.5,0.0,1.2,0,,23262,55579,64
+part-r10,2026-12-24,72c1926,ttc_root,detailed_route,-172.8,-128867.2,10.0,,0,,,
+part-r10,2026-12-24,72c1926,ttc_root,signoff,-162.9,-109300.0,8.0,,,,,
