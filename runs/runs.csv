@@ -128,3 +128,7 @@ part-b9,2026-12-24,72c1926,ttc_bank,detailed_route,-187.5,,8.1,,0,,,
 part-b9,2026-12-24,c74744f,ttc_bank,signoff,-167.0,-138753.0,7.2,,,,,
 ttc-g1a,2026-12-24,ae3323e,ttc,detailed_route,4.6,0.0,10.3,,0,,,
 ttc-g1b,2026-12-24,336ce0e,ttc,detailed_route,1.8,0.0,10.1,,0,,,
+part-r10m,2026-12-24,72c1926,ttc_root,global_route_stopped,-48.4,-3528.8,9.8,0,,23131,54187,63
+part-r10,2026-12-24,72c1926,ttc_root,placement,25.5,0.0,1.2,0,,23262,55579,64
+part-r10,2026-12-24,72c1926,ttc_root,detailed_route,-172.8,-128867.2,10.0,,0,,,
+part-r10,2026-12-24,72c1926,ttc_root,signoff,-162.9,-109300.0,8.0,,,,,
