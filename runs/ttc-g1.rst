@@ -113,8 +113,8 @@ The hook reports the following on the floorplan of ttc-g1b:
 
 The figures of run rel-1 and of both trials are compared in the following
 table. Slack and router violations are the flow's final report on extracted
-wires, the drop is sign-off's, and the markers are the deck's on the supply
-shapes of the whole die.
+wires unless marked as sign-off's, the drop is sign-off's, and the markers
+are the deck's on the supply shapes of the whole die.
 
 ==========================================  =========  =========  =========
 Figure                                      rel-1      ttc-g1a    ttc-g1b
@@ -126,6 +126,8 @@ Router violations                           0          0          0
 Global route overflow, final (tracks)       54         54         101
 Worst setup at SS (ps)                      +3.6       +4.6       +1.8
 Worst hold (ps)                             +10.3      +10.3      +10.1
+Worst setup at SS, sign-off (ps)            +17.1      not run    +10.2
+Worst hold at FF, sign-off (ps)             +9.6       not run    +9.5
 Drop on VDD at sign-off                     2.61%      2.24%      1.30%
 Drop on VSS at sign-off                     2.54%      2.03%      1.42%
 Worst channel stack current, VDD (mA)       0.62       0.64       0.18
@@ -161,23 +163,47 @@ V7.M8.AUX.2, which grow with the number of stacks. The nearby M8.S.8
 markers of run rel-1 at x = 507 to 533 um are of that class too. No VDD
 shape of M5 to M9 overlaps a VSS shape.
 
+``signoff run signoff/ttc.toml --only slack,electrical`` on ttc-g1b passes
+the electrical check (13 of 13 items) and every slack item but the two
+minimum-period items of the pending list, which the bank's view sets:
+
+::
+
+  PASS  electrical   13 of 13 items passed, 299 s
+  OPEN  slack        34 of 36 items passed, 299 s
+          fail min_period/func/SS: -0.26272 ns (at least 0), u_bank0/clk; 5 of 5 endpoints miss
+          fail min_period/func/TT: -0.035753 ns (at least 0), u_bank0/clk; 4 of 4 endpoints miss
+  figures: period_ns=0.8333 setup_slack_ns=0.010222 hold_slack_ns=0.009493
+
+``--only grid,routing`` on ttc-g1b passes both checks: every supply pin is
+on its net, both nets have a way in and no pin or shape is cut off, and the
+router's checker, run afresh with the supply wires included, finds no marker,
+open or short:
+
+::
+
+  PASS  grid         7 of 7 items passed, 145 s
+  PASS  routing      6 of 6 items passed, 401 s
+
 The placement of ttc-g1a repeats that of run rel-1, with the same global
-route overflow and feedthrough figures. The copies' M6 and M7 pads changed
-the placement of ttc-g1b: global routing ends with
-101 tracks of overflow against 54, the feedthrough's worst slew on global
+route overflow and feedthrough figures. The placement of ttc-g1b differs
+from it: global routing ends with 101 tracks of overflow against 54, the feedthrough's worst slew on global
 routes is 264.2 ps against 233.1 ps (320 ps allowed), and the final setup
-slack is +1.8 ps against +3.6 ps.
+slack is +1.8 ps against +3.6 ps. At sign-off the setup margin falls from
++17.1 ps to +10.2 ps, and hold is +9.5 ps against +9.6 ps.
 
-5 Not run
-=========
+5 Not run and open
+==================
 
-- Sign-off's drc check on ttc-g1b: running at the time of writing.
-- Sign-off's slack, electrical, grid, routing and lvs checks were not run
-  on either trial, so the top's setup and hold at sign-off (+17.1 ps and
-  +9.6 ps in run rel-1) are not known for the new layout. The flow's final
-  report gives +1.8 ps and +10.1 ps, against +3.6 ps and +10.3 ps for the
-  layout of run rel-1. The drop analysis found every supply shape of both
-  nets connected.
+- Sign-off's drc check on ttc-g1b was started and then stopped after
+  26 of its 550 windows, all in the two bands, since at about 14 windows in
+  five minutes it would have run for over three hours. It gave no verdict,
+  so the M8.L.1 row stays on the pending list. The grid's own shapes were
+  checked by the deck on the whole die instead (section 4), which leaves
+  the signal wiring around the new stacks unchecked by the deck; the router
+  reports no violation there.
+- Sign-off's lvs check was not run on either trial, and no sign-off check
+  but the drop analysis was run on ttc-g1a.
 - The partitions were not rebuilt on this branch. Both trials used the
   layouts of run rel-1, and the root of commit 72c1926 did not route
   (section 1).
