@@ -185,6 +185,13 @@ open or short:
   PASS  grid         7 of 7 items passed, 145 s
   PASS  routing      6 of 6 items passed, 401 s
 
+``--only lvs`` on ttc-g1b passes too, with the GDS's metal and vias, the
+new via of the copies included, traced to every pin:
+
+::
+
+  PASS  lvs          7 of 7 items passed, 1445 s
+
 The placement of ttc-g1a repeats that of run rel-1, with the same global
 route overflow and feedthrough figures. The placement of ttc-g1b differs
 from it: global routing ends with 101 tracks of overflow against 54, the feedthrough's worst slew on global
@@ -202,8 +209,10 @@ slack is +1.8 ps against +3.6 ps. At sign-off the setup margin falls from
   checked by the deck on the whole die instead (section 4), which leaves
   the signal wiring around the new stacks unchecked by the deck; the router
   reports no violation there.
-- Sign-off's lvs check was not run on either trial, and no sign-off check
-  but the drop analysis was run on ttc-g1a.
+- No sign-off check but the drop analysis was run on ttc-g1a. The first
+  lvs run on ttc-g1b stopped when the disk ran full and was run again.
+- The committed hand-off views of the top (``views/ttc``) were not written
+  again from the new layout, so sign-off's rebuilt check was not run.
 - The partitions were not rebuilt on this branch. Both trials used the
   layouts of run rel-1, and the root of commit 72c1926 did not route
   (section 1).
