@@ -14,7 +14,7 @@ The bank was built from synthesis at 4 threads with the flow of commit
 every chain starts and ends beside its pins at the north edge, and the flow
 takes 0 ps early on the fill-beat and chain inputs. The RTL is that of the
 release. The route then ran again with the routed input hold of commit
-c74744f (section 2). The routed bank is shown in ``part-b9_routed.png``.
+c74744f (section 2). The routed bank is the one of run int-3 (``ttc_bank_routed.png``).
 
 Partial sign-off read the routed bank with ``signoff run
 signoff/ttc_bank.toml --only slack,electrical`` before and after the input

@@ -124,7 +124,7 @@ rel-1,2026-12-24,7947414,ttc_root,signoff,-174.9,,4.6,,0,,,
 rel-1,2026-12-24,7947414,ttc,signoff,17.1,,9.6,,4,,,
 part-b8,2026-12-24,ba2240a,ttc_bank,global_route,-267.6,,,,,,,
 part-b8,2026-12-24,ba2240a,ttc_bank,detailed_route,,,,,4585,,,
-part-b9,2026-12-24,72c1926,ttc_bank,detailed_route,-187.5,,8.1,,0,,,
+part-b9,2026-12-24,72c1926,ttc_bank,detailed_route,-187.5,,10.6,,0,,,
 part-b9,2026-12-24,c74744f,ttc_bank,signoff,-167.0,-138753.0,7.2,,,,,
 ttc-g1a,2026-12-24,ae3323e,ttc,detailed_route,4.6,0.0,10.3,,0,,,
 ttc-g1b,2026-12-24,336ce0e,ttc,detailed_route,1.8,0.0,10.1,,0,,,
@@ -132,3 +132,10 @@ part-r10m,2026-12-24,72c1926,ttc_root,global_route_stopped,-48.4,-3528.8,9.8,0,,
 part-r10,2026-12-24,72c1926,ttc_root,placement,25.5,0.0,1.2,0,,23262,55579,64
 part-r10,2026-12-24,72c1926,ttc_root,detailed_route,-172.8,-128867.2,10.0,,0,,,
 part-r10,2026-12-24,72c1926,ttc_root,signoff,-162.9,-109300.0,8.0,,,,,
+int-3,2026-12-25,993ed06,ttc_bank,detailed_route,-187.5,,10.6,,0,,,
+int-3,2026-12-25,993ed06,ttc_root,detailed_route,-172.8,,10.0,,0,,,
+int-3,2026-12-25,993ed06,ttc,detailed_route,-16.7,-4580.5,10.5,,0,,,
+int-3,2026-12-25,993ed06,ttc,flat_func_slow,-182.5,,14.2,,,,,
+int-3,2026-12-25,993ed06,ttc,flat_func_fast,124.4,,-4.1,,,,,
+int-3,2026-12-25,993ed06,ttc_root,signoff,-162.9,-109300.0,,,,,,
+int-3,2026-12-25,993ed06,ttc,signoff,-15.8,-3577.0,10.1,,,,,
