@@ -87,8 +87,8 @@ slvt-check-%:
 # record is listed in the manifest and fails the target after the views are
 # written.
 BUDGET_RECORD  ?= doc/rebudget.rst
-HANDOFF_RUNS   ?= ttc_bank=int-2 ttc_root=int-2 ttc=int-2
-HANDOFF_LAYOUT ?= bccf83f
+HANDOFF_RUNS   ?= ttc_bank=int-3 ttc_root=int-3 ttc=int-3
+HANDOFF_LAYOUT ?= 993ed06
 
 handoff:
 	$(MAKE) --no-print-directory handoff-lib-ttc_bank handoff-lib-ttc_root

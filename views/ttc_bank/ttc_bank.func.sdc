@@ -119,3 +119,26 @@ set_input_delay  {*}$outside -max 540 [get_ports {scan_en scan_in[*]}]
 set_input_delay  {*}$outside -min 20  [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 540 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]
+
+# Shift hold in the layout flow
+# Mode shift gives every input 0 ps early, the tester's figure. The fill
+# beats and the chain inputs reach their registers through little more than
+# the port wire, and at 20 ps they missed shift hold by up to 6.9 ps at FF
+# (run int-2). The layout flow, which repairs the hold of both modes in one
+# pass (TTC_SCAN_FREE), takes 0 ps on them, so they keep that margin.
+if {[info exists ::env(TTC_SCAN_FREE)]} {
+  set_input_delay {*}$outside -min 0 [port_group mf input]
+  set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+}
+
+# Routed hold repair of the inputs
+# Mode shift gives every input 0 ps early. Sign-off takes the input delays
+# from the register nearest the mean clock arrival of each corner, while the
+# flow keeps the one that it chose after the clock tree, which on the routed
+# bank (run part-b9) clocks 16 ps later at FF than sign-off's, and sign-off
+# read the chain and injection inputs up to 25 ps worse than the flow. The
+# routed repair (TTC_ROUTED_HOLD) therefore takes every input 35 ps earlier
+# than the tester's figure.
+if {[info exists ::env(TTC_ROUTED_HOLD)]} {
+  set_input_delay {*}$outside -min -35 [all_inputs -no_clocks]
+}

@@ -82,16 +82,7 @@ set_output_delay {*}$outside -min 0   [port_group rq output]
 set_output_delay {*}$outside -max 445 [port_group fw output]
 set_output_delay {*}$outside -min 0   [port_group fw output]
 set_input_delay  {*}$outside -max 410 [port_group fw input]
-
-# The credit inputs reach their registers with little logic between, and
-# they missed shift hold at FF by 3.7 ps when mode shift gave them 0 ps (run
-# so-r1). The layout flow, which repairs the hold of both modes in one pass
-# (TTC_SCAN_FREE), takes 0 ps on them, so they keep that margin.
-if {[info exists ::env(TTC_SCAN_FREE)]} {
-  set_input_delay {*}$outside -min 0 [port_group fw input]
-} else {
-  set_input_delay {*}$outside -min 20 [port_group fw input]
-}
+set_input_delay  {*}$outside -min 20  [port_group fw input]
 
 # Zero-region responses and dropped-write acknowledges
 set_output_delay {*}$outside -max 305 [port_group rr output]
@@ -134,3 +125,13 @@ set_input_delay  {*}$outside -max 540 [get_ports {scan_en scan_in[*]}]
 set_input_delay  {*}$outside -min 20  [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 540 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]
+
+# Mode shift gives every input the tester's 0 ps early. Inputs that reach
+# their registers with little logic between missed shift hold at FF against
+# it: the credit inputs by 3.7 ps (run so-r1), and cl_line, scan_in,
+# ecc_inject, rq_addr and cl_seq by up to 2.3 ps behind the clock tree of
+# run part-r10. The layout flow, which repairs the hold of both modes in one
+# pass (TTC_SCAN_FREE), therefore takes 0 ps on every input.
+if {[info exists ::env(TTC_SCAN_FREE)]} {
+  set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+}
