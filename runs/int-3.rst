@@ -60,8 +60,11 @@ Router markers left             0                   0 at every level
 ==============================  ==================  ==================
 
 The groups run were slack, electrical and clocks on the root, slack,
-electrical, ir and clocks on the top (section 4 gives the clocks figures
-of the top), and slack and electrical on the bank in run part-b9.
+electrical, ir and clocks on the top, and slack and electrical on the bank
+in run part-b9. The top's clocks group passed all 16 of its items, its
+port skew included. The root's failed only its clock slew at TT::
+
+  fail slew/func/TT: 63.736 ps (at most 60), u_write_buffer.g_slot[0].g_half[1].slot_data[234]$_DFF_P_/CLK; 2 of 12038 pins over
 
 3 Top setup and flat hold
 =========================
