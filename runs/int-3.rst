@@ -22,7 +22,8 @@ run again from the bank's routed database, which has the same SHA-256 as
 the routed database of run part-b9 (``5_route.odb``). The figures below
 are those of the second pass. The routed pictures
 ``ttc_bank_routed.png``, ``ttc_root_routed.png`` and ``ttc_routed.png``
-are those of this run.
+are those of this run. ``.ci/run`` in a fresh clone of commit 1ed7072
+built the same final DEF at every level (same SHA-256).
 
 2 Results
 =========
