@@ -14,6 +14,18 @@ if {[info exists ::env(TTC_INPUT_HOLD)]} {
   set_propagated_clock [all_clocks]
 }
 
+# Port budgets from the routed tree, where the level asks for it. The
+# reference register chosen after the tree can clock 15 to 20 ps off the
+# routed mean, and sign-off takes the register nearest that mean.
+if {[info exists ::env(TTC_ROUTED_REFERENCE)]} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+  set ::clock_tree_built 1
+  read_sdc $::env(TTC_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+
 # Markers that the detailed route left
 set left [finish_route]
 puts "route_repair: $left markers left after finish_route"
