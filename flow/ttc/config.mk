@@ -121,6 +121,11 @@ export SETUP_SLACK_MARGIN     = 0
 export PRE_GLOBAL_ROUTE_TCL  = $(TTC_FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TTC_FLOW_DIR)/global_route_report.tcl
 
+# The routed repair counts the port budgets from the routed tree's mean
+# arrival, which moved the feedthrough inputs' reference by 16 ps at SS
+# (run int-3).
+export TTC_ROUTED_REFERENCE = 1
+
 # -----------------------------------------------------------------------------
 # Final layout
 # -----------------------------------------------------------------------------
