@@ -126,6 +126,10 @@ export POST_GLOBAL_ROUTE_TCL = $(TTC_FLOW_DIR)/global_route_report.tcl
 # (run int-3).
 export TTC_ROUTED_REFERENCE = 1
 
+# Routed hold repair with the margin that flat timing asks at the
+# feedthrough outputs (constraints)
+export TTC_INPUT_HOLD = 1
+
 # -----------------------------------------------------------------------------
 # Final layout
 # -----------------------------------------------------------------------------
