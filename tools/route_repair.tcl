@@ -31,8 +31,13 @@ set left [finish_route]
 puts "route_repair: $left markers left after finish_route"
 
 # Setup and hold on extracted wires, both corners
-repair_routed_timing -rounds 3 -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -extract_args "-ext_model_file $::env(RCX_RULES)"
+set repair_options {}
+if {[info exists ::env(TTC_REPAIR_ALL_GAINS)]} {
+  lappend repair_options -all_gains
+}
+set rounds [expr {[info exists ::env(TTC_REPAIR_ROUNDS)] ? $::env(TTC_REPAIR_ROUNDS) : 3}]
+repair_routed_timing -rounds $rounds -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -extract_args "-ext_model_file $::env(RCX_RULES)" {*}$repair_options
 
 report_worst_slack -max -digits 1
 report_tns -digits 1
