@@ -34,6 +34,21 @@ export TTC_PORT_REACH_UM = 80
 # aims gates and leaves at the mean of every register and holds them within
 # 10 ps of it (post_cts.tcl).
 export CTS_ARGS += -sink_clustering_size 20
+
+# One leaf of 11 write buffer registers spread over 93 um along the macro
+# column and reached 63.7 ps of clock slew at TT, over the 60 ps limit (run
+# part-r10). Leaves span at most 50 um.
+export CTS_ARGS += -sink_clustering_max_diameter 50
+
+# Routed hold repair with the inputs earlier than the tester's figure
+export TTC_INPUT_HOLD = 1
+
+# The routed repair stopped after two rounds because the second gained too
+# little. Routing every round that gains, in six rounds, took the flow's
+# setup from -163.2 to -104.5 ps (run part-r11).
+export TTC_REPAIR_ALL_GAINS = 1
+export TTC_REPAIR_ROUNDS    = 6
+
 export TTC_LEAF_BALANCE_PS = 10
 
 # Chains stitched again after the final global placement (port_registers.tcl)
