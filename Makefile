@@ -87,8 +87,8 @@ slvt-check-%:
 # record is listed in the manifest and fails the target after the views are
 # written.
 BUDGET_RECORD  ?= doc/rebudget.rst
-HANDOFF_RUNS   ?= ttc_bank=int-3 ttc_root=int-3 ttc=int-3
-HANDOFF_LAYOUT ?= 993ed06
+HANDOFF_RUNS   ?= ttc_bank=int-4 ttc_root=int-4 ttc=int-4
+HANDOFF_LAYOUT ?= 1fe6d2c
 
 handoff:
 	$(MAKE) --no-print-directory handoff-lib-ttc_bank handoff-lib-ttc_root

@@ -97,6 +97,15 @@ set_input_delay  {*}$core_outside -min 0   $feed_in
 set_output_delay {*}$core_outside -max 420 $feed_out
 set_output_delay {*}$core_outside -min 0   $feed_out
 
+# Flat timing clocks the north stage about 18 ps earlier than the top's own
+# timing on the partitions' views, and missed hold from it to rrb_out by
+# 3.6 ps at FF with the 10 ps margin of the layout flow (run int-4). The
+# routed repair (TTC_ROUTED_HOLD) therefore asks 15 ps more hold at these
+# outputs.
+if {[info exists ::env(TTC_ROUTED_HOLD)]} {
+  set_output_delay {*}$core_outside -min -15 $feed_out
+}
+
 # ------------------------------------------------------------------------------
 # Register port, west edge, cfg_clk
 # ------------------------------------------------------------------------------

@@ -135,3 +135,14 @@ set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]
 if {[info exists ::env(TTC_SCAN_FREE)]} {
   set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 }
+
+# Routed hold repair of the inputs
+# Sign-off takes the input delays from the register nearest the mean clock
+# arrival of each corner, while the flow keeps the one that it chose after
+# the clock tree. With leaves of at most 50 um, the routed root met hold by
+# 10 ps in the flow and missed shift hold from scan_in[0] by 3.6 ps in
+# sign-off (run part-r11). The routed repair (TTC_ROUTED_HOLD) therefore
+# takes every input 25 ps earlier than the tester's figure.
+if {[info exists ::env(TTC_ROUTED_HOLD)]} {
+  set_input_delay {*}$outside -min -25 [all_inputs -no_clocks]
+}
