@@ -81,9 +81,17 @@ period, which its bank view gives from the bank's own worst path::
 The least port group of flat timing is now u_bank2's mq output at SS
 (+4.0 ps); every group of every copy meets setup and hold.
 
-3 Not run
+3 Rebuild in CI
+===============
+
+``.ci/run`` in a fresh clone of commit 6636a2c with an empty HOME passed
+all 48 checks in 36 minutes and built the same final DEF at every level as
+this run (same SHA-256). The partitions' routes took 944 s (bank) and
+882 s (root) there, with the six repair rounds.
+
+4 Not run
 =========
 
 The top's clocks and drop groups, the partitions' drop and DRC, gate-level
 simulation and the whole runs with --record were not run on these layouts.
-The top's drc was started on them (section 4).
+The top's drc was started on them (section 5).
