@@ -16,18 +16,22 @@ datapath of four columns (C = 4). Inside it stand four copies of the bank
 partition (``ttc_bank``) and one root partition (``ttc_root``), each a hard
 block of its own, and the top logic (``ttc``).
 
-The measured figures in these notes are those of the layouts of run int-2,
-which the committed layout flow built in a fresh clone of commit bccf83f. A
-fresh clone of commit 6e2ee77 built the same final netlists, parasitics and
-DEF at every level, and the hand-off views of section 11 were written from
-that build (run handoff-h2). Sign-off figures come from the bank's whole run
-so-b2 and from partial runs of the root and the top on these layouts, whose
-figures the README gives. The clock arrivals of section 5 and the scan chain
-lengths of section 10 were read from the final databases (run integ-1).
-Every figure names its run, and a figure that was not measured on these
-layouts is marked as such. Figures that rest on the SRAM macros'
-typical-only model are estimates. The block is not signed off (section 12).
-Figures given as limits are the specification's.
+The layouts that the committed flow builds are those of run int-4, from the
+flow of commit 1fe6d2c. The pins and supply shapes of sections 3 and 4, the
+clock arrivals of section 5 and the scan chain lengths of section 10 were
+read from their final databases and hand-off LEF (run integ-2). The flat
+timing of section 7 and the setup, hold and minimum period figures of
+section 12 are those of runs int-4, part-b11 and part-r11 on these layouts.
+
+The other measured figures are those of the layouts of run int-2, which the
+committed layout flow built in a fresh clone of commit bccf83f, and have not
+been measured again on the int-4 layouts. A fresh clone of commit 6e2ee77
+built the same final netlists, parasitics and DEF at every level, and the
+hand-off views of section 11 were written from that build (run handoff-h2).
+Their sign-off figures come from the bank's whole run so-b2 and from partial
+runs of the root and the top. Every figure names its run. Figures that rest
+on the SRAM macros' typical-only model are estimates. The block is not
+signed off (section 12). Figures given as limits are the specification's.
 
 2 Outline and layers
 ====================
@@ -80,23 +84,26 @@ M8, M9   not used                        power grid, supply pins
 
 Every pin lies on the die edge. The pins of each group, their edge, layer and
 span along the edge are listed in the following table, from the block's LEF
-(run int-2). Spans are x on the north and south edges and y on the west edge.
-The east edge has no pins.
+of the int-4 layouts (run integ-2). Spans are x on the north and south edges
+and y on the west edge, between the centres of the end pins. The east edge
+has no pins. Apart from clk and the feedthrough, the pins are set inside
+their regions from the top's placement, so their spans can change from one
+layout to the next, and the hand-off LEF of the layout is the reference.
 
 =======  ==================  ======  =======  ================
 Edge     Group               Pins    Layer    Span (um)
 =======  ==================  ======  =======  ================
 north    clk                 1       M7       333.5
-north    fe_req\_            47      M5       302.9 to 384.8
-north    fe_rsp\_            17      M5       372.5 to 389.3
-north    fe_ack\_            12      M5       322.1 to 326.5
+north    fe_req\_            47      M5       306.4 to 370.7
+north    fe_rsp\_            17      M5       382.3 to 389.3
+north    fe_ack\_            12      M5       303.8 to 308.0
 north    rrb_out\_           545     M7       403.2 to 518.0
-south    dram_req\_          553     M5       278.3 to 384.1
+south    dram_req\_          553     M5       283.5 to 390.3
 south    dram_rsp\_          522     M5       269.7 to 399.1
 south    rrb_in\_            545     M7       403.2 to 518.0
 west     cfg_clk             1       M4       398.5
-west     cfg_rst_n           1       M4       404.6
-west     csr\_               73      M4       377.0 to 407.2
+west     cfg_rst_n           1       M4       406.4
+west     csr\_               73      M4       377.0 to 406.9
 west     rst_n               1       M4       376.9
 west     scan\_              47      M4       2.2 to 376.8
 =======  ==================  ======  =======  ================
@@ -111,7 +118,7 @@ section 1.
 
 The block has one supply, VDD, and its ground, VSS. Its supply pins are the
 straps of the top grid on M8 and M9, 1.6 um wide at a pitch of 10 um, which
-the LEF gives as 284 VDD and 282 VSS shapes (run int-2). The grid is fed at
+the LEF gives as 284 VDD and 282 VSS shapes (run integ-2). The grid is fed at
 the sites of a bump grid with 50 um between the bumps of one rail. VDD bumps
 sit on a square grid centred on the die and VSS bumps on the same grid
 shifted by 25 um in x and y, 117 VDD and 112 VSS sites in all, each on a
@@ -160,23 +167,23 @@ setup and 8 ps of hold uncertainty, and with 5% early and late derates.
 The top's tree drives its own registers and the clk pins of the five
 partitions, whose own trees then add their insertion delay. The arrivals
 from the block's clk and cfg_clk pins are listed in the following table in
-ps. They were read from the final databases of run int-2 with their
+ps. They were read from the final databases of run int-4 with their
 extracted parasitics, the top on the partitions' Liberty views (run
-integ-1). A pair gives the early and late arrival with the derates, and a
+integ-2). A pair gives the early and late arrival with the derates, and a
 mean is that of the late arrivals at the flip-flops.
 
 ========================================  ==============  ==============
 Point                                     SS              FF
 ========================================  ==============  ==============
-Top registers on clk, mean                608.2           377.2
-Top registers on cfg_clk, mean            70.5            41.6
-u_bank0 clk pin                           156.6, 178.2    101.9, 115.7
-u_bank1 clk pin                           156.2, 177.7    101.5, 115.2
-u_root clk pin                            104.1, 118.0    62.1, 70.3
-u_bank2 clk pin                           156.6, 177.8    94.9, 107.4
-u_bank3 clk pin                           156.2, 177.3    94.5, 106.9
-Bank registers, mean, from its clk pin    385.0           235.2
-Root registers, mean, from its clk pin    468.0           286.3
+Top registers on clk, mean                627.9           389.2
+Top registers on cfg_clk, mean            75.6            45.2
+u_bank0 clk pin                           136.2, 155.9    87.1, 99.6
+u_bank1 clk pin                           135.9, 155.6    86.8, 99.3
+u_root clk pin                            185.6, 210.9    115.5, 131.1
+u_bank2 clk pin                           136.4, 156.0    87.1, 99.6
+u_bank3 clk pin                           136.1, 155.7    86.8, 99.3
+Bank registers, mean, from its clk pin    421.2           267.6
+Root registers, mean, from its clk pin    404.6           247.8
 ========================================  ==============  ==============
 
 The port budgets of section 6 count from the mean arrival at the block's own
@@ -239,10 +246,10 @@ instance are recorded in the Kintamani-TTC Rebudget Record, which is part of
 the hand-off. The layouts of run int-2 were built and timed at sign-off on
 the second sets, and the budget sets of section 11 list them port by port.
 
-Flat timing of the int-2 layouts on the second sets meets setup at SS at
-every port group of every copy, by at least 4.2 ps (the bank's line port
-outputs in u_bank0), and hold by at least 54.4 ps at FF (run int-2). Its
-worst path, -257.7 ps at SS, lies inside u_bank0 (section 12).
+Flat timing of the int-4 layouts meets setup at SS and hold at FF at every
+port group of every copy, the least setup by 4.0 ps (the line port outputs
+of u_bank2), and its worst hold is +10.1 ps at FF (run int-4). Its worst
+path, -136.1 ps at SS, lies inside the banks (section 12).
 
 8 Feedthrough
 =============
@@ -334,15 +341,15 @@ The block has 23 scan chains, each inside one level and one clock domain,
 with scan_en, scan_in[22:0] and scan_out[22:0] at the west edge. Scan shift
 runs with scan_en at 1 and both clocks at 100 MHz, and scan_en must be 0 in
 mode func. The chains are listed in the following table, with the
-flip-flops that they hold in the final databases of run int-2 (run integ-1).
+flip-flops that they hold in the final databases of run int-4 (run integ-2).
 
 ==========  ==========================  =========  ===========================
 Chains      Level                       Clock      Flip-flops
 ==========  ==========================  =========  ===========================
 0 to 19     chain j of u_bank p (p = 0  clk        bank 13,644 in 4 chains of
-            to 3) or of u_root (p =                3,390 to 3,436, root 12,038
-            4) is chain 4p + j                     in 4 chains of 2,953 to
-                                                   3,063
+            to 3) or of u_root (p =                3,402 to 3,420, root 12,038
+            4) is chain 4p + j                     in 4 chains of 2,982 to
+                                                   3,024
 20, 21      top                         clk        5,195 and 5,194
 22          top                         cfg_clk    113
 ==========  ==========================  =========  ===========================
@@ -419,33 +426,29 @@ bank's and the root's vias of one name.
 The block is not signed off, and every miss stands in ``signoff/pending``
 with its figure. The ones that an integrator sees are these.
 
-- Setup at SS inside the partitions. The bank misses by 252.4 ps at
-  sign-off on 2,094 of 29,811 endpoints (-262.7 ps in the flow's final
-  report), from the ECC injection registers and the write buffer into the
-  data macros' write data. The root misses by 174.9 ps on 2,382 of 26,737
-  endpoints (-187.4 ps in the flow), from the read station's way select into
-  the decision (run int-2, partial sign-off). At the 62% utilization these
-  figures move by 50 to 100 ps from one placement to the next (runs int-1
-  and int-2).
+- Setup at SS inside the partitions. The bank misses by 130.4 ps at
+  sign-off on 2,440 of 29,811 endpoints (-141.1 ps in the flow's final
+  report), from the ECC injection registers into the data macros' write
+  data, from s3_op into rs_tags and from s4_nibble into the write buffer's
+  check words (run part-b11, partial sign-off). The root misses by 97.6 ps
+  on 2,208 of 26,737 endpoints (-104.5 ps in the flow), from the read
+  station (read_pass) into the data macros' write data and from the tag
+  macros into decide_column (run part-r11, partial sign-off). These are the
+  partitions of run int-4. At the 62% utilization these figures move by
+  50 to 100 ps from one placement to the next (runs int-1 and int-2).
 - The bank's Liberty views give that worst internal path as the minimum
   period of their clk pin, so the top's minimum period check reads
-  -262.7 ps at SS and -35.8 ps at TT on the clk pins of the four bank copies
-  (run int-2, partial sign-off of the top). Setup and hold of the top's own
-  paths are met at sign-off in both modes.
-- The bank's scan ports in mode func. The path from scan_in[0] to scan
-  flip-flops misses setup by 41.0 ps at TT and 1.2 ps at FF, and the path
-  from the line port register mq_line[10] to scan_out[0] by 84.9 ps at SS
-  and 8.6 ps at TT (run int-2, partial sign-off). Mode func does not use
-  either path.
-- Hold in mode shift at the bank's input port registers, against the
-  partition's own budget with the tester's 0 ps early figure. The fill beat
-  inputs mf_data miss by up to 6.9 ps at FF on 125 endpoints and 2.7 ps at
-  TT on 4, and scan_in[2] by 3.3 ps at SS (runs int-2 and so-b2). In flat
-  timing, where these inputs come from the top's registers, hold is met in
-  both modes (run int-2). Chains that start and end beside their scan pins
-  met all of the bank's scan and fill-beat port paths on the bank alone, but
-  the root and the top have not been rebuilt with that change (run
-  part-s1).
+  -141.1 ps at SS, the worst at u_bank0's clk pin, on 5 of 5 endpoints
+  (run int-4, partial sign-off of the top). At TT it read -35.8 ps on the
+  int-2 layouts (run int-2), and the TT figure of run int-4 was not kept.
+  Setup and hold of the top's own paths are met at sign-off in both modes,
+  setup by 18.0 ps at SS and hold by 9.7 ps at their worst (run int-4).
+- The bank's scan ports in mode func. The path from the end of chain 1 to
+  scan_out[1] misses output setup by 9.6 ps at SS (run part-b11, partial
+  sign-off). Mode func does not use that path. Hold is met in every mode
+  in both partitions of run int-4, so the shift hold misses at the bank's
+  fill beat and scan inputs of run int-2 are gone (runs part-b11 and
+  part-r11).
 - Static drop. The bank reads 1.85% on VDD and 1.88% on VSS against its
   1.0% share (run so-b2), so the 2.5% limit is not met on either rail
   (section 4). The top reads 1.30% and 1.42%, within its 1.5% share, since
