@@ -127,8 +127,8 @@ strap of its own net. The hand-off lists the sites (section 11).
 The static drops of the levels add, so the limit of 2.5% on each rail is
 shared out as listed in the following table, in mV of the 0.7 V typical
 supply. The drop in the chip's network up to the bumps is not part of it.
-The measured drops are sign-off's on the int-2 layouts, and the top's on
-the layout of run ttc-g1, which has the partitions of run rel-1.
+The measured drops are sign-off's: the bank's on the int-2 layouts, and the
+top's on the layouts of run int-4.
 
 =========  =====================  ======  ======  ================================
 Level      Supply pins            Share   mV      Measured (run)
@@ -136,14 +136,15 @@ Level      Supply pins            Share   mV      Measured (run)
 ttc_bank   M6 straps              1.0%    7.0     1.85% VDD, 1.88% VSS (so-b2)
 ttc_root   M6 straps              1.0%    7.0     within the share, figure not
                                                   kept (int-2)
-ttc        M8 and M9 straps,      1.5%    10.5    1.30% VDD, 1.42% VSS at its
-           bumps                                  bumps (ttc-g1)
+ttc        M8 and M9 straps,      1.5%    10.5    1.33% VDD, 1.43% VSS at its
+           bumps                                  bumps (int-4)
 =========  =====================  ======  ======  ================================
 
-The bank's worst drop lies at its tag macro 2. The top's lies at a cell of
-the south band on VDD and at a feedthrough repeater in the channel between
-u_bank2 and u_bank3 on VSS. The worst figures of the bank and the top add up
-to 3.2% on VDD and 3.3% on VSS, so the 2.5% limit is not met (section 12).
+The bank's worst drop lies at its tag macro 2. The top's lies at two
+feedthrough repeaters near (524.3, 81) um in the channel between u_bank2
+and u_bank3, on both rails. The worst figures of the bank and the top add
+up to 3.2% on VDD and 3.3% on VSS, so the 2.5% limit is not met (section
+12).
 The root's partial sign-off run passed its share, but its figure was not
 kept. On an earlier placement with the same grid the root read 0.33% on VDD
 and 0.28% on VSS in an analysis outside sign-off (run part-ir1).
@@ -359,27 +360,27 @@ Chains      Level                       Clock      Flip-flops
 
 ``make handoff`` writes the views of every level into ``build/handoff/LEVEL/``
 from the routed layouts as they stand, and never reruns a layout stage. The
-views of the layouts of run int-2, as the release run built them from commit
-7947414 (run rel-1), are listed in the following table, with the sizes of
-the top's files.
+views of the layouts of run int-4, as ``make handoff-views`` wrote them
+with the committed text views, are listed in the following table, with the
+sizes of the top's files.
 
 =================  ========================================  ============
 File               Content                                   Top (bytes)
 =================  ========================================  ============
-LEVEL.gds          final layout, the top's with the          412,804,442
+LEVEL.gds          final layout, the top's with the          430,089,534
                    partitions' layouts merged in (the SRAM
                    cells stay empty)
-LEVEL.v            final gate netlist with scan chains,      6,254,672
+LEVEL.v            final gate netlist with scan chains,      6,288,637
                    without fill and tap cells
-LEVEL.spef         parasitics of the one extraction that     145,541,773
+LEVEL.spef         parasitics of the one extraction that     146,884,680
                    the flow makes, used at every corner
-LEVEL.lef          outline, pins, obstructions on every      406,750
+LEVEL.lef          outline, pins, obstructions on every      406,734
                    layer, supply pins
-LEVEL_CORNER.lib   timing model at SS (slow), TT (typical)   6,281,499
+LEVEL_CORNER.lib   timing model at SS (slow), TT (typical)   6,269,211
                    and FF (fast), each written in a session  at SS
                    of its own from constraints without
                    input drivers
-LEVEL.MODE.sdc     committed constraints of mode func and    7,365 for
+LEVEL.MODE.sdc     committed constraints of mode func and    7,774 for
                    of mode shift                             func
 LEVEL.budgets.csv  port budget set of both modes, read from  2,204
                    the constraints by the timer
@@ -393,12 +394,12 @@ The partitions' Liberty views are the ones that the top reads, with their
 clock trees built. The top's views are written the same way from its final
 database, with the partitions' slow and fast views as the top reads them and
 their typical views. The sessions that write the top's views read a worst
-setup slack of +3.4 ps at SS and a worst hold slack of +8.2 ps at FF (run
-int-2). The constraints take the mean clock arrival from a helper of the
+setup slack of +3.5 ps at SS and a worst hold slack of +8.9 ps at FF (run
+int-4). The constraints take the mean clock arrival from a procedure of the
 sign-off command (``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``), which
 gives the port delays a reference pin at the port registers once the tree is
-built. A chip flow without that command must stand in its own reference for
-the helper. The top's GDS check in ``make handoff`` fails unless the top's
+built. A chip flow without that command must supply its own reference
+register in its place. The top's GDS check in ``make handoff`` fails unless the top's
 cell holds four placements of ``ttc_bank`` and one of ``ttc_root``, each
 with its own layout.
 
@@ -418,7 +419,8 @@ each GDS with those dates zeroed. Two builds of the release commit 7947414
 gave the same checksum for all 32 files, the GDS files with their dates
 zeroed (run rel-1). From that commit the partitions' via cells carry their
 level's name as a prefix in the GDS, since the top's merge had joined the
-bank's and the root's vias of one name.
+bank's and the root's vias of one name. A fresh-clone build of commit 6636a2c
+gave the same final DEF at every level as run int-4.
 
 12 Open
 =======
@@ -439,8 +441,7 @@ with its figure. The ones that an integrator sees are these.
 - The bank's Liberty views give that worst internal path as the minimum
   period of their clk pin, so the top's minimum period check reads
   -141.1 ps at SS, the worst at u_bank0's clk pin, on 5 of 5 endpoints
-  (run int-4, partial sign-off of the top). At TT it read -35.8 ps on the
-  int-2 layouts (run int-2), and the TT figure of run int-4 was not kept.
+  (run int-4, partial sign-off of the top). At TT it passes (run int-4).
   Setup and hold of the top's own paths are met at sign-off in both modes,
   setup by 18.0 ps at SS and hold by 9.7 ps at their worst (run int-4).
 - The bank's scan ports in mode func. The path from the end of chain 1 to
@@ -449,11 +450,15 @@ with its figure. The ones that an integrator sees are these.
   in both partitions of run int-4, so the shift hold misses at the bank's
   fill beat and scan inputs of run int-2 are gone (runs part-b11 and
   part-r11).
+- Slew in the root. Two data pins, the A2 and A3 inputs of one gate, see
+  0.51 ns of slew against the 0.32 ns limit at every corner, behind a
+  repair inverter 85 um away on crowded routes (run part-r11, partial
+  sign-off).
 - Static drop. The bank reads 1.85% on VDD and 1.88% on VSS against its
   1.0% share (run so-b2), so the 2.5% limit is not met on either rail
-  (section 4). The top reads 1.30% and 1.42%, within its 1.5% share, since
+  (section 4). The top reads 1.33% and 1.43%, within its 1.5% share, since
   its channel grid repeats the stacks from M8 to the M5 straps at the
-  feedthrough's repeaters (run ttc-g1).
+  feedthrough's repeaters (runs ttc-g1 and int-4).
 - Whole sign-off. In the release run of commit 7947414 (run rel-1) the
   bank ended SIGNOFF OPEN, with only its slack and drop items failing. The
   root ended SIGNOFF FAIL on its port skew at SS, 43.5 ps against 41.7 ps
