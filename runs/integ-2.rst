@@ -119,6 +119,9 @@ feedthrough's repeater count and slew, the sizes of the hand-off files and
 the slacks of the sessions that wrote the top's views. The setup, hold and
 flat timing figures that the notes now give for the int-4 layouts are those
 recorded in runs int-4, part-b11 and part-r11, and were not measured in
-this run. Mode shift, the TT corner and the bump sites were not read, and
-the scan shift simulation and the floorplan check were not run on these
-layouts.
+this run, and the top's drop, the sizes of the top's hand-off files and the
+slacks of the top's view sessions were then taken into the notes from run
+int-4 as well. Mode shift, the TT corner and the bump sites were not read.
+The scan shift simulation and the floorplan check ran in CI's fresh-clone
+build of commit 6636a2c, which built the same final DEF at every level
+(run int-4).
