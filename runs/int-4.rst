@@ -38,7 +38,8 @@ Three flow changes reach the top:
 
 In this build the routed repair of the top read -14.9 ps of setup and
 -4.9 ps of hold on the new reference and margin, resized 8 cells for setup
-and inserted 1,896 hold buffers (the worst endpoint rrb_out_data[509]), and ended
+and inserted 1,896 hold buffers (the worst endpoint rrb_out_data[509]),
+and ended
 at +2.2 ps and +10.1 ps in the final report.
 
 2 Results
@@ -72,9 +73,15 @@ Router markers left             0                   0 at every level
 ==============================  ==================  ==================
 
 The groups run were slack and electrical on the bank (run part-b11),
-slack, electrical and clocks on the root (run part-r11), and slack and
-electrical on the top. The top's slack group fails only its minimum
-period, which its bank view gives from the bank's own worst path::
+slack, electrical and clocks on the root (run part-r11), and slack,
+electrical, clocks and ir on the top. The top passed all 16 clock items,
+with a port skew of 29.7 ps at SS against 41.7 ps, and both drop items::
+
+  drop/VDD: 1.3346 % (at most 1.5), 9.34 mV at feed_repeater1076 (524.34, 80.73)
+  drop/VSS: 1.4283 % (at most 1.5), 10 mV at feed_repeater1448 (524.34, 83.7)
+
+The top's slack group fails only its minimum period, which its bank view
+gives from the bank's own worst path::
 
   fail min_period/func/SS: -0.14107 ns (at least 0), u_bank0/clk; 5 of 5 endpoints miss
 
@@ -92,6 +99,6 @@ this run (same SHA-256). The partitions' routes took 944 s (bank) and
 4 Not run
 =========
 
-The top's clocks and drop groups, the partitions' drop and DRC, gate-level
+The partitions' drop and DRC, gate-level
 simulation and the whole runs with --record were not run on these layouts.
 The top's drc was started on them (section 5).
