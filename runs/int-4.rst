@@ -39,8 +39,7 @@ Three flow changes reach the top:
 In this build the routed repair of the top read -14.9 ps of setup and
 -4.9 ps of hold on the new reference and margin, resized 8 cells for setup
 and inserted 1,896 hold buffers (the worst endpoint rrb_out_data[509]),
-and ended
-at +2.2 ps and +10.1 ps in the final report.
+and ended at +2.2 ps and +10.1 ps in the final report.
 
 2 Results
 =========
