@@ -466,7 +466,8 @@ with its figure. The ones that an integrator sees are these.
   FAIL on four DRC markers of the 40 nm minimum M8 feature length in its own
   grid near x = 533.4 um, besides its drop, the minimum period above and
   the level check. The markers came from channel bridges that covered
-  partition stack pads in part, and the channel grid of run ttc-g1 leaves
-  no such edge. Gate-level simulation passed at every level from every
+  partition stack pads in part. The channel grid of run ttc-g1 leaves no
+  such edge, and sign-off's drc passed every judged rule on its 550
+  windows of the int-4 top (run int-4). Gate-level simulation passed at every level from every
   start, and the top's LVS passed once the partitions' via cells carry
   their level's name in the GDS. No level is signed off.

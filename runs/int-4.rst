@@ -95,9 +95,26 @@ all 48 checks in 36 minutes and built the same final DEF at every level as
 this run (same SHA-256). The partitions' routes took 944 s (bank) and
 882 s (root) there, with the six repair rounds.
 
-4 Not run
+4 Top DRC
 =========
 
-The partitions' drop and DRC, gate-level
-simulation and the whole runs with --record were not run on these layouts.
-The top's drc was started on them (section 5).
+``signoff run signoff/ttc.toml --only drc -j 6`` ran on the top's merged GDS
+of this run (the partitions' layouts in it) and finished after 96 minutes.
+The deck ran its 258 rules on the 550 windows of the die's 2,747 that
+sign-off draws, and every judged rule passed, so the four M8 feature
+length markers of run rel-1 are gone with the channel grid of run ttc-g1::
+
+  FAIL  drc          3 of 4 items passed, 5769 s
+          fail pending/rule/M8.L.1: nothing fails under the pending row ttc:drc:rule/M8.L.1: remove the row
+          note: the deck ran on 550 of the die's 2747 windows; --seed draws others
+          note: 313830 markers lie in 17 rules that stock blocks break too, and are not judged
+
+The only failure was the stale pending row, which is removed. The GDS
+holds every wire, via and pin of the database and the same cells. The
+other 2,197 windows were not checked.
+
+5 Not run
+=========
+
+The partitions' drop and DRC, the top's LVS, gate-level simulation and the
+whole runs with --record were not run on these layouts.
