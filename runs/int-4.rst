@@ -116,5 +116,6 @@ other 2,197 windows were not checked.
 5 Not run
 =========
 
-The partitions' drop and DRC, the top's LVS, gate-level simulation and the
-whole runs with --record were not run on these layouts.
+The bank had a whole run with --record on this layout (run so-b3). The
+root's drop and DRC, the top's LVS and gate-level simulation, and the whole
+runs of the root and the top were not run on these layouts.

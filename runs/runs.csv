@@ -148,3 +148,4 @@ int-4,2026-12-25,1fe6d2c,ttc,detailed_route,2.2,0.0,10.1,,0,,,
 int-4,2026-12-25,1fe6d2c,ttc,signoff,18.0,0.0,9.7,,,,,
 int-4,2026-12-25,1fe6d2c,ttc,flat_func_slow,-136.1,,20.0,,,,,
 int-4,2026-12-25,1fe6d2c,ttc,flat_func_fast,69.2,,10.1,,,,,
+so-b3,2026-12-25,1fe6d2c,ttc_bank,signoff,-130.4,-129800.0,7.4,,,,,
