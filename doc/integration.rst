@@ -450,6 +450,10 @@ with its figure. The ones that an integrator sees are these.
   in both partitions of run int-4, so the shift hold misses at the bank's
   fill beat and scan inputs of run int-2 are gone (runs part-b11 and
   part-r11).
+- Port skew in the bank. Its whole sign-off run on the int-4 layout read
+  44.4 ps of port skew at SS against 41.7 ps, on 24 of its 681 port
+  registers, the worst in the input queue 44 ps before the mean (run
+  so-b3).
 - Slew in the root. Two data pins, the A2 and A3 inputs of one gate, see
   0.51 ns of slew against the 0.32 ns limit at every corner, behind a
   repair inverter 85 um away on crowded routes (run part-r11, partial
