@@ -433,7 +433,7 @@ with its figure. The ones that an integrator sees are these.
   report), from the ECC injection registers into the data macros' write
   data, from s3_op into rs_tags and from s4_nibble into the write buffer's
   check words (run part-b11, partial sign-off). The root misses by 97.6 ps
-  on 2,208 of 26,737 endpoints (-104.5 ps in the flow), from the read
+  on 2,208 of 26,737 endpoints (-104.9 ps in the flow), from the read
   station (read_pass) into the data macros' write data and from the tag
   macros into decide_column (run part-r11, partial sign-off). These are the
   partitions of run int-4. At the 62% utilization these figures move by

@@ -66,7 +66,7 @@ Electrical, bank and top        \-                  \-
 Flat setup func SS              -182.5              -136.1
 Flat hold FF                    -4.1                \- (+10.1)
 Least port group setup, flat    +32.8               +4.0
-Flow setup SS, bank / root /    -187.5 / -172.8 /   -141.1 / -104.5 /
+Flow setup SS, bank / root /    -187.5 / -172.8 /   -141.1 / -104.9 /
 top                             -16.7               +2.2
 Router markers left             0                   0 at every level
 ==============================  ==================  ==================

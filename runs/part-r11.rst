@@ -62,7 +62,7 @@ Hold, every mode                \-          -3.6        \-          -0.07       
 Output setup                    \-          \-          \-          -0.8        \-
 Clock slew TT                   63.7        \-          \-          not run     see below
 Data slew, 2 pins               \-          510         510         510         510
-Flow setup SS                   -172.8      -163.2      -163.2      -113.5      -104.5
+Flow setup SS                   -172.8      -163.2      not kept    -113.5      -104.9
 ==============================  ==========  ==========  ==========  ==========  ==========
 
 The gain of builds c and d comes from the repair rounds alone: the tree,

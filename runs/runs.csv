@@ -142,7 +142,7 @@ int-3,2026-12-25,993ed06,ttc,signoff,-15.8,-3577.0,10.1,,,,,
 part-b10,2026-12-25,aa34118,ttc_bank,detailed_route,-209.2,-230544.9,2.0,,52,,,
 part-b11,2026-12-25,5a95ada,ttc_bank,detailed_route,-141.1,-151352.9,10.2,,0,27210,,66
 part-b11,2026-12-25,5a95ada,ttc_bank,signoff,-130.4,-129800.0,7.4,,,,,
-part-r11,2026-12-25,bb9afd0,ttc_root,detailed_route,-104.5,-122989.4,10.3,,0,24449,,67
+part-r11,2026-12-25,bb9afd0,ttc_root,detailed_route,-104.9,-122989.4,10.3,,0,24449,,67
 part-r11,2026-12-25,bb9afd0,ttc_root,signoff,-97.6,-100500.0,6.8,,,,,
 int-4,2026-12-25,1fe6d2c,ttc,detailed_route,2.2,0.0,10.1,,0,,,
 int-4,2026-12-25,1fe6d2c,ttc,signoff,18.0,0.0,9.7,,,,,

@@ -45,7 +45,7 @@ export TTC_INPUT_HOLD = 1
 
 # The routed repair stopped after two rounds because the second gained too
 # little. Routing every round that gains, in six rounds, took the flow's
-# setup from -163.2 to -104.5 ps (run part-r11).
+# setup from -163.2 to -104.9 ps (run part-r11).
 export TTC_REPAIR_ALL_GAINS = 1
 export TTC_REPAIR_ROUNDS    = 6
 
