@@ -15,3 +15,16 @@ export TTC_INPUT_HOLD = 1
 # part-b11).
 export TTC_REPAIR_ALL_GAINS = 1
 export TTC_REPAIR_ROUNDS    = 6
+
+# The int-4 bank clocked 24 of its 681 port registers over the port skew
+# limit at SS (44.4 ps against 41.7 ps, run so-b3), u_input.input_request[2]
+# 44 ps before the mean. The root's port skew closed with leaves of at most
+# 20 registers and gates and leaves held within 10 ps of the mean
+# (post_cts.tcl); the bank takes the same bound.
+export CTS_ARGS += -sink_clustering_size 20
+export TTC_LEAF_BALANCE_PS = 10
+
+# Chain 1 of the int-4 bank ended at s2_op[26], and its scan_out path missed
+# output setup by 9.6 ps at SS (run part-b11). The chains are stitched again
+# on the final global placement (port_registers.tcl), as in the root.
+export TTC_SCAN_RESTITCH = 1
