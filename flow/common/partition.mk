@@ -133,6 +133,9 @@ export SETUP_SLACK_MARGIN     = 0
 # -----------------------------------------------------------------------------
 export POST_GLOBAL_ROUTE_TCL = $(TTC_COMMON_DIR)/global_route.tcl
 
+# Repeater of the slew ECO after the routed repair (eco_slew.tcl)
+export TTC_ECO_BUFFER = BUFx4_ASAP7_75t_L
+
 # -----------------------------------------------------------------------------
 # Final report and GDS
 # -----------------------------------------------------------------------------
