@@ -30,6 +30,9 @@ package ttc_ref_pkg;
     // Bank sets that lost a line to an uncorrectable tag word, by {bank, set}
     protected bit lost_sets [bit [7:0]];
 
+    // Root sets that lost a line to an uncorrectable tag word, by root set
+    protected bit lost_root_sets [bit [5:0]];
+
     // requests in flight
     ttc_ref_read_t read_queue [$];
     longint        write_accept [bit [9:0]];
@@ -53,6 +56,7 @@ package ttc_ref_pkg;
       tag_memory.delete();
       raw_flips.delete();
       lost_sets.delete();
+      lost_root_sets.delete();
     endfunction
 
     function bit [3:0] tags_of(bit [29:0] addr);
@@ -157,10 +161,31 @@ package ttc_ref_pkg;
 
     function void clear_lost_sets();
       lost_sets.delete();
+      lost_root_sets.delete();
     endfunction
 
     function bit set_lost(bit [29:0] addr);
       return lost_sets.exists({addr[8:7], addr[14:9]});
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Root sets with a lost line
+    // -------------------------------------------------------------------------
+    // Every read of such a set answers with error 1 until a flush starts,
+    // whether the root answers it as a zero region or a bank answers it.
+    function void lose_root_set(bit [13:0] root_line);
+      lost_root_sets[root_line[5:0]] = 1'b1;
+    endfunction
+
+    function bit root_set_lost(bit [29:0] addr);
+      return lost_root_sets.exists(addr[21:16]);
+    endfunction
+
+    // A lost root line comes back as its older copy in DRAM. A leaf line
+    // whose bit is 0 there is answered as a zero region, and its tags are
+    // gone for the block's reads.
+    function void lose_root_bit(bit [22:0] line);
+      load_leaf_line(line, '0);
     endfunction
 
     // -------------------------------------------------------------------------
@@ -197,7 +222,7 @@ package ttc_ref_pkg;
         entry.id           = id;
         entry.addr         = addr;
         entry.tags         = raw_tags(addr);
-        entry.error        = column_poisoned(addr) || set_lost(addr);
+        entry.error        = column_poisoned(addr) || set_lost(addr) || root_set_lost(addr);
         entry.accept_cycle = cycle;
         read_queue.push_back(entry);
         reads_accepted++;

@@ -2178,7 +2178,8 @@ module ttc_tb;
     check_counts_zero("after tag word errors at reserved bits");
   endtask
 
-  // A tag word error armed for the root is dropped, as for a reserved cache.
+  // A root tag word bit above the coded 15 is reserved, so the request is
+  // dropped.
   task automatic ecc_root_tag_dropped(logic [13:0] root_line);
     logic [22:0] line;
     line = {root_line, 3'(5), 6'(20)};
@@ -2187,7 +2188,122 @@ module ttc_tb;
     send_read(line, 7);
     send_read(line, 8);
     drain();
-    check_counts_zero("after a tag word error armed for the root");
+    check_counts_zero("after a root tag word error at a reserved bit");
+  endtask
+
+  // A double error in the tag word of a dirty root line R. The set-write
+  // that sets the bit of leaf line L takes the error, so R's way is invalid
+  // with L's bit unwritten. The next lookup of R's set flags it and fetches
+  // the older copy of R, in which L's bit is 0. Every read of the set from
+  // then on has error 1, the zero region reads of L included, and reads of
+  // another root set are clean. After a flush the older copy answers L with
+  // 0000 and error 0.
+  task automatic ecc_root_tag_lost(logic [13:0] root_line, int position);
+    logic [22:0] line;
+    logic [22:0] kept;
+    logic [22:0] written;
+    logic [22:0] neighbour;
+    logic [22:0] other;
+    int          corrected;
+    int          uncorrectable;
+    line      = {root_line, 9'd37};
+    kept      = {root_line, 9'd300};
+    written   = {root_line, 9'd204};
+    neighbour = {root_line ^ 14'h0C0, 9'd37};
+    other     = {root_line ^ 14'h001, 9'd300};
+    preload(kept, random_line());
+    preload(other, random_line());
+    ecc_arm(ROOT_CACHE_INDEX, 1'b1, 0, position, 1'b1);
+
+    // R comes in clean, and the write that dirties it takes the error
+    send_write(line, 5, 4'hF);
+    drain();
+    cycles(20);
+    ecc_counts(ROOT_CACHE_INDEX, corrected, uncorrectable);
+    if (corrected != 0 || uncorrectable != 0) begin
+      bench_error($sformatf("root counted %0d/%0d before the tag word was read", corrected, uncorrectable));
+    end
+
+    // lost from the read that finds the error on
+    model.lose_root_set(root_line);
+    model.lose_root_bit(line);
+    send_read(line, 5);
+    send_read(line, 6);
+    send_read(kept, 10);
+    send_read(neighbour, 7);
+    send_read(other, 3);
+    send_write(written, 9, 4'h6);
+    send_read(written, 9);
+    send_write(line, 70, 4'h0);
+    send_read(line, 70);
+    send_read(kept, 10);
+    drain();
+    expect_counts(ROOT_CACHE_INDEX, 1'b1);
+    ecc_clear_count(ROOT_CACHE_INDEX);
+
+    // a flush clears the flag, and the older copy of R stays in DRAM
+    disable_block();
+    wait_status(32'h3);
+    enable_block();
+    send_read(line, 5);
+    send_read(kept, 10);
+    send_read(written, 9);
+    send_read(neighbour, 7);
+    drain();
+    check_counts_zero("after the flush of a lost root set");
+  endtask
+
+  // The error is still in R's tag word when the block is flushed. The flush
+  // read-out finds it and flags the set, which stays lost after the flush
+  // until the next one.
+  task automatic ecc_root_tag_flush(logic [13:0] root_line);
+    logic [22:0] line;
+    logic [22:0] kept;
+    line = {root_line, 9'd41};
+    kept = {root_line, 9'd310};
+    preload(kept, random_line());
+    ecc_arm(ROOT_CACHE_INDEX, 1'b1, 0, 14, 1'b1);
+    send_write(line, 3, 4'h5);
+    drain();
+    disable_block();
+    wait_status(32'h3);
+    model.lose_root_set(root_line);
+    model.lose_root_bit(line);
+    enable_block();
+    send_read(line, 3);
+    send_read(kept, 3);
+    drain();
+    expect_counts(ROOT_CACHE_INDEX, 1'b1);
+    ecc_clear_count(ROOT_CACHE_INDEX);
+    disable_block();
+    wait_status(32'h3);
+    enable_block();
+    send_read(line, 3);
+    send_read(kept, 3);
+    drain();
+    check_counts_zero("after a second flush of a lost root set");
+  endtask
+
+  // A single error in the tag word of a dirty root line is corrected at
+  // every lookup, and the flush writes the line back with its new bit.
+  task automatic ecc_root_tag_single(logic [13:0] root_line);
+    logic [22:0] line;
+    line = {root_line, 9'd77};
+    ecc_arm(ROOT_CACHE_INDEX, 1'b0, 0, 12, 1'b1);
+    send_write(line, 8, 4'h9);
+    drain();
+    send_read(line, 8);
+    send_read(line, 9);
+    drain();
+    expect_counts(ROOT_CACHE_INDEX, 1'b0);
+    ecc_clear_count(ROOT_CACHE_INDEX);
+    disable_block();
+    wait_status(32'h3);
+    ecc_clear_count(ROOT_CACHE_INDEX);
+    enable_block();
+    send_read(line, 8);
+    drain();
+    check_counts_zero("after the flush of a corrected root tag word");
   endtask
 
   // A single error in the tag word of every way of a set. The bit in set 34
@@ -2243,6 +2359,10 @@ module ttc_tb;
     for (int bank = 0; bank < 4; bank++) begin
       ecc_bank_tag_single(bank);
     end
+    ecc_root_tag_lost(14'h0D2E, 3);
+    ecc_root_tag_lost(14'h196C, 14);
+    ecc_root_tag_flush(14'h152D);
+    ecc_root_tag_single(14'h2A27);
     finish_test();
   endtask
 

@@ -51,6 +51,7 @@ package ttc_pkg;
   localparam int ROOT_TAG_DATA  = ROOT_TAG_BITS + 2;   // 10
   localparam int ROOT_TAG_CHECK = 5;
   localparam int ROOT_TAG_WORD  = 21;
+  localparam int ROOT_TAG_CODED = ROOT_TAG_DATA + ROOT_TAG_CHECK;   // 15
 
   // ---------------------------------------------------------------------------
   // DRAM tags

@@ -133,6 +133,33 @@ module ttc_root
     inject_bit        <= ecc_inject_bit;
   end
 
+  // ECC injection requests: one pulse arms a data error, two in a row a tag
+  // word error, so each is known a cycle after the first pulse. The fields
+  // are taken from that first cycle.
+  logic       inject_first;
+  logic       inject_data;
+  logic       inject_tag;
+  logic       held_double;
+  logic [2:0] held_column;
+  logic [5:0] held_bit;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      inject_first <= 1'b0;
+    end else begin
+      inject_first <= inject_request & ~inject_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held_double <= inject_double;
+    held_column <= inject_column;
+    held_bit    <= inject_bit;
+  end
+
+  assign inject_data = inject_first & ~inject_request;
+  assign inject_tag  = inject_first & inject_request;
+
   // ===========================================================================
   // Input queue and clear queue, bypassed when empty
   // ===========================================================================
@@ -1222,6 +1249,45 @@ module ttc_root
     .check (tag_check)
   );
 
+  // ---------------------------------------------------------------------------
+  // Tag word injection
+  // ---------------------------------------------------------------------------
+  // The error goes into the tag word of the next root bit write, which makes
+  // its line dirty. An install would take a tag word that the first set-write
+  // of the line rewrites. The pair wraps within the coded bits.
+  logic                     tag_inject_armed;
+  logic                     tag_inject_double;
+  logic [3:0]               tag_inject_bit;
+  logic [3:0]               tag_inject_second;
+  logic [ROOT_TAG_WORD-1:0] tag_inject_mask;
+  logic                     bit_write;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      tag_inject_armed <= 1'b0;
+    end else if (inject_tag) begin
+      tag_inject_armed <= 1'b1;
+    end else if (bit_write) begin
+      tag_inject_armed <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (inject_tag) begin
+      tag_inject_double <= held_double;
+      tag_inject_bit    <= held_bit[3:0];
+    end
+  end
+
+  always_comb begin
+    tag_inject_second = (tag_inject_bit == 4'(ROOT_TAG_CODED - 1)) ? 4'd0 : tag_inject_bit + 4'd1;
+    tag_inject_mask   = '0;
+    tag_inject_mask[tag_inject_bit] = tag_inject_armed;
+    if (tag_inject_double) begin
+      tag_inject_mask[tag_inject_second] = tag_inject_armed;
+    end
+  end
+
   logic                 insert_valid;
   logic [1:0]           insert_way;
   logic [1:0]           insert_halves;
@@ -1229,7 +1295,8 @@ module ttc_root
   logic [WORD_BITS-1:0] insert_check;
   logic                 buffer_reading;
 
-  assign insert_valid   = set_bit | set_poisoned | clear_bit | decide_fill;
+  assign bit_write      = set_bit | set_poisoned | clear_bit;
+  assign insert_valid   = bit_write | decide_fill;
   assign insert_way     = decide_fill ? decide_pass.way : decide_select_way;
   assign insert_halves  = decide_fill ? 2'b11 : {decide_pass.addr[15], ~decide_pass.addr[15]};
   assign insert_check   = decide_fill ? fill_check : bit_check;
@@ -1248,7 +1315,7 @@ module ttc_root
     .insert_halves          (insert_halves),
     .insert_data            (insert_data),
     .insert_check           (insert_check),
-    .insert_tag             ({6'd0, tag_check, tag_data}),
+    .insert_tag             ({6'd0, tag_check, tag_data} ^ (decide_fill ? '0 : tag_inject_mask)),
     .insert_fill            (decide_fill),
     .insert_fill_entry      (decide_pass.entry),
     .drain                  (drain),
@@ -1418,10 +1485,10 @@ module ttc_root
     .mf_entry          (mf_entry[ENTRY_INDEX_BITS-1:0]),
     .mf_data           (mf_data),
     .mf_credit         (mf_credit),
-    .ecc_inject        (inject_request),
-    .ecc_inject_double (inject_double),
-    .ecc_inject_column (inject_column),
-    .ecc_inject_bit    (inject_bit),
+    .ecc_inject        (inject_data),
+    .ecc_inject_double (held_double),
+    .ecc_inject_column (held_column),
+    .ecc_inject_bit    (held_bit),
     .ready_valid       (fill_ready),
     .ready_index       (fill_ready_index),
     .ready_entry       (fill_ready_entry),
@@ -1463,9 +1530,52 @@ module ttc_root
     .ecc_uncorrectable (writeback_uncorrectable)
   );
 
+  // ---------------------------------------------------------------------------
+  // Sets with a lost line
+  // ---------------------------------------------------------------------------
+  // An uncorrectable tag word hides which root line its way held and whether
+  // it was dirty, so the set's bits may have fallen back to an older copy.
+  // Every read of the set decided from the next cycle on answers with error
+  // 1 until the next flush starts. A loss that the flush itself finds stays
+  // flagged after it.
+  logic [SETS-1:0] set_lost;
+  logic            lost_found;
+  logic            decide_set_lost;
+  logic            lost_read;
+
+  assign lost_found = ((decide_request | decide_clear) & (|decide_tag_double))
+                    | (decide_valid & ((decide_pass.kind == PASS_EVICT) | (decide_pass.kind == PASS_FLUSH))
+                       & decide_tag_double[decide_pass.way]);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      set_lost <= '0;
+    end else begin
+      if (flush_request & (maintain_state == MAINTAIN_IDLE)) begin
+        set_lost <= '0;
+      end
+      if (lost_found) begin
+        set_lost[decide_set] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      decide_set_lost <= 1'b0;
+    end else begin
+      decide_set_lost <= set_lost[read_pass.addr[21:16]] | (lost_found & (decide_set == read_pass.addr[21:16]));
+    end
+  end
+
+  // A read decided here is either answered as a zero region or forwarded.
+  assign lost_read = decide_set_lost & ~decide_pass.write & ((decide_request & hit) | decide_answer);
+
   // ===========================================================================
   // Output register
   // ===========================================================================
+  // ra_valid beside rr_valid or a forwarded read marks that read for error 1,
+  // and is then no acknowledge. Neither pair occurs otherwise.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       fw_valid     <= 1'b0;
@@ -1476,7 +1586,7 @@ module ttc_root
       fw_valid     <= forward_now;
       record_valid <= forward_now;
       rr_valid <= answer_zero;
-      ra_valid <= drop_write;
+      ra_valid <= drop_write | lost_read;
     end
   end
 

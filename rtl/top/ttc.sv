@@ -141,6 +141,9 @@ module ttc
   logic [CACHES-1:0]                  response_error;
   logic [CACHES-1:0]                  ack_valid;
   logic [CACHES-1:0][TICKET_BITS-1:0] ack_ticket;
+  logic                               root_answer_valid;
+  logic                               root_mark_valid;
+  logic                               forward_marked;
 
   logic [BANKS-1:0]                   bank_cl_valid;
   logic [BANKS-1:0][LINE_BITS-1:0]    bank_cl_line;
@@ -319,15 +322,22 @@ module ttc
     .response_error  (response_error),
     .ack_valid       (ack_valid),
     .ack_ticket      (ack_ticket),
+    .forward_mark    (forward_marked),
+    .forward_ticket  (fw_ticket),
     .idle            (ingress_idle)
   );
 
   // ---------------------------------------------------------------------------
   // Root partition
   // ---------------------------------------------------------------------------
-  // The root's zero-region answers carry zero tags and no error.
+  // The root's zero-region answers carry zero tags. The root marks a read
+  // for error 1 with ra_valid beside its answer or its forward, and a marked
+  // forward sets the error of the read's reorder-buffer entry.
   assign response_tags[ROOT]  = 4'b0;
-  assign response_error[ROOT] = 1'b0;
+  assign response_valid[ROOT] = root_answer_valid;
+  assign response_error[ROOT] = root_answer_valid & root_mark_valid;
+  assign ack_valid[ROOT]      = root_mark_valid & ~root_answer_valid & ~fw_valid;
+  assign forward_marked       = root_mark_valid & fw_valid;
 
   ttc_root u_root (
     .clk               (clk),
@@ -347,9 +357,9 @@ module ttc
     .fw_zero_fill      (fw_zero_fill),
     .fw_seq            (fw_seq),
     .fw_credit         (fw_credit),
-    .rr_valid          (response_valid[ROOT]),
+    .rr_valid          (root_answer_valid),
     .rr_ticket         (response_ticket[ROOT]),
-    .ra_valid          (ack_valid[ROOT]),
+    .ra_valid          (root_mark_valid),
     .ra_ticket         (ack_ticket[ROOT]),
     .cl_valid          (root_cl_valid),
     .cl_bank           (root_cl_bank),

@@ -46,6 +46,10 @@ module ttc_ingress
   input  logic [SOURCES-1:0]                  ack_valid,
   input  logic [SOURCES-1:0][TICKET_BITS-1:0] ack_ticket,
 
+  // a read forwarded by the root whose response must have error 1
+  input  logic                                forward_mark,
+  input  logic [TICKET_BITS-1:0]              forward_ticket,
+
   output logic                                idle
 );
 
@@ -78,6 +82,9 @@ module ttc_ingress
   logic [ENTRIES-1:0]       rob_write;
   logic [3:0]               rob_write_tags  [ENTRIES];
   logic                     rob_write_error [ENTRIES];
+  logic [ENTRIES-1:0]       rob_marked;
+  logic                     mark_valid;
+  logic [TICKET_BITS-1:0]   mark_ticket;
   logic [TICKET_BITS-1:0]   head_index;
   logic                     head_done;
   logic                     response_load;
@@ -269,6 +276,31 @@ module ttc_ingress
     arrive_error  <= response_error;
   end
 
+  // Error marks of forwarded reads. A mark reaches its entry at edge 6, long
+  // before the bank's response can arrive, and the entry's allocation clears
+  // it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mark_valid <= 1'b0;
+    end else begin
+      mark_valid <= forward_mark;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mark_ticket <= forward_ticket;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (request_read && rob_tail[TICKET_BITS-1:0] == TICKET_BITS'(entry)) begin
+        rob_marked[entry] <= 1'b0;
+      end else if (mark_valid && mark_ticket == TICKET_BITS'(entry)) begin
+        rob_marked[entry] <= 1'b1;
+      end
+    end
+  end
+
   // Reorder buffer write
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -282,6 +314,7 @@ module ttc_ingress
           rob_write_error[entry] = rob_write_error[entry] | arrive_error[source];
         end
       end
+      rob_write_error[entry] = rob_write_error[entry] | rob_marked[entry];
     end
   end
 
@@ -362,7 +395,7 @@ module ttc_ingress
     if (response_load) begin
       fe_rsp_id    <= head_moved ? next_id : head_id;
       fe_rsp_tags  <= bypass_hit ? bypass_tags : rob_tags[head_index];
-      fe_rsp_error <= bypass_hit ? bypass_error : rob_error[head_index];
+      fe_rsp_error <= bypass_hit ? (bypass_error | rob_marked[head_index]) : rob_error[head_index];
     end
   end
 

@@ -386,12 +386,15 @@ module ttc_register_port
   // ECC injection
   // ---------------------------------------------------------------------------
   // The request is handed to the named cache in the cycle after the write.
-  // A cache number above the root's, a tag word error for the root, or one
-  // at a bit above the coded bits of a bank's tag word, clears the request
-  // with no effect.
+  // A cache number above the root's, or a tag word error at a bit above the
+  // coded bits of the cache's tag word, clears the request with no effect.
+  // The root has no tag input, so it takes a tag word error as two pulses
+  // in a row.
   logic inject_dropped;
+  logic inject_repeat;
 
-  assign inject_dropped = ecc_inject_tag && ((inject_cache == ROOT_CACHE) || (ecc_inject_bit >= 6'(BANK_TAG_CODED)));
+  assign inject_dropped = ecc_inject_tag
+                       && (ecc_inject_bit >= ((inject_cache == ROOT_CACHE) ? 6'(ROOT_TAG_CODED) : 6'(BANK_TAG_CODED)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -402,8 +405,13 @@ module ttc_register_port
       ecc_inject_bit    <= '0;
       ecc_inject_tag    <= 1'b0;
       ecc_inject        <= '0;
+      inject_repeat     <= 1'b0;
     end else begin
-      ecc_inject <= '0;
+      ecc_inject    <= '0;
+      inject_repeat <= 1'b0;
+      if (inject_repeat) begin
+        ecc_inject[ROOT_CACHE] <= 1'b1;
+      end
       if (write_inject) begin
         inject_armed      <= core_wdata[0];
         inject_cache      <= core_wdata[3:1];
@@ -418,6 +426,7 @@ module ttc_register_port
             ecc_inject[cache] <= 1'b1;
           end
         end
+        inject_repeat <= ecc_inject_tag && (inject_cache == ROOT_CACHE) && !inject_dropped;
       end
     end
   end
