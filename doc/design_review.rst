@@ -22,9 +22,9 @@ changes made after the RTL freeze (the lost-set flag of R20, the merge rule
 of R26, the port registers, the root's floorplan and the second budget set),
 by a reviewer who had no part in them and read only the requirements, the
 specification and the interface. Each finding has a failing case, and the
-plan was fixed where a fix is given. Two findings stay open: R20 in the
-root, and R28, the write paths into the macros. Every other finding has its
-fix in the design or, for R32, a rule for software.
+plan was fixed where a fix is given. One finding stays open, R28, the write
+paths into the macros. Every other finding has its fix in the design or, for
+R32, a rule for software.
 
 The cover named below is a run of the top-level testbench (by its test name),
 a protocol model with the counterexample case that its variant gave
@@ -34,8 +34,9 @@ testbench replays every model case as a directed case. Bench results are
 those of C = 4.
 
 Each cover is given as it stands at commit a8a31ce, whose RTL is that of the
-release and holds every RTL change after the freeze (Kintamani-TTC
-Specification, section 12.1). At that commit all twelve runs of the
+release and holds every RTL change after the freeze but the root's lost-set
+flag of R20, which came with commit db0e3a2 (Kintamani-TTC Specification,
+section 12.1). At that commit all twelve runs of the
 testbench pass in sign-off's bench check of all three levels. CI of commit
 6e2ee77, whose RTL differs only in the reset gating of two simulation
 assertions, passed all 48 of its checks, among them the bench at every
@@ -290,14 +291,25 @@ The findings are listed in the following table.
        starts. A loss that the flush read-out finds is flagged for the time
        after it (section 4.1). The flag was added after the RTL freeze for
        this finding (commit 5ab0de8), and it clears on the registered flush
-       request from commit 81ae6d7. Open in the root, which has no such
-       flag, because the change covers the banks only. A dirty
-       root line lost the same way takes its set bits back to the older DRAM
-       copy, and the leaf lines behind them then read 0000 with error 0.
+       request from commit 81ae6d7. A dirty root line lost the same way
+       takes its set bits back to the older DRAM copy, and the leaf lines
+       behind them read 0000 with error 0. From commit db0e3a2 the root
+       flags its sets in the same way, and every read of a flagged root
+       set, answered as a zero region or forwarded to a bank, has error 1
+       until a flush starts. The partition ports are unchanged, since
+       ra_valid beside rr_valid or a forwarded read carries the error
+       (section 4.1 and the Kintamani-TTC Interface, section 4.2). Closed in the banks
+       and the root.
      - bench run ecc, with ECC_INJECT's tag field: double errors in the tag
        words of lines in banks 1 and 2 found by reads, then reads and writes
        of the set and of another set, and reads after a flush, and one in
-       bank 3 that only the flush finds. The injection reaches installs
+       bank 3 that only the flush finds. For the root, from commit db0e3a2,
+       double errors at bits 3 and 14 of two dirty root lines' tag words,
+       then zero region and forwarded reads of the lost set, a write and
+       reads of another set, and reads after a flush, one that only the
+       flush finds, and a corrected single error. These cases failed on the
+       RTL of commit 958f9fe and on that commit's RTL with the injection
+       added but no flag, where the lost bit read 0000 with error 0. The injection reaches installs
        only, so the lines are clean when their tag words fail. A copy of the
        bank without the flag, and one whose flush keeps it, each failed the
        run. Nothing covers the root's case, because ECC_INJECT drops a tag

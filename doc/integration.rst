@@ -323,17 +323,22 @@ by any write. A test can arm ECC_INJECT to put a single or double error into
 the next line that a chosen cache takes in. For a bank this is its next
 install, which can be a zero line, and for the root its next fill from DRAM
 (the Kintamani-TTC Interface, section 3). In a bank the error can go into
-the line's tag word instead.
+the line's tag word instead, and in the root into the tag word of its next
+root bit write.
 
 An uncorrectable tag word in a bank may hide a dirty line whose writes are
 then lost. The bank answers every read of that set with error 1 until the
 next flush starts, and the flush clears the flag. The tags in DRAM of the
 lines of that set (every leaf line L of the bank with the same L[7:2]) can
 then be older than the last writes to them, and after the next enable they
-read back with error 0. Software must therefore read the uncorrectable
-counts of the four banks after every flush, and when any is not 0 it must
-rebuild both tables before it sets CONTROL.enable again (the Kintamani-TTC
-Interface, section 3).
+read back with error 0. The root does the same for a lost root line, whose
+set bits fall back to the older copy in DRAM. Every read of that root set
+(every leaf line L with the same L[14:9]) has error 1 until the next flush
+starts, and after the next enable a leaf line whose bit fell back to 0
+reads 0000 with error 0. Software must therefore read the uncorrectable
+counts of the four banks and the root after every flush, and when any is
+not 0 it must rebuild both tables before it sets CONTROL.enable again (the
+Kintamani-TTC Interface, section 3).
 
 10 Scan
 =======

@@ -58,7 +58,8 @@ fe_rsp_ready        in   1       response taken when valid is also high
 fe_rsp_id           out  10      ID of the read
 fe_rsp_tags         out  4       tags of the line, as fe_req_tags
 fe_rsp_error        out  1       the column holding the tags is uncorrectable,
-                                 or the bank set is lost (section 2.2)
+                                 or the bank set or root set is lost
+                                 (section 2.2)
 fe_ack_valid        out  1       write acknowledge valid
 fe_ack_ready        in   1       acknowledge taken when valid is also high
 fe_ack_id           out  10      ID of the write
@@ -176,10 +177,13 @@ order inside the block.
 fe_rsp_error is 1 when the 64-bit column holding the tags is uncorrectable in
 the bank. The tags are then the raw stored bits. It is also 1 for every read
 of a lost bank set that the bank answers after the cycle in which the loss
-is found (sections 3 and 5). The bank sends no clear from a lost set, so a
-read of the lost line reaches the bank while the set is lost. An
-uncorrectable root column is counted only and gives no error on a response.
-A read of a zero region returns 0000 with error 0, also in a lost set.
+is found, and for every read of a lost root set that the root decides after
+that cycle, whether the root answers it or forwards it to a bank (sections
+3 and 5). The bank sends no clear from a lost set, so a read of the lost
+line reaches the bank while the set is lost. An uncorrectable root column is
+counted only and gives no error on a response. A read of a zero region
+returns 0000. Its error is 1 when its root set is lost and 0 otherwise, also
+in a lost bank set.
 
 The block holds responses and acknowledges while the front end keeps their
 ready low, and stops accepting requests when no ticket is free. STATUS.idle
@@ -274,16 +278,19 @@ All registers reset to 0, except ID. The fields behave as follows.
   read that allocated the line is answered from the injected line. When it
   reads the injected column, a single error is corrected and counted, and a
   double error gives error 1 and is counted.
-- ECC_INJECT tag set sends the error to a bank's tag word instead of a data
-  column. Bits 0 to 22 of the 28-bit tag word are covered by its code. The
-  bank inverts bit [13:8] of the tag word, and bit ([13:8]+1) mod 23 as well
-  when double is set, in the next line that it installs with no request to
-  replay behind the install, and then disarms. An install with requests to
-  replay leaves the injection armed, because a replay finds its way by the
-  tag compare. The install's own read is answered from the fill and counts
-  nothing. Bit values 23 to 63 are reserved with tag set, and so is a tag
-  error armed for the root (cache 4). Arming either clears armed and has no
-  other effect.
+- ECC_INJECT tag set sends the error to a tag word instead of a data column.
+  The code covers W bits of the tag word, bits 0 to 22 of a bank's 28-bit
+  word (W = 23) and bits 0 to 14 of the root's 21-bit word (W = 15). The
+  cache inverts bit [13:8] of the tag word, and bit ([13:8]+1) mod W as well
+  when double is set, and then disarms. A bank does so in the next line that
+  it installs with no request to replay behind the install. An install with
+  requests to replay leaves the injection armed, because a replay finds its
+  way by the tag compare. The install's own read is answered from the fill
+  and counts nothing. The root does so in the tag word of its next root bit
+  write (a set-write that sets a bit or writes an uncorrectable column, or a
+  clear that clears a bit), which leaves that root line dirty. Bit values W
+  to 63 are reserved with tag set. Arming them clears armed and has no other
+  effect.
 - A bank that finds an uncorrectable tag word, at a lookup, a replay, an
   eviction or a flush read-out, marks the set of that word as lost, since
   the way's line and its dirty bit are unknown and its writes may be gone.
@@ -294,10 +301,22 @@ All registers reset to 0, except ID. The fields behave as follows.
   next flush. Writes to a lost set are taken as usual. The bank takes no
   victim of a lost set as all-zero, so it sends the root no clear from that
   set and the lost line's root bit stays 1 while the mark lasts.
+- The root marks a root set as lost in the same way, when a lookup, a
+  replay or a clear decision finds an uncorrectable tag word in the set, or
+  an eviction or flush read-out finds one in its victim. The root line of
+  that way is dropped without its write-back, so the set's root bits can
+  fall back to the older copy in DRAM, and a leaf line whose bit falls back
+  to 0 is then answered as a zero region. Every read of a lost root set that
+  the root decides from the next cycle on has error 1, with the tags that
+  it returns as usual (0000 for a zero region, the bank's tags for a
+  forwarded read), until a flush starts or the core is reset. A loss that
+  the flush itself finds marks its set again, and the mark lasts until the
+  next flush. Writes to a lost root set are taken as usual.
 - The lost line's copy in DRAM stays older than its acknowledged writes
   after the flush, and a read after the next enable returns that copy with
-  error 0. Software must therefore read the uncorrectable counts of the
-  banks (ECC_COUNT0 to ECC_COUNT3, bits [31:16]) after every flush, and
+  error 0. For a lost root line, the leaf lines whose bits fell back to 0
+  read 0000. Software must therefore read the uncorrectable counts of all
+  caches (ECC_COUNT0 to ECC_COUNT4, bits [31:16]) after every flush, and
   when any is not 0 it must rebuild both tables before it sets
   CONTROL.enable again. A mark set by the flush read-out outlasts the
   rebuild and gives error 1 on the reads of its set until one more disable
@@ -314,7 +333,8 @@ All registers reset to 0, except ID. The fields behave as follows.
 Every partition port is driven or captured by a flip-flop at the partition
 edge. An input meets its flip-flop with no gate ahead of it, so the partition
 acts on ctl_flush, a credit or mq_grant one cycle after the pulse reaches its
-port, and the root acts on ecc_inject one cycle later as well. The bank's
+port. The root acts on ecc_inject two cycles later than that, because it
+waits a cycle to tell a single pulse from a pair (section 4.5). The bank's
 ecc_inject fields load its injection registers through their enables in the
 cycle of the pulse. Flow control across the top uses credits, so no
 combinational path crosses a partition boundary. A valid signal marks a transfer in the cycle in
@@ -378,9 +398,10 @@ fw_ticket           out  7       ticket
 fw_zero_fill        out  1       install a zero line on a miss, without a DRAM read
 fw_seq              out  8       forward count of that bank after this forward
 fw_credit           in   4       returns a lookup credit of bank b on bit b
-rr_valid            out  1       zero-region read response, tags 0000, error 0
+rr_valid            out  1       zero-region read response, tags 0000
 rr_ticket           out  7       ticket of the read
-ra_valid            out  1       acknowledge of a dropped write
+ra_valid            out  1       acknowledge of a dropped write, or the error
+                                 mark of a read
 ra_ticket           out  7       ticket of the write
 cl_valid            in   1       clear from a bank
 cl_bank             in   2       bank of the clear
@@ -402,7 +423,7 @@ mf_credit           out  1       returns a fill credit
 ctl_flush           in   1       flush request
 init_done           out  1       initialization or flush finished
 idle                out  1       nothing in flight in the partition
-ecc_inject          in   1       arm ECC injection
+ecc_inject          in   1       arm ECC injection, two pulses for a tag word
 ecc_inject_double   in   1       double error
 ecc_inject_column   in   3       column
 ecc_inject_bit      in   6       bit in the column
@@ -419,6 +440,14 @@ other forward fields go to all banks unchanged, as lk\_ fields of the same
 names. The forward count of each bank resets to 0, so the first forward to a
 bank after reset carries fw_seq 1. A bank's last ordered sequence number
 also resets to 0, and cl_seq carries it.
+
+The root raises ra_valid in the same cycle as rr_valid, or as fw_valid with
+a read, to give that read error 1 (a read of a lost root set, section 3).
+ra_valid is then no acknowledge, and ra_ticket equals the read's ticket.
+The top returns error 1 with the zero-region answer, and for a forwarded
+read it marks the read's reorder-buffer entry, so the bank's response leaves
+with error 1. A dropped write is never decided in the cycle of a read, so
+ra_valid alone is an acknowledge.
 
 4.3 Bank partition
 ------------------
@@ -484,7 +513,11 @@ dirty lines are written back and all lines invalidated. After rst_n,
 init_done is low until all tag sets have been written invalid.
 
 ecc_inject is a pulse of one cycle, with ecc_inject_double, ecc_inject_column
-and ecc_inject_bit (and ecc_inject_tag at a bank) valid in that cycle.
+and ecc_inject_bit (and ecc_inject_tag at a bank) valid in that cycle. The
+root has no ecc_inject_tag and takes a tag word error as a pulse in two
+cycles in a row, with ecc_inject_double and ecc_inject_bit valid in the
+first. It tells a single pulse from a pair in the cycle after the first
+pulse, and arms the data or tag word error in the cycle after that.
 ecc_corrected and ecc_uncorrectable pulse for one cycle, at most once each for
 one access.
 
@@ -566,9 +599,11 @@ outcomes are correct and a testbench must accept either.
      - The request reaches the chosen cache 3 cycles after the write. A bank
        puts the error into the next line that it installs after that, a fill
        already waiting in its fill buffer or a zero install included. The
-       root puts it into the next fill whose first beat arrives after that,
-       and not into a fill already in a fill buffer.
-   * - ECC_INJECT tag error against an install with joined requests
+       root arms a data error 3 cycles after the request reaches its port,
+       puts it into the next fill whose first beat arrives after that, and
+       not into a fill already in a fill buffer. A root tag word error goes
+       into the next root bit write decided after it is armed.
+   * - ECC_INJECT tag error against a bank install with joined requests
      - The install takes no error, and the injection stays armed for the
        next install of the bank with nothing to replay.
    * - Reads of a lost bank set around the access that finds the loss
@@ -578,6 +613,12 @@ outcomes are correct and a testbench must accept either.
        Every read answered later has error 1, even one that finds the same
        error again and hits another way. A read that misses is answered with
        error 1 when its line has been fetched.
+   * - Reads of a lost root set around the access that finds the loss
+     - Reads decided before that access or in its own cycle are exempt, and
+       this includes the access itself when it is a read that hits another
+       way. Every read decided later has error 1, whether the root answers
+       it as a zero region or forwards it. A read that misses is decided
+       when its root line has been fetched, and then has error 1.
    * - ECC_COUNTk written while its cache counts an event
      - Both halves are cleared, and the event of that cycle is counted.
    * - Register access during rst_n

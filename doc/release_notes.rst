@@ -14,7 +14,8 @@ It holds the RTL of every level at full size, the testbench and models, the
 layout flow that builds every level from synthesis through GDS, the sign-off
 configurations, the hand-off views and the documents in ``doc/``. Commits
 after it change documents, run records, ``runs/signoff.csv``, the manifest
-in ``views/`` and ``signoff/pending`` only.
+in ``views/`` and ``signoff/pending``, and from commit db0e3a2 the RTL of
+the root and the top for finding R20 in the root (section 3).
 
 **The block is not signed off.** No level passes its whole sign-off run, and
 flat timing misses setup at SS inside the banks. The release goes out with
@@ -99,7 +100,9 @@ plain words:
 - The top's level check, since neither partition passes its own run.
 - Review findings R20 in the root (a double error in a dirty root line's
   tag word loses its writes without a flag) and R28 (the bank's write
-  paths), open in the design review table.
+  paths), open in the design review table. R20 in the root is closed after
+  the release by the root's lost-set flags (commit db0e3a2), whose RTL is
+  in no layout of this release.
 
 5 Hand-off
 ==========

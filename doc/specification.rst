@@ -166,7 +166,8 @@ listed below.
 ==================  ===========  ==============================================
 Request             Root bit     Outcome at the root
 ==================  ===========  ==============================================
-Read                0            answered with tags 0000, error 0
+Read                0            answered with tags 0000, error 0 unless
+                                 the root set is lost (section 4.1)
 Write, tags 0000    0            dropped and acknowledged
 Write, any tag set  0            bit set, forwarded with zero_fill
 Any                 1            forwarded
@@ -340,10 +341,28 @@ a flagged set that the bank answers from the next cycle on has error 1. A
 flush clears all flags as it starts, and a loss that the flush read-out
 finds flags its set again for the time after the flush. Core reset clears
 them too. The flag does not change the tags returned or the handling of
-writes. This is an RTL change after the freeze, made for finding R20. The
-root has the same loss for a dirty root line, whose set bits fall back to
-the older copy in DRAM, and it has no such flag (finding R20 stays open
-there).
+writes. This is an RTL change after the freeze, made for finding R20.
+
+The root has the same loss for a dirty root line. Its set bits fall back to
+the older copy in DRAM, and a leaf line whose bit falls back to 0 would be
+answered as a zero region with 0000 and error 0, although the line holds
+set tags. The root therefore keeps a lost flag for each of its 64 sets in
+flip-flops, set by the accesses that count an uncorrectable tag word of the
+set: a lookup, a replay or a clear decision over the tag words of the set,
+and an eviction or flush read-out over the victim's. Every read of a
+flagged root set decided from the next cycle on has error 1, both a read
+that the root answers as a zero region and one that it forwards to a bank.
+The flags clear as a flush starts and at core reset, and a loss that the
+flush read-out finds flags its set again for the time after the flush. The
+tags returned and the handling of writes do not change. The partition ports
+stay as they were. The root raises ra_valid beside rr_valid, or beside
+fw_valid with a read, and the top turns this into error 1 on the zero
+region answer or into a mark on the read's reorder-buffer entry, which the
+bank's response then takes (Kintamani-TTC Interface, section 4.2). This is
+an RTL change after the freeze, commit db0e3a2, made for finding R20 in the
+root. No zero region answer, dropped write or clear passes by the flag,
+because the flag is applied to every read at the root's decision station,
+whichever way the read is answered.
 
 A read that misses on the lost line fetches its older copy, which is then
 clean and can be all zero. A victim in a flagged set is therefore never taken
@@ -352,9 +371,9 @@ the lost line stays 1 while the flag lasts. Every read of that line then
 reaches the bank and is answered with error 1 (finding R29, an RTL change
 after the freeze). A flush still clears the flags while the older copy stays
 in DRAM, so the tables are out of date after an uncorrectable tag word.
-Software must rebuild them before it sets CONTROL.enable again whenever a
-bank's uncorrectable count is not 0 (finding R32, Kintamani-TTC Interface,
-section 3).
+Software must rebuild them before it sets CONTROL.enable again whenever the
+uncorrectable count of a bank or of the root is not 0 (finding R32,
+Kintamani-TTC Interface, section 3).
 
 ECC_INJECT can put its error into a bank's tag word instead of a data
 column (Kintamani-TTC Interface, section 3). The install takes it only when
@@ -363,6 +382,15 @@ compare and would write into the wrong way behind an uncorrectable tag.
 The code covers bits 0 to 22 of the 28-bit tag word, so the second bit of a
 double error is taken modulo 23, and a request for bits 23 to 63 is dropped
 at the register port (finding R31, an RTL change after the freeze).
+
+From commit db0e3a2 ECC_INJECT also reaches the root's tag words. The root
+has no tag input, so the register port sends it a tag word error as two
+ecc_inject pulses in a row, and the root arms either error a cycle after
+the first pulse. The root puts the error into the tag word of its next root
+bit write, which leaves that line dirty, because an install's tag word
+would be rewritten by the line's first set-write. Its code covers bits 0 to
+14 of the 21-bit tag word, so the second bit is taken modulo 15, and a
+request for bits 15 to 63 is dropped at the register port.
 
 4.2 Write path
 --------------
@@ -1365,12 +1393,18 @@ ecc            single and double errors injected into bank and root fills,
                and writes of the set, of another set and, after a flush, of
                the set again, a tag word error in bank 3 that the flush
                finds, a double error at bank 2's last coded tag bit 22,
-               requests for the reserved tag bits 23 and 37 in bank 1 and a
-               tag word error armed for the root, which must have no effect,
-               an all-zero line of bank 0 fetched again into its lost set,
-               evicted and read (no clear, error 1), and a single tag word
-               error in every way of two sets of each bank, corrected and
-               counted with error 0
+               requests for the reserved tag bits 23 and 37 in bank 1 and for
+               the reserved root tag bit 20, which must have no effect, an
+               all-zero line of bank 0 fetched again into its lost set,
+               evicted and read (no clear, error 1), a single tag word error
+               in every way of two sets of each bank, corrected and counted
+               with error 0, double errors at bits 3 and 14 of the tag words
+               of two dirty root lines, found by a read and followed by zero
+               region and forwarded reads of the root set, a write, reads of
+               another root set and, after a flush, reads that return the
+               older root copy with error 0, a root tag word error that the
+               flush finds, and a corrected single root tag word error whose
+               line the flush writes back
 csr            all registers, reserved addresses, base writes refused while
                enabled, counter clear by write
 enable         disable, flush, move the bases, clear the new tables and
@@ -1460,6 +1494,16 @@ commit 5733e9e, where all twelve runs pass in the simulator and in
 sign-off's bench check of the bank and the top. The root's bench check was
 not run again for these changes.
 
+The root's lost-set flags come with commit db0e3a2. The ecc run's four
+cases for them (two lost dirty root lines found by reads, one found by the
+flush, one corrected root tag word) failed on the RTL of commit 958f9fe,
+where the root tag word injection was dropped, and on that RTL with the
+injection added but no flag, where the lost leaf line read 0000 with error
+0. From commit db0e3a2 they pass, and all twelve runs pass in the simulator
+and in sign-off's bench check of the root and the top, with the figures of
+the a8a31ce column. The bank's bench check was not run again, because the
+bank's RTL did not change.
+
 At commit a8a31ce all twelve runs pass in sign-off's bench check of all
 three levels, the root's included, with the figures of the a8a31ce column.
 That commit holds every RTL change after the freeze (section 12.1). CI of
@@ -1548,8 +1592,9 @@ level.
 
 The RTL changes after the freeze are listed in the following table, with the
 sections that specify each one and the testbench runs that cover it. Sections
-marked I are those of the Kintamani-TTC Interface. Every change is in the RTL
-of commit a8a31ce, at which all twelve runs pass (section 12).
+marked I are those of the Kintamani-TTC Interface. Every change but the last
+is in the RTL of commit a8a31ce, at which all twelve runs pass (section 12).
+The last, commit db0e3a2, came after the release.
 
 =======  ====================================  ===============  =================
 Commit   Change                                Sections         Runs
@@ -1589,6 +1634,10 @@ d2fa229  DRAM return captured in port          3.4, 4.3, I 2.3  fills, dram_imag
 dc91a95  one_input and no_third_entry start    7.2              every run, and
          after a reset seen low at six edges                    the write-back
          in a row                                               station check
+db0e3a2  Lost-set flags in the root (finding   4.1, I 2.2,      ecc
+         R20), error marks on ra_valid, and    I 3, I 4, I 5
+         root tag word injection by two
+         ecc_inject pulses
 =======  ====================================  ===============  =================
 
 The reasons are given in the Kintamani-TTC Design Review for the findings,
