@@ -1394,7 +1394,8 @@ ecc            single and double errors injected into bank and root fills,
                the set again, a tag word error in bank 3 that the flush
                finds, a double error at bank 2's last coded tag bit 22,
                requests for the reserved tag bits 23 and 37 in bank 1 and for
-               the reserved root tag bit 20, which must have no effect, an
+               the reserved root tag bits 15 and 20 (each followed by a
+               set-write), which must have no effect, an
                all-zero line of bank 0 fetched again into its lost set,
                evicted and read (no clear, error 1), a single tag word error
                in every way of two sets of each bank, corrected and counted

@@ -2178,17 +2178,25 @@ module ttc_tb;
     check_counts_zero("after tag word errors at reserved bits");
   endtask
 
-  // A root tag word bit above the coded 15 is reserved, so the request is
-  // dropped.
+  // A root tag word bit from the coded 15 up is reserved, so the request is
+  // dropped. Each arming is followed by a set-write into a zero region of
+  // the root line, which would take a tag word error that was armed.
   task automatic ecc_root_tag_dropped(logic [13:0] root_line);
     logic [22:0] line;
+    logic [22:0] written;
+    int          positions [2] = '{15, 20};
     line = {root_line, 3'(5), 6'(20)};
     preload(line, random_line());
-    ecc_arm(ROOT_CACHE_INDEX, 1'b1, 5, 20, 1'b1);
-    send_read(line, 7);
-    send_read(line, 8);
-    drain();
-    check_counts_zero("after a root tag word error at a reserved bit");
+    foreach (positions[index]) begin
+      written = {root_line, 3'(5), 6'(30 + index)};
+      ecc_arm(ROOT_CACHE_INDEX, 1'b1, 5, positions[index], 1'b1);
+      send_read(line, 7);
+      send_write(written, 9, 4'h3);
+      send_read(written, 9);
+      send_read(line, 8);
+      drain();
+    end
+    check_counts_zero("after root tag word errors at reserved bits");
   endtask
 
   // A double error in the tag word of a dirty root line R. The set-write
