@@ -59,6 +59,11 @@ export TTC_SCAN_RESTITCH = 1
 # quarter's north edge against 2,398 tracks, while no gcell edge was short
 # of free tracks. A density of 0.55 spreads the logic further, and the
 # router goes on past the cut test. Detailed routing then ended with no
-# violations (run part-r10).
-export PLACE_DENSITY     = 0.55
+# violations (run part-r10). The root with its lost-set flags placed at 0.55
+# left the global route 22,365 tracks over 115% of what detailed routing
+# fills, in the central column between the south macros, and the detailed
+# route stopped with 12,926 violations. At 0.50 the global route left 5,897
+# such tracks and the detailed route ended clean; at 0.45 it left 17,657
+# (run part-r13).
+export PLACE_DENSITY     = 0.50
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
