@@ -2314,6 +2314,257 @@ module ttc_tb;
     check_counts_zero("after the flush of a corrected root tag word");
   endtask
 
+  // Six writes to lines of the bank set of a leaf line push it out of its
+  // bank. Their root lines lie in other root sets than the line's, so no
+  // lookup of its root set passes the root meanwhile.
+  task automatic evict_leaf_elsewhere(logic [22:0] line);
+    logic [5:0] root_set;
+    evict_round++;
+    root_set = line[14:9];
+    for (int index = 1; index <= 6; index++) begin
+      send_write({8'(8'hC0 + 8 * evict_round + index), root_set ^ 6'(6'h20 + index), line[8:0]}, index, 4'h1);
+    end
+    settle();
+  endtask
+
+  // Arms a double error for the tag word of root line R and lets a
+  // set-write into a zero region of R take it. The entry drains in the
+  // quiet cycles that follow, so the next access of R's set that reads the
+  // tag words finds the loss.
+  task automatic root_tag_loss(logic [22:0] line, int nibble, logic [3:0] tags, int position);
+    ecc_arm(ROOT_CACHE_INDEX, 1'b1, 0, position, 1'b1);
+    send_write(line, nibble, tags);
+    drain();
+    cycles(20);
+  endtask
+
+  task automatic wait_reads(int limit);
+    for (int count = 0; count < limit && model.outstanding_reads() > 0; count++) begin
+      @(posedge clk);
+    end
+    if (model.outstanding_reads() > 0) begin
+      bench_error($sformatf("%0d reads still outstanding", model.outstanding_reads()));
+    end
+  endtask
+
+  // Marked reads of a lost root set take every reorder-buffer entry while
+  // writes with held acknowledges keep their slots busy, so a mark's ticket
+  // equals a busy slot, beside a zero region answer and beside a forward.
+  // No write may be acknowledged twice. The same entries are then reused by
+  // reads of a clean root set, which must have error 0.
+  task automatic ecc_root_mark_tickets(logic [13:0] root_line);
+    logic [22:0] line;
+    logic [22:0] kept;
+    logic [22:0] written;
+    logic [22:0] clean;
+    logic [22:0] clean_kept;
+    line       = {root_line, 9'd50};
+    kept       = {root_line, 9'd260};
+    written    = {root_line ^ 14'h001, 9'd52};
+    clean      = {root_line ^ 14'h001, 9'd53};
+    clean_kept = {root_line ^ 14'h001, 9'd261};
+    preload(kept, random_line());
+    preload(clean_kept, random_line());
+    root_tag_loss(line, 5, 4'hC, 6);
+    model.lose_root_set(root_line);
+    model.lose_root_bit(line);
+
+    ack_ready_pct = 0;
+    for (int nibble = 0; nibble < 24; nibble++) begin
+      send_write(written, nibble, 4'(nibble % 15 + 1));
+    end
+    cycles(200);
+    for (int nibble = 0; nibble < 128; nibble++) begin
+      send_read(line, nibble);
+    end
+    for (int nibble = 0; nibble < 128; nibble++) begin
+      send_read(kept, nibble);
+    end
+    wait_reads(5000);
+    if (model.outstanding_writes() != 24) begin
+      bench_error($sformatf("%0d of 24 writes outstanding while their acknowledges are held",
+                            model.outstanding_writes()));
+    end
+    ack_ready_pct = 100;
+    drain();
+    expect_counts(ROOT_CACHE_INDEX, 1'b1);
+    ecc_clear_count(ROOT_CACHE_INDEX);
+
+    for (int nibble = 0; nibble < 128; nibble++) begin
+      send_read(clean, nibble);
+    end
+    for (int nibble = 0; nibble < 128; nibble++) begin
+      send_read(clean_kept, nibble);
+    end
+    drain();
+    disable_block();
+    wait_status(32'h3);
+    enable_block();
+    check_counts_zero("after the flush of a marked root set");
+  endtask
+
+  // The access that finds the loss is a read that hits another way of the
+  // set. It is exempt and answers as a zero region with error 0, and the
+  // read decided in the next cycle has error 1.
+  task automatic ecc_root_lost_exempt(logic [13:0] root_line, logic [13:0] other_line);
+    logic [22:0] line;
+    logic [22:0] zero;
+    longint      accepted;
+    line = {root_line, 9'd20};
+    zero = {other_line, 9'd100};
+    send_read(zero, 0);
+    drain();
+    root_tag_loss(line, 2, 4'hA, 9);
+
+    accepted = accepted_total;
+    send_read(zero, 1);
+    send_read(zero, 2);
+    send_read(line, 2);
+    send_read(zero, 3);
+    wait (accepted_total != accepted);
+    model.lose_root_set(root_line);
+    model.lose_root_bit(line);
+    drain();
+    expect_counts(ROOT_CACHE_INDEX, 1'b1);
+    ecc_clear_count(ROOT_CACHE_INDEX);
+
+    disable_block();
+    wait_status(32'h3);
+    enable_block();
+    send_read(zero, 1);
+    send_read(line, 2);
+    drain();
+    check_counts_zero("after the flush of a root set lost at a read");
+  endtask
+
+  // The loss is found by the decision of a clear. Leaf line L' of the lost
+  // root line R is all zero in bank 0 and is evicted after R's tag word has
+  // failed, with no lookup of R's set in between. The clear's decision
+  // counts the error and flags the set, so the next read, which hits
+  // another way of the set, has error 1.
+  task automatic ecc_root_lost_by_clear(logic [13:0] root_line, logic [13:0] other_line);
+    logic [22:0] zeroed;
+    logic [22:0] line;
+    logic [22:0] zero;
+    int          corrected;
+    int          uncorrectable;
+    zeroed = {root_line, 9'd40};
+    line   = {root_line, 9'd41};
+    zero   = {other_line, 9'd100};
+    send_write(zeroed, 0, 4'h1);
+    drain();
+    send_write(zeroed, 0, 4'h0);
+    send_read(zero, 0);
+    drain();
+    root_tag_loss(line, 3, 4'h7, 5);
+
+    evict_leaf_elsewhere(zeroed);
+    ecc_counts(ROOT_CACHE_INDEX, corrected, uncorrectable);
+    if (uncorrectable == 0) begin
+      bench_error("no clear decision found the root tag word error");
+    end
+    model.lose_root_set(root_line);
+    model.lose_root_bit(line);
+    send_read(zero, 1);
+    send_read(line, 3);
+    drain();
+    ecc_clear_count(ROOT_CACHE_INDEX);
+
+    disable_block();
+    wait_status(32'h3);
+    enable_block();
+    send_read(zero, 1);
+    send_read(line, 3);
+    drain();
+    check_counts_zero("after the flush of a root set lost at a clear");
+  endtask
+
+  // What a root loss leaves in the leaf table. L1 is written back with
+  // nibble 0 set and leaves its bank, and L2 stays in its bank with nibble
+  // 4 set. Once the root line is lost, a set-write to L1 is forwarded with
+  // zero_fill and installs a zero line in place of L1's older tags, and a
+  // clearing write to L2 is dropped at the root, so the bank writes nibble
+  // 4 back. The write to L1 is seen through the root's own loss first.
+  task automatic ecc_root_lost_damage(logic [13:0] root_line);
+    logic [22:0] first;
+    logic [22:0] second;
+    logic [22:0] third;
+    logic [511:0] data;
+    first  = {root_line, 9'd80};
+    second = {root_line, 9'd81};
+    third  = {root_line, 9'd82};
+    send_write(first, 0, 4'h3);
+    send_write(second, 4, 4'h5);
+    drain();
+    evict_leaf_elsewhere(first);
+    root_tag_loss(third, 1, 4'h1, 11);
+
+    // a write's lookup finds the loss
+    model.lose_root_set(root_line);
+    model.lose_root_bit(first);
+    model.lose_root_bit(second);
+    model.lose_root_bit(third);
+    send_write(first, 9, 4'h6);
+    send_read(first, 0);
+    send_read(first, 9);
+    send_write(second, 4, 4'h0);
+    send_read(second, 4);
+    drain();
+    expect_counts(ROOT_CACHE_INDEX, 1'b1);
+    ecc_clear_count(ROOT_CACHE_INDEX);
+
+    disable_block();
+    wait_status(32'h3);
+    data = dram_memory.leaf(first);
+    if (data[3:0] !== 4'h0 || data[39:36] !== 4'h6) begin
+      bench_error($sformatf("leaf line %h holds nibbles 0 and 9 as %h and %h, not zero filled",
+                            first, data[3:0], data[39:36]));
+    end
+    data = dram_memory.leaf(second);
+    if (data[19:16] !== 4'h5 || dram_memory.root_bit(second) !== 1'b0) begin
+      bench_error($sformatf("leaf line %h holds nibble 4 as %h with root bit %b, not the dropped clear's 5 and 0",
+                            second, data[19:16], dram_memory.root_bit(second)));
+    end
+    enable_block();
+    send_read(first, 0);
+    send_read(first, 9);
+    send_read(second, 4);
+    drain();
+    check_counts_zero("after the flush of a damaged root set");
+  endtask
+
+  // Reads of a lost root set stream while CONTROL.enable is cleared. Every
+  // read accepted before acceptance stops has error 1, because the flags
+  // clear only when the flush starts. The reads left over are accepted after
+  // the flush and have error 0.
+  task automatic ecc_root_lost_disable(logic [13:0] root_line);
+    logic [22:0] line;
+    logic [22:0] kept;
+    line = {root_line, 9'd60};
+    kept = {root_line, 9'd300};
+    preload(kept, random_line());
+    root_tag_loss(line, 6, 4'h2, 7);
+    model.lose_root_set(root_line);
+    model.lose_root_bit(line);
+    send_read(line, 6);
+    drain();
+    for (int index = 0; index < 200; index++) begin
+      send_read(line, index % 128);
+      send_read(kept, index % 128);
+    end
+    cycles(40);
+    disable_block();
+    wait_status(32'h3);
+    enable_block();
+    drain();
+    expect_counts(ROOT_CACHE_INDEX, 1'b1);
+    ecc_clear_count(ROOT_CACHE_INDEX);
+    disable_block();
+    wait_status(32'h3);
+    enable_block();
+    check_counts_zero("after reads of a lost root set across a disable");
+  endtask
+
   // A single error in the tag word of every way of a set. The bit in set 34
   // has syndrome bits 1 to 3 in its code column, and the one in set 35
   // bits 0, 4 and 5, so each syndrome bit of each way is seen. Every lookup
@@ -2371,6 +2622,11 @@ module ttc_tb;
     ecc_root_tag_lost(14'h196C, 14);
     ecc_root_tag_flush(14'h152D);
     ecc_root_tag_single(14'h2A27);
+    ecc_root_mark_tickets(14'h0A05);
+    ecc_root_lost_exempt(14'h1409, 14'h2C09);
+    ecc_root_lost_by_clear(14'h0711, 14'h3311);
+    ecc_root_lost_damage(14'h2615);
+    ecc_root_lost_disable(14'h1B19);
     finish_test();
   endtask
 
