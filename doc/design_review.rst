@@ -21,10 +21,14 @@ first routed partitions. R29 to R32 and R33 to R38 come from a review of the
 changes made after the RTL freeze (the lost-set flag of R20, the merge rule
 of R26, the port registers, the root's floorplan and the second budget set),
 by a reviewer who had no part in them and read only the requirements, the
-specification and the interface. Each finding has a failing case, and the
-plan was fixed where a fix is given. One finding stays open, R28, the write
-paths into the macros. Every other finding has its fix in the design or, for
-R32, a rule for software.
+specification and the interface. R39 to R47 come from an independent review
+of the root's lost-set flags of R20 (commit db0e3a2), again from the
+requirements, the specification and the interface alone. Each finding has a
+failing case, and the plan was fixed where a fix is given. Three findings
+stay open: R28, the write paths into the macros, R46, the checks that have
+not yet run on the RTL of commit db0e3a2, and R47, the directed cases that
+run ecc still lacks. Every other finding has its fix in the design or, for
+R32 and R40, a rule for software.
 
 The cover named below is a run of the top-level testbench (by its test name),
 a protocol model with the counterexample case that its variant gave
@@ -45,8 +49,9 @@ check. The layouts are those of run int-2, built from commit bccf83f, whose
 RTL is also that of a8a31ce but for the same two assertions. Sign-off's
 gate-level runs of the bank from a random start stopped at the write-back
 station's assertion in run so-b2, before that gating, and pass from every
-start with it (run gs-1). A run that failed on a finding before its fix is named in
-the finding's row.
+start with it (run gs-1). The covers of R39 to R47 are those of commit
+0b981dc, whose RTL is that of commit db0e3a2. A run that failed on a finding
+before its fix is named in the finding's row.
 
 Sections named in the table are those of the Kintamani-TTC Specification.
 The findings are listed in the following table.
@@ -309,11 +314,11 @@ The findings are listed in the following table.
        reads of another set, and reads after a flush, one that only the
        flush finds, and a corrected single error. These cases failed on the
        RTL of commit 958f9fe and on that commit's RTL with the injection
-       added but no flag, where the lost bit read 0000 with error 0. The injection reaches installs
-       only, so the lines are clean when their tag words fail. A copy of the
-       bank without the flag, and one whose flush keeps it, each failed the
-       run. Nothing covers the root's case, because ECC_INJECT drops a tag
-       word error armed for the root, which run ecc checks.
+       added but no flag, where the lost bit read 0000 with error 0. In a
+       bank the injection reaches installs only, so the lines are clean when
+       their tag words fail. A copy of the bank without the flag, and one
+       whose flush keeps it, each failed the run. Findings R39 to R47 add
+       cases for the root.
    * - R21
      - Software clears enable. The requests in flight finish and STATUS reads
        3 for a cycle before the flush starts. A base write in that cycle is
@@ -586,6 +591,154 @@ The findings are listed in the following table.
      - None to the first set, which the second replaced. The second set
        takes the top's share from the routed top's measured wires.
      - the Kintamani-TTC Rebudget Record.
+   * - R39
+     - A dirty root line's tag word fails, and only ECC_COUNT4[31:16]
+       counts it. Software that follows section 7.4, which named only the
+       banks' counts, reads them as 0 after the flush and enables without a
+       rebuild. A read of a leaf line whose root bit fell back to 0 then
+       returns 0000 with error 0.
+     - serious
+     - Section 7.4 names the uncorrectable counts of the banks and of the
+       root, asks for both tables, and refers to the Kintamani-TTC
+       Interface, section 3, for the order of the steps. Documents only.
+     - none in the testbench, since the rule binds software. Bench run ecc
+       checks the root's count after every root loss.
+   * - R40
+     - After a root loss, an error logger writes ECC_COUNT4 while the block
+       is enabled, which clears the count. After the flush every count
+       reads 0, the tables are not rebuilt and the lost leaf line reads
+       0000 with error 0. Software that sets enable again during the flush
+       has no window to read the counts. A harmless uncorrectable root
+       column also raises ECC_COUNT4[31:16] and forces a rebuild.
+     - serious
+     - Rules for software in the Kintamani-TTC Interface, section 3. No
+       counter is written from the enable until the counts have been read
+       after the next flush, or else every value read is added up. The
+       counts are read, and enable is set again, only once STATUS reads 3.
+       Both tables are rebuilt whenever an uncorrectable half is not 0,
+       root columns included. The RTL cure, a status bit that keeps any loss until
+       software clears it, or a root count of tag word losses apart from
+       columns, was not taken. It would change the RTL after the release
+       and the RTL freeze for a case that the rules cover, and there was no
+       time to review and test it.
+     - none in the testbench, since the rules bind software.
+   * - R41
+     - An ingress built from the plan routes ra_valid by its ticket. A
+       marked read in entry 5 beside fw_valid then acknowledges write slot
+       5 while its write still waits in a bank, and the bank's acknowledge
+       comes later as a second one. A mark left in an entry gives a later
+       read there error 1.
+     - minor
+     - The RTL takes ra_valid as an acknowledge only when rr_valid and
+       fw_valid are both low, and clears the mark when the entry is
+       allocated. Section 3.1 now specifies the mark and both places where
+       it is ORed into the error, the decision table marks forwarded reads
+       (section 3.2), and the Kintamani-TTC Interface, section 4.2, gives
+       the top's decode and ra_ticket as the ticket of the write or of the
+       marked read. No RTL change.
+     - bench run ecc: marked reads in all 128 entries while 24 writes hold
+       their slots, then reads of a clean root set in the same entries. It
+       fails on copies of the RTL that take either pairing as an
+       acknowledge or keep a mark across allocation (section 12).
+   * - R42
+     - The arming time of the root's injection was a cycle after the first
+       pulse in section 4.1, three cycles after the port in the Interface's
+       sections 4 and 5, and two cycles after the first pulse in its
+       section 4.5. A fill whose first beat arrives at the boundary takes
+       the error by one text and not by another.
+     - minor
+     - One count, read from the RTL, in the Kintamani-TTC Interface,
+       section 4.5: with the first pulse sampled at edge 1, the root arms
+       at edge 3. A data error goes into the first fill whose first beat is
+       sampled at edge 3 or later, and a tag word error into the first root
+       bit write decided after edge 3. Section 4.1 and the Interface's
+       sections 4 and 5 refer to it. No RTL change.
+     - none directed at the edge. Bench run ecc arms both kinds with no
+       fill or root bit write near it.
+   * - R43
+     - After a root loss, a set-write to a leaf line whose bit fell back to
+       0 is forwarded with zero_fill, and a bank that no longer holds the
+       line installs a zero line over its older tags. A clearing write is
+       dropped at the root while the bank keeps the old tag and writes it
+       back. Software that rebuilds the root table from the leaf table
+       keeps wrong tags. The statements of R29 (a lost bank line is always
+       answered by its bank) do not hold when the root set is lost too.
+     - minor
+     - The Kintamani-TTC Interface, section 3, states both effects and
+       that both tables are rebuilt from software's own record. The R29
+       statements of section 4.1 and the Interface, section 2.2, now hold
+       unless the root set is lost as well, where the root answers with
+       error 1. Section 4.1 no longer reads as if writes were flagged.
+     - bench run ecc: a loss found by a write, after which DRAM holds the
+       zero-filled leaf line and the dropped clear's old tag. The check
+       fails when the line is left in its bank.
+   * - R44
+     - The exemption from error 1 was defined by when the root decides a
+       read, which no port shows, and a loss can be found by a clear or an
+       eviction read-out that no request marks. A read accepted before the
+       finding read but missing the root is decided later and has error 1.
+       "Until a flush starts" was also read as the write that clears
+       enable.
+     - minor
+     - The Kintamani-TTC Interface, section 5, gives the rule at the
+       ports. A read accepted after the request whose lookup finds the
+       loss, or after the answer to a request whose replay finds it, has
+       error 1. The finding read is exempt when it hits another root line,
+       and the order is free for the other reads in flight. Exempt reads
+       take the bank's error. Section 3 places the flush start at edge 2 after
+       ctl_flush, once every read accepted before acceptance stopped has
+       been answered. No RTL change.
+     - bench run ecc: a finding read that hits another way (error 0) with
+       the read behind it (error 1), and reads streaming while enable is
+       cleared (error 1 until acceptance stops). The first fails on copies
+       that mark the finding read or drop the next cycle's flag.
+   * - R45
+     - A pending root injection was under-specified: whether a new request
+       replaces it, that a tag word error waits through a flush and cannot
+       be read or cancelled, and where the bits are inverted. A second
+       root bit write to the same line, merging in the write buffer before
+       the entry drains, writes its clean tag word over the error.
+     - minor
+     - The Kintamani-TTC Interface, sections 3 and 5: data and tag word
+       errors are held apart, a new request replaces a pending one of its
+       kind, a pending tag word error stays until its root bit write or a
+       core reset, and a test follows each arming with a set-write before
+       it disables the block. Section 4.1 places the inversion where the
+       bit write enters the write buffer, which does not bypass tag words.
+       No way to read or cancel a pending injection was added, because that
+       is an RTL change after the release.
+     - bench run ecc lets the block go idle after every write that takes an
+       error. No case checks a replaced or merged injection.
+   * - R46
+     - Commit db0e3a2 came after release 1.0 with only the simulator's and
+       the bench checks reported, and neither an ECO nor a new release was
+       named. Its new top paths (ra_valid and fw_valid into the ingress
+       unit's mark register, the mark on the edge 10 to 11 bypass) have no
+       timing record.
+     - minor
+     - Section 12.1: db0e3a2 is not an ECO of release 1.0, whose RTL and
+       layouts stay as they are, and goes out with the next release. The
+       testbench runs, the reset check and the write-back station check
+       have run on it. Synthesis, layout, equivalence, gate-level
+       simulation, flat timing, coverage and mutants are run by the
+       integration build and have not yet run on this RTL. Open until
+       then.
+     - sign-off's bench check of the root and the top on the RTL of commit
+       db0e3a2. Nothing yet for the rest.
+   * - R47
+     - The ecc run covered only a loss found by a read or by the flush. A
+       copy of the root that sets no flag at a clear decision passed it.
+     - minor
+     - Five cases added (R41, R43 and R44, a loss found by a clear decision
+       and one found by a write's lookup). Still missing: a loss found by a
+       replay or by an eviction read-out, an injection taken by a clear,
+       and the pulse pair against back-to-back register writes. Every
+       lookup reads all tag words of its set, so an eviction read-out finds
+       a loss first only when the error drains between the allocation and
+       the read-out, which the ports cannot arrange. The root's mutant draw
+       at db0e3a2 has not been run (R46). Open for these.
+     - bench run ecc: the clear case fails on a copy without the clear
+       decision's flag (section 12).
 
 2 Found sound
 =============

@@ -335,10 +335,13 @@ read back with error 0. The root does the same for a lost root line, whose
 set bits fall back to the older copy in DRAM. Every read of that root set
 (every leaf line L with the same L[14:9]) has error 1 until the next flush
 starts, and after the next enable a leaf line whose bit fell back to 0
-reads 0000 with error 0. Software must therefore read the uncorrectable
-counts of the four banks and the root after every flush, and when any is
-not 0 it must rebuild both tables before it sets CONTROL.enable again (the
-Kintamani-TTC Interface, section 3).
+reads 0000 with error 0. Writes to that root set meanwhile can also leave
+wrong tags in the leaf table. Software must therefore leave the counters
+unwritten from the enable until it has read them after the next flush, wait
+until STATUS reads 3 before it reads them or sets CONTROL.enable again, and
+rebuild both tables from its own record of the tags when the uncorrectable
+count of any bank or of the root is not 0 (the Kintamani-TTC Interface,
+section 3).
 
 10 Scan
 =======

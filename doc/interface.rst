@@ -179,8 +179,11 @@ the bank. The tags are then the raw stored bits. It is also 1 for every read
 of a lost bank set that the bank answers after the cycle in which the loss
 is found, and for every read of a lost root set that the root decides after
 that cycle, whether the root answers it or forwards it to a bank (sections
-3 and 5). The bank sends no clear from a lost set, so a read of the lost
-line reaches the bank while the set is lost. An uncorrectable root column is
+3 and 5, where the rule is given in terms of the ports). The bank sends no
+clear from a lost set, so a read of the lost line reaches the bank while the
+set is lost, unless its root set is lost as well and its root bit has
+fallen back to 0. The root then answers it as a zero region, with error 1
+from the root set. An uncorrectable root column is
 counted only and gives no error on a response. A read of a zero region
 returns 0000. Its error is 1 when its root set is lost and 0 otherwise, also
 in a lost bank set.
@@ -291,16 +294,30 @@ All registers reset to 0, except ID. The fields behave as follows.
   clear that clears a bit), which leaves that root line dirty. Bit values W
   to 63 are reserved with tag set. Arming them clears armed and has no other
   effect.
+- The root keeps a pending data error and a pending tag word error apart
+  (section 5). A pending root tag word error waits for a root bit write
+  however long that takes, and neither a flush nor a write of ECC_INJECT
+  with armed 0 removes it. Only a core reset does. It cannot be read back,
+  because armed clears as the request leaves the register port. A test
+  that arms one must therefore follow it with a set-write into a zero
+  region before it clears CONTROL.enable, or the first set-write after the
+  next enable takes the error into a real root line.
 - A bank that finds an uncorrectable tag word, at a lookup, a replay, an
   eviction or a flush read-out, marks the set of that word as lost, since
   the way's line and its dirty bit are unknown and its writes may be gone.
-  Every read of a lost set that the bank answers from the next cycle on
-  has error 1, with the tags that the bank holds or fetches for it, until a
-  flush starts (CONTROL.enable cleared) or the core is reset. A loss that
-  the flush itself finds marks its set again, and the mark lasts until the
-  next flush. Writes to a lost set are taken as usual. The bank takes no
-  victim of a lost set as all-zero, so it sends the root no clear from that
-  set and the lost line's root bit stays 1 while the mark lasts.
+  Every read of a lost set that the bank answers from the next cycle on has
+  error 1, with the tags that the bank holds or fetches for it, until a
+  flush starts or the core is reset. A flush starts at the ctl_flush pulse
+  that follows the clearing of CONTROL.enable, and the marks clear at edge
+  2, counting as section 4.5 does. The top sends that pulse only once every
+  request accepted before acceptance stopped has been answered, so each of
+  those reads, including those accepted in the up to 4 cycles after the
+  write that clears enable, has error 1 in a lost set. A loss that the flush
+  itself finds marks its set again, and the mark lasts until the next flush.
+  Writes to a lost set are taken as usual. The bank takes no victim of a
+  lost set as all-zero, so it sends the root no clear from that set and the
+  lost line's root bit stays 1 while the mark lasts, unless a root loss
+  takes it back to the older copy (below).
 - The root marks a root set as lost in the same way, when a lookup, a
   replay or a clear decision finds an uncorrectable tag word in the set, or
   an eviction or flush read-out finds one in its victim. The root line of
@@ -309,16 +326,39 @@ All registers reset to 0, except ID. The fields behave as follows.
   to 0 is then answered as a zero region. Every read of a lost root set that
   the root decides from the next cycle on has error 1, with the tags that
   it returns as usual (0000 for a zero region, the bank's tags for a
-  forwarded read), until a flush starts or the core is reset. A loss that
-  the flush itself finds marks its set again, and the mark lasts until the
-  next flush. Writes to a lost root set are taken as usual.
+  forwarded read), until a flush starts or the core is reset, as for a
+  bank. A loss that the flush itself finds marks its set again, and the
+  mark lasts until the next flush.
+- Writes to a lost root set are taken as usual, on the root bits of the
+  older copy, and are not flagged. A set-write to a leaf line whose bit fell
+  back to 0 sets the bit and is forwarded with zero_fill, so a bank that no
+  longer holds the line installs a zero line in place of its older tags and
+  later writes it back. A write of 0000 to such a line is dropped and
+  acknowledged at the root, so a bank that still holds the line keeps the
+  old tags and writes them back. A loss of a root line can therefore leave
+  wrong tags in the leaf table as well as wrong bits in the root table.
 - The lost line's copy in DRAM stays older than its acknowledged writes
   after the flush, and a read after the next enable returns that copy with
   error 0. For a lost root line, the leaf lines whose bits fell back to 0
-  read 0000. Software must therefore read the uncorrectable counts of all
-  caches (ECC_COUNT0 to ECC_COUNT4, bits [31:16]) after every flush, and
-  when any is not 0 it must rebuild both tables before it sets
-  CONTROL.enable again. A mark set by the flush read-out outlasts the
+  read 0000, and the leaf lines of that root set can hold the wrong tags
+  described above. After the flush the uncorrectable counts are the only
+  record of a loss, so software must keep to the following rules.
+
+  1. Software does not write ECC_COUNT0 to ECC_COUNT4 from the write that
+     sets CONTROL.enable until it has read them after the next flush.
+     Software that must restart a count in between adds up the
+     uncorrectable halves of every value that it read since the enable,
+     and uses that sum in place of the count below.
+  2. After clearing CONTROL.enable, software waits until STATUS reads 3
+     before it reads the counts and before it sets CONTROL.enable again.
+  3. When the uncorrectable half of any count is not 0, software rebuilds
+     both tables from its own record of the tags before it sets
+     CONTROL.enable again. A table cannot be rebuilt from the other, since
+     both can be wrong.
+
+  ECC_COUNT4[31:16] also counts uncorrectable root columns, which lose no
+  tags (rule 9 of the Kintamani-TTC Specification, section 5), so a rebuild
+  follows them as well. A mark set by the flush read-out outlasts the
   rebuild and gives error 1 on the reads of its set until one more disable
   and enable.
 - ECC_COUNTk holds [15:0] corrected and [31:16] uncorrectable. Each half
@@ -333,7 +373,7 @@ All registers reset to 0, except ID. The fields behave as follows.
 Every partition port is driven or captured by a flip-flop at the partition
 edge. An input meets its flip-flop with no gate ahead of it, so the partition
 acts on ctl_flush, a credit or mq_grant one cycle after the pulse reaches its
-port. The root acts on ecc_inject two cycles later than that, because it
+port. The root arms an ECC injection a cycle later than that, because it
 waits a cycle to tell a single pulse from a pair (section 4.5). The bank's
 ecc_inject fields load its injection registers through their enables in the
 cycle of the pulse. Flow control across the top uses credits, so no
@@ -402,7 +442,7 @@ rr_valid            out  1       zero-region read response, tags 0000
 rr_ticket           out  7       ticket of the read
 ra_valid            out  1       acknowledge of a dropped write, or the error
                                  mark of a read
-ra_ticket           out  7       ticket of the write
+ra_ticket           out  7       ticket of the write or of the marked read
 cl_valid            in   1       clear from a bank
 cl_bank             in   2       bank of the clear
 cl_line             in   23      leaf line L
@@ -443,11 +483,17 @@ also resets to 0, and cl_seq carries it.
 
 The root raises ra_valid in the same cycle as rr_valid, or as fw_valid with
 a read, to give that read error 1 (a read of a lost root set, section 3).
-ra_valid is then no acknowledge, and ra_ticket equals the read's ticket.
-The top returns error 1 with the zero-region answer, and for a forwarded
-read it marks the read's reorder-buffer entry, so the bank's response leaves
-with error 1. A dropped write is never decided in the cycle of a read, so
-ra_valid alone is an acknowledge.
+ra_valid is then no acknowledge, and ra_ticket equals the read's ticket. The
+root decides one operation a cycle, and a write is either dropped or
+forwarded, so ra_valid beside fw_valid with fw_write high never occurs, and
+ra_valid alone is the acknowledge of a dropped write. The top takes
+ra_valid as an acknowledge only when rr_valid and fw_valid are both low.
+Beside rr_valid it returns error 1 with the zero-region answer, and beside
+fw_valid it sets the error mark of the reorder-buffer entry that fw_ticket
+names, so the bank's response leaves with error 1 (Kintamani-TTC
+Specification, section 3.1). The ticket of a marked read can equal the slot
+of a write that is still waiting for its acknowledge, and the mark leaves
+that write's acknowledge unchanged.
 
 4.3 Bank partition
 ------------------
@@ -516,8 +562,11 @@ ecc_inject is a pulse of one cycle, with ecc_inject_double, ecc_inject_column
 and ecc_inject_bit (and ecc_inject_tag at a bank) valid in that cycle. The
 root has no ecc_inject_tag and takes a tag word error as a pulse in two
 cycles in a row, with ecc_inject_double and ecc_inject_bit valid in the
-first. It tells a single pulse from a pair in the cycle after the first
-pulse, and arms the data or tag word error in the cycle after that.
+first. Counting the edge at which the port register samples the first pulse
+as edge 1, the root tells a single pulse from a pair at edge 2 and arms the
+error at edge 3. A data error goes into the first fill whose first beat the
+mf_valid port register samples at edge 3 or later. A tag word error goes
+into the first root bit write that the root decides after edge 3.
 ecc_corrected and ecc_uncorrectable pulse for one cycle, at most once each for
 one access.
 
@@ -599,10 +648,22 @@ outcomes are correct and a testbench must accept either.
      - The request reaches the chosen cache 3 cycles after the write. A bank
        puts the error into the next line that it installs after that, a fill
        already waiting in its fill buffer or a zero install included. The
-       root arms a data error 3 cycles after the request reaches its port,
-       puts it into the next fill whose first beat arrives after that, and
-       not into a fill already in a fill buffer. A root tag word error goes
-       into the next root bit write decided after it is armed.
+       root arms either error at the edge given in section 4.5 and puts a
+       data error into the next fill whose first beat arrives from then on,
+       not into a fill already in a fill buffer, and a tag word error into
+       the next root bit write decided from then on.
+   * - ECC_INJECT requests for the root while one is pending
+     - A data error and a tag word error are held apart, so both can be
+       pending. A new request of the same kind replaces the pending one's
+       fields, and one error of that kind is injected.
+   * - Root bit writes to one root line while an injected tag word error
+       waits in the write buffer
+     - The error is found by the first access of the set that reads the tag
+       words after its entry has drained. Lookups of the set before then
+       compare the old word. A second root bit write to the line that
+       merges into the entry before it drains writes its own tag word, and
+       the error is then lost. Whether it merges is free, so a test waits
+       for the block to be idle after the write that takes the error.
    * - ECC_INJECT tag error against a bank install with joined requests
      - The install takes no error, and the injection stays armed for the
        next install of the bank with nothing to replay.
@@ -614,11 +675,24 @@ outcomes are correct and a testbench must accept either.
        error again and hits another way. A read that misses is answered with
        error 1 when its line has been fetched.
    * - Reads of a lost root set around the access that finds the loss
-     - Reads decided before that access or in its own cycle are exempt, and
-       this includes the access itself when it is a read that hits another
-       way. Every read decided later has error 1, whether the root answers
-       it as a zero region or forwards it. A read that misses is decided
-       when its root line has been fetched, and then has error 1.
+     - The loss is found by the first access of the set that reads the
+       stored error: the lookup or replay of a request, a clear decision,
+       or an eviction or flush read-out. Every read decided later has error
+       1, whether the root answers it as a zero region or forwards it.
+       Reads decided before or in the cycle of that access are exempt and
+       take the bank's error for a forwarded read (0 unless its column is
+       uncorrectable or its bank set is lost) and 0 for a zero region.
+       At the ports this gives the following. Every read of the set accepted
+       after the request whose lookup finds the loss has error 1, and so
+       does every read accepted after the response or acknowledge of a
+       request whose replay finds it. That request itself is exempt when it
+       is a read that hits another root line of the set. A read that misses
+       the root is decided when its root line has been fetched, and a read
+       that joins a root miss entry at its replay, so either has error 1
+       when that comes after the finding. For the other reads of the set in
+       flight when the loss is found, and for every read in flight when a
+       clear decision or an eviction read-out finds it, which no port
+       shows, the order is free.
    * - ECC_COUNTk written while its cache counts an event
      - Both halves are cleared, and the event of that cycle is counted.
    * - Register access during rst_n

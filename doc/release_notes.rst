@@ -102,7 +102,9 @@ plain words:
   tag word loses its writes without a flag) and R28 (the bank's write
   paths), open in the design review table. R20 in the root is closed after
   the release by the root's lost-set flags (commit db0e3a2), whose RTL is
-  in no layout of this release.
+  in no layout of this release. That change is not an ECO of this release
+  and goes out with the next one (Kintamani-TTC Specification, section
+  12.1).
 
 5 Hand-off
 ==========

@@ -141,6 +141,19 @@ A response for the head of the buffer goes from its arrival register straight
 to the response register (edge 11), so a hit does not wait for the buffer
 write.
 
+Each reorder-buffer entry also holds an error mark, which is cleared when
+the entry is allocated to a read. The root marks a forwarded read of a lost
+root set with ra_valid beside fw_valid (section 4.1). The mark is
+registered at the top and set in the entry that fw_ticket names at edge 6,
+before the earliest response can arrive at edge 10. The response's error is
+the bank's error ORed with the mark, both where the response is written into
+the buffer and on the bypass from the arrival register to the response
+register. ra_valid is taken as the acknowledge of a dropped write, by its
+ticket, only when rr_valid and fw_valid are both low. Beside rr_valid it
+gives the zero-region answer error 1, and beside fw_valid it is a mark. A
+mark's ticket can equal the slot of a write that is still waiting for its
+acknowledge, so it must never reach the acknowledge slots.
+
 Write acknowledges leave in the order in which the writes were ordered, which
 can differ from request order. They are registered as they arrive, take their
 places in an order queue a cycle later and are written there in the cycle
@@ -170,7 +183,8 @@ Read                0            answered with tags 0000, error 0 unless
                                  the root set is lost (section 4.1)
 Write, tags 0000    0            dropped and acknowledged
 Write, any tag set  0            bit set, forwarded with zero_fill
-Any                 1            forwarded
+Any                 1            forwarded, and a read is marked for error 1
+                                 when the root set is lost (section 4.1)
 ==================  ===========  ==============================================
 
 A forward carries the bank's 8-bit sequence number, which counts the forwards
@@ -360,20 +374,24 @@ fw_valid with a read, and the top turns this into error 1 on the zero
 region answer or into a mark on the read's reorder-buffer entry, which the
 bank's response then takes (Kintamani-TTC Interface, section 4.2). This is
 an RTL change after the freeze, commit db0e3a2, made for finding R20 in the
-root. No zero region answer, dropped write or clear passes by the flag,
-because the flag is applied to every read at the root's decision station,
-whichever way the read is answered.
+root. The flag is applied to every read at the root's decision station,
+whichever way the read is answered, so no read of the set that is decided
+after the loss escapes it. Writes and clears are not flagged. They are
+decided on the bits of the older copy, so a loss can also leave zero-filled
+or stale leaf lines in the set (Kintamani-TTC Interface, section 3).
 
 A read that misses on the lost line fetches its older copy, which is then
 clean and can be all zero. A victim in a flagged set is therefore never taken
 as all-zero, so the bank sends no clear from a lost set and the root bit of
-the lost line stays 1 while the flag lasts. Every read of that line then
-reaches the bank and is answered with error 1 (finding R29, an RTL change
-after the freeze). A flush still clears the flags while the older copy stays
-in DRAM, so the tables are out of date after an uncorrectable tag word.
-Software must rebuild them before it sets CONTROL.enable again whenever the
-uncorrectable count of a bank or of the root is not 0 (finding R32,
-Kintamani-TTC Interface, section 3).
+the lost line stays 1 while the flag lasts, unless its root set is lost as
+well. Every read of that line then reaches the bank and is answered with
+error 1 (finding R29, an RTL change after the freeze). When a root loss has
+taken the line's bit back to 0, the root answers the read as a zero region,
+with error 1 from the root's flag. A flush still clears the flags while the
+older copy stays in DRAM, so the tables are out of date after an
+uncorrectable tag word. Software must rebuild them before it sets
+CONTROL.enable again whenever the uncorrectable count of a bank or of the
+root is not 0 (finding R32, Kintamani-TTC Interface, section 3).
 
 ECC_INJECT can put its error into a bank's tag word instead of a data
 column (Kintamani-TTC Interface, section 3). The install takes it only when
@@ -385,12 +403,19 @@ at the register port (finding R31, an RTL change after the freeze).
 
 From commit db0e3a2 ECC_INJECT also reaches the root's tag words. The root
 has no tag input, so the register port sends it a tag word error as two
-ecc_inject pulses in a row, and the root arms either error a cycle after
-the first pulse. The root puts the error into the tag word of its next root
-bit write, which leaves that line dirty, because an install's tag word
-would be rewritten by the line's first set-write. Its code covers bits 0 to
-14 of the 21-bit tag word, so the second bit is taken modulo 15, and a
-request for bits 15 to 63 is dropped at the register port.
+ecc_inject pulses in a row. The root tells a single pulse from a pair a
+cycle after the first pulse and arms the error in the next cycle, at the
+edge given in the Kintamani-TTC Interface, section 4.5. It puts the error
+into the tag word of its next root bit write, which leaves that line dirty,
+because an install's tag word would be rewritten by the line's first
+set-write. The bits are inverted where the write enters the write buffer.
+Lookups compare the tag words read from the macros, and the buffer does not
+bypass tag words, so the error is found by the first access of the set that
+reads the tag words after the entry has drained. A second root bit write to
+the same line that merges into the entry before then writes its own tag
+word over the error. The code covers bits 0 to 14 of the 21-bit tag word,
+so the second bit is taken modulo 15, and a request for bits 15 to 63 is
+dropped at the register port.
 
 4.2 Write path
 --------------
@@ -815,10 +840,13 @@ so the caches never hold lines of a table that has moved. Software clears both
 tables before the first enable and after moving a base. The root table must be
 cleared so that its bits mean what rule 2 says. The leaf table must be cleared
 as well, because a root bit taken as 1 through an uncorrectable root column
-makes a bank read a leaf line that was never written. A flush after which a
-bank's uncorrectable count is not 0 also needs the tables rebuilt before the
-next enable, because a line lost to a tag word error keeps its older copy in
-DRAM (section 4.1).
+makes a bank read a leaf line that was never written. A flush after which
+the uncorrectable count of a bank or of the root is not 0 also needs both
+tables rebuilt before the next enable, because a line lost to a tag word
+error keeps its older copy in DRAM (section 4.1). The order in which
+software disables, reads the counts and enables again, and the rule that
+keeps the counts intact until then, are given in the Kintamani-TTC
+Interface, section 3.
 
 7.5 Scan
 --------
@@ -1404,8 +1432,16 @@ ecc            single and double errors injected into bank and root fills,
                region and forwarded reads of the root set, a write, reads of
                another root set and, after a flush, reads that return the
                older root copy with error 0, a root tag word error that the
-               flush finds, and a corrected single root tag word error whose
-               line the flush writes back
+               flush finds, a corrected single root tag word error whose
+               line the flush writes back, marked reads in every
+               reorder-buffer entry while 24 writes hold their acknowledge
+               slots, then reads of a clean root set in the same entries, a
+               loss found by a read that hits another way (exempt) with the
+               read behind it (error 1), a loss found by a clear decision, a
+               loss found by a write, with the zero fill and the dropped
+               clear that it leaves in the leaf table checked in DRAM after
+               the flush, and reads of a lost root set streaming while
+               CONTROL.enable is cleared
 csr            all registers, reserved addresses, base writes refused while
                enabled, counter clear by write
 enable         disable, flush, move the bases, clear the new tables and
@@ -1505,6 +1541,33 @@ and in sign-off's bench check of the root and the top, with the figures of
 the a8a31ce column. The bank's bench check was not run again, because the
 bank's RTL did not change.
 
+Five more ecc cases for the root's flags follow from findings R39 to R47
+(commit 0b981dc). Each was run against copies of the RTL with one fault
+planted, listed in the following table with the first failure that the run
+gave. The ecc run without these cases passed on the last four copies. The
+first two copies fail it as well, and the ticket case alone fails on them.
+
+========================================  =================================
+RTL copy                                  First failure of run ecc
+========================================  =================================
+ra_valid beside fw_valid taken as an      write acknowledged with no write
+acknowledge by its ticket                 outstanding
+ra_valid beside rr_valid taken as an      write acknowledged with no write
+acknowledge by its ticket                 outstanding
+mark not cleared when its entry is        read of a clean root set in a
+allocated                                 reused entry with error 1
+no flag set by a clear decision           read that hits another way after
+                                          the clear, error 0
+the finding read marked as well           finding read, error 1
+no flag for the read decided in the       read behind the finding read,
+cycle after the finding                   error 0
+========================================  =================================
+
+The leaf-table check of the zero fill fails when the lost line is left in
+its bank, and the disable case fails with 18 errors when the reference model
+clears its lost sets at the write that clears enable, which shows that reads
+accepted after that write were checked.
+
 At commit a8a31ce all twelve runs pass in sign-off's bench check of all
 three levels, the root's included, with the figures of the a8a31ce column.
 That commit holds every RTL change after the freeze (section 12.1). CI of
@@ -1595,7 +1658,16 @@ The RTL changes after the freeze are listed in the following table, with the
 sections that specify each one and the testbench runs that cover it. Sections
 marked I are those of the Kintamani-TTC Interface. Every change but the last
 is in the RTL of commit a8a31ce, at which all twelve runs pass (section 12).
-The last, commit db0e3a2, came after the release.
+
+The last, commit db0e3a2, came after release 1.0. It is not an ECO of that
+release, whose RTL and layouts stay as they are, and it is to be delivered
+with the next release. On its RTL the twelve testbench runs, the reset
+check and the write-back station check have been run. Synthesis, layout,
+equivalence, gate-level simulation, flat timing, coverage and the mutant
+draw are run by the integration build and have not yet been run on this
+RTL. The paths that it adds at the top (ra_valid and fw_valid into the
+ingress unit's mark register, and the mark on the bypass into the response
+register at edge 11) have therefore not been timed.
 
 =======  ====================================  ===============  =================
 Commit   Change                                Sections         Runs
