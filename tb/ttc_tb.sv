@@ -2565,6 +2565,97 @@ module ttc_tb;
     check_counts_zero("after reads of a lost root set across a disable");
   endtask
 
+  // The injection is taken by a clear that clears a bit. Leaf line L' of
+  // root line R is all zero in bank 0 and is pushed out by reads of lines
+  // in other root sets, so no set-write comes between the arming and the
+  // clear. R is lost, and the bit that a set-write gave leaf line L before
+  // the arming falls back to 0.
+  task automatic ecc_root_tag_clear(logic [13:0] root_line);
+    logic [22:0] zeroed;
+    logic [22:0] line;
+    logic [22:0] readers [6];
+    zeroed = {root_line, 9'd44};
+    line   = {root_line, 9'd45};
+    for (int index = 0; index < 6; index++) begin
+      readers[index] = {8'(8'hA0 + index), root_line[5:0] ^ 6'(6'h28 + index), zeroed[8:0]};
+      preload(readers[index], random_line());
+    end
+    send_write(zeroed, 0, 4'h1);
+    send_write(line, 2, 4'h9);
+    drain();
+    send_write(zeroed, 0, 4'h0);
+    drain();
+    ecc_arm(ROOT_CACHE_INDEX, 1'b1, 0, 4, 1'b1);
+    foreach (readers[index]) begin
+      send_read(readers[index], index);
+    end
+    settle();
+    check_counts_zero("before the set of a clear's injected tag word is read");
+
+    model.lose_root_set(root_line);
+    model.lose_root_bit(line);
+    model.lose_root_bit(zeroed);
+    send_read(line, 2);
+    send_read(zeroed, 0);
+    drain();
+    expect_counts(ROOT_CACHE_INDEX, 1'b1);
+    ecc_clear_count(ROOT_CACHE_INDEX);
+    disable_block();
+    wait_status(32'h3);
+    enable_block();
+    send_read(line, 2);
+    drain();
+    check_counts_zero("after the flush of a root set lost at a clear's bit write");
+  endtask
+
+  // The loss is found by a replay. Reads Q1 and Q2 of root line Y wait for
+  // Y's fill, and a set-write to root line R of the same set takes the
+  // error meanwhile. Y's install answers Q1 without reading the tag words,
+  // so Q1 is exempt, and Q2's replay finds the loss and hits Y, so Q2 is
+  // exempt too. A read accepted after Q2's response has error 1.
+  task automatic ecc_root_lost_by_replay(logic [13:0] root_line, logic [13:0] waiting_line);
+    logic [22:0] line;
+    logic [22:0] written;
+    logic [22:0] first;
+    logic [22:0] second;
+    line    = {root_line, 9'd90};
+    written = {root_line, 9'd93};
+    first   = {waiting_line, 9'd91};
+    second  = {waiting_line, 9'd92};
+    preload(second, random_line());
+    send_write(line, 1, 4'h4);
+    drain();
+    send_read(line, 1);
+    drain();
+
+    dram_latency_min = 400;
+    dram_latency_max = 400;
+    ecc_arm(ROOT_CACHE_INDEX, 1'b1, 0, 13, 1'b1);
+    send_read(first, 3);
+    send_read(second, 3);
+    send_write(written, 5, 4'h2);
+    drain();
+    dram_latency_min = 10;
+    dram_latency_max = 30;
+
+    model.lose_root_set(root_line);
+    model.lose_root_bit(line);
+    model.lose_root_bit(written);
+    send_read(second, 4);
+    send_read(first, 4);
+    send_read(line, 1);
+    send_read(written, 5);
+    drain();
+    expect_counts(ROOT_CACHE_INDEX, 1'b1);
+    ecc_clear_count(ROOT_CACHE_INDEX);
+    disable_block();
+    wait_status(32'h3);
+    enable_block();
+    send_read(second, 4);
+    drain();
+    check_counts_zero("after the flush of a root set lost at a replay");
+  endtask
+
   // A single error in the tag word of every way of a set. The bit in set 34
   // has syndrome bits 1 to 3 in its code column, and the one in set 35
   // bits 0, 4 and 5, so each syndrome bit of each way is seen. Every lookup
@@ -2627,6 +2718,8 @@ module ttc_tb;
     ecc_root_lost_by_clear(14'h0711, 14'h3311);
     ecc_root_lost_damage(14'h2615);
     ecc_root_lost_disable(14'h1B19);
+    ecc_root_tag_clear(14'h0E1D);
+    ecc_root_lost_by_replay(14'h3121, 14'h1A21);
     finish_test();
   endtask
 
