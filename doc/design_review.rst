@@ -50,8 +50,8 @@ RTL is also that of a8a31ce but for the same two assertions. Sign-off's
 gate-level runs of the bank from a random start stopped at the write-back
 station's assertion in run so-b2, before that gating, and pass from every
 start with it (run gs-1). The covers of R39 to R47 are those of commit
-0b981dc, whose RTL is that of commit db0e3a2. A run that failed on a finding
-before its fix is named in the finding's row.
+9776dcf, whose RTL is that of commit db0e3a2. A run that failed on a
+finding before its fix is named in the finding's row.
 
 Sections named in the table are those of the Kintamani-TTC Specification.
 The findings are listed in the following table.
@@ -729,16 +729,17 @@ The findings are listed in the following table.
      - The ecc run covered only a loss found by a read or by the flush. A
        copy of the root that sets no flag at a clear decision passed it.
      - minor
-     - Five cases added (R41, R43 and R44, a loss found by a clear decision
-       and one found by a write's lookup). Still missing: a loss found by a
-       replay or by an eviction read-out, an injection taken by a clear,
-       and the pulse pair against back-to-back register writes. Every
-       lookup reads all tag words of its set, so an eviction read-out finds
-       a loss first only when the error drains between the allocation and
-       the read-out, which the ports cannot arrange. The root's mutant draw
-       at db0e3a2 has not been run (R46). Open for these.
-     - bench run ecc: the clear case fails on a copy without the clear
-       decision's flag (section 12).
+     - Seven cases added (R41, R43 and R44, losses found by a clear
+       decision, a write's lookup and a replay, and an injection taken by a
+       clear). Still missing: a loss found by an eviction read-out, and the
+       pulse pair against back-to-back register writes. Every lookup reads
+       all tag words of its set, so an eviction read-out finds a loss first
+       only when the error drains between the allocation and the read-out,
+       which the ports cannot arrange. The root's mutant draw at db0e3a2
+       has not been run (R46). Open for these.
+     - bench run ecc: the clear, replay and clear-injection cases each fail
+       on a copy of the RTL without that source of the flag or of the
+       injection (section 12).
 
 2 Found sound
 =============

@@ -1440,8 +1440,11 @@ ecc            single and double errors injected into bank and root fills,
                read behind it (error 1), a loss found by a clear decision, a
                loss found by a write, with the zero fill and the dropped
                clear that it leaves in the leaf table checked in DRAM after
-               the flush, and reads of a lost root set streaming while
-               CONTROL.enable is cleared
+               the flush, reads of a lost root set streaming while
+               CONTROL.enable is cleared, a root tag word error taken by a
+               clear that clears a bit, and a loss found by the replay of a
+               read that waited for a root fill, with that read and the one
+               that the fill answered exempt
 csr            all registers, reserved addresses, base writes refused while
                enabled, counter clear by write
 enable         disable, flush, move the bases, clear the new tables and
@@ -1541,11 +1544,13 @@ and in sign-off's bench check of the root and the top, with the figures of
 the a8a31ce column. The bank's bench check was not run again, because the
 bank's RTL did not change.
 
-Five more ecc cases for the root's flags follow from findings R39 to R47
-(commit 0b981dc). Each was run against copies of the RTL with one fault
-planted, listed in the following table with the first failure that the run
-gave. The ecc run without these cases passed on the last four copies. The
-first two copies fail it as well, and the ticket case alone fails on them.
+Seven more ecc cases for the root's flags follow from findings R39 to R47
+(commits 0b981dc and 9776dcf). They were run against copies of the RTL
+with one fault planted, listed in the following table with the first
+failure that the run gave. The ecc run without these cases passed on the
+last six copies. The first two copies fail it as well, and the ticket case
+alone fails on them. With the cases, all twelve runs pass in the simulator
+and in sign-off's bench check of the root and the top.
 
 ========================================  =================================
 RTL copy                                  First failure of run ecc
@@ -1561,6 +1566,10 @@ no flag set by a clear decision           read that hits another way after
 the finding read marked as well           finding read, error 1
 no flag for the read decided in the       read behind the finding read,
 cycle after the finding                   error 0
+no flag set by a replay                   read accepted after the
+                                          replayed read's response, error 0
+no tag word injection into a clear's      read of a leaf line whose bit
+bit write                                 should have fallen back, error 0
 ========================================  =================================
 
 The leaf-table check of the zero fill fails when the lost line is left in
