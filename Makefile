@@ -87,8 +87,8 @@ slvt-check-%:
 # record is listed in the manifest and fails the target after the views are
 # written.
 BUDGET_RECORD  ?= doc/rebudget.rst
-HANDOFF_RUNS   ?= ttc_bank=int-4 ttc_root=int-4 ttc=int-4
-HANDOFF_LAYOUT ?= 1fe6d2c
+HANDOFF_RUNS   ?= ttc_bank=part-b12 ttc_root=part-r13 ttc=int-5
+HANDOFF_LAYOUT ?= fe39fa9
 
 handoff:
 	$(MAKE) --no-print-directory handoff-lib-ttc_bank handoff-lib-ttc_root
