@@ -2246,6 +2246,12 @@ module ttc_tb;
     send_read(line, 70);
     send_read(kept, 10);
     drain();
+
+    // A forwarded read of the lost set that hits in its bank, alone, so its
+    // response reaches the reorder buffer at the earliest edge, five cycles
+    // after the root's mark.
+    send_read(kept, 11);
+    drain();
     expect_counts(ROOT_CACHE_INDEX, 1'b1);
     ecc_clear_count(ROOT_CACHE_INDEX);
 

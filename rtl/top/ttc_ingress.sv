@@ -337,6 +337,59 @@ module ttc_ingress
     end
   end
 
+`ifndef SYNTHESIS
+  // A mark that reaches its entry in the cycle of the bank's response, or
+  // later, is lost, and the read leaves with error 0. The check fails on a
+  // mark for an entry that is not outstanding or that a response has
+  // already written. It waits for a reset seen low at six edges in a row, as
+  // the write-back station's does, because a random start can hold a short
+  // pulse in the reset distribution.
+  localparam int unsigned RESET_SEEN_EDGES = 6;
+
+  logic                 reset_seen;
+  int unsigned          reset_low_edges;
+  logic [ENTRIES-1:0]   answered;
+  logic [TICKET_BITS:0] mark_distance;
+  logic                 mark_outstanding;
+
+  initial begin
+    reset_seen      = 1'b0;
+    reset_low_edges = 0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      if (reset_low_edges < RESET_SEEN_EDGES) begin
+        reset_low_edges <= reset_low_edges + 1;
+      end
+      if (reset_low_edges + 1 >= RESET_SEEN_EDGES) begin
+        reset_seen <= 1'b1;
+      end
+    end else begin
+      reset_low_edges <= 0;
+    end
+  end
+
+  // Entries written since their allocation
+  always @(posedge clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (rst_n !== 1'b1) begin
+        answered[entry] <= 1'b0;
+      end else if (request_read && rob_tail[TICKET_BITS-1:0] == TICKET_BITS'(entry)) begin
+        answered[entry] <= 1'b0;
+      end else if (rob_write[entry]) begin
+        answered[entry] <= 1'b1;
+      end
+    end
+  end
+
+  assign mark_distance    = {1'b0, mark_ticket - head_index};
+  assign mark_outstanding = mark_distance < (rob_tail - rob_head);
+
+  mark_before_response : assert property (@(posedge clk) disable iff (!reset_seen || (rst_n !== 1'b1))
+                                          !(mark_valid && (!mark_outstanding || answered[mark_ticket] || rob_write[mark_ticket])));
+`endif
+
   // ---------------------------------------------------------------------------
   // Response register, edge 11
   // ---------------------------------------------------------------------------
