@@ -149,3 +149,14 @@ int-4,2026-12-25,1fe6d2c,ttc,signoff,18.0,0.0,9.7,,,,,
 int-4,2026-12-25,1fe6d2c,ttc,flat_func_slow,-136.1,,20.0,,,,,
 int-4,2026-12-25,1fe6d2c,ttc,flat_func_fast,69.2,,10.1,,,,,
 so-b3,2026-12-25,1fe6d2c,ttc_bank,signoff,-130.4,-129800.0,7.4,,,,,
+so-r2,2026-12-25,1fe6d2c,ttc_root,signoff,-97.6,-100500.0,6.8,,,,,
+part-b12,2026-12-25,65b8179,ttc_bank,detailed_route,-138.5,-189279.2,10.2,,0,26884,,66
+part-b12,2026-12-25,65b8179,ttc_bank,signoff,-136.2,-163100.0,7.3,,,,,
+part-r12,2026-12-25,48401fd,ttc_root,detailed_route,-105.0,-123221.7,10.4,,0,24449,,67
+part-r12,2026-12-25,48401fd,ttc_root,signoff,-97.7,-100600.0,7.9,,,,,
+part-r13,2026-12-25,fe39fa9,ttc_root,detailed_route,-127.9,-144003.8,10.1,,0,24643,,67
+part-r13,2026-12-25,fe39fa9,ttc_root,signoff,-121.6,-120500.0,4.7,,,,,
+int-5,2026-12-25,fe39fa9,ttc,detailed_route,1.2,0.0,10.1,,0,214400,,80
+int-5,2026-12-25,fe39fa9,ttc,signoff,5.5,0.0,5.8,,,,,
+int-5,2026-12-25,fe39fa9,ttc,flat_func_slow,-136.8,,14.7,,,,,
+int-5,2026-12-25,fe39fa9,ttc,flat_func_fast,19.0,,10.1,,,,,
