@@ -128,26 +128,31 @@ The static drops of the levels add, so the limit of 2.5% on each rail is
 shared out as listed in the following table, in mV of the 0.7 V typical
 supply. The drop in the chip's network up to the bumps is not part of it.
 The measured drops are sign-off's: the bank's on the int-2 layouts, and the
-top's on the layouts of run int-4.
+root's and the top's on the layouts of run int-4.
 
 =========  =====================  ======  ======  ================================
 Level      Supply pins            Share   mV      Measured (run)
 =========  =====================  ======  ======  ================================
 ttc_bank   M6 straps              1.0%    7.0     1.85% VDD, 1.88% VSS (so-b2)
-ttc_root   M6 straps              1.0%    7.0     within the share, figure not
-                                                  kept (int-2)
-ttc        M8 and M9 straps,      1.5%    10.5    1.33% VDD, 1.43% VSS at its
-           bumps                                  bumps (int-4)
+ttc_root   M6 straps              1.0%    7.0     0.39% VDD, 0.32% VSS (so-r2)
+ttc        M8 and M9 straps,      1.5%    10.5    6.51% VDD, 6.53% VSS with the
+           bumps                                  partitions' currents (so-t2);
+                                                  1.33% VDD, 1.43% VSS without
+                                                  them (int-4)
 =========  =====================  ======  ======  ================================
 
-The bank's worst drop lies at its tag macro 2. The top's lies at two
-feedthrough repeaters near (524.3, 81) um in the channel between u_bank2
-and u_bank3, on both rails. The worst figures of the bank and the top add
-up to 3.2% on VDD and 3.3% on VSS, so the 2.5% limit is not met (section
-12).
-The root's partial sign-off run passed its share, but its figure was not
-kept. On an earlier placement with the same grid the root read 0.33% on VDD
-and 0.28% on VSS in an analysis outside sign-off (run part-ir1).
+The bank's worst drop lies at its tag macro 2. The top's whole run of run
+so-t2 was the first to count the partitions' own currents, 100.6 mW a bank
+and 85.3 mW the root from their recorded runs. The analysis takes each
+partition's current on one node at its centre, and the worst drop is at
+those nodes (45.6 mV at u_bank1 on VDD, 45.7 mV at u_bank0 on VSS). The
+top's own cells read up to 15.0 mV (2.1%) on VDD in the north band and
+17.8 mV (2.5%) on VSS with those currents. Without them the top's worst
+drop was 1.33% on VDD and 1.43% on VSS, at two feedthrough repeaters near
+(524.3, 81) um in the channel between u_bank2 and u_bank3 (run int-4). No
+analysis with the partitions' currents spread over their M6 pins was run,
+so it is not known how much of the top's figure the single node makes.
+Either way the 2.5% limit is not met on these figures (section 12).
 
 The drops are computed with 3 mW for each 64x256 macro and 1 mW for each tag
 macro, 155 mW for the 65 macros. Sign-off gave 100.3 mW at TT for one bank

@@ -1278,25 +1278,25 @@ root, 30,000 at the top, about 275,000 in all) counted logic cells only. The
 layout adds cells that synthesis does not make: buffers that timing and slew
 repair insert, hold buffers, port buffers and the clock tree. The corrected
 size of each level, counted by ``scripts/cell_count.py`` on the placed and
-routed DEFs of run int-2 (taps and fill left out), is given in the following
-table.
+routed DEFs of run int-5 (taps and fill left out), is given in the following
+table. The root and the top hold the lost-set flags of finding R20.
 
 ==============================  ==========  ==========  ==========
 Cells                           ttc_bank    ttc_root    ttc top
 ==============================  ==========  ==========  ==========
-Synthesized                     70,330      46,759      29,005
-Registers                       13,644      12,038      10,502
-Placed                          79,992      56,166      38,972
-Routed                          85,698      66,885      54,678
-of which timing and slew        12,952      13,760      5,866
+Synthesized                     70,330      46,635      29,886
+Registers                       13,644      12,120      10,639
+Placed                          79,774      55,001      39,868
+Routed                          88,913      69,844      60,155
+of which timing and slew        14,824      12,513      5,954
 repair
-of which hold repair            4,423       7,196       15,149
-of which port buffers           664         682         2,348
-of which clock tree and gates   414         1,310       963
+of which hold repair            5,421       11,095      19,588
+of which port buffers           662         708         2,356
+of which clock tree and gates   792         1,569       1,052
 ==============================  ==========  ==========  ==========
 
-With four bank copies the block places 415,106 cells and routes 464,355.
-The synthesized logic alone is 357,084 cells, against the planned 275,000.
+With four bank copies the block places 413,965 cells and routes 485,651.
+The synthesized logic alone is 357,841 cells, against the planned 275,000.
 The registers of each level go to the units listed in the following table.
 ECC encoders, syndromes and correctors are flattened into the logic by
 synthesis and are not counted apart.
@@ -1309,10 +1309,11 @@ ttc_bank                     read, compare and way-select stations 4,885, miss
                              write-back 927, input queue 465, clear queue 99,
                              DRAM request 57, ECC counters 12
 ttc_root                     forward history 2,851, fill buffers 2,605, write
-                             buffer 2,410, miss entries 1,498, stations 1,374,
+                             buffer 2,410, miss entries 1,498, stations and
+                             lost-set flags 1,456,
                              write-back 888, request queue 344, clear queue 68
-ttc top                      DRAM port 4,281, ingress 3,521, feedthrough 1,091,
-                             register port 501, crossbar 440, write-back stations
+ttc top                      DRAM port 4,281, ingress 3,657, feedthrough 1,091,
+                             register port 502, crossbar 440, write-back stations
                              514, resets and links 92
 ===========================  =====================================================
 
