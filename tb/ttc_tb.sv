@@ -2221,6 +2221,10 @@ module ttc_tb;
     other     = {root_line ^ 14'h001, 9'd300};
     preload(kept, random_line());
     preload(other, random_line());
+
+    // the neighbour's root line is cached in the set before the error
+    send_read(neighbour, 7);
+    drain();
     ecc_arm(ROOT_CACHE_INDEX, 1'b1, 0, position, 1'b1);
 
     // R comes in clean, and the write that dirties it takes the error
@@ -2236,9 +2240,9 @@ module ttc_tb;
     model.lose_root_set(root_line);
     model.lose_root_bit(line);
     send_read(line, 5);
+    send_read(neighbour, 7);
     send_read(line, 6);
     send_read(kept, 10);
-    send_read(neighbour, 7);
     send_read(other, 3);
     send_write(written, 9, 4'h6);
     send_read(written, 9);
