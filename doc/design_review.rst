@@ -312,8 +312,15 @@ The findings are listed in the following table.
        added but no flag, where the lost bit read 0000 with error 0. The injection reaches installs
        only, so the lines are clean when their tag words fail. A copy of the
        bank without the flag, and one whose flush keeps it, each failed the
-       run. Nothing covers the root's case, because ECC_INJECT drops a tag
-       word error armed for the root, which run ecc checks.
+       run. From commit 877544b each lost root set case also sends a
+       forwarded read of the set that hits alone in its bank, whose
+       response reaches the reorder buffer five cycles after the root's
+       mark, and the ingress unit's assertion mark_before_response checks
+       that every mark comes first. A copy of the RTL with the mark delayed
+       by 5 cycles failed both, and one delayed by 4 passed. From commit
+       ac89da2 a zero-region read of the lost set is decided in the cycle
+       after the finding, which a copy without the finding's pass to that
+       decision fails.
    * - R21
      - Software clears enable. The requests in flight finish and STATUS reads
        3 for a cycle before the flush starts. A base write in that cycle is

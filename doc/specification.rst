@@ -141,6 +141,13 @@ A response for the head of the buffer goes from its arrival register straight
 to the response register (edge 11), so a hit does not wait for the buffer
 write.
 
+A read that the root forwards with an error mark (section 4.1) has its mark
+registered at edge 5 and set in its reorder-buffer entry at edge 6. A bank
+hit's response is written into the entry, or passes to the response
+register, at edge 11 at the earliest, so the mark leads it by five cycles.
+The simulation assertion mark_before_response fails on a mark for an entry
+that is not outstanding or that a response has written by then.
+
 Write acknowledges leave in the order in which the writes were ordered, which
 can differ from request order. They are registered as they arrive, take their
 places in an order queue a cycle later and are written there in the cycle
@@ -737,11 +744,12 @@ values too. While rst_n is low, they can give a unit a low pulse on its
 reset before the units that send to it have been reset. Six registers stand
 ahead of a partition's units and five ahead of a top unit's, so such a pulse
 lasts at most five edges, while the shortest core reset holds every unit's
-reset low for at least seven. The two simulation assertions that wait for
+reset low for at least seven. The simulation assertions that wait for
 their unit's reset, one_input in the write-back stations (at most one input
-valid) and no_third_entry in the bank's write buffer (no new entry meets a
-full buffer that does not drain), therefore start only after that reset has
-been seen low at six edges in a row (commit dc91a95). They are not
+valid), no_third_entry in the bank's write buffer (no new entry meets a
+full buffer that does not drain) and mark_before_response in the ingress
+unit (section 3.1), therefore start only after that reset has been seen low
+at six edges in a row (commits dc91a95 and 877544b). They are not
 synthesized.
 
 A core reset must also be seen by the register port's cfg_clk side. That side
@@ -1401,8 +1409,10 @@ ecc            single and double errors injected into bank and root fills,
                in every way of two sets of each bank, corrected and counted
                with error 0, double errors at bits 3 and 14 of the tag words
                of two dirty root lines, found by a read and followed by zero
-               region and forwarded reads of the root set, a write, reads of
-               another root set and, after a flush, reads that return the
+               region and forwarded reads of the root set (the first decided
+               in the cycle after the finding), a write, reads of
+               another root set, a forwarded read of the root set that hits
+               alone in its bank and, after a flush, reads that return the
                older root copy with error 0, a root tag word error that the
                flush finds, and a corrected single root tag word error whose
                line the flush writes back
@@ -1505,6 +1515,28 @@ and in sign-off's bench check of the root and the top, with the figures of
 the a8a31ce column. The bank's bench check was not run again, because the
 bank's RTL did not change.
 
+Until commit 877544b no marked read of the ecc run was a bank hit at the
+earliest edge, and the closest response was written 17 cycles after its
+mark. From that commit each of the two lost dirty root line cases also sends a forwarded
+read of the lost set that hits alone in its bank, whose response is written
+five cycles after its mark, and the ingress unit checks the order with the
+assertion mark_before_response (section 3.1). On a copy of the RTL with
+the mark delayed by extra registers, the ecc run passes with a delay of 4
+cycles and fails with 5, at the assertion twice and at the testbench's own
+check twice (a read of the lost set with error 0 where 1 is expected),
+both in the simulator and in a build like that of sign-off's bench check.
+With the earlier testbench the assertion first failed at a delay of 17
+cycles.
+
+The root passes a finding of a lost set to the decision of the next cycle,
+before its flag is set. No run read the set in that cycle until commit
+ac89da2, and a copy of the RTL without that pass passed the ecc run. From
+that commit a zero-region read of a cached root line of the lost set goes
+directly behind the read that finds the error, and the copy fails with two
+reads of error 0. At commit ac89da2 all twelve runs pass in the simulator
+and in sign-off's bench check of all three levels, with the figures of the
+a8a31ce column.
+
 At commit a8a31ce all twelve runs pass in sign-off's bench check of all
 three levels, the root's included, with the figures of the a8a31ce column.
 That commit holds every RTL change after the freeze (section 12.1). CI of
@@ -1539,6 +1571,62 @@ The draws of CI at commits bccf83f and 6e2ee77, on the RTL after the
 freeze, catch 27 of 30 over all modules and 17 of 20 in control logic in the
 bank, 26 and 17 in the root, and 28 of 30 over all modules at the top (the
 README, section 1).
+
+The root's lost-set flags changed the RTL of the root and the top, so both
+levels were drawn again by sign-off's mutants check at commits 877544b and
+ac89da2, with the same catches at both, which are given in the following
+table. The bank's RTL has not changed since commit 6e2ee77, and its draw
+was not repeated.
+
+=========  ===========  ============  ==================================
+Level      All modules  Control       Result
+=========  ===========  ============  ==================================
+ttc_root   26 of 30     17 of 20      both bars met
+ttc        28 of 30     14 of 20      both bars met
+=========  ===========  ============  ==================================
+
+The catches equal those of the CI draws after the freeze. The survivors of
+the root's draw change a check bit's error in the write-back's correction,
+a tag compare within one bit, the way that a zero-region answer touches in
+the replacement order, the write buffer's crowded signal, the clear credit
+(held at 1) and two resets, of the miss entries' busy bits and of a held
+ECC event. Those of the top's draw change the first tag term of the
+reorder-buffer write, a bank's held write-back, its victim-in-flight and
+merge-source terms, a miss entry's eviction mark, a fill buffer's done
+signal and the root's replacement order at reset.
+
+The root's draw equals that of commit 958f9fe, before the flags, mutant by
+mutant, so none of its mutants lies in the logic that commit db0e3a2 added
+(the lost flags, the tag word injection and the error marks), and no
+survivor of the top's draw lies there either. Twelve mutants were
+therefore planted by hand in copies of that logic: the finding held at 0,
+the flags' clear at a flush, the pass of a finding to the next decision,
+the zero-region and forward terms of a marked read, the exclusion of writes
+from the marks, the clear of a reorder-buffer mark at allocation, the
+mark's path to the response register, the acknowledge filter of a marked
+forward, the register port's second pulse, the wrap of a root tag word
+pair and the root's first-pulse register. At commit ac89da2 the ecc run
+fails on all twelve in the simulator, on eleven at the testbench's own
+checks and on the one that marks forwarded writes at the assertion
+mark_before_response alone.
+
+The coverage that sign-off's coverage check measured at the root and the
+top at commits 877544b and ac89da2, the same at both, is given in the
+following table.
+
+=========  =====================  =====================
+Level      Lines                  Branches
+=========  =====================  =====================
+ttc_root   100% (951 of 951)      99.7% (357 of 358)
+ttc        99.9% (2,740 of        99.8% (1,020 of
+           2,743)                 1,022)
+=========  =====================  =====================
+
+The figures equal those before commit db0e3a2. The branch that no run takes
+is the root's wait in its flush drain state, because no run starts a flush
+while the root still holds a lookup, a buffered write or a miss. At the top
+the low byte of an ECC counter never carries into the high byte, which
+takes 256 events.
 
 On the RTL of commit f31de08 the bank's draw caught 25 of 30 mutants over all
 modules, one short of the bar. Two survivors changed admission control in a
@@ -1594,8 +1682,9 @@ level.
 The RTL changes after the freeze are listed in the following table, with the
 sections that specify each one and the testbench runs that cover it. Sections
 marked I are those of the Kintamani-TTC Interface. Every change but the last
-is in the RTL of commit a8a31ce, at which all twelve runs pass (section 12).
-The last, commit db0e3a2, came after the release.
+two is in the RTL of commit a8a31ce, at which all twelve runs pass (section
+12). The last two, commits db0e3a2 and 877544b, came after the release, and
+the second only adds a simulation assertion.
 
 =======  ====================================  ===============  =================
 Commit   Change                                Sections         Runs
@@ -1639,6 +1728,8 @@ db0e3a2  Lost-set flags in the root (finding   4.1, I 2.2,      ecc
          R20), error marks on ra_valid, and    I 3, I 4, I 5
          root tag word injection by two
          ecc_inject pulses
+877544b  Assertion mark_before_response in     3.1, 7.2, 12     ecc, and every run
+         the ingress unit
 =======  ====================================  ===============  =================
 
 The reasons are given in the Kintamani-TTC Design Review for the findings,
