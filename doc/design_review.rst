@@ -25,9 +25,9 @@ specification and the interface. R39 to R47 come from an independent review
 of the root's lost-set flags of R20 (commit db0e3a2), again from the
 requirements, the specification and the interface alone. Each finding has a
 failing case, and the plan was fixed where a fix is given. Three findings
-stay open: R28, the write paths into the macros, R46, the checks that have
-not yet run on the RTL of commit db0e3a2, and R47, the directed cases that
-run ecc still lacks. Every other finding has its fix in the design or, for
+stay open: R28, the write paths into the macros, R46, the gate-level
+simulation that has not yet run on the RTL of commit db0e3a2, and R47, the
+directed cases that run ecc still lacks. Every other finding has its fix in the design or, for
 R32 and R40, a rule for software.
 
 The cover named below is a run of the top-level testbench (by its test name),
@@ -727,12 +727,13 @@ The findings are listed in the following table.
      - Section 12.1: db0e3a2 is not an ECO of release 1.0, whose RTL and
        layouts stay as they are, and goes out with the next release. The
        testbench runs, the reset check and the write-back station check
-       have run on it. Synthesis, layout, equivalence, gate-level
-       simulation, flat timing, coverage and mutants are run by the
-       integration build and have not yet run on this RTL. Open until
-       then.
+       have run on it. Synthesis, layout, flat timing, equivalence,
+       coverage and mutants have run on it since (run int-5 and CI), and
+       the top's new paths meet setup and hold at sign-off. Gate-level
+       simulation has not. Open until it has.
      - sign-off's bench check of the root and the top on the RTL of commit
-       db0e3a2. Nothing yet for the rest.
+       db0e3a2; run int-5 (layouts, flat timing, the top's partial
+       sign-off); CI of commit 8764757 (equivalence, coverage, mutants).
    * - R47
      - The ecc run covered only a loss found by a read or by the flush. A
        copy of the root that sets no flag at a clear decision passed it.
