@@ -5,20 +5,20 @@ ttc,bench_hit_latency_cycles,11
 ttc,bench_sequential_write_pct,53
 ttc,bench_set_write_interval_cycles,1.9
 ttc,bench_throughput_pct,100
-ttc,cell_area_um2,8204.79
+ttc,cell_area_um2,8028.3
 ttc,core_area_um2,268389
 ttc,die_area_um2,273020
 ttc,die_aspect,1.62955
 ttc,excepted_endpoints,338
 ttc,exceptions,16
-ttc,hold_slack_ns,0.009592
+ttc,hold_slack_ns,0.009691
 ttc,max_delays_ns,0.8333
 ttc,period_ns,0.8333
-ttc,power_mw,25.6738
-ttc,setup_slack_ns,0.017098
+ttc,power_mw,513.469
+ttc,setup_slack_ns,0.017968
 ttc,synth_cells,29000
 ttc,timed_endpoints,48252
-ttc,wire_length_um,1.11087e+06
+ttc,wire_length_um,1.12252e+06
 ttc_bank,bench_feedthrough_cycles,2
 ttc_bank,bench_fill_interval_cycles,2
 ttc_bank,bench_hit_latency_cycles,11
@@ -43,15 +43,15 @@ ttc_root,bench_hit_latency_cycles,11
 ttc_root,bench_sequential_write_pct,53
 ttc_root,bench_set_write_interval_cycles,1.9
 ttc_root,bench_throughput_pct,100
-ttc_root,cell_area_um2,9973.29
+ttc_root,cell_area_um2,10086.3
 ttc_root,core_area_um2,36484.4
 ttc_root,die_area_um2,37455.6
 ttc_root,excepted_endpoints,0
 ttc_root,exceptions,2
-ttc_root,hold_slack_ns,0.00461
+ttc_root,hold_slack_ns,0.006796
 ttc_root,period_ns,0.8333
-ttc_root,power_mw,85.4496
-ttc_root,setup_slack_ns,-0.174848
+ttc_root,power_mw,85.3408
+ttc_root,setup_slack_ns,-0.097602
 ttc_root,synth_cells,46746
 ttc_root,timed_endpoints,54188
-ttc_root,wire_length_um,1.23963e+06
+ttc_root,wire_length_um,1.20905e+06
