@@ -21,9 +21,8 @@ At the root's placement density of 0.55 the global route left 22,365 tracks
 over 115% of what detailed routing can fill, against 9,381 for the int-4
 root, and the detailed route stopped with 12,926 violations, most of them
 on M3 and M5 in the central column between the south macros (x 30 to
-80 um, y 40 to 120 um)::
-
-  [WARNING DRT-9910] 12926 violations are left after 6 rounds; this call does not close the route.
+80 um, y 40 to 120 um). The router's log lines are quoted in the README
+of ``tools/``.
 
 The placement statistics of both roots were alike (41.3% of the free area
 filled, the same overflow curve), so the flags themselves add little. The
