@@ -162,3 +162,4 @@ int-5,2026-12-25,fe39fa9,ttc,flat_func_slow,-136.8,,14.7,,,,,
 int-5,2026-12-25,fe39fa9,ttc,flat_func_fast,19.0,,10.1,,,,,
 so-t2,2026-12-25,1fe6d2c,ttc,signoff,18.0,0.0,9.7,,,,,
 so-b4,2026-12-25,fe39fa9,ttc_bank,signoff,-136.2,-163100.0,7.3,,,,,
+so-r3,2026-12-25,fe39fa9,ttc_root,signoff,-121.6,-120500.0,4.7,,,,,
