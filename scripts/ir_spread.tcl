@@ -62,7 +62,9 @@ foreach layer {M8 M9} {
 # ------------------------------------------------------------------------------
 # Instance power
 # ------------------------------------------------------------------------------
-# A table of instance and watts, and for each hardened block its own power
+# A table of instance and watts, and for each hardened block its own power.
+# Every instance gets a figure above zero, since the solver estimates its
+# own power for an instance without one or with zero.
 array set watts {}
 if {$::env(TTC_IR_POWER) ne ""} {
   set table [open $::env(TTC_IR_POWER)]
@@ -106,11 +108,9 @@ set tap_count 0
 foreach inst [$block getInsts] {
   set name   [$inst getName]
   set master [[$inst getMaster] getName]
-  set power  [expr {[info exists watts($name)] ? $watts($name) : 0.0}]
+  set power  [expr {[info exists watts($name)] ? max($watts($name), 1e-12) : 1e-12}]
   if {![info exists block_mw($master)]} {
-    if {$power > 0} {
-      lappend loads [list $inst $power]
-    }
+    lappend loads [list $inst $power]
     continue
   }
   set power [expr {$power + $block_mw($master) / 1000.0}]
