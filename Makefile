@@ -185,13 +185,6 @@ IR_DIR    := $(BUILD)/ir
 IR_POWER  ?= $(SIGNOFF_OUT)/ttc.whole/power/instances.tsv
 IR_BUMPS  ?= $(TOP_RESULTS)/ttc_bumps.txt
 IR_LIMIT  ?= 1.5
-IR_LIBS    = $(foreach vt,RVT LVT SLVT, \
-  $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
-  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
-  $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
-  $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
-  $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz) \
-  $(BUILD)/ttc_bank/views/ttc_bank_typical.lib $(BUILD)/ttc_root/views/ttc_root_typical.lib
 recorded_mw = $$(awk -F, '$$1 == "$(1)" && $$2 == "power_mw" { value = $$3 } END { if (value == "") exit 1; print value }' runs/signoff.csv)
 
 ir-spread ir-lumped: ir-%:
@@ -199,7 +192,7 @@ ir-spread ir-lumped: ir-%:
 	test -s $(IR_POWER) && test -s $(IR_BUMPS)
 	bank_mw=$(call recorded_mw,ttc_bank) && root_mw=$(call recorded_mw,ttc_root) && \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TTC_IR_MODE=$* TTC_IR_OUT=$(IR_DIR)/$* \
-	TTC_IR_LEFS="$(CHECK_LEFS_ttc)" TTC_IR_LIBS="$(IR_LIBS)" TTC_IR_DEF=$(TOP_RESULTS)/6_final.def \
+	TTC_IR_LEFS="$(CHECK_LEFS_ttc)" TTC_IR_DEF=$(TOP_RESULTS)/6_final.def \
 	TTC_IR_POWER=$(IR_POWER) TTC_IR_BLOCK_MW="ttc_bank $$bank_mw ttc_root $$root_mw" \
 	TTC_IR_SOURCES=$(IR_BUMPS) TTC_IR_VOLTS=0.7 TTC_IR_LIMIT_PCT=$(IR_LIMIT) TTC_IR_STEP_UM=2 \
 	openroad -no_init -exit scripts/ir_spread.tcl > $(IR_DIR)/$*.log 2>&1; \
@@ -209,7 +202,6 @@ ir-case:
 	mkdir -p $(IR_DIR)
 	for mode in lumped spread; do \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TTC_IR_MODE=$$mode TTC_IR_OUT=$(IR_DIR)/case_$$mode \
-	  TTC_IR_LIBS="$(ASAP7_LIB)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz" \
 	  openroad -no_init -exit scripts/ir_spread_case.tcl > $(IR_DIR)/case_$$mode.log 2>&1 || exit 1; \
 	  grep '^DROP' $(IR_DIR)/case_$$mode.log || exit 1; \
 	done

@@ -36,9 +36,6 @@ foreach lef $::env(TTC_IR_LEFS) {
   read_lef $lef
 }
 read_lef $out/taps.lef
-foreach lib $::env(TTC_IR_LIBS) {
-  read_liberty $lib
-}
 if {[info exists ::env(TTC_IR_SETUP)]} {
   source $::env(TTC_IR_SETUP)
 } else {
@@ -51,13 +48,23 @@ set dbu   [$block getDefUnits]
 # ------------------------------------------------------------------------------
 # Resistance
 # ------------------------------------------------------------------------------
-# The platform's wire and via figures, and M7's for M8 and M9, for which the
-# platform states none.
-source $::env(PLATFORM_DIR)/setRC.tcl
+# The platform's figures per micron of minimum-width wire and per cut, as
+# ohms a square and a cut. M8 and M9 take M7's, since the platform states
+# none for them. No Liberty is read, so that each instance draws exactly the
+# power given below.
+set rc [open $::env(PLATFORM_DIR)/setRC.tcl]
+while {[gets $rc line] >= 0} {
+  if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+)} $line -> layer kohm_per_um]} {
+    set width [expr {[[$tech findLayer $layer] getWidth] / double($dbu)}]
+    [$tech findLayer $layer] setResistance [expr {$kohm_per_um * 1000.0 * $width}]
+  } elseif {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> layer kohm]} {
+    [$tech findLayer $layer] setResistance [expr {$kohm * 1000.0}]
+  }
+}
+close $rc
 foreach layer {M8 M9} {
   [$tech findLayer $layer] setResistance [[$tech findLayer M7] getResistance]
 }
-[$tech findLayer V8] setResistance [[$tech findLayer V7] getResistance]
 
 # ------------------------------------------------------------------------------
 # Instance power
@@ -151,7 +158,6 @@ foreach load $loads {
 # ------------------------------------------------------------------------------
 # Feed points and solve
 # ------------------------------------------------------------------------------
-# Each bump feeds its M9 strap over a square of the strap's width.
 set sources [open $::env(TTC_IR_SOURCES)]
 set bumps {}
 while {[gets $sources line] >= 0} {
@@ -179,14 +185,39 @@ foreach net_name {VDD VSS} {
     set term [odb::dbBTerm_create $net feed_$net_name]
   }
   set pin [odb::dbBPin_create $term]
+
+  # Each bump lands on the nearest M9 strap of its net, over the strap's width
+  set straps {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+      if {[$box getDY] > [$box getDX]} {
+        lappend straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+      }
+    }
+  }
   set count 0
   foreach bump $bumps {
     lassign $bump bump_net layer x y
     if {$bump_net ne $net_name} continue
-    set half [expr {round(0.8 * $dbu)}]
     set cx [expr {round($x * $dbu)}]
     set cy [expr {round($y * $dbu)}]
-    odb::dbBox_create $pin [$tech findLayer $layer] [expr {$cx - $half}] [expr {$cy - $half}] [expr {$cx + $half}] [expr {$cy + $half}]
+    set best ""
+    foreach strap $straps {
+      lassign $strap x0 x1 y0 y1
+      if {$cy < $y0 || $cy > $y1} continue
+      set distance [expr {abs(($x0 + $x1) / 2 - $cx)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $x0 $x1]
+      }
+    }
+    if {$best eq "" || [lindex $best 0] > round(2.0 * $dbu)} {
+      puts "ERROR: no $net_name strap under the bump at $x $y"
+      exit 1
+    }
+    lassign $best distance x0 x1
+    set half [expr {($x1 - $x0) / 2}]
+    odb::dbBox_create $pin [$tech findLayer $layer] $x0 [expr {$cy - $half}] $x1 [expr {$cy + $half}]
     incr count
   }
   $pin setPlacementStatus FIRM
@@ -199,7 +230,7 @@ foreach net_name {VDD VSS} {
   # Worst instance terminal
   set csv [open $out/$net_name.voltage.csv]
   gets $csv
-  set worst 0.0
+  set worst -1.0
   set where ""
   while {[gets $csv line] >= 0} {
     set fields [split $line ","]
