@@ -122,6 +122,13 @@ TTC_CLOCK_BUFFERS = $(foreach size,4 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
 export CTS_ARGS   = -repair_clock_nets -max_skew 25 -max_slew 60 -no_inverters \
                     -apply_ndr none -buf_list "$(TTC_CLOCK_BUFFERS)"
 
+# A port register that clocks more than 25 ps after the registers' mean once
+# the macros are tapped has the macro branches above it buffered at their
+# taps (post_cts.tcl). Routing took the root's late port registers 12 ps
+# further from the mean than the tree's estimate, so 25 ps keeps them inside
+# the port skew limit of 41.7 ps.
+export TTC_PORT_LATE_PS = 25
+
 export PRE_CTS_TCL            = $(TTC_COMMON_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TTC_COMMON_DIR)/post_cts.tcl

@@ -260,6 +260,81 @@ foreach entry $macro_inputs {
   set_dont_touch [get_cells [$buffer getName]]
   puts [format "macro %s: clock at %.1f ps" [file dirname $macro_pin] $arrival]
 }
+
+# ------------------------------------------------------------------------------
+# Macro branches above late port registers
+# ------------------------------------------------------------------------------
+# Each macro buffer joins its tap by a branch of up to 140 um, whose wire
+# loads that trunk net after the leaf balance has set the leaves below it.
+# Where a port register then clocks later than the level's port bound after
+# the mean, the macro branches on the nets above it get a buffer beside the
+# net's driver, so that the trunk sees one input pin. The bound counts from
+# the mean of every register, so a level that sets it sets the leaf bound too.
+set port_bound [expr {[info exists ::env(TTC_PORT_LATE_PS)] ? $::env(TTC_PORT_LATE_PS) : 0}]
+if {$port_bound > 0} {
+  set inputs [lmap port [all_inputs] { if {[get_full_name $port] in {clk scan_en}} continue; set port }]
+  set port_pins {}
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    if {[catch {get_cells -of_objects $pin} cell] || [llength $cell] == 0} continue
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+      dict set port_pins [$inst getName]/CLK $clock_pin
+    }
+  }
+  set port_mean [ttc_mean_arrival $all_registers]
+
+  # Nets on the clock paths of the late port registers
+  set late 0
+  set latest -1e9
+  set above {}
+  dict for {name clock_pin} $port_pins {
+    set offset [expr {[ttc_clock_arrival [get_pins $name]] - $port_mean}]
+    set latest [expr {max($latest, $offset)}]
+    if {$offset <= $port_bound} continue
+    incr late
+    set net [$clock_pin getNet]
+    while {$net ne "NULL" && ![dict exists $above [$net getName]]} {
+      dict set above [$net getName] 1
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set net "NULL"
+      foreach term [[$driver getInst] getITerms] {
+        if {[$term isInputSignal] && [[$term getMTerm] getName] in {A CLK}} {
+          set net [$term getNet]
+        }
+      }
+    }
+  }
+  puts [format "port registers: %d, latest %+.1f ps, %d over %.1f ps after the mean %.1f ps (slow)" \
+          [dict size $port_pins] $latest $late $port_bound $port_mean]
+
+  set buffered 0
+  foreach entry $macro_inputs {
+    lassign $entry input macro_pin buffer
+    set net [$input getNet]
+    if {![dict exists $above [$net getName]]} continue
+    incr buffered
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    unset_dont_touch [get_cells [$buffer getName]]
+    set branch [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L \
+                  -load_pins [get_pins [$buffer getName]/[[$input getMTerm] getName]] \
+                  -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                  -buffer_name macro_branch -net_name macro_branch]
+    set_dont_touch [get_cells [list [$buffer getName] [get_full_name $branch]]]
+    puts [format "macro %s: branch buffered at the driver of %s" [file dirname $macro_pin] [$net getName]]
+  }
+  if {$buffered > 0} {
+    estimate_parasitics -placement
+    set port_mean [ttc_mean_arrival $all_registers]
+    set latest [tcl::mathfunc::max {*}[lmap name [dict keys $port_pins] {
+      expr {[ttc_clock_arrival [get_pins $name]] - $port_mean}
+    }]]
+    puts [format "port registers after %d macro branches buffered: latest %+.1f ps after the mean %.1f ps (slow)" \
+            $buffered $latest $port_mean]
+  }
+}
 detailed_placement
 
 # ------------------------------------------------------------------------------
