@@ -163,3 +163,5 @@ int-5,2026-12-25,fe39fa9,ttc,flat_func_fast,19.0,,10.1,,,,,
 so-t2,2026-12-25,1fe6d2c,ttc,signoff,18.0,0.0,9.7,,,,,
 so-b4,2026-12-25,fe39fa9,ttc_bank,signoff,-136.2,-163100.0,7.3,,,,,
 so-r3,2026-12-25,fe39fa9,ttc_root,signoff,-121.6,-120500.0,4.7,,,,,
+part-r14,2026-12-25,4ed628f,ttc_root,detailed_route,-43.0,-18727.7,10.0,,0,24166,,66
+part-r14,2026-12-25,4ed628f,ttc_root,signoff,-39.7,-12500.0,7.9,,,,,
