@@ -185,6 +185,7 @@ IR_DIR    := $(BUILD)/ir
 IR_POWER  ?= $(SIGNOFF_OUT)/ttc.whole/power/instances.tsv
 IR_BUMPS  ?= $(TOP_RESULTS)/ttc_bumps.txt
 IR_LIMIT  ?= 1.5
+IR_PAD    ?= 0
 recorded_mw = $$(awk -F, '$$1 == "$(1)" && $$2 == "power_mw" { value = $$3 } END { if (value == "") exit 1; print value }' runs/signoff.csv)
 
 ir-spread ir-lumped: ir-%:
@@ -194,7 +195,7 @@ ir-spread ir-lumped: ir-%:
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TTC_IR_MODE=$* TTC_IR_OUT=$(IR_DIR)/$* \
 	TTC_IR_LEFS="$(CHECK_LEFS_ttc)" TTC_IR_DEF=$(TOP_RESULTS)/6_final.def \
 	TTC_IR_POWER=$(IR_POWER) TTC_IR_BLOCK_MW="ttc_bank $$bank_mw ttc_root $$root_mw" \
-	TTC_IR_SOURCES=$(IR_BUMPS) TTC_IR_VOLTS=0.7 TTC_IR_LIMIT_PCT=$(IR_LIMIT) TTC_IR_STEP_UM=2 \
+	TTC_IR_SOURCES=$(IR_BUMPS) TTC_IR_VOLTS=0.7 TTC_IR_LIMIT_PCT=$(IR_LIMIT) TTC_IR_STEP_UM=2 TTC_IR_PAD_UM=$(IR_PAD) \
 	openroad -no_init -exit scripts/ir_spread.tcl > $(IR_DIR)/$*.log 2>&1; \
 	status=$$?; grep '^DROP' $(IR_DIR)/$*.log || tail -20 $(IR_DIR)/$*.log; exit $$status
 

@@ -14,6 +14,7 @@ set out       $::env(TTC_IR_OUT)
 set volts     $::env(TTC_IR_VOLTS)
 set limit_pct $::env(TTC_IR_LIMIT_PCT)
 set step_um   $::env(TTC_IR_STEP_UM)
+set pad_um    $::env(TTC_IR_PAD_UM)
 file mkdir $out
 
 # ------------------------------------------------------------------------------
@@ -186,7 +187,10 @@ foreach net_name {VDD VSS} {
   }
   set pin [odb::dbBPin_create $term]
 
-  # Each bump lands on the nearest M9 strap of its net, over the strap's width
+  # A bump feeds every M9 strap of its net under its pad, over the pad's
+  # height. Without a pad size it feeds the nearest strap over the strap's
+  # width.
+  set pad [expr {round($pad_um * $dbu)}]
   set straps {}
   foreach wire [$net getSWires] {
     foreach box [$wire getWires] {
@@ -202,11 +206,15 @@ foreach net_name {VDD VSS} {
     if {$bump_net ne $net_name} continue
     set cx [expr {round($x * $dbu)}]
     set cy [expr {round($y * $dbu)}]
+    set under {}
     set best ""
     foreach strap $straps {
       lassign $strap x0 x1 y0 y1
       if {$cy < $y0 || $cy > $y1} continue
       set distance [expr {abs(($x0 + $x1) / 2 - $cx)}]
+      if {$pad > 0 && $x1 > $cx - $pad / 2 && $x0 < $cx + $pad / 2} {
+        lappend under [list $x0 $x1 [expr {max($y0, $cy - $pad / 2)}] [expr {min($y1, $cy + $pad / 2)}]]
+      }
       if {$best eq "" || $distance < [lindex $best 0]} {
         set best [list $distance $x0 $x1]
       }
@@ -215,9 +223,15 @@ foreach net_name {VDD VSS} {
       puts "ERROR: no $net_name strap under the bump at $x $y"
       exit 1
     }
-    lassign $best distance x0 x1
-    set half [expr {($x1 - $x0) / 2}]
-    odb::dbBox_create $pin [$tech findLayer $layer] $x0 [expr {$cy - $half}] $x1 [expr {$cy + $half}]
+    if {$pad == 0} {
+      lassign $best distance x0 x1
+      set half [expr {($x1 - $x0) / 2}]
+      set under [list [list $x0 $x1 [expr {$cy - $half}] [expr {$cy + $half}]]]
+    }
+    foreach box $under {
+      lassign $box x0 x1 y0 y1
+      odb::dbBox_create $pin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+    }
     incr count
   }
   $pin setPlacementStatus FIRM

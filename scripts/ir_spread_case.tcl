@@ -72,4 +72,5 @@ set ::env(TTC_IR_BLOCK_MW)  "CASE_BLOCK 100"
 set ::env(TTC_IR_VOLTS)     0.7
 set ::env(TTC_IR_LIMIT_PCT) 100
 set ::env(TTC_IR_STEP_UM)   2
+set ::env(TTC_IR_PAD_UM)    0
 source [file join [file dirname [info script]] ir_spread.tcl]
