@@ -87,8 +87,8 @@ slvt-check-%:
 # record is listed in the manifest and fails the target after the views are
 # written.
 BUDGET_RECORD  ?= doc/rebudget.rst
-HANDOFF_RUNS   ?= ttc_bank=part-b12 ttc_root=part-r13 ttc=int-5
-HANDOFF_LAYOUT ?= fe39fa9
+HANDOFF_RUNS   ?= ttc_bank=part-b12 ttc_root=part-r14 ttc=int-6
+HANDOFF_LAYOUT ?= 079ef76
 
 handoff:
 	$(MAKE) --no-print-directory handoff-lib-ttc_bank handoff-lib-ttc_root
