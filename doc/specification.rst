@@ -1111,6 +1111,20 @@ current sideways to the nearest M5 strap, so the tag macros get M5 straps of
 (run part-ir1, on placed layouts). The straps take 39% of the M5 tracks over
 the tag macros.
 
+The routed partitions draw far more than the macro figures above, about
+101 mW a bank and 85 mW the root in their own sign-off runs, 0.49 W in all
+under the top's grid. Sign-off's drop analysis at the top places each
+partition's current at the middle of each of its pin strips, which on a
+small case doubles the drop against the same current drawn along the pins
+(``make ir-case``). Drawn along the pins by the project's own analysis
+(``make ir-spread``), the int-5 top still reads 4.23% on VDD and 6.63% on
+VSS, and 3.36% and 4.69% with a 16 um pad at each bump (run ir-1). Over the
+partition row the M8 straps are only pieces in the channels, so the M9
+straps between two bumped straps, and the partition edges beyond them, are
+fed sideways through the partitions' own 0.288 um M6 pins. The top's grid
+therefore needs M8 straps over the partitions, each on an M6 pin row of its
+own net, before the 1.5% share can hold.
+
 10 Budgets
 ==========
 
