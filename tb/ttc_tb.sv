@@ -961,12 +961,40 @@ module ttc_tb;
     drain();
   endtask
 
+  // Write hits at one a cycle to eight cached lines of two sets of each
+  // bank, a few nibbles apiece, so that writes to one word follow each
+  // other closely while the write buffer runs full. Every written nibble
+  // is read back afterwards.
+  task automatic write_hit_stream();
+    logic [22:0] lines [8];
+    logic [29:0] written [$];
+    logic [29:0] addr;
+    for (int bank = 0; bank < 4; bank++) begin
+      foreach (lines[index]) begin
+        lines[index] = leaf_line(bank, 20 + index % 2, 15'h0A41 + 15'(2 * (index / 2)));
+        send_write(lines[index], 0, 4'h1);
+      end
+      drain();
+      for (int index = 0; index < 160; index++) begin
+        addr = {lines[random_range(0, 7)], 7'(16 * random_range(0, 7) + random_range(0, 1))};
+        send(addr, 1'b1, 4'(random32()));
+        written.push_back(addr);
+      end
+      drain();
+    end
+    foreach (written[index]) begin
+      send(written[index], 1'b0, 4'h0);
+    end
+    drain();
+  endtask
+
   task automatic test_random();
     start_up();
     for (int index = 0; index < 24; index++) begin
       preload(random_pool_line(), chance(50) ? random_line() : '0);
     end
     write_burst();
+    write_hit_stream();
     random_settings();
     random_traffic(1200, 55);
     drain();
@@ -1331,6 +1359,27 @@ module ttc_tb;
     end
     drain();
 
+    // Set-writes to the four cached root lines of one root set in turn, back
+    // to back, each setting a new bit, so that the write buffer holds words
+    // of several ways of the set while lookups of that set keep coming.
+    for (int way = 0; way < 4; way++) begin
+      send_read({8'(8'h70 + way), 6'h31, 9'(way)}, 0);
+    end
+    drain();
+    for (int round = 0; round < 16; round++) begin
+      for (int way = 0; way < 4; way++) begin
+        send_write({8'(8'h70 + way), 6'h31, 9'(4 * round + way + 64)}, round, 4'(way + 1));
+      end
+    end
+    drain();
+    for (int round = 0; round < 16; round++) begin
+      for (int way = 0; way < 4; way++) begin
+        send_read({8'(8'h70 + way), 6'h31, 9'(4 * round + way + 64)}, round);
+      end
+    end
+    drain();
+    check_counts_zero("after set-writes to the four ways of a root set");
+
     // Lines differing only in A[29:22] share a bank set and a root set,
     // so each eviction round also misses and evicts in the root.
     for (int index = 0; index < 8; index++) begin
@@ -1556,6 +1605,8 @@ module ttc_tb;
   task automatic test_conflict();
     logic [22:0] set_lines [$];
     logic [22:0] miss_lines [$];
+    logic [22:0] deep_lines [$];
+    int          deep_banks [3] = '{0, 2, 3};
     logic [22:0] join_lines [$];
     logic [22:0] hot_line;
     logic [22:0] fill_lines [$];
@@ -1579,6 +1630,12 @@ module ttc_tb;
     for (int index = 0; index < 40; index++) begin
       miss_lines.push_back(leaf_line(1, index, 15'h0601 + 2 * (index % 4)));
       preload(miss_lines[index], random_line());
+    end
+    for (int index = 0; index < 34; index++) begin
+      foreach (deep_banks[bank_index]) begin
+        deep_lines.push_back(leaf_line(deep_banks[bank_index], index, 15'h0621 + 2 * (index % 4)));
+        preload(deep_lines[deep_lines.size() - 1], random_line());
+      end
     end
     for (int index = 0; index < 24; index++) begin
       join_lines.push_back(leaf_line(2, index, 15'h0611 + 2 * (index % 4)));
@@ -1639,6 +1696,13 @@ module ttc_tb;
     csr_read_register(REG_STATUS, status);
     if (status[1] !== 1'b0) begin
       bench_error($sformatf("STATUS.idle is 1 with misses in flight (STATUS %h)", status));
+    end
+    drain();
+
+    // more than 32 misses in each of the other banks at once, so that every
+    // miss entry of each bank reads from DRAM
+    foreach (deep_lines[index]) begin
+      send_read(deep_lines[index], index % 128);
     end
     drain();
 
@@ -1731,6 +1795,44 @@ module ttc_tb;
     end
   endtask
 
+  // Pseudo-LRU never takes the line that its set used last. Root lines
+  // A, B and C fill three ways of an unused root set, and a read of D
+  // misses. While D's fill is on its way, reads of A, B and C hit, and the
+  // fill then answers the read of D, which is the set's last use. A miss on
+  // a fifth root line must take another way, so a second read of D fetches
+  // nothing from DRAM.
+  task automatic root_last_use_kept();
+    logic [13:0] root_lines [5];
+    int          reads_before;
+    foreach (root_lines[index]) begin
+      root_lines[index] = {8'(8'hE0 + index), 6'h3C};
+    end
+    dram_latency_min = 20;
+    dram_latency_max = 20;
+    for (int index = 0; index < 3; index++) begin
+      send_read({root_lines[index], 9'(index)}, 0);
+      drain();
+    end
+    dram_latency_min = 150;
+    dram_latency_max = 150;
+    send_read({root_lines[3], 9'd3}, 0);
+    for (int index = 0; index < 3; index++) begin
+      send_read({root_lines[index], 9'(index + 8)}, 1);
+    end
+    drain();
+    dram_latency_min = 20;
+    dram_latency_max = 20;
+    send_read({root_lines[4], 9'd4}, 0);
+    drain();
+    reads_before = dram_memory.reads_of({root_base[29:14], root_lines[3]});
+    send_read({root_lines[3], 9'd11}, 2);
+    drain();
+    if (dram_memory.reads_of({root_base[29:14], root_lines[3]}) != reads_before) begin
+      bench_error($sformatf("root line %h, the last use of its set, was the victim of the next miss",
+                            root_lines[3]));
+    end
+  endtask
+
   task automatic test_fills();
     logic [22:0] lines [$];
     logic [22:0] set_lines [$];
@@ -1738,6 +1840,7 @@ module ttc_tb;
     real         interval;
     longint      held;
     start_up();
+    root_last_use_kept();
     dram_latency_min = 1;
     dram_latency_max = 1;
     dram_shuffle     = 1'b0;
@@ -2666,6 +2769,40 @@ module ttc_tb;
     check_counts_zero("after the flush of a root set lost at a replay");
   endtask
 
+  // A double error at every pair of neighbouring bits of a root tag word, in
+  // every way. Root set 48+p holds four root lines, and each in turn takes
+  // the pair at bit p through a set-write into its zero region. The compare
+  // without correction must never take such a word for its own tag, so the
+  // next read of the written leaf line misses, fetches the older copy and
+  // is answered as a zero region.
+  task automatic ecc_root_tag_pairs();
+    logic [13:0] root_line;
+    logic [22:0] line;
+    for (int position = 0; position < 15; position++) begin
+      for (int way = 0; way < 4; way++) begin
+        send_read({8'(8'hB0 + way), 6'(48 + position), 9'(way)}, 0);
+      end
+    end
+    drain();
+    for (int position = 0; position < 15; position++) begin
+      for (int way = 0; way < 4; way++) begin
+        root_line = {8'(8'hB0 + way), 6'(48 + position)};
+        line      = {root_line, 9'(64 * way + position + 8)};
+        root_tag_loss(line, way, 4'(way + 2), position);
+        model.lose_root_set(root_line);
+        model.lose_root_bit(line);
+        send_read(line, way);
+        drain();
+      end
+    end
+    expect_counts(ROOT_CACHE_INDEX, 1'b1);
+    ecc_clear_count(ROOT_CACHE_INDEX);
+    disable_block();
+    wait_status(32'h3);
+    enable_block();
+    check_counts_zero("after the flush of root sets lost at every tag word pair");
+  endtask
+
   // A single error in the tag word of every way of a set. The bit in set 34
   // has syndrome bits 1 to 3 in its code column, and the one in set 35
   // bits 0, 4 and 5, so each syndrome bit of each way is seen. Every lookup
@@ -2730,6 +2867,7 @@ module ttc_tb;
     ecc_root_lost_disable(14'h1B19);
     ecc_root_tag_clear(14'h0E1D);
     ecc_root_lost_by_replay(14'h3121, 14'h1A21);
+    ecc_root_tag_pairs();
     finish_test();
   endtask
 
