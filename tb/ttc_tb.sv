@@ -969,6 +969,8 @@ module ttc_tb;
     logic [22:0] lines [8];
     logic [29:0] written [$];
     logic [29:0] addr;
+    fe_gap_pct    = 0;
+    ack_ready_pct = 100;
     for (int bank = 0; bank < 4; bank++) begin
       foreach (lines[index]) begin
         lines[index] = leaf_line(bank, 20 + index % 2, 15'h0A41 + 15'(2 * (index / 2)));
@@ -994,10 +996,10 @@ module ttc_tb;
       preload(random_pool_line(), chance(50) ? random_line() : '0);
     end
     write_burst();
-    write_hit_stream();
     random_settings();
     random_traffic(1200, 55);
     drain();
+    write_hit_stream();
     finish_test();
   endtask
 
@@ -1359,27 +1361,6 @@ module ttc_tb;
     end
     drain();
 
-    // Set-writes to the four cached root lines of one root set in turn, back
-    // to back, each setting a new bit, so that the write buffer holds words
-    // of several ways of the set while lookups of that set keep coming.
-    for (int way = 0; way < 4; way++) begin
-      send_read({8'(8'h70 + way), 6'h31, 9'(way)}, 0);
-    end
-    drain();
-    for (int round = 0; round < 16; round++) begin
-      for (int way = 0; way < 4; way++) begin
-        send_write({8'(8'h70 + way), 6'h31, 9'(4 * round + way + 64)}, round, 4'(way + 1));
-      end
-    end
-    drain();
-    for (int round = 0; round < 16; round++) begin
-      for (int way = 0; way < 4; way++) begin
-        send_read({8'(8'h70 + way), 6'h31, 9'(4 * round + way + 64)}, round);
-      end
-    end
-    drain();
-    check_counts_zero("after set-writes to the four ways of a root set");
-
     // Lines differing only in A[29:22] share a bank set and a root set,
     // so each eviction round also misses and evicts in the root.
     for (int index = 0; index < 8; index++) begin
@@ -1411,6 +1392,28 @@ module ttc_tb;
       drain();
     end
     fe_gap_pct = 0;
+
+    // Set-writes to the four cached root lines of one root set in turn, back
+    // to back, each setting a new bit, so that the write buffer holds words
+    // of several ways of the set while lookups of that set keep coming.
+    for (int way = 0; way < 4; way++) begin
+      send_read({8'(8'h70 + way), 6'h31, 9'(way)}, 0);
+    end
+    drain();
+    for (int round = 0; round < 16; round++) begin
+      for (int way = 0; way < 4; way++) begin
+        send_write({8'(8'h70 + way), 6'h31, 9'(4 * round + way + 64)}, round, 4'(way + 1));
+      end
+    end
+    drain();
+    for (int round = 0; round < 16; round++) begin
+      for (int way = 0; way < 4; way++) begin
+        send_read({8'(8'h70 + way), 6'h31, 9'(4 * round + way + 64)}, round);
+      end
+    end
+    drain();
+    check_counts_zero("after set-writes to the four ways of a root set");
+
     foreach (written_addrs[index]) begin
       send(written_addrs[index], 1'b0, 4'h0);
     end
@@ -1631,12 +1634,6 @@ module ttc_tb;
       miss_lines.push_back(leaf_line(1, index, 15'h0601 + 2 * (index % 4)));
       preload(miss_lines[index], random_line());
     end
-    for (int index = 0; index < 34; index++) begin
-      foreach (deep_banks[bank_index]) begin
-        deep_lines.push_back(leaf_line(deep_banks[bank_index], index, 15'h0621 + 2 * (index % 4)));
-        preload(deep_lines[deep_lines.size() - 1], random_line());
-      end
-    end
     for (int index = 0; index < 24; index++) begin
       join_lines.push_back(leaf_line(2, index, 15'h0611 + 2 * (index % 4)));
       preload(join_lines[index], random_line());
@@ -1699,13 +1696,6 @@ module ttc_tb;
     end
     drain();
 
-    // more than 32 misses in each of the other banks at once, so that every
-    // miss entry of each bank reads from DRAM
-    foreach (deep_lines[index]) begin
-      send_read(deep_lines[index], index % 128);
-    end
-    drain();
-
     // two joined requests on each of 24 misses in bank 2
     foreach (join_lines[index]) begin
       send_read(join_lines[index], index);
@@ -1763,6 +1753,21 @@ module ttc_tb;
     end
     drain();
     send_line_reads(sequence_line);
+    drain();
+
+    // more than 32 misses at once in each of the other banks, so that every
+    // miss entry of each bank reads from DRAM
+    dram_latency_min = 150;
+    dram_latency_max = 250;
+    for (int index = 0; index < 34; index++) begin
+      foreach (deep_banks[bank_index]) begin
+        deep_lines.push_back(leaf_line(deep_banks[bank_index], index, 15'h0621 + 2 * (index % 4)));
+        preload(deep_lines[deep_lines.size() - 1], random_line());
+      end
+    end
+    foreach (deep_lines[index]) begin
+      send_read(deep_lines[index], index % 128);
+    end
     drain();
     finish_test();
   endtask
@@ -1840,7 +1845,6 @@ module ttc_tb;
     real         interval;
     longint      held;
     start_up();
-    root_last_use_kept();
     dram_latency_min = 1;
     dram_latency_max = 1;
     dram_shuffle     = 1'b0;
@@ -1908,6 +1912,7 @@ module ttc_tb;
         send_read(root_probe[index], nibble);
       end
     end
+    root_last_use_kept();
     finish_test();
   endtask
 
