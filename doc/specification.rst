@@ -1391,13 +1391,17 @@ dram_image     run with seed 2, random root bits in 80 root lines (16 root
                scheduler takes nothing, during which STATUS.init_done must
                stay 0
 random         run with seed 1, random traffic, DRAM latency spread,
-               back-pressure on all readies, and 80 writes sent while no
-               acknowledge is taken, of which at least 64 must be accepted
+               back-pressure on all readies, 80 writes sent while no
+               acknowledge is taken, of which at least 64 must be accepted,
+               and in each bank 160 write hits at one a cycle over eight
+               lines of two sets, every written nibble read back afterwards
 clears         zero regions, set-writes and reads in one root line back to
                back, all-zero evictions racing set-writes and root misses, a
                taken clear in every bank after which the line is not read
-               from DRAM, and 40 rounds in bank 2 with the set-write 30 to 69
-               cycles behind the evictions and 0 to 31 hits ahead of it
+               from DRAM, 40 rounds in bank 2 with the set-write 30 to 69
+               cycles behind the evictions and 0 to 31 hits ahead of it, and
+               at the end 64 set-writes to the four cached root lines of one
+               root set in turn, after which all ECC counters must read 0
 conflict       five lines in one bank set, more than 32 misses in one bank,
                two joined requests on each of 24 misses in bank 2, write-hit
                acknowledge latency in banks 2 and 0 beside a set whose ways
@@ -1412,11 +1416,15 @@ conflict       five lines in one bank set, more than 32 misses in one bank,
                write to a line that waits for its replays is sent 36 to 44
                cycles behind the line's miss, with and without a joined
                write to the other half, followed 0 to 3 cycles later by
-               write hits to another line of the set and to another set
+               write hits to another line of the set and to another set, and
+               at the end 34 misses at once in each of banks 0, 2 and 3
 fills          back-to-back DRAM returns to bank 3 and to the root, with the
-               rates printed, a refill behind its own write-back, and 30 fills
+               rates printed, a refill behind its own write-back, 30 fills
                into bank 0 staggered over sets, so that installs queue and
-               the late miss entries use the upper fill buffers
+               the late miss entries use the upper fill buffers, and at the
+               end a root line that its set used last, through the fill that
+               answered its read, which the next miss of the set must not
+               evict
 ecc            single and double errors injected into bank and root fills,
                then a read, a write and an eviction after each, an ECC_INJECT
                write with armed 0 while an injection is pending (which must
@@ -1450,9 +1458,12 @@ ecc            single and double errors injected into bank and root fills,
                clear that it leaves in the leaf table checked in DRAM after
                the flush, reads of a lost root set streaming while
                CONTROL.enable is cleared, a root tag word error taken by a
-               clear that clears a bit, and a loss found by the replay of a
+               clear that clears a bit, a loss found by the replay of a
                read that waited for a root fill, with that read and the one
-               that the fill answered exempt
+               that the fill answered exempt, and a double error at every
+               pair of neighbouring bits of a root tag word in every way of
+               15 root sets, each followed by a read of its line, which must
+               miss and return the older copy
 csr            all registers, reserved addresses, base writes refused while
                enabled, counter clear by write
 enable         disable, flush, move the bases, clear the new tables and
@@ -1722,6 +1733,143 @@ second cycle of a core reset, which lasts at least 8 cycles (section 7.2).
 The check bit repair of a write hit differs only for a stored error in a
 check bit. ECC_INJECT inverts data bits alone, and every data bit has a
 syndrome of weight 3 or more, which the changed count never takes for 1.
+
+The draws of the root and the top at commit f6975b2, on the RTL of commit
+ac89da2, gave the catches of the second table above again (sign-off's
+mutants check, runs mut-root and mut-top). Each of their 15 survivors was
+then worked through against the ports. Five change an outcome at the ports
+that this specification or the Kintamani-TTC Interface fixes, and commits
+19d7ee2 and e9964c0 add the cases in the following table for them. Each
+case fails on a copy of the RTL with its survivor planted by hand, built
+without the simulation assertions as sign-off's mutants check builds it,
+and passes on the real RTL.
+
+========  ===========================  ======================  ======================
+Level     Survivor                     Case (run)              First failure with the
+                                                               survivor planted
+========  ===========================  ======================  ======================
+ttc_root  tag compare of way 2 takes   double error at every   read of the lost line
+          a word that differs from     pair of neighbouring    answered with the
+          the dirty code word in bits  root tag word bits, in  bank's tags 4, not the
+          6 and 7 alone as a match     every way (ecc)         older copy's 0000
+ttc_root  write buffer's crowded       64 set-writes to the    ECC_COUNT4 reads 1
+          signal takes a new word for  four cached root lines  after the writes
+          a merge and a merge for a    of one root set in
+          new word                     turn (clears)
+ttc_root  a fill that answers a read   last use of a root set  root line 38FC, the
+          touches way 0 or 1 in the    kept through the next   set's last use, is
+          replacement order in place   miss (fills)            fetched again
+          of way 2 or 3
+ttc       bank 3 never sends the DRAM  34 misses at once in    25 reads never
+          read of miss entry 25        each of banks 0, 2 and  answered
+                                       3 (conflict)
+ttc       bank 1 takes an idle         160 write hits at one   reads of written
+          station or a lookup write,   a cycle over two sets   nibbles with old tags
+          and no replayed write, as a  of each bank (random)   or error 1, with the
+          merge target                                         term planted in all
+                                                               three stations
+========  ===========================  ======================  ======================
+
+The first case follows the claim of section 4.1 that the compare without
+correction gives the result of the corrected compare for every word. With
+the planted compare a set-write leaves its line in a way whose tag word is
+uncorrectable, and the next read hits that way instead of fetching the
+older copy. In the second, a set-write to a third way of the set enters a
+full buffer whose two entries cannot drain while that set is read, so one
+of them is overwritten, and a later read counts a corrected error although
+none was injected. The third case rests on the pseudo-LRU replacement of
+section 4, under which the line that a set used last is never the next
+victim. A read that misses the root is decided when its root line has been
+fetched (Kintamani-TTC Interface, section 5), so the fill that answers it
+is that line's last use. The fourth needs 26 misses outstanding in bank 3,
+which no run had sent. The fifth was planted in the
+merge term of all three stations after the read station, for both the
+queue head and a new arrival. It then admits a write hit without a free
+write buffer slot, so that the write overwrites a buffered word, and with
+the simulation assertions built in the run stops at the assertion
+no_third_entry. The drawn mutant changes the term of the second station
+alone, and the case does not catch it (below).
+
+At commit 19d7ee2 the cases stood inside their runs. The root's draw then
+lost its catch of a replay way term of the root's miss table (mutant 98),
+which the conflict run had caught before, because the preloading of the
+new case drew values from the random sequence of the traffic after it, and
+its misses changed the state that this traffic met. Commit e9964c0
+therefore puts every case at the end of its run, after the traffic that the
+earlier draws saw.
+
+With the cases the twelve runs simulate 256 us in all, 17 us more than
+before, of which the sweep of root tag word pairs takes 11 us. In
+sign-off's bench checks at commit e9964c0 they took 39.2 s together at the
+root (run root.bench2) and 36.1 s at the top (run top.bench2), while other
+jobs kept the machine loaded, close to the 40 s that sign-off allows.
+
+The draws at commit e9964c0, on the same RTL, give the catches in the
+following table, beside those before the cases.
+
+=========  ==============  ==============  ======================================
+Level      Before          After           Runs
+=========  ==============  ==============  ======================================
+ttc_root   26 of 30,       29 of 30,       mut-root at f6975b2, mut-root3 at
+           17 of 20        17 of 20        e9964c0
+ttc        28 of 30,       28 of 30,       mut-top at f6975b2, mut-top2 at
+           14 of 20        15 of 20        e9964c0
+=========  ==============  ==============  ======================================
+
+The survivors that remain are listed in the following table with the
+reason why no case catches them. Apart from the clear credit and bank 1's
+merge term, none of them changes an outcome that this specification or the
+Kintamani-TTC Interface fixes at the ports.
+
+========  ===========================  ==============================================
+Level     Survivor                     Reason
+========  ===========================  ==============================================
+ttc_root  write-back correction of     Only a stored error in a check bit reaches
+          lane 2 takes a check bit     it. ECC_INJECT inverts data bits alone, as
+          error as a double error      for the bank's check bit repair above.
+ttc_root  clear credit held at 1       The crossbar may then send a clear in every
+                                       cycle, and a clear is lost only when a third
+                                       one reaches the root's two-entry clear queue
+                                       while the root takes none. The banks' eviction
+                                       passes space their clears. Trial cases with
+                                       up to twelve all-zero evictions over the four
+                                       banks at once, some while held root fills
+                                       installed, brought at most two clears into
+                                       the queue, so none was kept. This survivor is
+                                       not shown to be invisible.
+ttc_root  reset of a miss entry's      The allocation that sets the bit needs the
+          busy bit                     decision station, which the reset clears at
+                                       its first edge, so the bit is cleared from the
+                                       second edge of a core reset.
+ttc_root  reset of the held ECC event  The event is held only beside an access event,
+                                       whose registers the reset clears at its first
+                                       edge, so it is cleared from the second edge.
+ttc       bank 3's term in the         Only a second unit answering the same ticket
+          reorder-buffer write of      in the same cycle reaches it, and every read
+          entry 72 drops bit 0 of the  ticket is answered by exactly one unit.
+          tags of the units before it
+ttc       bit 0 of bank 1's held       Bits 1 and 0 of every line that bank 1 holds
+          write-back line held at 1    are its bank number 01.
+ttc       bank 0's eviction pass       The pass then waits until no operation at all
+          waits for any operation in   is in those stations. This delays the miss and
+          the stations after the read  its fill, but loses nothing, and no port rule
+                                       bounds the latency of a miss.
+ttc       bank 1's fill done signal    The second beat carries the entry and buffer
+          given on both beats          of the first, so it sets the same marks again.
+ttc       the root's replacement bits  Every way of a set is allocated, and so
+          reset to ones                touched, before the set first needs its
+                                       replacement bits, and those touches write all
+                                       three bits.
+ttc       bank 1 takes an idle second  The write hit stream of run random catches
+          station or a lookup write    this term planted in all three stations, but
+          there, and no replayed       not in the second alone. A write admitted
+          write, as a merge target     through it alone has not yet been brought to
+                                       a full buffer that cannot drain. This
+                                       survivor is not shown to be invisible.
+ttc       bank 0 takes no replayed     A write behind a replayed write of the same
+          write in the stations as a   line then waits for a free write buffer slot,
+          merge target                 which only delays it.
+========  ===========================  ==============================================
 
 The fills run prints the root's interval as a plain line, not as a figure.
 The root's interval was 2.82 cycles before commit 9557dfb (section 4.3).
