@@ -1816,6 +1816,12 @@ ttc        28 of 30,       28 of 30,       mut-top at f6975b2, mut-top2 at
            14 of 20        15 of 20        e9964c0
 =========  ==============  ==============  ======================================
 
+The bank's RTL is unchanged, but its bench check and draw run the same
+testbench. At commit e9964c0 the bank's bench check passes (run bank.bench)
+and its draw catches 27 of 30 over all modules and 17 of 20 in control
+logic (run mut-bank), as before the cases, with the three survivors over
+all modules given above.
+
 The survivors that remain are listed in the following table with the
 reason why no case catches them. Apart from the clear credit and bank 1's
 merge term, none of them changes an outcome that this specification or the
