@@ -310,15 +310,6 @@ if {$port_bound > 0} {
   puts [format "port registers: %d, latest %+.1f ps, %d over %.1f ps after the mean %.1f ps (slow)" \
           [dict size $port_pins] $latest $late $port_bound $port_mean]
 
-  # A level that sets TTC_MACRO_BRANCHES_ALL buffers every macro branch. The
-  # bank's failing paths start under the loaded trunks and end mostly at
-  # macro write data, where the macros clocked up to 59 ps ahead once routed.
-  if {[info exists ::env(TTC_MACRO_BRANCHES_ALL)] && $::env(TTC_MACRO_BRANCHES_ALL)} {
-    foreach entry $macro_inputs {
-      dict set above [[[lindex $entry 0] getNet] getName] 1
-    }
-  }
-
   set buffered 0
   foreach entry $macro_inputs {
     lassign $entry input macro_pin buffer

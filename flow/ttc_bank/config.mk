@@ -28,9 +28,3 @@ export TTC_LEAF_BALANCE_PS = 10
 # output setup by 9.6 ps at SS (run part-b11). The chains are stitched again
 # on the final global placement (port_registers.tcl), as in the root.
 export TTC_SCAN_RESTITCH = 1
-
-# The bank's late port registers stay under the bound, yet its worst paths
-# start under the trunk nets that carry macro branches and end at the macros'
-# write data. Every macro branch gets its buffer at the trunk's driver
-# (post_cts.tcl).
-export TTC_MACRO_BRANCHES_ALL = 1
