@@ -165,3 +165,6 @@ so-b4,2026-12-25,fe39fa9,ttc_bank,signoff,-136.2,-163100.0,7.3,,,,,
 so-r3,2026-12-25,fe39fa9,ttc_root,signoff,-121.6,-120500.0,4.7,,,,,
 part-r14,2026-12-25,4ed628f,ttc_root,detailed_route,-43.0,-18727.7,10.0,,0,24166,,66
 part-r14,2026-12-25,4ed628f,ttc_root,signoff,-39.7,-12500.0,7.9,,,,,
+part-b13,2026-12-25,c3aa30a,ttc_bank,cts,0.2,0.0,10.0,,,,,
+part-b13,2026-12-25,c3aa30a,ttc_bank,global_route,-294.1,-295605.7,-12.0,,,,,
+part-b13,2026-12-25,c3aa30a,ttc_bank,detailed_route,-163.7,-188626.0,1.8,,31,,,
