@@ -429,6 +429,15 @@ foreach channel $channels {
           || $py0 < $row_bottom || $py1 > $row_top} {
         continue
       }
+      # The partition straps cross the channel on this track, so the piece
+      # needs its stacks but no bridge.
+      if {$::env(TTC_PARTITION_M8)} {
+        set swire [lindex [[$block findNet $net] getSWires] 0]
+        set added [channel_stacks $block $shapes $net $swire $py0 $py1 $m5_straps {}]
+        dict incr counts "$net stacks added" $added
+        continue
+      }
+
       set outline [bridge_boxes $shapes $net [expr {min($px0, $strap_x0, $m5_x0)}] $py0 \
         [expr {max($px1, $strap_x1, $m5_x1)}] $py1 $clear $step]
       if {$outline eq ""} {
@@ -491,4 +500,8 @@ foreach channel $channels {
 
 dict for {key count} $counts {
   puts "Channel grid: $key $count"
+}
+
+if {$::env(TTC_PARTITION_M8)} {
+  source [file join [file dirname [info script]] partition_grid.tcl]
 }

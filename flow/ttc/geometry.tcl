@@ -115,3 +115,54 @@ proc ttc_geometry {} {
     die_width    $die_width \
     die_height   $die_height]
 }
+
+# -----------------------------------------------------------------------------
+# M8 tracks on the partition pin rows
+# -----------------------------------------------------------------------------
+# The partitions' M6 pins come in pairs, VSS under VDD, one pair every pitch.
+# A VDD strap rests on the lower edge of a VDD pin and a VSS strap on the
+# upper edge of the VSS pin one pair higher, so that each covers the stacks
+# of its own pin row and stays off the other net's stacks beside it. Returns
+# the pitch, the spacing, and the offset of the first VDD strap's centre
+# from the core's lower edge, in microns, as add_pdn_stripe takes them.
+proc ttc_m8_tracks {width} {
+  set block [ord::get_db_block]
+  set inst [lindex [ttc_partitions] 0]
+  if {[$inst getOrient] ne "R0"} {
+    error "ttc: partition [$inst getName] is not placed R0"
+  }
+  set origin_y [lindex [$inst getLocation] 1]
+  set rows [dict create VDD {} VSS {}]
+  foreach iterm [$inst getITerms] {
+    set net [[$iterm getMTerm] getName]
+    if {$net ni {VDD VSS}} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M6"} {
+          dict lappend rows $net [list [ttc_um [expr {$origin_y + [$box yMin]}]] \
+            [ttc_um [expr {$origin_y + [$box yMax]}]]]
+        }
+      }
+    }
+  }
+  set vdd [lsort -real -unique -index 0 [dict get $rows VDD]]
+  set vss [lsort -real -unique -index 0 [dict get $rows VSS]]
+  set pair_pitch [expr {[lindex $vdd 1 0] - [lindex $vdd 0 0]}]
+  set vdd_bottom [lindex $vdd 0 0]
+  set vss_top {}
+  foreach row $vss {
+    if {[lindex $row 1] - $width >= $vdd_bottom + $width} {
+      set vss_top [lindex $row 1]
+      break
+    }
+  }
+  if {$vss_top eq ""} {
+    error "ttc: no VSS pin row above [format %.3f $vdd_bottom] um for an M8 strap"
+  }
+  set pitch   [expr {2 * $pair_pitch}]
+  set spacing [expr {$vss_top - $width - $vdd_bottom - $width}]
+  set offset  [expr {fmod($vdd_bottom + $width / 2.0 - [ttc_um [[$block getCoreArea] yMin]], $pitch)}]
+  return [list $pitch $spacing $offset]
+}

@@ -52,8 +52,17 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
-add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
-  -offset $offset_y -starts_with POWER -extend_to_boundary
+
+# With TTC_PARTITION_M8 the M8 straps follow the partitions' pin rows, so
+# that partition_grid.tcl can carry them on across the partitions.
+set m8_pitch   $strap_pitch
+set m8_spacing $strap_spacing
+set m8_offset  $offset_y
+if {$::env(TTC_PARTITION_M8)} {
+  lassign [ttc_m8_tracks $strap_width] m8_pitch m8_spacing m8_offset
+}
+add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing $m8_spacing -pitch $m8_pitch \
+  -offset $m8_offset -starts_with POWER -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
   -offset $offset_x -starts_with POWER -extend_to_boundary
 
