@@ -11,8 +11,8 @@ set m8    [$tech findLayer M8]
 set width [expr {round(1.6 * $dbu)}]
 
 set partitions [ttc_partitions]
-set row_x0 [[[lindex $partitions 0] getBBox] xMin]
-set row_x1 [[[lindex $partitions end] getBBox] xMax]
+set row_x0 [[$block getDieArea] xMin]
+set row_x1 [[$block getDieArea] xMax]
 set row_y0 [[[lindex $partitions 0] getBBox] yMin]
 set row_y1 [[[lindex $partitions 0] getBBox] yMax]
 
@@ -52,8 +52,9 @@ foreach net {VDD VSS} {
 # Straps
 # -----------------------------------------------------------------------------
 # The tracks are those of the core grid's M8 straps, which pdn.tcl put on the
-# partitions' pin rows. Each strap runs from the west edge of B0 to the east
-# edge of B3 and takes in the channel pieces on its track.
+# partitions' pin rows. Each strap runs across the die and takes in the
+# pieces of its track in the channels and at both ends of the row, so that
+# the outer edges of B0 and B3 reach the bumped straps beyond them.
 lassign [ttc_m8_tracks 1.6] pitch spacing offset
 set pitch   [expr {round($pitch * $dbu)}]
 set first   [expr {[[$block getCoreArea] yMin] + round($offset * $dbu) - $width / 2}]
