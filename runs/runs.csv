@@ -165,3 +165,5 @@ so-b4,2026-12-25,fe39fa9,ttc_bank,signoff,-136.2,-163100.0,7.3,,,,,
 so-r3,2026-12-25,fe39fa9,ttc_root,signoff,-121.6,-120500.0,4.7,,,,,
 part-r14,2026-12-25,4ed628f,ttc_root,detailed_route,-43.0,-18727.7,10.0,,0,24166,,66
 part-r14,2026-12-25,4ed628f,ttc_root,signoff,-39.7,-12500.0,7.9,,,,,
+ttc-g2a,2026-12-25,c652340,ttc,detailed_route,7.7,0.0,10.8,,0,213949,,80
+ttc-g2b,2026-12-25,6276a98,ttc,detailed_route,7.7,0.0,10.8,,0,213949,,80
