@@ -176,7 +176,7 @@ signoff: signoff-partitions signoff-top
 # Top drop with each partition's current drawn along its pins
 # -----------------------------------------------------------------------------
 # Stands in for sign-off's drop at the top, whose solver draws a partition's
-# whole current at the middle of each of its pin shapes (README, section 4).
+# whole current at the middle of each of its pin shapes (README, section 5).
 # The partitions draw the power of their recorded runs, and the top's own
 # cells the power of the top's whole run. ir-lumped keeps the solver's own
 # model, and ir-case runs both models on one small block.
