@@ -52,10 +52,10 @@ model = ["sim/fakeram7_64x21.sv"]
 # Partition power
 # ------------------------------------------------------------------------------
 # Each partition draws the power of its own whole sign-off run (runs so-b4 and
-# so-r3), so that the top's drop counts it without those runs beside it.
+# so-r4), so that the top's drop counts it without those runs beside it.
 [power]
 macro_mw.ttc_bank = 100.971
-macro_mw.ttc_root = 85.1421
+macro_mw.ttc_root = 85.203
 
 # ------------------------------------------------------------------------------
 # Clock-domain crossings
