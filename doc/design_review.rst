@@ -24,10 +24,9 @@ by a reviewer who had no part in them and read only the requirements, the
 specification and the interface. R39 to R47 come from an independent review
 of the root's lost-set flags of R20 (commit db0e3a2), again from the
 requirements, the specification and the interface alone. Each finding has a
-failing case, and the plan was fixed where a fix is given. Three findings
-stay open: R28, the write paths into the macros, R46, the top's gate-level
-simulation, not yet run on the RTL of commit db0e3a2, and R47, the
-directed cases that run ecc still lacks. Every other finding has its fix in the design or, for
+failing case, and the plan was fixed where a fix is given. Two findings
+stay open: R28, the write paths into the macros, and R47, the directed
+cases that run ecc still lacks. Every other finding has its fix in the design or, for
 R32 and R40, a rule for software.
 
 The cover named below is a run of the top-level testbench (by its test name),
@@ -730,11 +729,12 @@ The findings are listed in the following table.
        have run on it. Synthesis, layout, flat timing, equivalence,
        coverage and mutants have run on it since (run int-5 and CI), and
        the top's new paths meet setup and hold at sign-off. Gate-level
-       simulation passed on the int-5 root (run so-r3) but has not run on
-       the int-5 top. Open until it has.
+       simulation passed 24 of 24 items on the int-5 root (run so-r3), the
+       int-6 root (run so-r4) and the int-6 top (run int-6). Fixed.
      - sign-off's bench check of the root and the top on the RTL of commit
        db0e3a2; run int-5 (layouts, flat timing, the top's partial
-       sign-off); CI of commit 8764757 (equivalence, coverage, mutants).
+       sign-off); CI of commit 8764757 (equivalence, coverage, mutants);
+       gate-level simulation of runs so-r3, so-r4 and int-6.
    * - R47
      - The ecc run covered only a loss found by a read or by the flush. A
        copy of the root that sets no flag at a clear decision passed it.

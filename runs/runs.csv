@@ -170,3 +170,5 @@ part-b13,2026-12-25,c3aa30a,ttc_bank,global_route,-294.1,-295605.7,-12.0,,,,,
 part-b13,2026-12-25,c3aa30a,ttc_bank,detailed_route,-163.7,-188626.0,1.8,,31,,,
 ttc-g2a,2026-12-25,c652340,ttc,detailed_route,7.7,0.0,10.8,,0,213949,,80
 ttc-g2b,2026-12-25,6276a98,ttc,detailed_route,7.7,0.0,10.8,,0,213949,,80
+int-6,2026-12-25,079ef76,ttc,detailed_route,1.3,0.0,10.4,,0,,,
+so-r4,2026-12-25,079ef76,ttc_root,signoff,-39.7,-12500.0,7.9,,,,,
