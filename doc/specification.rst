@@ -1934,7 +1934,7 @@ hold at every port group of every copy (run int-5). The paths that it adds
 at the top (ra_valid and fw_valid into the ingress unit's mark register,
 and the mark on the bypass into the response register) meet setup and hold
 at sign-off in the top's partial run of run int-5. Gate-level simulation
-has not been run on this RTL.
+passed on this RTL at the root and the top (runs so-r4 and int-6).
 
 =======  ====================================  ===============  =================
 Commit   Change                                Sections         Runs
