@@ -42,9 +42,11 @@ add_pdn_connect -grid macros -layers {M5 M6}
 # (bank) or 5.5 um (root) across, under one or two M6 pairs, and its thin M4
 # pins carry the current only as far as the nearest M5 strap. So the tag
 # macros get wider M5 straps at a quarter of the pitch, where the level asks
-# for them (TTC_TAG_GRID). The bank's detailed route did not converge with
-# them (run part-ir1), so only the root takes them.
+# for them (TTC_TAG_GRID), at the pitch that the level sets. The bank's
+# detailed route did not converge with them at 1.35 um (run part-ir1), so the
+# bank takes half their number.
 if {[info exists ::env(TTC_TAG_GRID)] && $::env(TTC_TAG_GRID)} {
+  set tag_pitch [expr {[info exists ::env(TTC_TAG_PITCH_UM)] ? $::env(TTC_TAG_PITCH_UM) : 1.35}]
   set tag_cells {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock] && [string match *g_tag* [$inst getName]]} {
@@ -52,7 +54,7 @@ if {[info exists ::env(TTC_TAG_GRID)] && $::env(TTC_TAG_GRID)} {
     }
   }
   define_pdn_grid -name tags -voltage_domains CORE -macro -cells [lsort -unique $tag_cells] -halo {1.08 1.08 1.08 1.08}
-  add_pdn_stripe -grid tags -layer M5 -width 0.216 -spacing 0.096 -pitch 1.35 -offset 0.300
+  add_pdn_stripe -grid tags -layer M5 -width 0.216 -spacing 0.096 -pitch $tag_pitch -offset 0.300
   add_pdn_connect -grid tags -layers {M4 M5}
   add_pdn_connect -grid tags -layers {M5 M6}
 }

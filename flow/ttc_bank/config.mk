@@ -28,3 +28,10 @@ export TTC_LEAF_BALANCE_PS = 10
 # output setup by 9.6 ps at SS (run part-b11). The chains are stitched again
 # on the final global placement (port_registers.tcl), as in the root.
 export TTC_SCAN_RESTITCH = 1
+
+# The tag macros' own grid at half the root's strap count. At 2.7 um the
+# analysis of run part-ir1 gave 5.7 mV at the bank's tag macros, against
+# 13.2 mV on the common macro grid and the 7 mV share, with the straps on
+# 20% of the M5 tracks over the tag macros in place of 39%.
+export TTC_TAG_GRID     = 1
+export TTC_TAG_PITCH_UM = 2.7
