@@ -68,9 +68,9 @@ export PDN_TCL             = $(TTC_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL        = $(TTC_FLOW_DIR)/channel_grid.tcl
 export TTC_BUMP_PITCH_UM  ?= 50.0
 
-# Trial: M8 straps across the partition row on the partitions' pin rows
-# (partition_grid.tcl), in place of the channel bridges
-export TTC_PARTITION_M8   ?= 0
+# M8 straps cross the partition row on the partitions' pin rows
+# (partition_grid.tcl), in place of the channel bridges of earlier tops
+export TTC_PARTITION_M8   ?= 1
 
 # Scan flops are swapped in after the floorplan and stitched after the first
 # global placement. The top's own chains are 20 and 21 on clk and 22 on

@@ -28,16 +28,17 @@ set strap_width 1.6
 set centre_x [expr {([ttc_um [$die xMin]] + [ttc_um [$die xMax]]) / 2.0}]
 set centre_y [expr {([ttc_um [$die yMin]] + [ttc_um [$die yMax]]) / 2.0}]
 
-# Offsets put the first VDD strap's centre on the bump grid
-proc ttc_strap_offset {centre origin pitch width} {
-  set offset [expr {fmod($centre - $origin, $pitch) - $width / 2.0}]
+# Offsets put the first VDD strap's centre on the bump grid. The grid
+# builder takes a strap's offset to its centre line.
+proc ttc_strap_offset {centre origin pitch} {
+  set offset [expr {fmod($centre - $origin, $pitch)}]
   if {$offset < 0} {
     set offset [expr {$offset + $pitch}]
   }
   return $offset
 }
-set offset_x [ttc_strap_offset $centre_x [ttc_um [$core xMin]] $strap_pitch $strap_width]
-set offset_y [ttc_strap_offset $centre_y [ttc_um [$core yMin]] $strap_pitch $strap_width]
+set offset_x [ttc_strap_offset $centre_x [ttc_um [$core xMin]] $strap_pitch]
+set offset_y [ttc_strap_offset $centre_y [ttc_um [$core yMin]] $strap_pitch]
 set strap_spacing [expr {$strap_pitch / 2.0 - $strap_width}]
 
 # -----------------------------------------------------------------------------
