@@ -87,8 +87,8 @@ slvt-check-%:
 # record is listed in the manifest and fails the target after the views are
 # written.
 BUDGET_RECORD  ?= doc/rebudget.rst
-HANDOFF_RUNS   ?= ttc_bank=part-b12 ttc_root=part-r14 ttc=int-6
-HANDOFF_LAYOUT ?= 079ef76
+HANDOFF_RUNS   ?= ttc_bank=part-b14 ttc_root=part-r14 ttc=int-7
+HANDOFF_LAYOUT ?= ab28a68
 
 handoff:
 	$(MAKE) --no-print-directory handoff-lib-ttc_bank handoff-lib-ttc_root
