@@ -51,10 +51,10 @@ model = ["sim/fakeram7_64x21.sv"]
 # ------------------------------------------------------------------------------
 # Partition power
 # ------------------------------------------------------------------------------
-# Each partition draws the power of its own whole sign-off run (runs so-b4 and
+# Each partition draws the power of its own sign-off run (runs part-b14 and
 # so-r4), so that the top's drop counts it without those runs beside it.
 [power]
-macro_mw.ttc_bank = 100.971
+macro_mw.ttc_bank = 100.836
 macro_mw.ttc_root = 85.203
 
 # ------------------------------------------------------------------------------
