@@ -1078,52 +1078,53 @@ ttc          M8 and M9, M7 only for vias onto the        bumps      1.5%
 The static drops of the two levels add, so the 2.5% limit on each rail is
 shared out as 1.0% inside each partition and 1.5% at the top, that is 7.0 mV
 and 10.5 mV of the 0.7 V typical supply. The top is fed at the sites of a bump
-grid with 50 um between bumps of one rail. Drop is computed with 3 mW for each
-64x256 macro and 1 mW for each tag macro, 31 mW of macros in each partition.
-The top's own cells, in the bands and in the two channels beside B2, are fed
-through M1 and M2 rails and M5 straps, joined to the M8 grid by stacks of two
-V6 cuts at a pitch of 0.078 um. Each stack from M9 onto a partition's M6 pin
-has 12 V6 cuts of 32 nm under an M7 pad of 0.374 x 0.282 um, within the
-0.64 um that M7 allows across its direction. Over the partition row the M8
-straps are pieces in the channels. In the two channels beside B2 each piece
-is stretched along its track across the channel and, up to 16 um over the
-partition's edge, to the nearest M9 strap of its net that carries bumps. It
-is joined to that strap by a via, or through a partition stack that it
-covers. Where a partition stack's M8 pad of the other net stands on the
-track, the stretch narrows to the wider free part of the track, 0.2 um clear
-of the pad. A pad of its own net that it would cover in part is taken in
-whole, so that no M8 edge is shorter than 50 nm. All 136 tracks are bridged.
-The grid builder joins each track to a single M5 strap by a stack of two cuts
-a layer, which the feedthrough repeaters' current overloads where they
-cluster under their pins. That stack is therefore repeated at the 0.27 um
-rail pitch, five in each track, at every M5 strap of the net in the channel,
-and two M6 tracks stay free between the copies. The top's worst drop is then
-1.30% on VDD, at a cell of the south band, and 1.42% on VSS, at a channel
-repeater (run ttc-g1).
+grid with 50 um between bumps of one rail. Each bump is taken as a pad 16 um
+across, which joins the M9 strap under it along those 16 um. Drop is computed
+with 3 mW for each 64x256 macro and 1 mW for each tag macro, 31 mW of macros
+in each partition.
+
+The M9 straps run north and south, 1.6 um wide at a pitch of 10 um, with
+the two nets alternating, and every bump sits on the centre line of a strap
+of its own net. The M8 straps run east and west across the whole die. Over
+the partition row they lie on the partitions' pin rows. The partitions' M6
+pins come in pairs, VSS 0.384 um under VDD, one pair every 5.4 um, so a VDD
+strap rests on the lower edge of a VDD pin and a VSS strap on the upper
+edge of the VSS pin one pair higher, and each covers the stacks of its own
+pin row only. Each M8 strap is joined to every M9 strap of its net that it
+crosses, beside the partition stack where one stands at the crossing. Each
+stack from M9 onto a partition's M6 pin has 12 V6 cuts of 32 nm under an M7
+pad of 0.374 x 0.282 um, within the 0.64 um that M7 allows across its
+direction. The top's own cells, in the bands and in the two channels beside
+B2, are fed through M1 and M2 rails and M5 straps, joined to M8 by stacks of
+two V6 cuts at a pitch of 0.078 um. Where the feedthrough repeaters cluster
+in the channels, that stack is repeated at the 0.27 um rail pitch, five in
+each M8 track, at every M5 strap of the net in the channel.
 
 A tag macro draws 4.4 mW in the drop analysis, two thirds of a data macro's
 6.5 mW, on an outline of 14.6 by 6.0 um in the bank and 5.5 by 11.2 um in the
 root, under one or two M6 pairs. Its M4 pins are 96 nm wide and carry the
 current sideways to the nearest M5 strap, so the tag macros get M5 straps of
-0.216 um at a pitch of 1.35 um (four cuts in each V5 via), against 0.12 um at
-5.4 um over the other macros. That takes the drop at the tag macros from
-1.9% to 0.5% of the supply in the bank and from 2.4% to 0.3% in the root
-(run part-ir1, on placed layouts). The straps take 39% of the M5 tracks over
-the tag macros.
+0.216 um (four cuts in each V5 via), against 0.12 um at 5.4 um over the
+other macros. Their pitch is 1.35 um in the root and 2.7 um in the bank,
+whose central column did not route with the root's pitch (runs part-ir1 and
+part-b10). The straps take 39% of the M5 tracks over the root's tag macros
+and 20% over the bank's. The drop at the tag macros is then 0.81% in the
+bank (run part-b14) and 0.36% in the root (run so-r4).
 
 The routed partitions draw far more than the macro figures above, about
 101 mW a bank and 85 mW the root in their own sign-off runs, 0.49 W in all
-under the top's grid. Sign-off's drop analysis at the top places each
-partition's current at the middle of each of its pin strips, which on a
-small case doubles the drop against the same current drawn along the pins
-(``make ir-case``). Drawn along the pins by the project's own analysis
-(``make ir-spread``), the int-5 top still reads 4.23% on VDD and 6.63% on
-VSS, and 3.36% and 4.69% with a 16 um pad at each bump (run ir-1). Over the
-partition row the M8 straps are only pieces in the channels, so the M9
-straps between two bumped straps, and the partition edges beyond them, are
-fed sideways through the partitions' own 0.288 um M6 pins. The top's grid
-therefore needs M8 straps over the partitions, each on an M6 pin row of its
-own net, before the 1.5% share can hold.
+under the top's grid. Sign-off's drop analysis at the top joins each
+partition to the grid at one terminal and draws its current at the middle
+of each of its pin strips. On a small case that doubles the drop against
+the same current drawn along the pins (``make ir-case``, run ir-1). The
+project's own analysis (``make ir-spread``) draws each partition's current
+along its pins instead, and stands in for sign-off's figure at the top.
+Before the M8 straps crossed the partition row, the M9 straps between two
+bumped straps, and the partition edges beyond them, were fed sideways
+through the partitions' own 0.288 um M6 pins, and the top read 4.23% on VDD
+and 6.63% on VSS (run ir-1). With the straps, and a pad at each bump, it
+reads 1.38% and 1.46% (run ttc-g3), at the feedthrough repeaters in the
+channel beside B2.
 
 10 Budgets
 ==========
