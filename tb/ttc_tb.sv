@@ -990,6 +990,45 @@ module ttc_tb;
     drain();
   endtask
 
+  // Eight writes to two cached lines of bank 1, in sets 20 and 21, sent back
+  // to back in this order of lines and halves: B0 A1 B1 A1 B0 A1 B0 B0. The
+  // bank's input queue holds them, the write buffer runs full, and the
+  // second A1 merges into the first, whose entry then drains. The third A1
+  // and the third B0 must then wait for a free write buffer slot. Every
+  // written nibble is read back.
+  task automatic case_merge_slots();
+    logic [22:0] line_a;
+    logic [22:0] line_b;
+    logic [29:0] written [$];
+    logic [29:0] addr;
+    string       order;
+    int          counts [4];
+    int          slot;
+    line_a = leaf_line(1, 20, 15'h0C41);
+    line_b = leaf_line(1, 21, 15'h0C41);
+    send_write(line_a, 0, 4'h1);
+    send_write(line_b, 0, 4'h1);
+    settle();
+    order = "bABAbAbb";
+    counts = '{default: 0};
+    for (int index = 0; index < order.len(); index++) begin
+      case (order[index])
+        "A":     slot = 1;
+        "b":     slot = 2;
+        default: slot = 3;
+      endcase
+      addr = {(slot < 2) ? line_a : line_b, 7'((slot % 2) * 64 + counts[slot])};
+      counts[slot]++;
+      send(addr, 1'b1, 4'(index * 7 + 1));
+      written.push_back(addr);
+    end
+    drain();
+    foreach (written[index]) begin
+      send(written[index], 1'b0, 4'h0);
+    end
+    drain();
+  endtask
+
   task automatic test_random();
     start_up();
     for (int index = 0; index < 24; index++) begin
@@ -1000,6 +1039,7 @@ module ttc_tb;
     random_traffic(1200, 55);
     drain();
     write_hit_stream();
+    case_merge_slots();
     finish_test();
   endtask
 
