@@ -1157,6 +1157,65 @@ module ttc_tb;
     drain();
   endtask
 
+  // Set 56 of every bank holds four clean all-zero lines whose root bits are
+  // stale 1s, each in a root line of its own. Four writes to each bank set,
+  // whose root bits are 1 as well, push them all out, and set-writes into
+  // 16 other cached root lines follow at once. The root's write buffer then
+  // stays crowded while the 16 clears arrive, so the root decision station
+  // takes none for up to three cycles in a row. Every clear must still be
+  // taken, since the root lines stay cached and no write to a pushed-out
+  // line follows, and a later read of each line fetches nothing from DRAM.
+  // Root tags C6 and C7 keep these root lines apart from the zero regions
+  // that the run reads earlier, whose cached copies would answer the reads.
+  task automatic case_clear_burst();
+    logic [22:0]  zero_lines [16];
+    logic [22:0]  push_lines [16];
+    logic [22:0]  set_lines [16];
+    logic [511:0] root;
+    int           reads_before [16];
+    for (int index = 0; index < 16; index++) begin
+      zero_lines[index] = leaf_line(index % 4, 56, {8'hC6, 6'(index), 1'b0});
+      push_lines[index] = leaf_line(index % 4, 56, {8'hC6, 6'(index), 1'b1});
+      set_lines[index]  = leaf_line(index % 4, 36 + index / 4, {8'hC7, 6'(16 + index), 1'b1});
+      preload(zero_lines[index], '0);
+      preload(push_lines[index], '0);
+      root = dram_memory.read(dram_memory.root_table_addr(zero_lines[index]));
+      root[zero_lines[index][8:0]] = 1'b1;
+      root[push_lines[index][8:0]] = 1'b1;
+      dram_memory.load_root(zero_lines[index][22:9], root);
+    end
+
+    // zero lines and root lines in place
+    foreach (zero_lines[index]) begin
+      send_read(zero_lines[index], index);
+    end
+    foreach (set_lines[index]) begin
+      send_read(leaf_line(0, 58, {8'hC7, 6'(16 + index), 1'b1}), index);
+    end
+    settle();
+
+    // burst
+    foreach (push_lines[index]) begin
+      send_write(push_lines[index], index, 4'h1);
+    end
+    foreach (set_lines[index]) begin
+      send_write(set_lines[index], index, 4'h2);
+    end
+    settle();
+
+    foreach (zero_lines[index]) begin
+      reads_before[index] = dram_memory.reads_of(dram_memory.leaf_table_addr(zero_lines[index]));
+      send_read(zero_lines[index], 127 - index);
+    end
+    drain();
+    foreach (zero_lines[index]) begin
+      if (dram_memory.reads_of(dram_memory.leaf_table_addr(zero_lines[index])) != reads_before[index]) begin
+        bench_error($sformatf("leaf line %h read from DRAM after a burst of clears, so its clear was lost",
+                              zero_lines[index]));
+      end
+    end
+  endtask
+
   task automatic case_clears();
     for (int latency = 1; latency <= 41; latency += 20) begin
       dram_latency_min = latency;
@@ -1457,6 +1516,8 @@ module ttc_tb;
     foreach (written_addrs[index]) begin
       send(written_addrs[index], 1'b0, 4'h0);
     end
+    drain();
+    case_clear_burst();
     finish_test();
   endtask
 
