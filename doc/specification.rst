@@ -1408,14 +1408,19 @@ random         run with seed 1, random traffic, DRAM latency spread,
                back-pressure on all readies, 80 writes sent while no
                acknowledge is taken, of which at least 64 must be accepted,
                and in each bank 160 write hits at one a cycle over eight
-               lines of two sets, every written nibble read back afterwards
+               lines of two sets, every written nibble read back afterwards,
+               and at the end eight writes to both halves of two lines of
+               bank 1 in an order that runs its write buffer full
 clears         zero regions, set-writes and reads in one root line back to
                back, all-zero evictions racing set-writes and root misses, a
                taken clear in every bank after which the line is not read
                from DRAM, 40 rounds in bank 2 with the set-write 30 to 69
-               cycles behind the evictions and 0 to 31 hits ahead of it, and
-               at the end 64 set-writes to the four cached root lines of one
-               root set in turn, after which all ECC counters must read 0
+               cycles behind the evictions and 0 to 31 hits ahead of it, 64
+               set-writes to the four cached root lines of one root set in
+               turn, after which all ECC counters must read 0, and at the
+               end 16 all-zero evictions over the four banks with 16
+               set-writes behind them, after which no evicted line may be
+               read from DRAM
 conflict       five lines in one bank set, more than 32 misses in one bank,
                two joined requests on each of 24 misses in bank 2, write-hit
                acknowledge latency in banks 2 and 0 beside a set whose ways
@@ -1753,10 +1758,13 @@ ac89da2, gave the catches of the second table above again (sign-off's
 mutants check, runs mut-root and mut-top). Each of their 15 survivors was
 then worked through against the ports. Five change an outcome at the ports
 that this specification or the Kintamani-TTC Interface fixes, and commits
-19d7ee2 and e9964c0 add the cases in the following table for them. Each
-case fails on a copy of the RTL with its survivor planted by hand, built
-without the simulation assertions as sign-off's mutants check builds it,
-and passes on the real RTL.
+19d7ee2 and e9964c0 add the first five cases in the following table for
+them. Two more, bank 1's merge term in the second station alone and the
+clear credit, were left without a case at first, and commits ebfda57 and
+749fe7b add the last two cases for them. Each case fails on a copy of the
+RTL with its survivor planted by hand, built without the simulation
+assertions as sign-off's mutants check builds it, and passes on the real
+RTL.
 
 ========  ===========================  ======================  ======================
 Level     Survivor                     Case (run)              First failure with the
@@ -1782,6 +1790,16 @@ ttc       bank 1 takes an idle         160 write hits at one   reads of written
           and no replayed write, as a  of each bank (random)   or error 1, with the
           merge target                                         term planted in all
                                                                three stations
+ttc       bank 1 takes an idle second  eight writes to two     read of a written
+          station or a lookup write    lines of bank 1 in an   nibble of line 0C4155
+          there, and no replayed       order that runs the     with error 1, and
+          write, as a merge target     write buffer full       ECC_COUNT1 counts an
+          for the head of its input    (random)                uncorrectable error
+          queue
+ttc_root  clear credit held at 1       16 all-zero evictions   leaf line 631EE3 read
+                                       over the four banks     from DRAM again after
+                                       with 16 set-writes      its clear was lost
+                                       behind them (clears)
 ========  ===========================  ======================  ======================
 
 The first case follows the claim of section 4.1 that the compare without
@@ -1802,7 +1820,36 @@ queue head and a new arrival. It then admits a write hit without a free
 write buffer slot, so that the write overwrites a buffered word, and with
 the simulation assertions built in the run stops at the assertion
 no_third_entry. The drawn mutant changes the term of the second station
-alone, and the case does not catch it (below).
+alone, for the head of the input queue, which the write hit stream does
+not catch.
+
+The second station keeps the fields of the last operation that passed it,
+so while it is idle the drawn term still matches a write whose buffer entry
+has drained. The sixth case (commit ebfda57) sends eight writes to lines B
+and A of bank 1, in sets 21 and 20, back to back, in the order B0 A1 B1 A1
+B0 A1 B0 B0 by line and half. The input queue holds them, the second A1
+merges into the first, and that entry drains while B1 stays buffered. With
+the survivor planted the third A1 is then admitted through the idle second
+station and the third B0 through the second B0 in that station, neither
+with a free slot, and a third entry meets the full buffer while a write of
+B's set holds back its drain. The case was found by random write streams
+over two lines of bank 1 with the simulation assertions built in, where
+no_third_entry fired, and then cut down to these eight writes.
+
+The seventh case (commit 749fe7b) answers the clear credit held at 1. The
+crossbar's credit count then grows by one in every cycle without a clear
+and wraps, so it sends its clears back to back. Set 56 of every bank holds
+four clean all-zero lines whose root bits are stale 1s, each in a root line
+of its own, and four writes to each of these bank sets push them all out,
+while 16 set-writes into other cached root lines follow at once. These keep
+the root's write buffer crowded, so a drain is needed and the decision station
+takes no clear for up to three cycles in a row. The credits then hold the
+crossbar back on the real RTL, and all 16 clears are taken. With the
+credit held at 1 a third clear reaches the full two-entry clear queue and
+is lost, and the next read of its line fetches it from DRAM. The root tags
+of these lines (C6 and C7) lie apart from the zero regions that the run
+reads earlier, because a cached copy of such a root line would answer the
+reads of the zero lines, and no line would reach its bank.
 
 At commit 19d7ee2 the cases stood inside their runs. The root's draw then
 lost its catch of a replay way term of the root's miss table (mutant 98),
@@ -1817,6 +1864,13 @@ before, of which the sweep of root tag word pairs takes 11 us. In
 sign-off's bench checks at commit e9964c0 they took 39.2 s together at the
 root (run root.bench2) and 36.1 s at the top (run top.bench2), while other
 jobs kept the machine loaded, close to the 40 s that sign-off allows.
+
+The sixth and seventh cases add about 1 us of simulated time, 350 cycles
+to run random and 920 to run clears. In sign-off's bench checks at commit
+749fe7b all twelve runs pass at every level, with the figures of the
+a8a31ce column, and take 36.6 s together at the root (run ttc_root.bench),
+35.8 s at the top (run ttc.bench) and 30.5 s at the bank (run
+ttc_bank.bench), again beside other jobs.
 
 The draws at commit e9964c0, on the same RTL, give the catches in the
 following table, beside those before the cases.
@@ -1836,10 +1890,22 @@ and its draw catches 27 of 30 over all modules and 17 of 20 in control
 logic (run mut-bank), as before the cases, with the three survivors over
 all modules given above.
 
+The draws of the root and the top at commit 749fe7b, on the same RTL,
+catch the clear credit (by run clears) and bank 1's merge term (by run
+random) as well. Their catches are given in the following table.
+
+=========  ==============  ==============  ======================================
+Level      e9964c0         749fe7b         Runs
+=========  ==============  ==============  ======================================
+ttc_root   29 of 30,       29 of 30,       mut-root3 at e9964c0, mut-root5 at
+           17 of 20        18 of 20        749fe7b
+ttc        28 of 30,       28 of 30,       mut-top2 at e9964c0, mut-top3 at
+           15 of 20        16 of 20        749fe7b
+=========  ==============  ==============  ======================================
+
 The survivors that remain are listed in the following table with the
-reason why no case catches them. Apart from the clear credit and bank 1's
-merge term, none of them changes an outcome that this specification or the
-Kintamani-TTC Interface fixes at the ports.
+reason why no case catches them. None of them changes an outcome that this
+specification or the Kintamani-TTC Interface fixes at the ports.
 
 ========  ===========================  ==============================================
 Level     Survivor                     Reason
@@ -1847,16 +1913,6 @@ Level     Survivor                     Reason
 ttc_root  write-back correction of     Only a stored error in a check bit reaches
           lane 2 takes a check bit     it. ECC_INJECT inverts data bits alone, as
           error as a double error      for the bank's check bit repair above.
-ttc_root  clear credit held at 1       The crossbar may then send a clear in every
-                                       cycle, and a clear is lost only when a third
-                                       one reaches the root's two-entry clear queue
-                                       while the root takes none. The banks' eviction
-                                       passes space their clears. Trial cases with
-                                       up to twelve all-zero evictions over the four
-                                       banks at once, some while held root fills
-                                       installed, brought at most two clears into
-                                       the queue, so none was kept. This survivor is
-                                       not shown to be invisible.
 ttc_root  reset of a miss entry's      The allocation that sets the bit needs the
           busy bit                     decision station, which the reset clears at
                                        its first edge, so the bit is cleared from the
@@ -1880,12 +1936,6 @@ ttc       the root's replacement bits  Every way of a set is allocated, and so
           reset to ones                touched, before the set first needs its
                                        replacement bits, and those touches write all
                                        three bits.
-ttc       bank 1 takes an idle second  The write hit stream of run random catches
-          station or a lookup write    this term planted in all three stations, but
-          there, and no replayed       not in the second alone. A write admitted
-          write, as a merge target     through it alone has not yet been brought to
-                                       a full buffer that cannot drain. This
-                                       survivor is not shown to be invisible.
 ttc       bank 0 takes no replayed     A write behind a replayed write of the same
           write in the stations as a   line then waits for a free write buffer slot,
           merge target                 which only delays it.
