@@ -24,10 +24,10 @@ by a reviewer who had no part in them and read only the requirements, the
 specification and the interface. R39 to R47 come from an independent review
 of the root's lost-set flags of R20 (commit db0e3a2), again from the
 requirements, the specification and the interface alone. Each finding has a
-failing case, and the plan was fixed where a fix is given. Two findings
-stay open: R28, the write paths into the macros, and R47, the directed
-cases that run ecc still lacks. Every other finding has its fix in the design or, for
-R32 and R40, a rule for software.
+failing case, and the plan was fixed where a fix is given. One finding
+stays open: R28, the write paths into the macros. R47 is closed with two of
+its cases left out, which the ports cannot bring about. Every other finding has its fix in the design or, for R32 and R40, a
+rule for software.
 
 The cover named below is a run of the top-level testbench (by its test name),
 a protocol model with the counterexample case that its variant gave
@@ -741,12 +741,20 @@ The findings are listed in the following table.
      - minor
      - Seven cases added (R41, R43 and R44, losses found by a clear
        decision, a write's lookup and a replay, and an injection taken by a
-       clear). Still missing: a loss found by an eviction read-out, and the
-       pulse pair against back-to-back register writes. Every lookup reads
-       all tag words of its set, so an eviction read-out finds a loss first
-       only when the error drains between the allocation and the read-out,
-       which the ports cannot arrange. The root's mutant draw at db0e3a2
-       has not been run (R46). Open for these.
+       clear). Two were left out. Every lookup reads all tag words of its
+       set, so an eviction read-out finds a loss first only when the error
+       drains between the allocation and the read-out, which the ports
+       cannot arrange. The root tells a pulse pair from a single pulse at
+       the edge after the first, but two ECC_INJECT writes reach it a
+       register transfer apart (43 to 48 core cycles in runs reset_core
+       and reset_cfg).
+       The register port decodes a request only after its synchronized
+       request level has been low, and its decode, access and done steps
+       alone keep two write strobes three cycles apart, so the pulses of two
+       writes never form a pair, and no copy of the RTL short of a new
+       register port can fail such a case. The root's draws have run
+       since commit db0e3a2 (runs mut-root3 and mut-root5, section 12).
+       Closed.
      - bench run ecc: the clear, replay and clear-injection cases each fail
        on a copy of the RTL without that source of the flag or of the
        injection (section 12).
