@@ -1892,7 +1892,9 @@ all modules given above.
 
 The draws of the root and the top at commit 749fe7b, on the same RTL,
 catch the clear credit (by run clears) and bank 1's merge term (by run
-random) as well. Their catches are given in the following table.
+random) as well. The bank's draw at that commit (run mut-bank2) equals
+that of run mut-bank mutant by mutant. The catches of the root and the top
+are given in the following table.
 
 =========  ==============  ==============  ======================================
 Level      e9964c0         749fe7b         Runs
