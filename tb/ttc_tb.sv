@@ -990,6 +990,45 @@ module ttc_tb;
     drain();
   endtask
 
+  // Eight writes to two cached lines of bank 1, in sets 20 and 21, sent back
+  // to back in this order of lines and halves: B0 A1 B1 A1 B0 A1 B0 B0. The
+  // bank's input queue holds them, the write buffer runs full, and the
+  // second A1 merges into the first, whose entry then drains. The third A1
+  // and the third B0 must then wait for a free write buffer slot. Every
+  // written nibble is read back.
+  task automatic case_merge_slots();
+    logic [22:0] line_a;
+    logic [22:0] line_b;
+    logic [29:0] written [$];
+    logic [29:0] addr;
+    string       order;
+    int          counts [4];
+    int          slot;
+    line_a = leaf_line(1, 20, 15'h0C41);
+    line_b = leaf_line(1, 21, 15'h0C41);
+    send_write(line_a, 0, 4'h1);
+    send_write(line_b, 0, 4'h1);
+    settle();
+    order = "bABAbAbb";
+    counts = '{default: 0};
+    for (int index = 0; index < order.len(); index++) begin
+      case (order[index])
+        "A":     slot = 1;
+        "b":     slot = 2;
+        default: slot = 3;
+      endcase
+      addr = {(slot < 2) ? line_a : line_b, 7'((slot % 2) * 64 + counts[slot])};
+      counts[slot]++;
+      send(addr, 1'b1, 4'(index * 7 + 1));
+      written.push_back(addr);
+    end
+    drain();
+    foreach (written[index]) begin
+      send(written[index], 1'b0, 4'h0);
+    end
+    drain();
+  endtask
+
   task automatic test_random();
     start_up();
     for (int index = 0; index < 24; index++) begin
@@ -1000,6 +1039,7 @@ module ttc_tb;
     random_traffic(1200, 55);
     drain();
     write_hit_stream();
+    case_merge_slots();
     finish_test();
   endtask
 
@@ -1115,6 +1155,65 @@ module ttc_tb;
     settle();
     send_read(line, 0);
     drain();
+  endtask
+
+  // Set 56 of every bank holds four clean all-zero lines whose root bits are
+  // stale 1s, each in a root line of its own. Four writes to each bank set,
+  // whose root bits are 1 as well, push them all out, and set-writes into
+  // 16 other cached root lines follow at once. The root's write buffer then
+  // stays crowded while the 16 clears arrive, so the root decision station
+  // takes none for up to three cycles in a row. Every clear must still be
+  // taken, since the root lines stay cached and no write to a pushed-out
+  // line follows, and a later read of each line fetches nothing from DRAM.
+  // Root tags C6 and C7 keep these root lines apart from the zero regions
+  // that the run reads earlier, whose cached copies would answer the reads.
+  task automatic case_clear_burst();
+    logic [22:0]  zero_lines [16];
+    logic [22:0]  push_lines [16];
+    logic [22:0]  set_lines [16];
+    logic [511:0] root;
+    int           reads_before [16];
+    for (int index = 0; index < 16; index++) begin
+      zero_lines[index] = leaf_line(index % 4, 56, {8'hC6, 6'(index), 1'b0});
+      push_lines[index] = leaf_line(index % 4, 56, {8'hC6, 6'(index), 1'b1});
+      set_lines[index]  = leaf_line(index % 4, 36 + index / 4, {8'hC7, 6'(16 + index), 1'b1});
+      preload(zero_lines[index], '0);
+      preload(push_lines[index], '0);
+      root = dram_memory.read(dram_memory.root_table_addr(zero_lines[index]));
+      root[zero_lines[index][8:0]] = 1'b1;
+      root[push_lines[index][8:0]] = 1'b1;
+      dram_memory.load_root(zero_lines[index][22:9], root);
+    end
+
+    // zero lines and root lines in place
+    foreach (zero_lines[index]) begin
+      send_read(zero_lines[index], index);
+    end
+    foreach (set_lines[index]) begin
+      send_read(leaf_line(0, 58, {8'hC7, 6'(16 + index), 1'b1}), index);
+    end
+    settle();
+
+    // burst
+    foreach (push_lines[index]) begin
+      send_write(push_lines[index], index, 4'h1);
+    end
+    foreach (set_lines[index]) begin
+      send_write(set_lines[index], index, 4'h2);
+    end
+    settle();
+
+    foreach (zero_lines[index]) begin
+      reads_before[index] = dram_memory.reads_of(dram_memory.leaf_table_addr(zero_lines[index]));
+      send_read(zero_lines[index], 127 - index);
+    end
+    drain();
+    foreach (zero_lines[index]) begin
+      if (dram_memory.reads_of(dram_memory.leaf_table_addr(zero_lines[index])) != reads_before[index]) begin
+        bench_error($sformatf("leaf line %h read from DRAM after a burst of clears, so its clear was lost",
+                              zero_lines[index]));
+      end
+    end
   endtask
 
   task automatic case_clears();
@@ -1417,6 +1516,8 @@ module ttc_tb;
     foreach (written_addrs[index]) begin
       send(written_addrs[index], 1'b0, 4'h0);
     end
+    drain();
+    case_clear_burst();
     finish_test();
   endtask
 
