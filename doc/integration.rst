@@ -16,12 +16,14 @@ datapath of four columns (C = 4). Inside it stand four copies of the bank
 partition (``ttc_bank``) and one root partition (``ttc_root``), each a hard
 block of its own, and the top logic (``ttc``).
 
-The layouts that the committed flow builds are those of run int-4, from the
-flow of commit 1fe6d2c. The pins and supply shapes of sections 3 and 4, the
-clock arrivals of section 5 and the scan chain lengths of section 10 were
-read from their final databases and hand-off LEF (run integ-2). The flat
-timing of section 7 and the setup, hold and minimum period figures of
-section 12 are those of runs int-4, part-b11 and part-r11 on these layouts.
+The layouts that the committed flow builds are those of run int-7, from the
+flow of commit ab28a68. The supply shapes and drops of section 4, the flat
+timing of section 7, the hand-off views of section 11 and the figures of
+section 12 are those of run int-7. The pins of section 3, the clock
+arrivals of section 5 and the scan chain lengths of section 10 were read
+from the final databases and hand-off LEF of the int-4 layouts (run
+integ-2), whose partitions' pins and chains are those of run int-7, and
+they have not been read again.
 
 The other measured figures are those of the layouts of run int-2, which the
 committed layout flow built in a fresh clone of commit bccf83f, and have not
@@ -117,49 +119,53 @@ section 1.
 =======
 
 The block has one supply, VDD, and its ground, VSS. Its supply pins are the
-straps of the top grid on M8 and M9, 1.6 um wide at a pitch of 10 um, which
-the LEF gives as 284 VDD and 282 VSS shapes (run integ-2). The grid is fed at
-the sites of a bump grid with 50 um between the bumps of one rail. VDD bumps
-sit on a square grid centred on the die and VSS bumps on the same grid
-shifted by 25 um in x and y, 117 VDD and 112 VSS sites in all, each on a
-strap of its own net. The hand-off lists the sites (section 11).
+straps of the top grid on M8 and M9, 1.6 um wide, which the LEF gives as 279
+VDD and 276 VSS shapes (run int-7). The M9 straps run north and south at a
+pitch of 10 um, and the M8 straps east and west across the die, over the
+partition row on the partitions' pin rows. The grid is fed at the sites of
+a bump grid with 50 um between the bumps of one rail. VDD bumps sit on a
+square grid centred on the die and VSS bumps on the same grid shifted by
+25 um in x and y, 117 VDD and 112 VSS sites in all, each on the centre line
+of an M9 strap of its own net. Each bump is taken as a pad 16 um across,
+joined to its strap along those 16 um. The hand-off lists the sites
+(section 11).
 
 The static drops of the levels add, so the limit of 2.5% on each rail is
 shared out as listed in the following table, in mV of the 0.7 V typical
 supply. The drop in the chip's network up to the bumps is not part of it.
-The measured drops are sign-off's: the bank's on the int-2 layouts, and the
-root's and the top's on the layouts of run int-4.
+The measured drops are sign-off's, on the layouts of run int-7 for the bank
+and the top and of run so-r4 for the root.
 
 =========  =====================  ======  ======  ================================
 Level      Supply pins            Share   mV      Measured (run)
 =========  =====================  ======  ======  ================================
-ttc_bank   M6 straps              1.0%    7.0     1.85% VDD, 1.88% VSS (so-b2)
-ttc_root   M6 straps              1.0%    7.0     0.39% VDD, 0.32% VSS (so-r2)
-ttc        M8 and M9 straps,      1.5%    10.5    6.51% VDD, 6.53% VSS with the
-           bumps                                  partitions' currents (so-t2);
-                                                  1.33% VDD, 1.43% VSS without
-                                                  them (int-4)
+ttc_bank   M6 straps              1.0%    7.0     0.81% VDD, 0.80% VSS (int-7)
+ttc_root   M6 straps              1.0%    7.0     0.36% VDD, 0.34% VSS (so-r4)
+ttc        M8 and M9 straps,      1.5%    10.5    2.59% VDD, 2.42% VSS with the
+           bumps                                  partitions lumped (int-7);
+                                                  1.39% VDD, 1.49% VSS with
+                                                  their currents along their
+                                                  pins (int-7, own analysis)
 =========  =====================  ======  ======  ================================
 
-The bank's worst drop lies at its tag macro 2. The top's whole run of run
-so-t2 was the first to count the partitions' own currents, 100.6 mW a bank
-and 85.3 mW the root from their recorded runs. The analysis takes each
-partition's current on one node at its centre, and the worst drop is at
-those nodes (45.6 mV at u_bank1 on VDD, 45.7 mV at u_bank0 on VSS). The
-top's own cells read up to 15.0 mV (2.1%) on VDD in the north band and
-17.8 mV (2.5%) on VSS with those currents. Without them the top's worst
-drop was 1.33% on VDD and 1.43% on VSS, at two feedthrough repeaters near
-(524.3, 81) um in the channel between u_bank2 and u_bank3 (run int-4). No
-analysis with the partitions' currents spread over their M6 pins was run,
-so it is not known how much of the top's figure the single node makes.
-Either way the 2.5% limit is not met on these figures (section 12).
+The bank's and the root's worst drops lie at a tag macro. Sign-off's
+analysis at the top joins each partition to the grid at one terminal and
+draws its whole current at the middle of each pin strip, which on a small
+case doubles the drop against the same current drawn along the pins
+(``make ir-case``, run ir-1). Its worst points are those terminals (u_bank1
+on VDD and u_bank3 on VSS), with 100.8 mW a bank and 85.2 mW the root from
+their own runs. The project's own analysis (``make ir-spread``) draws the
+currents along the pins and reads 1.39% on VDD and 1.49% on VSS, at a
+feedthrough repeater in the channel between the root and u_bank2 and a
+filler beside it. With one feed point at each bump's centre instead of a
+pad it reads 2.51% and 2.40%, so the pad size is part of the figure. The
+2.5% limit is therefore met on the project's analysis and not on
+sign-off's, which stays open as a fault of the tool (section 12).
 
 The drops are computed with 3 mW for each 64x256 macro and 1 mW for each tag
-macro, 155 mW for the 65 macros. Sign-off gave 100.3 mW at TT for one bank
-on the workload run (run so-b2). The top's drop analysis took 25.7 mW for
-the top, 7.6 mW of it in the feedthrough's repeaters (run ttc-p7, on the
-int-2 layout). The root's power and the whole block's were not measured on
-these layouts. The macros' power rests on their typical-only model, so these
+macro, 155 mW for the 65 macros. Sign-off gave 100.8 mW at TT for one bank
+on the workload run and 85.2 mW for the root (runs int-7 and so-r4), and
+514.9 mW for the whole block (run int-7). The macros' power rests on their typical-only model, so these
 figures are estimates.
 
 5 Clocks
@@ -252,10 +258,10 @@ instance are recorded in the Kintamani-TTC Rebudget Record, which is part of
 the hand-off. The layouts of run int-2 were built and timed at sign-off on
 the second sets, and the budget sets of section 11 list them port by port.
 
-Flat timing of the int-4 layouts meets setup at SS and hold at FF at every
-port group of every copy, the least setup by 4.0 ps (the line port outputs
-of u_bank2), and its worst hold is +10.1 ps at FF (run int-4). Its worst
-path, -136.1 ps at SS, lies inside the banks (section 12).
+Flat timing of the int-7 layouts meets setup at SS and hold at FF at every
+port group of every copy, the least setup by 5.5 ps (the line port outputs
+of u_bank1), and its worst hold is +10.0 ps at FF (run int-7). Its worst
+path, -98.1 ps at SS, lies inside the banks (section 12).
 
 8 Feedthrough
 =============
@@ -373,7 +379,7 @@ Chains      Level                       Clock      Flip-flops
 
 ``make handoff`` writes the views of every level into ``build/handoff/LEVEL/``
 from the routed layouts as they stand, and never reruns a layout stage. The
-views of the layouts of run int-4, as ``make handoff-views`` wrote them
+views of the layouts of run int-7, as ``make handoff-views`` wrote them
 with the committed text views, are listed in the following table, with the
 sizes of the top's files.
 
@@ -441,50 +447,25 @@ gave the same final DEF at every level as run int-4.
 The block is not signed off, and every miss stands in ``signoff/pending``
 with its figure. The ones that an integrator sees are these.
 
-- Setup at SS inside the partitions. The bank misses by 130.4 ps at
-  sign-off on 2,440 of 29,811 endpoints (-141.1 ps in the flow's final
-  report), from the ECC injection registers into the data macros' write
-  data, from s3_op into rs_tags and from s4_nibble into the write buffer's
-  check words (run part-b11, partial sign-off). The root misses by 97.6 ps
-  on 2,208 of 26,737 endpoints (-104.9 ps in the flow), from the read
-  station (read_pass) into the data macros' write data and from the tag
-  macros into decide_column (run part-r11, partial sign-off). These are the
-  partitions of run int-4. At the 62% utilization these figures move by
-  50 to 100 ps from one placement to the next (runs int-1 and int-2).
+- Setup at SS inside the partitions. The bank misses by 95.3 ps at
+  sign-off on 2,517 of 29,811 endpoints (-103.1 ps in the flow's final
+  report), from s3_op into rs_tags and from the ECC injection registers
+  into the data macros' write data (run int-7). The root misses by 39.7 ps
+  on 934 of 26,901 endpoints (-43.0 ps in the flow), from the decision
+  station into the write buffer's pending check word, rr_valid and
+  fw_valid (run so-r4). At the 62% utilization these figures move by 50 to
+  100 ps from one placement to the next (runs int-1, int-2 and part-b14).
 - The bank's Liberty views give that worst internal path as the minimum
   period of their clk pin, so the top's minimum period check reads
-  -141.1 ps at SS, the worst at u_bank0's clk pin, on 5 of 5 endpoints
-  (run int-4, partial sign-off of the top). At TT it passes (run int-4).
-  Setup and hold of the top's own paths are met at sign-off in both modes,
-  setup by 18.0 ps at SS and hold by 9.7 ps at their worst (run int-4).
-- The bank's scan ports in mode func. The path from the end of chain 1 to
-  scan_out[1] misses output setup by 9.6 ps at SS (run part-b11, partial
-  sign-off). Mode func does not use that path. Hold is met in every mode
-  in both partitions of run int-4, so the shift hold misses at the bank's
-  fill beat and scan inputs of run int-2 are gone (runs part-b11 and
-  part-r11).
-- Port skew in the bank. Its whole sign-off run on the int-4 layout read
-  44.4 ps of port skew at SS against 41.7 ps, on 24 of its 681 port
-  registers, the worst in the input queue 44 ps before the mean (run
-  so-b3).
-- Slew in the root. Two data pins, the A2 and A3 inputs of one gate, see
-  0.51 ns of slew against the 0.32 ns limit at every corner, behind a
-  repair inverter 85 um away on crowded routes (run part-r11, partial
-  sign-off).
-- Static drop. The bank reads 1.85% on VDD and 1.88% on VSS against its
-  1.0% share (run so-b2), so the 2.5% limit is not met on either rail
-  (section 4). The top reads 1.33% and 1.43%, within its 1.5% share, since
-  its channel grid repeats the stacks from M8 to the M5 straps at the
-  feedthrough's repeaters (runs ttc-g1 and int-4).
-- Whole sign-off. In the release run of commit 7947414 (run rel-1) the
-  bank ended SIGNOFF OPEN, with only its slack and drop items failing. The
-  root ended SIGNOFF FAIL on its port skew at SS, 43.5 ps against 41.7 ps
-  over 7 of its 718 port registers, besides its setup. The top ended SIGNOFF
-  FAIL on four DRC markers of the 40 nm minimum M8 feature length in its own
-  grid near x = 533.4 um, besides its drop, the minimum period above and
-  the level check. The markers came from channel bridges that covered
-  partition stack pads in part. The channel grid of run ttc-g1 leaves no
-  such edge, and sign-off's drc passed every judged rule on its 550
-  windows of the int-4 top (run int-4). Gate-level simulation passed at every level from every
-  start, and the top's LVS passed once the partitions' via cells carry
-  their level's name in the GDS. No level is signed off.
+  -103.1 ps at SS at u_bank0's clk pin (run int-7). Setup and hold of the
+  top's own paths are met at sign-off in both modes (run int-7).
+- Static drop at the top. Sign-off reads 2.59% on VDD and 2.42% on VSS
+  against the top's 1.5% share, at the terminals where its analysis joins
+  each partition to the grid. The project's own analysis, with the
+  partitions' currents drawn along their pins, reads 1.39% and 1.49%
+  (section 4). The bank (0.81%) and the root (0.36%) are within their
+  1.0% shares.
+- Whole sign-off. The bank's run ended SIGNOFF OPEN, with only setup
+  failing (run int-7), as did the root's (run so-r4). Neither partition is
+  signed off, so the top's level check stays open. The top's whole run is
+  given in run int-7. No level is signed off.

@@ -172,3 +172,10 @@ ttc-g2a,2026-12-25,c652340,ttc,detailed_route,7.7,0.0,10.8,,0,213949,,80
 ttc-g2b,2026-12-25,6276a98,ttc,detailed_route,7.7,0.0,10.8,,0,213949,,80
 int-6,2026-12-25,079ef76,ttc,detailed_route,1.3,0.0,10.4,,0,,,
 so-r4,2026-12-25,079ef76,ttc_root,signoff,-39.7,-12500.0,7.9,,,,,
+part-b14,2026-12-25,3ac72a1,ttc_bank,global_route,-260.6,,,,,,,
+part-b14,2026-12-25,3ac72a1,ttc_bank,detailed_route,-103.1,-127595.3,10.1,,0,27091,,66
+ttc-g3,2026-12-25,ad864e4,ttc,detailed_route,1.0,0.0,10.5,,0,,,
+int-7,2026-12-25,ab28a68,ttc_bank,signoff,-95.3,-104900.0,7.6,,,,,
+int-7,2026-12-25,ab28a68,ttc,detailed_route,2.3,0.0,10.4,,0,,,
+int-7,2026-12-25,ab28a68,ttc,flat_func_slow,-98.1,,10.1,,,,,
+int-7,2026-12-25,ab28a68,ttc,flat_func_fast,68.6,,10.0,,,,,
