@@ -439,7 +439,8 @@ gave the same checksum for all 32 files, the GDS files with their dates
 zeroed (run rel-1). From that commit the partitions' via cells carry their
 level's name as a prefix in the GDS, since the top's merge had joined the
 bank's and the root's vias of one name. A fresh-clone build of commit 6636a2c
-gave the same final DEF at every level as run int-4.
+gave the same final DEF at every level as run int-4, and one of commit
+92d8e12 the same as run int-7.
 
 12 Open
 =======
