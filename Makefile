@@ -208,6 +208,18 @@ ir-case:
 	done
 
 # -----------------------------------------------------------------------------
+# M4 markers at SRAM pins nested in the partitions
+# -----------------------------------------------------------------------------
+# Runs the platform's KLayout deck on the top's GDS around one tag macro of
+# u_bank2, as streamed and with the macro's M4 supply pins drawn (README,
+# section 3). Needs Python with the klayout module (PYTHON_EXE).
+.PHONY: nested-pin-case
+nested-pin-case:
+	$${PYTHON_EXE:-python3} scripts/nested_pin_case.py $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.def \
+	  $(call results_of,ttc_bank)/6_final.def $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef \
+	  $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc $(BUILD)/nested_pin_case
+
+# -----------------------------------------------------------------------------
 # Protocol models, outside CI
 # -----------------------------------------------------------------------------
 model:

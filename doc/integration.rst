@@ -165,7 +165,7 @@ sign-off's, which stays open as a fault of the tool (section 12).
 The drops are computed with 3 mW for each 64x256 macro and 1 mW for each tag
 macro, 155 mW for the 65 macros. Sign-off gave 100.8 mW at TT for one bank
 on the workload run and 85.2 mW for the root (runs int-7 and so-r4), and
-514.9 mW for the whole block (run int-7). The macros' power rests on their typical-only model, so these
+514.7 mW for the whole block (run int-7). The macros' power rests on their typical-only model, so these
 figures are estimates.
 
 5 Clocks
@@ -468,5 +468,9 @@ with its figure. The ones that an integrator sees are these.
   1.0% shares.
 - Whole sign-off. The bank's run ended SIGNOFF OPEN, with only setup
   failing (run int-7), as did the root's (run so-r4). Neither partition is
-  signed off, so the top's level check stays open. The top's whole run is
-  given in run int-7. No level is signed off.
+  signed off, so the top's level check stays open. The top's whole run
+  ended SIGNOFF FAIL on 303 DRC markers of rule M4.W.3 at the tag grid's
+  V4 pads, every one inside an M4 supply pin of a tag macro nested in a
+  bank. With the macros' pins drawn, as the partitions' own runs draw
+  them, the platform's deck finds none there (run int-7), so the item is
+  listed as a fault of the tool. No level is signed off.

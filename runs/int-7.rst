@@ -108,3 +108,57 @@ macro's write data) and hold +10.0 ps at FF. Every port group of every copy
 meets setup and hold, the least by 5.5 ps (the miss queue outputs of
 u_bank1 at SS). In mode shift the worst setup is +107.1 ps and the worst
 hold +10.0 ps.
+
+5 Top whole run
+===============
+
+The whole sign-off run of the int-7 top (``--record -j 4``, beside the
+bank's whole run and CI) ended::
+
+  SIGNOFF FAIL ttc (not signed off): 26 passed; failed: drc; open: ir, slack, levels; not applicable: frozen, antenna, faults, record
+
+Setup meets at +13.7 ps at SS (rrb_in_data[374] into the feedthrough's
+south stage) and hold at +6.6 ps at FF (dram_rsp_data[329] into the DRAM
+port's return register), in both modes. Gate-level simulation (24 of 24),
+LVS, clocks, mutants, electrical rules and the rest pass. The open items
+are the bank view's minimum period (-103.1 ps at SS), the drop (2.59% and
+2.42%, on the 'tool:' rows of section 2) and the level check, since
+neither partition is signed off. The power is 514.7 mW. DRC failed::
+
+  fail rule/M4.W.3: 303 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (520.20, 324.62) in ttc, (520.42, 324.62) in ttc, (517.72, 324.62) in ttc and 300 more; stock blocks have none
+
+6 M4.W.3 at the nested tag macros
+=================================
+
+The rule marks M4 edges across the track of 48 to 480 nm. The tag grid's
+0.216 um M5 straps join the tag macros' 96 nm M4 supply pins by vias of two
+rows of cuts (VIARULE M5_M4widePWR0p864), whose M4 pad is 0.216 x 0.096 um
+and lies on the pin. All 303 markers lie inside an M4 supply pin of a tag
+macro of u_bank0, u_bank1 or u_bank2, read from the macro's LEF at its
+placed site. Both partitions' own runs passed DRC. Sign-off draws a black
+box's pins only where the level places the macro, so in the partitions'
+runs each pad merges with the drawn pin, and at the top, where the macros
+sit inside the partitions' cells, the pads stand alone.
+
+``make nested-pin-case`` (``scripts/nested_pin_case.py``) clips the top's
+GDS around tag macro 2 of u_bank2 and runs the platform's KLayout deck on
+the clip as streamed and with the tag macros' M4 supply pins drawn from
+their LEF::
+
+  CASE as_streamed: 288 M4.W.3 markers around tag macro 2 of u_bank2 (503.292 301.272 523.730 313.128)
+  CASE with_pins: 0 M4.W.3 markers around tag macro 2 of u_bank2 (503.292 301.272 523.730 313.128)
+
+The item is therefore listed as a 'tool:' row in ``signoff/pending``. The
+root's tag grid has used the same via since run part-ir1 (465 of them),
+and the top's earlier DRC runs, which check 550 of the die's 2,747 windows,
+did not draw a window over a tag macro. A via of one row of cuts, whose pad
+is not a multiple of the minimum width, would remove the markers without
+the tool's view of the pins, and was not tried.
+
+7 Not run
+=========
+
+The top's whole run was not repeated with the DRC row listed, so no run
+has read its verdict as OPEN. The root was not built again, and its whole
+run so-r4 stands. Sign-off's drop with a point a bump was read on trial
+ttc-g3 only.

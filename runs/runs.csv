@@ -179,3 +179,4 @@ int-7,2026-12-25,ab28a68,ttc_bank,signoff,-95.3,-104900.0,7.6,,,,,
 int-7,2026-12-25,ab28a68,ttc,detailed_route,2.3,0.0,10.4,,0,,,
 int-7,2026-12-25,ab28a68,ttc,flat_func_slow,-98.1,,10.1,,,,,
 int-7,2026-12-25,ab28a68,ttc,flat_func_fast,68.6,,10.0,,,,,
+int-7,2026-12-25,ab28a68,ttc,signoff,13.7,0.0,6.6,,303,,,
