@@ -450,8 +450,10 @@ Protocol Models, section 4, variant BYPASS_AT_WAY_SELECT_ONLY). The bypass
 must therefore cover every station from the macro read to the station that
 selects the newest words. The models take the newest words twice, at the
 compare station and at way select. The bank instead never drains an entry
-while an operation of its set is between the macro read and the allocate
-station, and takes the newest words once, at the allocate station (edge 9).
+while an operation of its set is at edge 7 or 8, and takes the newest words
+once, at the allocate station (edge 9). Nor does it drain an entry while a
+write of its set that was admitted as a merge is at edge 9, so that the
+write still finds its merge target when it reaches the buffer at edge 10.
 The root takes the buffered columns of its set at the read station, and an
 entry of the set under read does not drain.
 

@@ -637,7 +637,9 @@ module ttc_bank
   assign allow    = !init_busy && !wb_full && !s3_install;
   assign drain_ok = wb_drain_ready
                  && !(s1_op.valid && (line_set(s1_op.request.line) == wb_drain_set))
-                 && !(s2_op.valid && (line_set(s2_op.request.line) == wb_drain_set));
+                 && !(s2_op.valid && (line_set(s2_op.request.line) == wb_drain_set))
+                 && !(s3_op.valid && s3_op.request.write && !s3_op.needs_slot
+                      && (line_set(s3_op.request.line) == wb_drain_set));
 
   // the spacing behind a write of the same set is cheap to see, so it is
   // left out of the pick rather than refused
@@ -728,9 +730,10 @@ module ttc_bank
   // ---------------------------------------------------------------------------
   // Write buffer drain in a free cycle
   // ---------------------------------------------------------------------------
-  // An entry never drains while an operation of its set sits between the
-  // macro read and the allocate station, because that operation looks for
-  // the newest words in the buffer, not in the macros.
+  // An entry never drains while an operation of its set is at edge 7 or 8,
+  // because that operation looks for the newest words in the buffer, nor
+  // while a write of its set that was admitted as a merge is at edge 9,
+  // because that write must still find its entry at edge 10.
   assign drain = drain_ok && !any_pick && !init_busy && !s3_install;
 
   // ===========================================================================
