@@ -341,8 +341,17 @@ once as uncorrectable when they find an uncorrectable column or tag word:
 - a lookup or replay,
 - the decision of a clear at the root, over the tag words of the set and,
   when the root line is present, the column of the bit,
-- an eviction or flush read-out,
+- an eviction read-out, over the victim's tag word and data, or a flush
+  read-out, over the tag word of every way and the data of the dirty lines
+  that it writes back,
 - an install that answers a read.
+
+A bank read counts the column of its nibble. A bank write counts every
+column of the half that it rewrites, whether the half comes from the macros
+or from the write buffer. A root access counts the column of its root bit.
+A flush does not check the data of a clean line, so that line's data errors
+are not counted by the flush, although an eviction of the same line counts
+them.
 
 A stored error is not scrubbed and is counted again at each access that reads
 it, until the word is rewritten. A corrected root column can therefore be

@@ -1739,7 +1739,11 @@ module ttc_bank
         end
       end
       if (s3_hits && wb_found[s3_half]) begin
-        lookup_uncorrectable = lookup_uncorrectable || base_poison[s3_column];
+        if (s3_op.request.write) begin
+          lookup_uncorrectable = lookup_uncorrectable || (base_poison != '0);
+        end else begin
+          lookup_uncorrectable = lookup_uncorrectable || base_poison[s3_column];
+        end
       end
     end else if (s3_serves) begin
       lookup_corrected     = fill_single;
