@@ -50,7 +50,9 @@ Port                Dir  Width   Description
 fe_req_valid        in   1       request valid
 fe_req_ready        out  1       request accepted when valid is also high
 fe_req_addr         in   30      line address A of a 64-byte data line
-fe_req_id           in   10      request ID, returned with the response or acknowledge
+fe_req_id           in   10      request ID, returned with the response or
+                                 acknowledge. The block never compares IDs, so
+                                 requests in flight may share one.
 fe_req_write        in   1       1 for a tag write, 0 for a tag read
 fe_req_tags         in   4       tags to write, tag k for bytes 16k to 16k+15
 fe_rsp_valid        out  1       read response valid
@@ -696,9 +698,11 @@ outcomes are correct and a testbench must accept either.
    * - ECC_COUNTk written while its cache counts an event
      - Both halves are cleared, and the event of that cycle is counted.
    * - Register access during rst_n
-     - The access is performed once more after the reset under the register
-       rules at that time, or the port ends idle. A base write performed once
-       more while STATUS.init_done is still 0 is ignored.
+     - A master that holds csr_req high through the reset has the access
+       performed once more after it, under the register rules at that time,
+       and sees csr_ack rise. Where the master has already lowered csr_req,
+       the port ends idle. A base write performed once more while
+       STATUS.init_done is still 0 is ignored.
    * - Register access during cfg_rst_n
      - An access whose request had reached the clk domain has taken effect. One
        whose request had not is performed once or not at all. csr_ack is low

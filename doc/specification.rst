@@ -50,7 +50,8 @@ Scan shift                        both clocks at 100 MHz
 Throughput                        one request a cycle on hits spread over banks
 Root-and-leaf hit latency         at most 12 cycles, ingress to response register
 Feedthrough latency               exactly 2 cycles
-Line rate of each cache           one line every 8/C cycles
+Line rate of each cache           one line every 8/C cycles, fills and
+                                  write-backs alike
 Utilization of both partitions    62%
 Channels between partitions       at most 12 um, no logic but the
                                   buffers of wires beside B2
@@ -814,8 +815,8 @@ domain:
 Because dirty lines are lost, the tables in DRAM no longer match the tags of
 the data, and software must clear both tables before it enables the block
 again. The DRAM scheduler is reset with the core. At the register port, an
-access that the cfg_clk side had in flight is either completed once more after
-the reset, or the port ends idle (the Kintamani-TTC Interface, section 5).
+access whose master holds csr_req high through the reset is performed once
+more after it and acknowledged (the Kintamani-TTC Interface, section 5).
 
 A register port reset alone (cfg_rst_n) returns the cfg_clk side to idle with
 csr_ack low. An access whose request had already reached the clk domain has
