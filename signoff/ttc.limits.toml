@@ -101,6 +101,18 @@ min    = 2
 max    = 2
 
 [[goal]]
+figure = "bench_fill_interval_cycles"       # line rate, a line every 8/C cycles at C = 4:
+max    = 2.0                                # fills of one bank, back to back
+
+[[goal]]
+figure = "bench_root_fill_interval_cycles"  # fills of the root, back to back
+max    = 2.0
+
+[[goal]]
+figure = "bench_writeback_interval_cycles"  # write-backs of one cache alone, back to back
+max    = 2.0                                # (a flush of dirty lines)
+
+[[goal]]
 figure = "die_area_um2"                # outline that 62% in both partitions gives:
 max    = 275000                        # 665.3 x 409.3 um = 272,300 um2 at the RTL freeze, 1% for grid snapping
 
