@@ -50,6 +50,29 @@ set ::clock_tree_built 1
 read_sdc $::env(TTC_FLAT_SDC)
 set_propagated_clock [all_clocks]
 
+# The SRAM derates of the partitions' constraints, which the top's leave out.
+# They name library cells, so they hold for every copy of a partition.
+set macro_derates 0
+foreach sdc $::env(TTC_FLAT_PARTITION_SDCS) {
+  if {![file exists $sdc]} {
+    puts "FAIL  flat  missing partition constraints $sdc"
+    exit 1
+  }
+  set input [open $sdc]
+  foreach line [split [read $input] "\n"] {
+    if {[regexp {^\s*set_timing_derate\s.*get_lib_cells} $line]} {
+      eval $line
+      incr macro_derates
+    }
+  }
+  close $input
+}
+if {$macro_derates == 0} {
+  puts "FAIL  flat  no SRAM derate in the partitions' constraints"
+  exit 1
+}
+puts "flat: $macro_derates SRAM derates from the partitions' constraints"
+
 # ------------------------------------------------------------------------------
 # Whole design
 # ------------------------------------------------------------------------------
