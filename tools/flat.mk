@@ -23,7 +23,7 @@ flat-timing: $(FLAT_RUNS:%=$(FLAT_DIR)/%.txt)
 	cat $^
 
 FLAT_INPUTS = $(foreach level,ttc ttc_bank ttc_root,$(call flat_stem,$(level)).v $(call flat_stem,$(level)).spef) \
-  scripts/flat_timing.tcl
+  scripts/flat_timing.tcl $(wildcard constraints/*.sdc)
 
 # The top's port budgets count from the registers that the top's own timing
 # on the partitions' views takes as reference.
@@ -42,6 +42,7 @@ $(FLAT_DIR)/%.txt: $(FLAT_INPUTS) $(FLAT_DIR)/%.reference
 	mkdir -p $(FLAT_DIR)
 	TTC_FLAT_MODE=$(word 1,$(subst _, ,$*)) TTC_FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
 	TTC_FLAT_SDC=constraints/ttc.$(word 1,$(subst _, ,$*)).sdc \
+	TTC_FLAT_PARTITION_SDCS="$(foreach level,ttc_bank ttc_root,constraints/$(level).$(word 1,$(subst _, ,$*)).sdc)" \
 	TTC_FLAT_LIBS="$(FLAT_LIBS_$(word 2,$(subst _, ,$*)))" \
 	TTC_FLAT_TOP=$(call flat_stem,ttc) TTC_FLAT_BANK=$(call flat_stem,ttc_bank) \
 	TTC_FLAT_ROOT=$(call flat_stem,ttc_root) TTC_TOP_REFERENCE=$(FLAT_DIR)/$*.reference TTC_FLAT_OUT=$@.tmp TTC_FLAT_PATHS=$(FLAT_DIR)/$*.paths \
