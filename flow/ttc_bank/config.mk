@@ -35,3 +35,17 @@ export TTC_SCAN_RESTITCH = 1
 # 20% of the M5 tracks over the tag macros in place of 39%.
 export TTC_TAG_GRID     = 1
 export TTC_TAG_PITCH_UM = 2.7
+
+# ------------------------------------------------------------------------------
+# Placement density and global routing
+# ------------------------------------------------------------------------------
+# The bank placed at a density of 0.60 left the global route 40,000 tracks
+# over capacity in the central column between the middle data macros, and a
+# last reroute ended with 642 gcell edges short of tracks (GRT-0232, run
+# part-b15). At 0.55 the logic spreads further, the global route left 10,656
+# tracks over 115% of what detailed routing fills and no edge short, and
+# detailed routing ended with no violations (run part-b17). The router goes on
+# past a soft overflow, as in the root, and detailed routing judges it.
+export PLACE_DENSITY     = 0.55
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
