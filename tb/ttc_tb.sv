@@ -1029,6 +1029,146 @@ module ttc_tb;
     drain();
   endtask
 
+  // Lines X, Q and S share a set of the bank, Y and P another, and each is
+  // present with a nibble of either half written. The second write to X.hi
+  // is admitted as a merge into the first, whose entry can drain before the
+  // second arrives, so the second then needs an entry of its own. The writes
+  // to Y must still find room, and the read of X.hi returns the second write.
+  task automatic case_merge_target_drained(int bank);
+    logic [22:0] line_x;
+    logic [22:0] line_q;
+    logic [22:0] line_s;
+    logic [22:0] line_y;
+    logic [22:0] line_p;
+    int          low;
+    int          high;
+    line_x = leaf_line(bank, 24, 15'h0D41);
+    line_q = leaf_line(bank, 24, 15'h0D43);
+    line_s = leaf_line(bank, 24, 15'h0D45);
+    line_y = leaf_line(bank, 25, 15'h0D41);
+    line_p = leaf_line(bank, 25, 15'h0D43);
+    low    = 5;
+    high   = 70;
+    send_write(line_x, low, 4'h1);
+    send_write(line_x, high, 4'h1);
+    send_write(line_q, low, 4'h2);
+    send_write(line_q, high, 4'h2);
+    send_write(line_s, low, 4'h3);
+    send_write(line_s, high, 4'h3);
+    send_write(line_y, low, 4'h4);
+    send_write(line_y, high, 4'h4);
+    send_write(line_p, low, 4'h6);
+    send_write(line_p, high, 4'h6);
+    settle();
+
+    send_write(line_x, low, 4'h0);
+    send_write(line_x, high, 4'h5);
+    send_write(line_x, high, 4'hA);
+    send_read(line_p, low);
+    send_write(line_y, high, 4'h7);
+    send_write(line_y, low, 4'h8);
+    send_read(line_q, high);
+    send_read(line_s, high);
+    send_read(line_x, high);
+    drain();
+    send_read(line_x, low);
+    send_read(line_x, high);
+    send_read(line_y, low);
+    send_read(line_y, high);
+    settle();
+  endtask
+
+  // Writes and reads over three lines of one set and two of another in each
+  // bank, nibble 5 or 69 of each line, in random groups: a write of one half
+  // of a line, two writes of the other half in a row, which merge, a read,
+  // two writes to the other set and more reads. The second write of the pair
+  // counts as a merge, so its entry must still be there when it arrives, or
+  // the writes to the other set find the buffer full. Every written nibble
+  // is read back.
+  function automatic void write_group(logic [22:0] lines [5]);
+    int first;
+    int line;
+    int half;
+    first = random_range(0, 1);
+    line  = first ? random_range(3, 4) : random_range(0, 2);
+    half  = random_range(0, 1);
+    if (chance(90)) begin
+      send_write(lines[line], 64 * (1 - half) + 5, 4'(random32()));
+    end
+    send_write(lines[line], 64 * half + 5, 4'(random32()));
+    send_write(lines[line], 64 * half + 5, 4'(random32()));
+    repeat (chance(90) ? 1 : random_range(0, 2)) begin
+      send_read(lines[random_range(0, 4)], 64 * random_range(0, 1) + 5);
+    end
+    repeat (2) begin
+      line = first ? random_range(0, 2) : random_range(3, 4);
+      send_write(lines[line], 64 * random_range(0, 1) + 5, 4'(random32()));
+    end
+    repeat (random_range(0, 2)) begin
+      send_read(lines[random_range(0, 4)], 64 * random_range(0, 1) + 5);
+    end
+    send_idle(random_range(0, 6));
+  endfunction
+
+  task automatic write_hit_burst();
+    logic [22:0] lines [5];
+    fe_gap_pct    = 0;
+    rsp_ready_pct = 100;
+    ack_ready_pct = 100;
+    for (int bank = 0; bank < 4; bank++) begin
+      foreach (lines[index]) begin
+        lines[index] = leaf_line(bank, (index < 3) ? 26 : 27, 15'h0D51 + 15'(2 * index));
+        send_write(lines[index], 5, 4'h1);
+        send_write(lines[index], 69, 4'h1);
+      end
+      settle();
+      for (int group = 0; group < 60; group++) begin
+        write_group(lines);
+      end
+      drain();
+      foreach (lines[index]) begin
+        send_read(lines[index], 5);
+        send_read(lines[index], 69);
+      end
+      drain();
+    end
+  endtask
+
+  // Set-writes at one a cycle into three cached root lines of one root set,
+  // each setting a new bit, with reads of a fourth root line of the set and
+  // of bits already set between them. The root's own write buffer sees the
+  // same pattern of merges and drains as a bank's above.
+  task automatic root_set_write_burst();
+    logic [13:0] root_lines [4];
+    logic [29:0] written [$];
+    logic [29:0] addr;
+    int          next_bit;
+    foreach (root_lines[index]) begin
+      root_lines[index] = {8'(8'hD0 + index), 6'h2E};
+      send_read({root_lines[index], 9'd500}, 0);
+    end
+    settle();
+    next_bit = 0;
+    for (int index = 0; index < 96; index++) begin
+      if (chance(60) || written.size() == 0) begin
+        addr = {root_lines[random_range(0, 2)], 9'(next_bit), 7'(random_range(0, 127))};
+        next_bit++;
+        send(addr, 1'b1, 4'(random32() | 1));
+        written.push_back(addr);
+      end else if (chance(50)) begin
+        send_read({root_lines[3], 9'(random_range(0, 511))}, random_range(0, 127));
+      end else begin
+        send(written[random_range(0, written.size() - 1)], 1'b0, 4'h0);
+      end
+    end
+    drain();
+    foreach (written[index]) begin
+      send(written[index], 1'b0, 4'h0);
+      send({written[index][29:7], ~written[index][6:0]}, 1'b0, 4'h0);
+    end
+    drain();
+  endtask
+
   task automatic test_random();
     start_up();
     for (int index = 0; index < 24; index++) begin
@@ -1040,6 +1180,11 @@ module ttc_tb;
     drain();
     write_hit_stream();
     case_merge_slots();
+    write_hit_burst();
+    for (int bank = 0; bank < 4; bank++) begin
+      case_merge_target_drained(bank);
+    end
+    root_set_write_burst();
     finish_test();
   endtask
 
@@ -1901,6 +2046,94 @@ module ttc_tb;
     end
   endtask
 
+  // A cache moves a line every 8/C cycles, 2 at C = 4.
+  task automatic check_line_rate(string what, longint count, longint expected, real interval);
+    if (count != expected) begin
+      bench_error($sformatf("%s: %0d lines timed, expected %0d", what, count, expected));
+    end else if (interval > 2.0) begin
+      bench_error($sformatf("%s: one line every %0.2f cycles, more than 2", what, interval));
+    end
+  endtask
+
+  // Every way of sets 0 to sets-1 of each listed bank is made dirty, so that
+  // the flush walk meets dirty lines alone at its start. The lines are
+  // loaded after a flush has emptied the caches, with their root bits set,
+  // so that no root line turns dirty and the root writes nothing back.
+  task automatic dirty_banks(int banks [$], int sets, int tag);
+    logic [22:0] lines [$];
+    flush_and_check_image();
+    foreach (banks[bank_index]) begin
+      for (int set = 0; set < sets; set++) begin
+        for (int way = 0; way < 4; way++) begin
+          lines.push_back(leaf_line(banks[bank_index], set, tag + 2 * way));
+          preload(lines[lines.size() - 1], random_line());
+        end
+      end
+    end
+    enable_block();
+    foreach (lines[index]) begin
+      send_write(lines[index], index % 128, 4'(index % 15 + 1));
+    end
+    drain();
+  endtask
+
+  // A flush with the scheduler always ready, timed from the first write-back
+  // to the last. Only the dirty lines of the listed banks may be written.
+  task automatic timed_flush(int banks [$], output longint count, output real interval);
+    longint first;
+    longint last;
+    longint others;
+    dram_req_ready_pct = 100;
+    for (int cache = 0; cache < 5; cache++) begin
+      writeback_count[cache] = 0;
+    end
+    disable_block();
+    wait_status(32'h3);
+    first  = -1;
+    last   = 0;
+    count  = 0;
+    others = writeback_count[ROOT_CACHE_INDEX];
+    for (int cache = 0; cache < 4; cache++) begin
+      if (!(cache inside {banks})) begin
+        others += writeback_count[cache];
+      end else if (writeback_count[cache] > 0) begin
+        count += writeback_count[cache];
+        if (first < 0 || writeback_first_cycle[cache] < first) begin
+          first = writeback_first_cycle[cache];
+        end
+        if (writeback_last_cycle[cache] > last) begin
+          last = writeback_last_cycle[cache];
+        end
+      end
+    end
+    interval = 0.0;
+    if (count > 1) begin
+      interval = real'(last - first) / real'(count - 1);
+    end
+    if (others != 0) begin
+      bench_error($sformatf("flush wrote back %0d lines of other caches", others));
+    end
+  endtask
+
+  // Write-backs of one bank back to back, then of all four banks at once,
+  // which share the DRAM port.
+  task automatic flush_write_backs();
+    longint count;
+    real    interval;
+    dirty_banks('{1}, 16, 15'h1E01);
+    timed_flush('{1}, count, interval);
+    $display("bank 1 flush: %0d dirty lines written back back to back", count);
+    $display("FIGURE writeback_interval_cycles %0.2f", interval);
+    check_line_rate("bank 1 write-backs", count, 64, interval);
+    dirty_banks('{0, 1, 2, 3}, 8, 15'h1E11);
+    timed_flush('{0, 1, 2, 3}, count, interval);
+    $display("four banks flushed together: %0d write-backs, one every %0.2f cycles on the DRAM port", count,
+             interval);
+    if (count != 128) begin
+      bench_error($sformatf("four banks flushed together wrote back %0d lines, expected 128", count));
+    end
+  endtask
+
   // Pseudo-LRU never takes the line that its set used last. Root lines
   // A, B and C fill three ways of an unused root set, and a read of D
   // misses. While D's fill is on its way, reads of A, B and C hit, and the
@@ -1967,6 +2200,7 @@ module ttc_tb;
     held_fills(3, 24, interval, held);
     $display("bank 3 fills: %0d held, then returned back to back", held);
     $display("FIGURE fill_interval_cycles %0.2f", interval);
+    check_line_rate("bank 3 fills", held, 24, interval);
     drain();
 
     // bank 0, four lines of one set after another, so that installs of a
@@ -1998,7 +2232,9 @@ module ttc_tb;
       send_read(root_probe[index], 127 - index);
     end
     held_fills(ROOT_CACHE_INDEX, 12, interval, held);
-    $display("root fills: %0d held, then %0.2f cycles apart", held, interval);
+    $display("root fills: %0d held, then returned back to back", held);
+    $display("FIGURE root_fill_interval_cycles %0.2f", interval);
+    check_line_rate("root fills", held, 12, interval);
     drain();
 
     // both at once
@@ -2014,6 +2250,8 @@ module ttc_tb;
       end
     end
     root_last_use_kept();
+    drain();
+    flush_write_backs();
     finish_test();
   endtask
 
@@ -2940,10 +3178,71 @@ module ttc_tb;
     end
   endtask
 
+  task automatic expect_exact_counts(int cache, int corrected, int uncorrectable, string what);
+    int seen_corrected;
+    int seen_uncorrectable;
+    ecc_counts(cache, seen_corrected, seen_uncorrectable);
+    if (seen_corrected != corrected || seen_uncorrectable != uncorrectable) begin
+      bench_error($sformatf("cache %0d %s: counts corrected %0d, uncorrectable %0d, expected %0d and %0d", cache,
+                            what, seen_corrected, seen_uncorrectable, corrected, uncorrectable));
+    end
+  endtask
+
+  // A double error in column c of a line, and writes to column c' of the
+  // same half. Each write reads the whole half, c included, so each counts
+  // once, whether it takes the half from the macros or, behind another
+  // write, from the write buffer. A read counts only its own column.
+  task automatic ecc_bank_write_counts(int bank);
+    logic [22:0] line;
+    logic [63:0] flips;
+    int          column;
+    int          other;
+    line   = leaf_line(bank, 31, 15'h1D5B + 4 * bank);
+    column = 5;
+    other  = 6;
+    preload(line, random_line());
+    flips = '0;
+    flips[20] = 1'b1;
+    flips[21] = 1'b1;
+    ecc_arm(bank, 1'b1, column, 20);
+    model.poison_column(line, column, flips);
+
+    // the fill, answered for a column of the other half
+    send_read(line, 16 * 1 + 3);
+    settle();
+    expect_exact_counts(bank, 0, 0, "after the fill of a line with a double error");
+
+    // one write from the macros
+    send_write(line, 16 * other + 2, 4'h9);
+    settle();
+    expect_exact_counts(bank, 0, 1, "after a write beside an uncorrectable column");
+    ecc_clear_count(bank);
+
+    // two writes on consecutive cycles, the second from the buffer
+    send_write(line, 16 * other + 3, 4'h5);
+    send_write(line, 16 * other + 4, 4'h6);
+    settle();
+    expect_exact_counts(bank, 0, 2, "after two writes in a row beside an uncorrectable column");
+    ecc_clear_count(bank);
+
+    // reads behind a write: column c counts, column c' does not
+    send_write(line, 16 * other + 5, 4'h7);
+    send_read(line, 16 * column + 5);
+    send_read(line, 16 * other + 5);
+    settle();
+    expect_exact_counts(bank, 0, 2, "after a write and reads of both columns");
+    evict_leaf(line);
+    model.write_back_raw(line);
+    check_dram_leaf(line);
+    ecc_clear_count(bank);
+  endtask
+
   task automatic test_ecc();
     start_up();
     dram_latency_min = 10;
     dram_latency_max = 30;
+    ecc_bank_write_counts(0);
+    ecc_bank_write_counts(3);
     ecc_bank_fields(1);
     ecc_bank_double_half(2, 6);
     ecc_bank_double_half(3, 1);

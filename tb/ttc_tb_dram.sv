@@ -53,6 +53,7 @@ module ttc_tb_dram
       fill_count[cache]       = 0;
       fill_first_cycle[cache] = 0;
       fill_last_cycle[cache]  = 0;
+      writeback_count[cache]  = 0;
     end
   end
 
@@ -93,6 +94,11 @@ module ttc_tb_dram
       dram_memory.write(dram_req_addr, dram_req_data);
       dram_memory.count_write(dram_req_addr);
       dram_writes[cache]++;
+      if (writeback_count[cache] == 0) begin
+        writeback_first_cycle[cache] = cycle;
+      end
+      writeback_last_cycle[cache] = cycle;
+      writeback_count[cache]++;
       if (dram_watch_armed && dram_req_addr inside {dram_watch_lines}) begin
         dram_watch_writes--;
         if (dram_watch_writes <= 0) begin

@@ -102,6 +102,9 @@ package ttc_tb_pkg;
   longint fill_first_cycle [5];
   longint fill_last_cycle [5];
   longint fill_count [5];
+  longint writeback_first_cycle [5];
+  longint writeback_last_cycle [5];
+  longint writeback_count [5];
 
   // ===========================================================================
   // DRAM image, 512-bit lines at line addresses
