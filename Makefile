@@ -71,8 +71,23 @@ reset-check:
 wb-station-check:
 	tools/check_wb_station.sh
 
+# A placed partition shifts its own four chains. The top shifts all its
+# chains on its routed netlist, with the routed partitions' netlists in
+# place of their views. Each level is read as STEM.def and STEM.v, and
+# SCAN_STEM_<level> points the check at a copy. SCAN_OUT moves the check's
+# own files.
 scan-check-%:
-	tools/check_scan_shift.sh $* $(BUILD)/$*/orfs/results/asap7/$*/base/3_place.def
+	$(if $(SCAN_OUT),OUT=$(SCAN_OUT)) tools/check_scan_shift.sh $* $(BUILD)/$*/orfs/results/asap7/$*/base/3_place.def
+
+SCAN_STEM_ttc      ?= $(TOP_RESULTS)/6_final
+SCAN_STEM_ttc_bank ?= $(call flat_stem,ttc_bank)
+SCAN_STEM_ttc_root ?= $(call flat_stem,ttc_root)
+
+scan-check-ttc:
+	$(if $(SCAN_OUT),OUT=$(SCAN_OUT)) tools/check_scan_shift.sh ttc $(SCAN_STEM_ttc).def \
+	  --netlist $(SCAN_STEM_ttc).v --chains $(CHECK_CHAINS_ttc) \
+	  --lef $(TTC_BANK_VIEWS)/ttc_bank.lef --lef $(TTC_ROOT_VIEWS)/ttc_root.lef \
+	  --block ttc_bank=$(SCAN_STEM_ttc_bank) --block ttc_root=$(SCAN_STEM_ttc_root)
 
 slvt-check-%:
 	python3 scripts/check_slvt.py $(BUILD)/$*/orfs/results/asap7/$*/base/3_place.def

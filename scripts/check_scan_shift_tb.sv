@@ -1,10 +1,11 @@
 // =============================================================================
-// check_scan_shift_tb.sv  Scan shift bench of a placed partition netlist
+// check_scan_shift_tb.sv  Scan shift bench of a laid-out level's netlist
 // =============================================================================
 
 // CHECK_SCAN_LEVEL names the netlist's module and CHECK_SCAN_CHAINS its
-// chain count. The pattern length and each chain's length and inversion come
-// as plusargs (+pattern_bits=N +length0=N +invert0=B and so on).
+// chain count, and CHECK_SCAN_CFG_CLK is defined for a level with a cfg_clk
+// port. The pattern length and each chain's length and inversion come as
+// plusargs (+pattern_bits=N +length0=N +invert0=B and so on).
 module check_scan_shift_tb;
 
   timeunit 1ns;
@@ -18,10 +19,14 @@ module check_scan_shift_tb;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
 
-  // Only the clock and the scan ports are driven. Every other input floats,
-  // so nothing but the chain itself can carry the pattern.
+  // Only the clocks and the scan ports are driven. Every other input floats,
+  // so nothing but the chain itself can carry the pattern. Both clocks run at
+  // the shift period, as the mode shift sets them.
   `CHECK_SCAN_LEVEL dut (
     .clk      (clk),
+`ifdef CHECK_SCAN_CFG_CLK
+    .cfg_clk  (clk),
+`endif
     .scan_en  (scan_en),
     .scan_in  (scan_in),
     .scan_out (scan_out)
