@@ -211,6 +211,10 @@ check route_ttc finished route_ttc
 background routing_ttc signoff run signoff/ttc.toml --only routing --out build/signoff/ttc.routing
 routing_jobs="$routing_jobs $last_job"
 
+# Scan shift of all 23 chains on the routed netlists, beside the other checks
+background scan_ttc make scan-check-ttc
+scan_job=$last_job
+
 check floorplan_ttc make floorplan-check-ttc
 check slvt_ttc make slvt-check-ttc
 check layout_ttc make layout-check-ttc
@@ -220,11 +224,21 @@ check equivalence_ttc equivalence ttc route_ttc
 wait_for $early_top_job
 check early_ttc verdict "$LOG/early_ttc.out"
 
+# The case with cut links starts once the top's own scan run is done, so
+# that only one of them simulates at a time.
+wait_for $scan_job
+check scan_ttc finished scan_ttc
+background scan_check_fails_on_cut_link tests/cases/check_scan_shift_cut_link.sh \
+  build/ttc/orfs/results/asap7/ttc/base/6_final build/ttc_bank/orfs/results/asap7/ttc_bank/base/6_final
+cut_link_job=$last_job
+
 # -----------------------------------------------------------------------------
 # Jobs still running
 # -----------------------------------------------------------------------------
 wait_for $inverted_gate_job
 check equivalence_fails_on_inverted_gate finished equivalence_inverted_gate
+wait_for $cut_link_job
+check scan_check_fails_on_cut_link finished scan_check_fails_on_cut_link
 wait_for $routing_jobs
 for level in ttc_bank ttc_root ttc; do
   check "routing_$level" verdict "$LOG/routing_$level.out"
