@@ -102,7 +102,7 @@ slvt-check-%:
 # record is listed in the manifest and fails the target after the views are
 # written.
 BUDGET_RECORD  ?= doc/rebudget.rst
-HANDOFF_RUNS   ?= ttc_bank=part-b14 ttc_root=part-r14 ttc=int-7
+HANDOFF_RUNS   ?= ttc_bank=part-b17 ttc_root=part-r14 ttc=int-8
 HANDOFF_LAYOUT ?= ab28a68
 
 handoff:
