@@ -103,7 +103,7 @@ slvt-check-%:
 # written.
 BUDGET_RECORD  ?= doc/rebudget.rst
 HANDOFF_RUNS   ?= ttc_bank=part-b17 ttc_root=part-r14 ttc=int-8
-HANDOFF_LAYOUT ?= ab28a68
+HANDOFF_LAYOUT ?= 8f8d1bc
 
 handoff:
 	$(MAKE) --no-print-directory handoff-lib-ttc_bank handoff-lib-ttc_root
