@@ -23,9 +23,10 @@ of R26, the port registers, the root's floorplan and the second budget set),
 by a reviewer who had no part in them and read only the requirements, the
 specification and the interface. R39 to R47 come from an independent review
 of the root's lost-set flags of R20 (commit db0e3a2), again from the
-requirements, the specification and the interface alone. Each finding has a
-failing case, and the plan was fixed where a fix is given. One finding
-stays open: R28, the write paths into the macros. R47 is closed with two of
+requirements, the specification and the interface alone. R48 was found by
+timing a flush against the line-rate target. Each finding has a failing
+case, and the plan was fixed where a fix is given. Two findings stay open:
+R28, the write paths into the macros, and R48, the write-back rate. R47 is closed with two of
 its cases left out, which the ports cannot bring about. Every other finding has its fix in the design or, for R32 and R40, a
 rule for software.
 
@@ -758,6 +759,29 @@ The findings are listed in the following table.
      - bench run ecc: the clear, replay and clear-injection cases each fail
        on a copy of the RTL without that source of the flag or of the
        injection (section 12).
+   * - R48
+     - The 256 lines of one bank are written with a set tag (four ways of
+       all 64 sets, each a dirty zero install), dram_req_ready is held high
+       and CONTROL.enable is cleared. The flush writes the lines back 12.00
+       cycles apart, and with 64 dirty lines in each of the four banks the
+       DRAM port carries one write-back every 9.00 cycles, against one line
+       every 2 cycles of the line-rate target (Kintamani-TTC Specification,
+       section 1.1). The DRAM port grants one write-back at a time and holds
+       every further grant until the assembled write has issued, and each
+       cache holds one victim and takes the next read-out only after its
+       beats have left.
+     - serious
+     - Open. A path with grants ahead of the data into three line slots of
+       the DRAM port and three victim entries in every cache measured 2.00
+       cycles in all three cases. Its independent review found a cache with
+       both fills and write-backs still at 3.5 cycles a line, because its
+       reads waited while its write-backs held slots. Its bank did not route
+       in the bank's outline, at 62% or held at the outline of the RTL
+       freeze, and at 62% the outlines exceeded their limits (run wb-1), so
+       it was not taken.
+     - bench run fills: its write-back check, a flush of one bank's dirty
+       lines and then of all four banks', timed on the scheduler port, which
+       fails at 12.00 cycles
 
 2 Found sound
 =============
