@@ -1423,7 +1423,13 @@ random         run with seed 1, random traffic, DRAM latency spread,
                and in each bank 160 write hits at one a cycle over eight
                lines of two sets, every written nibble read back afterwards,
                and at the end eight writes to both halves of two lines of
-               bank 1 in an order that runs its write buffer full
+               bank 1 in an order that runs its write buffer full, then in
+               every bank eight requests on consecutive cycles in which a
+               write is admitted as a merge into an entry that may drain
+               first, with 60 random groups of such writes and reads over
+               five lines of two sets, and 96 set-writes and reads at one a
+               cycle over four root lines of one root set, every written
+               nibble and bit read back
 clears         zero regions, set-writes and reads in one root line back to
                back, all-zero evictions racing set-writes and root misses, a
                taken clear in every bank after which the line is not read
@@ -1451,7 +1457,11 @@ conflict       five lines in one bank set, more than 32 misses in one bank,
                write hits to another line of the set and to another set, and
                at the end 34 misses at once in each of banks 0, 2 and 3
 fills          back-to-back DRAM returns to bank 3 and to the root, with the
-               rates printed, a refill behind its own write-back, 30 fills
+               rates printed, of which more than 2 cycles fails, a flush of
+               64 dirty lines of bank 1 and then of 32 in each bank with
+               dram_req_ready high, timed on the DRAM port, of which more
+               than 2 cycles between bank 1's write-backs fails, a refill
+               behind its own write-back, 30 fills
                into bank 0 staggered over sets, so that installs queue and
                the late miss entries use the upper fill buffers, and at the
                end a root line that its set used last, through the fill that
@@ -1462,7 +1472,11 @@ ecc            single and double errors injected into bank and root fills,
                write with armed 0 while an injection is pending (which must
                leave it armed), an allocating read of a clean column (not
                counted), writes back to back across every column of each
-               half after a double error, double errors in the tag words of
+               half after a double error, in every bank a write beside an
+               uncorrectable column and then two writes on consecutive
+               cycles, each counted once, and reads from the buffer of the
+               poisoned column (counted) and of another (not counted),
+               double errors in the tag words of
                lines in banks 1 and 2, found by a read and followed by reads
                and writes of the set, of another set and, after a flush, of
                the set again, a tag word error in bank 3 that the flush
@@ -2045,11 +2059,20 @@ db0e3a2  Lost-set flags in the root (finding   4.1, I 2.2,      ecc
          ecc_inject pulses
 877544b  Assertion mark_before_response in     3.1, 7.2, 12     ecc, and every run
          the ingress unit
+ccdffa4  A bank drain waits while a write of   4.2              random
+         the entry's set admitted as a merge
+         is at edge 9
+87f47dd  A bank write through the write        4.1              ecc
+         buffer counts every poisoned column
+         of its half
 =======  ====================================  ===============  =================
 
 The reasons are given in the Kintamani-TTC Design Review for the findings,
 in runs so-b1 and so-t1 for the port registers, in run port-p1 for the
 exception of the ECC injection inputs and in run int-2 for the flush request
-of the lost-set flags. Write registers beside the macros were also tried for
+of the lost-set flags. Commits ccdffa4 and 87f47dd mend faults that the
+testbench cases of their rows showed on the RTL before them: an
+acknowledged write lost when its merge target drained first, and a write
+through the write buffer that counted only its own column. Write registers beside the macros were also tried for
 finding R28 (run part-w1), but they were not taken, and the write path keeps
 the RTL of the freeze.
