@@ -543,9 +543,16 @@ and b45adeb gave the same two figures.
 From commit d2fa229 every DRAM return is captured in port registers at the
 south edge before the holding buffer (section 3.4), and dram_rsp_ready then
 takes back-to-back returns exactly one every 2 cycles (Kintamani-TTC
-Interface, section 2.3). At commit a8a31ce the fills run measures 2.00 cycles
-between the bank fills and 2.00 between the root fills, so both caches still
-meet the target.
+Interface, section 2.3). The fills run measures 2.00 cycles between the bank
+fills and 2.00 between the root fills, so both caches meet the target for
+fills.
+
+Write-backs do not meet it. A flush of 64 dirty lines of one bank writes
+them back 12.00 cycles apart, and 32 dirty lines in each of the four banks
+reach the DRAM port 9.00 cycles apart, because the DRAM port grants one
+write-back at a time and holds the next grant until the assembled write has
+issued, and each cache holds one victim (finding R48 of the Kintamani-TTC
+Design Review, open). The fills run fails on this.
 
 5 Ordering
 ==========
