@@ -258,10 +258,15 @@ instance are recorded in the Kintamani-TTC Rebudget Record, which is part of
 the hand-off. The layouts of run int-2 were built and timed at sign-off on
 the second sets, and the budget sets of section 11 list them port by port.
 
-Flat timing of the int-7 layouts meets setup at SS and hold at FF at every
-port group of every copy, the least setup by 5.5 ps (the line port outputs
-of u_bank1), and its worst hold is +10.0 ps at FF (run int-7). Its worst
-path, -98.1 ps at SS, lies inside the banks (section 12).
+Flat timing applies the SRAM derates of the partitions' constraints as
+well as the top's, since the macros have a typical view only. On the int-8
+layouts it meets hold at FF at every port group of every copy (+10.0 ps at
+worst) and meets both in mode shift. In func at SS four port groups miss
+setup: u_bank0's lookup inputs from u_root's fw outputs across the north
+band by 32.5 ps, u_bank2's line port outputs into the east write-back
+station by 19.9 ps, and u_bank3's lookup inputs and line port outputs by
+1.7 and 1.2 ps (run int-8). Its worst path, -91.8 ps at SS, lies inside the
+banks (section 12).
 
 8 Feedthrough
 =============

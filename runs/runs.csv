@@ -180,3 +180,13 @@ int-7,2026-12-25,ab28a68,ttc,detailed_route,2.3,0.0,10.4,,0,,,
 int-7,2026-12-25,ab28a68,ttc,flat_func_slow,-98.1,,10.1,,,,,
 int-7,2026-12-25,ab28a68,ttc,flat_func_fast,68.6,,10.0,,,,,
 int-7,2026-12-25,ab28a68,ttc,signoff,13.7,0.0,6.6,,303,,,
+part-b15,2026-12-26,ccdffa4,ttc_bank,global_route,-226.4,,,43223,,,,
+part-b16,2026-12-26,444846d,ttc_bank,detailed_route,-240.8,,,21044,2105,,,
+part-b17,2026-12-26,444846d,ttc_bank,detailed_route,-91.8,-94478.7,10.0,10656,0,27420,95303,67
+wb-1a,2026-12-26,d76491c,ttc_bank,detailed_route,-280.1,,,52276,51821,,,
+wb-1a,2026-12-26,d76491c,ttc_root,detailed_route,-104.4,-94523.0,10.2,,0,,,
+wb-1b,2026-12-26,d76491c,ttc_bank,detailed_route,-473.2,,,109130,134557,,,
+wb-1b,2026-12-26,d76491c,ttc_root,detailed_route,-41.8,-16146.1,10.1,,0,,,
+int-8,2026-12-26,8f8d1bc,ttc,detailed_route,-37.0,-6038.6,10.2,,0,,,
+int-8,2026-12-26,8f8d1bc,ttc,flat_func_slow,-91.8,,10.1,,,,,
+int-8,2026-12-26,8f8d1bc,ttc,flat_func_fast,57.7,,10.0,,,,,

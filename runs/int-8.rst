@@ -1,0 +1,75 @@
+.. =============================================================================
+.. int-8.rst  Layouts and sign-off after the write-buffer and ECC fixes
+.. =============================================================================
+
+=================================================================
+int-8  Layouts and sign-off after the write-buffer and ECC fixes
+=================================================================
+
+1 Changes
+=========
+
+The RTL of the bank took two fixes (commits ccdffa4 and 87f47dd): a drain
+waits while a write of the entry's set that was admitted as a merge is at
+edge 9, and a write through the write buffer counts every poisoned column of
+its half. The testbench gained a case for each, which failed on the RTL
+before the fix, and the fills run now fails above 2 cycles between fills or
+between one bank's write-backs. Flat timing applies the partitions' SRAM
+derates (commit 32dcd98), and CI shifts all 23 chains of the routed top.
+The root's RTL and flow are unchanged, and its layout was built again with
+the same final DEF as run part-r14. The bank is that of run part-b17
+(density 0.55), and the top was placed and routed on the two partitions'
+routed views by the flow of commit 8f8d1bc, at four threads.
+
+2 Top layout
+============
+
+The top routed with no router violation. The flow's final report misses
+setup at SS by 37.0 ps, from u_root's fw_tags across the north band into
+u_bank0's lk_tags, against +2.3 ps in run int-7. The part-b17 bank's view
+asks 14 ps more setup at lk_tags than the part-b14 view did (200.7 against
+186.1 ps at the smallest slew), and the path has 190 ps of repeaters on the
+north band. Hold at FF is +10.2 ps.
+
+3 Flat timing
+=============
+
+``make flat-timing`` timed the four sessions with the partitions' SRAM
+derates (``flat: 4 SRAM derates from the partitions' constraints`` in each
+log). With the partitions' constraint files replaced by the top's, which has
+no derate on a library cell, the session stopped with ``FAIL  flat  no SRAM
+derate in the partitions' constraints`` and exit code 1.
+
+===================  ===========  ==========  ===========  ==========
+Figure               func, SS     func, FF    shift, SS    shift, FF
+===================  ===========  ==========  ===========  ==========
+Setup, whole design  -91.8 ps     +57.7 ps    +35.9 ps     +355.1 ps
+Hold, whole design   +10.1 ps     +10.0 ps    +10.1 ps     +10.0 ps
+===================  ===========  ==========  ===========  ==========
+
+The worst path lies inside every bank, from s3_op into rs_tags. Four port
+groups miss setup in func at SS, which all met in run int-7 without the
+derates:
+
+=================================  ========  ==========================================
+Group                              Setup     Path
+=================================  ========  ==========================================
+u_bank0 lk inputs, u_root fw       -32.5 ps  u_root's fw_tags to u_bank0's input
+outputs                                      register, across the north band
+u_bank2 mq outputs                 -19.9 ps  u_bank2's write-back valid to the east
+                                             station, through nine hold buffers of
+                                             the top
+u_bank3 lk inputs                  -1.7 ps   u_root's fw outputs to u_bank3
+u_bank3 mq outputs                 -1.2 ps   u_bank3's write-back to the east station
+=================================  ========  ==========================================
+
+4 Scan shift of the top
+=======================
+
+``make scan-check-ttc`` shifted all 23 chains of the routed top with the
+routed partitions' netlists in place of their views, and passed: the bank
+chains of 3,396 to 3,427 flip-flops (the same in all four copies), the root
+chains of 3,021 to 3,038 and the top's chains 20 to 22 of 5,263, 5,263 and
+113, 77,335 flip-flops in all, each pattern out after its chain length::
+
+  PASS  scan_shift  23 chains, 77335 flops, every pattern out after its chain length
