@@ -66,6 +66,14 @@ die past 275,000 um2 and past an aspect of 1.65. Held at the frozen
 outlines, the bank's central column cannot take the extra logic (about
 1,280 flip-flops and their selection across three entries).
 
+The branch went on to commit 3cf38a9, which keeps the victim claims in a
+register, because synthesis had missed the clock estimate by 121 ps on the
+read station's pick path. Synthesis of that bank gives 76,316 cells, 14,924
+of them registers, against 70,129 and 13,644, and meets the estimate by
+6 ps. It was not laid out. Its bank mutant draw catches 25 of 30 against the
+bar of 26 (a corrected single error in beat 0 of a victim is never counted
+under one survivor).
+
 4 Outcome
 =========
 
