@@ -16,14 +16,16 @@ datapath of four columns (C = 4). Inside it stand four copies of the bank
 partition (``ttc_bank``) and one root partition (``ttc_root``), each a hard
 block of its own, and the top logic (``ttc``).
 
-The layouts that the committed flow builds are those of run int-7, from the
-flow of commit ab28a68. The supply shapes and drops of section 4, the flat
-timing of section 7, the hand-off views of section 11 and the figures of
-section 12 are those of run int-7. The pins of section 3, the clock
-arrivals of section 5 and the scan chain lengths of section 10 were read
-from the final databases and hand-off LEF of the int-4 layouts (run
-integ-2), whose partitions' pins and chains are those of run int-7, and
-they have not been read again.
+The layouts that the committed flow builds are those of run int-8, from the
+flow of commit 8f8d1bc. The flat timing of section 7, the hand-off views of
+section 11 and the figures of section 12 are those of run int-8. The supply
+shapes and drops of section 4 are those of run int-7, whose grid the int-8
+layouts keep. The pins of section 3, the clock arrivals of section 5 and the
+scan chain lengths of section 10 were read from the final databases and
+hand-off LEF of the int-4 layouts (run integ-2), and they have not been read
+again. The top's scan chains of run int-8 hold 5,263, 5,263 and 113
+flip-flops (chains 20 to 22), the banks' 3,396 to 3,427 and the root's
+3,021 to 3,038.
 
 The other measured figures are those of the layouts of run int-2, which the
 committed layout flow built in a fresh clone of commit bccf83f, and have not
@@ -445,7 +447,8 @@ zeroed (run rel-1). From that commit the partitions' via cells carry their
 level's name as a prefix in the GDS, since the top's merge had joined the
 bank's and the root's vias of one name. A fresh-clone build of commit 6636a2c
 gave the same final DEF at every level as run int-4, and one of commit
-92d8e12 the same as run int-7.
+92d8e12 the same as run int-7, and one of commit 5e69b58 the same as run
+int-8.
 
 12 Open
 =======
