@@ -37,7 +37,6 @@ ttc_bank,synth_cells,70116
 ttc_bank,timed_endpoints,60322
 ttc_bank,wire_length_um,1.23836e+06
 ttc_root,bench_feedthrough_cycles,2
-ttc_root,bench_fill_interval_cycles,2
 ttc_root,bench_hit_latency_cycles,11
 ttc_root,bench_sequential_write_pct,53
 ttc_root,bench_set_write_interval_cycles,1.9
