@@ -73,3 +73,46 @@ chains of 3,021 to 3,038 and the top's chains 20 to 22 of 5,263, 5,263 and
 113, 77,335 flip-flops in all, each pattern out after its chain length::
 
   PASS  scan_shift  23 chains, 77335 flops, every pattern out after its chain length
+
+5 Whole sign-off runs
+=====================
+
+``signoff run signoff/LEVEL.toml --record`` ran on the committed int-8
+layouts and hand-off views (commit 7b737b0), the bank and the top at first
+side by side with the CI check of commit 5e69b58, then the root. The
+figures are compared with the last whole run of each level in the following
+table.
+
+===============================  ================  ================  ================
+Figure                           Bank              Root              Top
+===============================  ================  ================  ================
+Verdict                          FAIL, 23 passed   OPEN, 24 passed   see below
+Setup at SS                      -84.7 ps, 1,835   -39.7 ps, 934     -40.0 ps, 451
+                                 endpoints         endpoints         endpoints
+                                 (-95.3 ps in      (the same in      (+13.7 ps in
+                                 int-7)            so-r4)            int-7)
+Hold at FF                       +5.2 ps           +7.9 ps           +11.9 ps
+Static drop                      0.81%             0.36%             not reached
+Power                            101.0 mW          85.2 mW           not reached
+===============================  ================  ================  ================
+
+The bank's run failed two checks. Coverage stopped on the failing fills run
+before its pending row existed, and the row came in a later commit. The
+clock slew at TT is 60.5 ps on 2 of 13,644 clock pins (the worst at
+s4_poison_fix[7]) against 60 ps, on a leaf of the part-b17 tree; it is now a
+pending row. Every other failing item is listed: setup, the fills run and
+its gate-level runs, and the mutants, which cannot be judged while the
+fills run fails::
+
+  fail slew/func/TT: 60.508 ps (at most 60), s4_poison_fix[7]$_DFF_P_/CLK; 2 of 13644 pins over
+  fail setup/func/SS: -0.084737 ns (at least 0), inject_bit[0]$_DFFE_PP_/QN to u_storage.g_data[2].u_data.u_macro/wd_in[171]; 1835 of 29811 endpoints miss
+
+The root's layout and RTL are those of run so-r4, and its figures are the
+same. Its run ended OPEN on the listed items alone.
+
+The top's first run was stopped by the machine's out-of-memory killer after
+30 minutes, during its DRC, with the bank's run and the CI check beside it
+(exit code 137). It had passed lock, rebuilt, size, structure, design,
+equivalence, placement, crossings, grid, rtl, parasitics, electrical,
+corners, macros, power and routing, and read the setup and minimum period
+misses of the table above. A second run of the top was started alone.
