@@ -622,7 +622,10 @@ free count to exceed that number. The root counts the lookups at its read
 and decision stations and requires the free entries and places to exceed
 that number plus one. A bank write that cannot merge into a buffered write,
 an older replay in the stations or the write at edge 10 also needs a write
-buffer entry that no operation in the stations has claimed. A lookup write in
+buffer entry that no operation in the stations has claimed. A write admitted
+as a merge into a buffered entry finds that entry still there at edge 10,
+because the entry does not drain while the write is in the stations
+(section 4.2). A lookup write in
 the stations is no merge target, because it may join a miss entry and write
 nothing. Counted as one, it let a replayed write behind it go without an
 entry, and the bank reached a third buffered write (finding R26, section
