@@ -456,28 +456,36 @@ int-8.
 The block is not signed off, and every miss stands in ``signoff/pending``
 with its figure. The ones that an integrator sees are these.
 
-- Setup at SS inside the partitions. The bank misses by 95.3 ps at
-  sign-off on 2,517 of 29,811 endpoints (-103.1 ps in the flow's final
-  report), from s3_op into rs_tags and from the ECC injection registers
-  into the data macros' write data (run int-7). The root misses by 39.7 ps
+- Write-backs run at one line every 12.00 cycles from one bank and every
+  9.00 cycles on the DRAM port from four banks, against the line rate of
+  one every 2 cycles (finding R48, open). Fills meet it (2.00 cycles).
+- Setup at SS inside the partitions. The bank misses by 84.7 ps at
+  sign-off on 1,835 of 29,811 endpoints (-91.8 ps in the flow's final
+  report), from the ECC injection registers into the data macros' write
+  data and from s3_op into rs_tags (run int-8). The root misses by 39.7 ps
   on 934 of 26,901 endpoints (-43.0 ps in the flow), from the decision
   station into the write buffer's pending check word, rr_valid and
-  fw_valid (run so-r4). At the 62% utilization these figures move by 50 to
-  100 ps from one placement to the next (runs int-1, int-2 and part-b14).
-- The bank's Liberty views give that worst internal path as the minimum
-  period of their clk pin, so the top's minimum period check reads
-  -103.1 ps at SS at u_bank0's clk pin (run int-7). Setup and hold of the
-  top's own paths are met at sign-off in both modes (run int-7).
+  fw_valid (run int-8). At the 62% utilization these figures move by 50 to
+  100 ps from one placement to the next (runs int-1, int-2, part-b14 and
+  part-b17).
+- Setup at SS at the top: -40.0 ps at sign-off from u_root's fw outputs
+  across the north band into u_bank0's lookup inputs, and flat timing
+  shows that path and three smaller port misses (section 7). The bank's
+  Liberty views give its worst internal path as the minimum period of
+  their clk pin, so the top's minimum period check reads -91.8 ps at
+  u_bank0's clk pin (run int-8).
+- The bank's clock slew at TT is 60.5 ps on 2 of 13,644 clock pins against
+  60 ps (run int-8).
 - Static drop at the top. Sign-off reads 2.59% on VDD and 2.42% on VSS
   against the top's 1.5% share, at the terminals where its analysis joins
   each partition to the grid. The project's own analysis, with the
-  partitions' currents drawn along their pins, reads 1.39% and 1.49%
-  (section 4). The bank (0.81%) and the root (0.36%) are within their
+  partitions' currents drawn along their pins, reads 1.41% and 1.49%
+  (run int-8). The bank (0.81%) and the root (0.36%) are within their
   1.0% shares.
-- Whole sign-off. The bank's run ended SIGNOFF OPEN, with only setup
-  failing (run int-7), as did the root's (run so-r4). Neither partition is
-  signed off, so the top's level check stays open. The top's whole run
-  ended SIGNOFF FAIL on 303 DRC markers of rule M4.W.3 at the tag grid's
+- Whole sign-off. The root's run ended SIGNOFF OPEN and the top's SIGNOFF
+  OPEN (run int-8). The bank's ended SIGNOFF FAIL on coverage, whose
+  pending row came after it started, and on its clock slew, both now
+  listed. The top's DRC found 260 markers of rule M4.W.3 at the tag grid's
   V4 pads, every one inside an M4 supply pin of a tag macro nested in a
   bank. With the macros' pins drawn, as the partitions' own runs draw
   them, the platform's deck finds none there (run int-7), so the item is

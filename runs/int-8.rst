@@ -86,14 +86,14 @@ table.
 ===============================  ================  ================  ================
 Figure                           Bank              Root              Top
 ===============================  ================  ================  ================
-Verdict                          FAIL, 23 passed   OPEN, 24 passed   see below
+Verdict                          FAIL, 23 passed   OPEN, 24 passed   OPEN, 21 passed
 Setup at SS                      -84.7 ps, 1,835   -39.7 ps, 934     -40.0 ps, 451
                                  endpoints         endpoints         endpoints
                                  (-95.3 ps in      (the same in      (+13.7 ps in
                                  int-7)            so-r4)            int-7)
-Hold at FF                       +5.2 ps           +7.9 ps           +11.9 ps
-Static drop                      0.81%             0.36%             not reached
-Power                            101.0 mW          85.2 mW           not reached
+Hold at FF                       +5.2 ps           +7.9 ps           +8.8 ps
+Static drop                      0.81%             0.36%             2.59% (VDD)
+Power                            101.0 mW          85.2 mW           514.7 mW
 ===============================  ================  ================  ================
 
 The bank's run failed two checks. Coverage stopped on the failing fills run
@@ -115,4 +115,26 @@ The top's first run was stopped by the machine's out-of-memory killer after
 (exit code 137). It had passed lock, rebuilt, size, structure, design,
 equivalence, placement, crossings, grid, rtl, parasitics, electrical,
 corners, macros, power and routing, and read the setup and minimum period
-misses of the table above. A second run of the top was started alone.
+misses of the table above. A second run at five jobs, alone, was stopped
+by hand during its DRC, which was going to take about three hours at that
+rate, and a third run at fourteen jobs finished in 62 minutes.
+
+The top ended SIGNOFF OPEN: 21 checks passed, LVS, routing, clocks,
+electrical, power and equivalence among them. Its open items are the fills
+run and the checks that it stops (coverage, mutants, the gate-level fills
+runs and the line-rate goals), setup and the bank view's minimum period,
+the drop on its 'tool:' rows (2.59% and 2.42%; the project's own analysis
+reads 1.41% and 1.49% with a 16 um pad at each bump, ``make ir-spread``),
+and the level check. DRC found 260 markers of M4.W.3 in its 550 windows, on
+the 'tool:' row, every one at the tag grid's V4 pads inside a nested tag
+macro's M4 supply pin::
+
+  fail rule/M4.W.3: 260 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (517.82, 324.62) in ttc, ...
+
+6 Not run
+=========
+
+The bank's whole run was not repeated with its two new pending rows, and
+the top's DRC covered 550 of its 2,747 windows. The top drop with one
+source point a bump, the nested-pin case and the integration figures of
+pins and clock arrivals were not run on these layouts.

@@ -190,3 +190,6 @@ wb-1b,2026-12-26,d76491c,ttc_root,detailed_route,-41.8,-16146.1,10.1,,0,,,
 int-8,2026-12-26,8f8d1bc,ttc,detailed_route,-37.0,-6038.6,10.2,,0,,,
 int-8,2026-12-26,8f8d1bc,ttc,flat_func_slow,-91.8,,10.1,,,,,
 int-8,2026-12-26,8f8d1bc,ttc,flat_func_fast,57.7,,10.0,,,,,
+int-8,2026-12-26,7b737b0,ttc_bank,signoff,-84.7,,5.2,,0,,95303,67
+int-8,2026-12-26,7b737b0,ttc_root,signoff,-39.7,,7.9,,0,,62532,66
+int-8,2026-12-26,7b737b0,ttc,signoff,-40.0,,8.8,,260,273020,64258,
