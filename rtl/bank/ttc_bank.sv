@@ -378,6 +378,15 @@ module ttc_bank
   logic                        victim_dirty;
   logic                        victim_zero_check;
   logic                        victim_busy;
+  logic [1:0]                  victim_waiting;
+  logic                        victim_header;
+  logic [LINE_BITS-1:0]        victim_header_line;
+  logic                        victim_header_sent;
+  logic                        early_header;
+  logic [LINE_BITS-1:0]        early_line;
+  logic                        early_sent;
+  logic                        s3_early;
+  logic                        writeback_sent;
   logic                        clear_push;
   logic [LINE_BITS-1:0]        clear_line;
   logic [SEQ_BITS-1:0]         clear_seq;
@@ -399,8 +408,13 @@ module ttc_bank
     .load_line       (victim_line),
     .load_dirty      (victim_dirty),
     .load_zero_check (victim_zero_check),
+    .load_header_sent (s3_early),
     .load_seq        (last_seq),
     .busy            (victim_busy),
+    .waiting         (victim_waiting),
+    .header_valid    (victim_header),
+    .header_line     (victim_header_line),
+    .header_sent     (victim_header_sent),
     .clear           (clear_push),
     .clear_line      (clear_line),
     .clear_seq       (clear_seq),
@@ -420,8 +434,9 @@ module ttc_bank
   ttc_bank_dram_request u_request (
     .clk            (clk),
     .rst_n          (reset_n),
-    .writeback      (victim_load && victim_dirty),
-    .writeback_line (victim_line),
+    .writeback_valid (victim_header || early_header),
+    .writeback_line  (victim_header ? victim_header_line : early_line),
+    .writeback_sent  (writeback_sent),
     .read_valid     (header_valid),
     .read_entry     (header_entry),
     .read_line      (header_line),
@@ -433,6 +448,9 @@ module ttc_bank
     .mq_credit      (mq_credit),
     .empty          (request_empty)
   );
+
+  assign victim_header_sent = writeback_sent && victim_header;
+  assign early_sent         = writeback_sent && !victim_header;
 
   ttc_bank_clear_queue u_clear (
     .clk       (clk),
@@ -476,7 +494,7 @@ module ttc_bank
   logic [2:0] slots_in_flight;
   logic       wb_full;
   logic       slot_free;
-  logic       victim_in_flight;
+  logic       victim_room;
 
   assign lookups_in_flight = 2'(is_kind(s1_op, OP_LOOKUP)) + 2'(is_kind(s2_op, OP_LOOKUP))
                            + 2'(is_kind(s3_op, OP_LOOKUP));
@@ -486,7 +504,10 @@ module ttc_bank
                            + 3'(s3_op.valid && s3_op.needs_slot);
   assign wb_full           = (wb_count == 2'd2);
   assign slot_free         = ({1'b0, wb_count} + slots_in_flight) < 3'd2;
-  assign victim_in_flight  = reads_victim(s1_op) || reads_victim(s2_op) || reads_victim(s3_op);
+  // An entry whose grant has arrived is free before a pass picked now
+  // reaches the buffer.
+  assign victim_room       = (3'(victim_waiting) + 3'(reads_victim(s1_op)) + 3'(reads_victim(s2_op))
+                              + 3'(reads_victim(s3_op))) < 3'(VICTIM_ENTRIES);
 
   // The write of the edge 10 station reaches the buffer only after the next
   // operation has looked there, so no operation follows a write of its set
@@ -610,12 +631,12 @@ module ttc_bank
                                    wb_tag_change)
                    && !held_back(line_set(install_line), s1_op, s4_tag_change, s4_set);
 
-  assign evict_ok = evict_valid && slot_free && !victim_busy && !victim_in_flight
+  assign evict_ok = evict_valid && slot_free && victim_room
                  && !set_blocked(line_set(evict_line), s1_op, s2_op, s3_op, wb_valid, wb_set,
                                  wb_tag_change)
                  && !held_back(line_set(evict_line), s1_op, s4_tag_change, s4_set);
 
-  assign flush_ok = flush_issuing && !victim_busy && !victim_in_flight
+  assign flush_ok = flush_issuing && victim_room
                  && !held_back(flush_index[SET_BITS+1:2], s1_op, s4_tag_change, s4_set);
 
   // ---------------------------------------------------------------------------
@@ -644,8 +665,8 @@ module ttc_bank
   assign want[0] = replay_valid
                 && !(writes(s1_op) && (line_set(s1_op.request.line) == line_set(replay_request.line)));
   assign want[1] = install_valid;
-  assign want[2] = evict_valid && !victim_busy && !victim_in_flight;
-  assign want[3] = flush_issuing && !victim_busy && !victim_in_flight;
+  assign want[2] = evict_valid && victim_room;
+  assign want[3] = flush_issuing && victim_room;
   assign want[4] = candidate_valid
                 && !(writes(s1_op) && (line_set(s1_op.request.line) == line_set(candidate.line)));
 
@@ -1109,6 +1130,30 @@ module ttc_bank
     s3_word_syndrome <= s2_word_syndrome;
     for (int column = 0; column < 4; column++) begin
       s3_check_bytes[column] <= s2_check[(8*int'(s2_hit_way) + 4*int'(s2_half) + column)*CHECK_BITS +: CHECK_BITS];
+    end
+  end
+
+  // Early write-back header
+  // A flush pass sends its header from the tag read at edge 8, a cycle
+  // before its line reaches the victim buffer, so that the grant can come
+  // back while the buffer's other entries are still in use. The write
+  // buffer is empty during a flush, so the tag read is the victim's tag.
+  logic s2_flush_dirty;
+  logic s3_flush_unsent;
+
+  assign s2_flush_dirty  = is_kind(s2_op, OP_FLUSH) && s2_tag_fixed[s2_op.way][BANK_TAG_BITS]
+                        && s2_tag_fixed[s2_op.way][BANK_TAG_BITS+1] && !s2_tag_double[s2_op.way];
+  assign s3_flush_unsent = is_kind(s3_op, OP_FLUSH) && s3_victim_tag[BANK_TAG_BITS]
+                        && s3_victim_tag[BANK_TAG_BITS+1] && !s3_victim_double && !s3_early;
+  assign early_header    = s2_flush_dirty && (wb_valid == '0) && !victim_header && !s3_flush_unsent
+                        && !is_kind(s3_op, OP_EVICT);
+  assign early_line      = {s2_tag_fixed[s2_op.way][BANK_TAG_BITS-1:0], line_set(s2_op.request.line), bank_bits};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      s3_early <= 1'b0;
+    end else begin
+      s3_early <= early_sent;
     end
   end
 

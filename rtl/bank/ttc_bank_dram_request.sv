@@ -9,8 +9,9 @@ module ttc_bank_dram_request
   input  logic                  clk,
   input  logic                  rst_n,
 
-  input  logic                  writeback,
+  input  logic                  writeback_valid,
   input  logic [LINE_BITS-1:0]  writeback_line,
+  output logic                  writeback_sent,
 
   input  logic                  read_valid,
   input  logic [ENTRY_BITS-1:0] read_entry,
@@ -28,30 +29,21 @@ module ttc_bank_dram_request
 
   localparam int CREDIT_BITS = $clog2(DRAM_CREDITS + 1);
 
-  logic                   writeback_pending;
-  logic [LINE_BITS-1:0]   writeback_held;
   logic [CREDIT_BITS-1:0] credits;
   logic                   credit_returned;
   logic                   send;
-  logic                   send_writeback;
 
   // A write-back header always goes ahead of read headers, so that a refill
   // of the victim line reaches the scheduler after its write-back.
-  assign send           = (credits != '0) && (writeback_pending || read_valid);
-  assign send_writeback = writeback_pending;
-  assign read_sent      = send && !send_writeback;
+  assign send           = (credits != '0) && (writeback_valid || read_valid);
+  assign writeback_sent = send && writeback_valid;
+  assign read_sent      = send && !writeback_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      writeback_pending <= 1'b0;
-      credits           <= CREDIT_BITS'(DRAM_CREDITS);
-      mq_valid          <= 1'b0;
+      credits  <= CREDIT_BITS'(DRAM_CREDITS);
+      mq_valid <= 1'b0;
     end else begin
-      if (writeback) begin
-        writeback_pending <= 1'b1;
-      end else if (send && send_writeback) begin
-        writeback_pending <= 1'b0;
-      end
       credits  <= credits - CREDIT_BITS'(send) + CREDIT_BITS'(credit_returned);
       mq_valid <= send;
     end
@@ -63,16 +55,13 @@ module ttc_bank_dram_request
   end
 
   always_ff @(posedge clk) begin
-    if (writeback) begin
-      writeback_held <= writeback_line;
-    end
     if (send) begin
-      mq_write <= send_writeback;
-      mq_line  <= send_writeback ? writeback_held : read_line;
-      mq_entry <= send_writeback ? '0 : read_entry;
+      mq_write <= writeback_valid;
+      mq_line  <= writeback_valid ? writeback_line : read_line;
+      mq_entry <= writeback_valid ? '0 : read_entry;
     end
   end
 
-  assign empty = !writeback_pending && !read_valid && (credits == CREDIT_BITS'(DRAM_CREDITS));
+  assign empty = !writeback_valid && !read_valid && (credits == CREDIT_BITS'(DRAM_CREDITS));
 
 endmodule

@@ -15,6 +15,7 @@ package ttc_bank_pkg;
   localparam int ENTRY_COUNT     = BANK_ENTRIES;
   localparam int BUFFER_BITS     = 2;
   localparam int CLEAR_DEPTH     = 2;
+  localparam int VICTIM_ENTRIES  = 3;
   localparam int SET_TAG_BITS    = BANK_TAG_BITS + SET_BITS;   // line without bank bits
 
   // ---------------------------------------------------------------------------

@@ -18,8 +18,15 @@ module ttc_bank_writeback
   input  logic [LINE_BITS-1:0]            load_line,
   input  logic                            load_dirty,
   input  logic                            load_zero_check,
+  input  logic                            load_header_sent,
   input  logic [SEQ_BITS-1:0]             load_seq,
   output logic                            busy,
+  output logic [1:0]                      waiting,
+
+  // write-back header of the oldest line that has not sent one
+  output logic                            header_valid,
+  output logic [LINE_BITS-1:0]            header_line,
+  input  logic                            header_sent,
 
   // all-zero victim
   output logic                            clear,
@@ -36,44 +43,82 @@ module ttc_bank_writeback
   output logic [BEAT_BITS-1:0]            data
 );
 
-  localparam int BEAT_INDEX_BITS = (LINE_BEATS > 1) ? $clog2(LINE_BEATS) : 1;
-
-  logic [8*COLUMN_BITS-1:0]   line_data;
-  logic [8*CHECK_BITS-1:0]    line_check;
-  logic [7:0]                 line_clean;
-  logic [7:0]                 line_poison;
-  logic                       dirty;
-  logic                       zero_check;
-  logic                       correcting;
-  logic                       checking;
-  logic [BEAT_INDEX_BITS-1:0] correct_beat;
-  logic                       all_zero;
-
-  assign all_zero = (line_data == '0);
-  logic                       any_corrected;
-  logic                       any_uncorrectable;
-  logic                       granted;
-  logic                       sending;
-  logic [BEAT_INDEX_BITS-1:0] send_beat;
-  logic                       correct_last;
-  logic                       send_last;
+  localparam int ENTRIES    = VICTIM_ENTRIES;
+  localparam int INDEX_BITS = $clog2(ENTRIES);
 
   // ---------------------------------------------------------------------------
-  // Correction, C columns in two cycles
+  // Entries
   // ---------------------------------------------------------------------------
-  // The syndromes of a beat are registered before its correction, so that
-  // neither XOR tree follows the other in one cycle.
-  logic                                     syndrome_ready;
-  logic [BEAT_INDEX_BITS-1:0]               correct_place;
-  logic [BEAT_INDEX_BITS-1:0]               send_place;
+  // Lines are loaded, corrected, announced and sent in load order, and an
+  // entry is freed only at the head of that order.
+  logic [8*COLUMN_BITS-1:0]   line_data   [ENTRIES];
+  logic [8*CHECK_BITS-1:0]    line_check  [ENTRIES];
+  logic [7:0]                 line_clean  [ENTRIES];
+  logic [7:0]                 line_poison [ENTRIES];
+  logic [LINE_BITS-1:0]       line_number [ENTRIES];
+  logic [SEQ_BITS-1:0]        line_seq    [ENTRIES];
+  logic [ENTRIES-1:0]         held;
+  logic [ENTRIES-1:0]         dirty;
+  logic [ENTRIES-1:0]         zero_check;
+  logic [ENTRIES-1:0]         checked;
+  logic [ENTRIES-1:0]         announced;
+  logic [ENTRIES-1:0]         sent;
 
-  // a line of one beat always works on beat 0
-  assign correct_place = (LINE_BEATS > 1) ? correct_beat : '0;
-  assign send_place    = (LINE_BEATS > 1) ? send_beat : '0;
+  logic [INDEX_BITS-1:0]      head;
+  logic [INDEX_BITS-1:0]      tail;
+  logic [INDEX_BITS-1:0]      header_index;
+  logic [INDEX_BITS-1:0]      send_index;
+  logic [INDEX_BITS-1:0]      second_index;
+  logic                       second;
+  logic                       release_head;
+
+  function automatic logic [INDEX_BITS-1:0] following(logic [INDEX_BITS-1:0] index);
+    return (index == INDEX_BITS'(ENTRIES - 1)) ? '0 : index + 1'b1;
+  endfunction
+
+  function automatic logic [INDEX_BITS-1:0] ahead(logic [INDEX_BITS-1:0] index, logic [INDEX_BITS:0] steps);
+    logic [INDEX_BITS:0] sum;
+    sum = {1'b0, index} + steps;
+    return (sum >= (INDEX_BITS+1)'(ENTRIES)) ? INDEX_BITS'(sum - (INDEX_BITS+1)'(ENTRIES)) : INDEX_BITS'(sum);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Correction, one beat a cycle
+  // ---------------------------------------------------------------------------
+  // Stage A registers the syndromes of a beat and stage B corrects it in
+  // the entry, so that neither XOR tree follows the other in one cycle. The
+  // beats of one line pass both stages on consecutive cycles.
+  logic                                     syndrome_valid;
+  logic [INDEX_BITS-1:0]                    syndrome_index;
+  logic                                     syndrome_beat;
+  logic                                     correct_valid;
+  logic [INDEX_BITS-1:0]                    correct_index;
+  logic                                     correct_beat;
   logic [LINE_COLUMNS-1:0][CHECK_BITS-1:0]  beat_syndrome;
   logic [LINE_COLUMNS-1:0][COLUMN_BITS-1:0] beat_corrected;
   logic [LINE_COLUMNS-1:0]                  beat_single;
   logic [LINE_COLUMNS-1:0]                  beat_double;
+  logic                                     beat_zero;
+  logic                                     first_single;
+  logic                                     first_double;
+  logic                                     first_zero;
+  logic                                     line_single;
+  logic                                     line_double;
+  logic                                     line_zero;
+  logic [BEAT_BITS-1:0]                     syndrome_raw;
+  logic [LINE_COLUMNS*CHECK_BITS-1:0]       syndrome_check;
+  logic [BEAT_BITS-1:0]                     correct_raw;
+  logic [LINE_COLUMNS-1:0]                  correct_clean;
+  logic [LINE_COLUMNS-1:0]                  correct_poison;
+
+  assign syndrome_valid = held[syndrome_index] && !checked[syndrome_index]
+                       && !(correct_valid && correct_index == syndrome_index && correct_beat);
+
+  assign syndrome_raw   = line_data[syndrome_index][syndrome_beat*BEAT_BITS +: BEAT_BITS];
+  assign syndrome_check = line_check[syndrome_index][syndrome_beat*LINE_COLUMNS*CHECK_BITS +: LINE_COLUMNS*CHECK_BITS];
+  assign correct_raw    = line_data[correct_index][correct_beat*BEAT_BITS +: BEAT_BITS];
+  assign correct_clean  = line_clean[correct_index][correct_beat*LINE_COLUMNS +: LINE_COLUMNS];
+  assign correct_poison = line_poison[correct_index][correct_beat*LINE_COLUMNS +: LINE_COLUMNS];
 
   for (genvar column = 0; column < LINE_COLUMNS; column++) begin : g_correct
     logic [COLUMN_BITS-1:0] raw;
@@ -81,25 +126,21 @@ module ttc_bank_writeback
     logic [COLUMN_BITS-1:0] fixed;
     logic                   single_error;
     logic                   double_error;
-    logic                   clean;
-    logic                   poison;
-
-    assign raw    = line_data[(correct_place*LINE_COLUMNS + column)*COLUMN_BITS +: COLUMN_BITS];
-    assign clean  = line_clean[correct_place*LINE_COLUMNS + column];
-    assign poison = line_poison[correct_place*LINE_COLUMNS + column];
 
     ttc_secded_syndrome #(
       .DATA_BITS  (COLUMN_BITS),
       .CHECK_BITS (CHECK_BITS)
     ) u_syndrome (
-      .data     (raw),
-      .check    (line_check[(correct_place*LINE_COLUMNS + column)*CHECK_BITS +: CHECK_BITS]),
+      .data     (syndrome_raw[column*COLUMN_BITS +: COLUMN_BITS]),
+      .check    (syndrome_check[column*CHECK_BITS +: CHECK_BITS]),
       .syndrome (syndrome)
     );
 
     always_ff @(posedge clk) begin
       beat_syndrome[column] <= syndrome;
     end
+
+    assign raw = correct_raw[column*COLUMN_BITS +: COLUMN_BITS];
 
     ttc_secded_correct #(
       .DATA_BITS  (COLUMN_BITS),
@@ -113,123 +154,216 @@ module ttc_bank_writeback
     );
 
     // an uncorrectable column is written back raw
-    assign beat_corrected[column] = (clean || double_error) ? raw : fixed;
-    assign beat_single[column]    = !clean && single_error;
-    assign beat_double[column]    = clean ? poison : double_error;
+    assign beat_corrected[column] = (correct_clean[column] || double_error) ? raw : fixed;
+    assign beat_single[column]    = !correct_clean[column] && single_error;
+    assign beat_double[column]    = correct_clean[column] ? correct_poison[column] : double_error;
   end
 
-  assign correct_last = (correct_beat == BEAT_INDEX_BITS'(LINE_BEATS - 1));
+  assign beat_zero   = (beat_corrected == '0);
+  assign line_single = first_single || (beat_single != '0);
+  assign line_double = first_double || (beat_double != '0);
+  assign line_zero   = first_zero && beat_zero;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      correct_valid  <= 1'b0;
+      syndrome_index <= '0;
+      syndrome_beat  <= 1'b0;
+    end else begin
+      correct_valid <= syndrome_valid;
+      if (syndrome_valid) begin
+        syndrome_beat <= !syndrome_beat;
+        if (syndrome_beat) begin
+          syndrome_index <= following(syndrome_index);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    correct_index <= syndrome_index;
+    correct_beat  <= syndrome_beat;
+    if (correct_valid && !correct_beat) begin
+      first_single <= beat_single != '0;
+      first_double <= beat_double != '0;
+      first_zero   <= beat_zero;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Line buffer
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (load) begin
-      line_data   <= load_data;
-      line_check  <= load_check;
-      line_clean  <= load_clean;
-      line_poison <= load_poison;
-      clear_line  <= load_line;
-      clear_seq   <= load_seq;
-      dirty       <= load_dirty;
-      zero_check  <= load_zero_check;
-    end else if (correcting && syndrome_ready) begin
-      for (int place = 0; place < LINE_BEATS; place++) begin
-        if (correct_place == BEAT_INDEX_BITS'(place)) begin
-          line_data[place*BEAT_BITS +: BEAT_BITS] <= beat_corrected;
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic load_here;
+    logic correct_here;
+
+    assign load_here    = load && (tail == INDEX_BITS'(entry));
+    assign correct_here = correct_valid && (correct_index == INDEX_BITS'(entry));
+
+    always_ff @(posedge clk) begin
+      if (load_here) begin
+        line_data[entry]   <= load_data;
+        line_check[entry]  <= load_check;
+        line_clean[entry]  <= load_clean;
+        line_poison[entry] <= load_poison;
+        line_number[entry] <= load_line;
+        line_seq[entry]    <= load_seq;
+        dirty[entry]       <= load_dirty;
+        zero_check[entry]  <= load_zero_check;
+      end else if (correct_here) begin
+        line_data[entry][correct_beat*BEAT_BITS +: BEAT_BITS] <= beat_corrected;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held[entry]      <= 1'b0;
+        checked[entry]   <= 1'b0;
+        announced[entry] <= 1'b0;
+        sent[entry]      <= 1'b0;
+      end else begin
+        if (load_here) begin
+          held[entry]      <= 1'b1;
+          checked[entry]   <= 1'b0;
+          announced[entry] <= load_header_sent;
+          sent[entry]      <= 1'b0;
+        end else if (release_head && head == INDEX_BITS'(entry)) begin
+          held[entry] <= 1'b0;
+        end
+        if (correct_here && correct_beat) begin
+          checked[entry] <= 1'b1;
+        end
+        if (header_sent && header_index == INDEX_BITS'(entry)) begin
+          announced[entry] <= 1'b1;
+        end
+        if (second && second_index == INDEX_BITS'(entry)) begin
+          sent[entry] <= 1'b1;
         end
       end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Sequence
+  // Order
+  // ---------------------------------------------------------------------------
+  // The header and the grant go to the oldest dirty line that has not had
+  // them, searched from the head.
+  always_comb begin
+    header_index = head;
+    header_valid = 1'b0;
+    for (int step = ENTRIES - 1; step >= 0; step--) begin
+      logic [INDEX_BITS-1:0] index;
+      index = ahead(head, (INDEX_BITS+1)'(step));
+      if (held[index] && dirty[index] && !announced[index]) begin
+        header_index = index;
+        header_valid = 1'b1;
+      end
+    end
+  end
+
+  assign header_line = line_number[header_index];
+
+  always_comb begin
+    send_index = head;
+    for (int step = ENTRIES - 1; step >= 0; step--) begin
+      logic [INDEX_BITS-1:0] index;
+      index = ahead(head, (INDEX_BITS+1)'(step));
+      if (held[index] && dirty[index] && !sent[index] && !(second && second_index == index)) begin
+        send_index = index;
+      end
+    end
+  end
+
+  assign release_head = held[head] && checked[head] && (!dirty[head] || sent[head]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head <= '0;
+      tail <= '0;
+    end else begin
+      if (load) begin
+        tail <= following(tail);
+      end
+      if (release_head) begin
+        head <= following(head);
+      end
+    end
+  end
+
+  // entries that no grant has yet reached
+  always_comb begin
+    waiting = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (held[entry] && !(dirty[entry] && (sent[entry] || (second && second_index == INDEX_BITS'(entry))))) begin
+        waiting = waiting + 2'd1;
+      end
+    end
+    if (grant) begin
+      waiting = waiting - 2'd1;
+    end
+  end
+
+  assign busy = held != '0;
+
+  // ---------------------------------------------------------------------------
+  // All-zero check and ECC events, a cycle after the second beat
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy              <= 1'b0;
-      correcting        <= 1'b0;
-      syndrome_ready    <= 1'b0;
-      checking          <= 1'b0;
-      correct_beat      <= '0;
-      any_corrected     <= 1'b0;
-      any_uncorrectable <= 1'b0;
-      clear             <= 1'b0;
-      corrected         <= 1'b0;
-      uncorrectable     <= 1'b0;
-      granted           <= 1'b0;
-      sending           <= 1'b0;
-      send_beat         <= '0;
-    end else begin
       clear         <= 1'b0;
       corrected     <= 1'b0;
       uncorrectable <= 1'b0;
-
-      // the all-zero test looks at the corrected line a cycle after correction
-      if (load) begin
-        busy              <= 1'b1;
-        correcting        <= 1'b1;
-        syndrome_ready    <= 1'b0;
-        checking          <= 1'b0;
-        correct_beat      <= '0;
-        any_corrected     <= 1'b0;
-        any_uncorrectable <= 1'b0;
-      end else if (correcting && !syndrome_ready) begin
-        syndrome_ready <= 1'b1;
-      end else if (correcting) begin
-        syndrome_ready    <= 1'b0;
-        any_corrected     <= any_corrected || (beat_single != '0);
-        any_uncorrectable <= any_uncorrectable || (beat_double != '0);
-        if (correct_last) begin
-          correcting <= 1'b0;
-          checking   <= 1'b1;
-        end else begin
-          correct_beat <= correct_beat + BEAT_INDEX_BITS'(1);
-        end
-      end else if (checking) begin
-        checking      <= 1'b0;
-        clear         <= zero_check && all_zero && !any_uncorrectable;
-        corrected     <= any_corrected;
-        uncorrectable <= any_uncorrectable;
-        if (!dirty) begin
-          busy <= 1'b0;
-        end
-      end
-
-      if (grant) begin
-        granted <= 1'b1;
-      end
-
-      if (granted && busy && dirty && !correcting && !checking && !sending) begin
-        sending   <= 1'b1;
-        send_beat <= '0;
-        granted   <= 1'b0;
-      end else if (sending) begin
-        if (send_last) begin
-          sending <= 1'b0;
-          busy    <= 1'b0;
-        end else begin
-          send_beat <= send_beat + BEAT_INDEX_BITS'(1);
-        end
-      end
+    end else begin
+      clear         <= correct_valid && correct_beat && zero_check[correct_index] && line_zero && !line_double;
+      corrected     <= correct_valid && correct_beat && line_single;
+      uncorrectable <= correct_valid && correct_beat && line_double;
     end
   end
 
-  assign send_last = (send_beat == BEAT_INDEX_BITS'(LINE_BEATS - 1));
+  always_ff @(posedge clk) begin
+    if (correct_valid && correct_beat) begin
+      clear_line <= line_number[correct_index];
+      clear_seq  <= line_seq[correct_index];
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Write-back beats
   // ---------------------------------------------------------------------------
+  // The first beat leaves in the cycle after the grant reaches the port
+  // register, and the DRAM port counts on that fixed delay.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      second     <= 1'b0;
       data_valid <= 1'b0;
     end else begin
-      data_valid <= sending;
+      second     <= grant;
+      data_valid <= grant || second;
     end
   end
 
   always_ff @(posedge clk) begin
-    data <= line_data[send_place*BEAT_BITS +: BEAT_BITS];
+    if (grant) begin
+      second_index <= send_index;
+    end
   end
+
+  always_ff @(posedge clk) begin
+    if (second) begin
+      data <= line_data[second_index][BEAT_BITS +: BEAT_BITS];
+    end else begin
+      data <= line_data[send_index][BEAT_BITS-1:0];
+    end
+  end
+
+`ifndef SYNTHESIS
+  load_free : assert property (@(posedge clk) disable iff (!rst_n) load |-> !held[tail]);
+
+  // a granted line has had its first beat corrected, and its second beat
+  // is corrected by the time it leaves
+  granted_corrected : assert property (@(posedge clk) disable iff (!rst_n)
+    grant |-> (held[send_index] && dirty[send_index] && announced[send_index]
+               && (checked[send_index] || (correct_valid && correct_index == send_index && correct_beat))));
+`endif
 
 endmodule

@@ -68,7 +68,7 @@ package ttc_pkg;
   localparam int LOOKUP_CREDITS  = 8;   // root to each bank input queue
   localparam int CLEAR_CREDITS   = 2;   // each bank to its crossbar clear queue
   localparam int ROOT_CLEARS     = 2;   // crossbar to the root clear queue
-  localparam int DRAM_CREDITS    = 2;   // each cache to its DRAM port header queue
+  localparam int DRAM_CREDITS    = 4;   // each cache to its DRAM port header queue
   localparam int FILL_CREDITS    = 4;   // DRAM port to each cache's fill buffers
   localparam int PART_CHAINS     = 4;   // scan chains in each partition
   localparam int TOP_CHAINS      = 3;   // two on clk, one on cfg_clk

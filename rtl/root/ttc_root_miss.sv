@@ -529,7 +529,7 @@ module ttc_root_miss
   // DRAM credits and header register
   // ---------------------------------------------------------------------------
   logic       credit_returned;
-  logic [1:0] credits;
+  logic [2:0] credits;
   logic       send_write;
   logic       send_read;
 
@@ -573,10 +573,10 @@ module ttc_root_miss
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credits  <= 2'(DRAM_CREDITS);
+      credits  <= 3'(DRAM_CREDITS);
       mq_valid <= 1'b0;
     end else begin
-      credits  <= credits + 2'(credit_returned) - 2'(send_write | send_read);
+      credits  <= credits + 3'(credit_returned) - 3'(send_write | send_read);
       mq_valid <= send_write | send_read;
     end
   end

@@ -55,6 +55,9 @@ module ttc_dram_port
   localparam int BEAT_INDEX    = (LINE_BEATS > 1) ? $clog2(LINE_BEATS) : 1;
   localparam int FILL_BITS     = $clog2(FILL_CREDITS + 1);
   localparam int HOLD_ENTRIES  = 2;
+  localparam int SLOTS         = 3;
+  localparam int SLOT_INDEX    = $clog2(SLOTS);
+  localparam int SLOT_COUNT_BITS = $clog2(SLOTS + 1);
 
   // ---------------------------------------------------------------------------
   // Declarations
@@ -80,20 +83,26 @@ module ttc_dram_port
   logic [CACHES-1:0]                   read_pointer;
   logic [CACHES-1:0]                   read_choice;
   logic                                read_valid;
-  logic [CACHES-1:0]                   wb_choice;
-  logic [CACHES-1:0]                   issue_choice;
-  logic [ADDR_BITS-1:0]                issue_addr;
-  logic [DRAM_TAG_BITS-1:0]            issue_tag;
+  logic [ADDR_BITS-1:0]                grant_addr;
+  logic [ADDR_BITS-1:0]                read_addr;
+  logic [DRAM_TAG_BITS-1:0]            read_tag;
 
-  logic                                wb_busy;
-  logic                                wb_full;
-  logic [CACHE_INDEX-1:0]              wb_cache;
-  logic [BEAT_INDEX-1:0]               wb_beat;
-  logic [1:0]                          wb_source;
-  logic                                wb_source_valid;
-  logic [BEAT_BITS-1:0]                wb_source_data;
-  logic                                wb_take;
-  logic [LINE_DATA-1:0]                wb_line;
+  logic [SLOT_INDEX-1:0]               slot_tail;
+  logic [SLOT_INDEX-1:0]               slot_head;
+  logic [SLOT_INDEX-1:0]               land_slot;
+  logic                                land_beat;
+  logic [SLOT_COUNT_BITS-1:0]          slot_count;
+  logic [SLOTS-1:0]                    slot_valid;
+  logic [CACHE_INDEX-1:0]              slot_cache [SLOTS];
+  logic [ADDR_BITS-1:0]                slot_addr  [SLOTS];
+  logic [SLOTS-1:0]                    slot_first;
+  logic [SLOTS-1:0]                    slot_second;
+  logic [BEAT_BITS-1:0]                slot_data  [SLOTS][LINE_BEATS];
+  logic [CACHES-1:0]                   write_pending;
+  logic                                land_valid;
+  logic [BEAT_BITS-1:0]                land_data;
+  logic                                write_ready;
+  logic                                write_bypass;
 
   logic                                slot_open;
   logic                                request_clk;
@@ -197,13 +206,31 @@ module ttc_dram_port
   // ---------------------------------------------------------------------------
   // Write-back grant
   // ---------------------------------------------------------------------------
-  // One write-back is assembled at a time. Its header stays at the head of
-  // its queue until the write is issued, which holds that cache's later reads
-  // behind it.
+  // A write-back header leaves its queue with its grant and waits in a line
+  // slot, in grant order, until its write issues. Grants are at least two
+  // cycles apart and every cache returns its beats a fixed delay after its
+  // grant, so the beats of successive grants arrive back to back and in
+  // grant order. A slot is taken at the grant, which keeps the lines in
+  // flight within the slots when the scheduler holds dram_req_ready low. A
+  // cache's reads wait until its granted write-backs have issued.
+  function automatic logic [SLOT_INDEX-1:0] next_slot(logic [SLOT_INDEX-1:0] slot);
+    return (slot == SLOT_INDEX'(SLOTS - 1)) ? '0 : slot + 1'b1;
+  endfunction
+
+  always_comb begin
+    write_pending = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (slot_valid[slot]) begin
+        write_pending[slot_cache[slot]] = 1'b1;
+      end
+    end
+  end
+
   always_comb begin
     for (int cache = 0; cache < CACHES; cache++) begin
-      grant_request[cache] = head_valid[cache] & head_write[cache] & !wb_busy;
-      read_request[cache]  = head_valid[cache] & !head_write[cache];
+      grant_request[cache] = head_valid[cache] & head_write[cache]
+                           & (slot_count != SLOT_COUNT_BITS'(SLOTS)) & (mq_grant == '0);
+      read_request[cache]  = head_valid[cache] & !head_write[cache] & !write_pending[cache];
     end
   end
 
@@ -212,8 +239,10 @@ module ttc_dram_port
 
   always_comb begin
     grant_cache = '0;
+    grant_addr  = '0;
     for (int cache = 0; cache < CACHES; cache++) begin
       grant_cache = grant_cache | (grant_choice[cache] ? CACHE_INDEX'(cache) : '0);
+      grant_addr  = grant_addr | (grant_choice[cache] ? head_addr[cache] : '0);
     end
   end
 
@@ -230,108 +259,112 @@ module ttc_dram_port
   end
 
   // ---------------------------------------------------------------------------
-  // Write-back assembly
+  // Line slots
   // ---------------------------------------------------------------------------
   // Banks 0 and 1 arrive through the west station, banks 2 and 3 through the
-  // east station, the root directly.
+  // east station, the root directly. At most one of them carries a beat in
+  // any cycle.
+  assign land_valid = |wb_valid;
+
   always_comb begin
-    if (wb_cache == CACHE_INDEX'(CACHES - 1)) begin
-      wb_source = 2'd2;
-    end else if (wb_cache < CACHE_INDEX'(2)) begin
-      wb_source = 2'd0;
-    end else begin
-      wb_source = 2'd1;
+    land_data = '0;
+    for (int source = 0; source < 3; source++) begin
+      land_data = land_data | (wb_valid[source] ? wb_data[source] : '0);
     end
   end
-
-  always_comb begin
-    case (wb_source)
-      2'd0:    wb_source_valid = wb_valid[0];
-      2'd1:    wb_source_valid = wb_valid[1];
-      default: wb_source_valid = wb_valid[2];
-    endcase
-    case (wb_source)
-      2'd0:    wb_source_data = wb_data[0];
-      2'd1:    wb_source_data = wb_data[1];
-      default: wb_source_data = wb_data[2];
-    endcase
-  end
-
-  assign wb_take = wb_busy & !wb_full & wb_source_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wb_busy  <= 1'b0;
-      wb_full  <= 1'b0;
-      wb_cache <= '0;
-      wb_beat  <= '0;
+      slot_tail   <= '0;
+      slot_head   <= '0;
+      land_slot   <= '0;
+      land_beat   <= 1'b0;
+      slot_count  <= '0;
+      slot_valid  <= '0;
+      slot_first  <= '0;
+      slot_second <= '0;
     end else begin
+      slot_count <= slot_count + SLOT_COUNT_BITS'(grant_valid) - SLOT_COUNT_BITS'(issue_write);
       if (grant_valid) begin
-        wb_busy  <= 1'b1;
-        wb_cache <= grant_cache;
-      end else if (issue_write) begin
-        wb_busy <= 1'b0;
+        slot_tail             <= next_slot(slot_tail);
+        slot_valid[slot_tail] <= 1'b1;
       end
-      if (wb_take) begin
-        if (wb_beat == BEAT_INDEX'(LINE_BEATS - 1)) begin
-          wb_beat <= '0;
-          wb_full <= 1'b1;
+      if (land_valid) begin
+        land_beat <= !land_beat;
+        if (land_beat) begin
+          land_slot              <= next_slot(land_slot);
+          slot_second[land_slot] <= 1'b1;
         end else begin
-          wb_beat <= wb_beat + 1'b1;
+          slot_first[land_slot] <= 1'b1;
         end
-      end else if (issue_write) begin
-        wb_full <= 1'b0;
+      end
+      if (issue_write) begin
+        slot_head              <= next_slot(slot_head);
+        slot_valid[slot_head]  <= 1'b0;
+        slot_first[slot_head]  <= 1'b0;
+        slot_second[slot_head] <= 1'b0;
       end
     end
   end
 
-  for (genvar beat = 0; beat < LINE_BEATS; beat++) begin : g_wb_beat
-    logic beat_clk;
-
-    ttc_clock_gate u_beat_gate (
-      .clk         (clk),
-      .enable      (wb_take && wb_beat == BEAT_INDEX'(beat)),
-      .test_enable (scan_en),
-      .gated_clk   (beat_clk)
-    );
-
-    always_ff @(posedge beat_clk) begin
-      wb_line[beat*BEAT_BITS +: BEAT_BITS] <= wb_source_data;
+  always_ff @(posedge clk) begin
+    if (grant_valid) begin
+      slot_cache[slot_tail] <= grant_cache;
+      slot_addr[slot_tail]  <= grant_addr;
     end
   end
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    for (genvar beat = 0; beat < LINE_BEATS; beat++) begin : g_beat
+      logic beat_clk;
+
+      ttc_clock_gate u_beat_gate (
+        .clk         (clk),
+        .enable      (land_valid && land_slot == SLOT_INDEX'(slot) && land_beat == 1'(beat)),
+        .test_enable (scan_en),
+        .gated_clk   (beat_clk)
+      );
+
+      logic [BEAT_BITS-1:0] stored;
+
+      always_ff @(posedge beat_clk) begin
+        stored <= land_data;
+      end
+
+      assign slot_data[slot][beat] = stored;
+    end
+  end
+
+  // The oldest line issues with its last beat taken straight from the
+  // arriving beat, or later from its slot.
+  assign write_bypass = land_valid && land_beat && (land_slot == slot_head);
+  assign write_ready  = slot_valid[slot_head] && slot_first[slot_head]
+                      && (slot_second[slot_head] || write_bypass);
 
   // ---------------------------------------------------------------------------
   // Request register
   // ---------------------------------------------------------------------------
-  // An assembled write-back takes the register ahead of any read.
+  // A complete write-back takes the register ahead of any read.
   // The choice is made from registers alone, and dram_req_ready only decides
   // whether it is taken.
   assign read_choice = round_robin(read_request, read_pointer);
   assign read_valid  = |read_request;
 
   always_comb begin
+    read_addr = '0;
+    read_tag  = '0;
     for (int cache = 0; cache < CACHES; cache++) begin
-      wb_choice[cache] = wb_cache == CACHE_INDEX'(cache);
-    end
-  end
-
-  assign issue_choice = wb_full ? wb_choice : read_choice;
-
-  always_comb begin
-    issue_addr = '0;
-    issue_tag  = '0;
-    for (int cache = 0; cache < CACHES; cache++) begin
-      if (issue_choice[cache]) begin
-        issue_addr = issue_addr | head_addr[cache];
-        issue_tag  = issue_tag | {CACHE_BITS'(cache), head_entry[cache]};
+      if (read_choice[cache]) begin
+        read_addr = read_addr | head_addr[cache];
+        read_tag  = read_tag | {CACHE_BITS'(cache), head_entry[cache]};
       end
     end
   end
 
   assign slot_open   = !dram_req_valid | dram_req_ready;
-  assign issue_write = slot_open & wb_full;
-  assign issue_read  = slot_open & !wb_full & read_valid;
-  assign queue_pop   = (issue_write | issue_read) ? issue_choice : '0;
+  assign issue_write = slot_open & write_ready;
+  assign issue_read  = slot_open & !write_ready & read_valid;
+  assign queue_pop   = (grant_valid ? grant_choice : '0) | (issue_read ? read_choice : '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -366,12 +399,18 @@ module ttc_dram_port
   );
 
   always_ff @(posedge request_clk) begin
-    dram_req_addr <= issue_addr;
-    dram_req_tag  <= issue_tag;
+    if (issue_write) begin
+      dram_req_addr <= slot_addr[slot_head];
+      dram_req_tag  <= {CACHE_BITS'(slot_cache[slot_head]), ENTRY_BITS'(0)};
+    end else begin
+      dram_req_addr <= read_addr;
+      dram_req_tag  <= read_tag;
+    end
   end
 
   always_ff @(posedge request_data_clk) begin
-    dram_req_data <= wb_line;
+    dram_req_data[BEAT_BITS-1:0]         <= slot_data[slot_head][0];
+    dram_req_data[LINE_DATA-1:BEAT_BITS] <= write_bypass ? land_data : slot_data[slot_head][1];
   end
 
   // ---------------------------------------------------------------------------
@@ -545,7 +584,7 @@ module ttc_dram_port
       idle <= 1'b0;
     end else begin
       idle <= (queue_head == queue_tail)
-            & !wb_busy
+            & (slot_count == '0)
             & !dram_req_valid
             & (hold_count == 2'd0)
             & !hold_accept

@@ -349,6 +349,9 @@ module ttc_register_port
   // ---------------------------------------------------------------------------
   // Clearing enable stops acceptance. Once every request in flight has
   // finished, every cache is told to write back and invalidate its lines.
+  // A cache finishes once its last beats have left, while its lines may still
+  // wait in the DRAM port, so the flush also waits for the port's idle flag
+  // (unit_idle bit 2), which passes as many link stages as init_done.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_pending <= 1'b0;
@@ -367,7 +370,7 @@ module ttc_register_port
       end else if (flush_running) begin
         if (flush_count != '0) begin
           flush_count <= flush_count - 1'b1;
-        end else if (caches_init_done) begin
+        end else if (caches_init_done && unit_idle_seen[2]) begin
           flush_running <= 1'b0;
         end
       end

@@ -18,8 +18,8 @@ module ttc_wb_station
   output logic [BEAT_BITS-1:0] out_data
 );
 
-  // The DRAM port grants one cache of the pair at a time, so at most one
-  // input is valid in a cycle.
+  // The DRAM port spaces its grants two cycles apart and a line is two
+  // beats, so at most one input is valid in a cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
