@@ -238,6 +238,7 @@ module ttc_root
   logic                     buffer_empty;
   logic                     writeback_holding;
   logic                     writeback_pending;
+  logic                     writeback_room;
   logic                     miss_busy;
 
   assign maintain_last = (maintain_position == '1);
@@ -453,10 +454,10 @@ module ttc_root
   assign fill_answer     = ~fill_staged_request.write & credit_ok[fill_staged_request.addr[8:7]];
   assign evict_blocked   = evict_valid & probe_blocked;
 
-  assign issue_flush  = (maintain_state == MAINTAIN_READ) & ~writeback_holding & ~writeback_pending;
+  assign issue_flush  = (maintain_state == MAINTAIN_READ) & writeback_room;
   assign issue_clear  = serving & clear_candidate_valid;
   assign issue_fill   = serving & fill_staged;
-  assign issue_evict  = serving & evict_valid & ~probe_blocked & ~writeback_holding & ~writeback_pending;
+  assign issue_evict  = serving & evict_valid & ~probe_blocked & writeback_room;
   assign issue_replay = serving & replay_valid & replay_credit;
   assign issue_lookup = serving & request_candidate_valid;
 
@@ -1520,6 +1521,7 @@ module ttc_root
     .capture_check     (capture_check),
     .capture_line      (capture_line),
     .holding           (writeback_holding),
+    .room              (writeback_room),
     .header_pending    (writeback_pending),
     .header_line       (writeback_line),
     .header_sent       (writeback_sent),

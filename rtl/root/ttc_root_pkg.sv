@@ -14,6 +14,7 @@ package ttc_root_pkg;
   localparam int PLACE_BITS       = $clog2(JOIN_PLACES);
   localparam int HISTORY_DEPTH    = 32;
   localparam int BUFFER_ENTRIES   = 2;
+  localparam int WRITEBACK_ENTRIES = 3;
   localparam int FILL_INDEX_BITS  = $clog2(FILL_CREDITS);
 
   // ---------------------------------------------------------------------------

@@ -17,6 +17,7 @@ module ttc_root_writeback
   input  logic [8*CHECK_BITS-1:0]   capture_check,
   input  logic [ROOT_LINE_BITS-1:0] capture_line,
   output logic                      holding,
+  output logic                      room,
 
   // header
   output logic                      header_pending,
@@ -34,9 +35,20 @@ module ttc_root_writeback
 );
 
   localparam int BEAT_INDEX_BITS = (LINE_BEATS > 1) ? $clog2(LINE_BEATS) : 1;
+  localparam int ENTRIES         = WRITEBACK_ENTRIES;
+  localparam int INDEX_BITS      = $clog2(ENTRIES);
 
-  logic [COLUMN_BITS-1:0]     line_data [8];
-  logic [CHECK_BITS-1:0]      line_check [8];
+  logic [COLUMN_BITS-1:0]     line_data   [ENTRIES][8];
+  logic [CHECK_BITS-1:0]      line_check  [ENTRIES][8];
+  logic [ROOT_LINE_BITS-1:0]  line_number [ENTRIES];
+  logic [ENTRIES-1:0]         held;
+  logic [ENTRIES-1:0]         announced;
+  logic [INDEX_BITS-1:0]      head;
+  logic [INDEX_BITS-1:0]      tail;
+  logic [INDEX_BITS-1:0]      send_entry;
+  logic [INDEX_BITS-1:0]      next_entry;
+  logic [INDEX_BITS-1:0]      oldest_unsent;
+  logic                       tail_free;
   logic                       granted;
   logic                       sending;
   logic [BEAT_INDEX_BITS-1:0] beat;
@@ -44,28 +56,69 @@ module ttc_root_writeback
   logic                       seen_corrected;
   logic                       seen_uncorrectable;
 
+  function automatic logic [INDEX_BITS-1:0] following(logic [INDEX_BITS-1:0] index);
+    return (index == INDEX_BITS'(ENTRIES - 1)) ? '0 : index + 1'b1;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Buffer
   // ---------------------------------------------------------------------------
-  // The buffer loads behind a clock gate on every eviction or flush read
-  // while it holds no line, clean victims too, which keeps the tag check off
-  // the gate's enable.
-  logic line_clock;
+  // Lines are kept in capture order. The entry at the tail loads behind a
+  // clock gate on every eviction or flush read while it is free, clean
+  // victims too, which keeps the tag check off the gate's enable. It is free
+  // in the cycle in which its last beat leaves.
+  assign last_beat = (beat == BEAT_INDEX_BITS'(LINE_BEATS - 1));
+  assign tail_free = !held[tail] || (sending && last_beat && send_entry == tail);
 
-  ttc_clock_gate u_line_gate (
-    .clk         (clk),
-    .enable      (capture_window & ~holding),
-    .test_enable (test_enable),
-    .gated_clk   (line_clock)
-  );
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic line_clock;
 
-  always_ff @(posedge line_clock) begin
-    header_line <= capture_line;
-    for (int column = 0; column < 8; column++) begin
-      line_data[column]  <= capture_data[COLUMN_BITS*column +: COLUMN_BITS];
-      line_check[column] <= capture_check[CHECK_BITS*column +: CHECK_BITS];
+    ttc_clock_gate u_line_gate (
+      .clk         (clk),
+      .enable      (capture_window && tail_free && tail == INDEX_BITS'(entry)),
+      .test_enable (test_enable),
+      .gated_clk   (line_clock)
+    );
+
+    logic [ROOT_LINE_BITS-1:0] number;
+    logic [2*WORD_BITS-1:0]    data;
+    logic [8*CHECK_BITS-1:0]   check;
+
+    always_ff @(posedge line_clock) begin
+      number <= capture_line;
+      data   <= capture_data;
+      check  <= capture_check;
+    end
+
+    assign line_number[entry] = number;
+    for (genvar column = 0; column < 8; column++) begin : g_column
+      assign line_data[entry][column]  = data[COLUMN_BITS*column +: COLUMN_BITS];
+      assign line_check[entry][column] = check[CHECK_BITS*column +: CHECK_BITS];
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Headers
+  // ---------------------------------------------------------------------------
+  // A captured line sends its header in the capture cycle when no older line
+  // is waiting to send one, so that its grant can return before the buffer
+  // fills.
+  always_comb begin
+    oldest_unsent = tail;
+    for (int step = ENTRIES - 1; step >= 0; step--) begin
+      logic [INDEX_BITS-1:0] index;
+      index = head;
+      for (int count = 0; count < step; count++) begin
+        index = following(index);
+      end
+      if (held[index] && !announced[index]) begin
+        oldest_unsent = index;
+      end
+    end
+  end
+
+  assign header_pending = (held & ~announced) != '0 || capture;
+  assign header_line    = ((held & ~announced) != '0) ? line_number[oldest_unsent] : capture_line;
 
   // ---------------------------------------------------------------------------
   // Beat correction; an uncorrectable column goes out as all ones
@@ -77,7 +130,9 @@ module ttc_root_writeback
   logic [LINE_COLUMNS-1:0]    lane_double;
   logic [BEAT_BITS-1:0]       beat_data;
 
-  assign next_beat = (sending & ~last_beat) ? beat + 1'b1 : '0;
+  assign next_beat  = (sending & ~last_beat) ? beat + 1'b1 : '0;
+  assign next_entry = (sending & ~last_beat) ? send_entry
+                    : (sending ? following(send_entry) : head);
 
   for (genvar lane = 0; lane < LINE_COLUMNS; lane++) begin : g_lane
     logic [2:0]             column;
@@ -98,8 +153,8 @@ module ttc_root_writeback
       .DATA_BITS  (COLUMN_BITS),
       .CHECK_BITS (CHECK_BITS)
     ) u_syndrome (
-      .data     (line_data[next_column]),
-      .check    (line_check[next_column]),
+      .data     (line_data[next_entry][next_column]),
+      .check    (line_check[next_entry][next_column]),
       .syndrome (next_syndrome)
     );
 
@@ -111,7 +166,7 @@ module ttc_root_writeback
       .DATA_BITS  (COLUMN_BITS),
       .CHECK_BITS (CHECK_BITS)
     ) u_correct (
-      .data         (line_data[column]),
+      .data         (line_data[send_entry][column]),
       .syndrome     (syndrome),
       .corrected    (corrected),
       .single_error (lane_single[lane]),
@@ -124,17 +179,20 @@ module ttc_root_writeback
   // ---------------------------------------------------------------------------
   // Grant and beats
   // ---------------------------------------------------------------------------
-  assign last_beat = (beat == BEAT_INDEX_BITS'(LINE_BEATS - 1));
-
+  // Grants arrive in header order, at least two cycles apart, so the next
+  // line starts in the cycle after the last beat of the one before.
   always_ff @(posedge clk) begin
     granted <= mq_grant;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      holding            <= 1'b0;
-      header_pending     <= 1'b0;
+      head               <= '0;
+      tail               <= '0;
+      held               <= '0;
+      announced          <= '0;
       sending            <= 1'b0;
+      send_entry         <= '0;
       beat               <= '0;
       mq_data_valid      <= 1'b0;
       seen_corrected     <= 1'b0;
@@ -142,18 +200,26 @@ module ttc_root_writeback
       ecc_corrected      <= 1'b0;
       ecc_uncorrectable  <= 1'b0;
     end else begin
-      if (capture) begin
-        holding        <= 1'b1;
-        header_pending <= 1'b1;
-      end else if (header_sent) begin
-        header_pending <= 1'b0;
+      if (header_sent && (held & ~announced) != '0) begin
+        announced[oldest_unsent] <= 1'b1;
       end
 
-      if (granted & holding & ~sending) begin
-        sending <= 1'b1;
+      if (sending & last_beat) begin
+        held[send_entry] <= 1'b0;
+        head             <= following(head);
+      end
+
+      if (capture && tail_free) begin
+        held[tail]      <= 1'b1;
+        announced[tail] <= header_sent && (held & ~announced) == '0;
+        tail            <= following(tail);
+      end
+
+      if (granted) begin
+        sending    <= 1'b1;
+        send_entry <= next_entry;
       end else if (sending & last_beat) begin
         sending <= 1'b0;
-        holding <= 1'b0;
       end
 
       if (sending) begin
@@ -180,5 +246,29 @@ module ttc_root_writeback
       mq_data <= beat_data;
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Room for a pass issued now
+  // ---------------------------------------------------------------------------
+  // A pass issued now captures two cycles later. A line whose beats are
+  // leaving is free by then, and the pass in the read stage takes an entry
+  // first.
+  always_comb begin
+    logic [2:0] occupied;
+    occupied = 3'(capture_window);
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (held[entry] && !(sending && send_entry == INDEX_BITS'(entry))) begin
+        occupied = occupied + 3'd1;
+      end
+    end
+    room = occupied < 3'(ENTRIES);
+  end
+
+  assign holding = held != '0;
+
+`ifndef SYNTHESIS
+  capture_free : assert property (@(posedge clk) disable iff (!rst_n) capture |-> tail_free);
+  granted_held : assert property (@(posedge clk) disable iff (!rst_n) granted |-> held[next_entry] && announced[next_entry]);
+`endif
 
 endmodule
