@@ -23,8 +23,10 @@ of R26, the port registers, the root's floorplan and the second budget set),
 by a reviewer who had no part in them and read only the requirements, the
 specification and the interface. R39 to R47 come from an independent review
 of the root's lost-set flags of R20 (commit db0e3a2), again from the
-requirements, the specification and the interface alone. Each finding has a
-failing case, and the plan was fixed where a fix is given. One finding
+requirements, the specification and the interface alone. R48 was found by
+timing a flush against the line-rate target, and its fix changes the
+write-back path, so it is open to the same independent review. Each finding
+has a failing case, and the plan was fixed where a fix is given. One finding
 stays open: R28, the write paths into the macros. R47 is closed with two of
 its cases left out, which the ports cannot bring about. Every other finding has its fix in the design or, for R32 and R40, a
 rule for software.
@@ -758,6 +760,28 @@ The findings are listed in the following table.
      - bench run ecc: the clear, replay and clear-injection cases each fail
        on a copy of the RTL without that source of the flag or of the
        injection (section 12).
+   * - R48
+     - The 256 lines of one bank are written with a set tag (four ways of
+       all 64 sets, each a dirty zero install), dram_req_ready is held high
+       and CONTROL.enable is cleared. The flush writes the lines back 11.96
+       cycles apart, and with 64 dirty lines in each of the four banks the
+       DRAM port carries one write-back every 9.00 cycles, against one line
+       every 2 cycles of the line-rate target (section 1.1). The DRAM port
+       granted one write-back at a time and held every further grant until
+       the assembled write had issued, and each cache held one victim and
+       took the next read-out only after its beats had left.
+     - serious
+     - Grants ahead of the data into three line slots of the DRAM port, two
+       cycles apart, with every cache's first beat at the port a fixed 4
+       cycles after mq_grant. Three victim entries in every cache, a
+       correction of one beat a cycle in the bank, a flush header sent from
+       the tag read at edge 8 in a bank and in the capture cycle at the
+       root, and 4 header credits (section 4.4). The flush ends only once
+       the DRAM port is idle. Both cases and a root flush measure 2.00
+       cycles at commit 95dc06a.
+     - bench run fills: its write-back timing check, a flush of the dirty
+       lines of one bank and then of all four banks, each timed on the
+       scheduler port
 
 2 Found sound
 =============

@@ -260,7 +260,8 @@ All registers reset to 0, except ID. The fields behave as follows.
   caches (Kintamani-TTC Specification, section 7.4).
 - STATUS.init_done is 1 when all caches have finished their initialization or
   flush and no flush is pending. It is 0 from the write that clears enable
-  until the flush has ended. STATUS.idle is 1 when no request, response,
+  until the flush has ended, and a flush ends only once the scheduler has
+  taken every write-back of it. STATUS.idle is 1 when no request, response,
   acknowledge, DRAM request or fill has been in flight anywhere in the block
   for 12 consecutive cycles. The count restarts at the write that clears
   enable.
@@ -398,8 +399,10 @@ cl\_          bank, crossbar        2        bank         the crossbar passes th
                                                           clear on
 cl\_          crossbar, root        2        crossbar     the clear leaves the
                                                           root clear queue
-mq\_          cache, DRAM port      2        cache        the header leaves its
-                                                          DRAM port queue
+mq\_          cache, DRAM port      4        cache        the header leaves its
+                                                          DRAM port queue, a
+                                                          write-back header with
+                                                          its grant
 mf\_          DRAM port, cache      4        DRAM port    the cache picks the
                                                           install that reads the
                                                           buffer
@@ -539,14 +542,18 @@ Each partition has its own copy of mf_entry and mf_data, loaded only with its
 own beats. The DRAM port sends a fill only with a fill credit of that cache.
 
 A cache sends a write-back header (mq_write 1) with a header credit, and keeps
-the line in its write-back buffer. The DRAM port later pulses mq_grant once.
-The cache then sends exactly LINE_BEATS beats on consecutive cycles with
-mq_data_valid, starting no earlier than the cycle after it registers the
-grant. A cache never has more than one grant outstanding. The DRAM port
-grants one write-back at a time across all caches and assembles it before
-the write issues, so the two caches of a pair (B0 and B1, B2 and B3), whose
-write-backs share a station, are never granted together. The root starts
-its beats 2 cycles after mq_grant reaches its port.
+the line in its write-back buffer, which holds three lines. The DRAM port
+pulses mq_grant once for each write-back header, in the order of the cache's
+headers, and the header's credit returns with the grant. Two grants, to any
+caches, are at least 2 cycles apart. The cache sends exactly LINE_BEATS beats
+of its oldest granted line on consecutive cycles with mq_data_valid, a bank
+from the cycle after its port register samples mq_grant and the root from 2
+cycles after, so that every first beat reaches the DRAM port 4 cycles after
+mq_grant, a bank's through its station. A grant may reach a cache in the
+cycle of the last beat of the line before. The beats of the two caches of a
+pair (B0 and B1, B2 and B3), whose write-backs share a station, therefore
+never meet there. The DRAM port takes the beats into three line slots, in
+grant order, and grants only while a slot is free.
 
 4.5 Control and ECC ports
 -------------------------

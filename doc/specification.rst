@@ -230,13 +230,14 @@ reserved by a busy miss entry is never chosen as a victim.
 The DRAM port unit takes read and write-back headers from the five caches,
 arbitrates them round robin onto the scheduler port and adds the table base. A
 read carries the tag {cache, entry}, with caches 0 to 3 for the banks and 4
-for the root. A write carries its 512-bit line and gets no response. One
-write-back at a time is granted and assembled across all caches, and its
-header stays at the head of its cache's queue until the write issues, so that
-the cache's order holds. An assembled write takes the request register ahead
-of reads. The write-backs of B0 and B1 pass a registered 2:1 station at B1's
-south edge, and those of B2 and B3 one at B2's, so each side of the south band
-carries one write-back bus. Read returns are captured in port registers at
+for the root. A write carries its 512-bit line and gets no response. Write-back
+headers are granted ahead of their data into three line slots, so that one
+cache alone, or several together, keep the port at one write-back every 2
+cycles (section 4.4). A complete write-back takes the request register ahead
+of reads, and a cache's reads wait while a write-back of that cache holds a
+slot, so that the cache's order holds. The write-backs of B0 and B1 pass a
+registered 2:1 station at B1's south edge, and those of B2 and B3 one at B2's,
+so each side of the south band carries one write-back bus. Read returns are captured in port registers at
 the south edge, enter a holding buffer a cycle later and go to the cache that
 their tag names as a fill when that cache has a fill credit. The port
 registers come first because dram_rsp_valid leaves 433 ps of the cycle after
@@ -534,6 +535,88 @@ takes back-to-back returns exactly one every 2 cycles (Kintamani-TTC
 Interface, section 2.3). At commit a8a31ce the fills run measures 2.00 cycles
 between the bank fills and 2.00 between the root fills, so both caches still
 meet the target.
+
+4.4 Write-back
+--------------
+
+Every cache keeps its dirty victims in a write-back buffer of three entries
+(VICTIM_ENTRIES in a bank, WRITEBACK_ENTRIES at the root), which are loaded,
+announced, granted and freed in load order. The DRAM port keeps three line
+slots in grant order. Three entries on each side are the fewest that carry a
+line every 2 cycles, because an entry is held for about 6 cycles from the
+pass that reads its line to the grant that frees it, and a slot for 6 cycles
+from the grant to the issue of its write. The steps of one line of a bank
+flush are listed in the following table, counted in cycles from the one in
+which the read station picks the flush pass.
+
+=====  ==============================================================
+Cycle  Step
+=====  ==============================================================
+0      flush pass picked
+2      tag corrected (edge 8), header sent when no older header waits
+3      mq_valid high, the header enters the DRAM port queue at the
+       next edge
+4      line in the victim buffer, header granted
+5      mq_grant high
+6      grant in the bank's port register, first beat read, the entry
+       counts as free
+7      first beat on mq_data, second beat read
+8      first beat in the station
+9      second beat in the station, write issued with it
+10     dram_req_valid high
+=====  ==============================================================
+
+A bank loads an evicted or flushed victim at the allocate station (edge 9).
+Its correction passes one beat a cycle through two stages. The first
+registers the beat's syndromes, and the second corrects the beat in the entry,
+so that neither XOR tree follows the other in a cycle. The all-zero check and
+the ECC events of the line are decided with its second beat, and the clear
+and the counter pulses leave a cycle later. An entry sends its header in load
+order, ahead of reads. A flush pass sends its header already from its tag
+read at edge 8 when no older header waits, because the write buffer is empty
+during a flush and the tag read is then the victim's tag. The bank sends the
+first beat of the oldest granted line in the cycle after its port register
+samples mq_grant, and the second beat a cycle later. An eviction or flush
+pass is picked only while the entries that no grant has reached, and the
+eviction and flush passes at edges 7 to 9, number fewer than three. An entry
+whose grant has arrived counts as free, because its beats have left before a
+pass picked in that cycle reaches the buffer.
+
+The root loads its victim in the read stage of an eviction or flush pass. A
+dirty victim sends its header in that same cycle when no older header waits.
+A flush or eviction pass is issued only while the entries that are not sending
+their beats, and the pass in the read stage, number fewer than three. The
+root corrects a line on its way out as before, with the syndromes of the next
+line's first beat found in the cycle of the last beat of the line ahead, and
+it starts the next granted line in the cycle after that last beat.
+
+The DRAM port grants a write-back header at the head of its cache's queue
+when a line slot is free and no grant was given in the previous cycle, round
+robin among the caches. The header leaves its queue with the grant, which
+returns its header credit, and takes the next slot. Every cache's first beat
+reaches the port 4 cycles after mq_grant is set, so the beats of successive
+grants arrive back to back and in grant order, and at most one of the two
+stations and the root carries a beat in a cycle. The oldest slot issues once
+its first beat is stored and its second is stored or arriving, and the
+arriving beat then goes straight to the request register. Header credits
+number 4 for each cache (DRAM_CREDITS), enough to cover the 5 cycles from a
+header to the return of its credit at one header every 2 cycles.
+
+A flush of the caches measures the interval between write-backs on the
+scheduler port with dram_req_ready held high. The figures before and after
+this write-back path are given in the following table (the project's own
+measurement at commit 95dc06a).
+
+===============================================  ===========  ===========
+Flush                                            Before       After
+===============================================  ===========  ===========
+One bank, 256 dirty lines                        11.96        2.00
+Four banks, 64 dirty lines each, on the port     9.00         2.00
+Root, 256 dirty lines, after the banks finish    9.00         2.00
+===============================================  ===========  ===========
+
+The line-rate target is met for write-backs, and the testbench checks it in
+its fills run (section 12).
 
 5 Ordering
 ==========
@@ -835,7 +918,9 @@ idle for 12 consecutive cycles at the register port, and the count restarts at
 the write that clears enable. The window covers a clear or a write-back beat
 in transit between two units, the requests accepted after enable was cleared
 and the link registers of section 3.5. The top then pulses ctl_flush. The
-flush lasts at least 13 cycles and ends when every init_done is high, so a
+flush lasts at least 13 cycles and ends when every init_done is high and the
+DRAM port reports idle through as many link registers, so every write-back of
+the flush has been taken by the scheduler by then. A
 cache must drop init_done within 7 cycles of the pulse reaching its port. A
 cache drains its write buffer, waits until its miss entries are idle, reads
 every set and way, writes back the dirty lines and invalidates every line.
@@ -2033,7 +2118,19 @@ db0e3a2  Lost-set flags in the root (finding   4.1, I 2.2,      ecc
          ecc_inject pulses
 877544b  Assertion mark_before_response in     3.1, 7.2, 12     ecc, and every run
          the ingress unit
+d551a90  Write-back grants ahead into three    3.4, 4.4, 7.4,   fills, dram_image
+         line slots, three bank victim         I 3, I 4
+         entries, 4 header credits, and the
+         flush end waits for the DRAM port
+         (finding R48)
+95dc06a  Three root write-back entries         4.4, I 4         fills, dram_image
+         (finding R48)
 =======  ====================================  ===============  =================
+
+Commits d551a90 and 95dc06a came after commit 877544b. On their RTL the
+twelve testbench runs pass in sign-off's bench check of all three levels.
+Coverage, mutants, synthesis of the bank, equivalence, the layouts and
+gate-level simulation are recorded in the run that lands them.
 
 The reasons are given in the Kintamani-TTC Design Review for the findings,
 in runs so-b1 and so-t1 for the port registers, in run port-p1 for the
