@@ -545,7 +545,9 @@ announced, granted and freed in load order. The DRAM port keeps three line
 slots in grant order. Three entries on each side are the fewest that carry a
 line every 2 cycles, because an entry is held for about 6 cycles from the
 pass that reads its line to the grant that frees it, and a slot for 6 cycles
-from the grant to the issue of its write. The steps of one line of a bank
+from the grant to the issue of its write. With two victim entries a bank
+flush measures 2.98 cycles between write-backs, and with two line slots the
+port carries one every 3.00 cycles. The steps of one line of a bank
 flush are listed in the following table, counted in cycles from the one in
 which the read station picks the flush pass.
 
