@@ -50,7 +50,8 @@ Scan shift                        both clocks at 100 MHz
 Throughput                        one request a cycle on hits spread over banks
 Root-and-leaf hit latency         at most 12 cycles, ingress to response register
 Feedthrough latency               exactly 2 cycles
-Line rate of each cache           one line every 8/C cycles
+Line rate of each cache           one line every 8/C cycles, fills and
+                                  write-backs alike
 Utilization of both partitions    62%
 Channels between partitions       at most 12 um, no logic but the
                                   buffers of wires beside B2
@@ -342,8 +343,17 @@ once as uncorrectable when they find an uncorrectable column or tag word:
 - a lookup or replay,
 - the decision of a clear at the root, over the tag words of the set and,
   when the root line is present, the column of the bit,
-- an eviction or flush read-out,
+- an eviction read-out, over the victim's tag word and data, or a flush
+  read-out, over the tag word of every way and the data of the dirty lines
+  that it writes back,
 - an install that answers a read.
+
+A bank read counts the column of its nibble. A bank write counts every
+column of the half that it rewrites, whether the half comes from the macros
+or from the write buffer. A root access counts the column of its root bit.
+A flush does not check the data of a clean line, so that line's data errors
+are not counted by the flush, although an eviction of the same line counts
+them.
 
 A stored error is not scrubbed and is counted again at each access that reads
 it, until the word is rewritten. A corrected root column can therefore be
@@ -451,8 +461,10 @@ Protocol Models, section 4, variant BYPASS_AT_WAY_SELECT_ONLY). The bypass
 must therefore cover every station from the macro read to the station that
 selects the newest words. The models take the newest words twice, at the
 compare station and at way select. The bank instead never drains an entry
-while an operation of its set is between the macro read and the allocate
-station, and takes the newest words once, at the allocate station (edge 9).
+while an operation of its set is at edge 7 or 8, and takes the newest words
+once, at the allocate station (edge 9). Nor does it drain an entry while a
+write of its set that was admitted as a merge is at edge 9, so that the
+write still finds its merge target when it reaches the buffer at edge 10.
 The root takes the buffered columns of its set at the read station, and an
 entry of the set under read does not drain.
 
@@ -888,8 +900,8 @@ domain:
 Because dirty lines are lost, the tables in DRAM no longer match the tags of
 the data, and software must clear both tables before it enables the block
 again. The DRAM scheduler is reset with the core. At the register port, an
-access that the cfg_clk side had in flight is either completed once more after
-the reset, or the port ends idle (the Kintamani-TTC Interface, section 5).
+access whose master holds csr_req high through the reset is performed once
+more after it and acknowledged (the Kintamani-TTC Interface, section 5).
 
 A register port reset alone (cfg_rst_n) returns the cfg_clk side to idle with
 csr_ack low. An access whose request had already reached the clk domain has
