@@ -781,7 +781,8 @@ The findings are listed in the following table.
        cycles at commit 95dc06a.
      - bench run fills: its write-back timing check, a flush of the dirty
        lines of one bank and then of all four banks, each timed on the
-       scheduler port
+       scheduler port (12.00 and 9.00 cycles at commit 457ed31, where it
+       fails, and 2.00 and 2.00 at commit 720c6d7)
 
 2 Found sound
 =============

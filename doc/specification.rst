@@ -629,8 +629,11 @@ Four banks, 64 dirty lines each, on the port     9.00         2.00
 Root, 256 dirty lines, after the banks finish    9.00         2.00
 ===============================================  ===========  ===========
 
-The line-rate target is met for write-backs, and the testbench checks it in
-its fills run (section 12).
+The fills run of the testbench checks the target. It flushes 64 dirty lines
+of bank 1 and then 32 of each bank, and times each flush from its first
+write-back to its last (writeback_interval_cycles). It measures 12.00 and
+9.00 cycles on the RTL of commit 457ed31, where it fails, and 2.00 and 2.00
+at commit 720c6d7.
 
 5 Ordering
 ==========
