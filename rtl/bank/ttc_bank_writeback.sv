@@ -114,11 +114,15 @@ module ttc_bank_writeback
   assign syndrome_valid = held[syndrome_index] && !checked[syndrome_index]
                        && !(correct_valid && correct_index == syndrome_index && correct_beat);
 
-  assign syndrome_raw   = line_data[syndrome_index][syndrome_beat*BEAT_BITS +: BEAT_BITS];
-  assign syndrome_check = line_check[syndrome_index][syndrome_beat*LINE_COLUMNS*CHECK_BITS +: LINE_COLUMNS*CHECK_BITS];
-  assign correct_raw    = line_data[correct_index][correct_beat*BEAT_BITS +: BEAT_BITS];
-  assign correct_clean  = line_clean[correct_index][correct_beat*LINE_COLUMNS +: LINE_COLUMNS];
-  assign correct_poison = line_poison[correct_index][correct_beat*LINE_COLUMNS +: LINE_COLUMNS];
+  // a line is two beats at C = 4
+  assign syndrome_raw   = syndrome_beat ? line_data[syndrome_index][2*BEAT_BITS-1:BEAT_BITS]
+                                        : line_data[syndrome_index][BEAT_BITS-1:0];
+  assign syndrome_check = syndrome_beat ? line_check[syndrome_index][8*CHECK_BITS-1:4*CHECK_BITS]
+                                        : line_check[syndrome_index][4*CHECK_BITS-1:0];
+  assign correct_raw    = correct_beat ? line_data[correct_index][2*BEAT_BITS-1:BEAT_BITS]
+                                       : line_data[correct_index][BEAT_BITS-1:0];
+  assign correct_clean  = correct_beat ? line_clean[correct_index][7:4] : line_clean[correct_index][3:0];
+  assign correct_poison = correct_beat ? line_poison[correct_index][7:4] : line_poison[correct_index][3:0];
 
   for (genvar column = 0; column < LINE_COLUMNS; column++) begin : g_correct
     logic [COLUMN_BITS-1:0] raw;
@@ -210,8 +214,10 @@ module ttc_bank_writeback
         line_seq[entry]    <= load_seq;
         dirty[entry]       <= load_dirty;
         zero_check[entry]  <= load_zero_check;
+      end else if (correct_here && correct_beat) begin
+        line_data[entry][2*BEAT_BITS-1:BEAT_BITS] <= beat_corrected;
       end else if (correct_here) begin
-        line_data[entry][correct_beat*BEAT_BITS +: BEAT_BITS] <= beat_corrected;
+        line_data[entry][BEAT_BITS-1:0] <= beat_corrected;
       end
     end
 
@@ -248,14 +254,18 @@ module ttc_bank_writeback
   // ---------------------------------------------------------------------------
   // The header and the grant go to the oldest dirty line that has not had
   // them, searched from the head.
+  logic [INDEX_BITS-1:0] order [ENTRIES];
+
+  for (genvar step = 0; step < ENTRIES; step++) begin : g_order
+    assign order[step] = ahead(head, (INDEX_BITS+1)'(step));
+  end
+
   always_comb begin
     header_index = head;
     header_valid = 1'b0;
     for (int step = ENTRIES - 1; step >= 0; step--) begin
-      logic [INDEX_BITS-1:0] index;
-      index = ahead(head, (INDEX_BITS+1)'(step));
-      if (held[index] && dirty[index] && !announced[index]) begin
-        header_index = index;
+      if (held[order[step]] && dirty[order[step]] && !announced[order[step]]) begin
+        header_index = order[step];
         header_valid = 1'b1;
       end
     end
@@ -266,10 +276,9 @@ module ttc_bank_writeback
   always_comb begin
     send_index = head;
     for (int step = ENTRIES - 1; step >= 0; step--) begin
-      logic [INDEX_BITS-1:0] index;
-      index = ahead(head, (INDEX_BITS+1)'(step));
-      if (held[index] && dirty[index] && !sent[index] && !(second && second_index == index)) begin
-        send_index = index;
+      if (held[order[step]] && dirty[order[step]] && !sent[order[step]]
+          && !(second && second_index == order[step])) begin
+        send_index = order[step];
       end
     end
   end
