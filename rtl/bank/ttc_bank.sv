@@ -378,7 +378,7 @@ module ttc_bank
   logic                        victim_dirty;
   logic                        victim_zero_check;
   logic                        victim_busy;
-  logic [1:0]                  victim_waiting;
+  logic                        victim_released;
   logic                        victim_header;
   logic [LINE_BITS-1:0]        victim_header_line;
   logic                        victim_header_sent;
@@ -411,7 +411,7 @@ module ttc_bank
     .load_header_sent (s3_early),
     .load_seq        (last_seq),
     .busy            (victim_busy),
-    .waiting         (victim_waiting),
+    .released_clean  (victim_released),
     .header_valid    (victim_header),
     .header_line     (victim_header_line),
     .header_sent     (victim_header_sent),
@@ -504,10 +504,24 @@ module ttc_bank
                            + 3'(s3_op.valid && s3_op.needs_slot);
   assign wb_full           = (wb_count == 2'd2);
   assign slot_free         = ({1'b0, wb_count} + slots_in_flight) < 3'd2;
-  // An entry whose grant has arrived is free before a pass picked now
-  // reaches the buffer.
-  assign victim_room       = (3'(victim_waiting) + 3'(reads_victim(s1_op)) + 3'(reads_victim(s2_op))
-                              + 3'(reads_victim(s3_op))) < 3'(VICTIM_ENTRIES);
+  // Victim claims
+  // Every eviction or flush pass claims a victim entry at its pick and keeps
+  // the claim until its grant arrives, until its clean line leaves the buffer
+  // or, when it loads nothing, until edge 9. An entry whose grant has
+  // arrived is free before a pass picked in that cycle reaches the buffer.
+  // The count is kept in a register so that the pick sees it early.
+  logic [1:0] victim_claims;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      victim_claims <= '0;
+    end else begin
+      victim_claims <= victim_claims + 2'(evict_issued || flush_issued) - 2'(grant) - 2'(victim_released)
+                     - 2'(reads_victim(s3_op) && !victim_load);
+    end
+  end
+
+  assign victim_room = (victim_claims != 2'(VICTIM_ENTRIES)) || grant;
 
   // The write of the edge 10 station reaches the buffer only after the next
   // operation has looked there, so no operation follows a write of its set

@@ -21,7 +21,7 @@ module ttc_bank_writeback
   input  logic                            load_header_sent,
   input  logic [SEQ_BITS-1:0]             load_seq,
   output logic                            busy,
-  output logic [1:0]                      waiting,
+  output logic                            released_clean,
 
   // write-back header of the oldest line that has not sent one
   output logic                            header_valid,
@@ -299,18 +299,7 @@ module ttc_bank_writeback
     end
   end
 
-  // entries that no grant has yet reached
-  always_comb begin
-    waiting = '0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (held[entry] && !(dirty[entry] && (sent[entry] || (second && second_index == INDEX_BITS'(entry))))) begin
-        waiting = waiting + 2'd1;
-      end
-    end
-    if (grant) begin
-      waiting = waiting - 2'd1;
-    end
-  end
+  assign released_clean = release_head && !dirty[head];
 
   assign busy = held != '0;
 
