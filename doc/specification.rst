@@ -590,11 +590,13 @@ order, ahead of reads. A flush pass sends its header already from its tag
 read at edge 8 when no older header waits, because the write buffer is empty
 during a flush and the tag read is then the victim's tag. The bank sends the
 first beat of the oldest granted line in the cycle after its port register
-samples mq_grant, and the second beat a cycle later. An eviction or flush
-pass is picked only while the entries that no grant has reached, and the
-eviction and flush passes at edges 7 to 9, number fewer than three. An entry
-whose grant has arrived counts as free, because its beats have left before a
-pass picked in that cycle reaches the buffer.
+samples mq_grant, and the second beat a cycle later. Every eviction or flush
+pass claims an entry from its pick until its grant arrives, until its clean
+line leaves the buffer or, when it loads nothing, until edge 9. The claims
+are counted in a register, and such a pass is picked only while fewer than
+three stand or a grant arrives in that cycle. An entry whose grant has
+arrived counts as free, because its beats have left before a pass picked in
+that cycle reaches the buffer.
 
 The root loads its victim in the read stage of an eviction or flush pass. A
 dirty victim sends its header in that same cycle when no older header waits.
@@ -628,6 +630,12 @@ One bank, 256 dirty lines                        11.96        2.00
 Four banks, 64 dirty lines each, on the port     9.00         2.00
 Root, 256 dirty lines, after the banks finish    9.00         2.00
 ===============================================  ===========  ===========
+
+Synthesis of the bank at commit 42102fa gives 76,316 cells, 14,924 of them
+registers, against 70,129 and 13,644 at commit 457ed31, and its estimate of
+the layout meets the clock with 6 ps to spare (1 ps before). The latest path
+of the estimate runs from the victim buffer's syndrome pointer to the
+syndrome registers.
 
 The fills run of the testbench checks the target. It flushes 64 dirty lines
 of bank 1 and then 32 of each bank, and times each flush from its first
@@ -2142,10 +2150,12 @@ d551a90  Write-back grants ahead into three    3.4, 4.4, 7.4,   fills, dram_imag
          (finding R48)
 95dc06a  Three root write-back entries         4.4, I 4         fills, dram_image
          (finding R48)
+d76491c  The bank's write-back buffer selects  4.4              every run
+         its beats with two-way muxes
 =======  ====================================  ===============  =================
 
-Commits d551a90 and 95dc06a came after commit 877544b. On their RTL the
-twelve testbench runs pass in sign-off's bench check of all three levels.
+Commits d551a90, 95dc06a and d76491c came after commit 877544b. On their RTL
+the twelve testbench runs pass in sign-off's bench check of all three levels.
 Coverage, mutants, synthesis of the bank, equivalence, the layouts and
 gate-level simulation are recorded in the run that lands them.
 
