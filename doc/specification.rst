@@ -2152,9 +2152,11 @@ d551a90  Write-back grants ahead into three    3.4, 4.4, 7.4,   fills, dram_imag
          (finding R48)
 d76491c  The bank's write-back buffer selects  4.4              every run
          its beats with two-way muxes
+42102fa  The bank's victim claims counted in   4.4              fills, every run
+         a register
 =======  ====================================  ===============  =================
 
-Commits d551a90, 95dc06a and d76491c came after commit 877544b. On their RTL
+Commits d551a90, 95dc06a, d76491c and 42102fa came after commit 877544b. On their RTL
 the twelve testbench runs pass in sign-off's bench check of all three levels.
 Coverage, mutants, synthesis of the bank, equivalence, the layouts and
 gate-level simulation are recorded in the run that lands them.
