@@ -1521,6 +1521,7 @@ module ttc_root
     .capture_check     (capture_check),
     .capture_line      (capture_line),
     .holding           (writeback_holding),
+    .claim             (flush_read | evict_take),
     .room              (writeback_room),
     .header_pending    (writeback_pending),
     .header_line       (writeback_line),

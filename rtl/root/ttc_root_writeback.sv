@@ -17,6 +17,7 @@ module ttc_root_writeback
   input  logic [8*CHECK_BITS-1:0]   capture_check,
   input  logic [ROOT_LINE_BITS-1:0] capture_line,
   output logic                      holding,
+  input  logic                      claim,
   output logic                      room,
 
   // header
@@ -250,19 +251,22 @@ module ttc_root_writeback
   // ---------------------------------------------------------------------------
   // Room for a pass issued now
   // ---------------------------------------------------------------------------
-  // A pass issued now captures two cycles later. A line whose beats are
-  // leaving is free by then, and the pass in the read stage takes an entry
-  // first.
-  always_comb begin
-    logic [2:0] occupied;
-    occupied = 3'(capture_window);
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (held[entry] && !(sending && send_entry == INDEX_BITS'(entry))) begin
-        occupied = occupied + 3'd1;
-      end
+  // An eviction or flush pass claims an entry when it is issued and keeps
+  // the claim until its line starts to send, or until its read stage when it
+  // captures nothing. A pass issued now captures two cycles later, when a
+  // line whose beats have started is free. The count is kept in a register
+  // so that the issue sees it early.
+  logic [1:0] claims;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      claims <= '0;
+    end else begin
+      claims <= claims + 2'(claim) - 2'(capture_window && !capture) - 2'(granted);
     end
-    room = occupied < 3'(ENTRIES);
   end
+
+  assign room = claims != 2'(ENTRIES);
 
   assign holding = held != '0;
 
