@@ -600,11 +600,13 @@ that cycle reaches the buffer.
 
 The root loads its victim in the read stage of an eviction or flush pass. A
 dirty victim sends its header in that same cycle when no older header waits.
-A flush or eviction pass is issued only while the entries that are not sending
-their beats, and the pass in the read stage, number fewer than three. The
-root corrects a line on its way out as before, with the syndromes of the next
-line's first beat found in the cycle of the last beat of the line ahead, and
-it starts the next granted line in the cycle after that last beat.
+A flush or eviction pass claims an entry from its issue until its line starts
+to send, or until its read stage when it captures nothing, and the claims
+are counted in a register. Such a pass is issued only while fewer than three
+claims stand. The root corrects a line on its way out, with the syndromes of
+the next line's first beat found in the cycle of the last beat of the line
+ahead, and it starts the next granted line in the cycle after that last
+beat.
 
 The DRAM port grants a write-back header at the head of its cache's queue
 when a line slot is free and no grant was given in the previous cycle, round
@@ -2154,9 +2156,12 @@ d76491c  The bank's write-back buffer selects  4.4              every run
          its beats with two-way muxes
 42102fa  The bank's victim claims counted in   4.4              fills, every run
          a register
+853e46a  The root's write-back claims counted  4.4              fills, every run
+         in a register
 =======  ====================================  ===============  =================
 
-Commits d551a90, 95dc06a, d76491c and 42102fa came after commit 877544b. On their RTL
+Commits d551a90, 95dc06a, d76491c, 42102fa and 853e46a came after commit
+877544b. On their RTL
 the twelve testbench runs pass in sign-off's bench check of all three levels.
 Coverage, mutants, synthesis of the bank, equivalence, the layouts and
 gate-level simulation are recorded in the run that lands them.
