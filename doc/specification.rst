@@ -2161,10 +2161,20 @@ d76491c  The bank's write-back buffer selects  4.4              every run
 =======  ====================================  ===============  =================
 
 Commits d551a90, 95dc06a, d76491c, 42102fa and 853e46a came after commit
-877544b. On their RTL
-the twelve testbench runs pass in sign-off's bench check of all three levels.
-Coverage, mutants, synthesis of the bank, equivalence, the layouts and
-gate-level simulation are recorded in the run that lands them.
+877544b. At commit 853e46a the twelve testbench runs pass in sign-off's bench
+check of all three levels (32.4 s of runs at the top, 27.9 s at the bank and
+30.7 s at the root), and coverage reaches 99.89% of lines and 99.81% of
+branches at the top, 100% and 100% at the bank and 100% and 99.73% at the
+root. The top's draw at commit d76491c catches 29 of 30 over all modules
+and 17 of 20 in control logic. The bank's draw at commit 42102fa catches 25
+of 30 and 18 of 20, one short of the bar over all modules. One of its
+survivors lies in the new victim buffer: a corrected single error in the
+first beat of a victim is never counted (first_single held at 0), because
+no run reads out a victim with an error in columns 0 to 3 and checks the
+count. A case of run ecc with such an error in a bank line that is evicted
+without a read of its half, and the corrected count checked, fails on that
+mutant. Equivalence, the layouts and gate-level simulation have not been
+run on this RTL.
 
 The reasons are given in the Kintamani-TTC Design Review for the findings,
 in runs so-b1 and so-t1 for the port registers, in run port-p1 for the
