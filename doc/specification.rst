@@ -231,13 +231,14 @@ reserved by a busy miss entry is never chosen as a victim.
 The DRAM port unit takes read and write-back headers from the five caches,
 arbitrates them round robin onto the scheduler port and adds the table base. A
 read carries the tag {cache, entry}, with caches 0 to 3 for the banks and 4
-for the root. A write carries its 512-bit line and gets no response. One
-write-back at a time is granted and assembled across all caches, and its
-header stays at the head of its cache's queue until the write issues, so that
-the cache's order holds. An assembled write takes the request register ahead
-of reads. The write-backs of B0 and B1 pass a registered 2:1 station at B1's
-south edge, and those of B2 and B3 one at B2's, so each side of the south band
-carries one write-back bus. Read returns are captured in port registers at
+for the root. A write carries its 512-bit line and gets no response. Write-back
+headers are granted ahead of their data into three line slots, so that one
+cache alone, or several together, keep the port at one write-back every 2
+cycles (section 4.4). A complete write-back takes the request register ahead
+of reads, and a cache's reads wait while a write-back of that cache holds a
+slot, so that the cache's order holds. The write-backs of B0 and B1 pass a
+registered 2:1 station at B1's south edge, and those of B2 and B3 one at B2's,
+so each side of the south band carries one write-back bus. Read returns are captured in port registers at
 the south edge, enter a holding buffer a cycle later and go to the cache that
 their tag names as a fill when that cache has a fill credit. The port
 registers come first because dram_rsp_valid leaves 433 ps of the cycle after
@@ -554,6 +555,103 @@ write-back at a time and holds the next grant until the assembled write has
 issued, and each cache holds one victim (finding R48 of the Kintamani-TTC
 Design Review, open). The fills run fails on this.
 
+4.4 Write-back
+--------------
+
+Every cache keeps its dirty victims in a write-back buffer of three entries
+(VICTIM_ENTRIES in a bank, WRITEBACK_ENTRIES at the root), which are loaded,
+announced, granted and freed in load order. The DRAM port keeps three line
+slots in grant order. Three entries on each side are the fewest that carry a
+line every 2 cycles, because an entry is held for about 6 cycles from the
+pass that reads its line to the grant that frees it, and a slot for 6 cycles
+from the grant to the issue of its write. With two victim entries a bank
+flush measures 2.98 cycles between write-backs, and with two line slots the
+port carries one every 3.00 cycles. The steps of one line of a bank
+flush are listed in the following table, counted in cycles from the one in
+which the read station picks the flush pass.
+
+=====  ==============================================================
+Cycle  Step
+=====  ==============================================================
+0      flush pass picked
+2      tag corrected (edge 8), header sent when no older header waits
+3      mq_valid high, the header enters the DRAM port queue at the
+       next edge
+4      line in the victim buffer, header granted
+5      mq_grant high
+6      grant in the bank's port register, first beat read, the entry
+       counts as free
+7      first beat on mq_data, second beat read
+8      first beat in the station
+9      second beat in the station, write issued with it
+10     dram_req_valid high
+=====  ==============================================================
+
+A bank loads an evicted or flushed victim at the allocate station (edge 9).
+Its correction passes one beat a cycle through two stages. The first
+registers the beat's syndromes, and the second corrects the beat in the entry,
+so that neither XOR tree follows the other in a cycle. The all-zero check and
+the ECC events of the line are decided with its second beat, and the clear
+and the counter pulses leave a cycle later. An entry sends its header in load
+order, ahead of reads. A flush pass sends its header already from its tag
+read at edge 8 when no older header waits, because the write buffer is empty
+during a flush and the tag read is then the victim's tag. The bank sends the
+first beat of the oldest granted line in the cycle after its port register
+samples mq_grant, and the second beat a cycle later. Every eviction or flush
+pass claims an entry from its pick until its grant arrives, until its clean
+line leaves the buffer or, when it loads nothing, until edge 9. The claims
+are counted in a register, and such a pass is picked only while fewer than
+three stand or a grant arrives in that cycle. An entry whose grant has
+arrived counts as free, because its beats have left before a pass picked in
+that cycle reaches the buffer.
+
+The root loads its victim in the read stage of an eviction or flush pass. A
+dirty victim sends its header in that same cycle when no older header waits.
+A flush or eviction pass claims an entry from its issue until its line starts
+to send, or until its read stage when it captures nothing, and the claims
+are counted in a register. Such a pass is issued only while fewer than three
+claims stand. The root corrects a line on its way out, with the syndromes of
+the next line's first beat found in the cycle of the last beat of the line
+ahead, and it starts the next granted line in the cycle after that last
+beat.
+
+The DRAM port grants a write-back header at the head of its cache's queue
+when a line slot is free and no grant was given in the previous cycle, round
+robin among the caches. The header leaves its queue with the grant, which
+returns its header credit, and takes the next slot. Every cache's first beat
+reaches the port 4 cycles after mq_grant is set, so the beats of successive
+grants arrive back to back and in grant order, and at most one of the two
+stations and the root carries a beat in a cycle. The oldest slot issues once
+its first beat is stored and its second is stored or arriving, and the
+arriving beat then goes straight to the request register. Header credits
+number 4 for each cache (DRAM_CREDITS), enough to cover the 5 cycles from a
+header to the return of its credit at one header every 2 cycles.
+
+A flush of the caches measures the interval between write-backs on the
+scheduler port with dram_req_ready held high. The figures before and after
+this write-back path are given in the following table (the project's own
+measurement at commit 95dc06a).
+
+===============================================  ===========  ===========
+Flush                                            Before       After
+===============================================  ===========  ===========
+One bank, 256 dirty lines                        11.96        2.00
+Four banks, 64 dirty lines each, on the port     9.00         2.00
+Root, 256 dirty lines, after the banks finish    9.00         2.00
+===============================================  ===========  ===========
+
+Synthesis of the bank at commit 42102fa gives 76,316 cells, 14,924 of them
+registers, against 70,129 and 13,644 at commit 457ed31, and its estimate of
+the layout meets the clock with 6 ps to spare (1 ps before). The latest path
+of the estimate runs from the victim buffer's syndrome pointer to the
+syndrome registers.
+
+The fills run of the testbench checks the target. It flushes 64 dirty lines
+of bank 1 and then 32 of each bank, and times each flush from its first
+write-back to its last (writeback_interval_cycles). It measures 12.00 and
+9.00 cycles on the RTL of commit 457ed31, where it fails, and 2.00 and 2.00
+at commit 720c6d7.
+
 5 Ordering
 ==========
 
@@ -857,7 +955,9 @@ idle for 12 consecutive cycles at the register port, and the count restarts at
 the write that clears enable. The window covers a clear or a write-back beat
 in transit between two units, the requests accepted after enable was cleared
 and the link registers of section 3.5. The top then pulses ctl_flush. The
-flush lasts at least 13 cycles and ends when every init_done is high, so a
+flush lasts at least 13 cycles and ends when every init_done is high and the
+DRAM port reports idle through as many link registers, so every write-back of
+the flush has been taken by the scheduler by then. A
 cache must drop init_done within 7 cycles of the pulse reaching its port. A
 cache drains its write buffer, waits until its miss entries are idle, reads
 every set and way, writes back the dirty lines and invalidates every line.
@@ -2075,7 +2175,36 @@ ccdffa4  A bank drain waits while a write of   4.2              random
 87f47dd  A bank write through the write        4.1              ecc
          buffer counts every poisoned column
          of its half
+d551a90  Write-back grants ahead into three    3.4, 4.4, 7.4,   fills, dram_image
+         line slots, three bank victim         I 3, I 4
+         entries, 4 header credits, and the
+         flush end waits for the DRAM port
+         (finding R48)
+95dc06a  Three root write-back entries         4.4, I 4         fills, dram_image
+         (finding R48)
+d76491c  The bank's write-back buffer selects  4.4              every run
+         its beats with two-way muxes
+42102fa  The bank's victim claims counted in   4.4              fills, every run
+         a register
+853e46a  The root's write-back claims counted  4.4              fills, every run
+         in a register
 =======  ====================================  ===============  =================
+
+Commits d551a90, 95dc06a, d76491c, 42102fa and 853e46a came after commit
+877544b. At commit 853e46a the twelve testbench runs pass in sign-off's bench
+check of all three levels (32.4 s of runs at the top, 27.9 s at the bank and
+30.7 s at the root), and coverage reaches 99.89% of lines and 99.81% of
+branches at the top, 100% and 100% at the bank and 100% and 99.73% at the
+root. The top's draw at commit d76491c catches 29 of 30 over all modules
+and 17 of 20 in control logic. The bank's draw at commit 42102fa catches 25
+of 30 and 18 of 20, one short of the bar over all modules. One of its
+survivors lies in the new victim buffer: a corrected single error in the
+first beat of a victim is never counted (first_single held at 0), because
+no run reads out a victim with an error in columns 0 to 3 and checks the
+count. A case of run ecc with such an error in a bank line that is evicted
+without a read of its half, and the corrected count checked, fails on that
+mutant. Equivalence, the layouts and gate-level simulation have not been
+run on this RTL.
 
 The reasons are given in the Kintamani-TTC Design Review for the findings,
 in runs so-b1 and so-t1 for the port registers, in run port-p1 for the
