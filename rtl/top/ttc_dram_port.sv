@@ -212,16 +212,19 @@ module ttc_dram_port
   // grant, so the beats of successive grants arrive back to back and in
   // grant order. A slot is taken at the grant, which keeps the lines in
   // flight within the slots when the scheduler holds dram_req_ready low. A
-  // cache's reads wait until its granted write-backs have issued.
+  // read waits only while a granted write-back of its own line is in a slot,
+  // so a cache's fills are not held behind its write-backs of other lines.
   function automatic logic [SLOT_INDEX-1:0] next_slot(logic [SLOT_INDEX-1:0] slot);
     return (slot == SLOT_INDEX'(SLOTS - 1)) ? '0 : slot + 1'b1;
   endfunction
 
   always_comb begin
     write_pending = '0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (slot_valid[slot]) begin
-        write_pending[slot_cache[slot]] = 1'b1;
+    for (int cache = 0; cache < CACHES; cache++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (slot_valid[slot] && slot_cache[slot] == CACHE_INDEX'(cache) && slot_addr[slot] == head_addr[cache]) begin
+          write_pending[cache] = 1'b1;
+        end
       end
     end
   end
