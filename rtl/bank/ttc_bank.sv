@@ -521,7 +521,19 @@ module ttc_bank
     end
   end
 
-  assign victim_room = (victim_claims != 2'(VICTIM_ENTRIES)) || grant;
+  // The victim buffer's load register takes a line every other cycle, so
+  // eviction and flush passes are picked at least 2 cycles apart.
+  logic victim_picked;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      victim_picked <= 1'b0;
+    end else begin
+      victim_picked <= evict_issued || flush_issued;
+    end
+  end
+
+  assign victim_room = ((victim_claims != 2'(VICTIM_ENTRIES)) || grant) && !victim_picked;
 
   // The write of the edge 10 station reaches the buffer only after the next
   // operation has looked there, so no operation follows a write of its set
