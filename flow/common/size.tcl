@@ -45,6 +45,15 @@ set width  [expr {ceil($core_area / $height / $site) * $site}]
 # The logic column between the two macro columns keeps at least 20 um.
 set width  [expr {max($width, ceil((2 * $widest + 20.0) / $site) * $site)}]
 
+# The outline never exceeds the partition's area limit. Logic added after
+# the RTL freeze then raises the utilization above the target instead.
+set die_limit $::env(TTC_DIE_AREA_LIMIT_UM2)
+set width_limit [expr {floor(($die_limit / ($height + 2 * $margin) - 2 * $margin) / $site) * $site}]
+if {$width > $width_limit} {
+  puts "size: width [format %.3f $width] um held at [format %.3f $width_limit] um by the area limit"
+  set width $width_limit
+}
+
 set core_x1 [format %.3f [expr {$margin + $width}]]
 set core_y1 [format %.3f [expr {$margin + $height}]]
 set die_x1  [format %.3f [expr {2 * $margin + $width}]]
@@ -57,4 +66,4 @@ puts $out "export DIE_AREA  = 0 0 $die_x1 $die_y1"
 close $out
 
 puts "size: cells [format %.1f $cell_area] um2, swap [format %.1f $swap_area] um2, macros [format %.1f $macro_area] um2"
-puts "size: core [format %.3f $width] x $height um at $::env(TTC_UTILIZATION)"
+puts "size: core [format %.3f $width] x $height um, [format %.1f [expr {100.0 * ($cell_area + $swap_area + $macro_area) / ($width * $height)}]]% used"

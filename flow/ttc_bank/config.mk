@@ -7,6 +7,9 @@ TTC_MACROS         = fakeram7_64x256 fakeram7_64x28
 
 include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))/../common/partition.mk
 
+# Outline area limit of the specification (um2)
+export TTC_DIE_AREA_LIMIT_UM2 = 42100
+
 # Routed hold repair with the inputs at the early figure of mode shift
 export TTC_INPUT_HOLD = 1
 

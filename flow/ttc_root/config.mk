@@ -8,6 +8,9 @@ TTC_ROOT_FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 
 include $(TTC_ROOT_FLOW_DIR)/../common/partition.mk
 
+# Outline area limit of the specification (um2)
+export TTC_DIE_AREA_LIMIT_UM2 = 37650
+
 # Macros in four corner groups around a logic band
 export MACRO_PLACEMENT_TCL = $(TTC_ROOT_FLOW_DIR)macros.tcl
 
