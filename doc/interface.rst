@@ -199,10 +199,11 @@ for a disable and flush to complete.
 ----------------
 
 dram_req_addr is {LEAF_BASE[29:23], L} for a leaf line and {ROOT_BASE[29:14],
-R} for a root line. The requests of one cache reach the scheduler in the order
-in which that cache made them, so a write-back of a line reaches it before a
-later read of the same line. Requests of different caches address different
-tables and their order is free. Every return is captured in port registers
+R} for a root line. The requests of one cache for one line reach the
+scheduler in the order in which that cache made them, so a write-back of a
+line reaches it before a later read of the same line. A read of another line
+can reach it ahead of a write-back that the cache made earlier. Requests of
+different caches address different tables and their order is free. Every return is captured in port registers
 at the south edge and enters the two-entry holding buffer in the next cycle.
 dram_rsp_ready comes from a register and never depends on dram_rsp_valid in
 the same cycle. It is set for the next cycle while the buffer's entries after

@@ -235,8 +235,11 @@ for the root. A write carries its 512-bit line and gets no response. Write-back
 headers are granted ahead of their data into three line slots, so that one
 cache alone, or several together, keep the port at one write-back every 2
 cycles (section 4.4). A complete write-back takes the request register ahead
-of reads, and a cache's reads wait while a write-back of that cache holds a
-slot, so that the cache's order holds. The write-backs of B0 and B1 pass a
+of reads. A read waits while a granted write-back of the same cache and
+address holds a slot, so that a line's write-back reaches the scheduler
+before its refill. A read of another line passes the cache's granted
+write-backs, because a cache that evicts a dirty line for each fill would
+otherwise move a line only every 3.5 cycles. The write-backs of B0 and B1 pass a
 registered 2:1 station at B1's south edge, and those of B2 and B3 one at B2's,
 so each side of the south band carries one write-back bus. Read returns are captured in port registers at
 the south edge, enter a holding buffer a cycle later and go to the cache that
@@ -558,12 +561,12 @@ Design Review, open). The fills run fails on this.
 4.4 Write-back
 --------------
 
-Every cache keeps its dirty victims in a write-back buffer of three entries
+Every cache keeps its victims in a write-back buffer of three lines
 (VICTIM_ENTRIES in a bank, WRITEBACK_ENTRIES at the root), which are loaded,
 announced, granted and freed in load order. The DRAM port keeps three line
-slots in grant order. Three entries on each side are the fewest that carry a
-line every 2 cycles, because an entry is held for about 6 cycles from the
-pass that reads its line to the grant that frees it, and a slot for 6 cycles
+slots in grant order. Three lines on each side are the fewest that carry a
+line every 2 cycles, because a line is claimed for about 6 cycles from the
+pass that reads it to the grant that frees it, and a slot for 6 cycles
 from the grant to the issue of its write. With two victim entries a bank
 flush measures 2.98 cycles between write-backs, and with two line slots the
 port carries one every 3.00 cycles. The steps of one line of a bank
@@ -577,33 +580,42 @@ Cycle  Step
 2      tag corrected (edge 8), header sent when no older header waits
 3      mq_valid high, the header enters the DRAM port queue at the
        next edge
-4      line in the victim buffer, header granted
-5      mq_grant high
-6      grant in the bank's port register, first beat read, the entry
-       counts as free
+4      line in the load register, header granted
+5      syndromes registered, mq_grant high, line corrected
+6      line at the head of the send queue, grant in the bank's port
+       register, first beat read, the line's claim ends
 7      first beat on mq_data, second beat read
 8      first beat in the station
 9      second beat in the station, write issued with it
 10     dram_req_valid high
 =====  ==============================================================
 
-A bank loads an evicted or flushed victim at the allocate station (edge 9).
-Its correction passes one beat a cycle through two stages. The first
-registers the beat's syndromes, and the second corrects the beat in the entry,
-so that neither XOR tree follows the other in a cycle. The all-zero check and
-the ECC events of the line are decided with its second beat, and the clear
-and the counter pulses leave a cycle later. An entry sends its header in load
-order, ahead of reads. A flush pass sends its header already from its tag
+A bank loads an evicted or flushed victim at the allocate station (edge 9)
+into a load register. The syndromes of all eight columns are registered in
+the next cycle, and the whole line is corrected in the cycle after that, so
+that neither XOR tree follows the other in a cycle. The all-zero check and
+the ECC events of the line are decided with the correction, and the clear
+and the counter pulses leave a cycle later. A clean line then leaves the
+buffer. A dirty line moves, corrected, into a send queue of two entries when
+an entry is free or frees in that cycle, and otherwise waits in the load
+register. The load register is free again 2 cycles after a load, so
+eviction and flush passes are picked at least 2 cycles apart. Each line
+reaches the buffer's output through one 4:1 beat selection, which keeps the
+buffer's wiring to that of its three line registers. A line sends its header
+in load order, ahead of reads. A flush pass sends its header already from its tag
 read at edge 8 when no older header waits, because the write buffer is empty
 during a flush and the tag read is then the victim's tag. The bank sends the
-first beat of the oldest granted line in the cycle after its port register
-samples mq_grant, and the second beat a cycle later. Every eviction or flush
-pass claims an entry from its pick until its grant arrives, until its clean
-line leaves the buffer or, when it loads nothing, until edge 9. The claims
-are counted in a register, and such a pass is picked only while fewer than
-three stand or a grant arrives in that cycle. An entry whose grant has
-arrived counts as free, because its beats have left before a pass picked in
-that cycle reaches the buffer.
+first beat of the send queue's head in the cycle after its port register
+samples mq_grant, and the second beat a cycle later. Grants come in header
+order and at least 2 cycles apart, so a grant always finds its line
+corrected at the head of the queue. Every eviction or flush
+pass claims a line of the buffer from its pick until its grant arrives,
+until its clean line leaves the buffer or, when it loads nothing, until
+edge 9. The claims are counted in a register, and such a pass is picked only
+while fewer than three stand or a grant arrives in that cycle. A line whose
+grant has arrived counts as free, because its beats have left, and the load
+register's line has moved up, before a pass picked in that cycle reaches
+the buffer.
 
 The root loads its victim in the read stage of an eviction or flush pass. A
 dirty victim sends its header in that same cycle when no older header waits.
@@ -684,9 +696,10 @@ needed are given in section 5.2.
    to L was forwarded in (s, c], the bit is 1 and its column is correctable.
    Otherwise it is dropped. A taken clear writes the bit through the root's
    write path.
-7. The DRAM port keeps each cache's requests in order, so a write-back always
-   reaches the scheduler before a later refill of the same line. The
-   scheduler must perform requests to one address in acceptance order.
+7. The DRAM port keeps each cache's requests for one line in order, so a
+   write-back always reaches the scheduler before a later refill of the same
+   line. The scheduler must perform requests to one address in acceptance
+   order.
 8. A write is acknowledged once it is ordered: at the root when it is dropped,
    and at the bank when it hits, joins a miss entry or allocates one.
 9. A read of an uncorrectable column is answered with error = 1 and counted.
