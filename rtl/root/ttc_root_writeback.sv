@@ -30,73 +30,209 @@ module ttc_root_writeback
   output logic                      mq_data_valid,
   output logic [BEAT_BITS-1:0]      mq_data,
 
-  // one pulse each per written-back line
+  // one pulse each per written-back line, at its correction
   output logic                      ecc_corrected,
   output logic                      ecc_uncorrectable
 );
 
   localparam int BEAT_INDEX_BITS = (LINE_BEATS > 1) ? $clog2(LINE_BEATS) : 1;
-  localparam int ENTRIES         = WRITEBACK_ENTRIES;
-  localparam int INDEX_BITS      = $clog2(ENTRIES);
+  localparam int LINE_DATA       = 8 * COLUMN_BITS;
+  localparam int QUEUE           = WRITEBACK_ENTRIES - 1;
+  localparam int QUEUE_BITS      = $clog2(QUEUE);
 
-  logic [COLUMN_BITS-1:0]     line_data   [ENTRIES][8];
-  logic [CHECK_BITS-1:0]      line_check  [ENTRIES][8];
-  logic [ROOT_LINE_BITS-1:0]  line_number [ENTRIES];
-  logic [ENTRIES-1:0]         held;
-  logic [ENTRIES-1:0]         announced;
-  logic [INDEX_BITS-1:0]      head;
-  logic [INDEX_BITS-1:0]      tail;
-  logic [INDEX_BITS-1:0]      send_entry;
-  logic [INDEX_BITS-1:0]      next_entry;
-  logic [INDEX_BITS-1:0]      oldest_unsent;
-  logic                       tail_free;
+  logic                       load_held;
+  logic                       load_announced;
+  logic                       load_leave;
+  logic                       syndrome_pending;
+  logic                       load_free;
+  logic                       queue_room;
+  logic                       queue_enter;
+  logic                       head_leave;
   logic                       granted;
   logic                       sending;
   logic [BEAT_INDEX_BITS-1:0] beat;
   logic                       last_beat;
-  logic                       seen_corrected;
-  logic                       seen_uncorrectable;
+  logic [QUEUE_BITS-1:0]      queue_head;
+  logic [QUEUE_BITS-1:0]      queue_tail;
+  logic [QUEUE_BITS-1:0]      queue_next;
+  logic [QUEUE_BITS-1:0]      header_index;
+  logic                       header_from_queue;
+  logic                       header_from_load;
 
-  function automatic logic [INDEX_BITS-1:0] following(logic [INDEX_BITS-1:0] index);
-    return (index == INDEX_BITS'(ENTRIES - 1)) ? '0 : index + 1'b1;
+  function automatic logic [QUEUE_BITS-1:0] following(logic [QUEUE_BITS-1:0] index);
+    return (index == QUEUE_BITS'(QUEUE - 1)) ? '0 : index + 1'b1;
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Buffer
+  // Load register
   // ---------------------------------------------------------------------------
-  // Lines are kept in capture order. The entry at the tail loads behind a
-  // clock gate on every eviction or flush read while it is free, clean
-  // victims too, which keeps the tag check off the gate's enable. It is free
-  // in the cycle in which its last beat leaves.
-  assign last_beat = (beat == BEAT_INDEX_BITS'(LINE_BEATS - 1));
-  assign tail_free = !held[tail] || (sending && last_beat && send_entry == tail);
+  // The register loads behind a clock gate on every eviction or flush read
+  // while it is free, clean victims too, which keeps the tag check off the
+  // gate's enable. A captured line is corrected whole in the register and
+  // moves to the send queue, which leaves the macro outputs one load as
+  // with a single victim entry.
+  logic                      load_clock;
+  logic [ROOT_LINE_BITS-1:0] load_line;
+  logic [LINE_DATA-1:0]      load_data;
+  logic [8*CHECK_BITS-1:0]   load_check;
 
-  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
-    logic line_clock;
+  assign load_free = !load_held || load_leave;
 
-    ttc_clock_gate u_line_gate (
-      .clk         (clk),
-      .enable      (capture_window && tail_free && tail == INDEX_BITS'(entry)),
-      .test_enable (test_enable),
-      .gated_clk   (line_clock)
+  ttc_clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (capture_window && load_free),
+    .test_enable (test_enable),
+    .gated_clk   (load_clock)
+  );
+
+  always_ff @(posedge load_clock) begin
+    load_line  <= capture_line;
+    load_data  <= capture_data;
+    load_check <= capture_check;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Correction of the whole line; an uncorrectable column goes out as all ones
+  // ---------------------------------------------------------------------------
+  logic [7:0][CHECK_BITS-1:0]  line_syndrome;
+  logic [LINE_DATA-1:0]        line_corrected;
+  logic [7:0]                  column_single;
+  logic [7:0]                  column_double;
+
+  for (genvar column = 0; column < 8; column++) begin : g_column
+    logic [COLUMN_BITS-1:0] raw;
+    logic [CHECK_BITS-1:0]  syndrome;
+    logic [COLUMN_BITS-1:0] fixed;
+
+    assign raw = load_data[column*COLUMN_BITS +: COLUMN_BITS];
+
+    ttc_secded_syndrome #(
+      .DATA_BITS  (COLUMN_BITS),
+      .CHECK_BITS (CHECK_BITS)
+    ) u_syndrome (
+      .data     (raw),
+      .check    (load_check[column*CHECK_BITS +: CHECK_BITS]),
+      .syndrome (syndrome)
     );
 
-    logic [ROOT_LINE_BITS-1:0] number;
-    logic [2*WORD_BITS-1:0]    data;
-    logic [8*CHECK_BITS-1:0]   check;
-
-    always_ff @(posedge line_clock) begin
-      number <= capture_line;
-      data   <= capture_data;
-      check  <= capture_check;
+    always_ff @(posedge clk) begin
+      if (syndrome_pending) begin
+        line_syndrome[column] <= syndrome;
+      end
     end
 
-    assign line_number[entry] = number;
-    for (genvar column = 0; column < 8; column++) begin : g_column
-      assign line_data[entry][column]  = data[COLUMN_BITS*column +: COLUMN_BITS];
-      assign line_check[entry][column] = check[CHECK_BITS*column +: CHECK_BITS];
+    ttc_secded_correct #(
+      .DATA_BITS  (COLUMN_BITS),
+      .CHECK_BITS (CHECK_BITS)
+    ) u_correct (
+      .data         (raw),
+      .syndrome     (line_syndrome[column]),
+      .corrected    (fixed),
+      .single_error (column_single[column]),
+      .double_error (column_double[column])
+    );
+
+    assign line_corrected[column*COLUMN_BITS +: COLUMN_BITS] = column_double[column] ? '1 : fixed;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Load register state and ECC events
+  // ---------------------------------------------------------------------------
+  logic checked;
+  logic check_now;
+
+  assign check_now  = load_held && !syndrome_pending && !checked;
+  assign load_leave = load_held && !syndrome_pending && queue_room;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_held         <= 1'b0;
+      load_announced    <= 1'b0;
+      syndrome_pending  <= 1'b0;
+      checked           <= 1'b0;
+      ecc_corrected     <= 1'b0;
+      ecc_uncorrectable <= 1'b0;
+    end else begin
+      if (capture) begin
+        load_held        <= 1'b1;
+        load_announced   <= header_sent && !header_from_queue && !header_from_load;
+        syndrome_pending <= 1'b1;
+        checked          <= 1'b0;
+      end else begin
+        syndrome_pending <= 1'b0;
+        if (load_leave) begin
+          load_held <= 1'b0;
+        end
+        if (check_now) begin
+          checked <= 1'b1;
+        end
+        if (header_sent && header_from_load) begin
+          load_announced <= 1'b1;
+        end
+      end
+      ecc_corrected     <= check_now && (column_single != '0);
+      ecc_uncorrectable <= check_now && (column_double != '0);
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Send queue
+  // ---------------------------------------------------------------------------
+  // Corrected lines wait here in capture order for their grants. Grants come
+  // in header order at least two cycles apart, so each finds its line at the
+  // head, and the head leaves with its last beat.
+  logic [LINE_DATA-1:0]      queue_data      [QUEUE];
+  logic [ROOT_LINE_BITS-1:0] queue_line      [QUEUE];
+  logic [QUEUE-1:0]          queue_held;
+  logic [QUEUE-1:0]          queue_announced;
+
+  assign last_beat   = (beat == BEAT_INDEX_BITS'(LINE_BEATS - 1));
+  assign head_leave  = sending && last_beat;
+  assign queue_room  = !queue_held[queue_tail] || (head_leave && queue_tail == queue_head);
+  assign queue_enter = load_leave;
+  assign queue_next  = following(queue_head);
+
+  for (genvar entry = 0; entry < QUEUE; entry++) begin : g_queue
+    always_ff @(posedge clk) begin
+      if (queue_enter && queue_tail == QUEUE_BITS'(entry)) begin
+        queue_data[entry] <= line_corrected;
+        queue_line[entry] <= load_line;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        queue_held[entry]      <= 1'b0;
+        queue_announced[entry] <= 1'b0;
+      end else begin
+        if (queue_enter && queue_tail == QUEUE_BITS'(entry)) begin
+          queue_held[entry]      <= 1'b1;
+          queue_announced[entry] <= load_announced || (header_sent && header_from_load);
+        end else if (head_leave && queue_head == QUEUE_BITS'(entry)) begin
+          queue_held[entry] <= 1'b0;
+        end
+        if (header_sent && header_from_queue && header_index == QUEUE_BITS'(entry)) begin
+          queue_announced[entry] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_head <= '0;
+      queue_tail <= '0;
+    end else begin
+      if (queue_enter) begin
+        queue_tail <= following(queue_tail);
+      end
+      if (head_leave) begin
+        queue_head <= queue_next;
+      end
+    end
+  end
+
+  assign holding = load_held || (queue_held != '0);
 
   // ---------------------------------------------------------------------------
   // Headers
@@ -105,174 +241,82 @@ module ttc_root_writeback
   // is waiting to send one, so that its grant can return before the buffer
   // fills.
   always_comb begin
-    oldest_unsent = tail;
-    for (int step = ENTRIES - 1; step >= 0; step--) begin
-      logic [INDEX_BITS-1:0] index;
-      index = head;
-      for (int count = 0; count < step; count++) begin
-        index = following(index);
-      end
-      if (held[index] && !announced[index]) begin
-        oldest_unsent = index;
-      end
+    header_from_queue = 1'b0;
+    header_from_load  = 1'b0;
+    header_index      = queue_head;
+    if (queue_held[queue_head] && !queue_announced[queue_head]) begin
+      header_from_queue = 1'b1;
+    end else if (queue_held[queue_next] && !queue_announced[queue_next]) begin
+      header_from_queue = 1'b1;
+      header_index      = queue_next;
+    end else if (load_held && !load_announced) begin
+      header_from_load = 1'b1;
     end
   end
 
-  assign header_pending = (held & ~announced) != '0 || capture;
-  assign header_line    = ((held & ~announced) != '0) ? line_number[oldest_unsent] : capture_line;
-
-  // ---------------------------------------------------------------------------
-  // Beat correction; an uncorrectable column goes out as all ones
-  // ---------------------------------------------------------------------------
-  // The syndromes of each beat are found a cycle ahead, those of the first
-  // beat while the line waits for its grant.
-  logic [BEAT_INDEX_BITS-1:0] next_beat;
-  logic [LINE_COLUMNS-1:0]    lane_single;
-  logic [LINE_COLUMNS-1:0]    lane_double;
-  logic [BEAT_BITS-1:0]       beat_data;
-
-  assign next_beat  = (sending & ~last_beat) ? beat + 1'b1 : '0;
-  assign next_entry = (sending & ~last_beat) ? send_entry
-                    : (sending ? following(send_entry) : head);
-
-  for (genvar lane = 0; lane < LINE_COLUMNS; lane++) begin : g_lane
-    logic [2:0]             column;
-    logic [2:0]             next_column;
-    logic [CHECK_BITS-1:0]  next_syndrome;
-    logic [CHECK_BITS-1:0]  syndrome;
-    logic [COLUMN_BITS-1:0] corrected;
-
-    if (LINE_BEATS > 1) begin : g_column
-      assign column = 3'(lane) + 3'(LINE_COLUMNS * beat);
-    end else begin : g_column
-      assign column = 3'(lane);
-    end
-
-    assign next_column = 3'(lane) + 3'(LINE_COLUMNS * next_beat);
-
-    ttc_secded_syndrome #(
-      .DATA_BITS  (COLUMN_BITS),
-      .CHECK_BITS (CHECK_BITS)
-    ) u_syndrome (
-      .data     (line_data[next_entry][next_column]),
-      .check    (line_check[next_entry][next_column]),
-      .syndrome (next_syndrome)
-    );
-
-    always_ff @(posedge clk) begin
-      syndrome <= next_syndrome;
-    end
-
-    ttc_secded_correct #(
-      .DATA_BITS  (COLUMN_BITS),
-      .CHECK_BITS (CHECK_BITS)
-    ) u_correct (
-      .data         (line_data[send_entry][column]),
-      .syndrome     (syndrome),
-      .corrected    (corrected),
-      .single_error (lane_single[lane]),
-      .double_error (lane_double[lane])
-    );
-
-    assign beat_data[COLUMN_BITS*lane +: COLUMN_BITS] = lane_double[lane] ? '1 : corrected;
-  end
+  assign header_pending = header_from_queue || header_from_load || capture;
+  assign header_line    = header_from_queue ? queue_line[header_index]
+                        : (header_from_load ? load_line : capture_line);
 
   // ---------------------------------------------------------------------------
   // Grant and beats
   // ---------------------------------------------------------------------------
-  // Grants arrive in header order, at least two cycles apart, so the next
-  // line starts in the cycle after the last beat of the one before.
   always_ff @(posedge clk) begin
     granted <= mq_grant;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head               <= '0;
-      tail               <= '0;
-      held               <= '0;
-      announced          <= '0;
-      sending            <= 1'b0;
-      send_entry         <= '0;
-      beat               <= '0;
-      mq_data_valid      <= 1'b0;
-      seen_corrected     <= 1'b0;
-      seen_uncorrectable <= 1'b0;
-      ecc_corrected      <= 1'b0;
-      ecc_uncorrectable  <= 1'b0;
+      sending       <= 1'b0;
+      beat          <= '0;
+      mq_data_valid <= 1'b0;
     end else begin
-      if (header_sent && (held & ~announced) != '0) begin
-        announced[oldest_unsent] <= 1'b1;
-      end
-
-      if (sending & last_beat) begin
-        held[send_entry] <= 1'b0;
-        head             <= following(head);
-      end
-
-      if (capture && tail_free) begin
-        held[tail]      <= 1'b1;
-        announced[tail] <= header_sent && (held & ~announced) == '0;
-        tail            <= following(tail);
-      end
-
       if (granted) begin
-        sending    <= 1'b1;
-        send_entry <= next_entry;
-      end else if (sending & last_beat) begin
+        sending <= 1'b1;
+      end else if (head_leave) begin
         sending <= 1'b0;
       end
-
       if (sending) begin
         beat <= last_beat ? '0 : beat + 1'b1;
       end
-
       mq_data_valid <= sending;
-
-      if (sending & last_beat) begin
-        seen_corrected     <= 1'b0;
-        seen_uncorrectable <= 1'b0;
-      end else if (sending) begin
-        seen_corrected     <= seen_corrected | (|lane_single);
-        seen_uncorrectable <= seen_uncorrectable | (|lane_double);
-      end
-
-      ecc_corrected     <= sending & last_beat & (seen_corrected | (|lane_single));
-      ecc_uncorrectable <= sending & last_beat & (seen_uncorrectable | (|lane_double));
     end
   end
 
   always_ff @(posedge clk) begin
     if (sending) begin
-      mq_data <= beat_data;
+      mq_data <= queue_data[queue_head][beat*BEAT_BITS +: BEAT_BITS];
     end
   end
 
   // ---------------------------------------------------------------------------
   // Room for a pass issued now
   // ---------------------------------------------------------------------------
-  // An eviction or flush pass claims an entry when it is issued and keeps
-  // the claim until its line starts to send, or until its read stage when it
-  // captures nothing. A pass issued now captures two cycles later, when a
-  // line whose beats have started is free. The count is kept in a register
-  // so that the issue sees it early.
+  // An eviction or flush pass claims a line of the buffer when it is issued
+  // and keeps the claim until its line starts to send, or until its read
+  // stage when it captures nothing. The load register takes a line every
+  // other cycle, so such passes are issued at least two cycles apart. The
+  // count is kept in a register so that the issue sees it early.
   logic [1:0] claims;
+  logic       claimed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      claims <= '0;
+      claims  <= '0;
+      claimed <= 1'b0;
     end else begin
-      claims <= claims + 2'(claim) - 2'(capture_window && !capture) - 2'(granted);
+      claims  <= claims + 2'(claim) - 2'(capture_window && !capture) - 2'(granted);
+      claimed <= claim;
     end
   end
 
-  assign room = claims != 2'(ENTRIES);
-
-  assign holding = held != '0;
+  assign room = (claims != 2'(WRITEBACK_ENTRIES)) && !claimed;
 
 `ifndef SYNTHESIS
-  capture_free : assert property (@(posedge clk) disable iff (!rst_n) capture |-> tail_free);
-  granted_held : assert property (@(posedge clk) disable iff (!rst_n) granted |-> held[next_entry] && announced[next_entry]);
+  capture_free : assert property (@(posedge clk) disable iff (!rst_n) capture |-> load_free);
+  granted_held : assert property (@(posedge clk) disable iff (!rst_n)
+    granted |-> (queue_held[sending && last_beat ? queue_next : queue_head]
+                 && queue_announced[sending && last_beat ? queue_next : queue_head]));
 `endif
 
 endmodule
