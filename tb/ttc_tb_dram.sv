@@ -93,6 +93,7 @@ module ttc_tb_dram
       end
       dram_memory.write(dram_req_addr, dram_req_data);
       dram_memory.count_write(dram_req_addr);
+      dram_write_cycle[dram_req_addr] = cycle;
       dram_writes[cache]++;
       if (writeback_count[cache] == 0) begin
         writeback_first_cycle[cache] = cycle;
@@ -121,6 +122,7 @@ module ttc_tb_dram
     tag_busy[dram_req_tag] = 1'b1;
     dram_reads[cache]++;
     dram_memory.count_read(dram_req_addr);
+    dram_read_cycle[dram_req_addr] = cycle;
 
     // Data is taken at acceptance, so requests to one address act in acceptance order.
     response.tag  = dram_req_tag;

@@ -106,6 +106,10 @@ package ttc_tb_pkg;
   longint writeback_last_cycle [5];
   longint writeback_count [5];
 
+  // Cycle of the last read and write that the scheduler took, per address
+  longint dram_read_cycle [bit [29:0]];
+  longint dram_write_cycle [bit [29:0]];
+
   // ===========================================================================
   // DRAM image, 512-bit lines at line addresses
   // ===========================================================================
