@@ -1489,6 +1489,131 @@ module ttc_tb;
     end
   endtask
 
+  // Dirty lines of other caches fill the request register and the three
+  // line slots of the DRAM port while the scheduler takes nothing. A dirty
+  // line X is then pushed out and read again, so that its write-back waits
+  // for a slot and its refill queues behind it. When the scheduler resumes,
+  // X's slot is granted with its beats still to come, and only the refill's
+  // wait for it keeps the refill behind the write-back. The read must then
+  // see the written tags, which differ from those that DRAM held before.
+  int refill_checked = 0;
+  int refill_close = 0;
+  int refill_hits = 0;
+
+  task automatic check_refill_order(bit [29:0] addr, int reads_before, int writes_before, string what);
+    longint gap;
+    if (dram_memory.writes_of(addr) != writes_before + 1 || dram_memory.reads_of(addr) > reads_before + 1) begin
+      bench_error($sformatf("%s: %0d write-backs and %0d refills of %h, expected one write-back", what,
+                            dram_memory.writes_of(addr) - writes_before, dram_memory.reads_of(addr) - reads_before,
+                            addr));
+      return;
+    end
+    if (dram_memory.reads_of(addr) == reads_before) begin
+      refill_hits++;
+      return;
+    end
+    gap = dram_read_cycle[addr] - dram_write_cycle[addr];
+    if (gap <= 0) begin
+      bench_error($sformatf("%s: refill of %h reached the scheduler %0d cycles before its write-back", what, addr,
+                            -gap));
+    end
+    refill_checked++;
+    if (gap <= 2) begin
+      refill_close++;
+    end
+  endtask
+
+  // A root line X is made dirty by a set-write and pushed out by reads of
+  // four fresh root lines of its set.
+  task automatic refill_behind_held_write_back(int bank, bit root, int tag);
+    logic [22:0]  fillers [$];
+    logic [22:0]  line;
+    logic [13:0]  root_line;
+    logic [511:0] data;
+    bit [29:0]    addr;
+    int           reads_before;
+    int           writes_before;
+
+    // dirty fillers and X
+    for (int other = 0; other < 4; other++) begin
+      if (other != bank || root) begin
+        fillers.push_back(leaf_line(other, 20 + bank, tag + 2 * other));
+      end
+    end
+    if (!root) begin
+      fillers.push_back(leaf_line((bank + 1) % 4, 21 + bank, tag + 8));
+    end
+    foreach (fillers[index]) begin
+      data = random_line();
+      preload(fillers[index], data);
+      send_write(fillers[index], 0, ~data[3:0]);
+    end
+    if (root) begin
+      root_line = {8'(8'hC1 + 2 * bank), 6'(bank * 7 + 2)};
+      line      = {root_line, 9'(bank * 5 + 1)};
+      addr      = {root_base[29:14], root_line};
+      send_read({root_line, 9'h1FF}, 0);
+      send_write(line, 0, 4'h9);
+    end else begin
+      line = leaf_line(bank, 20 + bank, tag + 10);
+      addr = dram_memory.leaf_table_addr(line);
+      data = random_line();
+      preload(line, data);
+      send_read(line, 1);
+      send_write(line, 0, ~data[3:0]);
+    end
+    evict_round++;
+    foreach (fillers[index]) begin
+      for (int slot = 1; slot <= 4; slot++) begin
+        send_read(evictor(fillers[index], slot), 0);
+      end
+    end
+    if (!root) begin
+      for (int slot = 1; slot <= 4; slot++) begin
+        send_read(evictor(line, slot), 0);
+      end
+    end
+    drain();
+    reads_before  = dram_memory.reads_of(addr);
+    writes_before = dram_memory.writes_of(addr);
+
+    // scheduler held
+    dram_req_ready_pct = 0;
+    foreach (fillers[index]) begin
+      send_evictors(fillers[index]);
+    end
+    cycles(60);
+    if (root) begin
+      root_round++;
+      for (int index = 1; index <= 4; index++) begin
+        send_read({8'(root_line[13:6] + 8'(8 * root_round + index)), root_line[5:0], 9'(index)}, 0);
+      end
+    end else begin
+      send_evictors(line);
+    end
+    cycles(40);
+    send_read(line, 0);
+    cycles(40);
+    dram_req_ready_pct = 100;
+    settle();
+    check_refill_order(addr, reads_before, writes_before, $sformatf("%s line %h", root ? "root" : "leaf",
+                       root ? 23'(root_line) : line));
+  endtask
+
+  task automatic refill_sweep();
+    refill_checked = 0;
+    refill_close   = 0;
+    refill_hits    = 0;
+    for (int bank = 0; bank < 4; bank++) begin
+      refill_behind_held_write_back(bank, 1'b0, 15'h0240 + 16 * bank);
+    end
+    for (int index = 0; index < 2; index++) begin
+      refill_behind_held_write_back(index, 1'b1, 15'h0280 + 16 * index);
+    end
+    $display("refills behind held write-backs: %0d lines, %0d of them taken within 2 cycles of the write-back, %0d reads found the line still cached",
+             refill_checked, refill_close, refill_hits);
+  endtask
+
   // Write W3 to line L reaches the read station one cycle at a time across
   // L's install, ahead of the replay of L's allocating write W1, followed by
   // write hits to another line of the set and to another set. With the
@@ -2184,6 +2309,7 @@ module ttc_tb;
     dram_shuffle     = 1'b0;
     preload(case_line(15'h0031), random_line());
     case_refill_after_write_back(case_line(15'h0031));
+    refill_sweep();
     dram_latency_min = 1;
     dram_latency_max = 1;
 
