@@ -2259,6 +2259,53 @@ module ttc_tb;
     end
   endtask
 
+  // Every way of the bank is dirty, and reads of 256 other lines of the same
+  // sets follow back to back, so that each miss evicts a dirty line and the
+  // bank fills and writes back in turn. The root lines of the read lines are
+  // cached first. Fills are timed when the scheduler's return is taken, and
+  // write-backs when their request is taken.
+  task automatic mixed_line_rate(int bank);
+    logic [22:0] lines [$];
+    real         fill_interval;
+    real         writeback_interval;
+    dram_latency_min   = 1;
+    dram_latency_max   = 1;
+    dram_shuffle       = 1'b0;
+    dram_req_ready_pct = 100;
+    dirty_banks('{bank}, 64, 15'h1E41);
+    for (int way = 0; way < 4; way++) begin
+      for (int set = 0; set < 64; set++) begin
+        lines.push_back(leaf_line(bank, set, 15'h2E51 + 2 * way));
+        preload(lines[lines.size() - 1], random_line());
+      end
+      send_read(leaf_line((bank + 1) % 4, 0, 15'h2E51 + 2 * way), 0);
+    end
+    drain();
+
+    fill_count[bank]      = 0;
+    writeback_count[bank] = 0;
+    foreach (lines[index]) begin
+      send_read(lines[index], index % 128);
+    end
+    settle();
+    if (fill_count[bank] != 256 || writeback_count[bank] != 256) begin
+      bench_error($sformatf("bank %0d mixed stream: %0d fills and %0d write-backs, expected 256 each", bank,
+                            fill_count[bank], writeback_count[bank]));
+    end
+    fill_interval      = 0.0;
+    writeback_interval = 0.0;
+    if (fill_count[bank] > 1) begin
+      fill_interval = real'(fill_last_cycle[bank] - fill_first_cycle[bank]) / real'(fill_count[bank] - 1);
+    end
+    if (writeback_count[bank] > 1) begin
+      writeback_interval = real'(writeback_last_cycle[bank] - writeback_first_cycle[bank]) /
+                           real'(writeback_count[bank] - 1);
+    end
+    $display("bank %0d mixed stream: %0d fills and %0d write-backs", bank, fill_count[bank],
+             writeback_count[bank]);
+    $display("mixed fill_interval %0.2f writeback_interval %0.2f", fill_interval, writeback_interval);
+  endtask
+
   // Pseudo-LRU never takes the line that its set used last. Root lines
   // A, B and C fill three ways of an unused root set, and a read of D
   // misses. While D's fill is on its way, reads of A, B and C hit, and the
@@ -2377,6 +2424,7 @@ module ttc_tb;
     end
     root_last_use_kept();
     drain();
+    mixed_line_rate(2);
     flush_write_backs();
     finish_test();
   endtask
