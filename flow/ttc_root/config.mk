@@ -67,6 +67,9 @@ export TTC_SCAN_RESTITCH = 1
 # fills, in the central column between the south macros, and the detailed
 # route stopped with 12,926 violations. At 0.50 the global route left 5,897
 # such tracks and the detailed route ended clean; at 0.45 it left 17,657
-# (run part-r13).
-export PLACE_DENSITY     = 0.50
+# (run part-r13). The root with the load register and send queue of its
+# write-back buffer, held at its area limit at 63.9%, routed clean at both
+# 0.50 and 0.55, and 0.55 left the flow's setup at SS 5.6 ps better
+# (-86.1 against -91.7 ps, run wb-2).
+export PLACE_DENSITY     = 0.55
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
