@@ -578,7 +578,11 @@ error at edge 3. A data error goes into the first fill whose first beat the
 mf_valid port register samples at edge 3 or later. A tag word error goes
 into the first root bit write that the root decides after edge 3.
 ecc_corrected and ecc_uncorrectable pulse for one cycle, at most once each for
-one access.
+one access. A bank decides a victim's events in its write-back buffer, 5
+cycles after the victim's pass is picked, so they can meet a lookup's events
+in one cycle. The bank then keeps the second event in a count of up to 7
+and pulses it in a later cycle, so every event is counted while fewer than
+8 wait.
 
 5 Where requests meet
 =====================
@@ -621,6 +625,11 @@ outcomes are correct and a testbench must accept either.
    * - Write-back and refill of one line
      - The write-back reaches the scheduler first, and the refill returns the
        written data.
+   * - Write-back of one line and a later read of another line, in one cache
+     - The order in which they reach the scheduler is free.
+   * - Two write-backs of one line
+     - They reach the scheduler in the order in which the cache evicted the
+       line, so DRAM ends with the later line.
    * - Set-writes and reads in one root line
      - A younger lookup sees the bit that an older set-write has set, through
        the bypass. A read is answered as a zero region only when no earlier

@@ -238,8 +238,7 @@ cycles (section 4.4). A complete write-back takes the request register ahead
 of reads. A read waits while a granted write-back of the same cache and
 address holds a slot, so that a line's write-back reaches the scheduler
 before its refill. A read of another line passes the cache's granted
-write-backs, because a cache that evicts a dirty line for each fill would
-otherwise move a line only every 3.5 cycles. The write-backs of B0 and B1 pass a
+write-backs. The write-backs of B0 and B1 pass a
 registered 2:1 station at B1's south edge, and those of B2 and B3 one at B2's,
 so each side of the south band carries one write-back bus. Read returns are captured in port registers at
 the south edge, enter a holding buffer a cycle later and go to the cache that
@@ -562,8 +561,9 @@ Design Review, open). The fills run fails on this.
 --------------
 
 Every cache keeps its victims in a write-back buffer of three lines
-(VICTIM_ENTRIES in a bank, WRITEBACK_ENTRIES at the root), which are loaded,
-announced, granted and freed in load order. The DRAM port keeps three line
+(VICTIM_ENTRIES in a bank, WRITEBACK_ENTRIES at the root). Dirty lines are
+announced, granted and sent in load order, and a clean victim leaves once it
+is checked. The DRAM port keeps three line
 slots in grant order. Three lines on each side are the fewest that carry a
 line every 2 cycles, because a line is claimed for about 6 cycles from the
 pass that reads it to the grant that frees it, and a slot for 6 cycles
@@ -652,17 +652,29 @@ Four banks, 64 dirty lines each, on the port     9.00         2.00
 Root, 256 dirty lines, after the banks finish    9.00         2.00
 ===============================================  ===========  ===========
 
-Synthesis of the bank at commit 42102fa gives 76,316 cells, 14,924 of them
-registers, against 70,129 and 13,644 at commit 457ed31, and its estimate of
-the layout meets the clock with 6 ps to spare (1 ps before). The latest path
-of the estimate runs from the victim buffer's syndrome pointer to the
-syndrome registers.
+Synthesis of the bank at commit bc4df12 gives 72,993 cells, 14,759 of them
+registers and 10,658 um2 of cell area, against 70,129, 13,644 and 10,095 um2
+at commit 457ed31, and its estimate of the layout meets the clock with 3 ps
+to spare (1 ps before). The bank's outline at 62% would then exceed its area
+limit, so it is held at the limit and the bank is placed at 63.5%
+(section 8). An earlier form with three full victim entries, each corrected
+a beat at a time and read through three 6:1 beat selections, gave 76,316
+cells and did not route in the outline (run wb-1).
 
 The fills run of the testbench checks the target. It flushes 64 dirty lines
 of bank 1 and then 32 of each bank, and times each flush from its first
 write-back to its last (writeback_interval_cycles). It measures 12.00 and
 9.00 cycles on the RTL of commit 457ed31, where it fails, and 2.00 and 2.00
-at commit 720c6d7.
+at commit bc4df12.
+
+The fills run also reads 256 other lines of bank 2's sets back to back while
+every way of the bank is dirty, so that each miss evicts a dirty line. It
+measures a fill and a write-back every 5.65 cycles at commit 2365f26, and
+6.03 and 6.00 with the DRAM port of commit f863c04, which held a cache's
+reads behind all its granted write-backs. Such traffic therefore falls short
+of the line rate, and the limit lies in the bank's miss path (the
+Kintamani-TTC Design Review, finding R53). The run prints these figures and
+does not judge them.
 
 5 Ordering
 ==========
@@ -1041,6 +1053,14 @@ The read station of commit 2f06202 adds 1,024 flip-flops to a bank
 at 62%, and a top die of 665.3 um by 409.3 um (1.63:1). Rows stop 4.32 um
 from the macro sides in a bank, to leave the wires from the pin edges room,
 and 2.16 um in the root, whose central column is 12 um narrower.
+
+The write-back path of section 4.4 (commits bc4df12 and 853e46a) brings the
+synthesized cell areas to 10,657.8 um² (bank) and 8,029.4 um² (root). At
+62% these would give outlines 125.87 um and 112.43 um wide, over the area
+limits of 42,100 um² and 37,650 um². The flow therefore holds each outline at
+the widest that its limit allows, 122.958 um by 342.36 um (42,096 um²) for a
+bank and 109.944 um by 342.36 um (37,640 um²) for the root, and the
+partitions are placed at 63.5% and 63.4%.
 
 In a bank the wide macros (33.25 um by 46.8 um) stand in two columns along
 the west and east edges, with the west column mirrored so that the macros'
@@ -2195,12 +2215,17 @@ d551a90  Write-back grants ahead into three    3.4, 4.4, 7.4,   fills, dram_imag
          (finding R48)
 95dc06a  Three root write-back entries         4.4, I 4         fills, dram_image
          (finding R48)
-d76491c  The bank's write-back buffer selects  4.4              every run
-         its beats with two-way muxes
 42102fa  The bank's victim claims counted in   4.4              fills, every run
          a register
 853e46a  The root's write-back claims counted  4.4              fills, every run
          in a register
+9240fde  A read waits at the DRAM port only    3.4, 5, I 2.3,   fills, dram_image
+         for a granted write-back of its own   I 5
+         line
+bc4df12  The bank's victim buffer as a load    4.4              fills, ecc, every
+         register, corrected whole, and a                       run
+         two-entry send queue, with victim
+         passes picked 2 cycles apart
 =======  ====================================  ===============  =================
 
 Commits d551a90, 95dc06a, d76491c, 42102fa and 853e46a came after commit
