@@ -102,7 +102,7 @@ slvt-check-%:
 # record is listed in the manifest and fails the target after the views are
 # written.
 BUDGET_RECORD  ?= doc/rebudget.rst
-HANDOFF_RUNS   ?= ttc_bank=part-b17 ttc_root=part-r14 ttc=int-8
+HANDOFF_RUNS   ?= ttc_bank=part-b18 ttc_root=part-r15 ttc=int-9
 HANDOFF_LAYOUT ?= 8f8d1bc
 
 handoff:
