@@ -103,7 +103,7 @@ slvt-check-%:
 # written.
 BUDGET_RECORD  ?= doc/rebudget.rst
 HANDOFF_RUNS   ?= ttc_bank=part-b18 ttc_root=part-r15 ttc=int-9
-HANDOFF_LAYOUT ?= 8f8d1bc
+HANDOFF_LAYOUT ?= 123e59b
 
 handoff:
 	$(MAKE) --no-print-directory handoff-lib-ttc_bank handoff-lib-ttc_root
