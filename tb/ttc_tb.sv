@@ -1523,12 +1523,15 @@ module ttc_tb;
     end
   endtask
 
-  // A root line X is made dirty by a set-write and pushed out by reads of
-  // four fresh root lines of its set.
+  // At the root, X is the first of four lines to enter an unused root set,
+  // made dirty by a set-write, and the three clean lines after it leave X
+  // as the pseudo-LRU way. A read of a fifth root line of the set then
+  // pushes X out, and X's own read follows while the scheduler is held.
   task automatic refill_behind_held_write_back(int bank, bit root, int tag);
     logic [22:0]  fillers [$];
     logic [22:0]  line;
     logic [13:0]  root_line;
+    logic [13:0]  root_lines [4];
     logic [511:0] data;
     bit [29:0]    addr;
     int           reads_before;
@@ -1549,11 +1552,17 @@ module ttc_tb;
       send_write(fillers[index], 0, ~data[3:0]);
     end
     if (root) begin
-      root_line = {8'(8'hC1 + 2 * bank), 6'(bank * 7 + 2)};
+      for (int way = 0; way < 4; way++) begin
+        root_lines[way] = {8'(8'hC1 + 16 * way + bank), 6'(8 * bank + 14)};
+      end
+      root_line = root_lines[0];
       line      = {root_line, 9'(bank * 5 + 1)};
       addr      = {root_base[29:14], root_line};
-      send_read({root_line, 9'h1FF}, 0);
       send_write(line, 0, 4'h9);
+      for (int way = 1; way < 4; way++) begin
+        drain();
+        send_read({root_lines[way], 9'(bank * 5 + 1)}, 0);
+      end
     end else begin
       line = leaf_line(bank, 20 + bank, tag + 10);
       addr = dram_memory.leaf_table_addr(line);
@@ -1573,7 +1582,7 @@ module ttc_tb;
         send_read(evictor(line, slot), 0);
       end
     end
-    drain();
+    settle();
     reads_before  = dram_memory.reads_of(addr);
     writes_before = dram_memory.writes_of(addr);
 
@@ -1584,10 +1593,7 @@ module ttc_tb;
     end
     cycles(60);
     if (root) begin
-      root_round++;
-      for (int index = 1; index <= 4; index++) begin
-        send_read({8'(root_line[13:6] + 8'(8 * root_round + index)), root_line[5:0], 9'(index)}, 0);
-      end
+      send_read({8'(root_line[13:6] + 8'h40), root_line[5:0], 9'(bank * 5 + 1)}, 0);
     end else begin
       send_evictors(line);
     end
