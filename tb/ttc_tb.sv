@@ -2265,6 +2265,59 @@ module ttc_tb;
     end
   endtask
 
+  // Set-writes make all 256 lines of the root dirty, and their leaf lines
+  // are pushed out before the flush, so that the root alone writes back in
+  // it. The leaf lines use 16 bank sets, whose last four lines each are
+  // pushed out by four reads of clean lines, which miss in turn and so take
+  // every way. Those clean lines lie in the same root lines, with their root
+  // bits loaded as set.
+  task automatic root_flush_write_backs();
+    logic [13:0] root_lines [256];
+    logic [22:0] clean_lines [$];
+    longint      count;
+    longint      bank_lines;
+    real         interval;
+    flush_and_check_image();
+    for (int index = 0; index < 256; index++) begin
+      root_lines[index] = {8'(8'hA0 + index / 64), 6'(index % 64)};
+    end
+    for (int group = 0; group < 16; group++) begin
+      for (int way = 0; way < 4; way++) begin
+        clean_lines.push_back({root_lines[16 * way + group], 1'b1, 6'(48 + group / 4), 2'(group % 4)});
+        preload(clean_lines[clean_lines.size() - 1], random_line());
+      end
+    end
+    enable_block();
+    foreach (root_lines[index]) begin
+      send_write({root_lines[index], 1'b0, 6'(48 + (index % 16) / 4), 2'(index % 4)}, index % 128,
+                 4'(index % 15 + 1));
+    end
+    foreach (clean_lines[index]) begin
+      send_read(clean_lines[index], index % 128);
+    end
+    settle();
+
+    // flush timed on the scheduler port
+    dram_req_ready_pct = 100;
+    for (int cache = 0; cache < 5; cache++) begin
+      writeback_count[cache] = 0;
+    end
+    disable_block();
+    wait_status(32'h3);
+    count      = writeback_count[ROOT_CACHE_INDEX];
+    bank_lines = writeback_count[0] + writeback_count[1] + writeback_count[2] + writeback_count[3];
+    interval   = 0.0;
+    if (count > 1) begin
+      interval = real'(writeback_last_cycle[ROOT_CACHE_INDEX] - writeback_first_cycle[ROOT_CACHE_INDEX]) /
+                 real'(count - 1);
+    end
+    $display("root flush: %0d write-backs, one every %0.2f cycles", count, interval);
+    if (bank_lines != 0) begin
+      bench_error($sformatf("root flush: the banks wrote back %0d lines, expected none", bank_lines));
+    end
+    check_line_rate("root write-backs", count, 256, interval);
+  endtask
+
   // Every way of the bank is dirty, and reads of 256 other lines of the same
   // sets follow back to back, so that each miss evicts a dirty line and the
   // bank fills and writes back in turn. The root lines of the read lines are
@@ -2432,6 +2485,7 @@ module ttc_tb;
     drain();
     mixed_line_rate(2);
     flush_write_backs();
+    root_flush_write_backs();
     finish_test();
   endtask
 
