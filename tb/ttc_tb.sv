@@ -1523,12 +1523,15 @@ module ttc_tb;
     end
   endtask
 
-  // A root line X is made dirty by a set-write and pushed out by reads of
-  // four fresh root lines of its set.
+  // At the root, X is the first of four lines to enter an unused root set,
+  // made dirty by a set-write, and the three clean lines after it leave X
+  // as the pseudo-LRU way. A read of a fifth root line of the set then
+  // pushes X out, and X's own read follows while the scheduler is held.
   task automatic refill_behind_held_write_back(int bank, bit root, int tag);
     logic [22:0]  fillers [$];
     logic [22:0]  line;
     logic [13:0]  root_line;
+    logic [13:0]  root_lines [4];
     logic [511:0] data;
     bit [29:0]    addr;
     int           reads_before;
@@ -1549,11 +1552,17 @@ module ttc_tb;
       send_write(fillers[index], 0, ~data[3:0]);
     end
     if (root) begin
-      root_line = {8'(8'hC1 + 2 * bank), 6'(bank * 7 + 2)};
+      for (int way = 0; way < 4; way++) begin
+        root_lines[way] = {8'(8'hC1 + 16 * way + bank), 6'(8 * bank + 14)};
+      end
+      root_line = root_lines[0];
       line      = {root_line, 9'(bank * 5 + 1)};
       addr      = {root_base[29:14], root_line};
-      send_read({root_line, 9'h1FF}, 0);
       send_write(line, 0, 4'h9);
+      for (int way = 1; way < 4; way++) begin
+        drain();
+        send_read({root_lines[way], 9'(bank * 5 + 1)}, 0);
+      end
     end else begin
       line = leaf_line(bank, 20 + bank, tag + 10);
       addr = dram_memory.leaf_table_addr(line);
@@ -1573,7 +1582,7 @@ module ttc_tb;
         send_read(evictor(line, slot), 0);
       end
     end
-    drain();
+    settle();
     reads_before  = dram_memory.reads_of(addr);
     writes_before = dram_memory.writes_of(addr);
 
@@ -1584,10 +1593,7 @@ module ttc_tb;
     end
     cycles(60);
     if (root) begin
-      root_round++;
-      for (int index = 1; index <= 4; index++) begin
-        send_read({8'(root_line[13:6] + 8'(8 * root_round + index)), root_line[5:0], 9'(index)}, 0);
-      end
+      send_read({8'(root_line[13:6] + 8'h40), root_line[5:0], 9'(bank * 5 + 1)}, 0);
     end else begin
       send_evictors(line);
     end
@@ -2259,6 +2265,59 @@ module ttc_tb;
     end
   endtask
 
+  // Set-writes make all 256 lines of the root dirty, and their leaf lines
+  // are pushed out before the flush, so that the root alone writes back in
+  // it. The leaf lines use 16 bank sets, whose last four lines each are
+  // pushed out by four reads of clean lines, which miss in turn and so take
+  // every way. Those clean lines lie in the same root lines, with their root
+  // bits loaded as set.
+  task automatic root_flush_write_backs();
+    logic [13:0] root_lines [256];
+    logic [22:0] clean_lines [$];
+    longint      count;
+    longint      bank_lines;
+    real         interval;
+    flush_and_check_image();
+    for (int index = 0; index < 256; index++) begin
+      root_lines[index] = {8'(8'hA0 + index / 64), 6'(index % 64)};
+    end
+    for (int group = 0; group < 16; group++) begin
+      for (int way = 0; way < 4; way++) begin
+        clean_lines.push_back({root_lines[16 * way + group], 1'b1, 6'(48 + group / 4), 2'(group % 4)});
+        preload(clean_lines[clean_lines.size() - 1], random_line());
+      end
+    end
+    enable_block();
+    foreach (root_lines[index]) begin
+      send_write({root_lines[index], 1'b0, 6'(48 + (index % 16) / 4), 2'(index % 4)}, index % 128,
+                 4'(index % 15 + 1));
+    end
+    foreach (clean_lines[index]) begin
+      send_read(clean_lines[index], index % 128);
+    end
+    settle();
+
+    // flush timed on the scheduler port
+    dram_req_ready_pct = 100;
+    for (int cache = 0; cache < 5; cache++) begin
+      writeback_count[cache] = 0;
+    end
+    disable_block();
+    wait_status(32'h3);
+    count      = writeback_count[ROOT_CACHE_INDEX];
+    bank_lines = writeback_count[0] + writeback_count[1] + writeback_count[2] + writeback_count[3];
+    interval   = 0.0;
+    if (count > 1) begin
+      interval = real'(writeback_last_cycle[ROOT_CACHE_INDEX] - writeback_first_cycle[ROOT_CACHE_INDEX]) /
+                 real'(count - 1);
+    end
+    $display("root flush: %0d write-backs, one every %0.2f cycles", count, interval);
+    if (bank_lines != 0) begin
+      bench_error($sformatf("root flush: the banks wrote back %0d lines, expected none", bank_lines));
+    end
+    check_line_rate("root write-backs", count, 256, interval);
+  endtask
+
   // Every way of the bank is dirty, and reads of 256 other lines of the same
   // sets follow back to back, so that each miss evicts a dirty line and the
   // bank fills and writes back in turn. The root lines of the read lines are
@@ -2426,6 +2485,7 @@ module ttc_tb;
     drain();
     mixed_line_rate(2);
     flush_write_backs();
+    root_flush_write_backs();
     finish_test();
   endtask
 
