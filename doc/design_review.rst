@@ -830,16 +830,19 @@ The findings are listed in the following table.
        that its refill waits behind its granted write-back. It fails in all
        four banks on a copy of the DRAM port without the same-line wait
        (refill 1 to 3 cycles ahead of its write-back, and old tags
-       returned). Closed for the banks. The root's cases refill their line
-       only after the write-back has issued.
+       returned), and so do its two root cases, in which a fifth line of a
+       root set pushes out the dirty pseudo-LRU line. Closed.
      - bench run fills: refill_behind_held_write_back and refill_sweep
    * - R52
      - The root's claim rule has no exception for a grant in the cycle of
        the issue, and no run times the root's write-backs, which might come
        2.33 cycles apart.
      - minor
-     - ROOT_FLUSH_FIX
-     - bench run fills: ROOT_FLUSH_COVER
+     - The fills run makes all 256 root lines dirty with the banks clean
+       and times the root's flush on the scheduler port. It measures 2.00
+       cycles at commit 1c81469 and fails above 2, as it does (3.00 cycles)
+       with the root's claims held to two lines. Closed.
+     - bench run fills: root_flush_write_backs
    * - R53
      - A cache that evicts a dirty line for each fill still moves a line
        far less often than every 2 cycles. An independent review computed

@@ -642,14 +642,14 @@ header to the return of its credit at one header every 2 cycles.
 A flush of the caches measures the interval between write-backs on the
 scheduler port with dram_req_ready held high. The figures before and after
 this write-back path are given in the following table (the project's own
-measurement at commit 95dc06a).
+measurement at commit 95dc06a, and the fills run's at commit 1c81469).
 
 ===============================================  ===========  ===========
 Flush                                            Before       After
 ===============================================  ===========  ===========
 One bank, 256 dirty lines                        11.96        2.00
 Four banks, 64 dirty lines each, on the port     9.00         2.00
-Root, 256 dirty lines, after the banks finish    9.00         2.00
+Root, 256 dirty lines, banks clean               9.00         2.00
 ===============================================  ===========  ===========
 
 Synthesis of the bank at commit bc4df12 gives 72,993 cells, 14,759 of them
@@ -665,7 +665,9 @@ The fills run of the testbench checks the target. It flushes 64 dirty lines
 of bank 1 and then 32 of each bank, and times each flush from its first
 write-back to its last (writeback_interval_cycles). It measures 12.00 and
 9.00 cycles on the RTL of commit 457ed31, where it fails, and 2.00 and 2.00
-at commit bc4df12.
+at commit bc4df12. It then makes all 256 root lines dirty with the banks
+clean, times the root's flush the same way and fails above 2 cycles
+(2.00 at commit 1c81469).
 
 The fills run also reads 256 other lines of bank 2's sets back to back while
 every way of the bank is dirty, so that each miss evicts a dirty line. It
