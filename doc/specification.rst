@@ -649,7 +649,7 @@ Flush                                            Before       After
 ===============================================  ===========  ===========
 One bank, 256 dirty lines                        11.96        2.00
 Four banks, 64 dirty lines each, on the port     9.00         2.00
-Root, 256 dirty lines, banks clean               9.00         2.00
+Root, 256 dirty lines                            9.00         2.00
 ===============================================  ===========  ===========
 
 Synthesis of the bank at commit bc4df12 gives 72,993 cells, 14,759 of them
