@@ -311,10 +311,36 @@ module ttc_bank_writeback
   end
 
 `ifndef SYNTHESIS
-  load_free : assert property (@(posedge clk) disable iff (!rst_n) load |-> (!load_held || load_leave));
+  // A random start can hold the port registers and the reset high at the
+  // first edges, so the checks start after a reset seen low at six edges in
+  // a row, as no_third_entry does.
+  localparam int unsigned RESET_SEEN_EDGES = 6;
+
+  logic        reset_seen;
+  int unsigned reset_low_edges;
+
+  initial begin
+    reset_seen      = 1'b0;
+    reset_low_edges = 0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      if (reset_low_edges < RESET_SEEN_EDGES) begin
+        reset_low_edges <= reset_low_edges + 1;
+      end
+      if (reset_low_edges + 1 >= RESET_SEEN_EDGES) begin
+        reset_seen <= 1'b1;
+      end
+    end else begin
+      reset_low_edges <= 0;
+    end
+  end
+
+  load_free : assert property (@(posedge clk) disable iff (!reset_seen || (rst_n !== 1'b1)) load |-> (!load_held || load_leave));
 
   // a grant finds its line corrected at the head of the send queue
-  granted_at_head : assert property (@(posedge clk) disable iff (!rst_n)
+  granted_at_head : assert property (@(posedge clk) disable iff (!reset_seen || (rst_n !== 1'b1))
     grant |-> (queue_held[queue_head] && queue_announced[queue_head] && !second));
 `endif
 

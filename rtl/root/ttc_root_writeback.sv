@@ -313,8 +313,34 @@ module ttc_root_writeback
   assign room = (claims != 2'(WRITEBACK_ENTRIES)) && !claimed;
 
 `ifndef SYNTHESIS
-  capture_free : assert property (@(posedge clk) disable iff (!rst_n) capture |-> load_free);
-  granted_held : assert property (@(posedge clk) disable iff (!rst_n)
+  // A random start can hold the port registers and the reset high at the
+  // first edges, so the checks start after a reset seen low at six edges in
+  // a row, as no_third_entry does.
+  localparam int unsigned RESET_SEEN_EDGES = 6;
+
+  logic        reset_seen;
+  int unsigned reset_low_edges;
+
+  initial begin
+    reset_seen      = 1'b0;
+    reset_low_edges = 0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      if (reset_low_edges < RESET_SEEN_EDGES) begin
+        reset_low_edges <= reset_low_edges + 1;
+      end
+      if (reset_low_edges + 1 >= RESET_SEEN_EDGES) begin
+        reset_seen <= 1'b1;
+      end
+    end else begin
+      reset_low_edges <= 0;
+    end
+  end
+
+  capture_free : assert property (@(posedge clk) disable iff (!reset_seen || (rst_n !== 1'b1)) capture |-> load_free);
+  granted_held : assert property (@(posedge clk) disable iff (!reset_seen || (rst_n !== 1'b1))
     granted |-> (queue_held[sending && last_beat ? queue_next : queue_head]
                  && queue_announced[sending && last_beat ? queue_next : queue_head]));
 `endif
