@@ -193,3 +193,13 @@ int-8,2026-12-26,8f8d1bc,ttc,flat_func_fast,57.7,,10.0,,,,,
 int-8,2026-12-26,7b737b0,ttc_bank,signoff,-84.7,,5.2,,0,,95303,67
 int-8,2026-12-26,7b737b0,ttc_root,signoff,-39.7,,7.9,,0,,62532,66
 int-8,2026-12-26,7b737b0,ttc,signoff,-40.0,,8.8,,260,273020,64258,
+wb-2b,2026-12-26,bc4df12,ttc_bank,detailed_route,-149.1,-196900.3,10.3,27973,0,27993,98258,68
+wb-2c,2026-12-26,bc4df12,ttc_bank,global_route,-346.2,,,59973,,,,
+wb-2r,2026-12-26,bc4df12,ttc_root,detailed_route,-189.0,-73130.4,10.0,10294,0,25130,,69
+wb-2r3,2026-12-26,794f061,ttc_root,detailed_route,-91.7,-57658.9,10.1,5654,0,25099,,68
+wb-2r4,2026-12-26,794f061,ttc_root,detailed_route,-86.1,-72255.7,10.1,9855,0,25322,74675,69
+wb-2r5,2026-12-26,0b68fe8,ttc_root,detailed_route,-108.9,,,11126,0,,,
+int-9,2026-12-26,123e59b,ttc,detailed_route,3.9,0.0,11.6,,0,215476,61503,80
+int-9,2026-12-26,123e59b,ttc,flat_func_slow,-149.1,,12.9,,,,,
+int-9,2026-12-26,123e59b,ttc,flat_func_fast,-35.1,,10.1,,,,,
+int-9,2026-12-26,f632d68,ttc_root,signoff,-72.2,,6.1,,0,37640,74662,69

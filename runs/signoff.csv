@@ -36,19 +36,22 @@ ttc_bank,synth_cells,70116
 ttc_bank,timed_endpoints,60322
 ttc_bank,wire_length_um,1.23836e+06
 ttc_root,bench_feedthrough_cycles,2
+ttc_root,bench_fill_interval_cycles,2
 ttc_root,bench_hit_latency_cycles,11
+ttc_root,bench_root_fill_interval_cycles,2
 ttc_root,bench_sequential_write_pct,53
 ttc_root,bench_set_write_interval_cycles,1.9
 ttc_root,bench_throughput_pct,100
-ttc_root,cell_area_um2,9803.68
-ttc_root,core_area_um2,36539.5
-ttc_root,die_area_um2,37511
+ttc_root,bench_writeback_interval_cycles,2
+ttc_root,cell_area_um2,10959.3
+ttc_root,core_area_um2,36668.1
+ttc_root,die_area_um2,37640.4
 ttc_root,excepted_endpoints,0
 ttc_root,exceptions,2
-ttc_root,hold_slack_ns,0.007943
+ttc_root,hold_slack_ns,0.006097
 ttc_root,period_ns,0.8333
-ttc_root,power_mw,85.2031
-ttc_root,setup_slack_ns,-0.039654
-ttc_root,synth_cells,46622
-ttc_root,timed_endpoints,54516
-ttc_root,wire_length_um,1.18761e+06
+ttc_root,power_mw,88.5964
+ttc_root,setup_slack_ns,-0.072202
+ttc_root,synth_cells,51907
+ttc_root,timed_endpoints,58892
+ttc_root,wire_length_um,1.26154e+06

@@ -48,6 +48,9 @@ wb-2r3      root, load register and        5,654        1, 0             -91.7, 
             queue, density 0.50
 wb-2r4      root, load register and        9,855        160, 0           -86.1, +10.1    taken as
             queue, density 0.55                                                          part-r15
+wb-2r5      wb-2r4 with wires buffered     11,126       1,192, 0         -108.9 after    stopped
+            beyond 150 um after                                          the routed
+            placement                                                    repair
 ==========  =============================  ===========  ===============  ==============  =========
 
 The bank's global route left 2.6 times the overflow of part-b17 (10,656
@@ -78,6 +81,14 @@ carried the decision path and a victim load spread over the buffer. With
 the load register the macro outputs keep one victim load, as with the
 single entry before, and the root ended at -91.7 ps (0.50) and -86.1 ps
 (0.55), both clean.
+
+The routed root's worst paths still start at the data macros' outputs,
+which drive wires of up to 356 um unbuffered to the decision logic in the
+south of the logic band (rd_out[207] of data macro 6, 316 um, 548 ps at FF
+into decide_column). Run wb-2r5 buffered every wire beyond 150 um after
+placement (``repair_design -max_wire_length 150``, 1,239 buffers in 1,049
+nets): the routed repair then stopped at -108.9 ps, 24.8 ps worse than
+wb-2r4, so the run was stopped and the hook change was not kept.
 
 3 Outcome
 =========
