@@ -3471,6 +3471,40 @@ module ttc_tb;
     ecc_clear_count(bank);
   endtask
 
+  // A single error in column 7 of a root line that no access reads before
+  // its write-back, so only the write-back's correction counts it.
+  task automatic ecc_root_write_back_single(logic [13:0] root_line);
+    logic [511:0] data;
+    logic [63:0]  column_bits;
+    int column;
+    int position;
+    column   = 7;
+    position = 39;
+    ecc_arm(ROOT_CACHE_INDEX, 1'b0, column, position);
+
+    // fill answered from column 0, then a set-write in column 2
+    send_read({root_line, 3'd0, 6'd3}, 11);
+    drain();
+    expect_exact_counts(ROOT_CACHE_INDEX, 0, 0, "after a fill answered from a clean column");
+    send_write({root_line, 3'd2, 6'd11}, 5, 4'h6);
+    drain();
+    expect_exact_counts(ROOT_CACHE_INDEX, 0, 0, "after a set-write into a clean column");
+
+    // the write-back corrects and counts the error once
+    evict_root(root_line);
+    expect_exact_counts(ROOT_CACHE_INDEX, 1, 0, "after the write-back of a single error in column 7");
+    data        = dram_memory.read({root_base[29:14], root_line});
+    column_bits = data[64 * column +: 64];
+    if (column_bits !== '0 || data[64 * 2 + 11] !== 1'b1) begin
+      bench_error($sformatf("root line %h written back with column 7 %h and column 2 %h", root_line,
+                            column_bits, data[64 * 2 +: 64]));
+    end
+    send_read({root_line, 3'(column), 6'(position)}, 2);
+    send_read({root_line, 3'd2, 6'd11}, 5);
+    drain();
+    ecc_clear_count(ROOT_CACHE_INDEX);
+  endtask
+
   task automatic test_ecc();
     start_up();
     dram_latency_min = 10;
@@ -3507,6 +3541,7 @@ module ttc_tb;
     ecc_root_tag_clear(14'h0E1D);
     ecc_root_lost_by_replay(14'h3121, 14'h1A21);
     ecc_root_tag_pairs();
+    ecc_root_write_back_single(14'h1F12);
     finish_test();
   endtask
 
