@@ -1972,6 +1972,12 @@ ttc_root  clear credit held at 1       16 all-zero evictions   leaf line 631EE3 
                                        over the four banks     from DRAM again after
                                        with 16 set-writes      its clear was lost
                                        behind them (clears)
+ttc_root  write-back correction of     single error at bit 39  ECC_COUNT4 reads 0
+          column 7 takes a single      of column 7 of root     corrected and 1
+          error at bit 39 for a        line 1F12, read and     uncorrectable after
+          double error                 set-written only in     the write-back, and
+                                       other columns, then     column 7 is written
+                                       pushed out (ecc)        back as all ones
 ========  ===========================  ======================  ======================
 
 The first case follows the claim of section 4.1 that the compare without
@@ -2091,6 +2097,13 @@ ttc_root  reset of a miss entry's      The allocation that sets the bit needs th
           busy bit                     decision station, which the reset clears at
                                        its first edge, so the bit is cleared from the
                                        second edge of a core reset.
+ttc_bank  a miss entry's installed    The release of an entry clears the bit, and so
+          bit not cleared at           does a core reset, so it is already 0 whenever
+          allocation                   the entry is allocated again.
+ttc_root  the end of a flush does not  A held line has already sent its header, which
+          wait for lines held in the   the DRAM port keeps in its queue or line slots
+          write-back buffer            until the write issues, and STATUS.init_done
+                                       also waits for the port's idle flag.
 ttc_root  reset of the held ECC event  The event is held only beside an access event,
                                        whose registers the reset clears at its first
                                        edge, so it is cleared from the second edge.
@@ -2230,21 +2243,26 @@ bc4df12  The bank's victim buffer as a load    4.4              fills, ecc, ever
          passes picked 2 cycles apart
 =======  ====================================  ===============  =================
 
-Commits d551a90, 95dc06a, d76491c, 42102fa and 853e46a came after commit
-877544b. At commit 853e46a the twelve testbench runs pass in sign-off's bench
-check of all three levels (32.4 s of runs at the top, 27.9 s at the bank and
-30.7 s at the root), and coverage reaches 99.89% of lines and 99.81% of
-branches at the top, 100% and 100% at the bank and 100% and 99.73% at the
-root. The top's draw at commit d76491c catches 29 of 30 over all modules
-and 17 of 20 in control logic. The bank's draw at commit 42102fa catches 25
-of 30 and 18 of 20, one short of the bar over all modules. One of its
-survivors lies in the new victim buffer: a corrected single error in the
-first beat of a victim is never counted (first_single held at 0), because
-no run reads out a victim with an error in columns 0 to 3 and checks the
-count. A case of run ecc with such an error in a bank line that is evicted
-without a read of its half, and the corrected count checked, fails on that
-mutant. Equivalence, the layouts and gate-level simulation have not been
-run on this RTL.
+Commits d551a90 to fbd410c in the table came after commit 877544b. On the
+RTL of commit 0b68fe8 the twelve testbench runs pass in sign-off's bench
+check of all three levels, and coverage reaches 100% of lines and branches
+at the bank, 99.80% and 99.49% at the root and 99.82% and 99.72% at the top
+(bar 90%). The draws catch 27 of 30 over all modules and 18 of 20 in control
+logic at the bank, 27 of 30 and 18 of 20 at the root and 29 of 30 and 17 of
+20 at the top (bars 26 and 14). The root's survivor in the new write-back
+buffer, a correction of column 7 that takes a single error at bit 39 for a
+double error, has the case of run ecc given above from commit e88d60c: the
+sweep of run dram_image places bit 39 in column 3 only and counts its lines
+at their reads, while the new case counts the error at the write-back alone.
+The other survivors are given in the table of survivors below, but for two:
+the bank's miss table that takes an entry with its eviction pending as an
+install target, whose drawn entry is not named and which a plant in every
+entry fails in run conflict, and the root's front replay register that
+reloads its way while held, whose effect at the ports was not worked out.
+A third, the root's fill buffer 3 never marked loaded, needs four root fills
+held in the fill buffers at once, which no run brings about, and has no case
+yet. The layouts, equivalence and gate-level simulation of this RTL are
+those of run int-9.
 
 The reasons are given in the Kintamani-TTC Design Review for the findings,
 in runs so-b1 and so-t1 for the port registers, in run port-p1 for the
