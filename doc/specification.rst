@@ -2097,7 +2097,7 @@ ttc_root  reset of a miss entry's      The allocation that sets the bit needs th
           busy bit                     decision station, which the reset clears at
                                        its first edge, so the bit is cleared from the
                                        second edge of a core reset.
-ttc_bank  a miss entry's installed    The release of an entry clears the bit, and so
+ttc_bank  a miss entry's installed     The release of an entry clears the bit, and so
           bit not cleared at           does a core reset, so it is already 0 whenever
           allocation                   the entry is allocated again.
 ttc_root  the end of a flush does not  A held line has already sent its header, which
