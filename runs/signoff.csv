@@ -19,22 +19,25 @@ ttc,synth_cells,29881
 ttc,timed_endpoints,48802
 ttc,wire_length_um,1.13204e+06
 ttc_bank,bench_feedthrough_cycles,2
+ttc_bank,bench_fill_interval_cycles,2
 ttc_bank,bench_hit_latency_cycles,11
+ttc_bank,bench_root_fill_interval_cycles,2
 ttc_bank,bench_sequential_write_pct,53
 ttc_bank,bench_set_write_interval_cycles,1.9
 ttc_bank,bench_throughput_pct,100
-ttc_bank,cell_area_um2,12951.9
-ttc_bank,core_area_um2,41058.7
-ttc_bank,die_area_um2,42058.9
+ttc_bank,bench_writeback_interval_cycles,2
+ttc_bank,cell_area_um2,13525.6
+ttc_bank,core_area_um2,41095.5
+ttc_bank,die_area_um2,42095.9
 ttc_bank,excepted_endpoints,0
 ttc_bank,exceptions,2
-ttc_bank,hold_slack_ns,0.005173
+ttc_bank,hold_slack_ns,0.009259
 ttc_bank,period_ns,0.8333
-ttc_bank,power_mw,101.034
-ttc_bank,setup_slack_ns,-0.084737
-ttc_bank,synth_cells,70116
-ttc_bank,timed_endpoints,60322
-ttc_bank,wire_length_um,1.23836e+06
+ttc_bank,power_mw,106.698
+ttc_bank,setup_slack_ns,-0.149066
+ttc_bank,synth_cells,72980
+ttc_bank,timed_endpoints,64782
+ttc_bank,wire_length_um,1.5489e+06
 ttc_root,bench_feedthrough_cycles,2
 ttc_root,bench_fill_interval_cycles,2
 ttc_root,bench_hit_latency_cycles,11
