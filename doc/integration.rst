@@ -16,16 +16,17 @@ datapath of four columns (C = 4). Inside it stand four copies of the bank
 partition (``ttc_bank``) and one root partition (``ttc_root``), each a hard
 block of its own, and the top logic (``ttc``).
 
-The layouts that the committed flow builds are those of run int-8, from the
-flow of commit 8f8d1bc. The flat timing of section 7, the hand-off views of
-section 11 and the figures of section 12 are those of run int-8. The supply
-shapes and drops of section 4 are those of run int-7, whose grid the int-8
+The layouts that the committed flow builds are those of run int-9, from the
+flow of commit 123e59b. The flat timing of section 7, the hand-off views of
+section 11 and the figures of section 12 are those of run int-9. The supply
+shapes and drops of section 4 are those of run int-7, whose grid the int-9
 layouts keep. The pins of section 3, the clock arrivals of section 5 and the
 scan chain lengths of section 10 were read from the final databases and
 hand-off LEF of the int-4 layouts (run integ-2), and they have not been read
-again. The top's scan chains of run int-8 hold 5,263, 5,263 and 113
+again. The top's scan chains of run int-8 held 5,263, 5,263 and 113
 flip-flops (chains 20 to 22), the banks' 3,396 to 3,427 and the root's
-3,021 to 3,038.
+3,021 to 3,038, and those of run int-9 were shifted in CI but not counted
+again here.
 
 The other measured figures are those of the layouts of run int-2, which the
 committed layout flow built in a fresh clone of commit bccf83f, and have not
@@ -261,14 +262,12 @@ the hand-off. The layouts of run int-2 were built and timed at sign-off on
 the second sets, and the budget sets of section 11 list them port by port.
 
 Flat timing applies the SRAM derates of the partitions' constraints as
-well as the top's, since the macros have a typical view only. On the int-8
-layouts it meets hold at FF at every port group of every copy (+10.0 ps at
-worst) and meets both in mode shift. In func at SS four port groups miss
-setup: u_bank0's lookup inputs from u_root's fw outputs across the north
-band by 32.5 ps, u_bank2's line port outputs into the east write-back
-station by 19.9 ps, and u_bank3's lookup inputs and line port outputs by
-1.7 and 1.2 ps (run int-8). Its worst path, -91.8 ps at SS, lies inside the
-banks (section 12).
+well as the top's, since the macros have a typical view only. On the int-9
+layouts every port group of every copy meets setup and hold in both modes
+at SS and FF, where four port groups missed setup on int-8, and hold meets
+at +10.1 ps at worst. The worst paths lie inside the partitions: -149.1 ps
+at SS inside the banks, and -35.1 ps at FF inside the root, from a data
+macro's output into its decision logic (run int-9, section 12).
 
 8 Feedthrough
 =============
@@ -456,26 +455,25 @@ int-8.
 The block is not signed off, and every miss stands in ``signoff/pending``
 with its figure. The ones that an integrator sees are these.
 
-- Write-backs run at one line every 12.00 cycles from one bank and every
-  9.00 cycles on the DRAM port from four banks, against the line rate of
-  one every 2 cycles (finding R48, open). Fills meet it (2.00 cycles).
-- Setup at SS inside the partitions. The bank misses by 84.7 ps at
-  sign-off on 1,835 of 29,811 endpoints (-91.8 ps in the flow's final
-  report), from the ECC injection registers into the data macros' write
-  data and from s3_op into rs_tags (run int-8). The root misses by 39.7 ps
-  on 934 of 26,901 endpoints (-43.0 ps in the flow), from the decision
-  station into the write buffer's pending check word, rr_valid and
-  fw_valid (run int-8). At the 62% utilization these figures move by 50 to
-  100 ps from one placement to the next (runs int-1, int-2, part-b14 and
-  part-b17).
-- Setup at SS at the top: -40.0 ps at sign-off from u_root's fw outputs
-  across the north band into u_bank0's lookup inputs, and flat timing
-  shows that path and three smaller port misses (section 7). The bank's
-  Liberty views give its worst internal path as the minimum period of
-  their clk pin, so the top's minimum period check reads -91.8 ps at
-  u_bank0's clk pin (run int-8).
-- The bank's clock slew at TT is 60.5 ps on 2 of 13,644 clock pins against
-  60 ps (run int-8).
+- A bank whose every fill evicts a dirty line moves a fill and a
+  write-back every 5.65 cycles, against the line rate of one line every 2
+  (finding R53, open). Fills and write-backs alone meet it: one cache's
+  flush, four banks' together on the DRAM port and the root's each write
+  back a line every 2.00 cycles, and fills arrive every 2.00 cycles.
+- Setup inside the partitions. The bank misses by 149.1 ps at SS at
+  sign-off on 2,860 of 32,041 endpoints, from u_write_buffer.entry_way and
+  s3_op into rs_tags and on a broad front besides (run int-9). The root
+  misses by 72.2 ps at SS on 1,711 of 29,089 endpoints, from the decision
+  station into the write buffer's pending check word, and by 25.0 and
+  11.8 ps at TT and FF from a data macro's output into decide_column. Both
+  were nearer before the write-back path (84.7 and 39.7 ps, int-8). The
+  partitions' views give their worst internal paths as the minimum period
+  of their clk pins, so the top's minimum period check reads -149.1 ps at
+  u_bank0's clk pin at SS and -48.2 and -35.1 ps at u_root's at TT and FF.
+- The bank's clocks at its write-back buffer: port skew 48.5 ps at SS
+  against 41.7 ps, and clock slew 73.2 ps at TT on 8 pins against 60 ps.
+  Its output setup at mq_entry[2] misses by 9.3 ps at SS, and one data pin,
+  u_request.mq_line[13], has 0.386 ns of slew against 0.32 ns (run int-9).
 - Static drop at the top. Sign-off reads 2.59% on VDD and 2.42% on VSS
   against the top's 1.5% share, at the terminals where its analysis joins
   each partition to the grid. The project's own analysis, with the
