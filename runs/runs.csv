@@ -203,3 +203,5 @@ int-9,2026-12-26,123e59b,ttc,detailed_route,3.9,0.0,11.6,,0,215476,61503,80
 int-9,2026-12-26,123e59b,ttc,flat_func_slow,-149.1,,12.9,,,,,
 int-9,2026-12-26,123e59b,ttc,flat_func_fast,-35.1,,10.1,,,,,
 int-9,2026-12-26,f632d68,ttc_root,signoff,-72.2,,6.1,,0,37640,74662,69
+int-9,2026-12-26,f632d68,ttc_bank,signoff,-149.1,,9.3,,0,42096,98245,68
+int-9,2026-12-26,f632d68,ttc,signoff,8.6,,4.4,,382,273020,61498,80
