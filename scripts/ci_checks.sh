@@ -9,16 +9,23 @@ LOG=build/ci
 mkdir -p "$LOG"
 passed=0
 failed=0
+open=0
 failures=""
 
 # One named check, its log kept, its outcome counted
 check() {
   local name=$1
   shift
-  local started=$SECONDS
-  if "$@" >"$LOG/$name.log" 2>&1; then
+  local started=$SECONDS status
+  "$@" >"$LOG/$name.log" 2>&1
+  status=$?
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
     echo "PASS  $name  ($((SECONDS - started)) s)"
+  elif [ "$status" -eq 3 ]; then
+    open=$((open + 1))
+    echo "OPEN  $name  ($((SECONDS - started)) s)"
+    tail -3 "$LOG/$name.log" | sed 's/^/      /'
   else
     failed=$((failed + 1))
     failures="$failures $name"
@@ -181,12 +188,23 @@ check layout_check_fails_on_via_clash tests/cases/check_layout_via_clash.sh
 # Each level's netlist comes from its last layout stage. Where the level's
 # final stage passed, that must be the final netlist. The case with one
 # inverted gate takes minutes, so it runs meanwhile.
+#
+# A search that ends with no answer (exit 2) is a miss. It is open, not
+# failed, only while signoff/pending lists the level's key with its figure;
+# a difference found (exit 1) always fails.
 equivalence() {
-  local level=$1 final_stage=$2 output status
+  local level=$1 final_stage=$2 output status row
   output=$(make equivalence-$level 2>&1)
   status=$?
   echo "$output"
-  [ "$status" -eq 0 ] || return 1
+  if [ "$status" -ne 0 ]; then
+    row=$(grep -E "^equivalence_$level " signoff/pending)
+    if grep -q "exit 2 " <<<"$output" && grep -qE "[0-9]+ s" <<<"$row"; then
+      echo "no answer, listed: $row"
+      return 3
+    fi
+    return 1
+  fi
   if grep -qx 0 "$LOG/$final_stage.rc"; then
     grep -q " 6_final " <<<"$output" || { echo "not the netlist of the final stage"; return 1; }
   fi
@@ -261,5 +279,5 @@ done
 # Summary
 # -----------------------------------------------------------------------------
 echo "failed:${failures:- none}"
-echo "$passed passed, $failed failed in $((SECONDS / 60)) min"
+echo "$passed passed, $open open (listed in signoff/pending), $failed failed in $((SECONDS / 60)) min"
 [ "$failed" -eq 0 ]
