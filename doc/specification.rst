@@ -2241,9 +2241,13 @@ bc4df12  The bank's victim buffer as a load    4.4              fills, ecc, ever
          register, corrected whole, and a                       run
          two-entry send queue, with victim
          passes picked 2 cycles apart
+794f061  The root's write-back buffer as a     4.4              fills, ecc, every
+         load register, corrected whole, and                    run
+         a two-entry send queue, with its
+         passes issued 2 cycles apart
 =======  ====================================  ===============  =================
 
-Commits d551a90 to fbd410c in the table came after commit 877544b. On the
+Commits d551a90 to 794f061 in the table came after commit 877544b. On the
 RTL of commit 0b68fe8 the twelve testbench runs pass in sign-off's bench
 check of all three levels, and coverage reaches 100% of lines and branches
 at the bank, 99.80% and 99.49% at the root and 99.82% and 99.72% at the top

@@ -93,6 +93,17 @@ on the listed items (``--only gatesim,slack``)::
 
   PASS  gatesim      24 of 24 items passed, 1113 s
 
+Both partitions were then run whole again with the pending rows of the
+first runs, at commit 64f1872 (the testbench's root cases of findings R51
+and R52, the case for the root's write-back survivor and the assertion
+change among its commits since the layouts). The root ended SIGNOFF OPEN
+with 28 checks passed, gate-level simulation among them, open on setup
+alone, in 59 minutes. The bank's second run stopped with a crash of the
+sign-off command when the machine's disk filled, during its DRC and mutant
+checks. Before that it had passed 23 checks, gate-level simulation, drop
+and routing among them, and its electrical, slack and clock checks had
+ended open on their listed rows. It gave no verdict and was not repeated.
+
 The top ended SIGNOFF OPEN with 26 checks passed, gate-level simulation,
 mutants, coverage, LVS, clocks, electrical and the ten goals among them,
 the three line-rate goals at 2.00 cycles included. Its open items are the
@@ -112,7 +123,6 @@ cause.
 5 Not run
 =========
 
-The partitions' whole runs were not repeated with their new pending rows.
-The bank's gate-level runs passed in its whole run with the earlier
-assertions. The nested-pin case and the integration figures of pins and
+The top's whole run was not repeated after the partitions' second runs, so
+its level check still reads their first verdicts. The nested-pin case and the integration figures of pins and
 clock arrivals were not run on these layouts.
