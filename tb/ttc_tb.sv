@@ -2178,11 +2178,11 @@ module ttc_tb;
   endtask
 
   // A cache moves a line every 8/C cycles, 2 at C = 4.
-  task automatic check_line_rate(string what, longint count, longint expected, real interval);
+  task automatic check_line_rate(string what, longint count, longint expected, real interval, int limit = 2);
     if (count != expected) begin
       bench_error($sformatf("%s: %0d lines timed, expected %0d", what, count, expected));
-    end else if (interval > 2.0) begin
-      bench_error($sformatf("%s: one line every %0.2f cycles, more than 2", what, interval));
+    end else if (interval > real'(limit)) begin
+      bench_error($sformatf("%s: one line every %0.2f cycles, more than %0d", what, interval, limit));
     end
   endtask
 
@@ -2403,6 +2403,121 @@ module ttc_tb;
     end
   endtask
 
+  // Reads presented back to back, each a miss of the cache. The scheduler
+  // returns every read 2 cycles after taking it (latency 1 in its model), so
+  // that the cache sets the pace. Fills are timed when the scheduler's return
+  // is taken, and write-backs when their request is taken. The interval
+  // returned is the larger of the two.
+  task automatic timed_misses(string what, int cache, logic [22:0] lines [$], int write_backs, int limit,
+                              output real interval);
+    real fill_interval;
+    real writeback_interval;
+    dram_latency_min   = 1;
+    dram_latency_max   = 1;
+    dram_shuffle       = 1'b0;
+    dram_req_ready_pct = 100;
+    fill_count[cache]      = 0;
+    writeback_count[cache] = 0;
+    foreach (lines[index]) begin
+      send_read(lines[index], index % 128);
+    end
+    settle();
+
+    fill_interval      = 0.0;
+    writeback_interval = 0.0;
+    if (fill_count[cache] > 1) begin
+      fill_interval = real'(fill_last_cycle[cache] - fill_first_cycle[cache]) / real'(fill_count[cache] - 1);
+    end
+    if (writeback_count[cache] > 1) begin
+      writeback_interval = real'(writeback_last_cycle[cache] - writeback_first_cycle[cache]) /
+                           real'(writeback_count[cache] - 1);
+    end
+    $display("%s: %0d fills, one every %0.2f cycles, %0d write-backs, one every %0.2f cycles", what,
+             fill_count[cache], fill_interval, writeback_count[cache], writeback_interval);
+    check_line_rate({what, ", fills"}, fill_count[cache], lines.size(), fill_interval, limit);
+    interval = fill_interval;
+    if (write_backs == 0 && writeback_count[cache] != 0) begin
+      bench_error($sformatf("%s: %0d write-backs, expected none", what, writeback_count[cache]));
+    end else if (write_backs > 0) begin
+      check_line_rate({what, ", write-backs"}, writeback_count[cache], write_backs, writeback_interval, limit);
+      if (writeback_interval > interval) begin
+        interval = writeback_interval;
+      end
+    end
+  endtask
+
+  // Bank tags tag to tag+7 in all 64 sets of the bank, 512 lines held in
+  // DRAM with their root bits set. Tags tag+4 to tag+7 first fill the free
+  // ways, and after a write to each of them tags tag to tag+3 push them out,
+  // a fill and a dirty write-back per miss. Tags tag+4 to tag+7 then come
+  // back over the clean lines. A fill with its write-back moves two lines,
+  // so it may take 4 cycles. The bank must be empty and its root lines
+  // uncached, as after a flush. The case takes no flush of its own, to keep
+  // the run short.
+  task automatic bank_line_rate(int bank, int tag);
+    logic [22:0] low_lines [$];
+    logic [22:0] high_lines [$];
+    real         interval;
+    for (int offset = 0; offset < 8; offset++) begin
+      for (int set = 0; set < 64; set++) begin
+        if (offset < 4) begin
+          low_lines.push_back(leaf_line(bank, set, tag + offset));
+        end else begin
+          high_lines.push_back(leaf_line(bank, set, tag + offset));
+        end
+        preload(leaf_line(bank, set, tag + offset), random_line());
+      end
+    end
+    enable_block();
+
+    // root lines cached by zero regions of the next bank
+    for (int offset = 0; offset < 8; offset += 2) begin
+      send_read(leaf_line((bank + 1) % 4, 0, tag + offset), 0);
+    end
+    drain();
+
+    // free ways
+    timed_misses($sformatf("bank %0d into free ways", bank), bank, high_lines, 0, 2, interval);
+    $display("FIGURE stream_fill_interval_cycles %0.2f", interval);
+
+    // dirty victims
+    foreach (high_lines[index]) begin
+      send_write(high_lines[index], index % 128, 4'(index % 15 + 1));
+    end
+    drain();
+    timed_misses($sformatf("bank %0d over dirty lines", bank), bank, low_lines, 256, 4, interval);
+    $display("FIGURE dirty_evict_fill_interval_cycles %0.2f", interval);
+
+    // clean victims
+    timed_misses($sformatf("bank %0d over clean lines", bank), bank, high_lines, 0, 2, interval);
+    $display("FIGURE evict_fill_interval_cycles %0.2f", interval);
+  endtask
+
+  // Root tags root_tag to root_tag+3 in all 64 root sets fill the free ways
+  // after a flush, and root_tag+4 to root_tag+7 then push them out. Their
+  // root bits are all 0, so no read reaches a bank.
+  task automatic root_line_rate(int root_tag);
+    logic [22:0] lines [$];
+    real         interval;
+    flush_and_check_image();
+    enable_block();
+    for (int round = 0; round < 2; round++) begin
+      lines.delete();
+      for (int offset = 4 * round; offset < 4 * round + 4; offset++) begin
+        for (int set = 0; set < 64; set++) begin
+          lines.push_back({8'(root_tag + offset), 6'(set), 9'(set)});
+        end
+      end
+      timed_misses(round == 0 ? "root into free ways" : "root over clean lines", ROOT_CACHE_INDEX, lines, 0, 2,
+                   interval);
+      if (round == 0) begin
+        $display("FIGURE root_stream_fill_interval_cycles %0.2f", interval);
+      end else begin
+        $display("FIGURE root_evict_fill_interval_cycles %0.2f", interval);
+      end
+    end
+  endtask
+
   task automatic test_fills();
     logic [22:0] lines [$];
     logic [22:0] set_lines [$];
@@ -2486,6 +2601,11 @@ module ttc_tb;
     mixed_line_rate(2);
     flush_write_backs();
     root_flush_write_backs();
+
+    // root tags 90 to 97, then bank 0 tags 3600 to 3607 (root lines 1B00 to
+    // 1B03), which the root case leaves empty since it reaches no bank
+    root_line_rate(8'h90);
+    bank_line_rate(0, 15'h3600);
     finish_test();
   endtask
 
