@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco_slew.tcl  Repeaters on routed nets that still break the slew limit
+# eco_slew.tcl  Repeaters on routed slew misses and long macro outputs
 # ==============================================================================
 #
 # The routed repair mends most slew and load misses, but a net whose route
@@ -7,14 +7,27 @@
 # loads (two pins of the root behind a repair inverter 85 um away, run
 # int-4). This stage reads the routed database after the repair, extracts
 # it, and for each net with loads over the slew limit inserts one buffer
-# halfway between the driver and those loads, which then drives them. Only
-# the new buffers are legalized; every other cell stays locked. The changed
-# nets lose their wires and are routed again incrementally. A net whose
-# driver or loads cannot be found stops the stage.
+# halfway between the driver and those loads, which then drives them.
+#
+# A macro output drives its wire alone, and the macro's output timing is the
+# same at every corner. Data macro 6's rd_out[207] reached decide_column over
+# 316 um in 548 ps at FF and missed setup there (root of run int-9). Every
+# macro output with a load beyond TTC_ECO_MACRO_REACH_UM gets a chain of
+# repeaters, evenly spaced towards its loads and at most TTC_ECO_REPEATER_UM
+# apart, whose last one drives all of them.
+#
+# Only the new buffers are legalized; every other cell stays locked. The
+# changed nets lose their wires and are routed again incrementally. A net
+# whose driver or loads cannot be found stops the stage.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
+
+# The stage works to a tighter slew than the limit. Sign-off read 386 ps at
+# the D pin of u_request.mq_line[13], 224 um from its driver, where the
+# flow's extraction gave 287 ps (bank of run int-9).
+set_max_transition $::env(TTC_ECO_SLEW_PS) [current_design]
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -64,6 +77,34 @@ foreach pin $pins {
   lappend loads([$net getName]) $iterm
 }
 
+# Long macro outputs
+set reach   [expr {$::env(TTC_ECO_MACRO_REACH_UM) * $dbu}]
+set spacing [expr {$::env(TTC_ECO_REPEATER_UM) * $dbu}]
+array set chain {}
+set macro_nets 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach driver [$inst getITerms] {
+    if {![$driver isOutputSignal]} continue
+    set net [$driver getNet]
+    if {$net eq "NULL" || [info exists loads([$net getName])]} continue
+    lassign [$driver getAvgXY] ok dx dy
+    set far 0
+    set net_loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} continue
+      lassign [$iterm getAvgXY] ok x y
+      set far [expr {max($far, abs($x - $dx) + abs($y - $dy))}]
+      lappend net_loads $iterm
+    }
+    if {$far <= $reach || [llength $net_loads] == 0} continue
+    set loads([$net getName]) $net_loads
+    set chain([$net getName]) [expr {max(1, int(ceil(double($far) / $spacing)) - 1)}]
+    incr macro_nets
+  }
+}
+puts "eco_slew: $macro_nets macro outputs with a load beyond $::env(TTC_ECO_MACRO_REACH_UM) um"
+
 set inserted {}
 foreach name [lsort [array names loads]] {
   set net [$block findNet $name]
@@ -85,12 +126,17 @@ foreach name [lsort [array names loads]] {
     lappend load_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   }
   set n [llength $loads($name)]
-  set x [expr {($dx + $sx / $n) / 2.0 / $dbu}]
-  set y [expr {($dy + $sy / $n) / 2.0 / $dbu}]
-  set inst [insert_buffer -buffer_cell $buffer_cell -load_pins $load_pins \
-              -location [list $x $y] -buffer_name eco_slew -net_name eco_slew]
-  puts "eco_slew: net $name, [llength $load_pins] loads, buffer [get_full_name $inst] at ([format %.1f $x], [format %.1f $y])"
-  lappend inserted [get_full_name $inst]
+  set repeaters [expr {[info exists chain($name)] ? $chain($name) : 1}]
+  for {set index $repeaters} {$index >= 1} {incr index -1} {
+    set part [expr {$repeaters == 1 ? 0.5 : double($index) / ($repeaters + 1)}]
+    set x [expr {($dx + $part * ($sx / $n - $dx)) / $dbu}]
+    set y [expr {($dy + $part * ($sy / $n - $dy)) / $dbu}]
+    set inst [insert_buffer -buffer_cell $buffer_cell -load_pins $load_pins \
+                -location [list $x $y] -buffer_name eco_slew -net_name eco_slew]
+    puts "eco_slew: net $name, [llength $load_pins] loads, buffer [get_full_name $inst] at ([format %.1f $x], [format %.1f $y])"
+    lappend inserted [get_full_name $inst]
+    set load_pins [list [get_full_name $inst]/A]
+  }
 }
 
 if {[llength $inserted]} {

@@ -141,7 +141,10 @@ export SETUP_SLACK_MARGIN     = 0
 export POST_GLOBAL_ROUTE_TCL = $(TTC_COMMON_DIR)/global_route.tcl
 
 # Repeater of the slew ECO after the routed repair (eco_slew.tcl)
-export TTC_ECO_BUFFER = BUFx4_ASAP7_75t_L
+export TTC_ECO_BUFFER         = BUFx4_ASAP7_75t_L
+export TTC_ECO_SLEW_PS        = 270
+export TTC_ECO_MACRO_REACH_UM = 250
+export TTC_ECO_REPEATER_UM    = 80
 
 # -----------------------------------------------------------------------------
 # Final report and GDS

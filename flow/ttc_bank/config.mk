@@ -27,6 +27,16 @@ export TTC_REPAIR_ROUNDS    = 6
 export CTS_ARGS += -sink_clustering_size 20
 export TTC_LEAF_BALANCE_PS = 10
 
+# A leaf of the write-back buffer spread along the south band reached 73.2 ps
+# of clock slew at TT, over the 60 ps limit (whole run int-9). Leaves span at
+# most 50 um, as in the root.
+export CTS_ARGS += -sink_clustering_max_diameter 50
+
+# u_request.mq_entry[2], drawn to 100 um from its south pin, missed output
+# setup by 9.3 ps at SS (whole run int-9). Output registers are drawn to
+# 80 um, as in the root.
+export TTC_PORT_REACH_UM = 80
+
 # Chain 1 of the int-4 bank ended at s2_op[26], and its scan_out path missed
 # output setup by 9.6 ps at SS (run part-b11). The chains are stitched again
 # on the final global placement (port_registers.tcl), as in the root.
