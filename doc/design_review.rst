@@ -29,7 +29,7 @@ independent review of R48's fix, from the requirements, the specification
 and the interface alone, and from the testbench cases that it asked for.
 Each finding has a failing case, and the plan was fixed where a fix is
 given. Two findings stay open: R28, the write paths into the macros, and
-R53, the line rate of a cache that evicts a dirty line for each fill. R47 is closed with two of
+R53, the line rate of a cache whose reads miss one after another. R47 is closed with two of
 its cases left out, which the ports cannot bring about. Every other finding has its fix in the design or, for R32 and R40, a
 rule for software.
 
@@ -844,19 +844,34 @@ The findings are listed in the following table.
        with the root's claims held to two lines. Closed.
      - bench run fills: root_flush_write_backs
    * - R53
-     - A cache that evicts a dirty line for each fill still moves a line
-       far less often than every 2 cycles. An independent review computed
-       3.5 cycles for a port that holds a cache's reads behind all its
-       granted write-backs.
+     - A cache whose reads miss one after another moves a line far less
+       often than every 2 cycles. An independent review computed 3.5
+       cycles for a port that holds a cache's reads behind all its granted
+       write-backs, and a bank that evicts a dirty line for each fill
+       measured a fill and a write-back every 5.65 cycles.
      - serious
-     - Open. A read now waits only for a write-back of its own line (R48).
-       The fills run's mixed case, in which bank 2 with every way dirty
-       takes reads of 256 other lines of its sets back to back, measures a
-       fill and a write-back every 5.65 cycles, and 6.03 and 6.00 with the
-       DRAM port of commit f863c04, so the port does not set the rate. The
-       limit lies in the bank's miss path and was not found. Listed in
-       signoff/pending.
-     - bench run fills: mixed_line_rate (printed, not judged)
+     - Open. A read now waits at the DRAM port only for a write-back of
+       its own line (R48), and the port does not set the rate. The limit
+       is the macro cycles of the read station. Every macro of a cache
+       takes one set address a cycle. A lookup reads the tags, half of each
+       way's data and the check word in one cycle. An install reads the
+       set's check word at its pick and writes data, tag and check word at
+       edge 9, in a cycle in which nothing is picked, because the four ways
+       share the check word and the macros have no write mask. An eviction
+       pass reads the victim in a cycle of its own, and its invalid tag
+       word drains from the write buffer in a cycle with no pick. A fill
+       into a free way thus takes 3 macro cycles and a fill over a line 5.
+       The fills run's line-rate cases measure 2.96 cycles (bank, free
+       ways), 5.64 (bank, dirty victims, a fill and a write-back each),
+       5.65 (bank, clean victims), 3.00 and 5.00 (root) at commit c7d8e6d,
+       against 2.0 and 4.0. A fill every 2 cycles needs an install that
+       does not read the check macro and an eviction with no cycle of its
+       own. A fill over a dirty line every 4 cycles needs at least the
+       eviction's tag write folded into another pass, which must then keep
+       writes to the victim line out until the install. Neither change of
+       the read station has been made. Listed in signoff/pending.
+     - bench run fills: bank_line_rate, root_line_rate (fail),
+       mixed_line_rate (printed)
 
 2 Found sound
 =============

@@ -547,8 +547,9 @@ From commit d2fa229 every DRAM return is captured in port registers at the
 south edge before the holding buffer (section 3.4), and dram_rsp_ready then
 takes back-to-back returns exactly one every 2 cycles (Kintamani-TTC
 Interface, section 2.3). The fills run measures 2.00 cycles between the bank
-fills and 2.00 between the root fills, so both caches meet the target for
-fills.
+fills and 2.00 between the root fills where every read was sent while DRAM
+held its returns. A cache whose reads miss one after another falls short of
+the target (section 4.4).
 
 Write-backs do not meet it. A flush of 64 dirty lines of one bank writes
 them back 12.00 cycles apart, and 32 dirty lines in each of the four banks
@@ -669,14 +670,38 @@ at commit bc4df12. It then makes all 256 root lines dirty with the banks
 clean, times the root's flush the same way and fails above 2 cycles
 (2.00 at commit 1c81469).
 
-The fills run also reads 256 other lines of bank 2's sets back to back while
-every way of the bank is dirty, so that each miss evicts a dirty line. It
-measures a fill and a write-back every 5.65 cycles at commit 2365f26, and
-6.03 and 6.00 with the DRAM port of commit f863c04, which held a cache's
-reads behind all its granted write-backs. Such traffic therefore falls short
-of the line rate, and the limit lies in the bank's miss path (the
-Kintamani-TTC Design Review, finding R53). The run prints these figures and
-does not judge them.
+The fills run then times a cache whose reads miss one after another, with
+each read presented on consecutive cycles and DRAM answering 2 cycles after
+taking it. Bank 0 first fills its free ways from 256 lines, and after a write
+to each of them reads 256 other lines of the same sets, each pushing out a
+dirty line, then the first 256 again over the clean lines. The root fills its
+free ways from 256 root lines after a flush and then takes 256 more over the
+clean lines. The run fails above 2 cycles between fills, and above 4 between
+fills and between write-backs where every fill pushes out a dirty line.
+
+The following table gives the figures of commit c7d8e6d, on which the run
+fails.
+
+================================  ==========  =========
+Figure                            Measured    Bound
+================================  ==========  =========
+stream_fill_interval_cycles       2.96        2.0
+dirty_evict_fill_interval_cycles  5.64        4.0
+evict_fill_interval_cycles        5.65        2.0
+root_stream_fill_interval_cycles  3.00        2.0
+root_evict_fill_interval_cycles   5.00        2.0
+================================  ==========  =========
+
+The rate is set by the macro cycles of the read station, since every macro of
+a cache takes one set address a cycle. A lookup takes one cycle, and an
+install two, because it reads the set's check word at its pick and writes the
+line from edge 9, in a cycle in which nothing is picked. A fill over a line
+adds its eviction pass and the cycle in which the victim's invalid tag word
+drains from the write buffer. A fill therefore takes 3 macro cycles into a
+free way and 5 over a line (the Kintamani-TTC Design Review, finding R53,
+open). A bank whose every fill evicts a dirty line, with reads of one bank's
+sets, also measures a fill and a write-back every 5.65 cycles in the mixed
+case of the run, which prints that figure and does not judge it.
 
 5 Ordering
 ==========

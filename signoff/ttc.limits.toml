@@ -112,6 +112,29 @@ max    = 2.0
 figure = "bench_writeback_interval_cycles"  # write-backs of one cache alone, back to back
 max    = 2.0                                # (a flush of dirty lines)
 
+# In the goals below, reads that miss are presented back to back and DRAM
+# answers each at once, so that the cache sets the pace.
+
+[[goal]]
+figure = "bench_stream_fill_interval_cycles"       # fills of one bank into free ways
+max    = 2.0
+
+[[goal]]
+figure = "bench_evict_fill_interval_cycles"        # fills of one bank, each pushing out a clean line
+max    = 2.0
+
+[[goal]]
+figure = "bench_dirty_evict_fill_interval_cycles"  # fills of one bank, each pushing out a dirty line:
+max    = 4.0                                       # a fill and its write-back, two lines
+
+[[goal]]
+figure = "bench_root_stream_fill_interval_cycles"  # fills of the root into free ways
+max    = 2.0
+
+[[goal]]
+figure = "bench_root_evict_fill_interval_cycles"   # fills of the root, each pushing out a clean line
+max    = 2.0
+
 [[goal]]
 figure = "die_area_um2"                # outline that 62% in both partitions gives:
 max    = 275000                        # 665.3 x 409.3 um = 272,300 um2 at the RTL freeze, 1% for grid snapping
