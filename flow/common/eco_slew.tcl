@@ -63,13 +63,15 @@ extract
 set pins [slew_violators]
 puts "eco_slew: [llength $pins] pins over the slew limit before the stage"
 
-# Group the pins by net
+# Group the loads by net. A driver pin over the limit has its loads listed
+# too, so it is passed by.
 array set loads {}
 foreach pin $pins {
   set iterm [$block findITerm $pin]
   if {$iterm eq "NULL"} {
     utl::error FLW 81 "eco_slew: pin $pin is not in the database"
   }
+  if {[$iterm isOutputSignal]} continue
   set net [$iterm getNet]
   if {$net eq "NULL"} {
     utl::error FLW 82 "eco_slew: pin $pin has no net"
