@@ -59,89 +59,100 @@ proc slew_violators {} {
   return [lsort -unique $pins]
 }
 
+# Each round buffers the nets found over the target, routes them again and
+# extracts, since a buffer's own wire or the slower edge that it passes on
+# can leave a net over the target. Macro outputs are chained in the first
+# round.
+set rounds $::env(TTC_ECO_ROUNDS)
 extract
-set pins [slew_violators]
-puts "eco_slew: [llength $pins] pins over the slew limit before the stage"
+for {set round 1} {$round <= $rounds} {incr round} {
+  set pins [slew_violators]
+  puts "eco_slew: round $round, [llength $pins] pins over the slew limit"
 
-# Group the loads by net. A driver pin over the limit has its loads listed
-# too, so it is passed by.
-array set loads {}
-foreach pin $pins {
-  set iterm [$block findITerm $pin]
-  if {$iterm eq "NULL"} {
-    utl::error FLW 81 "eco_slew: pin $pin is not in the database"
-  }
-  if {[$iterm isOutputSignal]} continue
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    utl::error FLW 82 "eco_slew: pin $pin has no net"
-  }
-  lappend loads([$net getName]) $iterm
-}
-
-# Long macro outputs
-set reach   [expr {$::env(TTC_ECO_MACRO_REACH_UM) * $dbu}]
-set spacing [expr {$::env(TTC_ECO_REPEATER_UM) * $dbu}]
-array set chain {}
-set macro_nets 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach driver [$inst getITerms] {
-    if {![$driver isOutputSignal]} continue
-    set net [$driver getNet]
-    if {$net eq "NULL" || [info exists loads([$net getName])]} continue
-    lassign [$driver getAvgXY] ok dx dy
-    set far 0
-    set net_loads {}
-    foreach iterm [$net getITerms] {
-      if {$iterm eq $driver} continue
-      lassign [$iterm getAvgXY] ok x y
-      set far [expr {max($far, abs($x - $dx) + abs($y - $dy))}]
-      lappend net_loads $iterm
+  # Group the loads by net. A driver pin over the limit has its loads listed
+  # too, so it is passed by.
+  array unset loads
+  array set loads {}
+  array unset chain
+  array set chain {}
+  foreach pin $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      utl::error FLW 81 "eco_slew: pin $pin is not in the database"
     }
-    if {$far <= $reach || [llength $net_loads] == 0} continue
-    set loads([$net getName]) $net_loads
-    set chain([$net getName]) [expr {max(1, int(ceil(double($far) / $spacing)) - 1)}]
-    incr macro_nets
+    if {[$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      utl::error FLW 82 "eco_slew: pin $pin has no net"
+    }
+    lappend loads([$net getName]) $iterm
   }
-}
-puts "eco_slew: $macro_nets macro outputs with a load beyond $::env(TTC_ECO_MACRO_REACH_UM) um"
 
-set inserted {}
-foreach name [lsort [array names loads]] {
-  set net [$block findNet $name]
-  set driver {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver $iterm }
+  if {$round == 1} {
+    # Long macro outputs
+    set reach   [expr {$::env(TTC_ECO_MACRO_REACH_UM) * $dbu}]
+    set spacing [expr {$::env(TTC_ECO_REPEATER_UM) * $dbu}]
+    set macro_nets 0
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      foreach driver [$inst getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set net [$driver getNet]
+        if {$net eq "NULL" || [info exists loads([$net getName])]} continue
+        lassign [$driver getAvgXY] ok dx dy
+        set far 0
+        set net_loads {}
+        foreach iterm [$net getITerms] {
+          if {$iterm eq $driver} continue
+          lassign [$iterm getAvgXY] ok x y
+          set far [expr {max($far, abs($x - $dx) + abs($y - $dy))}]
+          lappend net_loads $iterm
+        }
+        if {$far <= $reach || [llength $net_loads] == 0} continue
+        set loads([$net getName]) $net_loads
+        set chain([$net getName]) [expr {max(1, int(ceil(double($far) / $spacing)) - 1)}]
+        incr macro_nets
+      }
+    }
+    puts "eco_slew: $macro_nets macro outputs with a load beyond $::env(TTC_ECO_MACRO_REACH_UM) um"
   }
-  if {$driver eq ""} {
-    utl::error FLW 83 "eco_slew: net $name has no cell driver"
-  }
-  lassign [$driver getAvgXY] ok dx dy
-  set sx 0
-  set sy 0
-  set load_pins {}
-  foreach iterm $loads($name) {
-    lassign [$iterm getAvgXY] ok x y
-    set sx [expr {$sx + $x}]
-    set sy [expr {$sy + $y}]
-    lappend load_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  set n [llength $loads($name)]
-  set repeaters [expr {[info exists chain($name)] ? $chain($name) : 1}]
-  for {set index $repeaters} {$index >= 1} {incr index -1} {
-    set part [expr {$repeaters == 1 ? 0.5 : double($index) / ($repeaters + 1)}]
-    set x [expr {($dx + $part * ($sx / $n - $dx)) / $dbu}]
-    set y [expr {($dy + $part * ($sy / $n - $dy)) / $dbu}]
-    set inst [insert_buffer -buffer_cell $buffer_cell -load_pins $load_pins \
-                -location [list $x $y] -buffer_name eco_slew -net_name eco_slew]
-    puts "eco_slew: net $name, [llength $load_pins] loads, buffer [get_full_name $inst] at ([format %.1f $x], [format %.1f $y])"
-    lappend inserted [get_full_name $inst]
-    set load_pins [list [get_full_name $inst]/A]
-  }
-}
 
-if {[llength $inserted]} {
+  set inserted {}
+  foreach name [lsort [array names loads]] {
+    set net [$block findNet $name]
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} {
+      utl::error FLW 83 "eco_slew: net $name has no cell driver"
+    }
+    lassign [$driver getAvgXY] ok dx dy
+    set sx 0
+    set sy 0
+    set load_pins {}
+    foreach iterm $loads($name) {
+      lassign [$iterm getAvgXY] ok x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      lappend load_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    set n [llength $loads($name)]
+    set repeaters [expr {[info exists chain($name)] ? $chain($name) : 1}]
+    for {set index $repeaters} {$index >= 1} {incr index -1} {
+      set part [expr {$repeaters == 1 ? 0.5 : double($index) / ($repeaters + 1)}]
+      set x [expr {($dx + $part * ($sx / $n - $dx)) / $dbu}]
+      set y [expr {($dy + $part * ($sy / $n - $dy)) / $dbu}]
+      set inst [insert_buffer -buffer_cell $buffer_cell -load_pins $load_pins \
+                  -location [list $x $y] -buffer_name eco_slew -net_name eco_slew]
+      puts "eco_slew: net $name, [llength $load_pins] loads, buffer [get_full_name $inst] at ([format %.1f $x], [format %.1f $y])"
+      lappend inserted [get_full_name $inst]
+      set load_pins [list [get_full_name $inst]/A]
+    }
+  }
+
+  if {[llength $inserted] == 0} break
+
   # Legalize the new buffers alone
   set new {}
   foreach name $inserted {
@@ -172,12 +183,12 @@ if {[llength $inserted]} {
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 0 \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
-
   extract
-  set left [slew_violators]
-  puts "eco_slew: [llength $left] pins over the slew limit after the stage"
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
 }
+
+set left [slew_violators]
+puts "eco_slew: [llength $left] pins over the slew limit after the stage"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -145,6 +145,7 @@ export TTC_ECO_BUFFER         = BUFx4_ASAP7_75t_L
 export TTC_ECO_SLEW_PS        = 270
 export TTC_ECO_MACRO_REACH_UM = 250
 export TTC_ECO_REPEATER_UM    = 80
+export TTC_ECO_ROUNDS         = 3
 
 # -----------------------------------------------------------------------------
 # Final report and GDS

@@ -43,6 +43,11 @@ export CTS_ARGS += -sink_clustering_size 20
 # part-r10). Leaves span at most 50 um.
 export CTS_ARGS += -sink_clustering_max_diameter 50
 
+# Data macro 4's rd_out[224], with its loads within 250 um, still missed
+# setup at TT by 1.4 ps into decide_column behind the repeater ECO (run
+# int-10). The root's macro outputs get repeaters beyond 230 um.
+export TTC_ECO_MACRO_REACH_UM = 230
+
 # Routed hold repair with the inputs earlier than the tester's figure
 export TTC_INPUT_HOLD = 1
 
