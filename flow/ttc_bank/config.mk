@@ -37,6 +37,10 @@ export CTS_ARGS += -sink_clustering_max_diameter 50
 # 80 um, as in the root.
 export TTC_PORT_REACH_UM = 80
 
+# A second round of the routed ECO left 19 violations and 16 open nets in
+# the bank (run int-10), so the bank takes one round.
+export TTC_ECO_ROUNDS = 1
+
 # Chain 1 of the int-4 bank ended at s2_op[26], and its scan_out path missed
 # output setup by 9.6 ps at SS (run part-b11). The chains are stitched again
 # on the final global placement (port_registers.tcl), as in the root.
