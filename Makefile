@@ -102,8 +102,8 @@ slvt-check-%:
 # record is listed in the manifest and fails the target after the views are
 # written.
 BUDGET_RECORD  ?= doc/rebudget.rst
-HANDOFF_RUNS   ?= ttc_bank=part-b18 ttc_root=part-r15 ttc=int-9
-HANDOFF_LAYOUT ?= 123e59b
+HANDOFF_RUNS   ?= ttc_bank=part-b19 ttc_root=part-r16 ttc=int-10
+HANDOFF_LAYOUT ?= 703c197
 
 handoff:
 	$(MAKE) --no-print-directory handoff-lib-ttc_bank handoff-lib-ttc_root
