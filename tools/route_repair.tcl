@@ -30,13 +30,16 @@ if {[info exists ::env(TTC_ROUTED_REFERENCE)]} {
 set left [finish_route]
 puts "route_repair: $left markers left after finish_route"
 
-# Setup and hold on extracted wires, both corners
+# Setup and hold on extracted wires, both corners. The setup margin, where
+# the level sets one, covers the gap between the flow's extraction and
+# sign-off's on the level's worst paths.
 set repair_options {}
 if {[info exists ::env(TTC_REPAIR_ALL_GAINS)]} {
   lappend repair_options -all_gains
 }
 set rounds [expr {[info exists ::env(TTC_REPAIR_ROUNDS)] ? $::env(TTC_REPAIR_ROUNDS) : 3}]
-repair_routed_timing -rounds $rounds -hold_margin $::env(HOLD_SLACK_MARGIN) \
+set setup_margin [expr {[info exists ::env(TTC_REPAIR_SETUP_MARGIN)] ? $::env(TTC_REPAIR_SETUP_MARGIN) : 0}]
+repair_routed_timing -rounds $rounds -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $setup_margin \
   -extract_args "-ext_model_file $::env(RCX_RULES)" {*}$repair_options
 
 report_worst_slack -max -digits 1
