@@ -134,6 +134,15 @@ export TTC_ROUTED_REFERENCE = 1
 # feedthrough outputs (constraints)
 export TTC_INPUT_HOLD = 1
 
+# The routed repair routes every round that gains and, at a narrow miss,
+# moves the clocks of late registers, since its third round on the int-10
+# top was undone for too little gain at -2.7 ps. It aims 15 ps over the
+# target: sign-off read -10.7 ps at SS from u_root's fw_line[14] into
+# u_bank0's lk_line[14], a path that the flow's extraction put at -2.7 ps
+# or better.
+export TTC_REPAIR_ALL_GAINS    = 1
+export TTC_REPAIR_SETUP_MARGIN = 15
+
 # -----------------------------------------------------------------------------
 # Final layout
 # -----------------------------------------------------------------------------
