@@ -103,7 +103,7 @@ slvt-check-%:
 # written.
 BUDGET_RECORD  ?= doc/rebudget.rst
 HANDOFF_RUNS   ?= ttc_bank=part-b19 ttc_root=part-r16 ttc=int-10
-HANDOFF_LAYOUT ?= 703c197
+HANDOFF_LAYOUT ?= 250ec7f
 
 handoff:
 	$(MAKE) --no-print-directory handoff-lib-ttc_bank handoff-lib-ttc_root
