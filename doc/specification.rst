@@ -2291,7 +2291,7 @@ reloads its way while held, whose effect at the ports was not worked out.
 A third, the root's fill buffer 3 never marked loaded, needs four root fills
 held in the fill buffers at once, which no run brings about, and has no case
 yet. The layouts, equivalence and gate-level simulation of this RTL are
-those of run int-9.
+those of run int-10.
 
 The reasons are given in the Kintamani-TTC Design Review for the findings,
 in runs so-b1 and so-t1 for the port registers, in run port-p1 for the

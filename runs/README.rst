@@ -15,8 +15,7 @@ at a core height of 297 um, and later runs at 340.2 um. The pictures
 ``ttc_bank_placed.png``, ``ttc_root_placed.png`` and ``ttc_placed.png`` are
 those of runs part-r9 and ttc-p1. The routed pictures
 ``ttc_bank_routed.png``, ``ttc_root_routed.png`` and ``ttc_routed.png``
-are those of run int-6, the layouts that the committed flow builds (the
-bank is that of run int-5). The pictures ``part-rf1.png`` to
+are those of run int-10, the layouts that the committed flow builds. The pictures ``part-rf1.png`` to
 ``part-rf7.png`` are the placed roots of the floorplan trials part-rf1 to
 part-rf7 (none for part-rf5, which failed in placement), and
 ``part-rf4_routed.png`` the routed root of part-rf4. The drop maps

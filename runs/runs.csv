@@ -205,3 +205,11 @@ int-9,2026-12-26,123e59b,ttc,flat_func_fast,-35.1,,10.1,,,,,
 int-9,2026-12-26,f632d68,ttc_root,signoff,-72.2,,6.1,,0,37640,74662,69
 int-9,2026-12-26,f632d68,ttc_bank,signoff,-149.1,,9.3,,0,42096,98245,68
 int-9,2026-12-26,f632d68,ttc,signoff,8.6,,4.4,,382,273020,61498,80
+part-b19,2026-12-26,703c197,ttc_bank,detailed_route,-144.2,-239890.6,10.1,24439,0,27738,95354,67
+part-r16,2026-12-26,703c197,ttc_root,detailed_route,-86.9,-75938.4,10.1,9855,0,25372,75158,69
+int-10,2026-12-26,703c197,ttc,detailed_route,-7.8,-113.1,10.1,,0,,,
+int-10,2026-12-27,250ec7f,ttc,detailed_route,-2.3,-2.3,10.3,,0,215757,65255,80
+int-10,2026-12-27,250ec7f,ttc,flat_func_slow,-144.2,,11.0,,,,,
+int-10,2026-12-27,250ec7f,ttc,flat_func_fast,4.9,,10.1,,,,,
+int-10,2026-12-27,250ec7f,ttc_bank,signoff,-137.7,,2.4,,0,42096,95354,67
+int-10,2026-12-27,250ec7f,ttc_root,signoff,-76.8,,6.5,,0,37640,75158,69

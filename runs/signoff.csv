@@ -22,42 +22,36 @@ ttc,synth_cells,33853
 ttc,timed_endpoints,54478
 ttc,wire_length_um,1.1853e+06
 ttc_bank,bench_feedthrough_cycles,2
-ttc_bank,bench_fill_interval_cycles,2
 ttc_bank,bench_hit_latency_cycles,11
-ttc_bank,bench_root_fill_interval_cycles,2
 ttc_bank,bench_sequential_write_pct,53
 ttc_bank,bench_set_write_interval_cycles,1.9
 ttc_bank,bench_throughput_pct,100
-ttc_bank,bench_writeback_interval_cycles,2
-ttc_bank,cell_area_um2,13525.6
+ttc_bank,cell_area_um2,13269.8
 ttc_bank,core_area_um2,41095.5
 ttc_bank,die_area_um2,42095.9
 ttc_bank,excepted_endpoints,0
 ttc_bank,exceptions,2
-ttc_bank,hold_slack_ns,0.009259
+ttc_bank,hold_slack_ns,0.002421
 ttc_bank,period_ns,0.8333
-ttc_bank,power_mw,106.698
-ttc_bank,setup_slack_ns,-0.149066
+ttc_bank,power_mw,106.051
+ttc_bank,setup_slack_ns,-0.137722
 ttc_bank,synth_cells,72980
 ttc_bank,timed_endpoints,64782
-ttc_bank,wire_length_um,1.5489e+06
+ttc_bank,wire_length_um,1.52396e+06
 ttc_root,bench_feedthrough_cycles,2
-ttc_root,bench_fill_interval_cycles,2
 ttc_root,bench_hit_latency_cycles,11
-ttc_root,bench_root_fill_interval_cycles,2
 ttc_root,bench_sequential_write_pct,53
 ttc_root,bench_set_write_interval_cycles,1.9
 ttc_root,bench_throughput_pct,100
-ttc_root,bench_writeback_interval_cycles,2
-ttc_root,cell_area_um2,10959.3
+ttc_root,cell_area_um2,11009.9
 ttc_root,core_area_um2,36668.1
 ttc_root,die_area_um2,37640.4
 ttc_root,excepted_endpoints,0
 ttc_root,exceptions,2
-ttc_root,hold_slack_ns,0.006097
+ttc_root,hold_slack_ns,0.006545
 ttc_root,period_ns,0.8333
-ttc_root,power_mw,88.5964
-ttc_root,setup_slack_ns,-0.072202
+ttc_root,power_mw,88.6245
+ttc_root,setup_slack_ns,-0.076783
 ttc_root,synth_cells,51907
 ttc_root,timed_endpoints,58892
-ttc_root,wire_length_um,1.26154e+06
+ttc_root,wire_length_um,1.26175e+06
