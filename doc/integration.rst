@@ -16,16 +16,16 @@ datapath of four columns (C = 4). Inside it stand four copies of the bank
 partition (``ttc_bank``) and one root partition (``ttc_root``), each a hard
 block of its own, and the top logic (``ttc``).
 
-The layouts that the committed flow builds are those of run int-9, from the
-flow of commit 123e59b. The flat timing of section 7, the hand-off views of
-section 11 and the figures of section 12 are those of run int-9. The supply
-shapes and drops of section 4 are those of run int-7, whose grid the int-9
+The layouts that the committed flow builds are those of run int-10, from the
+flow of commit 250ec7f. The flat timing of section 7, the hand-off views of
+section 11 and the figures of section 12 are those of run int-10. The supply
+shapes and drops of section 4 are those of run int-7, whose grid the int-10
 layouts keep. The pins of section 3, the clock arrivals of section 5 and the
 scan chain lengths of section 10 were read from the final databases and
 hand-off LEF of the int-4 layouts (run integ-2), and they have not been read
 again. The top's scan chains of run int-8 held 5,263, 5,263 and 113
 flip-flops (chains 20 to 22), the banks' 3,396 to 3,427 and the root's
-3,021 to 3,038, and those of run int-9 were shifted in CI but not counted
+3,021 to 3,038, and those of run int-10 were shifted in CI but not counted
 again here.
 
 The other measured figures are those of the layouts of run int-2, which the
@@ -262,12 +262,12 @@ the hand-off. The layouts of run int-2 were built and timed at sign-off on
 the second sets, and the budget sets of section 11 list them port by port.
 
 Flat timing applies the SRAM derates of the partitions' constraints as
-well as the top's, since the macros have a typical view only. On the int-9
+well as the top's, since the macros have a typical view only. On the int-10
 layouts every port group of every copy meets setup and hold in both modes
-at SS and FF, where four port groups missed setup on int-8, and hold meets
-at +10.1 ps at worst. The worst paths lie inside the partitions: -149.1 ps
-at SS inside the banks, and -35.1 ps at FF inside the root, from a data
-macro's output into its decision logic (run int-9, section 12).
+at SS and FF but two, u_root's fw outputs and u_bank0's lk inputs, each
+1.5 ps short at SS, and hold meets at +10.1 ps at worst. The worst path
+lies inside the banks: -144.2 ps at SS, from s3_op into rs_tags. At FF
+setup meets (+4.9 ps; run int-10, section 12).
 
 8 Feedthrough
 =============
@@ -455,36 +455,39 @@ int-8.
 The block is not signed off, and every miss stands in ``signoff/pending``
 with its figure. The ones that an integrator sees are these.
 
-- A bank whose every fill evicts a dirty line moves a fill and a
-  write-back every 5.65 cycles, against the line rate of one line every 2
-  (finding R53, open). Fills and write-backs alone meet it: one cache's
-  flush, four banks' together on the DRAM port and the root's each write
-  back a line every 2.00 cycles, and fills arrive every 2.00 cycles.
-- Setup inside the partitions. The bank misses by 149.1 ps at SS at
-  sign-off on 2,860 of 32,041 endpoints, from u_write_buffer.entry_way and
-  s3_op into rs_tags and on a broad front besides (run int-9). The root
-  misses by 72.2 ps at SS on 1,711 of 29,089 endpoints, from the decision
-  station into the write buffer's pending check word, and by 25.0 and
-  11.8 ps at TT and FF from a data macro's output into decide_column. Both
-  were nearer before the write-back path (84.7 and 39.7 ps, int-8). The
-  partitions' views give their worst internal paths as the minimum period
-  of their clk pins, so the top's minimum period check reads -149.1 ps at
-  u_bank0's clk pin at SS and -48.2 and -35.1 ps at u_root's at TT and FF.
-- The bank's clocks at its write-back buffer: port skew 48.5 ps at SS
-  against 41.7 ps, and clock slew 73.2 ps at TT on 8 pins against 60 ps.
-  Its output setup at mq_entry[2] misses by 9.3 ps at SS, and one data pin,
-  u_request.mq_line[13], has 0.386 ns of slew against 0.32 ns (run int-9).
-- Static drop at the top. Sign-off reads 2.59% on VDD and 2.42% on VSS
+- A cache whose reads miss one after another moves a line only every 2.96
+  to 5.65 cycles, against the line rate of one line every 2 cycles
+  (finding R53, open): a bank fills its free ways every 2.96 cycles, moves
+  a fill and a dirty write-back every 5.64 cycles and fills over clean
+  lines every 5.65, and the root fills every 3.00 and 5.00 cycles. Fills
+  whose reads were sent while DRAM held its returns arrive every 2.00
+  cycles, and one cache's flush, four banks' together on the DRAM port and
+  the root's each write back a line every 2.00 cycles.
+- Setup inside the partitions. The bank misses by 137.7 ps at SS at
+  sign-off on 3,312 of 32,041 endpoints, from the injection registers into
+  the data macros and on a broad front besides (run int-10). The root
+  misses by 76.8 ps at SS on 1,719 of 29,089 endpoints, from the decision
+  station into ra_valid, and by 7.9 ps at TT on one, from data macro 4's
+  output into decide_column. Both were nearer before the write-back path
+  (84.7 and 39.7 ps, int-8). The partitions' views give their worst
+  internal paths as the minimum period of their clk pins, so the top's
+  minimum period check reads -144.2 ps at the banks' clk pins and -86.9 ps
+  at u_root's at SS, and -23.1 ps at u_root's at TT.
+- Setup at the top: -10.3 ps at SS on the partitions' views, from u_root's
+  fw_line[14] into u_bank0's lk_line[14]; flat timing reads that port group
+  1.5 ps short (run int-10).
+- One pin of the bank over the slew limit: the A input of rebuffer29131,
+  0.403 ns at SS against 0.32 ns (run int-10).
+- Static drop at the top. Sign-off reads 2.61% on VDD and 2.43% on VSS
   against the top's 1.5% share, at the terminals where its analysis joins
   each partition to the grid. The project's own analysis, with the
-  partitions' currents drawn along their pins, reads 1.41% and 1.49%
-  (run int-8). The bank (0.81%) and the root (0.36%) are within their
-  1.0% shares.
-- Whole sign-off. The root's run ended SIGNOFF OPEN and the top's SIGNOFF
-  OPEN (run int-8). The bank's ended SIGNOFF FAIL on coverage, whose
-  pending row came after it started, and on its clock slew, both now
-  listed. The top's DRC found 260 markers of rule M4.W.3 at the tag grid's
-  V4 pads, every one inside an M4 supply pin of a tag macro nested in a
-  bank. With the macros' pins drawn, as the partitions' own runs draw
-  them, the platform's deck finds none there (run int-7), so the item is
-  listed as a fault of the tool. No level is signed off.
+  partitions' currents drawn along their pins, reads 1.46% and 1.43%
+  (run int-10). The bank (0.98% and 0.87%) and the root (0.77% and 0.63%)
+  are within their 1.0% shares.
+- Whole sign-off on the int-10 layouts. The bank's and the root's runs
+  ended SIGNOFF OPEN, and so did the top's. The top's DRC found 382 markers
+  of rule M4.W.3 at the tag grid's V4 pads, every one inside an M4 supply
+  pin of a tag macro nested in a bank. With the macros' pins drawn, as the
+  partitions' own runs draw them, the platform's deck finds none there
+  (run int-7), so the item is listed as a fault of the tool. No level is
+  signed off.

@@ -155,3 +155,129 @@ at 410 ps in the flow after the ECO's round; it was under the target before
 that round rerouted its neighbours. The root's TT miss is data macro 4's
 rd_out[224], a net of six loads and 72 fF whose loads lie within 230 um, so
 the ECO does not chain it.
+
+6 Top layout
+============
+
+The top was placed and routed on the int-10 partitions' routed views. Its
+first routed repair ended at -2.7 ps at SS in the flow, its third round
+undone for too little gain, and the final report read -7.8 ps at the
+feedthrough's south_data[538], an input behind eight hold buffers.
+Sign-off's slack check on that top read -10.7 ps on 2 endpoints, from
+u_root's fw_line[14] into lk_line[14] of u_bank0 and u_bank3, and met the
+feedthrough. The top's routed repair now routes every round that gains
+and aims 15 ps over the target (commit 250ec7f); the top was built again
+from its clock tree, since its settings are an input of that stage.
+
+===================================  ==================  ==================
+Figure (SS)                          First top           Kept top
+===================================  ==================  ==================
+Flow, after the routed repair        -2.7 ps             -2.3 ps
+Flow, final report                   -7.8 ps             -2.3 ps
+Sign-off's slack check, setup        -10.7 ps, 2         -10.3 ps, 1
+                                     endpoints           endpoint
+Sign-off's slack check, hold (FF)    +10.1 ps            +8.1 ps
+===================================  ==================  ==================
+
+The kept top's repair routed one round, then routed 61 late nets that went
+round again and added 89 repeaters where their wires ran, and undid its
+moves of 62 late registers' clocks for too little gain. Its worst path is
+the one that sign-off reads: the root's view gives 702.6 ps from its clock
+pin to fw_line[14], and the five BUFx12f repeaters with their wires on the
+way to u_bank0 take 147.8 ps in sign-off's extraction and 139.9 ps in the
+flow's, so the repair, which judges by the flow's, did not reach the 8 ps
+that sign-off asks more. The root's clock pin is reached 82 ps after
+u_bank0's, which the views' insertion delays set. The partitions' minimum
+periods through their views stand as in the partitions' final reports
+(-144.2 ps at SS at the banks' clock pins, -86.9 ps at the root's and
+-23.1 ps at TT at the root's).
+
+7 Flat timing
+=============
+
+Flat timing (``make flat-timing``) on the kept top with the partitions'
+netlists and wires, in four sessions:
+
+==============  ==========  =========  =================================
+Session         Setup       Hold       Worst setup
+==============  ==========  =========  =================================
+func, SS        -144.2 ps   +11.0 ps   u_bank2's s3_op into rs_tags
+func, FF        +4.9 ps     +10.1 ps   root data macro 4's output
+shift, SS       +101.6 ps   +11.0 ps
+shift, FF       +380.9 ps   +10.1 ps
+==============  ==========  =========  =================================
+
+Every port group of every copy meets but two at SS, u_root's fw outputs and
+u_bank0's lk inputs, each 1.5 ps short. In run int-9 FF read -35.1 ps, from
+the root's data macro 6 into decide_column, which the repeater ECO closed.
+
+8 Whole sign-off runs
+=====================
+
+Each level ran ``signoff run signoff/LEVEL.toml --record -j 4`` on the
+int-10 layouts, the partitions side by side and the top after them, with
+the pending rows of commits 250ec7f and 024a270 in place.
+
+=========  ==================  =======  ===========================================
+Level      Verdict             Passed   Open checks
+=========  ==================  =======  ===========================================
+ttc_bank   SIGNOFF OPEN        23       bench, coverage, mutants, gate-level
+           (68 min)                     simulation, slack, electrical
+ttc_root   SIGNOFF OPEN        24       bench, coverage, mutants, gate-level
+           (48 min)                     simulation, slack
+ttc        SIGNOFF OPEN        21       bench, coverage, mutants, gate-level
+           (193 min)                    simulation, drop, DRC, slack, levels,
+                                        goals
+=========  ==================  =======  ===========================================
+
+==============================  ==================  ==================
+Figure (sign-off)               Bank                Root
+==============================  ==================  ==================
+Setup at SS                     -137.7 ps, 3,312    -76.8 ps, 1,719
+                                endpoints           endpoints
+Setup at TT                     met                 -7.9 ps, 1 endpoint
+Hold                            +2.4 ps             +6.5 ps
+Slew                            1 pin, 0.403 ns     met
+Clocks, port skew, output       met                 met
+setup
+Static drop, VDD and VSS        0.98%, 0.87%        0.77%, 0.63%
+Utilization                     67.5%               69.2%
+Placed cells                    95,354              75,158
+Power                           106.1 mW            88.6 mW
+==============================  ==================  ==================
+
+The bench, coverage, mutants and gate-level items are open on the fills
+run alone, whose line-rate cases fail on the RTL and on both netlists
+(3.00 cycles for the root's fills into free ways is the first error that
+the root's run prints). The bank's hold slack fell from +9.3 ps on int-9
+to +2.4 ps at FF, on a scan link from u_writeback.queue_data into an SI pin
+of s3_word, in both modes; flat timing reads +10.1 ps at FF over the whole
+hierarchy.
+
+The top's run passed LVS, routing, clocks, electrical rules, equivalence
+and the rest of its 21 checks. Its slack check read -10.3 ps at SS on one
+endpoint (section 6), hold +8.1 ps, and the partitions' minimum periods
+through their views. Its drop reads 2.61% and 2.43% with each partition
+lumped at one terminal; ``make ir-spread IR_PAD=16`` on this top, with the
+currents drawn along the partitions' pins, reads 1.46% and 1.43%. Its DRC
+found 382 markers of M4.W.3 in its 550 windows, as on int-9, all at the
+tag grid's V4 pads inside the banks' tag macros. Placed cells 65,250,
+utilization 80.4%, power 515.9 mW.
+
+Excerpts of the verdicts and the top's open items, as sign-off printed
+them (long pending reasons cut)::
+
+  ttc_bank: SIGNOFF OPEN ttc_bank (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, slack, electrical; not applicable: frozen, antenna, levels, faults, record (68 min)
+  ttc_root: SIGNOFF OPEN ttc_root (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, slack; not applicable: frozen, antenna, levels, faults, record (48 min)
+  ttc: SIGNOFF OPEN ttc (not signed off): 21 passed; open: bench, coverage, mutants, gatesim, ir, drc, slack, levels, goals; not applicable: frozen, antenna, faults, record (193 min)
+  OPEN  slack        33 of 36 items passed, 1574 s
+          fail setup/func/SS: -0.010345 ns (at least 0), u_root/fw_line[14] to u_bank0/lk_line[14]; 1 of 26057 endpoints miss, by 0.01035 ns in all
+          fail min_period/func/SS: -0.14419 ns (at least 0), u_bank0/clk; 5 of 5 endpoints miss, by 0.6636 ns in all
+          fail min_period/func/TT: -0.023053 ns (at least 0), u_root/clk; 1 of 1 endpoints miss, by 0.02305 ns in all
+  OPEN  ir           0 of 2 items passed, 2504 s
+          fail drop/VDD: 2.6149 % (at most 1.5), 18.3 mV at u_bank2 (458.919, 203.937)
+          fail drop/VSS: 2.426 % (at most 1.5), 17 mV at u_bank0 (73.575, 203.553)
+  OPEN  drc          3 of 4 items passed, 11590 s
+          fail rule/M4.W.3: 382 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (518.90, 324.62) in ttc, (518.69, 324.62) in ttc, (518.38, 319.63) in ttc and 379 more; stock blocks have none
+  OPEN  goals        7 of 15 items passed, 0 s
+          error bench_fill_interval_cycles: this run measured no figure bench_fill_interval_cycles

@@ -213,3 +213,4 @@ int-10,2026-12-27,250ec7f,ttc,flat_func_slow,-144.2,,11.0,,,,,
 int-10,2026-12-27,250ec7f,ttc,flat_func_fast,4.9,,10.1,,,,,
 int-10,2026-12-27,250ec7f,ttc_bank,signoff,-137.7,,2.4,,0,42096,95354,67
 int-10,2026-12-27,250ec7f,ttc_root,signoff,-76.8,,6.5,,0,37640,75158,69
+int-10,2026-12-27,250ec7f,ttc,signoff,-10.3,,8.1,,382,273020,65250,80

@@ -1,26 +1,23 @@
 name,figure,value
 ttc,bench_feedthrough_cycles,2
-ttc,bench_fill_interval_cycles,2
 ttc,bench_hit_latency_cycles,11
-ttc,bench_root_fill_interval_cycles,2
 ttc,bench_sequential_write_pct,53
 ttc,bench_set_write_interval_cycles,1.9
 ttc,bench_throughput_pct,100
-ttc,bench_writeback_interval_cycles,2
-ttc,cell_area_um2,9205.77
+ttc,cell_area_um2,9487.57
 ttc,core_area_um2,268389
 ttc,die_area_um2,273020
 ttc,die_aspect,1.62955
 ttc,excepted_endpoints,338
 ttc,exceptions,16
-ttc,hold_slack_ns,0.004386
+ttc,hold_slack_ns,0.008055
 ttc,max_delays_ns,0.8333
 ttc,period_ns,0.8333
-ttc,power_mw,516.295
-ttc,setup_slack_ns,0.008609
+ttc,power_mw,515.87
+ttc,setup_slack_ns,-0.010345
 ttc,synth_cells,33853
 ttc,timed_endpoints,54478
-ttc,wire_length_um,1.1853e+06
+ttc,wire_length_um,1.22075e+06
 ttc_bank,bench_feedthrough_cycles,2
 ttc_bank,bench_hit_latency_cycles,11
 ttc_bank,bench_sequential_write_pct,53
