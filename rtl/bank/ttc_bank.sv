@@ -1346,8 +1346,7 @@ module ttc_bank
   // at edge 7, no pass reads a victim beside it and the victim buffer has a
   // line free. Otherwise its entry reads the victim out in an eviction pass.
   // A grant in this cycle frees its line only in the next, too late for a
-  // load at this station. A read-out also waits while ECC events crowd,
-  // because its victim's events come on top of the lookups' (finding R55).
+  // load at this station.
   logic victim_present;
   logic self_room;
   logic self_evict;
@@ -1355,8 +1354,7 @@ module ttc_bank
   logic last_victim_load;
 
   assign victim_present  = s3_way_valid[allocate_way];
-  assign self_room       = (victim_claims != 2'(VICTIM_ENTRIES)) && !last_victim_load && !reads_victim(s2_op)
-                        && !corrected_crowded && !uncorrectable_crowded;
+  assign self_room       = (victim_claims != 2'(VICTIM_ENTRIES)) && !last_victim_load && !reads_victim(s2_op);
   assign self_evict      = allocate && victim_present && s3_self_ok && (allocate_way == s3_victim_way)
                         && self_room && victim_valid;
   assign allocate_victim = victim_present && !self_evict;
@@ -1890,8 +1888,6 @@ module ttc_bank
   // ---------------------------------------------------------------------------
   logic lookup_corrected;
   logic lookup_uncorrectable;
-  logic corrected_crowded;
-  logic uncorrectable_crowded;
 
   always_comb begin
     lookup_corrected     = 1'b0;
@@ -1929,8 +1925,7 @@ module ttc_bank
     .rst_n        (reset_n),
     .lookup_event (lookup_corrected),
     .victim_event (victim_corrected),
-    .pulse        (ecc_corrected),
-    .crowded      (corrected_crowded)
+    .pulse        (ecc_corrected)
   );
 
   ttc_bank_ecc_events u_uncorrectable (
@@ -1938,8 +1933,7 @@ module ttc_bank
     .rst_n        (reset_n),
     .lookup_event (lookup_uncorrectable),
     .victim_event (victim_uncorrectable),
-    .pulse        (ecc_uncorrectable),
-    .crowded      (uncorrectable_crowded)
+    .pulse        (ecc_uncorrectable)
   );
 
   // ===========================================================================

@@ -7,8 +7,7 @@ module ttc_bank_ecc_events (
   input  logic rst_n,
   input  logic lookup_event,
   input  logic victim_event,
-  output logic pulse,
-  output logic crowded
+  output logic pulse
 );
 
   // two sources can report in one cycle, so events wait in a small count
@@ -43,9 +42,5 @@ module ttc_bank_ecc_events (
       pulse   <= (pending + 3'(lookup_held) + 3'(victim_held)) != '0;
     end
   end
-
-  // five waiting events leave room for two more a cycle while the sources
-  // that can still report ahead of a new victim read-out do so
-  assign crowded = (pending >= 3'd5);
 
 endmodule
