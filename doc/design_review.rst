@@ -31,9 +31,9 @@ R54 to R59 come from an independent review of the read-out of a victim by
 its lookup (commits 94c8900 and 2e05bf3), from the requirements, the
 specification and the interface alone.
 Each finding has a failing case, and the plan was fixed where a fix is
-given. Two findings stay open: R28, the write paths into the macros, and
+given. Three findings stay open: R28, the write paths into the macros,
 R53, the line rate of a cache whose reads miss one after another, which is
-fixed in part. R47 is closed with two of
+fixed in part, and R55, the ECC event count behind a burst of read-outs. R47 is closed with two of
 its cases left out, which the ports cannot bring about. Every other finding has its fix in the design or, for R32 and R40, a
 rule for software.
 
@@ -894,9 +894,13 @@ The findings are listed in the following table.
        victims with errors can overflow the count of seven waiting events
        and lose counts.
      - minor
-     - From commit 4a151a8 a lookup reads out its victim only while fewer
-       than five events wait, and leaves it to an eviction pass otherwise
-       (Interface, section 4). Closed.
+     - Open. A lookup should read out its victim only while fewer than
+       five events wait, and leave it to an eviction pass otherwise.
+       Commit 4a151a8 made that change, and its bank placed with a
+       congestion hotspot that the router did not clear (run int-11), so
+       commit faf39bd took it out again and the layout keeps the bank RTL
+       of commit 94c8900. Losing counts needs an error in most victims of a
+       burst of about 30 misses. Listed in the README's open items.
      - none: no run brings a burst of victims with errors
    * - R56
      - The plan gives no corrected dirty bit for a root victim before the

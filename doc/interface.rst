@@ -582,8 +582,10 @@ one access. A bank decides a victim's events in its write-back buffer, 5
 cycles after the pick of the victim's pass or of the lookup that read the
 victim out, so they can meet a lookup's events in one cycle. The bank then
 keeps the second event in a count of up to 7 and pulses it in a later cycle,
-so every event is counted while fewer than 8 wait. A lookup reads out its
-victim only while fewer than 5 wait.
+so every event is counted while fewer than 8 wait. A burst of read-outs by
+lookups over victims with errors can pass that count, because each adds
+the victim's events to the lookups' (finding R55 of the Kintamani-TTC
+Design Review, open).
 
 5 Where requests meet
 =====================

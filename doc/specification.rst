@@ -220,9 +220,8 @@ valid victim out at the allocate station from the words that it read. It
 chooses the victim way at edge 7 by the allocate station's rule, and takes
 the victim when the allocate station picks the same way, no other operation
 of its set is ahead of it in the stations, no eviction or flush pass is at
-edge 8, the victim buffer has a line free, its load register took no line
-in the previous cycle (section 4.4) and fewer than five ECC events wait
-(Kintamani-TTC Interface, section 4). Otherwise the miss entry reads the
+edge 8, the victim buffer has a line free and its load register took no line
+in the previous cycle (section 4.4). Otherwise the miss entry reads the
 victim out in an eviction pass through the read station, which it issues
 after allocation and before its DRAM read. Either read-out takes buffered
 words through the bypass and checks the line for all-zero data. It writes no
