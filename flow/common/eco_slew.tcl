@@ -183,6 +183,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 0 \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+
+  # Markers around the new buffers are mended before extraction, which keeps
+  # no parasitics of a layout with shorts.
+  if {[info exists ::env(TTC_MARKER_HOOK)]} {
+    source $::env(TTC_MARKER_HOOK)
+  }
   extract
 }
 
