@@ -69,6 +69,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set pins [slew_violators]
   puts "eco_slew: round $round, [llength $pins] pins over the slew limit"
 
+  # The layout before the round, kept in case the round is dropped
+  set before $::env(RESULTS_DIR)/5_2_route_eco_before.odb
+  write_db $before
+
   # Group the loads by net. A driver pin over the limit has its loads listed
   # too, so it is passed by.
   array unset loads
@@ -185,27 +189,16 @@ for {set round 1} {$round <= $rounds} {incr round} {
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 
   # Markers around the new buffers are mended before extraction, which keeps
-  # no parasitics of a layout with shorts. Where the hook leaves markers, the
-  # nets that the router's report names lose their wires and are routed
-  # again, at most twice.
+  # no parasitics of a layout with shorts. A round whose markers stay is
+  # dropped: the stage ends with the layout from before it, since routing
+  # the marked nets again only spread the shorts (run int-11).
   if {[info exists ::env(TTC_MARKER_HOOK)]} {
     source $::env(TTC_MARKER_HOOK)
-    for {set attempt 1} {$attempt <= 2 && $markers_left > 0} {incr attempt} {
-      set report [open $::env(REPORTS_DIR)/5_route_eco_drc.rpt]
-      set marker_nets [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $report]]]
-      close $report
-      puts "eco_slew: $markers_left markers left, [llength $marker_nets] nets routed again"
-      global_route -start_incremental
-      foreach source $marker_nets {
-        set net [$block findNet [string range $source 4 end]]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-      global_route -end_incremental
-      detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 0 \
-        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
-      source $::env(TTC_MARKER_HOOK)
+    if {$markers_left > 0} {
+      puts "eco_slew: round $round dropped, $markers_left markers left"
+      puts "eco_slew: [llength $pins] pins over the slew limit after the stage"
+      file copy -force $before $::env(RESULTS_DIR)/5_2_route.odb
+      exit
     }
   }
   extract
