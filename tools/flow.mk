@@ -117,7 +117,7 @@ results_of = $(TTC_BUILD)/$(1)/orfs/results/asap7/$(1)/base
 CTS_HOOKS   := flow/common/pre_cts.tcl flow/common/post_cts.tcl
 GRT_HOOKS   := flow/common/global_route.tcl
 FINAL_HOOKS := flow/common/final.tcl
-ROUTE_HOOKS := tools/route_repair.tcl tools/route_markers.tcl flow/common/eco_slew.tcl
+ROUTE_HOOKS := tools/route_repair.tcl flow/common/eco_slew.tcl
 
 define partition_stages
 $(call results_of,$(1))/3_place.odb:
@@ -135,13 +135,7 @@ $(call results_of,$(1))/5_1_grt.odb: $(call results_of,$(1))/4_cts.odb $(GRT_HOO
 $(call results_of,$(1))/5_route.odb: $(call results_of,$(1))/5_1_grt.odb $(ROUTE_HOOKS)
 	$$(call orfs_for,$(1)) do-5_2_route
 	$$(call orfs_for,$(1)) run RUN_SCRIPT=$(CURDIR)/tools/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair
-	rm -f $(call results_of,$(1))/5_2_route_eco_avoid.txt
-	$$(call orfs_for,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_slew.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
-	  TTC_MARKER_HOOK=$(CURDIR)/tools/route_markers.tcl
-	if test -s $(call results_of,$(1))/5_2_route_eco_avoid.txt; then \
-	  $$(call orfs_for,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_slew.tcl RUN_LOG_NAME_STEM=5_2_route_eco_retry \
-	    TTC_MARKER_HOOK=$(CURDIR)/tools/route_markers.tcl TTC_ECO_AVOID=$(call results_of,$(1))/5_2_route_eco_avoid.txt; \
-	fi
+	$$(call orfs_for,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_slew.tcl RUN_LOG_NAME_STEM=5_2_route_eco
 	$$(call orfs_for,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(call results_of,$(1))/6_final.def: $(call results_of,$(1))/5_route.odb $(FINAL_HOOKS)
