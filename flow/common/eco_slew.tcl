@@ -64,39 +64,10 @@ proc slew_violators {} {
 # can leave a net over the target. Macro outputs are chained in the first
 # round.
 set rounds $::env(TTC_ECO_ROUNDS)
-
-# Patches where an earlier attempt of this stage left markers, one box in
-# um a line. No buffer goes within 10 um of them.
-set ::avoid {}
-if {[info exists ::env(TTC_ECO_AVOID)] && [file exists $::env(TTC_ECO_AVOID)]} {
-  set avoid_file [open $::env(TTC_ECO_AVOID)]
-  foreach line [split [read $avoid_file] "\n"] {
-    if {[llength $line] == 4} {
-      lappend ::avoid $line
-    }
-  }
-  close $avoid_file
-  puts "eco_slew: [llength $::avoid] patches to keep clear"
-}
-
-proc near_avoided {x y} {
-  foreach box $::avoid {
-    lassign $box x0 y0 x1 y1
-    if {$x > $x0 - 10 && $x < $x1 + 10 && $y > $y0 - 10 && $y < $y1 + 10} {
-      return 1
-    }
-  }
-  return 0
-}
-
 extract
 for {set round 1} {$round <= $rounds} {incr round} {
   set pins [slew_violators]
   puts "eco_slew: round $round, [llength $pins] pins over the slew limit"
-
-  # The layout before the round, kept in case the round is dropped
-  set before $::env(RESULTS_DIR)/5_2_route_eco_before.odb
-  write_db $before
 
   # Group the loads by net. A driver pin over the limit has its loads listed
   # too, so it is passed by.
@@ -168,17 +139,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     set n [llength $loads($name)]
     set repeaters [expr {[info exists chain($name)] ? $chain($name) : 1}]
-    set clear 1
-    for {set index $repeaters} {$index >= 1} {incr index -1} {
-      set part [expr {$repeaters == 1 ? 0.5 : double($index) / ($repeaters + 1)}]
-      if {[near_avoided [expr {($dx + $part * ($sx / $n - $dx)) / $dbu}] [expr {($dy + $part * ($sy / $n - $dy)) / $dbu}]]} {
-        set clear 0
-      }
-    }
-    if {!$clear} {
-      puts "eco_slew: net $name left as it is, beside a patch to keep clear"
-      continue
-    }
     for {set index $repeaters} {$index >= 1} {incr index -1} {
       set part [expr {$repeaters == 1 ? 0.5 : double($index) / ($repeaters + 1)}]
       set x [expr {($dx + $part * ($sx / $n - $dx)) / $dbu}]
@@ -223,29 +183,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 0 \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
-
-  # Markers around the new buffers are mended before extraction, which keeps
-  # no parasitics of a layout with shorts. A round whose markers stay is
-  # dropped: the stage ends with the layout from before it and leaves the
-  # markers' boxes for another attempt that keeps its buffers clear of them,
-  # since routing the marked nets again only spread the shorts (run int-11).
-  if {[info exists ::env(TTC_MARKER_HOOK)]} {
-    source $::env(TTC_MARKER_HOOK)
-    if {$markers_left > 0} {
-      puts "eco_slew: round $round dropped, $markers_left markers left"
-      set report [open $::env(REPORTS_DIR)/5_route_eco_drc.rpt]
-      set boxes [regexp -all -inline {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} [read $report]]
-      close $report
-      set patches [open $::env(RESULTS_DIR)/5_2_route_eco_avoid.txt a]
-      foreach {all x0 y0 x1 y1} $boxes {
-        puts $patches "$x0 $y0 $x1 $y1"
-      }
-      close $patches
-      puts "eco_slew: [llength $pins] pins over the slew limit after the stage"
-      file copy -force $before $::env(RESULTS_DIR)/5_2_route.odb
-      exit
-    }
-  }
   extract
 }
 

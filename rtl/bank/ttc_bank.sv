@@ -209,7 +209,6 @@ module ttc_bank
   logic [ENTRY_COUNT-1:0][LINE_BITS-1:0] entry_line;
   request_t [ENTRY_COUNT-1:0]            entry_request;
   logic [ENTRY_COUNT-1:0][1:0]           entry_way;
-  logic [ENTRY_COUNT-1:0]                entry_vacated;
   logic [ENTRY_BITS:0]                   free_entries;
   logic [PLACE_BITS:0]                   free_places;
 
@@ -240,8 +239,6 @@ module ttc_bank
     .evict_way            (evict_way),
     .evict_picked         (pick[2]),
     .evict_issued         (evict_issued),
-    .evict_passed         (s3_evict),
-    .evict_passed_entry   (s3_op.entry),
     .install_valid        (install_valid),
     .install_entry        (install_entry),
     .install_line         (install_line),
@@ -263,7 +260,6 @@ module ttc_bank
     .entry_line           (entry_line),
     .entry_request        (entry_request),
     .entry_way            (entry_way),
-    .entry_vacated        (entry_vacated),
     .free_entries         (free_entries),
     .free_places          (free_places)
   );
@@ -520,8 +516,7 @@ module ttc_bank
     if (!reset_n) begin
       victim_claims <= '0;
     end else begin
-      victim_claims <= victim_claims + 2'(evict_issued || flush_issued) + 2'(self_evict)
-                     - 2'(grant) - 2'(victim_released)
+      victim_claims <= victim_claims + 2'(evict_issued || flush_issued) - 2'(grant) - 2'(victim_released)
                      - 2'(reads_victim(s3_op) && !victim_load);
     end
   end
@@ -538,9 +533,7 @@ module ttc_bank
     end
   end
 
-  // a lookup at edge 9 may read out a victim in the cycle of the pick
-  assign victim_room = (({1'b0, victim_claims} + 3'(is_kind(s3_op, OP_LOOKUP))) < (3'(VICTIM_ENTRIES) + 3'(grant)))
-                    && !victim_picked;
+  assign victim_room = ((victim_claims != 2'(VICTIM_ENTRIES)) || grant) && !victim_picked;
 
   // The write of the edge 10 station reaches the buffer only after the next
   // operation has looked there, so no operation follows a write of its set
@@ -664,7 +657,7 @@ module ttc_bank
                                    wb_tag_change)
                    && !held_back(line_set(install_line), s1_op, s4_tag_change, s4_set);
 
-  assign evict_ok = evict_valid && victim_room
+  assign evict_ok = evict_valid && slot_free && victim_room
                  && !set_blocked(line_set(evict_line), s1_op, s2_op, s3_op, wb_valid, wb_set,
                                  wb_tag_change)
                  && !held_back(line_set(evict_line), s1_op, s4_tag_change, s4_set);
@@ -762,7 +755,7 @@ module ttc_bank
       issue_op.request.line = evict_line;
       issue_op.way          = evict_way;
       issue_op.entry        = evict_entry;
-      issue_op.needs_slot   = 1'b0;
+      issue_op.needs_slot   = 1'b1;
     end
     if (pick[3]) begin
       issue_op.kind         = OP_FLUSH;
@@ -860,10 +853,7 @@ module ttc_bank
         tag_enable = '1;
       end
       for (int way = 0; way < WAYS; way++) begin
-        if (issue_op.kind == OP_LOOKUP) begin
-          data_enable[2*way]   = 1'b1;
-          data_enable[2*way+1] = 1'b1;
-        end else if (issue_op.kind == OP_REPLAY) begin
+        if ((issue_op.kind == OP_LOOKUP) || (issue_op.kind == OP_REPLAY)) begin
           data_enable[2*way+issue_op.request.nibble[6]] = 1'b1;
         end else if ((issue_op.kind == OP_EVICT || issue_op.kind == OP_FLUSH) && (issue_op.way == 2'(way))) begin
           data_enable[2*way]   = 1'b1;
@@ -921,8 +911,6 @@ module ttc_bank
   logic [WAYS-1:0][COLUMN_BITS-1:0] s1_column_data;
   logic [WAYS-1:0][CHECK_BITS-1:0]  s1_syndrome;
   logic [WAYS-1:0][BANK_TAG_CHECK-1:0] s1_tag_syndrome;
-  logic [1:0]                       s1_victim_way;
-  logic                             s1_self_ok;
 
   assign s1_half   = s1_op.request.nibble[6];
   assign s1_column = s1_op.request.nibble[5:4];
@@ -963,8 +951,6 @@ module ttc_bank
   logic [WAYS-1:0][CHECK_BITS-1:0]     s2_syndrome;
   logic [WAYS-1:0][BANK_TAG_DATA-1:0]  s2_tag;
   logic [WAYS-1:0][BANK_TAG_CHECK-1:0] s2_tag_syndrome;
-  logic [1:0]                          s2_victim_way;
-  logic                                s2_self_ok;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -989,8 +975,6 @@ module ttc_bank
       s2_op.zero       <= s1_op.zero;
       s2_op.needs_slot <= s1_op.needs_slot;
     end
-    s2_victim_way <= s1_victim_way;
-    s2_self_ok    <= s1_self_ok;
     for (int way = 0; way < WAYS; way++) begin
       s2_column_data[way]  <= s1_column_data[way];
       s2_syndrome[way]     <= s1_syndrome[way];
@@ -1011,7 +995,7 @@ module ttc_bank
   logic [WORD_BITS-1:0]               s2_check;
 
   assign keep_enable = s1_op.valid
-                    && ((s1_op.kind == OP_LOOKUP) || ((s1_op.kind == OP_REPLAY) && s1_op.request.write)
+                    && ((((s1_op.kind == OP_LOOKUP) || (s1_op.kind == OP_REPLAY)) && s1_op.request.write)
                         || (s1_op.kind == OP_INSTALL) || (s1_op.kind == OP_EVICT)
                         || (s1_op.kind == OP_FLUSH));
 
@@ -1038,11 +1022,8 @@ module ttc_bank
   logic                               s2_hit;
   logic [1:0]                         s2_hit_way;
   logic                               s2_half;
-  logic [WAYS-1:0]                    s2_vacated;
-  logic [1:0]                         s2_victim_select;
 
-  assign s2_half          = s2_op.request.nibble[6];
-  assign s2_victim_select = is_kind(s2_op, OP_LOOKUP) ? s2_victim_way : s2_op.way;
+  assign s2_half = s2_op.request.nibble[6];
 
   for (genvar way = 0; way < WAYS; way++) begin : g_way_tag
     ttc_secded_correct #(
@@ -1058,12 +1039,8 @@ module ttc_bank
 
     // an uncorrectable tag counts as an invalid way
     assign s2_way_valid[way] = s2_tag_fixed[way][BANK_TAG_BITS] && !s2_tag_double[way];
-    // No lookup or replay hits a way whose victim has been read out, because
-    // the victim's tag word stays in the macro until the install overwrites
-    // it. A refill of the victim line elsewhere in the set would match twice.
     assign s2_way_hit[way]   = s2_way_valid[way]
-                            && (s2_tag_fixed[way][BANK_TAG_BITS-1:0] == line_tag(s2_op.request.line))
-                            && !s2_vacated[way];
+                            && (s2_tag_fixed[way][BANK_TAG_BITS-1:0] == line_tag(s2_op.request.line));
   end
 
   always_comb begin
@@ -1090,7 +1067,7 @@ module ttc_bank
   for (genvar half = 0; half < 2; half++) begin : g_half_select
     assign s2_hit_half_word[half]     = s2_word[2*s2_hit_way + half];
     assign s2_hit_half_syndrome[half] = s2_macro_syndrome[2*s2_hit_way + half];
-    assign s2_victim_word[WORD_BITS*half +: WORD_BITS] = s2_word[2*int'(s2_victim_select) + half];
+    assign s2_victim_word[WORD_BITS*half +: WORD_BITS] = s2_word[2*int'(s2_op.way) + half];
   end
 
   assign s2_hit_word      = s2_hit_half_word[s2_half];
@@ -1115,14 +1092,10 @@ module ttc_bank
 
   always_comb begin
     s2_reserved = '0;
-    s2_vacated  = '0;
     for (int index = 0; index < ENTRY_COUNT; index++) begin
       s2_match[index] = entry_busy[index] && (entry_line[index] == s2_op.request.line);
       if (entry_busy[index] && (line_set(entry_line[index]) == line_set(s2_op.request.line))) begin
         s2_reserved[entry_way[index]] = 1'b1;
-        if (entry_vacated[index] && !(is_kind(s2_op, OP_REPLAY) && (s2_op.entry == ENTRY_BITS'(index)))) begin
-          s2_vacated[entry_way[index]] = 1'b1;
-        end
       end
     end
   end
@@ -1131,11 +1104,7 @@ module ttc_bank
   // Edge 8 registers
   // ---------------------------------------------------------------------------
   logic                            s3_hit;
-  logic                            s3_hit_read;
-  logic                            s3_hit_lost;
   logic [1:0]                      s3_hit_way;
-  logic [1:0]                      s3_victim_way;
-  logic                            s3_self_ok;
   logic [COLUMN_BITS-1:0]          s3_column_data;
   logic [CHECK_BITS-1:0]           s3_syndrome;
   logic [WAYS-1:0]                 s3_way_valid;
@@ -1173,18 +1142,16 @@ module ttc_bank
       s3_op.zero       <= s2_op.zero;
       s3_op.needs_slot <= s2_op.needs_slot;
     end
-    s3_hit_read      <= s2_hit;
+    s3_hit           <= s2_hit;
     s3_hit_way       <= s2_hit_way;
-    s3_victim_way    <= s2_victim_select;
-    s3_self_ok       <= s2_self_ok && is_kind(s2_op, OP_LOOKUP);
     s3_column_data   <= s2_column_data[s2_hit_way];
     s3_syndrome      <= s2_syndrome[s2_hit_way];
     s3_way_valid     <= s2_way_valid;
     s3_tag_single    <= (s2_tag_single != '0);
     s3_tag_double    <= (s2_tag_double != '0);
-    s3_victim_tag    <= s2_tag_fixed[s2_victim_select];
-    s3_victim_single <= s2_tag_single[s2_victim_select];
-    s3_victim_double <= s2_tag_double[s2_victim_select];
+    s3_victim_tag    <= s2_tag_fixed[s2_op.way];
+    s3_victim_single <= s2_tag_single[s2_op.way];
+    s3_victim_double <= s2_tag_double[s2_op.way];
     s3_match         <= s2_match;
     s3_reserved      <= s2_reserved;
     s3_same_line     <= (s2_op.request.line == s3_op.request.line);
@@ -1208,7 +1175,7 @@ module ttc_bank
   assign s3_flush_unsent = is_kind(s3_op, OP_FLUSH) && s3_victim_tag[BANK_TAG_BITS]
                         && s3_victim_tag[BANK_TAG_BITS+1] && !s3_victim_double && !s3_early;
   assign early_header    = s2_flush_dirty && (wb_valid == '0) && !victim_header && !s3_flush_unsent
-                        && !is_kind(s3_op, OP_EVICT) && !is_kind(s3_op, OP_LOOKUP);
+                        && !is_kind(s3_op, OP_EVICT);
   assign early_line      = {s2_tag_fixed[s2_op.way][BANK_TAG_BITS-1:0], line_set(s2_op.request.line), bank_bits};
 
   always_ff @(posedge clk) begin
@@ -1224,7 +1191,7 @@ module ttc_bank
   logic keep3_clk;
 
   assign keep3_enable = s2_op.valid
-                     && ((s2_op.kind == OP_LOOKUP) || ((s2_op.kind == OP_REPLAY) && s2_op.request.write)
+                     && ((((s2_op.kind == OP_LOOKUP) || (s2_op.kind == OP_REPLAY)) && s2_op.request.write)
                          || (s2_op.kind == OP_INSTALL) || (s2_op.kind == OP_EVICT)
                          || (s2_op.kind == OP_FLUSH));
 
@@ -1236,7 +1203,7 @@ module ttc_bank
   );
 
   always_ff @(posedge keep3_clk) begin
-    if ((s2_op.kind == OP_EVICT) || (s2_op.kind == OP_FLUSH) || ((s2_op.kind == OP_LOOKUP) && !s2_hit)) begin
+    if ((s2_op.kind == OP_EVICT) || (s2_op.kind == OP_FLUSH)) begin
       s3_word <= s2_victim_word;
     end else begin
       s3_word <= {{WORD_BITS{1'b0}}, s2_hit_word};
@@ -1293,11 +1260,6 @@ module ttc_bank
     end
   end
 
-  // The lookup ahead in the same set may have read out the way that this one
-  // hits, one cycle too late for the compare at edge 8.
-  assign s3_hit_lost = s3_lookup && last_self_evict && s3_same_set && (last_allocate_way == s3_hit_way);
-  assign s3_hit      = s3_hit_read && !s3_hit_lost;
-
   // a line with a busy entry is joined even when it already hits
   assign s3_joins   = s3_lookup && (match_now != '0);
   assign s3_hits    = (s3_lookup && !s3_joins && s3_hit) || s3_replay;
@@ -1342,32 +1304,7 @@ module ttc_bank
     end
   end
 
-  // A lookup that misses reads its victim out here when it chose the same way
-  // at edge 7, no pass reads a victim beside it and the victim buffer has a
-  // line free. Otherwise its entry reads the victim out in an eviction pass.
-  // A grant in this cycle frees its line only in the next, too late for a
-  // load at this station.
-  logic victim_present;
-  logic self_room;
-  logic self_evict;
-  logic last_self_evict;
-  logic last_victim_load;
-
-  assign victim_present  = s3_way_valid[allocate_way];
-  assign self_room       = (victim_claims != 2'(VICTIM_ENTRIES)) && !last_victim_load && !reads_victim(s2_op);
-  assign self_evict      = allocate && victim_present && s3_self_ok && (allocate_way == s3_victim_way)
-                        && self_room && victim_valid;
-  assign allocate_victim = victim_present && !self_evict;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      last_self_evict  <= 1'b0;
-      last_victim_load <= 1'b0;
-    end else begin
-      last_self_evict  <= self_evict;
-      last_victim_load <= victim_load;
-    end
-  end
+  assign allocate_victim = s3_way_valid[allocate_way];
 
   logic       touch;
   logic [1:0] touch_way;
@@ -1395,41 +1332,6 @@ module ttc_bank
       lru[line_set(s3_op.request.line)] <= lru_touched;
     end
   end
-
-  // Victim choice of a lookup at edge 7
-  // The choice follows the allocate station's rule on the raw valid bits, so
-  // that edge 8 can select the victim's words. It holds only while no other
-  // operation of the set is ahead, and the allocate station confirms it.
-  logic [WAYS-1:0] s1_open;
-  logic [WAYS-1:0] s1_valid;
-  logic [2:0]      s1_lru;
-  logic [1:0]      s1_lru_way;
-
-  always_comb begin
-    s1_open = '1;
-    for (int index = 0; index < ENTRY_COUNT; index++) begin
-      if (entry_busy[index] && (line_set(entry_line[index]) == line_set(s1_op.request.line))) begin
-        s1_open[entry_way[index]] = 1'b0;
-      end
-    end
-    for (int way = 0; way < WAYS; way++) begin
-      s1_valid[way] = tag_read_data[way][BANK_TAG_BITS];
-    end
-    s1_lru        = lru[line_set(s1_op.request.line)];
-    s1_lru_way    = s1_lru[0] ? {1'b1, s1_lru[2]} : {1'b0, s1_lru[1]};
-    s1_victim_way = s1_lru_way;
-    if (!s1_open[s1_lru_way]) begin
-      for (int way = WAYS - 1; way >= 0; way--) begin
-        if (s1_open[way]) begin
-          s1_victim_way = 2'(way);
-        end
-      end
-    end
-  end
-
-  assign s1_self_ok = is_kind(s1_op, OP_LOOKUP) && ((s1_open & ~s1_valid) == '0)
-                   && !(s2_op.valid && (line_set(s2_op.request.line) == line_set(s1_op.request.line)))
-                   && !(s3_op.valid && (line_set(s3_op.request.line) == line_set(s1_op.request.line)));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -1599,7 +1501,7 @@ module ttc_bank
     .double_error (read_double)
   );
 
-  assign wb_query_way = (s3_replay || (s3_lookup && s3_hit)) ? s3_hit_way : s3_victim_way;
+  assign wb_query_way = (s3_lookup || s3_replay) ? s3_hit_way : s3_op.way;
 
   always_comb begin
     if (s3_install) begin
@@ -1782,7 +1684,7 @@ module ttc_bank
   // Write buffer entry
   // ---------------------------------------------------------------------------
   always_comb begin
-    wb_enter             = s4_write_hit;
+    wb_enter             = s4_write_hit || s4_evict;
     wb_enter_way         = s4_way;
     wb_enter_halves      = 2'b00;
     wb_enter_data        = {merged_word, merged_word};
@@ -1795,6 +1697,9 @@ module ttc_bank
     if (s4_write_hit) begin
       wb_enter_halves[s4_half] = 1'b1;
       wb_enter_check_write     = 1'b1;
+    end else if (s4_evict) begin
+      wb_enter_tag         = '0;
+      wb_enter_tag_change  = 1'b1;
     end
   end
 
@@ -1811,9 +1716,9 @@ module ttc_bank
     victim_valid = victim_tag[BANK_TAG_BITS] && (wb_tag_found || !s3_victim_double);
     victim_dirty = victim_tag[BANK_TAG_BITS+1];
     victim_line  = {victim_tag[BANK_TAG_BITS-1:0], line_set(s3_op.request.line), bank_bits};
-    victim_load  = victim_valid && (s3_evict || self_evict || (s3_flush && victim_dirty));
-    victim_zero_check = (s3_evict || s3_lookup) && !s3_set_lost;
-    victim_check = base_check_word[64*s3_victim_way +: 64];
+    victim_load  = victim_valid && (s3_evict || (s3_flush && victim_dirty));
+    victim_zero_check = s3_evict && !s3_set_lost;
+    victim_check = base_check_word[64*s3_op.way +: 64];
     for (int half = 0; half < 2; half++) begin
       victim_data[WORD_BITS*half +: WORD_BITS] = wb_found[half] ? wb_data[half]
                                                                 : s3_word[WORD_BITS*half +: WORD_BITS];

@@ -40,8 +40,6 @@ module ttc_bank_miss_table
   output logic [1:0]                              evict_way,
   input  logic                                    evict_picked,
   input  logic                                    evict_issued,
-  input  logic                                    evict_passed,
-  input  logic [ENTRY_BITS-1:0]                   evict_passed_entry,
 
   // line install
   output logic                                    install_valid,
@@ -69,7 +67,6 @@ module ttc_bank_miss_table
   output logic [ENTRY_COUNT-1:0][LINE_BITS-1:0]   entry_line,
   output request_t [ENTRY_COUNT-1:0]              entry_request,
   output logic [ENTRY_COUNT-1:0][1:0]             entry_way,
-  output logic [ENTRY_COUNT-1:0]                  entry_vacated,
   output logic [ENTRY_BITS:0]                     free_entries,
   output logic [PLACE_BITS:0]                     free_places
 );
@@ -325,21 +322,13 @@ module ttc_bank_miss_table
     if (!rst_n) begin
       entry_busy      <= '0;
       entry_installed <= '0;
-      entry_vacated   <= '0;
     end else begin
-      // A vacated way still holds its victim's tag word, which the install
-      // overwrites.
       if (allocate) begin
         entry_busy[free_entry]      <= 1'b1;
         entry_installed[free_entry] <= 1'b0;
-        entry_vacated[free_entry]   <= !allocate_victim;
-      end
-      if (evict_passed) begin
-        entry_vacated[evict_passed_entry] <= 1'b1;
       end
       if (install_passed) begin
         entry_installed[install_passed_entry] <= 1'b1;
-        entry_vacated[install_passed_entry]   <= 1'b0;
       end
       if (release_valid) begin
         entry_busy[release_entry]      <= 1'b0;

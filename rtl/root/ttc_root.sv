@@ -864,7 +864,6 @@ module ttc_root
   logic                   decide_select_any;
   logic [1:0]             decide_select_way;
   logic [WAYS-1:0]        decide_present;
-  logic [WAYS-1:0]        decide_dirty;
   logic [WAYS-1:0]        decide_tag_single;
   logic [WAYS-1:0]        decide_tag_double;
   logic [COLUMN_BITS-1:0] decide_column;
@@ -888,7 +887,6 @@ module ttc_root
       decide_select_any  <= select_any;
       decide_select_way  <= select_way;
       decide_present     <= tag_present;
-      decide_dirty       <= tag_dirty;
       decide_tag_single  <= tag_single;
       decide_tag_double  <= tag_double;
       decide_column      <= select_column;
@@ -1140,15 +1138,6 @@ module ttc_root
     end
   end
 
-  // A clean victim needs no eviction pass, since nothing is written back and
-  // a way held by an entry of another line never hits. Its tag word is
-  // current only while no write of the set is buffered or in the insert
-  // register, so the pass reads the victim out otherwise.
-  logic decide_set_written;
-  logic victim_read_out;
-
-  assign victim_read_out = decide_present[victim_way] & (decide_dirty[victim_way] | decide_set_written);
-
   // The replacement state is updated a cycle late, which only shifts its choice.
   logic                lru_touch;
   logic [SET_BITS-1:0] lru_touch_set;
@@ -1348,8 +1337,6 @@ module ttc_root
     .probe_set              (evict_set),
     .probe_way              (evict_way),
     .probe_hit              (probe_blocked),
-    .set_probe              (decide_set),
-    .set_probe_hit          (decide_set_written),
     .reading_half           (read_column_buffer[2]),
     .reading_column         (read_column_buffer[1:0]),
     .reading_ways           (select_ways),
@@ -1438,7 +1425,7 @@ module ttc_root
     .allocate_valid           (allocate_now),
     .allocate_line            (decide_pass.addr[29:16]),
     .allocate_way             (victim_way),
-    .allocate_victim_valid    (victim_read_out),
+    .allocate_victim_valid    (decide_present[victim_way]),
     .stored_request           ({decide_pass.write, decide_pass.addr, decide_pass.tags, decide_pass.ticket}),
     .replay_done_valid        (decide_valid & (decide_pass.kind == PASS_REPLAY)),
     .replay_done_entry        (decide_pass.entry),

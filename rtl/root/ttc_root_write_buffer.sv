@@ -43,8 +43,6 @@ module ttc_root_write_buffer
   input  logic [SET_BITS-1:0]         probe_set,
   input  logic [1:0]                  probe_way,
   output logic                        probe_hit,
-  input  logic [SET_BITS-1:0]         set_probe,
-  output logic                        set_probe_hit,
 
   // bypass for the read station, columns of every way of the set
   input  logic                        reading_half,
@@ -280,11 +278,9 @@ module ttc_root_write_buffer
   // Probe of one way for an eviction read
   // ---------------------------------------------------------------------------
   always_comb begin
-    probe_hit     = 1'b0;
-    set_probe_hit = 1'b0;
+    probe_hit = 1'b0;
     for (int source = 0; source < SOURCES; source++) begin
-      probe_hit     = probe_hit | (valid[source] & (set[source] == probe_set) & (way[source] == probe_way));
-      set_probe_hit = set_probe_hit | (valid[source] & (set[source] == set_probe));
+      probe_hit = probe_hit | (valid[source] & (set[source] == probe_set) & (way[source] == probe_way));
     end
   end
 
