@@ -579,13 +579,10 @@ mf_valid port register samples at edge 3 or later. A tag word error goes
 into the first root bit write that the root decides after edge 3.
 ecc_corrected and ecc_uncorrectable pulse for one cycle, at most once each for
 one access. A bank decides a victim's events in its write-back buffer, 5
-cycles after the pick of the victim's pass or of the lookup that read the
-victim out, so they can meet a lookup's events in one cycle. The bank then
-keeps the second event in a count of up to 7 and pulses it in a later cycle,
-so every event is counted while fewer than 8 wait. A burst of read-outs by
-lookups over victims with errors can pass that count, because each adds
-the victim's events to the lookups' (finding R55 of the Kintamani-TTC
-Design Review, open).
+cycles after the victim's pass is picked, so they can meet a lookup's events
+in one cycle. The bank then keeps the second event in a count of up to 7
+and pulses it in a later cycle, so every event is counted while fewer than
+8 wait.
 
 5 Where requests meet
 =====================
