@@ -27,13 +27,13 @@ requirements, the specification and the interface alone. R48 was found by
 timing a flush against the line-rate target. R49 to R53 come from an
 independent review of R48's fix, from the requirements, the specification
 and the interface alone, and from the testbench cases that it asked for.
-R54 to R59 come from an independent review of the read-out of a victim by
-its lookup (commits 94c8900 and 2e05bf3), from the requirements, the
-specification and the interface alone.
+R54 to R59 come from an independent review of a change for R53, the read-out
+of a victim by its lookup, from the requirements, the specification and the
+interface alone. The change was taken out again (run int-11), so they stand
+for its next form.
 Each finding has a failing case, and the plan was fixed where a fix is
-given. Three findings stay open: R28, the write paths into the macros,
-R53, the line rate of a cache whose reads miss one after another, which is
-fixed in part, and R55, the ECC event count behind a burst of read-outs. R47 is closed with two of
+given. Two findings stay open: R28, the write paths into the macros, and
+R53, the line rate of a cache whose reads miss one after another. R47 is closed with two of
 its cases left out, which the ports cannot bring about. Every other finding has its fix in the design or, for R32 and R40, a
 rule for software.
 
@@ -854,97 +854,90 @@ The findings are listed in the following table.
        write-backs, and a bank that evicts a dirty line for each fill
        measured a fill and a write-back every 5.65 cycles.
      - serious
-     - Open, in part fixed. A read now waits at the DRAM port only for a
-       write-back of its own line (R48), and the port does not set the
-       rate. The limit is the macro cycles of the read station. Every macro
-       of a cache takes one set address a cycle. From commit 94c8900 a bank
-       lookup reads both halves of every way and reads its own victim out
-       at the allocate station, and no read-out writes an invalid tag word,
-       so a fill over a line needs no cycle of its own for the eviction
-       where the victim buffer can take the line. From commit 2e05bf3 a
-       clean root victim takes no eviction pass. The fills run's line-rate
-       cases then measure 2.96 cycles (bank, free ways), 3.51 (bank, dirty
-       victims, a fill and a write-back each, within its bound of 4.0),
-       3.61 (bank, clean victims), 3.00 and 3.00 (root), after 2.96, 5.64,
-       5.65, 3.00 and 5.00 at commit c7d8e6d. An install still reads the
+     - Open. A read now waits at the DRAM port only for a write-back of
+       its own line (R48), and the port does not set the rate. The limit
+       is the macro cycles of the read station. Every macro of a cache
+       takes one set address a cycle. A lookup reads the tags, half of each
+       way's data and the check word in one cycle. An install reads the
        set's check word at its pick and writes data, tag and check word at
-       edge 9 in a cycle in which nothing is picked, because the four ways
-       share the check word and the macros have no write mask, so every
-       fill takes 3 cycles of the check macro. A fill every 2 cycles would
-       need the check word of every miss in flight kept in registers, up to
-       16 words of 256 bits in this run, which the bank's cell limit does
-       not allow (Specification, section 4.3). Listed in signoff/pending.
+       edge 9, in a cycle in which nothing is picked, because the four ways
+       share the check word and the macros have no write mask. An eviction
+       pass reads the victim in a cycle of its own, and its invalid tag
+       word drains from the write buffer in a cycle with no pick. A fill
+       into a free way thus takes 3 macro cycles and a fill over a line 5.
+       The fills run's line-rate cases measure 2.96 cycles (bank, free
+       ways), 5.64 (bank, dirty victims, a fill and a write-back each),
+       5.65 (bank, clean victims), 3.00 and 5.00 (root) at commit c7d8e6d,
+       against 2.0 and 4.0. A fill every 2 cycles needs an install that
+       does not read the check macro and an eviction with no cycle of its
+       own. A fill over a dirty line every 4 cycles needs at least the
+       eviction's tag write folded into another pass, which must then keep
+       writes to the victim line out until the install. A change that did
+       so was made and taken out again (run int-11): a bank lookup read
+       out its own victim and a vacated way was masked from hits until the
+       install, and a clean root victim took no eviction pass. The fills
+       run then measured 2.96, 3.51 (within 4.0), 3.61, 3.00 and 3.00
+       cycles, but the bank's layout did not close. Every fill also takes
+       three cycles of the check macro, which has one port and no write
+       mask, so 2 cycles would need the check word of every miss in flight
+       kept in registers, which the bank's cell limit does not allow
+       (Specification, section 4.3). Listed in signoff/pending.
      - bench run fills: bank_line_rate, root_line_rate (fail),
        mixed_line_rate (printed)
    * - R54
      - The operation directly behind a root lookup that takes a clean
        victim without an eviction pass may hit the victim's way, because
        the way is reserved at the decision in the same cycle as its own
-       compare. A set-write to the victim line would then be lost.
+       compare.
      - serious
-     - The root's decision station already masks the way that the
-       allocation of the previous cycle reserved, for every pass but a
-       replay, and the specification now states it for the clean victim
-       (section 4.4). Closed.
-     - none aimed at it: the bench runs random, conflict and clears pass
-       at commit 2e05bf3, but no run is known to bring the case about
+     - Not applicable while the change of run int-11 is out. The root's
+       decision station masks the way that the allocation of the previous
+       cycle reserved, for every pass but a replay, which the change
+       relied on.
+     - none aimed at it
    * - R55
      - A bank lookup that reads out its victim adds the victim's ECC events
        to the lookups' events two cycles later, so a burst of read-outs over
-       victims with errors can overflow the count of seven waiting events
-       and lose counts.
+       victims with errors can overflow the count of seven waiting events.
      - minor
-     - Open. A lookup should read out its victim only while fewer than
-       five events wait, and leave it to an eviction pass otherwise.
-       Commit 4a151a8 made that change, and its bank placed with a
-       congestion hotspot that the router did not clear (run int-11), so
-       commit faf39bd took it out again and the layout keeps the bank RTL
-       of commit 94c8900. Losing counts needs an error in most victims of a
-       burst of about 30 misses. Listed in the README's open items.
-     - none: no run brings a burst of victims with errors
+     - Not applicable while the change of run int-11 is out. Its fix, a
+       read-out only while fewer than five events wait, was written
+       (commit 4a151a8) and taken out with the change.
+     - none
    * - R56
-     - The plan gives no corrected dirty bit for a root victim before the
+     - The plan gave no corrected dirty bit for a root victim before the
        decision, so a single error in the dirty bit could make a dirty
        victim look clean and drop it without a write-back.
      - serious
-     - The root's read station corrects every way's tag word and takes the
-       valid and dirty bits from it, and the specification now says so
-       (section 4.4). Closed.
-     - none: no run puts an error into a root victim's dirty bit
+     - Not applicable while the change of run int-11 is out. The root's
+       read station corrects every way's tag word, which the change took
+       its valid and dirty bits from.
+     - none aimed at it
    * - R57
-     - The root tests for buffered writes of the victim's set only at the
-       decision. A write that drained between the lookup's read and its
-       decision would leave the lookup with a stale clean tag word.
+     - The root tested for buffered writes of the victim's set only at the
+       decision, so a write that drained between the lookup's read and its
+       decision would have left a stale clean tag word.
      - serious
-     - No entry drains in a cycle with a pick or while its set is at the
-       read station, so every entry that the lookup's read missed is still
-       in the buffer at the decision, and a write decided in between stands
-       in the insert register, which the probe also reads. The
-       specification now states this (section 4.4). Closed.
-     - none aimed at it: no run is known to drain a write of the set
-       between a lookup's read and its decision
+     - Not applicable while the change of run int-11 is out. No root entry
+       drains in a cycle with a pick or while its set is at the read
+       station, so the decision sees every entry that the read missed.
+     - none aimed at it
    * - R58
-     - The plan does not say when a bank way stops being masked after the
-       read-out of its victim. Ending at the install's pick would let a
-       read just ahead of the install match a refilled victim line in two
-       ways.
+     - The plan did not say when a masked bank way ends its mask. Ending
+       at the install's pick would let a read just ahead of the install
+       match a refilled victim line in two ways.
      - minor
-     - The mask ends when the install writes the way at edge 9, and the
-       operations of the set behind the install wait while it is in the
-       stations (Specification, section 5.2). Closed.
-     - bench runs conflict and clears (both failed on a form that ended the
-       mask at the entry's release, before the fix in commit 94c8900)
+     - Not applicable while the change of run int-11 is out. Its RTL ended
+       the mask when the install writes the way, after a form that ended
+       it at the entry's release failed the clears and conflict runs.
+     - bench runs conflict and clears, on the change
    * - R59
-     - The ECC counting rules name only an eviction read-out, and a clean
-       root victim's events now depend on whether a write of its set was
-       buffered at its decision.
+     - The ECC counting rules named only an eviction read-out, and a clean
+       root victim's tag word count would have depended on whether a write
+       of its set was buffered at its decision.
      - minor
-     - The specification lists the lookup's read-out as an access over the
-       victim's data and states the root's timing-dependent count of a clean
-       victim's tag word (section 4.1), and the interface gives the 5 cycles
-       from the pick of either read-out (section 4). Closed.
-     - bench run ecc, which passes at commit 2e05bf3 but checks no count
-       of a victim's events
+     - Not applicable while the change of run int-11 is out.
+     - none
 
 2 Found sound
 =============

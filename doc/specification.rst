@@ -215,23 +215,15 @@ replayed in order after the install. An entry whose allocating request is a
 read and which has no joined request is freed as its install passes the
 allocate station.
 
-A lookup reads both halves of every way, so a lookup that misses reads its
-valid victim out at the allocate station from the words that it read. It
-chooses the victim way at edge 7 by the allocate station's rule, and takes
-the victim when the allocate station picks the same way, no other operation
-of its set is ahead of it in the stations, no eviction or flush pass is at
-edge 8, the victim buffer has a line free and its load register took no line
-in the previous cycle (section 4.4). Otherwise the miss entry reads the
-victim out in an eviction pass through the read station, which it issues
-after allocation and before its DRAM read. Either read-out takes buffered
-words through the bypass and checks the line for all-zero data. It writes no
-tag word: the victim's tag word stays in the macro until the install
-overwrites it, and no lookup or replay hits a way whose victim has been read
-out (section 5.2). A dirty victim is written back, zeros included. An
-all-zero victim sends clear(L, s) to the root, where s is the sequence number
-of the last lookup that reached the allocate station before the read-out.
-The sequence number resets to 0. The bank's own clear queue holds two clears.
-A way reserved by a busy miss entry is never chosen as a victim.
+A valid victim is read out by an eviction pass through the read station,
+which the miss entry issues after allocation and before its DRAM read. The
+pass reads both halves of the victim way, takes buffered words through the
+bypass, checks the line for all-zero data and writes the way's tag invalid.
+A dirty victim is written back, zeros included. An all-zero victim sends
+clear(L, s) to the root, where s is the sequence number of the last lookup
+that reached the allocate station before the eviction pass. The sequence
+number resets to 0. The bank's own clear queue holds two clears. A way
+reserved by a busy miss entry is never chosen as a victim.
 
 3.4 DRAM port
 -------------
@@ -353,23 +345,17 @@ once as uncorrectable when they find an uncorrectable column or tag word:
 - a lookup or replay,
 - the decision of a clear at the root, over the tag words of the set and,
   when the root line is present, the column of the bit,
-- an eviction pass, over the victim's tag word and data, or a flush
+- an eviction read-out, over the victim's tag word and data, or a flush
   read-out, over the tag word of every way and the data of the dirty lines
   that it writes back,
-- a bank lookup's read-out of its victim, over the victim's data only,
-  since the lookup's own count takes the victim's tag word,
 - an install that answers a read.
 
 A bank read counts the column of its nibble. A bank write counts every
 column of the half that it rewrites, whether the half comes from the macros
 or from the write buffer. A root access counts the column of its root bit.
 A flush does not check the data of a clean line, so that line's data errors
-are not counted by the flush, although a bank eviction of the same line
-counts them. A root victim's data is checked only on its way out as a dirty
-line, and a clean root victim takes an eviction pass only where a write of
-its set is buffered at its decision (section 4.4). The victim's tag word is
-then counted by that pass as well as by the lookup, so the count for a clean
-root victim depends on that timing.
+are not counted by the flush, although an eviction of the same line counts
+them.
 
 A stored error is not scrubbed and is counted again at each access that reads
 it, until the word is rewritten. A corrected root column can therefore be
@@ -454,7 +440,7 @@ dropped at the register port.
 The macros have no write mask. A write of a column therefore writes the
 whole 256-bit data word and the whole check word, both read earlier in the
 same pass. The root sets and clears root bits through its write buffer, and
-a bank sends its write hits through its own. An install takes
+a bank sends write hits and eviction passes through its own. An install takes
 no buffer entry in either cache (section 4.3). A bank install writes the
 macros directly from edge 9, and a root install from the insert register of
 the write buffer. Each write buffer holds two entries (set, way, half, data
@@ -489,16 +475,13 @@ enters the buffer there. The new check byte is the old one plus the code of
 the changed nibble. Because that write reaches the buffer only after the next
 operation has looked there, no operation of the same set enters the read
 station directly behind a write of that set. An operation of a set also
-waits while an install or an eviction pass of that set is in the stations.
-An operation directly behind a lookup of its set that read out its victim
-does not hit the victim's way, which that lookup vacated a cycle too late
-for the compare at edge 8.
+waits while an install of that set is in the stations, and while an eviction
+pass of that set is in the stations or in the buffer.
 
 A write hit keeps the full words that it read in registers behind clock
-gates, and a lookup keeps them too, for the victim that it may read out, so
-that only replays that read do not load them. Every data macro has a 256-bit
-word register of its own at edge 7, beside the check word, and the selected
-word follows way select, or the victim's two words where a lookup misses. The words of one half are selected among the ways first
+gates, so that reads do not load them. Every data macro has a 256-bit word
+register of its own at edge 7, beside the check word, and the selected word
+follows way select. The words of one half are selected among the ways first
 and the two halves last, because the macros of the two halves stand apart
 (section 8.1). An eviction takes both halves of its way from the same
 registers. In the root the way-selected word is kept in the same order, with
@@ -617,9 +600,7 @@ and the counter pulses leave a cycle later. A clean line then leaves the
 buffer. A dirty line moves, corrected, into a send queue of two entries when
 an entry is free or frees in that cycle, and otherwise waits in the load
 register. The load register is free again 2 cycles after a load, so
-eviction and flush passes are picked at least 2 cycles apart, and a lookup
-reads out its victim only where the load register took no line in the
-previous cycle and no such pass is at edge 8. Each line
+eviction and flush passes are picked at least 2 cycles apart. Each line
 reaches the buffer's output through one 4:1 beat selection, which keeps the
 buffer's wiring to that of its three line registers. A line sends its header
 in load order, ahead of reads. A flush pass sends its header already from its tag
@@ -631,30 +612,14 @@ order and at least 2 cycles apart, so a grant always finds its line
 corrected at the head of the queue. Every eviction or flush
 pass claims a line of the buffer from its pick until its grant arrives,
 until its clean line leaves the buffer or, when it loads nothing, until
-edge 9, and a lookup that reads out its victim claims one from edge 9. The
-claims are counted in a register. Such a lookup needs fewer than three
-claims standing. A pass is picked only while fewer than three stand with a
-lookup at edge 9 counted as one, or while a grant arrives in that cycle and
-no more than three stand so counted. A line whose grant has arrived counts
-as free for a pass, because its beats have left, and the load register's
-line has moved up, before a pass picked in that cycle reaches the buffer.
-It is not yet free for a lookup at edge 9 in that cycle.
+edge 9. The claims are counted in a register, and such a pass is picked only
+while fewer than three stand or a grant arrives in that cycle. A line whose
+grant has arrived counts as free, because its beats have left, and the load
+register's line has moved up, before a pass picked in that cycle reaches
+the buffer.
 
 The root loads its victim in the read stage of an eviction or flush pass. A
 dirty victim sends its header in that same cycle when no older header waits.
-A clean victim needs no eviction pass, because nothing is written back and
-no way held by an entry of another line hits. Its tag word read by the
-allocating lookup is current only while no write of its set is in the write
-buffer or its insert register, so the decision station marks the victim for
-an eviction pass when one is, or when the victim is dirty. Every source
-that the probe reads is still there at the decision, because an entry drains
-neither in a cycle with a pick nor while its set is at the read station, and
-a write decided in between stands in the insert register. The valid and
-dirty bits are those of the corrected tag word at the read station, and the
-decision station masks the way that the allocation of the previous cycle
-reserved, so the operation directly behind the allocating lookup does not
-hit the victim's way. An entry with no victim to read out sends its read
-header at once.
 A flush or eviction pass claims an entry from its issue until its line starts
 to send, or until its read stage when it captures nothing, and the claims
 are counted in a register. Such a pass is issued only while fewer than three
@@ -714,41 +679,46 @@ free ways from 256 root lines after a flush and then takes 256 more over the
 clean lines. The run fails above 2 cycles between fills, and above 4 between
 fills and between write-backs where every fill pushes out a dirty line.
 
-The following table gives the figures of commit 2e05bf3, on which the run
-fails on four cases, beside those of commit c7d8e6d, before a lookup read out
-its victim.
+The following table gives the figures of commit c7d8e6d, on which the run
+fails.
 
-================================  ==========  ==========  =========
-Figure                            c7d8e6d     2e05bf3     Bound
-================================  ==========  ==========  =========
-stream_fill_interval_cycles       2.96        2.96        2.0
-dirty_evict_fill_interval_cycles  5.64        3.51        4.0
-evict_fill_interval_cycles        5.65        3.61        2.0
-root_stream_fill_interval_cycles  3.00        3.00        2.0
-root_evict_fill_interval_cycles   5.00        3.00        2.0
-================================  ==========  ==========  =========
+================================  ==========  =========
+Figure                            Measured    Bound
+================================  ==========  =========
+stream_fill_interval_cycles       2.96        2.0
+dirty_evict_fill_interval_cycles  5.64        4.0
+evict_fill_interval_cycles        5.65        2.0
+root_stream_fill_interval_cycles  3.00        2.0
+root_evict_fill_interval_cycles   5.00        2.0
+================================  ==========  =========
 
 The rate is set by the macro cycles of the read station, since every macro of
 a cache takes one set address a cycle. A lookup takes one cycle, and an
 install two, because it reads the set's check word at its pick and writes the
 line from edge 9, in a cycle in which nothing is picked. A fill over a line
-needs no cycle more where the lookup reads out its victim (section 3.3) or,
-at the root, where the victim is clean. A fill therefore takes 3 macro
-cycles. A bank lookup can take its victim only 2 cycles after the last
-load of the victim buffer, so in a burst of misses every other entry still
-issues an eviction pass, which gives the 3.51 and 3.61 cycles. The check
-macro sets the bound, because it has one port and no write mask and every
-fill needs the lookup's read of it and the install's read and write. A fill
+adds its eviction pass and the cycle in which the victim's invalid tag word
+drains from the write buffer. A fill therefore takes 3 macro cycles into a
+free way and 5 over a line (the Kintamani-TTC Design Review, finding R53,
+open). A bank whose every fill evicts a dirty line, with reads of one bank's
+sets, also measures a fill and a write-back every 5.65 cycles in the mixed
+case of the run, which prints that figure and does not judge it.
+
+The eviction's cycles can be saved, but the install's cannot. A bank lookup
+that reads all eight data macros can read out its own victim at the
+allocate station, and a way whose victim has been read out can be masked
+from hits until the install overwrites its tag word, so that no invalid tag
+word is written. A clean root victim needs no eviction pass where no write
+of its set is buffered. With both, the fills run measured 3.51 cycles for a
+bank's fill and dirty write-back, within its bound of 4, 3.61 over clean
+lines and 3.00 in the root over clean lines (run int-11). Every fill still
+takes three cycles of the set's check macro, which has one port and no
+write mask: the lookup's read, and the install's read and write. A fill
 every 2 cycles would need an install that does not read the check word,
-which means keeping the check word of each miss in flight in registers, 256
-bits for each of up to 16 misses in flight in this run (7.9 on average).
-That is 4,096 register bits with their selects, for which the bank's limit
-of 100,000 cells leaves no room beside its 95,354 placed cells (run
-int-10).
-The Kintamani-TTC Design Review keeps this as finding R53. A bank whose every
-fill evicts a dirty line, with reads of one bank's sets, also measures a
-fill and a write-back every 3.50 cycles in the mixed case of the run, which
-prints that figure and does not judge it.
+which means keeping the check word of each miss in flight in registers,
+256 bits for each of up to 16 misses in flight in that run, for which the
+bank's limit of 100,000 cells leaves no room beside its 95,354 placed
+cells. The change was taken out again, because its bank, with 2.3% more
+cells in its held outline, did not close its layout (run int-11).
 
 5 Ordering
 ==========
@@ -865,14 +835,11 @@ section 5). The RTL keeps them as stated.
    allocate station without the entry, way or place that it needs is ruled
    out by admission.
 
-Neither cache lets a way hit whose line is being evicted, and neither writes
-a victim's tag invalid. The root masks every way reserved by an entry of
-another line. The bank masks a reserved way from the read-out of its victim
-until the install of the entry writes the way at edge 9, for lookups and
-for replays of other entries, since a refill of the victim line into another way of the set
-would otherwise match twice. Until the read-out the way keeps hitting, and
-the read-out takes every write made to it before (section 3.3). A lookup of
-the entry's own line joins the entry while it is busy.
+The root does not let a way reserved by a miss entry hit, since its line is
+being evicted. The bank writes the victim's tag invalid in the eviction pass
+instead. A reserved way keeps hitting until that pass, which reads every
+write made to it before, and the set's other operations are held back until
+the pass has drained (section 4.2).
 
 6 Hit pipeline
 ==============
@@ -911,11 +878,9 @@ is not for the head of the reorder buffer waits there after edge 11 until
 the responses ahead of it have left.
 
 There is no register between the root output register and the bank input
-register. The root and bank input queues are bypassed when empty. A root
-lookup reads the four tag macros, the four data macros of the addressed half
-and the check macro. A bank lookup reads all eight data macros, so that a
-miss can read out its victim (section 3.3), and a bank replay only the
-addressed half.
+register. The root and bank input queues are bypassed when empty. A hit reads
+the four tag macros, the four data macros of the addressed half and the check
+macro. The other half is enabled only for fills and evictions.
 
 Each bank can start one lookup a cycle, so hits spread over the banks sustain
 one request a cycle. The root sees all requests. Its write path drains in

@@ -214,3 +214,9 @@ int-10,2026-12-27,250ec7f,ttc,flat_func_fast,4.9,,10.1,,,,,
 int-10,2026-12-27,250ec7f,ttc_bank,signoff,-137.7,,2.4,,0,42096,95354,67
 int-10,2026-12-27,250ec7f,ttc_root,signoff,-76.8,,6.5,,0,37640,75158,69
 int-10,2026-12-27,250ec7f,ttc,signoff,-10.3,,8.1,,382,273020,65250,80
+int-11,2026-12-27,4a151a8,ttc_bank,global_route,-444.2,,3.1,107371,,27920,75443,68
+int-11,2026-12-27,4a151a8,ttc_bank,detailed_route_stopped,,,,,109498,,75443,
+int-11,2026-12-27,94c8900,ttc_bank,global_route,-399.5,,-8.8,45877,,,74645,68
+int-11,2026-12-27,94c8900,ttc_bank,detailed_route,-398.8,-245750.6,6.1,,0,28037,74645,68
+int-11,2026-12-27,2e05bf3,ttc_root,detailed_route,-97.4,-111043.2,8.2,,0,25258,51079,69
+int-11,2026-12-27,2e05bf3,ttc,global_route_failed,,,,19233,,,,
