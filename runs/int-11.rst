@@ -143,18 +143,19 @@ of its south edge (x 119.04 um) to the west end (x 1.15 um).
 ==========
 
 The bank did not fit the change in its held outline. Its 1,652 more cells
-(the victim choice at edge 7, the masks of vacated ways, the read-out's
-conditions) took its utilization from 67% to 68%, and its central column
+took its utilization from 67% to 68%, and its central column
 was then too crowded for the routed repair, which reported crowded wires,
 and for the slew ECO's rounds. The RTL
 and the flow were returned to those of commit 9f270ec (commits 4d20f7d,
 3f1cb16 and bf14684), so the committed design is again that of the int-10
 layouts, whose views, pictures and sign-off records stand. No whole
 sign-off run, flat timing or hand-off was made on int-11. A next form of the
-change needs a leaner victim choice (the edge 7 choice can take the ways
-reserved at the pick instead of a second search of the 32 entries) and room
-in the bank's central column, and the top needs the partitions' line-port
-pins held in their order.
+change needs fewer cells and more room in the bank's central column, and
+the top needs the partitions' line-port pins held in their order. The
+victim choice at edge 7 is not where the cells went: the bank of commit
+94c8900 with the lookup's own read-out switched off (s1_self_ok held at 0,
+which removes that choice and the read-out's conditions) synthesized 74,801
+cells, against 74,645 with them and 72,993 before the change.
 
 .. image:: int-11_bank_routed.png
    :width: 200
