@@ -21,7 +21,7 @@ Sign-off also read 386 ps of slew at the D pin of u_request.mq_line[13],
 224 um from its driver, where the flow's extraction gave 287 ps.
 
 Setup at SS inside the partitions lies on a broad front (bank -149.1 ps on
-2,860 endpoints). laypnr's report_failing_paths on the routed int-9 bank
+2,860 endpoints). The router's report of failing paths on the routed int-9 bank
 gives where the time goes. Wire and repeaters take more than half of the
 worst paths, and their cells run far beyond the distance between their
 registers.

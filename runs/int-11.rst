@@ -90,18 +90,20 @@ release's head. Its detailed route converged, and the routed repair left no
 marker. The slew ECO then found 238 pins over the slew limit (59 on the
 int-10 bank) and buffered them in one round, whose detailed route left 31
 markers in one patch of the central column (x 34 to 66 um, y 182 to 218 um,
-16 of them shorts). Extraction refuses a layout with shorts (RCX-0577), so
+16 of them shorts). Extraction refuses a layout with shorts, so
 the stage stopped. The ECO then mended each round's markers with the
-router's own finish_route through a hook (commits adaf327 and 2c92c1d),
+router's own marker repair through a hook (commits adaf327 and 2c92c1d),
 which left all 31, and routing the 38 nets that the report named again
-left 1,215 markers (commit d380003), so that attempt was stopped too.
-Dropping a round whose markers stay (commit a23b81d) let the stage end, but
+left 1,215 markers (commit 279ec10), so that attempt was stopped too.
+Dropping a round whose markers stay (commit 33b6ee2) let the stage end, but
 left the 238 slew misses, among them the macro write-data nets behind the
 ECC injection mask, whose last wire ran at 812 ps of slew into data macro
 2: the bank's final setup at SS read -398.8 ps, against -144.2 ps on
-int-10. A dropped round now leaves the boxes of its markers, and a second
-attempt keeps every buffer 10 um clear of them (commits cc00b1e and
-328bd41).
+int-10. In the last form a dropped round left the boxes of its markers,
+and a second attempt kept every buffer 10 um clear of them (commits 6594d90
+and 7559e2d). It left 30 nets alone and buffered 64, and its detailed route
+left 642 markers spread over x 20 to 60 um and y 160 to 220 um, so that
+round was dropped as well.
 
 The bank of the last attempt therefore ended without the ECO's buffers. Its
 final report reads -398.8 ps at SS, from inject_bit[2] into data macro 2's
@@ -146,8 +148,8 @@ The bank did not fit the change in its held outline. Its 1,652 more cells
 took its utilization from 67% to 68%, and its central column
 was then too crowded for the routed repair, which reported crowded wires,
 and for the slew ECO's rounds. The RTL
-and the flow were returned to those of commit 9f270ec (commits 4d20f7d,
-3f1cb16 and bf14684), so the committed design is again that of the int-10
+and the flow were returned to those of commit 9f270ec (commits e78bb77,
+0375465 and f6ecabe), so the committed design is again that of the int-10
 layouts, whose views, pictures and sign-off records stand. No whole
 sign-off run, flat timing or hand-off was made on int-11. A next form of the
 change needs fewer cells and more room in the bank's central column, and
